@@ -1,0 +1,313 @@
+..
+   ==========================================================================
+   interface.rst
+   Ports, registers and ordering rules of Parsnip-PFE
+   ==========================================================================
+
+==============================
+Parsnip-PFE Interface
+==============================
+
+1. Overview
+===========
+
+Parsnip-PFE observes the two tag pipelines of one last-level cache slice and
+sends prefetch requests for the lines that it predicts. This document states
+what can be seen at its ports and registers. It is the reference for the
+testbench and the reference model, and every rule that they check is given
+here once.
+
+Addresses are physical line addresses of 42 bits (address bits 47 to 6). The
+region number is bits 41 to 6 of the line address (36 bits) and the line offset
+is bits 5 to 0. A region holds 64 lines (4 KB).
+
+2. Ports
+========
+
+All ports of the ``clk_llc`` domain are sampled and driven on the rising edge of
+``clk_llc``. All ports of the ``clk_cfg`` domain are sampled and driven on the
+rising edge of ``clk_cfg``. The following table lists every port.
+
+============================== ===== ====== ======== ==============================================
+Port                           Dir   Width  Clock    Function
+============================== ===== ====== ======== ==============================================
+``clk_llc``                    in    1               Slice clock, 1.12 GHz
+``clk_cfg``                    in    1               Mesh-stop clock, 400 MHz, asynchronous
+``rst_llc_n``                  in    1      async    Reset of the ``clk_llc`` domain, active low
+``rst_cfg_n``                  in    1      async    Reset of the ``clk_cfg`` domain, active low
+``acc0_valid``                 in    1      clk_llc  Access observed on tag pipeline 0
+``acc0_line``                  in    42     clk_llc  Line address of the access
+``acc0_pc``                    in    16     clk_llc  PC signature of the access
+``acc1_valid``                 in    1      clk_llc  Access observed on tag pipeline 1
+``acc1_line``                  in    42     clk_llc  Line address of the access
+``acc1_pc``                    in    16     clk_llc  PC signature of the access
+``evict_valid``                in    1      clk_llc  Eviction notice
+``evict_line``                 in    42     clk_llc  Line address of the evicted line
+``pf_valid``                   out   1      clk_llc  Prefetch request valid
+``pf_ready``                   in    1      clk_llc  Prefetch request taken
+``pf_line0``                   out   42     clk_llc  First line address of the request
+``pf_line1``                   out   42     clk_llc  Second line address of the request
+``pf_line1_valid``             out   1      clk_llc  ``pf_line1`` carries a request
+``cfg_in_valid``               in    1      clk_cfg  Configuration word valid
+``cfg_in_ready``               out   1      clk_cfg  Configuration word taken
+``cfg_in_data``                in    32     clk_cfg  Configuration word
+``cfg_out_valid``              out   1      clk_cfg  Response word valid
+``cfg_out_ready``              in    1      clk_cfg  Response word taken
+``cfg_out_data``               out   32     clk_cfg  Response word
+``scan_en``                    in    1               Scan shift enable, 0 in functional mode
+``scan_in``                    in    16              Scan chain inputs
+``scan_out``                   out   16              Scan chain outputs, 0 before stitching
+============================== ===== ====== ======== ==============================================
+
+The access and eviction ports have no ready. Each cycle with a valid is one
+observation. The prefetch port and both configuration ports follow the usual
+valid and ready rule: a word is transferred in a cycle in which valid and ready
+are both high, and a sender holds its valid and data until the transfer.
+
+3. Operation
+============
+
+3.1 Accumulation
+----------------
+
+The accumulation table holds up to 192 regions in training, each with a
+footprint of 64 bits, one bit a line, and the trigger of its generation (PC
+signature and offset of the access that opened it).
+
+An access whose region is in the table sets the line's bit in that region's
+footprint. An access whose region is not in the table opens a generation: an
+entry is allocated, its footprint is cleared and then holds the access's line,
+and the access is the trigger. A trigger makes a lookup request to the pattern
+table.
+
+A generation ends in one of three ways:
+
+- an eviction notice whose region is in the table,
+- retirement by the table itself, which keeps free entries for new regions,
+- replacement, when an allocation finds no free entry.
+
+A generation that ends by eviction or retirement is sent to training with its
+trigger and footprint. One whose footprint holds only its trigger line is not
+trained. A generation that ends by replacement is not trained, and is counted
+in ``TRAIN_DROPS``.
+
+Retirement keeps at least three free entries in each third of the table and
+takes the oldest entries first, by a second-chance order: an entry that was
+accessed since the retirement pointer last passed it is skipped once.
+
+3.2 Pattern table
+-----------------
+
+The pattern table has 512 sets of 16 ways. A way holds a valid bit, a PC
+signature, a trigger offset, a region hash, a 3-bit age and a footprint. The set
+of a trigger is
+
+.. code-block:: text
+
+   index[8:0]  = pc[8:0] ^ {2'b00, pc[15:9]} ^ {offset[5:0], 3'b000}
+   bank        = index[0]
+   row         = index[8:1]
+
+The region hash is the exclusive OR of the six 6-bit fields of the region
+number, ``region[5:0] ^ region[11:6] ^ ... ^ region[35:30]``.
+
+A lookup reads the 16 ways of its set. A way is a full-tag hit when it is valid
+and its PC signature, offset and region hash equal the trigger's. It is a
+PC-and-offset hit when it is valid and its PC signature and offset are equal.
+
+- If any way is a full-tag hit, the lowest-numbered such way supplies the
+  predicted footprint.
+- Otherwise each line is predicted when at least ``THRESHOLD`` of the
+  PC-and-offset hits have its bit set. A threshold of 0 acts as 1.
+- Otherwise nothing is predicted.
+
+The trigger line's bit is then cleared. A prediction with no bit left is
+dropped silently. Every other prediction is counted in ``PREDICTIONS`` and goes
+to the burst queue.
+
+A training searches its set for a full-tag hit with the generation's trigger.
+On a hit, that way's footprint is replaced by the generation's footprint. On a
+miss, the victim is the lowest invalid way, else the lowest way of the largest
+age, and it takes the generation's tag and footprint. The written way's age
+becomes 0, and every other valid way of the set whose age is below 7 ages by
+one. No other way and no other set changes. Lookups do not change ages.
+
+3.3 Issue
+---------
+
+The burst queue holds 16 predicted footprints with their region numbers, in
+the order of the predictions. The issue engine takes the oldest and sends its
+lines in ascending offset order, two a transfer. ``pf_line0`` carries the lower
+offset. ``pf_line1_valid`` is low when only one line was left or the burst cap
+allows only one more. A footprint leaves the queue when its last line, or its
+last line under the burst cap, has been transferred. A prediction that finds
+the burst queue full is dropped and counted in ``BURST_DROPS``. The lookup
+pipeline never stalls.
+
+``pf_line0``, ``pf_line1`` and ``pf_line1_valid`` are held while ``pf_valid`` is
+high and ``pf_ready`` is low. ``pf_line1`` is not defined while
+``pf_line1_valid`` is low.
+
+3.4 Timing without contention
+-----------------------------
+
+The following table gives the cycle counts that the testbench measures. Cycle
+0 is the cycle in which the trigger access is valid at its port.
+
+============================= ======== ==================================================
+Figure                        Value    Condition
+============================= ======== ==================================================
+Trigger to first ``pf_valid`` 8        Pattern table idle, burst queue empty, ``pf_ready`` high
+Full footprint drain          32       63 predicted lines, ``pf_ready`` high
+Same-region access            1 cycle  An access in cycle 1 hits the entry allocated in cycle 0
+============================= ======== ==================================================
+
+The sustained rates are two accesses and one lookup a cycle, and two lines a
+cycle at the prefetch port.
+
+4. Meetings on one entry, set, row or queue
+===========================================
+
+Where two requests meet on one resource, the outcome is as follows. Where the
+table says that the order is free, the testbench accepts either outcome.
+
+================================================== ============================================================
+Meeting                                            Outcome
+================================================== ============================================================
+Both ports access one region that is in the table  Both lines are set in its footprint.
+Both ports access one new region in one cycle      One entry is allocated. ``acc0`` is the trigger and
+                                                   ``acc1``'s line is set in the new footprint. One lookup.
+Both ports open two different new regions          Two entries, two lookups. ``acc0``'s lookup is queued first.
+An access and an eviction of one region in the     The tables are searched as they stood before the cycle.
+same cycle, region in the table                    The access's line is set, then the generation ends with it.
+An access and an eviction of one region in the     The access opens a generation. The eviction finds nothing
+same cycle, region not in the table                and is ignored.
+An eviction of a region not in the table           Ignored and not counted.
+An access in the cycle after its region's          The access opens a new generation.
+eviction
+An access to an entry in the cycle before, or the  The access's line is part of the ending generation's
+same cycle as, its retirement                      footprint, or opens a new generation. The order is free.
+Hit update that finds its write queue full         The update is dropped and counted in ``UPDATE_DROPS``. The
+                                                   access is not counted in ``ACCESSES``.
+Trigger that finds the lookup queue full           The entry is allocated, the lookup is dropped and counted in
+                                                   ``LOOKUP_DROPS``.
+Lookups to one set in consecutive cycles           Each sees the set as left by all trainings whose write came
+                                                   before its read. A training that is between its read and
+                                                   its write is not seen. The order is free.
+Two trainings to one set                           Applied one after the other, in the order of their endings.
+Training and lookup to one set                     A lookup reads either the set before the training or after
+                                                   it, never a mixture. The order is free.
+Training that finds the training queue full        Dropped and counted in ``TRAIN_DROPS``.
+Prediction that finds the burst queue full         Dropped and counted in ``BURST_DROPS``.
+Two predictions for one region                     Both are issued. Lines can repeat.
+================================================== ============================================================
+
+A lookup or training that finds the pattern table still clearing after reset
+waits in its queue.
+
+5. Configuration packets
+========================
+
+A request is one header word, followed by one data word for a write. Every
+request gets exactly one response, one header word followed by one data word
+for a read. Requests are handled one at a time, in order. ``cfg_in_ready`` is
+low from the header of a request until its response header has been accepted.
+
+The header word has the following fields.
+
+======= ========== ==========================================================
+Bits    Field      Meaning
+======= ========== ==========================================================
+31      write      1 for a write, 0 for a read
+30      error      Response only: unknown register, or the ``clk_llc`` domain
+                   was in reset. 0 in a request.
+29:16   reserved   0 in a request, 0 in a response
+15:8    tag        Any value. The response carries the request's tag.
+7:0     address    Register address
+======= ========== ==========================================================
+
+A read response carries the register value as its data word, or 0 when the
+error bit is set. A write response is its header word alone. A write to a
+read-only register, an unknown address, or any request while the ``clk_llc``
+domain is in reset changes nothing and is answered with the error bit set.
+
+6. Registers
+============
+
+Registers sit in the ``clk_llc`` domain and are reset by ``rst_llc_n``. The
+following table lists them.
+
+======= ================= ==== ============ ==========================================================
+Address Name              Type Reset        Function
+======= ================= ==== ============ ==========================================================
+0x00    ``CTRL``          RW   0x00000001   Bit 0 ``enable``. Other bits read 0.
+0x01    ``THRESHOLD``     RW   0x00000002   Bits 4:0, votes needed to predict a line. Other bits read 0.
+0x02    ``BURST_CAP``     RW   0x00000000   Bits 6:0, lines issued at most from one footprint, 0 for no cap.
+0x03    ``STATUS``        RO   see text     Bit 0 is 1 while the pattern table is being cleared.
+0x10    ``ACCESSES``      RC   0            Accesses searched and updated (0 to 2 a cycle)
+0x11    ``UPDATE_DROPS``  RC   0            Hit updates dropped on a full write queue
+0x12    ``TRIGGERS``      RC   0            Generations opened
+0x13    ``LOOKUP_DROPS``  RC   0            Lookups dropped on a full lookup queue
+0x14    ``LOOKUPS``       RC   0            Lookups completed
+0x15    ``PREDICTIONS``   RC   0            Lookups that predicted at least one line
+0x16    ``BURST_DROPS``   RC   0            Predictions dropped on a full burst queue
+0x17    ``LINES``         RC   0            Lines transferred at the prefetch port
+0x18    ``GENERATIONS``   RC   0            Generations ended (eviction, retirement, replacement)
+0x19    ``TRAININGS``     RC   0            Trainings written to the pattern table
+0x1a    ``TRAIN_DROPS``   RC   0            Generations not trained: replaced, or training queue full
+0x1b    ``EVICTIONS``     RC   0            Eviction notices that ended a generation
+======= ================= ==== ============ ==========================================================
+
+RC counters are 32 bits, wrap, and are cleared by a write of any value. A
+counter counts events in the cycle of the event. A read returns the value at
+the ``clk_llc`` edge at which the register block performs it.
+
+With ``enable`` at 0, the access and eviction ports are ignored and no counter
+changes for them. Lookups, trainings and bursts already in progress complete.
+A write takes effect in the ``clk_llc`` cycle after the register block performs
+it, which is before its response leaves the endpoint. A new ``THRESHOLD`` applies to lookups that
+reach the vote after the write, and a new ``BURST_CAP`` to footprints whose first
+line is issued after the write. The footprint in issue at the time of the write
+may follow either value.
+
+7. Reset
+========
+
+Each domain has its own reset. Both reset inputs are asynchronous and are
+synchronized inside the block. The following table gives what each reset does
+and its minimum length.
+
+============= ===================== ====================================================================
+Reset         Minimum length        Effect
+============= ===================== ====================================================================
+``rst_llc_n`` 320 ``clk_llc`` cycles Clears the accumulation table, queues, burst queue, registers and
+                                    counters, and clears all 512 sets of the pattern table (256 cycles
+                                    from the first ``clk_llc`` edge at which the reset is seen).
+                                    ``pf_valid`` is low. Access and eviction ports are ignored.
+``rst_cfg_n`` 8 ``clk_cfg`` cycles  Clears the configuration endpoint. ``cfg_in_ready`` and
+                                    ``cfg_out_valid`` are low.
+============= ===================== ====================================================================
+
+The minimum lengths cover the two-stage synchronizers of both domains, the
+configuration handshake's round trip and the 256-cycle clearing of the pattern
+table. Both clocks must run during a reset. A shorter ``rst_llc_n`` still
+clears the pattern table fully before its first lookup, and lookups wait in
+the lookup queue until then.
+
+``rst_llc_n`` alone: a request in progress at the endpoint is answered with the
+error bit set, and so is every request received while the reset lasts and
+during 4 ``clk_cfg`` cycles after it. A write that the register block had
+already performed stands.
+
+``rst_cfg_n`` alone: a request in progress is lost and gets no response. A write
+that was in progress is performed completely or not at all. No other state of
+the ``clk_llc`` domain changes.
+
+After either reset, the first request is taken only once both sides of the
+handshake are idle, so that nothing from before the reset is taken as its
+answer.
+
+An access in the first ``clk_llc`` cycle after the synchronized reset ends is
+observed. The synchronizer adds two cycles, so the first access that is
+certain to be observed is the one in the third cycle after ``rst_llc_n``
+rises.

@@ -1,0 +1,21 @@
+// ============================================================================
+// pfe_clock_gate.v
+// Integrated clock gate wrapper
+// ============================================================================
+
+module pfe_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  // Kit cell kept by synthesis, latch-based in simulation
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule

@@ -1,0 +1,967 @@
+..
+   ==========================================================================
+   plan.rst
+   Design plan of Parsnip-PFE with floorplan and clocking
+   ==========================================================================
+
+=======================
+Parsnip-PFE Design Plan
+=======================
+
+1. Design
+=========
+
+Parsnip-PFE is the footprint prefetch engine of one last-level cache slice. It
+observes the slice's two tag pipelines and its eviction notices, learns which
+lines of each 4 KB region are touched after the access that opened the region
+(the trigger), and replays that footprint as prefetch requests when the same PC
+signature and offset open a region again. What is seen at the ports and
+registers, including the outcome wherever requests meet on one resource, is
+specified in the Parsnip-PFE Interface. This plan specifies the implementation
+behind it.
+
+The block is one flat level in ASAP7. It runs at 1.12 GHz (a period of 893 ps)
+at the SS corner (0.63 V, 100 C) and holds about 80,000 cells and 38 SRAM
+macros. It is released twice, as A0 in the original outline and as B0 in an
+outline that gives up a strip of 4% of the width at the east edge.
+
+The following names are fixed. The constraints, layout scripts, sign-off
+configuration and testbench use them as written.
+
+================ ===================================================================
+Item             Name
+================ ===================================================================
+Level            ``pfe``, top module ``pfe``, one flat level
+Steppings        ``a0`` (original outline), ``b0`` (narrow outline)
+Clocks           ``clk_llc`` (1.12 GHz), ``clk_cfg`` (400 MHz, asynchronous to ``clk_llc``)
+Resets           ``rst_llc_n``, ``rst_cfg_n`` (active low, asynchronous inputs)
+Modes            ``func``, ``shift`` (both clocks at 100 MHz, ``scan_en`` high)
+Supplies         ``VDD``, ``VSS``
+Sizing parameter ``ENTRIES``, accumulation-table entries, 192 (64 to 224)
+================ ===================================================================
+
+Two kinds of figure appear in this plan. Planning figures are derived here from
+the macro sizes, the cell planning figure of 13,500 um2 and the ASAP7 Liberty
+tables. They cover cell areas, flop counts, region widths, densities, gate and
+wire delays and IR drops, and the first synthesis and placement replace them.
+The macros have a typical-corner Liberty view only, so every timing or power
+figure that rests on them is an estimate, and sign-off derates them by 10%.
+
+2. Addressing
+=============
+
+Addresses are 48-bit physical addresses, and the ports carry line addresses of
+42 bits (address bits 47 to 6). The region number is the upper 36 bits of the
+line address and the line offset the lower 6 bits, so a region holds 64 lines.
+The slice hash is not known to the block, so the accumulation table keeps the
+whole region number.
+
+The pattern table is indexed by a 9-bit set index hashed from the PC signature
+and the trigger offset, and each way is tagged with a 6-bit region hash folded
+from the region number. Both functions are given in the Interface, section 3.2.
+Index bit 0 selects the bank and bits 8 to 1 the row, so one row of a bank's
+macros holds one set.
+
+The fields and the places that hold them are listed below.
+
+============== ==== ======================================== ===============================================
+Field          Bits Origin                                   Held in
+============== ==== ======================================== ===============================================
+Line address   42   Port                                     Capture flops
+Region number  36   Line address bits 41 to 6                Accumulation tags, lookup queue, burst queue
+Line offset    6    Line address bits 5 to 0                 Bit position in every footprint
+PC signature   16   Port                                     Trigger macros, pattern-table tags
+Region hash    6    XOR of the six 6-bit fields of the       Trigger macros, pattern-table tags
+                    region number
+Set index      9    Hash of PC signature and offset          Bank (bit 0) and row (bits 8 to 1)
+Footprint      64   One bit a line                           Footprint macros of both tables, burst queue
+============== ==== ======================================== ===============================================
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The block is divided into the units below. Each module is in a file of its own
+name, and every macro, clock gate and synchronizer sits behind a wrapper.
+
+====================== ============================ ====================================================
+Unit                   Modules                      Contents
+====================== ============================ ====================================================
+Observation input      ``pfe_obs_input``            Capture flops for ``acc0_``, ``acc1_`` and
+                                                    ``evict_`` along the west pins
+Accumulation table     ``pfe_acc_table``,           192 region tags with valid and referenced bits in
+                       ``pfe_acc_search``,          flops, three search keys a cycle, hit detection,
+                       ``pfe_acc_alloc``,           allocation, free pool, second-chance retire engine
+                       ``pfe_acc_retire``           and the ending queue (16 entries)
+Accumulation memories  ``pfe_acc_memory``,          Three footprint macros, each with a 4-entry merging
+                       ``pfe_acc_write_queue``,     write queue, and three trigger macros
+                       ``pfe_mem_acc_footprint``,
+                       ``pfe_mem_acc_trigger``
+Lookup queue           ``pfe_lookup_queue``         8 triggers waiting for the pattern table, at the
+                                                    accumulation table's east side
+Pattern table          ``pfe_pattern_table``,       Two banks with their read and hold registers, one
+                       ``pfe_pt_bank``,             port arbiter and training slot a bank, the sweep,
+                       ``pfe_pt_bank_arbiter``,     the training queue (8 entries), the lookup pipeline
+                       ``pfe_pt_tag_ways``,         and the vote
+                       ``pfe_pt_footprint_ways``,
+                       ``pfe_pt_vote``,
+                       ``pfe_train_queue``,
+                       ``pfe_mem_pt_tag``,
+                       ``pfe_mem_pt_footprint``
+Burst queue            ``pfe_burst_queue``          16 predicted footprints with their region numbers,
+                                                    the issue engine and the output register
+Configuration endpoint ``pfe_cfg_endpoint``         Packet decode and response in ``clk_cfg``, request
+                                                    side of the handshake
+Register block         ``pfe_reg_block``            Registers and counters in ``clk_llc``, acknowledge
+                                                    side of the handshake
+Wrappers               ``pfe_clock_gate``,          Clock gate with test enable, two-stage synchronizer,
+                       ``pfe_sync``,                reset synchronizer
+                       ``pfe_reset_sync``
+====================== ============================ ====================================================
+
+3.2 Accumulation and lookup
+---------------------------
+
+An access that opens a region in cycle 0 reaches the prefetch port as shown
+below, with the pattern table idle and the burst queue empty. Each step
+completes at the end of its cycle.
+
+===== ========================================================================= ==================
+Cycle Step                                                                      Place
+===== ========================================================================= ==================
+0     Access valid at the west pins, captured at the end of the cycle           West edge
+1     Three keys (both accesses and the eviction) compared with all 192 tags.   West
+      Hit detection, allocation of the entry offered for this cycle, tag and
+      valid write. Footprint update or allocation row into the write queue,
+      trigger row to its macro. Lookup request into the lookup queue
+2     Write queues write their macros. Lookup queue head: bank grant, set       West to banks
+      index, macro address
+3     Macro read into the read registers, or the set already held there         Bank channels
+4     Full-tag and PC-and-offset compare in the tag channels. Hit vectors to    Bank channels
+      the footprint channels, per-way masking and per-line partial counts
+5     Partial counts summed in the centre, threshold compare, longest-match     Channels to centre
+      select, trigger bit cleared, prediction registered
+6     Burst queue write, or bypass to the issue engine when the queue is empty  Centre, north end
+7     First two lines into the output register                                  North edge
+8     ``pf_valid`` at the port                                                  North edge
+===== ========================================================================= ==================
+
+The allocator offers up to two free entries a cycle ahead, each in a different
+accumulation macro, so in cycle 1 only the write enables and the key selection
+wait for the search. An access to the same region in cycle 1 at the port is
+searched in cycle 2 and hits the entry written in cycle 1. The Interface gives 8
+cycles from trigger to the first ``pf_valid``, against a limit of 9, so one
+cycle is kept for a stage that timing closure may add. A stage added there
+changes the Interface figure as well.
+
+3.3 End of a generation
+-----------------------
+
+A generation ends when an eviction notice hits its entry, when the retire
+engine retires the entry, or when an allocation replaces it. An eviction or a
+retirement invalidates the entry and places it in the ending queue, in the order
+of the endings. The head of the queue is read in the first cycle in which its
+trigger macro's port is free of an allocation write. The trigger row and the
+footprint row are read together, and every write still queued for either row is
+merged into the data read. A footprint that holds only its trigger line is
+discarded. Every other ended generation goes to the training queue with its PC
+signature, offset, region hash and footprint, up to two a cycle. A replaced
+generation is not trained and is counted as the Interface states.
+
+3.4 Training
+------------
+
+Each bank has one training slot. The slot takes the training at the head of the
+training queue when that training is for its bank, so trainings leave the queue
+in the order of their endings. It carries the training through the steps below,
+where R is the cycle in which the slot reads its set.
+
+===== =========================================================================
+Cycle Step
+===== =========================================================================
+R     Bank granted to the training, set read. No read is needed when the read
+      registers already hold the set and no training has written it since
+R+1   Macro data loaded into the read registers
+R+2   Full-tag compare with the training's tag in the tag channels. The written
+      way is chosen (the full-tag hit, else the lowest invalid way, else the
+      lowest way of the largest age). The hold registers take the eight tag
+      rows with the new tag and ages already merged, the partner way's
+      footprint and the way number
+R+3   Bank granted again, tag rows and the written way's footprint row written
+      from the hold registers
+===== =========================================================================
+
+A training therefore uses its bank in two cycles, R and R+3, and lookups use it
+in between. The slot is freed by its write and can take the next training in the
+same cycle, so a bank starts at most one training every four cycles.
+
+3.5 Configuration access
+------------------------
+
+The configuration endpoint decodes a request in ``clk_cfg``, loads the write
+flag, address and data into its crossing registers and raises its request level
+one cycle later. The level reaches the register block through a two-stage
+synchronizer, and the register block performs the access at the next
+``clk_llc`` edge. It loads the read data and error flag into its own crossing
+registers and then raises its acknowledge level, which reaches the endpoint
+through a two-stage synchronizer. The endpoint sends the response and lowers
+its request, and the register block lowers its acknowledge once it sees the
+request low. The crossing registers have no reset and change only when a new
+transfer starts (section 8.5).
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The 38 macros are the ASAP7 platform's memories listed below. The project
+writes its own behavioural model of each, since the shipped models are wrong or
+missing.
+
+========================= ===================== ===== ============= ==================================================
+Use                       Macro                 Count Size (um)     Word
+========================= ===================== ===== ============= ==================================================
+Accumulation footprints   ``fakeregfile_64x64`` 3     8.36 x 28.00  64 line bits, masked write port, separate read port
+Accumulation triggers     ``fakeram7_64x28``    3     14.63 x 6.00  PC signature (16), trigger offset (6), region hash (6)
+Pattern-table tags        ``fakeram_256x64``    16    16.72 x 42.00 Two ways of 32 bits: valid, PC signature (16),
+                                                                    offset (6), region hash (6), age (3)
+Pattern-table footprints  ``fakeram_256x128``   16    16.72 x 84.00 Two ways of 64 line bits
+========================= ===================== ===== ============= ==================================================
+
+Their areas add up to 702 + 263 + 11,236 + 22,472 = 34,673 um2. All four have
+their pins on one vertical edge on M4 and block M1 to M4 over their whole area.
+
+4.2 Accumulation memories
+-------------------------
+
+Entry i of the accumulation table is held in macro i mod 3, row i div 3, in
+both the footprint and the trigger array, so entries allocated one after the
+other fall in different macros.
+
+A footprint macro takes one masked write a cycle and has a separate read port,
+which only retirement uses. A hit update writes its line's bit alone. An
+allocation writes the whole row, with the trigger line set and every other bit
+clear, so no bit of the previous generation survives and the macros need no
+clearing at power-up. Each footprint macro has a 4-entry write queue that
+merges writes to one row and writes one row a cycle. An allocation row goes
+ahead of the hit updates, and a hit update that finds the queue full is dropped
+and counted.
+
+A trigger macro is single-ported. It is written once for each allocation and
+read once for each ended generation. The allocation write always takes the port
+in its cycle, and a retire read waits for the next free cycle.
+
+4.3 Pattern-table organization
+------------------------------
+
+Each bank holds eight tag macros and eight footprint macros. Way w of a set lies
+in tag macro w div 2 and footprint macro w div 2 of its bank, in the lower half
+of the word for even w. A lookup reads all 16 macros of one bank, 8 x 64 +
+8 x 128 = 1,536 bits.
+
+Every macro has a read register beside its pins, loaded by every read of the
+bank, lookup or training. The bank remembers which row its read registers hold,
+and a training write to that row makes them stale. The hold registers keep a
+training's write data from its compare until its write, 8 x 64 tag bits, the
+64-bit footprint of the written way's partner and the way number, 580 bits a
+bank. The macros have no write mask, so a write always rewrites both ways of a
+word, and the partner way comes from the hold registers.
+
+4.4 Power-up clearing
+---------------------
+
+The tag macros come up with arbitrary contents. From the first ``clk_llc`` edge
+at which the synchronized reset is seen, a sweep writes zero to one row of every
+tag macro of both banks each cycle, and keeps going while the reset is held, so
+all 256 rows are clear 256 cycles later. ``STATUS`` bit 0 is high during the
+sweep, and lookups and trainings wait in their queues until it ends, even where
+the reset was released early. The footprint macros are not cleared. A way whose
+tag is invalid never votes, rewriting it as a partner changes nothing, and the
+masking in the channels turns its unknown bits into zeros in four-state
+simulation.
+
+5. Hazards
+==========
+
+Every meeting of requests on one entry, set, row or queue has its outcome in the
+Interface, section 4. This section gives the mechanism behind those outcomes and
+the hazards inside the block that the ports do not show.
+
+5.1 Footprint write ports
+-------------------------
+
+Two accesses a cycle need two footprint writes, and each macro takes one. The
+write queue absorbs cycles in which both land on one macro, and writes to one
+row merge into one slot. An allocation row must never be lost, since its loss
+would leave the previous generation's bits in the row and train them as the new
+region's footprint. The allocator therefore takes the two entries of a cycle
+from different macros, replacements included, so each macro receives at most
+one allocation row a cycle. That row goes ahead of every hit update and leaves
+the queue in the next cycle, so one slot is always free for it.
+
+5.2 Trigger ports and the free pool
+-----------------------------------
+
+Each accumulation macro keeps at least three free entries. A macro gives up at
+most one entry a cycle, because the two allocations of a cycle come from
+different macros. One free entry is offered a cycle ahead, and a retired entry
+returns to the pool about two cycles after the retire engine picks it, so three
+entries cover the offered entry and the two cycles of refill. Each macro
+has its own retirement pointer, which takes the oldest entries first in
+second-chance order. Up to two retirements start a cycle, in different macros.
+
+When allocations outrun retirements and a macro has no free entry, the
+allocation replaces the entry at that macro's retirement pointer. Among the
+macros, the allocator prefers one with a free entry over one that can only
+offer a replacement, then one that the retire engine is not about to read, then
+the one with the most free entries. The new trigger write is never delayed or
+dropped.
+
+5.3 Reads of rows being written
+-------------------------------
+
+A retire read of a trigger or footprint row merges every write queued for that
+row, so the trained tag and footprint are those of the ending generation. A read
+of the row that the write port writes at the same edge waits one cycle. An
+assertion in each memory wrapper flags a read and a write of one row in one
+cycle.
+
+5.4 Pattern-table banks
+-----------------------
+
+Each bank has one port. Lookups have priority, and a training uses the port in
+its read and write cycles when no lookup needs it. A lookup of the set held in
+the bank's read registers, with no training write to that set since, is served
+without a bank read, and so is a training read of that set. This leaves the
+port to trainings when one PC signature streams at one offset and every lookup
+and training falls on one set.
+
+A training that has waited 32 cycles in its slot takes the port from a lookup,
+but only while the lookup queue has at least two free entries, one for each of
+the training's two bank cycles. A forced training therefore delays lookups by at
+most two cycles, and only when the queue can hold them. Only one training to a
+set is in flight, and trainings to one set are applied in the order of their
+endings.
+
+5.5 Training writes
+-------------------
+
+A training reads its set in cycle R and writes it in cycle R+3. Lookups of other
+sets of the bank read in between and replace the read registers. The training's
+rows are therefore copied into the hold registers in cycle R+2, while the read
+registers still hold them, and the write takes its data from the hold registers
+only. Lookups cannot load the hold registers, and a bank has one training in
+flight, so one hold set serves it.
+
+5.6 Full queues
+---------------
+
+A trigger that finds the lookup queue full still allocates its entry, and its
+lookup is dropped and counted. A training that finds the training queue full is
+dropped and counted. A prediction that finds the burst queue full is dropped and
+counted in ``BURST_DROPS``, so the lookup pipeline never stalls and needs no
+back-pressure path. The output register holds its request while ``pf_valid`` is
+high and ``pf_ready`` low.
+
+5.7 Trigger line
+----------------
+
+Every trained footprint holds its trigger bit, and the access that opened the
+region has already requested that line. The vote clears the trigger offset's
+bit in cycle 5, before the burst queue, and a prediction left with no bit is
+dropped.
+
+6. Rates and budgets
+====================
+
+6.1 Rates
+---------
+
+The sustained rate is two accesses and one lookup a cycle. The following table
+gives the demand that this rate places on each shared resource and the capacity
+planned for it.
+
+===================== ============================================ ===================================== ===========================
+Resource              Demand                                       Capacity                              Outcome
+===================== ============================================ ===================================== ===========================
+Tag search            3 keys a cycle                               3 comparators an entry, 576 of        Matched by construction
+                                                                   36 bits
+Footprint write ports 2 writes a cycle, one an access              3 a cycle, one a macro                67% load
+Trigger macro ports   1 allocation write and 1 retire read a cycle 3 a cycle, one a macro                67% load
+Pattern-table banks   1 lookup read a cycle, 2 cycles a training   2 bank cycles a cycle                 1 cycle a cycle for training
+Training              About 1 ended generation a cycle             0.5 trainings a cycle                 About half trained
+Burst issue           About 1 line and 1 transfer a cycle          2 lines and 1 transfer a cycle        50% of lines, all transfers
+===================== ============================================ ===================================== ===========================
+
+The tag search is sized to the demand by construction. The footprint and
+trigger ports carry their sustained demand with one port in three to spare,
+and bursts of two new regions a cycle draw on the write queues and the free
+pool. In such a burst each cycle needs two allocation writes and up to two
+retire reads, four operations on three trigger ports. The allocation writes go
+first, so the pool falls by about one entry a cycle until retirements catch up
+or replacements begin.
+
+6.2 Training rate
+-----------------
+
+At one lookup a cycle the two banks give two bank cycles a cycle, and lookups
+take one of them, so one bank cycle a cycle is left for training. A training
+needs two, which gives 0.5 trainings a cycle. The training slots agree with
+this, since each bank starts at most one training every four cycles, 0.25 a
+bank. With the table full, each new region ends one generation, so at one
+trigger a cycle about one generation ends a cycle. About half of the ended
+generations are then trained. The 8-entry training queue absorbs short bursts,
+and the rest are dropped and counted in ``TRAIN_DROPS``. The sustained workload
+prints the share that trained.
+
+Two patterns sit at the edges of this figure. When one PC signature streams at
+one offset, every lookup and training falls on one set. The lookups are served
+from the read registers, except the first after each training write, whose read
+also serves the next training. The bank is then free for the trainings, and the
+slot trains that set once every four cycles, its own limit. When every lookup
+falls on one bank but on different sets, lookups take that bank's every cycle.
+Its trainings then run only when forced, while the lookup queue has two free
+entries. Once the queue holds more, lookups keep the bank and the surplus
+trainings are dropped.
+
+6.3 Burst issue and drain
+-------------------------
+
+At two accesses and one trigger a cycle a generation receives two accesses on
+average, its trigger and one more, so a trained footprint holds about two
+lines and a prediction about one once the trigger line is cleared. The port
+therefore carries about one line a cycle against its two. The issue engine sends
+lines of one footprint at a time, so every prediction takes at least one
+transfer, and at one prediction a cycle the transfers are fully used. Longer
+footprints and cycles with ``pf_ready`` low are absorbed by the 16-entry burst
+queue, beyond which predictions are dropped (section 5.6). A full footprint of
+63 predicted lines drains in ceil(63 / 2) = 32 transfers, 32 cycles with
+``pf_ready`` high.
+
+6.4 Port budgets
+----------------
+
+The port budgets are the specification's and count from the mean clock arrival
+at the registers. The following table gives what each leaves inside the block at
+the SS corner, after 27 ps of uncertainty, a 35 ps setup time and a 110 ps
+clock-to-output.
+
+================================ ============ =============================== ================================================
+Ports                            Budget       Left inside the block           Use
+================================ ============ =============================== ================================================
+``acc0_``, ``acc1_``, ``evict_`` 360 ps in    893 - 360 - 27 - 35 = 471 ps    Pin to capture flop, flops along the west pins
+``pf_ready``                     400 ps in    893 - 400 - 27 - 35 = 431 ps    Select of the output register's next state
+``pf_valid``, ``pf_line*``       400 ps out   893 - 400 - 27 - 110 = 356 ps   Output flop to pin, flops below the pins
+``cfg_``                         1.25 ns      2500 - 1250 - 27 - 35 = 1188 ps Pin to endpoint flop and back
+                                 each way
+================================ ============ =============================== ================================================
+
+6.5 Cycle-1 timing
+------------------
+
+The search in cycle 1 is planned as the block's longest path, since an access in
+the next cycle must see the entry that it allocates and no stage can be added.
+The keys fan out from the capture flops to 192 entries, each entry compares 36
+bits, the hit of each key is an OR of 192 compares, and the miss then enables
+the write of the entry offered a cycle ahead. The budget below is a planning
+figure from the SS Liberty tables at loads of 3 to 6 fF, with scan flops at both
+ends.
+
+================================================================ ===========
+Step                                                             Delay (ps)
+================================================================ ===========
+Capture flop clock to output                                     110
+Key fan-out to 192 entries, three buffer levels, about 150 um    150
+36-bit compare, XNOR and a three-level AND tree                  105
+Hit, 192-input OR in four levels and wire across the array       140
+Write enable, miss broadcast, AND-OR at the entry, local buffer  185
+Tag flop setup                                                   35
+Data path                                                        725
+Setup uncertainty                                                27
+On-chip variation, 5% of the data path                           36
+Clock skew within the west region                                20
+Total against a period of 893                                    808
+Slack                                                            85
+================================================================ ===========
+
+Before the RTL is frozen, the placed slack of this path at SS, with scan flops,
+clock gates, 5% on-chip variation and 27 ps of uncertainty, must be no worse
+than -45 ps (5% of the period), so that repair can close it.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+Utilization is the area of the standard cells, taps included and fill and decap
+excluded, over the core area that macros and hard placement blockages leave
+free. Under this reading, removing 4% of the width takes the block from 58% to
+about 64%. The outline is a rectangle of about 2:1, long side east-west, and is
+fixed from the first synthesis. The figures below derive it from the planning
+figures.
+
+The core is at least 170 um high, so that two footprint macros (168 um) stack in
+one column. Its height is a multiple of 2.16 um, the least common multiple of
+the row height (0.27 um) and the M4 track pitch (0.048 um) that keeps macro pins
+on tracks, which gives 170.64 um. Each bank column then leaves a gap of 2.64 um
+at its foot, which is a hard blockage, 12 x 16.72 x 2.64 = 530 um2 in all. Every
+row piece ends in a tap at both sides, which adds about 11,400 taps of 0.029
+um2, 330 um2. The core area is then
+
+.. code-block:: text
+
+   free area  = (13,500 + 330) / 0.58              = 23,845 um2
+   core area  = 23,845 + 34,673 (macros) + 530     = 59,048 um2
+   core width = 59,048 / 170.64                    = 346.0 um
+
+so the A0 core is 346.0 x 170.64 um, an aspect ratio of 2.03. The die adds a
+margin of 2.16 um on each side.
+
+7.2 Regions
+-----------
+
+The data flows from west to east and then north. From west to east the A0 core
+holds the regions below, which add up to its width. The two banks are fixed by
+their macros and channels (6 x 16.72 + 3 x 6 = 118.32 um each). The remaining
+109.4 um is shared between the west and centre regions so that both have the
+same density, from a planning split of the cell area by unit (west 8,400 um2,
+bank channels 3,200 um2, centre 1,900 um2, with their taps).
+
+====== ============ ============== ===================================================================
+Region Width (um)   x (um)         Contents
+====== ============ ============== ===================================================================
+West   90.1         0 to 90.1      Capture flops along the west pins, the accumulation table, the
+                                   lookup queue at its east side, and the six accumulation macros in a
+                                   column against the east side of the region
+Bank 0 118.32       90.1 to 208.4  Six macro columns in three pairs, each pair facing a 6 um channel
+Centre 19.3         208.4 to 227.7 Burst queue and output register at the north end, training queue,
+                                   bank arbiters, sweep and vote in the middle, register block and
+                                   configuration endpoint at the south end
+Bank 1 118.32       227.7 to 346.0 As bank 0, mirrored
+====== ============ ============== ===================================================================
+
+The west and centre regions then sit at 58.8%, and the channels at 3,420 um2
+over 6 x 6 x 170.64 = 6,143 um2, 55.7%.
+
+7.3 Macro columns
+-----------------
+
+Each bank column holds four tag macros or two footprint macros, 168 um either
+way, and sits flush with the core's north edge. The columns of bank 0 are listed
+below from west to east, and bank 1 holds the same columns in mirror order.
+
+====== =================== =========== =========== ======================================
+Column Macros              Ways        Orientation Pins face
+====== =================== =========== =========== ======================================
+1      Tag 0 to 3          0 to 7      MY          Channel A, to the east
+2      Footprint 0 and 1   0 to 3      R0          Channel A, to the west
+3      Footprint 2 and 3   4 to 7      MY          Channel B, to the east
+4      Footprint 4 and 5   8 to 11     R0          Channel B, to the west
+5      Footprint 6 and 7   12 to 15    MY          Channel C, to the east
+6      Tag 4 to 7          8 to 15     R0          Channel C, to the west
+====== =================== =========== =========== ======================================
+
+Each pair is a tag column and a footprint column or two footprint columns, so
+the two tag columns of a bank stand at its two ends and never side by side
+(section 10.2). The pairs abut back to back, and each channel holds the read and
+hold registers of the macros that face it, the hold buffers on their inputs, and
+either the tag compare (channels A and C) or the per-way masking and per-line
+counts of the footprint macros. Macros keep R0 or MY, so their M4 pins stay on a
+vertical edge.
+
+The six accumulation macros stand in one column at the east side of the west
+region, with their east edges in line against bank 0's first column and their
+pins facing west to the table logic. Each footprint macro sits next to the
+trigger macro of the same index. The column is 14.63 um wide and about 102 um
+high, flush with the north edge, and the west region's rows continue beneath it
+and beside the narrower footprint macros.
+
+7.4 Rows and taps
+-----------------
+
+Rows are cut around every macro with a halo of 0.54 um across and one row along,
+and under each hard blockage. A channel's rows are about 5 um long, shorter than
+the 14 um below which the stock tap insertion leaves a row bare, and every cell
+must lie within 30 um of a tap along both wells. The floorplan therefore ends
+every row piece in a tap at both sides, channels included, and blocks any piece
+that still has none.
+
+7.5 Pins
+--------
+
+The pins lie on three edges. The east edge has none, since it abuts the snoop
+filter.
+
+===== ======== ========================================================================================
+Edge  Layers   Pins
+===== ======== ========================================================================================
+West  M4, M6   ``acc0_``, ``acc1_`` and ``evict_`` (161 pins), spread over the whole edge from north to
+               south in that order, so that the capture flops line up along it
+North M5, M7   ``pf_`` (87 pins), centred over the centre region above the output register
+South M5, M7   ``clk_cfg``, ``rst_cfg_n``, ``cfg_`` (68 pins), ``rst_llc_n`` and ``scan_en`` centred under
+               the centre region, ``clk_llc`` near the middle of the width, and each ``scan_in`` and
+               ``scan_out`` pair under the strip of its chain
+===== ======== ========================================================================================
+
+Pins alternate between the two layers of their edge, stay clear of the supply
+straps of their layer and keep 10 um from the corners. West pins are spread
+evenly along the edge, and north and south pins stand on a step of 0.384 um. No
+north or south pin lies in the east strip of 4% of the die width, so that B0 can
+keep every pin where A0 has it.
+
+7.6 Routing over the banks
+--------------------------
+
+Over a macro only M6 runs east-west, since the macros block M1 to M4, M5 and M7
+run north-south, and M8 carries power. A column of 168 um has 168 / 0.064 =
+2,625 M6 tracks. The M6 straps, a VDD and VSS pair every 10.8 um, take about
+11 tracks a pair, 170 in all, which leaves 2,455. With the router's 25%
+reserve, about 1,840 tracks can be used.
+
+The east-west nets of bank 0 are counted below from the units of section 3,
+with the columns that each group crosses. Lookup results cross as per-line
+partial counts summed in the channels (3 bits a line for a pair of footprint
+macros, 4 bits for four), and never as raw read data.
+
+=============================================================== ===== =============
+Nets                                                            Bits  Columns
+=============================================================== ===== =============
+Lookup queue head and pop, west to centre                       60    1 to 6
+Training pushes, west to centre                                 186   1 to 6
+Counter events and enable, west to register block               15    1 to 6
+Bank control, lookup and training keys, training footprint      134   2 to 6
+Partial counts of footprints 0 and 1, from channel A            192   2 to 6
+Partial counts of footprints 2 and 3, from channel B            192   4 to 6
+Partial counts of footprints 4 and 5, to join those of 6 and 7  192   4 and 5
+Partial counts of footprints 4 to 7, from channel C             256   6
+Full-tag footprint and its flag                                 65    2 to 6
+Training way choice, written way and partner footprint          120   2 to 5
+=============================================================== ===== =============
+
+The totals over each crossing are then as follows.
+
+================ ======== ============ ============ ========
+Crossing         Column 1 Columns 2, 3 Columns 4, 5 Column 6
+================ ======== ============ ============ ========
+Nets             261      772          1,156        1,100
+Share of tracks  14%      42%          63%          60%
+================ ======== ============ ============ ========
+
+The widest crossing uses 63% of the 1,840 usable tracks. Bank 1 carries no
+west-to-centre traffic and peaks at about 900 nets. Had the 1,536 read bits of
+a bank been sent to the centre, the crossing would have needed about 1,900
+tracks. Should the first global route still overflow over the columns,
+the partial counts can be added in bank order from channel to channel, so that
+no more than 385 count bits cross any column. The channels also carry
+north-south wiring between the macros of a column, against about 380 tracks
+across a 6 um channel on M3, M5 and M7, which the first global route checks.
+
+7.7 B0 outline
+--------------
+
+B0 removes a strip of 4% of the width at the east edge, 0.04 x 346.0 = 13.8 um,
+which gives a core of 332.2 x 170.64 um. The free area becomes
+332.2 x 170.64 - 34,673 - 530 = 21,484 um2, and the same 13,830 um2 of cells and
+taps fill 64.4% of it. The A0 macros may occupy the strip, and in B0 every
+region narrows to the same density, as shown below.
+
+====== ========== ========== ===================================================
+Region A0 (um)    B0 (um)    Change
+====== ========== ========== ===================================================
+West   90.1       82.8       Accumulation column moves west by 7.3 um
+Bank 0 118.32     115.89     Channels from 6.0 to 5.19 um
+Centre 19.3       17.6
+Bank 1 118.32     115.89     Channels from 6.0 to 5.19 um
+Total  346.0      332.2
+====== ========== ========== ===================================================
+
+North, south and west pins keep their positions, layers and order, so some
+``pf_`` pins stand over bank 1's first column in B0, which M5 and M7 cross
+freely. B0 starts from A0's scan-stitched netlist, which is proved equivalent to
+A0's. Floorplan, placement, clock tree and routing are redone, and B0 signs off
+against A0's limits, utilization aside.
+
+8. Clocks
+=========
+
+8.1 ``clk_llc`` tree
+--------------------
+
+``clk_llc`` enters at the south edge at bank 0's channel C, about 189 um from
+the core's west edge in A0 and near the middle of the width, because the longest
+branch sets the insertion delay. The root buffer stands in that channel, and a
+trunk on M7 and M6 with double width and spacing reaches a tap point in each
+region at about mid-height. The clock gates high in the tree stand at those tap
+points. The macro clock pins are left off the tree while it is built and then
+hang on the register tree of their channel, so that a macro and its read
+registers are clocked together.
+
+The insertion delay is at most 380 ps to every flop and macro clock pin at
+every corner, to line up with the tag pipelines, and the project's own script
+measures it. The planning budget at SS to the farthest sink is as follows.
+
+============================================================ ==========
+Segment                                                      Delay (ps)
+============================================================ ==========
+Pin to root buffer                                           15
+Trunk to the farthest tap point, about 230 um at 0.5 ps/um   115
+Clock gate high in the tree                                  55
+Leaf clock gate added by synthesis                           50
+Two levels of leaf buffers and local wire                    85
+Total, against 380                                           320
+============================================================ ==========
+
+8.2 Clock gates
+---------------
+
+Every flop is behind a clock gate, and the gates keep idle standard-cell power
+within 15% of the sustained-workload figure. Gates high in the tree serve the
+units below, and synthesis adds leaf gates under them from the registers'
+load enables. Every enable is ORed with its domain's synchronized reset, so
+every flop is clocked while its reset is held. No gate is enabled only by flops
+that it clocks itself.
+
+====================== ====================================================================
+Gate                   Enable
+====================== ====================================================================
+Capture flops (leaf)   Raw port valids ORed with the captured valids. This gate hangs on the
+                       west tap point directly, not under the west region's gate
+West region            Captured valids and the busy flags of the accumulation table, its
+                       write queues, the ending queue, the retire engine and the lookup queue
+Bank 0, bank 1         Sweep active, a lookup at the queue head for the bank, the bank's
+                       training slot busy, and the bank's pipeline valids
+Centre                 Sweep, lookup and training queues not empty, training slots busy,
+                       lookup pipeline valids, prediction valid, burst queue not empty
+Register block         Counter events of the cycle and the handshake in progress
+Synchronizers          Enabled in every functional state, since nothing in their own
+                       domain can predict the next edge from the other
+====================== ====================================================================
+
+8.3 Timing of the gate enables
+------------------------------
+
+An integrated clock gate samples its enable before the rising edge at its own
+clock pin, and a gate high in the tree sees that edge early. Two cases bound the
+enables, as shown below with the ICG's setup of 60 ps at SS.
+
+========== ================================================ ==================================================
+Case       Enable arrives                                   Required, slack
+========== ================================================ ==================================================
+Leaf gate  360 ps input delay + 50 ps of route and OR       893 - 85 (gate ahead of its flops) - 60 - 27 - 15
+           = 410 ps                                         = 706 ps, slack 296 ps
+High gate  380 ps (full insertion at the launching flop)    893 + 30 (gate latency) - 60 - 27 - 20
+           + 110 + 50 decode + 100 route (200 um) = 640 ps  = 816 ps, slack 176 ps
+========== ================================================ ==================================================
+
+The first row is the capture flops' leaf gate, enabled from the raw port valids
+and timed against the mean clock arrival that the port budget counts from. The
+second is a gate high in the tree next to the root, with a latency of 30 ps,
+enabled from captured valids, and it is the binding case. An enable decoded from
+port valids leaves its flops at the full insertion delay and must reach a gate
+whose edge comes almost at once, so it loses the difference between the two
+latencies. The high gates therefore stand at their regions' tap points rather
+than at the root, and their enables are decoded from flops in at most two
+levels of logic.
+
+8.4 ``clk_cfg`` tree
+--------------------
+
+``clk_cfg`` enters at the south edge beside the configuration pins and drives a
+small tree of its own for the endpoint and the ``clk_cfg`` side of the
+crossings, a few hundred flops. Its insertion delay is planned at about 100 ps
+and has no external target. The endpoint's gate is enabled by the reset,
+``cfg_in_valid`` and the endpoint's busy state, and its synchronizers sit behind
+an always-enabled gate. The configuration ports' 1.25 ns each way leave more
+than 1 ns inside the block.
+
+8.5 Crossings
+-------------
+
+The configuration handshake is the only data crossing between the clocks. Its
+request and acknowledge are levels, each entering a two-stage synchronizer in
+the receiving domain, and ``llc_in_reset`` reaches the endpoint the same way.
+The crossing registers (write flag, address and data of the request, read data
+and error flag of the response) are loaded at least one cycle before the level
+that announces them and hold until the other side has answered. They have no
+reset, so a reset of either domain cannot change a value while the other domain
+samples it.
+
+Every crossing path is bounded by a maximum delay of one ``clk_llc`` period
+(0.89 ns) without clock latency, within the specification's limit of 2.5 ns.
+The receiving side samples data no earlier than two of its own edges after the
+level changes, which is at least 1.79 ns after the data was launched, so the
+bound leaves a margin of 0.9 ns. There is no hold relation between the clocks.
+
+9. Resets
+=========
+
+9.1 Synchronization
+-------------------
+
+Each domain has its own reset, synchronized in that domain by a two-stage reset
+synchronizer whose flops are scanned like the rest. Assertion and release are
+both synchronous. Control flops have a synchronous reset (ASAP7's scan flops
+have no reset of their own). Synchronizer stages, crossing registers and wide
+data registers qualified by a valid flop have none. No port accepts a transfer
+while the logic behind it is in reset, and both clocks must run during a reset.
+
+9.2 Minimum lengths
+-------------------
+
+The Interface, section 7, gives a minimum length for each reset. The length of
+``rst_llc_n`` is derived as follows, in ``clk_llc`` cycles.
+
+====== =======================================================================
+Cycles Step
+====== =======================================================================
+3      Assertion through the synchronizer, the asynchronous edge included
+256    Sweep of the 256 tag rows from the first edge at which it is seen
+259    Sum
+15     Handshake round trip, in parallel with the sweep: ``llc_in_reset``
+       through the ``clk_cfg`` synchronizer (7.5 ns), the endpoint's answer
+       and request low (2.5 ns), the request low through the ``clk_llc``
+       synchronizer (2.7 ns), 12.7 ns in all
+320    Specified minimum (286 ns), leaving a margin of 61 cycles
+====== =======================================================================
+
+The length of ``rst_cfg_n`` covers the handshake's round trip alone, as follows,
+in ``clk_cfg`` cycles.
+
+====== =======================================================================
+Cycles Step
+====== =======================================================================
+3      Assertion through the synchronizer, request cleared
+2      Request low through the ``clk_llc`` synchronizer and the acknowledge
+       cleared, 3.6 ns
+3      Acknowledge low through the ``clk_cfg`` synchronizer
+8      Specified minimum (20 ns)
+====== =======================================================================
+
+A shorter ``rst_llc_n`` still clears every row before its first use, because
+lookups and trainings wait for the sweep (section 4.4).
+
+9.3 One domain alone
+--------------------
+
+The effects seen at the ports are given in the Interface, section 7. Inside the
+block, the register block's ``llc_in_reset`` makes the endpoint answer with the
+error bit while the ``clk_llc`` domain is in reset. After its own reset, each
+side of the handshake waits until it sees the other side's level idle before it
+starts a transfer, so a request or acknowledge from before the reset is never
+taken as an answer. The crossing registers keep their values through a reset of
+either side, so a write in progress is performed with the data that its packet
+carried or not at all, and a read answered as good carries the value read.
+
+10. Power grid and IR drop
+==========================
+
+10.1 Grid
+---------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid is built from the
+layers below.
+
+===== ============= ========== ========================= ===========================================
+Layer Direction     Width (um) Pitch of a VDD-VSS pair   Role
+===== ============= ========== ========================= ===========================================
+M1    East-west     0.018      Row pitch                 Rails along the rows
+M2    East-west     0.018      Row pitch                 Rails along the rows
+M5    North-south   0.120      5.4 um                    Feeds the rails and, over macros, their M4
+                                                         supply straps
+M6    East-west     0.288      10.8 um                   Spread to leave the crossing tracks
+M7    North-south   0.544      10.8 um                   Joins M6 to M8
+M8    East-west     1.600      8.64 um                   Mesh
+M9    North-south   1.600      8.64 um                   Mesh and block supply pins under the bumps
+===== ============= ========== ========================= ===========================================
+
+The block is fed at the chip's bumps, 50 um apart for each rail. Each bump is
+taken as points on the M9 straps of its net under its 16 um pad. A window of 16
+um meets every strap whose start lies within 16 + 1.6 = 17.6 um, which holds at
+least two straps at a pitch of 8.64 um, so every bump feeds at least two straps.
+The block is one level, so the whole of the 3% limit on each rail is its own,
+21 mV at the typical corner's 0.70 V.
+
+10.2 Power density
+------------------
+
+The macros draw 2 mW for each pattern-table macro and 1 mW for each accumulation
+macro, 32 x 2 + 6 x 1 = 70 mW. The density that this gives over several areas
+is listed below, before the cells' own power. The drop is planned in proportion
+to the local density, scaled from readings of a grid of the same construction
+on this kit at 1.6 W/mm2 (2.7% with one source point a bump, 1.3% with points
+across the pad). The scaled figures are estimates until the first routed
+database is analysed.
+
+============================================== ========== ========== ================= ===================
+Area                                           Power (mW) Area (um2) Density (W/mm2)   Drop, points across
+                                                                                       pad (one point)
+============================================== ========== ========== ================= ===================
+Whole core                                     70         59,048     1.19              1.0% (2.0%)
+Tag column alone                               8          2,809      2.85
+Footprint column alone                         4          2,809      1.42
+Tag and footprint pair with channel            12         6,730      1.78              1.4% (3.0%)
+Two tag columns with channel (not used)        16         6,730      2.38              1.9% (4.0%)
+============================================== ========== ========== ================= ===================
+
+A tag column draws twice the density of a footprint column, so two tag columns
+side by side would raise the local density by a third over a tag and footprint
+pair, and the drop with it. With points across the pad, the densest pair used
+leaves 1.6 points of the limit for the cells above it, enough for another
+1.9 W/mm2 of local cell power. With one point a bump the pair alone would reach
+the limit, so the feed points across each pad are part of the plan.
+
+11. Test
+========
+
+Every flop is a scan flop behind a clock gate whose test enable is ``scan_en``.
+The flow swaps flops for scan flops after the floorplan and stitches 16 chains
+by location after global placement, chain i in the i-th of 16 equal strips from
+the west. The chains are balanced to within one flop. The register count of
+sections 3 and 4 gives about 17,400 flops (a planning figure), about 1,090 to a
+chain, and a load at 100 MHz takes about 10.9 us. ASAP7's scan flop has only an
+inverted output, so the chains invert and the shift simulation allows for it.
+
+Each chain stays within one clock domain or crosses once through a lockup latch
+(``DLLx1``), clocked by the launching domain's clock, which holds the data for
+half a cycle against the two trees' different insertion delays. The ``clk_cfg``
+flops join one chain behind such a latch. No chain ends on the first stage of a
+synchronizer, so every ``scan_out`` is driven by an ordinary flop.
+
+``scan_en`` drives about 17,700 loads, the scan flops and the clock gates'
+test enables, through a buffer tree of four levels with a fanout of at most 24.
+In shift mode it has 5 ns of its 10 ns period, and in functional mode it is held
+at 0. The scan ports are declared in the RTL, with ``scan_out`` tied low, and
+equivalence holds ``scan_en`` at 0 and leaves ``scan_out`` unchecked, since the
+chains exist only after stitching.
+
+12. Sizing parameter
+====================
+
+``ENTRIES`` sets the accumulation table's size, 64 to 224 in steps of 32, with
+192 planned. Each accumulation array then has M = ceil(ENTRIES / 64) macros, and
+entry i lies in macro i mod M, row i div M. The table below gives the
+consequences.
+
+======= ================ ====================== =========== ===================================
+Entries Macros per array Accumulation macros    All macros  Footprint and trigger ports a cycle
+======= ================ ====================== =========== ===================================
+64      1                2                      34          1 each, against 2 needed
+96      2                4                      36          2 each, none to spare
+128     2                4                      36          2 each, none to spare
+160     3                6                      38          3 each
+192     3                6                      38          3 each
+224     4                8                      40          4 each
+======= ================ ====================== =========== ===================================
+
+The tag flops, comparators and allocation vectors scale with the entry count,
+and at 64 entries about 40% of the cells go. The rates of section 6 hold from
+160 entries up. At 96 and 128 entries the sustained traffic uses every port with
+nothing to spare, and at 64 entries one footprint port must take two writes a
+cycle, so two accesses a cycle are not sustained there. At 64 entries the two
+allocations of a cycle also share one macro, for which this plan gives no rule
+yet. The free-pool rule of three entries in each macro holds at every size. The
+outline is fixed at the size of the first synthesis.

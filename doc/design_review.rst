@@ -1,0 +1,139 @@
+..
+   ==========================================================================
+   design_review.rst
+   Design review of the plan and its findings
+   ==========================================================================
+
+=========================
+Parsnip-PFE Design Review
+=========================
+
+1. Review
+=========
+
+The plan was reviewed before design work began, against the requirements
+alone, with the aim of breaking it. The review worked concrete cases through
+the plan step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. It recomputed the plan's budgets and reports only faults that it could
+show with a failing case. The plan was then fixed. Findings R1 to R10 come from
+the first review and C1 to C5 from a second review of the fixed plan.
+
+2. Findings
+===========
+
+Each finding is listed below with its failing case, its severity, the fix now
+in the plan and the test or run that covers it. Section numbers are those of
+the Parsnip-PFE Design Plan unless the Interface is named.
+
+==== =========== ============================================ ============================================ ============================================
+Id   Severity    Failing case                                 Fix                                          Covered by
+==== =========== ============================================ ============================================ ============================================
+R1   high        The gates over the capture and synchronizer  Capture flops on leaf gates enabled by the   Run with an access after reset and 20 idle
+                 flops were enabled by those flops' own       raw port valids ORed with the captured       cycles, and a configuration write to an idle
+                 outputs. After reset and a few idle cycles   valids. Every enable ORed with its domain's  block, with the clock gate modelled as latch
+                 the west gate closed, the next access got no synchronized reset, and synchronizer gates   and AND. Four-state simulation with no
+                 edge to capture it, and a configuration      enabled in every functional state (section   traffic during reset, checking that no
+                 request to an idle register block was lost   8.2).                                        control output is unknown.
+                 the same way.
+
+R2   high        At two accesses and one lookup a cycle with  The budget counts training, 0.5 a cycle at   Sustained workload, printing the share of
+                 the table full, about one generation ends a  the peak lookup rate. Lookups keep priority, ended generations that trained. Directed run
+                 cycle, and lookups and trainings need three  a training that has waited 32 cycles takes   with one PC signature and offset for every
+                 bank cycles a cycle against two. With one PC its bank, and dropped trainings are counted  region, showing that set trained.
+                 signature and offset opening every region,   (sections 5.4 and 6.2).
+                 training never ran.
+
+R3   high        Two banks of six 16.72 um columns and three  Regions derived to add up to the core width, Floorplan report of each region's width and,
+                 8 um channels took 248.6 um, and with the    hard blockages left out of the free area,    after global placement, its density. CI
+                 west, centre and a reserved strip the        and the A0 macros allowed into the east      floorplan check of utilization, keep-outs
+                 regions came to about 358 um against a core  strip. The outline is fixed from the first   and pin sides for A0 and B0.
+                 of 330 um. Hard blockages were counted as    synthesis (sections 7.1, 7.2 and 7.7).
+                 free area.
+
+R4   high        Over a column only M6 runs east-west, 2,625  Tag compare in the tag channels, per-way     Global route of the first placed floorplan,
+                 tracks over 168 um and about 1,700 after     masking and per-line counts in the footprint reading the M6 overflow over the bank
+                 straps and the router's reserve, while the   channels, so that only partial counts cross, columns, and a count of the nets that span
+                 1,536 read bits of a bank, the queues and    at most about 1,160 nets. M6 straps spread   each column.
+                 the training way needed about 1,900.         to 10.8 um (section 7.6).
+
+R5   high        The macros draw 70 mW, 1.2 W/mm2 over the    Each bump taken as points on the M9 straps   Sign-off layout run on the first routed
+                 core before the cells, and a pair of tag     under its 16 um pad, and the two tag columns database with the bump points as supply
+                 columns about 2.3 W/mm2. With one feed point of a bank placed at its two ends, never side sources, reading ``ir_drop_pct`` for each
+                 for each bump, 50 um apart, the drop there   by side (section 10).                        rail.
+                 was estimated at about 3.8%.
+
+R6   medium      With entry i in macro i div 64, allocation   Entry i in macro i mod 3, the allocator      Directed runs with two new regions a cycle
+                 filled macro 0 first, so the allocation      passes over the macro about to be read, up   for 50 cycles, and with one new region a
+                 write and the retire read of a cycle fell on to two retirements a cycle, and a new        cycle while the other port hits recent
+                 one single-port trigger macro, and a pool of trigger write is never dropped, the victim's regions, the reference model checking every
+                 four free entries drained within tens of     training being dropped and counted instead   trained PC signature, offset and footprint.
+                 cycles. A dropped trigger write would have   (section 5.2).                               The lowest pool level and the replacement
+                 trained the next generation under its                                                     count are logged.
+                 victim's PC signature and offset.
+
+R7   medium      An access hits the oldest entry in cycle t   Every retire read merges every write queued  Directed runs that hit an entry 1, 2 and 3
+                 and the retire engine reads its row in cycle for its row, and a read of the row written   cycles before its retirement, and evict a
+                 t+1, while the write port writes the queued  at the same edge waits one cycle (section    region 1, 2 and 3 cycles after its trigger
+                 update, so the read returns the old row and  5.3).                                        while its trigger macro is busy. Assertion
+                 the line is lost. A trigger row read while                                                in each memory wrapper on a read and a write
+                 its allocation write is queued returns the                                                of one row in one cycle.
+                 previous occupant's tag.
+
+R8   medium      ``rst_cfg_n`` alone, asserted the cycle      After its own reset each side waits until    Reset sweep over each cycle of a crossing,
+                 after a request rises, left the register     the other side's handshake level is idle     for each reset alone, followed at once by a
+                 block's acknowledge in the endpoint's        before it starts a transfer, and the minimum counter read checked against the reference
+                 synchronizer, and the next request took it   reset lengths cover the round trip (sections model.
+                 as its answer, so every later response was   9.2 and 9.3).
+                 off by one. In the mirror case the register
+                 block performed a write that the endpoint
+                 had answered as interrupted.
+
+R9   medium      An access in the first cycle after reset     The sweep starts with the reset, and no      Run with an access in the first cycle after
+                 triggers a lookup about four cycles later,   lookup or training uses the table until the  reset, on the RTL with unknown and with
+                 while the sweep has cleared only the first   sweep has cleared every row, even after a    all-ones macro contents, checking that
+                 rows, so the lookup reads power-up contents. short reset (section 4.4).                   ``pf_valid`` is never unknown and that no
+                 A training that reads before the sweep and                                                prediction comes from an uncleared row.
+                 writes after it restores its partner way's
+                 power-up contents.
+
+R10  medium      Every trained footprint holds its trigger    The vote clears the trigger offset's bit     Directed run asserting that no ``pf_line0``
+                 bit, so the first line issued was the one    before the burst queue (section 5.7).        or ``pf_line1`` equals the trigger line. The
+                 that the trigger access had just requested,                                               sustained workload prints the lines issued a
+                 about half of all lines at the peak trigger                                               cycle and the cycles with the burst queue
+                 rate, and the burst queue filled.                                                         full.
+
+C1   medium-high A training reads set 5 of a bank, and before Each training's rows are copied into hold    Directed run with a training to one set and
+                 its write a lookup of set 9 of the same bank registers that lookups cannot load, and its  lookups of another set of the same bank in
+                 replaces the read registers, so the training write takes its data from them. One training every cycle between its read and its write,
+                 writes set 9's partner way and ages into set a bank is in flight, so one hold set serves  then lookups of both sets checked against
+                 5.                                           it (sections 3.4 and 5.5).                   the reference model.
+
+C2   medium      With the free entries all in accumulation    Every macro keeps at least three free        Directed run with bursts of two new regions
+                 macro 0, four allocations to that macro in   entries, the two allocations of a cycle      a cycle while hits load one macro, the
+                 two cycles overflow its write queue, and a   always come from different macros,           reference model checking every trained
+                 lost allocation row leaves stale footprint   replacements included, and allocation writes footprint. Assertions in the accumulation
+                 bits that later train as the new region's    go ahead of hit updates and retire reads     memories that no allocation write is lost
+                 footprint. Trigger macro 0 is overloaded in  (sections 5.1 and 5.2).                      and that the two allocations of a cycle lie
+                 the same way.                                                                             in different macros.
+
+C3   medium      ``rst_cfg_n`` alone clears the request data  The crossing's address, data and read-data   Reset sweep over each cycle of a crossing,
+                 while the ``clk_llc`` side samples the       registers have no reset and are loaded only  for each reset alone, with random write
+                 request, so a register takes a value that no when a new transfer starts (sections 8.5 and data, checking that every register holds a
+                 packet carried. ``rst_llc_n`` alone clears   9.3).                                        value that some packet carried and that a
+                 the read data while the acknowledge is in                                                 read answered without the error bit returns
+                 the ``clk_cfg`` synchronizer, so a read                                                   the register's value.
+                 returns zero as a good answer.
+
+C4   medium      When one PC signature streams at one offset, A lookup of the set held in its bank's read  Directed run with one PC signature and
+                 every lookup and training falls on one set,  registers, with no training write to that    offset at one trigger a cycle, checking one
+                 and forced trainings take the bank so often  set since, is served without a bank read,    lookup a cycle, no ``LOOKUP_DROPS`` and the
+                 that lookups fall to about 0.6 a cycle.      and a training takes its bank by force only  set trained.
+                                                              while the lookup queue has at least two free
+                                                              entries (section 5.4).
+
+C5   low         The plan gave no outcome for a prediction    The prediction is dropped and counted in     Directed run holding ``pf_ready`` low while
+                 that finds the burst queue full, so the      ``BURST_DROPS``, and the lookup pipeline     predictions arrive until the burst queue
+                 testbench could not check one, and the       never stalls (section 5.6, and Interface,    overflows, checking ``BURST_DROPS`` and that
+                 lookup pipeline could have stalled.          section 3.3).                                lookups keep completing.
+==== =========== ============================================ ============================================ ============================================

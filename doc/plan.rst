@@ -279,7 +279,7 @@ tag macro of both banks each cycle, and keeps going while the reset is held, so
 all 256 rows are clear 256 cycles later. ``STATUS`` bit 0 is high during the
 sweep, and lookups and trainings wait in their queues until it ends, even where
 the reset was released early. The footprint macros are not cleared. A way whose
-tag is invalid never votes, rewriting it as a partner changes nothing, and the
+tag is invalid does not vote, rewriting it as a partner changes nothing, and the
 masking in the channels turns its unknown bits into zeros in four-state
 simulation.
 
@@ -295,7 +295,7 @@ the hazards inside the block that the ports do not show.
 
 Two accesses a cycle need two footprint writes, and each macro takes one. The
 write queue absorbs cycles in which both land on one macro, and writes to one
-row merge into one slot. An allocation row must never be lost, since its loss
+row merge into one slot. An allocation row must not be lost, since its loss
 would leave the previous generation's bits in the row and train them as the new
 region's footprint. The allocator therefore takes the two entries of a cycle
 from different macros, replacements included, so each macro receives at most
@@ -504,13 +504,15 @@ about 64%. The outline is a rectangle of about 2:1, long side east-west, and is
 fixed from the first synthesis. The figures below derive it from the planning
 figures.
 
-The core is at least 170 um high, so that two footprint macros (168 um) stack in
-one column. Its height is a multiple of 2.16 um, the least common multiple of
-the row height (0.27 um) and the M4 track pitch (0.048 um) that keeps macro pins
-on tracks, which gives 170.64 um. Each bank column then leaves a gap of 2.64 um
-at its foot, which is a hard blockage, 12 x 16.72 x 2.64 = 530 um2 in all. Every
-row piece ends in a tap at both sides, which adds about 11,400 taps of 0.029
-um2, 330 um2. The core area is then
+The planning figure for the cells, after scan insertion, hold buffers at the
+macro inputs, clock tree and repair, is 13,500 um2. The core is at least 170 um
+high, so that two footprint macros (168 um) stack in one column. Its height is a
+multiple of 2.16 um, the least common multiple of the row height (0.27 um) and
+the M4 track pitch (0.048 um) that keeps macro pins on tracks, which gives
+170.64 um. Each bank column then leaves a gap of 2.64 um at its foot, which is a
+hard blockage, 12 x 16.72 x 2.64 = 530 um2 in all. Every row piece ends in a tap
+at both sides, which adds about 11,400 taps of 0.029 um2, 330 um2. The core area
+is then
 
 .. code-block:: text
 
@@ -625,7 +627,7 @@ reserve, about 1,840 tracks can be used.
 The east-west nets of bank 0 are counted below from the units of section 3,
 with the columns that each group crosses. Lookup results cross as per-line
 partial counts summed in the channels (3 bits a line for a pair of footprint
-macros, 4 bits for four), and never as raw read data.
+macros, 4 bits for four), not as raw read data.
 
 =============================================================== ===== =============
 Nets                                                            Bits  Columns
@@ -652,13 +654,13 @@ Share of tracks  14%      42%          63%          60%
 ================ ======== ============ ============ ========
 
 The widest crossing uses 63% of the 1,840 usable tracks. Bank 1 carries no
-west-to-centre traffic and peaks at about 900 nets. Had the 1,536 read bits of
-a bank been sent to the centre, the crossing would have needed about 1,900
-tracks. Should the first global route still overflow over the columns,
-the partial counts can be added in bank order from channel to channel, so that
-no more than 385 count bits cross any column. The channels also carry
-north-south wiring between the macros of a column, against about 380 tracks
-across a 6 um channel on M3, M5 and M7, which the first global route checks.
+west-to-centre traffic and peaks at about 900 nets. Had the 1,536 read bits of a
+bank been sent to the centre, the crossing would have needed about 1,900 tracks.
+Should the first global route still overflow over the columns, the partial
+counts can be added in bank order from channel to channel, so that no more than
+385 count bits cross any column. The channels also carry north-south wiring
+between the macros of a column, against about 380 tracks across a 6 um channel
+on M3, M5 and M7, which the first global route checks.
 
 7.7 B0 outline
 --------------
@@ -851,7 +853,7 @@ The effects seen at the ports are given in the Interface, section 7. Inside the
 block, the register block's ``llc_in_reset`` makes the endpoint answer with the
 error bit while the ``clk_llc`` domain is in reset. After its own reset, each
 side of the handshake waits until it sees the other side's level idle before it
-starts a transfer, so a request or acknowledge from before the reset is never
+starts a transfer, so a request or acknowledge from before the reset is not
 taken as an answer. The crossing registers keep their values through a reset of
 either side, so a write in progress is performed with the data that its packet
 carried or not at all, and a read answered as good carries the value read.

@@ -1,0 +1,24 @@
+// ============================================================================
+// pfe_mem_pt_tag.v
+// Pattern-table tag macro wrapper
+// ============================================================================
+
+module pfe_mem_pt_tag (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [7:0]  address,
+    input  wire [63:0] write_data,
+    output wire [63:0] read_data
+);
+
+    fakeram_256x64 u_ram (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule

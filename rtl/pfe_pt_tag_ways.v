@@ -1,0 +1,109 @@
+// ============================================================================
+// pfe_pt_tag_ways.v
+// Tag macro, read register and compare for two ways
+// ============================================================================
+
+module pfe_pt_tag_ways (
+    input  wire        clk,
+    input  wire        reset,
+
+    // macro port
+    input  wire        mem_enable,
+    input  wire        mem_write,
+    input  wire [7:0]  mem_row,
+    input  wire        read_load,
+
+    // lookup key
+    input  wire [15:0] lookup_pc,
+    input  wire [5:0]  lookup_offset,
+    input  wire [5:0]  lookup_hash,
+
+    // training key and hold control
+    input  wire [15:0] train_pc,
+    input  wire [5:0]  train_offset,
+    input  wire [5:0]  train_hash,
+    input  wire        hold_load,
+    input  wire [1:0]  hold_written,
+
+    // compare results; train_hit is a cycle ahead of the others
+    output wire [1:0]  lookup_full_hit,
+    output wire [1:0]  lookup_partial_hit,
+    output wire [1:0]  train_hit,
+    output wire [1:0]  way_valid,
+    output wire [5:0]  way_age
+);
+
+    // A way is {valid, pc[15:0], offset[5:0], hash[5:0], age[2:0]}, way 0 in bits 31:0.
+
+    wire [63:0] read_data;
+    wire [63:0] updated_row;
+    reg  [63:0] read_row;
+    reg  [63:0] hold_row;
+
+    // The hold register is the only write data. Reset clears it, so the
+    // power-up sweep writes zeros without a separate clear path.
+    pfe_mem_pt_tag u_tag (
+        .clk        (clk),
+        .enable     (mem_enable),
+        .write      (mem_write),
+        .address    (mem_row),
+        .write_data (hold_row),
+        .read_data  (read_data)
+    );
+
+    // Read register, qualified by the lookup and training pipeline valids
+    always @(posedge clk) begin
+        if (read_load)
+            read_row <= read_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Training compare
+    // ------------------------------------------------------------------------
+    // A training always reads its set, so its key is compared with the macro
+    // output a cycle ahead of the way choice, to split that path.
+    genvar w;
+    generate
+        for (w = 0; w < 2; w = w + 1) begin : fetch
+            wire        valid = read_data[32*w + 31];
+            wire [27:0] tag   = read_data[32*w + 3 +: 28];
+
+            assign train_hit[w] = valid & (tag == {train_pc, train_offset, train_hash});
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Lookup compare and age update
+    // ------------------------------------------------------------------------
+    generate
+        for (w = 0; w < 2; w = w + 1) begin : way
+            wire [31:0] entry  = read_row[32*w +: 32];
+            wire        valid  = entry[31];
+            wire [15:0] pc     = entry[30:15];
+            wire [5:0]  offset = entry[14:9];
+            wire [5:0]  hash   = entry[8:3];
+            wire [2:0]  age    = entry[2:0];
+
+            wire lookup_key_match = (pc == lookup_pc) && (offset == lookup_offset);
+            wire [2:0] aged       = (age == 3'd7) ? age : age + 3'd1;
+
+            assign lookup_partial_hit[w] = valid & lookup_key_match;
+            assign lookup_full_hit[w]    = valid & lookup_key_match & (hash == lookup_hash);
+            assign way_valid[w]          = valid;
+            assign way_age[3*w +: 3]     = age;
+
+            assign updated_row[32*w +: 32] = hold_written[w] ? {1'b1, train_pc, train_offset, train_hash, 3'd0} :
+                                             valid           ? {entry[31:3], aged} :
+                                                               entry;
+        end
+    endgenerate
+
+    // Training hold register
+    always @(posedge clk) begin
+        if (reset)
+            hold_row <= 64'd0;
+        else if (hold_load)
+            hold_row <= updated_row;
+    end
+
+endmodule

@@ -1,0 +1,356 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, regions and macro columns of pfe
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $design
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ============================================================================
+# Cell area and macros by role
+# ============================================================================
+
+# Each flop counts with the area of its scan twin, which replaces it after the
+# floorplan.
+set cell_area    0.0
+set west_area    0.0
+set centre_area  0.0
+set bank_area    0.0
+set macro_area   0.0
+set macro_inputs 0
+set acc_macros   {}
+set bank_macros  [dict create 0 {} 1 {}]
+set west_pattern "([join $west_units |])\[._/\]"
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$inst getName]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        incr macro_inputs
+      }
+    }
+    if {[regexp $bank_pattern $name -> bank]} {
+      dict lappend bank_macros $bank $inst
+    } elseif {[$master getName] in [list $acc_footprint_cell $acc_trigger_cell]} {
+      lappend acc_macros $inst
+    } else {
+      error "macro $name ([$master getName]) has no place in the floorplan"
+    }
+    continue
+  }
+
+  if {[regexp {^(\w+?)_(ASAP7_75t_\w+)$} [$master getName] -> base flavour]
+      && [dict exists $scan_flop_map $base]} {
+    set twin [$db findMaster [dict get $scan_flop_map $base]_$flavour]
+    set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp $bank_pattern $name]} {
+    set bank_area [expr {$bank_area + $area}]
+  } elseif {[regexp $west_pattern $name]} {
+    set west_area [expr {$west_area + $area}]
+  } else {
+    set centre_area [expr {$centre_area + $area}]
+  }
+}
+
+set netlist_area $cell_area
+set hold_master  [$db findMaster $hold_buffer_cell]
+set hold_area    [expr {$macro_inputs * $hold_buffers * [um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
+set cell_area    [expr {$netlist_area * (1.0 + $repair_growth) + $hold_area}]
+
+# ============================================================================
+# Macro columns
+# ============================================================================
+
+proc by_role {instances cell} {
+  set picked [dict create]
+  foreach inst $instances {
+    if {[[$inst getMaster] getName] eq $cell} {
+      dict set picked [$inst getName] $inst
+    }
+  }
+  set ordered {}
+  foreach name [lsort -dictionary [dict keys $picked]] {
+    lappend ordered [dict get $picked $name]
+  }
+  return $ordered
+}
+
+proc macro_width {inst} {
+  return [um [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [um [[$inst getMaster] getHeight]]
+}
+
+proc column {macros orient} {
+  set width  0.0
+  set height 0.0
+  foreach inst $macros {
+    set width  [expr {max($width, [macro_width $inst])}]
+    set height [expr {$height + [macro_height $inst]}]
+  }
+  return [dict create macros $macros orient $orient width $width height $height]
+}
+
+# Accumulation column: footprint and trigger macro of each index together,
+# pins facing west toward the table logic
+set acc_footprints [by_role $acc_macros $acc_footprint_cell]
+set acc_triggers   [by_role $acc_macros $acc_trigger_cell]
+if {[llength $acc_footprints] != [llength $acc_triggers] || [llength $acc_footprints] == 0} {
+  error "accumulation macros: [llength $acc_footprints] footprint, [llength $acc_triggers] trigger"
+}
+set acc_order {}
+foreach footprint $acc_footprints trigger $acc_triggers {
+  lappend acc_order $footprint $trigger
+}
+set acc_column [column $acc_order R0]
+
+# Bank columns: tags of ways 0-7 and 8-15 at the two outer columns, footprints
+# in between, so a pair is a tag and a footprint column or two footprint
+# columns and the tag columns never stand side by side. Bank 1 mirrors bank 0.
+set bank_columns {}
+foreach bank {0 1} {
+  set tags       [by_role [dict get $bank_macros $bank] $pt_tag_cell]
+  set footprints [by_role [dict get $bank_macros $bank] $pt_footprint_cell]
+  if {[llength $tags] != 8 || [llength $footprints] != 8} {
+    error "bank $bank: [llength $tags] tag and [llength $footprints] footprint macros, 8 and 8 planned"
+  }
+  set slots [list \
+    [lrange $tags 0 3] [lrange $footprints 0 1] [lrange $footprints 2 3] \
+    [lrange $footprints 4 5] [lrange $footprints 6 7] [lrange $tags 4 7]]
+  if {$bank == 1} {
+    set slots [lreverse $slots]
+  }
+  set columns {}
+  foreach macros $slots orient {MY R0 MY R0 MY R0} {
+    lappend columns [column $macros $orient]
+  }
+  dict set bank_columns $bank $columns
+}
+
+# Offsets of the six columns in a bank, a channel inside each pair
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+set bank_offsets {}
+set offset 0.0
+foreach slot {0 1 2 3 4 5} {
+  set width [dict get [lindex [dict get $bank_columns 0] $slot] width]
+  lappend bank_offsets $offset
+  set offset [expr {$offset + $width + ($slot % 2 == 0 ? $channel_width : 0.0)}]
+  set offset [snap_up $offset $site_width]
+}
+set bank_width [expr {[lindex $bank_offsets 5] + [dict get [lindex [dict get $bank_columns 0] 5] width]}]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Every column fills the core height, macros flush north and a hard blockage
+# below, so each row is cut into the same pieces: the west region, three
+# channels per bank and the centre. Each piece ends in a tap on both sides.
+set all_columns [concat [list $acc_column] [dict get $bank_columns 0] [dict get $bank_columns 1]]
+set column_width 0.0
+foreach col $all_columns {
+  set column_width [expr {$column_width + [dict get $col width]}]
+}
+set row_pieces [expr {2 + 2 * 3}]
+set tap_master [$db findMaster $tap_cell]
+set tap_area   [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
+set target     [expr {$core_utilization / 100.0}]
+
+proc free_area {width height} {
+  set free [expr {$width * $height - $::macro_area}]
+  foreach col $::all_columns {
+    set free [expr {$free - [dict get $col width] * ($height - [dict get $col height])}]
+  }
+  return $free
+}
+
+proc tap_estimate {width height} {
+  set rows  [expr {$height / $::row_height}]
+  set taps  [expr {$rows * $::row_pieces * 2 + [free_area $width $height] / $::row_height / (2 * $::tap_distance)}]
+  return [expr {$taps * $::tap_area}]
+}
+
+proc width_for {height} {
+  set width [expr {2 * $height}]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set needed [expr {($::cell_area + [tap_estimate $width $height]) / $::target}]
+    set blocked [expr {$width * $height - [free_area $width $height]}]
+    set width [expr {($needed + $blocked) / $height}]
+  }
+  return $width
+}
+
+set core_height [snap_up [expr {max($core_height_min, sqrt(($cell_area / $target + $macro_area) / $core_aspect_aim))}] $core_height_step]
+set core_width  [width_for $core_height]
+while {$core_width / $core_height > $core_aspect_max} {
+  set core_height [expr {$core_height + $core_height_step}]
+  set core_width  [width_for $core_height]
+}
+while {$core_width / $core_height < $core_aspect_min && $core_height - $core_height_step >= $core_height_min} {
+  set core_height [expr {$core_height - $core_height_step}]
+  set core_width  [width_for $core_height]
+}
+if {$core_width / $core_height < $core_aspect_min} {
+  puts "WARNING: the netlist fills less than the least aspect ratio at [format %.1f $core_utilization]%, so the core is widened to it"
+  set core_width [expr {$core_aspect_min * $core_height}]
+}
+
+# ============================================================================
+# Regions
+# ============================================================================
+
+# West and centre share the width that the banks leave in proportion to the
+# logic of their units.
+set logic_width [expr {$core_width - 2 * $bank_width - [dict get $acc_column width]}]
+if {$logic_width <= 0} {
+  error "core width [format %.2f $core_width] um leaves no room beside the macro columns"
+}
+set west_share [expr {$west_area / ($west_area + $centre_area)}]
+
+set core_x0     $core_margin
+set core_y0     $core_margin
+set west_width  [snap_up [expr {[dict get $acc_column width] + $west_share * $logic_width}] $site_width]
+set bank0_x0    [expr {$core_x0 + $west_width}]
+set bank1_x0    [snap_up [expr {$core_x0 + $core_width - $bank_width}] $site_width]
+set centre_width [expr {$bank1_x0 - $bank0_x0 - $bank_width}]
+set core_x1     [snap_up [expr {$bank1_x0 + $bank_width}] $site_width]
+set core_y1     [expr {$core_y0 + $core_height}]
+set core_width  [expr {$core_x1 - $core_x0}]
+
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+initialize_floorplan \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(MAKE_TRACKS)
+
+# ============================================================================
+# Macro placement
+# ============================================================================
+
+# Each column is stacked down from the north edge of the core, every macro on
+# the M4 track grid so that its pins sit on tracks, and the rest of the column
+# down to the south edge is a hard placement blockage.
+proc place_column {col x_east_or_west align} {
+  set y [expr {$::core_y1}]
+  foreach inst [dict get $col macros] {
+    set y [snap_down [expr {$y - [macro_height $inst]}] $::macro_grid_y]
+    if {$align eq "east"} {
+      set x [expr {$x_east_or_west - [macro_width $inst]}]
+    } else {
+      set x $x_east_or_west
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
+      -orientation [dict get $col orient] -exact
+  }
+  set x0 [expr {$align eq "east" ? $x_east_or_west - [dict get $col width] : $x_east_or_west}]
+  set x1 [expr {$x0 + [dict get $col width]}]
+  if {$y - $::core_y0 > $::row_height} {
+    create_blockage -region [list $x0 $::core_y0 $x1 $y]
+  }
+  return [list $x0 $x1]
+}
+
+place_column $acc_column $bank0_x0 east
+foreach bank {0 1} x0 [list $bank0_x0 $bank1_x0] {
+  foreach col [dict get $bank_columns $bank] offset $bank_offsets {
+    place_column $col [expr {$x0 + $offset}] west
+  }
+}
+
+# ============================================================================
+# Rows
+# ============================================================================
+
+# Rows are cut around the macros and under every hard blockage, so no row piece
+# lies where no cell may stand.
+cut_rows -halo_width_x 0.54 -halo_width_y $row_height
+
+proc cut_rows_under {box} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] >= [$box yMax] || [$bbox yMax] <= [$box yMin]
+        || [$bbox xMin] >= [$box xMax] || [$bbox xMax] <= [$box xMin]} {
+      continue
+    }
+    set site    [$row getSite]
+    set step    [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set x0      [$bbox xMin]
+    set x1      [$bbox xMax]
+    set y       [$bbox yMin]
+    odb::dbRow_destroy $row
+    set left [expr {($x1 < [$box xMin] ? $x1 : [$box xMin]) - $x0}]
+    if {$left >= $step} {
+      odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL [expr {$left / $step}] $step
+    }
+    set start [expr {$x0 + int(ceil(double([$box xMax] - $x0) / $step)) * $step}]
+    if {$x1 - $start >= $step} {
+      odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL [expr {($x1 - $start) / $step}] $step
+    }
+  }
+}
+
+foreach blockage [$block getBlockages] {
+  cut_rows_under [$blockage getBBox]
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set free [free_area $core_width $core_height]
+set taps [tap_estimate $core_width $core_height]
+set report [open $reports_dir/floorplan.rpt w]
+foreach channel [list stdout $report] {
+  puts $channel [format "Die                %8.3f x %7.3f um" $die_x1 $die_y1]
+  puts $channel [format "Core               %8.3f x %7.3f um  aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+  puts $channel [format "Netlist with scan  %10.1f um2" $netlist_area]
+  puts $channel [format "Repair and tree    %10.1f um2" [expr {$netlist_area * $repair_growth}]]
+  puts $channel [format "Hold at %4d pins  %10.1f um2" $macro_inputs $hold_area]
+  puts $channel [format "Taps, estimate     %10.1f um2" $taps]
+  puts $channel [format "Macros             %10.1f um2" $macro_area]
+  puts $channel [format "Free core          %10.1f um2" $free]
+  puts $channel [format "Utilization        %10.2f %%" [expr {100.0 * ($cell_area + $taps) / $free}]]
+  puts $channel [format "Region west        %8.3f um" $west_width]
+  puts $channel [format "Region bank 0      %8.3f um" $bank_width]
+  puts $channel [format "Region centre      %8.3f um" $centre_width]
+  puts $channel [format "Region bank 1      %8.3f um" $bank_width]
+  puts $channel [format "East strip         %8.3f um" [expr {$strip_share * $core_width}]]
+  puts $channel [format "Logic west/centre  %10.1f / %.1f um2, banks %.1f um2" $west_area $centre_area $bank_area]
+}
+close $report
+
+write_stage floorplan

@@ -1,0 +1,106 @@
+# ============================================================================
+# settings.tcl
+# Layout targets and settings by stage
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Standard cells and taps over the core that macros and hard blockages leave
+# free, for the design as routed. The netlist counts with its flops swapped for
+# scan flops, grown by the share that repair and the clock tree add, and with
+# room for the hold buffers that every macro input takes.
+set core_utilization    58.0
+set repair_growth       0.10
+set hold_buffers        5
+set hold_buffer_cell    BUFx2_ASAP7_75t_R
+set core_aspect_min     1.8
+set core_aspect_max     2.1
+set core_aspect_aim     2.0
+set core_height_min     170.0
+set core_margin         2.16
+
+# Site and row grid of the kit. The core margin and every macro position sit
+# on a common multiple, so rows, tracks and macro pins stay in step.
+set site_width          0.054
+set row_height          0.27
+set macro_grid_y        0.048
+set core_height_step    2.16
+
+# Macro columns of a pattern-table bank and the channel between each pair
+set channel_width       6.0
+
+# East strip that B0 gives up, as a share of the core width
+set strip_share         0.04
+
+# Instance names that place a cell or macro in a region
+set west_units          {obs_input acc_table acc_memory lookup_queue}
+set bank_pattern        {bank_?\[?([01])\]?[._/]}
+
+# Memories by role
+set acc_footprint_cell  fakeregfile_64x64
+set acc_trigger_cell    fakeram7_64x28
+set pt_tag_cell         fakeram_256x64
+set pt_footprint_cell   fakeram_256x128
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set west_pin_layers     {M4 M6}
+set north_pin_layers    {M5 M7}
+set south_pin_layers    {M5 M7}
+set pin_step            0.384
+set pin_corner_keepout  10.0
+
+# ============================================================================
+# Power grid and taps
+# ============================================================================
+
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25.0
+
+# Strap width, pitch of one VDD and VSS pair, and offset, in um
+set rail_width          0.018
+set m5_strap            {0.120 5.4   1.0}
+set m6_strap            {0.288 10.8  2.0}
+set m7_strap            {0.544 10.8  3.0}
+set m8_strap            {1.600 8.64  2.0}
+set m9_strap            {1.600 8.64  2.0}
+
+# Via cut pitches where the default arrays break the spacing of V6 and V8
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set signal_layer_min    M2
+set signal_layer_max    M7
+set supply_layer_max    M9
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chain_count    16
+set scan_chain_spread   1
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set scan_lockup_cell    DLLx1_ASAP7_75t_R
+set scan_buffer_cell    BUFx4_ASAP7_75t_R
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.62
+set place_seed          1

@@ -91,9 +91,13 @@ trigger and footprint. One whose footprint holds only its trigger line is not
 trained. A generation that ends by replacement is not trained, and is counted
 in ``TRAIN_DROPS``.
 
-Retirement keeps at least three free entries in each third of the table and
-takes the oldest entries first, by a second-chance order: an entry that was
-accessed since the retirement pointer last passed it is skipped once.
+The entries are spread over the accumulation memories, entry i in memory i
+mod M with M memories (three at 192 entries). Retirement keeps at least three
+free entries in each memory and takes the oldest entries first, by a
+second-chance order kept for each memory: an entry that was accessed since
+that memory's retirement pointer last passed it is skipped once. A replacement
+takes the entry at the retirement pointer of the memory that the allocation
+uses.
 
 3.2 Pattern table
 -----------------
@@ -294,10 +298,11 @@ table. Both clocks must run during a reset. A shorter ``rst_llc_n`` still
 clears the pattern table fully before its first lookup, and lookups wait in
 the lookup queue until then.
 
-``rst_llc_n`` alone: a request in progress at the endpoint is answered with the
-error bit set, and so is every request received while the reset lasts and
-during 4 ``clk_cfg`` cycles after it. A write that the register block had
-already performed stands.
+``rst_llc_n`` alone: every request received while the reset lasts is answered
+with the error bit set. A request in progress when the reset starts, or
+received in the first 5 ``clk_cfg`` cycles after it ends, is answered either
+with the error bit set or normally, and a normal answer carries correct data.
+A write that the register block had already performed stands.
 
 ``rst_cfg_n`` alone: a request in progress is lost and gets no response. A write
 that was in progress is performed completely or not at all. No other state of

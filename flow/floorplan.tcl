@@ -24,17 +24,50 @@ set block [ord::get_db_block]
 # Cell area and macros by role
 # ============================================================================
 
+# A cell belongs to a bank's channels, to the west region or to the centre by
+# its instance name. Synthesis keeps names only on registers, clock gates and
+# macros, so every other cell takes the region of the nearest named cell along
+# its nets, searched breadth first and leaving out clocks and wide nets.
+set west_pattern "([join $west_units |])\[._/\]"
+set queue {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $bank_pattern $name]} {
+    set region_of($inst) bank
+  } elseif {[regexp $west_pattern $name]} {
+    set region_of($inst) west
+  } elseif {[string first . $name] >= 0 || [[$inst getMaster] isBlock]} {
+    set region_of($inst) centre
+  } else {
+    continue
+  }
+  lappend queue $inst
+}
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  set inst [lindex $queue $head]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {![info exists region_of($neighbour)]} {
+        set region_of($neighbour) $region_of($inst)
+        lappend queue $neighbour
+      }
+    }
+  }
+}
+
 # Each flop counts with the area of its scan twin, which replaces it after the
 # floorplan.
 set cell_area    0.0
-set west_area    0.0
-set centre_area  0.0
-set bank_area    0.0
 set macro_area   0.0
-set macro_inputs 0
+set macro_inputs [dict create west 0 bank 0 centre 0]
 set acc_macros   {}
 set bank_macros  [dict create 0 {} 1 {}]
-set west_pattern "([join $west_units |])\[._/\]"
+set logic_area   [dict create west 0.0 bank 0.0 centre 0.0]
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -45,7 +78,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-        incr macro_inputs
+        dict incr macro_inputs $region_of($inst)
       }
     }
     if {[regexp $bank_pattern $name -> bank]} {
@@ -64,19 +97,21 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp $bank_pattern $name]} {
-    set bank_area [expr {$bank_area + $area}]
-  } elseif {[regexp $west_pattern $name]} {
-    set west_area [expr {$west_area + $area}]
-  } else {
-    set centre_area [expr {$centre_area + $area}]
-  }
+  set region [expr {[info exists region_of($inst)] ? $region_of($inst) : "centre"}]
+  dict set logic_area $region [expr {[dict get $logic_area $region] + $area}]
 }
-
-set netlist_area $cell_area
+# Each region's logic grows by the repair share and takes the hold buffers of
+# the macro inputs that face it.
 set hold_master  [$db findMaster $hold_buffer_cell]
-set hold_area    [expr {$macro_inputs * $hold_buffers * [um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
-set cell_area    [expr {$netlist_area * (1.0 + $repair_growth) + $hold_area}]
+set hold_buffer  [expr {$hold_buffers * [um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
+set netlist_area $cell_area
+set hold_area    0.0
+dict for {region area} $logic_area {
+  set hold [expr {[dict get $macro_inputs $region] * $hold_buffer}]
+  set hold_area [expr {$hold_area + $hold}]
+  dict set logic_area $region [expr {$area * (1.0 + $repair_growth) + $hold}]
+}
+set cell_area [expr {$netlist_area * (1.0 + $repair_growth) + $hold_area}]
 
 # ============================================================================
 # Macro columns
@@ -150,7 +185,6 @@ foreach bank {0 1} {
   dict set bank_columns $bank $columns
 }
 
-# Offsets of the six columns in a bank, a channel inside each pair
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -159,15 +193,6 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-set bank_offsets {}
-set offset 0.0
-foreach slot {0 1 2 3 4 5} {
-  set width [dict get [lindex [dict get $bank_columns 0] $slot] width]
-  lappend bank_offsets $offset
-  set offset [expr {$offset + $width + ($slot % 2 == 0 ? $channel_width : 0.0)}]
-  set offset [snap_up $offset $site_width]
-}
-set bank_width [expr {[lindex $bank_offsets 5] + [dict get [lindex [dict get $bank_columns 0] 5] width]}]
 
 # ============================================================================
 # Outline
@@ -229,17 +254,33 @@ if {$core_width / $core_height < $core_aspect_min} {
 # Regions
 # ============================================================================
 
-# West and centre share the width that the banks leave in proportion to the
-# logic of their units.
-set logic_width [expr {$core_width - 2 * $bank_width - [dict get $acc_column width]}]
+# The width that the macro columns leave goes to the west region, the six
+# channels and the centre in proportion to their logic, so that all three
+# stand at one density. Every macro edge that faces a row takes a halo.
+set channels    6
+set halo_width  [expr {(1 + 2 * $channels + 2) * $macro_row_halo}]
+set logic_width [expr {$core_width - $column_width - $halo_width}]
 if {$logic_width <= 0} {
   error "core width [format %.2f $core_width] um leaves no room beside the macro columns"
 }
-set west_share [expr {$west_area / ($west_area + $centre_area)}]
+set total_logic   [expr {[dict get $logic_area west] + [dict get $logic_area bank] + [dict get $logic_area centre]}]
+set channel_width [expr {$logic_width * [dict get $logic_area bank] / $total_logic / $channels + 2 * $macro_row_halo}]
+
+# Offsets of the six columns in a bank, a channel inside each pair
+set bank_offsets {}
+set offset 0.0
+foreach slot {0 1 2 3 4 5} {
+  set width [dict get [lindex [dict get $bank_columns 0] $slot] width]
+  lappend bank_offsets $offset
+  set offset [expr {$offset + $width + ($slot % 2 == 0 ? $channel_width : 0.0)}]
+  set offset [snap_up $offset $site_width]
+}
+set bank_width [expr {[lindex $bank_offsets 5] + [dict get [lindex [dict get $bank_columns 0] 5] width]}]
 
 set core_x0     $core_margin
 set core_y0     $core_margin
-set west_width  [snap_up [expr {[dict get $acc_column width] + $west_share * $logic_width}] $site_width]
+set west_width  [snap_up [expr {[dict get $acc_column width] + $macro_row_halo
+                  + $logic_width * [dict get $logic_area west] / $total_logic}] $site_width]
 set bank0_x0    [expr {$core_x0 + $west_width}]
 set bank1_x0    [snap_up [expr {$core_x0 + $core_width - $bank_width}] $site_width]
 set centre_width [expr {$bank1_x0 - $bank0_x0 - $bank_width}]
@@ -294,7 +335,7 @@ foreach bank {0 1} x0 [list $bank0_x0 $bank1_x0] {
 
 # Rows are cut around the macros and under every hard blockage, so no row piece
 # lies where no cell may stand.
-cut_rows -halo_width_x 0.54 -halo_width_y $row_height
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $row_height
 
 proc cut_rows_under {box} {
   set block [ord::get_db_block]
@@ -339,17 +380,20 @@ foreach channel [list stdout $report] {
   puts $channel [format "Core               %8.3f x %7.3f um  aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
   puts $channel [format "Netlist with scan  %10.1f um2" $netlist_area]
   puts $channel [format "Repair and tree    %10.1f um2" [expr {$netlist_area * $repair_growth}]]
-  puts $channel [format "Hold at %4d pins  %10.1f um2" $macro_inputs $hold_area]
+  puts $channel [format "Hold buffers       %10.1f um2" $hold_area]
   puts $channel [format "Taps, estimate     %10.1f um2" $taps]
   puts $channel [format "Macros             %10.1f um2" $macro_area]
   puts $channel [format "Free core          %10.1f um2" $free]
   puts $channel [format "Utilization        %10.2f %%" [expr {100.0 * ($cell_area + $taps) / $free}]]
   puts $channel [format "Region west        %8.3f um" $west_width]
   puts $channel [format "Region bank 0      %8.3f um" $bank_width]
+  puts $channel [format "Channels           %8.3f um" [expr {[lindex $bank_offsets 1] - [lindex $bank_offsets 0] - [dict get [lindex [dict get $bank_columns 0] 0] width]}]]
   puts $channel [format "Region centre      %8.3f um" $centre_width]
   puts $channel [format "Region bank 1      %8.3f um" $bank_width]
   puts $channel [format "East strip         %8.3f um" [expr {$strip_share * $core_width}]]
-  puts $channel [format "Logic west/centre  %10.1f / %.1f um2, banks %.1f um2" $west_area $centre_area $bank_area]
+  puts $channel [format "Logic west        %10.1f um2" [dict get $logic_area west]]
+  puts $channel [format "Logic channels    %10.1f um2" [dict get $logic_area bank]]
+  puts $channel [format "Logic centre      %10.1f um2" [dict get $logic_area centre]]
 }
 close $report
 

@@ -19,7 +19,7 @@ tapcell \
   -tapcell_master $tap_cell \
   -endcap_master  $tap_cell \
   -distance       $tap_distance \
-  -halo_width_x   0.54 \
+  -halo_width_x   $macro_row_halo \
   -halo_width_y   $row_height
 
 # A row piece that got no tap, such as a short one beside a macro, is closed

@@ -103,6 +103,45 @@ global_connect
 region_density "After repair and detailed placement"
 
 # ============================================================================
+# Nets across the macro columns
+# ============================================================================
+
+# Over a macro column only M6 runs east-west, so every net with pins on both
+# sides of a column takes one of its M6 tracks.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp $bank_pattern [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+}
+set columns [lsort -integer -index 0 -unique $columns]
+set spans [lrepeat [llength $columns] 0]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set index 0
+  foreach column $columns {
+    if {[$box xMin] < [lindex $column 0] && [$box xMax] > [lindex $column 1]} {
+      lset spans $index [expr {[lindex $spans $index] + 1}]
+    }
+    incr index
+  }
+}
+set report [open $reports_dir/column_crossings.rpt w]
+foreach channel [list stdout $report] {
+  puts $channel [format "%-8s %9s %9s %6s" column "x0 um" "x1 um" nets]
+  set index 0
+  foreach column $columns count $spans {
+    puts $channel [format "%-8d %9.2f %9.2f %6d" $index [um [lindex $column 0]] [um [lindex $column 1]] $count]
+    incr index
+  }
+}
+close $report
+
+# ============================================================================
 # Timing at SS
 # ============================================================================
 

@@ -28,15 +28,15 @@ set row_height          0.27
 set macro_grid_y        0.048
 set core_height_step    2.16
 
-# Macro columns of a pattern-table bank and the channel between each pair
-set channel_width       6.0
+# Rows keep this far from a macro's side, so its pins stay reachable
+set macro_row_halo      0.54
 
 # East strip that B0 gives up, as a share of the core width
 set strip_share         0.04
 
 # Instance names that place a cell or macro in a region
 set west_units          {obs_input acc_table acc_memory lookup_queue}
-set bank_pattern        {bank_?\[?([01])\]?[._/]}
+set bank_pattern        {bank_?\\?\[?([01])\\?\]?[._/]}
 
 # Memories by role
 set acc_footprint_cell  fakeregfile_64x64

@@ -146,17 +146,21 @@ module pfe_pattern_table (
     // ------------------------------------------------------------------------
     // Bank arbiters
     // ------------------------------------------------------------------------
-    wire [1:0]  lookup_stall;
-    wire [1:0]  mem_read;
-    wire [1:0]  mem_write;
-    wire [1:0]  mem_clear;
-    wire [15:0] mem_row;
-    wire [1:0]  slot_fetch;
-    wire [1:0]  slot_compare;
-    wire [31:0] slot_pc;
-    wire [11:0] slot_offset;
-    wire [11:0] slot_hash;
-    wire [127:0] slot_footprint;
+    wire [1:0]   lookup_stall;
+    wire [1:0]   mem_read;
+    wire [1:0]   mem_write;
+    wire [1:0]   mem_clear;
+    wire [15:0]  mem_row;
+    wire [1:0]   train_fetch;
+    wire [31:0]  fetch_pc;
+    wire [11:0]  fetch_offset;
+    wire [11:0]  fetch_hash;
+    wire [3:0]   train_compare;
+    wire [31:0]  compare_pc;
+    wire [11:0]  compare_offset;
+    wire [11:0]  compare_hash;
+    wire [1:0]   write_slot;
+    wire [127:0] write_footprint;
 
     genvar b;
     generate
@@ -182,12 +186,16 @@ module pfe_pattern_table (
                 .mem_clear         (mem_clear[b]),
                 .mem_row           (mem_row[8*b +: 8]),
                 .slot_busy         (slot_busy[b]),
-                .slot_fetch        (slot_fetch[b]),
-                .slot_compare      (slot_compare[b]),
-                .slot_pc           (slot_pc[16*b +: 16]),
-                .slot_offset       (slot_offset[6*b +: 6]),
-                .slot_hash         (slot_hash[6*b +: 6]),
-                .slot_footprint    (slot_footprint[64*b +: 64])
+                .train_fetch       (train_fetch[b]),
+                .fetch_pc          (fetch_pc[16*b +: 16]),
+                .fetch_offset      (fetch_offset[6*b +: 6]),
+                .fetch_hash        (fetch_hash[6*b +: 6]),
+                .train_compare     (train_compare[2*b +: 2]),
+                .compare_pc        (compare_pc[16*b +: 16]),
+                .compare_offset    (compare_offset[6*b +: 6]),
+                .compare_hash      (compare_hash[6*b +: 6]),
+                .write_slot        (write_slot[b]),
+                .write_footprint   (write_footprint[64*b +: 64])
             );
         end
     endgenerate
@@ -267,12 +275,16 @@ module pfe_pattern_table (
                 .lookup_pc       (lookup3_pc),
                 .lookup_offset   (lookup3_offset),
                 .lookup_hash     (lookup3_hash),
-                .train_fetch     (slot_fetch[b]),
-                .train_compare   (slot_compare[b]),
-                .train_pc        (slot_pc[16*b +: 16]),
-                .train_offset    (slot_offset[6*b +: 6]),
-                .train_hash      (slot_hash[6*b +: 6]),
-                .train_footprint (slot_footprint[64*b +: 64]),
+                .train_fetch     (train_fetch[b]),
+                .fetch_pc        (fetch_pc[16*b +: 16]),
+                .fetch_offset    (fetch_offset[6*b +: 6]),
+                .fetch_hash      (fetch_hash[6*b +: 6]),
+                .train_compare   (train_compare[2*b +: 2]),
+                .compare_pc      (compare_pc[16*b +: 16]),
+                .compare_offset  (compare_offset[6*b +: 6]),
+                .compare_hash    (compare_hash[6*b +: 6]),
+                .write_slot      (write_slot[b]),
+                .write_footprint (write_footprint[64*b +: 64]),
                 .count_channel0  (count_channel0[192*b +: 192]),
                 .count_channel1  (count_channel1[192*b +: 192]),
                 .count_channel2  (count_channel2[256*b +: 256]),

@@ -21,13 +21,17 @@ module pfe_pt_bank (
     input  wire [5:0]   lookup_offset,
     input  wire [5:0]   lookup_hash,
 
-    // training compare and write data
+    // training keys, hold set loads and write data
     input  wire         train_fetch,
-    input  wire         train_compare,
-    input  wire [15:0]  train_pc,
-    input  wire [5:0]   train_offset,
-    input  wire [5:0]   train_hash,
-    input  wire [63:0]  train_footprint,
+    input  wire [15:0]  fetch_pc,
+    input  wire [5:0]   fetch_offset,
+    input  wire [5:0]   fetch_hash,
+    input  wire [1:0]   train_compare,
+    input  wire [15:0]  compare_pc,
+    input  wire [5:0]   compare_offset,
+    input  wire [5:0]   compare_hash,
+    input  wire         write_slot,
+    input  wire [63:0]  write_footprint,
 
     // lookup results, registered in the channels, zero but in the cycle
     // after this bank's lookup compare
@@ -48,7 +52,7 @@ module pfe_pt_bank (
     reg  lookup_compare;
 
     assign bank_clock_enable = reset | clock_request | read_done | results_held
-                             | lookup_load | lookup_compare | train_fetch | train_compare;
+                             | lookup_load | lookup_compare | train_fetch | (|train_compare);
 
     pfe_clock_gate u_clock_gate (
         .clk         (clk),
@@ -115,11 +119,15 @@ module pfe_pt_bank (
                 .lookup_pc          (key_pc),
                 .lookup_offset      (key_offset),
                 .lookup_hash        (key_hash),
-                .train_pc           (train_pc),
-                .train_offset       (train_offset),
-                .train_hash         (train_hash),
+                .fetch_pc           (fetch_pc),
+                .fetch_offset       (fetch_offset),
+                .fetch_hash         (fetch_hash),
+                .compare_pc         (compare_pc),
+                .compare_offset     (compare_offset),
+                .compare_hash       (compare_hash),
                 .hold_load          (train_compare),
                 .hold_written       (written[2*k +: 2]),
+                .hold_select        (write_slot),
                 .lookup_full_hit    (lookup_full_hit[2*k +: 2]),
                 .lookup_partial_hit (lookup_partial_hit[2*k +: 2]),
                 .train_hit          (fetch_hit[2*k +: 2]),
@@ -190,16 +198,21 @@ module pfe_pt_bank (
     wire [511:0] way_full_footprint;
     wire [511:0] way_partner_footprint;
     wire [127:0] footprint_write_data;
-    reg  [63:0]  hold_partner;
-    reg  [3:0]   hold_way;
+    reg  [63:0]  hold_partner0;
+    reg  [63:0]  hold_partner1;
+    reg  [3:0]   hold_way0;
+    reg  [3:0]   hold_way1;
 
     // The macros have no write mask, so the trained way is written together
     // with the partner way held from the training's read.
-    assign footprint_write_data = hold_way[0] ? {train_footprint, hold_partner} : {hold_partner, train_footprint};
+    wire [63:0] write_partner = write_slot ? hold_partner1 : hold_partner0;
+    wire [3:0]  write_way     = write_slot ? hold_way1 : hold_way0;
+
+    assign footprint_write_data = write_way[0] ? {write_footprint, write_partner} : {write_partner, write_footprint};
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : footprint
-            wire macro_written = mem_write & (hold_way[3:1] == k);
+            wire macro_written = mem_write & (write_way[3:1] == k);
 
             pfe_pt_footprint_ways u_ways (
                 .clk               (bank_clk),
@@ -228,17 +241,16 @@ module pfe_pt_bank (
             partner = partner | way_partner_footprint[64*w +: 64];
     end
 
-    // hold_partner is qualified by the training state
+    // Hold sets, one for each training slot and qualified by its state
     always @(posedge bank_clk) begin
-        if (train_compare)
-            hold_partner <= partner;
-    end
-
-    always @(posedge bank_clk) begin
-        if (reset)
-            hold_way <= 4'd0;
-        else if (train_compare)
-            hold_way <= written_way;
+        if (train_compare[0]) begin
+            hold_partner0 <= partner;
+            hold_way0     <= written_way;
+        end
+        if (train_compare[1]) begin
+            hold_partner1 <= partner;
+            hold_way1     <= written_way;
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -18,12 +18,16 @@ module pfe_pt_tag_ways (
     input  wire [5:0]  lookup_offset,
     input  wire [5:0]  lookup_hash,
 
-    // training key and hold control
-    input  wire [15:0] train_pc,
-    input  wire [5:0]  train_offset,
-    input  wire [5:0]  train_hash,
-    input  wire        hold_load,
+    // training keys in the fetch and compare cycles, hold control
+    input  wire [15:0] fetch_pc,
+    input  wire [5:0]  fetch_offset,
+    input  wire [5:0]  fetch_hash,
+    input  wire [15:0] compare_pc,
+    input  wire [5:0]  compare_offset,
+    input  wire [5:0]  compare_hash,
+    input  wire [1:0]  hold_load,
     input  wire [1:0]  hold_written,
+    input  wire        hold_select,
 
     // compare results; train_hit is a cycle ahead of the others
     output wire [1:0]  lookup_full_hit,
@@ -38,16 +42,19 @@ module pfe_pt_tag_ways (
     wire [63:0] read_data;
     wire [63:0] updated_row;
     reg  [63:0] read_row;
-    reg  [63:0] hold_row;
+    reg  [63:0] hold_row0;
+    reg  [63:0] hold_row1;
 
-    // The hold register is the only write data. Reset clears it, so the
+    // The hold registers are the only write data. Reset clears them, so the
     // power-up sweep writes zeros without a separate clear path.
+    wire [63:0] write_data = hold_select ? hold_row1 : hold_row0;
+
     pfe_mem_pt_tag u_tag (
         .clk        (clk),
         .enable     (mem_enable),
         .write      (mem_write),
         .address    (mem_row),
-        .write_data (hold_row),
+        .write_data (write_data),
         .read_data  (read_data)
     );
 
@@ -68,7 +75,7 @@ module pfe_pt_tag_ways (
             wire        valid = read_data[32*w + 31];
             wire [27:0] tag   = read_data[32*w + 3 +: 28];
 
-            assign train_hit[w] = valid & (tag == {train_pc, train_offset, train_hash});
+            assign train_hit[w] = valid & (tag == {fetch_pc, fetch_offset, fetch_hash});
         end
     endgenerate
 
@@ -92,18 +99,25 @@ module pfe_pt_tag_ways (
             assign way_valid[w]          = valid;
             assign way_age[3*w +: 3]     = age;
 
-            assign updated_row[32*w +: 32] = hold_written[w] ? {1'b1, train_pc, train_offset, train_hash, 3'd0} :
+            assign updated_row[32*w +: 32] = hold_written[w] ? {1'b1, compare_pc, compare_offset, compare_hash, 3'd0} :
                                              valid           ? {entry[31:3], aged} :
                                                                entry;
         end
     endgenerate
 
-    // Training hold register
+    // Training hold registers, one set for each training slot
     always @(posedge clk) begin
         if (reset)
-            hold_row <= 64'd0;
-        else if (hold_load)
-            hold_row <= updated_row;
+            hold_row0 <= 64'd0;
+        else if (hold_load[0])
+            hold_row0 <= updated_row;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            hold_row1 <= 64'd0;
+        else if (hold_load[1])
+            hold_row1 <= updated_row;
     end
 
 endmodule

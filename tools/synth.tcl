@@ -73,29 +73,56 @@ set_design_rules -same_polarity
 # Unit gates stay as instantiated; leaf gates are inferred below them.
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# A run for the cell count by unit keeps the module borders, so the unit
+# names stay on the cells; logic is not optimised across them.
+set units $::env(SYNTH_UNITS)
+if {$units} {
+  set_keep_hierarchy -all
+}
+
 # ----------------------------------------------------------------------------
-# Per-unit cell count
+# Constraints
 # ----------------------------------------------------------------------------
 
-# Module borders keep the unit names on the cells, and logic is still
-# optimised across them. Names behind a kept border take a slash, so the
-# crossing exceptions of the SDC match nothing here; the asynchronous clock
-# group stands in for them in this report-only run.
-if {$::env(SYNTH_UNITS)} {
-  set_keep_hierarchy -all -across
-  read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Sign-off counts port budgets from the registers' mean clock arrival. The
+# estimate counts them from the clock source unless the clock has a latency,
+# so an ideal latency is given; it moves registers and ports alike, and the
+# tree behind the clock gates is still estimated.
+set_clock_latency 200 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Cell count by unit
+# ----------------------------------------------------------------------------
+
+# Names behind a kept border take a slash, so the crossing exceptions of the
+# SDC match nothing in this run; the asynchronous clock group stands in for
+# them, as the run writes no netlist.
+if {$units} {
   set_clock_groups -asynchronous -group clk_llc -group clk_cfg
   synthesize
   report_results > $out/units/results.txt
   report_cell_usage > $out/units/cells.txt
+  set counts [dict create]
+  foreach cell [get_cells *] {
+    set unit [lindex [split [get_full_name $cell] /.] 0]
+    if {![string match u_* $unit]} {
+      set unit (top)
+    }
+    dict incr counts $unit
+  }
+  set report [open $out/units/units.txt w]
+  foreach unit [lsort [dict keys $counts]] {
+    puts $report [format "%-20s %8d" $unit [dict get $counts $unit]]
+  }
+  close $report
   exit 0
 }
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 write_hints $out/hints
@@ -114,17 +141,20 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_check_types > $out/electrical.txt
 report_checks -path_count 40 > $out/timing.txt
 
-# Worst path into each unit, by the first level of instance names
-set units {}
+# Worst path into each unit, by the first level of instance names. These
+# time the netlist as written, with ideal clocks and without the buffer trees
+# that are left to layout, so nets of high fan-out weigh more here than in
+# the estimate that the netlist was built for (estimate.txt).
+set unit_names {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set dot [string first . $name]
   if {$dot > 0} {
-    dict set units [string range $name 0 [expr {$dot - 1}]] 1
+    dict set unit_names [string range $name 0 [expr {$dot - 1}]] 1
   }
 }
 file delete -force $out/timing_units.txt
-foreach unit [lsort [dict keys $units]] {
+foreach unit [lsort [dict keys $unit_names]] {
   report_checks -to [get_cells $unit.*] >> $out/timing_units.txt
 }
 

@@ -46,10 +46,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Cell count by unit
 # ----------------------------------------------------------------------------
 
-$(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/inputs.sha256
+$(SYNTH_DIR)/units/units.txt: $(SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_UNITS=1 timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(RTL) \
 	  > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/units/synth.log; exit 1; }
 
-synth-units: $(SYNTH_DIR)/units/cells.txt
-	@grep -A2 "^=== " $< | grep -E "^===|cells$$"
+synth-units: $(SYNTH_DIR)/units/units.txt
+	@cat $<

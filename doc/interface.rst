@@ -136,6 +136,13 @@ age, and it takes the generation's tag and footprint. The written way's age
 becomes 0, and every other valid way of the set whose age is below 7 ages by
 one. No other way and no other set changes. Lookups do not change ages.
 
+Lookups have priority over trainings in each bank, and each bank has two
+trainings in flight at most, never two to one set. At one lookup a cycle the
+pattern table writes about 0.37 trainings a cycle when the sets are spread,
+and 0.25 a cycle when every training goes to one set. Trainings beyond that
+wait in an 8-entry queue. A training that has waited 32 cycles takes its bank
+while the lookup queue has room for the lookups that it delays.
+
 3.3 Issue
 ---------
 

@@ -235,13 +235,17 @@ proc width_for {height} {
   return $width
 }
 
-set core_height [snap_up [expr {max($core_height_min, sqrt(($cell_area / $target + $macro_area) / $core_aspect_aim))}] $core_height_step]
+set tallest 0.0
+foreach col $all_columns {
+  set tallest [expr {max($tallest, [dict get $col height])}]
+}
+set core_height [snap_up [expr {max($core_height_min, $tallest, sqrt(($cell_area / $target + $macro_area) / $core_aspect_aim))}] $core_height_step]
 set core_width  [width_for $core_height]
 while {$core_width / $core_height > $core_aspect_max} {
   set core_height [expr {$core_height + $core_height_step}]
   set core_width  [width_for $core_height]
 }
-while {$core_width / $core_height < $core_aspect_min && $core_height - $core_height_step >= $core_height_min} {
+while {$core_width / $core_height < $core_aspect_min && $core_height - $core_height_step >= max($core_height_min, $tallest)} {
   set core_height [expr {$core_height - $core_height_step}]
   set core_width  [width_for $core_height]
 }

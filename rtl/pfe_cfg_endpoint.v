@@ -41,13 +41,8 @@ module pfe_cfg_endpoint (
   // still on its way through the synchronizer.
   localparam SETTLE_CYCLES = 3'd4;
 
-  // Cycles after the register block leaves reset during which requests are
-  // still answered with the error bit.
-  localparam HOLDOFF_CYCLES = 2'd3;
-
   reg  [2:0]  state;
   reg  [2:0]  settle;
-  reg  [1:0]  holdoff;
   reg  [7:0]  request_tag;
   reg         pending_error;
   reg         answer_error;
@@ -80,8 +75,7 @@ module pfe_cfg_endpoint (
   );
 
   wire gated_clk;
-  wire gate_enable = reset | cfg_in_valid | in_reset_sync | (state != STATE_IDLE)
-                   | (settle != 3'd0) | (holdoff != 2'd0);
+  wire gate_enable = reset | cfg_in_valid | (state != STATE_IDLE) | (settle != 3'd0);
 
   pfe_clock_gate u_gate (
     .clk         (clk),
@@ -94,7 +88,6 @@ module pfe_cfg_endpoint (
   // Port handshakes
   // ==========================================================================
 
-  wire error_mode = in_reset_sync | (holdoff != 2'd0);
   wire idle_ready = (state == STATE_IDLE) & (settle == 3'd0) & ~acknowledge_sync;
 
   // Both ports close in the first cycle of reset, before the state clears
@@ -106,16 +99,16 @@ module pfe_cfg_endpoint (
   wire header_sent = cfg_out_ready & cfg_out_valid & (state == STATE_HEADER);
   wire value_sent  = cfg_out_ready & cfg_out_valid & (state == STATE_VALUE);
 
-  wire launch_read  = take_header & ~cfg_in_data[31] & ~error_mode;
-  wire launch_write = take_data & ~pending_error & ~error_mode;
-  wire refuse_read  = take_header & ~cfg_in_data[31] & error_mode;
-  wire refuse_write = take_data & (pending_error | error_mode);
+  wire launch_read  = take_header & ~cfg_in_data[31] & ~in_reset_sync;
+  wire launch_write = take_data & ~pending_error & ~in_reset_sync;
+  wire refuse_read  = take_header & ~cfg_in_data[31] & in_reset_sync;
+  wire refuse_write = take_data & (pending_error | in_reset_sync);
 
   wire answered = (state == STATE_WAIT) & acknowledge_sync;
   wire aborted  = (state == STATE_WAIT) & ~acknowledge_sync & in_reset_sync;
 
   // ==========================================================================
-  // Reset windows
+  // Settling after reset
   // ==========================================================================
 
   always @(posedge gated_clk) begin
@@ -123,16 +116,6 @@ module pfe_cfg_endpoint (
       settle <= SETTLE_CYCLES;
     end else if (settle != 3'd0) begin
       settle <= settle - 3'd1;
-    end
-  end
-
-  always @(posedge gated_clk) begin
-    if (reset) begin
-      holdoff <= 2'd0;
-    end else if (in_reset_sync) begin
-      holdoff <= HOLDOFF_CYCLES;
-    end else if (holdoff != 2'd0) begin
-      holdoff <= holdoff - 2'd1;
     end
   end
 
@@ -149,7 +132,7 @@ module pfe_cfg_endpoint (
           if (take_header) begin
             if (cfg_in_data[31]) begin
               state <= STATE_DATA;
-            end else if (error_mode) begin
+            end else if (in_reset_sync) begin
               state <= STATE_HEADER;
             end else begin
               state <= STATE_WAIT;
@@ -196,7 +179,7 @@ module pfe_cfg_endpoint (
     if (reset) begin
       pending_error <= 1'b0;
     end else if (take_header) begin
-      pending_error <= error_mode;
+      pending_error <= in_reset_sync;
     end
   end
 

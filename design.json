@@ -1,46 +1,103 @@
 {
   "top": "pfe",
   "files": [
+    "rtl/pfe_acc_alloc.v",
+    "rtl/pfe_acc_memory.v",
+    "rtl/pfe_acc_retire.v",
+    "rtl/pfe_acc_search.v",
+    "rtl/pfe_acc_table.v",
+    "rtl/pfe_acc_write_queue.v",
+    "rtl/pfe_burst_queue.v",
+    "rtl/pfe_cfg_endpoint.v",
     "rtl/pfe_clock_gate.v",
-    "rtl/pfe_sync.v",
-    "rtl/pfe_reset_sync.v",
+    "rtl/pfe_lookup_queue.v",
     "rtl/pfe_mem_acc_footprint.v",
     "rtl/pfe_mem_acc_trigger.v",
-    "rtl/pfe_mem_pt_tag.v",
     "rtl/pfe_mem_pt_footprint.v",
+    "rtl/pfe_mem_pt_tag.v",
     "rtl/pfe_obs_input.v",
-    "rtl/pfe_acc_table.v",
-    "rtl/pfe_acc_memory.v",
-    "rtl/pfe_lookup_queue.v",
     "rtl/pfe_pattern_table.v",
     "rtl/pfe_pt_bank.v",
+    "rtl/pfe_pt_bank_arbiter.v",
+    "rtl/pfe_pt_footprint_ways.v",
+    "rtl/pfe_pt_tag_ways.v",
     "rtl/pfe_pt_vote.v",
-    "rtl/pfe_train_queue.v",
-    "rtl/pfe_burst_queue.v",
     "rtl/pfe_reg_block.v",
-    "rtl/pfe_cfg_endpoint.v",
+    "rtl/pfe_reset_sync.v",
+    "rtl/pfe_sync.v",
+    "rtl/pfe_train_queue.v",
     "rtl/pfe.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_llc", "period_ns": 0.8928, "target_ns": 0.8928},
-    {"port": "clk_cfg", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_llc",
+      "period_ns": 0.8928,
+      "target_ns": 0.8928
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_llc_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_llc_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pfe_tb",
-    "files": ["tb/pfe_ref_model.sv", "tb/pfe_tb.sv"],
+    "files": [
+      "tb/pfe_ref_model.sv",
+      "tb/pfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=drain",
+      "+test=config",
+      "+test=meetings",
+      "+test=pattern",
+      "+test=allocation",
+      "+test=reset_llc",
+      "+test=reset_cfg",
+      "+test=reset_crossing",
+      "+test=power_up"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/pfe_ref_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x28", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x28",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/pfe_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

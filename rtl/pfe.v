@@ -4,7 +4,7 @@
 // ============================================================================
 
 module pfe #(
-  parameter ENTRIES = 192
+  parameter ENTRIES = 96
 ) (
   input  wire        clk_llc,
   input  wire        clk_cfg,

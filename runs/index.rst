@@ -1,0 +1,21 @@
+..
+   ==========================================================================
+   index.rst
+   Table of implementation runs
+   ==========================================================================
+
+==================
+Parsnip-PFE Runs
+==================
+
+Each run that decided something has a record in this folder. The table gives
+the stage that each run reached and its main figures. WNS and TNS are setup
+figures at SS in the functional mode, hold is the worst hold slack at FF.
+Overflow is the global route's, DRC the router's count. Area is the standard
+cell area without the memories.
+
+===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
+Run   Commit  Stage reached    WNS (ps)   TNS (ns)   Hold    Overflow DRC   Area (um2)   Record
+===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
+S1    ccd2fbe synthesis        +2 (est.)  n/a        n/a     n/a      n/a   45,591       sizing.rst
+===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -70,7 +70,7 @@ are both high, and a sender holds its valid and data until the transfer.
 3.1 Accumulation
 ----------------
 
-The accumulation table holds up to 192 regions in training, each with a
+The accumulation table holds up to 96 regions in training, each with a
 footprint of 64 bits, one bit a line, and the trigger of its generation (PC
 signature and offset of the access that opened it).
 
@@ -92,7 +92,7 @@ trained. A generation that ends by replacement is not trained, and is counted
 in ``TRAIN_DROPS``.
 
 The entries are spread over the accumulation memories, entry i in memory i
-mod M with M memories (three at 192 entries). Retirement keeps at least three
+mod M with M memories (two at 96 entries). Retirement keeps at least three
 free entries in each memory and takes the oldest entries first, by a
 second-chance order kept for each memory: an entry that was accessed since
 that memory's retirement pointer last passed it is skipped once. A replacement

@@ -55,7 +55,9 @@ module pfe_acc_memory #(
   output wire        busy
 );
 
-  localparam MACROS = (ENTRIES + 63) / 64;
+  // Three memories up to 192 entries keep one write port for each of the two
+  // accesses and the allocation of a cycle.
+  localparam MACROS = (ENTRIES > 192) ? 4 : 3;
 
   // Per-macro signals, padded to four macros for indexing by a macro number
   wire [3:0]  trigger_busy;

@@ -52,7 +52,9 @@ module pfe_acc_table #(
   output wire [1:0]  event_replace_drop
 );
 
-  localparam MACROS = (ENTRIES + 63) / 64;
+  // Three memories up to 192 entries keep one write port for each of the two
+  // accesses and the allocation of a cycle.
+  localparam MACROS = (ENTRIES > 192) ? 4 : 3;
 
   // ==========================================================================
   // Helpers

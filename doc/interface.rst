@@ -92,7 +92,7 @@ trained. A generation that ends by replacement is not trained, and is counted
 in ``TRAIN_DROPS``.
 
 The entries are spread over the accumulation memories, entry i in memory i
-mod M with M memories (two at 96 entries). Retirement keeps at least three
+mod M with M memories (three up to 192 entries, four above). Retirement keeps at least three
 free entries in each memory and takes the oldest entries first, by a
 second-chance order kept for each memory: an entry that was accessed since
 that memory's retirement pointer last passed it is skipped once. A replacement

@@ -38,11 +38,26 @@ alone was 75,800 of the 113,300 cells, in a run that kept module borders.
 3. Consequences
 ===============
 
-At 96 entries each accumulation array has two memories (entry i in memory
-i mod 2, row i div 2), so the block holds 36 macros, not 38. The two
-allocations of one cycle then take both trigger memories, and a retirement
-read waits for a cycle with at most one allocation. The sustained workload
-shows whether this costs updates or trainings.
+The plan gives each accumulation array ceil(entries/64) memories, which is
+two at 96 entries. The sustained workload of the testbench was run on that
+build and on one with three memories per array, all else equal.
+
+============================ ============ ============
+Figure (4,000-cycle window)  2 memories   3 memories
+============================ ============ ============
+``accesses_per_cycle``       1.953        1.998
+Hit updates dropped          189          9
+Triggers (4,000 regions)     4,752        4,000
+Lookups dropped              744          0
+Share of generations trained 0.15         0.38
+============================ ============ ============
+
+With two memories the two hit updates and the allocation of a cycle need
+three footprint writes against two write ports, and both trigger memories go
+to allocations, so retirement fell behind and entries were replaced early
+(each replaced region later opened a second generation). The table now keeps
+three memories per array up to 192 entries and four above, so the block holds
+38 macros at 96 entries, each memory using 32 of its 64 rows.
 
 4. What was not run
 ===================

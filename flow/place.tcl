@@ -7,12 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results_dir/pdn.odb
 read_libraries
-read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M4-$signal_layer_max
 
-# Weak cells, plain flops and latches stay out of every repair. SLVT is kept
-# to the cells that synthesis chose, since at most 32% of cells may be SLVT.
+# Weak cells, plain flops and latches stay out of every repair. SLVT, of which
+# at most 32% of cells may be, is left to setup repair on the late paths.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* *_ASAP7_75t_SL}
 
 set block [ord::get_db_block]
@@ -23,6 +22,10 @@ set flow_start [clock seconds]
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_swap.tcl]
+
+# The constraints are read only now: the swap makes each flop anew under its
+# old name, and exceptions read before it would lose their registers.
+read_sdc $::env(SDC_FILE)
 
 # ============================================================================
 # Global placement
@@ -92,6 +95,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup
 detailed_placement
 check_placement
@@ -170,8 +174,9 @@ while {[gets $ends line] >= 0} {
   } else {
     set unit [lindex [split $pin .] 0]
   }
-  if {![dict exists $units $unit]} {
-    dict set units $unit [list $slack $pin 0]
+  if {![dict exists $units $unit] || $slack < [lindex [dict get $units $unit] 0]} {
+    set failing [expr {[dict exists $units $unit] ? [lindex [dict get $units $unit] 2] : 0}]
+    dict set units $unit [list $slack $pin $failing]
   }
   if {$slack < 0} {
     dict set units $unit [lreplace [dict get $units $unit] 2 2 [expr {[lindex [dict get $units $unit] 2] + 1}]]

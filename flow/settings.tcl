@@ -12,7 +12,7 @@
 # scan flops, grown by the share that repair and the clock tree add, and with
 # room for the hold buffers that every macro input takes.
 set core_utilization    58.0
-set repair_growth       0.10
+set repair_growth       0.05
 set hold_buffers        5
 set hold_buffer_cell    BUFx2_ASAP7_75t_R
 set core_aspect_min     1.8

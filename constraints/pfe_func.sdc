@@ -129,3 +129,24 @@ set_false_path -hold -from $status_levels -to $status_sync
 set_max_delay 892.8 -ignore_clock_latency -from $response_fields -to [get_clocks clk_cfg]
 # They load with the acknowledge and settle a full clk_cfg cycle before use.
 set_false_path -hold -from $response_fields -to [get_clocks clk_cfg]
+
+# ============================================================================
+# Scan paths between clk_llc and clk_cfg
+# ============================================================================
+
+# The clk_cfg flops of a chain form its head, behind scan_in, and a lockup
+# latch on their clock hands the chain over to clk_llc flops. With scan_en at
+# 0 no flop loads its scan input, so these paths carry nothing in functional
+# mode. They keep the bound of the handshake crossings.
+set_max_delay 892.8 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_cfg]
+# Scan data is not loaded in functional mode, so it has no hold relation.
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks clk_cfg]
+
+# The lockup latches (scan_lockup_*) exist once the chains are stitched.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  # Lockup latch into the first clk_llc flop of its chain
+  set_max_delay 892.8 -ignore_clock_latency -through $lockup_outputs -to [get_clocks clk_llc]
+  # Scan data is not loaded in functional mode, so it has no hold relation.
+  set_false_path -hold -through $lockup_outputs -to [get_clocks clk_llc]
+}

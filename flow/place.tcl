@@ -23,10 +23,6 @@ set flow_start [clock seconds]
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# The constraints are read only now: the swap makes each flop anew under its
-# old name, and exceptions read before it would lose their registers.
-read_sdc $::env(SDC_FILE)
-
 # ============================================================================
 # Global placement
 # ============================================================================
@@ -38,6 +34,11 @@ global_placement -density $place_density -random_seed $place_seed -skip_io
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# The constraints are read only now. The swap makes each flop anew under its
+# old name, so exceptions read before it would lose their registers, and the
+# exceptions on the lockup latches need the stitched chains.
+read_sdc $::env(SDC_FILE)
 
 # ============================================================================
 # Timing-driven placement

@@ -31,12 +31,10 @@ module pfe_acc_retire #(
   input  wire                pending_b_valid,
   input  wire [7:0]          pending_b_location,
 
-  // Endings by eviction and replacement in this cycle
+  // Eviction hit of this cycle
   input  wire                evict_end,
   input  wire [1:0]          evict_macro,
   input  wire [5:0]          evict_row,
-  input  wire [1:0]          replace_count,
-  input  wire [1:0]          replace_live_count,
 
   // Retire reads
   output wire [1:0]          read_request,
@@ -131,14 +129,30 @@ module pfe_acc_retire #(
   reg  [1:0] retire_record_valid;
   reg  [7:0] retire_record0;
   reg  [7:0] retire_record1;
-  reg  [1:0] replace_count_record;
-  reg  [1:0] replace_live_record;
+  reg  [1:0] replaced_record;
+  reg  [1:0] replaced_live_record;
+  reg        last_evict_pushed;
+  reg  [7:0] last_evict;
+
+  // An entry that an eviction ended can be a replacement victim in the same
+  // cycle, and is then pending now, or in the next cycle. The new generation
+  // then holds the entry, so its ending must not reach the head. In the
+  // first case the record is not queued, and the replacement counts the
+  // generation. In the second the replacement comes too late in the cycle
+  // to stop the push, so the record is taken back off the tail in the next
+  // cycle, when the entry is pending.
+  wire unpush = last_evict_pushed
+              & ((pending_a_valid & (pending_a_location == last_evict))
+               | (pending_b_valid & (pending_b_location == last_evict)));
+
+  wire [4:0] count_kept = fifo_count - {4'd0, unpush};
+  wire [3:0] write_kept = fifo_write - {3'd0, unpush};
 
   wire [7:0] head0 = fifo[fifo_read];
   wire [7:0] head1 = fifo[fifo_read + 4'd1];
 
-  wire head0_present = fifo_count != 5'd0;
-  wire head1_present = fifo_count > 5'd1;
+  wire head0_present = count_kept != 5'd0;
+  wire head1_present = count_kept > 5'd1;
 
   assign read_request[0] = head0_present;
   assign read_request[1] = head1_present;
@@ -149,66 +163,58 @@ module pfe_acc_retire #(
 
   wire [4:0] pops = {4'd0, read_grant[0]} + {4'd0, read_grant[1]};
 
-  // An entry that an eviction ended can be a replacement victim in the same
-  // cycle, and is then pending now, or in the next cycle. The new generation
-  // then holds the entry, so the ending is not queued, and no stale entry
-  // ever reaches the head. In the first case the replacement also counts
-  // the generation.
-  wire evict_record_pending  = (pending_a_valid & (pending_a_location == evict_record))
-                             | (pending_b_valid & (pending_b_location == evict_record));
-  wire evict_record_replaced = (slot_a_replaced & ({slot_a_macro, slot_a_row} == evict_record))
-                             | (slot_b_replaced & ({slot_b_macro, slot_b_row} == evict_record));
+  wire evict_record_pending = (pending_a_valid & (pending_a_location == evict_record))
+                            | (pending_b_valid & (pending_b_location == evict_record));
+
+  wire evicted_a = evict_record_valid & ({slot_a_macro, slot_a_row} == evict_record);
+  wire evicted_b = evict_record_valid & ({slot_b_macro, slot_b_row} == evict_record);
 
   wire duplicate = evict_record_valid
                  & ((retire_record_valid[0] & (retire_record0 == evict_record))
                   | (retire_record_valid[1] & (retire_record1 == evict_record)));
 
   // Retirements were admitted only with room for three pushes, so only the
-  // eviction can find the queue full. Room leaves out this cycle's reads, to
-  // keep the grant off the queue writes.
+  // eviction can find the queue full. Room leaves out this cycle's reads and
+  // take-back, to keep them off the queue writes.
   wire [4:0] room        = 5'd16 - fifo_count;
   wire [4:0] retire_push = {4'd0, retire_record_valid[0]} + {4'd0, retire_record_valid[1]};
   wire       evict_ended = evict_record_valid & ~duplicate & ~evict_record_pending;
-  wire       evict_want  = evict_ended & ~evict_record_replaced;
-  wire       evict_push  = evict_want & (room > retire_push);
-  wire       overflow    = evict_want & ~evict_push;
+  wire       evict_push  = evict_ended & (room > retire_push);
+  wire       overflow    = evict_ended & ~evict_push
+                         & ~(slot_a_replaced & evicted_a) & ~(slot_b_replaced & evicted_b);
 
-  wire [3:0] write1 = fifo_write + {3'd0, retire_record_valid[0]};
-  wire [3:0] write2 = fifo_write + retire_push[3:0];
-  wire [3:0] write3 = write2 + 4'd1;
-
-  // Both outcomes of the eviction push are summed ahead, since the push
-  // waits for this cycle's replacements.
-  wire [4:0] count_retire = fifo_count + retire_push - pops;
-  wire [4:0] count_evict  = count_retire + 5'd1;
-
-  // The eviction record is written wherever there is room, since whether it
-  // is queued depends on this cycle's replacements, which come late. Only
-  // the pointer and the count wait for that.
-  wire evict_room = evict_record_valid & (room > retire_push);
+  wire [3:0] write1 = write_kept + {3'd0, retire_record_valid[0]};
+  wire [3:0] write2 = write_kept + retire_push[3:0];
 
   always @(posedge clk) begin
     if (retire_record_valid[0]) begin
-      fifo[fifo_write] <= retire_record0;
+      fifo[write_kept] <= retire_record0;
     end
     if (retire_record_valid[1]) begin
       fifo[write1] <= retire_record1;
     end
-    if (evict_room) begin
+    if (evict_push) begin
       fifo[write2] <= evict_record;
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
-      fifo_read  <= 4'd0;
-      fifo_write <= 4'd0;
-      fifo_count <= 5'd0;
+      fifo_read         <= 4'd0;
+      fifo_write        <= 4'd0;
+      fifo_count        <= 5'd0;
+      last_evict_pushed <= 1'b0;
     end else begin
-      fifo_read  <= fifo_read + pops[3:0];
-      fifo_write <= evict_push ? write3 : write2;
-      fifo_count <= evict_push ? count_evict : count_retire;
+      fifo_read         <= fifo_read + pops[3:0];
+      fifo_write        <= write2 + {3'd0, evict_push};
+      fifo_count        <= count_kept + retire_push + {4'd0, evict_push} - pops;
+      last_evict_pushed <= evict_push;
     end
+  end
+
+  // Qualified by the push valid, so this carries no reset.
+  always @(posedge clk) begin
+    last_evict <= evict_record;
   end
 
   // --------------------------------------------------------------------------
@@ -269,6 +275,7 @@ module pfe_acc_retire #(
   end
 
   wire [MACROS-1:0]   retire_candidate;
+  wire [MACROS-1:0]   retire_passed;
   reg  [MACROS-1:0]   retire_now;
   wire [MACROS*6-1:0] victim_row_current;
 
@@ -321,7 +328,18 @@ module pfe_acc_retire #(
       // dropped below.
       wire victim_live = victim_valid & ~(evict_record_valid & (evict_record == {MACRO_NUMBER[1:0], victim_position}));
 
-      assign retire_candidate[m]          = (free_entries < MARK) & victim_live & fifo_room;
+      // A hit in the cycle that chose the victim has set its referenced bit
+      // since. While the macro still has a free entry, the victim then gets
+      // its second chance like the entries before it, and the pointer passes
+      // it without a retirement, so a generation still being accessed is not
+      // cut in two. Without a free entry it is retired all the same.
+      wire victim_referenced = |(victim & referenced_rows) & (free_entries != 7'd0);
+      wire retire_wanted     = (free_entries < MARK) & victim_live & fifo_room;
+      wire passed            = retire_wanted & victim_referenced;
+      wire advance           = retire_now[m] | passed;
+
+      assign retire_candidate[m]          = retire_wanted & ~victim_referenced;
+      assign retire_passed[m]             = passed;
       assign victim_row_current[m*6 +: 6] = victim_position;
 
       // Entries between the pointer and the victim were referenced and get
@@ -333,20 +351,20 @@ module pfe_acc_retire #(
           wire skipped = (victim_position >= pointer) ? (at_or_after_pointer & before_victim)
                                                       : (at_or_after_pointer | before_victim);
           assign retire_entry[r * MACROS + m]     = victim[r] & retire_now[m];
-          assign referenced_clear[r * MACROS + m] = skipped & retire_now[m];
+          assign referenced_clear[r * MACROS + m] = (skipped & advance) | (victim[r] & passed);
         end
       end
 
       wire [5:0] pointer_after = (victim_position == LAST_ROW[5:0]) ? 6'd0 : victim_position + 6'd1;
-      wire [5:0] pointer_next  = retire_now[m] ? pointer_after : pointer;
+      wire [5:0] pointer_next  = advance ? pointer_after : pointer;
 
       // ----------------------------------------------------------------------
       // Next victim
       // ----------------------------------------------------------------------
       // The slots and pending entries of this cycle and the entry retired now
       // are passed over, so the victim offered to allocation next cycle is
-      // none of them. Both outcomes of the retirement are searched at once,
-      // to keep the search off the retirement decision.
+      // none of them. Both outcomes of the pointer are searched at once, to
+      // keep the search off the retirement decision.
       wire [ROWS-1:0] eligible          = valid_rows & ~claimed_rows;
       wire [ROWS-1:0] eligible_kept     = eligible & ~victim;
       wire [ROWS-1:0] unreferenced      = eligible & ~referenced_rows;
@@ -357,9 +375,9 @@ module pfe_acc_retire #(
       wire [ROWS-1:0] victim_move = (|unreferenced_kept) ? first_from(unreferenced_kept, pointer_after)
                                                          : first_from(eligible_kept, pointer_after);
 
-      wire [ROWS-1:0] next_victim = retire_now[m] ? victim_move : victim_stay;
+      wire [ROWS-1:0] next_victim = advance ? victim_move : victim_stay;
       wire [5:0]      next_row    = encode_row(next_victim);
-      wire            next_found  = retire_now[m] ? (|eligible_kept) : (|eligible);
+      wire            next_found  = advance ? (|eligible_kept) : (|eligible);
 
       for (r = 0; r < ROWS; r = r + 1) begin : g_victim
         if (r * MACROS + m < ENTRIES) begin : g_present
@@ -439,24 +457,27 @@ module pfe_acc_retire #(
   wire second_replaced = (slot_a_replaced & (slot_a_macro == retire_second[7:6]))
                        | (slot_b_replaced & (slot_b_macro == retire_second[7:6]));
 
+  // A replaced entry that an eviction ended last cycle holds no live
+  // generation, since the eviction counted it.
   wire [2:0] generations = {2'd0, evict_ended}
                          + {1'b0, retire_push[1:0]}
-                         + {1'b0, replace_live_record};
-  wire [1:0] train_drops = replace_count_record + {1'b0, overflow};
+                         + {2'd0, replaced_live_record[0]}
+                         + {2'd0, replaced_live_record[1]};
+  wire [1:0] train_drops = {1'b0, replaced_record[0]} + {1'b0, replaced_record[1]} + {1'b0, overflow};
 
   always @(posedge clk) begin
     if (reset) begin
       evict_record_valid   <= 1'b0;
       retire_record_valid  <= 2'd0;
-      replace_count_record <= 2'd0;
-      replace_live_record  <= 2'd0;
+      replaced_record      <= 2'd0;
+      replaced_live_record <= 2'd0;
       event_generation     <= 3'd0;
       event_replace_drop   <= 2'd0;
     end else begin
       evict_record_valid   <= evict_end;
       retire_record_valid  <= {(retire_total == 2'd2) & ~second_replaced, (retire_total != 2'd0) & ~first_replaced};
-      replace_count_record <= replace_count;
-      replace_live_record  <= replace_live_count;
+      replaced_record      <= {slot_b_replaced, slot_a_replaced};
+      replaced_live_record <= {slot_b_replaced & ~evicted_b, slot_a_replaced & ~evicted_a};
       event_generation     <= generations;
       event_replace_drop   <= train_drops;
     end
@@ -465,9 +486,10 @@ module pfe_acc_retire #(
   assign busy = head0_present
               | evict_record_valid
               | (|retire_record_valid)
-              | (|replace_count_record)
+              | (|replaced_record)
               | (|freed_valid)
               | dropped_valid
-              | (|retire_now);
+              | (|retire_now)
+              | (|retire_passed);
 
 endmodule

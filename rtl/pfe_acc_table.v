@@ -128,10 +128,7 @@ module pfe_acc_table #(
   wire [1:0]         slot_a_macro;
   wire [5:0]         slot_a_row;
   wire [ENTRIES-1:0] slot_b_entry;
-  // Slot B is never offered with a single macro.
-  /* verilator lint_off UNUSEDSIGNAL */
   wire               slot_b_valid;
-  /* verilator lint_on UNUSEDSIGNAL */
   wire               slot_b_replace;
   wire [1:0]         slot_b_macro;
   wire [5:0]         slot_b_row;
@@ -142,7 +139,6 @@ module pfe_acc_table #(
 
   wire               slot_a_alloc;
   wire               slot_b_alloc;
-  wire [35:0]        slot_a_key;
 
   pfe_acc_search #(
     .ENTRIES (ENTRIES),
@@ -164,7 +160,7 @@ module pfe_acc_table #(
     .evict_location     (evict_location),
     .slot_a_alloc       (slot_a_alloc),
     .slot_a_location    ({slot_a_macro, slot_a_row}),
-    .slot_a_key         (slot_a_key),
+    .slot_a_key         (region0),
     .slot_b_alloc       (slot_b_alloc),
     .slot_b_location    ({slot_b_macro, slot_b_row}),
     .slot_b_key         (region1),
@@ -186,56 +182,28 @@ module pfe_acc_table #(
   // ==========================================================================
   // Allocation
   // ==========================================================================
-  // Both slots were chosen last cycle, so only the pending registers, the
-  // lookup request and the records below wait for the search. With two or
-  // more macros acc0 takes slot A and acc1 slot B. With one macro there is a
-  // single slot, taken by acc0 first.
+  // Both slots were chosen last cycle, acc0 takes slot A and acc1 slot B, so
+  // only the pending registers and the records below wait for the search.
   wire same_region = obs_acc0_valid & obs_acc1_valid & (region0 == region1);
   wire miss0       = obs_acc0_valid & ~hit_any0;
   wire miss1       = obs_acc1_valid & ~hit_any1 & ~same_region;
   wire join1       = same_region & miss0;
 
   wire alloc0 = miss0 & slot_a_valid;
-  wire alloc1;
+  wire alloc1 = miss1 & slot_b_valid;
 
-  wire [1:0]  slot1_macro;
-  wire [5:0]  slot1_row;
-  wire [27:0] slot_a_trigger;
-
-  generate
-    if (MACROS == 1) begin : g_single
-      assign alloc1         = miss1 & ~miss0 & slot_a_valid;
-      assign slot_a_alloc   = alloc0 | alloc1;
-      assign slot_b_alloc   = 1'b0;
-      assign slot_a_key     = miss0 ? region0 : region1;
-      assign slot1_macro    = slot_a_macro;
-      assign slot1_row      = slot_a_row;
-      assign slot_a_trigger = miss0 ? trigger0 : trigger1;
-    end else begin : g_multiple
-      assign alloc1         = miss1 & slot_b_valid;
-      assign slot_a_alloc   = alloc0;
-      assign slot_b_alloc   = alloc1;
-      assign slot_a_key     = region0;
-      assign slot1_macro    = slot_b_macro;
-      assign slot1_row      = slot_b_row;
-      assign slot_a_trigger = trigger0;
-    end
-  endgenerate
+  assign slot_a_alloc = alloc0;
+  assign slot_b_alloc = alloc1;
 
   // An access that needs a new entry when no slot is offered is dropped.
   wire [1:0] alloc_drops = {1'b0, miss0 & ~alloc0}
                          + {1'b0, miss1 & ~alloc1}
                          + {1'b0, join1 & ~alloc0};
 
-  // Endings that allocation causes
+  // Replacements of this cycle
   wire replace_a = slot_a_alloc & slot_a_replace;
   wire replace_b = slot_b_alloc & slot_b_replace;
 
-  wire slot_a_live = |(slot_a_entry & entry_valid);
-  wire slot_b_live = |(slot_b_entry & entry_valid);
-
-  wire [1:0] replace_count      = {1'b0, replace_a} + {1'b0, replace_b};
-  wire [1:0] replace_live_count = {1'b0, replace_a & slot_a_live} + {1'b0, replace_b & slot_b_live};
 
   // ==========================================================================
   // Footprint updates and trigger writes for the memories
@@ -279,8 +247,8 @@ module pfe_acc_table #(
     update0_row    <= hit0_location[5:0] | (miss0 ? slot_a_row : 6'd0);
     update0_offset <= offset0;
     update0_full   <= alloc0;
-    update1_macro  <= hit1_location[7:6] | (miss1 ? slot1_macro : 2'd0) | (join1 ? slot_a_macro : 2'd0);
-    update1_row    <= hit1_location[5:0] | (miss1 ? slot1_row : 6'd0) | (join1 ? slot_a_row : 6'd0);
+    update1_macro  <= hit1_location[7:6] | (miss1 ? slot_b_macro : 2'd0) | (join1 ? slot_a_macro : 2'd0);
+    update1_row    <= hit1_location[5:0] | (miss1 ? slot_b_row : 6'd0) | (join1 ? slot_a_row : 6'd0);
     update1_offset <= offset1;
     update1_full   <= alloc1;
     update1_join   <= join1;
@@ -290,7 +258,7 @@ module pfe_acc_table #(
     trigger_write1_macro <= slot_b_macro;
     trigger_write1_row   <= slot_b_row;
     if (observed) begin
-      trigger_write0_data <= slot_a_trigger;
+      trigger_write0_data <= trigger0;
       trigger_write1_data <= trigger1;
     end
   end
@@ -380,8 +348,6 @@ module pfe_acc_table #(
     .evict_end          (evict_end),
     .evict_macro        (evict_location[7:6]),
     .evict_row          (evict_location[5:0]),
-    .replace_count      (replace_count),
-    .replace_live_count (replace_live_count),
     .read_request       (read_request),
     .read0_macro        (read0_macro),
     .read0_row          (read0_row),

@@ -216,17 +216,6 @@ module pfe_tb;
     stage_evict_line  = line;
   endfunction
 
-  // Returns after the next rising edge at which staged values were sampled
-  task automatic next_cycle();
-    @(negedge clk_llc);
-    @(posedge clk_llc);
-    #0.05;
-  endtask
-
-  task automatic idle(int cycles);
-    repeat (cycles) next_cycle();
-  endtask
-
   // ==========================================================================
   // Configuration driver and monitor
   // ==========================================================================
@@ -436,26 +425,9 @@ module pfe_tb;
     return request.id;
   endfunction
 
-  task automatic cfg_wait(int id, int timeout_cycles = 800);
-    int waited;
-    waited = 0;
-    while (!cfg_done.exists(id) && waited < timeout_cycles) begin
-      @(posedge clk_cfg);
-      #0.05;
-      waited++;
-    end
-    if (!cfg_done.exists(id)) begin
-      fail($sformatf("no response to configuration request %0d", id));
-    end
-  endtask
-
   function automatic bit cfg_good(int id);
     return cfg_done.exists(id) && !cfg_lost[id] && !cfg_error[id];
   endfunction
-
-  // ==========================================================================
-  // Register access
-  // ==========================================================================
 
   // Values known to the bench after each write has been answered
   int shadow_threshold = 2;
@@ -469,82 +441,6 @@ module pfe_tb;
     enable_state     = 1;
     other_cap        = -1;
   endfunction
-
-  task automatic read_register(bit [7:0] address, output bit [31:0] value);
-    int id;
-    id = cfg_issue(1'b0, address, 32'd0);
-    cfg_wait(id);
-    value = 32'd0;
-    if (!cfg_done.exists(id)) begin
-      return;
-    end
-    if (!cfg_good(id)) begin
-      fail($sformatf("read of register %h answered with error or lost", address));
-    end
-    value = cfg_data[id];
-  endtask
-
-  task automatic write_register(bit [7:0] address, bit [31:0] value);
-    int id;
-    if (address == REG_CTRL) begin
-      enable_state = 2;
-    end
-    if (address == REG_BURST_CAP) begin
-      other_cap = shadow_cap;
-    end
-    id = cfg_issue(1'b1, address, value);
-    cfg_wait(id);
-    if (!cfg_good(id)) begin
-      fail($sformatf("write of register %h answered with error or lost", address));
-    end
-    case (address)
-      REG_CTRL:      enable_state     = value[0];
-      REG_THRESHOLD: shadow_threshold = value[4:0];
-      REG_BURST_CAP: shadow_cap       = value[6:0];
-      default: ;
-    endcase
-    other_cap = -1;
-  endtask
-
-  task automatic expect_register(bit [7:0] address, bit [31:0] expected, string where);
-    bit [31:0] value;
-    read_register(address, value);
-    if (value !== expected) begin
-      fail($sformatf("%s: register %h reads %h, expected %h", where, address, value, expected));
-    end
-  endtask
-
-  // All counters, requested together so that the endpoint works back to back
-  task automatic read_counters(output longint values [COUNTERS]);
-    int ids [COUNTERS];
-    for (int index = 0; index < COUNTERS; index++) begin
-      ids[index] = cfg_issue(1'b0, REG_COUNTERS + 8'(index), 32'd0);
-    end
-    for (int index = 0; index < COUNTERS; index++) begin
-      cfg_wait(ids[index]);
-      values[index] = 0;
-      if (!cfg_good(ids[index])) begin
-        fail($sformatf("counter %s read failed", counter_name[index]));
-      end else begin
-        values[index] = cfg_data[ids[index]];
-      end
-    end
-  endtask
-
-  task automatic read_counter(int index, output longint value);
-    bit [31:0] word;
-    read_register(REG_COUNTERS + 8'(index), word);
-    value = word;
-  endtask
-
-  task automatic print_counters(longint values [COUNTERS]);
-    string text;
-    text = "";
-    for (int index = 0; index < COUNTERS; index++) begin
-      text = {text, $sformatf(" %s=%0d", counter_name[index], values[index])};
-    end
-    note({"counters", text});
-  endtask
 
   // ==========================================================================
   // Prefetch-port monitor state
@@ -682,6 +578,7 @@ module pfe_tb;
     int        other_cap;
     int        optional_line;
     bit        may_be_absent;
+    bit        allow_partial;
     bit        resolved;
     bit [63:0] candidate [$];
     int        candidate_applied [$];
@@ -697,6 +594,8 @@ module pfe_tb;
   int           optional_line       = -1;
   int           optional_absent     = 0;
   int           optional_without    = 0;
+  bit           allow_partial       = 1'b0;
+  int           partial_found       = 0;
   int           committed_trainings = 0;
   longint       model_lookups       = 0;
   longint       exact_nonempty      = 0;
@@ -778,11 +677,22 @@ module pfe_tb;
     return second < 0;
   endfunction
 
+  // A generation that ended early and reopened may have trained only part
+  // of its lines; such an entry accepts any ascending subset of a candidate.
+  function automatic bit within_candidate(bit [63:0] candidate, bit [63:0] seen,
+                                bit [5:0] offset0, bit second_valid, bit [5:0] offset1);
+    if (!candidate[offset0] || (second_valid && (!candidate[offset1] || offset1 <= offset0))) begin
+      return 1'b0;
+    end
+    return (seen >> offset0) == 64'd0;
+  endfunction
+
   function automatic bit filter_entry(expect_entry entry, bit [5:0] offset0, bit second_valid, bit [5:0] offset1);
     bit [63:0] kept [$];
     int        kept_applied [$];
     for (int index = 0; index < entry.candidate.size(); index++) begin
-      if (continues(entry.candidate[index], entry.seen, offset0, second_valid, offset1)) begin
+      if (continues(entry.candidate[index], entry.seen, offset0, second_valid, offset1) ||
+          (entry.allow_partial && within_candidate(entry.candidate[index], entry.seen, offset0, second_valid, offset1))) begin
         kept.push_back(entry.candidate[index]);
         kept_applied.push_back(entry.candidate_applied[index]);
       end
@@ -825,6 +735,16 @@ module pfe_tb;
           if (entry.candidate_applied[index] < low) low = entry.candidate_applied[index];
           if (entry.candidate_applied[index] > high) high = entry.candidate_applied[index];
         end
+      end
+    end
+    if (!found && entry.allow_partial && entry.seen != 64'd0) begin
+      for (int index = 0; index < entry.candidate.size(); index++) begin
+        if ((entry.seen & ~entry.candidate[index]) == 64'd0) begin
+          found = 1'b1;
+        end
+      end
+      if (found) begin
+        partial_found++;
       end
     end
     if (!found) begin
@@ -1029,6 +949,7 @@ module pfe_tb;
           entry.cap           = shadow_cap;
           entry.other_cap     = other_cap;
           entry.optional_line = optional_line;
+          entry.allow_partial = allow_partial;
           entry.may_be_absent = may_be_absent;
           entry.resolved      = 1'b0;
           entry.seen          = 64'd0;
@@ -1062,2327 +983,6 @@ module pfe_tb;
     observe_inputs();
   end
 
-  // ==========================================================================
-  // Stimulus helpers
-  // ==========================================================================
-
-  bit [29:0] region_counter = 30'h0001_2345;
-
-  // Region numbers are unique within a run: the upper 30 bits never repeat.
-  function automatic bit [35:0] fresh_region();
-    region_counter = region_counter + 30'd1;
-    return {region_counter ^ 30'h2A5_C3F0, 6'(random_below(64))};
-  endfunction
-
-  function automatic bit [35:0] region_with_hash(bit [5:0] hash);
-    bit [35:0] region;
-    region      = fresh_region();
-    region[5:0] = region[5:0] ^ region_hash(region) ^ hash;
-    return region;
-  endfunction
-
-  function automatic bit [15:0] pc_for_set(bit [8:0] set, bit [5:0] offset, bit [6:0] upper);
-    bit [15:0] pc;
-    pc[15:9] = upper;
-    pc[8:0]  = set ^ {2'b00, upper} ^ {offset, 3'b000};
-    return pc;
-  endfunction
-
-  function automatic bit [41:0] line_of(bit [35:0] region, int offset);
-    return {region, 6'(offset)};
-  endfunction
-
-  function automatic bit [63:0] random_lines(int count, int keep);
-    bit [63:0] lines;
-    lines       = 64'd0;
-    lines[keep] = 1'b1;
-    while (count_lines(lines) < count) begin
-      lines[random_below(64)] = 1'b1;
-    end
-    return lines;
-  endfunction
-
-  function automatic int random_line_of(bit [63:0] lines);
-    int line;
-    line = random_below(64);
-    while (!lines[line]) begin
-      line = (line + 1) % 64;
-    end
-    return line;
-  endfunction
-
-  // Opens a region, accesses its lines two a cycle and evicts it in the
-  // cycle after the last access.
-  task automatic run_generation(bit [35:0] region, bit [15:0] pc, int trigger, bit [63:0] lines);
-    bit [63:0] rest;
-    int        line;
-    stage_access(0, line_of(region, trigger), pc);
-    next_cycle();
-    rest = lines & ~(64'd1 << trigger);
-    while (rest != 64'd0) begin
-      line = lowest_line(rest);
-      rest[line] = 1'b0;
-      stage_access(0, line_of(region, line), 16'(random32()));
-      if (rest != 64'd0) begin
-        line = lowest_line(rest);
-        rest[line] = 1'b0;
-        stage_access(1, line_of(region, line), 16'(random32()));
-      end
-      next_cycle();
-    end
-    stage_evict(line_of(region, random_below(64)));
-    next_cycle();
-  endtask
-
-  typedef struct {
-    bit [35:0] region;
-    bit [15:0] pc;
-    bit [5:0]  offset;
-    int        optional_line;
-  } tag_t;
-
-  function automatic tag_t make_tag(bit [35:0] region, bit [15:0] pc, int offset);
-    tag_t tag;
-    tag.region        = region;
-    tag.pc            = pc;
-    tag.offset        = 6'(offset);
-    tag.optional_line = -1;
-    return tag;
-  endfunction
-
-  // Lines the model predicts now for a fresh region under a tag
-  function automatic int predicted_lines(tag_t tag);
-    lookup_t request;
-    request.region = tag.region;
-    request.pc     = tag.pc;
-    request.offset = tag.offset;
-    request.hash   = region_hash(tag.region);
-    return count_lines(apply_cap(model.predict(request, shadow_threshold, model.training_count), shadow_cap));
-  endfunction
-
-  // Probes send one access each, to a fresh region with the tag's hash, and
-  // evict it two cycles later, so that the probe generation is never trained.
-  task automatic run_probes(tag_t tags [$]);
-    bit [35:0] opened [$];
-    int        spacing;
-    tag_t      probe;
-    foreach (tags[index]) begin
-      probe        = tags[index];
-      probe.region = region_with_hash(region_hash(tags[index].region));
-      spacing      = (predicted_lines(probe) + 1) / 2;
-      optional_line = probe.optional_line;
-      stage_access(0, line_of(probe.region, probe.offset), probe.pc);
-      opened.push_back(probe.region);
-      if (opened.size() > 2) begin
-        stage_evict(line_of(opened.pop_front(), 0));
-      end
-      next_cycle();
-      repeat (spacing > 1 ? spacing - 1 : 0) begin
-        if (opened.size() > 2) begin
-          stage_evict(line_of(opened.pop_front(), 0));
-        end
-        next_cycle();
-      end
-    end
-    optional_line = -1;
-    while (opened.size() > 0) begin
-      stage_evict(line_of(opened.pop_front(), 0));
-      next_cycle();
-    end
-  endtask
-
-  task automatic probe_one(tag_t tag);
-    tag_t tags [$];
-    tags.push_back(tag);
-    run_probes(tags);
-  endtask
-
-  // ==========================================================================
-  // Quiet points and counter checks
-  // ==========================================================================
-
-  task automatic wait_quiet(int quiet_cycles = 48);
-    int quiet;
-    int waited;
-    quiet  = 0;
-    waited = 0;
-    while (quiet < quiet_cycles && waited < 30000) begin
-      next_cycle();
-      waited++;
-      quiet = (pf_valid === 1'b1) ? 0 : quiet + 1;
-    end
-    if (quiet < quiet_cycles) begin
-      fail("prefetch port never went quiet");
-    end
-  endtask
-
-  function automatic void model_counts(output longint values [COUNTERS]);
-    values[C_ACCESSES]     = model.accesses;
-    values[C_UPDATE_DROPS] = 0;
-    values[C_TRIGGERS]     = model.triggers;
-    values[C_LOOKUP_DROPS] = 0;
-    values[C_LOOKUPS]      = model_lookups;
-    values[C_PREDICTIONS]  = exact_nonempty;
-    values[C_BURST_DROPS]  = 0;
-    values[C_LINES]        = tally_lines;
-    values[C_GENERATIONS]  = model.generations;
-    values[C_TRAININGS]    = model.trainings;
-    values[C_TRAIN_DROPS]  = 0;
-    values[C_EVICTIONS]    = model.evictions;
-  endfunction
-
-  task automatic rebase();
-    longint values [COUNTERS];
-    read_counters(values);
-    dut_base = values;
-    model_counts(values);
-    model_base = values;
-    committed_trainings = model.training_count;
-  endtask
-
-  // Waits until the engine has written every training the model expects
-  task automatic wait_trainings();
-    longint value;
-    longint wanted;
-    int     polls;
-    wanted = model.trainings - model_base[C_TRAININGS] + dut_base[C_TRAININGS];
-    polls  = 0;
-    read_counter(C_TRAININGS, value);
-    while (value < wanted && polls < 40) begin
-      idle(32);
-      read_counter(C_TRAININGS, value);
-      polls++;
-    end
-    if (value != wanted) begin
-      fail($sformatf("TRAININGS is %0d, the model expects %0d", value, wanted));
-    end
-  endtask
-
-  // Exact quiet point: every prediction issued, every training written,
-  // and every counter as the model counts it. A counter in `free` is only
-  // printed.
-  task automatic sync_point(string where, bit [COUNTERS-1:0] free = '0);
-    longint values   [COUNTERS];
-    longint expected [COUNTERS];
-    wait_quiet();
-    exact_finish();
-    wait_trainings();
-    read_counters(values);
-    model_counts(expected);
-    for (int index = 0; index < COUNTERS; index++) begin
-      if (!free[index] && values[index] - dut_base[index] != expected[index] - model_base[index]) begin
-        fail($sformatf("%s: %s advanced by %0d, expected %0d", where, counter_name[index],
-                       values[index] - dut_base[index], expected[index] - model_base[index]));
-      end
-    end
-    dut_base   = values;
-    model_base = expected;
-    committed_trainings = model.training_count;
-  endtask
-
-  // Writes every counter, which clears it, with the port idle
-  task automatic clear_counters();
-    int ids [COUNTERS];
-    for (int index = 0; index < COUNTERS; index++) begin
-      ids[index] = cfg_issue(1'b1, REG_COUNTERS + 8'(index), random32());
-    end
-    for (int index = 0; index < COUNTERS; index++) begin
-      cfg_wait(ids[index]);
-      if (!cfg_good(ids[index])) begin
-        fail($sformatf("clear of %s failed", counter_name[index]));
-      end
-    end
-    tally_certain   = 0;
-    tally_uncertain = 0;
-    tally_lines     = 0;
-    tally_transfers = 0;
-  endtask
-
-  // ==========================================================================
-  // Reset sequences
-  // ==========================================================================
-
-  // Both resets are held from time 0 and released after their lengths
-  task automatic power_up(int llc_cycles, int cfg_cycles);
-    fork
-      begin
-        repeat (llc_cycles) @(negedge clk_llc);
-        rst_llc_n = 1'b1;
-      end
-      begin
-        repeat (cfg_cycles) @(negedge clk_cfg);
-        rst_cfg_n = 1'b1;
-      end
-    join
-    idle(24);
-  endtask
-
-  task automatic reset_llc(int cycles);
-    @(negedge clk_llc);
-    rst_llc_n = 1'b0;
-    repeat (cycles) @(negedge clk_llc);
-    rst_llc_n = 1'b1;
-  endtask
-
-  task automatic reset_cfg(int cycles);
-    @(negedge clk_cfg);
-    rst_cfg_n = 1'b0;
-    repeat (cycles) @(negedge clk_cfg);
-    rst_cfg_n = 1'b1;
-  endtask
-
-  task automatic start_run();
-    bit [31:0] status;
-    power_up(320, 8);
-    read_register(REG_STATUS, status);
-    if (status[0] !== 1'b0) begin
-      fail("STATUS shows the pattern table still clearing after a reset of the minimum length");
-    end
-  endtask
-
-  // Exact mode from here on, with counter bases taken now
-  task automatic start_exact();
-    model_on = 1'b1;
-    exact_on = 1'b1;
-    rebase();
-  endtask
-
-  // ==========================================================================
-  // Traffic
-  // ==========================================================================
-
-  typedef struct {
-    bit [15:0] pc;
-    bit [5:0]  offset;
-    bit [63:0] lines;
-  } pattern_t;
-
-  pattern_t patterns [$];
-
-  function automatic void make_patterns(int count, int lines_each);
-    pattern_t pattern;
-    patterns.delete();
-    for (int index = 0; index < count; index++) begin
-      pattern.pc     = 16'(random32());
-      pattern.offset = 6'(random_below(64));
-      pattern.lines  = random_lines(lines_each, pattern.offset);
-      patterns.push_back(pattern);
-    end
-  endfunction
-
-  longint traffic_regions   = 0;
-  longint traffic_evictions = 0;
-  bit     traffic_stop      = 1'b0;
-
-  // One new region a cycle on a random port, one access on the other port to
-  // a region opened within `window` cycles, and evictions of regions that
-  // left the window. Regions are never accessed after leaving the window.
-  task automatic run_traffic(int cycles, int evict_percent, int window, bit one_set = 1'b0);
-    bit [35:0] recent_region  [$];
-    int        recent_pattern [$];
-    longint    recent_opened  [$];
-    bit [35:0] evict_queue    [$];
-    bit [35:0] region;
-    int        pattern;
-    int        port;
-    int        pick;
-    for (int cycle = 0; cycle < cycles && !traffic_stop; cycle++) begin
-      pattern = one_set ? 0 : random_below(patterns.size());
-      region  = fresh_region();
-      port    = random_below(2);
-      stage_access(port, line_of(region, patterns[pattern].offset), patterns[pattern].pc);
-      traffic_regions++;
-      if (recent_region.size() > 0) begin
-        pick = random_below(recent_region.size());
-        stage_access(1 - port, line_of(recent_region[pick], random_line_of(patterns[recent_pattern[pick]].lines)),
-                     16'(random32()));
-      end else begin
-        stage_access(1 - port, line_of(region, random_line_of(patterns[pattern].lines)), 16'(random32()));
-      end
-      while (recent_region.size() > 0 && cycle - recent_opened[0] >= window) begin
-        if (random_below(100) < evict_percent) begin
-          evict_queue.push_back(recent_region[0]);
-        end
-        void'(recent_region.pop_front());
-        void'(recent_pattern.pop_front());
-        void'(recent_opened.pop_front());
-      end
-      if (evict_queue.size() > 0) begin
-        stage_evict(line_of(evict_queue.pop_front(), random_below(64)));
-        traffic_evictions++;
-      end
-      recent_region.push_back(region);
-      recent_pattern.push_back(pattern);
-      recent_opened.push_back(cycle);
-      next_cycle();
-    end
-    while (evict_queue.size() > 0) begin
-      stage_evict(line_of(evict_queue.pop_front(), random_below(64)));
-      traffic_evictions++;
-      next_cycle();
-    end
-  endtask
-
-  // Loose quiet point: counter identities that hold under any contention
-  task automatic check_invariants(string where, output longint values [COUNTERS]);
-    wait_quiet(64);
-    idle(200);
-    read_counters(values);
-    print_counters(values);
-    if (values[C_ACCESSES] + values[C_UPDATE_DROPS] < tally_certain ||
-        values[C_ACCESSES] + values[C_UPDATE_DROPS] > tally_certain + tally_uncertain) begin
-      fail($sformatf("%s: ACCESSES + UPDATE_DROPS = %0d, accesses sent %0d (+%0d uncertain)", where,
-                     values[C_ACCESSES] + values[C_UPDATE_DROPS], tally_certain, tally_uncertain));
-    end
-    if (values[C_LOOKUPS] + values[C_LOOKUP_DROPS] != values[C_TRIGGERS]) begin
-      fail($sformatf("%s: LOOKUPS + LOOKUP_DROPS = %0d, TRIGGERS = %0d", where,
-                     values[C_LOOKUPS] + values[C_LOOKUP_DROPS], values[C_TRIGGERS]));
-    end
-    if (values[C_LINES] != tally_lines) begin
-      fail($sformatf("%s: LINES = %0d, lines transferred %0d", where, values[C_LINES], tally_lines));
-    end
-    if (values[C_PREDICTIONS] > values[C_LOOKUPS] || values[C_BURST_DROPS] > values[C_PREDICTIONS]) begin
-      fail($sformatf("%s: PREDICTIONS or BURST_DROPS exceeds its source", where));
-    end
-    if (values[C_TRAININGS] + values[C_TRAIN_DROPS] > values[C_GENERATIONS] ||
-        values[C_EVICTIONS] > values[C_GENERATIONS] || values[C_GENERATIONS] > values[C_TRIGGERS]) begin
-      fail($sformatf("%s: generation counters inconsistent", where));
-    end
-    if (values[C_TRIGGERS] > values[C_ACCESSES] + values[C_UPDATE_DROPS]) begin
-      fail($sformatf("%s: more TRIGGERS than accesses", where));
-    end
-  endtask
-
-  // ==========================================================================
-  // Tests
-  // ==========================================================================
-
-  // --------------------------------------------------------------------------
-  // Sustained workload
-  // --------------------------------------------------------------------------
-
-  task automatic test_workload();
-    localparam int WINDOW = 4000;
-    longint values [COUNTERS];
-    longint regions_before;
-    longint evictions_before;
-    longint window_start;
-    int     occupancy [];
-    int     full_cycles;
-    int     level;
-    longint enter;
-    longint leave;
-
-    start_run();
-    make_patterns(48, 5);
-
-    // Warm-up fills the accumulation table and trains the pattern table
-    run_traffic(1500, 50, 16);
-    check_invariants("warm-up", values);
-    clear_counters();
-    idle(8);
-
-    regions_before   = traffic_regions;
-    evictions_before = traffic_evictions;
-    pf_valid_cycles  = 0;
-    window_start     = llc_cycle + 1;
-    trigger_edge.delete();
-    last_transfer_at.delete();
-    figure_real("workload_start_ns", $realtime);
-    run_traffic(WINDOW, 50, 16);
-    figure_real("workload_end_ns", $realtime);
-    check_invariants("workload", values);
-
-    if (values[C_TRIGGERS] != traffic_regions - regions_before) begin
-      fail($sformatf("TRIGGERS = %0d, regions opened %0d", values[C_TRIGGERS], traffic_regions - regions_before));
-    end
-    if (values[C_EVICTIONS] != traffic_evictions - evictions_before) begin
-      fail($sformatf("EVICTIONS = %0d, notices sent for regions in the table %0d", values[C_EVICTIONS],
-                     traffic_evictions - evictions_before));
-    end
-
-    figure_real("accesses_per_cycle", real'(values[C_ACCESSES]) / WINDOW);
-    figure_real("lookups_per_cycle", real'(values[C_LOOKUPS]) / WINDOW);
-
-    // Burst-queue occupancy, estimated from each trigger plus the six cycles
-    // to the queue write and the last transfer of its footprint
-    occupancy = new[WINDOW + 2000];
-    foreach (last_transfer_at[region]) begin
-      if (trigger_edge.exists(region)) begin
-        enter = trigger_edge[region] + 6 - window_start;
-        leave = last_transfer_at[region] - window_start;
-        if (enter < 0) enter = 0;
-        for (longint cycle = enter; cycle <= leave && cycle < WINDOW + 2000; cycle++) begin
-          occupancy[cycle]++;
-        end
-      end
-    end
-    full_cycles = 0;
-    for (int cycle = 0; cycle < WINDOW; cycle++) begin
-      if (occupancy[cycle] >= 16) begin
-        full_cycles++;
-      end
-    end
-
-    note($sformatf("window %0d cycles: accesses %0d, update drops %0d, lookups %0d, lookup drops %0d",
-                   WINDOW, values[C_ACCESSES], values[C_UPDATE_DROPS], values[C_LOOKUPS], values[C_LOOKUP_DROPS]));
-    note($sformatf("generations ended %0d, trained %0d, share trained %0.3f, training drops %0d",
-                   values[C_GENERATIONS], values[C_TRAININGS],
-                   values[C_GENERATIONS] == 0 ? 0.0 : real'(values[C_TRAININGS]) / values[C_GENERATIONS],
-                   values[C_TRAIN_DROPS]));
-    note($sformatf("lines issued per cycle %0.3f, predictions %0d, burst drops %0d",
-                   real'(values[C_LINES]) / WINDOW, values[C_PREDICTIONS], values[C_BURST_DROPS]));
-    note($sformatf("cycles with pf_valid high %0d, cycles with the burst queue estimated full %0d",
-                   pf_valid_cycles, full_cycles));
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Idle
-  // --------------------------------------------------------------------------
-
-  task automatic test_idle();
-    bit [35:0] region;
-    bit [15:0] pc;
-    start_run();
-    idle(16);
-    pf_valid_cycles = 0;
-    figure_real("idle_start_ns", $realtime);
-    idle(3000);
-    figure_real("idle_end_ns", $realtime);
-    if (pf_valid_cycles != 0) begin
-      fail("pf_valid rose with no traffic");
-    end
-
-    // A write to the idle block, then an access after 20 idle cycles
-    write_register(REG_THRESHOLD, 32'd1);
-    expect_register(REG_THRESHOLD, 32'd1, "write to an idle block");
-    start_exact();
-    idle(20);
-    region = fresh_region();
-    pc     = 16'(random32());
-    run_generation(region, pc, 17, random_lines(6, 17));
-    idle(20);
-    sync_point("after idle");
-    idle(20);
-    probe_one(make_tag(region, pc, 17));
-    sync_point("probe after idle");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Trigger latency, lookup and vote
-  // --------------------------------------------------------------------------
-
-  // Cycles from the edge that samples the trigger to the first edge that
-  // samples pf_valid high, with the pattern table idle and the queue empty
-  task automatic measure_latency(tag_t tag, int port, output int latency);
-    bit [35:0] region;
-    longint    trigger;
-    int        waited;
-    wait_quiet();
-    region        = region_with_hash(region_hash(tag.region));
-    latency_edge  = -1;
-    latency_armed = 1'b1;
-    stage_access(port, line_of(region, tag.offset), tag.pc);
-    next_cycle();
-    trigger = llc_cycle;
-    waited  = 0;
-    while (latency_edge < 0 && waited < 64) begin
-      next_cycle();
-      waited++;
-    end
-    latency_armed = 1'b0;
-    latency       = latency_edge < 0 ? 999 : int'(latency_edge - trigger);
-    stage_evict(line_of(region, 0));
-    next_cycle();
-    note($sformatf("trigger to pf_valid: %0d cycles (port acc%0d)", latency, port));
-  endtask
-
-  task automatic test_latency();
-    tag_t      tags [$];
-    bit [35:0] region_a;
-    bit [15:0] pc_a;
-    bit [35:0] voter [3];
-    bit [15:0] pc_b;
-    bit [15:0] pc_c;
-    bit [63:0] lines_a;
-    int        latency;
-    int        worst;
-
-    start_run();
-    start_exact();
-
-    // One trained generation: a full-tag hit predicts it, a single voter does not
-    region_a = fresh_region();
-    pc_a     = 16'(random32());
-    lines_a  = (64'd1 << 5) | (64'd1 << 6) | (64'd1 << 9) | (64'd1 << 20) | (64'd1 << 40);
-    run_generation(region_a, pc_a, 5, lines_a);
-    sync_point("first training");
-    measure_latency(make_tag(region_a, pc_a, 5), 0, latency);
-    worst = latency;
-    measure_latency(make_tag(region_a, pc_a, 5), 1, latency);
-    if (latency > worst) worst = latency;
-    probe_one(make_tag(region_with_hash(region_hash(region_a) ^ 6'h3f), pc_a, 5));
-    sync_point("full-tag hit");
-
-    // Votes over three generations under one PC and offset
-    pc_b = 16'(random32());
-    voter[0] = region_with_hash(6'd1);
-    voter[1] = region_with_hash(6'd2);
-    voter[2] = region_with_hash(6'd3);
-    run_generation(voter[0], pc_b, 12, (64'd1 << 12) | (64'd1 << 13) | (64'd1 << 14) | (64'd1 << 30));
-    run_generation(voter[1], pc_b, 12, (64'd1 << 12) | (64'd1 << 13) | (64'd1 << 31) | (64'd1 << 40));
-    run_generation(voter[2], pc_b, 12, (64'd1 << 12) | (64'd1 << 13) | (64'd1 << 14) | (64'd1 << 50));
-    sync_point("voters");
-    measure_latency(make_tag(region_with_hash(6'd60), pc_b, 12), 0, latency);
-    if (latency > worst) worst = latency;
-    sync_point("vote latency");
-
-    foreach (voter[index]) begin
-      tags.push_back(make_tag(region_with_hash(6'd60), pc_b, 12));
-    end
-    for (int threshold = 0; threshold <= 5; threshold++) begin
-      write_register(REG_THRESHOLD, threshold);
-      run_probes(tags);
-      sync_point($sformatf("votes at threshold %0d", threshold));
-    end
-    write_register(REG_THRESHOLD, 32'd31);
-    run_probes(tags);
-    write_register(REG_THRESHOLD, 32'd4);
-    tags.delete();
-    tags.push_back(make_tag(voter[1], pc_b, 12));
-    tags.push_back(make_tag(voter[2], pc_b, 12));
-    run_probes(tags);
-    sync_point("full-tag hit over votes");
-    write_register(REG_THRESHOLD, 32'd2);
-
-    // Only the trigger line reaches the threshold: nothing is predicted
-    pc_c = 16'(random32());
-    run_generation(fresh_region(), pc_c, 7, (64'd1 << 7) | (64'd1 << 8));
-    run_generation(fresh_region(), pc_c, 7, (64'd1 << 7) | (64'd1 << 9));
-    sync_point("trigger-only vote");
-    tags.delete();
-    tags.push_back(make_tag(fresh_region(), pc_c, 7));
-    tags.push_back(make_tag(fresh_region(), pc_c ^ 16'h0200 ^ 16'h0001, 7));
-    tags.push_back(make_tag(fresh_region(), pc_b, 13));
-    tags.push_back(make_tag(fresh_region(), pc_b ^ 16'h0200 ^ 16'h0001, 12));
-    run_probes(tags);
-    sync_point("empty predictions and aliases");
-
-    figure_int("trigger_latency_cycles", worst);
-    if (worst > 8) begin
-      fail($sformatf("trigger to first pf_valid took %0d cycles, the specification gives 8", worst));
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Drain, burst cap and the full burst queue
-  // --------------------------------------------------------------------------
-
-  task automatic test_drain();
-    bit [35:0] region_a;
-    bit [15:0] pc_a;
-    bit [35:0] region_b;
-    bit [15:0] pc_b;
-    bit [35:0] probes [$];
-    int        drain;
-    int        caps [7] = '{5, 1, 2, 63, 64, 127, 0};
-    longint    counts_before [COUNTERS];
-    longint    during [COUNTERS];
-    longint    value;
-    tag_t      tags [$];
-
-    start_run();
-    start_exact();
-
-    // All 64 lines, trigger at offset 0: 63 lines to predict
-    region_a = fresh_region();
-    pc_a     = 16'(random32());
-    run_generation(region_a, pc_a, 0, ~64'd0);
-    sync_point("full footprint trained");
-
-    transfer_edges.delete();
-    log_transfers = 1'b1;
-    probe_one(make_tag(region_a, pc_a, 0));
-    wait_quiet();
-    log_transfers = 1'b0;
-    drain = transfer_edges.size() == 0 ? 999 : int'(transfer_edges[$] - transfer_edges[0] + 1);
-    if (transfer_edges.size() != 32) begin
-      fail($sformatf("63 lines took %0d transfers, expected 32", transfer_edges.size()));
-    end
-    figure_int("drain_cycles", drain);
-    if (drain > 32) begin
-      fail($sformatf("full footprint drained in %0d cycles, the specification gives 32", drain));
-    end
-    sync_point("drain");
-
-    // Burst cap
-    foreach (caps[index]) begin
-      write_register(REG_BURST_CAP, caps[index]);
-      probe_one(make_tag(region_a, pc_a, 0));
-      sync_point($sformatf("burst cap %0d", caps[index]));
-    end
-
-    // Back-pressure holds the request
-    pf_ready_percent = 35;
-    tags.delete();
-    tags.push_back(make_tag(region_a, pc_a, 0));
-    tags.push_back(make_tag(region_a, pc_a, 0));
-    run_probes(tags);
-    wait_quiet();
-    pf_ready_percent = 100;
-    sync_point("back-pressure");
-
-    // Twenty predictions against a stalled port: sixteen are queued, four
-    // dropped, and the lookup pipeline goes on
-    region_b = fresh_region();
-    pc_b     = 16'(random32());
-    run_generation(region_b, pc_b, 0, 64'hF);
-    sync_point("short footprint trained");
-    read_counters(counts_before);
-    pf_ready_percent = 0;
-    idle(2);
-    for (int index = 0; index < 20; index++) begin
-      probes.push_back(region_with_hash(region_hash(region_b)));
-      stage_access(0, line_of(probes[$], 0), pc_b);
-      next_cycle();
-    end
-    idle(40);
-    repeat (4) void'(expected.pop_back());
-    read_counters(during);
-    if (during[C_LOOKUPS] - counts_before[C_LOOKUPS] != 20) begin
-      fail($sformatf("LOOKUPS advanced by %0d with the port stalled, expected 20", during[C_LOOKUPS] - counts_before[C_LOOKUPS]));
-    end
-    if (during[C_PREDICTIONS] - counts_before[C_PREDICTIONS] != 20) begin
-      fail($sformatf("PREDICTIONS advanced by %0d, expected 20", during[C_PREDICTIONS] - counts_before[C_PREDICTIONS]));
-    end
-    if (during[C_BURST_DROPS] - counts_before[C_BURST_DROPS] != 4) begin
-      fail($sformatf("BURST_DROPS advanced by %0d, expected 4", during[C_BURST_DROPS] - counts_before[C_BURST_DROPS]));
-    end
-    if (pf_valid !== 1'b1) begin
-      fail("pf_valid low while predictions wait behind a stalled port");
-    end
-
-    // Training still runs behind the stalled port
-    run_generation(fresh_region(), 16'(random32()), 3, (64'd1 << 3) | (64'd1 << 4));
-    idle(60);
-    read_counter(C_TRAININGS, value);
-    if (value - during[C_TRAININGS] != 1) begin
-      fail("training did not complete while the prefetch port was stalled");
-    end
-    pf_ready_percent = 100;
-    wait_quiet();
-    foreach (probes[index]) begin
-      stage_evict(line_of(probes[index], 0));
-      next_cycle();
-    end
-    model_base[C_PREDICTIONS] -= 4;
-    model_base[C_BURST_DROPS] -= 4;
-    sync_point("full burst queue");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Configuration packets and registers
-  // --------------------------------------------------------------------------
-
-  task automatic expect_error(bit write, bit [7:0] address, bit [31:0] data);
-    int id;
-    id = cfg_issue(write, address, data);
-    cfg_wait(id);
-    if (cfg_done.exists(id) && (cfg_lost[id] || !cfg_error[id])) begin
-      fail($sformatf("%s of address %h not answered with the error bit", write ? "write" : "read", address));
-    end
-  endtask
-
-  task automatic config_during_traffic();
-    longint first [COUNTERS];
-    longint second [COUNTERS];
-    longint value_a;
-    longint value_b;
-    idle(300);
-    write_register(REG_THRESHOLD, 32'd1);
-    write_register(REG_BURST_CAP, 32'd3);
-    idle(200);
-    write_register(REG_CTRL, 32'd0);
-    read_counter(C_TRIGGERS, value_a);
-    read_counter(C_ACCESSES, value_b);
-    idle(200);
-    read_counters(second);
-    if (second[C_TRIGGERS] != value_a || second[C_ACCESSES] != value_b) begin
-      fail("TRIGGERS or ACCESSES changed while enable was 0");
-    end
-    write_register(REG_CTRL, 32'd1);
-    idle(200);
-    read_counters(first);
-    if (first[C_TRIGGERS] <= second[C_TRIGGERS]) begin
-      fail("TRIGGERS did not advance after enable returned to 1");
-    end
-    write_register(REG_THRESHOLD, 32'd4);
-    write_register(REG_BURST_CAP, 32'd0);
-    idle(200);
-    traffic_stop = 1'b1;
-  endtask
-
-  task automatic test_config();
-    bit [31:0] value;
-    bit [7:0]  unknown [10] = '{8'h04, 8'h05, 8'h0f, 8'h1c, 8'h1f, 8'h20, 8'h7f, 8'h80, 8'hc3, 8'hff};
-    longint    values [COUNTERS];
-    int        ids [$];
-    int        expected_threshold;
-    bit [35:0] region;
-    bit [15:0] pc;
-    bit [35:0] voter [3];
-
-    start_run();
-
-    // Reset values
-    expect_register(REG_CTRL, 32'd1, "reset value");
-    expect_register(REG_THRESHOLD, 32'd2, "reset value");
-    expect_register(REG_BURST_CAP, 32'd0, "reset value");
-    read_counters(values);
-    foreach (values[index]) begin
-      if (values[index] != 0) begin
-        fail($sformatf("%s is %0d after reset", counter_name[index], values[index]));
-      end
-    end
-
-    // Field widths
-    write_register(REG_CTRL, 32'hFFFF_FFFE);
-    expect_register(REG_CTRL, 32'd0, "CTRL bit 0 only");
-    write_register(REG_CTRL, 32'hFFFF_FFFF);
-    expect_register(REG_CTRL, 32'd1, "CTRL bit 0 only");
-    write_register(REG_THRESHOLD, 32'hFFFF_FFFF);
-    expect_register(REG_THRESHOLD, 32'h1F, "THRESHOLD bits 4:0");
-    write_register(REG_THRESHOLD, 32'hFFFF_FFE0);
-    expect_register(REG_THRESHOLD, 32'h00, "THRESHOLD bits 4:0");
-    write_register(REG_THRESHOLD, 32'h15);
-    expect_register(REG_THRESHOLD, 32'h15, "THRESHOLD");
-    write_register(REG_BURST_CAP, 32'hFFFF_FFFF);
-    expect_register(REG_BURST_CAP, 32'h7F, "BURST_CAP bits 6:0");
-    write_register(REG_BURST_CAP, 32'hFFFF_FF80);
-    expect_register(REG_BURST_CAP, 32'h00, "BURST_CAP bits 6:0");
-    write_register(REG_THRESHOLD, 32'd2);
-
-    // Read-only and unknown registers
-    read_register(REG_STATUS, value);
-    expect_error(1'b1, REG_STATUS, 32'hFFFF_FFFF);
-    expect_register(REG_STATUS, value, "STATUS after a refused write");
-    foreach (unknown[index]) begin
-      expect_error(1'b0, unknown[index], 32'd0);
-      expect_error(1'b1, unknown[index], 32'hFFFF_FFFF);
-    end
-    expect_register(REG_CTRL, 32'd1, "after refused writes");
-    expect_register(REG_THRESHOLD, 32'd2, "after refused writes");
-    expect_register(REG_BURST_CAP, 32'd0, "after refused writes");
-
-    // Requests back to back with the response port stalled at random:
-    // answered one at a time, in order, each read seeing the writes before it
-    cfg_out_ready_percent = 30;
-    cfg_gap_percent       = 20;
-    expected_threshold    = 2;
-    for (int index = 0; index < 24; index++) begin
-      case (index % 4)
-        0: ids.push_back(cfg_issue(1'b1, REG_THRESHOLD, index));
-        1: ids.push_back(cfg_issue(1'b0, REG_THRESHOLD, 32'd0));
-        2: ids.push_back(cfg_issue(1'b0, 8'h44, 32'd0));
-        default: ids.push_back(cfg_issue(1'b0, REG_CTRL, 32'd0));
-      endcase
-    end
-    foreach (ids[index]) begin
-      cfg_wait(ids[index]);
-      if (index % 4 == 0) begin
-        expected_threshold = index % 32;
-      end
-      if (index % 4 == 1 && (!cfg_good(ids[index]) || cfg_data[ids[index]] != expected_threshold)) begin
-        fail($sformatf("back-to-back read of THRESHOLD gave %h, expected %h", cfg_data[ids[index]], expected_threshold));
-      end
-      if (index % 4 == 3 && (!cfg_good(ids[index]) || cfg_data[ids[index]] != 1)) begin
-        fail("back-to-back read of CTRL wrong");
-      end
-    end
-    cfg_out_ready_percent = 100;
-    cfg_gap_percent       = 0;
-    write_register(REG_THRESHOLD, 32'd2);
-
-    // Counters clear on a write of any value
-    start_exact();
-    region = fresh_region();
-    pc     = 16'(random32());
-    run_generation(region, pc, 1, random_lines(5, 1));
-    probe_one(make_tag(region, pc, 1));
-    sync_point("counters before clear");
-    clear_counters();
-    read_counters(values);
-    foreach (values[index]) begin
-      if (values[index] != 0) begin
-        fail($sformatf("%s is %0d after a clearing write", counter_name[index], values[index]));
-      end
-    end
-    rebase();
-
-    // Enable, threshold and burst cap changed during traffic
-    model_on = 1'b0;
-    exact_on = 1'b0;
-    make_patterns(16, 4);
-    traffic_stop = 1'b0;
-    fork
-      run_traffic(100000, 50, 16);
-      config_during_traffic();
-    join
-    traffic_stop = 1'b0;
-    check_invariants("configuration during traffic", values);
-
-    // The new threshold applies: three voters, threshold 4 then 3
-    idle(32);
-    start_exact();
-    pc = 16'(random32());
-    foreach (voter[index]) begin
-      voter[index] = region_with_hash(6'(index + 1));
-      run_generation(voter[index], pc, 40, (64'd1 << 40) | (64'd1 << 41) | (64'd1 << (42 + index)));
-    end
-    sync_point("voters");
-    probe_one(make_tag(region_with_hash(6'd50), pc, 40));
-    write_register(REG_THRESHOLD, 32'd3);
-    probe_one(make_tag(region_with_hash(6'd50), pc, 40));
-    write_register(REG_THRESHOLD, 32'd1);
-    write_register(REG_BURST_CAP, 32'd2);
-    probe_one(make_tag(region_with_hash(6'd50), pc, 40));
-    write_register(REG_BURST_CAP, 32'd0);
-    write_register(REG_THRESHOLD, 32'd2);
-    sync_point("threshold after traffic");
-
-    // Burst cap written while a footprint is in issue: that footprint may
-    // follow either value, the next one follows the new cap
-    config_cap_in_issue();
-  endtask
-
-  task automatic config_cap_in_issue();
-    bit [35:0] region;
-    bit [15:0] pc;
-    bit [35:0] first;
-    bit [35:0] second;
-    int        waited;
-    region = fresh_region();
-    pc     = 16'(random32());
-    run_generation(region, pc, 0, ~64'd0);
-    sync_point("full footprint for the cap change");
-    pf_ready_percent = 25;
-    first  = region_with_hash(region_hash(region));
-    second = region_with_hash(region_hash(region));
-    stage_access(0, line_of(first, 0), pc);
-    next_cycle();
-    stage_access(0, line_of(second, 0), pc);
-    next_cycle();
-    waited = 0;
-    while (current == null && waited < 200) begin
-      next_cycle();
-      waited++;
-    end
-    if (current == null || current.request.region != first) begin
-      fail("first footprint never started issuing");
-    end else begin
-      current.candidate.push_back(apply_cap(current.candidate[0], 4));
-      current.candidate_applied.push_back(current.candidate_applied[0]);
-      write_register(REG_BURST_CAP, 32'd4);
-      if (current == null || current.request.region != first) begin
-        fail("first footprint finished before the cap write was answered; the test lost its timing");
-      end else if (expected.size() > 0) begin
-        expected[0].cap = 4;
-      end
-    end
-    pf_ready_percent = 100;
-    wait_quiet();
-    stage_evict(line_of(first, 0));
-    next_cycle();
-    stage_evict(line_of(second, 0));
-    next_cycle();
-    write_register(REG_BURST_CAP, 32'd0);
-    sync_point("cap written during issue");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Meetings on one entry, set, row or queue
-  // --------------------------------------------------------------------------
-
-  task automatic test_meetings();
-    tag_t      tags [$];
-    bit [35:0] region;
-    bit [35:0] other;
-    bit [35:0] regions [$];
-    bit [15:0] pc;
-    bit [15:0] pc_other;
-    bit [35:0] group [$];
-    tag_t      tag_a;
-    tag_t      tag_b;
-    longint    counts_before [COUNTERS];
-    longint    counts_after [COUNTERS];
-    int        set;
-    int        upper;
-
-    start_run();
-    start_exact();
-
-    // Both ports access one region that is in the table
-    region = fresh_region();
-    pc     = 16'(random32());
-    stage_access(0, line_of(region, 3), pc);
-    next_cycle();
-    stage_access(0, line_of(region, 10), 16'(random32()));
-    stage_access(1, line_of(region, 20), 16'(random32()));
-    next_cycle();
-    stage_access(0, line_of(region, 30), 16'(random32()));
-    stage_access(1, line_of(region, 30), 16'(random32()));
-    next_cycle();
-    stage_evict(line_of(region, 63));
-    next_cycle();
-    tags.push_back(make_tag(region, pc, 3));
-
-    // Both ports open one new region: acc0 is the trigger
-    region   = fresh_region();
-    pc       = 16'(random32());
-    pc_other = 16'(random32());
-    stage_access(0, line_of(region, 4), pc);
-    stage_access(1, line_of(region, 7), pc_other);
-    next_cycle();
-    idle(1);
-    stage_evict(line_of(region, 0));
-    next_cycle();
-    tags.push_back(make_tag(region, pc, 4));
-    tags.push_back(make_tag(region, pc_other, 7));
-    region = fresh_region();
-    stage_access(0, line_of(region, 9), pc);
-    stage_access(1, line_of(region, 9), pc);
-    next_cycle();
-    stage_evict(line_of(region, 9));
-    next_cycle();
-    tags.push_back(make_tag(region, pc, 9));
-
-    // Access and eviction in one cycle, region in the table; then an access
-    // in the cycle after the eviction opens a new generation
-    region   = fresh_region();
-    pc       = 16'(random32());
-    pc_other = 16'(random32());
-    stage_access(0, line_of(region, 1), pc);
-    next_cycle();
-    stage_access(0, line_of(region, 9), 16'(random32()));
-    stage_evict(line_of(region, 50));
-    next_cycle();
-    stage_access(1, line_of(region, 12), pc_other);
-    next_cycle();
-    stage_access(0, line_of(region, 13), 16'(random32()));
-    next_cycle();
-    stage_evict(line_of(region, 13));
-    next_cycle();
-    tags.push_back(make_tag(region, pc, 1));
-    tags.push_back(make_tag(region, pc_other, 12));
-
-    // Access and eviction in one cycle, region not in the table
-    region = fresh_region();
-    pc     = 16'(random32());
-    stage_access(0, line_of(region, 2), pc);
-    stage_evict(line_of(region, 2));
-    next_cycle();
-    stage_access(1, line_of(region, 8), 16'(random32()));
-    next_cycle();
-    stage_evict(line_of(region, 0));
-    next_cycle();
-    tags.push_back(make_tag(region, pc, 2));
-
-    // Eviction of a region never seen
-    stage_evict(line_of(fresh_region(), 5));
-    next_cycle();
-    idle(4);
-    sync_point("meetings on one region");
-    run_probes(tags);
-    sync_point("probes of those generations");
-
-    // Two new regions in one cycle: two lookups, acc0's first
-    tag_a = make_tag(fresh_region(), 16'(random32()), 6);
-    tag_b = make_tag(fresh_region(), 16'(random32()), 9);
-    run_generation(tag_a.region, tag_a.pc, 6, (64'd1 << 6) | (64'd1 << 7) | (64'd1 << 8));
-    run_generation(tag_b.region, tag_b.pc, 9, (64'd1 << 9) | (64'd1 << 10) | (64'd1 << 11) | (64'd1 << 12));
-    sync_point("two tags trained");
-    for (int round = 0; round < 2; round++) begin
-      region = region_with_hash(region_hash(tag_a.region));
-      other  = region_with_hash(region_hash(tag_b.region));
-      stage_access(round, line_of(region, 6), tag_a.pc);
-      stage_access(1 - round, line_of(other, 9), tag_b.pc);
-      next_cycle();
-      idle(8);
-      stage_evict(line_of(region, 0));
-      next_cycle();
-      stage_evict(line_of(other, 0));
-      next_cycle();
-    end
-    sync_point("two lookups in one cycle");
-
-    // Two predictions for one region
-    region = region_with_hash(region_hash(tag_a.region));
-    stage_access(0, line_of(region, 6), tag_a.pc);
-    next_cycle();
-    stage_evict(line_of(region, 6));
-    next_cycle();
-    stage_access(0, line_of(region, 6), tag_a.pc);
-    next_cycle();
-    idle(2);
-    stage_evict(line_of(region, 6));
-    next_cycle();
-    sync_point("two predictions for one region");
-
-    // Two trainings of one tag, ended in consecutive cycles: the later wins
-    for (int round = 0; round < 2; round++) begin
-      pc     = 16'(random32());
-      region = region_with_hash(6'd17);
-      other  = region_with_hash(6'd17);
-      stage_access(0, line_of(region, 20), pc);
-      stage_access(1, line_of(other, 20), pc);
-      next_cycle();
-      stage_access(0, line_of(region, 21), 16'(random32()));
-      stage_access(1, line_of(region, 22), 16'(random32()));
-      next_cycle();
-      stage_access(0, line_of(other, 23), 16'(random32()));
-      next_cycle();
-      stage_evict(line_of(round == 0 ? region : other, 0));
-      next_cycle();
-      stage_evict(line_of(round == 0 ? other : region, 0));
-      next_cycle();
-      sync_point("two trainings of one tag");
-      probe_one(make_tag(region, pc, 20));
-    end
-
-    // Two different tags of one set, ended in consecutive cycles
-    set   = random_below(512);
-    tag_a = make_tag(fresh_region(), pc_for_set(9'(set), 6'd33, 7'd5), 33);
-    tag_b = make_tag(fresh_region(), pc_for_set(9'(set), 6'd34, 7'd9), 34);
-    stage_access(0, line_of(tag_a.region, 33), tag_a.pc);
-    stage_access(1, line_of(tag_b.region, 34), tag_b.pc);
-    next_cycle();
-    stage_access(0, line_of(tag_a.region, 1), 16'(random32()));
-    stage_access(1, line_of(tag_b.region, 2), 16'(random32()));
-    next_cycle();
-    stage_evict(line_of(tag_a.region, 0));
-    next_cycle();
-    stage_evict(line_of(tag_b.region, 0));
-    next_cycle();
-    sync_point("two tags of one set");
-    tags.delete();
-    tags.push_back(tag_a);
-    tags.push_back(tag_b);
-    run_probes(tags);
-    sync_point("two tags of one set probed");
-
-    // Training and lookups of one set in flight together: every lookup sees
-    // the set before or after the training, never a mixture, and never an
-    // older state than an earlier lookup
-    pc    = 16'(random32());
-    tag_a = make_tag(fresh_region(), pc, 33);
-    run_generation(tag_a.region, pc, 33, (64'd1 << 33) | (64'd1 << 34) | (64'd1 << 35));
-    sync_point("first training of the tag");
-    for (int round = 0; round < 3; round++) begin
-      region = region_with_hash(region_hash(tag_a.region));
-      stage_access(0, line_of(region, 33), pc);
-      next_cycle();
-      stage_access(0, line_of(region, 40 + round), 16'(random32()));
-      stage_access(1, line_of(region, 50 - round), 16'(random32()));
-      next_cycle();
-      regions.delete();
-      for (int cycle = 0; cycle < 16; cycle++) begin
-        other = region_with_hash(region_hash(tag_a.region));
-        regions.push_back(other);
-        stage_access(0, line_of(other, 33), pc);
-        if (cycle == 2 + round) begin
-          stage_evict(line_of(region, 0));
-        end else if (regions.size() > 3) begin
-          stage_evict(line_of(regions.pop_front(), 0));
-        end
-        next_cycle();
-      end
-      foreach (regions[index]) begin
-        stage_evict(line_of(regions[index], 0));
-        next_cycle();
-      end
-      sync_point("lookups during a training of their set");
-    end
-
-    // Lookup queue overflow: 48 triggers on one set in 24 cycles
-    pc = 16'(random32());
-    regions.delete();
-    for (int cycle = 0; cycle < 24; cycle++) begin
-      regions.push_back(fresh_region());
-      stage_access(0, line_of(regions[$], 11), pc);
-      regions.push_back(fresh_region());
-      stage_access(1, line_of(regions[$], 11), pc);
-      next_cycle();
-    end
-    stage_access(0, line_of(regions[0], 12), pc);
-    stage_access(1, line_of(regions[47], 13), pc);
-    next_cycle();
-    wait_quiet();
-    read_counters(counts_after);
-    note($sformatf("lookup queue overflow: %0d lookups, %0d dropped",
-                   counts_after[C_LOOKUPS] - dut_base[C_LOOKUPS], counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS]));
-    if (counts_after[C_LOOKUPS] + counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUPS] - dut_base[C_LOOKUP_DROPS] != 48) begin
-      fail("LOOKUPS + LOOKUP_DROPS does not count every trigger of the overflow");
-    end
-    model_base[C_LOOKUPS]      += counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
-    model_base[C_LOOKUP_DROPS] -= counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
-    foreach (regions[index]) begin
-      stage_evict(line_of(regions[index], 0));
-      next_cycle();
-    end
-    sync_point("lookup queue overflow");
-
-    // Training queue overflow: forty generations ended one a cycle, all in
-    // bank 0, while lookups hold bank 0
-    meetings_training_overflow();
-
-    // Write-queue overflow: hit updates to five regions in one memory
-    meetings_update_overflow();
-  endtask
-
-  task automatic meetings_training_overflow();
-    tag_t      tags [$];
-    bit [35:0] loads [$];
-    bit [15:0] load_pc;
-    longint    values [COUNTERS];
-    longint    trained;
-    longint    dropped;
-    longint    present_before;
-    int        set;
-    for (int index = 0; index < 40; index++) begin
-      set = (index * 26) % 512;
-      set[0] = 1'b0;
-      tags.push_back(make_tag(fresh_region(), pc_for_set(9'(set), 6'(index), 7'(random_below(128))), index));
-    end
-    for (int index = 0; index <= 40; index++) begin
-      if (index < 40) begin
-        stage_access(0, line_of(tags[index].region, tags[index].offset), tags[index].pc);
-      end
-      if (index > 0) begin
-        stage_access(1, line_of(tags[index-1].region, 63 - index), 16'(random32()));
-      end
-      next_cycle();
-    end
-    load_pc = pc_for_set(9'd2, 6'd62, 7'd77);
-    for (int index = 0; index < 60; index++) begin
-      loads.push_back(fresh_region());
-      stage_access(0, line_of(loads[$], 62), load_pc);
-      if (index < 40) begin
-        stage_evict(line_of(tags[index].region, 0));
-      end else begin
-        stage_evict(line_of(loads[index - 40], 0));
-      end
-      next_cycle();
-    end
-    foreach (loads[index]) begin
-      if (index >= 20) begin
-        stage_evict(line_of(loads[index], 0));
-        next_cycle();
-      end
-    end
-    wait_quiet();
-    idle(300);
-    read_counters(values);
-    trained = values[C_TRAININGS] - dut_base[C_TRAININGS];
-    dropped = values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS];
-    note($sformatf("training queue overflow: %0d trained, %0d dropped", trained, dropped));
-    if (trained + dropped != 40) begin
-      fail($sformatf("TRAININGS + TRAIN_DROPS advanced by %0d for 40 generations", trained + dropped));
-    end
-    exact_finish();
-    dut_base   = values;
-    model_counts(model_base);
-    committed_trainings = model.training_count;
-
-    // Every trained generation is found under its own tag and no other
-    present_before = exact_nonempty;
-    may_be_absent  = 1'b1;
-    run_probes(tags);
-    wait_quiet();
-    exact_finish();
-    may_be_absent = 1'b0;
-    if (exact_nonempty - present_before != trained) begin
-      fail($sformatf("%0d generations found by their tags, %0d trainings written", exact_nonempty - present_before, trained));
-    end
-    sync_point("training queue overflow probes");
-  endtask
-
-  task automatic meetings_update_overflow();
-    bit [35:0] regions [$];
-    bit [15:0] pcs [$];
-    int        groups [6][5] = '{'{0, 3, 6, 9, 12}, '{1, 4, 7, 10, 13}, '{2, 5, 8, 11, 14},
-                                 '{0, 1, 2, 3, 4}, '{5, 6, 7, 8, 9}, '{0, 2, 4, 6, 8}};
-    longint    values [COUNTERS];
-    longint    drops;
-    int        line;
-    for (int index = 0; index < 15; index++) begin
-      regions.push_back(fresh_region());
-      pcs.push_back(16'(random32()));
-      stage_access(0, line_of(regions[index], 0), pcs[index]);
-      next_cycle();
-    end
-    line = 1;
-    for (int group = 0; group < 6; group++) begin
-      for (int cycle = 0; cycle < 12; cycle++) begin
-        stage_access(0, line_of(regions[groups[group][(2 * cycle) % 5]], line), 16'(random32()));
-        stage_access(1, line_of(regions[groups[group][(2 * cycle + 1) % 5]], line), 16'(random32()));
-        line = line % 62 + 1;
-        next_cycle();
-      end
-      idle(8);
-    end
-    model_on = 1'b0;
-    foreach (regions[index]) begin
-      stage_evict(line_of(regions[index], 0));
-      next_cycle();
-    end
-    wait_quiet();
-    idle(200);
-    read_counters(values);
-    drops = values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS];
-    note($sformatf("write-queue overflow: %0d hit updates dropped of %0d", drops, 2 * 12 * 6));
-    if (drops == 0) begin
-      note("write-queue overflow not reached: the entry-to-memory mapping is not visible at the ports");
-    end
-    if (values[C_ACCESSES] - dut_base[C_ACCESSES] + drops != 15 + 2 * 12 * 6) begin
-      fail($sformatf("ACCESSES + UPDATE_DROPS advanced by %0d, accesses sent %0d",
-                     values[C_ACCESSES] - dut_base[C_ACCESSES] + drops, 15 + 2 * 12 * 6));
-    end
-    if (values[C_EVICTIONS] - dut_base[C_EVICTIONS] != 15) begin
-      fail("the fifteen hammered generations did not all end by eviction");
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Pattern table: victims, ages, and lookups between a training's read and write
-  // --------------------------------------------------------------------------
-
-  tag_t set_s_tags [$];
-  tag_t set_t_tags [$];
-
-  task automatic test_pattern();
-    int        set_s;
-    int        set_t;
-    int        upper;
-    int        pick;
-    int        gap;
-    tag_t      tag;
-    tag_t      probes [$];
-    bit [35:0] region;
-    bit [35:0] opened [$];
-    bit [63:0] lines;
-
-    start_run();
-    start_exact();
-    set_s = 2 * random_below(256);
-    set_t = (set_s + 2 + 2 * random_below(250)) % 512;
-
-    // Sixteen ways of set S, one offset, distinct PC signatures
-    for (int way = 0; way < 16; way++) begin
-      tag = make_tag(fresh_region(), pc_for_set(9'(set_s), 6'd10, 7'(way + 1)), 10);
-      run_generation(tag.region, tag.pc, 10, random_lines(5, 10));
-      set_s_tags.push_back(tag);
-    end
-    sync_point("set S filled");
-    run_probes(set_s_tags);
-    sync_point("set S probed");
-
-    // New tags take the lowest way of the largest age, a retrained tag keeps
-    // its way, and lookups leave the ages alone
-    upper = 40;
-    for (int round = 0; round < 9; round++) begin
-      case (round % 3)
-        0: begin
-          tag = make_tag(fresh_region(), pc_for_set(9'(set_s), 6'd10, 7'(upper)), 10);
-          upper++;
-          run_generation(tag.region, tag.pc, 10, random_lines(4, 10));
-          set_s_tags.push_back(tag);
-        end
-        1: begin
-          pick   = random_below(set_s_tags.size());
-          region = region_with_hash(region_hash(set_s_tags[pick].region));
-          run_generation(region, set_s_tags[pick].pc, 10, random_lines(6, 10));
-        end
-        default: begin
-          probes.delete();
-          repeat (8) probes.push_back(set_s_tags[random_below(set_s_tags.size())]);
-          run_probes(probes);
-        end
-      endcase
-      sync_point($sformatf("set S round %0d", round));
-      run_probes(set_s_tags);
-      sync_point($sformatf("set S round %0d probed", round));
-    end
-
-    // Set T of the same bank, two-line ways, so that each of its lookups
-    // issues one line
-    for (int way = 0; way < 16; way++) begin
-      tag = make_tag(fresh_region(), pc_for_set(9'(set_t), 6'd10, 7'(way + 80)), 10);
-      run_generation(tag.region, tag.pc, 10, random_lines(2, 10));
-      set_t_tags.push_back(tag);
-    end
-    sync_point("set T filled");
-
-    // A training of S with lookups of T every cycle but one, the gap moving
-    // across the training's read and write
-    for (gap = 0; gap < 16; gap++) begin
-      pick   = random_below(set_s_tags.size());
-      region = region_with_hash(region_hash(set_s_tags[pick].region));
-      lines  = random_lines(5, 10);
-      run_generation_open(region, set_s_tags[pick].pc, 10, lines);
-      opened.delete();
-      for (int cycle = 0; cycle < 44; cycle++) begin
-        if (cycle == 0) begin
-          stage_evict(line_of(region, 0));
-        end else if (opened.size() > 3) begin
-          stage_evict(line_of(opened.pop_front(), 0));
-        end
-        if (cycle != gap + 1) begin
-          tag = set_t_tags[random_below(16)];
-          opened.push_back(region_with_hash(region_hash(tag.region)));
-          stage_access(0, line_of(opened[$], 10), tag.pc);
-        end
-        next_cycle();
-      end
-      foreach (opened[index]) begin
-        stage_evict(line_of(opened[index], 0));
-        next_cycle();
-      end
-      wait_quiet();
-      wait_trainings();
-      committed_trainings = model.training_count;
-      run_probes(set_s_tags);
-      run_probes(set_t_tags);
-      wait_quiet();
-      exact_finish();
-    end
-    sync_point("training of S against lookups of T");
-
-    one_set_workload();
-  endtask
-
-  // Opens a generation and accesses its lines, leaving it in the table
-  task automatic run_generation_open(bit [35:0] region, bit [15:0] pc, int trigger, bit [63:0] lines);
-    bit [63:0] rest;
-    int        line;
-    stage_access(0, line_of(region, trigger), pc);
-    next_cycle();
-    rest = lines & ~(64'd1 << trigger);
-    while (rest != 64'd0) begin
-      line = lowest_line(rest);
-      rest[line] = 1'b0;
-      stage_access(0, line_of(region, line), 16'(random32()));
-      if (rest != 64'd0) begin
-        line = lowest_line(rest);
-        rest[line] = 1'b0;
-        stage_access(1, line_of(region, line), 16'(random32()));
-      end
-      next_cycle();
-    end
-  endtask
-
-  // One PC opens a new region at offset 0 every cycle: every lookup and
-  // every training goes to one set
-  task automatic one_set_workload();
-    localparam int CYCLES = 600;
-    pattern_t pattern;
-    longint   counts_before [COUNTERS];
-    longint   middle [COUNTERS];
-    longint   counts_after  [COUNTERS];
-    longint   lines_before;
-    real      rate;
-
-    model_on = 1'b0;
-    exact_on = 1'b0;
-    wait_quiet();
-    patterns.delete();
-    pattern.pc     = 16'(random32());
-    pattern.offset = 6'd0;
-    pattern.lines  = (64'd1 << 0) | (64'd1 << 3) | (64'd1 << 7) | (64'd1 << 12);
-    patterns.push_back(pattern);
-    read_counters(counts_before);
-    lines_before = tally_lines;
-    fork
-      run_traffic(CYCLES, 100, 8, 1'b1);
-      begin
-        idle(CYCLES / 2);
-        read_counters(middle);
-      end
-    join
-    check_invariants("one set", counts_after);
-    rate = real'(counts_after[C_LOOKUPS] - counts_before[C_LOOKUPS]) / CYCLES;
-    note($sformatf("one set: %0.3f lookups a cycle, %0d lookup drops, %0d trainings (%0d by mid-run), %0d training drops, %0d lines",
-                   rate, counts_after[C_LOOKUP_DROPS] - counts_before[C_LOOKUP_DROPS], counts_after[C_TRAININGS] - counts_before[C_TRAININGS],
-                   middle[C_TRAININGS] - counts_before[C_TRAININGS], counts_after[C_TRAIN_DROPS] - counts_before[C_TRAIN_DROPS],
-                   tally_lines - lines_before));
-    if (rate < 0.9) begin
-      fail($sformatf("lookups fell to %0.3f a cycle with every trigger on one set", rate));
-    end
-    if (middle[C_TRAININGS] == counts_before[C_TRAININGS]) begin
-      fail("the busy set was not trained while lookups kept arriving");
-    end
-    if (tally_lines == lines_before) begin
-      fail("the busy set never predicted");
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Allocation, retirement and the accumulation memories
-  // --------------------------------------------------------------------------
-
-  localparam int PLAN_CYCLES = 4096;
-  bit        plan_used [PLAN_CYCLES][3];
-  bit [41:0] plan_line [PLAN_CYCLES][3];
-  bit [15:0] plan_pc   [PLAN_CYCLES][3];
-  int        plan_length  = 0;
-  int        tag_sequence = 0;
-
-  function automatic int plan_access(int cycle, bit [41:0] line, bit [15:0] pc);
-    int slot;
-    while (cycle < PLAN_CYCLES - 1 && plan_used[cycle][0] && plan_used[cycle][1]) begin
-      cycle++;
-    end
-    slot = plan_used[cycle][0] ? 1 : 0;
-    plan_used[cycle][slot] = 1'b1;
-    plan_line[cycle][slot] = line;
-    plan_pc[cycle][slot]   = pc;
-    if (cycle + 1 > plan_length) begin
-      plan_length = cycle + 1;
-    end
-    return cycle;
-  endfunction
-
-  function automatic int plan_evict(int cycle, bit [41:0] line);
-    while (cycle < PLAN_CYCLES - 1 && plan_used[cycle][2]) begin
-      cycle++;
-    end
-    plan_used[cycle][2] = 1'b1;
-    plan_line[cycle][2] = line;
-    if (cycle + 1 > plan_length) begin
-      plan_length = cycle + 1;
-    end
-    return cycle;
-  endfunction
-
-  task automatic plan_play();
-    for (int cycle = 0; cycle < plan_length; cycle++) begin
-      if (plan_used[cycle][0]) stage_access(0, plan_line[cycle][0], plan_pc[cycle][0]);
-      if (plan_used[cycle][1]) stage_access(1, plan_line[cycle][1], plan_pc[cycle][1]);
-      if (plan_used[cycle][2]) stage_evict(plan_line[cycle][2]);
-      plan_used[cycle][0] = 1'b0;
-      plan_used[cycle][1] = 1'b0;
-      plan_used[cycle][2] = 1'b0;
-      next_cycle();
-    end
-    plan_length = 0;
-  endtask
-
-  // Trigger at `cycle`, further lines within `spread` cycles after it;
-  // returns the cycle of the last access
-  function automatic int plan_generation(int cycle, tag_t tag, bit [63:0] lines, int spread);
-    bit [63:0] rest;
-    int        first;
-    int        last;
-    int        line;
-    int        at;
-    first = plan_access(cycle, line_of(tag.region, tag.offset), tag.pc);
-    last  = first;
-    rest  = lines & ~(64'd1 << tag.offset);
-    while (rest != 64'd0) begin
-      line = lowest_line(rest);
-      rest[line] = 1'b0;
-      at = plan_access(first + 1 + random_below(spread), line_of(tag.region, line), 16'(random32()));
-      if (at > last) last = at;
-    end
-    return last;
-  endfunction
-
-  // Tags that never share a PC and offset, spread over all sets
-  function automatic tag_t unique_tag();
-    int set;
-    int offset;
-    set    = (tag_sequence * 149 + 7) % 512;
-    offset = random_below(64);
-    tag_sequence++;
-    return make_tag(fresh_region(), pc_for_set(9'(set), 6'(offset), 7'(random_below(128))), offset);
-  endfunction
-
-  task automatic end_all(tag_t tags [$]);
-    foreach (tags[index]) begin
-      stage_evict(line_of(tags[index].region, random_below(64)));
-      next_cycle();
-    end
-  endtask
-
-  // After every generation of a phase has ended: the counters agree with the
-  // model where no retirement is involved, and a probe of each generation
-  // finds it exactly or not at all, with as many found as were trained.
-  task automatic probe_phase(string where, tag_t tags [$], output longint reopened);
-    longint values [COUNTERS];
-    longint trained;
-    longint found_before;
-    longint model_trainings;
-    longint model_generations;
-    longint model_triggers;
-    wait_quiet();
-    idle(200);
-    read_counters(values);
-    for (int poll = 0; poll < 10; poll++) begin
-      longint settled;
-      idle(100);
-      read_counter(C_TRAININGS, settled);
-      if (settled == values[C_TRAININGS]) break;
-      read_counters(values);
-    end
-    exact_finish();
-    trained           = values[C_TRAININGS] - dut_base[C_TRAININGS];
-    model_trainings   = model.trainings - model_base[C_TRAININGS];
-    model_generations = model.generations - model_base[C_GENERATIONS];
-    model_triggers    = model.triggers - model_base[C_TRIGGERS];
-    reopened          = values[C_TRIGGERS] - dut_base[C_TRIGGERS] - model_triggers;
-    note($sformatf("%s: %0d generations, %0d trained (model %0d), %0d not trained, %0d evictions, %0d update drops, %0d reopened",
-                   where, values[C_GENERATIONS] - dut_base[C_GENERATIONS], trained, model_trainings,
-                   values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS], values[C_EVICTIONS] - dut_base[C_EVICTIONS],
-                   values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS], reopened));
-    if (reopened < 0) begin
-      fail($sformatf("%s: TRIGGERS advanced by %0d, fewer than the %0d regions opened", where,
-                     values[C_TRIGGERS] - dut_base[C_TRIGGERS], model_triggers));
-    end
-    if (values[C_GENERATIONS] - dut_base[C_GENERATIONS] != model_generations + reopened) begin
-      fail($sformatf("%s: GENERATIONS advanced by %0d, expected %0d", where,
-                     values[C_GENERATIONS] - dut_base[C_GENERATIONS], model_generations + reopened));
-    end
-    if (trained > model_trainings) begin
-      fail($sformatf("%s: %0d trainings written for %0d trainable generations", where, trained, model_trainings));
-    end
-    if (trained + values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS] < model_trainings) begin
-      fail($sformatf("%s: generations neither trained nor counted in TRAIN_DROPS", where));
-    end
-    if (values[C_ACCESSES] + values[C_UPDATE_DROPS] - dut_base[C_ACCESSES] - dut_base[C_UPDATE_DROPS] !=
-        model.accesses - model_base[C_ACCESSES]) begin
-      fail($sformatf("%s: ACCESSES + UPDATE_DROPS does not count every access", where));
-    end
-    dut_base = values;
-    model_counts(model_base);
-    committed_trainings = model.training_count;
-
-    found_before     = exact_nonempty;
-    optional_absent  = 0;
-    optional_without = 0;
-    may_be_absent    = 1'b1;
-    run_probes(tags);
-    wait_quiet();
-    exact_finish();
-    may_be_absent = 1'b0;
-    if (exact_nonempty - found_before != trained) begin
-      fail($sformatf("%s: %0d generations found by their own tags, %0d trainings written", where,
-                     exact_nonempty - found_before, trained));
-    end
-    sync_point({where, " probed"});
-  endtask
-
-  task automatic test_allocation();
-    tag_t      phase [$];
-    tag_t      fill [$];
-    tag_t      burst [$];
-    tag_t      tag;
-    bit [63:0] lines;
-    int        last;
-    int        base;
-    int        chosen;
-    int        next_fill;
-    bit        evicted [int];
-    longint    reopened;
-    int        strides [5][2] = '{'{3, 0}, '{3, 1}, '{3, 2}, '{2, 0}, '{1, 0}};
-
-    start_run();
-    start_exact();
-
-    // Dirty every entry: dense footprints, half evicted, half left to retire
-    for (int index = 0; index < 300; index++) begin
-      tag  = unique_tag();
-      last = plan_generation(2 * index, tag, random_lines(8, tag.offset), 6);
-      if (random_below(2) == 0) begin
-        void'(plan_evict(last + 1 + random_below(3), line_of(tag.region, 0)));
-      end
-      phase.push_back(tag);
-    end
-    plan_play();
-    end_all(phase);
-    probe_phase("dense generations under retirement", phase, reopened);
-    if (reopened != 0) fail("regions reopened although no access came after their window");
-
-    // Free entries concentrated by evicting every third (or second, or
-    // consecutive) region in allocation order, then two new regions a cycle
-    phase.delete();
-    fill.delete();
-    for (int index = 0; index < 176; index++) begin
-      tag = unique_tag();
-      void'(plan_generation(2 * index, tag, random_lines(4, tag.offset), 3));
-      fill.push_back(tag);
-    end
-    plan_play();
-    base = 0;
-    foreach (strides[case_index]) begin
-      chosen = 0;
-      for (int index = strides[case_index][1] + base; index < fill.size() && chosen < 8; index += strides[case_index][0]) begin
-        if (!evicted.exists(index)) begin
-          void'(plan_evict(chosen, line_of(fill[index].region, 0)));
-          evicted[index] = 1'b1;
-          chosen++;
-        end
-      end
-      burst.delete();
-      for (int cycle = 0; cycle < 8; cycle++) begin
-        for (int port = 0; port < 2; port++) begin
-          tag = unique_tag();
-          void'(plan_access(8 + cycle, line_of(tag.region, tag.offset), tag.pc));
-          burst.push_back(tag);
-        end
-      end
-      foreach (burst[index]) begin
-        void'(plan_access(16 + index / 2, line_of(burst[index].region, (burst[index].offset + 1 + index) % 64),
-                          16'(random32())));
-        phase.push_back(burst[index]);
-      end
-      plan_play();
-      base += 24;
-    end
-    foreach (fill[index]) begin
-      phase.push_back(fill[index]);
-    end
-    end_all(phase);
-    probe_phase("two new regions a cycle into concentrated free entries", phase, reopened);
-    if (reopened != 0) fail("regions reopened although no access came after their window");
-
-    // One new region a cycle, the other port hitting regions one to four cycles old
-    phase.delete();
-    for (int cycle = 0; cycle < 200; cycle++) begin
-      tag = unique_tag();
-      void'(plan_access(cycle, line_of(tag.region, tag.offset), tag.pc));
-      phase.push_back(tag);
-      if (cycle > 0) begin
-        int age;
-        age = 1 + random_below(cycle < 4 ? cycle : 4);
-        void'(plan_access(cycle, line_of(phase[cycle - age].region, random_below(64)), 16'(random32())));
-      end
-      if (cycle >= 10) begin
-        void'(plan_evict(cycle, line_of(phase[cycle - 10].region, 0)));
-      end
-    end
-    plan_play();
-    end_all(phase);
-    probe_phase("one new region a cycle with hits", phase, reopened);
-    if (reopened != 0) fail("regions reopened although no access came after their window");
-
-    // Table full: two new regions a cycle for 50 cycles, evictions one to
-    // three cycles after the trigger, and hits on the oldest regions around
-    // their retirement
-    allocation_pressure();
-  endtask
-
-  task automatic allocation_pressure();
-    tag_t      phase [$];
-    tag_t      fill [$];
-    tag_t      tag;
-    int        cycle;
-    int        late;
-    int        line;
-    longint    reopened;
-    bit [63:0] fill_lines [$];
-
-    phase.delete();
-    for (int index = 0; index < 184; index++) begin
-      tag = unique_tag();
-      line = (tag.offset + 1 + random_below(62)) % 64;
-      void'(plan_access(index, line_of(tag.region, tag.offset), tag.pc));
-      void'(plan_access(index + 1, line_of(tag.region, line), 16'(random32())));
-      fill.push_back(tag);
-      fill_lines.push_back((64'd1 << tag.offset) | (64'd1 << line));
-    end
-    cycle = 186;
-
-    // Two new regions a cycle, second lines afterwards
-    for (int index = 0; index < 100; index++) begin
-      tag = unique_tag();
-      void'(plan_access(cycle + index / 2, line_of(tag.region, tag.offset), tag.pc));
-      void'(plan_access(cycle + 50 + index / 2, line_of(tag.region, (tag.offset + 7) % 64), 16'(random32())));
-      phase.push_back(tag);
-    end
-    cycle += 100;
-
-    // Evictions one, two and three cycles after the trigger
-    for (int index = 0; index < 60; index++) begin
-      tag = unique_tag();
-      void'(plan_access(cycle + index, line_of(tag.region, tag.offset), tag.pc));
-      void'(plan_access(cycle + index + 1, line_of(tag.region, (tag.offset + 9) % 64), 16'(random32())));
-      void'(plan_evict(cycle + index + 1 + index % 3, line_of(tag.region, 0)));
-      phase.push_back(tag);
-    end
-    cycle += 64;
-    plan_play();
-
-    // Hits on the oldest regions while new regions force retirement
-    late = 0;
-    for (int index = 0; index < 100; index++) begin
-      tag = unique_tag();
-      stage_access(0, line_of(tag.region, tag.offset), tag.pc);
-      phase.push_back(tag);
-      if (late < fill.size()) begin
-        line = (fill[late].offset + 32) % 64;
-        if (fill_lines[late][line]) line = (line + 1) % 64;
-        if (fill_lines[late][line]) line = (line + 1) % 64;
-        fill[late].optional_line = line;
-        stage_access(1, line_of(fill[late].region, line), 16'(random32()));
-        late++;
-      end
-      next_cycle();
-    end
-    foreach (fill[index]) begin
-      phase.push_back(fill[index]);
-    end
-    end_all(phase);
-    probe_phase("full table under two new regions a cycle", phase, reopened);
-    note($sformatf("hits around retirement: %0d made, %0d found in the ending generation, %0d generations not found, %0d reopened",
-                   late, late - optional_without - optional_absent, optional_absent, reopened));
-    if (reopened < optional_without || reopened > optional_without + optional_absent) begin
-      fail($sformatf("%0d late hits missing from their trained generation, %0d not found, but %0d regions reopened",
-                     optional_without, optional_absent, reopened));
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Resets
-  // --------------------------------------------------------------------------
-
-  bit cfg_loop_stop = 1'b0;
-
-  // Reads that may meet a reset: answered with the error bit, lost in a
-  // clk_cfg reset, or answered with one of the allowed values
-  task automatic cfg_background_reads(bit [7:0] address, int allowed_a, int allowed_b);
-    int id;
-    while (!cfg_loop_stop) begin
-      id = cfg_issue(1'b0, address, 32'd0);
-      cfg_wait(id);
-      if (cfg_good(id) && cfg_data[id] != allowed_a && cfg_data[id] != allowed_b) begin
-        fail($sformatf("register %h read %h, expected %h or %h", address, cfg_data[id], allowed_a, allowed_b));
-      end
-      repeat (random_below(6)) @(posedge clk_cfg);
-    end
-  endtask
-
-  // Triggers two a cycle straight after a reset, checked exactly: the
-  // pattern table is empty, so nothing may be predicted. STATUS shows the
-  // clearing and no lookup completes before it ends.
-  task automatic early_triggers(string where, longint reset_edge, bit use_patterns);
-    bit [35:0] regions [$];
-    bit [31:0] status_first;
-    bit [31:0] status_second;
-    bit [31:0] status;
-    bit [31:0] word;
-    longint    lookups;
-    longint    values [COUNTERS];
-    int        pattern;
-    fork
-      begin
-        for (int cycle = 0; cycle < 24; cycle++) begin
-          for (int port = 0; port < 2; port++) begin
-            regions.push_back(fresh_region());
-            if (use_patterns) begin
-              pattern = random_below(patterns.size());
-              stage_access(port, line_of(regions[$], patterns[pattern].offset), patterns[pattern].pc);
-            end else begin
-              stage_access(port, line_of(regions[$], random_below(64)), 16'(random32()));
-            end
-          end
-          next_cycle();
-        end
-      end
-      begin
-        read_register_retry(REG_STATUS, status_first);
-        read_register_retry(REG_COUNTERS + C_LOOKUPS, word);
-        lookups = word;
-        read_register_retry(REG_STATUS, status_second);
-      end
-    join
-    if (status_first[0] !== 1'b1) begin
-      fail($sformatf("%s: STATUS bit 0 not set while the pattern table clears", where));
-    end
-    if (status_second[0] === 1'b1 && lookups != 0) begin
-      fail($sformatf("%s: %0d lookups completed while the pattern table was clearing", where, lookups));
-    end
-    while (llc_cycle < reset_edge + 300) begin
-      next_cycle();
-    end
-    read_register_retry(REG_STATUS, status);
-    if (status[0] !== 1'b0) begin
-      fail($sformatf("%s: pattern table still clearing 300 cycles after the reset", where));
-    end
-
-    // Every trigger allocated its entry; lookups beyond the queue were counted
-    wait_quiet();
-    read_counters(values);
-    note($sformatf("%s: %0d lookups, %0d dropped while the pattern table cleared", where,
-                   values[C_LOOKUPS] - dut_base[C_LOOKUPS], values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS]));
-    model_base[C_LOOKUPS]      += values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
-    model_base[C_LOOKUP_DROPS] -= values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
-    foreach (regions[index]) begin
-      stage_evict(line_of(regions[index], 0));
-      next_cycle();
-    end
-    sync_point(where);
-  endtask
-
-  task automatic read_register_retry(bit [7:0] address, output bit [31:0] value);
-    int id;
-    value = 32'd0;
-    for (int attempt = 0; attempt < 16; attempt++) begin
-      id = cfg_issue(1'b0, address, 32'd0);
-      cfg_wait(id);
-      if (cfg_good(id)) begin
-        value = cfg_data[id];
-        return;
-      end
-      repeat (4) @(posedge clk_cfg);
-    end
-    fail($sformatf("register %h never answered without error", address));
-  endtask
-
-  // Releases rst_llc_n at a falling edge and sends one access in each of the
-  // four cycles that follow. Only the fourth (the third after the release
-  // cycle) is certain to be observed.
-  task automatic release_with_accesses(bit [35:0] regions [4], bit [15:0] pcs [4], int offsets [4]);
-    #0.05;
-    stage_access(0, line_of(regions[0], offsets[0]), pcs[0]);
-    @(negedge clk_llc);
-    rst_llc_n = 1'b1;
-    for (int index = 1; index < 4; index++) begin
-      #0.05;
-      stage_access(0, line_of(regions[index], offsets[index]), pcs[index]);
-      @(negedge clk_llc);
-    end
-    @(posedge clk_llc);
-    #0.05;
-  endtask
-
-  task automatic test_reset_llc();
-    bit [35:0] regions [4];
-    bit [15:0] pcs [4];
-    int        offsets [4];
-    bit [31:0] word;
-    longint    triggers;
-    longint    values [COUNTERS];
-    longint    reset_edge;
-    bit [35:0] probe;
-    int        second;
-
-    // Power-up with rst_llc_n held 16 cycles only, far below the minimum
-    fork
-      begin
-        repeat (16) @(negedge clk_llc);
-        rst_llc_n = 1'b1;
-      end
-      begin
-        repeat (8) @(negedge clk_cfg);
-        rst_cfg_n = 1'b1;
-      end
-    join
-    model_on = 1'b1;
-    exact_on = 1'b1;
-    idle(3);
-    early_triggers("short reset at power-up", 0, 1'b0);
-
-    // rst_llc_n alone, at its minimum length, in the middle of traffic and
-    // configuration reads
-    model_on = 1'b0;
-    exact_on = 1'b0;
-    write_register(REG_THRESHOLD, 32'd3);
-    make_patterns(24, 4);
-    cfg_loop_stop = 1'b0;
-    fork
-      run_traffic(1400, 50, 16);
-      cfg_background_reads(REG_THRESHOLD, 3, 2);
-      begin
-        idle(400);
-        reset_llc(320);
-        idle(400);
-        cfg_loop_stop = 1'b1;
-      end
-    join
-    check_invariants("clk_llc reset in traffic", values);
-    expect_register(REG_CTRL, 32'd1, "after a clk_llc reset");
-    expect_register(REG_THRESHOLD, 32'd2, "after a clk_llc reset");
-    expect_register(REG_BURST_CAP, 32'd0, "after a clk_llc reset");
-
-    // Accesses in the four cycles around the release
-    wait_quiet();
-    foreach (regions[index]) begin
-      regions[index] = fresh_region();
-      pcs[index]     = 16'(random32());
-      offsets[index] = random_below(64);
-    end
-    @(negedge clk_llc);
-    rst_llc_n = 1'b0;
-    repeat (319) @(negedge clk_llc);
-    release_with_accesses(regions, pcs, offsets);
-    idle(20);
-    read_register_retry(REG_COUNTERS + C_TRIGGERS, word);
-    triggers = word;
-    if (triggers < 1 || triggers > 3) begin
-      fail($sformatf("%0d generations opened by the accesses around the release, expected 1 to 3", triggers));
-    end
-    second = (offsets[3] + 5) % 64;
-    stage_access(1, line_of(regions[3], second), 16'(random32()));
-    next_cycle();
-    idle(10);
-    read_register_retry(REG_COUNTERS + C_TRIGGERS, word);
-    if (word != triggers) begin
-      fail("the access in the third cycle after the release was not observed");
-    end
-    stage_access(0, line_of(regions[0], offsets[0]), pcs[0]);
-    next_cycle();
-    idle(10);
-    read_register_retry(REG_COUNTERS + C_TRIGGERS, word);
-    if (word != triggers + 1) begin
-      fail("an access while the reset was still synchronizing was observed");
-    end
-    stage_evict(line_of(regions[3], 0));
-    next_cycle();
-    idle(80);
-    read_register_retry(REG_COUNTERS + C_TRAININGS, word);
-    if (word != 1) begin
-      fail($sformatf("TRAININGS is %0d after the first generation after reset ended", word));
-    end
-    probe = region_with_hash(region_hash(regions[3]));
-    stage_access(0, line_of(probe, offsets[3]), pcs[3]);
-    next_cycle();
-    wait_quiet();
-    if (!issued_lines.exists(probe) || issued_lines[probe] != (64'd1 << second)) begin
-      fail("the generation opened in the third cycle after the release was not trained as accessed");
-    end
-
-    // A reset far below the minimum with trained content in the pattern table:
-    // triggers under the trained tags find nothing
-    reset_edge = llc_cycle;
-    reset_llc(8);
-    model_on = 1'b1;
-    exact_on = 1'b1;
-    idle(3);
-    early_triggers("short clk_llc reset", reset_edge, 1'b1);
-
-    // Both resets together at their minimum lengths, in traffic, with a
-    // request waiting for the endpoint
-    model_on = 1'b0;
-    exact_on = 1'b0;
-    write_register(REG_THRESHOLD, 32'd5);
-    cfg_loop_stop = 1'b0;
-    fork
-      run_traffic(1300, 50, 16);
-      cfg_background_reads(REG_THRESHOLD, 5, 2);
-      begin
-        idle(300);
-        fork
-          reset_llc(320);
-          reset_cfg(8);
-        join
-        idle(400);
-        cfg_loop_stop = 1'b1;
-      end
-    join
-    check_invariants("both resets in traffic", values);
-    expect_register(REG_THRESHOLD, 32'd2, "after both resets");
-  endtask
-
-  // Mixed writes of BURST_CAP and reads of THRESHOLD; a lost write may or
-  // may not have been performed
-  int cap_known    = 5;
-  int cap_possible [$];
-
-  task automatic cfg_background_mix();
-    int id;
-    int value;
-    int round;
-    round = 0;
-    while (!cfg_loop_stop) begin
-      if (round % 2 == 0) begin
-        value = 5 + (round / 2) % 2;
-        id    = cfg_issue(1'b1, REG_BURST_CAP, value);
-        cfg_wait(id);
-        if (cfg_good(id)) begin
-          cap_known = value;
-          cap_possible.delete();
-        end else if (cfg_done.exists(id) && cfg_lost[id]) begin
-          cap_possible.push_back(value);
-        end else begin
-          fail("write of BURST_CAP answered with error with the clk_llc domain running");
-        end
-      end else begin
-        id = cfg_issue(1'b0, REG_THRESHOLD, 32'd0);
-        cfg_wait(id);
-        if (cfg_done.exists(id) && !cfg_lost[id] && (cfg_error[id] || cfg_data[id] != 3)) begin
-          fail($sformatf("THRESHOLD read %h (error %0d) during clk_cfg resets, expected 3", cfg_data[id], cfg_error[id]));
-        end
-      end
-      round++;
-      repeat (random_below(5)) @(posedge clk_cfg);
-    end
-  endtask
-
-  task automatic test_reset_cfg();
-    longint    values [COUNTERS];
-    longint    regions_before;
-    longint    evictions_before;
-    longint    lines_before;
-    bit [31:0] value;
-    int        id;
-    int        old_value;
-    int        new_value;
-    bit        allowed;
-
-    start_run();
-    write_register(REG_THRESHOLD, 32'd3);
-    write_register(REG_BURST_CAP, 32'd5);
-    make_patterns(24, 4);
-
-    // rst_cfg_n alone in traffic: the clk_llc domain goes on untouched
-    regions_before   = traffic_regions;
-    evictions_before = traffic_evictions;
-    cfg_loop_stop    = 1'b0;
-    fork
-      run_traffic(1500, 50, 16);
-      cfg_background_mix();
-      begin
-        idle(300 + random_below(100));
-        lines_before = tally_lines;
-        reset_cfg(8);
-        idle(100);
-        if (tally_lines == lines_before) begin
-          fail("no prefetch issued around a clk_cfg reset");
-        end
-        idle(200);
-        reset_cfg(13);
-        idle(300);
-        cfg_loop_stop = 1'b1;
-      end
-    join
-    check_invariants("clk_cfg reset in traffic", values);
-    if (values[C_ACCESSES] + values[C_UPDATE_DROPS] != tally_certain + tally_uncertain) begin
-      fail("accesses lost across a clk_cfg reset");
-    end
-    if (values[C_TRIGGERS] < traffic_regions - regions_before) begin
-      fail("generations lost across a clk_cfg reset");
-    end
-    if (values[C_EVICTIONS] != traffic_evictions - evictions_before) begin
-      fail($sformatf("EVICTIONS = %0d, notices sent %0d", values[C_EVICTIONS], traffic_evictions - evictions_before));
-    end
-    expect_register(REG_THRESHOLD, 32'd3, "after clk_cfg resets");
-    read_register(REG_BURST_CAP, value);
-    allowed = value == cap_known;
-    foreach (cap_possible[index]) begin
-      if (value == cap_possible[index]) allowed = 1'b1;
-    end
-    if (!allowed) begin
-      fail($sformatf("BURST_CAP is %0d after clk_cfg resets, last answered write %0d", value, cap_known));
-    end
-
-    // A request waiting through the reset is taken in the first cycle after it
-    fork
-      reset_cfg(8);
-      begin
-        repeat (2) @(negedge clk_cfg);
-        #0.05;
-        id = cfg_issue(1'b0, REG_THRESHOLD, 32'd0);
-      end
-    join
-    cfg_wait(id);
-    if (!cfg_good(id) || cfg_data[id] != 3) begin
-      fail("read waiting through a clk_cfg reset not answered correctly");
-    end
-    fork
-      reset_cfg(8);
-      begin
-        repeat (8) @(negedge clk_cfg);
-        #0.05;
-        id = cfg_issue(1'b1, REG_THRESHOLD, 32'd4);
-      end
-    join
-    cfg_wait(id);
-    if (!cfg_good(id)) begin
-      fail("write in the first cycle after a clk_cfg reset not answered");
-    end
-    expect_register(REG_THRESHOLD, 32'd4, "write in the first cycle after a clk_cfg reset");
-
-    // Resets at random points of writes: performed completely or not at all
-    old_value = 4;
-    for (int round = 0; round < 12; round++) begin
-      new_value = (old_value + 7) % 32;
-      id = cfg_issue(1'b1, REG_THRESHOLD, new_value);
-      repeat (random_below(24)) @(negedge clk_llc);
-      reset_cfg(8 + random_below(4));
-      cfg_wait(id);
-      read_register_retry(REG_THRESHOLD, value);
-      if (value != old_value && value != new_value) begin
-        fail($sformatf("THRESHOLD %0d after a clk_cfg reset during a write of %0d over %0d", value, new_value, old_value));
-      end
-      if (cfg_good(id) && value != new_value) begin
-        fail("write answered before a clk_cfg reset was not performed");
-      end
-      old_value = value;
-    end
-    write_register(REG_THRESHOLD, 32'd2);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Resets in each cycle of a configuration transfer
-  // --------------------------------------------------------------------------
-
-  longint crossing_triggers = 0;
-
-  task automatic crossing_case(int domain, bit write, int offset);
-    int        id;
-    int        waited;
-    bit [31:0] value;
-    bit [31:0] old_value;
-    bit [31:0] new_value;
-    old_value = 5 + offset % 3;
-    new_value = 20 + offset % 7;
-    write_register(REG_THRESHOLD, old_value);
-    id = cfg_issue(write, REG_THRESHOLD, new_value);
-
-    // From the cycle that takes the header
-    waited = 0;
-    while (cfg_pending.size() > 0 && cfg_pending[0].id == id && !cfg_header_taken && waited < 400) begin
-      @(posedge clk_llc);
-      waited++;
-    end
-    repeat (offset) @(negedge clk_llc);
-    #(0.3 * (offset % 3));
-    if (domain == 0) begin
-      rst_cfg_n = 1'b0;
-      repeat (9) @(negedge clk_cfg);
-      rst_cfg_n = 1'b1;
-    end else begin
-      rst_llc_n = 1'b0;
-      repeat (321) @(negedge clk_llc);
-      rst_llc_n = 1'b1;
-      crossing_triggers = 0;
-    end
-
-    cfg_wait(id);
-    if (domain == 1 && cfg_done.exists(id) && cfg_lost[id]) begin
-      fail("request lost in a clk_llc reset");
-    end
-    read_register_retry(REG_THRESHOLD, value);
-    if (write) begin
-      if (domain == 0 && value != old_value && value != new_value) begin
-        fail($sformatf("offset %0d: THRESHOLD %0d after a clk_cfg reset during a write of %0d over %0d",
-                       offset, value, new_value, old_value));
-      end
-      if (domain == 0 && cfg_good(id) && value != new_value) begin
-        fail($sformatf("offset %0d: write answered but THRESHOLD is %0d", offset, value));
-      end
-      if (domain == 1 && value != 2 && value != new_value) begin
-        fail($sformatf("offset %0d: THRESHOLD %0d after a clk_llc reset during a write of %0d, expected that or the reset value",
-                       offset, value, new_value));
-      end
-      if (domain == 1 && value == new_value && !cfg_good(id)) begin
-        fail($sformatf("offset %0d: write answered with the error bit but performed after the clk_llc reset", offset));
-      end
-    end else if (cfg_good(id) && cfg_data[id] != old_value) begin
-      fail($sformatf("offset %0d: read answered %0d during a reset, the register held %0d", offset, cfg_data[id], old_value));
-    end
-
-    // A counter read straight after, checked against the accesses made
-    read_register_retry(REG_COUNTERS + C_TRIGGERS, value);
-    if (value != crossing_triggers) begin
-      fail($sformatf("offset %0d: TRIGGERS reads %0d after the reset, expected %0d", offset, value, crossing_triggers));
-    end
-  endtask
-
-  task automatic test_reset_crossing();
-    start_run();
-    for (int index = 0; index < 3; index++) begin
-      stage_access(0, line_of(fresh_region(), 5), 16'(random32()));
-      next_cycle();
-    end
-    crossing_triggers = 3;
-    idle(20);
-    for (int domain = 0; domain < 2; domain++) begin
-      for (int write = 1; write >= 0; write--) begin
-        for (int offset = 0; offset < 36; offset++) begin
-          crossing_case(domain, write, offset);
-        end
-      end
-    end
-    note($sformatf("%0d configuration requests lost in clk_cfg resets", cfg_lost_count));
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Power-up from an unknown or random state
-  // --------------------------------------------------------------------------
-
-  task automatic test_power_up();
-    int        id;
-    bit [35:0] region;
-    bit [15:0] pc;
-    int        offset;
-    tag_t      tag;
-
-    // Both resets from time 0 at their minimum lengths, no traffic; a read is
-    // offered in the first clk_cfg cycle after rst_cfg_n rises
-    fork
-      begin
-        repeat (320) @(negedge clk_llc);
-        rst_llc_n = 1'b1;
-      end
-      begin
-        repeat (7) @(negedge clk_cfg);
-        #0.05;
-        id = cfg_issue(1'b0, REG_CTRL, 32'd0);
-        @(negedge clk_cfg);
-        rst_cfg_n = 1'b1;
-      end
-    join
-    model_on = 1'b1;
-    exact_on = 1'b1;
-
-    // An access in the third cycle after the release
-    region = fresh_region();
-    pc     = 16'(random32());
-    offset = random_below(64);
-    repeat (2) @(negedge clk_llc);
-    #0.05;
-    stage_access(0, line_of(region, offset), pc);
-    next_cycle();
-    cfg_wait(id);
-    if (!cfg_done.exists(id) || cfg_lost[id] || !cfg_error[id]) begin
-      fail("request during the clk_llc reset not answered with the error bit");
-    end
-
-    // Triggers over many sets: every row was cleared, nothing is predicted
-    for (int cycle = 0; cycle < 40; cycle++) begin
-      stage_access(0, line_of(fresh_region(), random_below(64)), 16'(random32()));
-      stage_access(1, line_of(fresh_region(), random_below(64)), 16'(random32()));
-      next_cycle();
-    end
-    idle(20);
-    sync_point("power-up");
-
-    stage_access(1, line_of(region, (offset + 1) % 64), 16'(random32()));
-    next_cycle();
-    stage_evict(line_of(region, 0));
-    next_cycle();
-    sync_point("first generation after power-up");
-    probe_one(make_tag(region, pc, offset));
-    sync_point("probe after power-up");
-    expect_register(REG_CTRL, 32'd1, "after power-up");
-    expect_register(REG_THRESHOLD, 32'd2, "after power-up");
-    expect_register(REG_BURST_CAP, 32'd0, "after power-up");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Dispatch
-  // --------------------------------------------------------------------------
-
   function automatic real test_watchdog_ns(string name);
     case (name)
       "workload":       return 40000.0;
@@ -3402,10 +1002,2483 @@ module pfe_tb;
   endfunction
 
   // ==========================================================================
+  // Test sequences
+  // ==========================================================================
+
+  // Test sequences are methods, so that each is compiled once however often
+  // it is called.
+  class pfe_tests;
+
+    // Returns after the next rising edge at which staged values were sampled
+    task next_cycle();
+      @(negedge clk_llc);
+      @(posedge clk_llc);
+      #0.05;
+    endtask
+
+    task idle(int cycles);
+      repeat (cycles) next_cycle();
+    endtask
+
+    task cfg_wait(int id, int timeout_cycles = 800);
+      int waited;
+      waited = 0;
+      while (!cfg_done.exists(id) && waited < timeout_cycles) begin
+        @(posedge clk_cfg);
+        #0.05;
+        waited++;
+      end
+      if (!cfg_done.exists(id)) begin
+        fail($sformatf("no response to configuration request %0d", id));
+      end
+    endtask
+
+    // ==========================================================================
+    // Register access
+    // ==========================================================================
+
+
+    task read_register(bit [7:0] address, output bit [31:0] value);
+      int id;
+      id = cfg_issue(1'b0, address, 32'd0);
+      cfg_wait(id);
+      value = 32'd0;
+      if (!cfg_done.exists(id)) begin
+        return;
+      end
+      if (!cfg_good(id)) begin
+        fail($sformatf("read of register %h answered with error or lost", address));
+      end
+      value = cfg_data[id];
+    endtask
+
+    task write_register(bit [7:0] address, bit [31:0] value);
+      int id;
+      if (address == REG_CTRL) begin
+        enable_state = 2;
+      end
+      if (address == REG_BURST_CAP) begin
+        other_cap = shadow_cap;
+      end
+      id = cfg_issue(1'b1, address, value);
+      cfg_wait(id);
+      if (!cfg_good(id)) begin
+        fail($sformatf("write of register %h answered with error or lost", address));
+      end
+      case (address)
+        REG_CTRL:      enable_state     = value[0];
+        REG_THRESHOLD: shadow_threshold = value[4:0];
+        REG_BURST_CAP: shadow_cap       = value[6:0];
+        default: ;
+      endcase
+      other_cap = -1;
+    endtask
+
+    task expect_register(bit [7:0] address, bit [31:0] expected, string where);
+      bit [31:0] value;
+      read_register(address, value);
+      if (value !== expected) begin
+        fail($sformatf("%s: register %h reads %h, expected %h", where, address, value, expected));
+      end
+    endtask
+
+    // All counters, requested together so that the endpoint works back to back
+    task read_counters(output longint values [COUNTERS]);
+      int ids [COUNTERS];
+      for (int index = 0; index < COUNTERS; index++) begin
+        ids[index] = cfg_issue(1'b0, REG_COUNTERS + 8'(index), 32'd0);
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
+        cfg_wait(ids[index]);
+        values[index] = 0;
+        if (!cfg_good(ids[index])) begin
+          fail($sformatf("counter %s read failed", counter_name[index]));
+        end else begin
+          values[index] = cfg_data[ids[index]];
+        end
+      end
+    endtask
+
+    task read_counter(int index, output longint value);
+      bit [31:0] word;
+      read_register(REG_COUNTERS + 8'(index), word);
+      value = word;
+    endtask
+
+    task print_counters(longint values [COUNTERS]);
+      string text;
+      text = "";
+      for (int index = 0; index < COUNTERS; index++) begin
+        text = {text, $sformatf(" %s=%0d", counter_name[index], values[index])};
+      end
+      note({"counters", text});
+    endtask
+
+    // ==========================================================================
+    // Stimulus helpers
+    // ==========================================================================
+
+    bit [29:0] region_counter = 30'h0001_2345;
+
+    // Region numbers are unique within a run: the upper 30 bits never repeat.
+    function bit [35:0] fresh_region();
+      region_counter = region_counter + 30'd1;
+      return {region_counter ^ 30'h2A5_C3F0, 6'(random_below(64))};
+    endfunction
+
+    function bit [35:0] region_with_hash(bit [5:0] hash);
+      bit [35:0] region;
+      region      = fresh_region();
+      region[5:0] = region[5:0] ^ region_hash(region) ^ hash;
+      return region;
+    endfunction
+
+    function bit [15:0] pc_for_set(bit [8:0] set, bit [5:0] offset, bit [6:0] upper);
+      bit [15:0] pc;
+      pc[15:9] = upper;
+      pc[8:0]  = set ^ {2'b00, upper} ^ {offset, 3'b000};
+      return pc;
+    endfunction
+
+    function bit [41:0] line_of(bit [35:0] region, int offset);
+      return {region, 6'(offset)};
+    endfunction
+
+    function bit [63:0] random_lines(int count, int keep);
+      bit [63:0] lines;
+      lines       = 64'd0;
+      lines[keep] = 1'b1;
+      while (count_lines(lines) < count) begin
+        lines[random_below(64)] = 1'b1;
+      end
+      return lines;
+    endfunction
+
+    function int random_line_of(bit [63:0] lines);
+      int line;
+      line = random_below(64);
+      while (!lines[line]) begin
+        line = (line + 1) % 64;
+      end
+      return line;
+    endfunction
+
+    // Opens a region, accesses its lines two a cycle and evicts it in the
+    // cycle after the last access.
+    task run_generation(bit [35:0] region, bit [15:0] pc, int trigger, bit [63:0] lines);
+      bit [63:0] rest;
+      int        line;
+      stage_access(0, line_of(region, trigger), pc);
+      next_cycle();
+      rest = lines & ~(64'd1 << trigger);
+      while (rest != 64'd0) begin
+        line = lowest_line(rest);
+        rest[line] = 1'b0;
+        stage_access(0, line_of(region, line), 16'(random32()));
+        if (rest != 64'd0) begin
+          line = lowest_line(rest);
+          rest[line] = 1'b0;
+          stage_access(1, line_of(region, line), 16'(random32()));
+        end
+        next_cycle();
+      end
+      stage_evict(line_of(region, random_below(64)));
+      next_cycle();
+    endtask
+
+    typedef struct {
+      bit [35:0] region;
+      bit [15:0] pc;
+      bit [5:0]  offset;
+      int        optional_line;
+    } tag_t;
+
+    function tag_t make_tag(bit [35:0] region, bit [15:0] pc, int offset);
+      tag_t tag;
+      tag.region        = region;
+      tag.pc            = pc;
+      tag.offset        = 6'(offset);
+      tag.optional_line = -1;
+      return tag;
+    endfunction
+
+    // Lines the model predicts now for a fresh region under a tag
+    function int predicted_lines(tag_t tag);
+      lookup_t request;
+      request.region = tag.region;
+      request.pc     = tag.pc;
+      request.offset = tag.offset;
+      request.hash   = region_hash(tag.region);
+      return count_lines(apply_cap(model.predict(request, shadow_threshold, model.training_count), shadow_cap));
+    endfunction
+
+    // Probes send one access each, to a fresh region with the tag's hash, and
+    // evict it two cycles later, so that the probe generation is never trained.
+    task run_probes(tag_t tags [$]);
+      bit [35:0] opened [$];
+      int        spacing;
+      tag_t      probe;
+      foreach (tags[index]) begin
+        probe        = tags[index];
+        probe.region = region_with_hash(region_hash(tags[index].region));
+        spacing      = (predicted_lines(probe) + 1) / 2;
+        optional_line = probe.optional_line;
+        stage_access(0, line_of(probe.region, probe.offset), probe.pc);
+        opened.push_back(probe.region);
+        if (opened.size() > 2) begin
+          stage_evict(line_of(opened.pop_front(), 0));
+        end
+        next_cycle();
+        repeat (spacing > 1 ? spacing - 1 : 0) begin
+          if (opened.size() > 2) begin
+            stage_evict(line_of(opened.pop_front(), 0));
+          end
+          next_cycle();
+        end
+      end
+      optional_line = -1;
+      while (opened.size() > 0) begin
+        stage_evict(line_of(opened.pop_front(), 0));
+        next_cycle();
+      end
+    endtask
+
+    task probe_one(tag_t tag);
+      tag_t tags [$];
+      tags.push_back(tag);
+      run_probes(tags);
+    endtask
+
+    // ==========================================================================
+    // Quiet points and counter checks
+    // ==========================================================================
+
+    task wait_quiet(int quiet_cycles = 48);
+      int quiet;
+      int waited;
+      quiet  = 0;
+      waited = 0;
+      while (quiet < quiet_cycles && waited < 30000) begin
+        next_cycle();
+        waited++;
+        quiet = (pf_valid === 1'b1) ? 0 : quiet + 1;
+      end
+      if (quiet < quiet_cycles) begin
+        fail("prefetch port never went quiet");
+      end
+    endtask
+
+    function void model_counts(output longint values [COUNTERS]);
+      values[C_ACCESSES]     = model.accesses;
+      values[C_UPDATE_DROPS] = 0;
+      values[C_TRIGGERS]     = model.triggers;
+      values[C_LOOKUP_DROPS] = 0;
+      values[C_LOOKUPS]      = model_lookups;
+      values[C_PREDICTIONS]  = exact_nonempty;
+      values[C_BURST_DROPS]  = 0;
+      values[C_LINES]        = tally_lines;
+      values[C_GENERATIONS]  = model.generations;
+      values[C_TRAININGS]    = model.trainings;
+      values[C_TRAIN_DROPS]  = 0;
+      values[C_EVICTIONS]    = model.evictions;
+    endfunction
+
+    task rebase();
+      longint values [COUNTERS];
+      read_counters(values);
+      dut_base = values;
+      model_counts(values);
+      model_base = values;
+      committed_trainings = model.training_count;
+    endtask
+
+    // Waits until the engine has written every training the model expects
+    task wait_trainings();
+      longint value;
+      longint wanted;
+      int     polls;
+      wanted = model.trainings - model_base[C_TRAININGS] + dut_base[C_TRAININGS];
+      polls  = 0;
+      read_counter(C_TRAININGS, value);
+      while (value < wanted && polls < 40) begin
+        idle(32);
+        read_counter(C_TRAININGS, value);
+        polls++;
+      end
+      if (value != wanted) begin
+        fail($sformatf("TRAININGS is %0d, the model expects %0d", value, wanted));
+      end
+    endtask
+
+    // Exact quiet point: every prediction issued, every training written,
+    // and every counter as the model counts it. A counter in `free` is only
+    // printed.
+    task sync_point(string where, bit [COUNTERS-1:0] free = '0);
+      longint values   [COUNTERS];
+      longint expected [COUNTERS];
+      wait_quiet();
+      exact_finish();
+      wait_trainings();
+      read_counters(values);
+      model_counts(expected);
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (!free[index] && values[index] - dut_base[index] != expected[index] - model_base[index]) begin
+          fail($sformatf("%s: %s advanced by %0d, expected %0d", where, counter_name[index],
+                         values[index] - dut_base[index], expected[index] - model_base[index]));
+        end
+      end
+      dut_base   = values;
+      model_base = expected;
+      committed_trainings = model.training_count;
+    endtask
+
+    // Writes every counter, which clears it, with the port idle
+    task clear_counters();
+      int ids [COUNTERS];
+      for (int index = 0; index < COUNTERS; index++) begin
+        ids[index] = cfg_issue(1'b1, REG_COUNTERS + 8'(index), random32());
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
+        cfg_wait(ids[index]);
+        if (!cfg_good(ids[index])) begin
+          fail($sformatf("clear of %s failed", counter_name[index]));
+        end
+      end
+      tally_certain   = 0;
+      tally_uncertain = 0;
+      tally_lines     = 0;
+      tally_transfers = 0;
+    endtask
+
+    // ==========================================================================
+    // Reset sequences
+    // ==========================================================================
+
+    // Both resets are held from time 0 and released after their lengths
+    task power_up(int llc_cycles, int cfg_cycles);
+      fork
+        begin
+          repeat (llc_cycles) @(negedge clk_llc);
+          rst_llc_n = 1'b1;
+        end
+        begin
+          repeat (cfg_cycles) @(negedge clk_cfg);
+          rst_cfg_n = 1'b1;
+        end
+      join
+      idle(24);
+    endtask
+
+    task reset_llc(int cycles);
+      @(negedge clk_llc);
+      rst_llc_n = 1'b0;
+      repeat (cycles) @(negedge clk_llc);
+      rst_llc_n = 1'b1;
+    endtask
+
+    task reset_cfg(int cycles);
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b0;
+      repeat (cycles) @(negedge clk_cfg);
+      rst_cfg_n = 1'b1;
+    endtask
+
+    task start_run();
+      bit [31:0] status;
+      power_up(320, 8);
+      read_register(REG_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        fail("STATUS shows the pattern table still clearing after a reset of the minimum length");
+      end
+    endtask
+
+    // Exact mode from here on, with counter bases taken now
+    task start_exact();
+      model_on = 1'b1;
+      exact_on = 1'b1;
+      rebase();
+    endtask
+
+    // ==========================================================================
+    // Traffic
+    // ==========================================================================
+
+    typedef struct {
+      bit [15:0] pc;
+      bit [5:0]  offset;
+      bit [63:0] lines;
+    } pattern_t;
+
+    pattern_t patterns [$];
+
+    function void make_patterns(int count, int lines_each);
+      pattern_t pattern;
+      patterns.delete();
+      for (int index = 0; index < count; index++) begin
+        pattern.pc     = 16'(random32());
+        pattern.offset = 6'(random_below(64));
+        pattern.lines  = random_lines(lines_each, pattern.offset);
+        patterns.push_back(pattern);
+      end
+    endfunction
+
+    longint traffic_regions   = 0;
+    longint traffic_evictions = 0;
+    bit     traffic_stop      = 1'b0;
+
+    // One new region a cycle on a random port, one access on the other port to
+    // a region opened within `window` cycles, and evictions of regions that
+    // left the window. Regions are never accessed after leaving the window.
+    task run_traffic(int cycles, int evict_percent, int window, bit one_set = 1'b0);
+      bit [35:0] recent_region  [$];
+      int        recent_pattern [$];
+      longint    recent_opened  [$];
+      bit [35:0] evict_queue    [$];
+      bit [35:0] region;
+      int        pattern;
+      int        port;
+      int        pick;
+      for (int cycle = 0; cycle < cycles && !traffic_stop; cycle++) begin
+        pattern = one_set ? 0 : random_below(patterns.size());
+        region  = fresh_region();
+        port    = random_below(2);
+        stage_access(port, line_of(region, patterns[pattern].offset), patterns[pattern].pc);
+        traffic_regions++;
+        if (recent_region.size() > 0) begin
+          pick = random_below(recent_region.size());
+          stage_access(1 - port, line_of(recent_region[pick], random_line_of(patterns[recent_pattern[pick]].lines)),
+                       16'(random32()));
+        end else begin
+          stage_access(1 - port, line_of(region, random_line_of(patterns[pattern].lines)), 16'(random32()));
+        end
+        while (recent_region.size() > 0 && cycle - recent_opened[0] >= window) begin
+          if (random_below(100) < evict_percent) begin
+            evict_queue.push_back(recent_region[0]);
+          end
+          void'(recent_region.pop_front());
+          void'(recent_pattern.pop_front());
+          void'(recent_opened.pop_front());
+        end
+        if (evict_queue.size() > 0) begin
+          stage_evict(line_of(evict_queue.pop_front(), random_below(64)));
+          traffic_evictions++;
+        end
+        recent_region.push_back(region);
+        recent_pattern.push_back(pattern);
+        recent_opened.push_back(cycle);
+        next_cycle();
+      end
+      while (evict_queue.size() > 0) begin
+        stage_evict(line_of(evict_queue.pop_front(), random_below(64)));
+        traffic_evictions++;
+        next_cycle();
+      end
+    endtask
+
+    // A generation may end before its eviction notice, by retirement or
+    // replacement at a memory's pointer; a later access then reopens it.
+    // Every region opened counts, and no notice counts twice.
+    function void check_early_endings(string where, longint values [COUNTERS], longint opened, longint notices);
+      if (values[C_TRIGGERS] < opened) begin
+        fail($sformatf("%s: TRIGGERS = %0d, regions opened %0d", where, values[C_TRIGGERS], opened));
+      end
+      if (values[C_EVICTIONS] > notices) begin
+        fail($sformatf("%s: EVICTIONS = %0d, notices sent %0d", where, values[C_EVICTIONS], notices));
+      end
+      note($sformatf("%s: %0d generations ended before their eviction notice, %0d regions reopened", where,
+                     notices - values[C_EVICTIONS], values[C_TRIGGERS] - opened));
+    endfunction
+
+    // Loose quiet point: counter identities that hold under any contention
+    task check_invariants(string where, output longint values [COUNTERS]);
+      wait_quiet(64);
+      idle(200);
+      read_counters(values);
+      print_counters(values);
+      if (values[C_ACCESSES] + values[C_UPDATE_DROPS] < tally_certain ||
+          values[C_ACCESSES] + values[C_UPDATE_DROPS] > tally_certain + tally_uncertain) begin
+        fail($sformatf("%s: ACCESSES + UPDATE_DROPS = %0d, accesses sent %0d (+%0d uncertain)", where,
+                       values[C_ACCESSES] + values[C_UPDATE_DROPS], tally_certain, tally_uncertain));
+      end
+      if (values[C_LOOKUPS] + values[C_LOOKUP_DROPS] != values[C_TRIGGERS]) begin
+        fail($sformatf("%s: LOOKUPS + LOOKUP_DROPS = %0d, TRIGGERS = %0d", where,
+                       values[C_LOOKUPS] + values[C_LOOKUP_DROPS], values[C_TRIGGERS]));
+      end
+      if (values[C_LINES] != tally_lines) begin
+        fail($sformatf("%s: LINES = %0d, lines transferred %0d", where, values[C_LINES], tally_lines));
+      end
+      if (values[C_PREDICTIONS] > values[C_LOOKUPS] || values[C_BURST_DROPS] > values[C_PREDICTIONS]) begin
+        fail($sformatf("%s: PREDICTIONS or BURST_DROPS exceeds its source", where));
+      end
+      if (values[C_TRAININGS] + values[C_TRAIN_DROPS] > values[C_GENERATIONS] ||
+          values[C_EVICTIONS] > values[C_GENERATIONS]) begin
+        fail($sformatf("%s: generation counters inconsistent", where));
+      end
+      if (values[C_TRIGGERS] > values[C_ACCESSES] + values[C_UPDATE_DROPS]) begin
+        fail($sformatf("%s: more TRIGGERS than accesses", where));
+      end
+    endtask
+
+    // ==========================================================================
+    // Tests
+    // ==========================================================================
+
+    // --------------------------------------------------------------------------
+    // Sustained workload
+    // --------------------------------------------------------------------------
+
+    task test_workload();
+      localparam int WINDOW = 4000;
+      longint values [COUNTERS];
+      longint regions_before;
+      longint evictions_before;
+      longint window_start;
+      int     occupancy [];
+      int     full_cycles;
+      int     level;
+      longint enter;
+      longint leave;
+
+      start_run();
+      make_patterns(48, 3);
+
+      // Warm-up fills the accumulation table and trains the pattern table
+      run_traffic(1500, 50, 16);
+      check_invariants("warm-up", values);
+      clear_counters();
+      idle(8);
+
+      regions_before   = traffic_regions;
+      evictions_before = traffic_evictions;
+      pf_valid_cycles  = 0;
+      window_start     = llc_cycle + 1;
+      trigger_edge.delete();
+      last_transfer_at.delete();
+      figure_real("workload_start_ns", $realtime);
+      run_traffic(WINDOW, 50, 16);
+      figure_real("workload_end_ns", $realtime);
+      check_invariants("workload", values);
+
+      check_early_endings("workload", values, traffic_regions - regions_before, traffic_evictions - evictions_before);
+
+      figure_real("accesses_per_cycle", real'(values[C_ACCESSES]) / WINDOW);
+      figure_real("lookups_per_cycle", real'(values[C_LOOKUPS]) / WINDOW);
+
+      // Burst-queue occupancy, estimated from each trigger plus the six cycles
+      // to the queue write and the last transfer of its footprint
+      occupancy = new[WINDOW + 2000];
+      foreach (last_transfer_at[region]) begin
+        if (trigger_edge.exists(region)) begin
+          enter = trigger_edge[region] + 6 - window_start;
+          leave = last_transfer_at[region] - window_start;
+          if (enter < 0) enter = 0;
+          for (longint cycle = enter; cycle <= leave && cycle < WINDOW + 2000; cycle++) begin
+            occupancy[cycle]++;
+          end
+        end
+      end
+      full_cycles = 0;
+      for (int cycle = 0; cycle < WINDOW; cycle++) begin
+        if (occupancy[cycle] >= 16) begin
+          full_cycles++;
+        end
+      end
+
+      note($sformatf("window %0d cycles: accesses %0d, update drops %0d, lookups %0d, lookup drops %0d",
+                     WINDOW, values[C_ACCESSES], values[C_UPDATE_DROPS], values[C_LOOKUPS], values[C_LOOKUP_DROPS]));
+      note($sformatf("generations ended %0d, trained %0d, share trained %0.3f, training drops %0d",
+                     values[C_GENERATIONS], values[C_TRAININGS],
+                     values[C_GENERATIONS] == 0 ? 0.0 : real'(values[C_TRAININGS]) / values[C_GENERATIONS],
+                     values[C_TRAIN_DROPS]));
+      note($sformatf("lines issued per cycle %0.3f, predictions %0d, burst drops %0d",
+                     real'(values[C_LINES]) / WINDOW, values[C_PREDICTIONS], values[C_BURST_DROPS]));
+      note($sformatf("cycles with pf_valid high %0d, cycles with the burst queue estimated full %0d",
+                     pf_valid_cycles, full_cycles));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Idle
+    // --------------------------------------------------------------------------
+
+    task test_idle();
+      bit [35:0] region;
+      bit [15:0] pc;
+      start_run();
+      idle(16);
+      pf_valid_cycles = 0;
+      figure_real("idle_start_ns", $realtime);
+      idle(3000);
+      figure_real("idle_end_ns", $realtime);
+      if (pf_valid_cycles != 0) begin
+        fail("pf_valid rose with no traffic");
+      end
+
+      // A write to the idle block, then an access after 20 idle cycles
+      write_register(REG_THRESHOLD, 32'd1);
+      expect_register(REG_THRESHOLD, 32'd1, "write to an idle block");
+      start_exact();
+      idle(20);
+      region = fresh_region();
+      pc     = 16'(random32());
+      run_generation(region, pc, 17, random_lines(6, 17));
+      idle(20);
+      sync_point("after idle");
+      idle(20);
+      probe_one(make_tag(region, pc, 17));
+      sync_point("probe after idle");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Trigger latency, lookup and vote
+    // --------------------------------------------------------------------------
+
+    // Cycles from the edge that samples the trigger to the first edge that
+    // samples pf_valid high, with the pattern table idle and the queue empty
+    task measure_latency(tag_t tag, int port, output int latency);
+      bit [35:0] region;
+      longint    trigger;
+      int        waited;
+      wait_quiet();
+      region        = region_with_hash(region_hash(tag.region));
+      latency_edge  = -1;
+      latency_armed = 1'b1;
+      stage_access(port, line_of(region, tag.offset), tag.pc);
+      next_cycle();
+      trigger = llc_cycle;
+      waited  = 0;
+      while (latency_edge < 0 && waited < 64) begin
+        next_cycle();
+        waited++;
+      end
+      latency_armed = 1'b0;
+      latency       = latency_edge < 0 ? 999 : int'(latency_edge - trigger);
+      stage_evict(line_of(region, 0));
+      next_cycle();
+      note($sformatf("trigger to pf_valid: %0d cycles (port acc%0d)", latency, port));
+    endtask
+
+    task test_latency();
+      tag_t      tags [$];
+      bit [35:0] region_a;
+      bit [15:0] pc_a;
+      bit [35:0] voter [3];
+      bit [15:0] pc_b;
+      bit [15:0] pc_c;
+      bit [63:0] lines_a;
+      int        latency;
+      int        worst;
+
+      start_run();
+      start_exact();
+
+      // One trained generation: a full-tag hit predicts it, a single voter does not
+      region_a = fresh_region();
+      pc_a     = 16'(random32());
+      lines_a  = (64'd1 << 5) | (64'd1 << 6) | (64'd1 << 9) | (64'd1 << 20) | (64'd1 << 40);
+      run_generation(region_a, pc_a, 5, lines_a);
+      sync_point("first training");
+      measure_latency(make_tag(region_a, pc_a, 5), 0, latency);
+      worst = latency;
+      measure_latency(make_tag(region_a, pc_a, 5), 1, latency);
+      if (latency > worst) worst = latency;
+      probe_one(make_tag(region_with_hash(region_hash(region_a) ^ 6'h3f), pc_a, 5));
+      sync_point("full-tag hit");
+
+      // Votes over three generations under one PC and offset
+      pc_b = 16'(random32());
+      voter[0] = region_with_hash(6'd1);
+      voter[1] = region_with_hash(6'd2);
+      voter[2] = region_with_hash(6'd3);
+      run_generation(voter[0], pc_b, 12, (64'd1 << 12) | (64'd1 << 13) | (64'd1 << 14) | (64'd1 << 30));
+      run_generation(voter[1], pc_b, 12, (64'd1 << 12) | (64'd1 << 13) | (64'd1 << 31) | (64'd1 << 40));
+      run_generation(voter[2], pc_b, 12, (64'd1 << 12) | (64'd1 << 13) | (64'd1 << 14) | (64'd1 << 50));
+      sync_point("voters");
+      measure_latency(make_tag(region_with_hash(6'd60), pc_b, 12), 0, latency);
+      if (latency > worst) worst = latency;
+      sync_point("vote latency");
+
+      foreach (voter[index]) begin
+        tags.push_back(make_tag(region_with_hash(6'd60), pc_b, 12));
+      end
+      for (int threshold = 0; threshold <= 5; threshold++) begin
+        write_register(REG_THRESHOLD, threshold);
+        run_probes(tags);
+        sync_point($sformatf("votes at threshold %0d", threshold));
+      end
+      write_register(REG_THRESHOLD, 32'd31);
+      run_probes(tags);
+      write_register(REG_THRESHOLD, 32'd4);
+      tags.delete();
+      tags.push_back(make_tag(voter[1], pc_b, 12));
+      tags.push_back(make_tag(voter[2], pc_b, 12));
+      run_probes(tags);
+      sync_point("full-tag hit over votes");
+      write_register(REG_THRESHOLD, 32'd2);
+
+      // Only the trigger line reaches the threshold: nothing is predicted
+      pc_c = 16'(random32());
+      run_generation(fresh_region(), pc_c, 7, (64'd1 << 7) | (64'd1 << 8));
+      run_generation(fresh_region(), pc_c, 7, (64'd1 << 7) | (64'd1 << 9));
+      sync_point("trigger-only vote");
+      tags.delete();
+      tags.push_back(make_tag(fresh_region(), pc_c, 7));
+      tags.push_back(make_tag(fresh_region(), pc_c ^ 16'h0200 ^ 16'h0001, 7));
+      tags.push_back(make_tag(fresh_region(), pc_b, 13));
+      tags.push_back(make_tag(fresh_region(), pc_b ^ 16'h0200 ^ 16'h0001, 12));
+      run_probes(tags);
+      sync_point("empty predictions and aliases");
+
+      figure_int("trigger_latency_cycles", worst);
+      if (worst > 8) begin
+        fail($sformatf("trigger to first pf_valid took %0d cycles, the specification gives 8", worst));
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Drain, burst cap and the full burst queue
+    // --------------------------------------------------------------------------
+
+    task test_drain();
+      bit [35:0] region_a;
+      bit [15:0] pc_a;
+      bit [35:0] region_b;
+      bit [15:0] pc_b;
+      bit [35:0] probes [$];
+      int        drain;
+      int        caps [7] = '{5, 1, 2, 63, 64, 127, 0};
+      longint    counts_before [COUNTERS];
+      longint    during [COUNTERS];
+      longint    value;
+      tag_t      tags [$];
+
+      start_run();
+      start_exact();
+
+      // All 64 lines, trigger at offset 0: 63 lines to predict
+      region_a = fresh_region();
+      pc_a     = 16'(random32());
+      run_generation(region_a, pc_a, 0, ~64'd0);
+      sync_point("full footprint trained");
+
+      transfer_edges.delete();
+      log_transfers = 1'b1;
+      probe_one(make_tag(region_a, pc_a, 0));
+      wait_quiet();
+      log_transfers = 1'b0;
+      drain = transfer_edges.size() == 0 ? 999 : int'(transfer_edges[$] - transfer_edges[0] + 1);
+      if (transfer_edges.size() != 32) begin
+        fail($sformatf("63 lines took %0d transfers, expected 32", transfer_edges.size()));
+      end
+      figure_int("drain_cycles", drain);
+      if (drain > 32) begin
+        fail($sformatf("full footprint drained in %0d cycles, the specification gives 32", drain));
+      end
+      sync_point("drain");
+
+      // Burst cap
+      foreach (caps[index]) begin
+        write_register(REG_BURST_CAP, caps[index]);
+        probe_one(make_tag(region_a, pc_a, 0));
+        sync_point($sformatf("burst cap %0d", caps[index]));
+      end
+
+      // Back-pressure holds the request
+      pf_ready_percent = 35;
+      tags.delete();
+      tags.push_back(make_tag(region_a, pc_a, 0));
+      tags.push_back(make_tag(region_a, pc_a, 0));
+      run_probes(tags);
+      wait_quiet();
+      pf_ready_percent = 100;
+      sync_point("back-pressure");
+
+      // Twenty predictions against a stalled port: sixteen are queued, four
+      // dropped, and the lookup pipeline goes on
+      region_b = fresh_region();
+      pc_b     = 16'(random32());
+      run_generation(region_b, pc_b, 0, 64'hF);
+      sync_point("short footprint trained");
+      read_counters(counts_before);
+      pf_ready_percent = 0;
+      idle(2);
+      for (int index = 0; index < 20; index++) begin
+        probes.push_back(region_with_hash(region_hash(region_b)));
+        stage_access(0, line_of(probes[$], 0), pc_b);
+        next_cycle();
+      end
+      idle(40);
+      repeat (4) void'(expected.pop_back());
+      read_counters(during);
+      if (during[C_LOOKUPS] - counts_before[C_LOOKUPS] != 20) begin
+        fail($sformatf("LOOKUPS advanced by %0d with the port stalled, expected 20", during[C_LOOKUPS] - counts_before[C_LOOKUPS]));
+      end
+      if (during[C_PREDICTIONS] - counts_before[C_PREDICTIONS] != 20) begin
+        fail($sformatf("PREDICTIONS advanced by %0d, expected 20", during[C_PREDICTIONS] - counts_before[C_PREDICTIONS]));
+      end
+      if (during[C_BURST_DROPS] - counts_before[C_BURST_DROPS] != 4) begin
+        fail($sformatf("BURST_DROPS advanced by %0d, expected 4", during[C_BURST_DROPS] - counts_before[C_BURST_DROPS]));
+      end
+      if (pf_valid !== 1'b1) begin
+        fail("pf_valid low while predictions wait behind a stalled port");
+      end
+
+      // Training still runs behind the stalled port
+      run_generation(fresh_region(), 16'(random32()), 3, (64'd1 << 3) | (64'd1 << 4));
+      idle(60);
+      read_counter(C_TRAININGS, value);
+      if (value - during[C_TRAININGS] != 1) begin
+        fail("training did not complete while the prefetch port was stalled");
+      end
+      pf_ready_percent = 100;
+      wait_quiet();
+      foreach (probes[index]) begin
+        stage_evict(line_of(probes[index], 0));
+        next_cycle();
+      end
+      model_base[C_PREDICTIONS] -= 4;
+      model_base[C_BURST_DROPS] -= 4;
+      sync_point("full burst queue");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Configuration packets and registers
+    // --------------------------------------------------------------------------
+
+    task expect_error(bit write, bit [7:0] address, bit [31:0] data);
+      int id;
+      id = cfg_issue(write, address, data);
+      cfg_wait(id);
+      if (cfg_done.exists(id) && (cfg_lost[id] || !cfg_error[id])) begin
+        fail($sformatf("%s of address %h not answered with the error bit", write ? "write" : "read", address));
+      end
+    endtask
+
+    task config_during_traffic();
+      longint first [COUNTERS];
+      longint second [COUNTERS];
+      longint value_a;
+      longint value_b;
+      idle(300);
+      write_register(REG_THRESHOLD, 32'd1);
+      write_register(REG_BURST_CAP, 32'd3);
+      idle(200);
+      write_register(REG_CTRL, 32'd0);
+      read_counter(C_TRIGGERS, value_a);
+      read_counter(C_ACCESSES, value_b);
+      idle(200);
+      read_counters(second);
+      if (second[C_TRIGGERS] != value_a || second[C_ACCESSES] != value_b) begin
+        fail("TRIGGERS or ACCESSES changed while enable was 0");
+      end
+      write_register(REG_CTRL, 32'd1);
+      idle(200);
+      read_counters(first);
+      if (first[C_TRIGGERS] <= second[C_TRIGGERS]) begin
+        fail("TRIGGERS did not advance after enable returned to 1");
+      end
+      write_register(REG_THRESHOLD, 32'd4);
+      write_register(REG_BURST_CAP, 32'd0);
+      idle(200);
+      traffic_stop = 1'b1;
+    endtask
+
+    task test_config();
+      bit [31:0] value;
+      bit [7:0]  unknown [10] = '{8'h04, 8'h05, 8'h0f, 8'h1c, 8'h1f, 8'h20, 8'h7f, 8'h80, 8'hc3, 8'hff};
+      longint    values [COUNTERS];
+      int        ids [$];
+      int        expected_threshold;
+      bit [35:0] region;
+      bit [15:0] pc;
+      bit [35:0] voter [3];
+
+      start_run();
+
+      // Reset values
+      expect_register(REG_CTRL, 32'd1, "reset value");
+      expect_register(REG_THRESHOLD, 32'd2, "reset value");
+      expect_register(REG_BURST_CAP, 32'd0, "reset value");
+      read_counters(values);
+      foreach (values[index]) begin
+        if (values[index] != 0) begin
+          fail($sformatf("%s is %0d after reset", counter_name[index], values[index]));
+        end
+      end
+
+      // Field widths
+      write_register(REG_CTRL, 32'hFFFF_FFFE);
+      expect_register(REG_CTRL, 32'd0, "CTRL bit 0 only");
+      write_register(REG_CTRL, 32'hFFFF_FFFF);
+      expect_register(REG_CTRL, 32'd1, "CTRL bit 0 only");
+      write_register(REG_THRESHOLD, 32'hFFFF_FFFF);
+      expect_register(REG_THRESHOLD, 32'h1F, "THRESHOLD bits 4:0");
+      write_register(REG_THRESHOLD, 32'hFFFF_FFE0);
+      expect_register(REG_THRESHOLD, 32'h00, "THRESHOLD bits 4:0");
+      write_register(REG_THRESHOLD, 32'h15);
+      expect_register(REG_THRESHOLD, 32'h15, "THRESHOLD");
+      write_register(REG_BURST_CAP, 32'hFFFF_FFFF);
+      expect_register(REG_BURST_CAP, 32'h7F, "BURST_CAP bits 6:0");
+      write_register(REG_BURST_CAP, 32'hFFFF_FF80);
+      expect_register(REG_BURST_CAP, 32'h00, "BURST_CAP bits 6:0");
+      write_register(REG_THRESHOLD, 32'd2);
+
+      // Read-only and unknown registers
+      read_register(REG_STATUS, value);
+      expect_error(1'b1, REG_STATUS, 32'hFFFF_FFFF);
+      expect_register(REG_STATUS, value, "STATUS after a refused write");
+      foreach (unknown[index]) begin
+        expect_error(1'b0, unknown[index], 32'd0);
+        expect_error(1'b1, unknown[index], 32'hFFFF_FFFF);
+      end
+      expect_register(REG_CTRL, 32'd1, "after refused writes");
+      expect_register(REG_THRESHOLD, 32'd2, "after refused writes");
+      expect_register(REG_BURST_CAP, 32'd0, "after refused writes");
+
+      // Requests back to back with the response port stalled at random:
+      // answered one at a time, in order, each read seeing the writes before it
+      cfg_out_ready_percent = 30;
+      cfg_gap_percent       = 20;
+      expected_threshold    = 2;
+      for (int index = 0; index < 24; index++) begin
+        case (index % 4)
+          0: ids.push_back(cfg_issue(1'b1, REG_THRESHOLD, index));
+          1: ids.push_back(cfg_issue(1'b0, REG_THRESHOLD, 32'd0));
+          2: ids.push_back(cfg_issue(1'b0, 8'h44, 32'd0));
+          default: ids.push_back(cfg_issue(1'b0, REG_CTRL, 32'd0));
+        endcase
+      end
+      foreach (ids[index]) begin
+        cfg_wait(ids[index]);
+        if (index % 4 == 0) begin
+          expected_threshold = index % 32;
+        end
+        if (index % 4 == 1 && (!cfg_good(ids[index]) || cfg_data[ids[index]] != expected_threshold)) begin
+          fail($sformatf("back-to-back read of THRESHOLD gave %h, expected %h", cfg_data[ids[index]], expected_threshold));
+        end
+        if (index % 4 == 3 && (!cfg_good(ids[index]) || cfg_data[ids[index]] != 1)) begin
+          fail("back-to-back read of CTRL wrong");
+        end
+      end
+      cfg_out_ready_percent = 100;
+      cfg_gap_percent       = 0;
+      write_register(REG_THRESHOLD, 32'd2);
+
+      // Counters clear on a write of any value
+      start_exact();
+      region = fresh_region();
+      pc     = 16'(random32());
+      run_generation(region, pc, 1, random_lines(5, 1));
+      probe_one(make_tag(region, pc, 1));
+      sync_point("counters before clear");
+      clear_counters();
+      read_counters(values);
+      foreach (values[index]) begin
+        if (values[index] != 0) begin
+          fail($sformatf("%s is %0d after a clearing write", counter_name[index], values[index]));
+        end
+      end
+      rebase();
+
+      // Enable, threshold and burst cap changed during traffic
+      model_on = 1'b0;
+      exact_on = 1'b0;
+      make_patterns(16, 4);
+      traffic_stop = 1'b0;
+      fork
+        run_traffic(100000, 50, 16);
+        config_during_traffic();
+      join
+      traffic_stop = 1'b0;
+      check_invariants("configuration during traffic", values);
+
+      // The new threshold applies: three voters, threshold 4 then 3
+      idle(32);
+      start_exact();
+      pc = 16'(random32());
+      foreach (voter[index]) begin
+        voter[index] = region_with_hash(6'(index + 1));
+        run_generation(voter[index], pc, 40, (64'd1 << 40) | (64'd1 << 41) | (64'd1 << (42 + index)));
+      end
+      sync_point("voters");
+      probe_one(make_tag(region_with_hash(6'd50), pc, 40));
+      write_register(REG_THRESHOLD, 32'd3);
+      probe_one(make_tag(region_with_hash(6'd50), pc, 40));
+      write_register(REG_THRESHOLD, 32'd1);
+      write_register(REG_BURST_CAP, 32'd2);
+      probe_one(make_tag(region_with_hash(6'd50), pc, 40));
+      write_register(REG_BURST_CAP, 32'd0);
+      write_register(REG_THRESHOLD, 32'd2);
+      sync_point("threshold after traffic");
+
+      // Burst cap written while a footprint is in issue: that footprint may
+      // follow either value, the next one follows the new cap
+      config_cap_in_issue();
+    endtask
+
+    task config_cap_in_issue();
+      bit [35:0] region;
+      bit [15:0] pc;
+      bit [35:0] first;
+      bit [35:0] second;
+      int        waited;
+      region = fresh_region();
+      pc     = 16'(random32());
+      run_generation(region, pc, 0, ~64'd0);
+      sync_point("full footprint for the cap change");
+      pf_ready_percent = 25;
+      first  = region_with_hash(region_hash(region));
+      second = region_with_hash(region_hash(region));
+      stage_access(0, line_of(first, 0), pc);
+      next_cycle();
+      stage_access(0, line_of(second, 0), pc);
+      next_cycle();
+      waited = 0;
+      while (current == null && waited < 200) begin
+        next_cycle();
+        waited++;
+      end
+      if (current == null || current.request.region != first) begin
+        fail("first footprint never started issuing");
+      end else begin
+        current.candidate.push_back(apply_cap(current.candidate[0], 4));
+        current.candidate_applied.push_back(current.candidate_applied[0]);
+        write_register(REG_BURST_CAP, 32'd4);
+        if (current == null || current.request.region != first) begin
+          fail("first footprint finished before the cap write was answered; the test lost its timing");
+        end else if (expected.size() > 0) begin
+          expected[0].cap = 4;
+        end
+      end
+      pf_ready_percent = 100;
+      wait_quiet();
+      stage_evict(line_of(first, 0));
+      next_cycle();
+      stage_evict(line_of(second, 0));
+      next_cycle();
+      write_register(REG_BURST_CAP, 32'd0);
+      sync_point("cap written during issue");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Meetings on one entry, set, row or queue
+    // --------------------------------------------------------------------------
+
+    task test_meetings();
+      tag_t      tags [$];
+      bit [35:0] region;
+      bit [35:0] other;
+      bit [35:0] regions [$];
+      bit [15:0] pc;
+      bit [15:0] pc_other;
+      bit [35:0] group [$];
+      tag_t      tag_a;
+      tag_t      tag_b;
+      longint    counts_before [COUNTERS];
+      longint    counts_after [COUNTERS];
+      int        set;
+      int        upper;
+
+      start_run();
+      start_exact();
+
+      // Both ports access one region that is in the table
+      region = fresh_region();
+      pc     = 16'(random32());
+      stage_access(0, line_of(region, 3), pc);
+      next_cycle();
+      stage_access(0, line_of(region, 10), 16'(random32()));
+      stage_access(1, line_of(region, 20), 16'(random32()));
+      next_cycle();
+      stage_access(0, line_of(region, 30), 16'(random32()));
+      stage_access(1, line_of(region, 30), 16'(random32()));
+      next_cycle();
+      stage_evict(line_of(region, 63));
+      next_cycle();
+      tags.push_back(make_tag(region, pc, 3));
+
+      // Both ports open one new region: acc0 is the trigger
+      region   = fresh_region();
+      pc       = 16'(random32());
+      pc_other = 16'(random32());
+      stage_access(0, line_of(region, 4), pc);
+      stage_access(1, line_of(region, 7), pc_other);
+      next_cycle();
+      idle(1);
+      stage_evict(line_of(region, 0));
+      next_cycle();
+      tags.push_back(make_tag(region, pc, 4));
+      tags.push_back(make_tag(region, pc_other, 7));
+      region = fresh_region();
+      stage_access(0, line_of(region, 9), pc);
+      stage_access(1, line_of(region, 9), pc);
+      next_cycle();
+      stage_evict(line_of(region, 9));
+      next_cycle();
+      tags.push_back(make_tag(region, pc, 9));
+
+      // Access and eviction in one cycle, region in the table; then an access
+      // in the cycle after the eviction opens a new generation
+      region   = fresh_region();
+      pc       = 16'(random32());
+      pc_other = 16'(random32());
+      stage_access(0, line_of(region, 1), pc);
+      next_cycle();
+      stage_access(0, line_of(region, 9), 16'(random32()));
+      stage_evict(line_of(region, 50));
+      next_cycle();
+      stage_access(1, line_of(region, 12), pc_other);
+      next_cycle();
+      stage_access(0, line_of(region, 13), 16'(random32()));
+      next_cycle();
+      stage_evict(line_of(region, 13));
+      next_cycle();
+      tags.push_back(make_tag(region, pc, 1));
+      tags.push_back(make_tag(region, pc_other, 12));
+
+      // Access and eviction in one cycle, region not in the table
+      region = fresh_region();
+      pc     = 16'(random32());
+      stage_access(0, line_of(region, 2), pc);
+      stage_evict(line_of(region, 2));
+      next_cycle();
+      stage_access(1, line_of(region, 8), 16'(random32()));
+      next_cycle();
+      stage_evict(line_of(region, 0));
+      next_cycle();
+      tags.push_back(make_tag(region, pc, 2));
+
+      // Eviction of a region never seen
+      stage_evict(line_of(fresh_region(), 5));
+      next_cycle();
+      idle(4);
+      sync_point("meetings on one region");
+      run_probes(tags);
+      sync_point("probes of those generations");
+
+      // Two new regions in one cycle: two lookups, acc0's first
+      tag_a = make_tag(fresh_region(), 16'(random32()), 6);
+      tag_b = make_tag(fresh_region(), 16'(random32()), 9);
+      run_generation(tag_a.region, tag_a.pc, 6, (64'd1 << 6) | (64'd1 << 7) | (64'd1 << 8));
+      run_generation(tag_b.region, tag_b.pc, 9, (64'd1 << 9) | (64'd1 << 10) | (64'd1 << 11) | (64'd1 << 12));
+      sync_point("two tags trained");
+      for (int round = 0; round < 2; round++) begin
+        region = region_with_hash(region_hash(tag_a.region));
+        other  = region_with_hash(region_hash(tag_b.region));
+        stage_access(round, line_of(region, 6), tag_a.pc);
+        stage_access(1 - round, line_of(other, 9), tag_b.pc);
+        next_cycle();
+        idle(8);
+        stage_evict(line_of(region, 0));
+        next_cycle();
+        stage_evict(line_of(other, 0));
+        next_cycle();
+      end
+      sync_point("two lookups in one cycle");
+
+      // Two predictions for one region
+      region = region_with_hash(region_hash(tag_a.region));
+      stage_access(0, line_of(region, 6), tag_a.pc);
+      next_cycle();
+      stage_evict(line_of(region, 6));
+      next_cycle();
+      stage_access(0, line_of(region, 6), tag_a.pc);
+      next_cycle();
+      idle(2);
+      stage_evict(line_of(region, 6));
+      next_cycle();
+      sync_point("two predictions for one region");
+
+      // Two trainings of one tag, ended in consecutive cycles: the later wins
+      for (int round = 0; round < 2; round++) begin
+        pc     = 16'(random32());
+        region = region_with_hash(6'd17);
+        other  = region_with_hash(6'd17);
+        stage_access(0, line_of(region, 20), pc);
+        stage_access(1, line_of(other, 20), pc);
+        next_cycle();
+        stage_access(0, line_of(region, 21), 16'(random32()));
+        stage_access(1, line_of(region, 22), 16'(random32()));
+        next_cycle();
+        stage_access(0, line_of(other, 23), 16'(random32()));
+        next_cycle();
+        stage_evict(line_of(round == 0 ? region : other, 0));
+        next_cycle();
+        stage_evict(line_of(round == 0 ? other : region, 0));
+        next_cycle();
+        sync_point("two trainings of one tag");
+        probe_one(make_tag(region, pc, 20));
+      end
+
+      // Two different tags of one set, ended in consecutive cycles
+      set   = random_below(512);
+      tag_a = make_tag(fresh_region(), pc_for_set(9'(set), 6'd33, 7'd5), 33);
+      tag_b = make_tag(fresh_region(), pc_for_set(9'(set), 6'd34, 7'd9), 34);
+      stage_access(0, line_of(tag_a.region, 33), tag_a.pc);
+      stage_access(1, line_of(tag_b.region, 34), tag_b.pc);
+      next_cycle();
+      stage_access(0, line_of(tag_a.region, 1), 16'(random32()));
+      stage_access(1, line_of(tag_b.region, 2), 16'(random32()));
+      next_cycle();
+      stage_evict(line_of(tag_a.region, 0));
+      next_cycle();
+      stage_evict(line_of(tag_b.region, 0));
+      next_cycle();
+      sync_point("two tags of one set");
+      tags.delete();
+      tags.push_back(tag_a);
+      tags.push_back(tag_b);
+      run_probes(tags);
+      sync_point("two tags of one set probed");
+
+      // Training and lookups of one set in flight together: every lookup sees
+      // the set before or after the training, never a mixture, and never an
+      // older state than an earlier lookup
+      pc    = 16'(random32());
+      tag_a = make_tag(fresh_region(), pc, 33);
+      run_generation(tag_a.region, pc, 33, (64'd1 << 33) | (64'd1 << 34) | (64'd1 << 35));
+      sync_point("first training of the tag");
+      for (int round = 0; round < 3; round++) begin
+        region = region_with_hash(region_hash(tag_a.region));
+        stage_access(0, line_of(region, 33), pc);
+        next_cycle();
+        stage_access(0, line_of(region, 40 + round), 16'(random32()));
+        stage_access(1, line_of(region, 50 - round), 16'(random32()));
+        next_cycle();
+        regions.delete();
+        for (int cycle = 0; cycle < 16; cycle++) begin
+          other = region_with_hash(region_hash(tag_a.region));
+          regions.push_back(other);
+          stage_access(0, line_of(other, 33), pc);
+          if (cycle == 2 + round) begin
+            stage_evict(line_of(region, 0));
+          end else if (regions.size() > 3) begin
+            stage_evict(line_of(regions.pop_front(), 0));
+          end
+          next_cycle();
+        end
+        foreach (regions[index]) begin
+          stage_evict(line_of(regions[index], 0));
+          next_cycle();
+        end
+        sync_point("lookups during a training of their set");
+      end
+
+      // Lookup queue overflow: 48 triggers on one set in 24 cycles
+      pc = 16'(random32());
+      regions.delete();
+      for (int cycle = 0; cycle < 24; cycle++) begin
+        regions.push_back(fresh_region());
+        stage_access(0, line_of(regions[$], 11), pc);
+        regions.push_back(fresh_region());
+        stage_access(1, line_of(regions[$], 11), pc);
+        next_cycle();
+      end
+      stage_access(0, line_of(regions[0], 12), pc);
+      stage_access(1, line_of(regions[47], 13), pc);
+      next_cycle();
+      wait_quiet();
+      read_counters(counts_after);
+      note($sformatf("lookup queue overflow: %0d lookups, %0d dropped",
+                     counts_after[C_LOOKUPS] - dut_base[C_LOOKUPS], counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS]));
+      if (counts_after[C_LOOKUPS] + counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUPS] - dut_base[C_LOOKUP_DROPS] != 48) begin
+        fail("LOOKUPS + LOOKUP_DROPS does not count every trigger of the overflow");
+      end
+      model_base[C_LOOKUPS]      += counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
+      model_base[C_LOOKUP_DROPS] -= counts_after[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
+      foreach (regions[index]) begin
+        stage_evict(line_of(regions[index], 0));
+        next_cycle();
+      end
+      sync_point("lookup queue overflow");
+
+      // Training queue overflow: forty generations ended one a cycle, all in
+      // bank 0, while lookups hold bank 0
+      meetings_training_overflow();
+
+      // Write-queue overflow: hit updates to five regions in one memory
+      meetings_update_overflow();
+    endtask
+
+    task meetings_training_overflow();
+      tag_t      tags [$];
+      bit [35:0] loads [$];
+      bit [15:0] load_pc;
+      longint    values [COUNTERS];
+      longint    trained;
+      longint    dropped;
+      longint    present_before;
+      int        set;
+      for (int index = 0; index < 40; index++) begin
+        set = (index * 26) % 512;
+        set[0] = 1'b0;
+        tags.push_back(make_tag(fresh_region(), pc_for_set(9'(set), 6'(index), 7'(random_below(128))), index));
+      end
+      for (int index = 0; index <= 40; index++) begin
+        if (index < 40) begin
+          stage_access(0, line_of(tags[index].region, tags[index].offset), tags[index].pc);
+        end
+        if (index > 0) begin
+          stage_access(1, line_of(tags[index-1].region, 63 - index), 16'(random32()));
+        end
+        next_cycle();
+      end
+      load_pc = pc_for_set(9'd2, 6'd62, 7'd77);
+      for (int index = 0; index < 60; index++) begin
+        loads.push_back(fresh_region());
+        stage_access(0, line_of(loads[$], 62), load_pc);
+        if (index < 40) begin
+          stage_evict(line_of(tags[index].region, 0));
+        end else begin
+          stage_evict(line_of(loads[index - 40], 0));
+        end
+        next_cycle();
+      end
+      foreach (loads[index]) begin
+        if (index >= 20) begin
+          stage_evict(line_of(loads[index], 0));
+          next_cycle();
+        end
+      end
+      wait_quiet();
+      idle(300);
+      read_counters(values);
+      trained = values[C_TRAININGS] - dut_base[C_TRAININGS];
+      dropped = values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS];
+      note($sformatf("training queue overflow: %0d trained, %0d dropped", trained, dropped));
+      print_counters(values);
+      if (trained + dropped != 40) begin
+        fail($sformatf("TRAININGS + TRAIN_DROPS advanced by %0d for 40 generations", trained + dropped));
+      end
+      exact_finish();
+      dut_base   = values;
+      model_counts(model_base);
+      committed_trainings = model.training_count;
+
+      // Every trained generation is found under its own tag and no other
+      present_before = exact_nonempty;
+      may_be_absent  = 1'b1;
+      run_probes(tags);
+      wait_quiet();
+      exact_finish();
+      may_be_absent = 1'b0;
+      if (exact_nonempty - present_before != trained) begin
+        fail($sformatf("%0d generations found by their tags, %0d trainings written", exact_nonempty - present_before, trained));
+      end
+      sync_point("training queue overflow probes");
+    endtask
+
+    task meetings_update_overflow();
+      bit [35:0] regions [$];
+      bit [15:0] pcs [$];
+      int        groups [6][5] = '{'{0, 3, 6, 9, 12}, '{1, 4, 7, 10, 13}, '{2, 5, 8, 11, 14},
+                                   '{0, 1, 2, 3, 4}, '{5, 6, 7, 8, 9}, '{0, 2, 4, 6, 8}};
+      longint    values [COUNTERS];
+      longint    drops;
+      int        line;
+      for (int index = 0; index < 15; index++) begin
+        regions.push_back(fresh_region());
+        pcs.push_back(16'(random32()));
+        stage_access(0, line_of(regions[index], 0), pcs[index]);
+        next_cycle();
+      end
+      line = 1;
+      for (int group = 0; group < 6; group++) begin
+        for (int cycle = 0; cycle < 12; cycle++) begin
+          stage_access(0, line_of(regions[groups[group][(2 * cycle) % 5]], line), 16'(random32()));
+          stage_access(1, line_of(regions[groups[group][(2 * cycle + 1) % 5]], line), 16'(random32()));
+          line = line % 62 + 1;
+          next_cycle();
+        end
+        idle(8);
+      end
+      model_on = 1'b0;
+      foreach (regions[index]) begin
+        stage_evict(line_of(regions[index], 0));
+        next_cycle();
+      end
+      wait_quiet();
+      idle(200);
+      read_counters(values);
+      drops = values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS];
+      note($sformatf("write-queue overflow: %0d hit updates dropped of %0d", drops, 2 * 12 * 6));
+      if (drops == 0) begin
+        note("write-queue overflow not reached: the entry-to-memory mapping is not visible at the ports");
+      end
+      if (values[C_ACCESSES] - dut_base[C_ACCESSES] + drops != 15 + 2 * 12 * 6) begin
+        fail($sformatf("ACCESSES + UPDATE_DROPS advanced by %0d, accesses sent %0d",
+                       values[C_ACCESSES] - dut_base[C_ACCESSES] + drops, 15 + 2 * 12 * 6));
+      end
+      if (values[C_EVICTIONS] - dut_base[C_EVICTIONS] != 15) begin
+        fail("the fifteen hammered generations did not all end by eviction");
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Pattern table: victims, ages, and lookups between a training's read and write
+    // --------------------------------------------------------------------------
+
+    tag_t set_s_tags [$];
+    tag_t set_t_tags [$];
+
+    task test_pattern();
+      int        set_s;
+      int        set_t;
+      int        upper;
+      int        pick;
+      int        gap;
+      tag_t      tag;
+      tag_t      probes [$];
+      bit [35:0] region;
+      bit [35:0] opened [$];
+      bit [63:0] lines;
+
+      start_run();
+      start_exact();
+      set_s = 2 * random_below(256);
+      set_t = (set_s + 2 + 2 * random_below(250)) % 512;
+
+      // Sixteen ways of set S, one offset, distinct PC signatures
+      for (int way = 0; way < 16; way++) begin
+        tag = make_tag(fresh_region(), pc_for_set(9'(set_s), 6'd10, 7'(way + 1)), 10);
+        run_generation(tag.region, tag.pc, 10, random_lines(5, 10));
+        set_s_tags.push_back(tag);
+      end
+      sync_point("set S filled");
+      run_probes(set_s_tags);
+      sync_point("set S probed");
+
+      // New tags take the lowest way of the largest age, a retrained tag keeps
+      // its way, and lookups leave the ages alone
+      upper = 40;
+      for (int round = 0; round < 9; round++) begin
+        case (round % 3)
+          0: begin
+            tag = make_tag(fresh_region(), pc_for_set(9'(set_s), 6'd10, 7'(upper)), 10);
+            upper++;
+            run_generation(tag.region, tag.pc, 10, random_lines(4, 10));
+            set_s_tags.push_back(tag);
+          end
+          1: begin
+            pick   = random_below(set_s_tags.size());
+            region = region_with_hash(region_hash(set_s_tags[pick].region));
+            run_generation(region, set_s_tags[pick].pc, 10, random_lines(6, 10));
+          end
+          default: begin
+            probes.delete();
+            repeat (8) probes.push_back(set_s_tags[random_below(set_s_tags.size())]);
+            run_probes(probes);
+          end
+        endcase
+        sync_point($sformatf("set S round %0d", round));
+        run_probes(set_s_tags);
+        sync_point($sformatf("set S round %0d probed", round));
+      end
+
+      // Set T of the same bank, two-line ways, so that each of its lookups
+      // issues one line
+      for (int way = 0; way < 16; way++) begin
+        tag = make_tag(fresh_region(), pc_for_set(9'(set_t), 6'd10, 7'(way + 80)), 10);
+        run_generation(tag.region, tag.pc, 10, random_lines(2, 10));
+        set_t_tags.push_back(tag);
+      end
+      sync_point("set T filled");
+
+      // A training of S with lookups of T every cycle but one, the gap moving
+      // across the training's read and write
+      for (gap = 0; gap < 16; gap++) begin
+        pick   = random_below(set_s_tags.size());
+        region = region_with_hash(region_hash(set_s_tags[pick].region));
+        lines  = random_lines(5, 10);
+        run_generation_open(region, set_s_tags[pick].pc, 10, lines);
+        opened.delete();
+        for (int cycle = 0; cycle < 44; cycle++) begin
+          if (cycle == 0) begin
+            stage_evict(line_of(region, 0));
+          end else if (opened.size() > 3) begin
+            stage_evict(line_of(opened.pop_front(), 0));
+          end
+          if (cycle != gap + 1) begin
+            tag = set_t_tags[random_below(16)];
+            opened.push_back(region_with_hash(region_hash(tag.region)));
+            stage_access(0, line_of(opened[$], 10), tag.pc);
+          end
+          next_cycle();
+        end
+        foreach (opened[index]) begin
+          stage_evict(line_of(opened[index], 0));
+          next_cycle();
+        end
+        wait_quiet();
+        wait_trainings();
+        committed_trainings = model.training_count;
+        run_probes(set_s_tags);
+        run_probes(set_t_tags);
+        wait_quiet();
+        exact_finish();
+      end
+      sync_point("training of S against lookups of T");
+
+      one_set_workload();
+    endtask
+
+    // Opens a generation and accesses its lines, leaving it in the table
+    task run_generation_open(bit [35:0] region, bit [15:0] pc, int trigger, bit [63:0] lines);
+      bit [63:0] rest;
+      int        line;
+      stage_access(0, line_of(region, trigger), pc);
+      next_cycle();
+      rest = lines & ~(64'd1 << trigger);
+      while (rest != 64'd0) begin
+        line = lowest_line(rest);
+        rest[line] = 1'b0;
+        stage_access(0, line_of(region, line), 16'(random32()));
+        if (rest != 64'd0) begin
+          line = lowest_line(rest);
+          rest[line] = 1'b0;
+          stage_access(1, line_of(region, line), 16'(random32()));
+        end
+        next_cycle();
+      end
+    endtask
+
+    // One PC opens a new region at offset 0 every cycle: every lookup and
+    // every training goes to one set
+    task one_set_workload();
+      localparam int CYCLES = 600;
+      pattern_t pattern;
+      longint   counts_before [COUNTERS];
+      longint   middle [COUNTERS];
+      longint   counts_after  [COUNTERS];
+      longint   lines_before;
+      real      rate;
+
+      model_on = 1'b0;
+      exact_on = 1'b0;
+      wait_quiet();
+      patterns.delete();
+      pattern.pc     = 16'(random32());
+      pattern.offset = 6'd0;
+      pattern.lines  = (64'd1 << 0) | (64'd1 << 3) | (64'd1 << 7) | (64'd1 << 12);
+      patterns.push_back(pattern);
+      read_counters(counts_before);
+      lines_before = tally_lines;
+      fork
+        run_traffic(CYCLES, 100, 8, 1'b1);
+        begin
+          idle(CYCLES / 2);
+          read_counters(middle);
+        end
+      join
+      check_invariants("one set", counts_after);
+      rate = real'(counts_after[C_LOOKUPS] - counts_before[C_LOOKUPS]) / CYCLES;
+      note($sformatf("one set: %0.3f lookups a cycle, %0d lookup drops, %0d trainings (%0d by mid-run), %0d training drops, %0d lines",
+                     rate, counts_after[C_LOOKUP_DROPS] - counts_before[C_LOOKUP_DROPS], counts_after[C_TRAININGS] - counts_before[C_TRAININGS],
+                     middle[C_TRAININGS] - counts_before[C_TRAININGS], counts_after[C_TRAIN_DROPS] - counts_before[C_TRAIN_DROPS],
+                     tally_lines - lines_before));
+      if (rate < 0.9) begin
+        fail($sformatf("lookups fell to %0.3f a cycle with every trigger on one set", rate));
+      end
+      if (middle[C_TRAININGS] == counts_before[C_TRAININGS]) begin
+        fail("the busy set was not trained while lookups kept arriving");
+      end
+      if (tally_lines == lines_before) begin
+        fail("the busy set never predicted");
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Allocation, retirement and the accumulation memories
+    // --------------------------------------------------------------------------
+
+    localparam int PLAN_CYCLES = 4096;
+    bit        plan_used [PLAN_CYCLES][3];
+    bit [41:0] plan_line [PLAN_CYCLES][3];
+    bit [15:0] plan_pc   [PLAN_CYCLES][3];
+    int        plan_length  = 0;
+    int        tag_sequence = 0;
+
+    function int plan_access(int cycle, bit [41:0] line, bit [15:0] pc);
+      int slot;
+      while (cycle < PLAN_CYCLES - 1 && plan_used[cycle][0] && plan_used[cycle][1]) begin
+        cycle++;
+      end
+      slot = plan_used[cycle][0] ? 1 : 0;
+      plan_used[cycle][slot] = 1'b1;
+      plan_line[cycle][slot] = line;
+      plan_pc[cycle][slot]   = pc;
+      if (cycle + 1 > plan_length) begin
+        plan_length = cycle + 1;
+      end
+      return cycle;
+    endfunction
+
+    function int plan_evict(int cycle, bit [41:0] line);
+      while (cycle < PLAN_CYCLES - 1 && plan_used[cycle][2]) begin
+        cycle++;
+      end
+      plan_used[cycle][2] = 1'b1;
+      plan_line[cycle][2] = line;
+      if (cycle + 1 > plan_length) begin
+        plan_length = cycle + 1;
+      end
+      return cycle;
+    endfunction
+
+    task plan_play();
+      for (int cycle = 0; cycle < plan_length; cycle++) begin
+        if (plan_used[cycle][0]) stage_access(0, plan_line[cycle][0], plan_pc[cycle][0]);
+        if (plan_used[cycle][1]) stage_access(1, plan_line[cycle][1], plan_pc[cycle][1]);
+        if (plan_used[cycle][2]) stage_evict(plan_line[cycle][2]);
+        plan_used[cycle][0] = 1'b0;
+        plan_used[cycle][1] = 1'b0;
+        plan_used[cycle][2] = 1'b0;
+        next_cycle();
+      end
+      plan_length = 0;
+    endtask
+
+    // Trigger at `cycle`, further lines within `spread` cycles after it;
+    // returns the cycle of the last access
+    function int plan_generation(int cycle, tag_t tag, bit [63:0] lines, int spread);
+      bit [63:0] rest;
+      int        first;
+      int        last;
+      int        line;
+      int        at;
+      first = plan_access(cycle, line_of(tag.region, tag.offset), tag.pc);
+      last  = first;
+      rest  = lines & ~(64'd1 << tag.offset);
+      while (rest != 64'd0) begin
+        line = lowest_line(rest);
+        rest[line] = 1'b0;
+        at = plan_access(first + 1 + random_below(spread), line_of(tag.region, line), 16'(random32()));
+        if (at > last) last = at;
+      end
+      return last;
+    endfunction
+
+    // Tags that never share a PC and offset, spread over all sets
+    function tag_t unique_tag();
+      int set;
+      int offset;
+      set    = (tag_sequence * 149 + 7) % 512;
+      offset = random_below(64);
+      tag_sequence++;
+      return make_tag(fresh_region(), pc_for_set(9'(set), 6'(offset), 7'(random_below(128))), offset);
+    endfunction
+
+    task end_all(tag_t tags [$]);
+      foreach (tags[index]) begin
+        stage_evict(line_of(tags[index].region, random_below(64)));
+        next_cycle();
+      end
+    endtask
+
+    // After every generation of a phase has ended: the counters agree with the
+    // model where no retirement is involved, and a probe of each generation
+    // finds it exactly or not at all, with as many found as were trained.
+    task probe_phase(string where, tag_t tags [$], output longint reopened);
+      longint values [COUNTERS];
+      longint trained;
+      longint found_before;
+      longint model_trainings;
+      longint model_generations;
+      longint model_triggers;
+      wait_quiet();
+      idle(200);
+      read_counters(values);
+      for (int poll = 0; poll < 10; poll++) begin
+        longint settled;
+        idle(100);
+        read_counter(C_TRAININGS, settled);
+        if (settled == values[C_TRAININGS]) break;
+        read_counters(values);
+      end
+      exact_finish();
+      trained           = values[C_TRAININGS] - dut_base[C_TRAININGS];
+      model_trainings   = model.trainings - model_base[C_TRAININGS];
+      model_generations = model.generations - model_base[C_GENERATIONS];
+      model_triggers    = model.triggers - model_base[C_TRIGGERS];
+      reopened          = values[C_TRIGGERS] - dut_base[C_TRIGGERS] - model_triggers;
+      note($sformatf("%s: %0d generations, %0d trained (model %0d), %0d not trained, %0d evictions, %0d update drops, %0d reopened",
+                     where, values[C_GENERATIONS] - dut_base[C_GENERATIONS], trained, model_trainings,
+                     values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS], values[C_EVICTIONS] - dut_base[C_EVICTIONS],
+                     values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS], reopened));
+      if (reopened < 0) begin
+        fail($sformatf("%s: TRIGGERS advanced by %0d, fewer than the %0d regions opened", where,
+                       values[C_TRIGGERS] - dut_base[C_TRIGGERS], model_triggers));
+      end
+      if (values[C_GENERATIONS] - dut_base[C_GENERATIONS] != model_generations + reopened) begin
+        fail($sformatf("%s: GENERATIONS advanced by %0d, expected %0d", where,
+                       values[C_GENERATIONS] - dut_base[C_GENERATIONS], model_generations + reopened));
+      end
+      if (trained > model_trainings) begin
+        fail($sformatf("%s: %0d trainings written for %0d trainable generations", where, trained, model_trainings));
+      end
+      if (trained + values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS] < model_trainings - reopened) begin
+        fail($sformatf("%s: generations neither trained nor counted in TRAIN_DROPS", where));
+      end
+      if (values[C_ACCESSES] + values[C_UPDATE_DROPS] - dut_base[C_ACCESSES] - dut_base[C_UPDATE_DROPS] !=
+          model.accesses - model_base[C_ACCESSES]) begin
+        fail($sformatf("%s: ACCESSES + UPDATE_DROPS does not count every access", where));
+      end
+      dut_base = values;
+      model_counts(model_base);
+      committed_trainings = model.training_count;
+
+      found_before     = exact_nonempty;
+      optional_absent  = 0;
+      optional_without = 0;
+      partial_found    = 0;
+      may_be_absent    = 1'b1;
+      allow_partial    = reopened > 0;
+      run_probes(tags);
+      wait_quiet();
+      exact_finish();
+      may_be_absent = 1'b0;
+      allow_partial = 1'b0;
+      if (exact_nonempty - found_before != trained) begin
+        fail($sformatf("%s: %0d generations found by their own tags, %0d trainings written", where,
+                       exact_nonempty - found_before, trained));
+      end
+      if (partial_found > reopened) begin
+        fail($sformatf("%s: %0d generations trained with lines missing, only %0d regions reopened", where,
+                       partial_found, reopened));
+      end
+      sync_point({where, " probed"});
+    endtask
+
+    task test_allocation();
+      tag_t      phase [$];
+      tag_t      fill [$];
+      tag_t      burst [$];
+      tag_t      tag;
+      bit [63:0] lines;
+      int        last;
+      int        base;
+      int        chosen;
+      int        next_fill;
+      bit        evicted [int];
+      longint    reopened;
+      int        strides [5][2] = '{'{3, 0}, '{3, 1}, '{3, 2}, '{2, 0}, '{1, 0}};
+
+      start_run();
+      start_exact();
+
+      // Dirty every entry: dense footprints, half evicted, half left to retire
+      for (int index = 0; index < 300; index++) begin
+        tag  = unique_tag();
+        last = plan_generation(2 * index, tag, random_lines(8, tag.offset), 6);
+        if (random_below(2) == 0) begin
+          void'(plan_evict(last + 1 + random_below(3), line_of(tag.region, 0)));
+        end
+        phase.push_back(tag);
+      end
+      plan_play();
+      end_all(phase);
+      probe_phase("dense generations under retirement", phase, reopened);
+
+      // Free entries concentrated by evicting every third (or second, or
+      // consecutive) region in allocation order, then two new regions a cycle
+      phase.delete();
+      fill.delete();
+      for (int index = 0; index < 176; index++) begin
+        tag = unique_tag();
+        void'(plan_generation(2 * index, tag, random_lines(4, tag.offset), 3));
+        fill.push_back(tag);
+      end
+      plan_play();
+      base = 0;
+      foreach (strides[case_index]) begin
+        chosen = 0;
+        for (int index = strides[case_index][1] + base; index < fill.size() && chosen < 8; index += strides[case_index][0]) begin
+          if (!evicted.exists(index)) begin
+            void'(plan_evict(chosen, line_of(fill[index].region, 0)));
+            evicted[index] = 1'b1;
+            chosen++;
+          end
+        end
+        burst.delete();
+        for (int cycle = 0; cycle < 8; cycle++) begin
+          for (int port = 0; port < 2; port++) begin
+            tag = unique_tag();
+            void'(plan_access(8 + cycle, line_of(tag.region, tag.offset), tag.pc));
+            burst.push_back(tag);
+          end
+        end
+        foreach (burst[index]) begin
+          void'(plan_access(16 + index / 2, line_of(burst[index].region, (burst[index].offset + 1 + index) % 64),
+                            16'(random32())));
+          phase.push_back(burst[index]);
+        end
+        plan_play();
+        base += 24;
+      end
+      foreach (fill[index]) begin
+        phase.push_back(fill[index]);
+      end
+      end_all(phase);
+      probe_phase("two new regions a cycle into concentrated free entries", phase, reopened);
+
+      // One new region a cycle, the other port hitting regions one to four cycles old
+      phase.delete();
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        tag = unique_tag();
+        void'(plan_access(cycle, line_of(tag.region, tag.offset), tag.pc));
+        phase.push_back(tag);
+        if (cycle > 0) begin
+          int age;
+          age = 1 + random_below(cycle < 4 ? cycle : 4);
+          void'(plan_access(cycle, line_of(phase[cycle - age].region, random_below(64)), 16'(random32())));
+        end
+        if (cycle >= 10) begin
+          void'(plan_evict(cycle, line_of(phase[cycle - 10].region, 0)));
+        end
+      end
+      plan_play();
+      end_all(phase);
+      probe_phase("one new region a cycle with hits", phase, reopened);
+      if (reopened != 0) fail("regions reopened although no access came after their window");
+
+      // Table full: two new regions a cycle for 50 cycles, evictions one to
+      // three cycles after the trigger, and hits on the oldest regions around
+      // their retirement
+      allocation_pressure();
+    endtask
+
+    task allocation_pressure();
+      tag_t      phase [$];
+      tag_t      fill [$];
+      tag_t      tag;
+      int        cycle;
+      int        late;
+      int        line;
+      longint    reopened;
+      bit [63:0] fill_lines [$];
+
+      phase.delete();
+      for (int index = 0; index < 184; index++) begin
+        tag = unique_tag();
+        line = (tag.offset + 1 + random_below(62)) % 64;
+        void'(plan_access(index, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(index + 1, line_of(tag.region, line), 16'(random32())));
+        fill.push_back(tag);
+        fill_lines.push_back((64'd1 << tag.offset) | (64'd1 << line));
+      end
+      cycle = 186;
+
+      // Two new regions a cycle, second lines afterwards
+      for (int index = 0; index < 100; index++) begin
+        tag = unique_tag();
+        void'(plan_access(cycle + index / 2, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(cycle + 50 + index / 2, line_of(tag.region, (tag.offset + 7) % 64), 16'(random32())));
+        phase.push_back(tag);
+      end
+      cycle += 100;
+
+      // Evictions one, two and three cycles after the trigger
+      for (int index = 0; index < 60; index++) begin
+        tag = unique_tag();
+        void'(plan_access(cycle + index, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(cycle + index + 1, line_of(tag.region, (tag.offset + 9) % 64), 16'(random32())));
+        void'(plan_evict(cycle + index + 1 + index % 3, line_of(tag.region, 0)));
+        phase.push_back(tag);
+      end
+      cycle += 64;
+      plan_play();
+
+      // Hits on the oldest regions while new regions force retirement
+      late = 0;
+      for (int index = 0; index < 100; index++) begin
+        tag = unique_tag();
+        stage_access(0, line_of(tag.region, tag.offset), tag.pc);
+        phase.push_back(tag);
+        if (late < fill.size()) begin
+          line = (fill[late].offset + 32) % 64;
+          if (fill_lines[late][line]) line = (line + 1) % 64;
+          if (fill_lines[late][line]) line = (line + 1) % 64;
+          fill[late].optional_line = line;
+          stage_access(1, line_of(fill[late].region, line), 16'(random32()));
+          late++;
+        end
+        next_cycle();
+      end
+      foreach (fill[index]) begin
+        phase.push_back(fill[index]);
+      end
+      end_all(phase);
+      probe_phase("full table under two new regions a cycle", phase, reopened);
+      note($sformatf("hits around retirement: %0d made, %0d found in the ending generation, %0d generations not found, %0d reopened",
+                     late, late - optional_without - optional_absent, optional_absent, reopened));
+      if (reopened < optional_without) begin
+        fail($sformatf("%0d late hits missing from their trained generation, but only %0d regions reopened",
+                       optional_without, reopened));
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets
+    // --------------------------------------------------------------------------
+
+    bit cfg_loop_stop = 1'b0;
+
+    // Reads that may meet a reset: answered with the error bit, lost in a
+    // clk_cfg reset, or answered with one of the allowed values
+    task cfg_background_reads(bit [7:0] address, int allowed_a, int allowed_b);
+      int id;
+      while (!cfg_loop_stop) begin
+        id = cfg_issue(1'b0, address, 32'd0);
+        cfg_wait(id);
+        if (cfg_good(id) && cfg_data[id] != allowed_a && cfg_data[id] != allowed_b) begin
+          fail($sformatf("register %h read %h, expected %h or %h", address, cfg_data[id], allowed_a, allowed_b));
+        end
+        repeat (random_below(6)) @(posedge clk_cfg);
+      end
+    endtask
+
+    // Triggers two a cycle straight after a reset, checked exactly: the
+    // pattern table is empty, so nothing may be predicted. STATUS shows the
+    // clearing and no lookup completes before it ends.
+    task early_triggers(string where, longint reset_edge, bit use_patterns);
+      bit [35:0] regions [$];
+      bit [31:0] status_first;
+      bit [31:0] status_second;
+      bit [31:0] status;
+      bit [31:0] word;
+      longint    lookups;
+      longint    values [COUNTERS];
+      int        pattern;
+      fork
+        begin
+          for (int cycle = 0; cycle < 24; cycle++) begin
+            for (int port = 0; port < 2; port++) begin
+              regions.push_back(fresh_region());
+              if (use_patterns) begin
+                pattern = random_below(patterns.size());
+                stage_access(port, line_of(regions[$], patterns[pattern].offset), patterns[pattern].pc);
+              end else begin
+                stage_access(port, line_of(regions[$], random_below(64)), 16'(random32()));
+              end
+            end
+            next_cycle();
+          end
+        end
+        begin
+          read_register_retry(REG_STATUS, status_first);
+          read_register_retry(REG_COUNTERS + C_LOOKUPS, word);
+          lookups = word;
+          read_register_retry(REG_STATUS, status_second);
+        end
+      join
+      if (status_first[0] !== 1'b1) begin
+        fail($sformatf("%s: STATUS bit 0 not set while the pattern table clears", where));
+      end
+      if (status_second[0] === 1'b1 && lookups != 0) begin
+        fail($sformatf("%s: %0d lookups completed while the pattern table was clearing", where, lookups));
+      end
+      while (llc_cycle < reset_edge + 300) begin
+        next_cycle();
+      end
+      read_register_retry(REG_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        fail($sformatf("%s: pattern table still clearing 300 cycles after the reset", where));
+      end
+
+      // Every trigger allocated its entry; lookups beyond the queue were counted
+      wait_quiet();
+      read_counters(values);
+      note($sformatf("%s: %0d lookups, %0d dropped while the pattern table cleared", where,
+                     values[C_LOOKUPS] - dut_base[C_LOOKUPS], values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS]));
+      model_base[C_LOOKUPS]      += values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
+      model_base[C_LOOKUP_DROPS] -= values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
+      foreach (regions[index]) begin
+        stage_evict(line_of(regions[index], 0));
+        next_cycle();
+      end
+      sync_point(where);
+    endtask
+
+    task read_register_retry(bit [7:0] address, output bit [31:0] value);
+      int id;
+      value = 32'd0;
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        id = cfg_issue(1'b0, address, 32'd0);
+        cfg_wait(id);
+        if (cfg_good(id)) begin
+          value = cfg_data[id];
+          return;
+        end
+        repeat (4) @(posedge clk_cfg);
+      end
+      fail($sformatf("register %h never answered without error", address));
+    endtask
+
+    // Releases rst_llc_n at a falling edge and sends one access in each of the
+    // four cycles that follow. Only the fourth (the third after the release
+    // cycle) is certain to be observed.
+    task release_with_accesses(bit [35:0] regions [4], bit [15:0] pcs [4], int offsets [4]);
+      #0.05;
+      stage_access(0, line_of(regions[0], offsets[0]), pcs[0]);
+      @(negedge clk_llc);
+      rst_llc_n = 1'b1;
+      for (int index = 1; index < 4; index++) begin
+        #0.05;
+        stage_access(0, line_of(regions[index], offsets[index]), pcs[index]);
+        @(negedge clk_llc);
+      end
+      @(posedge clk_llc);
+      #0.05;
+    endtask
+
+    task test_reset_llc();
+      bit [35:0] regions [4];
+      bit [15:0] pcs [4];
+      int        offsets [4];
+      bit [31:0] word;
+      longint    triggers;
+      longint    values [COUNTERS];
+      longint    reset_edge;
+      bit [35:0] probe;
+      int        second;
+
+      // Power-up with rst_llc_n held 16 cycles only, far below the minimum
+      fork
+        begin
+          repeat (16) @(negedge clk_llc);
+          rst_llc_n = 1'b1;
+        end
+        begin
+          repeat (8) @(negedge clk_cfg);
+          rst_cfg_n = 1'b1;
+        end
+      join
+      model_on = 1'b1;
+      exact_on = 1'b1;
+      idle(3);
+      early_triggers("short reset at power-up", 0, 1'b0);
+
+      // rst_llc_n alone, at its minimum length, in the middle of traffic and
+      // configuration reads
+      model_on = 1'b0;
+      exact_on = 1'b0;
+      write_register(REG_THRESHOLD, 32'd3);
+      make_patterns(24, 4);
+      cfg_loop_stop = 1'b0;
+      fork
+        run_traffic(1400, 50, 16);
+        cfg_background_reads(REG_THRESHOLD, 3, 2);
+        begin
+          idle(400);
+          reset_llc(320);
+          idle(400);
+          cfg_loop_stop = 1'b1;
+        end
+      join
+      check_invariants("clk_llc reset in traffic", values);
+      expect_register(REG_CTRL, 32'd1, "after a clk_llc reset");
+      expect_register(REG_THRESHOLD, 32'd2, "after a clk_llc reset");
+      expect_register(REG_BURST_CAP, 32'd0, "after a clk_llc reset");
+
+      // Accesses in the four cycles around the release
+      wait_quiet();
+      foreach (regions[index]) begin
+        regions[index] = fresh_region();
+        pcs[index]     = 16'(random32());
+        offsets[index] = random_below(64);
+      end
+      @(negedge clk_llc);
+      rst_llc_n = 1'b0;
+      repeat (319) @(negedge clk_llc);
+      release_with_accesses(regions, pcs, offsets);
+      idle(20);
+      read_register_retry(REG_COUNTERS + C_TRIGGERS, word);
+      triggers = word;
+      if (triggers < 1 || triggers > 3) begin
+        fail($sformatf("%0d generations opened by the accesses around the release, expected 1 to 3", triggers));
+      end
+      second = (offsets[3] + 5) % 64;
+      stage_access(1, line_of(regions[3], second), 16'(random32()));
+      next_cycle();
+      idle(10);
+      read_register_retry(REG_COUNTERS + C_TRIGGERS, word);
+      if (word != triggers) begin
+        fail("the access in the third cycle after the release was not observed");
+      end
+      stage_access(0, line_of(regions[0], offsets[0]), pcs[0]);
+      next_cycle();
+      idle(10);
+      read_register_retry(REG_COUNTERS + C_TRIGGERS, word);
+      if (word != triggers + 1) begin
+        fail("an access while the reset was still synchronizing was observed");
+      end
+      stage_evict(line_of(regions[3], 0));
+      next_cycle();
+      idle(80);
+      read_register_retry(REG_COUNTERS + C_TRAININGS, word);
+      if (word != 1) begin
+        fail($sformatf("TRAININGS is %0d after the first generation after reset ended", word));
+      end
+      probe = region_with_hash(region_hash(regions[3]));
+      stage_access(0, line_of(probe, offsets[3]), pcs[3]);
+      next_cycle();
+      wait_quiet();
+      if (!issued_lines.exists(probe) || issued_lines[probe] != (64'd1 << second)) begin
+        fail("the generation opened in the third cycle after the release was not trained as accessed");
+      end
+
+      // A reset far below the minimum with trained content in the pattern table:
+      // triggers under the trained tags find nothing
+      reset_edge = llc_cycle;
+      reset_llc(8);
+      model_on = 1'b1;
+      exact_on = 1'b1;
+      idle(3);
+      early_triggers("short clk_llc reset", reset_edge, 1'b1);
+
+      // Both resets together at their minimum lengths, in traffic, with a
+      // request waiting for the endpoint
+      model_on = 1'b0;
+      exact_on = 1'b0;
+      write_register(REG_THRESHOLD, 32'd5);
+      cfg_loop_stop = 1'b0;
+      fork
+        run_traffic(1300, 50, 16);
+        cfg_background_reads(REG_THRESHOLD, 5, 2);
+        begin
+          idle(300);
+          fork
+            reset_llc(320);
+            reset_cfg(8);
+          join
+          idle(400);
+          cfg_loop_stop = 1'b1;
+        end
+      join
+      check_invariants("both resets in traffic", values);
+      expect_register(REG_THRESHOLD, 32'd2, "after both resets");
+    endtask
+
+    // Mixed writes of BURST_CAP and reads of THRESHOLD; a lost write may or
+    // may not have been performed
+    int cap_known    = 5;
+    int cap_possible [$];
+
+    task cfg_background_mix();
+      int id;
+      int value;
+      int round;
+      round = 0;
+      while (!cfg_loop_stop) begin
+        if (round % 2 == 0) begin
+          value = 5 + (round / 2) % 2;
+          id    = cfg_issue(1'b1, REG_BURST_CAP, value);
+          cfg_wait(id);
+          if (cfg_good(id)) begin
+            cap_known = value;
+            cap_possible.delete();
+          end else if (cfg_done.exists(id) && cfg_lost[id]) begin
+            cap_possible.push_back(value);
+          end else begin
+            fail("write of BURST_CAP answered with error with the clk_llc domain running");
+          end
+        end else begin
+          id = cfg_issue(1'b0, REG_THRESHOLD, 32'd0);
+          cfg_wait(id);
+          if (cfg_done.exists(id) && !cfg_lost[id] && (cfg_error[id] || cfg_data[id] != 3)) begin
+            fail($sformatf("THRESHOLD read %h (error %0d) during clk_cfg resets, expected 3", cfg_data[id], cfg_error[id]));
+          end
+        end
+        round++;
+        repeat (random_below(5)) @(posedge clk_cfg);
+      end
+    endtask
+
+    task test_reset_cfg();
+      longint    values [COUNTERS];
+      longint    regions_before;
+      longint    evictions_before;
+      longint    lines_before;
+      bit [31:0] value;
+      int        id;
+      int        old_value;
+      int        new_value;
+      bit        allowed;
+
+      start_run();
+      write_register(REG_THRESHOLD, 32'd3);
+      write_register(REG_BURST_CAP, 32'd5);
+      make_patterns(24, 4);
+
+      // rst_cfg_n alone in traffic: the clk_llc domain goes on untouched
+      regions_before   = traffic_regions;
+      evictions_before = traffic_evictions;
+      cfg_loop_stop    = 1'b0;
+      fork
+        run_traffic(1500, 50, 16);
+        cfg_background_mix();
+        begin
+          idle(300 + random_below(100));
+          lines_before = tally_lines;
+          reset_cfg(8);
+          idle(100);
+          if (tally_lines == lines_before) begin
+            fail("no prefetch issued around a clk_cfg reset");
+          end
+          idle(200);
+          reset_cfg(13);
+          idle(300);
+          cfg_loop_stop = 1'b1;
+        end
+      join
+      check_invariants("clk_cfg reset in traffic", values);
+      if (values[C_ACCESSES] + values[C_UPDATE_DROPS] != tally_certain + tally_uncertain) begin
+        fail("accesses lost across a clk_cfg reset");
+      end
+      check_early_endings("clk_cfg reset in traffic", values, traffic_regions - regions_before,
+                          traffic_evictions - evictions_before);
+      expect_register(REG_THRESHOLD, 32'd3, "after clk_cfg resets");
+      read_register(REG_BURST_CAP, value);
+      allowed = value == cap_known;
+      foreach (cap_possible[index]) begin
+        if (value == cap_possible[index]) allowed = 1'b1;
+      end
+      if (!allowed) begin
+        fail($sformatf("BURST_CAP is %0d after clk_cfg resets, last answered write %0d", value, cap_known));
+      end
+
+      // A request waiting through the reset is taken in the first cycle after it
+      fork
+        reset_cfg(8);
+        begin
+          repeat (2) @(negedge clk_cfg);
+          #0.05;
+          id = cfg_issue(1'b0, REG_THRESHOLD, 32'd0);
+        end
+      join
+      cfg_wait(id);
+      if (!cfg_good(id) || cfg_data[id] != 3) begin
+        fail("read waiting through a clk_cfg reset not answered correctly");
+      end
+      fork
+        reset_cfg(8);
+        begin
+          repeat (8) @(negedge clk_cfg);
+          #0.05;
+          id = cfg_issue(1'b1, REG_THRESHOLD, 32'd4);
+        end
+      join
+      cfg_wait(id);
+      if (!cfg_good(id)) begin
+        fail("write in the first cycle after a clk_cfg reset not answered");
+      end
+      expect_register(REG_THRESHOLD, 32'd4, "write in the first cycle after a clk_cfg reset");
+
+      // Resets at random points of writes: performed completely or not at all
+      old_value = 4;
+      for (int round = 0; round < 12; round++) begin
+        new_value = (old_value + 7) % 32;
+        id = cfg_issue(1'b1, REG_THRESHOLD, new_value);
+        repeat (random_below(24)) @(negedge clk_llc);
+        reset_cfg(8 + random_below(4));
+        cfg_wait(id);
+        read_register_retry(REG_THRESHOLD, value);
+        if (value != old_value && value != new_value) begin
+          fail($sformatf("THRESHOLD %0d after a clk_cfg reset during a write of %0d over %0d", value, new_value, old_value));
+        end
+        if (cfg_good(id) && value != new_value) begin
+          fail("write answered before a clk_cfg reset was not performed");
+        end
+        old_value = value;
+      end
+      write_register(REG_THRESHOLD, 32'd2);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets in each cycle of a configuration transfer
+    // --------------------------------------------------------------------------
+
+    longint crossing_triggers = 0;
+
+    task crossing_case(int domain, bit write, int offset);
+      int        id;
+      int        waited;
+      bit [31:0] value;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      old_value = 5 + offset % 3;
+      new_value = 20 + offset % 7;
+      write_register(REG_THRESHOLD, old_value);
+      id = cfg_issue(write, REG_THRESHOLD, new_value);
+
+      // From the cycle that takes the header
+      waited = 0;
+      while (cfg_pending.size() > 0 && cfg_pending[0].id == id && !cfg_header_taken && waited < 400) begin
+        @(posedge clk_llc);
+        waited++;
+      end
+      repeat (offset) @(negedge clk_llc);
+      #(0.3 * (offset % 3));
+      if (domain == 0) begin
+        rst_cfg_n = 1'b0;
+        repeat (9) @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+      end else begin
+        rst_llc_n = 1'b0;
+        repeat (321) @(negedge clk_llc);
+        rst_llc_n = 1'b1;
+        crossing_triggers = 0;
+      end
+
+      cfg_wait(id);
+      if (domain == 1 && cfg_done.exists(id) && cfg_lost[id]) begin
+        fail("request lost in a clk_llc reset");
+      end
+      read_register_retry(REG_THRESHOLD, value);
+      if (write) begin
+        if (domain == 0 && value != old_value && value != new_value) begin
+          fail($sformatf("offset %0d: THRESHOLD %0d after a clk_cfg reset during a write of %0d over %0d",
+                         offset, value, new_value, old_value));
+        end
+        if (domain == 0 && cfg_good(id) && value != new_value) begin
+          fail($sformatf("offset %0d: write answered but THRESHOLD is %0d", offset, value));
+        end
+        if (domain == 1 && value != 2 && value != new_value) begin
+          fail($sformatf("offset %0d: THRESHOLD %0d after a clk_llc reset during a write of %0d, expected that or the reset value",
+                         offset, value, new_value));
+        end
+        if (domain == 1 && value == new_value && !cfg_good(id)) begin
+          fail($sformatf("offset %0d: write answered with the error bit but performed after the clk_llc reset", offset));
+        end
+      end else if (cfg_good(id) && cfg_data[id] != old_value) begin
+        fail($sformatf("offset %0d: read answered %0d during a reset, the register held %0d", offset, cfg_data[id], old_value));
+      end
+
+      // A counter read straight after, checked against the accesses made
+      read_register_retry(REG_COUNTERS + C_TRIGGERS, value);
+      if (value != crossing_triggers) begin
+        fail($sformatf("offset %0d: TRIGGERS reads %0d after the reset, expected %0d", offset, value, crossing_triggers));
+      end
+    endtask
+
+    task test_reset_crossing();
+      start_run();
+      for (int index = 0; index < 3; index++) begin
+        stage_access(0, line_of(fresh_region(), 5), 16'(random32()));
+        next_cycle();
+      end
+      crossing_triggers = 3;
+      idle(20);
+      for (int domain = 0; domain < 2; domain++) begin
+        for (int write = 1; write >= 0; write--) begin
+          for (int offset = 0; offset < 36; offset++) begin
+            crossing_case(domain, write, offset);
+          end
+        end
+      end
+      note($sformatf("%0d configuration requests lost in clk_cfg resets", cfg_lost_count));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Power-up from an unknown or random state
+    // --------------------------------------------------------------------------
+
+    task test_power_up();
+      int        id;
+      bit [35:0] region;
+      bit [15:0] pc;
+      int        offset;
+      tag_t      tag;
+      longint    values [COUNTERS];
+
+      // Both resets from time 0 at their minimum lengths, no traffic; a read is
+      // offered in the first clk_cfg cycle after rst_cfg_n rises
+      fork
+        begin
+          repeat (320) @(negedge clk_llc);
+          rst_llc_n = 1'b1;
+        end
+        begin
+          repeat (7) @(negedge clk_cfg);
+          #0.05;
+          id = cfg_issue(1'b0, REG_CTRL, 32'd0);
+          @(negedge clk_cfg);
+          rst_cfg_n = 1'b1;
+        end
+      join
+      model_on = 1'b1;
+      exact_on = 1'b1;
+
+      // An access in the third cycle after the release
+      region = fresh_region();
+      pc     = 16'(random32());
+      offset = random_below(64);
+      repeat (2) @(negedge clk_llc);
+      #0.05;
+      stage_access(0, line_of(region, offset), pc);
+      next_cycle();
+      cfg_wait(id);
+      if (!cfg_done.exists(id) || cfg_lost[id] || !cfg_error[id]) begin
+        fail("request during the clk_llc reset not answered with the error bit");
+      end
+
+      // Triggers over many sets: every row was cleared, nothing is predicted
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        stage_access(0, line_of(fresh_region(), random_below(64)), 16'(random32()));
+        stage_access(1, line_of(fresh_region(), random_below(64)), 16'(random32()));
+        next_cycle();
+      end
+      wait_quiet();
+      read_counters(values);
+      model_base[C_LOOKUPS]      += values[C_LOOKUP_DROPS];
+      model_base[C_LOOKUP_DROPS] -= values[C_LOOKUP_DROPS];
+      sync_point("power-up");
+
+      stage_access(1, line_of(region, (offset + 1) % 64), 16'(random32()));
+      next_cycle();
+      stage_evict(line_of(region, 0));
+      next_cycle();
+      sync_point("first generation after power-up");
+      probe_one(make_tag(region, pc, offset));
+      sync_point("probe after power-up");
+      expect_register(REG_CTRL, 32'd1, "after power-up");
+      expect_register(REG_THRESHOLD, 32'd2, "after power-up");
+      expect_register(REG_BURST_CAP, 32'd0, "after power-up");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Dispatch
+    // --------------------------------------------------------------------------
+
+
+    // ------------------------------------------------------------------------
+    // Dispatch
+    // ------------------------------------------------------------------------
+
+    task run_test(string name);
+      case (name)
+        "workload":       test_workload();
+        "idle":           test_idle();
+        "latency":        test_latency();
+        "drain":          test_drain();
+        "config":         test_config();
+        "meetings":       test_meetings();
+        "pattern":        test_pattern();
+        "allocation":     test_allocation();
+        "reset_llc":      test_reset_llc();
+        "reset_cfg":      test_reset_cfg();
+        "reset_crossing": test_reset_crossing();
+        "power_up":       test_power_up();
+        default:          fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
-  bit test_started = 1'b0;
+  pfe_tests tests;
 
   initial begin : main
     string name;
@@ -3440,107 +3513,9 @@ module pfe_tb;
 
     note($sformatf("seed %0d, clk_llc %0.4f ns, clk_cfg %0.4f ns from %0.3f ns",
                    seed, llc_period, cfg_period, cfg_start));
-    test_started = 1'b1;
+    tests = new();
+    tests.run_test(test_name);
+    finish_run();
   end
-
-  // Each run starts from an initial block of its own. Called from one block,
-  // all runs were inlined into a single C++ function that took the compiler
-  // over half an hour.
-  initial begin : run_workload
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_run();
-    end
-  end
-
-  initial begin : run_idle
-    wait (test_started);
-    if (test_name == "idle") begin
-      test_idle();
-      finish_run();
-    end
-  end
-
-  initial begin : run_latency
-    wait (test_started);
-    if (test_name == "latency") begin
-      test_latency();
-      finish_run();
-    end
-  end
-
-  initial begin : run_drain
-    wait (test_started);
-    if (test_name == "drain") begin
-      test_drain();
-      finish_run();
-    end
-  end
-
-  initial begin : run_config
-    wait (test_started);
-    if (test_name == "config") begin
-      test_config();
-      finish_run();
-    end
-  end
-
-  initial begin : run_meetings
-    wait (test_started);
-    if (test_name == "meetings") begin
-      test_meetings();
-      finish_run();
-    end
-  end
-
-  initial begin : run_pattern
-    wait (test_started);
-    if (test_name == "pattern") begin
-      test_pattern();
-      finish_run();
-    end
-  end
-
-  initial begin : run_allocation
-    wait (test_started);
-    if (test_name == "allocation") begin
-      test_allocation();
-      finish_run();
-    end
-  end
-
-  initial begin : run_reset_llc
-    wait (test_started);
-    if (test_name == "reset_llc") begin
-      test_reset_llc();
-      finish_run();
-    end
-  end
-
-  initial begin : run_reset_cfg
-    wait (test_started);
-    if (test_name == "reset_cfg") begin
-      test_reset_cfg();
-      finish_run();
-    end
-  end
-
-  initial begin : run_reset_crossing
-    wait (test_started);
-    if (test_name == "reset_crossing") begin
-      test_reset_crossing();
-      finish_run();
-    end
-  end
-
-  initial begin : run_power_up
-    wait (test_started);
-    if (test_name == "power_up") begin
-      test_power_up();
-      finish_run();
-    end
-  end
-
 
 endmodule

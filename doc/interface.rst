@@ -89,7 +89,9 @@ A generation ends in one of three ways:
 A generation that ends by eviction or retirement is sent to training with its
 trigger and footprint. One whose footprint holds only its trigger line is not
 trained. A generation that ends by replacement is not trained, and is counted
-in ``TRAIN_DROPS``.
+in ``TRAIN_DROPS``. Ended generations wait for their trigger and footprint to
+be read in a 16-entry queue. A generation that finds it full is not trained
+and is counted in ``TRAIN_DROPS`` too.
 
 The entries are spread over the accumulation memories, entry i in memory i
 mod M with M memories (three up to 192 entries, four above). Retirement keeps at least three
@@ -265,18 +267,20 @@ Address Name              Type Reset        Function
 0x17    ``LINES``         RC   0            Lines transferred at the prefetch port
 0x18    ``GENERATIONS``   RC   0            Generations ended (eviction, retirement, replacement)
 0x19    ``TRAININGS``     RC   0            Trainings written to the pattern table
-0x1a    ``TRAIN_DROPS``   RC   0            Generations not trained: replaced, or training queue full
+0x1a    ``TRAIN_DROPS``   RC   0            Generations not trained: replaced, or a full queue on the way
 0x1b    ``EVICTIONS``     RC   0            Eviction notices that ended a generation
 ======= ================= ==== ============ ==========================================================
 
 RC counters are 32 bits, wrap, and are cleared by a write of any value. A
-counter counts events in the cycle of the event. A read returns the value at
-the ``clk_llc`` edge at which the register block performs it.
+counter counts an event at most four ``clk_llc`` cycles after it. A read
+returns the value at the ``clk_llc`` edge at which the register block performs
+it.
 
 With ``enable`` at 0, the access and eviction ports are ignored and no counter
 changes for them. Lookups, trainings and bursts already in progress complete.
 A write takes effect in the ``clk_llc`` cycle after the register block performs
-it, which is before its response leaves the endpoint. A new ``THRESHOLD`` applies to lookups that
+it, which is before its response leaves the endpoint. A new ``THRESHOLD``
+applies to lookups that
 reach the vote after the write, and a new ``BURST_CAP`` to footprints whose first
 line is issued after the write. The footprint in issue at the time of the write
 may follow either value.

@@ -280,9 +280,8 @@ With ``enable`` at 0, the access and eviction ports are ignored and no counter
 changes for them. Lookups, trainings and bursts already in progress complete.
 A write takes effect in the ``clk_llc`` cycle after the register block performs
 it, which is before its response leaves the endpoint. A new ``THRESHOLD``
-applies to lookups that
-reach the vote after the write, and a new ``BURST_CAP`` to footprints whose first
-line is issued after the write. The footprint in issue at the time of the write
+applies to lookups that reach the vote after the write, and a new
+``BURST_CAP`` to footprints whose first line is issued after the write. The footprint in issue at the time of the write
 may follow either value.
 
 7. Reset

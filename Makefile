@@ -56,3 +56,22 @@ EARLY_INPUT  = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF) -j $(CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_CHECKS ?= lock,design,bench
+
+HELP_LINES += make ci           sign-off function checks, synthesis, placement, early sign-off, floorplan check
+
+.PHONY: ci
+
+ci:
+	signoff run $(SIGNOFF) -j $(CORES) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) picture

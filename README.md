@@ -24,9 +24,9 @@ placement before the clock tree.
 | Lookups a cycle (sustained) | 1.0 | 1.000 | bench run `workload` |
 | Trigger to prefetch | 9 cycles | 8 | bench run `latency` |
 | Full footprint drain | 32 cycles | 32 | bench run `drain` |
-| Setup at SS, placed | 0 ps (5% of period before freeze) | +27.5 ps, est. | `make place`, a0 |
+| Setup at SS, placed | 0 ps (5% of period before freeze) | +39.5 ps, est. | CI `make place` on a7d0668 |
 | Cells after synthesis | about 80,000 | 78,700 at 96 entries | runs/sizing.rst |
-| SLVT share | 32% | 17.4% placed | `make place` report |
+| SLVT share | 32% | 19.9% placed | CI `make place` on a7d0668 |
 | Utilization A0 | 58% | 58.0% planned, 52.6% placed before hold buffers | floorplan report |
 | Hold at SS and FF, IR drop, insertion delay, idle power, B0 | see specification | not run yet | |
 

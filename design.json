@@ -71,10 +71,10 @@
       "+test=meetings",
       "+test=pattern",
       "+test=allocation",
-      "+test=reset_llc",
+      "+test=reset_llc +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_cfg",
       "+test=reset_crossing",
-      "+test=power_up"
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2677,13 +2677,14 @@ module pfe_tb;
     // After every generation of a phase has ended: the counters agree with the
     // model where no retirement is involved, and a probe of each generation
     // finds it exactly or not at all, with as many found as were trained.
-    task probe_phase(string where, tag_t tags [$], output longint reopened);
+    task probe_phase(string where, tag_t tags [$], output longint reopened, input bit no_pressure = 1'b0);
       longint values [COUNTERS];
       longint trained;
       longint found_before;
       longint model_trainings;
       longint model_generations;
       longint model_triggers;
+      longint update_drops;
       wait_quiet();
       idle(200);
       read_counters(values);
@@ -2700,6 +2701,7 @@ module pfe_tb;
       model_generations = model.generations - model_base[C_GENERATIONS];
       model_triggers    = model.triggers - model_base[C_TRIGGERS];
       reopened          = values[C_TRIGGERS] - dut_base[C_TRIGGERS] - model_triggers;
+      update_drops      = values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS];
       note($sformatf("%s: %0d generations, %0d trained (model %0d), %0d not trained, %0d evictions, %0d update drops, %0d reopened",
                      where, values[C_GENERATIONS] - dut_base[C_GENERATIONS], trained, model_trainings,
                      values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS], values[C_EVICTIONS] - dut_base[C_EVICTIONS],
@@ -2714,6 +2716,13 @@ module pfe_tb;
       end
       if (trained > model_trainings) begin
         fail($sformatf("%s: %0d trainings written for %0d trainable generations", where, trained, model_trainings));
+      end
+
+      // Without replacement, every generation sent to training held two lines
+      // or more; a dropped hit update can only take lines away
+      if (no_pressure && trained + values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS] > model_trainings) begin
+        fail($sformatf("%s: %0d generations trained or counted in TRAIN_DROPS, but only %0d held more than their trigger line",
+                       where, trained + values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS], model_trainings));
       end
       if (trained + values[C_TRAIN_DROPS] - dut_base[C_TRAIN_DROPS] < model_trainings - reopened) begin
         fail($sformatf("%s: generations neither trained nor counted in TRAIN_DROPS", where));
@@ -2731,7 +2740,7 @@ module pfe_tb;
       optional_without = 0;
       partial_found    = 0;
       may_be_absent    = 1'b1;
-      allow_partial    = reopened > 0;
+      allow_partial    = reopened > 0 || update_drops > 0;
       run_probes(tags);
       wait_quiet();
       exact_finish();
@@ -2741,9 +2750,9 @@ module pfe_tb;
         fail($sformatf("%s: %0d generations found by their own tags, %0d trainings written", where,
                        exact_nonempty - found_before, trained));
       end
-      if (partial_found > reopened) begin
-        fail($sformatf("%s: %0d generations trained with lines missing, only %0d regions reopened", where,
-                       partial_found, reopened));
+      if (partial_found > reopened + update_drops) begin
+        fail($sformatf("%s: %0d generations trained with lines missing, only %0d regions reopened and %0d updates dropped",
+                       where, partial_found, reopened, update_drops));
       end
       sync_point({where, " probed"});
     endtask
@@ -2820,25 +2829,34 @@ module pfe_tb;
       end_all(phase);
       probe_phase("two new regions a cycle into concentrated free entries", phase, reopened);
 
-      // One new region a cycle, the other port hitting regions one to four cycles old
-      phase.delete();
-      for (int cycle = 0; cycle < 200; cycle++) begin
-        tag = unique_tag();
-        void'(plan_access(cycle, line_of(tag.region, tag.offset), tag.pc));
-        phase.push_back(tag);
-        if (cycle > 0) begin
-          int age;
-          age = 1 + random_below(cycle < 4 ? cycle : 4);
-          void'(plan_access(cycle, line_of(phase[cycle - age].region, random_below(64)), 16'(random32())));
+      // One new region a cycle, the other port hitting regions one to four
+      // cycles old; first with the new regions on acc0, then on acc1
+      for (int new_port = 0; new_port < 2; new_port++) begin
+        phase.delete();
+        for (int cycle = 0; cycle < 200; cycle++) begin
+          tag = unique_tag();
+          if (new_port == 0) begin
+            void'(plan_access(cycle, line_of(tag.region, tag.offset), tag.pc));
+          end
+          if (cycle > 0) begin
+            int age;
+            age = 1 + random_below(cycle < 4 ? cycle : 4);
+            void'(plan_access(cycle, line_of(phase[cycle - age].region, (phase[cycle - age].offset + 1 + random_below(63)) % 64),
+                              16'(random32())));
+          end
+          if (new_port == 1) begin
+            void'(plan_access(cycle, line_of(tag.region, tag.offset), tag.pc));
+          end
+          phase.push_back(tag);
+          if (cycle >= 10) begin
+            void'(plan_evict(cycle, line_of(phase[cycle - 10].region, 0)));
+          end
         end
-        if (cycle >= 10) begin
-          void'(plan_evict(cycle, line_of(phase[cycle - 10].region, 0)));
-        end
+        plan_play();
+        end_all(phase);
+        probe_phase($sformatf("one new region a cycle on acc%0d with hits", new_port), phase, reopened, 1'b1);
+        if (reopened != 0) fail("regions reopened although no access came after their window");
       end
-      plan_play();
-      end_all(phase);
-      probe_phase("one new region a cycle with hits", phase, reopened);
-      if (reopened != 0) fail("regions reopened although no access came after their window");
 
       // Table full: two new regions a cycle for 50 cycles, evictions one to
       // three cycles after the trigger, and hits on the oldest regions around

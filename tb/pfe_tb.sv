@@ -1006,7 +1006,10 @@ module pfe_tb;
   // ==========================================================================
 
   // Test sequences are methods, so that each is compiled once however often
-  // it is called.
+  // it is called. Verilator drops an assignment inside a method when a loop
+  // that calls a method reads the variable and a later assignment follows,
+  // so no variable is assigned again after such a loop; later phases take
+  // variables of their own.
   class pfe_tests;
 
     // Returns after the next rising edge at which staged values were sampled
@@ -1155,12 +1158,17 @@ module pfe_tb;
     endfunction
 
     function int random_line_of(bit [63:0] lines);
-      int line;
-      line = random_below(64);
-      while (!lines[line]) begin
-        line = (line + 1) % 64;
+      int pick;
+      pick = random_below(count_lines(lines));
+      for (int line = 0; line < 64; line++) begin
+        if (lines[line]) begin
+          if (pick == 0) begin
+            return line;
+          end
+          pick--;
+        end
       end
-      return line;
+      return 0;
     endfunction
 
     // Opens a region, accesses its lines two a cycle and evicts it in the
@@ -1411,13 +1419,13 @@ module pfe_tb;
 
     pattern_t patterns [$];
 
-    function void make_patterns(int count, int lines_each);
+    function void make_patterns(int count, int lines_each, int lines_other = 0);
       pattern_t pattern;
       patterns.delete();
       for (int index = 0; index < count; index++) begin
         pattern.pc     = 16'(random32());
         pattern.offset = 6'(random_below(64));
-        pattern.lines  = random_lines(lines_each, pattern.offset);
+        pattern.lines  = random_lines((lines_other > 0 && index % 2 == 1) ? lines_other : lines_each, pattern.offset);
         patterns.push_back(pattern);
       end
     endfunction
@@ -1540,7 +1548,7 @@ module pfe_tb;
       longint leave;
 
       start_run();
-      make_patterns(48, 3);
+      make_patterns(48, 2, 3);
 
       // Warm-up fills the accumulation table and trains the pattern table
       run_traffic(1500, 50, 16);
@@ -1590,6 +1598,7 @@ module pfe_tb;
                      values[C_GENERATIONS], values[C_TRAININGS],
                      values[C_GENERATIONS] == 0 ? 0.0 : real'(values[C_TRAININGS]) / values[C_GENERATIONS],
                      values[C_TRAIN_DROPS]));
+      note($sformatf("trainings per cycle %0.3f", real'(values[C_TRAININGS]) / WINDOW));
       note($sformatf("lines issued per cycle %0.3f, predictions %0d, burst drops %0d",
                      real'(values[C_LINES]) / WINDOW, values[C_PREDICTIONS], values[C_BURST_DROPS]));
       note($sformatf("cycles with pf_valid high %0d, cycles with the burst queue estimated full %0d",
@@ -1891,6 +1900,7 @@ module pfe_tb;
       bit [35:0] region;
       bit [15:0] pc;
       bit [35:0] voter [3];
+      bit [15:0] pc_voters;
 
       start_run();
 
@@ -1994,18 +2004,18 @@ module pfe_tb;
       // The new threshold applies: three voters, threshold 4 then 3
       idle(32);
       start_exact();
-      pc = 16'(random32());
+      pc_voters = 16'(random32());
       foreach (voter[index]) begin
         voter[index] = region_with_hash(6'(index + 1));
-        run_generation(voter[index], pc, 40, (64'd1 << 40) | (64'd1 << 41) | (64'd1 << (42 + index)));
+        run_generation(voter[index], pc_voters, 40, (64'd1 << 40) | (64'd1 << 41) | (64'd1 << (42 + index)));
       end
       sync_point("voters");
-      probe_one(make_tag(region_with_hash(6'd50), pc, 40));
+      probe_one(make_tag(region_with_hash(6'd50), pc_voters, 40));
       write_register(REG_THRESHOLD, 32'd3);
-      probe_one(make_tag(region_with_hash(6'd50), pc, 40));
+      probe_one(make_tag(region_with_hash(6'd50), pc_voters, 40));
       write_register(REG_THRESHOLD, 32'd1);
       write_register(REG_BURST_CAP, 32'd2);
-      probe_one(make_tag(region_with_hash(6'd50), pc, 40));
+      probe_one(make_tag(region_with_hash(6'd50), pc_voters, 40));
       write_register(REG_BURST_CAP, 32'd0);
       write_register(REG_THRESHOLD, 32'd2);
       sync_point("threshold after traffic");
@@ -2073,6 +2083,13 @@ module pfe_tb;
       bit [35:0] group [$];
       tag_t      tag_a;
       tag_t      tag_b;
+      tag_t      set_tag_a;
+      tag_t      set_tag_b;
+      tag_t      tag_flight;
+      bit [15:0] pc_flight;
+      bit [15:0] pc_overflow;
+      bit [35:0] region_flight;
+      bit [35:0] region_twice;
       longint    counts_before [COUNTERS];
       longint    counts_after [COUNTERS];
       int        set;
@@ -2175,18 +2192,18 @@ module pfe_tb;
       end
       sync_point("two lookups in one cycle");
 
-      // Two predictions for one region
-      region = region_with_hash(region_hash(tag_a.region));
-      stage_access(0, line_of(region, 6), tag_a.pc);
+      // Two predictions for one region_twice
+      region_twice = region_with_hash(region_hash(tag_a.region));
+      stage_access(0, line_of(region_twice, 6), tag_a.pc);
       next_cycle();
-      stage_evict(line_of(region, 6));
+      stage_evict(line_of(region_twice, 6));
       next_cycle();
-      stage_access(0, line_of(region, 6), tag_a.pc);
+      stage_access(0, line_of(region_twice, 6), tag_a.pc);
       next_cycle();
       idle(2);
-      stage_evict(line_of(region, 6));
+      stage_evict(line_of(region_twice, 6));
       next_cycle();
-      sync_point("two predictions for one region");
+      sync_point("two predictions for one region_twice");
 
       // Two trainings of one tag, ended in consecutive cycles: the later wins
       for (int round = 0; round < 2; round++) begin
@@ -2211,46 +2228,46 @@ module pfe_tb;
 
       // Two different tags of one set, ended in consecutive cycles
       set   = random_below(512);
-      tag_a = make_tag(fresh_region(), pc_for_set(9'(set), 6'd33, 7'd5), 33);
-      tag_b = make_tag(fresh_region(), pc_for_set(9'(set), 6'd34, 7'd9), 34);
-      stage_access(0, line_of(tag_a.region, 33), tag_a.pc);
-      stage_access(1, line_of(tag_b.region, 34), tag_b.pc);
+      set_tag_a = make_tag(fresh_region(), pc_for_set(9'(set), 6'd33, 7'd5), 33);
+      set_tag_b = make_tag(fresh_region(), pc_for_set(9'(set), 6'd34, 7'd9), 34);
+      stage_access(0, line_of(set_tag_a.region, 33), set_tag_a.pc);
+      stage_access(1, line_of(set_tag_b.region, 34), set_tag_b.pc);
       next_cycle();
-      stage_access(0, line_of(tag_a.region, 1), 16'(random32()));
-      stage_access(1, line_of(tag_b.region, 2), 16'(random32()));
+      stage_access(0, line_of(set_tag_a.region, 1), 16'(random32()));
+      stage_access(1, line_of(set_tag_b.region, 2), 16'(random32()));
       next_cycle();
-      stage_evict(line_of(tag_a.region, 0));
+      stage_evict(line_of(set_tag_a.region, 0));
       next_cycle();
-      stage_evict(line_of(tag_b.region, 0));
+      stage_evict(line_of(set_tag_b.region, 0));
       next_cycle();
       sync_point("two tags of one set");
       tags.delete();
-      tags.push_back(tag_a);
-      tags.push_back(tag_b);
+      tags.push_back(set_tag_a);
+      tags.push_back(set_tag_b);
       run_probes(tags);
       sync_point("two tags of one set probed");
 
       // Training and lookups of one set in flight together: every lookup sees
       // the set before or after the training, never a mixture, and never an
       // older state than an earlier lookup
-      pc    = 16'(random32());
-      tag_a = make_tag(fresh_region(), pc, 33);
-      run_generation(tag_a.region, pc, 33, (64'd1 << 33) | (64'd1 << 34) | (64'd1 << 35));
+      pc_flight    = 16'(random32());
+      tag_flight = make_tag(fresh_region(), pc_flight, 33);
+      run_generation(tag_flight.region, pc_flight, 33, (64'd1 << 33) | (64'd1 << 34) | (64'd1 << 35));
       sync_point("first training of the tag");
       for (int round = 0; round < 3; round++) begin
-        region = region_with_hash(region_hash(tag_a.region));
-        stage_access(0, line_of(region, 33), pc);
+        region_flight = region_with_hash(region_hash(tag_flight.region));
+        stage_access(0, line_of(region_flight, 33), pc_flight);
         next_cycle();
-        stage_access(0, line_of(region, 40 + round), 16'(random32()));
-        stage_access(1, line_of(region, 50 - round), 16'(random32()));
+        stage_access(0, line_of(region_flight, 40 + round), 16'(random32()));
+        stage_access(1, line_of(region_flight, 50 - round), 16'(random32()));
         next_cycle();
         regions.delete();
         for (int cycle = 0; cycle < 16; cycle++) begin
-          other = region_with_hash(region_hash(tag_a.region));
+          other = region_with_hash(region_hash(tag_flight.region));
           regions.push_back(other);
-          stage_access(0, line_of(other, 33), pc);
+          stage_access(0, line_of(other, 33), pc_flight);
           if (cycle == 2 + round) begin
-            stage_evict(line_of(region, 0));
+            stage_evict(line_of(region_flight, 0));
           end else if (regions.size() > 3) begin
             stage_evict(line_of(regions.pop_front(), 0));
           end
@@ -2264,17 +2281,17 @@ module pfe_tb;
       end
 
       // Lookup queue overflow: 48 triggers on one set in 24 cycles
-      pc = 16'(random32());
+      pc_overflow = 16'(random32());
       regions.delete();
       for (int cycle = 0; cycle < 24; cycle++) begin
         regions.push_back(fresh_region());
-        stage_access(0, line_of(regions[$], 11), pc);
+        stage_access(0, line_of(regions[$], 11), pc_overflow);
         regions.push_back(fresh_region());
-        stage_access(1, line_of(regions[$], 11), pc);
+        stage_access(1, line_of(regions[$], 11), pc_overflow);
         next_cycle();
       end
-      stage_access(0, line_of(regions[0], 12), pc);
-      stage_access(1, line_of(regions[47], 13), pc);
+      stage_access(0, line_of(regions[0], 12), pc_overflow);
+      stage_access(1, line_of(regions[47], 13), pc_overflow);
       next_cycle();
       wait_quiet();
       read_counters(counts_after);
@@ -2548,9 +2565,15 @@ module pfe_tb;
       pattern_t pattern;
       longint   counts_before [COUNTERS];
       longint   middle [COUNTERS];
+      longint   late [COUNTERS];
       longint   counts_after  [COUNTERS];
+      longint   middle_cycle;
+      longint   late_cycle;
+      longint   start_cycle;
       longint   lines_before;
       real      rate;
+      real      training_rate;
+      real      demand_rate;
 
       model_on = 1'b0;
       exact_on = 1'b0;
@@ -2562,11 +2585,18 @@ module pfe_tb;
       patterns.push_back(pattern);
       read_counters(counts_before);
       lines_before = tally_lines;
+      start_cycle = llc_cycle;
       fork
         run_traffic(CYCLES, 100, 8, 1'b1);
         begin
           idle(CYCLES / 2);
+          middle_cycle = llc_cycle;
           read_counters(middle);
+          while (llc_cycle < start_cycle + CYCLES - 40) begin
+            next_cycle();
+          end
+          late_cycle = llc_cycle;
+          read_counters(late);
         end
       join
       check_invariants("one set", counts_after);
@@ -2577,6 +2607,13 @@ module pfe_tb;
                      tally_lines - lines_before));
       if (rate < 0.9) begin
         fail($sformatf("lookups fell to %0.3f a cycle with every trigger on one set", rate));
+      end
+      training_rate = real'(late[C_TRAININGS] - middle[C_TRAININGS]) / (late_cycle - middle_cycle);
+      demand_rate   = real'(late[C_TRAININGS] + late[C_TRAIN_DROPS] - middle[C_TRAININGS] - middle[C_TRAIN_DROPS]) /
+                      (late_cycle - middle_cycle);
+      note($sformatf("one set, second half: %0.3f trainings a cycle of %0.3f offered", training_rate, demand_rate));
+      if (demand_rate > 0.3 && training_rate < 0.2) begin
+        fail($sformatf("one set trained at %0.3f a cycle, the specification states about 0.25", training_rate));
       end
       if (middle[C_TRAININGS] == counts_before[C_TRAININGS]) begin
         fail("the busy set was not trained while lookups kept arriving");
@@ -2868,70 +2905,74 @@ module pfe_tb;
       tag_t      phase [$];
       tag_t      fill [$];
       tag_t      tag;
-      int        cycle;
-      int        late;
+      int        target;
       int        line;
       longint    reopened;
       bit [63:0] fill_lines [$];
 
-      phase.delete();
+      // Fill beyond the table with two-line generations, then one new region
+      // a cycle forces retirement while the other port hits regions further
+      // and further into the fill, so that hits meet the retirement front
+      // whatever the table size
       for (int index = 0; index < 184; index++) begin
-        tag = unique_tag();
+        tag  = unique_tag();
         line = (tag.offset + 1 + random_below(62)) % 64;
         void'(plan_access(index, line_of(tag.region, tag.offset), tag.pc));
         void'(plan_access(index + 1, line_of(tag.region, line), 16'(random32())));
         fill.push_back(tag);
         fill_lines.push_back((64'd1 << tag.offset) | (64'd1 << line));
       end
-      cycle = 186;
-
-      // Two new regions a cycle, second lines afterwards
-      for (int index = 0; index < 100; index++) begin
-        tag = unique_tag();
-        void'(plan_access(cycle + index / 2, line_of(tag.region, tag.offset), tag.pc));
-        void'(plan_access(cycle + 50 + index / 2, line_of(tag.region, (tag.offset + 7) % 64), 16'(random32())));
-        phase.push_back(tag);
-      end
-      cycle += 100;
-
-      // Evictions one, two and three cycles after the trigger
-      for (int index = 0; index < 60; index++) begin
-        tag = unique_tag();
-        void'(plan_access(cycle + index, line_of(tag.region, tag.offset), tag.pc));
-        void'(plan_access(cycle + index + 1, line_of(tag.region, (tag.offset + 9) % 64), 16'(random32())));
-        void'(plan_evict(cycle + index + 1 + index % 3, line_of(tag.region, 0)));
-        phase.push_back(tag);
-      end
-      cycle += 64;
       plan_play();
-
-      // Hits on the oldest regions while new regions force retirement
-      late = 0;
-      for (int index = 0; index < 100; index++) begin
+      for (int index = 0; index < 92; index++) begin
         tag = unique_tag();
         stage_access(0, line_of(tag.region, tag.offset), tag.pc);
         phase.push_back(tag);
-        if (late < fill.size()) begin
-          line = (fill[late].offset + 32) % 64;
-          if (fill_lines[late][line]) line = (line + 1) % 64;
-          if (fill_lines[late][line]) line = (line + 1) % 64;
-          fill[late].optional_line = line;
-          stage_access(1, line_of(fill[late].region, line), 16'(random32()));
-          late++;
-        end
+        target = 2 * index;
+        line   = (fill[target].offset + 32) % 64;
+        if (fill_lines[target][line]) line = (line + 1) % 64;
+        if (fill_lines[target][line]) line = (line + 1) % 64;
+        fill[target].optional_line = line;
+        stage_access(1, line_of(fill[target].region, line), 16'(random32()));
         next_cycle();
       end
       foreach (fill[index]) begin
         phase.push_back(fill[index]);
       end
       end_all(phase);
-      probe_phase("full table under two new regions a cycle", phase, reopened);
-      note($sformatf("hits around retirement: %0d made, %0d found in the ending generation, %0d generations not found, %0d reopened",
-                     late, late - optional_without - optional_absent, optional_absent, reopened));
+      probe_phase("hits around retirement", phase, reopened);
+      note($sformatf("hits around retirement: 92 made, %0d generations found without the hit line, %0d not found, %0d reopened",
+                     optional_without, optional_absent, reopened));
       if (reopened < optional_without) begin
         fail($sformatf("%0d late hits missing from their trained generation, but only %0d regions reopened",
                        optional_without, reopened));
       end
+
+      // Table full again: two new regions a cycle for 50 cycles, second
+      // lines afterwards, then evictions one, two and three cycles after
+      // the trigger
+      phase.delete();
+      for (int index = 0; index < 184; index++) begin
+        tag = unique_tag();
+        void'(plan_access(index, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(index + 1, line_of(tag.region, (tag.offset + 3) % 64), 16'(random32())));
+        phase.push_back(tag);
+      end
+      for (int index = 0; index < 100; index++) begin
+        tag = unique_tag();
+        void'(plan_access(186 + index / 2, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(236 + index / 2, line_of(tag.region, (tag.offset + 7) % 64), 16'(random32())));
+        phase.push_back(tag);
+      end
+      for (int index = 0; index < 60; index++) begin
+        tag = unique_tag();
+        void'(plan_access(286 + index, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(287 + index, line_of(tag.region, (tag.offset + 9) % 64), 16'(random32())));
+        void'(plan_evict(287 + index + index % 3, line_of(tag.region, 0)));
+        phase.push_back(tag);
+      end
+      plan_play();
+      end_all(phase);
+      probe_phase("full table under two new regions a cycle", phase, reopened);
     endtask
 
     // --------------------------------------------------------------------------
@@ -3524,7 +3565,8 @@ module pfe_tb;
       end
       begin
         #(watchdog_ns);
-        fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+        fail($sformatf("watchdog: run still going after %0.0f ns (pf_valid %b, %0d requests waiting, %0d answers waiting)",
+                       watchdog_ns, pf_valid, cfg_pending.size(), cfg_outstanding.size()));
         finish_run();
       end
     join_none

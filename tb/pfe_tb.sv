@@ -2605,8 +2605,9 @@ module pfe_tb;
                      rate, counts_after[C_LOOKUP_DROPS] - counts_before[C_LOOKUP_DROPS], counts_after[C_TRAININGS] - counts_before[C_TRAININGS],
                      middle[C_TRAININGS] - counts_before[C_TRAININGS], counts_after[C_TRAIN_DROPS] - counts_before[C_TRAIN_DROPS],
                      tally_lines - lines_before));
-      if (rate < 0.9) begin
-        fail($sformatf("lookups fell to %0.3f a cycle with every trigger on one set", rate));
+      if (rate < 0.9 || counts_after[C_LOOKUP_DROPS] != counts_before[C_LOOKUP_DROPS]) begin
+        fail($sformatf("lookups fell to %0.3f a cycle with every trigger on one set, %0d dropped", rate,
+                       counts_after[C_LOOKUP_DROPS] - counts_before[C_LOOKUP_DROPS]));
       end
       training_rate = real'(late[C_TRAININGS] - middle[C_TRAININGS]) / (late_cycle - middle_cycle);
       demand_rate   = real'(late[C_TRAININGS] + late[C_TRAIN_DROPS] - middle[C_TRAININGS] - middle[C_TRAIN_DROPS]) /

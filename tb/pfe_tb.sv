@@ -2335,7 +2335,7 @@ module pfe_tb;
           stage_access(0, line_of(tags[index].region, tags[index].offset), tags[index].pc);
         end
         if (index > 0) begin
-          stage_access(1, line_of(tags[index-1].region, 63 - index), 16'(random32()));
+          stage_access(1, line_of(tags[index-1].region, (index + 31) % 64), 16'(random32()));
         end
         next_cycle();
       end

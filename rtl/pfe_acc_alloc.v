@@ -23,6 +23,9 @@ module pfe_acc_alloc #(
   input  wire [MACROS-1:0]   read_second,
   input  wire [11:0]         queue_occupancy,
 
+  // Allocations of last cycle, {slot B, slot A}
+  input  wire [1:0]          allocated,
+
   // Slots for the next cycle, one entry each, in different macros
   output reg  [ENTRIES-1:0]  slot_a_entry,
   output reg                 slot_a_valid,
@@ -117,8 +120,8 @@ module pfe_acc_alloc #(
 
   reg [12:0] rank [0:3];
   reg [3:0]  beats [0:3];
-  reg [3:0]  win_a;
-  reg [3:0]  win_b;
+  reg [3:0]  win_best;
+  reg [3:0]  win_next;
   integer    k;
   integer    n;
 
@@ -137,23 +140,44 @@ module pfe_acc_alloc #(
     end
 
     for (k = 0; k < 4; k = k + 1) begin
-      win_a[k] = offers[k];
+      win_best[k] = offers[k];
       for (n = 0; n < 4; n = n + 1) begin
         if (n != k) begin
-          win_a[k] = win_a[k] & beats[k][n];
+          win_best[k] = win_best[k] & beats[k][n];
         end
       end
     end
 
     for (k = 0; k < 4; k = k + 1) begin
-      win_b[k] = offers[k] & ~win_a[k];
+      win_next[k] = offers[k] & ~win_best[k];
       for (n = 0; n < 4; n = n + 1) begin
         if (n != k) begin
-          win_b[k] = win_b[k] & (beats[k][n] | win_a[n]);
+          win_next[k] = win_next[k] & (beats[k][n] | win_best[n]);
         end
       end
     end
   end
+
+  // ==========================================================================
+  // Slot order
+  // ==========================================================================
+  // The best macro goes to the slot of the port that allocated alone most
+  // recently. A trigger write blocks the retire reads of its macro, so a lone
+  // allocating port that always took the second macro would keep stalling
+  // the ending queue.
+  reg  port1_alone;
+  wire prefer_b = (allocated == 2'b10) | ((allocated != 2'b01) & port1_alone);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      port1_alone <= 1'b0;
+    end else begin
+      port1_alone <= prefer_b;
+    end
+  end
+
+  wire [3:0] win_a = prefer_b ? win_next : win_best;
+  wire [3:0] win_b = prefer_b ? win_best : win_next;
 
   wire       found_a  = |win_a;
   wire       found_b  = |win_b;

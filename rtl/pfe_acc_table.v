@@ -311,6 +311,7 @@ module pfe_acc_table #(
     .read_first      (read_first),
     .read_second     (read_second),
     .queue_occupancy (queue_occupancy),
+    .allocated       (trigger_write_valid),
     .slot_a_entry    (slot_a_entry),
     .slot_a_valid    (slot_a_valid),
     .slot_a_replace  (slot_a_replace),

@@ -104,3 +104,61 @@ set scan_buffer_cell    BUFx4_ASAP7_75t_R
 
 set place_density       0.62
 set place_seed          1
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# Setup closes at SS and hold at SS and FF, so every stage from the clock tree
+# on times both corners in one session.
+set corners             {slow fast}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# A BUFx12 tree priced on M5 wire, the layer the trunks take, stays well
+# inside the insertion limit of 380 ps. Trees are built at the slew aim below
+# at SS, so that the 60 ps clock-pin limit at the typical corner holds with room.
+set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set cts_root_buffer     BUFx16f_ASAP7_75t_SL
+set cts_wire_layer      M5
+set cts_max_slew        55.0
+set cts_max_skew        30.0
+set cts_cluster_size    24
+set cts_cluster_span    40.0
+
+# Clock gates placed at the middle of their loads, kept this far inside the
+# edges of their region
+set gate_region_margin  6.0
+set tree_gate_cell      ICGx4_ASAP7_75t_R
+
+# A memory clock buffer takes a register net only where it lies this much
+# nearer, in um, than any net into leaf clock gates
+set memory_clock_reach  40.0
+set memory_clock_buffer BUFx6f_ASAP7_75t_SL
+
+# Setup and hold margins of repair after the tree, in ps. The fakeram inputs
+# need about 50 ps of hold delay at every corner, which the delay cells give
+# with fewer cells than buffers.
+set setup_margin        5.0
+set hold_margin         10.0
+set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Share of each layer's tracks that the global router leaves for pin access
+# and detours in detailed routing
+set route_layer_adjustment {
+  M2 0.30
+  M3 0.25
+  M4 0.25
+  M5 0.20
+  M6 0.20
+  M7 0.20
+}
+
+# Over the macro columns only the M6 straps take tracks
+set route_m6_macro_adjustment 0.05

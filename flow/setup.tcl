@@ -16,6 +16,17 @@ proc read_libraries {} {
   }
 }
 
+# Slow and fast corners, each with its own cell libraries
+proc read_corner_libraries {} {
+  define_corners {*}$::corners
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIB_FILES_FAST) {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc write_stage {name} {
   write_db  $::results_dir/$name.odb
   write_def $::results_dir/$name.def
@@ -53,4 +64,44 @@ proc regions {} {
     bank0  [list $x0(0) $x1(0)] \
     centre [list $x1(0) $x0(1)] \
     bank1  [list $x0(1) [um [$core xMax]]]]
+}
+
+# Worst slack and total negative slack at one corner, in ps
+proc corner_slack {corner delay} {
+  set worst ""
+  set total 0.0
+  foreach limit {{-group_path_count 1} {-group_path_count 200000 -slack_max 0}} {
+    with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner \
+      -endpoint_path_count 1 -format end -digits 2 {*}$limit]
+    foreach line [split $text \n] {
+      if {![regexp {^\S+ \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> slack]} {
+        continue
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {[llength $limit] > 2} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  return [list $worst $total]
+}
+
+# Slack, clock latency and skew at every corner, to the log and a report
+proc report_stage_timing {stage} {
+  set report [open $::reports_dir/${stage}_timing.rpt w]
+  foreach corner $::corners {
+    lassign [corner_slack $corner max] setup_wns setup_tns
+    lassign [corner_slack $corner min] hold_wns hold_tns
+    set lines [list [format "%-5s setup WNS %8s ps  TNS %10.1f ps  hold WNS %8s ps  TNS %9.1f ps" \
+      $corner $setup_wns $setup_tns $hold_wns $hold_tns]]
+    with_output_to_variable latency [list report_clock_latency -scenes $corner -digits 1]
+    with_output_to_variable skew [list report_clock_skew -scenes $corner -digits 1]
+    lappend lines $latency $skew
+    foreach channel [list stdout $report] {
+      puts $channel [join $lines \n]
+    }
+  }
+  close $report
 }

@@ -91,7 +91,8 @@ trigger and footprint. One whose footprint holds only its trigger line is not
 trained. A generation that ends by replacement is not trained, and is counted
 in ``TRAIN_DROPS``. Ended generations wait for their trigger and footprint to
 be read in a 16-entry queue. A generation that finds it full is not trained
-and is counted in ``TRAIN_DROPS`` too.
+and is counted in ``TRAIN_DROPS`` too. This holds also for a generation whose
+footprint holds only its trigger line, since its footprint has not been read.
 
 The entries are spread over the accumulation memories, entry i in memory i
 mod M with M memories (three up to 192 entries, four above). Retirement keeps at least three

@@ -150,15 +150,28 @@ set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # ============================================================================
 
 # Share of each layer's tracks that the global router leaves for pin access
-# and detours in detailed routing
+# and detours in detailed routing. Over the macro columns M6 is the only
+# east-west layer, and its wires there are straight runs with no pins to
+# reach, so it keeps most of its tracks. At 0.20 it overflowed by 15,413
+# tracks over bank 0, at 0.10 by 6.
 set route_layer_adjustment {
   M2 0.30
   M3 0.25
   M4 0.25
   M5 0.20
-  M6 0.20
+  M6 0.10
   M7 0.20
 }
 
-# Over the macro columns only the M6 straps take tracks
-set route_m6_macro_adjustment 0.05
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set route_iterations    64
+set route_time_limit    3600
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -6,6 +6,7 @@
 LAYPNR       ?= laypnr
 OPENROAD     ?= openroad
 PNR_THREADS  ?= 4
+PNR_ROUTE_THREADS ?= 8
 PNR_TIMEOUT  ?= 5400
 PNR_DIR      := $(BUILD)/pnr/$(STEPPING)
 PNR_NETLIST  ?= $(BUILD)/synth/$(TOP).v
@@ -23,12 +24,22 @@ PNR_LIBS := $(foreach vt,RVT LVT SLVT, \
               $(PNR_LIBDIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
             $(foreach macro,$(PNR_MACROS),$(PNR_LIBDIR)/$(macro).lib)
 
+# The same at FF, for hold from the clock tree on; the memories have one view
+PNR_LIBS_FAST := $(foreach vt,RVT LVT SLVT, \
+              $(PNR_LIBDIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+              $(PNR_LIBDIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+              $(PNR_LIBDIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+              $(PNR_LIBDIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+              $(PNR_LIBDIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+            $(foreach macro,$(PNR_MACROS),$(PNR_LIBDIR)/$(macro).lib)
+
 PNR_ENV = DESIGN_NAME=$(TOP) \
           PLATFORM_DIR=$(PNR_PLATFORM) \
           TECH_LEF=$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
           SC_LEF="$(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
           ADDITIONAL_LEFS="$(foreach macro,$(PNR_MACROS),$(PNR_PLATFORM)/lef/$(macro).lef)" \
           LIB_FILES="$(strip $(PNR_LIBS))" \
+          LIB_FILES_FAST="$(strip $(PNR_LIBS_FAST))" \
           MAKE_TRACKS=$(PNR_PLATFORM)/openRoad/make_tracks.tcl \
           SET_RC_TCL=$(PNR_PLATFORM)/setRC.tcl \
           SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
@@ -36,11 +47,12 @@ PNR_ENV = DESIGN_NAME=$(TOP) \
           RESULTS_DIR=$(PNR_DIR) \
           REPORTS_DIR=$(PNR_DIR)/reports
 
-# One stage: laypnr on its script, bounded in threads and time
+# One stage: laypnr on its script, bounded in threads (the third argument, else
+# PNR_THREADS) and time
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "$(LAYPNR) $(1) > $(PNR_DIR)/logs/$(2).log"
-	@$(PNR_ENV) timeout $(PNR_TIMEOUT) $(LAYPNR) -threads $(PNR_THREADS) -exit $(1) \
+	@$(PNR_ENV) timeout $(PNR_TIMEOUT) $(LAYPNR) -threads $(or $(3),$(PNR_THREADS)) -exit $(1) \
 	  > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(PNR_DIR)/logs/$(2).log; exit 1; }
 endef
 
@@ -48,11 +60,16 @@ PNR_COMMON := flow/setup.tcl flow/settings.tcl
 
 HELP_LINES += make floorplan       outline, regions and macro columns in $(PNR_DIR)
 HELP_LINES += make place           pins, power grid, scan and placement at SS
+HELP_LINES += make cts             clock trees, then setup and hold repair at SS and FF
+HELP_LINES += make grouted         global route, congestion and repair on routed estimates
+HELP_LINES += make route           detailed route and router DRC count
+HELP_LINES += make finish          fill, supply connections, final DEF, netlist and timing
+HELP_LINES += make gds             final layout merged with the kit cells into GDS
 HELP_LINES += make picture         PNG of the placed layout
 HELP_LINES += make check-floorplan placed layout against the floorplan and scan targets
 HELP_LINES += make check-floorplan-bad   the same check on a broken copy, which must fail
 
-.PHONY: floorplan pins pdn place picture check-floorplan check-floorplan-bad
+.PHONY: floorplan pins pdn place cts grouted route finish gds picture check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -75,10 +92,54 @@ $(PNR_DIR)/placed.odb: $(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow
 
 $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb
 
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb flow/cts.tcl $(PNR_SDC) $(PNR_COMMON)
+	$(call pnr_stage,flow/cts.tcl,cts)
+	@cat $(PNR_DIR)/reports/cts_timing.rpt $(PNR_DIR)/reports/cts_cells.rpt
+
+$(PNR_DIR)/grouted.odb: $(PNR_DIR)/cts.odb flow/global_route.tcl $(PNR_SDC) $(PNR_COMMON)
+	$(call pnr_stage,flow/global_route.tcl,global_route)
+	@cat $(PNR_DIR)/reports/global_route_timing.rpt $(PNR_DIR)/reports/global_route_cells.rpt
+
+# Detailed routing runs on more threads than the other stages.
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/grouted.odb flow/route.tcl $(PNR_SDC) $(PNR_COMMON)
+	$(call pnr_stage,flow/route.tcl,route,$(PNR_ROUTE_THREADS))
+	@cat $(PNR_DIR)/reports/route_timing.rpt $(PNR_DIR)/reports/route_drc_count.rpt
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/routed.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON)
+	$(call pnr_stage,flow/finish.tcl,finish)
+	@cat $(PNR_DIR)/reports/final_timing.rpt $(PNR_DIR)/reports/final_cells.rpt
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
 floorplan: $(PNR_DIR)/floorplan.odb
 pins:      $(PNR_DIR)/pins.odb
 pdn:       $(PNR_DIR)/pdn.odb
 place:     $(PNR_DIR)/placed.odb
+cts:       $(PNR_DIR)/cts.odb
+grouted:   $(PNR_DIR)/grouted.odb
+route:     $(PNR_DIR)/routed.odb
+finish:    $(PNR_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The memories have abstracts only, so their cells stay empty in the GDS.
+PYTHON_EXE ?= python3
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+	@echo "merge_gds.py > $(PNR_DIR)/logs/gds.log"
+	@timeout 1800 $(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(TOP) \
+	  --tech $(PNR_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	        $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(foreach macro,$(PNR_MACROS),$(PNR_PLATFORM)/lef/$(macro).lef) \
+	  --gds $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fake.*' --out $@ > $(PNR_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(PNR_DIR)/logs/gds.log
+
+gds: $(PNR_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -19,7 +19,7 @@ help:
 	@echo "make synth           synthesized netlist, cell counts and timing in $(BUILD)/synth"
 	@echo "make sim             the testbench through sign-off's design and bench checks"
 	@echo "make early           constraints and taps on PLACED_DEF if it exists, else on the netlist"
-	@echo '$(HELP_LINES)' | sed -e 's/^ *//' -e 's/ make /\nmake /g'
+	@echo '$(subst ','"'"',$(HELP_LINES))' | sed -e 's/^ *//' -e 's/ make /\nmake /g'
 	@echo "variables            STEPPING=$(STEPPING) CORES=$(CORES)"
 
 # ----------------------------------------------------------------------------
@@ -58,12 +58,32 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF) -j $(CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 4
+
+HELP_LINES += make signoff         every stage to GDS, the whole sign-off run and the own checks
+
+.PHONY: signoff
+
+# The sign-off run and the own checks both run, whatever the first gives, and
+# the target fails if either did.
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 CI_CHECKS ?= lock,design,bench
 
-HELP_LINES += make ci           sign-off function checks, synthesis, placement, early sign-off, floorplan check
+HELP_LINES += make ci              sign-off function checks, synthesis, placement, early sign-off, floorplan check
 
 .PHONY: ci
 

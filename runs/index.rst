@@ -18,4 +18,7 @@ cell area without the memories.
 Run   Commit  Stage reached    WNS (ps)   TNS (ns)   Hold    Overflow DRC   Area (um2)   Record
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
 S1    ccd2fbe synthesis        +2 (est.)  n/a        n/a     n/a      n/a   45,591       sizing.rst
+P1    a859be3 global route     +39.5      0          n/a     83       n/a   n/a          r4_crossings.rst
+P2    a859be3 global route     -128.2     -15.3      n/a     failed   n/a   n/a          r4_crossings.rst
+P3    a859be3 global route     +28.3      0          n/a     117      n/a   n/a          r4_crossings.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

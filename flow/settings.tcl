@@ -174,4 +174,6 @@ set route_time_limit    3600
 # Finish
 # ============================================================================
 
-set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# One filler set for each threshold flavour, so each gap is filled in the
+# flavour of its neighbours
+set fill_cells          {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -1,0 +1,83 @@
+# ============================================================================
+# finish.tcl
+# Fill, supply connections and the final views
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results_dir/routed.odb
+read_corner_libraries
+source $::env(SET_RC_TCL)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fillers alone: decap cells placed after routing can break spacing to
+# the wires.
+filler_placement $fill_cells
+check_placement
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# ============================================================================
+# Views
+# ============================================================================
+
+write_db  $results_dir/final.odb
+write_def $results_dir/final.def
+
+# The netlist leaves out the physical-only cells and the supplies, so that it
+# serves equivalence checks and gate simulation.
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [$master getName]]
+        || [string match TAPCELL* [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_cells] $results_dir/final.v
+
+# ============================================================================
+# Timing on extracted wires
+# ============================================================================
+
+extract_parasitics -for_timing
+report_stage_timing final
+
+set utilization_cells 0.0
+set fill_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getName] in $physical_cells && [$master getType] ne "CORE_WELLTAP"} {
+    incr fill_count
+    continue
+  }
+  set utilization_cells [expr {$utilization_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set free 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free [expr {$free + [um [$box dx]] * [um [$box dy]]}]
+}
+set report [open $reports_dir/final_cells.rpt w]
+foreach channel [list stdout $report] {
+  puts $channel "Fill cells $fill_count"
+  puts $channel [format "Cells and taps %.1f um2 over %.1f um2 of rows: %.1f%%" \
+    $utilization_cells $free [expr {100.0 * $utilization_cells / $free}]]
+}
+close $report

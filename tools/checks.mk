@@ -1,0 +1,207 @@
+# ============================================================================
+# checks.mk
+# Project checks by poppy, laypnr and openroad
+# ============================================================================
+
+# This file is read before pnr.mk, so its targets and prerequisites name the
+# layout folder themselves, and recipes alone use the layout variables. The
+# checks read the layout databases as they stand and never name them as
+# prerequisites, so that no check starts a layout step; make signoff builds
+# the layout first.
+POPPY          ?= poppy
+LAYPNR         ?= laypnr
+OPENROAD       ?= openroad
+CHECKS_THREADS ?= 2
+CHECKS_TIMEOUT ?= 3600
+CHECKS_DIR     := $(BUILD)/checks/$(STEPPING)
+CHECKS_PNR     := $(BUILD)/pnr/$(STEPPING)
+
+# The routed database once it exists, else the placed one
+CHECKS_DB ?= $(if $(wildcard $(CHECKS_PNR)/final.odb),$(CHECKS_PNR)/final.odb,$(CHECKS_PNR)/placed.odb)
+
+CELL_MODELS  = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+                 SIMPLE_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+MACRO_MODELS = $(foreach macro,$(PNR_MACROS),models/$(macro).v)
+
+CHECKS     := check-scan check-reset-x check-utilization check-insertion
+CHECKS_BAD := check-scan-bad check-reset-x-bad check-utilization-bad check-insertion-bad
+
+HELP_LINES += make checks          the project's own sign-off checks on the layout in $(CHECKS_DIR)
+HELP_LINES += make checks-bad      each of those checks on a layout with a planted fault, which must fail
+
+.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD)
+
+# Every check runs, and the target fails if any of them failed.
+checks:
+	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "checks: all passed"
+
+checks-bad:
+	@failed=""; for check in $(CHECKS_BAD); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "FAIL checks-bad:$$failed"; exit 1; fi; echo "checks-bad: every planted fault caught"
+
+# ----------------------------------------------------------------------------
+# Simulation netlist
+# ----------------------------------------------------------------------------
+
+# The netlist as the database holds it, and a copy for the simulator in which
+# every cell names the RVT model, since the kit models one flavour only.
+define sim_netlist
+	@mkdir -p $(dir $(2))
+	CHECK_DB=$(1) NETLIST_OUT=$(2).v SDF_OUT=$(2).sdf timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
+	  -exit scripts/sim_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; echo "FAIL netlist: $(1) not written"; exit 1; }
+	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(2).v > $(2)_sim.v
+endef
+
+# Written afresh for every run, from the database as it stands
+define sim_netlist_of
+	@if [ ! -f $(1) ]; then echo "FAIL netlist: no layout database ($(1))"; exit 1; fi
+	$(call sim_netlist,$(1),$(2))
+endef
+
+# One simulation: netlist, register delays, models and a testbench
+SIM_FILES = $(CELL_MODELS) $(MACRO_MODELS)
+
+define poppy_run
+	timeout $(CHECKS_TIMEOUT) $(POPPY) sim +notimingchecks $(SIM_FILES) $(1)_sim.v $(2) --top $(3) \
+	  -sdf $(3).dut=$(1).sdf --threads $(CHECKS_THREADS) $(4) > $(5) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Chain lengths from the stitch report, and the scan flops that the netlist
+# holds, read when the run starts
+define scan_shift
+	@echo "$(POPPY) sim tb/scan_shift_tb.sv on $(1)_sim.v > $(2)"
+	@lengths=$$(awk '/^[0-9]+ +[0-9]+ /{printf "+length_%d=%d ", $$1, $$2}' $(CHECKS_PNR)/reports/scan_chains.txt); \
+	 flops=$$(grep -cE '^ SDF[HL]x' $(1)_sim.v); \
+	 if $(call poppy_run,$(1),tb/scan_shift_tb.sv,scan_shift_tb,$$lengths +scan_flops=$$flops,$(2)); then :; else \
+	   grep -E "^(FAIL|ERROR|poppy: error)" $(2) | head -n 40; echo "FAIL scan shift: simulation failed, see $(2)"; exit 1; fi
+	@grep -E "^(PASS|FAIL)" $(2)
+	@grep -q "^PASS scan shift" $(2) || { echo "FAIL scan shift: no verdict in $(2)"; exit 1; }
+endef
+
+check-scan: tb/scan_shift_tb.sv scripts/sim_netlist.tcl
+	$(call sim_netlist_of,$(CHECKS_DB),$(CHECKS_DIR)/netlist)
+	$(call scan_shift,$(CHECKS_DIR)/netlist,$(CHECKS_DIR)/scan_shift.log)
+
+# A copy with chain 3 cut and chain 9 one flop short must fail on both.
+check-scan-bad: tb/scan_shift_tb.sv tests/cases/scan_shift_bad.tcl scripts/sim_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)/bad
+	CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/bad/scan.odb SCAN_ORDER=$(CHECKS_PNR)/reports/scan_order.txt \
+	  timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) -exit tests/cases/scan_shift_bad.tcl > $(CHECKS_DIR)/bad/scan_break.log 2>&1
+	$(call sim_netlist,$(CHECKS_DIR)/bad/scan.odb,$(CHECKS_DIR)/bad/scan)
+	@if $(MAKE) --no-print-directory -s scan-shift-run SCAN_NETLIST=$(CHECKS_DIR)/bad/scan \
+	    SCAN_LOG=$(CHECKS_DIR)/bad/scan_shift.log > $(CHECKS_DIR)/bad/scan_check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/bad/scan_check.log; echo "check-scan passed a broken chain"; exit 1; fi
+	@grep -E "^FAIL" $(CHECKS_DIR)/bad/scan_check.log
+	@grep -q "^FAIL chain 3:" $(CHECKS_DIR)/bad/scan_check.log && grep -q "^FAIL chain 9:" $(CHECKS_DIR)/bad/scan_check.log \
+	  || { echo "check-scan missed a planted fault"; exit 1; }
+	@echo "check-scan caught the cut and the short chain"
+
+.PHONY: scan-shift-run
+scan-shift-run:
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_LOG))
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset
+# ----------------------------------------------------------------------------
+
+define reset_x
+	@echo "$(POPPY) sim tb/reset_x_tb.sv on $(1)_sim.v > $(2)"
+	@if $(call poppy_run,$(1),tb/reset_x_tb.sv,reset_x_tb,,$(2)); then :; else \
+	   grep -E "^(FAIL|ERROR|poppy: error)" $(2) | head -n 40; echo "FAIL reset x: simulation failed, see $(2)"; exit 1; fi
+	@grep -E "^(PASS|FAIL|reset_x)" $(2)
+	@grep -q "^PASS reset x" $(2) || { echo "FAIL reset x: no verdict in $(2)"; exit 1; }
+endef
+
+check-reset-x: tb/reset_x_tb.sv scripts/sim_netlist.tcl
+	$(call sim_netlist_of,$(CHECKS_DB),$(CHECKS_DIR)/netlist)
+	$(call reset_x,$(CHECKS_DIR)/netlist,$(CHECKS_DIR)/reset_x.log)
+
+# A copy whose cfg_out_valid register has no data input must fail.
+check-reset-x-bad: tb/reset_x_tb.sv tests/cases/reset_x_bad.tcl scripts/sim_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)/bad
+	CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/bad/reset.odb \
+	  timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) -exit tests/cases/reset_x_bad.tcl > $(CHECKS_DIR)/bad/reset_break.log 2>&1
+	$(call sim_netlist,$(CHECKS_DIR)/bad/reset.odb,$(CHECKS_DIR)/bad/reset)
+	@if $(MAKE) --no-print-directory -s reset-x-run RESET_NETLIST=$(CHECKS_DIR)/bad/reset \
+	    RESET_LOG=$(CHECKS_DIR)/bad/reset_x.log > $(CHECKS_DIR)/bad/reset_check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/bad/reset_check.log; echo "check-reset-x passed an unknown control output"; exit 1; fi
+	@grep -E "^FAIL" $(CHECKS_DIR)/bad/reset_check.log | head -n 5
+	@grep -q "^FAIL cfg_out_valid is x" $(CHECKS_DIR)/bad/reset_check.log \
+	  || { echo "check-reset-x missed a planted fault"; exit 1; }
+	@echo "check-reset-x caught the unknown cfg_out_valid"
+
+.PHONY: reset-x-run
+reset-x-run:
+	$(call reset_x,$(RESET_NETLIST),$(RESET_LOG))
+
+# ----------------------------------------------------------------------------
+# Utilization and SLVT share
+# ----------------------------------------------------------------------------
+
+check-utilization: scripts/check_utilization.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@if [ ! -f $(CHECKS_DB) ]; then echo "FAIL utilization: no layout database ($(CHECKS_DB))"; exit 1; fi
+	@CHECK_DB=$(CHECKS_DB) timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) -exit scripts/check_utilization.tcl \
+	  > $(CHECKS_DIR)/utilization.log 2>&1; status=$$?; \
+	  grep -E "^(Database|Core|Standard|PASS|FAIL)" $(CHECKS_DIR)/utilization.log; \
+	  grep -q "^check_utilization: all checks passed" $(CHECKS_DIR)/utilization.log && [ $$status -eq 0 ] \
+	  || { grep -q "^check_utilization: .* failed" $(CHECKS_DIR)/utilization.log \
+	       || { tail -n 20 $(CHECKS_DIR)/utilization.log; echo "FAIL utilization: check did not run"; }; exit 1; }
+
+# A copy with a sixth more cell area and half its RVT cells swapped to SLVT
+# must fail on both counts.
+check-utilization-bad: scripts/check_utilization.tcl tests/cases/utilization_bad.tcl
+	@mkdir -p $(CHECKS_DIR)/bad
+	CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/bad/utilization.odb timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
+	  -exit tests/cases/utilization_bad.tcl > $(CHECKS_DIR)/bad/utilization_break.log 2>&1
+	@if CHECK_DB=$(CHECKS_DIR)/bad/utilization.odb timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
+	    -exit scripts/check_utilization.tcl > $(CHECKS_DIR)/bad/utilization.log 2>&1; then \
+	  cat $(CHECKS_DIR)/bad/utilization.log; echo "check-utilization passed a layout over its targets"; exit 1; fi
+	@grep -E "^FAIL" $(CHECKS_DIR)/bad/utilization.log
+	@grep -q "^FAIL utilization .*over the target" $(CHECKS_DIR)/bad/utilization.log \
+	  && grep -q "^FAIL slvt share" $(CHECKS_DIR)/bad/utilization.log \
+	  || { echo "check-utilization missed a planted fault"; exit 1; }
+	@echo "check-utilization caught the added area and the SLVT cells"
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# The routed database once it exists, else the one that the clock tree step
+# wrote
+CLOCK_DB ?= $(if $(wildcard $(CHECKS_PNR)/final.odb),$(CHECKS_PNR)/final.odb,$(CHECKS_PNR)/cts.odb)
+
+# Each mode at SS and FF, every run to its end, then the verdict
+define insertion
+	@mkdir -p $(CHECKS_DIR)
+	@if [ ! -f $(CLOCK_DB) ]; then echo "FAIL insertion delay: no clock tree database ($(CLOCK_DB))"; exit 1; fi
+	@failed=0; for mode in func shift; do for corner in SS FF; do \
+	  log=$(1)_$${mode}_$${corner}.log; \
+	  CHECK_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(2) timeout 1800 $(LAYPNR) -threads $(CHECKS_THREADS) \
+	    -exit scripts/check_insertion.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL)" $$log || { tail -n 10 $$log; echo "FAIL insertion delay $$mode $$corner: no verdict in $$log"; failed=1; }; \
+	done; done; exit $$failed
+endef
+
+check-insertion: scripts/check_insertion.tcl
+	$(call insertion,$(CHECKS_DIR)/insertion,)
+
+# The same database against a bound of 60 ps must fail.
+check-insertion-bad: scripts/check_insertion.tcl tests/cases/insertion_tight.tcl
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(MAKE) --no-print-directory -s insertion-run INSERTION_LOGS=$(CHECKS_DIR)/bad/insertion \
+	    INSERTION_CASE=CHECK_CASE=tests/cases/insertion_tight.tcl > $(CHECKS_DIR)/bad/insertion_check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/bad/insertion_check.log; echo "check-insertion passed a 60 ps bound"; exit 1; fi
+	@grep -E "^FAIL" $(CHECKS_DIR)/bad/insertion_check.log
+	@grep -q "^FAIL insertion delay func SS .* over 60 ps" $(CHECKS_DIR)/bad/insertion_check.log \
+	  || { echo "check-insertion missed a planted fault"; exit 1; }
+	@echo "check-insertion caught the tight bound"
+
+.PHONY: insertion-run
+insertion-run:
+	$(call insertion,$(INSERTION_LOGS),$(INSERTION_CASE))

@@ -37,15 +37,18 @@ Clocks           ``clk_llc`` (1.12 GHz), ``clk_cfg`` (400 MHz, asynchronous to `
 Resets           ``rst_llc_n``, ``rst_cfg_n`` (active low, asynchronous inputs)
 Modes            ``func``, ``shift`` (both clocks at 100 MHz, ``scan_en`` high)
 Supplies         ``VDD``, ``VSS``
-Sizing parameter ``ENTRIES``, accumulation-table entries, 192 (64 to 224)
+Sizing parameter ``ENTRIES``, accumulation-table entries, 96 (64 to 224)
 ================ ===================================================================
 
 Two kinds of figure appear in this plan. Planning figures are derived here from
-the macro sizes, the cell planning figure of 13,500 um2 and the ASAP7 Liberty
-tables. They cover cell areas, flop counts, region widths, densities, gate and
-wire delays and IR drops, and the first synthesis and placement replace them.
-The macros have a typical-corner Liberty view only, so every timing or power
-figure that rests on them is an estimate, and sign-off derates them by 10%.
+the macro sizes, the ASAP7 Liberty tables and the cell area of the synthesized
+netlist. They cover region widths, densities, gate and wire delays and IR
+drops. Measured figures name the run that made them. Unless another run is
+named, synthesis, floorplan and placement figures come from the
+continuous-integration run on commit a859be3, which synthesized 80,962 cells
+(17,351 flops and 2,622 clock gates) at 96 entries. The macros have a
+typical-corner Liberty view only, so every timing or power figure that rests on
+them is an estimate, and sign-off derates them by 10%.
 
 2. Addressing
 =============
@@ -91,7 +94,7 @@ Unit                   Modules                      Contents
 ====================== ============================ ====================================================
 Observation input      ``pfe_obs_input``            Capture flops for ``acc0_``, ``acc1_`` and
                                                     ``evict_`` along the west pins
-Accumulation table     ``pfe_acc_table``,           192 region tags with valid and referenced bits in
+Accumulation table     ``pfe_acc_table``,           96 region tags with valid and referenced bits in
                        ``pfe_acc_search``,          flops, three search keys a cycle, hit detection,
                        ``pfe_acc_alloc``,           allocation, free pool, second-chance retire engine
                        ``pfe_acc_retire``           and the ending queue (16 entries)
@@ -102,9 +105,9 @@ Accumulation memories  ``pfe_acc_memory``,          Three footprint macros, each
 Lookup queue           ``pfe_lookup_queue``         8 triggers waiting for the pattern table, at the
                                                     accumulation table's east side
 Pattern table          ``pfe_pattern_table``,       Two banks with their read and hold registers, one
-                       ``pfe_pt_bank``,             port arbiter and training slot a bank, the sweep,
-                       ``pfe_pt_bank_arbiter``,     the training queue (8 entries), the lookup pipeline
-                       ``pfe_pt_tag_ways``,         and the vote
+                       ``pfe_pt_bank``,             port arbiter, a pending training and two training
+                       ``pfe_pt_bank_arbiter``,     slots a bank, the sweep, the training queue (8
+                       ``pfe_pt_tag_ways``,         entries), the lookup pipeline and the vote
                        ``pfe_pt_footprint_ways``,
                        ``pfe_pt_vote``,
                        ``pfe_train_queue``,
@@ -132,13 +135,16 @@ completes at the end of its cycle.
 Cycle Step                                                                      Place
 ===== ========================================================================= ==================
 0     Access valid at the west pins, captured at the end of the cycle           West edge
-1     Three keys (both accesses and the eviction) compared with all 192 tags.   West
-      Hit detection, allocation of the entry offered for this cycle, tag and
-      valid write. Footprint update or allocation row into the write queue,
-      trigger row to its macro. Lookup request into the lookup queue
-2     Write queues write their macros. Lookup queue head: bank grant, set       West to banks
+1     Three keys (both accesses and the eviction) compared with all 96 tags     West
+      and the two pending registers. Hit detection, allocation of the entry
+      offered for this cycle into a pending register. Footprint update and
+      trigger row registered for the memories
+2     Pending register written into its entry's tag and valid bit. Update       West to banks
+      into the write queue, trigger row written to its macro. Lookup request
+      from the pending register to the lookup queue head: bank grant, set
       index, macro address
-3     Macro read into the read registers, or the set already held there         Bank channels
+3     Macro read into the read registers, or the set already held there.        Bank channels
+      Write queue writes the footprint row
 4     Full-tag and PC-and-offset compare in the tag channels. Hit vectors to    Bank channels
       the footprint channels, per-way masking and per-line partial counts
 5     Partial counts summed in the centre, threshold compare, longest-match     Channels to centre
@@ -148,10 +154,13 @@ Cycle Step                                                                      
 8     ``pf_valid`` at the port                                                  North edge
 ===== ========================================================================= ==================
 
-The allocator offers up to two free entries a cycle ahead, each in a different
-accumulation macro, so in cycle 1 only the write enables and the key selection
-wait for the search. An access to the same region in cycle 1 at the port is
-searched in cycle 2 and hits the entry written in cycle 1. The Interface gives 8
+The allocator offers up to two entries a cycle ahead, each in a different
+accumulation macro, one for each access port. A new generation spends its first
+cycle in the pending register of its port's offer, which is searched beside the
+table, so in cycle 1 the search result reaches only a few tens of registers
+(pending registers, update and trigger registers, event flags) and never the
+96 entries. An access to the same region in cycle 1 at the port is searched in
+cycle 2 and hits the pending register. The Interface gives 8
 cycles from trigger to the first ``pf_valid``, against a limit of 9, so one
 cycle is kept for a stage that timing closure may add. A stage added there
 changes the Interface figure as well.
@@ -161,41 +170,58 @@ changes the Interface figure as well.
 
 A generation ends when an eviction notice hits its entry, when the retire
 engine retires the entry, or when an allocation replaces it. An eviction or a
-retirement invalidates the entry and places it in the ending queue, in the order
-of the endings. The head of the queue is read in the first cycle in which its
-trigger macro's port is free of an allocation write. The trigger row and the
+retirement invalidates the entry and places its macro and row in the 16-entry
+ending queue, in the order of the endings. The two oldest entries of the queue
+are read in order, up to two a cycle. The head is read in the first cycle in
+which its trigger macro's port is free of an allocation write and its row is
+not leaving the footprint write queue. The second is read only in a cycle in
+which the head is read, and only from another macro. The trigger row and the
 footprint row are read together, and every write still queued for either row is
-merged into the data read. A footprint that holds only its trigger line is
-discarded. Every other ended generation goes to the training queue with its PC
-signature, offset, region hash and footprint, up to two a cycle. A replaced
-generation is not trained and is counted as the Interface states.
+merged into the data read. The entry returns to the free pool in the cycle
+after its read. A footprint that holds only its trigger line is discarded.
+Every other ended generation goes to the training queue with its PC signature,
+offset, region hash and footprint, up to two a cycle.
+
+The retire engine starts a retirement only while the ending queue, with the
+records still on their way to it, holds at most 10 entries. The decision is
+registered a cycle ahead, and each cycle can add three records (two
+retirements and one eviction), so the two cycles that follow the check fill at
+most 10 + 2 x 3 = 16 places and retirements never find the queue full. An eviction that finds it full frees its entry at
+once, and its generation is not trained. A replaced generation is not trained
+either. Both are counted in ``TRAIN_DROPS``.
 
 3.4 Training
 ------------
 
-Each bank has one training slot. The slot takes the training at the head of the
-training queue when that training is for its bank, so trainings leave the queue
-in the order of their endings. It carries the training through the steps below,
-where R is the cycle in which the slot reads its set.
+Each bank has a pending register and two training slots. The pending register
+takes the training at the head of the training queue when that training is for
+its bank and the register is empty, so trainings leave the queue in the order
+of their endings. A slot takes the pending training when it is free or writes
+in that cycle, unless the other slot holds a training to the same set. A slot
+carries its training through the steps below, where R is the cycle in which the
+slot reads its set.
 
 ===== =========================================================================
 Cycle Step
 ===== =========================================================================
-R     Bank granted to the training, set read. No read is needed when the read
-      registers already hold the set and no training has written it since
+R     Bank granted to the training, set read. A lookup of the same set in the
+      same cycle shares the read
 R+1   Macro data loaded into the read registers
 R+2   Full-tag compare with the training's tag in the tag channels. The written
       way is chosen (the full-tag hit, else the lowest invalid way, else the
-      lowest way of the largest age). The hold registers take the eight tag
-      rows with the new tag and ages already merged, the partner way's
+      lowest way of the largest age). The slot's hold registers take the eight
+      tag rows with the new tag and ages already merged, the partner way's
       footprint and the way number
 R+3   Bank granted again, tag rows and the written way's footprint row written
       from the hold registers
 ===== =========================================================================
 
-A training therefore uses its bank in two cycles, R and R+3, and lookups use it
-in between. The slot is freed by its write and can take the next training in the
-same cycle, so a bank starts at most one training every four cycles.
+A training therefore uses its bank in two cycles, R and R+3 or later, and
+lookups use it in between. The older slot goes first among reads and among
+writes, and a write goes before a read. With two slots a bank can overlap one
+training's read with the other's write cycles. A slot is freed by its write and
+can take the next training in the same cycle, so trainings to one set start at
+most once every four cycles.
 
 3.5 Configuration access
 ------------------------
@@ -210,6 +236,13 @@ through a two-stage synchronizer. The endpoint sends the response and lowers
 its request, and the register block lowers its acknowledge once it sees the
 request low. The crossing registers have no reset and change only when a new
 transfer starts (section 8.5).
+
+Counter events are registered in the units that produce them and again at the
+register block, which adds them one cycle later. An ended generation passes
+through the most registers on its way, so a counter lags its event by up to
+four ``clk_llc`` cycles, the bound that the Interface gives in section 6. A
+read adds the events already registered at the register block, so it returns
+every event counted up to that edge.
 
 4. Memories
 ===========
@@ -239,7 +272,9 @@ their pins on one vertical edge on M4 and block M1 to M4 over their whole area.
 
 Entry i of the accumulation table is held in macro i mod 3, row i div 3, in
 both the footprint and the trigger array, so entries allocated one after the
-other fall in different macros.
+other fall in different macros. At 96 entries each macro holds 32 entries in
+rows 0 to 31 and leaves its upper 32 rows unused. The three macros are kept
+for their ports rather than their rows (section 12).
 
 A footprint macro takes one masked write a cycle and has a separate read port,
 which only retirement uses. A hit update writes its line's bit alone. An
@@ -264,11 +299,12 @@ of the word for even w. A lookup reads all 16 macros of one bank, 8 x 64 +
 
 Every macro has a read register beside its pins, loaded by every read of the
 bank, lookup or training. The bank remembers which row its read registers hold,
-and a training write to that row makes them stale. The hold registers keep a
-training's write data from its compare until its write, 8 x 64 tag bits, the
-64-bit footprint of the written way's partner and the way number, 580 bits a
-bank. The macros have no write mask, so a write always rewrites both ways of a
-word, and the partner way comes from the hold registers.
+and a training write to that row makes them stale. Each training slot has its
+own set of hold registers, which keep its write data from its compare until
+its write: 8 x 64 tag bits, the 64-bit footprint of the written way's partner
+and the 4-bit way number, 580 bits a slot and 1,160 bits a bank. The macros
+have no write mask, so a write always rewrites both ways of a word, and the
+partner way comes from the hold registers.
 
 4.4 Power-up clearing
 ---------------------
@@ -305,20 +341,47 @@ the queue in the next cycle, so one slot is always free for it.
 5.2 Trigger ports and the free pool
 -----------------------------------
 
-Each accumulation macro keeps at least three free entries. A macro gives up at
-most one entry a cycle, because the two allocations of a cycle come from
-different macros. One free entry is offered a cycle ahead, and a retired entry
-returns to the pool about two cycles after the retire engine picks it, so three
-entries cover the offered entry and the two cycles of refill. Each macro
-has its own retirement pointer, which takes the oldest entries first in
-second-chance order. Up to two retirements start a cycle, in different macros.
+Each accumulation macro keeps at least three free entries, 9 of the 96. A
+macro gives up at most one entry a cycle, because the two allocations of a
+cycle come from different macros. Each macro has its own retirement pointer,
+which takes the oldest entries first in second-chance order, and retires at
+most one entry a cycle. Up to two retirements start a cycle, in different
+macros. A victim that was hit after the engine chose it keeps its second
+chance while its macro still has a free entry.
+
+The refill is slower than the allocation. The free count is registered, so a
+retirement starts two cycles after the allocation that takes a macro below
+three. The retired entry then passes through the ending queue and its retire
+read, and can be offered again five cycles after the retirement started, with
+the read granted at once:
+
+.. code-block:: text
+
+   cycle t      retirement starts, entry ends
+   cycle t+1    record written into the ending queue
+   cycle t+2    retire read at the head
+   cycle t+3    entry's ending bit cleared
+   cycle t+4    entry free, chosen as the offer for the next cycle
+   cycle t+5    entry allocated
+
+From allocation to the reuse of its refill the loop is therefore 2 + 5 = 7
+cycles. Three free entries cover 3 / 7, about 0.4 allocations a cycle, in each
+macro, and the three macros together about 1.3 a cycle, which covers the
+sustained rate of one new region a cycle. Bursts of two new regions a cycle
+draw the pools down until replacements begin (section 6.1).
 
 When allocations outrun retirements and a macro has no free entry, the
-allocation replaces the entry at that macro's retirement pointer. Among the
-macros, the allocator prefers one with a free entry over one that can only
-offer a replacement, then one that the retire engine is not about to read, then
-the one with the most free entries. The new trigger write is never delayed or
-dropped.
+allocation replaces the entry at that macro's retirement pointer. The allocator
+ranks the macros in this order: a free entry over a replacement only, then not
+the macro of the next retire read, then not the macro of the read after it,
+then the emptiest footprint write queue, then the most free entries, with a tie
+going to the lower macro number. The best macro goes to the port that last
+allocated alone, since its trigger write would otherwise keep landing on the
+macro of an upcoming retire read. The new trigger write is never delayed or
+dropped. An access that misses in a cycle in which no macro offers an entry is
+dropped and counted in ``UPDATE_DROPS``. This needs every eligible entry of
+the macros to be ending, pending or offered, which does not occur with 96
+entries and at most 16 ending.
 
 5.3 Reads of rows being written
 -------------------------------
@@ -335,16 +398,17 @@ cycle.
 Each bank has one port. Lookups have priority, and a training uses the port in
 its read and write cycles when no lookup needs it. A lookup of the set held in
 the bank's read registers, with no training write to that set since, is served
-without a bank read, and so is a training read of that set. This leaves the
-port to trainings when one PC signature streams at one offset and every lookup
-and training falls on one set.
+without a bank read, and a training read of the set that a lookup reads in the
+same cycle shares that read. This leaves the port to trainings when one PC
+signature streams at one offset and every lookup and training falls on one
+set.
 
 A training that has waited 32 cycles in its slot takes the port from a lookup,
 but only while the lookup queue has at least two free entries, one for each of
 the training's two bank cycles. A forced training therefore delays lookups by at
-most two cycles, and only when the queue can hold them. Only one training to a
-set is in flight, and trainings to one set are applied in the order of their
-endings.
+most two cycles, and only when the queue can hold them. A bank has at most two
+trainings in flight, never two to one set, and trainings to one set are
+applied in the order of their endings.
 
 5.5 Training writes
 -------------------
@@ -353,15 +417,17 @@ A training reads its set in cycle R and writes it in cycle R+3. Lookups of other
 sets of the bank read in between and replace the read registers. The training's
 rows are therefore copied into the hold registers in cycle R+2, while the read
 registers still hold them, and the write takes its data from the hold registers
-only. Lookups cannot load the hold registers, and a bank has one training in
-flight, so one hold set serves it.
+only. Lookups cannot load the hold registers, and each of the bank's two
+training slots has its own hold set, so two trainings in flight never share
+one.
 
 5.6 Full queues
 ---------------
 
 A trigger that finds the lookup queue full still allocates its entry, and its
-lookup is dropped and counted. A training that finds the training queue full is
-dropped and counted. A prediction that finds the burst queue full is dropped and
+lookup is dropped and counted. An eviction that finds the ending queue full,
+and a training that finds the training queue full, are dropped and counted in
+``TRAIN_DROPS``. A prediction that finds the burst queue full is dropped and
 counted in ``BURST_DROPS``, so the lookup pipeline never stalls and needs no
 back-pressure path. The output register holds its request while ``pf_valid`` is
 high and ``pf_ready`` low.
@@ -387,12 +453,13 @@ planned for it.
 ===================== ============================================ ===================================== ===========================
 Resource              Demand                                       Capacity                              Outcome
 ===================== ============================================ ===================================== ===========================
-Tag search            3 keys a cycle                               3 comparators an entry, 576 of        Matched by construction
-                                                                   36 bits
+Tag search            3 keys a cycle                               3 comparators an entry, 288 of        Matched by construction
+                                                                   36 bits and 6 at the pending
+                                                                   registers
 Footprint write ports 2 writes a cycle, one an access              3 a cycle, one a macro                67% load
 Trigger macro ports   1 allocation write and 1 retire read a cycle 3 a cycle, one a macro                67% load
 Pattern-table banks   1 lookup read a cycle, 2 cycles a training   2 bank cycles a cycle                 1 cycle a cycle for training
-Training              About 1 ended generation a cycle             0.5 trainings a cycle                 About half trained
+Training              About 1 ended generation a cycle             About 0.37 trainings a cycle          About a third trained
 Burst issue           About 1 line and 1 transfer a cycle          2 lines and 1 transfer a cycle        50% of lines, all transfers
 ===================== ============================================ ===================================== ===========================
 
@@ -401,27 +468,36 @@ trigger ports carry their sustained demand with one port in three to spare,
 and bursts of two new regions a cycle draw on the write queues and the free
 pool. In such a burst each cycle needs two allocation writes and up to two
 retire reads, four operations on three trigger ports. The allocation writes go
-first, so the pool falls by about one entry a cycle until retirements catch up
-or replacements begin.
+first and leave one port for retire reads, so the refill falls to at most one
+entry a cycle while two are taken. The nine free entries then last about nine
+cycles, after which replacements begin.
 
 6.2 Training rate
 -----------------
 
 At one lookup a cycle the two banks give two bank cycles a cycle, and lookups
 take one of them, so one bank cycle a cycle is left for training. A training
-needs two, which gives 0.5 trainings a cycle. The training slots agree with
-this, since each bank starts at most one training every four cycles, 0.25 a
-bank. With the table full, each new region ends one generation, so at one
-trigger a cycle about one generation ends a cycle. About half of the ended
-generations are then trained. The 8-entry training queue absorbs short bursts,
-and the rest are dropped and counted in ``TRAIN_DROPS``. The sustained workload
-prints the share that trained.
+needs two, which bounds training at 0.5 a cycle. The two slots of a bank do not
+bind, since one slot can read while the other waits to write. The rate reached
+is lower, and the Interface states about 0.37 a cycle with the sets spread. A
+training can use only a cycle in which its bank has no lookup read, and
+trainings leave the queue in order, so a training whose bank's pending register
+is full holds back those behind it for the other bank. With the table full,
+each new region ends one generation, so at one trigger a cycle about one
+generation ends a cycle, and about a third of them can be trained. The 8-entry
+training queue absorbs short bursts, and the rest are dropped and counted in
+``TRAIN_DROPS``. The sustained workload prints the share that trained, 1,194
+of 4,003 ended generations (0.30 a cycle, with lone-trigger generations among
+those not trained) in the continuous-integration run on commit a859be3.
 
 Two patterns sit at the edges of this figure. When one PC signature streams at
 one offset, every lookup and training falls on one set. The lookups are served
 from the read registers, except the first after each training write, whose read
-also serves the next training. The bank is then free for the trainings, and the
-slot trains that set once every four cycles, its own limit. When every lookup
+also serves the next training. The bank is then free for the trainings, and
+the set is trained once every four cycles, 0.25 a cycle, the limit of one
+training to a set in flight. The testbench's pattern run measured 0.174 a cycle
+for this case in the continuous-integration run on commit a859be3, and the
+shortfall is open. When every lookup
 falls on one bank but on different sets, lookups take that bank's every cycle.
 Its trainings then run only when forced, while the lookup queue has two free
 entries. Once the queue holds more, lookups keep the bank and the surplus
@@ -464,32 +540,41 @@ Ports                            Budget       Left inside the block           Us
 
 The search in cycle 1 is planned as the block's longest path, since an access in
 the next cycle must see the entry that it allocates and no stage can be added.
-The keys fan out from the capture flops to 192 entries, each entry compares 36
-bits, the hit of each key is an OR of 192 compares, and the miss then enables
-the write of the entry offered a cycle ahead. The budget below is a planning
-figure from the SS Liberty tables at loads of 3 to 6 fF, with scan flops at both
-ends.
+Each key bit fans out from its capture flop to the 96 entries and the two
+pending registers, 98 loads on each of 108 nets. Each entry compares 36 bits,
+the hit of each key is an OR of 96 compares, and the miss selects the offered
+entry into a pending register and sets the update and trigger registers. No
+search result reaches the 96 entries in the same cycle (section 3.2), which
+removes the write-enable broadcast that the path had at 192 entries.
+
+The table below splits the worst placed path into these steps. It runs from
+``acc0_line`` bit 20 in the capture flops to the valid of the second port's
+update. Placement gave it at SS with scan flops, 5% on-chip variation in every
+delay, 27 ps of uncertainty and ideal clocks.
 
 ================================================================ ===========
 Step                                                             Delay (ps)
 ================================================================ ===========
-Capture flop clock to output                                     110
-Key fan-out to 192 entries, three buffer levels, about 150 um    150
-36-bit compare, XNOR and a three-level AND tree                  105
-Hit, 192-input OR in four levels and wire across the array       140
-Write enable, miss broadcast, AND-OR at the entry, local buffer  185
-Tag flop setup                                                   35
-Data path                                                        725
+Capture flop clock to output                                     42
+Key fan-out to 98 loads, six inverters placed by repair          241
+36-bit compare, AND-OR terms and a 5-input AND                   193
+Hit, OR of 96 compares and the miss                              192
+Offer select, update valid and its register input                133
+Flop setup                                                       26
+Data path                                                        827
 Setup uncertainty                                                27
-On-chip variation, 5% of the data path                           36
-Clock skew within the west region                                20
-Total against a period of 893                                    808
-Slack                                                            85
+Total against a period of 893                                    854
+Slack                                                            39.5
 ================================================================ ===========
 
-Before the RTL is frozen, the placed slack of this path at SS, with scan flops,
-clock gates, 5% on-chip variation and 27 ps of uncertainty, must be no worse
-than -45 ps (5% of the period), so that repair can close it.
+The path has no clock skew yet, and the clock tree must keep the skew within
+the west region under the 39.5 ps left. Before the RTL is frozen, the placed
+slack of this path at SS, with scan flops, clock gates, 5% on-chip variation
+and 27 ps of uncertainty, must be no worse than -45 ps (5% of the period), so
+that repair can close it. The placed figure meets this with 84.5 ps to spare.
+The synthesis estimates of the sizing run (Run S1) gave +1 ps at 192 entries
+and +2 ps at 96 with the earlier search, so the entry count was set by the cell
+count and not by this path.
 
 7. Floorplan
 ============
@@ -504,50 +589,71 @@ about 64%. The outline is a rectangle of about 2:1, long side east-west, and is
 fixed from the first synthesis. The figures below derive it from the planning
 figures.
 
-The planning figure for the cells, after scan insertion, hold buffers at the
-macro inputs, clock tree and repair, is 13,500 um2. The core is at least 170 um
-high, so that two footprint macros (168 um) stack in one column. Its height is a
-multiple of 2.16 um, the least common multiple of the row height (0.27 um) and
-the M4 track pitch (0.048 um) that keeps macro pins on tracks, which gives
-170.64 um. Each bank column then leaves a gap of 2.64 um at its foot, which is a
-hard blockage, 12 x 16.72 x 2.64 = 530 um2 in all. Every row piece ends in a tap
-at both sides, which adds about 11,400 taps of 0.029 um2, 330 um2. The core area
-is then
+The cell area is taken from the synthesized netlist, with every flop counted at
+the area of its scan twin, 13,555.8 um2. Repair and the clock tree add 5%
+(677.8 um2), and every macro input takes five ``BUFx2`` hold buffers (1,431.0
+um2). Taps at both ends of every row piece and along the longer pieces add an
+estimated 365.8 um2, so cells and taps come to 16,030.4 um2.
+
+The core is at least 170 um high, so that two footprint macros (168 um) stack
+in one column, and its height is a multiple of 2.16 um, the least common
+multiple of the row height (0.27 um) and the M4 track pitch (0.048 um) that
+keeps macro pins on tracks. For an aspect ratio of 2.0 the height would be the
+square root of (15,664.6 / 0.58 + 34,673) / 2, 175.6 um, which rounds up to
+177.12 um. Every column fills the core height, with its macros flush with the
+north edge and a hard blockage below them. The bank columns leave 9.12 um each,
+12 x 16.72 x 9.12 = 1,829.8 um2, and the accumulation column of 102 um leaves
+75.12 um, 14.63 x 75.12 = 1,099.0 um2, 2,928.9 um2 in all. The core area is
+then
 
 .. code-block:: text
 
-   free area  = (13,500 + 330) / 0.58              = 23,845 um2
-   core area  = 23,845 + 34,673 (macros) + 530     = 59,048 um2
-   core width = 59,048 / 170.64                    = 346.0 um
+   free area  = 16,030.4 / 0.58                    = 27,638 um2
+   core area  = 27,638 + 34,673 (macros) + 2,929   = 65,240 um2
+   core width = 65,240 / 177.12                    = 368.3 um
 
-so the A0 core is 346.0 x 170.64 um, an aspect ratio of 2.03. The die adds a
-margin of 2.16 um on each side.
+The width is solved together with the tap estimate, which grows with it, and
+lands on 368.39 um with 27,646.9 um2 free, 57.98%. The A0 core is therefore
+368.39 x 177.12 um, an aspect ratio of 2.08 within the range of 1.8 to 2.1. The
+die adds a margin of 2.16 um on each side, 372.71 x 181.44 um. These figures are
+those of the floorplan report.
 
 7.2 Regions
 -----------
 
 The data flows from west to east and then north. From west to east the A0 core
-holds the regions below, which add up to its width. The two banks are fixed by
-their macros and channels (6 x 16.72 + 3 x 6 = 118.32 um each). The remaining
-109.4 um is shared between the west and centre regions so that both have the
-same density, from a planning split of the cell area by unit (west 8,400 um2,
-bank channels 3,200 um2, centre 1,900 um2, with their taps).
+holds the regions below, which add up to its width. The macro columns take
+14.63 + 12 x 16.72 = 215.27 um, and the halos of the 15 macro edges that face
+rows take 15 x 0.54 = 8.10 um. The remaining 145.02 um goes to the west region,
+the six channels and the centre in proportion to their logic, so that all stand
+at one density. The logic is split by unit from the netlist, each grown by 5%
+and given the hold buffers of the macros that it faces: west 6,822.8 um2,
+channels 6,301.5 um2 and centre 2,540.3 um2, 15,664.6 um2 in all. A channel is
+then 145.02 x 6,301.5 / 15,664.6 / 6 + 2 x 0.54 = 10.80 um, 10.82 um on the
+site grid, and a bank is 6 x 16.72 + 3 x 10.82 + 2 x 0.02 = 132.82 um, with
+0.02 um between the columns that abut. The west region is 14.63 + 0.54 + 145.02
+x 6,822.8 / 15,664.6 = 78.33 um, 78.35 um on the grid, and the centre takes the
+rest, 24.37 um.
 
-====== ============ ============== ===================================================================
-Region Width (um)   x (um)         Contents
-====== ============ ============== ===================================================================
-West   90.1         0 to 90.1      Capture flops along the west pins, the accumulation table, the
-                                   lookup queue at its east side, and the six accumulation macros in a
-                                   column against the east side of the region
-Bank 0 118.32       90.1 to 208.4  Six macro columns in three pairs, each pair facing a 6 um channel
-Centre 19.3         208.4 to 227.7 Burst queue and output register at the north end, training queue,
-                                   bank arbiters, sweep and vote in the middle, register block and
-                                   configuration endpoint at the south end
-Bank 1 118.32       227.7 to 346.0 As bank 0, mirrored
-====== ============ ============== ===================================================================
+====== ============ =============== ==================================================================
+Region Width (um)   x (um)          Contents
+====== ============ =============== ==================================================================
+West   78.35        0 to 78.35      Capture flops along the west pins, the accumulation table, the
+                                    lookup queue at its east side, and the six accumulation macros in
+                                    a column against the east side of the region
+Bank 0 132.82       78.35 to 211.17 Six macro columns in three pairs, each pair facing a 10.82 um
+                                    channel
+Centre 24.37        211.17 to       Burst queue and output register at the north end, training queue,
+                    235.55          bank arbiters, sweep and vote in the middle, register block and
+                                    configuration endpoint at the south end
+Bank 1 132.82       235.55 to       As bank 0, mirrored. Its east column lies in the east strip of
+                    368.39          14.74 um, which A0 allows
+====== ============ =============== ==================================================================
 
-The west and centre regions then sit at 58.8%, and the channels at 3,420 um2
-over 6 x 6 x 170.64 = 6,143 um2, 55.7%.
+After placement the regions stand at 57.4% (west), 55.7% (bank 0), 56.9%
+(centre) and 49.6% (bank 1), before hold buffers. The channels hold the hold
+buffers of most macro inputs and the two hold sets of each bank (section 4.3),
+which is why a channel is 10.82 um wide.
 
 7.3 Macro columns
 -----------------
@@ -578,15 +684,17 @@ vertical edge.
 The six accumulation macros stand in one column at the east side of the west
 region, with their east edges in line against bank 0's first column and their
 pins facing west to the table logic. Each footprint macro sits next to the
-trigger macro of the same index. The column is 14.63 um wide and about 102 um
-high, flush with the north edge, and the west region's rows continue beneath it
-and beside the narrower footprint macros.
+trigger macro of the same index. The column is 14.63 um wide and 102 um high,
+flush with the north edge, and like the bank columns it has a hard blockage
+below it to the south edge. The west region's rows continue beside the
+narrower footprint macros.
 
 7.4 Rows and taps
 -----------------
 
 Rows are cut around every macro with a halo of 0.54 um across and one row along,
-and under each hard blockage. A channel's rows are about 5 um long, shorter than
+and under each hard blockage. A channel's rows are 10.82 - 2 x 0.54 = 9.74 um
+long, shorter than
 the 14 um below which the stock tap insertion leaves a row bare, and every cell
 must lie within 30 um of a tap along both wells. The floorplan therefore ends
 every row piece in a tap at both sides, channels included, and blocks any piece
@@ -659,26 +767,41 @@ bank been sent to the centre, the crossing would have needed about 1,900 tracks.
 Should the first global route still overflow over the columns, the partial
 counts can be added in bank order from channel to channel, so that no more than
 385 count bits cross any column. The channels also carry north-south wiring
-between the macros of a column, against about 380 tracks across a 6 um channel
-on M3, M5 and M7, which the first global route checks.
+between the macros of a column, against about 690 tracks across a 10.82 um
+channel on M3, M5 and M7 (300 + 225 + 169), which the global route checks.
+
+Placement counts more nets than this plan. The nets whose extent spans each
+column of the placed A0 design are listed below, west to east. The counts
+exceed the planned ones by 500 to 700 in every crossed column, and the widest
+crossing exceeds the 1,840 usable tracks. The Design Review gives the failing
+case and the fix (finding C6).
+
+=============== ===== ===== ===== ===== ===== =====
+Column          1     2     3     4     5     6
+=============== ===== ===== ===== ===== ===== =====
+Bank 0 nets     477   981   1,287 1,773 1,852 1,715
+Bank 1 nets     1,414 1,510 1,627 1,036 981   0
+=============== ===== ===== ===== ===== ===== =====
 
 7.7 B0 outline
 --------------
 
-B0 removes a strip of 4% of the width at the east edge, 0.04 x 346.0 = 13.8 um,
-which gives a core of 332.2 x 170.64 um. The free area becomes
-332.2 x 170.64 - 34,673 - 530 = 21,484 um2, and the same 13,830 um2 of cells and
-taps fill 64.4% of it. The A0 macros may occupy the strip, and in B0 every
-region narrows to the same density, as shown below.
+B0 removes a strip of 4% of the width at the east edge, 0.04 x 368.39 = 14.74
+um, which gives a core of 353.65 x 177.12 um. The macros and blockages stay the
+same, so the free area becomes 27,646.9 - 14.74 x 177.12 = 25,036 um2, and the
+same 16,030 um2 of cells and taps fill 64.0% of it. The A0 macros may occupy
+the strip, and in B0 every region narrows to the same density. The logic width
+left beside the columns and halos falls from 145.02 to 353.65 - 215.27 - 8.10
+= 130.28 um and is shared as in A0, as shown below.
 
 ====== ========== ========== ===================================================
 Region A0 (um)    B0 (um)    Change
 ====== ========== ========== ===================================================
-West   90.1       82.8       Accumulation column moves west by 7.3 um
-Bank 0 118.32     115.89     Channels from 6.0 to 5.19 um
-Centre 19.3       17.6
-Bank 1 118.32     115.89     Channels from 6.0 to 5.19 um
-Total  346.0      332.2
+West   78.35      71.92      Accumulation column moves west by 6.43 um
+Bank 0 132.82     129.80     Channels from 10.82 to 9.81 um
+Centre 24.37      22.13
+Bank 1 132.82     129.80     Channels from 10.82 to 9.81 um
+Total  368.39     353.65
 ====== ========== ========== ===================================================
 
 North, south and west pins keep their positions, layers and order, so some
@@ -694,7 +817,8 @@ against A0's limits, utilization aside.
 --------------------
 
 ``clk_llc`` enters at the south edge at bank 0's channel C, about 189 um from
-the core's west edge in A0 and near the middle of the width, because the longest
+the core's west edge in A0 (channel C spans 183.63 to 194.45 um) and near the
+middle of the width, because the longest
 branch sets the insertion delay. The root buffer stands in that channel, and a
 trunk on M7 and M6 with double width and spacing reaches a tap point in each
 region at about mid-height. The clock gates high in the tree stand at those tap
@@ -710,11 +834,11 @@ measures it. The planning budget at SS to the farthest sink is as follows.
 Segment                                                      Delay (ps)
 ============================================================ ==========
 Pin to root buffer                                           15
-Trunk to the farthest tap point, about 230 um at 0.5 ps/um   115
+Trunk to the farthest tap point, about 240 um at 0.5 ps/um   120
 Clock gate high in the tree                                  55
 Leaf clock gate added by synthesis                           50
 Two levels of leaf buffers and local wire                    85
-Total, against 380                                           320
+Total, against 380                                           325
 ============================================================ ==========
 
 8.2 Clock gates
@@ -735,7 +859,7 @@ Capture flops (leaf)   Raw port valids ORed with the captured valids. This gate 
 West region            Captured valids and the busy flags of the accumulation table, its
                        write queues, the ending queue, the retire engine and the lookup queue
 Bank 0, bank 1         Sweep active, a lookup at the queue head for the bank, the bank's
-                       training slot busy, and the bank's pipeline valids
+                       training slots busy, and the bank's pipeline valids
 Centre                 Sweep, lookup and training queues not empty, training slots busy,
                        lookup pipeline valids, prediction valid, burst queue not empty
 Register block         Counter events of the cycle and the handshake in progress
@@ -851,7 +975,13 @@ lookups and trainings wait for the sweep (section 4.4).
 
 The effects seen at the ports are given in the Interface, section 7. Inside the
 block, the register block's ``llc_in_reset`` makes the endpoint answer with the
-error bit while the ``clk_llc`` domain is in reset. After its own reset, each
+error bit while the ``clk_llc`` domain is in reset. The endpoint sees that
+level through its two-stage synchronizer, so it learns of the start and the
+end of the reset up to two ``clk_cfg`` cycles late, and the register block
+holds the level after its reset until it sees the request idle. A request in
+progress when the reset starts, or received within 5 ``clk_cfg`` cycles after
+it ends, is therefore answered either with the error bit or normally, the
+bound that the Interface gives. After its own reset, each
 side of the handshake waits until it sees the other side's level idle before it
 starts a transfer, so a request or acknowledge from before the reset is not
 taken as an answer. The crossing registers keep their values through a reset of
@@ -902,19 +1032,21 @@ database is analysed.
 Area                                           Power (mW) Area (um2) Density (W/mm2)   Drop, points across
                                                                                        pad (one point)
 ============================================== ========== ========== ================= ===================
-Whole core                                     70         59,048     1.19              1.0% (2.0%)
+Whole core                                     70         65,249     1.07              0.9% (1.8%)
 Tag column alone                               8          2,809      2.85
 Footprint column alone                         4          2,809      1.42
-Tag and footprint pair with channel            12         6,730      1.78              1.4% (3.0%)
-Two tag columns with channel (not used)        16         6,730      2.38              1.9% (4.0%)
+Tag and footprint pair with channel            12         7,839      1.53              1.2% (2.6%)
+Two tag columns with channel (not used)        16         7,839      2.04              1.7% (3.4%)
 ============================================== ========== ========== ================= ===================
 
 A tag column draws twice the density of a footprint column, so two tag columns
 side by side would raise the local density by a third over a tag and footprint
-pair, and the drop with it. With points across the pad, the densest pair used
-leaves 1.6 points of the limit for the cells above it, enough for another
-1.9 W/mm2 of local cell power. With one point a bump the pair alone would reach
-the limit, so the feed points across each pad are part of the plan.
+pair, and the drop with it. A pair with its 10.82 um channel covers
+(2 x 16.72 + 10.82) x 177.12 = 7,839 um2. With points across the pad, the
+densest pair used leaves 1.8 points of the limit for the cells above it, enough
+for another 2.2 W/mm2 of local cell power. With one point a bump the pair alone
+would come within 0.4 points of the limit, so the feed points across each pad
+are part of the plan.
 
 11. Test
 ========
@@ -922,9 +1054,9 @@ the limit, so the feed points across each pad are part of the plan.
 Every flop is a scan flop behind a clock gate whose test enable is ``scan_en``.
 The flow swaps flops for scan flops after the floorplan and stitches 16 chains
 by location after global placement, chain i in the i-th of 16 equal strips from
-the west. The chains are balanced to within one flop. The register count of
-sections 3 and 4 gives about 17,400 flops (a planning figure), about 1,090 to a
-chain, and a load at 100 MHz takes about 10.9 us. ASAP7's scan flop has only an
+the west. The chains are balanced to within one flop. The synthesized netlist
+at 96 entries has 17,351 flops, 1,084 or 1,085 to a chain as the floorplan
+check counts them, and a load at 100 MHz takes 1,085 x 10 ns = 10.85 us. ASAP7's scan flop has only an
 inverted output, so the chains invert and the shift simulation allows for it.
 
 Each chain stays within one clock domain or crosses once through a lockup latch
@@ -933,8 +1065,9 @@ half a cycle against the two trees' different insertion delays. The ``clk_cfg``
 flops join one chain behind such a latch. No chain ends on the first stage of a
 synchronizer, so every ``scan_out`` is driven by an ordinary flop.
 
-``scan_en`` drives about 17,700 loads, the scan flops and the clock gates'
-test enables, through a buffer tree of four levels with a fanout of at most 24.
+``scan_en`` drives 19,973 loads, the 17,351 scan flops and the test enables of
+2,622 clock gates. More than 24 x 24 x 24 = 13,824, they need a buffer tree of
+four levels with a fanout of at most 24.
 In shift mode it has 5 ns of its 10 ns period, and in functional mode it is held
 at 0. The scan ports are declared in the RTL, with ``scan_out`` tied low, and
 equivalence holds ``scan_en`` at 0 and leaves ``scan_out`` unchecked, since the
@@ -943,27 +1076,40 @@ chains exist only after stitching.
 12. Sizing parameter
 ====================
 
-``ENTRIES`` sets the accumulation table's size, 64 to 224 in steps of 32, with
-192 planned. Each accumulation array then has M = ceil(ENTRIES / 64) macros, and
-entry i lies in macro i mod M, row i div M. The table below gives the
-consequences.
+``ENTRIES`` sets the accumulation table's size, 64 to 224 in steps of 32. The
+plan was written for 192. The first synthesis gave 113,299 cells at 192
+entries, 89,874 at 128 and 78,733 at 96 (Run S1), about 360 cells an entry, and
+96 comes nearest the specification's 80,000. The block is built with 96.
 
-======= ================ ====================== =========== ===================================
-Entries Macros per array Accumulation macros    All macros  Footprint and trigger ports a cycle
-======= ================ ====================== =========== ===================================
-64      1                2                      34          1 each, against 2 needed
-96      2                4                      36          2 each, none to spare
-128     2                4                      36          2 each, none to spare
-160     3                6                      38          3 each
-192     3                6                      38          3 each
-224     4                8                      40          4 each
-======= ================ ====================== =========== ===================================
+Each accumulation array has M = 3 macros up to 192 entries and 4 above, and
+entry i lies in macro i mod M, row i div M. Three macros are the fewest that
+give one footprint write port to each of the two accesses and the allocation
+of a cycle, and three trigger ports to the allocation write and the retire
+read. With two macros at 96 entries, Run S1 measured 1.953 accesses a cycle and
+744 dropped lookups in the sustained workload, against 1.998 and none with
+three. The table below gives the consequences.
 
-The tag flops, comparators and allocation vectors scale with the entry count,
-and at 64 entries about 40% of the cells go. The rates of section 6 hold from
-160 entries up. At 96 and 128 entries the sustained traffic uses every port with
-nothing to spare, and at 64 entries one footprint port must take two writes a
-cycle, so two accesses a cycle are not sustained there. At 64 entries the two
-allocations of a cycle also share one macro, for which this plan gives no rule
-yet. The free-pool rule of three entries in each macro holds at every size. The
-outline is fixed at the size of the first synthesis.
+======= ================ ============ =========== ========================
+Entries Macros per array Rows used    All macros  Ports a cycle per array
+======= ================ ============ =========== ========================
+64      3                21 or 22     38          3
+96      3                32           38          3
+128     3                42 or 43     38          3
+160     3                53 or 54     38          3
+192     3                64           38          3
+224     4                56           40          4
+======= ================ ============ =========== ========================
+
+The tag flops, comparators and allocation vectors scale with the entry count.
+At 96 entries the table holds 96 x 36 = 3,456 tag flops and 288 comparators of
+36 bits. The rates of section 6 hold at every size, since the port count does
+not change below 224 entries. The free-pool rule of three entries in each
+macro also holds at every size, so at 96 entries at most 96 - 9 = 87
+generations are live, and fewer while ended entries wait in the ending queue.
+At one new region a cycle and no evictions, the oldest generation is therefore
+retired about 87 cycles after it opened, where 192 entries gave about 183. A
+region whose accesses spread over more cycles is trained in parts, and its
+later accesses open a new generation. The testbench's sustained workload
+accesses each region within 16 cycles of opening it and ended no generation
+before its eviction notice on commit a859be3. The outline is fixed at the size
+of the first synthesis.

@@ -17,7 +17,13 @@ the plan step by step: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. It recomputed the plan's budgets and reports only faults that it could
 show with a failing case. The plan was then fixed. Findings R1 to R10 come from
-the first review and C1 to C5 from a second review of the fixed plan.
+the first review and C1 to C5 from a second review of the fixed plan. C6 and C7
+come from the same review of the change to 96 entries, three memories per
+accumulation array, retirement by memory and two training slots a bank. It
+worked the sizing against the workload's live generations, the footprint and
+trigger port budgets, the retire engine and free pool, the search timing and
+the floorplan against the design's synthesis, placement and testbench runs on
+commit a859be3, and found no fault in the areas that have no row here.
 
 2. Findings
 ===========
@@ -136,4 +142,22 @@ C5   low         The plan gave no outcome for a prediction    The prediction is 
                  that finds the burst queue full, so the      ``BURST_DROPS``, and the lookup pipeline     predictions arrive until the burst queue
                  testbench could not check one, and the       never stalls (section 5.6, and Interface,    overflows, checking ``BURST_DROPS`` and that
                  lookup pipeline could have stalled.          section 3.3).                                lookups keep completing.
+
+C6   medium      The placed A0 design on commit a859be3 has   Count the crossing nets by unit to find the  Column-crossing report of the placement and
+                 1,852 nets spanning bank 0's fifth column    groups that the plan leaves out, and add the the M6 overflow of the global route over the
+                 (footprints 6 and 7) and 1,773 its fourth,   partial counts in bank order from channel to bank columns. No detailed route has run yet,
+                 against the 1,840 M6 tracks usable over a    channel, so that at most 385 count bits      so none covers it in full.
+                 column at the router's 25% reserve. The plan cross a column (section 7.6). Cutting M6's
+                 counted 1,156 at most, 200 to 700 fewer than reserve to 10% leaves little room for the
+                 placed in each column of bank 0, and bank 1, detailed router and is no fix by itself.
+                 planned at about 900, reaches 1,627. The R4
+                 budget no longer holds.
+
+C7   medium      One PC signature opening a region at offset  None yet. The cause lies in the training     Testbench run ``pattern``, which fails on
+                 0 every cycle, with every lookup and         path and has not been found, so the figure   this case on commit a859be3.
+                 training on one set, is trained at 0.174 a   stays open. The rate must reach the stated
+                 cycle in the second half of the run, with    0.25 before the Interface figure can stand.
+                 0.375 a cycle offered, where the two slots
+                 of a bank and the plan's four-cycle spacing
+                 give 0.25 (Interface, section 3.2).
 ==== =========== ============================================ ============================================ ============================================

@@ -771,9 +771,9 @@ between the macros of a column, against about 690 tracks across a 10.82 um
 channel on M3, M5 and M7 (300 + 225 + 169), which the global route checks.
 
 Placement counts more nets than this plan. The nets whose extent spans each
-column of the placed A0 design are listed below, west to east. The counts
-exceed the planned ones by 500 to 700 in every crossed column, and the widest
-crossing exceeds the 1,840 usable tracks. The Design Review gives the failing
+column of the placed A0 design are listed below, west to east. In bank 0 the
+counts exceed the planned ones by 200 to 700, and the widest crossing exceeds
+the 1,840 usable tracks. The Design Review gives the failing
 case and the fix (finding C6).
 
 =============== ===== ===== ===== ===== ===== =====

@@ -1666,6 +1666,62 @@ module pfe_tb;
       note($sformatf("trigger to pf_valid: %0d cycles (port acc%0d)", latency, port));
     endtask
 
+    // Way w of a full set holds line l in round r when bit w % 4 of its
+    // group's nibble is set. The group's count of the line steps through 0
+    // to 4 over the five rounds, so that every bit of every partial vote
+    // count is seen both set and clear.
+    function bit full_set_bit(int round, int line, int way);
+      int group;
+      int count;
+      int turn;
+      bit [7:0] nibble;
+      group  = way / 4;
+      count  = (round + group * (line % 5)) % 5;
+      turn   = (line + round) % 4;
+      nibble = 8'((1 << count) - 1);
+      nibble = (nibble << turn) | (nibble >> (4 - turn));
+      return nibble[way % 4];
+    endfunction
+
+    // Sixteen tags of one PC and offset fill one set in each bank; lookups
+    // under a seventeenth region hash vote at every threshold
+    task full_set_votes();
+      localparam int OFFSET = 21;
+      bit [15:0] pc_bank [2];
+      bit [63:0] lines;
+      tag_t      tags [$];
+      int        set;
+
+      for (int bank = 0; bank < 2; bank++) begin
+        set           = 2 * random_below(256) + bank;
+        pc_bank[bank] = pc_for_set(9'(set), 6'(OFFSET), 7'(random_below(128)));
+      end
+      for (int round = 0; round < 5; round++) begin
+        for (int way = 0; way < 16; way++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            lines = 64'd1 << OFFSET;
+            for (int line = 0; line < 64; line++) begin
+              if (full_set_bit(round, line, way)) begin
+                lines[line] = 1'b1;
+              end
+            end
+            run_generation(region_with_hash(6'(way)), pc_bank[bank], OFFSET, lines);
+          end
+        end
+        sync_point($sformatf("full sets, round %0d", round));
+        for (int threshold = 1; threshold <= 17; threshold++) begin
+          write_register(REG_THRESHOLD, threshold);
+          tags.delete();
+          for (int bank = 0; bank < 2; bank++) begin
+            tags.push_back(make_tag(region_with_hash(6'd63), pc_bank[bank], OFFSET));
+          end
+          run_probes(tags);
+        end
+        sync_point($sformatf("votes of full sets, round %0d", round));
+      end
+      write_register(REG_THRESHOLD, 32'd2);
+    endtask
+
     task test_latency();
       tag_t      tags [$];
       bit [35:0] region_a;
@@ -1736,6 +1792,8 @@ module pfe_tb;
       tags.push_back(make_tag(fresh_region(), pc_b ^ 16'h0200 ^ 16'h0001, 12));
       run_probes(tags);
       sync_point("empty predictions and aliases");
+
+      full_set_votes();
 
       figure_int("trigger_latency_cycles", worst);
       if (worst > 8) begin

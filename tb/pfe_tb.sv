@@ -2222,6 +2222,31 @@ module pfe_tb;
       next_cycle();
       tags.push_back(make_tag(region, pc, 2));
 
+      // A region reopened a few cycles after its eviction keeps the new
+      // generation until its next notice
+      region   = fresh_region();
+      pc       = 16'(random32());
+      pc_other = 16'(random32());
+      stage_access(0, line_of(region, 5), pc);
+      next_cycle();
+      stage_access(1, line_of(region, 6), 16'(random32()));
+      next_cycle();
+      stage_evict(line_of(region, 7));
+      next_cycle();
+      idle(2);
+      stage_access(0, line_of(region, 40), pc_other);
+      next_cycle();
+      idle(1);
+      stage_access(1, line_of(region, 41), 16'(random32()));
+      next_cycle();
+      idle(2);
+      stage_access(0, line_of(region, 42), 16'(random32()));
+      next_cycle();
+      stage_evict(line_of(region, 0));
+      next_cycle();
+      tags.push_back(make_tag(region, pc, 5));
+      tags.push_back(make_tag(region, pc_other, 40));
+
       // Eviction of a region never seen
       stage_evict(line_of(fresh_region(), 5));
       next_cycle();

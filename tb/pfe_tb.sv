@@ -3278,6 +3278,22 @@ module pfe_tb;
       idle(3);
       early_triggers("short clk_llc reset", reset_edge, 1'b1);
 
+      // Requests received while the clk_llc domain is in reset are answered
+      // with the error bit
+      model_on = 1'b0;
+      exact_on = 1'b0;
+      fork
+        reset_llc(320);
+        begin
+          repeat (40) @(posedge clk_cfg);
+          expect_error(1'b1, REG_THRESHOLD, 32'd9);
+          expect_error(1'b0, REG_THRESHOLD, 32'd0);
+          expect_error(1'b1, REG_COUNTERS + C_TRIGGERS, 32'd0);
+        end
+      join
+      idle(8);
+      expect_register(REG_THRESHOLD, 32'd2, "after requests refused in reset");
+
       // Both resets together at their minimum lengths, in traffic, with a
       // request waiting for the endpoint
       model_on = 1'b0;

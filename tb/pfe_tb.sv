@@ -2983,6 +2983,46 @@ module pfe_tb;
       // three cycles after the trigger, and hits on the oldest regions around
       // their retirement
       allocation_pressure();
+      retirement_order();
+    endtask
+
+    // A stream of one-line regions, one a cycle on acc0, none evicted or hit
+    // again. Retirement takes the oldest entries of each memory first, so
+    // every region with 300 or more regions opened after it has been
+    // retired, and an access to it opens a new generation. The new regions
+    // spread over the memories, which take about 100 each, against 32
+    // entries and one second chance.
+    task retirement_order();
+      localparam int STREAM = 450;
+      localparam int OLDEST = 150;
+      tag_t   stream [$];
+      tag_t   tag;
+      longint opened_before;
+      longint opened_after;
+
+      wait_quiet();
+      exact_finish();
+      model_on = 1'b0;
+      exact_on = 1'b0;
+      for (int index = 0; index < STREAM; index++) begin
+        tag = unique_tag();
+        stage_access(0, line_of(tag.region, tag.offset), tag.pc);
+        stream.push_back(tag);
+        next_cycle();
+      end
+      idle(20);
+      read_counter(C_TRIGGERS, opened_before);
+      for (int index = 0; index < OLDEST; index++) begin
+        stage_access(0, line_of(stream[index].region, (stream[index].offset + 1) % 64), 16'(random32()));
+        next_cycle();
+      end
+      idle(20);
+      read_counter(C_TRIGGERS, opened_after);
+      note($sformatf("retirement order: %0d of the %0d oldest regions of the stream reopened", opened_after - opened_before, OLDEST));
+      if (opened_after - opened_before != OLDEST) begin
+        fail($sformatf("%0d of the %0d oldest regions of a %0d-region stream still in the table",
+                       OLDEST - (opened_after - opened_before), OLDEST, STREAM));
+      end
     endtask
 
     task allocation_pressure();
@@ -3607,11 +3647,6 @@ module pfe_tb;
     // --------------------------------------------------------------------------
     // Dispatch
     // --------------------------------------------------------------------------
-
-
-    // ------------------------------------------------------------------------
-    // Dispatch
-    // ------------------------------------------------------------------------
 
     task run_test(string name);
       case (name)

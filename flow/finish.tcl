@@ -54,6 +54,7 @@ write_verilog -remove_cells [lsort -unique $physical_cells] $results_dir/final.v
 # ============================================================================
 
 extract_parasitics -for_timing
+write_spef $results_dir/final.spef
 report_stage_timing final
 
 set utilization_cells 0.0

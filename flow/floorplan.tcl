@@ -146,6 +146,7 @@ proc column {macros orient} {
     set width  [expr {max($width, [macro_width $inst])}]
     set height [expr {$height + [macro_height $inst]}]
   }
+  set height [expr {$height + ([llength $macros] - 1) * $::macro_stack_gap}]
   return [dict create macros $macros orient $orient width $width height $height]
 }
 
@@ -262,7 +263,7 @@ if {$core_width / $core_height < $core_aspect_min} {
 # channels and the centre in proportion to their logic, so that all three
 # stand at one density. Every macro edge that faces a row takes a halo.
 set channels    6
-set halo_width  [expr {(1 + 2 * $channels + 2) * $macro_row_halo}]
+set halo_width  [expr {(1 + 2 * $channels + 2) * $macro_row_halo + 4 * $macro_column_gap}]
 set logic_width [expr {$core_width - $column_width - $halo_width}]
 if {$logic_width <= 0} {
   error "core width [format %.2f $core_width] um leaves no room beside the macro columns"
@@ -276,7 +277,7 @@ set offset 0.0
 foreach slot {0 1 2 3 4 5} {
   set width [dict get [lindex [dict get $bank_columns 0] $slot] width]
   lappend bank_offsets $offset
-  set offset [expr {$offset + $width + ($slot % 2 == 0 ? $channel_width : 0.0)}]
+  set offset [expr {$offset + $width + ($slot % 2 == 0 ? $channel_width : $macro_column_gap)}]
   set offset [snap_up $offset $site_width]
 }
 set bank_width [expr {[lindex $bank_offsets 5] + [dict get [lindex [dict get $bank_columns 0] 5] width]}]
@@ -307,9 +308,9 @@ source $::env(MAKE_TRACKS)
 # the M4 track grid so that its pins sit on tracks, and the rest of the column
 # down to the south edge is a hard placement blockage.
 proc place_column {col x_east_or_west align} {
-  set y [expr {$::core_y1}]
+  set y [expr {$::core_y1 + $::macro_stack_gap}]
   foreach inst [dict get $col macros] {
-    set y [snap_down [expr {$y - [macro_height $inst]}] $::macro_grid_y]
+    set y [snap_down [expr {$y - $::macro_stack_gap - [macro_height $inst]}] $::macro_grid_y]
     if {$align eq "east"} {
       set x [expr {$x_east_or_west - [macro_width $inst]}]
     } else {

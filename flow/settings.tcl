@@ -31,6 +31,12 @@ set core_height_step    2.16
 # Rows keep this far from a macro's side, so its pins stay reachable
 set macro_row_halo      0.54
 
+# Gap between macro columns that stand side by side without a channel, and
+# between macros stacked in a column. Their M1 to M4 obstructions reach the
+# macro edge, and a closer gap breaks the M4 spacing to wide metal.
+set macro_column_gap    0.216
+set macro_stack_gap     0.192
+
 # East strip that B0 gives up, as a share of the core width
 set strip_share         0.04
 

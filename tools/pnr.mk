@@ -110,6 +110,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/routed.odb flow/finish.tcl $(PNR_SDC) $(PNR_COM
 	@cat $(PNR_DIR)/reports/final_timing.rpt $(PNR_DIR)/reports/final_cells.rpt
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+	@test -f $@
 
 floorplan: $(PNR_DIR)/floorplan.odb
 pins:      $(PNR_DIR)/pins.odb

@@ -198,7 +198,11 @@ report_stage_timing cts_tree
 # Repair at SS and FF
 # ============================================================================
 
+# Case analysis holds scan_en, and repair leaves a constant net alone. Its
+# tree must meet the slew limits in every mode, so it is freed for the repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -44,7 +44,11 @@ report_stage_timing global_route_before_repair
 
 # The repair moves and adds cells, and their nets are routed again at its end.
 global_route -start_incremental
+# Case analysis holds scan_en, and repair leaves a constant net alone. Its
+# tree must meet the slew limits in every mode, so it is freed for the repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -9,9 +9,11 @@ EQUIV_THREADS  ?= 2
 EQUIV_WALL     ?= 1800
 EQUIV_TIMEOUT  ?= 2100
 EQUIV_CLOCKS   := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_RESETS   := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+                    print(", ".join("%s: %d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d["more_resets"]))')
 EQUIV_LIBS      = $(PNR_LIBS)
 EQUIV_REFERENCE = $(EQUIV_DIR)/reference/$(TOP).v
-EQUIV_PLACED    = $(EQUIV_DIR)/placed/$(TOP).v
+EQUIV_WRITTEN   = $(EQUIV_DIR)/written/$(TOP).v
 
 comma := ,
 space := $(eval) $(eval)
@@ -24,22 +26,38 @@ quoted_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 EQUIV_REMOVED  := scan_out
 EQUIV_HELD     := {scan_en: 0}
 
-# The last netlist of the layout flow: routed once it exists, else placed
-NETLIST ?= $(if $(wildcard $(PNR_DIR)/final.v),$(PNR_DIR)/final.v,$(EQUIV_PLACED))
+# The last netlist of the layout flow: the final one once it exists, else one
+# written from the latest database of routing, clock tree or placement
+EQUIV_LAYOUT_DB = $(lastword $(PNR_DIR)/placed.odb $(wildcard $(PNR_DIR)/cts.odb $(PNR_DIR)/routed.odb))
+NETLIST ?= $(if $(wildcard $(PNR_DIR)/final.v),$(PNR_DIR)/final.v,$(EQUIV_WRITTEN))
 
 # The synthesis and layout includes are read after this one, so the
 # prerequisites that name their files are expanded a second time.
 .SECONDEXPANSION:
 
 HELP_LINES += make equiv-synth     prove the synthesized netlist equal to the RTL
-HELP_LINES += make equiv           prove NETLIST (routed, else placed) equal to the RTL
-HELP_LINES += make equiv-bad       the same proof on a netlist with one changed gate, which must fail
+HELP_LINES += make equiv           prove NETLIST (final, else the latest layout) equal to the RTL
+HELP_LINES += make equiv-bad       a proof of a netlist with one changed gate, which must fail
 
 .PHONY: equiv-synth equiv equiv-bad
 
 # ----------------------------------------------------------------------------
 # Job file
 # ----------------------------------------------------------------------------
+
+# The synthesized netlist is proved under mode replace, where every power-up
+# of the netlist acts as one of the RTL. The layout netlist is proved after
+# both resets, held for eight ticks: two synchronizer stages, the reset
+# pipeline behind them and the clock gates that the reset opens.
+define equiv_replace
+mode: replace
+endef
+
+define equiv_after_reset
+mode: reset
+reset: {$(EQUIV_RESETS)}
+reset_cycles: 8
+endef
 
 # Two clocks make eqcheck refuse its guard against pulses on clocks, resets
 # and crossings, so control_rule is off. Glitches and clock-domain crossings
@@ -53,7 +71,7 @@ input_paths:
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: $(call quoted_list,$(EQUIV_LIBS))
-mode: replace
+$($(2))
 golden_x: free
 coarse_cells: true
 clock: $(call quoted_list,$(EQUIV_CLOCKS))
@@ -71,12 +89,13 @@ endef
 # Proof
 # ----------------------------------------------------------------------------
 
-# One proof in folder $(1) of netlist $(2) with the hints of $(3). eqcheck
+# One proof in folder $(1) of netlist $(2) with the hints of $(3) and the
+# claim that variable $(4) holds. eqcheck
 # refuses inputs in its working folder and paths through symbolic links, so
 # the inputs go one folder down and the run starts from the real path. The
 # exit code is kept: 0 equivalent, 1 not, 2 no answer, 3 to 5 refused.
 define equiv_proof
-	$(shell mkdir -p $(EQUIV_DIR)/$(1)/in)$(file >$(EQUIV_DIR)/$(1)/job.yaml,$(call equiv_job,$(3)))
+	$(shell mkdir -p $(EQUIV_DIR)/$(1)/in)$(file >$(EQUIV_DIR)/$(1)/job.yaml,$(call equiv_job,$(3),$(4)))
 	@rm -f $(EQUIV_DIR)/$(1)/in/* $(EQUIV_DIR)/$(1)/exit_code $(EQUIV_DIR)/$(1)/report.json
 	@cp $(EQUIV_REFERENCE) $(EQUIV_REFERENCE).boxes $(EQUIV_DIR)/$(1)/in/
 	@mv $(EQUIV_DIR)/$(1)/in/$(TOP).v $(EQUIV_DIR)/$(1)/in/reference.v
@@ -110,7 +129,7 @@ $(EQUIV_REFERENCE): $(RTL) design.json tools/equiv.mk
 
 $(EQUIV_DIR)/synth/passed: $$(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/remove_outputs.py
 	@rm -f $@
-	$(call equiv_proof,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/hints)
+	$(call equiv_proof,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/hints,equiv_replace)
 	@test "$$(cat $(@D)/exit_code)" = 0 || { echo "equiv-synth: no proof"; exit 1; }
 	@touch $@
 
@@ -120,10 +139,27 @@ equiv-synth: $(EQUIV_DIR)/synth/passed
 # Layout netlist
 # ----------------------------------------------------------------------------
 
-# Placed netlist without power pins, for a proof before routing
-$(EQUIV_PLACED): $$(PNR_DIR)/placed.odb
-	@mkdir -p $(@D)
-	@echo "write_verilog $@" > $(@D)/write.tcl
+# Layout netlist without power pins, for a proof before the final netlist.
+# Tap, fill and other cells without signal pins are left out, as the final
+# netlist leaves them out.
+define equiv_write_netlist
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set signal 0
+  foreach mterm [[$$inst getMaster] getMTerms] {
+    if {[$$mterm getSigType] ni {POWER GROUND}} {
+      set signal 1
+    }
+  }
+  if {!$$signal} {
+    lappend physical [[$$inst getMaster] getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $$physical] $(1)
+endef
+
+$(EQUIV_WRITTEN): $$(EQUIV_LAYOUT_DB)
+	$(shell mkdir -p $(@D))$(file >$(@D)/write.tcl,$(call equiv_write_netlist,$@))
 	timeout 600 $(LAYPNR) -no_init -threads $(EQUIV_THREADS) -db $< -exit $(@D)/write.tcl \
 	  > $(@D)/write.log 2>&1 || { tail -n 20 $(@D)/write.log; exit 1; }
 
@@ -131,7 +167,7 @@ $(EQUIV_PLACED): $$(PNR_DIR)/placed.odb
 # registers and logic of the synthesized netlist.
 $(EQUIV_DIR)/layout/passed: $$(NETLIST) $(EQUIV_REFERENCE) $$(SYNTH_NETLIST) tools/remove_outputs.py
 	@rm -f $@
-	$(call equiv_proof,layout,$(NETLIST),$(SYNTH_DIR)/hints)
+	$(call equiv_proof,layout,$(NETLIST),$(SYNTH_DIR)/hints,equiv_after_reset)
 	@test "$$(cat $(@D)/exit_code)" = 0 || { echo "equiv: no proof of $(NETLIST)"; exit 1; }
 	@touch $@
 
@@ -141,13 +177,16 @@ equiv: $(EQUIV_DIR)/layout/passed
 # Planted fault
 # ----------------------------------------------------------------------------
 
-# A copy of the synthesized netlist with one gate of another function must end
-# as not equivalent (exit 1). No answer (exit 2) does not count as caught.
+# A copy of the synthesized netlist with the driver of pf_valid inverted must
+# end as not equivalent (exit 1) under the claim of the layout proof. No
+# answer (exit 2) does not count as caught. The reset gives the search a
+# start state, where mode replace would have it look for any power-up of the
+# RTL that matches.
 $(EQUIV_DIR)/bad/caught: $$(SYNTH_NETLIST) $(EQUIV_REFERENCE) tools/remove_outputs.py tests/cases/equiv_fault.py
 	@rm -f $@
 	@mkdir -p $(EQUIV_DIR)/fault
 	python3 tests/cases/equiv_fault.py $(SYNTH_NETLIST) $(EQUIV_DIR)/fault/$(TOP).v
-	$(call equiv_proof,bad,$(EQUIV_DIR)/fault/$(TOP).v,$(SYNTH_DIR)/hints)
+	$(call equiv_proof,bad,$(EQUIV_DIR)/fault/$(TOP).v,$(SYNTH_DIR)/hints,equiv_after_reset)
 	@test "$$(cat $(@D)/exit_code)" = 1 || { echo "equiv-bad: the planted fault was not found"; exit 1; }
 	@echo "equiv-bad: eqcheck found the planted fault"
 	@touch $@

@@ -23,8 +23,8 @@ CELL_MODELS  = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_2
                  SIMPLE_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 MACRO_MODELS = $(foreach macro,$(PNR_MACROS),models/$(macro).v)
 
-CHECKS     := check-scan check-reset-x check-utilization check-insertion
-CHECKS_BAD := check-scan-bad check-reset-x-bad check-utilization-bad check-insertion-bad
+CHECKS     := check-scan check-reset-x check-utilization check-insertion check-idle-power
+CHECKS_BAD := check-scan-bad check-reset-x-bad check-utilization-bad check-insertion-bad check-idle-power-bad
 
 HELP_LINES += make checks          the project's own sign-off checks on the layout in $(CHECKS_DIR)
 HELP_LINES += make checks-bad      each of those checks on a layout with a planted fault, which must fail
@@ -49,7 +49,7 @@ checks-bad:
 define sim_netlist
 	@mkdir -p $(dir $(2))
 	CHECK_DB=$(1) NETLIST_OUT=$(2).v SDF_OUT=$(2).sdf timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
-	  -exit scripts/sim_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; echo "FAIL netlist: $(1) not written"; exit 1; }
+	  -exit scripts/sim_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; echo "FAIL netlist: no netlist written from $(1)"; exit 1; }
 	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(2).v > $(2)_sim.v
 endef
 
@@ -205,3 +205,73 @@ check-insertion-bad: scripts/check_insertion.tcl tests/cases/insertion_tight.tcl
 .PHONY: insertion-run
 insertion-run:
 	$(call insertion,$(INSERTION_LOGS),$(INSERTION_CASE))
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# The bench's idle and workload runs on the layout netlist. Flops start from
+# a random state and memories and variables at 0, as on silicon after reset,
+# since unknown values would count as time without toggles. A first run
+# gives the window that the bench marks with its FIGURE lines, and a second
+# run writes the activity of that window alone and must mark the same start.
+define power_run
+	@echo "$(POPPY) sim tb/pfe_tb.sv +test=$(2) on $(1)/netlist_sim.v > $(1)/$(2).log"
+	@$(POPPY) sim +notimingchecks $(SIM_FILES) $(1)/netlist_sim.v $(BENCH_FILES) --top pfe_tb \
+	  -sdf pfe_tb.dut=$(1)/netlist.sdf --threads $(CHECKS_THREADS) -initreg random:1 --x-initial 0 \
+	  +test=$(2) +period_ns=0.8928 > $(1)/$(2).log 2>&1 \
+	  && tail -n 3 $(1)/$(2).log | grep -q "^BENCH PASS" \
+	  || { grep -E "^BENCH FAIL|^ERROR" $(1)/$(2).log | head -n 5; echo "FAIL idle power: the $(2) run failed on the netlist"; exit 1; }
+	@start=$$(awk '/^FIGURE $(2)_start_ns /{printf "%d", $$3 * 1000 + 0.5}' $(1)/$(2).log); \
+	 end=$$(awk '/^FIGURE $(2)_end_ns /{printf "%d", $$3 * 1000 + 0.5}' $(1)/$(2).log); \
+	 if [ -z "$$start" ] || [ -z "$$end" ]; then echo "FAIL idle power: no window in $(1)/$(2).log"; exit 1; fi; \
+	 echo "$(POPPY) sim tb/pfe_tb.sv +test=$(2), activity from $$start to $$end ps > $(1)/$(2).saif"; \
+	 timeout $(CHECKS_TIMEOUT) $(POPPY) sim +notimingchecks $(SIM_FILES) $(1)/netlist_sim.v $(BENCH_FILES) --top pfe_tb \
+	  -sdf pfe_tb.dut=$(1)/netlist.sdf --threads $(CHECKS_THREADS) -initreg random:1 --x-initial 0 \
+	  +test=$(2) +period_ns=0.8928 --activity $(1)/$(2).saif --activity-scope pfe_tb.dut \
+	  --activity-from $$start -timeout $$end > $(1)/$(2)_window.log 2>&1; \
+	 grep -q "^FIGURE $(2)_start_ns $$(grep "^FIGURE $(2)_start_ns" $(1)/$(2).log | cut -d' ' -f3)$$" $(1)/$(2)_window.log \
+	  && grep -q "^(DURATION $$((end - start)))" $(1)/$(2).saif \
+	  || { echo "FAIL idle power: the $(2) window run did not repeat the first run"; exit 1; }
+	python3 scripts/check_power_activity.py $(1)/netlist.v $(1)/$(2).saif pfe_tb/dut $(1)/$(2)_pins.saif
+endef
+
+# The database is copied first, so that the netlist and the power analysis
+# read one layout even while the flow writes a new one.
+define idle_power
+	@mkdir -p $(2)
+	@if [ ! -f $(1) ]; then echo "FAIL idle power: no layout database ($(1))"; exit 1; fi
+	cp $(1) $(2)/layout.odb
+	$(call sim_netlist,$(2)/layout.odb,$(2)/netlist)
+	$(call power_run,$(2),idle)
+	$(call power_run,$(2),workload)
+	@CHECK_DB=$(2)/layout.odb CHECK_SPEF=$(basename $(1)).spef IDLE_SAIF=$(2)/idle_pins.saif \
+	  WORKLOAD_SAIF=$(2)/workload_pins.saif timeout 1800 $(LAYPNR) -threads $(CHECKS_THREADS) \
+	  -exit scripts/check_power.tcl > $(2)/power.log 2>&1; status=$$?; \
+	  grep -E "^(Database|idle|workload|PASS|FAIL)" $(2)/power.log \
+	  || { tail -n 20 $(2)/power.log; echo "FAIL idle power: no verdict in $(2)/power.log"; }; exit $$status
+endef
+
+BENCH_FILES = tb/pfe_ref_model.sv tb/pfe_tb.sv
+
+check-idle-power: scripts/check_power.tcl scripts/check_power_activity.py scripts/sim_netlist.tcl $(BENCH_FILES)
+	$(call idle_power,$(CHECKS_DB),$(CHECKS_DIR)/power)
+
+# A copy with 4,000 flops toggling on clk_llc at every edge, with no clock
+# gate, must fail the limit.
+check-idle-power-bad: scripts/check_power.tcl scripts/check_power_activity.py tests/cases/idle_power_bad.tcl $(BENCH_FILES)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if [ ! -f $(CHECKS_DB) ]; then echo "FAIL idle power: no layout database ($(CHECKS_DB))"; exit 1; fi
+	CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/bad/power.odb PLANTED_FLOPS=4000 timeout 600 $(LAYPNR) \
+	  -threads $(CHECKS_THREADS) -exit tests/cases/idle_power_bad.tcl > $(CHECKS_DIR)/bad/power_break.log 2>&1
+	@if $(MAKE) --no-print-directory -s idle-power-run POWER_DB=$(CHECKS_DIR)/bad/power.odb \
+	    POWER_DIR=$(CHECKS_DIR)/bad/power > $(CHECKS_DIR)/bad/power_check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/bad/power_check.log; echo "check-idle-power passed free-running flops"; exit 1; fi
+	@grep -E "^(idle|workload|FAIL)" $(CHECKS_DIR)/bad/power_check.log
+	@grep -q "^FAIL idle power .* of the workload's" $(CHECKS_DIR)/bad/power_check.log \
+	  || { echo "check-idle-power missed a planted fault"; exit 1; }
+	@echo "check-idle-power caught the free-running flops"
+
+.PHONY: idle-power-run
+idle-power-run:
+	$(call idle_power,$(POWER_DB),$(POWER_DIR))

@@ -2867,9 +2867,11 @@ module pfe_tb;
       exact_finish();
       may_be_absent = 1'b0;
       allow_partial = 1'b0;
-      if (exact_nonempty - found_before != trained) begin
-        fail($sformatf("%s: %0d generations found by their own tags, %0d trainings written", where,
-                       exact_nonempty - found_before, trained));
+      // The later part of a reopened region trains under the tag of its first
+      // access after the reopening, which no probe asks for
+      if (exact_nonempty - found_before > trained || exact_nonempty - found_before < trained - reopened) begin
+        fail($sformatf("%s: %0d generations found by their own tags, %0d trainings written, %0d regions reopened",
+                       where, exact_nonempty - found_before, trained, reopened));
       end
       if (partial_found > reopened + update_drops) begin
         fail($sformatf("%s: %0d generations trained with lines missing, only %0d regions reopened and %0d updates dropped",

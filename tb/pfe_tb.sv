@@ -3099,6 +3099,60 @@ module pfe_tb;
       plan_play();
       end_all(phase);
       probe_phase("full table under two new regions a cycle", phase, reopened);
+
+      // Table full for 800 cycles: two new regions every other cycle, their
+      // second lines in the cycle between, and half of them evicted four
+      // cycles after the trigger, so that retirements and evictions keep the
+      // ending queue busy while entries are reused
+      phase.delete();
+      for (int index = 0; index < 184; index++) begin
+        tag = unique_tag();
+        void'(plan_access(index, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(index + 1, line_of(tag.region, (tag.offset + 5) % 64), 16'(random32())));
+        phase.push_back(tag);
+      end
+      for (int index = 0; index < 800; index++) begin
+        tag  = unique_tag();
+        line = 186 + 2 * (index / 2);
+        void'(plan_access(line, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(line + 1, line_of(tag.region, (tag.offset + 11) % 64), 16'(random32())));
+        if (index % 2 == 0) begin
+          void'(plan_evict(line + 4, line_of(tag.region, 0)));
+        end
+        phase.push_back(tag);
+      end
+      plan_play();
+      end_all(phase);
+      probe_phase("full table with entries reused under evictions", phase, reopened);
+
+      // Table full with replacements: two new regions a cycle, then a new
+      // region on one port and a hit on the other, to a region opened 40 to
+      // 80 regions earlier, so that some hits meet the replacement of their
+      // own entry
+      phase.delete();
+      for (int index = 0; index < 184; index++) begin
+        tag = unique_tag();
+        void'(plan_access(index, line_of(tag.region, tag.offset), tag.pc));
+        void'(plan_access(index + 1, line_of(tag.region, (tag.offset + 13) % 64), 16'(random32())));
+        phase.push_back(tag);
+      end
+      plan_play();
+      for (int cycle = 0; cycle < 600; cycle++) begin
+        tag = unique_tag();
+        stage_access(cycle % 2, line_of(tag.region, tag.offset), tag.pc);
+        phase.push_back(tag);
+        if (cycle % 4 < 2) begin
+          tag = unique_tag();
+          stage_access(1 - cycle % 2, line_of(tag.region, tag.offset), tag.pc);
+          phase.push_back(tag);
+        end else begin
+          target = phase.size() - 40 - random_below(40);
+          stage_access(1 - cycle % 2, line_of(phase[target].region, (phase[target].offset + 17) % 64), 16'(random32()));
+        end
+        next_cycle();
+      end
+      end_all(phase);
+      probe_phase("hits meeting replacements", phase, reopened);
     endtask
 
     // --------------------------------------------------------------------------

@@ -240,6 +240,7 @@ module pfe_tb;
   bit [31:0]    cfg_out_held_data      = 32'd0;
   int           cfg_out_ready_percent  = 100;
   int           cfg_gap_percent        = 0;
+  bit           cfg_word_taken         = 1'b0;
   int           cfg_next_id            = 1;
   bit           judge_cfg              = 1'b0;
   longint       cfg_cycle              = 0;
@@ -262,7 +263,7 @@ module pfe_tb;
   always @(negedge clk_cfg) begin
     if (cfg_pending.size() == 0) begin
       cfg_in_valid = 1'b0;
-    end else if (!cfg_in_valid && cfg_gap_percent > 0 && random_below(100) < cfg_gap_percent) begin
+    end else if ((!cfg_in_valid || cfg_word_taken) && cfg_gap_percent > 0 && random_below(100) < cfg_gap_percent) begin
       cfg_in_valid = 1'b0;
     end else begin
       cfg_in_valid = 1'b1;
@@ -364,6 +365,7 @@ module pfe_tb;
 
   always @(posedge clk_cfg) begin
     cfg_cycle++;
+    cfg_word_taken = cfg_in_valid && cfg_in_ready === 1'b1;
     if (!rst_cfg_n) begin
       cfg_low_edges++;
       cfg_high_edges = 0;

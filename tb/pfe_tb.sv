@@ -3128,8 +3128,8 @@ module pfe_tb;
       probe_phase("full table with entries reused under evictions", phase, reopened);
 
       // Table full with replacements: two new regions a cycle, then a new
-      // region on one port and a hit on the other, to a region opened 40 to
-      // 80 regions earlier, so that some hits meet the replacement of their
+      // region on one port and a hit on the other, to a region opened 30 to
+      // 70 regions earlier, so that some hits meet the replacement of their
       // own entry
       phase.delete();
       for (int index = 0; index < 184; index++) begin
@@ -3139,7 +3139,7 @@ module pfe_tb;
         phase.push_back(tag);
       end
       plan_play();
-      for (int cycle = 0; cycle < 600; cycle++) begin
+      for (int cycle = 0; cycle < 1200; cycle++) begin
         tag = unique_tag();
         stage_access(cycle % 2, line_of(tag.region, tag.offset), tag.pc);
         phase.push_back(tag);
@@ -3148,7 +3148,7 @@ module pfe_tb;
           stage_access(1 - cycle % 2, line_of(tag.region, tag.offset), tag.pc);
           phase.push_back(tag);
         end else begin
-          target = phase.size() - 40 - random_below(40);
+          target = phase.size() - 30 - random_below(40);
           stage_access(1 - cycle % 2, line_of(phase[target].region, (phase[target].offset + 17) % 64), 16'(random32()));
         end
         next_cycle();

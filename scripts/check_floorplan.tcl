@@ -124,7 +124,8 @@ verdict [expr {[llength $off_track] == 0 && [llength $outside] == 0}] "macro gri
   [expr {[llength $off_track] + [llength $outside] ? "off the M4 tracks: [lrange $off_track 0 3], outside the core: [lrange $outside 0 3]" : "inside the core, pins on the M4 tracks"}]
 
 # Columns: every macro reaches the north or south edge through the macros
-# stacked on it, and the rest of its column is a hard blockage.
+# stacked on it, each the stack gap apart, and the rest of its column is a
+# hard blockage.
 proc stacked_to {inst side} {
   set box [$inst getBBox]
   set edge [expr {$side eq "north" ? [$::core yMax] : [$::core yMin]}]
@@ -136,7 +137,7 @@ proc stacked_to {inst side} {
     set other_box [$other getBBox]
     set other_face [expr {$side eq "north" ? [$other_box yMin] : [$other_box yMax]}]
     if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
-        && abs($other_face - $face) < [dbu_of $::macro_grid_y]} {
+        && abs($other_face - $face) < [dbu_of [expr {$::macro_stack_gap + $::macro_grid_y}]]} {
       return [stacked_to $other $side]
     }
   }

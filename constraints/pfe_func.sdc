@@ -140,10 +140,8 @@ set_false_path -hold -from $response_fields -to [get_clocks clk_cfg]
 # mode. They keep the bound of the handshake crossings. Both kinds of path
 # exist only once the chains are stitched, which the lockup latches
 # (scan_lockup_*) show.
-# Sign-off finds these paths cut in functional mode and would fail bounds that
-# match nothing, so they are set for the layout steps alone.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs] && ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]} {
+if {[llength $lockup_outputs]} {
   # Scan input into the clk_cfg flops at the head of a chain
   set_max_delay 892.8 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_cfg]
   # Scan data is not loaded in functional mode, so it has no hold relation.

@@ -1,14 +1,14 @@
 // ============================================================================
 // reset_x_tb.sv
-// Control outputs known after reset, four-state netlist
+// Control outputs known after reset, in four states
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module reset_x_tb;
 
-  localparam real LLC_PERIOD   = 0.8928;
-  localparam real CFG_PERIOD   = 2.5;
+  localparam real LLC_PERIOD     = 0.8928;
+  localparam real CFG_PERIOD     = 2.5;
   localparam int  RESET_CYCLES   = 320;
   localparam int  IDLE_CYCLES    = 400;
   localparam int  TRAFFIC_CYCLES = 48;

@@ -117,9 +117,20 @@ define reset_x
 	@grep -q "^PASS reset x" $(2) || { echo "FAIL reset x: no verdict in $(2)"; exit 1; }
 endef
 
+# The RTL runs the same testbench as well, and both runs must pass. Where only
+# the netlist fails, the RTL's optimism about unknown values hides the fault
+# or the netlist's pessimism makes one.
 check-reset-x: tb/reset_x_tb.sv scripts/sim_netlist.tcl
 	$(call sim_netlist_of,$(CHECKS_DB),$(CHECKS_DIR)/netlist)
-	$(call reset_x,$(CHECKS_DIR)/netlist,$(CHECKS_DIR)/reset_x.log)
+	@mkdir -p $(CHECKS_DIR)/rtl
+	@echo "$(POPPY) sim tb/reset_x_tb.sv on the RTL > $(CHECKS_DIR)/rtl/reset_x.log"
+	@status=0; timeout $(CHECKS_TIMEOUT) $(POPPY) sim $(RTL) $(SIM_FILES) tb/reset_x_tb.sv --top reset_x_tb \
+	  --threads $(CHECKS_THREADS) > $(CHECKS_DIR)/rtl/reset_x.log 2>&1 || status=1; \
+	  sed -n -e 's/^\(PASS\|FAIL\) reset x/\1 reset x (RTL)/p' -e 's/^FAIL /FAIL (RTL) /p' $(CHECKS_DIR)/rtl/reset_x.log | grep -v "^FAIL (RTL) reset x"; \
+	  grep -q "^PASS reset x" $(CHECKS_DIR)/rtl/reset_x.log && [ $$status -eq 0 ] \
+	  || echo "FAIL reset x (RTL): see $(CHECKS_DIR)/rtl/reset_x.log"; \
+	  $(MAKE) --no-print-directory -s reset-x-run RESET_NETLIST=$(CHECKS_DIR)/netlist RESET_LOG=$(CHECKS_DIR)/reset_x.log || status=1; \
+	  grep -q "^PASS reset x" $(CHECKS_DIR)/rtl/reset_x.log && exit $$status; exit 1
 
 # A copy whose cfg_out_valid register has no data input must fail.
 check-reset-x-bad: tb/reset_x_tb.sv tests/cases/reset_x_bad.tcl scripts/sim_netlist.tcl

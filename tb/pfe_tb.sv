@@ -3297,6 +3297,7 @@ module pfe_tb;
       exact_on = 1'b1;
       idle(3);
       early_triggers("short reset at power-up", 0, 1'b0);
+      fill_four_sets("short reset at power-up");
 
       // rst_llc_n alone, at its minimum length, in the middle of traffic and
       // configuration reads
@@ -3635,6 +3636,33 @@ module pfe_tb;
       note($sformatf("%0d configuration requests lost in clk_cfg resets", cfg_lost_count));
     endtask
 
+    // Sixteen tags fill each of four sets, in rows that a clearing which
+    // skipped rows with address bit 2 low would leave random, so no way may
+    // be left valid from the start state
+    task fill_four_sets(string where);
+      tag_t tags [$];
+      tag_t fill_tag;
+      int   fill_set;
+      int   fill_offset;
+      int   rows [4] = '{8, 72, 137, 201};
+
+      for (int way = 0; way < 16; way++) begin
+        foreach (rows[index]) begin
+          fill_set    = 2 * rows[index] + index % 2;
+          fill_offset = 9 * index + 3;
+          fill_tag    = make_tag(fresh_region(), pc_for_set(9'(fill_set), 6'(fill_offset), 7'(8 * way + index)),
+                                 fill_offset);
+          run_generation(fill_tag.region, fill_tag.pc, fill_offset,
+                         (64'd1 << fill_offset) | (64'd1 << ((fill_offset + 1 + way) % 64)));
+          idle(2);
+          tags.push_back(fill_tag);
+        end
+      end
+      sync_point({where, ": sixteen tags in each of four sets"});
+      run_probes(tags);
+      sync_point({where, ": sixteen tags in each of four sets, probed"});
+    endtask
+
     // --------------------------------------------------------------------------
     // Power-up from an unknown or random state
     // --------------------------------------------------------------------------
@@ -3645,6 +3673,7 @@ module pfe_tb;
       bit [15:0] pc;
       int        offset;
       tag_t      tag;
+      bit [35:0] early [$];
       longint    values [COUNTERS];
 
       // Both resets from time 0 at their minimum lengths, no traffic; a read is
@@ -3680,8 +3709,10 @@ module pfe_tb;
 
       // Triggers over many sets: every row was cleared, nothing is predicted
       for (int cycle = 0; cycle < 40; cycle++) begin
-        stage_access(0, line_of(fresh_region(), random_below(64)), 16'(random32()));
-        stage_access(1, line_of(fresh_region(), random_below(64)), 16'(random32()));
+        for (int port = 0; port < 2; port++) begin
+          early.push_back(fresh_region());
+          stage_access(port, line_of(early[$], random_below(64)), 16'(random32()));
+        end
         next_cycle();
       end
       wait_quiet();
@@ -3697,6 +3728,12 @@ module pfe_tb;
       sync_point("first generation after power-up");
       probe_one(make_tag(region, pc, offset));
       sync_point("probe after power-up");
+
+      foreach (early[index]) begin
+        stage_evict(line_of(early[index], 0));
+        next_cycle();
+      end
+      fill_four_sets("after power-up");
       expect_register(REG_CTRL, 32'd1, "after power-up");
       expect_register(REG_THRESHOLD, 32'd2, "after power-up");
       expect_register(REG_BURST_CAP, 32'd0, "after power-up");

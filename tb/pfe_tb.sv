@@ -2882,6 +2882,42 @@ module pfe_tb;
       sync_point({where, " probed"});
     endtask
 
+    // Regions opened one every two cycles take the entries in order, up to
+    // row 27 of every memory. The last sixteen are then evicted one a cycle
+    // while two new regions a cycle block retire reads, so that the ending
+    // queue backs up with every entry above the others free. An entry that
+    // counted as free before its retire read would be taken by a new region
+    // and its generation lost or trained under the new trigger.
+    task ending_backlog();
+      tag_t   fill [$];
+      tag_t   fresh [$];
+      tag_t   tag;
+      longint reopened;
+
+      for (int index = 0; index < 84; index++) begin
+        tag = unique_tag();
+        stage_access(0, line_of(tag.region, tag.offset), tag.pc);
+        next_cycle();
+        stage_access(0, line_of(tag.region, (tag.offset + 1 + random_below(63)) % 64), 16'(random32()));
+        next_cycle();
+        fill.push_back(tag);
+      end
+      for (int cycle = 0; cycle < 16; cycle++) begin
+        stage_evict(line_of(fill[83 - cycle].region, 0));
+        for (int port = 0; port < 2; port++) begin
+          tag = unique_tag();
+          stage_access(port, line_of(tag.region, tag.offset), tag.pc);
+          fresh.push_back(tag);
+        end
+        next_cycle();
+      end
+      foreach (fresh[index]) begin
+        fill.push_back(fresh[index]);
+      end
+      end_all(fill);
+      probe_phase("ending queue backed up under two new regions a cycle", fill, reopened);
+    endtask
+
     task test_allocation();
       tag_t      phase [$];
       tag_t      fill [$];
@@ -2898,6 +2934,7 @@ module pfe_tb;
 
       start_run();
       start_exact();
+      ending_backlog();
 
       // Dirty every entry: dense footprints, half evicted, half left to retire
       for (int index = 0; index < 300; index++) begin
@@ -3113,7 +3150,7 @@ module pfe_tb;
         void'(plan_access(index + 1, line_of(tag.region, (tag.offset + 5) % 64), 16'(random32())));
         phase.push_back(tag);
       end
-      for (int index = 0; index < 800; index++) begin
+      for (int index = 0; index < 1600; index++) begin
         tag  = unique_tag();
         line = 186 + 2 * (index / 2);
         void'(plan_access(line, line_of(tag.region, tag.offset), tag.pc));

@@ -57,28 +57,34 @@ extract_parasitics -for_timing
 write_spef $results_dir/final.spef
 report_stage_timing final
 
-set utilization_cells 0.0
+# Utilization as the floorplan reads it: cells and taps, fill left out, over
+# the core less macros and hard blockages
+set cells      0.0
+set macro_area 0.0
 set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    continue
-  }
-  if {[$master getName] in $physical_cells && [$master getType] ne "CORE_WELLTAP"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match FILLER* [$master getName]]} {
     incr fill_count
-    continue
+  } else {
+    set cells [expr {$cells + $area}]
   }
-  set utilization_cells [expr {$utilization_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set free 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set free [expr {$free + [um [$box dx]] * [um [$box dy]]}]
+set blocked 0.0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set blocked [expr {$blocked + [um [$box dx]] * [um [$box dy]]}]
+  }
 }
+set core [$block getCoreArea]
+set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $blocked}]
 set report [open $reports_dir/final_cells.rpt w]
 foreach channel [list stdout $report] {
   puts $channel "Fill cells $fill_count"
-  puts $channel [format "Cells and taps %.1f um2 over %.1f um2 of rows: %.1f%%" \
-    $utilization_cells $free [expr {100.0 * $utilization_cells / $free}]]
+  puts $channel [format "Cells and taps %.1f um2 over %.1f um2 free: %.1f%%" $cells $free [expr {100.0 * $cells / $free}]]
 }
 close $report

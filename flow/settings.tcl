@@ -159,7 +159,7 @@ set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # and detours in detailed routing. Over the macro columns M6 is the only
 # east-west layer, and its wires there are straight runs with no pins to
 # reach, so it keeps most of its tracks. At 0.20 it overflowed by 15,413
-# tracks over bank 0, at 0.10 by 6.
+# tracks over bank 0. At 0.10 the route ends 15 tracks over, 3 of them on M6.
 set route_layer_adjustment {
   M2 0.30
   M3 0.25

@@ -2645,13 +2645,23 @@ module pfe_tb;
 
     // One PC opens a new region at offset 0 every cycle: every lookup and
     // every training goes to one set
+    task read_training_counts(output longint trainings, output longint drops, output longint at_cycle);
+      longint issued;
+      issued = llc_cycle;
+      read_counter(C_TRAININGS, trainings);
+      at_cycle = (issued + llc_cycle) / 2;
+      read_counter(C_TRAIN_DROPS, drops);
+    endtask
+
     task one_set_workload();
       localparam int CYCLES = 600;
       pattern_t pattern;
       longint   counts_before [COUNTERS];
-      longint   middle [COUNTERS];
-      longint   late [COUNTERS];
       longint   counts_after  [COUNTERS];
+      longint   middle_trainings;
+      longint   middle_drops;
+      longint   late_trainings;
+      longint   late_drops;
       longint   middle_cycle;
       longint   late_cycle;
       longint   start_cycle;
@@ -2671,37 +2681,36 @@ module pfe_tb;
       read_counters(counts_before);
       lines_before = tally_lines;
       start_cycle = llc_cycle;
+      // Each training count is read alone and dated halfway between the
+      // request and its answer, so that both reads fall inside the traffic.
       fork
         run_traffic(CYCLES, 100, 8, 1'b1);
         begin
           idle(CYCLES / 2);
-          middle_cycle = llc_cycle;
-          read_counters(middle);
-          while (llc_cycle < start_cycle + CYCLES - 40) begin
+          read_training_counts(middle_trainings, middle_drops, middle_cycle);
+          while (llc_cycle < start_cycle + CYCLES - 60) begin
             next_cycle();
           end
-          late_cycle = llc_cycle;
-          read_counters(late);
+          read_training_counts(late_trainings, late_drops, late_cycle);
         end
       join
       check_invariants("one set", counts_after);
       rate = real'(counts_after[C_LOOKUPS] - counts_before[C_LOOKUPS]) / CYCLES;
       note($sformatf("one set: %0.3f lookups a cycle, %0d lookup drops, %0d trainings (%0d by mid-run), %0d training drops, %0d lines",
                      rate, counts_after[C_LOOKUP_DROPS] - counts_before[C_LOOKUP_DROPS], counts_after[C_TRAININGS] - counts_before[C_TRAININGS],
-                     middle[C_TRAININGS] - counts_before[C_TRAININGS], counts_after[C_TRAIN_DROPS] - counts_before[C_TRAIN_DROPS],
+                     middle_trainings - counts_before[C_TRAININGS], counts_after[C_TRAIN_DROPS] - counts_before[C_TRAIN_DROPS],
                      tally_lines - lines_before));
       if (rate < 0.9 || counts_after[C_LOOKUP_DROPS] != counts_before[C_LOOKUP_DROPS]) begin
         fail($sformatf("lookups fell to %0.3f a cycle with every trigger on one set, %0d dropped", rate,
                        counts_after[C_LOOKUP_DROPS] - counts_before[C_LOOKUP_DROPS]));
       end
-      training_rate = real'(late[C_TRAININGS] - middle[C_TRAININGS]) / (late_cycle - middle_cycle);
-      demand_rate   = real'(late[C_TRAININGS] + late[C_TRAIN_DROPS] - middle[C_TRAININGS] - middle[C_TRAIN_DROPS]) /
-                      (late_cycle - middle_cycle);
+      training_rate = real'(late_trainings - middle_trainings) / (late_cycle - middle_cycle);
+      demand_rate   = real'(late_trainings + late_drops - middle_trainings - middle_drops) / (late_cycle - middle_cycle);
       note($sformatf("one set, second half: %0.3f trainings a cycle of %0.3f offered", training_rate, demand_rate));
       if (demand_rate > 0.3 && training_rate < 0.2) begin
         fail($sformatf("one set trained at %0.3f a cycle, the specification states about 0.25", training_rate));
       end
-      if (middle[C_TRAININGS] == counts_before[C_TRAININGS]) begin
+      if (middle_trainings == counts_before[C_TRAININGS]) begin
         fail("the busy set was not trained while lookups kept arriving");
       end
       if (tally_lines == lines_before) begin

@@ -305,9 +305,12 @@ Reset         Minimum length        Effect
 
 The minimum lengths cover the two-stage synchronizers of both domains, the
 configuration handshake's round trip and the 256-cycle clearing of the pattern
-table. Both clocks must run during a reset. A shorter ``rst_llc_n`` still
-clears the pattern table fully before its first lookup, and lookups wait in
-the lookup queue until then.
+table. Both clocks must run during a reset. A shorter ``rst_llc_n`` that
+begins while the ``clk_llc`` domain is out of reset still clears the pattern
+table fully before its first lookup, and lookups wait in the lookup queue until
+then. At power-up the domain's state is arbitrary, so the start of the reset
+cannot be told apart from one already in progress, and ``rst_llc_n`` must then
+last its minimum length.
 
 ``rst_llc_n`` alone: every request received while the reset lasts is answered
 with the error bit set. A request in progress when the reset starts, or

@@ -4,11 +4,13 @@
 # IR-drop feed points under the bumps
 # ============================================================================
 
+import math
 import re
 import sys
 
 # Bumps of each rail on a 50 um grid, the two rails offset by half a pitch
-# in both directions. Each bump feeds the M9 straps of its net under its pad.
+# in both directions. Each bump whose pad overlaps the die feeds the M9 straps
+# of its net under the part of its pad that lies inside the die.
 BUMP_PITCH = 50.0
 PAD_WIDTH = 16.0
 STRAP_WIDTH = 1.6
@@ -35,21 +37,34 @@ for block in re.split(r"^\s*- ", special, flags=re.M)[1:]:
 if set(straps) != set(FIRST_BUMP):
     sys.exit(f"M9 straps found only for {sorted(straps)}")
 
+# Bump centres whose pads overlap [low, high]
+def bump_centres(first, low, high):
+    centre = first - math.floor((first - low + PAD_WIDTH / 2) / BUMP_PITCH) * BUMP_PITCH
+    while centre - PAD_WIDTH / 2 < high:
+        if centre + PAD_WIDTH / 2 > low:
+            yield centre
+        centre += BUMP_PITCH
+
+
 # Feed points
 for net, (first_x, first_y) in FIRST_BUMP.items():
     points = []
-    bump_y = first_y
-    while bump_y < die[3]:
-        bump_x = first_x
-        while bump_x < die[2]:
+    for bump_y in bump_centres(first_y, die[1], die[3]):
+        pad_bottom = max(bump_y - PAD_WIDTH / 2, die[1])
+        pad_top = min(bump_y + PAD_WIDTH / 2, die[3])
+        for bump_x in bump_centres(first_x, die[0], die[2]):
             reach = (PAD_WIDTH + STRAP_WIDTH) / 2
             for x, bottom, top in sorted(straps[net]):
-                if abs(x - bump_x) <= reach:
-                    for offset in POINTS_ALONG:
-                        y = min(max(bump_y + offset, bottom), top)
+                low = max(bottom, pad_bottom)
+                high = min(top, pad_top)
+                if abs(x - bump_x) > reach or low > high:
+                    continue
+                ys = []
+                for offset in POINTS_ALONG:
+                    y = min(max(bump_y + offset, low), high)
+                    if y not in ys:
+                        ys.append(y)
                         points.append(f'["M9", {x:.3f}, {y:.3f}]')
-            bump_x += BUMP_PITCH
-        bump_y += BUMP_PITCH
     if not points:
         sys.exit(f"no feed point on {net}")
     print(f"sources.{net} = [")

@@ -155,17 +155,26 @@ sources.VDD = [
   ["M9", 319.520, 179.289], ["M9", 328.160, 169.000], ["M9", 328.160, 175.000], ["M9", 328.160, 179.289],
 ]
 sources.VSS = [
-  ["M9", 47.360, 44.000], ["M9", 47.360, 50.000], ["M9", 47.360, 56.000], ["M9", 56.000, 44.000],
-  ["M9", 56.000, 50.000], ["M9", 56.000, 56.000], ["M9", 99.200, 44.000], ["M9", 99.200, 50.000],
-  ["M9", 99.200, 56.000], ["M9", 107.840, 44.000], ["M9", 107.840, 50.000], ["M9", 107.840, 56.000],
-  ["M9", 142.400, 44.000], ["M9", 142.400, 50.000], ["M9", 142.400, 56.000], ["M9", 151.040, 44.000],
-  ["M9", 151.040, 50.000], ["M9", 151.040, 56.000], ["M9", 194.240, 44.000], ["M9", 194.240, 50.000],
-  ["M9", 194.240, 56.000], ["M9", 202.880, 44.000], ["M9", 202.880, 50.000], ["M9", 202.880, 56.000],
-  ["M9", 246.080, 44.000], ["M9", 246.080, 50.000], ["M9", 246.080, 56.000], ["M9", 254.720, 44.000],
-  ["M9", 254.720, 50.000], ["M9", 254.720, 56.000], ["M9", 297.920, 44.000], ["M9", 297.920, 50.000],
-  ["M9", 297.920, 56.000], ["M9", 306.560, 44.000], ["M9", 306.560, 50.000], ["M9", 306.560, 56.000],
-  ["M9", 349.760, 44.000], ["M9", 349.760, 50.000], ["M9", 349.760, 56.000], ["M9", 358.400, 44.000],
-  ["M9", 358.400, 50.000], ["M9", 358.400, 56.000], ["M9", 47.360, 94.000], ["M9", 47.360, 100.000],
+  ["M9", 4.160, 2.151], ["M9", 4.160, 6.000], ["M9", 47.360, 2.151], ["M9", 47.360, 6.000],
+  ["M9", 56.000, 2.151], ["M9", 56.000, 6.000], ["M9", 99.200, 2.151], ["M9", 99.200, 6.000],
+  ["M9", 107.840, 2.151], ["M9", 107.840, 6.000], ["M9", 142.400, 2.151], ["M9", 142.400, 6.000],
+  ["M9", 151.040, 2.151], ["M9", 151.040, 6.000], ["M9", 194.240, 2.151], ["M9", 194.240, 6.000],
+  ["M9", 202.880, 2.151], ["M9", 202.880, 6.000], ["M9", 246.080, 2.151], ["M9", 246.080, 6.000],
+  ["M9", 254.720, 2.151], ["M9", 254.720, 6.000], ["M9", 297.920, 2.151], ["M9", 297.920, 6.000],
+  ["M9", 306.560, 2.151], ["M9", 306.560, 6.000], ["M9", 349.760, 2.151], ["M9", 349.760, 6.000],
+  ["M9", 358.400, 2.151], ["M9", 358.400, 6.000], ["M9", 4.160, 44.000], ["M9", 4.160, 50.000],
+  ["M9", 4.160, 56.000], ["M9", 47.360, 44.000], ["M9", 47.360, 50.000], ["M9", 47.360, 56.000],
+  ["M9", 56.000, 44.000], ["M9", 56.000, 50.000], ["M9", 56.000, 56.000], ["M9", 99.200, 44.000],
+  ["M9", 99.200, 50.000], ["M9", 99.200, 56.000], ["M9", 107.840, 44.000], ["M9", 107.840, 50.000],
+  ["M9", 107.840, 56.000], ["M9", 142.400, 44.000], ["M9", 142.400, 50.000], ["M9", 142.400, 56.000],
+  ["M9", 151.040, 44.000], ["M9", 151.040, 50.000], ["M9", 151.040, 56.000], ["M9", 194.240, 44.000],
+  ["M9", 194.240, 50.000], ["M9", 194.240, 56.000], ["M9", 202.880, 44.000], ["M9", 202.880, 50.000],
+  ["M9", 202.880, 56.000], ["M9", 246.080, 44.000], ["M9", 246.080, 50.000], ["M9", 246.080, 56.000],
+  ["M9", 254.720, 44.000], ["M9", 254.720, 50.000], ["M9", 254.720, 56.000], ["M9", 297.920, 44.000],
+  ["M9", 297.920, 50.000], ["M9", 297.920, 56.000], ["M9", 306.560, 44.000], ["M9", 306.560, 50.000],
+  ["M9", 306.560, 56.000], ["M9", 349.760, 44.000], ["M9", 349.760, 50.000], ["M9", 349.760, 56.000],
+  ["M9", 358.400, 44.000], ["M9", 358.400, 50.000], ["M9", 358.400, 56.000], ["M9", 4.160, 94.000],
+  ["M9", 4.160, 100.000], ["M9", 4.160, 106.000], ["M9", 47.360, 94.000], ["M9", 47.360, 100.000],
   ["M9", 47.360, 106.000], ["M9", 56.000, 94.000], ["M9", 56.000, 100.000], ["M9", 56.000, 106.000],
   ["M9", 99.200, 94.000], ["M9", 99.200, 100.000], ["M9", 99.200, 106.000], ["M9", 107.840, 94.000],
   ["M9", 107.840, 100.000], ["M9", 107.840, 106.000], ["M9", 142.400, 94.000], ["M9", 142.400, 100.000],
@@ -176,17 +185,18 @@ sources.VSS = [
   ["M9", 297.920, 94.000], ["M9", 297.920, 100.000], ["M9", 297.920, 106.000], ["M9", 306.560, 94.000],
   ["M9", 306.560, 100.000], ["M9", 306.560, 106.000], ["M9", 349.760, 94.000], ["M9", 349.760, 100.000],
   ["M9", 349.760, 106.000], ["M9", 358.400, 94.000], ["M9", 358.400, 100.000], ["M9", 358.400, 106.000],
-  ["M9", 47.360, 144.000], ["M9", 47.360, 150.000], ["M9", 47.360, 156.000], ["M9", 56.000, 144.000],
-  ["M9", 56.000, 150.000], ["M9", 56.000, 156.000], ["M9", 99.200, 144.000], ["M9", 99.200, 150.000],
-  ["M9", 99.200, 156.000], ["M9", 107.840, 144.000], ["M9", 107.840, 150.000], ["M9", 107.840, 156.000],
-  ["M9", 142.400, 144.000], ["M9", 142.400, 150.000], ["M9", 142.400, 156.000], ["M9", 151.040, 144.000],
-  ["M9", 151.040, 150.000], ["M9", 151.040, 156.000], ["M9", 194.240, 144.000], ["M9", 194.240, 150.000],
-  ["M9", 194.240, 156.000], ["M9", 202.880, 144.000], ["M9", 202.880, 150.000], ["M9", 202.880, 156.000],
-  ["M9", 246.080, 144.000], ["M9", 246.080, 150.000], ["M9", 246.080, 156.000], ["M9", 254.720, 144.000],
-  ["M9", 254.720, 150.000], ["M9", 254.720, 156.000], ["M9", 297.920, 144.000], ["M9", 297.920, 150.000],
-  ["M9", 297.920, 156.000], ["M9", 306.560, 144.000], ["M9", 306.560, 150.000], ["M9", 306.560, 156.000],
-  ["M9", 349.760, 144.000], ["M9", 349.760, 150.000], ["M9", 349.760, 156.000], ["M9", 358.400, 144.000],
-  ["M9", 358.400, 150.000], ["M9", 358.400, 156.000],
+  ["M9", 4.160, 144.000], ["M9", 4.160, 150.000], ["M9", 4.160, 156.000], ["M9", 47.360, 144.000],
+  ["M9", 47.360, 150.000], ["M9", 47.360, 156.000], ["M9", 56.000, 144.000], ["M9", 56.000, 150.000],
+  ["M9", 56.000, 156.000], ["M9", 99.200, 144.000], ["M9", 99.200, 150.000], ["M9", 99.200, 156.000],
+  ["M9", 107.840, 144.000], ["M9", 107.840, 150.000], ["M9", 107.840, 156.000], ["M9", 142.400, 144.000],
+  ["M9", 142.400, 150.000], ["M9", 142.400, 156.000], ["M9", 151.040, 144.000], ["M9", 151.040, 150.000],
+  ["M9", 151.040, 156.000], ["M9", 194.240, 144.000], ["M9", 194.240, 150.000], ["M9", 194.240, 156.000],
+  ["M9", 202.880, 144.000], ["M9", 202.880, 150.000], ["M9", 202.880, 156.000], ["M9", 246.080, 144.000],
+  ["M9", 246.080, 150.000], ["M9", 246.080, 156.000], ["M9", 254.720, 144.000], ["M9", 254.720, 150.000],
+  ["M9", 254.720, 156.000], ["M9", 297.920, 144.000], ["M9", 297.920, 150.000], ["M9", 297.920, 156.000],
+  ["M9", 306.560, 144.000], ["M9", 306.560, 150.000], ["M9", 306.560, 156.000], ["M9", 349.760, 144.000],
+  ["M9", 349.760, 150.000], ["M9", 349.760, 156.000], ["M9", 358.400, 144.000], ["M9", 358.400, 150.000],
+  ["M9", 358.400, 156.000],
 ]
 
 # ----------------------------------------------------------------------------

@@ -89,16 +89,38 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ============================================================================
 
 # Every macro has its supply pins as M4 straps across its width. The core's M5
-# straps pass over the macros and drop onto them.
+# straps pass over the bank macros and drop onto them.
+set acc_cells [list $acc_footprint_cell $acc_trigger_cell]
 set macro_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ni $macro_cells} {
+  if {[$master isBlock] && [$master getName] ni [concat $macro_cells $acc_cells]} {
     lappend macro_cells [$master getName]
   }
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The accumulation macros draw several times the density of a bank macro, so
+# they get M5 and M6 straps of their own, dense enough that every M4 pin strap
+# meets many M5 straps and every M5 strap meets M6 within a few um. A trigger
+# macro is wider than the M7 pitch and always has both nets above it. A
+# footprint macro is not, so it also gets M7 straps, tall enough to meet M8.
+# These M6 straps take about a third of the M6 tracks over the column, which
+# A0 crosses with about 400 wires of some 1,600 tracks.
+foreach {grid cell layers} [list \
+  acc_trigger   $acc_trigger_cell   {M5 M6} \
+  acc_footprint $acc_footprint_cell {M5 M6 M7}] {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cell
+  foreach layer $layers {
+    lassign [set ${grid}_[string tolower $layer]] width pitch offset
+    add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset
+  }
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+}
+add_pdn_connect -grid acc_footprint -layers {M7 M8}
 
 pdngen
 

@@ -75,6 +75,14 @@ set m7_strap            {0.544 10.8  3.0}
 set m8_strap            {1.600 8.64  2.0}
 set m9_strap            {1.600 8.64  2.0}
 
+# Accumulation macros' own straps, offsets from the macro's corner. A trigger
+# macro is 6 um tall and draws its current to M7 along M6 alone.
+set acc_trigger_m5      {0.120 1.08  0.27}
+set acc_trigger_m6      {0.288 1.35  0.27}
+set acc_footprint_m5    {0.120 1.08  0.27}
+set acc_footprint_m6    {0.288 2.7   0.54}
+set acc_footprint_m7    {0.544 4.32  0.54}
+
 # Via cut pitches where the default arrays break the spacing of V6 and V8
 set cut_pitch_m6_m7     0.078
 set cut_pitch_m8_m9     0.114

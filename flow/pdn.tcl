@@ -67,7 +67,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # only signal layer that crosses a bank from west to east, so its straps are
 # spread to 10.8 um and take under 7% of its tracks there. M7 brings M8 down at
 # the same pitch. M8 and M9 carry no signals, and their straps are dense so
-# that each bump pad covers two or more straps of its net.
+# that each bump pad covers two or more straps of its net. M8 has the largest
+# width the layer allows, since it carries the east edge's current from the
+# last VDD bump column, about 40 um away.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins

@@ -72,7 +72,7 @@ set rail_width          0.018
 set m5_strap            {0.120 5.4   1.0}
 set m6_strap            {0.288 10.8  2.0}
 set m7_strap            {0.544 10.8  3.0}
-set m8_strap            {1.600 8.64  2.0}
+set m8_strap            {2.000 8.64  2.0}
 set m9_strap            {1.600 8.64  2.0}
 
 # Accumulation macros' own straps, offsets from the macro's corner. A trigger

@@ -138,10 +138,9 @@ power_up         Both resets from time 0 at minimum length, a     Outputs known,
 4.1 Bench
 ---------
 
-The bench was run on commit f2bd1eb with Verilator 5.046, built as the sign-off
-bench check builds it and run one after the other. The results are
-listed below. Run ``pattern`` fails on a fault of the design that is under
-repair and listed as open.
+The bench was run on commit 692def3 with Verilator 5.046, built as the sign-off
+bench check builds it and run one after the other. Every run passes. The
+results are listed below.
 
 ================ ======== ============ ==========================================================
 Run              Result   Simulated    Figures
@@ -152,7 +151,7 @@ latency          pass     13 us        ``trigger_latency_cycles`` 8
 drain            pass     5 us         ``drain_cycles`` 32
 config           pass     6 us
 meetings         pass     6 us
-pattern          fail     11 us        one set trained at 0.174 a cycle, about 0.25 stated
+pattern          pass     11 us
 allocation       pass     25 us
 reset_llc        pass     7 us
 reset_cfg        pass     3 us
@@ -160,10 +159,16 @@ reset_crossing   pass     35 us
 power_up         pass     2 us
 ================ ======== ============ ==========================================================
 
-All twelve runs take 1.8 s of wall time together on one core. The build takes
-60 to 100 s (Verilator and the C++ compiler at three jobs), which is nearly all
-of the 68 to 74 s that the sign-off bench check spends, so the runs are far
-inside the 40 s allowed for them and were not shortened.
+Run ``pattern`` also prints the training rate of one busy set, 0.250 a cycle,
+which it holds against the Interface's 0.25. Until commit 692def3 it measured
+0.174, because it divided a counter difference by the cycles between the
+starts of two twelve-counter read sequences rather than between the reads of
+that counter.
+
+All twelve runs take 2 to 3 s of wall time together on one core. The build
+takes 60 to 100 s (Verilator and the C++ compiler at three jobs), which is
+nearly all of the 68 to 74 s that the sign-off bench check spends, so the runs
+are far inside the 40 s allowed for them and were not shortened.
 
 4.2 Mutants
 -----------
@@ -172,12 +177,10 @@ A mutant changes one bit of one operator, condition, constant or register of
 the RTL, and is caught when some run fails or hangs. The bars are 85% of 30
 mutants drawn over all modules and 70% of 20 more drawn in control logic.
 
-The sign-off command refuses to measure while a run fails with no mutant on,
-so the figures below come from a clean export of commit f2bd1eb with run
-``pattern`` left out of the bench list, with
-``signoff run signoff/pfe.toml -j 3 --only mutants``. They are therefore a
-lower bound: a mutant that only run ``pattern`` would catch counts as a
-survivor. The table gives the result.
+The figures below were measured on a clean export of commit 692def3, with
+all twelve runs passing, by
+``signoff run signoff/pfe.toml -j 3 --only mutants``. The table gives the
+result.
 
 ======= ====== ======== ============ ===========
 Draw    Drawn  Caught   Proved equal Result
@@ -186,9 +189,10 @@ All     30     26       0            86.7%
 Control 20     20       3            100%
 ======= ====== ======== ============ ===========
 
-An earlier measurement of the same kind on commit a859be3 caught 18 of 30 and
-16 of 20. The survivors of that draw were answered with the tests below,
-which are part of the runs named.
+A first measurement on commit a859be3, with runs ``pattern`` and
+``allocation`` left out because they failed there, caught 18 of 30 and 16 of
+20. The survivors of that draw were answered with the tests below, which are
+part of the runs named.
 
 ======================================================= =====================================================================
 Survivor                                                Test that now catches it
@@ -233,9 +237,8 @@ never counted free                                     free. The Interface asks 
 
 Coverage counts the RTL's lines and the arms of its branches over all runs
 together, with a bar of 90% for each. It was measured on the same export of
-commit f2bd1eb without run ``pattern``, with
-``signoff run signoff/pfe.toml -j 3 --only coverage``, and needs no
-exclusion. The table gives the result.
+commit 692def3 by ``signoff run signoff/pfe.toml -j 3 --only coverage``, and
+needs no exclusion. The table gives the result.
 
 ========= ======= ======= ========
 Measure   Points  Covered Result
@@ -247,8 +250,8 @@ Branches  403     402     99.8%
 The branch not reached is the discard of a hit on acc1 to the row that an
 allocation on acc0 replaces in the same cycle (``pfe_acc_write_queue.v`` line
 68). It is reachable. The replacement phase of run ``allocation`` reached it on
-commit e3cfeb6, and whether it meets its own replacement depends on the random
-sequence.
+commit e3cfeb6, but whether a hit meets its own replacement depends on the
+random sequence, which later changes to the run have moved.
 
 5. Not checked
 ==============

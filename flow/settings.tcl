@@ -10,10 +10,12 @@
 # Standard cells and taps over the core that macros and hard blockages leave
 # free, for the design as routed. The netlist counts with its flops swapped for
 # scan flops, grown by the share that repair and the clock tree add, and with
-# room for the hold buffers that every macro input takes.
+# room for the hold buffers that every macro input takes. Five buffers an input
+# left the routed A0 at 55.1%, and 2.2 at 59.1%, since a denser core takes more
+# repair. Three gave 57.6%.
 set core_utilization    58.0
 set repair_growth       0.05
-set hold_buffers        5
+set hold_buffers        3
 set hold_buffer_cell    BUFx2_ASAP7_75t_R
 set core_aspect_min     1.8
 set core_aspect_max     2.1

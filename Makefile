@@ -81,17 +81,23 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS        ?= lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,sdc,exceptions,slack
 
-HELP_LINES += make ci              sign-off function checks, synthesis, placement, early sign-off, floorplan check
+HELP_LINES += make ci              function checks, synthesis, layout to detailed route, layout sign-off checks, equivalence
 
 .PHONY: ci
 
+# The layout checks fail on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro, an unconnected supply, an unrouted net, a
+# router violation or negative slack, unless signoff/pending lists it.
 ci:
 	signoff run $(SIGNOFF) -j $(CORES) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	$(MAKE) synth
-	$(MAKE) place
+	$(MAKE) finish
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	signoff run $(SIGNOFF) -j $(CORES) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff_layout
+	$(MAKE) equiv
 	$(MAKE) picture

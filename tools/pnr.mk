@@ -66,10 +66,11 @@ HELP_LINES += make route           detailed route and router DRC count
 HELP_LINES += make finish          fill, supply connections, final DEF, netlist and timing
 HELP_LINES += make gds             final layout merged with the kit cells into GDS
 HELP_LINES += make picture         PNG of the placed layout
+HELP_LINES += make picture-final   PNG of the finished layout
 HELP_LINES += make check-floorplan placed layout against the floorplan and scan targets
 HELP_LINES += make check-floorplan-bad   the same check on a broken copy, which must fail
 
-.PHONY: floorplan pins pdn place cts grouted route finish gds picture check-floorplan check-floorplan-bad
+.PHONY: floorplan pins pdn place cts grouted route finish gds picture picture-final check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -153,6 +154,14 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
 
 picture: $(PNR_DIR)/placed.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	@echo "$(OPENROAD) flow/picture.tcl > $@"
+	@$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/picture_final.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/picture_final.log; exit 1; }
+
+picture-final: $(PNR_DIR)/final.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

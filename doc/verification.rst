@@ -91,6 +91,12 @@ The twelve runs are listed below with what each drives, what it checks and the
 figures it prints. Runs ``reset_llc`` and ``power_up`` start from a random state
 (``+verilator+rand+reset+2``).
 
+Every run holds ``rst_llc_n`` for its minimum length of 320 ``clk_llc`` cycles
+at power-up, because the Interface, section 7, allows a shorter reset only
+once the domain has been out of reset. Run ``reset_llc`` applies its short
+resets of 8 and 16 cycles after that, and checks that ``STATUS`` bit 0 shows
+the clearing and that every row is cleared before the first lookup.
+
 ================ ================================================ ================================================ =========================
 Run              Drives                                           Checks                                           Figures
 ================ ================================================ ================================================ =========================
@@ -120,9 +126,10 @@ pattern          A full set, victims and ages, lookups between a  Exact victims 
 allocation       Dense and concentrated free entries, one and     Counters against the model, probes by own tag,   none
                  two new regions a cycle, full table with         oldest 150 of a 450-region stream retired
                  evictions and replacements, a one-line stream
-reset_llc        Short and minimum ``rst_llc_n`` in traffic,      Clearing and ``STATUS``, accesses around the     none
-                 accesses around the release, requests in reset,  release, error bits, reset values, invariants
-                 both resets together
+reset_llc        Minimum ``rst_llc_n`` at power-up, short resets  Clearing and ``STATUS``, old tags find nothing,  none
+                 over four full sets and over trained content,    accesses around the release, error bits, reset
+                 minimum resets in traffic, accesses around the   values, invariants
+                 release, requests in reset, both resets together
 reset_cfg        ``rst_cfg_n`` alone in traffic with mixed        ``clk_llc`` state untouched, writes complete or  none
                  writes and reads                                 absent, request after reset taken
 reset_crossing   A reset of either domain in each of 36 cycles    One response or none, correct data, counters     none
@@ -138,9 +145,11 @@ power_up         Both resets from time 0 at minimum length, a     Outputs known,
 4.1 Bench
 ---------
 
-The bench was run on commit 692def3 with Verilator 5.046, built as the sign-off
-bench check builds it and run one after the other. Every run passes. The
-results are listed below.
+The bench was run with Verilator 5.046 on the RTL of commit 692def3, with
+every power-up reset at its minimum length, by
+``signoff run signoff/pfe.toml -j 4 --only design,bench``. Both checks pass,
+the bench check with 16 of 16 items, and every run passes. The results are
+listed below.
 
 ================ ======== ============ ==========================================================
 Run              Result   Simulated    Figures
@@ -153,7 +162,7 @@ config           pass     6 us
 meetings         pass     6 us
 pattern          pass     11 us
 allocation       pass     25 us
-reset_llc        pass     7 us
+reset_llc        pass     8 us
 reset_cfg        pass     3 us
 reset_crossing   pass     35 us
 power_up         pass     2 us
@@ -165,10 +174,23 @@ which it holds against the Interface's 0.25. Until commit 692def3 it measured
 starts of two twelve-counter read sequences rather than between the reads of
 that counter.
 
-All twelve runs take 2 to 3 s of wall time together on one core. The build
-takes 60 to 100 s (Verilator and the C++ compiler at three jobs), which is
-nearly all of the 68 to 74 s that the sign-off bench check spends, so the runs
-are far inside the 40 s allowed for them and were not shortened.
+Run ``reset_llc`` used to begin with a ``rst_llc_n`` of 16 cycles at power-up
+and expect ``STATUS`` bit 0 to show the clearing. Gate-level simulation from a
+start of all ones failed that check, and the Interface, section 7, now allows
+that outcome, since a reset at power-up cannot be told apart from one already
+in progress. The run now powers up at the minimum length, trains sixteen tags
+into each of four sets, and applies its 16-cycle reset then. The clearing
+must be shown in ``STATUS`` and complete before the first lookup, and the
+tags trained before the reset must find nothing.
+
+All twelve runs take 2 to 3 s of wall time together on one core (2.6 s in
+the last run). The build takes 60 to 150 s (Verilator and the C++ compiler),
+which is nearly all of the 68 to 153 s that the sign-off bench check spends,
+so the runs are far inside the 40 s allowed for them and were not shortened.
+
+The gate-level check was not run on this bench. The synthesized netlist is
+older than the functional constraints, so it does not match the current
+sources.
 
 4.2 Mutants
 -----------
@@ -179,8 +201,9 @@ mutants drawn over all modules and 70% of 20 more drawn in control logic.
 
 The figures below were measured on a clean export of commit 692def3, with
 all twelve runs passing, by
-``signoff run signoff/pfe.toml -j 3 --only mutants``. The table gives the
-result.
+``signoff run signoff/pfe.toml -j 3 --only mutants``. The bench with every
+power-up reset at its minimum length gives the same result in 657 s at four
+jobs, with the same four survivors. The table gives the result.
 
 ======= ====== ======== ============ ===========
 Draw    Drawn  Caught   Proved equal Result
@@ -207,8 +230,8 @@ One entry never offered as a victim                     Run ``allocation``: the 
                                                         are retired
 Ending entries of memory 1 counted free before their    Run ``allocation``: ending queue backed up under two new regions
 retire read                                             a cycle, and 1,600 regions reusing entries under evictions
-Row clearing that skips rows after a short reset        Runs ``reset_llc`` and ``power_up``: sixteen tags in each of four
-                                                        sets spread over the rows after the reset
+Row clearing that skips rows after a short reset        Run ``reset_llc``: sixteen tags in each of four sets spread over the
+                                                        rows, trained before a 16-cycle reset and probed after it
 Replacement on acc1 disabled, one search tag load,      Run ``allocation``, which passes since the allocation fault was
 a replacement register reset                            repaired
 ======================================================= =====================================================================

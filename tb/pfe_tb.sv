@@ -3327,23 +3327,24 @@ module pfe_tb;
       longint    reset_edge;
       bit [35:0] probe;
       int        second;
+      tag_t      trained [$];
+      tag_t      refilled [$];
 
-      // Power-up with rst_llc_n held 16 cycles only, far below the minimum
-      fork
-        begin
-          repeat (16) @(negedge clk_llc);
-          rst_llc_n = 1'b1;
-        end
-        begin
-          repeat (8) @(negedge clk_cfg);
-          rst_cfg_n = 1'b1;
-        end
-      join
-      model_on = 1'b1;
-      exact_on = 1'b1;
+      // Power-up at the minimum length, then four full sets
+      start_run();
+      start_exact();
+      fill_four_sets("after power-up", trained);
+
+      // rst_llc_n alone, 16 cycles only, once the domain is out of reset.
+      // Every row is cleared all the same, so the tags trained before it
+      // find nothing.
+      reset_edge = llc_cycle;
+      reset_llc(16);
       idle(3);
-      early_triggers("short reset at power-up", 0, 1'b0);
-      fill_four_sets("short reset at power-up");
+      early_triggers("short clk_llc reset over four full sets", reset_edge, 1'b0);
+      run_probes(trained);
+      sync_point("short clk_llc reset: tags trained before it probed");
+      fill_four_sets("after a short clk_llc reset", refilled);
 
       // rst_llc_n alone, at its minimum length, in the middle of traffic and
       // configuration reads
@@ -3682,11 +3683,10 @@ module pfe_tb;
       note($sformatf("%0d configuration requests lost in clk_cfg resets", cfg_lost_count));
     endtask
 
-    // Sixteen tags fill each of four sets, in rows that a clearing which
-    // skipped rows with address bit 2 low would leave random, so no way may
-    // be left valid from the start state
-    task fill_four_sets(string where);
-      tag_t tags [$];
+    // Sixteen tags fill each of four sets, in rows with address bit 2 low.
+    // A clearing that skipped such rows would leave their old ways valid,
+    // which these trainings and probes of the returned tags would find.
+    task fill_four_sets(string where, output tag_t tags [$]);
       tag_t fill_tag;
       int   fill_set;
       int   fill_offset;
@@ -3721,6 +3721,7 @@ module pfe_tb;
       tag_t      tag;
       bit [35:0] early [$];
       longint    values [COUNTERS];
+      tag_t      filled [$];
 
       // Both resets from time 0 at their minimum lengths, no traffic; a read is
       // offered in the first clk_cfg cycle after rst_cfg_n rises
@@ -3779,7 +3780,7 @@ module pfe_tb;
         stage_evict(line_of(early[index], 0));
         next_cycle();
       end
-      fill_four_sets("after power-up");
+      fill_four_sets("after power-up", filled);
       expect_register(REG_CTRL, 32'd1, "after power-up");
       expect_register(REG_THRESHOLD, 32'd2, "after power-up");
       expect_register(REG_BURST_CAP, 32'd0, "after power-up");

@@ -587,36 +587,50 @@ excluded, over the core area that macros and hard placement blockages leave
 free. Under this reading, removing 4% of the width takes the block from 58% to
 about 64%. The outline is a rectangle of about 2:1, long side east-west, and is
 fixed from the first synthesis. The figures below derive it from the planning
-figures.
+figures, with the cell and macro areas of the floorplan report of the sign-off
+run on commit 19c850d (Run F2), which ran the layout flow from synthesis
+through detailed route with ``make signoff``.
 
 The cell area is taken from the synthesized netlist, with every flop counted at
-the area of its scan twin, 13,555.8 um2. Repair and the clock tree add 5%
-(677.8 um2), and every macro input takes five ``BUFx2`` hold buffers (1,431.0
+the area of its scan twin, 13,543.1 um2. Repair and the clock tree add 5%
+(677.2 um2), and every macro input takes three ``BUFx2`` hold buffers (858.6
 um2). Taps at both ends of every row piece and along the longer pieces add an
-estimated 365.8 um2, so cells and taps come to 16,030.4 um2.
+estimated 359.8 um2, so cells and taps come to 15,438.7 um2. The layout
+settings record why the room is three buffers an input. Five left the routed
+A0 at 55.1% and 2.2 left it at 59.1%, since a denser core takes more repair,
+while three give 57.6%.
 
-The core is at least 170 um high, so that two footprint macros (168 um) stack
-in one column, and its height is a multiple of 2.16 um, the least common
-multiple of the row height (0.27 um) and the M4 track pitch (0.048 um) that
-keeps macro pins on tracks. For an aspect ratio of 2.0 the height would be the
-square root of (15,664.6 / 0.58 + 34,673) / 2, 175.6 um, which rounds up to
-177.12 um. Every column fills the core height, with its macros flush with the
-north edge and a hard blockage below them. The bank columns leave 9.12 um each,
-12 x 16.72 x 9.12 = 1,829.8 um2, and the accumulation column of 102 um leaves
-75.12 um, 14.63 x 75.12 = 1,099.0 um2, 2,928.9 um2 in all. The core area is
-then
+The core is at least 170 um high, so that two footprint macros (168 um, and
+168.19 um with the gap of 0.192 um between them) stack in one column, and its
+height is a multiple of 2.16 um, the least common multiple of the row height
+(0.27 um) and the M4 track pitch (0.048 um) that keeps macro pins on tracks.
+For an aspect ratio of 2.0 the height would be the square root of (15,078.9 /
+0.58 + 34,673.1) / 2, 174.2 um, which rounds up to 174.96 um. Every column fills
+the core height, with its macros flush with the north edge, 0.192 um apart, and
+a hard blockage below them. A tag column of four macros is 168.58 um high and
+leaves 6.384 um, 4 x 16.72 x 6.384 = 426.96 um2 for the four tag columns. A
+footprint column of two macros is 168.19 um high and leaves 6.768 um, 8 x 16.72
+x 6.768 = 905.29 um2 for the eight footprint columns. The accumulation column
+of 102.96 um leaves 72.00 um, 14.63 x 72.00 = 1,053.36 um2, so the blockages
+take 2,385.6 um2 in all. The core area is then
 
 .. code-block:: text
 
-   free area  = 16,030.4 / 0.58                    = 27,638 um2
-   core area  = 27,638 + 34,673 (macros) + 2,929   = 65,240 um2
-   core width = 65,240 / 177.12                    = 368.3 um
+   free area  = 15,438.7 / 0.58                    = 26,618 um2
+   core area  = 26,618 + 34,673 (macros) + 2,386   = 63,677 um2
+   core width = 63,677 / 174.96                    = 363.95 um
 
 The width is solved together with the tap estimate, which grows with it, and
-lands on 368.39 um with 27,646.9 um2 free, 57.98%. The A0 core is therefore
-368.39 x 177.12 um, an aspect ratio of 2.08 within the range of 1.8 to 2.1. The
-die adds a margin of 2.16 um on each side, 372.71 x 181.44 um. These figures are
-those of the floorplan report.
+lands on 363.95 um. Laying the regions of section 7.2 on the site grid of 0.054
+um widens the core to 364.01 um, with 26,629.2 um2 free and 57.98% planned. The
+A0 core is therefore 364.01 x 174.96 um, an aspect ratio of 2.08 within the
+range of 1.8 to 2.1. The die adds a margin of 2.16 um on each side, 368.33 x
+179.28 um. These figures are those of the floorplan report of Run F2.
+
+The routed A0 of Run F2 stands at 57.6%, 15,333.2 um2 of cells and taps over
+26,630.6 um2 free. On the flow's own extracted wires it has a setup slack of
++38.6 ps at SS and hold slacks of +19.9 ps at SS and +9.8 ps at FF, and the
+router ends with no violation.
 
 7.2 Regions
 -----------
@@ -624,43 +638,53 @@ those of the floorplan report.
 The data flows from west to east and then north. From west to east the A0 core
 holds the regions below, which add up to its width. The macro columns take
 14.63 + 12 x 16.72 = 215.27 um, and the halos of the 15 macro edges that face
-rows take 15 x 0.54 = 8.10 um. The remaining 145.02 um goes to the west region,
-the six channels and the centre in proportion to their logic, so that all stand
-at one density. The logic is split by unit from the netlist, each grown by 5%
-and given the hold buffers of the macros that it faces: west 6,822.8 um2,
-channels 6,301.5 um2 and centre 2,540.3 um2, 15,664.6 um2 in all. A channel is
-then 145.02 x 6,301.5 / 15,664.6 / 6 + 2 x 0.54 = 10.80 um, 10.82 um on the
-site grid, and a bank is 6 x 16.72 + 3 x 10.82 + 2 x 0.02 = 132.82 um, with
-0.02 um between the columns that abut. The west region is 14.63 + 0.54 + 145.02
-x 6,822.8 / 15,664.6 = 78.33 um, 78.35 um on the grid, and the centre takes the
-rest, 24.37 um.
+rows take 15 x 0.54 = 8.10 um. Columns that stand side by side without a
+channel keep a gap of 0.216 um, since their M1 to M4 obstructions reach the
+macro edge and a closer gap breaks the M4 spacing to wide metal. The four such
+gaps take 4 x 0.216 = 0.86 um. The remaining 363.95 - 215.27 - 8.10 - 0.86 =
+139.72 um goes to the west region, the six channels and the centre in
+proportion to their logic, so that all stand at one density. The logic is split
+by unit from the netlist, each grown by 5% and given the hold buffers of the
+macros that it faces. This gives 6,760.6 um2 to the west region, 5,781.0 um2 to
+the channels and 2,537.2 um2 to the centre, 15,078.8 um2 in all. A channel is
+then 139.72 x 5,781.0 / 15,078.8 / 6 + 2 x 0.54 = 10.008 um, 10.010 um on the
+site grid. Every column starts on the site grid, so the gap of 0.216 um between
+columns that abut becomes 0.236 um, and a bank is 6 x 16.72 + 3 x 10.01 + 2 x
+0.236 = 130.822 um. The west region is 14.63 + 0.54 + 139.72 x 6,760.6 /
+15,078.8 = 77.813 um, 77.814 um on the grid. Bank 1 starts where the solved
+width leaves room for it, rounded up to the site grid, so the centre takes the
+rest, 24.536 um, and the core edge stands 0.02 um east of bank 1 on the site
+grid.
+
+The regions are listed below.
 
 ====== ============ =============== ==================================================================
 Region Width (um)   x (um)          Contents
 ====== ============ =============== ==================================================================
-West   78.35        0 to 78.35      Capture flops along the west pins, the accumulation table, the
+West   77.81        0 to 77.81      Capture flops along the west pins, the accumulation table, the
                                     lookup queue at its east side, and the six accumulation macros in
                                     a column against the east side of the region
-Bank 0 132.82       78.35 to 211.17 Six macro columns in three pairs, each pair facing a 10.82 um
+Bank 0 130.82       77.81 to 208.64 Six macro columns in three pairs, each pair facing a 10.01 um
                                     channel
-Centre 24.37        211.17 to       Burst queue and output register at the north end, training queue,
-                    235.55          bank arbiters, sweep and vote in the middle, register block and
+Centre 24.54        208.64 to       Burst queue and output register at the north end, training queue,
+                    233.17          bank arbiters, sweep and vote in the middle, register block and
                                     configuration endpoint at the south end
-Bank 1 132.82       235.55 to       As bank 0, mirrored. Its east column lies in the east strip of
-                    368.39          14.74 um, which A0 allows
+Bank 1 130.82       233.17 to       As bank 0, mirrored. Its east column lies in the east strip of
+                    363.99          14.56 um, which A0 allows
 ====== ============ =============== ==================================================================
 
-After placement the regions stand at 57.4% (west), 55.7% (bank 0), 56.9%
-(centre) and 49.6% (bank 1), before hold buffers. The channels hold the hold
-buffers of most macro inputs and the two hold sets of each bank (section 4.3),
-which is why a channel is 10.82 um wide.
+In Run F2, after repair and detailed placement, the regions stand at 59.8%
+(west), 59.8% (bank 0), 60.2% (centre) and 52.3% (bank 1), before hold buffers.
+The channels hold the hold buffers of most macro inputs and the two hold sets of
+each bank (section 4.3), which is why a channel is 10.01 um wide.
 
 7.3 Macro columns
 -----------------
 
-Each bank column holds four tag macros or two footprint macros, 168 um either
-way, and sits flush with the core's north edge. The columns of bank 0 are listed
-below from west to east, and bank 1 holds the same columns in mirror order.
+Each bank column holds four tag macros or two footprint macros, 168 um of
+macros either way stacked 0.192 um apart, and sits flush with the core's north
+edge. The columns of bank 0 are listed below from west to east, and bank 1
+holds the same columns in mirror order.
 
 ====== =================== =========== =========== ======================================
 Column Macros              Ways        Orientation Pins face
@@ -675,25 +699,25 @@ Column Macros              Ways        Orientation Pins face
 
 Each pair is a tag column and a footprint column or two footprint columns, so
 the two tag columns of a bank stand at its two ends and never side by side
-(section 10.2). The pairs abut back to back, and each channel holds the read and
-hold registers of the macros that face it, the hold buffers on their inputs, and
-either the tag compare (channels A and C) or the per-way masking and per-line
-counts of the footprint macros. Macros keep R0 or MY, so their M4 pins stay on a
-vertical edge.
+(section 10.2). The pairs stand back to back, 0.236 um apart (section 7.2),
+and each channel holds the read and hold registers of the macros that face it,
+the hold buffers on their inputs, and either the tag compare (channels A and C)
+or the per-way masking and per-line counts of the footprint macros. Macros keep
+R0 or MY, so their M4 pins stay on a vertical edge.
 
 The six accumulation macros stand in one column at the east side of the west
 region, with their east edges in line against bank 0's first column and their
 pins facing west to the table logic. Each footprint macro sits next to the
-trigger macro of the same index. The column is 14.63 um wide and 102 um high,
-flush with the north edge, and like the bank columns it has a hard blockage
-below it to the south edge. The west region's rows continue beside the
-narrower footprint macros.
+trigger macro of the same index. The column is 14.63 um wide and 102.96 um
+high, its six macros 0.192 um apart, and it stands flush with the north edge.
+Like the bank columns, it has a hard blockage below it to the south edge. The
+west region's rows continue beside the narrower footprint macros.
 
 7.4 Rows and taps
 -----------------
 
 Rows are cut around every macro with a halo of 0.54 um across and one row along,
-and under each hard blockage. A channel's rows are 10.82 - 2 x 0.54 = 9.74 um
+and under each hard blockage. A channel's rows are 10.01 - 2 x 0.54 = 8.93 um
 long, shorter than
 the 14 um below which the stock tap insertion leaves a row bare, and every cell
 must lie within 30 um of a tap along both wells. The floorplan therefore ends
@@ -767,8 +791,8 @@ bank been sent to the centre, the crossing would have needed about 1,900 tracks.
 Should the first global route still overflow over the columns, the partial
 counts can be added in bank order from channel to channel, so that no more than
 385 count bits cross any column. The channels also carry north-south wiring
-between the macros of a column, against about 690 tracks across a 10.82 um
-channel on M3, M5 and M7 (300 + 225 + 169), which the global route checks.
+between the macros of a column, against about 640 tracks across a 10.01 um
+channel on M3, M5 and M7 (278 + 208 + 156), which the global route checks.
 
 Placement counts more nets than this plan. The nets whose extent spans each
 column of the placed A0 design are listed below, west to east. In bank 0 the
@@ -786,22 +810,23 @@ Bank 1 nets     1,414 1,510 1,627 1,036 981   0
 7.7 B0 outline
 --------------
 
-B0 removes a strip of 4% of the width at the east edge, 0.04 x 368.39 = 14.74
-um, which gives a core of 353.65 x 177.12 um. The macros and blockages stay the
-same, so the free area becomes 27,646.9 - 14.74 x 177.12 = 25,036 um2, and the
-same 16,030 um2 of cells and taps fill 64.0% of it. The A0 macros may occupy
+B0 removes a strip of 4% of the width at the east edge, 0.04 x 364.01 = 14.56
+um, which gives a core of 349.45 x 174.96 um. The macros and blockages stay the
+same, so the free area becomes 26,629.2 - 14.56 x 174.96 = 24,082 um2, and the
+same 15,439 um2 of cells and taps fill 64.1% of it. The A0 macros may occupy
 the strip, and in B0 every region narrows to the same density. The logic width
-left beside the columns and halos falls from 145.02 to 353.65 - 215.27 - 8.10
-= 130.28 um and is shared as in A0, as shown below.
+left beside the columns, halos and gaps falls from 139.72 to 349.45 - 215.27 -
+8.10 - 0.86 = 125.22 um and is shared as in A0, with the widths on the site
+grid as shown below.
 
 ====== ========== ========== ===================================================
 Region A0 (um)    B0 (um)    Change
 ====== ========== ========== ===================================================
-West   78.35      71.92      Accumulation column moves west by 6.43 um
-Bank 0 132.82     129.80     Channels from 10.82 to 9.81 um
-Centre 24.37      22.13
-Bank 1 132.82     129.80     Channels from 10.82 to 9.81 um
-Total  368.39     353.65
+West   77.81      71.33      Accumulation column moves west by 6.48 um
+Bank 0 130.82     128.07     Channels from 10.01 to 9.09 um
+Centre 24.54      21.98
+Bank 1 130.82     128.07     Channels from 10.01 to 9.09 um
+Total  364.01     349.45
 ====== ========== ========== ===================================================
 
 North, south and west pins keep their positions, layers and order, so some
@@ -994,26 +1019,58 @@ carried or not at all, and a read answered as good carries the value read.
 10.1 Grid
 ---------
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid is built from the
-layers below.
+Signals use M1 to M7, and M8 and M9 carry only power. The core grid is built
+from the layers below.
 
 ===== ============= ========== ========================= ===========================================
 Layer Direction     Width (um) Pitch of a VDD-VSS pair   Role
 ===== ============= ========== ========================= ===========================================
 M1    East-west     0.018      Row pitch                 Rails along the rows
 M2    East-west     0.018      Row pitch                 Rails along the rows
-M5    North-south   0.120      5.4 um                    Feeds the rails and, over macros, their M4
-                                                         supply straps
+M5    North-south   0.120      5.4 um                    Feeds the rails and, over the bank macros,
+                                                         their M4 supply straps
 M6    East-west     0.288      10.8 um                   Spread to leave the crossing tracks
 M7    North-south   0.544      10.8 um                   Joins M6 to M8
-M8    East-west     1.600      8.64 um                   Mesh
+M8    East-west     2.000      8.64 um                   Mesh, at the largest width of the layer
 M9    North-south   1.600      8.64 um                   Mesh and block supply pins under the bumps
 ===== ============= ========== ========================= ===========================================
+
+M8 is as wide as the layer allows, since it carries the current of the east
+edge from the last VDD bump column, about 40 um away.
+
+The six accumulation macros draw 1 mW each on a small area, about 11 W/mm2
+over a trigger macro (section 10.2). In the sign-off run on commit dcbfa3b they
+drew their supply through the core's M5 straps alone, one or two of each net
+over a macro, and the drop reached 4.7% on VDD and 4.4% on VSS, both at trigger
+macros, against the limit of 3%. Each accumulation macro type therefore has a
+macro grid of its own, listed below. M5 at a pair pitch of 1.08 um meets every
+M4 supply strap of the macro many times, and M6 joins each M5 strap within a
+few um. A trigger macro, 14.63 um wide, always has core M7 straps of both nets
+above it and draws its current to them along M6 alone. A footprint macro, 8.36
+um wide, is narrower than the core's M7 pitch, so it also has M7 straps of its
+own that reach M8.
+
+====================== ===== ============= ========== ========================= ====================================
+Macro                  Layer Direction     Width (um) Pitch of a VDD-VSS pair   Role
+====================== ===== ============= ========== ========================= ====================================
+``fakeram7_64x28``     M5    North-south   0.120      1.08 um                   Feeds the macro's M4 supply straps
+``fakeram7_64x28``     M6    East-west     0.288      1.35 um                   Joins M5 to the core's M7
+``fakeregfile_64x64``  M5    North-south   0.120      1.08 um                   Feeds the macro's M4 supply straps
+``fakeregfile_64x64``  M6    East-west     0.288      2.7 um                    Joins M5 to the macro's M7
+``fakeregfile_64x64``  M7    North-south   0.544      4.32 um                   Joins M6 to the core's M8
+====================== ===== ============= ========== ========================= ====================================
+
+A pair of M6 straps blocks about 11 tracks of 0.064 um, so the macro grids take
+about half the M6 tracks over a trigger macro (21 tracks a pair) and a quarter
+over a footprint macro (42 tracks a pair), about a third over the accumulation
+column as a whole. The bank macros keep the core grid.
 
 The block is fed at the chip's bumps, 50 um apart for each rail. Each bump is
 taken as points on the M9 straps of its net under its 16 um pad. A window of 16
 um meets every strap whose start lies within 16 + 1.6 = 17.6 um, which holds at
-least two straps at a pitch of 8.64 um, so every bump feeds at least two straps.
+least two straps at a pitch of 8.64 um, so every bump whose pad lies inside the
+die feeds at least two straps. A bump whose pad overlaps the die edge also
+feeds, through the straps under the part of its pad that lies inside the die.
 The block is one level, so the whole of the 3% limit on each rail is its own,
 21 mV at the typical corner's 0.70 V.
 
@@ -1025,28 +1082,36 @@ macro, 32 x 2 + 6 x 1 = 70 mW. The density that this gives over several areas
 is listed below, before the cells' own power. The drop is planned in proportion
 to the local density, scaled from readings of a grid of the same construction
 on this kit at 1.6 W/mm2 (2.7% with one source point a bump, 1.3% with points
-across the pad). The scaled figures are estimates until the first routed
-database is analysed.
+across the pad). The scaled figures are planning estimates.
 
 ============================================== ========== ========== ================= ===================
 Area                                           Power (mW) Area (um2) Density (W/mm2)   Drop, points across
                                                                                        pad (one point)
 ============================================== ========== ========== ================= ===================
-Whole core                                     70         65,249     1.07              0.9% (1.8%)
+Whole core                                     70         63,688     1.10              0.9% (1.9%)
 Tag column alone                               8          2,809      2.85
 Footprint column alone                         4          2,809      1.42
-Tag and footprint pair with channel            12         7,839      1.53              1.2% (2.6%)
-Two tag columns with channel (not used)        16         7,839      2.04              1.7% (3.4%)
+Tag and footprint pair with channel            12         7,602      1.58              1.3% (2.7%)
+Two tag columns with channel (not used)        16         7,602      2.10              1.7% (3.6%)
+Accumulation trigger macro alone               1          88         11.4
+Accumulation footprint macro alone             1          234        4.27
 ============================================== ========== ========== ================= ===================
 
 A tag column draws twice the density of a footprint column, so two tag columns
 side by side would raise the local density by a third over a tag and footprint
-pair, and the drop with it. A pair with its 10.82 um channel covers
-(2 x 16.72 + 10.82) x 177.12 = 7,839 um2. With points across the pad, the
-densest pair used leaves 1.8 points of the limit for the cells above it, enough
-for another 2.2 W/mm2 of local cell power. With one point a bump the pair alone
-would come within 0.4 points of the limit, so the feed points across each pad
+pair, and the drop with it. A pair with its 10.01 um channel covers
+(2 x 16.72 + 10.01) x 174.96 = 7,602 um2. With points across the pad, the
+densest pair used leaves 1.7 points of the limit for the cells above it, enough
+for another 2.1 W/mm2 of local cell power. With one point a bump the pair alone
+would come within 0.3 points of the limit, so the feed points across each pad
 are part of the plan.
+
+The accumulation macros are denser than any bank column, 1 mW over 14.63 x 6.00
+= 88 um2 for a trigger macro, but each covers too small an area for the scaling
+above, which spreads the current over the straps between feed points. Their
+drop depends on how many straps reach their M4 supply straps, which is why they
+have macro grids of their own (section 10.1). No IR figure of Run F2 was read,
+so this plan states no measured drop for the grid with these macro grids.
 
 11. Test
 ========

@@ -108,7 +108,7 @@ reason = "an eviction ends the generation of the whole region, so the line offse
 # ----------------------------------------------------------------------------
 
 # Feed points under the bumps of each rail, written by scripts/bump_sources.py
-# from the A0 grid (build/pnr/a0/pdn.def).
+# from the A0 grid (build/pnr/a0/pdn.def). Rewrite it when the outline changes.
 [power]
 sources.VDD = [
   ["M9", 17.120, 19.000], ["M9", 17.120, 25.000], ["M9", 17.120, 31.000], ["M9", 25.760, 19.000],
@@ -143,16 +143,16 @@ sources.VDD = [
   ["M9", 267.680, 131.000], ["M9", 276.320, 119.000], ["M9", 276.320, 125.000], ["M9", 276.320, 131.000],
   ["M9", 319.520, 119.000], ["M9", 319.520, 125.000], ["M9", 319.520, 131.000], ["M9", 328.160, 119.000],
   ["M9", 328.160, 125.000], ["M9", 328.160, 131.000], ["M9", 17.120, 169.000], ["M9", 17.120, 175.000],
-  ["M9", 17.120, 179.289], ["M9", 25.760, 169.000], ["M9", 25.760, 175.000], ["M9", 25.760, 179.289],
-  ["M9", 68.960, 169.000], ["M9", 68.960, 175.000], ["M9", 68.960, 179.289], ["M9", 77.600, 169.000],
-  ["M9", 77.600, 175.000], ["M9", 77.600, 179.289], ["M9", 120.800, 169.000], ["M9", 120.800, 175.000],
-  ["M9", 120.800, 179.289], ["M9", 129.440, 169.000], ["M9", 129.440, 175.000], ["M9", 129.440, 179.289],
-  ["M9", 172.640, 169.000], ["M9", 172.640, 175.000], ["M9", 172.640, 179.289], ["M9", 181.280, 169.000],
-  ["M9", 181.280, 175.000], ["M9", 181.280, 179.289], ["M9", 224.480, 169.000], ["M9", 224.480, 175.000],
-  ["M9", 224.480, 179.289], ["M9", 233.120, 169.000], ["M9", 233.120, 175.000], ["M9", 233.120, 179.289],
-  ["M9", 267.680, 169.000], ["M9", 267.680, 175.000], ["M9", 267.680, 179.289], ["M9", 276.320, 169.000],
-  ["M9", 276.320, 175.000], ["M9", 276.320, 179.289], ["M9", 319.520, 169.000], ["M9", 319.520, 175.000],
-  ["M9", 319.520, 179.289], ["M9", 328.160, 169.000], ["M9", 328.160, 175.000], ["M9", 328.160, 179.289],
+  ["M9", 17.120, 177.129], ["M9", 25.760, 169.000], ["M9", 25.760, 175.000], ["M9", 25.760, 177.129],
+  ["M9", 68.960, 169.000], ["M9", 68.960, 175.000], ["M9", 68.960, 177.129], ["M9", 77.600, 169.000],
+  ["M9", 77.600, 175.000], ["M9", 77.600, 177.129], ["M9", 120.800, 169.000], ["M9", 120.800, 175.000],
+  ["M9", 120.800, 177.129], ["M9", 129.440, 169.000], ["M9", 129.440, 175.000], ["M9", 129.440, 177.129],
+  ["M9", 172.640, 169.000], ["M9", 172.640, 175.000], ["M9", 172.640, 177.129], ["M9", 181.280, 169.000],
+  ["M9", 181.280, 175.000], ["M9", 181.280, 177.129], ["M9", 224.480, 169.000], ["M9", 224.480, 175.000],
+  ["M9", 224.480, 177.129], ["M9", 233.120, 169.000], ["M9", 233.120, 175.000], ["M9", 233.120, 177.129],
+  ["M9", 267.680, 169.000], ["M9", 267.680, 175.000], ["M9", 267.680, 177.129], ["M9", 276.320, 169.000],
+  ["M9", 276.320, 175.000], ["M9", 276.320, 177.129], ["M9", 319.520, 169.000], ["M9", 319.520, 175.000],
+  ["M9", 319.520, 177.129], ["M9", 328.160, 169.000], ["M9", 328.160, 175.000], ["M9", 328.160, 177.129],
 ]
 sources.VSS = [
   ["M9", 4.160, 2.151], ["M9", 4.160, 6.000], ["M9", 47.360, 2.151], ["M9", 47.360, 6.000],

@@ -143,21 +143,22 @@ C5   low         The plan gave no outcome for a prediction    The prediction is 
                  testbench could not check one, and the       never stalls (section 5.6, and Interface,    overflows, checking ``BURST_DROPS`` and that
                  lookup pipeline could have stalled.          section 3.3).                                lookups keep completing.
 
-C6   medium      The placed A0 design on commit a859be3 has   Count the crossing nets by unit to find the  Column-crossing report of the placement and
-                 1,852 nets spanning bank 0's fifth column    groups that the plan leaves out, and add the the M6 overflow of the global route over the
-                 (footprints 6 and 7) and 1,773 its fourth,   partial counts in bank order from channel to bank columns. No detailed route has run yet,
-                 against the 1,840 M6 tracks usable over a    channel, so that at most 385 count bits      so none covers it in full.
-                 column at the router's 25% reserve. The plan cross a column (section 7.6). Cutting M6's
-                 counted 1,156 at most, 200 to 700 fewer than reserve to 10% leaves little room for the
-                 placed in each column of bank 0, and bank 1, detailed router and is no fix by itself.
-                 planned at about 900, reaches 1,627. The R4
+C6   medium      The placed A0 design on commit a859be3 has   No change to the RTL. Over a column M6       Run F2: global route leaves 14 overflowing
+                 1,852 nets spanning bank 0's fifth column    carries straight runs with no pin to reach,  edges, detailed routing ends with no
+                 (footprints 6 and 7) and 1,773 its fourth,   so the global route keeps a reserve of 10%   violation and sign-off's routing check
+                 against the 1,840 M6 tracks usable over a    on M6 and more on the lower layers. Fencing  passes. In the routed layout before the
+                 column at the router's 25% reserve. The plan the channel registers and reordering the     outline change of commit 37785ee, at most
+                 counted 1,156 at most, 200 to 700 fewer than columns were tried and made the crossing     1,739 M6 wires crossed the middle of a bank
+                 placed in each column of bank 0, and bank 1, worse or no better (runs P2 and P3).         0 column, against about 2,600 tracks after
+                 planned at about 900, reaches 1,627. The R4                                               the straps.
                  budget no longer holds.
 
-C7   medium      One PC signature opening a region at offset  None yet. The cause lies in the training     Testbench run ``pattern``, which fails on
-                 0 every cycle, with every lookup and         path and has not been found, so the figure   this case on commit a859be3.
-                 training on one set, is trained at 0.174 a   stays open. The rate must reach the stated
-                 cycle in the second half of the run, with    0.25 before the Interface figure can stand.
-                 0.375 a cycle offered, where the two slots
-                 of a bank and the plan's four-cycle spacing
-                 give 0.25 (Interface, section 3.2).
+C7   medium      One PC signature opening a region at offset  None to the design. The bank writes 25       Testbench run ``pattern``, which reads 0.250
+                 0 every cycle, with every lookup and         trainings in every 100 cycles of the phase.  a cycle and passes from commit 692def3 on.
+                 training on one set, read 0.174 trainings a  The testbench divided the count by cycles
+                 cycle in the second half of the run on       that ended about 200 cycles before the count
+                 commit a859be3, with 0.375 a cycle offered,  was read, and now dates each counter by its
+                 where the two slots of a bank and the plan's own read.
+                 four-cycle spacing give 0.25 (Interface,
+                 section 3.2).
 ==== =========== ============================================ ============================================ ============================================

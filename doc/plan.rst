@@ -50,6 +50,11 @@ continuous-integration run on commit a859be3, which synthesized 80,962 cells
 typical-corner Liberty view only, so every timing or power figure that rests on
 them is an estimate, and sign-off derates them by 10%.
 
+The RTL is frozen as of commit 2c85465. A later change to it needs a reason
+from a report, a review finding or a failing test. The A0 outline that the
+frozen RTL gives at 58% is a die of 368.33 x 179.28 um and a core of
+364.01 x 174.96 um (section 7.1, Run F2).
+
 2. Addressing
 =============
 

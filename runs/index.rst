@@ -21,5 +21,6 @@ S1    ccd2fbe synthesis        +2 (est.)  n/a        n/a     n/a      n/a   45,5
 P1    a859be3 global route     +39.5      0          n/a     83       n/a   n/a          r4_crossings.rst
 P2    a859be3 global route     -128.2     -15.3      n/a     failed   n/a   n/a          r4_crossings.rst
 P3    a859be3 global route     +28.3      0          n/a     117      n/a   n/a          r4_crossings.rst
-F1    dcbfa3b sign-off         -618.2     -0.65      -42.7   15       44    n/a          a0_first_pass.rst
+F1    dcbfa3b sign-off         -618.2     -0.65      -42.7   n/a      44    n/a          a0_first_pass.rst
+F2    19c850d sign-off         +38.4      0          +9.3    14       0     15,012       a0_signoff.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

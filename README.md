@@ -49,9 +49,9 @@ the F2 layout after changes to the bench and the feed points
 ## Status
 
 The RTL is frozen as of commit 2c85465, the last that changed `rtl/`. From
-here an RTL change needs a reason from a report, a review or a failing test. The A0 outline is die 368.33 x 179.28 um and core
-364.01 x 174.96 um (floorplan report of F2), at 57.98% planned and 57.6%
-routed utilization.
+here an RTL change needs a reason from a report, a review or a failing test.
+The A0 outline is die 368.33 x 179.28 um and core 364.01 x 174.96 um
+(floorplan report of F2), at 57.98% planned and 57.6% routed utilization.
 
 Closed: the interface specification (doc/interface.rst), the plan
 (doc/plan.rst), the review table (doc/design_review.rst), the verification

@@ -79,7 +79,8 @@ power         PASS    205.97 mW with the memories' 70 mW, an estimate
 ir            PASS    2.19% on VDD (15.3 mV) and 2.11% on VSS (14.8 mV) (F2b); F2
                       stopped on a feed point above the new M9 straps
 goals         PASS    4 of 4
-record        ERROR   runs/signoff.csv had no row yet
+record        ERROR   runs/signoff.csv had no row yet. Run F2c wrote its 17 figures
+                      (runs/index.rst).
 ============= ======= =================================================================
 
 4. Own checks

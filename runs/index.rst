@@ -14,6 +14,13 @@ figures at SS in the functional mode, hold is the worst hold slack at FF.
 Overflow is the global route's, DRC the router's count. Area is the standard
 cell area without the memories.
 
+The file ``signoff.csv`` holds the main figures against which the sign-off
+command's record check compares later runs. It is written by that command
+with ``--record`` and committed as written. The present figures come from run
+F2c, ``signoff run signoff/pfe.toml -j 6 --record --only
+bench,size,placement,routing,slack,power,ir`` on the F2 layout at commit
+9a903f6.
+
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
 Run   Commit  Stage reached    WNS (ps)   TNS (ns)   Hold    Overflow DRC   Area (um2)   Record
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -62,7 +62,8 @@ layout netlist with the RTL, and the project's own checks (tools/README.rst,
 section 4).
 
 Every check of the sign-off command passed in F2 and F2b, but for its record
-check, whose figures file is written by a later run. The design is not signed
+check, which had no figures file then. Run F2c wrote runs/signoff.csv for it.
+No single whole run has yet given the verdict, and the design is not signed
 off. Two own checks miss and stand in signoff/pending with their figures: the
 clock insertion delay at SS, and the four-state reset simulation of the layout
 netlist, whose power-up sweep counter cannot become known in four states

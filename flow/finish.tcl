@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $results_dir/routed.odb
+read_db $results_dir/eco.odb
 read_corner_libraries
 source $::env(SET_RC_TCL)
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -133,13 +133,14 @@ set corners             {slow fast}
 # Clock tree
 # ============================================================================
 
-# A BUFx12 tree priced on M5 wire, the layer the trunks take, stays well
-# inside the insertion limit of 380 ps. Trees are built at the slew aim below
-# at SS, so that the 60 ps clock-pin limit at the typical corner holds with room.
+# The tree is priced on M5 wire, the layer the trunks take. At a slew aim of
+# 55 ps the builder chose BUFx4f for most of the tree, and the routed A0 had
+# 406 ps of insertion at SS against the limit of 380 ps. At 40 ps each level
+# takes stronger cells and sharper edges, and the same placement came to 345 ps.
 set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set cts_root_buffer     BUFx16f_ASAP7_75t_SL
 set cts_wire_layer      M5
-set cts_max_slew        55.0
+set cts_max_slew        40.0
 set cts_max_skew        30.0
 set cts_cluster_size    24
 set cts_cluster_span    40.0
@@ -150,9 +151,11 @@ set gate_region_margin  6.0
 set tree_gate_cell      ICGx4_ASAP7_75t_R
 
 # A memory clock buffer takes a register net only where it lies this much
-# nearer, in um, than any net into leaf clock gates
+# nearer, in um, than any net into leaf clock gates. An accumulation memory
+# loads its buffer with two clock pins of 25 fF, which a BUFx6f drove with a
+# 94 ps edge and 59 ps of delay.
 set memory_clock_reach  40.0
-set memory_clock_buffer BUFx6f_ASAP7_75t_SL
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 
 # Setup and hold margins of repair after the tree, in ps. The fakeram inputs
 # need about 50 ps of hold delay at every corner, which the delay cells give
@@ -185,6 +188,16 @@ set route_layer_adjustment {
 
 set route_iterations    64
 set route_time_limit    3600
+
+# ============================================================================
+# Repair on the routed design
+# ============================================================================
+
+# Setup and hold margins on extracted wires, in ps. This session times both
+# corners at once and sign-off one at a time, and on the routed A0 they read
+# one input's hold 3 ps apart.
+set eco_setup_margin    5.0
+set eco_hold_margin     8.0
 
 # ============================================================================
 # Finish

@@ -1,0 +1,106 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed and extracted design
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results_dir/routed.odb
+read_corner_libraries
+source $::env(SET_RC_TCL)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set flow_start [clock seconds]
+
+extract_parasitics -for_timing
+report_stage_timing eco_before_repair
+
+# ============================================================================
+# Repair on extracted wires
+# ============================================================================
+
+# Cell places before the repair, so that the nets of new and moved cells can
+# be found afterwards
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement
+
+# Wires of every net at a new, moved or resized cell are removed, so that the
+# router lays them again from the new guides.
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]
+      && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+
+detailed_route \
+  -bottom_routing_layer $signal_layer_min \
+  -top_routing_layer    $signal_layer_max \
+  -droute_end_iter      $route_iterations \
+  -droute_time_limit    $route_time_limit \
+  -output_drc           $reports_dir/eco_drc.rpt \
+  -verbose 1
+
+detailed_route -check_only -output_drc $reports_dir/eco_drc_check.rpt
+set violations 0
+set markers [open $reports_dir/eco_drc_check.rpt r]
+while {[gets $markers line] >= 0} {
+  if {[string match "*violation type*" $line]} {
+    incr violations
+  }
+}
+close $markers
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_stage eco
+
+# ============================================================================
+# Timing on extracted wires
+# ============================================================================
+
+extract_parasitics -for_timing
+report_stage_timing eco
+
+set report [open $reports_dir/eco_count.rpt w]
+foreach channel [list stdout $report] {
+  puts $channel "Cells new, moved or resized $changed_cells, nets routed again [dict size $changed_nets]"
+  puts $channel "Router violations $violations"
+  puts $channel "Antenna violations [check_antennas]"
+  puts $channel [format "Repair run time %d s" [expr {[clock seconds] - $flow_start}]]
+}
+close $report

@@ -29,8 +29,8 @@ EQUIV_REMOVED  := scan_out
 EQUIV_HELD     := {scan_en: 0}
 
 # The last netlist of the layout flow: the final one once it exists, else one
-# written from the latest database of routing, clock tree or placement
-EQUIV_LAYOUT_DB = $(lastword $(PNR_DIR)/placed.odb $(wildcard $(PNR_DIR)/cts.odb $(PNR_DIR)/routed.odb))
+# written from the latest database of repair, routing, clock tree or placement
+EQUIV_LAYOUT_DB = $(lastword $(PNR_DIR)/placed.odb $(wildcard $(PNR_DIR)/cts.odb $(PNR_DIR)/routed.odb $(PNR_DIR)/eco.odb))
 NETLIST ?= $(if $(wildcard $(PNR_DIR)/final.v),$(PNR_DIR)/final.v,$(EQUIV_WRITTEN))
 
 # The synthesis and layout includes are read after this one, so the

@@ -63,6 +63,7 @@ HELP_LINES += make place           pins, power grid, scan and placement at SS
 HELP_LINES += make cts             clock trees, then setup and hold repair at SS and FF
 HELP_LINES += make grouted         global route, congestion and repair on routed estimates
 HELP_LINES += make route           detailed route and router DRC count
+HELP_LINES += make eco             setup and hold repair on extracted wires, routed again
 HELP_LINES += make finish          fill, supply connections, final DEF, netlist and timing
 HELP_LINES += make gds             final layout merged with the kit cells into GDS
 HELP_LINES += make picture         PNG of the placed layout
@@ -70,7 +71,7 @@ HELP_LINES += make picture-final   PNG of the finished layout
 HELP_LINES += make check-floorplan placed layout against the floorplan and scan targets
 HELP_LINES += make check-floorplan-bad   the same check on a broken copy, which must fail
 
-.PHONY: floorplan pins pdn place cts grouted route finish gds picture picture-final check-floorplan check-floorplan-bad
+.PHONY: floorplan pins pdn place cts grouted route eco finish gds picture picture-final check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -106,7 +107,11 @@ $(PNR_DIR)/routed.odb: $(PNR_DIR)/grouted.odb flow/route.tcl $(PNR_SDC) $(PNR_CO
 	$(call pnr_stage,flow/route.tcl,route,$(PNR_ROUTE_THREADS))
 	@cat $(PNR_DIR)/reports/route_timing.rpt $(PNR_DIR)/reports/route_drc_count.rpt
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/routed.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/routed.odb flow/eco.tcl $(PNR_SDC) $(PNR_COMMON)
+	$(call pnr_stage,flow/eco.tcl,eco,$(PNR_ROUTE_THREADS))
+	@cat $(PNR_DIR)/reports/eco_timing.rpt $(PNR_DIR)/reports/eco_count.rpt
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/eco.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON)
 	$(call pnr_stage,flow/finish.tcl,finish)
 	@cat $(PNR_DIR)/reports/final_timing.rpt $(PNR_DIR)/reports/final_cells.rpt
 
@@ -120,6 +125,7 @@ place:     $(PNR_DIR)/placed.odb
 cts:       $(PNR_DIR)/cts.odb
 grouted:   $(PNR_DIR)/grouted.odb
 route:     $(PNR_DIR)/routed.odb
+eco:       $(PNR_DIR)/eco.odb
 finish:    $(PNR_DIR)/final.odb
 
 # ----------------------------------------------------------------------------

@@ -1819,6 +1819,13 @@ module pfe_tb;
       longint    during [COUNTERS];
       longint    value;
       tag_t      tags [$];
+      bit [35:0] dense_probes [$];
+      longint    dense_before [COUNTERS];
+      longint    dense_during [COUNTERS];
+      longint    dense_after  [COUNTERS];
+      longint    dense_found_before;
+      longint    dense_issued;
+      longint    dense_dropped;
 
       start_run();
       start_exact();
@@ -1907,6 +1914,52 @@ module pfe_tb;
       model_base[C_PREDICTIONS] -= 4;
       model_base[C_BURST_DROPS] -= 4;
       sync_point("full burst queue");
+
+      // Forty predictions of 63 lines, one a cycle, with the port ready.
+      // Each drains in 32 cycles, so the burst queue fills within about 17
+      // of them. Each prediction is issued in full or dropped and counted,
+      // and the lookups keep completing at one a cycle.
+      read_counters(dense_before);
+      dense_found_before = exact_nonempty;
+      may_be_absent      = 1'b1;
+      for (int index = 0; index < 40; index++) begin
+        dense_probes.push_back(region_with_hash(region_hash(region_a)));
+        stage_access(0, line_of(dense_probes[$], 0), pc_a);
+        next_cycle();
+      end
+      may_be_absent = 1'b0;
+      idle(16);
+      read_counters(dense_during);
+      if (dense_during[C_LOOKUPS] - dense_before[C_LOOKUPS] != 40 ||
+          dense_during[C_LOOKUP_DROPS] != dense_before[C_LOOKUP_DROPS]) begin
+        fail($sformatf("dense footprints: LOOKUPS advanced by %0d and LOOKUP_DROPS by %0d, expected 40 and 0",
+                       dense_during[C_LOOKUPS] - dense_before[C_LOOKUPS],
+                       dense_during[C_LOOKUP_DROPS] - dense_before[C_LOOKUP_DROPS]));
+      end
+      if (dense_during[C_PREDICTIONS] - dense_before[C_PREDICTIONS] != 40) begin
+        fail($sformatf("dense footprints: PREDICTIONS advanced by %0d, expected 40",
+                       dense_during[C_PREDICTIONS] - dense_before[C_PREDICTIONS]));
+      end
+      if (pf_valid !== 1'b1) begin
+        fail("dense footprints: pf_valid low while the burst queue holds footprints");
+      end
+      wait_quiet();
+      exact_finish();
+      read_counters(dense_after);
+      dense_issued  = exact_nonempty - dense_found_before;
+      dense_dropped = dense_after[C_BURST_DROPS] - dense_before[C_BURST_DROPS];
+      note($sformatf("dense footprints: %0d of 40 issued, %0d burst drops", dense_issued, dense_dropped));
+      if (dense_issued + dense_dropped != 40 || dense_dropped == 0) begin
+        fail($sformatf("dense footprints: %0d issued and %0d counted in BURST_DROPS, expected 40 in all with some dropped",
+                       dense_issued, dense_dropped));
+      end
+      foreach (dense_probes[index]) begin
+        stage_evict(line_of(dense_probes[index], 0));
+        next_cycle();
+      end
+      model_base[C_PREDICTIONS] -= dense_dropped;
+      model_base[C_BURST_DROPS] -= dense_dropped;
+      sync_point("dense footprints against a full burst queue");
     endtask
 
     // --------------------------------------------------------------------------

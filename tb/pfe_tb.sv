@@ -2673,7 +2673,46 @@ module pfe_tb;
       end
       sync_point("training of S against lookups of T");
 
+      // New tags of S trained with lookups of T in every cycle, so that each
+      // victim also shows the ages that the contended trainings wrote
+      for (int round = 0; round < 4; round++) begin
+        train_against_lookups(make_tag(fresh_region(), pc_for_set(9'(set_s), 6'd10, 7'(100 + round)), 10));
+      end
+      sync_point("new tags of S against lookups of T");
+
       one_set_workload();
+    endtask
+
+    // One new tag of set S is trained while set T of the same bank is looked
+    // up in every cycle from before the training's read to after its write.
+    // Every tag of both sets is then probed.
+    task train_against_lookups(tag_t trained);
+      tag_t      looked;
+      bit [35:0] open_regions [$];
+      run_generation_open(trained.region, trained.pc, 10, random_lines(5, 10));
+      set_s_tags.push_back(trained);
+      for (int cycle = 0; cycle < 44; cycle++) begin
+        if (cycle == 0) begin
+          stage_evict(line_of(trained.region, 0));
+        end else if (open_regions.size() > 3) begin
+          stage_evict(line_of(open_regions.pop_front(), 0));
+        end
+        looked = set_t_tags[random_below(16)];
+        open_regions.push_back(region_with_hash(region_hash(looked.region)));
+        stage_access(0, line_of(open_regions[$], 10), looked.pc);
+        next_cycle();
+      end
+      foreach (open_regions[index]) begin
+        stage_evict(line_of(open_regions[index], 0));
+        next_cycle();
+      end
+      wait_quiet();
+      wait_trainings();
+      committed_trainings = model.training_count;
+      run_probes(set_s_tags);
+      run_probes(set_t_tags);
+      wait_quiet();
+      exact_finish();
     endtask
 
     // Opens a generation and accesses its lines, leaving it in the table

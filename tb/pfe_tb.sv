@@ -2745,8 +2745,15 @@ module pfe_tb;
       read_counter(C_TRAIN_DROPS, drops);
     endtask
 
+    task read_dated_counter(int index, output longint value, output longint at_cycle);
+      longint issued;
+      issued = llc_cycle;
+      read_counter(index, value);
+      at_cycle = (issued + llc_cycle) / 2;
+    endtask
+
     task one_set_workload();
-      localparam int CYCLES = 600;
+      localparam int CYCLES = 2000;
       pattern_t pattern;
       longint   counts_before [COUNTERS];
       longint   counts_after  [COUNTERS];
@@ -2756,11 +2763,16 @@ module pfe_tb;
       longint   late_drops;
       longint   middle_cycle;
       longint   late_cycle;
+      longint   middle_lookups;
+      longint   late_lookups;
+      longint   middle_lookup_cycle;
+      longint   late_lookup_cycle;
       longint   start_cycle;
       longint   lines_before;
       real      rate;
       real      training_rate;
       real      demand_rate;
+      real      window_rate;
 
       model_on = 1'b0;
       exact_on = 1'b0;
@@ -2780,10 +2792,12 @@ module pfe_tb;
         begin
           idle(CYCLES / 2);
           read_training_counts(middle_trainings, middle_drops, middle_cycle);
-          while (llc_cycle < start_cycle + CYCLES - 60) begin
+          read_dated_counter(C_LOOKUPS, middle_lookups, middle_lookup_cycle);
+          while (llc_cycle < start_cycle + CYCLES - 90) begin
             next_cycle();
           end
           read_training_counts(late_trainings, late_drops, late_cycle);
+          read_dated_counter(C_LOOKUPS, late_lookups, late_lookup_cycle);
         end
       join
       check_invariants("one set", counts_after);
@@ -2795,6 +2809,13 @@ module pfe_tb;
       if (rate < 0.9 || counts_after[C_LOOKUP_DROPS] != counts_before[C_LOOKUP_DROPS]) begin
         fail($sformatf("lookups fell to %0.3f a cycle with every trigger on one set, %0d dropped", rate,
                        counts_after[C_LOOKUP_DROPS] - counts_before[C_LOOKUP_DROPS]));
+      end
+      // Both reads of LOOKUPS lag their dates alike, so the lag cancels
+      window_rate = real'(late_lookups - middle_lookups) / (late_lookup_cycle - middle_lookup_cycle);
+      note($sformatf("one set, second half: %0.3f lookups a cycle over %0d cycles", window_rate,
+                     late_lookup_cycle - middle_lookup_cycle));
+      if (window_rate < 0.97) begin
+        fail($sformatf("one set, second half: %0.3f lookups a cycle, the specification gives one a cycle", window_rate));
       end
       training_rate = real'(late_trainings - middle_trainings) / (late_cycle - middle_cycle);
       demand_rate   = real'(late_trainings + late_drops - middle_trainings - middle_drops) / (late_cycle - middle_cycle);

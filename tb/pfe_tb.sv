@@ -3142,11 +3142,143 @@ module pfe_tb;
         if (reopened != 0) fail("regions reopened although no access came after their window");
       end
 
+      hits_ahead_of_allocations();
+
       // Table full: two new regions a cycle for 50 cycles, evictions one to
       // three cycles after the trigger, and hits on the oldest regions around
       // their retirement
       allocation_pressure();
       retirement_order();
+    endtask
+
+    // Hits two a cycle on a and b, c and d, x and a, then b and c. Merging
+    // keeps four rows of one memory within its write queue, and a fifth
+    // overflows it, so UPDATE_DROPS tells whether x shares their memory.
+    task hit_pair(tag_t first, tag_t second);
+      stage_access(0, line_of(first.region, (first.offset + 1 + random_below(63)) % 64), 16'(random32()));
+      stage_access(1, line_of(second.region, (second.offset + 1 + random_below(63)) % 64), 16'(random32()));
+      next_cycle();
+    endtask
+
+    task shares_queue(tag_t a, tag_t b, tag_t c, tag_t d, tag_t x, output bit shared);
+      longint drops_before;
+      longint drops_after;
+      read_counter(C_UPDATE_DROPS, drops_before);
+      hit_pair(a, b);
+      hit_pair(c, d);
+      hit_pair(x, a);
+      hit_pair(b, c);
+      idle(8);
+      read_counter(C_UPDATE_DROPS, drops_after);
+      shared = drops_after != drops_before;
+    endtask
+
+    // The table is filled to the pool's mark, and regions that share one
+    // memory are found by overflowing its write queue. Eight of them are
+    // evicted, so that this memory holds the free entries, then hits on
+    // five others fill its write queue, two new regions arrive in each of
+    // the next two cycles, and one a cycle follows while the other port keeps
+    // the queue full. A lost allocation row would leave the old
+    // generation's lines in the new footprint, and a lost trigger write
+    // would train it under the old tag. The probes would find either.
+    task hits_ahead_of_allocations();
+      tag_t   resident [$];
+      tag_t   group    [$];
+      tag_t   all_tags [$];
+      tag_t   fill_tag;
+      tag_t   seed [5];
+      tag_t   candidate;
+      tag_t   kept_tag;
+      tag_t   burst_tag;
+      tag_t   stream_tag;
+      bit     shared;
+      bit     found;
+      int     tries;
+      int     pick;
+      int     stride;
+      longint reopened_here;
+
+      for (int index = 0; index < 84; index++) begin
+        fill_tag = unique_tag();
+        void'(plan_generation(3 * index, fill_tag, random_lines(4, fill_tag.offset), 3));
+        resident.push_back(fill_tag);
+        all_tags.push_back(fill_tag);
+      end
+      plan_play();
+      idle(20);
+
+      // Five regions of one memory, from random draws
+      found  = 1'b0;
+      tries  = 0;
+      pick   = 0;
+      stride = 3;
+      while (!found && tries < 400) begin
+        // Five distinct regions, a random start and a random odd stride
+        for (int index = 0; index < 5; index++) begin
+          seed[index] = resident[(pick + stride * index) % resident.size()];
+        end
+        shares_queue(seed[0], seed[1], seed[2], seed[3], seed[4], shared);
+        found = shared;
+        tries++;
+        pick   = random_below(resident.size());
+        stride = 1 + 2 * random_below(8);
+      end
+      if (!found) begin
+        fail("no five regions found whose hits overflow one write queue");
+      end
+
+      // The rest of that memory
+      for (int index = 0; index < resident.size() && found && group.size() < 16; index++) begin
+        candidate = resident[index];
+        if (candidate.region != seed[0].region && candidate.region != seed[1].region &&
+            candidate.region != seed[2].region && candidate.region != seed[3].region &&
+            candidate.region != seed[4].region) begin
+          shares_queue(seed[0], seed[1], seed[2], seed[3], candidate, shared);
+          if (shared) begin
+            group.push_back(candidate);
+          end
+        end
+      end
+      note($sformatf("hits ahead of allocations: five regions of one memory after %0d draws, %0d more found", tries, group.size()));
+      if (found && group.size() < 10) begin
+        fail($sformatf("only %0d more regions found in the memory of the first five", group.size()));
+      end
+
+      // Eight evicted, the queue filled, then two new regions a cycle
+      wait_quiet();
+      for (int index = 0; index < 8 && index < group.size(); index++) begin
+        stage_evict(line_of(group[index].region, 0));
+        next_cycle();
+      end
+      idle(4);
+      hit_pair(seed[0], seed[1]);
+      hit_pair(seed[2], seed[3]);
+      hit_pair(seed[4], seed[0]);
+      for (int index = 0; index < 4; index++) begin
+        burst_tag = unique_tag();
+        stage_access(index % 2, line_of(burst_tag.region, burst_tag.offset), burst_tag.pc);
+        all_tags.push_back(burst_tag);
+        if (index % 2 == 1) begin
+          next_cycle();
+        end
+      end
+
+      // One new region a cycle while the other port keeps that queue full
+      for (int index = 0; index < 12; index++) begin
+        stream_tag = unique_tag();
+        stage_access(0, line_of(stream_tag.region, stream_tag.offset), stream_tag.pc);
+        all_tags.push_back(stream_tag);
+        kept_tag = (index % 2 == 0 || group.size() <= 8) ? seed[(index / 2) % 5] : group[8 + (index / 2) % (group.size() - 8)];
+        stage_access(1, line_of(kept_tag.region, (kept_tag.offset + 9 + index) % 64), 16'(random32()));
+        next_cycle();
+      end
+      idle(4);
+      for (int index = all_tags.size() - 16; index < all_tags.size(); index++) begin
+        stage_access(0, line_of(all_tags[index].region, (all_tags[index].offset + 1 + index % 4) % 64), 16'(random32()));
+        next_cycle();
+      end
+      end_all(all_tags);
+      probe_phase("hits queued ahead of two new regions a cycle in one memory", all_tags, reopened_here);
     endtask
 
     // A stream of one-line regions, one a cycle on acc0, none evicted or hit

@@ -240,6 +240,8 @@ module pfe_tb;
   bit [31:0]    cfg_out_held_data      = 32'd0;
   int           cfg_out_ready_percent  = 100;
   int           cfg_gap_percent        = 0;
+  int           cfg_data_delay         = 0;
+  int           cfg_data_wait          = 0;
   bit           cfg_word_taken         = 1'b0;
   int           cfg_next_id            = 1;
   bit           judge_cfg              = 1'b0;
@@ -263,6 +265,9 @@ module pfe_tb;
   always @(negedge clk_cfg) begin
     if (cfg_pending.size() == 0) begin
       cfg_in_valid = 1'b0;
+    end else if (cfg_header_taken && cfg_data_wait < cfg_data_delay) begin
+      cfg_in_valid = 1'b0;
+      cfg_data_wait++;
     end else if ((!cfg_in_valid || cfg_word_taken) && cfg_gap_percent > 0 && random_below(100) < cfg_gap_percent) begin
       cfg_in_valid = 1'b0;
     end else begin
@@ -313,6 +318,7 @@ module pfe_tb;
       cfg_pending[0].error_required = llc_low_cfg_edges >= 4;
       if (cfg_pending[0].write) begin
         cfg_header_taken = 1'b1;
+        cfg_data_wait    = 0;
         return;
       end
     end
@@ -3856,7 +3862,7 @@ module pfe_tb;
       bit [31:0] old_value;
       bit [31:0] new_value;
       old_value = 5 + offset % 3;
-      new_value = 20 + offset % 7;
+      new_value = 8 + random_below(24);
       write_register(REG_THRESHOLD, old_value);
       id = cfg_issue(write, REG_THRESHOLD, new_value);
 
@@ -3925,6 +3931,18 @@ module pfe_tb;
           end
         end
       end
+
+      // Writes whose data word follows its header two clk_cfg cycles late,
+      // so that a clk_cfg reset can also act in the cycle after the request
+      // rises. The clocks drift by about 0.3 ns a case, so the repeats meet
+      // every sampling phase of clk_llc.
+      cfg_data_delay = 2;
+      for (int round = 0; round < 4; round++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          crossing_case(0, 1'b1, offset);
+        end
+      end
+      cfg_data_delay = 0;
       note($sformatf("%0d configuration requests lost in clk_cfg resets", cfg_lost_count));
     endtask
 

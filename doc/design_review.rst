@@ -109,39 +109,46 @@ R10  medium      Every trained footprint holds its trigger    The vote clears th
                  about half of all lines at the peak trigger                                               cycle and the cycles with the burst queue
                  rate, and the burst queue filled.                                                         full.
 
-C1   medium-high A training reads set 5 of a bank, and before Each training's rows are copied into hold    Directed run with a training to one set and
-                 its write a lookup of set 9 of the same bank registers that lookups cannot load, and its  lookups of another set of the same bank in
-                 replaces the read registers, so the training write takes its data from them. One training every cycle between its read and its write,
-                 writes set 9's partner way and ages into set a bank is in flight, so one hold set serves  then lookups of both sets checked against
-                 5.                                           it (sections 3.4 and 5.5).                   the reference model.
+C1   medium-high A training reads set 5 of a bank, and before Each training's rows are copied into hold    Run ``pattern``: trainings of one set, of
+                 its write a lookup of set 9 of the same bank registers that lookups cannot load, and its  retrained and then of new tags, with lookups
+                 replaces the read registers, so the training write takes its data from them. One training of another set of its bank in every cycle
+                 writes set 9's partner way and ages into set a bank is in flight, so one hold set serves  from before each training's read to after
+                 5.                                           it (sections 3.4 and 5.5).                   its write. Every tag of both sets is then
+                                                                                                           probed against the reference model, so the
+                                                                                                           victims also show the ages written.
 
-C2   medium      With the free entries all in accumulation    Every macro keeps at least three free        Directed run with bursts of two new regions
-                 macro 0, four allocations to that macro in   entries, the two allocations of a cycle      a cycle while hits load one macro, the
-                 two cycles overflow its write queue, and a   always come from different macros,           reference model checking every trained
-                 lost allocation row leaves stale footprint   replacements included, and allocation writes footprint. Assertions in the accumulation
-                 bits that later train as the new region's    go ahead of hit updates and retire reads     memories that no allocation write is lost
-                 footprint. Trigger macro 0 is overloaded in  (sections 5.1 and 5.2).                      and that the two allocations of a cycle lie
-                 the same way.                                                                             in different macros.
+C2   medium      With the free entries all in accumulation    Every macro keeps at least three free        Run ``allocation``: regions of one memory
+                 macro 0, four allocations to that macro in   entries, the two allocations of a cycle      are found by overflowing its write queue,
+                 two cycles overflow its write queue, and a   always come from different macros,           eight of them are evicted and the queue is
+                 lost allocation row leaves stale footprint   replacements included, and allocation writes filled by hits, then two new regions arrive
+                 bits that later train as the new region's    go ahead of hit updates and retire reads     in each of two cycles and one a cycle
+                 footprint. Trigger macro 0 is overloaded in  (sections 5.1 and 5.2).                      against the full queue. Every trained
+                 the same way.                                                                             footprint is probed against the reference
+                                                                                                           model.
 
-C3   medium      ``rst_cfg_n`` alone clears the request data  The crossing's address, data and read-data   Reset sweep over each cycle of a crossing,
-                 while the ``clk_llc`` side samples the       registers have no reset and are loaded only  for each reset alone, with random write
-                 request, so a register takes a value that no when a new transfer starts (sections 8.5 and data, checking that every register holds a
-                 packet carried. ``rst_llc_n`` alone clears   9.3).                                        value that some packet carried and that a
-                 the read data while the acknowledge is in                                                 read answered without the error bit returns
-                 the ``clk_cfg`` synchronizer, so a read                                                   the register's value.
-                 returns zero as a good answer.
+C3   medium      ``rst_cfg_n`` alone clears the request data  The crossing's address, data and read-data   Run ``reset_crossing``: each reset alone in
+                 while the ``clk_llc`` side samples the       registers have no reset and are loaded only  each cycle of a crossing, with random write
+                 request, so a register takes a value that no when a new transfer starts (sections 8.5 and data, and writes whose data word comes late,
+                 packet carried. ``rst_llc_n`` alone clears   9.3).                                        so that a ``clk_cfg`` reset acts in the
+                 the read data while the acknowledge is in                                                 cycle after the request rises. Every
+                 the ``clk_cfg`` synchronizer, so a read                                                   register must hold a value that some packet
+                 returns zero as a good answer.                                                            carried, and a read answered without the
+                                                                                                           error bit its value.
 
-C4   medium      When one PC signature streams at one offset, A lookup of the set held in its bank's read  Directed run with one PC signature and
-                 every lookup and training falls on one set,  registers, with no training write to that    offset at one trigger a cycle, checking one
-                 and forced trainings take the bank so often  set since, is served without a bank read,    lookup a cycle, no ``LOOKUP_DROPS`` and the
-                 that lookups fall to about 0.6 a cycle.      and a training takes its bank by force only  set trained.
-                                                              while the lookup queue has at least two free
+C4   medium      When one PC signature streams at one offset, A lookup of the set held in its bank's read  Run ``pattern``: one PC signature at offset
+                 every lookup and training falls on one set,  registers, with no training write to that    0 opens a region every cycle for 2,000
+                 and forced trainings take the bank so often  set since, is served without a bank read,    cycles, with at least 0.97 lookups a cycle
+                 that lookups fall to about 0.6 a cycle.      and a training takes its bank by force only  over the second half, no ``LOOKUP_DROPS``
+                                                              while the lookup queue has at least two free and the set trained.
                                                               entries (section 5.4).
 
-C5   low         The plan gave no outcome for a prediction    The prediction is dropped and counted in     Directed run holding ``pf_ready`` low while
-                 that finds the burst queue full, so the      ``BURST_DROPS``, and the lookup pipeline     predictions arrive until the burst queue
-                 testbench could not check one, and the       never stalls (section 5.6, and Interface,    overflows, checking ``BURST_DROPS`` and that
-                 lookup pipeline could have stalled.          section 3.3).                                lookups keep completing.
+C5   low         The plan gave no outcome for a prediction    The prediction is dropped and counted in     Run ``drain``: ``pf_ready`` held low while
+                 that finds the burst queue full, so the      ``BURST_DROPS``, and the lookup pipeline     20 predictions arrive, with 16 queued, 4
+                 testbench could not check one, and the       never stalls (section 5.6, and Interface,    counted in ``BURST_DROPS`` and every lookup
+                 lookup pipeline could have stalled.          section 3.3).                                completed, then 40 predictions of 63 lines
+                                                                                                           one a cycle with the port ready, each issued
+                                                                                                           in full or counted in ``BURST_DROPS``, with
+                                                                                                           no ``LOOKUP_DROPS``.
 
 C6   medium      The placed A0 design on commit a859be3 has   No change to the RTL. Over a column M6       Run F2: global route leaves 14 overflowing
                  1,852 nets spanning bank 0's fifth column    carries straight runs with no pin to reach,  edges, detailed routing ends with no

@@ -77,41 +77,63 @@ HELP_LINES += make check-floorplan-bad   the same check on a broken copy, which 
 # Stages
 # ----------------------------------------------------------------------------
 
-$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON)
+# Each stage depends on a stamp that holds the hashes of its inputs, the tool's
+# version and the thread count, so it reruns when their content changes and
+# never for a date alone.
+PNR_TOOL := $(shell $(LAYPNR) --version 2>/dev/null)
+
+define stage_stamp
+$(PNR_DIR)/stamps/$(1).sha256: FORCE $(2)
+	$$(call content_stamp,$(2),$(PNR_TOOL) threads=$(3))
+endef
+
+$(eval $(call stage_stamp,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,pins,$(PNR_DIR)/floorplan.odb flow/pins.tcl $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,pdn,$(PNR_DIR)/pins.odb flow/pdn.tcl $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,place,$(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+                                $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,cts,$(PNR_DIR)/placed.odb flow/cts.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,global_route,$(PNR_DIR)/cts.odb flow/global_route.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,route,$(PNR_DIR)/grouted.odb flow/route.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
+$(eval $(call stage_stamp,eco,$(PNR_DIR)/routed.odb flow/eco.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
+$(eval $(call stage_stamp,finish,$(PNR_DIR)/eco.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,gds,$(PNR_DIR)/final.def scripts/merge_gds.py,1))
+
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/stamps/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,floorplan)
 	@cat $(PNR_DIR)/reports/floorplan.rpt
 
-$(PNR_DIR)/pins.odb: $(PNR_DIR)/floorplan.odb flow/pins.tcl $(PNR_COMMON)
+$(PNR_DIR)/pins.odb: $(PNR_DIR)/stamps/pins.sha256
 	$(call pnr_stage,flow/pins.tcl,pins)
 
-$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pins.odb flow/pdn.tcl $(PNR_COMMON)
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/stamps/pdn.sha256
 	$(call pnr_stage,flow/pdn.tcl,pdn)
 
-$(PNR_DIR)/placed.odb: $(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
-                       $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/placed.odb: $(PNR_DIR)/stamps/place.sha256
 	$(call pnr_stage,flow/place.tcl,place)
 	@cat $(PNR_DIR)/reports/timing_units.rpt $(PNR_DIR)/reports/cells.rpt
 
 $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb
 
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb flow/cts.tcl $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/stamps/cts.sha256
 	$(call pnr_stage,flow/cts.tcl,cts)
 	@cat $(PNR_DIR)/reports/cts_timing.rpt $(PNR_DIR)/reports/cts_cells.rpt
 
-$(PNR_DIR)/grouted.odb: $(PNR_DIR)/cts.odb flow/global_route.tcl $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/grouted.odb: $(PNR_DIR)/stamps/global_route.sha256
 	$(call pnr_stage,flow/global_route.tcl,global_route)
 	@cat $(PNR_DIR)/reports/global_route_timing.rpt $(PNR_DIR)/reports/global_route_cells.rpt
 
-# Detailed routing runs on more threads than the other stages.
-$(PNR_DIR)/routed.odb: $(PNR_DIR)/grouted.odb flow/route.tcl $(PNR_SDC) $(PNR_COMMON)
+# Detailed routing and the repair after it run on more threads than the other
+# stages.
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/stamps/route.sha256
 	$(call pnr_stage,flow/route.tcl,route,$(PNR_ROUTE_THREADS))
 	@cat $(PNR_DIR)/reports/route_timing.rpt $(PNR_DIR)/reports/route_drc_count.rpt
 
-$(PNR_DIR)/eco.odb: $(PNR_DIR)/routed.odb flow/eco.tcl $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/stamps/eco.sha256
 	$(call pnr_stage,flow/eco.tcl,eco,$(PNR_ROUTE_THREADS))
 	@cat $(PNR_DIR)/reports/eco_timing.rpt $(PNR_DIR)/reports/eco_count.rpt
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/eco.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/final.odb: $(PNR_DIR)/stamps/finish.sha256
 	$(call pnr_stage,flow/finish.tcl,finish)
 	@cat $(PNR_DIR)/reports/final_timing.rpt $(PNR_DIR)/reports/final_cells.rpt
 
@@ -135,9 +157,9 @@ finish:    $(PNR_DIR)/final.odb
 # The memories have abstracts only, so their cells stay empty in the GDS.
 PYTHON_EXE ?= python3
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/stamps/gds.sha256
 	@echo "merge_gds.py > $(PNR_DIR)/logs/gds.log"
-	@timeout 1800 $(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(TOP) \
+	@timeout 1800 $(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --top $(TOP) \
 	  --tech $(PNR_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	        $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

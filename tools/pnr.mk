@@ -66,12 +66,13 @@ HELP_LINES += make route           detailed route and router DRC count
 HELP_LINES += make eco             setup and hold repair on extracted wires, routed again
 HELP_LINES += make finish          fill, supply connections, final DEF, netlist and timing
 HELP_LINES += make gds             final layout merged with the kit cells into GDS
+HELP_LINES += make views           hand-off views in $(BUILD)/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 HELP_LINES += make picture         PNG of the placed layout
 HELP_LINES += make picture-final   PNG of the finished layout
 HELP_LINES += make check-floorplan placed layout against the floorplan and scan targets
 HELP_LINES += make check-floorplan-bad   the same check on a broken copy, which must fail
 
-.PHONY: floorplan pins pdn place cts grouted route eco finish gds picture picture-final check-floorplan check-floorplan-bad
+.PHONY: floorplan pins pdn place cts grouted route eco finish gds views picture picture-final check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -98,6 +99,8 @@ $(eval $(call stage_stamp,route,$(PNR_DIR)/grouted.odb flow/route.tcl $(PNR_SDC)
 $(eval $(call stage_stamp,eco,$(PNR_DIR)/routed.odb flow/eco.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
 $(eval $(call stage_stamp,finish,$(PNR_DIR)/eco.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,gds,$(PNR_DIR)/final.def scripts/merge_gds.py,1))
+$(eval $(call stage_stamp,views,$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(PNR_SDC) \
+                                constraints/$(TOP)_shift.sdc flow/settings.tcl,$(PNR_THREADS)))
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/stamps/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,floorplan)
@@ -170,6 +173,32 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/stamps/gds.sha256
 	@tail -n 1 $(PNR_DIR)/logs/gds.log
 
 gds: $(PNR_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own.
+VIEWS_DIR := $(BUILD)/views/$(STEPPING)
+
+$(VIEWS_DIR)/manifest.txt: $(PNR_DIR)/stamps/views.sha256
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	@for corner in SS TT FF; do \
+	  echo "$(LAYPNR) flow/views.tcl $$corner > $(VIEWS_DIR)/logs/views_$$corner.log"; \
+	  $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner timeout 1800 $(LAYPNR) -threads $(PNR_THREADS) \
+	    -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	@cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
+	@cp $(PNR_DIR)/final.spef $(VIEWS_DIR)/$(TOP).spef
+	@cp $(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP).def
+	@cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(VIEWS_DIR)/
+	@cd $(VIEWS_DIR) && sha256sum $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib \
+	  $(TOP).v $(TOP).spef $(TOP).def $(TOP)_func.sdc $(TOP)_shift.sdc > manifest.txt
+	@cat $@
+
+views: $(VIEWS_DIR)/manifest.txt
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -26,10 +26,10 @@ RTL and the same pins on the other three edges.
 2. Outline and edges
 ====================
 
-The outline is a rectangle of about 2:1, long side east-west. The planned A0
-core is 346.0 x 170.64 um, and the die adds 2.16 um on each side, which gives
-350.3 x 175.0 um. These are planning figures until the first synthesis fixes
-the outline, and the LEF then gives the final size.
+The outline is a rectangle of about 2:1, long side east-west. The A0 core is
+364.01 x 174.96 um, and the die adds 2.16 um on each side, which gives
+368.33 x 179.28 um. The outline was fixed from the frozen RTL at 58%
+utilization, and the LEF gives the same size.
 
 The edges face the neighbours listed below.
 
@@ -172,8 +172,10 @@ above the bumps is the chip's.
 9. Hand-off views
 =================
 
-Each stepping is handed over with the views below, built from its routed
-database by the project's Makefile.
+Each stepping is handed over with the views below. ``make views`` builds them
+from the routed database into ``build/views/a0``, with a manifest of their
+hashes, and ``make check-views`` compares the LEF's and the models' pins with
+the netlist's ports and the LEF's size with the die.
 
 =============== ================================================ ===================================================
 View            Corners or modes                                 Notes
@@ -184,14 +186,18 @@ LEF             One                                              Outline, pins w
 Liberty         SS (0.63 V, 100 C), TT (0.70 V, 25 C),           One timing model a corner, each written on its own,
                 FF (0.77 V, 0 C)                                 from constraints without the ports' driving cell
 Netlist         One                                              Verilog of the routed block with its scan chains
-SPEF            One for each corner                              ASAP7 has one extraction rule set, so the corners
+SPEF            One                                              ASAP7 has one extraction rule set, so the corners
                                                                  share their parasitics
 SDC             ``func``, ``shift``                              Constraints of each mode, in ps and fF
 =============== ================================================ ===================================================
 
 The macros have a typical-corner Liberty view only, so the SS and FF models of
 the block rest on their derated typical timing, and figures on paths through
-the macros are estimates.
+the macros are estimates. The models leave out the path exceptions that name
+``-through`` or ``-to`` points, so they can be tighter than the block's own
+timing. Their clock-to-output times include the block's clock tree. On the
+layout of commit 7b9573b, for example, ``pf_valid`` follows ``clk_llc`` by
+464 ps at SS and 263 ps at FF.
 
 10. B0 re-release
 =================

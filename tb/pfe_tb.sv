@@ -2928,7 +2928,8 @@ module pfe_tb;
     // After every generation of a phase has ended: the counters agree with the
     // model where no retirement is involved, and a probe of each generation
     // finds it exactly or not at all, with as many found as were trained.
-    task probe_phase(string where, tag_t tags [$], output longint reopened, input bit no_pressure = 1'b0);
+    task probe_phase(string where, tag_t tags [$], output longint reopened, input bit no_pressure = 1'b0,
+                     input bit hits_reopen = 1'b0);
       longint values [COUNTERS];
       longint trained;
       longint found_before;
@@ -2965,7 +2966,8 @@ module pfe_tb;
         fail($sformatf("%s: GENERATIONS advanced by %0d, expected %0d", where,
                        values[C_GENERATIONS] - dut_base[C_GENERATIONS], model_generations + reopened));
       end
-      if (trained > model_trainings) begin
+      // A region hit again after its retirement can train twice
+      if (trained > model_trainings + (hits_reopen ? reopened : 0)) begin
         fail($sformatf("%s: %0d trainings written for %0d trainable generations", where, trained, model_trainings));
       end
 
@@ -3148,12 +3150,11 @@ module pfe_tb;
         if (reopened != 0) fail("regions reopened although no access came after their window");
       end
 
-      hits_ahead_of_allocations();
-
       // Table full: two new regions a cycle for 50 cycles, evictions one to
       // three cycles after the trigger, and hits on the oldest regions around
       // their retirement
       allocation_pressure();
+      hits_ahead_of_allocations();
       retirement_order();
     endtask
 
@@ -3284,7 +3285,7 @@ module pfe_tb;
         next_cycle();
       end
       end_all(all_tags);
-      probe_phase("hits queued ahead of two new regions a cycle in one memory", all_tags, reopened_here);
+      probe_phase("hits queued ahead of two new regions a cycle in one memory", all_tags, reopened_here, 1'b0, 1'b1);
     endtask
 
     // A stream of one-line regions, one a cycle on acc0, none evicted or hit

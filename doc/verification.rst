@@ -111,8 +111,10 @@ latency          Trained tags on both ports, votes of three       Trigger to fir
                  of 16 voters in both banks at thresholds 1 to
                  17 over five footprint rounds
 drain            A 63-line footprint, burst caps 0 to 127,        32 transfers, cap, held requests, 16 queued and  ``drain_cycles``
-                 ``pf_ready`` at 35% and at 0%                    4 ``BURST_DROPS`` of 20, training behind a
-                                                                  stalled port
+                 ``pf_ready`` at 35% and at 0%, then 40           4 ``BURST_DROPS`` of 20, training behind a
+                 predictions of 63 lines one a cycle with         stalled port, each of the 40 issued in full or
+                 ``pf_ready`` high                                counted in ``BURST_DROPS``, 40 lookups without a
+                                                                  drop
 config           Reset values, field widths, unknown and          Register contents, error bits, counter clears,   none
                  read-only addresses, back-to-back requests       settings applied from the cycle after the write
                  with gaps and a stalled response port, setting
@@ -120,20 +122,28 @@ config           Reset values, field widths, unknown and          Register conte
 meetings         Every meeting of the Interface, section 4, and   Exact outcome or each permitted one, counters    none
                  a region reopened after its eviction, lookup,
                  training and write queue overflows
-pattern          A full set, victims and ages, lookups between a  Exact victims and ages, no mixed set state,      none
-                 training's read and write, every trigger on one  one-set training rate of about 0.25 a cycle
-                 set
-allocation       Dense and concentrated free entries, one and     Counters against the model, probes by own tag,   none
-                 two new regions a cycle, full table with         oldest 150 of a 450-region stream retired
-                 evictions and replacements, a one-line stream
+pattern          A full set, victims and ages, lookups between a  Exact victims and ages, no mixed set state, on   none
+                 training's read and write, new tags of the set   one set at least 0.97 lookups a cycle in the
+                 trained against lookups of another set of its    second half, no ``LOOKUP_DROPS`` and a training
+                 bank in every cycle, every trigger on one set    rate of about 0.25 a cycle
+                 for 2,000 cycles
+allocation       Dense and concentrated free entries, one and two Counters against the model, probes by own tag,   none
+                 new regions a cycle, regions of one memory found oldest 150 of a 450-region stream retired
+                 by overflowing its write queue, eight of them
+                 evicted and new regions meeting its full queue,
+                 full table with evictions and replacements, a
+                 one-line stream
 reset_llc        Minimum ``rst_llc_n`` at power-up, short resets  Clearing and ``STATUS``, old tags find nothing,  none
                  over four full sets and over trained content,    accesses around the release, error bits, reset
                  minimum resets in traffic, accesses around the   values, invariants
                  release, requests in reset, both resets together
 reset_cfg        ``rst_cfg_n`` alone in traffic with mixed        ``clk_llc`` state untouched, writes complete or  none
                  writes and reads                                 absent, request after reset taken
-reset_crossing   A reset of either domain in each of 36 cycles    One response or none, correct data, counters     none
-                 of a read and of a write transfer                against the accesses made
+reset_crossing   A reset of either domain in each of 36 cycles of One response or none, correct data, counters     none
+                 a read and of a write transfer, with random      against the accesses made
+                 write data, then a ``clk_cfg`` reset in each of
+                 12 cycles of writes whose data word comes two
+                 cycles late, four times
 power_up         Both resets from time 0 at minimum length, a     Outputs known, first certain access observed,    none
                  read in the first ``clk_cfg`` cycle, triggers    nothing predicted from uncleared rows
                  over many sets
@@ -145,11 +155,11 @@ power_up         Both resets from time 0 at minimum length, a     Outputs known,
 4.1 Bench
 ---------
 
-The bench was run with Verilator 5.046 on the RTL of commit 692def3, with
-every power-up reset at its minimum length, by
-``signoff run signoff/pfe.toml -j 4 --only design,bench``. Both checks pass,
-the bench check with 16 of 16 items, and every run passes. The results are
-listed below.
+The bench of commit 899c3af was run with Verilator 5.046 on the RTL, which is
+unchanged since commit 692def3, with every power-up reset at its minimum
+length, by ``signoff run signoff/pfe.toml -j 4 --only design,bench``. Both
+checks pass, the bench check with 16 of 16 items, and every run passes. The
+results are listed below.
 
 ================ ======== ============ ==========================================================
 Run              Result   Simulated    Figures
@@ -157,22 +167,44 @@ Run              Result   Simulated    Figures
 workload         pass     6 us         ``accesses_per_cycle`` 2.000, ``lookups_per_cycle`` 1.000
 idle             pass     4 us         ``idle_start_ns`` 336.8, ``idle_end_ns`` 3012.8
 latency          pass     13 us        ``trigger_latency_cycles`` 8
-drain            pass     5 us         ``drain_cycles`` 32
+drain            pass     6 us         ``drain_cycles`` 32
 config           pass     6 us
 meetings         pass     6 us
-pattern          pass     11 us
-allocation       pass     25 us
+pattern          pass     14 us
+allocation       pass     37 us
 reset_llc        pass     8 us
 reset_cfg        pass     3 us
-reset_crossing   pass     35 us
+reset_crossing   pass     39 us
 power_up         pass     2 us
 ================ ======== ============ ==========================================================
 
-Run ``pattern`` also prints the training rate of one busy set, 0.250 a cycle,
-which it holds against the Interface's 0.25. Until commit 692def3 it measured
-0.174, because it divided a counter difference by the cycles between the
+Run ``pattern`` also prints the rates of one busy set over the second half of
+its 2,000-cycle stream, 0.997 lookups a cycle against the bar of 0.97 and a
+training rate of 0.251 a cycle, which it holds against the Interface's 0.25.
+Until commit 692def3 the training rate measured 0.174, because it divided a counter difference by the cycles between the
 starts of two twelve-counter read sequences rather than between the reads of
 that counter.
+
+In run ``drain``, 17 of the 40 dense predictions were issued and 23 were
+counted in ``BURST_DROPS``. In run ``allocation``, five regions of one memory
+were found after 189 draws and 16 more by the same test, and 21 hit updates
+were dropped against the full write queue, while the probes found no stale
+line and no generation under a wrong tag. The
+phase follows the full-table phases, so 17 of its regions were retired and
+reopened by a later hit, and each of them may train once more. It relies on
+the write queue of one memory overflowing on a fifth row. A queue that never
+overflows makes it fail rather than pass unchecked.
+
+Each check added in commits 81266e0 to 899c3af was seen to fail once on a bad
+input in a copy of the bench that was not committed. The phase of new tags
+failed with one bit of a training's footprint flipped in the reference model.
+The one-set lookup rate read 0.598 a cycle and failed with the stream opening
+a region in only three cycles of five. The dense predictions failed with one
+probe fewer than counted. The full write queue, then run before the full-table
+phases, failed with one line of a new region missing from the reference
+model, as a stale line in the design would appear. The late data words caught a copy of the RTL whose request data
+register is reset in ``clk_cfg``, which the sweep without them did not, and
+the sweep caught a reset response data register in ``clk_llc``.
 
 Run ``reset_llc`` used to begin with a ``rst_llc_n`` of 16 cycles at power-up
 and expect ``STATUS`` bit 0 to show the clearing. Gate-level simulation from a
@@ -183,8 +215,8 @@ into each of four sets, and applies its 16-cycle reset then. The clearing
 must be shown in ``STATUS`` and complete before the first lookup, and the
 tags trained before the reset must find nothing.
 
-All twelve runs take 2 to 3 s of wall time together on one core (2.6 s in
-the last run). The build takes 60 to 150 s (Verilator and the C++ compiler),
+All twelve runs take 2 to 3 s of wall time together on one core (2.7 s for
+commit 899c3af). The build takes 60 to 150 s (Verilator and the C++ compiler),
 which is nearly all of the 68 to 153 s that the sign-off bench check spends,
 so the runs are far inside the 40 s allowed for them and were not shortened.
 
@@ -203,7 +235,9 @@ The figures below were measured on a clean export of commit 692def3, with
 all twelve runs passing, by
 ``signoff run signoff/pfe.toml -j 3 --only mutants``. The bench with every
 power-up reset at its minimum length gives the same result in 657 s at four
-jobs, with the same four survivors. The table gives the result.
+jobs, with the same four survivors, and so does the bench of commit 899c3af
+in 723 s by ``signoff run signoff/pfe.toml -j 4 --only mutants,coverage``.
+The table gives the result.
 
 ======= ====== ======== ============ ===========
 Draw    Drawn  Caught   Proved equal Result
@@ -236,6 +270,13 @@ Replacement on acc1 disabled, one search tag load,      Run ``allocation``, whic
 a replacement register reset                            repaired
 ======================================================= =====================================================================
 
+A first placement of the full write queue phase of run ``allocation`` ahead
+of its full-table phases moved their random sequence, and the inverted ending
+clear of entry 82 (``pfe_acc_retire.v`` line 255, memory 1 row 27) then
+survived, for 25 of 30. The full table reusing entries under evictions had
+caught it, with 770 of 774 trained generations found, so the new phase now
+runs after the full-table phases and the mutant is caught again.
+
 Four mutants survive. Each is listed below with the reason that no test at the
 ports catches it.
 
@@ -261,7 +302,7 @@ never counted free                                     free. The Interface asks 
 Coverage counts the RTL's lines and the arms of its branches over all runs
 together, with a bar of 90% for each. It was measured on the same export of
 commit 692def3 by ``signoff run signoff/pfe.toml -j 3 --only coverage``, and
-needs no exclusion. The table gives the result.
+needs no exclusion. The bench of commit 899c3af gives the same figures. The table gives the result.
 
 ========= ======= ======= ========
 Measure   Points  Covered Result
@@ -291,6 +332,12 @@ The following are not checked by this bench.
 - The sustained rates. ``accesses_per_cycle`` and ``lookups_per_cycle`` of run
   ``workload`` are printed for the sign-off report and not compared with the
   Interface's two accesses and one lookup a cycle.
+- Partial words at the configuration crossing. The simulation has no delays,
+  so a register can be seen to take only a whole old word or a cleared one.
+  That no partial word is taken rests on the crossing's request and response
+  registers, which have no reset and load only when a transfer starts or is
+  performed. The sign-off crossing check judges those registers, not this
+  bench.
 - Scan. ``scan_en`` is held at 0 and ``scan_out`` is not read.
 - Clock frequencies other than the stated ones, and the four-state behaviour
   of the netlist, which gate-level simulation covers.

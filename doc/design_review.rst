@@ -111,9 +111,9 @@ R10  medium      Every trained footprint holds its trigger    The vote clears th
 
 C1   medium-high A training reads set 5 of a bank, and before Each training's rows are copied into hold    Run ``pattern``: trainings of one set, of
                  its write a lookup of set 9 of the same bank registers that lookups cannot load, and its  retrained and then of new tags, with lookups
-                 replaces the read registers, so the training write takes its data from them. One training of another set of its bank in every cycle
-                 writes set 9's partner way and ages into set a bank is in flight, so one hold set serves  from before each training's read to after
-                 5.                                           it (sections 3.4 and 5.5).                   its write. Every tag of both sets is then
+                 replaces the read registers, so the training write takes its data from them. Each of the  of another set of its bank in every cycle
+                 writes set 9's partner way and ages into set two training slots of a bank has its own     from before each training's read to after
+                 5.                                           hold set (sections 3.4 and 5.5).             its write. Every tag of both sets is then
                                                                                                            probed against the reference model, so the
                                                                                                            victims also show the ages written.
 

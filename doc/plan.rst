@@ -871,6 +871,14 @@ Two levels of leaf buffers and local wire                    85
 Total, against 380                                           325
 ============================================================ ==========
 
+In the layout the tree builder draws the whole tree, trunk included, with the
+gates high in the tree placed at the middle of their loads inside their
+regions. Its slew aim sets the insertion delay more than any other setting.
+At 55 ps it built most levels from BUFx4f, and the routed A0 read 406.0 ps at
+SS. At 40 ps, with the memory clock buffers raised to BUFx12f, it reads
+345.4 ps at SS and 218.2 ps at FF, latest at a pattern-table register (own
+check, run F3). The memory clock pins arrive earliest, 213.5 ps at SS.
+
 8.2 Clock gates
 ---------------
 

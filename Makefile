@@ -61,19 +61,22 @@ early: $(EARLY_INPUT)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
-HELP_LINES += make signoff         every stage to GDS, the whole sign-off run and the own checks
+HELP_LINES += make signoff         every stage to GDS and the hand-off views, the whole sign-off run and the own checks
 
 .PHONY: signoff
 
 # The sign-off run and the own checks both run, whatever the first gives, and
-# the target fails if either did.
+# the target fails if either did. SIGNOFF_FLAGS=--record has the run write
+# runs/signoff.csv after a change that moves the main figures.
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
+	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -83,23 +86,51 @@ signoff:
 
 CI_CHECKS        ?= lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS ?= placement,macros,grid,routing,slack
+CI_FUNCTION_JOBS ?= 4
+CI_EARLY_JOBS    ?= 3
+CI_LAYOUT_JOBS   ?= 8
 
 HELP_LINES += make ci              function checks, synthesis, layout to detailed route, layout sign-off checks, equivalence
 
-.PHONY: ci
+.PHONY: ci ci-function ci-place ci-early ci-floorplan ci-finish ci-layout ci-equiv ci-picture
 
 # The early run fails on an unconstrained endpoint or a constraint that
 # matches nothing, and the layout checks on an illegal macro, an unconnected
 # supply, an unrouted net, a router violation or negative slack, unless
 # signoff/pending lists it. The constraint checks are not repeated on the
 # routed layout, where they took an hour.
+#
+# The function checks run beside the layout, the early run and the floorplan
+# checks beside the stages after placement, and equivalence beside the layout
+# checks, each on its own share of the cores. The side runs take the finished
+# stages as they stand (-o), so that no two of them check the same stamps.
+CI_DONE_PLACE  = -o $(SYNTH_NETLIST) -o $(PNR_DIR)/placed.odb
+CI_DONE_FINISH = $(CI_DONE_PLACE) -o $(PNR_DIR)/final.odb
 ci:
-	signoff run $(SIGNOFF) -j $(CORES) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+	$(MAKE) -j 4 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-equiv ci-picture
+
+ci-function:
+	signoff run $(SIGNOFF) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+
+ci-place:
 	$(MAKE) synth
-	$(MAKE) finish
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	signoff run $(SIGNOFF) -j $(CORES) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff_layout
-	$(MAKE) equiv
-	$(MAKE) picture
+	$(MAKE) place
+
+ci-early: ci-place
+	$(MAKE) early CORES=$(CI_EARLY_JOBS) $(CI_DONE_PLACE)
+
+ci-floorplan: ci-place
+	$(MAKE) check-floorplan $(CI_DONE_PLACE)
+	$(MAKE) check-floorplan-bad $(CI_DONE_PLACE)
+
+ci-finish: ci-place
+	$(MAKE) finish -o $(SYNTH_NETLIST)
+
+ci-layout: ci-finish
+	signoff run $(SIGNOFF) -j $(CI_LAYOUT_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff_layout
+
+ci-equiv: ci-finish
+	$(MAKE) equiv $(CI_DONE_FINISH)
+
+ci-picture: ci-finish
+	$(MAKE) picture $(CI_DONE_FINISH)

@@ -16,10 +16,10 @@ cell area without the memories.
 
 The file ``signoff.csv`` holds the main figures against which the sign-off
 command's record check compares later runs. It is written by that command
-with ``--record`` and committed as written. The present figures come from run
-F2c, ``signoff run signoff/pfe.toml -j 6 --record --only
-bench,size,placement,routing,slack,power,ir`` on the F2 layout at commit
-9a903f6.
+with ``--record`` and committed as written. The present figures come from the
+whole run F4, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on
+commit 16f1251, after the new clock tree of F3 had moved the setup slack by
+more than the record allows.
 
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
 Run   Commit  Stage reached    WNS (ps)   TNS (ns)   Hold    Overflow DRC   Area (um2)   Record
@@ -30,4 +30,6 @@ P2    a859be3 global route     -128.2     -15.3      n/a     failed   n/a   n/a 
 P3    a859be3 global route     +28.3      0          n/a     117      n/a   n/a          r4_crossings.rst
 F1    dcbfa3b sign-off         -618.2     -0.65      -42.7   n/a      44    n/a          a0_first_pass.rst
 F2    19c850d sign-off         +38.4      0          +9.3    14       0     15,012       a0_signoff.rst
+F3    7b9573b sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
+F4    16f1251 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -133,3 +133,16 @@ The own checks of F4 gave F3's results, and the new check of the hand-off
 views passed (353 ports agree in the netlist, the LEF and the three Liberty
 models, and the LEF's size is the die's). ``make signoff`` therefore ended
 with an error, from the four-state reset check alone, after 77 minutes.
+
+6. Run F5
+=========
+
+Run F5 is ``make signoff SIGNOFF_JOBS=8`` on a clean checkout of commit
+b2e29b4, beside the project's lock, with the record written by F4 committed.
+It rebuilt the same layout and compared every figure:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pfe-a0: 29 passed; not applicable: frozen, antenna, rebuilt,
+           levels, faults

@@ -32,4 +32,5 @@ F1    dcbfa3b sign-off         -618.2     -0.65      -42.7   n/a      44    n/a 
 F2    19c850d sign-off         +38.4      0          +9.3    14       0     15,012       a0_signoff.rst
 F3    7b9573b sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 F4    16f1251 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
+F5    b2e29b4 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

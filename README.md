@@ -63,10 +63,11 @@ equivalence of the layout netlist with the RTL, and the project's own checks
 (tools/README.rst, section 4).
 
 In run F4 the sign-off command gave SIGNOFF PASS with 28 checks passed and
-the lock compared. Its record check wrote `runs/signoff.csv` in that run and
-compared nothing, so the next whole run is the first to be held to it.
-Every own check passed in F4 but the four-state reset simulation of the
-layout netlist, which stands in signoff/pending with its figure. Its power-up
+the lock compared, and its record check wrote `runs/signoff.csv`. Run F5,
+`make signoff SIGNOFF_JOBS=8` on commit b2e29b4, gave SIGNOFF PASS with 29
+checks passed, the record compared against that file included. Every own
+check passed in F4 but the four-state reset simulation of the layout netlist,
+which stands in signoff/pending with its figure. Its power-up
 sweep counter cannot become known in four states (runs/a0_signoff.rst,
 section 4).
 The design is therefore not signed off. B0 is not started. The locked limit

@@ -146,3 +146,8 @@ It rebuilt the same layout and compared every figure:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS pfe-a0: 29 passed; not applicable: frozen, antenna, rebuilt,
            levels, faults
+
+F5's own checks gave F4's results: scan shift, utilization, SLVT share,
+insertion delay, idle power and the hand-off views passed, and the four-state
+reset check failed as listed. ``make signoff`` ended with an error from that
+check alone, after 79 minutes.

@@ -66,7 +66,7 @@ In run F4 the sign-off command gave SIGNOFF PASS with 28 checks passed and
 the lock compared, and its record check wrote `runs/signoff.csv`. Run F5,
 `make signoff SIGNOFF_JOBS=8` on commit b2e29b4, gave SIGNOFF PASS with 29
 checks passed, the record compared against that file included. Every own
-check passed in F4 but the four-state reset simulation of the layout netlist,
+check passed in F4 and F5 but the four-state reset simulation of the layout netlist,
 which stands in signoff/pending with its figure. Its power-up
 sweep counter cannot become known in four states (runs/a0_signoff.rst,
 section 4).

@@ -89,3 +89,8 @@ max    = 32
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max    = 9
+
+# First outline: die of 368.33 x 179.28 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 66035

@@ -34,6 +34,7 @@ rest on the typical-only SRAM views are estimates.
 | Idle standard-cell power | 15% of workload | 1.86% | own check, F4 |
 | Static IR drop per rail | 3% | 2.19% VDD, 2.11% VSS (est.) | sign-off `ir`, F4 |
 | Utilization A0 | 58% | 57.90% routed | own check, F4 |
+| Die area A0 | 66,035 um2 | 66,034.9 um2 (368.334 x 179.280 um) | sign-off `size`, F4 |
 | Cells after synthesis | about 80,000 | 81,115 | sign-off `size`, F4 |
 | Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc`, F4 |
 | Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | own check, F4 |

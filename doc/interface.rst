@@ -217,7 +217,8 @@ Two predictions for one region                     Both are issued. Lines can re
 ================================================== ============================================================
 
 A lookup or training that finds the pattern table still clearing after reset
-waits in its queue.
+waits in its queue. One that finds its queue full meanwhile is dropped and
+counted in ``LOOKUP_DROPS`` or ``TRAIN_DROPS`` (section 7).
 
 5. Configuration packets
 ========================
@@ -257,7 +258,7 @@ Address Name              Type Reset        Function
 0x00    ``CTRL``          RW   0x00000001   Bit 0 ``enable``. Other bits read 0.
 0x01    ``THRESHOLD``     RW   0x00000002   Bits 4:0, votes needed to predict a line. Other bits read 0.
 0x02    ``BURST_CAP``     RW   0x00000000   Bits 6:0, lines issued at most from one footprint, 0 for no cap.
-0x03    ``STATUS``        RO   see text     Bit 0 is 1 while the pattern table is being cleared.
+0x03    ``STATUS``        RO   0x00000001   Bit 0 is 1 while the pattern table is being cleared (section 7).
 0x10    ``ACCESSES``      RC   0            Accesses searched and updated (0 to 2 a cycle)
 0x11    ``UPDATE_DROPS``  RC   0            Hit updates dropped on a full write queue
 0x12    ``TRIGGERS``      RC   0            Generations opened
@@ -296,21 +297,21 @@ and its minimum length.
 Reset         Minimum length        Effect
 ============= ===================== ====================================================================
 ``rst_llc_n`` 320 ``clk_llc`` cycles Clears the accumulation table, queues, burst queue, registers and
-                                    counters, and clears all 512 sets of the pattern table (256 cycles
-                                    from the first ``clk_llc`` edge at which the reset is seen).
-                                    ``pf_valid`` is low. Access and eviction ports are ignored.
+                                    counters. ``pf_valid`` is low. Access and eviction ports are
+                                    ignored. After the release, all 512 sets of the pattern table are
+                                    cleared in 256 ``clk_llc`` cycles (section 7.1).
 ``rst_cfg_n`` 8 ``clk_cfg`` cycles  Clears the configuration endpoint. ``cfg_in_ready`` and
                                     ``cfg_out_valid`` are low.
 ============= ===================== ====================================================================
 
-The minimum lengths cover the two-stage synchronizers of both domains, the
-configuration handshake's round trip and the 256-cycle clearing of the pattern
-table. Both clocks must run during a reset. A shorter ``rst_llc_n`` that
-begins while the ``clk_llc`` domain is out of reset still clears the pattern
-table fully before its first lookup, and lookups wait in the lookup queue until
-then. At power-up the domain's state is arbitrary, so the start of the reset
-cannot be told apart from one already in progress, and ``rst_llc_n`` must then
-last its minimum length.
+The minimum lengths cover the two-stage synchronizers of both domains and the
+configuration handshake's round trip, with margin. The clearing of the pattern
+table runs after the release and does not need the length of ``rst_llc_n``;
+its minimum stays at 320 cycles so that the reset sequence of the slice is the
+same as before the clearing moved. Both clocks must run during a reset. At
+power-up the domain's state is arbitrary, and a reset of the minimum length
+brings every register of the ``clk_llc`` domain to a known value, in four-state
+simulation too, with nothing but the reset and the clocks.
 
 ``rst_llc_n`` alone: every request received while the reset lasts is answered
 with the error bit set. A request in progress when the reset starts, or
@@ -330,3 +331,31 @@ An access in the first ``clk_llc`` cycle after the synchronized reset ends is
 observed. The synchronizer adds two cycles, so the first access that is
 certain to be observed is the one in the third cycle after ``rst_llc_n``
 rises.
+
+7.1 Clearing of the pattern table
+---------------------------------
+
+The tag macros come up with arbitrary contents, so every reset of
+``rst_llc_n`` is followed by a clearing of all 512 sets. While the
+synchronized reset is asserted, the clearing's row counter is held at row 0.
+In the 256 ``clk_llc`` cycles that follow the end of the synchronized reset,
+the cycles in which accesses are observed first, the clearing writes rows 0
+to 255 of both banks, one row a cycle. ``STATUS`` bit 0 reads 1 from the
+synchronized reset until the last row is written, and 0 from the next cycle
+on; a read of ``STATUS`` returns the value at the edge at which the register
+block performs it (section 6).
+
+In the meantime:
+
+- Accesses and evictions are taken as at any other time: regions are opened,
+  hits update the accumulation table, and generations end.
+- A lookup that a new region starts waits in the lookup queue, and a
+  training that an ending generation starts waits in the training queue.
+  No lookup or training reads or writes a row before the clearing has ended.
+- A lookup or training that finds its queue full is dropped and counted in
+  ``LOOKUP_DROPS`` or ``TRAIN_DROPS``. Nothing stalls the access ports.
+- ``pf_valid`` stays low, since no lookup completes before the clearing ends.
+
+The queued lookups and trainings start in the cycle after the last row is
+written, 257 ``clk_llc`` cycles after the synchronized reset ends, and from
+then on the table predicts and trains at its full rate.

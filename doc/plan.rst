@@ -314,15 +314,25 @@ partner way comes from the hold registers.
 4.4 Power-up clearing
 ---------------------
 
-The tag macros come up with arbitrary contents. From the first ``clk_llc`` edge
-at which the synchronized reset is seen, a sweep writes zero to one row of every
-tag macro of both banks each cycle, and keeps going while the reset is held, so
-all 256 rows are clear 256 cycles later. ``STATUS`` bit 0 is high during the
-sweep, and lookups and trainings wait in their queues until it ends, even where
-the reset was released early. The footprint macros are not cleared. A way whose
-tag is invalid does not vote, rewriting it as a partner changes nothing, and the
-masking in the channels turns its unknown bits into zeros in four-state
-simulation.
+The tag macros come up with arbitrary contents, so a sweep writes zero to one
+row of every tag macro of both banks each cycle. While the synchronized reset is
+asserted, the sweep's row counter is held at row 0 and its flag is set, so both
+are known from the first edge of the reset whatever the power-up state, in
+four-state simulation too. The sweep writes rows 0 to 255 in the 256 cycles
+after the synchronized reset ends. ``STATUS`` bit 0 is high from the reset until
+the last row is written. Lookups and trainings wait in their queues until the
+sweep ends, and one that finds its queue full is dropped and counted, so the
+access ports never stall (Interface specification, section 7.1). The footprint
+macros are not cleared. A way whose tag is invalid does not vote, rewriting it
+as a partner changes nothing, and the masking in the channels turns its unknown
+bits into zeros in four-state simulation.
+
+Until the A0 closure, the sweep ran during the reset from the first edge at
+which the reset was seen, and its counter had no known start. The RTL stayed
+known only because an unknown ``if`` condition takes the ``else`` branch in
+simulation; the four-state reset simulation of the layout netlist left
+``pf_valid`` unknown. The sweep moved after the release to give it a known
+start, the one RTL change after the first freeze.
 
 5. Hazards
 ==========

@@ -49,13 +49,12 @@ module pfe_pattern_table (
     wire       centre_clock_enable;
     wire       train_head_valid;
     wire [1:0] slot_busy;
-    reg        reset_seen;
     reg        sweep_active;
     reg        lookup3_valid;
     reg        lookup4_valid;
     reg        lookup5_valid;
 
-    assign centre_clock_enable = reset | reset_seen | sweep_active
+    assign centre_clock_enable = reset | sweep_active
                                | lookup_head_valid | (|train_push_valid)
                                | train_head_valid | (|slot_busy)
                                | lookup3_valid | lookup4_valid | lookup5_valid
@@ -71,26 +70,16 @@ module pfe_pattern_table (
     // ------------------------------------------------------------------------
     // Power-up sweep
     // ------------------------------------------------------------------------
-    // The sweep starts at the first edge at which reset is seen and writes one
-    // row of every tag macro a cycle. It keeps writing while reset is held, so
-    // a start state in which that edge is missed is still cleared by a reset
-    // of the minimum length.
+    // While reset is asserted the row counter is held at zero and the sweep
+    // flag is set, so both are known from the first edge of reset whatever the
+    // power-up state. After the release the sweep writes one row of every tag
+    // macro a cycle, rows 0 to 255, and then ends. Lookups and trainings wait
+    // in their queues until it has ended.
     reg  [7:0] sweep_row;
-    wire       sweep_continue = reset & reset_seen;
-    wire       sweep_write    = sweep_active | sweep_continue;
+    wire       sweep_write = sweep_active & ~reset;
 
     always @(posedge centre_clk) begin
-        reset_seen <= reset;
-    end
-
-    // The restart is the else branch, so that an unknown reset_seen in a
-    // four-state simulation starts the sweep rather than leaving it unknown.
-    always @(posedge centre_clk) begin
-        if (sweep_continue) begin
-            sweep_row <= sweep_row + 8'd1;
-            if (&sweep_row)
-                sweep_active <= 1'b0;
-        end else if (reset) begin
+        if (reset) begin
             sweep_active <= 1'b1;
             sweep_row    <= 8'd0;
         end else if (sweep_active) begin

@@ -254,6 +254,14 @@ if {$core_width / $core_height < $core_aspect_min} {
   puts "WARNING: the netlist fills less than the least aspect ratio at [format %.1f $core_utilization]%, so the core is widened to it"
   set core_width [expr {$core_aspect_min * $core_height}]
 }
+set sized_width  $core_width
+set sized_height $core_height
+
+if {[dict exists $die_outlines $stepping]} {
+  lassign [dict get $die_outlines $stepping] die_width die_height
+  set core_width  [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
 
 # ============================================================================
 # Regions
@@ -287,7 +295,7 @@ set core_y0     $core_margin
 set west_width  [snap_up [expr {[dict get $acc_column width] + $macro_row_halo
                   + $logic_width * [dict get $logic_area west] / $total_logic}] $site_width]
 set bank0_x0    [expr {$core_x0 + $west_width}]
-set bank1_x0    [snap_up [expr {$core_x0 + $core_width - $bank_width}] $site_width]
+set bank1_x0    [snap_down [expr {$core_x0 + $core_width - $bank_width}] $site_width]
 set centre_width [expr {$bank1_x0 - $bank0_x0 - $bank_width}]
 set core_x1     [snap_up [expr {$bank1_x0 + $bank_width}] $site_width]
 set core_y1     [expr {$core_y0 + $core_height}]
@@ -383,6 +391,7 @@ set report [open $reports_dir/floorplan.rpt w]
 foreach channel [list stdout $report] {
   puts $channel [format "Die                %8.3f x %7.3f um" $die_x1 $die_y1]
   puts $channel [format "Core               %8.3f x %7.3f um  aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+  puts $channel [format "Core sized by area %8.3f x %7.3f um" $sized_width $sized_height]
   puts $channel [format "Netlist with scan  %10.1f um2" $netlist_area]
   puts $channel [format "Repair and tree    %10.1f um2" [expr {$netlist_area * $repair_growth}]]
   puts $channel [format "Hold buffers       %10.1f um2" $hold_area]

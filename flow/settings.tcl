@@ -7,6 +7,13 @@
 # Floorplan
 # ============================================================================
 
+# Stepping being laid out
+set stepping            [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "a0"}]
+
+# Fixed die outlines in um, width and height. A0's joined the targets at RTL
+# freeze; a later netlist is laid out in it and no longer sizes it.
+set die_outlines        [dict create a0 {368.334 179.280}]
+
 # Standard cells and taps over the core that macros and hard blockages leave
 # free, for the design as routed. The netlist counts with its flops swapped for
 # scan flops, grown by the share that repair and the clock tree add, and with

@@ -33,7 +33,7 @@ PNR_LIBS_FAST := $(foreach vt,RVT LVT SLVT, \
               $(PNR_LIBDIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
             $(foreach macro,$(PNR_MACROS),$(PNR_LIBDIR)/$(macro).lib)
 
-PNR_ENV = DESIGN_NAME=$(TOP) \
+PNR_ENV = DESIGN_NAME=$(TOP) STEPPING=$(STEPPING) \
           PLATFORM_DIR=$(PNR_PLATFORM) \
           TECH_LEF=$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
           SC_LEF="$(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \

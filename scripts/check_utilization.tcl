@@ -109,7 +109,9 @@ set cells [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $fl
 
 set target      [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : $core_utilization}]
 set tolerance   2.0
-set utilization [expr {100.0 * $cell_area / $free}]
+# The band is compared at the 0.01% that the verdict prints, so a design at
+# 58.004% meets a target of 58%.
+set utilization [expr {round(10000.0 * $cell_area / $free) / 100.0}]
 puts [format "Database %s" $::env(CHECK_DB)]
 puts [format "Core %.1f um2, macros and %d hard blockages %.1f um2, free %.1f um2" $core_area $blockages $taken $free]
 puts [format "Standard cells and taps %.1f um2" $cell_area]

@@ -308,10 +308,16 @@ The minimum lengths cover the two-stage synchronizers of both domains and the
 configuration handshake's round trip, with margin. The clearing of the pattern
 table runs after the release and does not need the length of ``rst_llc_n``;
 its minimum stays at 320 cycles so that the reset sequence of the slice is the
-same as before the clearing moved. Both clocks must run during a reset. At
-power-up the domain's state is arbitrary, and a reset of the minimum length
-brings every register of the ``clk_llc`` domain to a known value, in four-state
-simulation too, with nothing but the reset and the clocks.
+same as before the clearing moved. Both clocks must run during a reset.
+
+At power-up the state of both domains is arbitrary. Both resets are then
+asserted together, each for at least its minimum length, and ``rst_cfg_n`` is
+released no later than ``rst_llc_n``. Every register of both domains is then
+known, in four-state simulation too, with nothing but the resets and the
+clocks. The order matters because the ``clk_llc`` side leaves its reset state
+only once it sees the ``clk_cfg`` side's request idle, and before the first
+``rst_cfg_n`` that request level is unknown. After power-up, each reset may be
+asserted alone at any time.
 
 ``rst_llc_n`` alone: every request received while the reset lasts is answered
 with the error bit set. A request in progress when the reset starts, or

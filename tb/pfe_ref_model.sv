@@ -8,6 +8,10 @@ package pfe_ref_pkg;
   localparam int SETS = 512;
   localparam int WAYS = 16;
 
+  // Queue depths of the plan, section 3
+  localparam int LOOKUP_QUEUE_DEPTH = 8;
+  localparam int TRAIN_QUEUE_DEPTH  = 8;
+
   // A generation sent to training, numbered in the order of its ending
   typedef struct {
     bit [15:0] pc;
@@ -91,6 +95,14 @@ package pfe_ref_pkg;
     longint evictions;
     longint trainings;
     longint single_line_ends;
+    longint lookup_drops;
+    longint train_drops;
+
+    // Pattern table clearing after reset: lookups and trainings wait in their
+    // queues, and those beyond the queue depth are dropped
+    bit clearing;
+    int waiting_lookups;
+    int waiting_trainings;
 
     // Lookups made, in queue order, taken by the testbench
     lookup_t lookups [$];
@@ -113,7 +125,19 @@ package pfe_ref_pkg;
       evictions        = 0;
       trainings        = 0;
       single_line_ends = 0;
+      lookup_drops     = 0;
+      train_drops      = 0;
+      clearing         = 1'b1;
+      waiting_lookups  = 0;
+      waiting_trainings = 0;
       lookups.delete();
+    endfunction
+
+    // Called for the cycle after the last row is cleared
+    function void end_clearing();
+      clearing          = 1'b0;
+      waiting_lookups   = 0;
+      waiting_trainings = 0;
     endfunction
 
     function bit in_table(bit [35:0] region);
@@ -136,6 +160,13 @@ package pfe_ref_pkg;
       table_pc[region]        = pc;
       table_offset[region]    = line[5:0];
       triggers++;
+      if (clearing && waiting_lookups >= LOOKUP_QUEUE_DEPTH) begin
+        lookup_drops++;
+        return;
+      end
+      if (clearing) begin
+        waiting_lookups++;
+      end
       request.region = region;
       request.pc     = pc;
       request.offset = line[5:0];
@@ -148,7 +179,12 @@ package pfe_ref_pkg;
       training_t record;
       bit [8:0]  set;
       generations++;
-      if (count_lines(table_footprint[region]) > 1) begin
+      if (clearing && waiting_trainings >= TRAIN_QUEUE_DEPTH && count_lines(table_footprint[region]) > 1) begin
+        train_drops++;
+      end else if (count_lines(table_footprint[region]) > 1) begin
+        if (clearing) begin
+          waiting_trainings++;
+        end
         record.pc              = table_pc[region];
         record.offset          = table_offset[region];
         record.hash            = region_hash(region);

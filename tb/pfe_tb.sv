@@ -97,6 +97,11 @@ module pfe_tb;
                                      "LOOKUPS", "PREDICTIONS", "BURST_DROPS", "LINES",
                                      "GENERATIONS", "TRAININGS", "TRAIN_DROPS", "EVICTIONS"};
 
+  // The pattern table clears rows 0 to 255 in the 256 cycles after the
+  // synchronized reset ends. Counted in clk_llc edges from the release of
+  // rst_llc_n at a falling edge, the last row is written at edge 258.
+  localparam int CLEARING_END_EDGE = 2 + 256;
+
   function automatic bit register_known(bit [7:0] address);
     return address <= REG_STATUS || (address >= REG_COUNTERS && address < REG_COUNTERS + COUNTERS);
   endfunction
@@ -456,6 +461,8 @@ module pfe_tb;
 
   longint llc_cycle       = 0;
   int     llc_low_edges   = 0;
+  int     certain_edge    = 4;
+  bit     clearing_watch  = 1'b0;
   int     llc_high_edges  = 0;
   bit     judge_llc       = 1'b0;
   bit     pf_held         = 1'b0;
@@ -847,6 +854,7 @@ module pfe_tb;
     tally_lines         = 0;
     tally_transfers     = 0;
     pf_held             = 1'b0;
+    clearing_watch      = 1'b1;
     for (int index = 0; index < COUNTERS; index++) begin
       dut_base[index]   = 0;
       model_base[index] = 0;
@@ -890,6 +898,9 @@ module pfe_tb;
     if (pf_valid && llc_low_edges >= 6) begin
       fail("pf_valid high while rst_llc_n is asserted");
     end
+    if (pf_valid && clearing_watch) begin
+      fail($sformatf("pf_valid high %0d cycles after the release, while the pattern table clears", llc_high_edges));
+    end
     if (pf_valid && ($isunknown(pf_line0) || (pf_line1_valid && $isunknown(pf_line1)))) begin
       fail("prefetch line unknown while pf_valid is high");
     end
@@ -922,7 +933,7 @@ module pfe_tb;
     bit ignored;
     int count;
     ignored   = (enable_state == 0) || (llc_low_edges >= 6);
-    uncertain = (llc_high_edges < 4) || (enable_state == 2);
+    uncertain = (llc_high_edges < certain_edge) || (enable_state == 2);
     count     = int'(acc0_valid) + int'(acc1_valid);
     if (ignored) begin
       return;
@@ -988,6 +999,10 @@ module pfe_tb;
     if (judge_llc) begin
       check_prefetch_port();
     end
+    if (rst_llc_n && llc_high_edges == CLEARING_END_EDGE) begin
+      model.end_clearing();
+      clearing_watch = 1'b0;
+    end
     observe_inputs();
   end
 
@@ -1005,6 +1020,7 @@ module pfe_tb;
       "reset_cfg":      return 30000.0;
       "reset_crossing": return 80000.0;
       "power_up":       return 20000.0;
+      "clearing":       return 20000.0;
       default:          return 1000.0;
     endcase
   endfunction
@@ -1269,9 +1285,19 @@ module pfe_tb;
     // Quiet points and counter checks
     // ==========================================================================
 
+    // Waits for the end of the pattern table clearing after a release
+    task wait_clearing();
+      while (rst_llc_n && llc_high_edges <= CLEARING_END_EDGE) begin
+        next_cycle();
+      end
+    endtask
+
+    // A port that is quiet while the pattern table clears shows nothing, so
+    // the count starts after the clearing.
     task wait_quiet(int quiet_cycles = 48);
       int quiet;
       int waited;
+      wait_clearing();
       quiet  = 0;
       waited = 0;
       while (quiet < quiet_cycles && waited < 30000) begin
@@ -1288,14 +1314,14 @@ module pfe_tb;
       values[C_ACCESSES]     = model.accesses;
       values[C_UPDATE_DROPS] = 0;
       values[C_TRIGGERS]     = model.triggers;
-      values[C_LOOKUP_DROPS] = 0;
+      values[C_LOOKUP_DROPS] = model.lookup_drops;
       values[C_LOOKUPS]      = model_lookups;
       values[C_PREDICTIONS]  = exact_nonempty;
       values[C_BURST_DROPS]  = 0;
       values[C_LINES]        = tally_lines;
       values[C_GENERATIONS]  = model.generations;
       values[C_TRAININGS]    = model.trainings;
-      values[C_TRAIN_DROPS]  = 0;
+      values[C_TRAIN_DROPS]  = model.train_drops;
       values[C_EVICTIONS]    = model.evictions;
     endfunction
 
@@ -1399,12 +1425,21 @@ module pfe_tb;
       rst_cfg_n = 1'b1;
     endtask
 
+    // Traffic starts once the pattern table has been cleared
     task start_run();
-      bit [31:0] status;
+      bit [31:0] status_clearing;
+      bit [31:0] status_cleared;
       power_up(320, 8);
-      read_register(REG_STATUS, status);
-      if (status[0] !== 1'b0) begin
-        fail("STATUS shows the pattern table still clearing after a reset of the minimum length");
+      read_register(REG_STATUS, status_clearing);
+      if (status_clearing !== 32'd1) begin
+        fail($sformatf("STATUS reads %h %0d cycles after a reset of the minimum length, expected 1 while the pattern table clears",
+                       status_clearing, llc_high_edges));
+      end
+      wait_clearing();
+      read_register(REG_STATUS, status_cleared);
+      if (status_cleared !== 32'd0) begin
+        fail($sformatf("STATUS reads %h %0d cycles after the release, the pattern table still clearing",
+                       status_cleared, llc_high_edges));
       end
     endtask
 
@@ -3523,13 +3558,12 @@ module pfe_tb;
         fail($sformatf("%s: pattern table still clearing 300 cycles after the reset", where));
       end
 
-      // Every trigger allocated its entry; lookups beyond the queue were counted
+      // Every trigger allocated its entry; lookups beyond the queue were
+      // dropped and counted as the model predicts
       wait_quiet();
       read_counters(values);
       note($sformatf("%s: %0d lookups, %0d dropped while the pattern table cleared", where,
                      values[C_LOOKUPS] - dut_base[C_LOOKUPS], values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS]));
-      model_base[C_LOOKUPS]      += values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
-      model_base[C_LOOKUP_DROPS] -= values[C_LOOKUP_DROPS] - dut_base[C_LOOKUP_DROPS];
       foreach (regions[index]) begin
         stage_evict(line_of(regions[index], 0));
         next_cycle();
@@ -3652,8 +3686,10 @@ module pfe_tb;
       if (word != triggers + 1) begin
         fail("an access while the reset was still synchronizing was observed");
       end
+      // The training waits in its queue until the pattern table is cleared
       stage_evict(line_of(regions[3], 0));
       next_cycle();
+      wait_clearing();
       idle(80);
       read_register_retry(REG_COUNTERS + C_TRAININGS, word);
       if (word != 1) begin
@@ -4026,10 +4062,6 @@ module pfe_tb;
         end
         next_cycle();
       end
-      wait_quiet();
-      read_counters(values);
-      model_base[C_LOOKUPS]      += values[C_LOOKUP_DROPS];
-      model_base[C_LOOKUP_DROPS] -= values[C_LOOKUP_DROPS];
       sync_point("power-up");
 
       stage_access(1, line_of(region, (offset + 1) % 64), 16'(random32()));
@@ -4051,6 +4083,218 @@ module pfe_tb;
     endtask
 
     // --------------------------------------------------------------------------
+    // Accesses through the pattern table clearing
+    // --------------------------------------------------------------------------
+
+    longint status_issued   [$];
+    longint status_answered [$];
+    bit     status_value    [$];
+    longint lookups_answered [$];
+    longint lookups_value    [$];
+
+    // Reads back to back from the release on. A read is performed at an edge
+    // after the one at which it was issued and before the one of its answer.
+    task clearing_reads(int lookups_until, int last_edge);
+      int id;
+      int round_trip;
+      round_trip = 0;
+      while (llc_high_edges < 16) begin
+        next_cycle();
+      end
+      while (llc_high_edges < last_edge) begin
+        if (llc_high_edges < lookups_until) begin
+          id = cfg_issue(1'b0, REG_COUNTERS + C_LOOKUPS, 32'd0);
+          cfg_wait(id);
+          if (!cfg_good(id)) begin
+            fail("LOOKUPS read during the clearing answered with error");
+          end else begin
+            lookups_answered.push_back(llc_high_edges);
+            lookups_value.push_back(cfg_data[id]);
+          end
+        end
+        // A read that would straddle the end of the clearing waits for it
+        if (status_answered.size() > 0 && llc_high_edges < CLEARING_END_EDGE &&
+            llc_high_edges + round_trip + 2 > CLEARING_END_EDGE) begin
+          while (llc_high_edges < CLEARING_END_EDGE) begin
+            next_cycle();
+          end
+        end
+        status_issued.push_back(llc_high_edges);
+        id = cfg_issue(1'b0, REG_STATUS, 32'd0);
+        cfg_wait(id);
+        if (!cfg_good(id)) begin
+          fail("STATUS read during the clearing answered with error");
+          status_issued.pop_back();
+        end else begin
+          status_answered.push_back(llc_high_edges);
+          status_value.push_back(cfg_data[id][0]);
+          round_trip = status_answered[$] - status_issued[$];
+          if (cfg_data[id][31:1] != 31'd0) begin
+            fail($sformatf("STATUS reads %h", cfg_data[id]));
+          end
+        end
+      end
+    endtask
+
+    // Both ports open regions from the first cycle after the synchronized
+    // reset on. Later, port 0 opens a region each cycle, and in every other
+    // cycle port 1 adds a second line to the oldest single-line region, which
+    // the eviction port ends two cycles after. In the cycles between, the
+    // eviction port ends the oldest single-line region untrained. The table
+    // stays below its retirement mark, and the hit updates leave the
+    // footprint write queues room, so the model predicts every count.
+    task clearing_traffic(int both_cycles, int last_cycle, tag_t pool [8], output tag_t ended [$],
+                          output bit [35:0] single [$]);
+      bit [35:0] unhit_region [$];
+      int        unhit_offset [$];
+      tag_t      unhit_tag    [$];
+      tag_t      hit_tag      [$];
+      int        hit_cycle    [$];
+      bit [35:0] region;
+      tag_t      tag;
+      int        second;
+      for (int cycle = 0; cycle <= last_cycle + 2; cycle++) begin
+        if (cycle <= last_cycle) begin
+          for (int port = 0; port < 2; port++) begin
+            if (port == 0 || cycle < both_cycles) begin
+              tag    = pool[(2 * cycle + port) % 8];
+              region = (cycle == 0 && port == 0) ? region_with_hash(6'h3f) : fresh_region();
+              stage_access(port, line_of(region, tag.offset), tag.pc);
+              tag.region = region;
+              unhit_tag.push_back(tag);
+            end
+          end
+          if (cycle >= both_cycles && cycle % 2 == 0) begin
+            tag    = unhit_tag.pop_front();
+            second = (tag.offset + 1 + random_below(63)) % 64;
+            stage_access(1, line_of(tag.region, second), 16'(random32()));
+            hit_tag.push_back(tag);
+            hit_cycle.push_back(cycle);
+          end
+        end
+        if (hit_cycle.size() > 0 && hit_cycle[0] <= cycle - 2) begin
+          tag = hit_tag.pop_front();
+          void'(hit_cycle.pop_front());
+          stage_evict(line_of(tag.region, random_below(64)));
+          ended.push_back(tag);
+        end else if (cycle >= both_cycles && cycle % 2 == 1 && cycle <= last_cycle) begin
+          tag = unhit_tag.pop_front();
+          stage_evict(line_of(tag.region, 0));
+        end
+        next_cycle();
+      end
+      foreach (unhit_tag[index]) begin
+        single.push_back(unhit_tag[index].region);
+      end
+    endtask
+
+    task test_clearing();
+      tag_t      pool [8];
+      tag_t      ended [$];
+      tag_t      probes [$];
+      bit [35:0] single [$];
+      longint    values   [COUNTERS];
+      longint    expected [COUNTERS];
+      longint    last_set;
+      longint    first_clear;
+
+      // Eight trigger tags in different sets, the first with the fields of an
+      // all-ones way (valid, PC 0xffff, offset 63, region hash 63)
+      pool[0] = make_tag(36'd0, 16'hffff, 63);
+      for (int slot = 1; slot < 8; slot++) begin
+        pool[slot] = make_tag(36'd0, pc_for_set(9'(61 * slot + 5), 6'(7 * slot), 7'(random32())), 7 * slot);
+      end
+
+      // Both resets from time 0 at their minimum lengths, exact from the release
+      model_on     = 1'b1;
+      exact_on     = 1'b1;
+      certain_edge = 3;
+      fork
+        begin
+          repeat (320) @(negedge clk_llc);
+          rst_llc_n = 1'b1;
+        end
+        begin
+          repeat (8) @(negedge clk_cfg);
+          rst_cfg_n = 1'b1;
+        end
+      join
+      repeat (2) @(posedge clk_llc);
+      #0.05;
+
+      fork
+        clearing_traffic(24, 219, pool, ended, single);
+        clearing_reads(200, CLEARING_END_EDGE + 40);
+      join
+
+      // STATUS is 1 up to the edge at which the last row is written and 0 after
+      last_set    = -1;
+      first_clear = -1;
+      for (int read = 0; read < status_value.size(); read++) begin
+        if (status_answered[read] <= CLEARING_END_EDGE && status_value[read] !== 1'b1) begin
+          fail($sformatf("STATUS reads 0 in a read answered %0d cycles after the release", status_answered[read]));
+        end
+        if (status_issued[read] >= CLEARING_END_EDGE && status_value[read] !== 1'b0) begin
+          fail($sformatf("STATUS reads 1 in a read issued %0d cycles after the release", status_issued[read]));
+        end
+        if (status_value[read] === 1'b1) begin
+          last_set = status_answered[read];
+        end
+        if (status_value[read] === 1'b0 && first_clear < 0) begin
+          first_clear = status_issued[read];
+        end
+      end
+      if (last_set < 0 || first_clear < 0) begin
+        fail("STATUS reads did not show the clearing and its end");
+      end
+      note($sformatf("STATUS read 1 up to cycle %0d and 0 from a read issued at cycle %0d after the release, %0d reads",
+                     last_set, first_clear, status_value.size()));
+      foreach (lookups_value[read]) begin
+        if (lookups_value[read] != 0) begin
+          fail($sformatf("LOOKUPS reads %0d %0d cycles after the release, during the clearing",
+                         lookups_value[read], lookups_answered[read]));
+        end
+      end
+
+      // Counter read right after the clearing: openings, endings and drops
+      read_counters(values);
+      model_counts(expected);
+      foreach (values[counter]) begin
+        if (counter != C_LOOKUPS && counter != C_PREDICTIONS && counter != C_LINES && counter != C_TRAININGS &&
+            values[counter] != expected[counter]) begin
+          fail($sformatf("after the clearing: %s is %0d, the model expects %0d", counter_name[counter],
+                         values[counter], expected[counter]));
+        end
+      end
+      if (values[C_LOOKUPS] > LOOKUP_QUEUE_DEPTH || values[C_TRAININGS] > TRAIN_QUEUE_DEPTH) begin
+        fail($sformatf("after the clearing: %0d lookups and %0d trainings, more than the queues held",
+                       values[C_LOOKUPS], values[C_TRAININGS]));
+      end
+      print_counters(values);
+      if (expected[C_LOOKUP_DROPS] == 0 || expected[C_TRAIN_DROPS] == 0) begin
+        fail("the clearing traffic filled neither queue");
+      end
+
+      // Queued lookups and trainings complete, checked exactly
+      sync_point("clearing: queued lookups and trainings");
+      foreach (single[region]) begin
+        stage_evict(line_of(single[region], 0));
+        next_cycle();
+      end
+      sync_point("clearing: single-line regions ended");
+
+      // Probes under the tags of the queued trainings and of dropped ones
+      foreach (ended[position]) begin
+        if (position < 12 || position % 40 == 0) begin
+          probes.push_back(ended[position]);
+        end
+      end
+      probes.push_back(make_tag(region_with_hash(6'h3f), 16'hffff, 63));
+      run_probes(probes);
+      sync_point("clearing: probes of queued and dropped trainings");
+    endtask
+
+    // --------------------------------------------------------------------------
     // Dispatch
     // --------------------------------------------------------------------------
 
@@ -4068,6 +4312,7 @@ module pfe_tb;
         "reset_cfg":      test_reset_cfg();
         "reset_crossing": test_reset_crossing();
         "power_up":       test_power_up();
+        "clearing":       test_clearing();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask

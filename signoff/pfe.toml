@@ -112,3 +112,7 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[fault]]
+patch = "tests/faults/sweep_early_lookups.patch"
+fails = "bench"

@@ -97,6 +97,23 @@ once the domain has been out of reset. Run ``reset_llc`` applies its short
 resets of 8 and 16 cycles after that, and checks that ``STATUS`` bit 0 shows
 the clearing and that every row is cleared before the first lookup.
 
+The pattern table is cleared in the 256 ``clk_llc`` cycles after the
+synchronized reset ends (Interface, section 7.1). Every run reads ``STATUS`` as
+1 after its power-up reset and as 0 once the clearing has ended, and starts its
+traffic only then, so no measurement window includes the clearing. The port
+monitor fails a ``pf_valid`` during the clearing, and the reference model keeps
+the lookups and trainings of the clearing in queues of eight, so that the drops
+beyond them are predicted rather than read from the design.
+
+Test ``clearing`` is not in the list of runs, which holds the twelve that the
+sign-off bench check allows. It runs with ``+test=clearing
++verilator+rand+reset+1`` from a start of all ones. Both ports open regions
+from the first cycle after the synchronized reset, and the test checks
+``STATUS`` on both sides of the end of the clearing, ``LOOKUPS`` at 0 during
+it, every counter right after it against the model, the queued lookups
+exactly, and probes under the tags of queued and dropped trainings and of an
+all-ones way.
+
 ================ ================================================ ================================================ =========================
 Run              Drives                                           Checks                                           Figures
 ================ ================================================ ================================================ =========================

@@ -21,6 +21,51 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ============================================================================
+# Layout buffers of the netlist
+# ============================================================================
+
+# remove_buffers strips every buffer, the clock tree too, when it is given
+# none, so it is called only with a list that was found.
+if {$netlist_is_layout} {
+  set removed [dict create]
+  set names {}
+  foreach inst [$block getInsts] {
+    set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      continue
+    }
+    foreach pattern $layout_buffers {
+      if {[string match $pattern [$inst getName]]} {
+        dict incr removed $pattern
+        lappend names [$inst getName]
+        break
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    error "the netlist holds no layout buffers to remove"
+  }
+  remove_buffers [get_cells $names]
+  set left {}
+  foreach name $names {
+    if {[$block findInst $name] ne "NULL"} {
+      lappend left $name
+    }
+  }
+  set report [open $reports_dir/removed_buffers.rpt w]
+  foreach channel [list stdout $report] {
+    dict for {pattern count} $removed {
+      puts $channel [format "Removed %-24s %6d" $pattern $count]
+    }
+    puts $channel [format "Removed in all %17d, left in place %d" [expr {[llength $names] - [llength $left]}] [llength $left]]
+  }
+  close $report
+  if {[llength $left] > 0} {
+    error "[llength $left] layout buffers stayed, such as [lindex $left 0]"
+  }
+}
+
+# ============================================================================
 # Cell area and macros by role
 # ============================================================================
 
@@ -278,26 +323,46 @@ if {$logic_width <= 0} {
 }
 set total_logic   [expr {[dict get $logic_area west] + [dict get $logic_area bank] + [dict get $logic_area centre]}]
 set channel_width [expr {$logic_width * [dict get $logic_area bank] / $total_logic / $channels + 2 * $macro_row_halo}]
+set west_logic    [expr {$logic_width * [dict get $logic_area west] / $total_logic}]
+set widths_of     [dict create 0 [lrepeat 3 $channel_width] 1 [lrepeat 3 $channel_width]]
+
+# A stepping laid out after A0 shares the logic width in proportion to the
+# cells that each row piece of A0 held, so that every piece lands at one
+# density.
+if {[dict exists $piece_logic $stepping]} {
+  set pieces   [dict get $piece_logic $stepping]
+  set measured [::tcl::mathop::+ {*}$pieces]
+  set widths   [lmap area $pieces {expr {$logic_width * $area / $measured + 2 * $macro_row_halo}}]
+  set west_logic [expr {$logic_width * [lindex $pieces 0] / $measured}]
+  set widths_of  [dict create 0 [lrange $widths 1 3] 1 [lrange $widths 5 7]]
+}
 
 # Offsets of the six columns in a bank, a channel inside each pair
-set bank_offsets {}
-set offset 0.0
-foreach slot {0 1 2 3 4 5} {
-  set width [dict get [lindex [dict get $bank_columns 0] $slot] width]
-  lappend bank_offsets $offset
-  set offset [expr {$offset + $width + ($slot % 2 == 0 ? $channel_width : $macro_column_gap)}]
-  set offset [snap_up $offset $site_width]
+set offsets_of  [dict create]
+set bank_widths [dict create]
+foreach bank {0 1} {
+  set offsets {}
+  set offset 0.0
+  foreach slot {0 1 2 3 4 5} {
+    set width [dict get [lindex [dict get $bank_columns 0] $slot] width]
+    lappend offsets $offset
+    set offset [expr {$offset + $width + ($slot % 2 == 0 ? [lindex [dict get $widths_of $bank] [expr {$slot / 2}]] : $macro_column_gap)}]
+    set offset [snap_up $offset $site_width]
+  }
+  dict set offsets_of $bank $offsets
+  dict set bank_widths $bank [expr {[lindex $offsets 5] + [dict get [lindex [dict get $bank_columns 0] 5] width]}]
 }
-set bank_width [expr {[lindex $bank_offsets 5] + [dict get [lindex [dict get $bank_columns 0] 5] width]}]
+set bank_offsets [dict get $offsets_of 0]
+set bank_width   [dict get $bank_widths 0]
+set bank1_width  [dict get $bank_widths 1]
 
 set core_x0     $core_margin
 set core_y0     $core_margin
-set west_width  [snap_up [expr {[dict get $acc_column width] + $macro_row_halo
-                  + $logic_width * [dict get $logic_area west] / $total_logic}] $site_width]
+set west_width  [snap_up [expr {[dict get $acc_column width] + $macro_row_halo + $west_logic}] $site_width]
 set bank0_x0    [expr {$core_x0 + $west_width}]
-set bank1_x0    [snap_down [expr {$core_x0 + $core_width - $bank_width}] $site_width]
+set bank1_x0    [snap_down [expr {$core_x0 + $core_width - $bank1_width}] $site_width]
 set centre_width [expr {$bank1_x0 - $bank0_x0 - $bank_width}]
-set core_x1     [snap_up [expr {$bank1_x0 + $bank_width}] $site_width]
+set core_x1     [snap_up [expr {$bank1_x0 + $bank1_width}] $site_width]
 set core_y1     [expr {$core_y0 + $core_height}]
 set core_width  [expr {$core_x1 - $core_x0}]
 
@@ -337,7 +402,7 @@ proc place_column {col x_east_or_west align} {
 
 place_column $acc_column $bank0_x0 east
 foreach bank {0 1} x0 [list $bank0_x0 $bank1_x0] {
-  foreach col [dict get $bank_columns $bank] offset $bank_offsets {
+  foreach col [dict get $bank_columns $bank] offset [dict get $offsets_of $bank] {
     place_column $col [expr {$x0 + $offset}] west
   }
 }
@@ -401,10 +466,28 @@ foreach channel [list stdout $report] {
   puts $channel [format "Utilization        %10.2f %%" [expr {100.0 * ($cell_area + $taps) / $free}]]
   puts $channel [format "Region west        %8.3f um" $west_width]
   puts $channel [format "Region bank 0      %8.3f um" $bank_width]
-  puts $channel [format "Channels           %8.3f um" [expr {[lindex $bank_offsets 1] - [lindex $bank_offsets 0] - [dict get [lindex [dict get $bank_columns 0] 0] width]}]]
-  puts $channel [format "Region centre      %8.3f um" $centre_width]
-  puts $channel [format "Region bank 1      %8.3f um" $bank_width]
-  puts $channel [format "East strip         %8.3f um" [expr {$strip_share * $core_width}]]
+  foreach bank {0 1} {
+    set offsets [dict get $offsets_of $bank]
+    set gaps {}
+    foreach slot {0 2 4} {
+      lappend gaps [format %.3f [expr {[lindex $offsets [expr {$slot + 1}]] - [lindex $offsets $slot]
+        - [dict get [lindex [dict get $bank_columns $bank] $slot] width]}]]
+    }
+    if {$bank == 0} {
+      if {[llength [lsort -unique $gaps]] == 1} {
+        puts $channel [format "Channels           %8.3f um" [lindex $gaps 0]]
+      } else {
+        puts $channel "Channels of bank 0 [join $gaps {, }] um"
+      }
+      puts $channel [format "Region centre      %8.3f um" $centre_width]
+      puts $channel [format "Region bank 1      %8.3f um" $bank1_width]
+    } elseif {[llength [lsort -unique $gaps]] > 1} {
+      puts $channel "Channels of bank 1 [join $gaps {, }] um"
+    }
+  }
+  if {$strip_share > 0} {
+    puts $channel [format "East strip         %8.3f um" [expr {$strip_share * $core_width}]]
+  }
   puts $channel [format "Logic west        %10.1f um2" [dict get $logic_area west]]
   puts $channel [format "Logic channels    %10.1f um2" [dict get $logic_area bank]]
   puts $channel [format "Logic centre      %10.1f um2" [dict get $logic_area centre]]

@@ -21,7 +21,11 @@ set flow_start [clock seconds]
 # Scan flops
 # ============================================================================
 
-source [file join [file dirname [info script]] scan_swap.tcl]
+# A netlist from an earlier layout holds its scan flops and stitched chains,
+# which stay as they are, so the logic compares unchanged against it.
+if {!$netlist_is_layout} {
+  source [file join [file dirname [info script]] scan_swap.tcl]
+}
 
 # ============================================================================
 # Global placement
@@ -33,7 +37,9 @@ global_placement -density $place_density -random_seed $place_seed -skip_io
 # Scan chains
 # ============================================================================
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
+if {!$netlist_is_layout} {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+}
 
 # The constraints are read only now. The swap makes each flop anew under its
 # old name, so exceptions read before it would lose their registers, and the

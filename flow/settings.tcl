@@ -11,8 +11,10 @@
 set stepping            [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "a0"}]
 
 # Fixed die outlines in um, width and height. A0's joined the targets at RTL
-# freeze; a later netlist is laid out in it and no longer sizes it.
-set die_outlines        [dict create a0 {368.334 179.280}]
+# freeze; a later netlist is laid out in it and no longer sizes it. B0 gives up
+# 4% of A0's width at the east edge, and its core width of 349.272 um is the
+# widest on the site grid that leaves the die at most 353.60 um.
+set die_outlines        [dict create a0 {368.334 179.280} b0 {353.592 179.280}]
 
 # Standard cells and taps over the core that macros and hard blockages leave
 # free, for the design as routed. The netlist counts with its flops swapped for
@@ -30,6 +32,13 @@ set core_aspect_aim     2.0
 set core_height_min     170.0
 set core_margin         2.16
 
+# Routed utilization that each stepping is held to, as target, least and
+# most, in percent. A0 is sized to 58% and may fall 2 points short. B0 holds
+# A0's cells in 4% less width, which the specification puts at about 64%, and
+# the cells that its own repair adds or saves move it either way, so it may lie
+# 2 points to either side.
+set utilization_targets [dict create a0 {58.0 56.0 58.0} b0 {64.0 62.0 66.0}]
+
 # Site and row grid of the kit. The core margin and every macro position sit
 # on a common multiple, so rows, tracks and macro pins stay in step.
 set site_width          0.054
@@ -46,8 +55,23 @@ set macro_row_halo      0.54
 set macro_column_gap    0.216
 set macro_stack_gap     0.192
 
-# East strip that B0 gives up, as a share of the core width
-set strip_share         0.04
+# East strip that B0 gives up, as a share of the core width. B0 has given it
+# up and keeps no strip of its own.
+set strip_share         [expr {$stepping eq "a0" ? 0.04 : 0.0}]
+
+# B0 is laid out from A0's finished netlist, scan chains included. The tree,
+# repair and hold buffers that A0's layout added are taken out first, by the
+# names that those steps give them. Synthesis buffers, scan output buffers,
+# clock gates, lockup latches and ties stay.
+set netlist_is_layout   [expr {$stepping ne "a0"}]
+set layout_buffers      {clkbuf_* memory_clock_buffer_* rebuffer* hold* load_slew* input* output* wire*}
+
+# Cell area in um2 that each row piece is expected to hold after global route,
+# west to east: the west region, channels A to C of bank 0, the centre and
+# channels C to A of bank 1. B0 shares its logic width in these proportions.
+# Each figure is the piece's content in B0's first placement (run B1) plus
+# what A0's clock tree and repair added to the same piece (Run F5).
+set piece_logic         [dict create b0 {7567 1027 911 1070 2588 890 723 824}]
 
 # Instance names that place a cell or macro in a region
 set west_units          {obs_input acc_table acc_memory lookup_queue}
@@ -125,7 +149,10 @@ set scan_buffer_cell    BUFx4_ASAP7_75t_R
 # Placement
 # ============================================================================
 
-set place_density       0.62
+# Target density of global placement, some 4 points over the density that the
+# rows reach at placement, 58.5% in A0 and 66.2% in B0. At 0.62 the B0 placer
+# spread the west region's logic into bank 0's first channel.
+set place_density       [dict get {a0 0.62 b0 0.70} $stepping]
 set place_seed          1
 
 # ============================================================================

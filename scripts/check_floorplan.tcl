@@ -47,6 +47,11 @@ verdict [expr {$core_height >= $core_height_min && $aspect >= $core_aspect_min &
   outline [format "core %.2f x %.2f um, aspect %.2f (%.1f to %.1f, height %.0f um or more)" \
   $core_width $core_height $aspect $core_aspect_min $core_aspect_max $core_height_min]
 
+# The die of each stepping is fixed, to the site grid
+lassign [dict get $die_outlines $stepping] die_width die_height
+verdict [expr {[$die dx] == [dbu_of $die_width] && [$die dy] == [dbu_of $die_height]}] die \
+  [format "%s die %.3f x %.3f um (fixed at %.3f x %.3f um)" $stepping [um [$die dx]] [um [$die dy]] $die_width $die_height]
+
 # ============================================================================
 # Utilization
 # ============================================================================
@@ -82,10 +87,11 @@ set free        [expr {$core_width * $core_height - $macro_area - $blocked}]
 set utilization [expr {100.0 * $cells / $free}]
 set hold_master [[ord::get_db] findMaster $hold_buffer_cell]
 set hold_share  [expr {100.0 * $macro_inputs * $hold_buffers * [um [$hold_master getWidth]] * [um [$hold_master getHeight]] / $free}]
-set low         [expr {$core_utilization - $hold_share - 2.0}]
-verdict [expr {$utilization <= $core_utilization && $utilization >= $low}] utilization \
+lassign [dict get $utilization_targets $stepping] target least most
+set low         [expr {$least - $hold_share}]
+verdict [expr {$utilization <= $most && $utilization >= $low}] utilization \
   [format "%.2f%% of %.1f um2 free (%.1f%% to %.1f%%, hold buffers %.1f%% to come)" \
-  $utilization $free $low $core_utilization $hold_share]
+  $utilization $free $low $most $hold_share]
 
 # ============================================================================
 # Macros
@@ -289,7 +295,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {[llength $misplaced] == 0}] "pin sides" \
-  [expr {[llength $misplaced] ? "[llength $misplaced]: [join [lrange $misplaced 0 4] {, }]" : "west, north and south as planned, none east or in the strip"}]
+  [expr {[llength $misplaced] ? "[llength $misplaced]: [join [lrange $misplaced 0 4] {, }]" : "west, north and south as planned, none east[expr {$strip_share > 0 ? { or in the strip} : {}}]"}]
 
 # The prefetch port stands over the centre region, between the two banks.
 set bank_edges [dict create]
@@ -302,7 +308,10 @@ set centre_x0 [lindex [lsort -real [dict get $bank_edges 0]] end]
 set centre_x1 [lindex [lsort -real [dict get $bank_edges 1]] 0]
 set pf_xs     [lsort -real $pf_xs]
 set pf_middle [expr {([lindex $pf_xs 0] + [lindex $pf_xs end]) / 2}]
-verdict [expr {$pf_middle > $centre_x0 && $pf_middle < $centre_x1 && abs($pf_middle - ($centre_x0 + $centre_x1) / 2) < 2.0}] \
+# A later stepping keeps A0's pins while its centre moves west, so the port
+# needs only to stand over it.
+set centred [expr {$netlist_is_layout || abs($pf_middle - ($centre_x0 + $centre_x1) / 2) < 2.0}]
+verdict [expr {$pf_middle > $centre_x0 && $pf_middle < $centre_x1 && $centred}] \
   "prefetch port" [format "middle at %.2f um, centre region %.2f to %.2f um" $pf_middle $centre_x0 $centre_x1]
 
 # ============================================================================

@@ -107,17 +107,21 @@ set cells [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $fl
 # Verdicts
 # ============================================================================
 
-set target      [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : $core_utilization}]
-set tolerance   2.0
+lassign [dict get $utilization_targets $stepping] target low high
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+  set target $::env(UTILIZATION_TARGET)
+  set low    [expr {$target - 2.0}]
+  set high   $target
+}
 # The band is compared at the 0.01% that the verdict prints, so a design at
 # 58.004% meets a target of 58%.
 set utilization [expr {round(10000.0 * $cell_area / $free) / 100.0}]
-puts [format "Database %s" $::env(CHECK_DB)]
+puts [format "Database %s, stepping %s" $::env(CHECK_DB) $stepping]
 puts [format "Core %.1f um2, macros and %d hard blockages %.1f um2, free %.1f um2" $core_area $blockages $taken $free]
 puts [format "Standard cells and taps %.1f um2" $cell_area]
-set side [expr {$utilization > $target ? ", over the target" : ($utilization < $target - $tolerance ? ", under the band" : "")}]
+set side [expr {$utilization > $high ? ", over the target" : ($utilization < $low ? ", under the band" : "")}]
 verdict [expr {$side eq ""}] utilization \
-  [format "%.2f%% (target %.1f%%, band %.1f%% to %.1f%%)%s" $utilization $target [expr {$target - $tolerance}] $target $side]
+  [format "%.2f%% (target %.1f%%, band %.1f%% to %.1f%%)%s" $utilization $target $low $high $side]
 
 set slvt_limit 32.0
 set slvt_share [expr {$cells ? 100.0 * [dict get $flavours SL] / $cells : 100.0}]

@@ -9,7 +9,9 @@ PNR_THREADS  ?= 4
 PNR_ROUTE_THREADS ?= 8
 PNR_TIMEOUT  ?= 5400
 PNR_DIR      := $(BUILD)/pnr/$(STEPPING)
-PNR_NETLIST  ?= $(BUILD)/synth/$(TOP).v
+# B0 is laid out from A0's finished netlist and keeps A0's pins
+PNR_NETLIST  ?= $(if $(filter a0,$(STEPPING)),$(BUILD)/synth/$(TOP).v,$(BUILD)/pnr/a0/final.v)
+PNR_PIN_REFERENCE ?= $(if $(filter a0,$(STEPPING)),,$(BUILD)/pnr/a0/pins.def)
 PNR_SDC      ?= constraints/$(TOP)_func.sdc
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PNR_LIBDIR   := $(PNR_PLATFORM)/lib/NLDM
@@ -45,7 +47,8 @@ PNR_ENV = DESIGN_NAME=$(TOP) STEPPING=$(STEPPING) \
           SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
           SDC_FILE=$(PNR_SDC) \
           RESULTS_DIR=$(PNR_DIR) \
-          REPORTS_DIR=$(PNR_DIR)/reports
+          REPORTS_DIR=$(PNR_DIR)/reports \
+          $(if $(PNR_PIN_REFERENCE),PIN_REFERENCE_DEF=$(PNR_PIN_REFERENCE))
 
 # One stage: laypnr on its script, bounded in threads (the third argument, else
 # PNR_THREADS) and time
@@ -89,7 +92,7 @@ $(PNR_DIR)/stamps/$(1).sha256: FORCE $(2)
 endef
 
 $(eval $(call stage_stamp,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON),$(PNR_THREADS)))
-$(eval $(call stage_stamp,pins,$(PNR_DIR)/floorplan.odb flow/pins.tcl $(PNR_COMMON),$(PNR_THREADS)))
+$(eval $(call stage_stamp,pins,$(PNR_DIR)/floorplan.odb flow/pins.tcl $(PNR_PIN_REFERENCE) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,pdn,$(PNR_DIR)/pins.odb flow/pdn.tcl $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,place,$(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
                                 $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))

@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=latency",
+      "+test=latency +verilator+rand+reset+1",
       "+test=drain",
       "+test=config",
       "+test=meetings",

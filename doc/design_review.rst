@@ -23,7 +23,9 @@ accumulation array, retirement by memory and two training slots a bank. It
 worked the sizing against the workload's live generations, the footprint and
 trigger port budgets, the retire engine and free pool, the search timing and
 the floorplan against the design's synthesis, placement and testbench runs on
-commit a859be3, and found no fault in the areas that have no row here.
+commit a859be3, and found no fault in the areas that have no row here. C8
+comes from the four-state reset simulation of the A0 layout netlist, and C9
+from a reading of every register's start after power-up that followed it.
 
 2. Findings
 ===========
@@ -95,10 +97,10 @@ R8   medium      ``rst_cfg_n`` alone, asserted the cycle      After its own rese
                  block performed a write that the endpoint
                  had answered as interrupted.
 
-R9   medium      An access in the first cycle after reset     The sweep starts with the reset, and no      Run with an access in the first cycle after
-                 triggers a lookup about four cycles later,   lookup or training uses the table until the  reset, on the RTL with unknown and with
-                 while the sweep has cleared only the first   sweep has cleared every row, even after a    all-ones macro contents, checking that
-                 rows, so the lookup reads power-up contents. short reset (section 4.4).                   ``pf_valid`` is never unknown and that no
+R9   medium      An access in the first cycle after reset     No lookup or training uses the table until   Run with an access in the first cycle after
+                 triggers a lookup about four cycles later,   the sweep has cleared every row. Since C8,   reset, on the RTL with unknown and with
+                 while the sweep has cleared only the first   the sweep runs after the release (section    all-ones macro contents, checking that
+                 rows, so the lookup reads power-up contents. 4.4).                                        ``pf_valid`` is never unknown and that no
                  A training that reads before the sweep and                                                prediction comes from an uncleared row.
                  writes after it restores its partner way's
                  power-up contents.
@@ -168,4 +170,28 @@ C7   medium      One PC signature opening a region at offset  None to the design
                  where the two slots of a bank and the plan's own read.
                  four-cycle spacing give 0.25 (Interface,
                  section 3.2).
+
+C8   high        The sweep's row counter had no reset. It     While the synchronized reset is asserted,    Four-state reset simulation of the layout
+                 began at the first edge at which reset was   the counter is held at row 0 and the sweep   netlist (own check ``reset-x``, run F6):
+                 seen, from a flag that is unknown at         flag set. The sweep clears the 256 rows      no control output unknown. Bench run
+                 power-up, and the RTL stayed known only      after the release, and lookups and           ``power_up``: accesses on both ports from
+                 because an unknown ``if`` condition takes    trainings wait in their queues or are        the first cycle after the synchronized
+                 the ``else`` branch. In the layout netlist   dropped and counted (section 4.4,            reset, ``STATUS`` and ``LOOKUPS`` read
+                 the counter and the flag stayed unknown,     Interface, section 7.1). R9's rule holds     through the clearing, drops and the queued
+                 and ``pf_valid`` was unknown in 346 of 749   unchanged: no lookup or training reaches a   lookups checked against the reference
+                 checks after traffic. A slice netlist that   row before it is cleared.                    model, from a random start. Run
+                 instantiates the block would see the same.                                                ``latency`` from all-ones contents. Fault
+                                                                                                           ``sweep_early_lookups`` (lookups from row
+                                                                                                           128) fails runs ``reset_llc`` and
+                                                                                                           ``power_up``.
+
+C9   low         The register block leaves its reset state    Interface, section 7: at power-up both       A reading of every register of the 26 RTL
+                 only once the synchronized request of the    resets are asserted together and             files for a start that rests on an unknown
+                 ``clk_cfg`` side is idle. Before the first   ``rst_cfg_n`` is released no later than      condition taking an ``else`` or default
+                 ``rst_cfg_n`` that level is unknown, so with ``rst_llc_n``. No RTL change. The four-state branch or on operator optimism. C9 is the
+                 ``rst_llc_n`` alone at power-up the          reset simulation uses that order.            one such start found. Six further unknown
+                 netlist's ``enable``, ``THRESHOLD`` and                                                   conditions stay within data that a known
+                 ``BURST_CAP`` stay unknown until a write,                                                 valid bit qualifies. Not simulated: the
+                 while the RTL shows them known.                                                           other power-up order, which the
+                                                                                                           specification excludes.
 ==== =========== ============================================ ============================================ ============================================

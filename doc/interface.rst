@@ -308,7 +308,10 @@ The minimum lengths cover the two-stage synchronizers of both domains and the
 configuration handshake's round trip, with margin. The clearing of the pattern
 table runs after the release and does not need the length of ``rst_llc_n``;
 its minimum stays at 320 cycles so that the reset sequence of the slice is the
-same as before the clearing moved. Both clocks must run during a reset.
+same as before the clearing moved. Both clocks must run during a reset. A
+shorter ``rst_llc_n`` of at least 8 ``clk_llc`` cycles that begins while the
+``clk_llc`` domain is out of reset is followed by the same clearing, and no
+lookup or training uses the table before it ends.
 
 At power-up the state of both domains is arbitrary. Both resets are then
 asserted together, each for at least its minimum length, and ``rst_cfg_n`` is

@@ -89,7 +89,8 @@ queues. Each wait inside a run is bounded as well.
 
 The twelve runs are listed below with what each drives, what it checks and the
 figures it prints. Runs ``reset_llc`` and ``power_up`` start from a random state
-(``+verilator+rand+reset+2``).
+(``+verilator+rand+reset+2``), and run ``latency`` from a state of all ones, in
+the registers and in the macro contents (``+verilator+rand+reset+1``).
 
 Every run holds ``rst_llc_n`` for its minimum length of 320 ``clk_llc`` cycles
 at power-up, because the Interface, section 7, allows a shorter reset only
@@ -105,14 +106,12 @@ monitor fails a ``pf_valid`` during the clearing, and the reference model keeps
 the lookups and trainings of the clearing in queues of eight, so that the drops
 beyond them are predicted rather than read from the design.
 
-Test ``clearing`` is not in the list of runs, which holds the twelve that the
-sign-off bench check allows. It runs with ``+test=clearing
-+verilator+rand+reset+1`` from a start of all ones. Both ports open regions
-from the first cycle after the synchronized reset, and the test checks
-``STATUS`` on both sides of the end of the clearing, ``LOOKUPS`` at 0 during
-it, every counter right after it against the model, the queued lookups
-exactly, and probes under the tags of queued and dropped trainings and of an
-all-ones way.
+Run ``power_up`` takes its first accesses at the earliest cycle that the
+Interface allows. Both ports open regions from the first cycle after the
+synchronized reset, and the run checks ``STATUS`` on both sides of the end of
+the clearing, ``LOOKUPS`` at 0 during it, every counter right after it against
+the model, the queued lookups exactly, and probes under the tags of queued and
+dropped trainings and of an all-ones way.
 
 ================ ================================================ ================================================ =========================
 Run              Drives                                           Checks                                           Figures
@@ -161,9 +160,11 @@ reset_crossing   A reset of either domain in each of 36 cycles of One response o
                  write data, then a ``clk_cfg`` reset in each of
                  12 cycles of writes whose data word comes two
                  cycles late, four times
-power_up         Both resets from time 0 at minimum length, a     Outputs known, first certain access observed,    none
-                 read in the first ``clk_cfg`` cycle, triggers    nothing predicted from uncleared rows
-                 over many sets
+power_up         Both resets from time 0 at minimum length, a     Error bit in reset, ``STATUS`` and ``LOOKUPS``   none
+                 read in the first ``clk_cfg`` cycle, both ports  through the clearing, drops and queued lookups
+                 opening regions from the first cycle after the   against the model, nothing predicted from
+                 synchronized reset through the clearing, four    uncleared rows, reset values
+                 full sets
 ================ ================================================ ================================================ =========================
 
 4. Results

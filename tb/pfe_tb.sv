@@ -1020,7 +1020,6 @@ module pfe_tb;
       "reset_cfg":      return 30000.0;
       "reset_crossing": return 80000.0;
       "power_up":       return 20000.0;
-      "clearing":       return 20000.0;
       default:          return 1000.0;
     endcase
   endfunction
@@ -4010,80 +4009,7 @@ module pfe_tb;
     endtask
 
     // --------------------------------------------------------------------------
-    // Power-up from an unknown or random state
-    // --------------------------------------------------------------------------
-
-    task test_power_up();
-      int        id;
-      bit [35:0] region;
-      bit [15:0] pc;
-      int        offset;
-      tag_t      tag;
-      bit [35:0] early [$];
-      longint    values [COUNTERS];
-      tag_t      filled [$];
-
-      // Both resets from time 0 at their minimum lengths, no traffic; a read is
-      // offered in the first clk_cfg cycle after rst_cfg_n rises
-      fork
-        begin
-          repeat (320) @(negedge clk_llc);
-          rst_llc_n = 1'b1;
-        end
-        begin
-          repeat (7) @(negedge clk_cfg);
-          #0.05;
-          id = cfg_issue(1'b0, REG_CTRL, 32'd0);
-          @(negedge clk_cfg);
-          rst_cfg_n = 1'b1;
-        end
-      join
-      model_on = 1'b1;
-      exact_on = 1'b1;
-
-      // An access in the third cycle after the release
-      region = fresh_region();
-      pc     = 16'(random32());
-      offset = random_below(64);
-      repeat (2) @(negedge clk_llc);
-      #0.05;
-      stage_access(0, line_of(region, offset), pc);
-      next_cycle();
-      cfg_wait(id);
-      if (!cfg_done.exists(id) || cfg_lost[id] || !cfg_error[id]) begin
-        fail("request during the clk_llc reset not answered with the error bit");
-      end
-
-      // Triggers over many sets: every row was cleared, nothing is predicted
-      for (int cycle = 0; cycle < 40; cycle++) begin
-        for (int port = 0; port < 2; port++) begin
-          early.push_back(fresh_region());
-          stage_access(port, line_of(early[$], random_below(64)), 16'(random32()));
-        end
-        next_cycle();
-      end
-      sync_point("power-up");
-
-      stage_access(1, line_of(region, (offset + 1) % 64), 16'(random32()));
-      next_cycle();
-      stage_evict(line_of(region, 0));
-      next_cycle();
-      sync_point("first generation after power-up");
-      probe_one(make_tag(region, pc, offset));
-      sync_point("probe after power-up");
-
-      foreach (early[index]) begin
-        stage_evict(line_of(early[index], 0));
-        next_cycle();
-      end
-      fill_four_sets("after power-up", filled);
-      expect_register(REG_CTRL, 32'd1, "after power-up");
-      expect_register(REG_THRESHOLD, 32'd2, "after power-up");
-      expect_register(REG_BURST_CAP, 32'd0, "after power-up");
-    endtask
-
-    // --------------------------------------------------------------------------
-    // Accesses through the pattern table clearing
+    // Power-up and accesses through the pattern table clearing
     // --------------------------------------------------------------------------
 
     longint status_issued   [$];
@@ -4188,7 +4114,9 @@ module pfe_tb;
       end
     endtask
 
-    task test_clearing();
+    task test_power_up();
+      int        id;
+      tag_t      filled [$];
       tag_t      pool [8];
       tag_t      ended [$];
       tag_t      probes [$];
@@ -4205,20 +4133,25 @@ module pfe_tb;
         pool[slot] = make_tag(36'd0, pc_for_set(9'(61 * slot + 5), 6'(7 * slot), 7'(random32())), 7 * slot);
       end
 
-      // Both resets from time 0 at their minimum lengths, exact from the release
-      model_on     = 1'b1;
-      exact_on     = 1'b1;
-      certain_edge = 3;
+      // Both resets from time 0 at their minimum lengths, exact from the
+      // release; a read is offered in the first clk_cfg cycle after rst_cfg_n
+      // rises, while clk_llc is still in reset
       fork
         begin
           repeat (320) @(negedge clk_llc);
           rst_llc_n = 1'b1;
         end
         begin
-          repeat (8) @(negedge clk_cfg);
+          repeat (7) @(negedge clk_cfg);
+          #0.05;
+          id = cfg_issue(1'b0, REG_CTRL, 32'd0);
+          @(negedge clk_cfg);
           rst_cfg_n = 1'b1;
         end
       join
+      model_on     = 1'b1;
+      exact_on     = 1'b1;
+      certain_edge = 3;
       repeat (2) @(posedge clk_llc);
       #0.05;
 
@@ -4226,6 +4159,10 @@ module pfe_tb;
         clearing_traffic(24, 219, pool, ended, single);
         clearing_reads(200, CLEARING_END_EDGE + 40);
       join
+      cfg_wait(id);
+      if (!cfg_done.exists(id) || cfg_lost[id] || !cfg_error[id]) begin
+        fail("request during the clk_llc reset not answered with the error bit");
+      end
 
       // STATUS is 1 up to the edge at which the last row is written and 0 after
       last_set    = -1;
@@ -4292,6 +4229,12 @@ module pfe_tb;
       probes.push_back(make_tag(region_with_hash(6'h3f), 16'hffff, 63));
       run_probes(probes);
       sync_point("clearing: probes of queued and dropped trainings");
+
+      // Four full sets, then the registers at their reset values
+      fill_four_sets("after power-up", filled);
+      expect_register(REG_CTRL, 32'd1, "after power-up");
+      expect_register(REG_THRESHOLD, 32'd2, "after power-up");
+      expect_register(REG_BURST_CAP, 32'd0, "after power-up");
     endtask
 
     // --------------------------------------------------------------------------
@@ -4312,7 +4255,6 @@ module pfe_tb;
         "reset_cfg":      test_reset_cfg();
         "reset_crossing": test_reset_crossing();
         "power_up":       test_power_up();
-        "clearing":       test_clearing();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -50,10 +50,14 @@ continuous-integration run on commit a859be3, which synthesized 80,962 cells
 typical-corner Liberty view only, so every timing or power figure that rests on
 them is an estimate, and sign-off derates them by 10%.
 
-The RTL is frozen as of commit 2c85465. A later change to it needs a reason
-from a report, a review finding or a failing test. The A0 outline that the
-frozen RTL gives at 58% is a die of 368.33 x 179.28 um and a core of
-364.01 x 174.96 um (section 7.1, Run F2).
+The RTL is frozen as of commit ecc6c97. It replaced the first freeze, commit
+2c85465, since the four-state reset simulation of the layout netlist found the
+power-up sweep without a known start (section 4.4, and finding C8 of the Design
+Review). A later change to it needs a reason from a report, a review finding or
+a failing test. The A0 outline that the first frozen RTL gave at 58% is a die
+of 368.334 x 179.280 um and a core of 364.014 x 174.960 um (section 7.1, Run
+F2). It is fixed from then on, and the netlist of the second freeze is laid
+out in it.
 
 2. Addressing
 =============
@@ -825,30 +829,140 @@ Bank 1 nets     1,414 1,510 1,627 1,036 981   0
 7.7 B0 outline
 --------------
 
-B0 removes a strip of 4% of the width at the east edge, 0.04 x 364.01 = 14.56
-um, which gives a core of 349.45 x 174.96 um. The macros and blockages stay the
-same, so the free area becomes 26,629.2 - 14.56 x 174.96 = 24,082 um2, and the
-same 15,439 um2 of cells and taps fill 64.1% of it. The A0 macros may occupy
-the strip, and in B0 every region narrows to the same density. The logic width
-left beside the columns, halos and gaps falls from 139.72 to 349.45 - 215.27 -
-8.10 - 0.86 = 125.22 um and is shared as in A0, with the widths on the site
-grid as shown below.
+B0 gives up the east 4% of A0's width to the snoop filter. Its die is the
+widest on the site grid within 96% of A0's 368.334 um, 353.592 x 179.280 um,
+with A0's height and origin. The core keeps the margin of 2.16 um and is
+349.272 x 174.960 um (6,468 sites), 14.742 um narrower than A0's. The macros,
+their columns and the blockages below them are A0's, so the free core falls
+from 26,629.2 to 24,049.9 um2. B0 keeps no strip of its own, and its east edge
+has no pin.
 
-====== ========== ========== ===================================================
-Region A0 (um)    B0 (um)    Change
-====== ========== ========== ===================================================
-West   77.81      71.33      Accumulation column moves west by 6.48 um
-Bank 0 130.82     128.07     Channels from 10.01 to 9.09 um
-Centre 24.54      21.98
-Bank 1 130.82     128.07     Channels from 10.01 to 9.09 um
-Total  364.01     349.45
-====== ========== ========== ===================================================
+The routed cells and taps of the A0 layout that B0 starts from, 15,446.9 um2,
+would fill 64.2% of B0's free core. B0 is laid out from that layout's netlist
+without the buffers that A0's tree, repair and hold repair put in (section
+7.8), 13,930.3 um2, and its own taps, tree and repair put back about the
+1,517 um2 that A0's took, more or less as its placement needs. Two points of
+B0's free core are 481 um2, a third of that amount. B0 is therefore held to
+62% to 66% of its free core, where A0 is held to 56% to 58%, and the band is
+checked on the routed layout.
 
-North, south and west pins keep their positions, layers and order, so some
-``pf_`` pins stand over bank 1's first column in B0, which M5 and M7 cross
-freely. B0 starts from A0's scan-stitched netlist, which is proved equivalent to
-A0's. Floorplan, placement, clock tree and routing are redone, and B0 signs off
-against A0's limits, utilization aside.
+7.8 B0 netlist
+--------------
+
+B0 starts from A0's final netlist, which has the scan flops, the 16 stitched
+chains with their lockup latch, and A0's cell sizes. The floorplan stage
+removes, by the names that A0's steps gave them, the buffers listed below
+(B0 run B2 on commit 368e721, from A0's netlist of this release). Synthesis
+buffers, the scan output buffers, the 2,622 clock gates, the lockup latch and
+the 22 tie cells stay, and every port keeps its connection.
+
+===================== ======================================== =========
+Name                  Put in by                                Removed
+===================== ======================================== =========
+``clkbuf_*``          Clock tree                               1,152
+``memory_clock_*``    Memory clock buffers of the tree step    38
+``rebuffer*``         Setup repair                             5,835
+``hold*``             Hold repair                              5,829
+``load_slew*``        Slew and load repair                     419
+``input*``            Port buffers, inputs                     193
+``output*``           Port buffers, outputs                    136
+===================== ======================================== =========
+
+Placement neither swaps nor stitches scan flops in B0, so the chains keep
+A0's order and the logic compares with A0's unchanged. B0's own placement,
+tree and repair then buffer and size as in A0.
+
+7.9 B0 regions
+--------------
+
+B0 keeps the data flow of A0, from the west pins through the accumulation
+table and bank 0 to the centre and out at the north edge, and the same column
+order. The 14.742 um come from the row pieces, not from the columns, and the
+pieces do not give them up alike. At A0's global route (Run F5) they held the
+cells below, including taps, clock tree and repair.
+
+============== ========== ========= ========== =======
+Piece          Width (um) Free (um2) Cells (um2) Density
+============== ========== ========= ========== =======
+West           77.81      11,519.0  7,042.6    61.1%
+Bank 0, A      10.01      1,565.6   1,015.8    64.9%
+Bank 0, B      10.01      1,565.9   973.5      62.2%
+Bank 0, C      10.01      1,565.6   1,075.5    68.7%
+Centre         24.54      4,106.8   2,570.5    62.6%
+Bank 1, C      10.01      1,565.6   979.9      62.6%
+Bank 1, B      10.01      1,565.9   845.9      54.0%
+Bank 1, A      10.01      1,565.6   860.3      54.9%
+============== ========== ========= ========== =======
+
+Channel C of bank 0 is the densest piece, since bank 0's channels also hold
+the repeaters of the nets between the west region and the centre, and the
+outer channels of bank 1 are the emptiest, since bank 1 carries no such
+traffic. Narrowing every piece by 4% would have left channel C at about 72%.
+B0 instead shares the 125.04 um that the columns, halos and gaps leave
+(349.272 - 215.27 - 8.10 - 0.86) among the pieces in proportion to the cells
+that each is expected to hold, so that all reach one density.
+
+Run B1 took A0's global-route content above as that expectation. Its
+placement put more into the west region (69.9%) and less into bank 1 (57.2%)
+than those shares allow, since A0's netlist carries the sizes that A0's repair
+gave the accumulation search. Run B2 takes each piece's content in B1's
+placement plus what A0's tree and repair added to the same piece between
+placement and global route. The widths are listed below.
+
+============== ========== ========== ==========
+Piece          A0 (um)    B1 (um)    B2 (um)
+============== ========== ========== ==========
+West           77.81      72.52      75.87
+Bank 0, A      10.01      9.36       9.36
+Bank 0, B      10.01      9.04       8.39
+Bank 0, C      10.01      9.85       9.69
+Centre         24.54      21.67      21.57
+Bank 1, C      10.01      9.09       8.23
+Bank 1, B      10.01      8.01       6.88
+Bank 1, A      10.01      8.12       7.69
+============== ========== ========== ==========
+
+In B2 the accumulation column moves 1.94 um west, bank 0 starts 1.94 um
+further west and narrows by 2.59 um, the centre narrows by 2.97 um and ends
+7.50 um further west, at 227.83 um, and bank 1 narrows by 7.24 um and ends at
+351.41 um, 14.74 um west of A0's. Most of the strip is so taken from bank 1,
+whose channels A0 left half empty, and from the west region, which is the
+largest piece. The global placement density rises from 0.62 to 0.70, some 4
+points above the rows' density at placement (58.5% in A0, 66.2% in B0), since
+at 0.62 the placer of run B1 spread the west region's logic into bank 0's
+channel A.
+
+The columns keep their heights, so each still has A0's 1,840 usable M6
+tracks. B2's placement counts the nets below across each column, west to
+east, against A0's placement in Run F5.
+
+=============== ===== ===== ===== ===== ===== =====
+Column          1     2     3     4     5     6
+=============== ===== ===== ===== ===== ===== =====
+A0, bank 0      450   852   1,155 1,865 1,843 1,767
+B0, bank 0      1,457 1,828 1,734 2,055 1,840 1,346
+A0, bank 1      1,658 1,589 1,611 869   751   0
+B0, bank 1      1,952 1,490 1,480 753   605   0
+=============== ===== ===== ===== ===== ===== =====
+
+Bank 0's western columns are crossed by about three times A0's nets. Across
+column 1, 333 of the 1,457 are scan nets (97 in A0), since A0's chain order
+was set by A0's placement and no longer follows B0's, and 495 come from B0's
+own setup repair at placement (195 in A0). The widest crossing, 2,055 nets
+over column 4, exceeds the usable tracks as A0's 1,865 did (finding C6), and
+the global route of section 7.10 settles whether it routes.
+
+A0's pins are copied in place from A0's pin stage, so the ``pf_`` pins, whose
+middle stays at 223.12 um, stand over B0's centre (206.26 to 227.83 um) and
+partly over bank 1's first column, which M5 and M7 cross freely. ``clk_llc``
+at 188.56 um still enters under bank 0's channel C (179.85 to 189.54 um). B0
+has a power grid of its own on its core, and its 322 feed points lie under the
+bumps inside its die.
+
+7.10 B0 results
+---------------
+
+B2_RESULTS
 
 8. Clocks
 =========

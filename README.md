@@ -49,10 +49,13 @@ power, so it is an estimate.
 
 ## Status
 
-The RTL is frozen as of commit 2c85465, the last that changed `rtl/`. From
-here an RTL change needs a reason from a report, a review or a failing test.
-The A0 outline is die 368.33 x 179.28 um and core 364.01 x 174.96 um, at
-57.98% planned and 57.90% routed utilization (run F4).
+The RTL is frozen as of commit ecc6c97, the last that changed `rtl/`. It
+replaced the first freeze, 2c85465, for one reason: the four-state reset
+simulation of the layout netlist left `pf_valid` unknown, because the power-up
+sweep's row counter had no known start (review finding C8). From here an RTL
+change needs a reason from a report, a review or a failing test. The A0
+outline is fixed at die 368.334 x 179.280 um and core 364.014 x 174.960 um,
+the outline of the first freeze.
 
 Closed: the interface specification (doc/interface.rst), the plan
 (doc/plan.rst), the review table (doc/design_review.rst, with directed tests

@@ -881,18 +881,18 @@ order. The 14.742 um come from the row pieces, not from the columns, and the
 pieces do not give them up alike. At A0's global route (Run F5) they held the
 cells below, including taps, clock tree and repair.
 
-============== ========== ========= ========== =======
-Piece          Width (um) Free (um2) Cells (um2) Density
-============== ========== ========= ========== =======
-West           77.81      11,519.0  7,042.6    61.1%
-Bank 0, A      10.01      1,565.6   1,015.8    64.9%
-Bank 0, B      10.01      1,565.9   973.5      62.2%
-Bank 0, C      10.01      1,565.6   1,075.5    68.7%
-Centre         24.54      4,106.8   2,570.5    62.6%
-Bank 1, C      10.01      1,565.6   979.9      62.6%
-Bank 1, B      10.01      1,565.9   845.9      54.0%
-Bank 1, A      10.01      1,565.6   860.3      54.9%
-============== ========== ========= ========== =======
+========= ========== ========== =========== =======
+Piece     Width (um) Free (um2) Cells (um2) Density
+========= ========== ========== =========== =======
+West      77.81      11,519.0   7,042.6     61.1%
+Bank 0, A 10.01      1,565.6    1,015.8     64.9%
+Bank 0, B 10.01      1,565.9    973.5       62.2%
+Bank 0, C 10.01      1,565.6    1,075.5     68.7%
+Centre    24.54      4,106.8    2,570.5     62.6%
+Bank 1, C 10.01      1,565.6    979.9       62.6%
+Bank 1, B 10.01      1,565.9    845.9       54.0%
+Bank 1, A 10.01      1,565.6    860.3       54.9%
+========= ========== ========== =========== =======
 
 Channel C of bank 0 is the densest piece, since bank 0's channels also hold
 the repeaters of the nets between the west region and the centre, and the
@@ -903,9 +903,8 @@ B0 instead shares the 125.04 um that the columns, halos and gaps leave
 that each is expected to hold, so that all reach one density.
 
 Run B1 took A0's global-route content above as that expectation. Its
-placement put more into the west region (69.9%) and less into bank 1 (57.2%)
-than those shares allow, since A0's netlist carries the sizes that A0's repair
-gave the accumulation search. Run B2 takes each piece's content in B1's
+placement put more into the west region (69.9%) and the centre (69.1%) and
+less into bank 1 (57.2%) than those shares foresee. Run B2 takes each piece's content in B1's
 placement plus what A0's tree and repair added to the same piece between
 placement and global route. The widths are listed below.
 
@@ -925,12 +924,16 @@ Bank 1, A      10.01      8.12       7.69
 In B2 the accumulation column moves 1.94 um west, bank 0 starts 1.94 um
 further west and narrows by 2.59 um, the centre narrows by 2.97 um and ends
 7.50 um further west, at 227.83 um, and bank 1 narrows by 7.24 um and ends at
-351.41 um, 14.74 um west of A0's. Most of the strip is so taken from bank 1,
-whose channels A0 left half empty, and from the west region, which is the
-largest piece. The global placement density rises from 0.62 to 0.70, some 4
-points above the rows' density at placement (58.5% in A0, 66.2% in B0), since
-at 0.62 the placer of run B1 spread the west region's logic into bank 0's
-channel A.
+351.41 um, 14.74 um west of A0's. Half of the strip is so taken from bank 1, whose
+outer channels A0 left half empty. The global placement density rises from
+0.62 to 0.70, so that it stands some 4 points above the rows' density at
+placement (58.5% in A0, 66.2% in B0) as A0's does.
+
+B2's placement still leaves the west region (68.9%) and the centre (69.6%)
+denser than bank 0 (63.3%) and bank 1 (57.7%). The placer filled the west
+region further as it widened, so the widths alone do not bring the pieces to
+one density, and the channels' share is bounded by their routing rather than
+by their cells.
 
 The columns keep their heights, so each still has A0's 1,840 usable M6
 tracks. B2's placement counts the nets below across each column, west to
@@ -945,7 +948,7 @@ A0, bank 1      1,658 1,589 1,611 869   751   0
 B0, bank 1      1,952 1,490 1,480 753   605   0
 =============== ===== ===== ===== ===== ===== =====
 
-Bank 0's western columns are crossed by about three times A0's nets. Across
+Bank 0's first columns are crossed by far more nets than in A0. Across
 column 1, 333 of the 1,457 are scan nets (97 in A0), since A0's chain order
 was set by A0's placement and no longer follows B0's, and 495 come from B0's
 own setup repair at placement (195 in A0). The widest crossing, 2,055 nets
@@ -962,7 +965,33 @@ bumps inside its die.
 7.10 B0 results
 ---------------
 
-B2_RESULTS
+Run B2 took B0 from A0's netlist to the finished layout with the flow of
+commit 368e721, at 4 threads up to global route and 8 for detailed routing and
+the repair after it. The flow's own timing at each stage is listed below, with
+setup at SS and hold at SS and FF on the flow's estimated or extracted wires.
+
+================== ========== ======== ============ ============ ========================
+Stage              Setup (ps) TNS (ps) Hold SS (ps) Hold FF (ps) Routing
+================== ========== ======== ============ ============ ========================
+Placement          +37.7      0        n/a          n/a          n/a
+Clock tree         +19.1      0        +18.7        +10.0        n/a
+Global route       +1.5       0        +27.5        +10.5        21 tracks over 21 edges
+Detailed route     +42.7      0        +24.1        +10.0        0 violations, 0 antennas
+Repair after route +46.3      0        +28.6        +10.8        0 violations
+================== ========== ======== ============ ============ ========================
+
+Before its repair the global route read -352.9 ps at SS, against -62.0 ps for
+A0 in Run F5, since the narrower bank 1 and the denser west region lengthen
+the nets that repair at placement had buffered on placement estimates. The
+overflow at global route is against the capacity that the layer adjustments
+of the settings leave, and no edge is short of real tracks. It lies along the
+east side of the west region beside the accumulation column (x of 69.5 to
+78.1 um) and in bank 0's channel B, and A0's layout that B0 starts from shows
+17 tracks over 16 edges. The finished B0 holds 15,586.1 um2 of cells and taps
+over 24,049.9 um2 free, 64.8%, inside the band of section 7.7. The flow reads
+at most 349.9 ps of ``clk_llc`` insertion at SS on the routed layout. The
+project's own insertion, utilization and sign-off checks were not run on it
+here.
 
 8. Clocks
 =========

@@ -150,8 +150,7 @@ set scan_buffer_cell    BUFx4_ASAP7_75t_R
 # ============================================================================
 
 # Target density of global placement, some 4 points over the density that the
-# rows reach at placement, 58.5% in A0 and 66.2% in B0. At 0.62 the B0 placer
-# spread the west region's logic into bank 0's first channel.
+# rows reach at placement, 58.5% in A0 and 66.2% in B0
 set place_density       [dict get {a0 0.62 b0 0.70} $stepping]
 set place_seed          1
 

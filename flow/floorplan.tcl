@@ -327,8 +327,8 @@ set west_logic    [expr {$logic_width * [dict get $logic_area west] / $total_log
 set widths_of     [dict create 0 [lrepeat 3 $channel_width] 1 [lrepeat 3 $channel_width]]
 
 # A stepping laid out after A0 shares the logic width in proportion to the
-# cells that each row piece of A0 held, so that every piece lands at one
-# density.
+# cells that each row piece is expected to hold, so that every piece lands at
+# one density.
 if {[dict exists $piece_logic $stepping]} {
   set pieces   [dict get $piece_logic $stepping]
   set measured [::tcl::mathop::+ {*}$pieces]

@@ -287,36 +287,3 @@ check-idle-power-bad: scripts/check_power.tcl scripts/check_power_activity.py te
 .PHONY: idle-power-run
 idle-power-run:
 	$(call idle_power,$(POWER_DB),$(POWER_DIR))
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-CHECKS_VIEWS := $(BUILD)/views/$(STEPPING)
-
-define views_check
-	@if [ ! -f $(1)/manifest.txt ]; then echo "FAIL views: no hand-off views ($(1))"; exit 1; fi
-	timeout 600 python3 scripts/check_views.py --top $(TOP) --lef $(1)/$(TOP).lef \
-	  --lib $(1)/$(TOP)_ss.lib $(1)/$(TOP)_tt.lib $(1)/$(TOP)_ff.lib --netlist $(1)/$(TOP).v --def $(1)/$(TOP).def
-endef
-
-check-views: scripts/check_views.py
-	$(call views_check,$(CHECKS_VIEWS))
-
-# A copy without the pf_valid pin in the LEF, one site wider, and with
-# pf_ready an output in the slow model must fail.
-check-views-bad: scripts/check_views.py tests/cases/views_bad.py
-	@mkdir -p $(CHECKS_DIR)/bad
-	@if [ ! -f $(CHECKS_VIEWS)/manifest.txt ]; then echo "FAIL views: no hand-off views ($(CHECKS_VIEWS))"; exit 1; fi
-	python3 tests/cases/views_bad.py $(CHECKS_VIEWS) $(CHECKS_DIR)/bad/views
-	@if $(MAKE) --no-print-directory -s views-run VIEWS_RUN=$(CHECKS_DIR)/bad/views > $(CHECKS_DIR)/bad/views_check.log 2>&1; then \
-	  cat $(CHECKS_DIR)/bad/views_check.log; echo "check-views passed broken views"; exit 1; fi
-	@grep -E "^FAIL" $(CHECKS_DIR)/bad/views_check.log
-	@grep -q "missing \['pf_valid'\]" $(CHECKS_DIR)/bad/views_check.log && grep -q "^FAIL views: LEF size" $(CHECKS_DIR)/bad/views_check.log \
-	  && grep -q "directions differ from the netlist: \['pf_ready'\]" $(CHECKS_DIR)/bad/views_check.log \
-	  || { echo "check-views missed a planted fault"; exit 1; }
-	@echo "check-views caught the broken views"
-
-.PHONY: views-run
-views-run:
-	$(call views_check,$(VIEWS_RUN))

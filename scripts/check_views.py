@@ -5,8 +5,11 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
+
+from views_manifest import digest, read_manifest
 
 
 def lef_view(path):
@@ -74,6 +77,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--manifest", required=True)
+    parser.add_argument("--views", required=True)
     args = parser.parse_args()
 
     failures = []
@@ -112,12 +117,26 @@ def main():
         if wrong:
             failures.append(f"{path}: directions differ from the netlist: {sorted(wrong)[:5]}")
 
+    # Large views against the kept manifest
+    entries = read_manifest(args.manifest)
+    if not entries:
+        failures.append(f"{args.manifest}: no views listed")
+    for name, (kept_digest, kept_size) in sorted(entries.items()):
+        path = os.path.join(args.views, name)
+        if not os.path.isfile(path):
+            failures.append(f"{name}: listed in {args.manifest} but not rebuilt")
+            continue
+        size = os.path.getsize(path)
+        if size != kept_size or digest(path) != kept_digest:
+            failures.append(f"{name} differs from the manifest: {size} bytes against {kept_size}")
+
     if failures:
         for failure in failures:
             print(f"FAIL views: {failure}")
         return 1
     print(f"PASS views: {len(signal_ports)} ports in the netlist, LEF ({lef_size[0]} x {lef_size[1]} um, "
           f"VDD and VSS) and {len(args.lib)} Liberty models agree on names and directions")
+    print(f"PASS views: {len(entries)} large views equal to {args.manifest} in size and digest")
     return 0
 
 

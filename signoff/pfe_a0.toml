@@ -98,3 +98,20 @@ sources.VSS = [
   ["M9", 349.760, 150.000], ["M9", 349.760, 156.000], ["M9", 358.400, 144.000], ["M9", 358.400, 150.000],
   ["M9", 358.400, 156.000],
 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The small views kept in views/a0 against those that make views writes
+[[rebuilt]]
+committed = "views/a0/*.lef"
+built     = "build/views/a0/*.lef"
+
+[[rebuilt]]
+committed = "views/a0/*.lib"
+built     = "build/views/a0/*.lib"
+
+[[rebuilt]]
+committed = "views/a0/*.sdc"
+built     = "build/views/a0/*.sdc"

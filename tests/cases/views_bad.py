@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
 # views_bad.py
-# Hand-off views with a pin dropped and a size changed
+# Hand-off views with a pin dropped, a size changed and a netlist grown
 # ============================================================================
 
+import os
 import re
 import shutil
 import sys
@@ -12,7 +13,14 @@ from pathlib import Path
 source, target = Path(sys.argv[1]), Path(sys.argv[2])
 if target.exists():
     shutil.rmtree(target)
-shutil.copytree(source, target)
+target.mkdir(parents=True)
+
+# Links to the large views, copies of the rest
+for path in source.iterdir():
+    if path.is_file() and path.suffix in (".gds", ".def", ".spef"):
+        os.symlink(path.resolve(), target / path.name)
+    elif path.is_file():
+        shutil.copy(path, target / path.name)
 
 # LEF without pf_valid and one site wider
 lef = (target / "pfe.lef").read_text()
@@ -25,6 +33,10 @@ lib = (target / "pfe_ss.lib").read_text()
 start = lib.index('pin("pf_ready")')
 lib = lib[:start] + lib[start:].replace("direction : input", "direction : output", 1)
 (target / "pfe_ss.lib").write_text(lib)
+
+# Netlist one comment line longer than the one the manifest lists
+with open(target / "pfe.v", "a") as netlist:
+    netlist.write("// rebuilt\n")
 
 if dropped != 1 or resized != 1:
     sys.exit("views_bad: the planted faults did not apply")

@@ -100,6 +100,17 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Frozen parts
+# ----------------------------------------------------------------------------
+
+# The pins and the outline are placed once, by the pins stage, and no later
+# stage may move them.
+[frozen]
+start  = "build/pnr/a0/pins.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "pins and outline are fixed at the pins stage; the B0 pin comparison rests on them"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

@@ -89,10 +89,12 @@ CI_LAYOUT_CHECKS ?= placement,macros,grid,routing,slack
 CI_FUNCTION_JOBS ?= 4
 CI_EARLY_JOBS    ?= 3
 CI_LAYOUT_JOBS   ?= 8
+CI_PINS_JOBS     ?= 2
 
-HELP_LINES += make ci              function checks, synthesis, layout to detailed route, layout sign-off checks, equivalence
+HELP_LINES += make ci              function checks, synthesis, A0 and B0 layout to detailed route, layout sign-off checks, equivalence
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan ci-finish ci-layout ci-equiv ci-picture
+.PHONY: ci-b0-place ci-b0-floorplan ci-b0-finish ci-b0-pins ci-b0-equiv
 
 # The early run fails on an unconstrained endpoint or a constraint that
 # matches nothing, and the layout checks on an illegal macro, an unconnected
@@ -107,7 +109,8 @@ HELP_LINES += make ci              function checks, synthesis, layout to detaile
 CI_DONE_PLACE  = -o $(SYNTH_NETLIST) -o $(PNR_DIR)/placed.odb
 CI_DONE_FINISH = $(CI_DONE_PLACE) -o $(PNR_DIR)/final.odb
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-equiv ci-picture
+	$(MAKE) -j 5 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-equiv ci-picture \
+	  ci-b0-floorplan ci-b0-equiv
 
 ci-function:
 	signoff run $(SIGNOFF) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
@@ -134,3 +137,35 @@ ci-equiv: ci-finish
 
 ci-picture: ci-finish
 	$(MAKE) picture $(CI_DONE_FINISH)
+
+# ----------------------------------------------------------------------------
+# Continuous integration of B0
+# ----------------------------------------------------------------------------
+
+# B0 is laid out from A0's final netlist and pins, so it follows A0's finish.
+# It also waits for the function checks, the early run and A0's equivalence,
+# which are done by then, and takes their cores beside A0's layout checks: the
+# B0 stages run on 4 threads and 8 for routing, as outside CI, so that CI
+# builds the same B0 layout. A0's files have no rule under STEPPING=b0, so no
+# B0 step can start an A0 stage.
+CI_B0_PNR         = $(BUILD)/pnr/b0
+CI_B0_DONE_PLACE  = -o $(CI_B0_PNR)/placed.odb
+CI_B0_DONE_FINISH = $(CI_B0_DONE_PLACE) -o $(CI_B0_PNR)/final.odb
+
+ci-b0-place: ci-finish ci-function ci-early ci-equiv
+	$(MAKE) STEPPING=b0 place
+
+ci-b0-floorplan: ci-b0-place
+	$(MAKE) STEPPING=b0 check-floorplan $(CI_B0_DONE_PLACE)
+
+ci-b0-finish: ci-b0-place
+	$(MAKE) STEPPING=b0 finish $(CI_B0_DONE_PLACE)
+
+# The frozen check compares B0's final DEF with A0's: logic, pins and pin
+# order on the west, north and south edges. It is run by hand and stays out of
+# ci until it passes on B0.
+ci-b0-pins: ci-b0-finish
+	signoff run $(SIGNOFF) -D stepping=b0 -j $(CI_PINS_JOBS) --only frozen --out $(BUILD)/signoff_b0_pins
+
+ci-b0-equiv: ci-b0-finish
+	$(MAKE) STEPPING=b0 equiv-b0 $(CI_B0_DONE_FINISH)

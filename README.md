@@ -84,7 +84,10 @@ The test command is `bash .ci/run`, which runs `make ci`: the function checks
 with mutants and coverage, synthesis, the layout to detailed routing and its
 repair, the early sign-off run, the floorplan check, sign-off's layout checks
 and the equivalence proof, with independent parts side by side. It took 36
-minutes on this machine (commit 16f1251, partly beside another run).
+minutes on this machine (commit 16f1251, partly beside another run). After
+A0's layout it now also lays out B0 from A0's final netlist through detailed
+routing and finish, checks B0's floorplan and proves B0's netlist equal to
+A0's, and this B0 part has not yet been timed in a CI run.
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, and runs the whole sign-off and the own checks; `make views`
 alone writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC to

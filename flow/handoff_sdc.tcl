@@ -183,13 +183,15 @@ foreach port [lsort [lmap object [concat [all_inputs] [all_outputs]] { get_full_
   }
 }
 
-# The few worst ports of each side with the register at the other end
+# The few worst ports of each side with the register at the other end. A port
+# that no path starts or ends at (an unread input, a constant) still has a
+# slack property, from its arrival alone, and is written as untimed.
 foreach side {max min} {
-  set ranked [lsort -real -index 0 [dict get $slacks $side]]
-  foreach entry $ranked {
+  set named 0
+  foreach entry [lsort -real -index 0 [dict get $slacks $side]] {
     lassign $entry slack port
     set far -
-    if {[lsearch -exact [lrange $ranked 0 4] $entry] >= 0} {
+    if {$named < 5} {
       set object [get_ports $port]
       if {[get_property $object direction] eq "input"} {
         set ends [find_timing_paths -from $object -path_delay $side -sort_by_slack]
@@ -198,9 +200,12 @@ foreach side {max min} {
         set ends [find_timing_paths -to $object -path_delay $side -sort_by_slack]
         set point startpoint
       }
-      if {[llength $ends]} {
-        set far [get_full_name [get_property [lindex $ends 0] $point]]
+      if {![llength $ends]} {
+        puts $out "port\t$port\t$side\tnone\t-"
+        continue
       }
+      set far [get_full_name [get_property [lindex $ends 0] $point]]
+      incr named
     }
     puts $out [format "port\t%s\t%s\t%.4f\t%s" $port $side $slack $far]
   }

@@ -64,20 +64,25 @@ early: $(EARLY_INPUT)
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-HELP_LINES += make signoff         every stage to GDS and the hand-off views, the whole sign-off run and the own checks
+STEPPINGS     ?= a0 b0
+
+HELP_LINES += make signoff         every stage to GDS and the hand-off views of each stepping, its sign-off run and the own checks
 
 .PHONY: signoff
 
-# The sign-off run and the own checks both run, whatever the first gives, and
-# the target fails if either did. SIGNOFF_FLAGS=--record has the run write
+# B0 is laid out from A0's final netlist, so A0 goes first. Each stepping's
+# sign-off run and own checks all run, whatever the others give, and the
+# target fails if any did. SIGNOFF_FLAGS=--record has the runs write
 # runs/signoff.csv after a change that moves the main figures.
 signoff:
 	$(MAKE) synth
-	$(MAKE) gds
-	$(MAKE) views
+	for stepping in $(STEPPINGS); do $(MAKE) STEPPING=$$stepping gds views || exit 1; done
 	status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) checks || status=1; \
+	for stepping in $(STEPPINGS); do \
+	  signoff run $(SIGNOFF) -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$$stepping || status=1; \
+	  $(MAKE) STEPPING=$$stepping checks || status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

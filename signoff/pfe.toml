@@ -14,8 +14,9 @@ stepping = "a0"
 # Implementation files
 # ----------------------------------------------------------------------------
 
+# The synthesized netlist that each stepping is compared with stands in its
+# own file: A0's from synthesis, B0's the final netlist of A0.
 [files]
-synth = "build/synth/pfe.v"
 def   = "build/pnr/$stepping/final.def"
 gds   = "build/pnr/$stepping/final.gds"
 

@@ -4,6 +4,13 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/pfe.v"
+
+# ----------------------------------------------------------------------------
 # Power and IR drop
 # ----------------------------------------------------------------------------
 

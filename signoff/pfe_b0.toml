@@ -4,6 +4,15 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+# B0 starts from A0's signed-off netlist, so A0's final netlist is the one that
+# equiv proves B0's equal to.
+[files]
+synth = "build/pnr/a0/final.v"
+
+# ----------------------------------------------------------------------------
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
@@ -95,3 +104,14 @@ sources.VSS = [
   ["M9", 306.560, 144.000], ["M9", 306.560, 150.000], ["M9", 306.560, 156.000], ["M9", 349.760, 144.000],
   ["M9", 349.760, 150.000], ["M9", 349.760, 156.000],
 ]
+
+# ----------------------------------------------------------------------------
+# Frozen parts
+# ----------------------------------------------------------------------------
+
+# B0 keeps A0's logic, its scan chains in A0's order, and every west, north
+# and south pin where A0 has it.
+[frozen]
+start  = "build/pnr/a0/final.def"
+keep   = ["logic", "pins", "pin_order"]
+reason = "B0 re-lays A0's signed-off netlist in a narrower outline; the logic and the pins that the slice connects to stay as signed off"

@@ -17,6 +17,12 @@ read_libraries
 read_verilog $::env(SYNTH_NETLIST_FILES)
 link_design $design
 
+# Settings of the layout tool that its stock commands lack; the block keeps
+# them for every later stage
+if {[info exists ::env(PNR_TOOL_SETTINGS)]} {
+  source $::env(PNR_TOOL_SETTINGS)
+}
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 

@@ -35,7 +35,7 @@ PNR_LIBS_FAST := $(foreach vt,RVT LVT SLVT, \
               $(PNR_LIBDIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
             $(foreach macro,$(PNR_MACROS),$(PNR_LIBDIR)/$(macro).lib)
 
-PNR_ENV = DESIGN_NAME=$(TOP) STEPPING=$(STEPPING) \
+PNR_ENV = DESIGN_NAME=$(TOP) STEPPING=$(STEPPING) PNR_TOOL_SETTINGS=tools/pnr_settings.tcl \
           PLATFORM_DIR=$(PNR_PLATFORM) \
           TECH_LEF=$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
           SC_LEF="$(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
@@ -59,7 +59,7 @@ define pnr_stage
 	  > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(PNR_DIR)/logs/$(2).log; exit 1; }
 endef
 
-PNR_COMMON := flow/setup.tcl flow/settings.tcl
+PNR_COMMON := flow/setup.tcl flow/settings.tcl tools/pnr_settings.tcl
 
 HELP_LINES += make floorplan       outline, regions and macro columns in $(PNR_DIR)
 HELP_LINES += make place           pins, power grid, scan and placement at SS

@@ -17,9 +17,9 @@ cell area without the memories.
 The file ``signoff.csv`` holds the main figures against which the sign-off
 command's record check compares later runs. It is written by that command
 with ``--record`` and committed as written. The present figures come from the
-whole run F4, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on
-commit 16f1251, after the new clock tree of F3 had moved the setup slack by
-more than the record allows.
+whole run F6, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on
+commit 4a827c8, the second RTL freeze, whose bench windows start after the
+pattern table's clearing.
 
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
 Run   Commit  Stage reached    WNS (ps)   TNS (ns)   Hold    Overflow DRC   Area (um2)   Record
@@ -33,4 +33,5 @@ F2    19c850d sign-off         +38.4      0          +9.3    14       0     15,0
 F3    7b9573b sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 F4    16f1251 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 F5    b2e29b4 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
+F6    4a827c8 sign-off         +58.9      0          +10.7   17       0     15,125       a0_closure.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

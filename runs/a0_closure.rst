@@ -117,8 +117,10 @@ Slack Start                                            End                      
 +235.0 ``u_cfg_endpoint.request_address[2]``           ``u_reg_block.counter[2][10]``                   Clearing write of a counter
 ===== ================================================ ================================================ ======================================
 
-Next for more margin: place the configuration endpoint beside the register
-block, which now stand 30 um apart in the centre.
+Next for more margin: keep the read mux and the response registers beside
+the configuration endpoint. In F6 the endpoint's cells stand at the south edge
+(mean y 34 um), while the register block's cells spread from y 40 to 174 um
+over the centre (from F6's final DEF).
 
 3.3 Hold at FF
 --------------

@@ -9,43 +9,44 @@ accumulation table and 38 SRAM macros.
 
 ![Routed A0 layout](doc/images/routed_a0.png)
 
-The picture is the routed A0 of runs F3 and F4 (`make picture-final`, reduced
-to 800 pixels wide). M6, the only east-west signal layer over the macro
-columns, crosses both banks.
+The picture is the routed A0 of run F6 (`make picture-final` on F6's final
+DEF, reduced to 1,000 pixels wide). M6, the only east-west signal layer over
+the macro columns, crosses both banks.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Run F4 is `make signoff SIGNOFF_FLAGS=--record` on commit
-16f1251, from a clean checkout to GDS and the hand-off views, and it rebuilt
-the layout of run F3 byte for byte (runs/a0_clock_tree.rst). Figures that
-rest on the typical-only SRAM views are estimates.
+measurement. Run F6 is `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`
+on commit 4a827c8, the second RTL freeze, from a clean checkout with `build/`
+empty to GDS and the hand-off views (runs/a0_closure.rst). Figures that rest
+on the typical-only SRAM views are estimates.
 
-| Target | Limit | Result | Source |
+| Target | Limit | A0 result | Source |
 |---|---|---|---|
-| Accesses a cycle (sustained) | 2.0 | 2.000 | bench run `workload`, F4 |
-| Lookups a cycle (sustained) | 1.0 | 1.000 | bench run `workload`, F4 |
-| Trigger to prefetch | 9 cycles | 8 | bench run `latency`, F4 |
-| Full footprint drain | 32 cycles | 32 | bench run `drain`, F4 |
-| Setup at SS, both modes | 0 ps | +63.2 ps (func), +100.0 ps (shift) | sign-off `slack`, F4 |
-| Hold at SS and FF | 0 ps | +26.8 ps at SS, +10.0 ps at FF | sign-off `slack`, F4 |
-| Insertion delay, every corner and mode | 380 ps | 345.4 ps at SS, 218.2 ps at FF | own check, F4 |
-| SLVT share of cells | 32% | 17.71% | own check, F4 |
-| Idle standard-cell power | 15% of workload | 1.86% | own check, F4 |
-| Static IR drop per rail | 3% | 2.19% VDD, 2.11% VSS (est.) | sign-off `ir`, F4 |
-| Utilization A0 | 58% | 57.90% routed | own check, F4 |
-| Die area A0 | 66,035 um2 | 66,034.9 um2 (368.334 x 179.280 um) | sign-off `size`, F4 |
-| Cells after synthesis | about 80,000 | 81,115 | sign-off `size`, F4 |
-| Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc`, F4 |
-| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | own check, F4 |
-| Four-state reset | no unknown control output | RTL known, netlist `pf_valid` unknown (**miss**) | own check, F4 |
-| Coverage, lines and branches | 90% | 100% and 99.75% | sign-off `coverage`, F4 |
-| Mutants, all and control | 85% and 70% | 86.7% and 100% | sign-off `mutants`, F4 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, pins and size agree | `make views`, own check, F4 |
-| B0 outline, pin comparison | see specification | not started | |
+| Accesses a cycle (sustained) | 2.0 | 2.000 | bench run `workload`, F6 |
+| Lookups a cycle (sustained) | 1.0 | 1.000 | bench run `workload`, F6 |
+| Trigger to prefetch | 9 cycles | 8 | bench run `latency`, F6 |
+| Full footprint drain | 32 cycles | 32 | bench run `drain`, F6 |
+| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift) | sign-off `slack`, F6 |
+| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF | sign-off `slack`, F6 |
+| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF | own check, F6 |
+| SLVT share of cells | 32% | 18.98% | own check, F6 |
+| Idle standard-cell power | 15% of workload | 1.64% | own check, F6 |
+| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.) | sign-off `ir`, F6 |
+| Utilization A0 | 58% | 58.00% routed | own check, F6 |
+| Die area A0 | 66,035 um2 | 66,034.9 um2 (368.334 x 179.280 um) | sign-off `size`, F6 |
+| Cells after synthesis | about 80,000 | 81,244 | sign-off `size`, F6 |
+| Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc`, F6 |
+| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | own check, F6 |
+| Four-state reset | no unknown control output | RTL and layout netlist known | own check, F6 |
+| Coverage, lines and branches | 90% | 100% and 99.75% | sign-off `coverage`, F6 |
+| Mutants, all and control | 85% and 70% | 86.7% and 100% | sign-off `mutants`, F6 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, pins and size agree | `make views`, own check, F6 |
+| B0 outline, pin comparison | see specification | laid out, not yet signed off | |
 
 The IR figure rests on the memories' typical-only views and their stated
-power, so it is an estimate.
+power, so it is an estimate. The utilization check compares at the 0.01% that
+it prints: F6 reads 58.004%.
 
 ## Status
 
@@ -66,17 +67,13 @@ routing, a repair stage on the routed database and fill, the hand-off views,
 equivalence of the layout netlist with the RTL, and the project's own checks
 (tools/README.rst, section 4).
 
-In run F4 the sign-off command gave SIGNOFF PASS with 28 checks passed and
-the lock compared, and its record check wrote `runs/signoff.csv`. Run F5,
-`make signoff SIGNOFF_JOBS=8` on commit b2e29b4, gave SIGNOFF PASS with 29
-checks passed, the record compared against that file included. Every own
-check passed in F4 and F5 but the four-state reset simulation of the layout netlist,
-which stands in signoff/pending with its figure. Its power-up
-sweep counter cannot become known in four states (runs/a0_signoff.rst,
-section 4).
-The design is therefore not signed off. B0 is not started. The locked limit
-on synthesized cells is 160,000, twice the specification's 80,000, and the
-size check is held to the locked figure.
+In run F6 the sign-off command gave SIGNOFF PASS for pfe-a0 with 29 checks
+passed and the lock compared, its record check wrote `runs/signoff.csv`, and
+every own check passed, the four-state reset simulation of the layout netlist
+included. signoff/pending is empty. The run that compares the record and the
+release run of A0 are open. B0 is laid out in its outline but not signed off.
+The locked limit on synthesized cells is 160,000, twice the specification's
+80,000, and the size check is held to the locked figure.
 
 ## Use
 

@@ -870,7 +870,12 @@ Name                  Put in by                                Removed
 
 Placement neither swaps nor stitches scan flops in B0, so the chains keep
 A0's order and the logic compares with A0's unchanged. B0's own placement,
-tree and repair then buffer and size as in A0.
+tree and repair then buffer, size and clone gates as in A0, but rebuild no
+logic: the layout tool's logic remapping, which A0's repair uses, is off for
+B0 (tools/README.rst). In run B2 it was on, and the sign-off ``frozen`` check
+counted 16,057 registers whose logic cones no longer matched A0's gates,
+although B2 was equivalent to A0. From run B3 on, B0's netlist differs from
+A0's only in buffers, sizes, clones and the clock tree.
 
 7.9 B0 regions
 --------------
@@ -978,6 +983,20 @@ Clock tree         +19.1      0        +18.7        +10.0        n/a
 Global route       +1.5       0        +27.5        +10.5        21 tracks over 21 edges
 Detailed route     +42.7      0        +24.1        +10.0        0 violations, 0 antennas
 Repair after route +46.3      0        +28.6        +10.8        0 violations
+================== ========== ======== ============ ============ ========================
+
+Run B3 on commit 4489ca9 repeats B2 with the logic kept. It gives up about 35
+ps of setup that remapping had won at global route, and the repair after
+detailed routing no longer brings it back to B2's figure.
+
+================== ========== ======== ============ ============ ========================
+Stage              Setup (ps) TNS (ps) Hold SS (ps) Hold FF (ps) Routing
+================== ========== ======== ============ ============ ========================
+Placement          +34.4      0        n/a          n/a          n/a
+Clock tree         +11.7      0        +22.1        +10.1        n/a
+Global route       -27.9      -373.2   +28.3        +10.3        20 tracks over 20 edges
+Detailed route     +12.3      0        +28.1        +10.7        0 violations, 0 antennas
+Repair after route +12.3      0        +28.1        +8.6         0 violations
 ================== ========== ======== ============ ============ ========================
 
 Before its repair the global route read -352.9 ps at SS, against -62.0 ps for

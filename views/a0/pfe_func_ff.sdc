@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 182.3 ps, reference register u_pattern_table.arbiter[0].u_arbiter.pending_row[6]$_DFFE_PP_/CLK
-set llc_arrival_early        168.2255
-set llc_arrival_late         196.4730
+# clk_llc, mean arrival 183.9 ps, reference register u_pattern_table.bank[0].u_bank.tag[3].u_ways.hold_row0[5]$_SDFFE_PP0P_/CLK
+set llc_arrival_early        168.1981
+set llc_arrival_late         199.6946
 
-# clk_cfg, mean arrival 79.8 ps, reference register u_cfg_endpoint.request_data[3]$_DFFE_PP_/CLK
-set cfg_arrival_early         73.4135
-set cfg_arrival_late          86.3109
+# clk_cfg, mean arrival 68.8 ps, reference register u_cfg_endpoint.request_write$_DFFE_PP_/CLK
+set cfg_arrival_early         63.5323
+set cfg_arrival_late          74.0702
 
 # ============================================================================
 # clk_llc ports

@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 283.3 ps, reference register u_acc_table.u_alloc.slot_a_entry[54]$_DFF_P_/CLK
-set llc_arrival_early        260.6109
-set llc_arrival_late         305.9805
+# clk_llc, mean arrival 279.3 ps, reference register u_acc_table.u_memory.g_macro[1].g_present.u_queue.slot_data[2][15]$_DFFE_PP_/CLK
+set llc_arrival_early        254.6082
+set llc_arrival_late         304.0624
 
-# clk_cfg, mean arrival 128.8 ps, reference register u_cfg_endpoint.request_tag[2]$_DFFE_PP_/CLK
-set cfg_arrival_early        117.2817
-set cfg_arrival_late         139.8962
+# clk_cfg, mean arrival 119.3 ps, reference register u_cfg_endpoint.answer_value[5]$_DFFE_PP_/CLK
+set cfg_arrival_early        109.6586
+set cfg_arrival_late         129.0172
 
 # ============================================================================
 # clk_llc ports

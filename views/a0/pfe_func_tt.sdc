@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 217.3 ps, reference register u_pattern_table.bank[0].u_bank.footprint[3].u_ways.read_row[80]$_DFFE_PP_/CLK
-set llc_arrival_early        199.4706
-set llc_arrival_late         235.0541
+# clk_llc, mean arrival 216.7 ps, reference register u_pattern_table.bank[1].u_bank.tag[7].u_ways.hold_row1[55]$_SDFFE_PP0P_/CLK
+set llc_arrival_early        199.4545
+set llc_arrival_late         233.9122
 
-# clk_cfg, mean arrival 96.9 ps, reference register u_cfg_endpoint.request_tag[1]$_DFFE_PP_/CLK
-set cfg_arrival_early         88.7271
-set cfg_arrival_late         105.0937
+# clk_cfg, mean arrival 86.3 ps, reference register u_cfg_endpoint.request_data[0]$_DFFE_PP_/CLK
+set cfg_arrival_early         79.6254
+set cfg_arrival_late          93.0942
 
 # ============================================================================
 # clk_llc ports

@@ -50,13 +50,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 185.2 ps, reference register u_reg_block.captured[10][0]$_SDFF_PP0_/CLK
-set llc_arrival_early        171.2520
-set llc_arrival_late         195.8864
+# clk_llc, mean arrival 178.8 ps, reference register u_reg_block.u_request_sync.stage2$_DFF_P_/CLK
+set llc_arrival_early        165.9179
+set llc_arrival_late         189.9743
 
-# clk_cfg, mean arrival 82.7 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
-set cfg_arrival_early         77.4835
-set cfg_arrival_late          89.2725
+# clk_cfg, mean arrival 69.3 ps, reference register u_cfg_reset_sync.stage2$_DFF_P_/CLK
+set cfg_arrival_early         64.6539
+set cfg_arrival_late          74.1503
 
 # ============================================================================
 # clk_llc ports

@@ -50,13 +50,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 286.0 ps, reference register u_reg_block.captured[9][0]$_SDFF_PP0_/CLK
-set llc_arrival_early        266.2307
-set llc_arrival_late         305.0287
+# clk_llc, mean arrival 277.5 ps, reference register u_reg_block.u_request_sync.stage2$_DFF_P_/CLK
+set llc_arrival_early        256.4344
+set llc_arrival_late         295.7218
 
-# clk_cfg, mean arrival 133.2 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
-set cfg_arrival_early        124.3873
-set cfg_arrival_late         144.6463
+# clk_cfg, mean arrival 119.1 ps, reference register u_cfg_reset_sync.stage2$_DFF_P_/CLK
+set cfg_arrival_early        110.8889
+set cfg_arrival_late         127.8792
 
 # ============================================================================
 # clk_llc ports

@@ -50,13 +50,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 220.2 ps, reference register u_reg_block.captured[10][0]$_SDFF_PP0_/CLK
-set llc_arrival_early        203.7690
-set llc_arrival_late         233.9444
+# clk_llc, mean arrival 213.3 ps, reference register u_reg_block.u_request_sync.stage2$_DFF_P_/CLK
+set llc_arrival_early        197.5586
+set llc_arrival_late         226.8664
 
-# clk_cfg, mean arrival 100.6 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
-set cfg_arrival_early         94.2033
-set cfg_arrival_late         108.9751
+# clk_cfg, mean arrival 86.6 ps, reference register u_cfg_reset_sync.stage2$_DFF_P_/CLK
+set cfg_arrival_early         80.7630
+set cfg_arrival_late          92.7621
 
 # ============================================================================
 # clk_llc ports

@@ -17,6 +17,10 @@ CHECKS_DIR     := $(BUILD)/checks/$(STEPPING)
 CHECKS_PNR     := $(BUILD)/pnr/$(STEPPING)
 
 # The routed database once it exists, else the placed one
+# B0 keeps A0's chains, so the chain lengths and order are those that A0's
+# stitch reported.
+CHECKS_SCAN ?= $(BUILD)/pnr/a0/reports
+
 CHECKS_DB ?= $(if $(wildcard $(CHECKS_PNR)/final.odb),$(CHECKS_PNR)/final.odb,$(CHECKS_PNR)/placed.odb)
 
 CELL_MODELS  = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
@@ -76,7 +80,7 @@ endef
 # holds, read when the run starts
 define scan_shift
 	@echo "$(POPPY) sim tb/scan_shift_tb.sv on $(1)_sim.v > $(2)"
-	@lengths=$$(awk '/^[0-9]+ +[0-9]+ /{printf "+length_%d=%d ", $$1, $$2}' $(CHECKS_PNR)/reports/scan_chains.txt); \
+	@lengths=$$(awk '/^[0-9]+ +[0-9]+ /{printf "+length_%d=%d ", $$1, $$2}' $(CHECKS_SCAN)/scan_chains.txt); \
 	 flops=$$(grep -cE '^ SDF[HL]x' $(1)_sim.v); \
 	 if $(call poppy_run,$(1),tb/scan_shift_tb.sv,scan_shift_tb,$$lengths +scan_flops=$$flops,$(2)); then :; else \
 	   grep -E "^(FAIL|ERROR|poppy: error)" $(2) | head -n 40; echo "FAIL scan shift: simulation failed, see $(2)"; exit 1; fi
@@ -91,7 +95,7 @@ check-scan: tb/scan_shift_tb.sv scripts/sim_netlist.tcl
 # A copy with chain 3 cut and chain 9 one flop short must fail on both.
 check-scan-bad: tb/scan_shift_tb.sv tests/cases/scan_shift_bad.tcl scripts/sim_netlist.tcl
 	@mkdir -p $(CHECKS_DIR)/bad
-	CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/bad/scan.odb SCAN_ORDER=$(CHECKS_PNR)/reports/scan_order.txt \
+	CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/bad/scan.odb SCAN_ORDER=$(CHECKS_SCAN)/scan_order.txt \
 	  timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) -exit tests/cases/scan_shift_bad.tcl > $(CHECKS_DIR)/bad/scan_break.log 2>&1
 	$(call sim_netlist,$(CHECKS_DIR)/bad/scan.odb,$(CHECKS_DIR)/bad/scan)
 	@if $(MAKE) --no-print-directory -s scan-shift-run SCAN_NETLIST=$(CHECKS_DIR)/bad/scan \

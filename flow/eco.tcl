@@ -32,6 +32,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {[dict get $eco_repair_design $stepping]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -232,6 +232,11 @@ set route_time_limit    3600
 set eco_setup_margin    5.0
 set eco_hold_margin     8.0
 
+# Slew and load repair on extracted wires, by stepping. B0's denser bank 0
+# routes some scan enable and data nets long enough to break the slew limit
+# after detailed routing, which A0's layout does not do.
+set eco_repair_design   [dict create a0 0 b0 1]
+
 # ============================================================================
 # Finish
 # ============================================================================

@@ -115,7 +115,7 @@ CI_DONE_PLACE  = -o $(SYNTH_NETLIST) -o $(PNR_DIR)/placed.odb
 CI_DONE_FINISH = $(CI_DONE_PLACE) -o $(PNR_DIR)/final.odb
 ci:
 	$(MAKE) -j 5 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-equiv ci-picture \
-	  ci-b0-floorplan ci-b0-equiv
+	  ci-b0-floorplan ci-b0-equiv ci-b0-pins
 
 ci-function:
 	signoff run $(SIGNOFF) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci

@@ -69,7 +69,7 @@ HELP_LINES += make route           detailed route and router DRC count
 HELP_LINES += make eco             setup and hold repair on extracted wires, routed again
 HELP_LINES += make finish          fill, supply connections, final DEF, netlist and timing
 HELP_LINES += make gds             final layout merged with the kit cells into GDS
-HELP_LINES += make views           hand-off views in $(BUILD)/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+HELP_LINES += make views           hand-off views in $(BUILD)/views/STEPPING: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, DEF, SDC per mode and corner
 HELP_LINES += make picture         PNG of the placed layout
 HELP_LINES += make picture-final   PNG of the finished layout
 HELP_LINES += make check-floorplan placed layout against the floorplan and scan targets
@@ -102,8 +102,6 @@ $(eval $(call stage_stamp,route,$(PNR_DIR)/grouted.odb flow/route.tcl $(PNR_SDC)
 $(eval $(call stage_stamp,eco,$(PNR_DIR)/routed.odb flow/eco.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
 $(eval $(call stage_stamp,finish,$(PNR_DIR)/eco.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,gds,$(PNR_DIR)/final.def scripts/merge_gds.py,1))
-$(eval $(call stage_stamp,views,$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(PNR_SDC) \
-                                constraints/$(TOP)_shift.sdc flow/settings.tcl,$(PNR_THREADS)))
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/stamps/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,floorplan)

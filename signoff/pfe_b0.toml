@@ -115,3 +115,20 @@ sources.VSS = [
 start  = "build/pnr/a0/final.def"
 keep   = ["logic", "pins", "pin_order"]
 reason = "B0 re-lays A0's signed-off netlist in a narrower outline; the logic and the pins that the slice connects to stay as signed off"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The small views kept in views/b0 against those that make views writes
+[[rebuilt]]
+committed = "views/b0/*.lef"
+built     = "build/views/b0/*.lef"
+
+[[rebuilt]]
+committed = "views/b0/*.lib"
+built     = "build/views/b0/*.lib"
+
+[[rebuilt]]
+committed = "views/b0/*.sdc"
+built     = "build/views/b0/*.sdc"

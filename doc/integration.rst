@@ -22,28 +22,33 @@ implementation in the Parsnip-PFE Design Plan.
 The block is released in two steppings from the same RTL. A0 ships in the
 original outline. B0 gives up a strip of 4% of the width at the east edge to
 the snoop filter and keeps the pins of the other three edges. Every figure in
-these notes names the run that produced it, and the runs are listed in the
-table of implementation runs (runs/index.rst). The A0 figures are those of run
-F5, the last whole sign-off run of A0. The B0 figures will come from B0's own
-runs, and the tables leave them out until then.
+these notes names the run that produced it. The A0 figures come from run F6,
+a whole sign-off run of A0 from a clean checkout, described in A0 Closure,
+Runs F6, F7. The B0 figures come from layout B4 of B0, which is laid out from
+F6's final netlist, and from its sign-off run S1. The release and its views
+are listed in Parsnip-PFE Release 1.0.
 
 2. Outline and core
 ===================
 
 The outline is a rectangle of about 2:1, long side east-west. The core keeps
 a margin of 2.16 um inside the die on every side. The sizes of each stepping
-are given below.
+are given below. Utilization is the area of the standard cells and taps over
+the core that the macros and their blockages leave free, as the project's
+utilization check reads it on the routed layout.
 
-======== ======================= ======================= ============= ==============
+======== ======================= ======================= ============= ========
 Stepping Die (um)                Core (um)               Utilization   Run
-======== ======================= ======================= ============= ==============
-A0       368.334 x 179.280       364.01 x 174.96         57.90% routed F5
-B0       From B0's runs          From B0's runs          About 64%     B0's runs
-======== ======================= ======================= ============= ==============
+======== ======================= ======================= ============= ========
+A0       368.334 x 179.280       364.014 x 174.960       58.00%        F6
+B0       353.592 x 179.280       349.272 x 174.960       64.89%        B4
+======== ======================= ======================= ============= ========
 
-Signals route on M1 to M7, and M8 and M9 carry only power. No pin, wire or cell
-of the block lies outside its outline, so the snoop filter abuts the east edge
-directly. The LEF abstract of each stepping gives the same size as its DEF.
+B0's die is 14.742 um narrower than A0's, with the same height and origin, so
+its east edge lies 14.742 um further west. Signals route on M1 to M7, and M8
+and M9 carry only power. No pin, wire or cell of the block lies outside its
+outline, so the snoop filter abuts the east edge directly. The LEF abstract of
+each stepping gives the same size as its DEF (section 10).
 
 3. Pins
 =======
@@ -62,9 +67,10 @@ East  Snoop filter, abutting         None
 
 Pins alternate between the two layers of their edge, stay clear of the supply
 straps of their layer and keep 10 um from the corners. Buses keep their bits in
-ascending order. No north or south pin lies in the east strip of 4% of the
-width, so B0 keeps every pin of A0 at the same position, on the same layer and
-in the same order. The groups lie along each edge in the order below.
+ascending order. The easternmost north and south pins stand at 333.328 um, so
+none lies in B0's strip, and B0 keeps every pin of A0 at the same position, on
+the same layer and in the same order. The groups lie along each edge in the
+order below.
 
 ===== ================================================= ===== =================================================
 Edge  Group, in order                                   Pins  Placement
@@ -86,12 +92,14 @@ South ``clk_cfg``, ``rst_cfg_n``, ``cfg_in_*``,         72    Centred under the 
 The supplies ``VDD`` and ``VSS`` are pinned as the block's M9 straps, 1.6 um
 wide with a VDD and VSS pair every 8.64 um across the whole block.
 
-The table below gives each signal pin of A0 with its edge, layer and position,
+The table below gives each signal pin with its edge, layer and position,
 measured at the pin's centre from the south-west corner of the die, along the
 edge (north for the west edge, east for the north and south edges). It is
-generated from the final DEF of run F5 by ``make pin-table``
-(scripts/pin_table.py). B0's table will be generated from B0's final DEF in the
-same way.
+generated from the final DEF of run F6 by ``make pin-table``
+(scripts/pin_table.py). One table serves both steppings, since B0's pins are
+A0's. The sign-off command compares B0's pins and pin order with A0's final
+DEF in its ``frozen`` check, and the table written by the same script from
+B4's final DEF has the same 353 rows.
 
 .. include:: pins_a0.rst
 
@@ -106,8 +114,8 @@ Clock       Frequency              Pin                          Inside the block
 ``clk_llc`` 1.12 GHz (892.8 ps)    South edge, near the middle  Insertion delay at most 380 ps to every flop
                                    of the width                 and macro clock pin, at every corner.
                                                                 Uncertainty 27 ps for setup, 8 ps for hold
-``clk_cfg`` 400 MHz (2.5 ns),      South edge, beside the       Small tree of its own, no insertion target
-            asynchronous to
+``clk_cfg`` 400 MHz (2.5 ns),      South edge, among the        Small tree of its own, no insertion target
+            asynchronous to        configuration pins
             ``clk_llc``
 =========== ====================== ============================ ===============================================
 
@@ -121,27 +129,41 @@ power falls when the slice is idle.
 4.1 Insertion delay and latency
 -------------------------------
 
-The insertion delays of ``clk_llc`` in A0 are listed below. The latest and
-earliest arrivals at the register and macro clock pins come from the project's
-insertion delay check in run F5, the same in both modes. The mean arrival at
+The insertion delays of ``clk_llc`` are listed below. The latest and earliest
+arrivals of the rising edge at the register and macro clock pins come from the
+project's insertion delay check, the same in both modes. The mean arrival at
 the registers is the one that the port budgets count from (section 5.1). It is
 given as the hand-off SDC of each mode and corner states it, written by ``make
-views`` from F5's layout on the router's extraction.
+views`` from the stepping's layout on the router's extraction.
 
-======== ====== ============ ============== ================ ================ ==========
+======== ====== ============ ============== ================ ================ ======
 Stepping Corner Latest (ps)  Earliest (ps)  Mean, func (ps)  Mean, shift (ps) Run
-======== ====== ============ ============== ================ ================ ==========
-A0       SS     345.4        213.5          283.3            286.0            F5
-A0       TT     Not checked  Not checked    217.3            220.2            F5
-A0       FF     218.2        137.8          182.3            185.2            F5
-B0       All    From B0's    From B0's runs From B0's runs   From B0's runs   B0's runs
-                runs
-======== ====== ============ ============== ================ ================ ==========
+======== ====== ============ ============== ================ ================ ======
+A0       SS     339.6        223.6          279.3            277.5            F6
+A0       TT     Not checked  Not checked    216.7            213.3            F6
+A0       FF     222.9        148.2          183.9            178.8            F6
+B0       SS     372.3        255.1          311.5            320.3            B4
+B0       TT     Not checked  Not checked    240.0            241.3            B4
+B0       FF     240.8        160.7          202.5            199.4            B4
+======== ====== ============ ============== ================ ================ ======
 
-The mean arrival of ``clk_cfg`` at its registers is 128.8 ps at SS and 79.8 ps
-at FF in the functional mode, from the same SDC files. The sign-off command
-reads a mean ``clk_llc`` arrival of 282.0 ps at SS on its own extraction in F5,
-and a clock skew of 52.4 ps over the registers.
+B0's latest arrival at SS leaves 7.7 ps below the 380 ps limit, where A0's
+leaves 40.4 ps. The router's own report of B4 gives the falling edge of
+``clk_llc`` at up to 384.7 ps at SS. The insertion delay check reads the
+rising edge only, at which every register and memory of the block is clocked.
+
+The mean arrival of ``clk_cfg`` at its registers in the functional mode is
+119.3 ps at SS and 68.8 ps at FF in A0, and 130.1 ps and 75.6 ps in B0, from the same
+SDC files. The sign-off command reads the mean ``clk_llc`` arrival and the
+clock skew over the registers on its own extraction, as listed below with the
+largest skew among the port registers, at SS in the functional mode.
+
+======== ================= ============ ================= ======
+Stepping Mean arrival (ps) Skew (ps)    Port skew (ps)    Run
+======== ================= ============ ================= ======
+A0       278.4             45.7         16.2              F6
+B0       Open              Open         Open              S1
+======== ================= ============ ================= ======
 
 5. Port timing
 ==============
@@ -183,40 +205,51 @@ that arrival on the layout through a helper of the sign-off installation. The
 hand-off SDC stands alone instead. It gives each clock's arrival as numbers,
 those at the register nearest the mean, early for minimum and late for
 maximum delays, and writes every budget against the clock edge at the port, so
-that each mode has one SDC a corner. On F5's layout, read on the final DEF and
-SPEF in a plain OpenROAD session, it gives the same slacks as the project's
-constraints, as listed below (``make check-views-sdc``).
+that each mode has one SDC a corner. Read on the final DEF and SPEF in a plain
+OpenROAD session, it gives the same slacks as the project's constraints, as
+listed below (``make check-views-sdc``).
 
-========= ======= ================ ================ ================ ================ ==================
-Mode      Corner  Setup, project   Setup, hand-off  Hold, project    Hold, hand-off   Largest port
-                  (ps)             (ps)             (ps)             (ps)             difference (ps)
-========= ======= ================ ================ ================ ================ ==================
-func      SS      +51.334          +51.334          +26.869          +26.869          0.0002
-func      FF      +276.943         +276.943         +10.506          +10.506          0.0003
-shift     SS      +626.320         +626.320         +42.331          +42.331          0.0005
-shift     FF      +763.598         +763.598         +17.426          +17.426          0.0001
-========= ======= ================ ================ ================ ================ ==================
+The check was run after F6 and B4 on the views built from their layouts,
+since the commit that F6 built did not yet hold it. Its figures are listed
+below.
+
+======== ===== ====== ============== ============== ============== ============== ===============
+Stepping Mode  Corner Setup, project Setup,         Hold, project  Hold,          Largest port
+                      (ps)           hand-off (ps)  (ps)           hand-off (ps)  difference (ps)
+======== ===== ====== ============== ============== ============== ============== ===============
+A0       func  SS     +52.761        +52.761        +25.581        +25.581        0.0001
+A0       func  FF     +282.177       +282.177       +10.858        +10.858        0.0003
+A0       shift SS     +741.654       +741.654       +53.856        +53.856        0.0001
+A0       shift FF     +824.970       +824.970       +19.260        +19.260        0.0001
+B0       func  SS     +12.415        +12.415        +28.050        +28.050        0.0002
+B0       func  FF     +285.283       +285.283       +8.598         +8.598         0.0003
+B0       shift SS     +763.913       +763.913       +50.660        +50.660        0.0005
+B0       shift FF     +831.523       +831.523       +19.544        +19.544        0.0005
+======== ===== ====== ============== ============== ============== ============== ===============
 
 The check compares the worst setup and hold slacks, the slack at every port
-that a path starts or ends at, and the five worst port paths of each kind. No
-port differs by more than 0.0005 ps, the rounding of the arrivals written. The
-worst port paths of the functional mode at SS are listed below with both
-slacks.
+that a path starts or ends at (676 in the functional mode, 22 in shift mode),
+and the five worst port paths of each kind. No port differs by more than
+0.0005 ps, the rounding of the arrivals written. The worst port paths of A0's
+functional mode at SS are listed below with both slacks.
 
-===== =================== ============================================= ============ =============
-Check Port                Other end of the worst path                   Project (ps) Hand-off (ps)
-===== =================== ============================================= ============ =============
-Setup ``pf_ready``        ``clockgate$_871/ENA``                        +96.377      +96.377
-Setup ``acc0_valid``      ``u_obs_input.u_clock_gate.u_icg/ENA``        +138.992     +138.992
-Setup ``pf_line1[31]``    ``u_burst_queue.pf_line1[31]$_DFFE_PP_/QN``   +147.029     +147.029
-Setup ``evict_valid``     ``u_obs_input.u_clock_gate.u_icg/ENA``        +150.453     +150.453
-Setup ``acc1_valid``      ``u_obs_input.u_clock_gate.u_icg/ENA``        +160.688     +160.688
-Hold  ``acc1_line[21]``   ``u_obs_input.obs_acc1_line[21]$_DFFE_PP_/D`` +43.277      +43.277
-Hold  ``cfg_in_data[12]`` ``u_cfg_endpoint.request_tag[4]$_DFFE_PP_/D`` +43.912      +43.912
-Hold  ``acc1_valid``      ``clockgate$_2604/ENA``                       +44.283      +44.283
-Hold  ``cfg_in_data[11]`` ``u_cfg_endpoint.request_tag[3]$_DFFE_PP_/D`` +44.696      +44.696
-Hold  ``cfg_in_data[13]`` ``u_cfg_endpoint.request_tag[5]$_DFFE_PP_/D`` +44.750      +44.750
-===== =================== ============================================= ============ =============
+===== =================== ================================================================================= ============ =============
+Check Port                Other end of the worst path                                                       Project (ps) Hand-off (ps)
+===== =================== ================================================================================= ============ =============
+Setup ``pf_ready``        ``u_burst_queue.pf_last$_SDFFE_PP0P_/D``                                          +138.289     +138.289
+Setup ``acc0_valid``      ``u_obs_input.u_clock_gate.u_icg/ENA``                                            +139.489     +139.489
+Setup ``scan_out[7]``     ``u_pattern_table.bank[0].u_bank.footprint[0].u_ways.read_row[90]$_DFFE_PP_/QN``  +154.617     +154.617
+Setup ``evict_valid``     ``u_obs_input.u_clock_gate.u_icg/ENA``                                            +156.676     +156.676
+Setup ``scan_in[10]``     ``u_cfg_endpoint.request_tag[3]$_DFFE_PP_/SI``                                    +176.549     +176.549
+Hold  ``acc1_valid``      ``clockgate$_2602/ENA``                                                           +45.963      +45.963
+Hold  ``cfg_in_data[11]`` ``u_cfg_endpoint.request_tag[3]$_DFFE_PP_/D``                                     +50.085      +50.085
+Hold  ``cfg_in_data[7]``  ``u_cfg_endpoint.request_address[7]$_DFFE_PP_/D``                                 +50.454      +50.454
+Hold  ``cfg_in_data[4]``  ``u_cfg_endpoint.request_address[4]$_DFFE_PP_/D``                                 +51.090      +51.090
+Hold  ``cfg_in_data[6]``  ``u_cfg_endpoint.request_data[6]$_DFFE_PP_/D``                                    +52.669      +52.669
+===== =================== ================================================================================= ============ =============
+
+In B0 the worst port paths of the same mode and corner are ``pf_ready`` for
+setup, at +130.617 ps, and ``scan_in[9]`` for hold, at +32.281 ps.
 
 These figures are on the kit's libraries and the router's extraction, read in
 a plain OpenROAD session, so they differ from the sign-off command's own, which
@@ -275,24 +308,26 @@ and no burst cap.
 8. Power
 ========
 
-The power of A0 is listed below. The workload figure is the sign-off
-command's, at TT on the sustained workload of the testbench. The standard-cell
-figures of the workload and of idle are the project's idle power check on the
-layout netlist.
+The power of both steppings is listed below. The totals and the memories' and
+clock network's shares are the sign-off command's, at TT on the sustained
+workload of the testbench. The standard-cell figures of the workload and of
+idle come from the project's idle power check on the layout netlist, at TT
+with the router's extraction.
 
-=========================================== ============= ========
-Figure                                      A0            Run
-=========================================== ============= ========
-Total at TT, sustained workload             206.72 mW     F5
-Memories, sustained workload                174.27 mW     F5
-Clock network, sustained workload           14.37 mW      F5
-Standard cells, sustained workload          40.21 mW      F5
-Standard cells, idle                        0.75 mW       F5
-Idle against workload, standard cells       1.86%         F5
-=========================================== ============= ========
+=========================================== ============= ===== ============= =====
+Figure                                      A0            Run   B0            Run
+=========================================== ============= ===== ============= =====
+Total at TT, sustained workload             206.18 mW     F6    Open          S1
+Memories, sustained workload                174.47 mW     F6    Open          S1
+Clock network, sustained workload           14.17 mW      F6    Open          S1
+Standard cells, sustained workload          40.38 mW      F6    42.37 mW      B4
+Standard cells, idle                        0.66 mW       F6    0.95 mW       B4
+Idle against workload, standard cells       1.64%         F6    2.23%         B4
+=========================================== ============= ===== ============= =====
 
-B0's figures will come from B0's runs. The memories' figures rest on their
-typical-only views and are estimates (section 11).
+The memories' figures rest on their typical-only views and are estimates
+(section 11). On the workload B0's standard cells take 2.0 mW more than A0's,
+1.0 mW of it in the clock network.
 
 8.1 Bumps and feed points
 -------------------------
@@ -300,10 +335,19 @@ typical-only views and are estimates (section 11).
 The block has one supply pair, ``VDD`` and ``VSS``, fed at the chip's bumps, 50
 um apart for each rail. Each bump is taken as points on the block's M9 straps
 of its net under its 16 um pad, and the straps are dense enough that every pad
-covers at least two of them. In A0 the VDD bumps lie in rows at 25, 75, 125
-and 175 um from the south edge and the VSS bumps in rows at 0, 50, 100 and 150
-um, in columns about 52 um apart, which gives 168 VDD and 165 VSS feed points
-(signoff/pfe_a0.toml). B0's points follow from its narrower grid.
+covers at least two of them. The VDD bumps lie in rows at 25, 75, 125 and 175
+um from the south edge and the VSS bumps in rows at 0, 50, 100 and 150 um, in
+columns about 52 um apart. Each stepping's points are written from its own
+grid by scripts/bump_sources.py into its sign-off configuration, as counted
+below.
+
+======== ========== ========== ===============================================
+Stepping VDD points VSS points Pattern
+======== ========== ========== ===============================================
+A0       168        165        14 VDD and 15 VSS bump columns
+B0       168        154        A0's bumps, less the easternmost VSS column
+                               at 358.4 um, which lies beyond B0's east edge
+======== ========== ========== ===============================================
 
 8.2 IR drop
 -----------
@@ -317,8 +361,8 @@ estimates.
 ======== ==================== ==================== ========
 Stepping VDD                  VSS                  Run
 ======== ==================== ==================== ========
-A0       2.19% (15.4 mV)      2.11% (14.8 mV)      F5
-B0       From B0's runs       From B0's runs       B0's runs
+A0       2.20% (15.4 mV)      2.07% (14.5 mV)      F6
+B0       Open                 Open                 S1
 ======== ==================== ==================== ========
 
 9. Scan
@@ -328,19 +372,24 @@ Every flop is a scan flop behind a clock gate whose test enable is ``scan_en``.
 Shift runs at 100 MHz on both clocks in phase, with ``scan_en`` high. The 16
 chains run from ``scan_in[i]`` to ``scan_out[i]``, chain i in the i-th of 16
 equal strips from the west. The ASAP7 scan flop has only an inverted output,
-so each chain inverts. A chain that passes from ``clk_cfg`` flops to
-``clk_llc`` flops does so through a lockup latch (``scan_lockup_*``). The
-chains of A0 are listed below, from the stitch report of run F5.
+so a chain of an odd number of flops inverts. A chain that passes from
+``clk_cfg`` flops to ``clk_llc`` flops does so through a lockup latch
+(``scan_lockup_*``). The chains are listed below, from A0's stitch report of
+run F6.
 
 ======== ================== ================= ============== ========
 Stepping Chains             Flops a chain     Lockup latches Run
 ======== ================== ================= ============== ========
-A0       16, 17,352 flops   1,084 or 1,085    1, chain 6     F5
-B0       From B0's runs     From B0's runs    From B0's runs B0's runs
+A0       16, 17,351 flops   1,084 or 1,085    1, chain 10    F6
+B0       A0's chains        1,084 or 1,085    1, chain 10    B4
 ======== ================== ================= ============== ========
 
-A load of the longest chain takes 1,085 x 10 ns = 10.85 us. The shift
-simulation of every chain passed on the layout netlist of F5.
+B0 is laid out from A0's stitched netlist, and its placement neither swaps nor
+restitches scan flops, so each chain keeps A0's flops in A0's order. The
+sign-off command's ``frozen`` check compares B0's logic with A0's final
+netlist. A load of the longest chain takes 1,085 x 10 ns = 10.85 us. The shift
+simulation of every chain passed on the layout netlists of F6 and of B4, with
+the lengths and order of A0's stitch.
 
 10. Hand-off views
 ==================
@@ -369,15 +418,20 @@ SDC             ``func`` and ``shift``, each at SS, TT and FF    Stand-alone, wi
 =============== ================================================ ===================================================
 
 The small views, LEF, Liberty and SDC, are kept as generated files in
-``views/a0`` (later ``views/b0``), each with a first line that names its
-generator. ``make views-keep`` copies them there from a new build. The sign-off
-command compares them with the ones just built, with Liberty figures within
-1%. The large views, GDS, netlist, DEF and SPEF, are kept by size and SHA-256
-in ``views/a0/manifest.txt``. The digest of the GDS is taken with the dates of
-its library and structure records set to zero, since the merge writes the date
-of the run. ``make check-views`` compares the rebuilt large views with that
-manifest, and the LEF's and the models' pins with the netlist's ports and the
-LEF's size with the die.
+``views/a0`` (from F6's layout) and ``views/b0`` (from B4's), each with a
+first line that names its generator. ``make views-keep STEPPING=...`` copies
+them there from a new build. The sign-off command compares them with the ones
+just built, with Liberty figures within 1%. The large views, GDS, netlist, DEF
+and SPEF, are kept by size and SHA-256 in each stepping's ``manifest.txt``.
+The digest of the GDS is taken with the dates of its library and structure
+records set to zero, since the merge writes the date of the run. ``make
+check-views`` compares the rebuilt large views with that manifest, and the
+LEF's and the models' pins with the netlist's ports and the LEF's size with
+the die. On F6's views it found 353 ports in the netlist, LEF and the three
+models alike and a LEF of 368.334 x 179.28 um. On B4's views it found
+the same 353 ports and a LEF of 353.592 x 179.28 um. Run after F6 and B4 on
+their views, the check found the six large views of each stepping equal to its
+manifest.
 
 11. What the timing models leave out
 ====================================
@@ -385,9 +439,10 @@ LEF's size with the die.
 The timing models leave out the path exceptions that name ``-through`` or
 ``-to`` points, so they can be tighter than the block's own timing. This
 concerns the crossings between the two clocks and the scan paths behind the
-lockup latches, none of which reach a port. Their clock-to-output times include
-the block's clock tree. On the layout of commit 7b9573b, for example,
-``pf_valid`` follows ``clk_llc`` by 464 ps at SS and 263 ps at FF.
+lockup latch, none of which reach a port. Their clock-to-output times include
+the block's clock tree. At a load of 5 fF and an ideal clock edge,
+``pf_valid`` follows ``clk_llc`` by up to 471 ps at SS and 272 ps at FF in
+A0's models (F6), and by up to 498 ps at SS and 285 ps at FF in B0's (B4).
 
 The memories have a typical-corner Liberty view only. The SS and FF figures of
 the block therefore rest on the memories' typical timing, derated by 10% either
@@ -399,21 +454,32 @@ memories' power and the IR drop.
 =================
 
 For B0 the snoop filter grows into a strip of 4% of the width along the east
-edge, about 14.6 um of the A0 core. The height is unchanged and the east edge
-moves west by the width of the strip.
+edge. B0's die is the widest on the site grid within 96% of A0's width, 14.742
+um narrower. The height is unchanged and the east edge moves west by the width
+of the strip.
 
-The RTL stays frozen. B0 starts from A0's scan-stitched netlist and is proved
-equivalent to it. Floorplan, placement, clock tree and routing are redone, and
-macros may move. North, south and west pins keep their positions, layers and
-order, and a pin comparison against A0 shows no change on those three edges.
-B0 signs off against A0's limits, with utilization at about 64% in place of
-58%. For the chip, B0 changes the outline and the views of section 10, and
-nothing else at the block's pins. Its views are built by ``make views
-STEPPING=b0``, with no change to the rules.
+The RTL stays frozen. B0 starts from A0's final netlist, the one of F6, with
+the buffers of A0's clock tree and repair taken out, and is proved equivalent
+to it by the sign-off command's ``equiv`` check. Floorplan, placement, clock
+tree and routing are redone, and the macros keep A0's column order. Repair may
+buffer, size and clone gates but rebuilds no logic, so that the ``frozen``
+check can compare B0's logic with A0's. North, south and west pins keep their
+positions, layers and order. B0 signs off against A0's limits, with
+utilization at about 64% in place of 58%. For the chip, B0 changes the outline
+and the views of section 10, and nothing else at the block's pins. Its views
+are built by ``make views STEPPING=b0``, with no change to the rules.
+
+B0's timing margins are thinner than A0's, since the narrower banks and the
+denser west region lengthen the nets that cross them. On the router's extraction
+of B4 the worst setup slack at SS is +12.4 ps and the worst hold slack at FF
++8.6 ps, against +52.8 ps and +10.9 ps on F6's layout (section 5.1). The
+sign-off command's own figures for B0 come from S1.
 
 13. Status
 ==========
 
-A0's views exist and pass their checks on F5's layout. B0 is not laid out
-yet, so none of its views exist. The block is not signed off, for the reason
-given in the README.
+A0 is signed off by run F6, with SIGNOFF PASS and every own check passed, and
+its views pass their checks. B0's layout B4 passes the project's own checks
+and its views pass theirs, and its sign-off run S1 is open. The block is not
+yet signed off from one ``make signoff`` of both steppings, as Parsnip-PFE
+Release 1.0, section 5, states.

@@ -153,10 +153,11 @@ leaves 40.4 ps. The router's own report of B4 gives the falling edge of
 rising edge only, at which every register and memory of the block is clocked.
 
 The mean arrival of ``clk_cfg`` at its registers in the functional mode is
-119.3 ps at SS and 68.8 ps at FF in A0, and 130.1 ps and 75.6 ps in B0, from the same
-SDC files. The sign-off command reads the mean ``clk_llc`` arrival and the
-clock skew over the registers on its own extraction, as listed below with the
-largest skew among the port registers, at SS in the functional mode.
+119.3 ps at SS and 68.8 ps at FF in A0, and 130.1 ps and 75.6 ps in B0, from
+the same SDC files. On its own extraction the sign-off command reads the mean
+``clk_llc`` arrival at SS in the functional mode, the clock skew over the
+registers and the largest skew among the port registers at SS, as listed
+below.
 
 ======== ================= ============ ================= ======
 Stepping Mean arrival (ps) Skew (ps)    Port skew (ps)    Run
@@ -420,18 +421,20 @@ SDC             ``func`` and ``shift``, each at SS, TT and FF    Stand-alone, wi
 The small views, LEF, Liberty and SDC, are kept as generated files in
 ``views/a0`` (from F6's layout) and ``views/b0`` (from B4's), each with a
 first line that names its generator. ``make views-keep STEPPING=...`` copies
-them there from a new build. The sign-off command compares them with the ones
-just built, with Liberty figures within 1%. The large views, GDS, netlist, DEF
-and SPEF, are kept by size and SHA-256 in each stepping's ``manifest.txt``.
-The digest of the GDS is taken with the dates of its library and structure
-records set to zero, since the merge writes the date of the run. ``make
-check-views`` compares the rebuilt large views with that manifest, and the
-LEF's and the models' pins with the netlist's ports and the LEF's size with
-the die. On F6's views it found 353 ports in the netlist, LEF and the three
-models alike and a LEF of 368.334 x 179.28 um. On B4's views it found
-the same 353 ports and a LEF of 353.592 x 179.28 um. Run after F6 and B4 on
-their views, the check found the six large views of each stepping equal to its
-manifest.
+them there from a new build. The sign-off command's ``rebuilt`` check compares
+them with the ones just built, with Liberty figures within 1%. F6 and S1 did
+not run it, since their configurations did not yet list the kept views. The
+large views, GDS, netlist, DEF and SPEF, are kept by size and SHA-256 in each
+stepping's ``manifest.txt``. The digest of the GDS is taken with the dates of
+its library and structure records set to zero, since the merge writes the
+date of the run.
+
+``make check-views`` compares the rebuilt large views with the manifest, the
+LEF's and the models' pins with the netlist's ports, and the LEF's size with
+the die. Run after F6 and B4 on their views, it found 353 ports alike in the
+netlist, the LEF and the three models of each stepping, LEF sizes of 368.334 x
+179.28 um for A0 and 353.592 x 179.28 um for B0, and the six large views of
+each stepping equal to its manifest.
 
 11. What the timing models leave out
 ====================================
@@ -470,9 +473,10 @@ and the views of section 10, and nothing else at the block's pins. Its views
 are built by ``make views STEPPING=b0``, with no change to the rules.
 
 B0's timing margins are thinner than A0's, since the narrower banks and the
-denser west region lengthen the nets that cross them. On the router's extraction
-of B4 the worst setup slack at SS is +12.4 ps and the worst hold slack at FF
-+8.6 ps, against +52.8 ps and +10.9 ps on F6's layout (section 5.1). The
+denser west region lengthen the nets that cross them. On the router's
+extraction of B4 the worst setup slack at SS is +12.4 ps and the worst hold
+slack at FF +8.6 ps, against +52.8 ps and +10.9 ps on F6's layout (section
+5.1). The
 sign-off command's own figures for B0 come from S1.
 
 13. Status

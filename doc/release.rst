@@ -149,6 +149,10 @@ One clean run of both steppings  A0 is signed off by F6 on commit 4a827c8, which
                                  by S1 on layout B4, built in the working build folder with the flow of commit
                                  ba80d82, not by ``make signoff`` from a clean checkout. No single ``make signoff``
                                  on one commit has yet passed for both steppings.
+Kept views                       The sign-off command's ``rebuilt`` check, which compares the kept small views with
+                                 a rebuild, did not run in F6 or S1, whose configurations did not yet list them.
+                                 ``make check-views`` and ``make check-views-sdc`` were run on both steppings' views
+                                 after F6 and B4, not within a sign-off run.
 Release bars                     No sign-off run with ``--release`` has been made, so the release bars have not
                                  been applied.
 Continuous integration           CI runs the sign-off command's lock, design, bench, mutant and coverage checks,

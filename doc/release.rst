@@ -145,8 +145,8 @@ B0 margins                       On the router's extraction B0's worst setup sla
                                  ``clk_llc`` insertion at SS is 372.3 ps against the limit of 380 ps (A0 339.6 ps).
                                  The router's report of B4 gives the falling edge at up to 384.7 ps, and the
                                  insertion check reads the rising edge only.
-One clean run of both steppings  A0 is signed off by F6 on commit 4a827c8, which laid out A0 only. B0 is signed off
-                                 by S1 on layout B4, built in the working build folder with the flow of commit
+One clean run of both steppings  A0 is signed off by F6 on commit 4a827c8, which laid out A0 only. B0 is judged by
+                                 S1 on layout B4, built in a working checkout with the flow of commit
                                  ba80d82, not by ``make signoff`` from a clean checkout. No single ``make signoff``
                                  on one commit has yet passed for both steppings.
 Kept views                       The sign-off command's ``rebuilt`` check, which compares the kept small views with
@@ -159,9 +159,9 @@ Continuous integration           CI runs the sign-off command's lock, design, be
                                  the layout of A0 and B0 through detailed routing and finish, the placement, macro,
                                  grid, routing and slack checks of A0, the early run, the floorplan checks, the
                                  equivalence proofs and B0's pin comparison. It runs no DRC deck, LVS, IR drop,
-                                 power, electrical, clock, crossing or gate-level simulation check, none of the
-                                 project's own checks, and builds no GDS or views. Those run in ``make signoff`` only. The B0 part
-                                 has not yet been timed in a CI run.
+                                 power, electrical, clock, crossing or gate-level simulation check and none of the
+                                 project's own checks, and it builds no GDS or views. Those run in ``make signoff``
+                                 only. The B0 part has not yet been timed in a CI run.
 Equivalence                      The proofs compare the netlists with ``scan_en`` at 0 and leave the ``scan_out``
                                  ports to the scan shift simulation. In F6, 15 of 56,144 compare points against the
                                  RTL rest on 20,000 random cycles instead of a proof.

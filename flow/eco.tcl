@@ -24,69 +24,81 @@ report_stage_timing eco_before_repair
 # Repair on extracted wires
 # ============================================================================
 
-# Cell places before the repair, so that the nets of new and moved cells can
-# be found afterwards
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-if {[dict get $eco_repair_design $stepping]} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-}
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use $hold_delay_cells
-detailed_placement
-check_placement
-
-# Wires of every net at a new, moved or resized cell are removed, so that the
-# router lays them again from the new guides.
+# Each round repairs on the wires of the last route and routes the changed
+# nets again. A round after the first extracts those wires anew, for the slew
+# that a detour of the rerouted nets brings.
 set changed_cells 0
 set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name]
-      && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+for {set round 1} {$round <= [dict get $eco_rounds $stepping]} {incr round} {
+  if {$round > 1} {
+    extract_parasitics -for_timing
+    report_stage_timing eco_round_$round
   }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+
+  # Cell places before the repair, so that the nets of new and moved cells can
+  # be found afterwards
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  if {[dict get $eco_repair_design $stepping]} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_delay_cells
+  detailed_placement
+  check_placement
+
+  # Wires of every net at a new, moved or resized cell are removed, so that the
+  # router lays them again from the new guides.
+  set round_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name]
+        && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set round_nets [$net getName] $net
+        dict set changed_nets [$net getName] 1
+      }
     }
   }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $round_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion
 
-detailed_route \
-  -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer    $signal_layer_max \
-  -droute_end_iter      $route_iterations \
-  -droute_time_limit    $route_time_limit \
-  -output_drc           $reports_dir/eco_drc.rpt \
-  -verbose 1
+  detailed_route \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer    $signal_layer_max \
+    -droute_end_iter      $route_iterations \
+    -droute_time_limit    $route_time_limit \
+    -output_drc           $reports_dir/eco_drc.rpt \
+    -verbose 1
 
-detailed_route -check_only -output_drc $reports_dir/eco_drc_check.rpt
-set violations 0
-set markers [open $reports_dir/eco_drc_check.rpt r]
-while {[gets $markers line] >= 0} {
-  if {[string match "*violation type*" $line]} {
-    incr violations
+  detailed_route -check_only -output_drc $reports_dir/eco_drc_check.rpt
+  set violations 0
+  set markers [open $reports_dir/eco_drc_check.rpt r]
+  while {[gets $markers line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
   }
+  close $markers
 }
-close $markers
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

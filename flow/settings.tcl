@@ -237,6 +237,11 @@ set eco_hold_margin     8.0
 # after detailed routing, which A0's layout does not do.
 set eco_repair_design   [dict create a0 0 b0 1]
 
+# Repair rounds on the routed design, by stepping. In B0 the first round's
+# buffers were rerouted around the accumulation column, and three pins broke
+# the slew limit again (a 192 um detour for 32 um).
+set eco_rounds          [dict create a0 1 b0 2]
+
 # ============================================================================
 # Finish
 # ============================================================================

@@ -25,7 +25,8 @@ the snoop filter and keeps the pins of the other three edges. Every figure in
 these notes names the run that produced it. The A0 figures come from run F6,
 a whole sign-off run of A0 from a clean checkout, described in A0 Closure,
 Runs F6, F7. The B0 figures come from layout B4 of B0, which is laid out from
-F6's final netlist, and from its sign-off run S1. The release and its views
+F6's final netlist, and from its sign-off run S1, which stopped before its end
+(section 13). The release and its views
 are listed in Parsnip-PFE Release 1.0.
 
 2. Outline and core
@@ -163,7 +164,7 @@ below.
 Stepping Mean arrival (ps) Skew (ps)    Port skew (ps)    Run
 ======== ================= ============ ================= ======
 A0       278.4             45.7         16.2              F6
-B0       Open              Open         Open              S1
+B0       Not run           Not run      Not run           S1
 ======== ================= ============ ================= ======
 
 5. Port timing
@@ -318,9 +319,9 @@ with the router's extraction.
 =========================================== ============= ===== ============= =====
 Figure                                      A0            Run   B0            Run
 =========================================== ============= ===== ============= =====
-Total at TT, sustained workload             206.18 mW     F6    Open          S1
-Memories, sustained workload                174.47 mW     F6    Open          S1
-Clock network, sustained workload           14.17 mW      F6    Open          S1
+Total at TT, sustained workload             206.18 mW     F6    Not reported  S1
+Memories, sustained workload                174.47 mW     F6    Not reported  S1
+Clock network, sustained workload           14.17 mW      F6    Not reported  S1
 Standard cells, sustained workload          40.38 mW      F6    42.37 mW      B4
 Standard cells, idle                        0.66 mW       F6    0.95 mW       B4
 Idle against workload, standard cells       1.64%         F6    2.23%         B4
@@ -363,7 +364,7 @@ estimates.
 Stepping VDD                  VSS                  Run
 ======== ==================== ==================== ========
 A0       2.20% (15.4 mV)      2.07% (14.5 mV)      F6
-B0       Open                 Open                 S1
+B0       Not run              Not run              S1
 ======== ==================== ==================== ========
 
 9. Scan
@@ -476,14 +477,22 @@ B0's timing margins are thinner than A0's, since the narrower banks and the
 denser west region lengthen the nets that cross them. On the router's
 extraction of B4 the worst setup slack at SS is +12.4 ps and the worst hold
 slack at FF +8.6 ps, against +52.8 ps and +10.9 ps on F6's layout (section
-5.1). The
-sign-off command's own figures for B0 come from S1.
+5.1). In
+S1 the sign-off command's slack check passed in both modes at every corner,
+but S1 stopped before it wrote its figures.
 
 13. Status
 ==========
 
 A0 is signed off by run F6, with SIGNOFF PASS and every own check passed, and
 its views pass their checks. B0's layout B4 passes the project's own checks
-and its views pass theirs, and its sign-off run S1 is open. The block is not
-yet signed off from one ``make signoff`` of both steppings, as Parsnip-PFE
-Release 1.0, section 5, states.
+and its views pass theirs, but B0 is not signed off. Its sign-off run S1
+failed the ``electrical`` check on slew, with 3 pins over the limit of 0.32 ns
+at SS and 2 at TT in both modes, the worst ``load_slew29312/A`` at 0.5285 ns
+and ``rebuffer1092/Y`` at 0.5106 ns at SS. S1 was then stopped for want of
+memory after 40 minutes, so it gave no verdict line and wrote no report. Its
+lock, design, placement, size, structure, grid, coverage, equiv, crossings,
+frozen, lvs, parasitics, slack, corners, bench and power checks passed, the
+pin comparison included. Where a table above reads "Not run" or "Not
+reported", B0 has no sign-off figure yet. The release and its open items
+are given in Parsnip-PFE Release 1.0, sections 4 and 5.

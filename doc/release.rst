@@ -114,14 +114,20 @@ F6    A0       ``make signoff`` with          ``SIGNOFF PASS pfe-a0: 29 passed; 
                checkout of commit 4a827c8
 F7    A0       ``make signoff`` in a          Not finished
                checkout of commit a7fe96b
-S1    B0       Sign-off run with ``--record`` Not finished
-               on layout B4
+S1    B0       Sign-off run with ``--record`` No verdict line. ``FAIL electrical``: slew over 0.32 ns at 3 pins
+               on layout B4                   at SS and 2 at TT in both modes, worst ``load_slew29312/A`` 0.5285 ns
+                                              at SS. Stopped for want of memory after 40 minutes, with rtl, macros,
+                                              routing, ir, drc, gatesim, mutants, exceptions, constrained, clocks,
+                                              sdc, goals, faults and record not reported
 S2    B0       Sign-off run on B0             Not yet run
 ===== ======== ============================== ======================================================================
 
 F7 lays out and signs off A0 and then B0. Its B0 is built without the slew
 and load repair of commit ba80d82, so it is not layout B4, and only its A0
-verdict counts for this release.
+verdict counts for this release. Apart from ``electrical``, every check that
+S1 reported passed, the ``frozen`` pin and logic comparison with A0's final
+DEF among them. B0 is not signed off, and its views come from a layout that
+exceeds the slew limit at 3 pins.
 
 5. Known limits
 ===============
@@ -140,6 +146,8 @@ Memory abstracts                 The memories are abstracts in the GDS, so DRC a
                                  extracts no device. The DRC deck ran on 134 of the die's 666 windows in F6.
 Utilization rounding             A0's utilization check reads 58.004% against a band of 56% to 58% and passes at
                                  the 0.01% that it prints (58.00%).
+B0 slew                          S1 found 3 pins over the slew limit of 0.32 ns at SS and 2 at TT in layout B4.
+                                 B0 has no complete sign-off run.
 B0 margins                       On the router's extraction B0's worst setup slack at SS is +12.4 ps and its
                                  worst hold slack at FF +8.6 ps, against +52.8 ps and +10.9 ps in A0. Its latest
                                  ``clk_llc`` insertion at SS is 372.3 ps against the limit of 380 ps (A0 339.6 ps).

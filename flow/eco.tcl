@@ -45,7 +45,7 @@ for {set round 1} {$round <= [dict get $eco_rounds $stepping]} {incr round} {
   global_route -start_incremental
   if {[dict get $eco_repair_design $stepping]} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
     set_case_analysis 0 [get_ports scan_en]
   }
   repair_timing -setup -setup_margin $eco_setup_margin

@@ -237,6 +237,11 @@ set eco_hold_margin     8.0
 # after detailed routing, which A0's layout does not do.
 set eco_repair_design   [dict create a0 0 b0 1]
 
+# Share of each slew limit, in percent, that this repair keeps in hand. With
+# none, sign-off still found one pin of B0 over the limit after two rounds
+# (0.3245 ns against 0.32), which the repair's own extraction had passed.
+set eco_slew_margin     10.0
+
 # Repair rounds on the routed design, by stepping. In B0 the first round's
 # buffers were rerouted around the accumulation column, and three pins broke
 # the slew limit again (a 192 um detour for 32 um).

@@ -4,9 +4,9 @@
    A0 closure on the second RTL freeze, runs F6 and F7
    ==========================================================================
 
-=======================
-A0 Closure, Runs F6, F7
-=======================
+==========================
+A0 Closure, Runs F6 and F7
+==========================
 
 1. Cause
 ========
@@ -66,14 +66,40 @@ Clock skew, port skew           52.4, 14.1 ps 45.7, 16.2 ps
 Power at the workload           206.7 mW     206.2 mW
 =============================== ============ ============
 
-3. Worst paths
+3. Run F7
+=========
+
+Run F7 is ``make signoff SIGNOFF_JOBS=8 STEPPINGS=a0 SIGNOFF_FLAGS=--release``
+on a clean checkout of commit a7fe96b, with ``build/`` empty and no ``HOME``,
+beside the lock, and signoff/pending empty. It is the release run of A0 and
+the run that compares F6's record. It took 75 minutes, ``make`` exited 0, and
+its final DEF is byte for byte F6's, so every figure of F6 stands.
+
+The sign-off command's lines of the checks that F6 could not judge, and its
+verdict:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  frozen       3 of 3 items passed, 561 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna, levels
+
+The own checks ended with ``checks: all passed``, now with the hand-off views
+against their manifest (``6 large views equal to views/a0/manifest.txt in size
+and digest``) and the stand-alone SDC against the project's constraints
+(``the hand-off SDC gives the project's slacks within 0.01 ps (4 modes and
+corners)``). A first start of F7 at 06:24 stopped when the disk filled, and
+was started again from the same commit.
+
+4. Worst paths
 ==============
 
 The excerpts below come from F6's sign-off slack reports
 (``build/signoff/timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), which list
 the five worst paths of each path group.
 
-3.1 Setup at SS, func
+4.1 Setup at SS, func
 ---------------------
 
 All five lie in the accumulation table's allocation, the one-cycle search,
@@ -100,7 +126,7 @@ on their own leaf, which takes the hold buffers off their address inputs and
 gives the first and third paths about 40 ps; the free count could use a
 carry-save form.
 
-3.2 Setup at SS, shift
+4.2 Setup at SS, shift
 ----------------------
 
 The clk_llc paths have over 4.6 ns in shift mode. The five worst are the
@@ -122,7 +148,7 @@ the configuration endpoint. In F6 the endpoint's cells stand at the south edge
 (mean y 34 um), while the register block's cells spread from y 40 to 174 um
 over the centre (from F6's final DEF).
 
-3.3 Hold at FF
+4.3 Hold at FF
 --------------
 
 All five are scan stitches, a flop's QN straight into the next flop's SI, which

@@ -34,4 +34,5 @@ F3    7b9573b sign-off         +63.2      0          +10.0   13       0     15,0
 F4    16f1251 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 F5    b2e29b4 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 F6    4a827c8 sign-off         +58.9      0          +10.7   17       0     15,125       a0_closure.rst
+F7    a7fe96b release          +58.9      0          +10.7   17       0     15,125       a0_closure.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -67,11 +67,14 @@ routing, a repair stage on the routed database and fill, the hand-off views,
 equivalence of the layout netlist with the RTL, and the project's own checks
 (tools/README.rst, section 4).
 
-In run F6 the sign-off command gave SIGNOFF PASS for pfe-a0 with 29 checks
-passed and the lock compared, its record check wrote `runs/signoff.csv`, and
-every own check passed, the four-state reset simulation of the layout netlist
-included. signoff/pending is empty. The run that compares the record and the
-release run of A0 are open. B0 is laid out in its outline but not signed off.
+A0 is signed off. In run F6 (`make signoff` with `--record` on commit
+4a827c8) the sign-off command gave SIGNOFF PASS for pfe-a0 and wrote
+`runs/signoff.csv`. Run F7, `make signoff STEPPINGS=a0 SIGNOFF_FLAGS=--release`
+on a clean checkout of commit a7fe96b, rebuilt the same layout byte for byte
+and gave `SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna, levels`,
+with the record, the kept views and the frozen pins compared, every own check
+passed, and `make` exited 0 (runs/a0_closure.rst). signoff/pending is empty.
+B0 is laid out in its outline and its sign-off is in progress.
 The locked limit on synthesized cells is 160,000, twice the specification's
 80,000, and the size check is held to the locked figure.
 

@@ -20,3 +20,24 @@ pfe-a0,setup_slack_ns,0.058857
 pfe-a0,synth_cells,81244
 pfe-a0,timed_endpoints,82726
 pfe-a0,wire_length_um,1.32455e+06
+pfe-b0,bench_accesses_per_cycle,2
+pfe-b0,bench_drain_cycles,32
+pfe-b0,bench_idle_end_ns,3222.4
+pfe-b0,bench_idle_start_ns,546.4
+pfe-b0,bench_lookups_per_cycle,1
+pfe-b0,bench_trigger_latency_cycles,8
+pfe-b0,bench_workload_end_ns,6105.34
+pfe-b0,bench_workload_start_ns,2537.34
+pfe-b0,cell_area_um2,15291.8
+pfe-b0,core_area_um2,58179.8
+pfe-b0,die_area_um2,63392
+pfe-b0,excepted_endpoints,1964
+pfe-b0,exceptions,26
+pfe-b0,hold_slack_ns,0.008267
+pfe-b0,max_delays_ns,0.8928
+pfe-b0,period_ns,0.8928
+pfe-b0,power_mw,207.557
+pfe-b0,setup_slack_ns,0.020341
+pfe-b0,synth_cells,100260
+pfe-b0,timed_endpoints,82726
+pfe-b0,wire_length_um,1.43664e+06

@@ -35,4 +35,7 @@ F4    16f1251 sign-off         +63.2      0          +10.0   13       0     15,0
 F5    b2e29b4 sign-off         +63.2      0          +10.0   13       0     15,097       a0_clock_tree.rst
 F6    4a827c8 sign-off         +58.9      0          +10.7   17       0     15,125       a0_closure.rst
 F7    a7fe96b release          +58.9      0          +10.7   17       0     15,125       a0_closure.rst
+B2    368e721 B0 finish        +46.3      0          +10.8   21       0     n/a          b0.rst
+B6    2ccee4f B0 finish        +12.4      0          +8.6    20       0     n/a          b0.rst
+S1    2ccee4f B0 sign-off      +20.3      0          +8.3    20       0     15,292       b0.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    b0.rst
-   B0 layout runs B1 to B6 and sign-off run S1
+   B0 layout runs B1 to B6 and sign-off run F8
    ==========================================================================
 
-=============================
-B0 Layout and Sign-off, S1
-=============================
+==========================
+B0 Layout and Sign-off, F8
+==========================
 
 1. Runs
 =======
@@ -23,9 +23,9 @@ Run   Commit  Change                                  Setup (ps) Hold SS  Hold F
 B1    10011a0 first widths, previous A0 netlist       -15.5 (GR) n/a      n/a      not routed, 8 tracks overflow
 B2    368e721 widths from B1's placement              +46.3      +28.6    +10.8    frozen logic fails: remapping
 B3    4489ca9 logic kept (no remapping)               +12.3      +28.1    +10.7    26 pins over slew at SS
-B4    8ffce77 slew repair in the ECO stage            +12.3      +28.1    +8.6     3 pins over slew at SS
+B4    ba80d82 slew repair in the ECO stage            +12.3      +28.1    +8.6     3 pins over slew at SS
 B5    987d81b two ECO rounds                          +12.7      +28.1    +8.6     1 pin over slew at SS
-B6    2ccee4f 10% slew margin in the ECO repair       +12.4      +28.1    +8.6     sign-off run S1 passes
+B6    2ccee4f 10% slew margin in the ECO repair       +12.4      +28.1    +8.6     sign-off run F8 passes
 ===== ======= ======================================= ========== ======== ======== ==============================
 
 2. Causes and fixes
@@ -48,19 +48,19 @@ wires and repairs again (B5). B5 left one pin at 0.3245 ns that the repair's
 own extraction had passed; the repair now keeps 10% of each limit in hand
 (B6). A0 runs none of this and keeps its signed-off layout.
 
-3. Sign-off run S1
+3. Sign-off run F8
 ==================
 
-Run S1 is ``signoff run signoff/pfe.toml -D stepping=b0 -j 8 --record`` on
-layout B6, in the working build of commit 2ccee4f. It took 54 minutes and
-wrote the ``pfe-b0`` rows of ``runs/signoff.csv``. Two earlier starts of S1,
+Run F8 is ``signoff run signoff/pfe.toml -D stepping=b0 -j 8 --record`` on
+layout B6, in the working build of commit 2ccee4f. It took 50 minutes and
+wrote the ``pfe-b0`` rows of ``runs/signoff.csv``. Two earlier starts of F8,
 on B4, were stopped, the first when the disk filled and the second by the
 machine's memory limit beside another sign-off run.
 
 .. code-block:: text
 
-   PASS  frozen       3 of 3 items passed, 561 s
-   PASS  electrical   13 of 13 items passed
+   PASS  frozen       3 of 3 items passed, 475 s
+   PASS  electrical   13 of 13 items passed, 899 s
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pfe-b0: 31 passed; not applicable: antenna, levels, record
 
@@ -72,7 +72,7 @@ netlist, utilization 64.89% (band 62% to 66%), SLVT 21.94%, insertion delay
 workload's.
 
 ======================= =============== ===============
-Figure                  A0 (F6)         B0 (S1)
+Figure                  A0 (F6)         B0 (F8)
 ======================= =============== ===============
 Die                     368.334 um wide 353.592 um wide
 Setup at SS, func       +58.9 ps        +20.3 ps

@@ -37,5 +37,5 @@ F6    4a827c8 sign-off         +58.9      0          +10.7   17       0     15,1
 F7    a7fe96b release          +58.9      0          +10.7   17       0     15,125       a0_closure.rst
 B2    368e721 B0 finish        +46.3      0          +10.8   21       0     n/a          b0.rst
 B6    2ccee4f B0 finish        +12.4      0          +8.6    20       0     n/a          b0.rst
-S1    2ccee4f B0 sign-off      +20.3      0          +8.3    20       0     15,292       b0.rst
+F8    2ccee4f B0 sign-off      +20.3      0          +8.3    20       0     15,292       b0.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -11,38 +11,44 @@ accumulation table and 38 SRAM macros.
 
 The picture is the routed A0 of run F6 (`make picture-final` on F6's final
 DEF, reduced to 1,000 pixels wide). M6, the only east-west signal layer over
-the macro columns, crosses both banks.
+the macro columns, crosses both banks. The routed B0, 4% narrower, is in
+doc/images/routed_b0.png (layout B6).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Run F6 is `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`
-on commit 4a827c8, the second RTL freeze, from a clean checkout with `build/`
-empty to GDS and the hand-off views (runs/a0_closure.rst). Figures that rest
-on the typical-only SRAM views are estimates.
+measurement of each stepping.
 
-| Target | Limit | A0 result | Source |
+| Target | Limit | A0 result (F6, F7) | B0 result (B6, F8) |
 |---|---|---|---|
-| Accesses a cycle (sustained) | 2.0 | 2.000 | bench run `workload`, F6 |
-| Lookups a cycle (sustained) | 1.0 | 1.000 | bench run `workload`, F6 |
-| Trigger to prefetch | 9 cycles | 8 | bench run `latency`, F6 |
-| Full footprint drain | 32 cycles | 32 | bench run `drain`, F6 |
-| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift) | sign-off `slack`, F6 |
-| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF | sign-off `slack`, F6 |
-| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF | own check, F6 |
-| SLVT share of cells | 32% | 18.98% | own check, F6 |
-| Idle standard-cell power | 15% of workload | 1.64% | own check, F6 |
-| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.) | sign-off `ir`, F6 |
-| Utilization A0 | 58% | 58.00% routed | own check, F6 |
-| Die area A0 | 66,035 um2 | 66,034.9 um2 (368.334 x 179.280 um) | sign-off `size`, F6 |
-| Cells after synthesis | about 80,000 | 81,244 | sign-off `size`, F6 |
-| Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc`, F6 |
-| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | own check, F6 |
-| Four-state reset | no unknown control output | RTL and layout netlist known | own check, F6 |
-| Coverage, lines and branches | 90% | 100% and 99.75% | sign-off `coverage`, F6 |
-| Mutants, all and control | 85% and 70% | 86.7% and 100% | sign-off `mutants`, F6 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, pins and size agree | `make views`, own check, F6 |
-| B0 outline, pin comparison | see specification | laid out, not yet signed off | |
+| Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 |
+| Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 |
+| Trigger to prefetch | 9 cycles | 8, bench run `latency` | 8 |
+| Full footprint drain | 32 cycles | 32, bench run `drain` | 32 |
+| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps (func), +130.4 ps (shift) |
+| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps at SS, +8.3 ps at FF |
+| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps at SS, 240.8 ps at FF |
+| SLVT share of cells | 32% | 18.98%, own check | 21.94% |
+| Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% |
+| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85% VDD, 2.40% VSS (est.) |
+| Utilization | 58% (A0), about 64% (B0) | 58.00% routed, own check | 64.89% routed |
+| Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um |
+| Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) |
+| Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 |
+| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | A0's chains, shift simulated |
+| Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known |
+| Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% |
+| Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7), own checks | built, own checks |
+| Equivalence with A0 | proved | n/a | eqcheck and sign-off `equiv` against A0's final netlist |
+| Pin comparison with A0 | no change on W, N, S | n/a | sign-off `frozen`: logic, pins, pin order 0 changes |
+| Verdict | SIGNOFF PASS | F7 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks |
+
+A0's figures come from run F6 (`make signoff SIGNOFF_FLAGS=--record` on
+commit 4a827c8), which F7 rebuilt byte for byte. B0's come from layout B6 and
+its sign-off run F8 on commit 2ccee4f (runs/b0.rst); its bench, coverage and
+mutant figures are the same RTL's. Figures that rest on the typical-only SRAM
+views are estimates.
 
 The IR figure rests on the memories' typical-only views and their stated
 power, so it is an estimate. The utilization check compares at the 0.01% that
@@ -74,7 +80,11 @@ on a clean checkout of commit a7fe96b, rebuilt the same layout byte for byte
 and gave `SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna, levels`,
 with the record, the kept views and the frozen pins compared, every own check
 passed, and `make` exited 0 (runs/a0_closure.rst). signoff/pending is empty.
-B0 is laid out in its outline and its sign-off is in progress.
+B0 is laid out from A0's final netlist in its own outline (layout B6) and run
+F8 gave `SIGNOFF PASS pfe-b0: 31 passed` with its record written; B0's own
+checks all pass. Open: B0's release run, and one clean-checkout `make signoff`
+that signs both steppings in one go (about three and a half hours on this
+machine); see doc/release.rst for the known limits.
 The locked limit on synthesized cells is 160,000, twice the specification's
 80,000, and the size check is held to the locked figure.
 

@@ -90,18 +90,22 @@ The locked limit on synthesized cells is 160,000, twice the specification's
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the function checks
-with mutants and coverage, synthesis, the layout to detailed routing and its
+The test command is `bash .ci/run`, which installs the packages that the
+checks call where they are missing and runs `make ci`: the function checks
+with mutants and coverage, synthesis, A0's layout to detailed routing and its
 repair, the early sign-off run, the floorplan check, sign-off's layout checks
-and the equivalence proof, with independent parts side by side. It took 36
-minutes on this machine (commit 16f1251, partly beside another run). After
-A0's layout it now also lays out B0 from A0's final netlist through detailed
-routing and finish, checks B0's floorplan and proves B0's netlist equal to
-A0's, and this B0 part has not yet been timed in a CI run.
-`make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, and runs the whole sign-off and the own checks; `make views`
-alone writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC to
-`build/views/a0`. Other targets are listed by `make help`.
+and the equivalence proof; then B0's layout from A0's final netlist through
+finish, its floorplan check, its pin comparison with A0 (sign-off `frozen`)
+and its equivalence proof against A0, with independent parts side by side.
+A0's part took 36 minutes on this machine (commit 16f1251); the whole run with
+B0 is timed in runs/index.rst once it has run.
+`make signoff` rebuilds everything from a clean checkout: synthesis, A0 and
+then B0 to GDS and their hand-off views, and for each stepping the whole
+sign-off run and the own checks (`STEPPINGS=a0` for one). `make views
+STEPPING=b0` alone writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+per corner, DEF and an SDC per mode and corner to `build/views/b0`, and `make
+views-keep` copies the small ones into `views/`. The release and its views
+are listed in doc/release.rst. Other targets are listed by `make help`.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst,

@@ -47,9 +47,9 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 202.5 ps, reference register u_pattern_table.bank[0].u_bank.count_channel0[116]$_DFFE_PP_/CLK
-set llc_arrival_early        187.8566
-set llc_arrival_late         217.1642
+# clk_llc, mean arrival 202.5 ps, reference register u_pattern_table.bank[0].u_bank.tag[1].u_ways.hold_row1[60]$_SDFFE_PP0P_/CLK
+set llc_arrival_early        186.3490
+set llc_arrival_late         218.6815
 
 # clk_cfg, mean arrival 75.6 ps, reference register u_cfg_endpoint.answer_value[11]$_DFFE_PP_/CLK
 set cfg_arrival_early         69.8760

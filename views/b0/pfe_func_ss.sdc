@@ -47,9 +47,9 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 311.5 ps, reference register u_acc_table.u_memory.g_macro[0].g_present.u_queue.slot_data[1][17]$_DFFE_PP_/CLK
-set llc_arrival_early        285.6207
-set llc_arrival_late         337.3821
+# clk_llc, mean arrival 311.5 ps, reference register u_acc_table.u_memory.g_macro[0].g_present.u_queue.slot_data[2][4]$_DFFE_PP_/CLK
+set llc_arrival_early        285.7383
+set llc_arrival_late         337.2747
 
 # clk_cfg, mean arrival 130.1 ps, reference register u_cfg_endpoint.request_data[3]$_DFFE_PP_/CLK
 set cfg_arrival_early        119.3035

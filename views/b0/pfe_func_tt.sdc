@@ -47,9 +47,9 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 240.0 ps, reference register u_pattern_table.bank[0].u_bank.footprint[7].u_ways.read_row[28]$_DFFE_PP_/CLK
-set llc_arrival_early        221.0289
-set llc_arrival_late         258.8728
+# clk_llc, mean arrival 240.0 ps, reference register u_acc_table.u_search.g_entry[54].tag[13]$_DFFE_PP_/CLK
+set llc_arrival_early        220.6113
+set llc_arrival_late         259.2976
 
 # clk_cfg, mean arrival 94.6 ps, reference register u_cfg_endpoint.answer_value[9]$_DFFE_PP_/CLK
 set cfg_arrival_early         87.3029

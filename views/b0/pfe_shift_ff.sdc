@@ -51,8 +51,8 @@ set_load 5.0 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # clk_llc, mean arrival 199.4 ps, reference register u_reg_block.captured[3][1]$_SDFF_PP0_/CLK
-set llc_arrival_early        186.2335
-set llc_arrival_late         212.0495
+set llc_arrival_early        186.2382
+set llc_arrival_late         212.0546
 
 # clk_cfg, mean arrival 77.4 ps, reference register u_cfg_endpoint.u_status_sync.stage1[1]$_DFF_P_/CLK
 set cfg_arrival_early         72.3838

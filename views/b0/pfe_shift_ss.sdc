@@ -51,8 +51,8 @@ set_load 5.0 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # clk_llc, mean arrival 320.3 ps, reference register u_reg_block.captured[4][2]$_DFF_P_/CLK
-set llc_arrival_early        297.9248
-set llc_arrival_late         342.6815
+set llc_arrival_early        297.9239
+set llc_arrival_late         342.6805
 
 # clk_cfg, mean arrival 129.1 ps, reference register u_cfg_endpoint.u_status_sync.stage1[0]$_DFF_P_/CLK
 set cfg_arrival_early        119.6002

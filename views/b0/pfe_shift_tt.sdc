@@ -51,8 +51,8 @@ set_load 5.0 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # clk_llc, mean arrival 241.3 ps, reference register u_reg_block.captured[4][2]$_DFF_P_/CLK
-set llc_arrival_early        224.9953
-set llc_arrival_late         257.9297
+set llc_arrival_early        224.9946
+set llc_arrival_late         257.9290
 
 # clk_cfg, mean arrival 95.4 ps, reference register u_cfg_endpoint.u_status_sync.stage1[0]$_DFF_P_/CLK
 set cfg_arrival_early         88.8788

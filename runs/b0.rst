@@ -67,8 +67,8 @@ machine's memory limit beside another sign-off run.
 ``frozen`` is the pin comparison with A0: logic, pins and pin order with 0
 changes, against A0's final DEF. The own checks on B6, run apart from F8, all
 passed: scan shift on A0's 16 chains, four-state reset of RTL and layout
-netlist, utilization 64.89% (band 62% to 66%), SLVT 21.94%, insertion delay
-372.3 ps at SS and 240.8 ps at FF in both modes, and idle power 2.23% of the
+netlist, utilization 64.92% (band 62% to 66%), SLVT 21.93%, insertion delay
+372.3 ps at SS and 240.6 ps at FF in both modes, and idle power 2.23% of the
 workload's.
 
 ======================= =============== ===============

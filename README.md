@@ -27,11 +27,11 @@ measurement of each stepping.
 | Full footprint drain | 32 cycles | 32, bench run `drain` | 32 |
 | Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps (func), +130.4 ps (shift) |
 | Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps at SS, +8.3 ps at FF |
-| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps at SS, 240.8 ps at FF |
-| SLVT share of cells | 32% | 18.98%, own check | 21.94% |
+| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps at SS, 240.6 ps at FF |
+| SLVT share of cells | 32% | 18.98%, own check | 21.93% |
 | Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% |
 | Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85% VDD, 2.40% VSS (est.) |
-| Utilization | 58% (A0), about 64% (B0) | 58.00% routed, own check | 64.89% routed |
+| Utilization | 58% (A0), about 64% (B0) | 58.00% routed, own check | 64.92% routed |
 | Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um |
 | Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) |
 | Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 |

@@ -999,6 +999,14 @@ Detailed route     +12.3      0        +28.1        +10.7        0 violations, 0
 Repair after route +12.3      0        +28.1        +8.6         0 violations
 ================== ========== ======== ============ ============ ========================
 
+The repair after detailed routing of B3 left 26 pins over the slew limit at
+sign-off, on nets that the router laid long in bank 0. From layout B6 (commit
+2ccee4f) the ECO stage of B0 also repairs slew and load on the extracted wires,
+in two rounds and with 10% of each limit in hand (runs/b0.rst). B6 ends at
++12.4 ps of setup at SS and +8.6 ps of hold at FF by the flow's own timing,
+and sign-off run F8 reads +20.3 ps and +8.3 ps and passes every check. It
+holds 64.92% of B0's free core.
+
 Before its repair the global route read -352.9 ps at SS, against -62.0 ps for
 A0 in Run F5, since the narrower bank 1 and the denser west region lengthen
 the nets that repair at placement had buffered on placement estimates. The

@@ -23,11 +23,11 @@ The block is released in two steppings from the same RTL. A0 ships in the
 original outline. B0 gives up a strip of 4% of the width at the east edge to
 the snoop filter and keeps the pins of the other three edges. Every figure in
 these notes names the run that produced it. The A0 figures come from run F6,
-a whole sign-off run of A0 from a clean checkout, described in A0 Closure,
-Runs F6, F7. The B0 figures come from layout B4 of B0, which is laid out from
-F6's final netlist, and from its sign-off run S1, which stopped before its end
-(section 13). The release and its views
-are listed in Parsnip-PFE Release 1.0.
+a whole sign-off run of A0 from a clean checkout, and from its release run F7,
+which rebuilt F6's layout byte for byte, both described in A0 Closure, Runs F6
+and F7. The B0 figures come from layout B6 of B0, which is laid out from F6's
+final netlist, and from its sign-off run F8, described in B0 Layout and
+Sign-off, F8. The release and its views are listed in Parsnip-PFE Release 1.0.
 
 2. Outline and core
 ===================
@@ -41,8 +41,8 @@ utilization check reads it on the routed layout.
 ======== ======================= ======================= ============= ========
 Stepping Die (um)                Core (um)               Utilization   Run
 ======== ======================= ======================= ============= ========
-A0       368.334 x 179.280       364.014 x 174.960       58.00%        F6
-B0       353.592 x 179.280       349.272 x 174.960       64.89%        B4
+A0       368.334 x 179.280       364.014 x 174.960       58.00%        F6, F7
+B0       353.592 x 179.280       349.272 x 174.960       64.92%        B6
 ======== ======================= ======================= ============= ========
 
 B0's die is 14.742 um narrower than A0's, with the same height and origin, so
@@ -99,8 +99,8 @@ edge (north for the west edge, east for the north and south edges). It is
 generated from the final DEF of run F6 by ``make pin-table``
 (scripts/pin_table.py). One table serves both steppings, since B0's pins are
 A0's. The sign-off command compares B0's pins and pin order with A0's final
-DEF in its ``frozen`` check, and the table written by the same script from
-B4's final DEF has the same 353 rows.
+DEF in its ``frozen`` check, which found 0 changes of pins and pin order in
+F8.
 
 .. include:: pins_a0.rst
 
@@ -140,32 +140,52 @@ views`` from the stepping's layout on the router's extraction.
 ======== ====== ============ ============== ================ ================ ======
 Stepping Corner Latest (ps)  Earliest (ps)  Mean, func (ps)  Mean, shift (ps) Run
 ======== ====== ============ ============== ================ ================ ======
-A0       SS     339.6        223.6          279.3            277.5            F6
-A0       TT     Not checked  Not checked    216.7            213.3            F6
-A0       FF     222.9        148.2          183.9            178.8            F6
-B0       SS     372.3        255.1          311.5            320.3            B4
-B0       TT     Not checked  Not checked    240.0            241.3            B4
-B0       FF     240.8        160.7          202.5            199.4            B4
+A0       SS     339.6        223.6          279.3            277.5            F6, F7
+A0       TT     Not checked  Not checked    216.7            213.3            F6, F7
+A0       FF     222.9        148.2          183.9            178.8            F6, F7
+B0       SS     372.3        255.1          311.5            320.3            B6
+B0       TT     Not checked  Not checked    240.0            241.3            B6
+B0       FF     240.6        160.7          202.5            199.4            B6
 ======== ====== ============ ============== ================ ================ ======
 
 B0's latest arrival at SS leaves 7.7 ps below the 380 ps limit, where A0's
-leaves 40.4 ps. The router's own report of B4 gives the falling edge of
-``clk_llc`` at up to 384.7 ps at SS. The insertion delay check reads the
+leaves 40.4 ps. The router's own timing report of B6 gives the falling edge
+of ``clk_llc`` at up to 384.7 ps at SS. The insertion delay check reads the
 rising edge only, at which every register and memory of the block is clocked.
+B0's insertion figures were checked on B6 after F8, apart from the sign-off
+run.
 
 The mean arrival of ``clk_cfg`` at its registers in the functional mode is
 119.3 ps at SS and 68.8 ps at FF in A0, and 130.1 ps and 75.6 ps in B0, from
 the same SDC files. On its own extraction the sign-off command reads the mean
-``clk_llc`` arrival at SS in the functional mode, the clock skew over the
-registers and the largest skew among the port registers at SS, as listed
-below.
+arrival of each clock at its registers in every corner, the same in both
+modes to 0.01 ps, as listed below for the functional mode.
 
-======== ================= ============ ================= ======
-Stepping Mean arrival (ps) Skew (ps)    Port skew (ps)    Run
-======== ================= ============ ================= ======
-A0       278.4             45.7         16.2              F6
-B0       Not run           Not run      Not run           S1
-======== ================= ============ ================= ======
+======== ====== ========================= ========================= ======
+Stepping Corner ``clk_llc`` mean (ps)     ``clk_cfg`` mean (ps)     Run
+======== ====== ========================= ========================= ======
+A0       SS     278.4                     118.2                     F6, F7
+A0       TT     216.7                     85.7                      F6, F7
+A0       FF     184.4                     68.4                      F6, F7
+B0       SS     313.5                     127.3                     F8
+B0       TT     242.1                     92.9                      F8
+B0       FF     204.8                     74.5                      F8
+======== ====== ========================= ========================= ======
+
+The same check gives the clock skew over the registers, the largest skew among
+the port registers of each clock at SS and the worst clock slew at TT, as
+listed below.
+
+======== ========= ========================= ========================= ============ ======
+Stepping Skew (ps) Port skew, ``clk_llc``    Port skew, ``clk_cfg``    Slew at TT   Run
+                   (ps)                      (ps)                      (ps)
+======== ========= ========================= ========================= ============ ======
+A0       45.7      16.2                      1.6                       30.7         F6, F7
+B0       47.5      11.8                      13.0                      47.1         F8
+======== ========= ========================= ========================= ============ ======
+
+The port skew limits are 44.6 ps for ``clk_llc`` and 125 ps for ``clk_cfg``
+in the functional mode, and the clock slew limit is 60 ps.
 
 5. Port timing
 ==============
@@ -211,9 +231,9 @@ that each mode has one SDC a corner. Read on the final DEF and SPEF in a plain
 OpenROAD session, it gives the same slacks as the project's constraints, as
 listed below (``make check-views-sdc``).
 
-The check was run after F6 and B4 on the views built from their layouts,
-since the commit that F6 built did not yet hold it. Its figures are listed
-below.
+For A0 the check ran among the own checks of F7, on the views that F7
+rebuilt. For B0 it ran after F8 on the views built from layout B6. Its figures
+are listed below.
 
 ======== ===== ====== ============== ============== ============== ============== ===============
 Stepping Mode  Corner Setup, project Setup,         Hold, project  Hold,          Largest port
@@ -223,8 +243,8 @@ A0       func  SS     +52.761        +52.761        +25.581        +25.581      
 A0       func  FF     +282.177       +282.177       +10.858        +10.858        0.0003
 A0       shift SS     +741.654       +741.654       +53.856        +53.856        0.0001
 A0       shift FF     +824.970       +824.970       +19.260        +19.260        0.0001
-B0       func  SS     +12.415        +12.415        +28.050        +28.050        0.0002
-B0       func  FF     +285.283       +285.283       +8.598         +8.598         0.0003
+B0       func  SS     +12.411        +12.411        +28.050        +28.050        0.0002
+B0       func  FF     +283.730       +283.730       +8.599         +8.599         0.0003
 B0       shift SS     +763.913       +763.913       +50.660        +50.660        0.0005
 B0       shift FF     +831.523       +831.523       +19.544        +19.544        0.0005
 ======== ===== ====== ============== ============== ============== ============== ===============
@@ -251,7 +271,7 @@ Hold  ``cfg_in_data[6]``  ``u_cfg_endpoint.request_data[6]$_DFFE_PP_/D``        
 ===== =================== ================================================================================= ============ =============
 
 In B0 the worst port paths of the same mode and corner are ``pf_ready`` for
-setup, at +130.617 ps, and ``scan_in[9]`` for hold, at +32.281 ps.
+setup, at +130.643 ps, and ``scan_in[9]`` for hold, at +32.399 ps.
 
 These figures are on the kit's libraries and the router's extraction, read in
 a plain OpenROAD session, so they differ from the sign-off command's own, which
@@ -319,17 +339,17 @@ with the router's extraction.
 =========================================== ============= ===== ============= =====
 Figure                                      A0            Run   B0            Run
 =========================================== ============= ===== ============= =====
-Total at TT, sustained workload             206.18 mW     F6    Not reported  S1
-Memories, sustained workload                174.47 mW     F6    Not reported  S1
-Clock network, sustained workload           14.17 mW      F6    Not reported  S1
-Standard cells, sustained workload          40.38 mW      F6    42.37 mW      B4
-Standard cells, idle                        0.66 mW       F6    0.95 mW       B4
-Idle against workload, standard cells       1.64%         F6    2.23%         B4
+Total at TT, sustained workload             206.18 mW     F6    207.56 mW     F8
+Memories, sustained workload                174.47 mW     F6    174.60 mW     F8
+Clock network, sustained workload           14.17 mW      F6    14.77 mW      F8
+Standard cells, sustained workload          40.38 mW      F6    42.37 mW      B6
+Standard cells, idle                        0.66 mW       F6    0.95 mW       B6
+Idle against workload, standard cells       1.64%         F6    2.23%         B6
 =========================================== ============= ===== ============= =====
 
 The memories' figures rest on their typical-only views and are estimates
-(section 11). On the workload B0's standard cells take 2.0 mW more than A0's,
-1.0 mW of it in the clock network.
+(section 11). F7 gave the same A0 figures as F6. On the workload B0's standard
+cells take 2.0 mW more than A0's, 1.0 mW of it in the clock network.
 
 8.1 Bumps and feed points
 -------------------------
@@ -363,8 +383,8 @@ estimates.
 ======== ==================== ==================== ========
 Stepping VDD                  VSS                  Run
 ======== ==================== ==================== ========
-A0       2.20% (15.4 mV)      2.07% (14.5 mV)      F6
-B0       Not run              Not run              S1
+A0       2.20% (15.4 mV)      2.07% (14.5 mV)      F6, F7
+B0       1.85% (13.0 mV)      2.40% (16.8 mV)      F8
 ======== ==================== ==================== ========
 
 9. Scan
@@ -383,14 +403,14 @@ run F6.
 Stepping Chains             Flops a chain     Lockup latches Run
 ======== ================== ================= ============== ========
 A0       16, 17,351 flops   1,084 or 1,085    1, chain 10    F6
-B0       A0's chains        1,084 or 1,085    1, chain 10    B4
+B0       A0's chains        1,084 or 1,085    1, chain 10    B6
 ======== ================== ================= ============== ========
 
 B0 is laid out from A0's stitched netlist, and its placement neither swaps nor
 restitches scan flops, so each chain keeps A0's flops in A0's order. The
 sign-off command's ``frozen`` check compares B0's logic with A0's final
 netlist. A load of the longest chain takes 1,085 x 10 ns = 10.85 us. The shift
-simulation of every chain passed on the layout netlists of F6 and of B4, with
+simulation of every chain passed on the layout netlists of F6, F7 and B6, with
 the lengths and order of A0's stitch.
 
 10. Hand-off views
@@ -420,22 +440,24 @@ SDC             ``func`` and ``shift``, each at SS, TT and FF    Stand-alone, wi
 =============== ================================================ ===================================================
 
 The small views, LEF, Liberty and SDC, are kept as generated files in
-``views/a0`` (from F6's layout) and ``views/b0`` (from B4's), each with a
+``views/a0`` (from F6's layout) and ``views/b0`` (from B6's), each with a
 first line that names its generator. ``make views-keep STEPPING=...`` copies
 them there from a new build. The sign-off command's ``rebuilt`` check compares
-them with the ones just built, with Liberty figures within 1%. F6 and S1 did
-not run it, since their configurations did not yet list the kept views. The
-large views, GDS, netlist, DEF and SPEF, are kept by size and SHA-256 in each
+them with the ones just built, with Liberty figures within 1%. In F7 it passed
+10 of 10 items on A0's views. In F8 it also passed 10 of 10 items, but the
+kept and the built views of B0 were then both still those of layout B4, since
+``views/b0`` was rebuilt from B6 only after F8. B0's release run F9 compares
+the kept views of B6. The large views, GDS, netlist, DEF and SPEF, are kept by size and SHA-256 in each
 stepping's ``manifest.txt``. The digest of the GDS is taken with the dates of
 its library and structure records set to zero, since the merge writes the
 date of the run.
 
 ``make check-views`` compares the rebuilt large views with the manifest, the
 LEF's and the models' pins with the netlist's ports, and the LEF's size with
-the die. Run after F6 and B4 on their views, it found 353 ports alike in the
-netlist, the LEF and the three models of each stepping, LEF sizes of 368.334 x
-179.28 um for A0 and 353.592 x 179.28 um for B0, and the six large views of
-each stepping equal to its manifest.
+the die. Run among F7's own checks on A0 and after F8 on B6's views, it found
+353 ports alike in the netlist, the LEF and the three models of each stepping,
+LEF sizes of 368.334 x 179.28 um for A0 and 353.592 x 179.28 um for B0, and the
+six large views of each stepping equal to its manifest.
 
 11. What the timing models leave out
 ====================================
@@ -446,7 +468,7 @@ concerns the crossings between the two clocks and the scan paths behind the
 lockup latch, none of which reach a port. Their clock-to-output times include
 the block's clock tree. At a load of 5 fF and an ideal clock edge,
 ``pf_valid`` follows ``clk_llc`` by up to 471 ps at SS and 272 ps at FF in
-A0's models (F6), and by up to 498 ps at SS and 285 ps at FF in B0's (B4).
+A0's models (F6), and by up to 498 ps at SS and 285 ps at FF in B0's (B6).
 
 The memories have a typical-corner Liberty view only. The SS and FF figures of
 the block therefore rest on the memories' typical timing, derated by 10% either
@@ -474,25 +496,43 @@ and the views of section 10, and nothing else at the block's pins. Its views
 are built by ``make views STEPPING=b0``, with no change to the rules.
 
 B0's timing margins are thinner than A0's, since the narrower banks and the
-denser west region lengthen the nets that cross them. On the router's
-extraction of B4 the worst setup slack at SS is +12.4 ps and the worst hold
-slack at FF +8.6 ps, against +52.8 ps and +10.9 ps on F6's layout (section
-5.1). In
-S1 the sign-off command's slack check passed in both modes at every corner,
-but S1 stopped before it wrote its figures.
+denser west region lengthen the nets that cross them. The worst slacks that
+the sign-off command reads on its own extraction are listed below for each
+mode and corner.
+
+===== ====== ============== ============== ============= =============
+Mode  Corner Setup, A0 (ps) Setup, B0 (ps) Hold, A0 (ps) Hold, B0 (ps)
+===== ====== ============== ============== ============= =============
+func  SS     +58.9          +20.3          +25.8         +27.8
+func  TT     +237.0         +220.7         +15.9         +16.6
+func  FF     +284.0         +284.1         +10.7         +8.3
+shift SS     +163.1         +130.4         +25.8         +27.8
+shift TT     +409.6         +347.1         +15.9         +16.6
+shift FF     +544.2         +471.3         +10.7         +8.3
+===== ====== ============== ============== ============= =============
+
+The A0 figures are those of F6 and F7, the B0 figures those of F8. On the
+router's extraction of B6 the worst setup slack at SS is +12.4 ps and the
+worst hold slack at FF +8.6 ps, against +52.8 ps and +10.9 ps on A0's layout
+(section 5.1). B0's slew and load are repaired on the extracted wires after
+routing, in two rounds that keep 10% of each limit in hand, and F8's
+``electrical`` check passed all 13 of its items.
 
 13. Status
 ==========
 
-A0 is signed off by run F6, with SIGNOFF PASS and every own check passed, and
-its views pass their checks. B0's layout B4 passes the project's own checks
-and its views pass theirs, but B0 is not signed off. Its sign-off run S1
-failed the ``electrical`` check on slew, with 3 pins over the limit of 0.32 ns
-at SS and 2 at TT in both modes, the worst ``load_slew29312/A`` at 0.5285 ns
-and ``rebuffer1092/Y`` at 0.5106 ns at SS. S1 was then stopped for want of
-memory after 40 minutes, so it gave no verdict line and wrote no report. Its
-lock, design, placement, size, structure, grid, coverage, equiv, crossings,
-frozen, lvs, parasitics, slack, corners, bench and power checks passed, the
-pin comparison included. Where a table above reads "Not run" or "Not
-reported", B0 has no sign-off figure yet. The release and its open items
-are given in Parsnip-PFE Release 1.0, sections 4 and 5.
+A0 is signed off. Run F6 gave SIGNOFF PASS with every own check passed, and
+its release run F7, ``make signoff`` with ``--release`` on a clean checkout,
+rebuilt the same layout byte for byte and gave ``SIGNOFF PASS pfe-a0: 32
+passed; not applicable: antenna, levels``, with the record, the kept views and
+the frozen pins compared and every own check passed.
+
+B0 is signed off on layout B6 by run F8, which gave ``SIGNOFF PASS pfe-b0: 31
+passed; not applicable: antenna, levels, record`` and wrote B0's record. Its
+``frozen`` check found 0 changes of logic, pins and pin order against A0's
+final DEF. B0's own checks ran on B6 apart from F8 and all passed: scan shift,
+four-state reset of RTL and layout netlist, utilization, SLVT share, insertion
+delay and idle power, and then the views and hand-off SDC checks on the views
+built from B6. B0's release run F9 was still running at the time of writing.
+The release and its open items are given in Parsnip-PFE Release 1.0, sections
+4 and 5.

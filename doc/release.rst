@@ -20,8 +20,9 @@ freeze, commit ecc6c97, the last commit that changed ``rtl/``. The
 integration of the block is described in Parsnip-PFE Integration Notes.
 
 The views of each stepping are built from the layout that its sign-off run
-judged. A0's come from the layout of run F6 and B0's from layout B4, which is
-laid out from A0's final netlist with the flow of commit ba80d82.
+judged. A0's come from the layout of run F6, which the release run F7 rebuilt
+byte for byte, and B0's from layout B6, which is laid out from A0's final
+netlist with the flow of commit 2ccee4f and judged by run F8.
 
 2. Views
 ========
@@ -31,19 +32,19 @@ Their SHA-256 digests, as ``sha256sum`` gives them on the files of this
 commit, are listed below.
 
 ===================== ================================================================ ================================================================
-File                  A0 (F6)                                                          B0 (B4)
+File                  A0 (F6)                                                          B0 (B6)
 ===================== ================================================================ ================================================================
 ``pfe.lef``           7e770e720c30d54a409a92982c1b87a75e393812c6697959006107869ee1dae6 c5362204bc5f53007cf56b2973a660ff895ec60ea59dc90ffe3c5b816f53d9f9
-``pfe_ss.lib``        d0ba220db2176e6ced2f695f05423054b3281c5fca6bedc70d4332f4ce04c8a9 f0595d46d77e689bee546b0298312756ebfd3bed16f9dd4edafcb052ed4e9981
-``pfe_tt.lib``        c34deee9bccd7b72dd383b83182648874e9e9e12afd7fb78e6724fe76a338194 b95167386a761fa62b6a72dca95c2f1c26884f7b8c4c78fa98a8fcb4db17b20d
-``pfe_ff.lib``        e259561d277f3caffe64314e92731c110dbbfb32f3f4296f0614f0773e7611c4 2f0d294dbcceb736897f76c64391392ce36f7b96e3989048d9c51e3fb3f73415
-``pfe_func_ss.sdc``   fa4068ab72629721fb827c071de60a74cacd0622ddc3697d7f236bb417dcc8c4 08acea0f337727402b2eb3ae261a8a46e0e3edd3af7ab2d1ffd7c138e823a325
-``pfe_func_tt.sdc``   70b21706555c20ef4896822ad23fa18cfb94e719a767892e529c1b07e578a4d7 58f2e8e0fb42c9e80b454e504b6277a7e2e9b3e484f18bcba53c12f848d00d2a
-``pfe_func_ff.sdc``   d53934f1367d4bffc997239681b8eb08ab255319fa57912aa06ce8f2685956e1 9040bac9830124fd7c6c30b3d0a657a42bb2db6f26945b33bdfbd6b58b558793
-``pfe_shift_ss.sdc``  eddde40a46717ecaeca365938d961fbef8043bbce978da4ee7725453cdd4e803 5b76f2330b2ca7efcad0002ec2b3c4a71aee9742bdd8761c978a1a67fd77af3e
-``pfe_shift_tt.sdc``  c66bf8f8b1db535d10c9872e31364fe7566f92dabeaafa99ebd6e9dfeb35e037 18f1cd6c2ce0394aefb881f88fc0b10b0acb0ed37edf09bb15fa6bf8503aacf6
-``pfe_shift_ff.sdc``  38f5a5c9d13612583b093be6eb460e1023a0d1dc8d6919f0ca6cdd62f67ea8c7 ad6a44efb72a344ea70c94b40c7d2af7e13c19bbbf09cafd7adf729a383f5f61
-``manifest.txt``      cd2551182f74314c29f36385841fd60406a2efd289d2a09e1ce59b34c72ca3ae d85636b773ad427e53937177361c7febb65715dfa6baea85c76c025a8a8a77e6
+``pfe_ss.lib``        d0ba220db2176e6ced2f695f05423054b3281c5fca6bedc70d4332f4ce04c8a9 bd90c7b240bf0ae4000c3fc2aec99675753ea50f721e91dc41bb2c36e8b8eafb
+``pfe_tt.lib``        c34deee9bccd7b72dd383b83182648874e9e9e12afd7fb78e6724fe76a338194 9f544d93fd583271e0d6ff79d8362bbe0be09540bfb58e838728cf5dbe5d9c40
+``pfe_ff.lib``        e259561d277f3caffe64314e92731c110dbbfb32f3f4296f0614f0773e7611c4 0217141fdf81a53cba11d66a8306b334a78575d348fad4c690d09f1b3e07e207
+``pfe_func_ss.sdc``   fa4068ab72629721fb827c071de60a74cacd0622ddc3697d7f236bb417dcc8c4 cfdc58898d4528f692783e7142fa41e24d93c2e338ec15c316626f97465f949b
+``pfe_func_tt.sdc``   70b21706555c20ef4896822ad23fa18cfb94e719a767892e529c1b07e578a4d7 aefb9e887003fd5d7d91c4650d70a3214d6706d6a8c20795597b6b4d01b9c563
+``pfe_func_ff.sdc``   d53934f1367d4bffc997239681b8eb08ab255319fa57912aa06ce8f2685956e1 751ea666288cee44e32665346120bd903cb2da99a0d782c98a7b6c37d05d6e78
+``pfe_shift_ss.sdc``  eddde40a46717ecaeca365938d961fbef8043bbce978da4ee7725453cdd4e803 7058e653fef17ab2176c198977ebfe2e23505bf753039952553466c60c19b893
+``pfe_shift_tt.sdc``  c66bf8f8b1db535d10c9872e31364fe7566f92dabeaafa99ebd6e9dfeb35e037 dfda724208379c51b0a8211fbd2d408e63751c8c9be36fdfeb68ed628e109012
+``pfe_shift_ff.sdc``  38f5a5c9d13612583b093be6eb460e1023a0d1dc8d6919f0ca6cdd62f67ea8c7 8ebf42c509cc96ca7428aec3cdc0eac62110576294802a05e6e4284486ba6a7d
+``manifest.txt``      cd2551182f74314c29f36385841fd60406a2efd289d2a09e1ce59b34c72ca3ae b42dbad9f2945ccfbdc23454efa163b165abac2f18a894741d88db76f8b25f4e
 ===================== ================================================================ ================================================================
 
 The large views are not committed. Each stepping's ``manifest.txt`` holds
@@ -59,14 +60,15 @@ A0       ``pfe.gds``    b56358035fa53cbe3e8e5ebcfb377e05d9e670c4da56d040d406cf1e
 A0       ``pfe.v``      68a8470c126f8fe73ab256e7bb449db16900825246559f59d72647123cd39252 13,318,869
 A0       ``pfe.def``    0d159973c18522151e4bbcbc0dd0439f31c2bdb82383e06018ac7dae00b4adcb 162,154,852
 A0       ``pfe_*.spef`` d54a20137072c3260ed87d70ef8c14b20759700a1698fe68db19cb4d00b96695 99,174,816
-B0       ``pfe.gds``    f164895e7521c670e888cb61c4d348326866bc7989e4676fe1f61f35d9f3e131 190,706,082
-B0       ``pfe.v``      885d7a85cb2071a2dc479ace9e31c1f0223f79c3a08bf5974827a9f1c494b93f 13,607,730
-B0       ``pfe.def``    11fdccb0c7407ac71fbd1c4304db83757ae2f3320a7f3de5255de68e718668cf 167,030,282
-B0       ``pfe_*.spef`` 4a32bc554095cdf994fd9d75a036ae0fa0b8624b76ae28366a198c480a9d4c41 104,831,987
+B0       ``pfe.gds``    864dfc2ab5c420269ca86452a4a4764f475191c1cd9a53382a01a2e872b43e84 190,695,888
+B0       ``pfe.v``      dc679fe8f6a53285ca8c65a1350d4ce05876fdff5f817072247d1ccdb4bbbc2d 13,615,002
+B0       ``pfe.def``    ae0a9a49df89d7dd34da0b32599e7d87ae1f0d2f5f54f157dbfd9ccbc11efea0 167,024,277
+B0       ``pfe_*.spef`` e8fe2ae8863ed6d480177981f698f6323ee75833b1b6586501ff745597aefb68 104,858,355
 ======== ============== ================================================================ ===========
 
-A0's DEF has the digest that F6's sign-off report gives for the final DEF it
-judged. B0's DEF is the final DEF of layout B4.
+A0's DEF has the digest that the sign-off reports of F6 and F7 give for the
+final DEF they judged, and B0's DEF the digest that F8's report gives for
+layout B6's final DEF.
 
 3. Rebuilding the views
 =======================
@@ -96,7 +98,8 @@ Target                                 Result
 The layout stages run on 4 threads, and detailed routing and the repair after
 it on 8. The tools and their versions are those of tools/README.rst. In F6 the
 final DEF and netlist rebuilt from a clean checkout were byte for byte those
-of the layout built beforehand on the same RTL freeze.
+of the layout built beforehand on the same RTL freeze, and in F7 the final DEF
+rebuilt from a clean checkout of a later commit was byte for byte F6's.
 
 4. Sign-off runs
 ================

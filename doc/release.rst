@@ -109,28 +109,35 @@ the sign-off command. Each stepping is judged by ``signoff run
 signoff/pfe.toml -D stepping=STEPPING`` against the same limits file, and
 then by the project's own checks (``make checks``).
 
-===== ======== ============================== ======================================================================
-Run   Stepping What was run                   Verdict
-===== ======== ============================== ======================================================================
-F6    A0       ``make signoff`` with          ``SIGNOFF PASS pfe-a0: 29 passed; not applicable: frozen, antenna,
-               ``--record`` on a clean        rebuilt, levels, record``. Own checks: all passed
+===== ======== ================================ ====================================================================
+Run   Stepping What was run                     Verdict
+===== ======== ================================ ====================================================================
+F6    A0       ``make signoff`` with            ``SIGNOFF PASS pfe-a0: 29 passed; not applicable: frozen, antenna,
+               ``--record`` on a clean          rebuilt, levels, record``. Own checks: all passed. 83 minutes
                checkout of commit 4a827c8
-F7    A0       ``make signoff`` in a          Not finished
-               checkout of commit a7fe96b
-S1    B0       Sign-off run with ``--record`` No verdict line. ``FAIL electrical``: slew over 0.32 ns at 3 pins
-               on layout B4                   at SS and 2 at TT in both modes, worst ``load_slew29312/A`` 0.5285 ns
-                                              at SS. Stopped for want of memory after 40 minutes, with rtl, macros,
-                                              routing, ir, drc, gatesim, mutants, exceptions, constrained, clocks,
-                                              sdc, goals, faults and record not reported
-S2    B0       Sign-off run on B0             Not yet run
-===== ======== ============================== ======================================================================
+F7    A0       ``make signoff SIGNOFF_JOBS=8    ``SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna,
+               STEPPINGS=a0                     levels``, with rebuilt 10 of 10, record 23 of 23 and frozen 3 of 3
+               SIGNOFF_FLAGS=--release`` on a   items passed. Own checks: all passed, the views manifest and
+               clean checkout of commit         hand-off SDC checks among them. ``make`` exited 0. 75 minutes
+               a7fe96b
+F8    B0       ``signoff run -D stepping=b0     ``SIGNOFF PASS pfe-b0: 31 passed; not applicable: antenna, levels,
+               -j 8 --record`` on layout B6,    record``, with frozen 3 of 3 and electrical 13 of 13 items passed.
+               in the working build of commit   Own checks on B6, run apart from F8: all passed. 50 minutes
+               2ccee4f
+F9    B0       ``signoff run -D stepping=b0     Running at the time of writing
+               -j 6 --release`` on layout B6,
+               with the kept views of commit
+               3ea1ab1
+===== ======== ================================ ====================================================================
 
-F7 lays out and signs off A0 and then B0. Its B0 is built without the slew
-and load repair of commit ba80d82, so it is not layout B4, and only its A0
-verdict counts for this release. Apart from ``electrical``, every check that
-S1 reported passed, the ``frozen`` pin and logic comparison with A0's final
-DEF among them. B0 is not signed off, and its views come from a layout that
-exceeds the slew limit at 3 pins.
+F7 is A0's release run. It compared F6's record and the kept views of A0, and
+applied the release bars. F8 wrote B0's record, so its own ``record`` check
+was not applicable. Two earlier starts of F8 on layout B4 were stopped before
+their verdict, the first when the disk filled and the second by the machine's
+memory limit after its ``electrical`` check had found 3 pins of B4 over the
+slew limit at SS. Layout B6 repairs them and replaces B4. F9 is B0's release
+run, which compares F8's record and the kept views of B6 and applies the
+release bars.
 
 5. Known limits
 ===============
@@ -146,26 +153,34 @@ Typical-only memory views        The SRAM macros have a typical-corner Liberty v
                                  the memories' power and the IR drop are estimates.
 Memory abstracts                 The memories are abstracts in the GDS, so DRC and LVS take them as their LEF pins.
                                  ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins and
-                                 extracts no device. The DRC deck ran on 134 of the die's 666 windows in F6.
+                                 extracts no device. The DRC deck ran on 134 of A0's 666 windows in F7 and on 130
+                                 of B0's 648 windows in F8.
 Utilization rounding             A0's utilization check reads 58.004% against a band of 56% to 58% and passes at
-                                 the 0.01% that it prints (58.00%).
-B0 slew                          S1 found 3 pins over the slew limit of 0.32 ns at SS and 2 at TT in layout B4.
-                                 B0 has no complete sign-off run.
-B0 margins                       On the router's extraction B0's worst setup slack at SS is +12.4 ps and its
-                                 worst hold slack at FF +8.6 ps, against +52.8 ps and +10.9 ps in A0. Its latest
-                                 ``clk_llc`` insertion at SS is 372.3 ps against the limit of 380 ps (A0 339.6 ps).
-                                 The router's report of B4 gives the falling edge at up to 384.7 ps, and the
-                                 insertion check reads the rising edge only.
-One clean run of both steppings  A0 is signed off by F6 on commit 4a827c8, which laid out A0 only. B0 is judged by
-                                 S1 on layout B4, built in a working checkout with the flow of commit
-                                 ba80d82, not by ``make signoff`` from a clean checkout. No single ``make signoff``
-                                 on one commit has yet passed for both steppings.
-Kept views                       The sign-off command's ``rebuilt`` check, which compares the kept small views with
-                                 a rebuild, did not run in F6 or S1, whose configurations did not yet list them.
-                                 ``make check-views`` and ``make check-views-sdc`` were run on both steppings' views
-                                 after F6 and B4, not within a sign-off run.
-Release bars                     No sign-off run with ``--release`` has been made, so the release bars have not
-                                 been applied.
+                                 the 0.01% that it prints (58.00%), in F6 and in F7.
+B0 margins                       B0's worst setup slack at SS is +20.3 ps and its worst hold slack at FF +8.3 ps
+                                 in F8, against +58.9 ps and +10.7 ps for A0 in F6 and F7. On the router's
+                                 extraction they are +12.4 ps and +8.6 ps. Its latest ``clk_llc`` insertion at SS
+                                 is 372.3 ps against the limit of 380 ps (A0 339.6 ps). The router's report of B6
+                                 gives the falling edge at up to 384.7 ps, and the insertion check reads the rising
+                                 edge only.
+B0 slew repair                   B0 meets the slew limit through the repair stage after routing, which repairs
+                                 slew and load on the extracted wires in two rounds and keeps 10% of each limit in
+                                 hand (commit 2ccee4f). A0 runs none of it. Layout B4, which exceeded the limit at 3
+                                 pins, is not released.
+One clean run of both steppings  A0 is signed off by F7 from a clean checkout of commit a7fe96b with
+                                 ``STEPPINGS=a0``. B0 is signed off by F8 on layout B6, built in a working
+                                 checkout with the flow of commit 2ccee4f. No single clean-checkout ``make
+                                 signoff`` has signed both steppings in one go, which takes about three and a half
+                                 hours on this machine.
+B0 own checks                    B0's own checks ran on layout B6 apart from its sign-off runs, not within
+                                 ``make signoff``.
+Kept views                       F7's ``rebuilt`` check compared A0's kept views with a rebuild. F8's passed as
+                                 well, but its kept and built views of B0 were both still those of layout B4, since
+                                 ``views/b0`` was rebuilt from B6 after F8 (commit 3ea1ab1). B0's views were
+                                 checked by ``make check-views`` and ``make check-views-sdc`` after F8, and F9 is the
+                                 first sign-off run to compare the kept views of B6.
+Release bars                     F7 applied the release bars to A0. For B0 they are applied by F9, which was
+                                 running at the time of writing.
 Continuous integration           CI runs the sign-off command's lock, design, bench, mutant and coverage checks,
                                  the layout of A0 and B0 through detailed routing and finish, the placement, macro,
                                  grid, routing and slack checks of A0, the early run, the floorplan checks, the
@@ -174,8 +189,8 @@ Continuous integration           CI runs the sign-off command's lock, design, be
                                  project's own checks, and it builds no GDS or views. Those run in ``make signoff``
                                  only. The B0 part has not yet been timed in a CI run.
 Equivalence                      The proofs compare the netlists with ``scan_en`` at 0 and leave the ``scan_out``
-                                 ports to the scan shift simulation. In F6, 15 of 56,144 compare points against the
-                                 RTL rest on 20,000 random cycles instead of a proof.
+                                 ports to the scan shift simulation. In F7 and F8, 15 of 56,144 compare points
+                                 against the RTL rest on 20,000 random cycles instead of a proof.
 Timing models                    The models leave out the path exceptions with ``-through`` or ``-to`` points,
                                  which concern the clock crossings and the scan lockup path only, and can be
                                  tighter than the block's own timing there.

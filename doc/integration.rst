@@ -446,11 +446,11 @@ them there from a new build. The sign-off command's ``rebuilt`` check compares
 them with the ones just built, with Liberty figures within 1%. In F7 it passed
 10 of 10 items on A0's views. In F8 it also passed 10 of 10 items, but the
 kept and the built views of B0 were then both still those of layout B4, since
-``views/b0`` was rebuilt from B6 only after F8. B0's release run F9 compares
-the kept views of B6. The large views, GDS, netlist, DEF and SPEF, are kept by size and SHA-256 in each
-stepping's ``manifest.txt``. The digest of the GDS is taken with the dates of
-its library and structure records set to zero, since the merge writes the
-date of the run.
+``views/b0`` was rebuilt from B6 only after F8. In B0's release run F9 the
+check passed 10 of 10 items on the kept views of B6. The large views, GDS,
+netlist, DEF and SPEF, are kept by size and SHA-256 in each stepping's
+``manifest.txt``. The digest of the GDS is taken with the dates of its library
+and structure records set to zero, since the merge writes the date of the run.
 
 ``make check-views`` compares the rebuilt large views with the manifest, the
 LEF's and the models' pins with the netlist's ports, and the LEF's size with

@@ -533,6 +533,7 @@ passed; not applicable: antenna, levels, record`` and wrote B0's record. Its
 final DEF. B0's own checks ran on B6 apart from F8 and all passed: scan shift,
 four-state reset of RTL and layout netlist, utilization, SLVT share, insertion
 delay and idle power, and then the views and hand-off SDC checks on the views
-built from B6. B0's release run F9 was still running at the time of writing.
+built from B6. B0's release run F9 then gave ``SIGNOFF PASS pfe-b0: 32
+passed; not applicable: antenna, levels``, with F8's record compared.
 The release and its open items are given in Parsnip-PFE Release 1.0, sections
 4 and 5.

@@ -293,16 +293,16 @@ Each domain has its own reset. Both reset inputs are asynchronous and are
 synchronized inside the block. The following table gives what each reset does
 and its minimum length.
 
-============= ===================== ====================================================================
-Reset         Minimum length        Effect
-============= ===================== ====================================================================
+============= ====================== ====================================================================
+Reset         Minimum length         Effect
+============= ====================== ====================================================================
 ``rst_llc_n`` 320 ``clk_llc`` cycles Clears the accumulation table, queues, burst queue, registers and
-                                    counters. ``pf_valid`` is low. Access and eviction ports are
-                                    ignored. After the release, all 512 sets of the pattern table are
-                                    cleared in 256 ``clk_llc`` cycles (section 7.1).
-``rst_cfg_n`` 8 ``clk_cfg`` cycles  Clears the configuration endpoint. ``cfg_in_ready`` and
-                                    ``cfg_out_valid`` are low.
-============= ===================== ====================================================================
+                                     counters. ``pf_valid`` is low. Access and eviction ports are
+                                     ignored. After the release, all 512 sets of the pattern table are
+                                     cleared in 256 ``clk_llc`` cycles (section 7.1).
+``rst_cfg_n`` 8 ``clk_cfg`` cycles   Clears the configuration endpoint. ``cfg_in_ready`` and
+                                     ``cfg_out_valid`` are low.
+============= ====================== ====================================================================
 
 The minimum lengths cover the two-stage synchronizers of both domains and the
 configuration handshake's round trip, with margin. The clearing of the pattern

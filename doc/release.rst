@@ -124,9 +124,9 @@ F8    B0       ``signoff run -D stepping=b0     ``SIGNOFF PASS pfe-b0: 31 passed
                -j 8 --record`` on layout B6,    record``, with frozen 3 of 3 and electrical 13 of 13 items passed.
                in the working build of commit   Own checks on B6, run apart from F8: all passed. 50 minutes
                2ccee4f
-F9    B0       ``signoff run -D stepping=b0     Running at the time of writing
-               -j 6 --release`` on layout B6,
-               with the kept views of commit
+F9    B0       ``signoff run -D stepping=b0     ``SIGNOFF PASS pfe-b0: 32 passed; not applicable: antenna, levels``,
+               -j 6 --release`` on layout B6,   with rebuilt 10 of 10, frozen 3 of 3 and record 23 of 23 items
+               with the kept views of commit    passed. 79 minutes
                3ea1ab1
 ===== ======== ================================ ====================================================================
 
@@ -180,8 +180,8 @@ Kept views                       F7's ``rebuilt`` check compared A0's kept views
                                  checked by ``make check-views`` and ``make check-views-sdc`` after F8. F9 is the
                                  first sign-off run to compare the kept views of B6, and its ``rebuilt`` check
                                  passed 10 of 10 items.
-Release bars                     F7 applied the release bars to A0. For B0 they are applied by F9, which was
-                                 running at the time of writing.
+Release bars                     F7 applied the release bars to A0 and F9 to B0, each in a run of its own; no
+                                 single run has applied them to both steppings.
 Continuous integration           CI runs the sign-off command's lock, design, bench, mutant and coverage checks,
                                  the layout of A0 and B0 through detailed routing and finish, the placement, macro,
                                  grid, routing and slack checks of A0, the early run, the floorplan checks, the

@@ -50,21 +50,21 @@ so F6 wrote ``runs/signoff.csv``, committed as written.
 
 The table lists F6's main figures beside F5's.
 
-=============================== ============ ============
-Figure                          F5           F6
-=============================== ============ ============
-Setup at SS, func               +63.2 ps     +58.9 ps
-Setup at SS, shift              +100.0 ps    +163.1 ps
-Hold at SS                      +26.8 ps     +25.8 ps
-Hold at FF                      +10.0 ps     +10.7 ps
-Global route overflow           13           17
-Router and DRC violations       0 and 0     0 and 0
-Utilization, routed             57.90%       58.00%
-Cell area                       15,097 um2   15,125 um2
-IR drop VDD, VSS                2.19%, 2.11% 2.20%, 2.07%
-Clock skew, port skew           52.4, 14.1 ps 45.7, 16.2 ps
-Power at the workload           206.7 mW     206.2 mW
-=============================== ============ ============
+=============================== ============== ==============
+Figure                          F5             F6
+=============================== ============== ==============
+Setup at SS, func               +63.2 ps       +58.9 ps
+Setup at SS, shift              +100.0 ps      +163.1 ps
+Hold at SS                      +26.8 ps       +25.8 ps
+Hold at FF                      +10.0 ps       +10.7 ps
+Global route overflow           13             17
+Router and DRC violations       0 and 0        0 and 0
+Utilization, routed             57.90%         58.00%
+Cell area                       15,097 um2     15,125 um2
+IR drop VDD, VSS                2.19%, 2.11%   2.20%, 2.07%
+Clock skew, port skew           52.4, 14.1 ps  45.7, 16.2 ps
+Power at the workload           206.7 mW       206.2 mW
+=============================== ============== ==============
 
 3. Run F7
 =========
@@ -132,16 +132,16 @@ carry-save form.
 The clk_llc paths have over 4.6 ns in shift mode. The five worst are the
 configuration crossing, which a set_max_delay of one clk_llc period bounds.
 
-===== ================================================ ================================================ ======================================
-Slack Start                                            End                                              Stage and limit
-===== ================================================ ================================================ ======================================
-+163.1 ``u_cfg_endpoint.request_address[2]``           ``u_reg_block.response_data[9]``                 Register read: address decode and the
-                                                                                                        28-way read mux in one clk_llc period
-+181.9 ``u_cfg_endpoint.request_address[2]``           ``u_reg_block.response_data[8]``                 As above
-+189.5 ``u_cfg_endpoint.request_address[2]``           ``u_reg_block.response_data[7]``                 As above
-+208.8 ``u_cfg_endpoint.request_address[2]``           ``u_reg_block.response_data[10]``                As above
-+235.0 ``u_cfg_endpoint.request_address[2]``           ``u_reg_block.counter[2][10]``                   Clearing write of a counter
-===== ================================================ ================================================ ======================================
+====== ================================================ ================================================ ======================================
+Slack  Start                                            End                                              Stage and limit
+====== ================================================ ================================================ ======================================
++163.1 ``u_cfg_endpoint.request_address[2]``            ``u_reg_block.response_data[9]``                 Register read: address decode and the
+                                                                                                         28-way read mux in one clk_llc period
++181.9 ``u_cfg_endpoint.request_address[2]``            ``u_reg_block.response_data[8]``                 As above
++189.5 ``u_cfg_endpoint.request_address[2]``            ``u_reg_block.response_data[7]``                 As above
++208.8 ``u_cfg_endpoint.request_address[2]``            ``u_reg_block.response_data[10]``                As above
++235.0 ``u_cfg_endpoint.request_address[2]``            ``u_reg_block.counter[2][10]``                   Clearing write of a counter
+====== ================================================ ================================================ ======================================
 
 Next for more margin: keep the read mux and the response registers beside
 the configuration endpoint. In F6 the endpoint's cells stand at the south edge

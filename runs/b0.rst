@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    b0.rst
-   B0 layout runs B1 to B6 and sign-off run F8
+   B0 layout runs B1 to B6 and sign-off runs F8 and F9
    ==========================================================================
 
-==========================
-B0 Layout and Sign-off, F8
-==========================
+===============================
+B0 Layout and Sign-off, F8, F9
+===============================
 
 1. Runs
 =======
@@ -86,7 +86,22 @@ Cell area               15,125 um2      15,292 um2
 Power at the workload   206.2 mW        207.6 mW
 ======================= =============== ===============
 
-4. Worst paths
+4. Release run F9
+=================
+
+Run F9 is ``signoff run signoff/pfe.toml -D stepping=b0 -j 6 --release`` on
+layout B6, in the working build of commit 3ea1ab1, whose ``views/b0`` holds the
+views of B6. It compared F8's record and the kept views, and applied the
+release bars. It took 79 minutes, beside a CI run for its first half.
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  frozen       3 of 3 items passed, 886 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pfe-b0: 32 passed; not applicable: antenna, levels
+
+5. Worst paths
 ==============
 
 The five worst setup paths at SS in func all lie in bank 0, the densest part

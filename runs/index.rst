@@ -38,4 +38,5 @@ F7    a7fe96b release          +58.9      0          +10.7   17       0     15,1
 B2    368e721 B0 finish        +46.3      0          +10.8   21       0     n/a          b0.rst
 B6    2ccee4f B0 finish        +12.4      0          +8.6    20       0     n/a          b0.rst
 F8    2ccee4f B0 sign-off      +20.3      0          +8.3    20       0     15,292       b0.rst
+F9    3ea1ab1 B0 release       +20.3      0          +8.3    20       0     15,292       b0.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

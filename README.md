@@ -19,7 +19,7 @@ doc/images/routed_b0.png (layout B6).
 The table gives each target of the specification against the latest
 measurement of each stepping.
 
-| Target | Limit | A0 result (F6, F7) | B0 result (B6, F8) |
+| Target | Limit | A0 result (F6, F7) | B0 result (B6, F8, F9) |
 |---|---|---|---|
 | Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 |
 | Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 |
@@ -42,7 +42,7 @@ measurement of each stepping.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7), own checks | built, own checks |
 | Equivalence with A0 | proved | n/a | eqcheck and sign-off `equiv` against A0's final netlist |
 | Pin comparison with A0 | no change on W, N, S | n/a | sign-off `frozen`: logic, pins, pin order 0 changes |
-| Verdict | SIGNOFF PASS | F7 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks |
+| Verdict | SIGNOFF PASS | F7 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9 `--release`: PASS, 32 checks |
 
 A0's figures come from run F6 (`make signoff SIGNOFF_FLAGS=--record` on
 commit 4a827c8), which F7 rebuilt byte for byte. B0's come from layout B6 and
@@ -80,11 +80,14 @@ on a clean checkout of commit a7fe96b, rebuilt the same layout byte for byte
 and gave `SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna, levels`,
 with the record, the kept views and the frozen pins compared, every own check
 passed, and `make` exited 0 (runs/a0_closure.rst). signoff/pending is empty.
-B0 is laid out from A0's final netlist in its own outline (layout B6) and run
-F8 gave `SIGNOFF PASS pfe-b0: 31 passed` with its record written; B0's own
-checks all pass. Open: B0's release run, and one clean-checkout `make signoff`
-that signs both steppings in one go (about three and a half hours on this
-machine); see doc/release.rst for the known limits.
+B0 is signed off too. It is laid out from A0's final netlist in its own
+outline (layout B6); run F8 gave `SIGNOFF PASS pfe-b0: 31 passed` and wrote
+B0's record, and the release run F9 gave `SIGNOFF PASS pfe-b0: 32 passed;
+not applicable: antenna, levels` with that record and the kept B0 views
+compared (runs/b0.rst). B0's own checks all pass on B6. Open: one
+clean-checkout `make signoff` that signs both steppings in one go (about three
+and a half hours on this machine) has not been run; each stepping's release
+run stands alone. doc/release.rst lists the views and the known limits.
 The locked limit on synthesized cells is 160,000, twice the specification's
 80,000, and the size check is held to the locked figure.
 

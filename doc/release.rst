@@ -22,7 +22,10 @@ integration of the block is described in Parsnip-PFE Integration Notes.
 The views of each stepping are built from the layout that its sign-off run
 judged. A0's come from the layout of run F6, which the release run F7 rebuilt
 byte for byte, and B0's from layout B6, which is laid out from A0's final
-netlist with the flow of commit 2ccee4f and judged by run F8.
+netlist with the flow of commit 2ccee4f and judged by run F8. Run F10, one
+``make signoff`` of both steppings from a clean checkout of commit 3c550a0,
+rebuilt both layouts and all their views byte for byte and signed both
+steppings with the release bars.
 
 2. Views
 ========
@@ -99,7 +102,9 @@ The layout stages run on 4 threads, and detailed routing and the repair after
 it on 8. The tools and their versions are those of tools/README.rst. In F6 the
 final DEF and netlist rebuilt from a clean checkout were byte for byte those
 of the layout built beforehand on the same RTL freeze, and in F7 the final DEF
-rebuilt from a clean checkout of a later commit was byte for byte F6's.
+rebuilt from a clean checkout of a later commit was byte for byte F6's. In
+F10 the synthesized netlist, both final DEFs, the small views and both
+manifests rebuilt from a clean checkout were byte for byte those listed here.
 
 4. Sign-off runs
 ================
@@ -128,6 +133,11 @@ F9    B0       ``signoff run -D stepping=b0     ``SIGNOFF PASS pfe-b0: 32 passed
                -j 6 --release`` on layout B6,   with rebuilt 10 of 10, frozen 3 of 3 and record 23 of 23 items
                with the kept views of commit    passed. 79 minutes
                3ea1ab1
+F10   A0, B0   ``make signoff SIGNOFF_JOBS=8    ``SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna,
+               SIGNOFF_FLAGS=--release`` on a   levels`` and ``SIGNOFF PASS pfe-b0: 32 passed; not applicable:
+               clean checkout of commit         antenna, levels``, each with rebuilt 10 of 10, frozen 3 of 3 and
+               3c550a0, both steppings          record 23 of 23 items passed. Own checks of both steppings: all
+                                                passed. ``make`` exited 0. 168 minutes
 ===== ======== ================================ ====================================================================
 
 F7 is A0's release run. It compared F6's record and the kept views of A0, and
@@ -135,9 +145,12 @@ applied the release bars. F8 wrote B0's record, so its own ``record`` check
 was not applicable. Two earlier starts of F8 on layout B4 were stopped before
 their verdict, the first when the disk filled and the second by the machine's
 memory limit after its ``electrical`` check had found 3 pins of B4 over the
-slew limit at SS. Layout B6 repairs them and replaces B4. F9 is B0's release
-run, which compares F8's record and the kept views of B6 and applies the
-release bars.
+slew limit at SS. Layout B6 repairs them and replaces B4. F8's ``rebuilt`` check
+passed on views of layout B4, both kept and built, since ``views/b0`` was
+rebuilt from B6 after F8 (commit 3ea1ab1). F9 is B0's release run, which
+compares F8's record and the kept views of B6 and applies the release bars.
+F10 is the release run of both steppings in one ``make signoff`` from a clean
+checkout, with every own check run in it (runs/release.rst).
 
 5. Known limits
 ===============
@@ -153,10 +166,10 @@ Typical-only memory views        The SRAM macros have a typical-corner Liberty v
                                  the memories' power and the IR drop are estimates.
 Memory abstracts                 The memories are abstracts in the GDS, so DRC and LVS take them as their LEF pins.
                                  ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins and
-                                 extracts no device. The DRC deck ran on 134 of A0's 666 windows in F7 and on 130
-                                 of B0's 648 windows in F8.
+                                 extracts no device. The DRC deck ran on 134 of A0's 666 windows in F7 and F10,
+                                 and on 130 of B0's 648 windows in F8 and F10.
 Utilization rounding             A0's utilization check reads 58.004% against a band of 56% to 58% and passes at
-                                 the 0.01% that it prints (58.00%), in F6 and in F7.
+                                 the 0.01% that it prints (58.00%), in F6, F7 and F10.
 B0 margins                       B0's worst setup slack at SS is +20.3 ps and its worst hold slack at FF +8.3 ps
                                  in F8, against +58.9 ps and +10.7 ps for A0 in F6 and F7. On the router's
                                  extraction they are +12.4 ps and +8.6 ps. Its latest ``clk_llc`` insertion at SS
@@ -167,21 +180,6 @@ B0 slew repair                   B0 meets the slew limit through the repair stag
                                  slew and load on the extracted wires in two rounds and keeps 10% of each limit in
                                  hand (commit 2ccee4f). A0 runs none of it. Layout B4, which exceeded the limit at 3
                                  pins, is not released.
-One clean run of both steppings  A0 is signed off by F7 from a clean checkout of commit a7fe96b with
-                                 ``STEPPINGS=a0``. B0 is signed off by F8 on layout B6, built in a working
-                                 checkout with the flow of commit 2ccee4f. No single clean-checkout ``make
-                                 signoff`` has signed both steppings in one go, which takes about three and a half
-                                 hours on this machine.
-B0 own checks                    B0's own checks ran on layout B6 apart from its sign-off runs, not within
-                                 ``make signoff``.
-Kept views                       F7's ``rebuilt`` check compared A0's kept views with a rebuild. F8's passed as
-                                 well, but its kept and built views of B0 were both still those of layout B4, since
-                                 ``views/b0`` was rebuilt from B6 after F8 (commit 3ea1ab1). B0's views were
-                                 checked by ``make check-views`` and ``make check-views-sdc`` after F8. F9 is the
-                                 first sign-off run to compare the kept views of B6, and its ``rebuilt`` check
-                                 passed 10 of 10 items.
-Release bars                     F7 applied the release bars to A0 and F9 to B0, each in a run of its own; no
-                                 single run has applied them to both steppings.
 Continuous integration           CI runs the sign-off command's lock, design, bench, mutant and coverage checks,
                                  the layout of A0 and B0 through detailed routing and finish, the placement, macro,
                                  grid, routing and slack checks of A0, the early run, the floorplan checks, the
@@ -190,7 +188,7 @@ Continuous integration           CI runs the sign-off command's lock, design, be
                                  project's own checks, and it builds no GDS or views. Those run in ``make signoff``
                                  only. The whole CI run, B0 included, took 35 minutes on commit dc81962.
 Equivalence                      The proofs compare the netlists with ``scan_en`` at 0 and leave the ``scan_out``
-                                 ports to the scan shift simulation. In F7 and F8, 15 of 56,144 compare points
+                                 ports to the scan shift simulation. In F7, F8 and F10, 15 of 56,144 compare points
                                  against the RTL rest on 20,000 random cycles instead of a proof.
 Timing models                    The models leave out the path exceptions with ``-through`` or ``-to`` points,
                                  which concern the clock crossings and the scan lockup path only, and can be

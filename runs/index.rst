@@ -39,4 +39,6 @@ B2    368e721 B0 finish        +46.3      0          +10.8   21       0     n/a 
 B6    2ccee4f B0 finish        +12.4      0          +8.6    20       0     n/a          b0.rst
 F8    2ccee4f B0 sign-off      +20.3      0          +8.3    20       0     15,292       b0.rst
 F9    3ea1ab1 B0 release       +20.3      0          +8.3    20       0     15,292       b0.rst
+F10   3c550a0 release, A0      +58.9      0          +10.7   17       0     15,125       release.rst
+F10   3c550a0 release, B0      +20.3      0          +8.3    20       0     15,292       release.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -19,7 +19,7 @@ doc/images/routed_b0.png (layout B6).
 The table gives each target of the specification against the latest
 measurement of each stepping.
 
-| Target | Limit | A0 result (F6, F7) | B0 result (B6, F8, F9) |
+| Target | Limit | A0 result (F6, F7, F10) | B0 result (B6, F8, F9, F10) |
 |---|---|---|---|
 | Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 |
 | Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 |
@@ -39,15 +39,17 @@ measurement of each stepping.
 | Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known |
 | Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% |
 | Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7), own checks | built, own checks |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks |
 | Equivalence with A0 | proved | n/a | eqcheck and sign-off `equiv` against A0's final netlist |
 | Pin comparison with A0 | no change on W, N, S | n/a | sign-off `frozen`: logic, pins, pin order 0 changes |
-| Verdict | SIGNOFF PASS | F7 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9 `--release`: PASS, 32 checks |
+| Verdict | SIGNOFF PASS | F7 and F10 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9 and F10 `--release`: PASS, 32 checks |
 
 A0's figures come from run F6 (`make signoff SIGNOFF_FLAGS=--record` on
 commit 4a827c8), which F7 rebuilt byte for byte. B0's come from layout B6 and
 its sign-off run F8 on commit 2ccee4f (runs/b0.rst); its bench, coverage and
-mutant figures are the same RTL's. Figures that rest on the typical-only SRAM
+mutant figures are the same RTL's. Run F10 on commit 3c550a0 rebuilt both
+layouts byte for byte and gave every figure of the table again
+(runs/release.rst). Figures that rest on the typical-only SRAM
 views are estimates.
 
 The IR figure rests on the memories' typical-only views and their stated
@@ -84,10 +86,15 @@ B0 is signed off too. It is laid out from A0's final netlist in its own
 outline (layout B6); run F8 gave `SIGNOFF PASS pfe-b0: 31 passed` and wrote
 B0's record, and the release run F9 gave `SIGNOFF PASS pfe-b0: 32 passed;
 not applicable: antenna, levels` with that record and the kept B0 views
-compared (runs/b0.rst). B0's own checks all pass on B6. Open: one
-clean-checkout `make signoff` that signs both steppings in one go (about three
-and a half hours on this machine) has not been run; each stepping's release
-run stands alone. doc/release.rst lists the views and the known limits.
+compared (runs/b0.rst). Both steppings are signed off in one go by run F10,
+`make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 3c550a0 with an empty `HOME`: `SIGNOFF PASS pfe-a0: 32 passed; not
+applicable: antenna, levels` and `SIGNOFF PASS pfe-b0: 32 passed; not
+applicable: antenna, levels`, every own check of both steppings passed, and
+`make` exited 0 after 2 h 48 min (runs/release.rst). Nothing is open for
+release 1.0. doc/release.rst lists the views and the known limits, among them
+B0's thinner margins (setup +20.3 ps, hold +8.3 ps at FF, insertion 372.3 ps
+against 380 ps).
 The locked limit on synthesized cells is 160,000, twice the specification's
 80,000, and the size check is held to the locked figure.
 

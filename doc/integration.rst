@@ -27,7 +27,10 @@ a whole sign-off run of A0 from a clean checkout, and from its release run F7,
 which rebuilt F6's layout byte for byte, both described in A0 Closure, Runs F6
 and F7. The B0 figures come from layout B6 of B0, which is laid out from F6's
 final netlist, and from its sign-off run F8, described in B0 Layout and
-Sign-off, F8. The release and its views are listed in Parsnip-PFE Release 1.0.
+Sign-off, F8. Run F10, one ``make signoff`` of both steppings from a clean
+checkout, rebuilt both layouts byte for byte and gave the same figures
+(Release Run F10). The release and its views are listed in Parsnip-PFE
+Release 1.0.
 
 2. Outline and core
 ===================
@@ -153,7 +156,7 @@ leaves 40.4 ps. The router's own timing report of B6 gives the falling edge
 of ``clk_llc`` at up to 384.7 ps at SS. The insertion delay check reads the
 rising edge only, at which every register and memory of the block is clocked.
 B0's insertion figures were checked on B6 after F8, apart from the sign-off
-run.
+run, and again among the own checks of F10 with the same result.
 
 The mean arrival of ``clk_cfg`` at its registers in the functional mode is
 119.3 ps at SS and 68.8 ps at FF in A0, and 130.1 ps and 75.6 ps in B0, from
@@ -232,8 +235,10 @@ OpenROAD session, it gives the same slacks as the project's constraints, as
 listed below (``make check-views-sdc``).
 
 For A0 the check ran among the own checks of F7, on the views that F7
-rebuilt. For B0 it ran after F8 on the views built from layout B6. Its figures
-are listed below.
+rebuilt. For B0 it ran after F8 on the views built from layout B6. Both ran
+again among the own checks of F10, where the largest port difference was
+0.0003 ps for A0 and 0.0005 ps for B0. The figures, the same in F10, are
+listed below.
 
 ======== ===== ====== ============== ============== ============== ============== ===============
 Stepping Mode  Corner Setup, project Setup,         Hold, project  Hold,          Largest port

@@ -186,7 +186,7 @@ Continuous integration           CI runs the sign-off command's lock, design, be
                                  equivalence proofs and B0's pin comparison. It runs no DRC deck, LVS, IR drop,
                                  power, electrical, clock, crossing or gate-level simulation check and none of the
                                  project's own checks, and it builds no GDS or views. Those run in ``make signoff``
-                                 only. The whole CI run, B0 included, took 35 minutes on commit dc81962.
+                                 only. The whole CI run, B0 included, took 22 minutes on commit 01bb31b.
 Equivalence                      The proofs compare the netlists with ``scan_en`` at 0 and leave the ``scan_out``
                                  ports to the scan shift simulation. In F7, F8 and F10, 15 of 56,144 compare points
                                  against the RTL rest on 20,000 random cycles instead of a proof.

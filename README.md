@@ -107,8 +107,8 @@ repair, the early sign-off run, the floorplan check, sign-off's layout checks
 and the equivalence proof; then B0's layout from A0's final netlist through
 finish, its floorplan check, its pin comparison with A0 (sign-off `frozen`)
 and its equivalence proof against A0, with independent parts side by side.
-The whole run took 35 minutes on this machine in a clean clone of commit
-dc81962 with an empty `HOME`, beside sign-off run F9, and passed.
+The whole run took 22 minutes on this machine in a clean clone of commit
+01bb31b with an empty `HOME`, alone on the machine, and passed.
 `make signoff` rebuilds everything from a clean checkout: synthesis, A0 and
 then B0 to GDS and their hand-off views, and for each stepping the whole
 sign-off run and the own checks (`STEPPINGS=a0` for one). `make views

@@ -58,6 +58,57 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF) -j $(CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
 # ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+
+# Release 1.0's RTL, bench, models, constraints and layout flow stay as they
+# are. ECO 1's changes to RTL, bench and reference model are patches in eco/,
+# applied to a copy in ECO1_DIR, which eco/design.json names.
+ECO1_DIR      := $(BUILD)/eco1
+ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_SOURCES  := $(sort $(wildcard rtl/*.v tb/*.sv))
+ECO1_RTL      := $(addprefix $(ECO1_DIR)/,$(RTL))
+ECO1_SIGNOFF  := signoff/$(TOP)_eco1.toml
+ECO_STEPPINGS := a0e1 b0e1
+
+HELP_LINES += make eco1-copy       release 1.0 RTL and bench with the patches of eco/ applied, in $(ECO1_DIR)
+HELP_LINES += make eco1-sim        the patched copy's testbench through sign-off's design and bench checks
+HELP_LINES += make check-release   release 1.0 sources, and each built 1.0 final DEF, against their digests in eco/
+
+.PHONY: eco1-copy eco1-sim check-release
+
+$(ECO1_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(ECO1_SOURCES) $(ECO1_PATCHES),patch -p1)
+
+$(ECO1_DIR)/copied: $(ECO1_DIR)/inputs.sha256
+	@rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
+	@mkdir -p $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
+	@cp $(filter rtl/%,$(ECO1_SOURCES)) $(ECO1_DIR)/rtl/
+	@cp $(filter tb/%,$(ECO1_SOURCES)) $(ECO1_DIR)/tb/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  patch -p1 -s -d $(ECO1_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco1-copy: $(ECO1_DIR)/copied
+
+eco1-sim: $(ECO1_DIR)/copied
+	signoff run $(ECO1_SIGNOFF) -j $(CORES) --only design,bench --out $(BUILD)/signoff_eco1_bench
+
+# The sources of release 1.0 must hash as listed. A final DEF of a 1.0
+# stepping, once built, must hash as doc/release.rst gives it, so that ECO 1
+# starts from the released layout.
+check-release:
+	sha256sum --check --quiet --strict eco/release_1.0_sources.sha256
+	@for stepping in a0 b0; do \
+	  if [ -f $(BUILD)/pnr/$$stepping/final.def ]; then \
+	    grep " build/pnr/$$stepping/final.def$$" eco/release_1.0_layouts.sha256 \
+	      | sed 's| build/| $(BUILD)/|' | sha256sum --check --strict || exit 1; \
+	  fi; \
+	done
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

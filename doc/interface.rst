@@ -125,12 +125,25 @@ PC-and-offset hit when it is valid and its PC signature and offset are equal.
 - If any way is a full-tag hit, the lowest-numbered such way supplies the
   predicted footprint.
 - Otherwise each line is predicted when at least ``THRESHOLD`` of the
-  PC-and-offset hits have its bit set. A threshold of 0 acts as 1.
+  PC-and-offset hits have its bit set, with a threshold of 0 as given below.
 - Otherwise nothing is predicted.
 
 The trigger line's bit is then cleared. A prediction with no bit left is
 dropped silently. Every other prediction is counted in ``PREDICTIONS`` and goes
 to the burst queue.
+
+A ``THRESHOLD`` of 0 acts differently in the two releases, as the following
+table gives. Every other value acts the same in both. A value above 16 lets
+only a full-tag hit predict, since the 16 ways give 16 votes at most.
+
+======= ============ ====================================================================
+Release Steppings    ``THRESHOLD`` of 0
+======= ============ ====================================================================
+1.0     A0, B0       Acts as 1. A line is predicted when any PC-and-offset hit has its
+                     bit set.
+ECO 1   A0E1, B0E1   Turns the vote off. Only a full-tag hit predicts, and a lookup
+                     without one predicts nothing.
+======= ============ ====================================================================
 
 A training searches its set for a full-tag hit with the generation's trigger.
 On a hit, that way's footprint is replaced by the generation's footprint. On a
@@ -257,6 +270,7 @@ Address Name              Type Reset        Function
 ======= ================= ==== ============ ==========================================================
 0x00    ``CTRL``          RW   0x00000001   Bit 0 ``enable``. Other bits read 0.
 0x01    ``THRESHOLD``     RW   0x00000002   Bits 4:0, votes needed to predict a line. Other bits read 0.
+                                                A write of 0 reads back 0, and acts as section 3.2 gives.
 0x02    ``BURST_CAP``     RW   0x00000000   Bits 6:0, lines issued at most from one footprint, 0 for no cap.
 0x03    ``STATUS``        RO   0x00000001   Bit 0 is 1 while the pattern table is being cleared (section 7).
 0x10    ``ACCESSES``      RC   0            Accesses searched and updated (0 to 2 a cycle)

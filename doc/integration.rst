@@ -152,9 +152,12 @@ B0       FF     240.6        160.7          202.5            199.4            B6
 ======== ====== ============ ============== ================ ================ ======
 
 B0's latest arrival at SS leaves 7.7 ps below the 380 ps limit, where A0's
-leaves 40.4 ps. The router's own timing report of B6 gives the falling edge
-of ``clk_llc`` at up to 384.7 ps at SS. The insertion delay check reads the
-rising edge only, at which every register and memory of the block is clocked.
+leaves 40.4 ps. The limit applies to the rising edge, at which every
+register and memory of the block is clocked (Parsnip-PFE Design Plan, section
+8.1). The insertion delay check judges that edge and prints the falling edge
+beside it. The falling edge of B6 arrives at up to 384.7 ps at SS, as the
+router's own timing report gives it, and sets only the high and low phases at
+the block's clock pins.
 B0's insertion figures were checked on B6 after F8, apart from the sign-off
 run, and again among the own checks of F10 with the same result.
 

@@ -1038,7 +1038,26 @@ registers are clocked together.
 
 The insertion delay is at most 380 ps to every flop and macro clock pin at
 every corner, to line up with the tag pipelines, and the project's own script
-measures it. The planning budget at SS to the farthest sink is as follows.
+measures it.
+
+The limit applies to the rising edge of ``clk_llc``. The RTL has no
+falling-edge process, every flop of the netlist is a rising-edge scan flop
+(``SDFHx1`` to ``SDFHx4``), and every memory samples on the rising edge of its
+clock pin. The ports are sampled and driven on the rising edge as well
+(Parsnip-PFE Interface, section 2), so the rising edge is the one that the
+block's registers share with the tag pipelines' registers. The falling edge
+carries no transfer. At a clock gate (``ICGx*``) it opens the enable latch,
+which is transparent while the clock is low and closes on the rising edge, the
+edge against which the enable's setup and hold are timed. The gated clock is
+held low while the latch is open, so the moment at which it opened reaches no
+register. The scan lockup latch (``DLLx1``), also transparent while its clock
+is low, hangs on the ``clk_cfg`` tree. The arrival of the falling edge
+therefore sets only the lengths of the high and low phases at each sink, which
+the sign-off timing check holds to the cells' minimum pulse widths. The
+insertion delay script prints the latest and earliest arrival of both edges at
+every corner and mode, and judges the rising edge alone.
+
+The planning budget at SS to the farthest sink is as follows.
 
 ============================================================ ==========
 Segment                                                      Delay (ps)

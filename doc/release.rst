@@ -174,8 +174,9 @@ B0 margins                       B0's worst setup slack at SS is +20.3 ps and it
                                  in F8, against +58.9 ps and +10.7 ps for A0 in F6 and F7. On the router's
                                  extraction they are +12.4 ps and +8.6 ps. Its latest ``clk_llc`` insertion at SS
                                  is 372.3 ps against the limit of 380 ps (A0 339.6 ps). The router's report of B6
-                                 gives the falling edge at up to 384.7 ps, and the insertion check reads the rising
-                                 edge only.
+                                 gives the falling edge at up to 384.7 ps. The limit applies to the rising edge
+                                 (Parsnip-PFE Design Plan, section 8.1), which the insertion check judges, and the
+                                 check prints the falling edge beside it.
 B0 slew repair                   B0 meets the slew limit through the repair stage after routing, which repairs
                                  slew and load on the extracted wires in two rounds and keeps 10% of each limit in
                                  hand (commit 2ccee4f). A0 runs none of it. Layout B4, which exceeded the limit at 3

@@ -53,28 +53,47 @@ if {[file exists $spef]} {
 # Arrival at every clock pin
 # ============================================================================
 
-# The arrival of the rising clock edge at each register and memory clock pin
-# of clk_llc, late and early, with the constraints' derates
+# Late and early arrival of both edges at each register and memory clock pin
+# of clk_llc, with the constraints' derates, each counted from the same edge
+# at the clock port
+set clock_port [get_ports clk_llc]
+foreach edge {rise fall} {
+  set source($edge) [get_property $clock_port arrival_max_$edge]
+  if {![string is double -strict $source($edge)]} {
+    puts "FAIL insertion delay $mode $corner: no $edge arrival at the clk_llc port"
+    exit 1
+  }
+}
 set pins [all_registers -clock clk_llc -clock_pins]
-set latest   -1.0
-set earliest 1e9
-set worst    ""
-set over     0
-set missing  0
+set missing 0
+foreach edge {rise fall} {
+  set latest($edge)   -1.0
+  set earliest($edge) 1e9
+  set last_pin($edge)  ""
+  set first_pin($edge) ""
+  set over($edge)     0
+}
 foreach pin $pins {
-  set late  [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e6} {
-    incr missing
-    continue
-  }
-  if {$late > $latest} {
-    set latest $late
-    set worst  [get_full_name $pin]
-  }
-  set earliest [expr {min($earliest, $early)}]
-  if {$late > $insertion_limit_ps} {
-    incr over
+  foreach edge {rise fall} {
+    set late  [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e6} {
+      incr missing
+      continue
+    }
+    set late  [expr {$late - $source($edge)}]
+    set early [expr {$early - $source($edge)}]
+    if {$late > $latest($edge)} {
+      set latest($edge)   $late
+      set last_pin($edge) [get_full_name $pin]
+    }
+    if {$early < $earliest($edge)} {
+      set earliest($edge)  $early
+      set first_pin($edge) [get_full_name $pin]
+    }
+    if {$late > $insertion_limit_ps} {
+      incr over($edge)
+    }
   }
 }
 
@@ -82,13 +101,24 @@ foreach pin $pins {
 # Verdict
 # ============================================================================
 
+# The limit applies to the rising edge, the one on which every flop, clock
+# gate and memory of clk_llc samples. The falling edge is printed and not
+# judged.
 set name "insertion delay $mode [string toupper $corner]"
 puts [format "Database %s, parasitics %s" $::env(CHECK_DB) $parasitics]
 if {[llength $pins] == 0 || $missing} {
-  puts [format "FAIL %-26s %d clock pins, %d without an arrival" $name [llength $pins] $missing]
+  puts [format "FAIL %-26s %d clock pins, %d arrivals missing" $name [llength $pins] $missing]
   exit 1
 }
-set ok [expr {$over == 0}]
-puts [format "%-4s %-26s %.1f ps latest at %s, %.1f ps earliest, %d of %d clock pins over %.0f ps" \
-  [expr {$ok ? "PASS" : "FAIL"}] $name $latest $worst $earliest $over [llength $pins] $insertion_limit_ps]
+
+puts [format "%-5s %-9s %8s  %s" Edge Arrival ps Pin]
+foreach edge {rise fall} {
+  puts [format "%-5s %-9s %8.1f  %s" $edge latest $latest($edge) $last_pin($edge)]
+  puts [format "%-5s %-9s %8.1f  %s" $edge earliest $earliest($edge) $first_pin($edge)]
+}
+
+set ok [expr {$over(rise) == 0}]
+puts [format "%-4s %-26s %.1f ps latest at %s, %.1f ps earliest, %d of %d clock pins over %.0f ps on the rising edge, falling edge %.1f ps latest, %.1f ps earliest, %d pins over, not judged" \
+  [expr {$ok ? "PASS" : "FAIL"}] $name $latest(rise) $last_pin(rise) $earliest(rise) $over(rise) [llength $pins] \
+  $insertion_limit_ps $latest(fall) $earliest(fall) $over(fall)]
 exit [expr {$ok ? 0 : 1}]

@@ -1392,3 +1392,106 @@ later accesses open a new generation. The testbench's sustained workload
 accesses each region within 16 cycles of opening it and ended no generation
 before its eviction notice on commit a859be3. The outline is fixed at the size
 of the first synthesis.
+
+13. ECO 1
+=========
+
+13.1 Change
+-----------
+
+ECO 1 changes what a ``THRESHOLD`` of 0 does. In release 1.0 (A0 and B0) it
+acts as 1. After ECO 1 it turns the vote off, so that only a full-tag hit
+predicts (Parsnip-PFE Interface, section 3.2). The reset value of 2, the
+register's width and address, the ports and pins, the lookup timing (8 cycles
+from trigger to the first ``pf_valid``), the rates, the drain and the counters
+stay as they are. A write of 0 still reads back 0, and a new threshold applies
+to the lookups that reach the vote after the write, as before.
+
+The change is made as a scripted ECO on the routed final databases of release
+1.0, and gives the steppings A0E1 from A0 and B0E1 from B0. The RTL,
+testbench, models, constraints and flow scripts of release 1.0 stay byte for
+byte, so that ``make`` still rebuilds both released layouts, and ``make
+check-release`` compares them and the final DEFs with the digests kept in
+``eco/``. The RTL change is the patch ``eco/rtl.patch``, which ``make`` applies
+to a copy in ``build/eco1``. In that copy ``votes_needed`` of
+``pfe_pt_vote.v`` is 17 for a threshold of 0, more votes than the 16 ways can
+give.
+
+13.2 Entry point in the netlist
+-------------------------------
+
+Synthesis folded ``votes_needed`` into the 64 comparators of the vote, one a
+line. Bits 4 to 1 of the threshold register reach them directly. Bit 0 passes
+through the decode ``votes_needed[0] = threshold[0] | (threshold[4:1] == 0)``,
+which is built from an AND4 of the inverted bits 4 to 1 (the zero test), an
+inverter, and an AND2 of that inverter's output with the inverted bit 0. The
+threshold flops (``SDFHx1``) have an inverted output only. The same cells are
+found in A0's and B0's final netlists.
+
+For a threshold of 0 the decode already sets bit 0 of ``votes_needed``, and 17
+differs from 1 in bit 4 alone. The ECO therefore forces bit 4 to 1 when the
+threshold is 0 and leaves bits 3 to 0 as they are. One ``OA21x2`` cell gives
+the inverted new bit 4, ``(~zero | threshold[0]) & ~threshold[4]``, from three
+nets that exist already: the inverted zero test of bits 4 to 1, the true
+``threshold[0]`` and the flop's inverted bit 4. The new cell drives the buffer
+tree that carries bit 4 to the comparators. The loads of that tree that lead
+to no vote register return to the flop's output. These are the read-back
+multiplexer, the register's own hold multiplexer and the scan input of the
+next flop in the chain, so the register still reads back and shifts the value
+that it holds. The zero test keeps reading the flop too, since the new cell
+depends on it.
+
+The change thus adds one cell and reroutes about six nets, and no comparator
+changes. The registers whose next state changes are
+``u_pattern_table.u_vote.predict_footprint[63:0]`` and
+``u_pattern_table.u_vote.predict_valid``. Other entry points cost more, as
+listed below.
+
+=================================================== ==========================================================
+Entry point                                         Change to the layout
+=================================================== ==========================================================
+Bit 4 of ``votes_needed``, from the decode's nets   One ``OA21x2`` added, about six nets rerouted
+Threshold forced to 31 when it is 0                 A new zero test and four or five OR cells on the
+                                                    register's outputs
+Vote cone copied from synthesis of the patched RTL  Thousands of cells replaced
+=================================================== ==========================================================
+
+13.3 Flow
+---------
+
+The ECO runs on each stepping's released final database, A0's for A0E1 and
+B0's for B0E1, and writes its layout to ``build/pnr/a0e1`` or
+``build/pnr/b0e1``. It takes the following steps.
+
+1. The released final database is read with the constraints of release 1.0,
+   and its timing is reported before any edit.
+2. The threshold flops, the decode, the zero test and the buffer tree of bit 4
+   are found by query: by register name, cell type, connection and the
+   registers that each load reaches, never by a generated net or instance
+   name. The script stops when it finds other than one decode gate, an AND4
+   zero test behind an inverter, or a gate on bit 4 that feeds both vote and
+   other registers.
+3. The ``OA21x2`` is added and the loads of bit 4 are split as section 13.2
+   gives.
+4. The new cell is placed at the middle of the cells that it connects, in
+   room made by removing the fillers there, while every other cell is locked.
+5. The touched nets lose their wires and are routed again incrementally, in
+   global and then detailed routing. Every other wire is kept.
+6. The gaps beside the new cell are refilled with plain fillers.
+7. Repair is limited to what the change needs, on the new cell and the
+   touched nets. No other cell is sized, buffered or moved.
+8. The final database, DEF, netlist and parasitics are written with a count
+   of the cells added, removed, resized and moved and of the nets rerouted,
+   and the GDS is merged from the DEF as in release 1.0.
+
+13.4 Sign-off
+-------------
+
+Each stepping is judged as ``pfe-a0e1`` or ``pfe-b0e1`` by
+``signoff/pfe_eco1.toml`` with the stepping set, against the limits of release
+1.0. The equivalence proof compares A0E1's netlist with synthesis of the
+patched RTL, and B0E1's with A0E1's final netlist. The ``[frozen]`` table of
+each stepping compares its layout with the final DEF of the released stepping
+that it starts from, and keeps pins, pin order, outline, placement, clock tree
+and logic, apart from the added cell and the registers whose next state
+changes.

@@ -33,10 +33,10 @@ B6    2ccee4f 10% slew margin in the ECO repair       +12.4      +28.1    +8.6  
 
 B2 reached timing with the layout tool's logic remapping, and the sign-off
 ``frozen`` check, which compares B0 with A0's final DEF, counted 16,057
-registers whose cones no longer matched A0's gates, although eqcheck proved
-B2 equal to A0. From B3 on the tool keeps the logic (tools/README.rst), so
-that B0 differs from A0 only in buffers, sizes, clones and the clock tree. It
-costs about 35 ps of setup at global route.
+registers whose cones no longer matched A0's gates, although the equivalence
+proof found B2 equal to A0. From B3 on the tool keeps the logic
+(tools/README.rst), so that B0 differs from A0 only in buffers, sizes, clones
+and the clock tree. It costs about 35 ps of setup at global route.
 
 B3's sign-off run, stopped before its end, failed ``electrical`` at 26 pins at
 SS (worst 0.452 ns against the limit of 0.32 ns on a scan enable buffer input),

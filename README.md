@@ -40,7 +40,7 @@ measurement of each stepping.
 | Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% |
 | Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks |
-| Equivalence with A0 | proved | n/a | eqcheck and sign-off `equiv` against A0's final netlist |
+| Equivalence with A0 | proved | n/a | equivalence proof and sign-off `equiv` against A0's final netlist |
 | Pin comparison with A0 | no change on W, N, S | n/a | sign-off `frozen`: logic, pins, pin order 0 changes |
 | Verdict | SIGNOFF PASS | F7 and F10 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9 and F10 `--release`: PASS, 32 checks |
 

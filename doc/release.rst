@@ -181,6 +181,13 @@ B0 slew repair                   B0 meets the slew limit through the repair stag
                                  slew and load on the extracted wires in two rounds and keeps 10% of each limit in
                                  hand (commit 2ccee4f). A0 runs none of it. Layout B4, which exceeded the limit at 3
                                  pins, is not released.
+No spare cells                   Neither layout holds spare cells, so every functional change, ECO 1 included,
+                                 adds or changes cells and so changes the base layers, all masks from the cell
+                                 layers up.
+No decap cells                   Neither layout holds a decap cell. The fill after routing is plain filler cells,
+                                 since decap cells placed there can break spacing to the wires. The supply relies
+                                 on the grid and on the cells' and memories' own capacitance, and the drop is
+                                 analysed as a static drop only.
 Continuous integration           CI runs the sign-off command's lock, design, bench, mutant and coverage checks,
                                  the layout of A0 and B0 through detailed routing and finish, the placement, macro,
                                  grid, routing and slack checks of A0, the early run, the floorplan checks, the

@@ -335,6 +335,27 @@ each direction. The packet format is given in the Interface, section 5, and the
 registers in section 6. After reset the block is enabled, with a threshold of 2
 and no burst cap.
 
+A ``THRESHOLD`` of 0 acts differently in the two releases, as the following
+table gives for each stepping (Parsnip-PFE Interface, section 3.2). ECO 1
+gives the steppings A0E1 and B0E1, laid out from the final layouts of A0 and
+B0.
+
+======= ======== ============================================================================
+Release Stepping ``THRESHOLD`` of 0
+======= ======== ============================================================================
+1.0     A0       Acts as 1. A line is predicted when any PC-and-offset hit has its bit set.
+1.0     B0       Acts as 1, as in A0.
+ECO 1   A0E1     Turns the vote off. Only a full-tag hit predicts.
+ECO 1   B0E1     Turns the vote off, as in A0E1.
+======= ======== ============================================================================
+
+Everything else at the pins is the same in all four steppings. The reset
+value, the register map, the ports and pins, the lookup timing of 8 cycles
+from trigger to the first ``pf_valid``, the rates, the drain and the counters
+do not change, a write of 0 reads back 0, and a new threshold applies as the
+Interface, section 6, gives. A0E1 keeps A0's outline and pins, and B0E1
+keeps B0's.
+
 8. Power
 ========
 

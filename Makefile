@@ -12,6 +12,14 @@ CORES    ?= 4
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# ECO 1 steppings are laid out by a script on the final layout of a 1.0
+# stepping, whose settings the layout and check scripts read.
+ECO_STEPPINGS   := a0e1 b0e1
+ECO_BASE        := $(patsubst %e1,%,$(filter $(ECO_STEPPINGS),$(STEPPING)))
+LAYOUT_STEPPING := $(or $(ECO_BASE),$(STEPPING))
+ECO1_DIR        := $(BUILD)/eco1
+ECO1_RTL        := $(addprefix $(ECO1_DIR)/,$(RTL))
+
 .DELETE_ON_ERROR:
 .PHONY: help synth sim early FORCE
 
@@ -64,12 +72,9 @@ early: $(EARLY_INPUT)
 # Release 1.0's RTL, bench, models, constraints and layout flow stay as they
 # are. ECO 1's changes to RTL, bench and reference model are patches in eco/,
 # applied to a copy in ECO1_DIR, which eco/design.json names.
-ECO1_DIR      := $(BUILD)/eco1
 ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO1_SOURCES  := $(sort $(wildcard rtl/*.v tb/*.sv))
-ECO1_RTL      := $(addprefix $(ECO1_DIR)/,$(RTL))
 ECO1_SIGNOFF  := signoff/$(TOP)_eco1.toml
-ECO_STEPPINGS := a0e1 b0e1
 
 HELP_LINES += make eco1-copy       release 1.0 RTL and bench with the patches of eco/ applied, in $(ECO1_DIR)
 HELP_LINES += make eco1-sim        the patched copy's testbench through sign-off's design and bench checks

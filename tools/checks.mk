@@ -21,6 +21,9 @@ CHECKS_PNR     := $(BUILD)/pnr/$(STEPPING)
 # stitch reported.
 CHECKS_SCAN ?= $(BUILD)/pnr/a0/reports
 
+# An ECO stepping's RTL is the patched copy
+CHECKS_RTL = $(if $(ECO_BASE),$(ECO1_RTL),$(RTL))
+
 CHECKS_DB ?= $(if $(wildcard $(CHECKS_PNR)/final.odb),$(CHECKS_PNR)/final.odb,$(CHECKS_PNR)/placed.odb)
 
 CELL_MODELS  = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
@@ -129,7 +132,7 @@ check-reset-x: tb/reset_x_tb.sv scripts/sim_netlist.tcl
 	$(call sim_netlist_of,$(CHECKS_DB),$(CHECKS_DIR)/netlist)
 	@mkdir -p $(CHECKS_DIR)/rtl
 	@echo "$(POPPY) sim tb/reset_x_tb.sv on the RTL > $(CHECKS_DIR)/rtl/reset_x.log"
-	@status=0; timeout $(CHECKS_TIMEOUT) $(POPPY) sim $(RTL) $(SIM_FILES) tb/reset_x_tb.sv --top reset_x_tb \
+	@status=0; timeout $(CHECKS_TIMEOUT) $(POPPY) sim $(CHECKS_RTL) $(SIM_FILES) tb/reset_x_tb.sv --top reset_x_tb \
 	  --threads $(CHECKS_THREADS) > $(CHECKS_DIR)/rtl/reset_x.log 2>&1 || status=1; \
 	  sed -n -e 's/^\(PASS\|FAIL\) reset x/\1 reset x (RTL)/p' -e 's/^FAIL /FAIL (RTL) /p' $(CHECKS_DIR)/rtl/reset_x.log | grep -v "^FAIL (RTL) reset x"; \
 	  grep -q "^PASS reset x" $(CHECKS_DIR)/rtl/reset_x.log && [ $$status -eq 0 ] \
@@ -162,8 +165,8 @@ reset-x-run:
 check-utilization: scripts/check_utilization.tcl
 	@mkdir -p $(CHECKS_DIR)
 	@if [ ! -f $(CHECKS_DB) ]; then echo "FAIL utilization: no layout database ($(CHECKS_DB))"; exit 1; fi
-	@CHECK_DB=$(CHECKS_DB) timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) -exit scripts/check_utilization.tcl \
-	  > $(CHECKS_DIR)/utilization.log 2>&1; status=$$?; \
+	@STEPPING=$(LAYOUT_STEPPING) CHECK_DB=$(CHECKS_DB) timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
+	  -exit scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; status=$$?; \
 	  grep -E "^(Database|Core|Standard|PASS|FAIL)" $(CHECKS_DIR)/utilization.log; \
 	  grep -q "^check_utilization: all checks passed" $(CHECKS_DIR)/utilization.log && [ $$status -eq 0 ] \
 	  || { grep -q "^check_utilization: .* failed" $(CHECKS_DIR)/utilization.log \
@@ -175,7 +178,7 @@ check-utilization-bad: scripts/check_utilization.tcl tests/cases/utilization_bad
 	@mkdir -p $(CHECKS_DIR)/bad
 	CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/bad/utilization.odb timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
 	  -exit tests/cases/utilization_bad.tcl > $(CHECKS_DIR)/bad/utilization_break.log 2>&1
-	@if CHECK_DB=$(CHECKS_DIR)/bad/utilization.odb timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
+	@if STEPPING=$(LAYOUT_STEPPING) CHECK_DB=$(CHECKS_DIR)/bad/utilization.odb timeout 600 $(LAYPNR) -threads $(CHECKS_THREADS) \
 	    -exit scripts/check_utilization.tcl > $(CHECKS_DIR)/bad/utilization.log 2>&1; then \
 	  cat $(CHECKS_DIR)/bad/utilization.log; echo "check-utilization passed a layout over its targets"; exit 1; fi
 	@grep -E "^FAIL" $(CHECKS_DIR)/bad/utilization.log
@@ -268,7 +271,8 @@ define idle_power
 	  || { tail -n 20 $(2)/power.log; echo "FAIL idle power: no verdict in $(2)/power.log"; }; exit $$status
 endef
 
-BENCH_FILES = tb/pfe_ref_model.sv tb/pfe_tb.sv
+# An ECO stepping runs the patched copy's bench
+BENCH_FILES = $(if $(ECO_BASE),$(ECO1_DIR)/,)tb/pfe_ref_model.sv $(if $(ECO_BASE),$(ECO1_DIR)/,)tb/pfe_tb.sv
 
 check-idle-power: scripts/check_power.tcl scripts/check_power_activity.py scripts/sim_netlist.tcl $(BENCH_FILES)
 	$(call idle_power,$(CHECKS_DB),$(CHECKS_DIR)/power)

@@ -35,7 +35,7 @@ PNR_LIBS_FAST := $(foreach vt,RVT LVT SLVT, \
               $(PNR_LIBDIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
             $(foreach macro,$(PNR_MACROS),$(PNR_LIBDIR)/$(macro).lib)
 
-PNR_ENV = DESIGN_NAME=$(TOP) STEPPING=$(STEPPING) PNR_TOOL_SETTINGS=tools/pnr_settings.tcl \
+PNR_ENV = DESIGN_NAME=$(TOP) STEPPING=$(LAYOUT_STEPPING) PNR_TOOL_SETTINGS=tools/pnr_settings.tcl \
           PLATFORM_DIR=$(PNR_PLATFORM) \
           TECH_LEF=$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
           SC_LEF="$(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
@@ -91,6 +91,9 @@ $(PNR_DIR)/stamps/$(1).sha256: FORCE $(2)
 	$$(call content_stamp,$(2),$(PNR_TOOL) threads=$(3))
 endef
 
+# An ECO stepping has no stages of its own before its final layout, which
+# tools/pnr_eco.mk makes from a 1.0 stepping's.
+ifeq ($(ECO_BASE),)
 $(eval $(call stage_stamp,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,pins,$(PNR_DIR)/floorplan.odb flow/pins.tcl $(PNR_PIN_REFERENCE) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,pdn,$(PNR_DIR)/pins.odb flow/pdn.tcl $(PNR_COMMON),$(PNR_THREADS)))
@@ -101,7 +104,6 @@ $(eval $(call stage_stamp,global_route,$(PNR_DIR)/cts.odb flow/global_route.tcl 
 $(eval $(call stage_stamp,route,$(PNR_DIR)/grouted.odb flow/route.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
 $(eval $(call stage_stamp,eco,$(PNR_DIR)/routed.odb flow/eco.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
 $(eval $(call stage_stamp,finish,$(PNR_DIR)/eco.odb flow/finish.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
-$(eval $(call stage_stamp,gds,$(PNR_DIR)/final.def scripts/merge_gds.py,1))
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/stamps/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,floorplan)
@@ -153,6 +155,7 @@ grouted:   $(PNR_DIR)/grouted.odb
 route:     $(PNR_DIR)/routed.odb
 eco:       $(PNR_DIR)/eco.odb
 finish:    $(PNR_DIR)/final.odb
+endif
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -160,6 +163,8 @@ finish:    $(PNR_DIR)/final.odb
 
 # The memories have abstracts only, so their cells stay empty in the GDS.
 PYTHON_EXE ?= python3
+
+$(eval $(call stage_stamp,gds,$(PNR_DIR)/final.def scripts/merge_gds.py,1))
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/stamps/gds.sha256
 	@echo "merge_gds.py > $(PNR_DIR)/logs/gds.log"

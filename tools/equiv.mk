@@ -42,8 +42,9 @@ HELP_LINES += make equiv           prove NETLIST (final, else the latest layout)
 HELP_LINES += make equiv-bad       proofs of netlists with one changed gate, which must fail
 HELP_LINES += make equiv-b0        prove B0's layout netlist equal to A0's final netlist
 HELP_LINES += make equiv-b0-bad    the same proof of a B0 netlist with one changed gate, which must fail
+HELP_LINES += make equiv-unpatched the released A0 netlist against the patched copy's synthesized netlist, which must fail
 
-.PHONY: equiv-synth equiv equiv-bad equiv-b0 equiv-b0-bad
+.PHONY: equiv-synth equiv equiv-bad equiv-b0 equiv-b0-bad equiv-unpatched
 
 # ----------------------------------------------------------------------------
 # Job file
@@ -310,3 +311,22 @@ $(EQUIV_DIR)/b0_bad/caught: $(EQUIV_B0_NETLIST) $(EQUIV_A0_NETLIST) tools/remove
 	@touch $@
 
 equiv-b0-bad: $(EQUIV_DIR)/b0_bad/caught
+
+# ----------------------------------------------------------------------------
+# Released netlist against the patched RTL
+# ----------------------------------------------------------------------------
+
+# Run with the synthesis of ECO 1's patched copy (Makefile, equiv-eco1-bad):
+# A0's final netlist of release 1.0, in which a threshold of 0 still acts as
+# 1, must end as not equivalent to it, so that the proof of a0e1 is seen to
+# find the change that the ECO makes.
+EQUIV_UNPATCHED ?= $(BUILD)/pnr/a0/final.v
+
+$(EQUIV_DIR)/unpatched/caught: $(EQUIV_UNPATCHED) $$(SYNTH_NETLIST) tools/remove_outputs.py tools/transparent_lockups.py
+	@rm -f $@
+	$(call equiv_gate_proof,unpatched,$(EQUIV_UNPATCHED),$(SYNTH_NETLIST))
+	@test "$$(cat $(@D)/exit_code)" = 1 || { echo "equiv-unpatched: $(EQUIV_UNPATCHED) was not found to differ"; exit 1; }
+	@echo "equiv-unpatched: eqcheck found $(EQUIV_UNPATCHED) different from $(SYNTH_NETLIST)"
+	@touch $@
+
+equiv-unpatched: $(EQUIV_DIR)/unpatched/caught

@@ -80,7 +80,12 @@ HELP_LINES += make eco1-copy       release 1.0 RTL and bench with the patches of
 HELP_LINES += make eco1-sim        the patched copy's testbench through sign-off's design and bench checks
 HELP_LINES += make check-release   release 1.0 sources, and each built 1.0 final DEF, against their digests in eco/
 
-.PHONY: eco1-copy eco1-sim check-release
+HELP_LINES += make eco1-synth      the patched copy synthesized in $(ECO1_DIR)/synth
+HELP_LINES += make equiv-eco1      prove a0e1's final netlist equal to the patched copy's synthesized netlist and RTL
+HELP_LINES += make equiv-eco1-b0   prove b0e1's final netlist equal to a0e1's
+HELP_LINES += make equiv-eco1-bad  the released A0 netlist and netlists with one changed gate against them, which must fail
+
+.PHONY: eco1-copy eco1-sim eco1-synth equiv-eco1 equiv-eco1-b0 equiv-eco1-bad check-release
 
 $(ECO1_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(ECO1_SOURCES) $(ECO1_PATCHES),patch -p1)
@@ -97,6 +102,23 @@ $(ECO1_DIR)/copied: $(ECO1_DIR)/inputs.sha256
 	@touch $@
 
 eco1-copy: $(ECO1_DIR)/copied
+
+# Synthesis and the equivalence proofs of the patched copy reuse the rules of
+# release 1.0, with the copy's RTL, netlist and folders.
+ECO1_MAKE = $(MAKE) --no-print-directory RTL="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_DIR)/synth EQUIV_DIR=$(BUILD)/equiv/eco1
+
+eco1-synth: $(ECO1_DIR)/copied
+	$(ECO1_MAKE) synth
+
+equiv-eco1: eco1-synth
+	$(ECO1_MAKE) STEPPING=a0e1 equiv
+
+equiv-eco1-b0:
+	$(ECO1_MAKE) STEPPING=b0e1 equiv-b0 EQUIV_A0_NETLIST=$(BUILD)/pnr/a0e1/final.v EQUIV_B0_PNR=$(BUILD)/pnr/b0e1
+
+equiv-eco1-bad: eco1-synth
+	$(ECO1_MAKE) STEPPING=a0e1 equiv-unpatched equiv-bad
+	$(ECO1_MAKE) STEPPING=b0e1 equiv-b0-bad EQUIV_A0_NETLIST=$(BUILD)/pnr/a0e1/final.v EQUIV_B0_PNR=$(BUILD)/pnr/b0e1
 
 eco1-sim: $(ECO1_DIR)/copied
 	signoff run $(ECO1_SIGNOFF) -j $(CORES) --only design,bench --out $(BUILD)/signoff_eco1_bench
@@ -120,22 +142,33 @@ check-release:
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-STEPPINGS     ?= a0 b0
+STEPPINGS     ?= a0e1 b0e1
 
 HELP_LINES += make signoff         every stage to GDS and the hand-off views of each stepping, its sign-off run and the own checks
 
 .PHONY: signoff
 
-# B0 is laid out from A0's final netlist, so A0 goes first. Each stepping's
+# The ECO steppings of STEPPINGS are signed off with their own configuration.
+signoff_config = $(if $(filter $(ECO_STEPPINGS),$(1)),$(ECO1_SIGNOFF),$(SIGNOFF))
+
+# Release 1.0's A0 and B0 are laid out first, B0 from A0's final netlist, and
+# their final DEFs must hash as released before ECO 1 starts from them. The
+# 1.0 steppings of STEPPINGS also get their GDS and views. Each stepping's
 # sign-off run and own checks all run, whatever the others give, and the
 # target fails if any did. SIGNOFF_FLAGS=--record has the runs write
 # runs/signoff.csv after a change that moves the main figures.
 signoff:
 	$(MAKE) synth
-	for stepping in $(STEPPINGS); do $(MAKE) STEPPING=$$stepping gds views || exit 1; done
+	sha256sum --check --quiet --strict eco/release_1.0_sources.sha256
+	for stepping in a0 b0; do \
+	  $(MAKE) STEPPING=$$stepping finish $$(echo " $(STEPPINGS) " | grep -q " $$stepping " && echo gds views) || exit 1; \
+	done
+	$(MAKE) check-release
+	$(if $(filter $(ECO_STEPPINGS),$(STEPPINGS)),$(MAKE) eco1-synth)
+	for stepping in $(filter $(ECO_STEPPINGS),$(STEPPINGS)); do $(MAKE) STEPPING=$$stepping gds views || exit 1; done
 	status=0; \
 	for stepping in $(STEPPINGS); do \
-	  signoff run $(SIGNOFF) -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  signoff run $(call signoff_config,$$stepping) -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$$stepping || status=1; \
 	  $(MAKE) STEPPING=$$stepping checks || status=1; \
 	done; \
@@ -152,7 +185,7 @@ CI_EARLY_JOBS    ?= 3
 CI_LAYOUT_JOBS   ?= 8
 CI_PINS_JOBS     ?= 2
 
-HELP_LINES += make ci              function checks, synthesis, A0 and B0 layout to detailed route, layout sign-off checks, equivalence
+HELP_LINES += make ci              function checks, synthesis, A0 and B0 layout to detailed route, layout sign-off checks, equivalence, ECO 1 on A0
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan ci-finish ci-layout ci-equiv ci-picture
 .PHONY: ci-b0-place ci-b0-floorplan ci-b0-finish ci-b0-pins ci-b0-equiv
@@ -171,7 +204,7 @@ CI_DONE_PLACE  = -o $(SYNTH_NETLIST) -o $(PNR_DIR)/placed.odb
 CI_DONE_FINISH = $(CI_DONE_PLACE) -o $(PNR_DIR)/final.odb
 ci:
 	$(MAKE) -j 5 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-equiv ci-picture \
-	  ci-b0-floorplan ci-b0-equiv ci-b0-pins
+	  ci-b0-floorplan ci-b0-equiv ci-b0-pins ci-eco1-bench ci-eco1-equiv
 
 ci-function:
 	signoff run $(SIGNOFF) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
@@ -198,6 +231,29 @@ ci-equiv: ci-finish
 
 ci-picture: ci-finish
 	$(MAKE) picture $(CI_DONE_FINISH)
+
+# ----------------------------------------------------------------------------
+# Continuous integration of ECO 1
+# ----------------------------------------------------------------------------
+
+# The patched copy's bench runs beside the layout. ECO 1 then patches A0's
+# routed layout as soon as it is finished, which takes under a minute, and its
+# netlist is proved equal to the patched RTL. The stage fails CI on a router
+# violation that it left.
+CI_ECO1_JOBS ?= 2
+
+.PHONY: ci-eco1-bench ci-eco1-layout ci-eco1-equiv
+
+ci-eco1-bench: $(ECO1_DIR)/copied
+	signoff run $(ECO1_SIGNOFF) -j $(CI_ECO1_JOBS) --only lock,design,bench --out $(BUILD)/signoff_ci_eco1
+
+ci-eco1-layout: ci-finish
+	$(MAKE) STEPPING=a0e1 finish
+	@grep -q "^Router violations 0$$" $(BUILD)/pnr/a0e1/reports/eco1_count.rpt \
+	  || { echo "ECO 1 left router violations on a0e1"; exit 1; }
+
+ci-eco1-equiv: ci-eco1-layout
+	$(MAKE) equiv-eco1
 
 # ----------------------------------------------------------------------------
 # Continuous integration of B0

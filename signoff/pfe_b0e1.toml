@@ -109,14 +109,16 @@ sources.VSS = [
 # Frozen parts
 # ----------------------------------------------------------------------------
 
-# ECO 1 edits B0's final layout of release 1.0. Its pins, outline, placement,
-# clock tree and logic stay as they were, apart from the cells that the ECO
-# adds and the registers whose next state it changes.
+# ECO 1 edits B0's final layout of release 1.0. Pins, outline, placement and
+# clock tree stay as they were: the ECO's one gate is added, and no released
+# cell moves or is removed. The logic of the vote registers changes, since
+# their next state now depends on the new gate (bit 4 of votes_needed), and
+# those registers stand under except.
 [frozen]
 start  = "build/pnr/b0/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = []
-reason = "ECO 1 changes the threshold decode of release 1.0 and nothing else"
+except = ["u_pattern_table.u_vote.predict_footprint*", "u_pattern_table.u_vote.predict_valid"]
+reason = "ECO 1 forces bit 4 of votes_needed when the threshold is 0, which changes the next state of the vote registers alone"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -121,3 +121,30 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/eco1_zero_acts_as_one.patch"
 fails = "bench"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+# The frozen comparison counts the ECO's changes against the 1.0 layout. The
+# script adds one gate and rewires six nets, and the router may take one or
+# two neighbours along.
+[[goal]]
+figure = "cells_added"
+max    = 1
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 8

@@ -295,3 +295,72 @@ check-idle-power-bad: scripts/check_power.tcl scripts/check_power_activity.py te
 .PHONY: idle-power-run
 idle-power-run:
 	$(call idle_power,$(POWER_DB),$(POWER_DIR))
+
+# ----------------------------------------------------------------------------
+# Internal rules of the patched copy
+# ----------------------------------------------------------------------------
+
+# The rule checker is bound into the design, so the patched bench runs as it
+# stands. The reset_llc run is the one with resets in mid-traffic, where
+# table_ready is seen high in reset and not only unknown at power-up.
+RULES_DIR     ?= $(BUILD)/rules
+RULES_RTL     ?= $(ECO1_RTL)
+RULES_RUNS    := workload allocation region_burst reset_llc
+RULES_NAMES   := table_ready trigger_enable victim_order free_entries
+RULES_THREADS ?= 4
+RULES_TIMEOUT ?= 300
+RULES_BENCH    = $(ECO1_DIR)/tb/pfe_ref_model.sv $(ECO1_DIR)/tb/pfe_tb.sv tests/rules/pfe_internal_rules.sv
+
+# Survivor number and the rule that must catch it
+RULES_MUTANTS := 4:table_ready 22:trigger_enable 27:victim_order 28:free_entries
+
+HELP_LINES += make check-rules     internal rules and ending causes on the patched copy's bench runs
+HELP_LINES += make check-rules-bad each tests/cases/rule_mutant_N.patch on a copy, which its rule must catch
+
+.PHONY: check-rules check-rules-bad
+
+check-rules: $(ECO1_DIR)/copied tests/rules/pfe_internal_rules.sv
+	@mkdir -p $(RULES_DIR)
+	@failed=0; for run in $(RULES_RUNS); do \
+	  log=$(RULES_DIR)/$$run.log; \
+	  echo "$(POPPY) sim tests/rules/pfe_internal_rules.sv +test=$$run > $$log"; \
+	  timeout $(RULES_TIMEOUT) $(POPPY) sim $(RULES_RTL) $(SIM_FILES) $(RULES_BENCH) --top pfe_tb \
+	    --threads $(RULES_THREADS) --build-threads $(RULES_THREADS) +test=$$run +period_ns=0.8928 > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(PASS|FAIL) " $$log; \
+	  grep -q "^FAIL " $$log && failed=1; \
+	  if [ $$status -ne 0 ]; then grep -E "^ERROR|error:" $$log | head -n 5; \
+	    echo "FAIL simulator ($$run): exit status $$status, see $$log"; failed=1; fi; \
+	  if ! grep -q "^BENCH PASS" $$log; then failed=1; grep -q "^BENCH FAIL" $$log \
+	    && echo "FAIL bench ($$run): $$(grep -m 1 "^BENCH FAIL" $$log)" \
+	    || echo "FAIL bench ($$run): no verdict in $$log"; fi; \
+	  for rule in $(RULES_NAMES); do grep -qE "^(PASS|FAIL) rule $$rule \($$run\)" $$log \
+	    || { echo "FAIL rule $$rule ($$run): no verdict in $$log"; failed=1; }; done; \
+	  grep -qE "^(PASS|FAIL) causes \($$run\)" $$log || { echo "FAIL causes ($$run): no verdict in $$log"; failed=1; }; \
+	done; \
+	for run in $(RULES_RUNS); do sed -n 's/^CAUSES //p' $(RULES_DIR)/$$run.log; done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL check-rules: see $(RULES_DIR)"; exit 1; fi; \
+	echo "check-rules: every rule passed in runs $(RULES_RUNS)"
+
+# Each patch goes onto its own copy of the patched RTL. A copy that ends in
+# a simulator error or leaves a verdict out is no catch, while a bench
+# failure beside the rule's is shown and still counts.
+check-rules-bad: $(ECO1_DIR)/copied tests/rules/pfe_internal_rules.sv $(wildcard tests/cases/rule_mutant_*.patch)
+	@failed=0; for mutant in $(RULES_MUTANTS); do \
+	  number=$${mutant%%:*}; rule=$${mutant#*:}; copy=$(RULES_DIR)/bad/$$number; \
+	  rm -rf $$copy; mkdir -p $$copy/$(ECO1_DIR); cp -r $(ECO1_DIR)/rtl $$copy/$(ECO1_DIR)/; \
+	  if ! patch -p1 -s -d $$copy --no-backup-if-mismatch < tests/cases/rule_mutant_$$number.patch; then \
+	    echo "FAIL check-rules-bad: rule_mutant_$$number.patch does not apply"; failed=1; continue; fi; \
+	  $(MAKE) --no-print-directory -s check-rules RULES_DIR=$$copy \
+	    RULES_RTL="$(addprefix $$copy/,$(ECO1_RTL))" > $$copy/check.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "FAIL check-rules-bad: check-rules passed rule_mutant_$$number.patch"; failed=1; \
+	  elif grep -qE "^FAIL simulator|no verdict" $$copy/check.log; then \
+	    grep -E "^FAIL simulator|no verdict" $$copy/check.log | head -n 5; \
+	    echo "FAIL check-rules-bad: rule_mutant_$$number.patch did not build or run, see $$copy/check.log"; failed=1; \
+	  elif grep -qE "^FAIL rule $$rule " $$copy/check.log; then \
+	    grep -E "^FAIL (rule|bench) " $$copy/check.log; \
+	    echo "check-rules caught rule_mutant_$$number.patch on rule $$rule"; \
+	  else grep -E "^FAIL" $$copy/check.log | head -n 5; \
+	    echo "FAIL check-rules-bad: rule $$rule missed rule_mutant_$$number.patch"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; echo "check-rules-bad: every mutant caught by its rule"

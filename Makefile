@@ -153,7 +153,8 @@ signoff_config = $(if $(filter $(ECO_STEPPINGS),$(1)),$(ECO1_SIGNOFF),$(SIGNOFF)
 
 # Release 1.0's A0 and B0 are laid out first, B0 from A0's final netlist, and
 # their final DEFs must hash as released before ECO 1 starts from them. The
-# 1.0 steppings of STEPPINGS also get their GDS and views. Each stepping's
+# 1.0 steppings of STEPPINGS also get their GDS and views. The patched copy's
+# internal rules are checked once for the ECO steppings. Each stepping's
 # sign-off run and own checks all run, whatever the others give, and the
 # target fails if any did. SIGNOFF_FLAGS=--record has the runs write
 # runs/signoff.csv after a change that moves the main figures.
@@ -167,6 +168,7 @@ signoff:
 	$(if $(filter $(ECO_STEPPINGS),$(STEPPINGS)),$(MAKE) eco1-synth)
 	for stepping in $(filter $(ECO_STEPPINGS),$(STEPPINGS)); do $(MAKE) STEPPING=$$stepping gds views || exit 1; done
 	status=0; \
+	$(if $(filter $(ECO_STEPPINGS),$(STEPPINGS)),$(MAKE) check-rules check-rules-bad || status=1;) \
 	for stepping in $(STEPPINGS); do \
 	  signoff run $(call signoff_config,$$stepping) -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$$stepping || status=1; \
@@ -236,7 +238,7 @@ ci-picture: ci-finish
 # Continuous integration of ECO 1
 # ----------------------------------------------------------------------------
 
-# The patched copy's bench runs beside the layout. ECO 1 then patches A0's
+# The patched copy's bench and its internal rules run beside the layout. ECO 1 then patches A0's
 # routed layout as soon as it is finished, which takes under a minute, and its
 # netlist is proved equal to the patched RTL. The stage fails CI on a router
 # violation that it left.
@@ -246,6 +248,7 @@ CI_ECO1_JOBS ?= 2
 
 ci-eco1-bench: $(ECO1_DIR)/copied
 	signoff run $(ECO1_SIGNOFF) -j $(CI_ECO1_JOBS) --only lock,design,bench --out $(BUILD)/signoff_ci_eco1
+	$(MAKE) check-rules check-rules-bad
 
 ci-eco1-layout: ci-finish
 	$(MAKE) STEPPING=a0e1 finish

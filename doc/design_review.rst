@@ -26,12 +26,15 @@ the floorplan against the design's synthesis, placement and testbench runs on
 commit a859be3, and found no fault in the areas that have no row here. C8
 comes from the four-state reset simulation of the A0 layout netlist, and C9
 from a reading of every register's start after power-up that followed it.
+C10 comes from the review of release 1.0, which compared the Interface with
+the requirements, and its figures from the own check of internal rules on the
+ECO 1 copy.
 
 2. Findings
 ===========
 
 Each finding is listed below with its failing case, its severity, the fix now
-in the plan and the test or run that covers it. Section numbers are those of
+in the plan or the reason for none, and the test or run that covers it. Section numbers are those of
 the Parsnip-PFE Design Plan unless the Interface is named.
 
 ==== =========== ============================================ ============================================ ============================================
@@ -194,4 +197,99 @@ C9   low         The register block leaves its reset state    Interface, section
                  ``BURST_CAP`` stay unknown until a write,                                                 valid bit qualifies. Not simulated: the
                  while the RTL shows them known.                                                           other power-up order, which the
                                                                                                            specification excludes.
+
+C10  medium      The requirements (Function) have an eviction No fix in release 1.0 or ECO 1, open. The    Own check ``make check-rules``: the checker
+                 or a replacement end a generation, which     cost, estimated from the plan and not built, ``tests/rules/pfe_internal_rules.sv``, bound
+                 then trains the pattern table. The           is a read of the replaced trigger and        into the ECO 1 copy in four-state simulation
+                 Interface, section 3.1, and section 3.3 drop footprint rows before the allocation         of runs ``workload``, ``allocation``,
+                 a replaced generation and count it in        overwrites them, a path for up to two more   ``region_burst`` and ``reset_llc``, counts
+                 ``TRAIN_DROPS``. In the sustained workload   generations a cycle into training, and more  endings by cause and training drops by
+                 of the ECO 1 copy, 296 of 3,995 generations  pattern-table write bandwidth. The trigger   reason, and fails unless they add up to
+                 ended by replacement, and replacement was    read needs a second port or a flop copy of   ``GENERATIONS``, ``TRAIN_DROPS`` and
+                 the cause of 296 of the 707 training drops.  the 96 triggers, since the allocation write  ``TRAININGS``.
+                 In the final burst of run ``allocation`` it  holds the single port and cannot wait. About
+                 ended 74 of 217, and in run ``region_burst`` 100 more trainings in the workload would
+                 76 of 219 (section 3 below). Some of these   result, 8% over its 1,220 (section 3 below).
+                 held only their trigger line and would not
+                 have trained anyway. The workload's 296
+                 replacements at about one new region a cycle
+                 also contradict section 5.2, which has three
+                 free entries a memory cover that rate.
 ==== =========== ============================================ ============================================ ============================================
+
+3. Figures of finding C10
+=========================
+
+The figures below come from ``make check-rules`` on commit b5cd54d. It runs
+the ECO 1 copy's testbench in the four-state simulator with the checker of
+internal rules bound into the block. Each window starts where the
+``GENERATIONS`` counter was last cleared and ends with the run. The workload
+window runs from 2,469.5 ns to 6,543.2 ns, 4,563 cycles at one new region a
+cycle. The allocation window is the final burst of run ``allocation``, two new
+regions a cycle for 48 cycles after the table is filled, and run
+``region_burst`` is that burst alone.
+
+The generations ended in each window are listed below by cause.
+
+======================= ===== ======== ========== ===========
+Window                  Ended Eviction Retirement Replacement
+======================= ===== ======== ========== ===========
+Workload                3,995 2,011    1,688      296
+``allocation``, burst   217   76       67         74
+``region_burst``        219   71       72         76
+======================= ===== ======== ========== ===========
+
+The training drops by reason and the trainings are listed below. A generation
+whose footprint holds only its trigger line is read and discarded, neither
+trained nor dropped, and the last column counts those. Replacement counts replaced generations of every
+size, so some of them held only their trigger line and would not have trained
+in any case.
+
+======================= ===== ======== ============ ============== ======= ===========
+Window                  Drops Replaced Ending queue Training queue Trained Single-line
+                                       full         full
+======================= ===== ======== ============ ============== ======= ===========
+Workload                707   296      10           401            1,220   2,068
+``allocation``, burst   97    74       0            23             67      53
+``region_burst``        86    76       0            10             64      69
+======================= ===== ======== ============ ============== ======= ===========
+
+The workload's replacements also show a weakness of the plan. Section 5.2
+derives a refill loop of seven cycles, in which three free entries a memory
+cover about 0.4 allocations a cycle and the three memories about 1.3, more
+than the workload's one new region a cycle. The workload still replaced 296
+generations in 4,563 cycles, one in about 15 cycles. The loop assumes that
+every retire read is granted at once and that allocations spread evenly over
+the memories. Which assumption fails has not been measured, and the design is
+unchanged.
+
+The cost of training replaced generations is estimated below from the plan.
+None of it was built or simulated.
+
+- The replaced rows must be read before the allocation overwrites them. The
+  new trigger row is written in cycle 2 and the new footprint row leaves the
+  write queue a cycle later (sections 3.2 and 5.1). A footprint read can take
+  the macro's read port ahead of a retire read, which delays the refill. The
+  trigger macro is single-ported, and its port goes to allocation writes
+  first, which in a burst already leaves four operations on three ports
+  (section 6.1). The read would need two-port trigger macros, which means new
+  macros and a new floorplan, or a flop copy of the 96 triggers, 2,688 flops
+  with their read multiplexers and an estimated 5,000 to 6,000 cells. A stall
+  of the allocation is excluded, since the Interface never stalls the access
+  ports.
+- Once read, a replaced generation's data must be held, since its rows are
+  rewritten at once. With up to two replacements and two retire reads a cycle,
+  the training queue would take up to four generations a cycle instead of two.
+  If the saved records waited in the ending queue instead, each cycle could
+  add five records, and the bound of section 3.3 would become 10 + 2 x 5 = 20
+  entries, or a start mark of 6 in the 16-entry queue.
+- Each training takes two bank cycles, and the banks give about 0.37
+  trainings a cycle (section 6.2). Of the 3,689 generations read in the
+  workload (3,995 less 296 replaced and 10 dropped at the ending queue), 1,621
+  or 44% held more than their trigger line. At that share about 130 of the 296
+  replaced would reach the training queue, and at its drop share of 401 of
+  1,621 (25%) about 100 would train, 8% over the 1,220 trainings, or 0.29
+  trainings a cycle against 0.27. In the bursts the training queue is already
+  the limit, so most of the added trainings there would be dropped in it
+  instead. A larger gain needs more pattern-table write bandwidth, more bank
+  ports or banks, which adds macros to the fixed outline.

@@ -197,7 +197,9 @@ registered a cycle ahead, and each cycle can add three records (two
 retirements and one eviction), so the two cycles that follow the check fill at
 most 10 + 2 x 3 = 16 places and retirements never find the queue full. An eviction that finds it full frees its entry at
 once, and its generation is not trained. A replaced generation is not trained
-either. Both are counted in ``TRAIN_DROPS``.
+either. Both are counted in ``TRAIN_DROPS``. The requirements have a replaced
+generation trained as well. That difference is open (Design Review, finding
+C10).
 
 3.4 Training
 ------------
@@ -296,7 +298,9 @@ and counted.
 
 A trigger macro is single-ported. It is written once for each allocation and
 read once for each ended generation. The allocation write always takes the port
-in its cycle, and a retire read waits for the next free cycle.
+in its cycle, and a retire read waits for the next free cycle. The chip enable
+``ce_in`` of trigger macro m is high only in a cycle with a granted retire read
+of that macro (``read_here``) or a trigger write to it (``trigger_busy[m]``).
 
 4.3 Pattern-table organization
 ------------------------------
@@ -326,7 +330,10 @@ four-state simulation too. The sweep writes rows 0 to 255 in the 256 cycles
 after the synchronized reset ends. ``STATUS`` bit 0 is high from the reset until
 the last row is written. Lookups and trainings wait in their queues until the
 sweep ends, and one that finds its queue full is dropped and counted, so the
-access ports never stall (Interface specification, section 7.1). The footprint
+access ports never stall (Interface specification, section 7.1). The pattern
+table's ``table_ready`` admits the queue heads to the banks. It is low in every
+``clk_llc`` cycle in which the pattern table's ``reset`` is high and in every
+cycle in which ``sweep_active`` is high. The footprint
 macros are not cleared. A way whose tag is invalid does not vote, rewriting it
 as a partner changes nothing, and the masking in the channels turns its unknown
 bits into zeros in four-state simulation.
@@ -368,6 +375,16 @@ most one entry a cycle. Up to two retirements start a cycle, in different
 macros. A victim that was hit after the engine chose it keeps its second
 chance while its macro still has a free entry.
 
+Each memory m registers its next victim and its free count at every
+``table_clk`` edge. The registered ``victim`` is the first row at or after
+``pointer``, wrapping, that is valid, unclaimed (no ``slot_a_entry``,
+``slot_b_entry`` or ``entry_pending``) and unreferenced, or failing that the
+first valid unclaimed row in the same order. When the pointer advances
+(``advance``), the search starts at ``pointer_after`` and leaves out the
+current victim. ``free_entries`` equals, one ``table_clk`` cycle later, the
+number of rows in ``existing_rows & ~valid_rows & ~ending_rows &
+~pending_rows``.
+
 The refill is slower than the allocation. The free count is registered, so a
 retirement starts two cycles after the allocation that takes a macro below
 three. The retired entry then passes through the ending queue and its retire
@@ -388,6 +405,13 @@ cycles. Three free entries cover 3 / 7, about 0.4 allocations a cycle, in each
 macro, and the three macros together about 1.3 a cycle, which covers the
 sustained rate of one new region a cycle. Bursts of two new regions a cycle
 draw the pools down until replacements begin (section 6.1).
+
+Measurement does not bear out the sustained case. In the sustained workload
+of the ECO 1 copy, at one new region a cycle, 296 of 3,995 generations ended by
+replacement in 4,563 cycles (Design Review, finding C10). The loop above
+assumes that the retire read is granted at once and that allocations spread
+evenly over the three macros. Which of the two fails has not been measured.
+The design is unchanged, and the weakness is listed.
 
 When allocations outrun retirements and a macro has no free entry, the
 allocation replaces the entry at that macro's retirement pointer. The allocator

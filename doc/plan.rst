@@ -410,8 +410,8 @@ Measurement does not bear out the sustained case. In the sustained workload
 of the ECO 1 copy, at one new region a cycle, 296 of 3,995 generations ended by
 replacement in 4,563 cycles (Design Review, finding C10). The loop above
 assumes that the retire read is granted at once and that allocations spread
-evenly over the three macros. Which of the two fails has not been measured.
-The design is unchanged, and the weakness is listed.
+evenly over the three macros. Neither has been measured in that run, so the
+cause is open. The design is unchanged, and the weakness is listed.
 
 When allocations outrun retirements and a macro has no free entry, the
 allocation replaces the entry at that macro's retirement pointer. The allocator

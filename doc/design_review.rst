@@ -260,8 +260,8 @@ cover about 0.4 allocations a cycle and the three memories about 1.3, more
 than the workload's one new region a cycle. The workload still replaced 296
 generations in 4,563 cycles, one in about 15 cycles. The loop assumes that
 every retire read is granted at once and that allocations spread evenly over
-the memories. Which assumption fails has not been measured, and the design is
-unchanged.
+the memories. Neither has been measured in that run, so the cause is open,
+and the design is unchanged.
 
 The cost of training replaced generations is estimated below from the plan.
 None of it was built or simulated.

@@ -295,24 +295,71 @@ survived, for 25 of 30. The full table reusing entries under evictions had
 caught it, with 770 of 774 trained generations found, so the new phase now
 runs after the full-table phases and the mutant is caught again.
 
-Four mutants survive. Each is listed below with the reason that no test at the
-ports catches it.
+A run of the sign-off mutant and coverage checks on the ECO 1 copy
+(``pfe-a0e1``) catches 26 of 30 and 20 of 20 as well, with the same four
+survivors. Its report numbers them 4, 22, 27 and 28, and the lines below are
+those of the copy (line 105 of ``pfe_pattern_table.v`` on commit 692def3).
+
+Four mutants survive. The sign-off bench drives and reads the ports alone, and
+the mutant check simulates the RTL without assertions, so no sign-off run can
+catch them. Survivors 4 and 22 change nothing at the ports, by the reasoning
+below, and 27 and 28 change only what the Interface leaves open.
 
 ====================================================== ===========================================================================
 Survivor                                               Reason
 ====================================================== ===========================================================================
-``pfe_pattern_table.v`` line 105, ``~reset`` of the    A lookup or training issued in the first cycle of a reset goes to a bank
-table-ready condition stuck at 1                       that is itself in reset and changes no output. Equal at the ports, not
-                                                       proved by the tool in its time
-``pfe_mem_acc_trigger.v`` line 21, chip enable of the  The trigger memory then also reads in idle cycles. Its read data is used
-trigger memory of memory 1 stuck at 1                  only in the cycle after a granted read, where it is unchanged. A power
-                                                       change only
-``pfe_acc_retire.v`` line 86, victim search of memory  Changes which entry of memory 1 retires next. The Interface leaves the
-1 ignores the retirement pointer                       memory of a new entry free, so the second-chance order of one memory
-                                                       cannot be seen at the ports
-``pfe_acc_retire.v`` line 111, row 22 of memory 1      Memory 1 then keeps four free entries instead of three while row 22 is
-never counted free                                     free. The Interface asks for at least three, so this is allowed
+4: ``pfe_pattern_table.v`` line 94, ``~reset`` of      A lookup or training let through in the first cycle of a reset is
+``table_ready`` stuck at 1                             cleared by the reset and by the sweep that follows, and changes no
+                                                       output. Not proved equal by the tool in its time
+22: ``pfe_mem_acc_trigger.v`` line 21, ``ce_in`` of    The macro then also reads in idle cycles. Its read data is used only in
+trigger macro 1 stuck at 1                             the cycle after a granted read, where it is unchanged. A power change
+                                                       only
+27: ``pfe_acc_retire.v`` line 86, victim search of     Changes which row of memory 1 retires and is offered next. The Interface
+memory 1 ignores the retirement pointer                leaves open which row an allocation takes
+28: ``pfe_acc_retire.v`` line 111, row 22 of memory 1  Memory 1 then keeps four free entries instead of three while row 22 is
+never counted free                                     free. The Interface asks for at least three free entries, not exactly
+                                                       three
 ====================================================== ===========================================================================
+
+Each survivor breaks one of four internal rules of the Parsnip-PFE Design
+Plan, and an own check now holds the block to them. ``make check-rules`` binds
+the checker ``tests/rules/pfe_internal_rules.sv`` into the ECO 1 copy and runs
+``workload``, ``allocation``, ``region_burst`` and ``reset_llc`` in the
+four-state simulator. It fails on a violation, and on a rule that a run never
+exercises. ``make check-rules-bad`` applies each
+``tests/cases/rule_mutant_N.patch``, the mutation of survivor N, to a copy of
+its own and requires the rule's FAIL line. The patches of 22, 27 and 28 limit the mutation
+to macro or memory 1, as the survivors name ``g_macro[1]``. On commit b5cd54d
+every rule passes in all four runs of the unmutated copy, and every patch fails
+its rule in all four runs. The violations are listed below.
+
+======== ======================================================= ========== ============ ============== ===========
+Survivor Rule broken (Design Plan section)                       workload   allocation   region_burst   reset_llc
+======== ======================================================= ========== ============ ============== ===========
+4        ``table_ready`` low in reset and sweep (4.4)            1          1            1              7
+22       Trigger ``ce_in`` only with a read or write (4.2)       2,315      12,968       689            3,193
+27       Registered victim of each memory (5.2)                  2,360      7,970        128            548
+28       ``free_entries`` of each memory (5.2)                   582        10,591       355            1,657
+======== ======================================================= ========== ============ ============== ===========
+
+The following stays as it is.
+
+- The sign-off mutant figure is still 26 of 30, with 4, 22, 27 and 28 as
+  survivors, since it counts the sign-off bench alone and no own check.
+- Survivor 4 shows ``table_ready`` truly at 1 in reset only in the
+  mid-traffic resets of run ``reset_llc``, in six cycles, each the first cycle
+  of a reset that began while the sweep was idle. Its other violation, and the
+  only one in the other three runs, is at the first edge of the power-up
+  reset, where ``table_ready`` is unknown in four-state simulation. A
+  two-state simulation would not catch it there.
+- In the four-state simulator the bench itself fails run ``allocation`` on
+  survivor 27 with "7 of the 150 oldest regions of a 450-region stream still
+  in the table". The sign-off check's two-state runs do not.
+- The trigger enable rule is checked one way only. A ``ce_in`` that is high
+  without a read or write fails it, and a read or write with ``ce_in`` low is
+  not checked by the rule.
+- The rules are checked on the ECO 1 copy only. Its RTL differs from release
+  1.0 in ``pfe_pt_vote.v`` alone, which none of the four rules reaches.
 
 4.3 Coverage
 ------------
@@ -343,7 +390,9 @@ The following are not checked by this bench.
 - Retirement order beyond its coarse form. The Interface leaves the memory of a
   new entry free, so the second-chance order of one memory cannot be seen at
   the ports. The bench checks only that old regions of a long stream are
-  retired, and accepts any split of a generation by retirement.
+  retired, and accepts any split of a generation by retirement. The own check
+  of internal rules holds each memory's victim order inside the block
+  (section 4.2).
 - Exact counters under drops. Where a queue overflows, the bench checks the
   identities between counters and the probe counts, not which generation was
   dropped.

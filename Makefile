@@ -126,9 +126,11 @@ eco1-sim: $(ECO1_DIR)/copied
 # The sources of release 1.0 must hash as listed. A final DEF of a 1.0
 # stepping, once built, must hash as doc/release.rst gives it, so that ECO 1
 # starts from the released layout.
+RELEASE_CHECKED ?= a0 b0
+
 check-release:
 	sha256sum --check --quiet --strict eco/release_1.0_sources.sha256
-	@for stepping in a0 b0; do \
+	@for stepping in $(RELEASE_CHECKED); do \
 	  if [ -f $(BUILD)/pnr/$$stepping/final.def ]; then \
 	    grep " build/pnr/$$stepping/final.def$$" eco/release_1.0_layouts.sha256 \
 	      | sed 's| build/| $(BUILD)/|' | sha256sum --check --strict || exit 1; \
@@ -238,10 +240,11 @@ ci-picture: ci-finish
 # Continuous integration of ECO 1
 # ----------------------------------------------------------------------------
 
-# The patched copy's bench and its internal rules run beside the layout. ECO 1 then patches A0's
-# routed layout as soon as it is finished, which takes under a minute, and its
-# netlist is proved equal to the patched RTL. The stage fails CI on a router
-# violation that it left.
+# The patched copy's bench and its internal rules run beside the layout. ECO 1
+# then patches A0's routed layout as soon as it is finished and found equal to
+# the released one, which takes under a minute, and its netlist is proved
+# equal to the patched RTL. The stage fails CI on a router violation that it
+# left.
 CI_ECO1_JOBS ?= 2
 
 .PHONY: ci-eco1-bench ci-eco1-layout ci-eco1-equiv
@@ -251,6 +254,7 @@ ci-eco1-bench: $(ECO1_DIR)/copied
 	$(MAKE) check-rules check-rules-bad
 
 ci-eco1-layout: ci-finish
+	$(MAKE) check-release RELEASE_CHECKED=a0
 	$(MAKE) STEPPING=a0e1 finish
 	@grep -q "^Router violations 0$$" $(BUILD)/pnr/a0e1/reports/eco1_count.rpt \
 	  || { echo "ECO 1 left router violations on a0e1"; exit 1; }

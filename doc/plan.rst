@@ -1502,8 +1502,10 @@ B0's for B0E1, and writes its layout to ``build/pnr/a0e1`` or
 5. The touched nets lose their wires and are routed again incrementally, in
    global and then detailed routing. Every other wire is kept.
 6. The gaps beside the new cell are refilled with plain fillers.
-7. Repair is limited to what the change needs, on the new cell and the
-   touched nets. No other cell is sized, buffered or moved.
+7. Timing is reported again on the extracted wires. The script repairs
+   nothing, since both steppings met timing after the edit. A repair would be
+   limited to the new cell and the touched nets, and no other cell would be
+   sized, buffered or moved.
 8. The final database, DEF, netlist and parasitics are written with a count
    of the cells added, removed, resized and moved and of the nets rerouted,
    and the GDS is merged from the DEF as in release 1.0.

@@ -1,0 +1,134 @@
+..
+   ==========================================================================
+   eco1.rst
+   ECO 1 on A0 and B0: layouts A0E1 and B0E1
+   ==========================================================================
+
+==========================
+ECO 1 Layouts A0E1, B0E1
+==========================
+
+1. Runs
+=======
+
+ECO 1 makes a ``THRESHOLD`` of 0 turn the vote off (Parsnip-PFE Design Plan,
+section 13). The stage ``make STEPPING=a0e1 finish`` runs ``flow/eco1.tcl`` on
+A0's final database of release 1.0, and ``make STEPPING=b0e1 finish`` on B0's,
+at 8 threads. Both 1.0 databases were rebuilt first and their final DEFs
+matched the digests of Parsnip-PFE Release 1.0, section 2 (``make
+check-release``). The runs below were made in the working build of commit
+dd7f20a, with the flow script that later commits leave unchanged.
+
+The table gives what each run changed, as the stage's own count
+(``reports/eco1_count.rpt``) and the sign-off ``frozen`` check report them.
+
+============================== ========================== ==========================
+Change                         A0E1                       B0E1
+============================== ========================== ==========================
+Cells added                    1 (``eco1_vote_off``,      1 (``eco1_vote_off``,
+                               ``OA21x2_ASAP7_75t_R``)    ``OA21x2_ASAP7_75t_R``)
+Cells removed, resized, moved  0, 0, 0                    0, 0, 0
+Fillers taken out, put back    36, 34                     17, 15
+Loads of bit 4 moved           1 to the new gate,         6 to the new gate,
+                               4 back to the flop         4 back to the flop
+Nets rewired by the script     6                          6
+Nets rerouted (``frozen``)     7                          7
+Router, antenna violations     0, 0                       0, 0
+Stage run time                 23 s                       28 s
+============================== ========================== ==========================
+
+The six nets are the flop's inverted bit 4 (``_000455_``), the true bit 0
+(``_023501_``), the inverted zero test (``_024792_``), the new net
+``eco1_votes_needed_4_n`` and the outputs of the two synthesis buffers that
+carried bit 4 to both the comparators and the register's own logic
+(``_023825_``, ``_023506_``). The four loads that return to the flop are the
+read-back multiplexer (two pins), the register's hold inverter and the scan
+input of ``u_reg_block.response_data[3]``. The ``frozen`` check counts one net
+more than the script rewired, which the router touched beside them.
+
+2. Timing before and after
+==========================
+
+The flow's own timing on the extracted wires, in the functional mode, is
+given below before the edit (the released database) and after it.
+
+======== ====== ============== ============== ============== ==============
+Stepping Corner Setup before   Setup after    Hold before    Hold after
+======== ====== ============== ============== ============== ==============
+A0E1     SS     +52.7 ps       +31.3 ps       +25.6 ps       +25.6 ps
+A0E1     FF     +277.7 ps      +277.7 ps      +10.9 ps       +10.9 ps
+B0E1     SS     +12.4 ps       +12.4 ps       +28.1 ps       +28.1 ps
+B0E1     FF     +270.2 ps      +270.2 ps      +8.6 ps        +8.6 ps
+======== ====== ============== ============== ============== ==============
+
+A0E1 loses 21.4 ps of setup at SS. Its worst path now runs from
+``u_reg_block.threshold[0]`` through the inverter ``_085600_``, which now
+drives the new gate as a third load (53.8 ps), and the new gate (54.5 ps)
+into the buffer tree of bit 4 and on to ``u_pattern_table.u_vote.predict_valid``.
+The threshold flops are clocked behind the register block's clock gate at
+295 ps, later than the vote registers (253 ps), so the path had no more than
+the 52.7 ps that the gate and the extra load now take in part. It keeps
++31.3 ps, and no repair was run. In B0E1 the same path reads +17.0 ps, above
+B0's worst path of release 1.0 (+12.4 ps, bank 0), so B0E1's worst slack does
+not move. Hold does not move in either stepping. The scan input of
+``response_data[3]``, which now hangs on the flop directly, keeps +31.4 ps of
+hold at FF in A0E1.
+
+3. Sign-off run E1 of A0E1
+==========================
+
+Run E1 is ``signoff run signoff/pfe_eco1.toml -D stepping=a0e1 -j 8
+--record`` on the layout of section 1, in the working build of commit f7eb6ab.
+It took 51 minutes and wrote the ``pfe-a0e1`` rows of ``runs/signoff.csv``.
+The design, bench, coverage, mutant and fault checks ran on the patched copy
+in ``build/eco1``. Lines of its report follow, shortened.
+
+.. code-block:: text
+
+   signoff 1.6d: pfe-a0e1 (block, asap7); logs in build/signoff/a0e1
+   PASS  frozen       7 of 7 items passed, 797 s
+           note: logic: frozen.except allows 65 changes
+   PASS  equiv        6 of 6 items passed, 970 s
+   PASS  slack        36 of 36 items passed, 1142 s
+   PASS  rtl          7 of 7 items passed, 1772 s
+   PASS  drc          3 of 3 items passed, 2788 s
+   PASS  mutants      2 of 2 items passed, 2833 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 208 s
+   N/A   record       37 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pfe-a0e1: 31 passed; not applicable: antenna, levels, record
+
+``frozen`` compares A0E1 with A0's final DEF of release 1.0: pins, pin order,
+outline, placement and clock tree with 0 changes, and logic with the 65
+changes that its except list allows, the next states of
+``u_pattern_table.u_vote.predict_footprint[63:0]`` and ``predict_valid``. Its
+figures are 1 cell added, none removed, resized or moved, and 7 nets
+rerouted, which the goals of ``signoff/pfe_eco1.toml`` hold. ``equiv`` proves
+A0E1's netlist equal to synthesis of the patched RTL, and ``rtl`` to the
+patched RTL itself, with 15 of 17,355 register next states resting on random
+runs as in release 1.0. The faults ``eco1_zero_acts_as_one`` (the patch
+undone) and ``eco1_sweep_early_lookups`` were both caught by the bench.
+
+The table gives sign-off's worst slacks in each mode and corner for A0 (run
+F10) and A0E1 (run E1).
+
+===== ====== ============ ============ ============ ============
+Mode  Corner Setup A0     Setup A0E1   Hold A0      Hold A0E1
+===== ====== ============ ============ ============ ============
+func  SS     +58.9 ps     +40.4 ps     +25.8 ps     +25.8 ps
+func  TT     +237.0 ps    +236.8 ps    +15.9 ps     +15.9 ps
+func  FF     +284.0 ps    +285.0 ps    +10.7 ps     +10.7 ps
+shift SS     +163.1 ps    +163.1 ps    +25.8 ps     +25.8 ps
+shift TT     +409.6 ps    +409.6 ps    +15.9 ps     +15.9 ps
+shift FF     +544.2 ps    +544.2 ps    +10.7 ps     +10.7 ps
+===== ====== ============ ============ ============ ============
+
+The setup loss of 18.5 ps in func at SS is the path of section 2, from the
+threshold flops through the new gate to the vote registers, which is now A0E1's
+worst. No other figure moved by more than 1 ps. IR drop (2.20% VDD, 2.07% VSS,
+estimates), power at the workload (206.2 mW), clock skew and coverage are
+A0's. The own checks, run apart from E1 with ``make STEPPING=a0e1 checks``,
+all passed: scan shift on A0's 16 chains, four-state reset of the patched RTL
+and the layout netlist, utilization 58.00% (58.0048%), SLVT 18.98%, insertion
+339.6 ps at SS and 222.9 ps at FF, idle power 1.64% of the workload's, the
+views and the hand-off SDC.

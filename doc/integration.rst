@@ -336,17 +336,17 @@ registers in section 6. After reset the block is enabled, with a threshold of 2
 and no burst cap.
 
 A ``THRESHOLD`` of 0 acts differently in the two releases, as the following
-table gives for each stepping (Parsnip-PFE Interface, section 3.2). ECO 1
-gives the steppings A0E1 and B0E1, laid out from the final layouts of A0 and
-B0.
+table gives for each stepping (Parsnip-PFE Interface, section 3.2). Release
+1.1 is ECO 1, which gives the steppings A0E1 and B0E1 from the final layouts
+of A0 and B0. Their views are kept in ``views/a0e1`` and ``views/b0e1``.
 
 ======= ======== ============================================================================
 Release Stepping ``THRESHOLD`` of 0
 ======= ======== ============================================================================
 1.0     A0       Acts as 1. A line is predicted when any PC-and-offset hit has its bit set.
 1.0     B0       Acts as 1, as in A0.
-ECO 1   A0E1     Turns the vote off. Only a full-tag hit predicts.
-ECO 1   B0E1     Turns the vote off, as in A0E1.
+1.1     A0E1     Turns the vote off. Only a full-tag hit predicts.
+1.1     B0E1     Turns the vote off, as in A0E1.
 ======= ======== ============================================================================
 
 Everything else at the pins is the same in all four steppings. The reset

@@ -133,7 +133,7 @@ dropped silently. Every other prediction is counted in ``PREDICTIONS`` and goes
 to the burst queue.
 
 A ``THRESHOLD`` of 0 acts differently in the two releases, as the following
-table gives. Every other value acts the same in both. A value above 16 lets
+table gives. Release 1.1 is ECO 1. Every other value acts the same in both. A value above 16 lets
 only a full-tag hit predict, since the 16 ways give 16 votes at most.
 
 ======= ============ ====================================================================
@@ -141,7 +141,7 @@ Release Steppings    ``THRESHOLD`` of 0
 ======= ============ ====================================================================
 1.0     A0, B0       Acts as 1. A line is predicted when any PC-and-offset hit has its
                      bit set.
-ECO 1   A0E1, B0E1   Turns the vote off. Only a full-tag hit predicts, and a lookup
+1.1     A0E1, B0E1   Turns the vote off. Only a full-tag hit predicts, and a lookup
                      without one predicts nothing.
 ======= ============ ====================================================================
 

@@ -78,3 +78,40 @@ pfe-b0,setup_slack_ns,0.020341
 pfe-b0,synth_cells,100260
 pfe-b0,timed_endpoints,82726
 pfe-b0,wire_length_um,1.43664e+06
+pfe-b0e1,bench_accesses_per_cycle,2
+pfe-b0e1,bench_drain_cycles,32
+pfe-b0e1,bench_idle_end_ns,3222.4
+pfe-b0e1,bench_idle_start_ns,546.4
+pfe-b0e1,bench_lookups_per_cycle,1
+pfe-b0e1,bench_region_burst_ended_by_eviction,76
+pfe-b0e1,bench_region_burst_ended_by_retirement_or_replacement,125
+pfe-b0e1,bench_region_burst_generations_ended,201
+pfe-b0e1,bench_region_burst_regions_opened,96
+pfe-b0e1,bench_region_burst_regions_reopened,34
+pfe-b0e1,bench_region_burst_train_drops,79
+pfe-b0e1,bench_region_burst_trainings,71
+pfe-b0e1,bench_region_burst_untrained_uncounted,51
+pfe-b0e1,bench_trigger_latency_cycles,8
+pfe-b0e1,bench_workload_end_ns,6105.34
+pfe-b0e1,bench_workload_ended_by_eviction,2011
+pfe-b0e1,bench_workload_ended_by_retirement_or_replacement,1984
+pfe-b0e1,bench_workload_generations_ended,3995
+pfe-b0e1,bench_workload_regions_opened,4000
+pfe-b0e1,bench_workload_regions_reopened,1
+pfe-b0e1,bench_workload_start_ns,2537.34
+pfe-b0e1,bench_workload_train_drops,740
+pfe-b0e1,bench_workload_trainings,1191
+pfe-b0e1,bench_workload_untrained_uncounted,2064
+pfe-b0e1,cell_area_um2,15291.9
+pfe-b0e1,core_area_um2,58179.8
+pfe-b0e1,die_area_um2,63392
+pfe-b0e1,excepted_endpoints,1964
+pfe-b0e1,exceptions,26
+pfe-b0e1,hold_slack_ns,0.008267
+pfe-b0e1,max_delays_ns,0.8928
+pfe-b0e1,period_ns,0.8928
+pfe-b0e1,power_mw,207.557
+pfe-b0e1,setup_slack_ns,0.020341
+pfe-b0e1,synth_cells,100261
+pfe-b0e1,timed_endpoints,82726
+pfe-b0e1,wire_length_um,1.43667e+06

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    release.rst
-   Release 1.0 of Parsnip-PFE, steppings A0 and B0
+   Releases 1.0 and 1.1 of Parsnip-PFE
    ==========================================================================
 
-=========================
-Parsnip-PFE Release 1.0
-=========================
+==================================
+Parsnip-PFE Releases 1.0 and 1.1
+==================================
 
 1. Release
 ==========
@@ -94,7 +94,7 @@ Target                                 Result
 ``make STEPPING=... views-keep``       The small views and the manifest copied into
                                        ``views/STEPPING``
 ``make pin-table``                     The pin table of the integration notes, from A0's final DEF
-``make signoff``                       All of the above for both steppings, each stepping's sign-off
+``make signoff STEPPINGS="a0 b0"``     All of the above for both steppings, each stepping's sign-off
                                        run and the project's own checks
 ====================================== ==============================================================
 
@@ -204,4 +204,117 @@ Timing models                    The models leave out the path exceptions with `
 Power activity                   The workload's activity comes from a simulation without cell delays, so glitch
                                  power is left out.
 Mutants                          Four of 30 mutants survive the testbench (86.7% caught, at least 85% required).
+================================ ==================================================================================
+
+6. Release 1.1
+==============
+
+6.1 Change
+----------
+
+Release 1.1 is ECO 1 on both steppings of release 1.0. With ``THRESHOLD`` at
+0, PC-and-offset hits no longer vote and only a full-tag hit predicts, where
+release 1.0 takes a threshold of 0 as 1 (Parsnip-PFE Interface, section 3.2).
+Nothing else changes at the pins or registers. A0E1 is A0's final layout of
+release 1.0 with the ECO, and B0E1 is B0's. The RTL, testbench, models,
+constraints and layout flow of release 1.0 are unchanged, and ``make
+check-release`` compares them and each rebuilt 1.0 final DEF with the digests
+of ``eco/``. The patches in ``eco/`` are applied to a copy in ``build/eco1``,
+and the ECO stage ``flow/eco1.tcl`` adds one cell to each layout (Parsnip-PFE
+Design Plan, section 13, and runs/eco1.rst).
+
+6.2 Views
+---------
+
+The small views of A0E1 and B0E1 are kept in ``views/a0e1`` and
+``views/b0e1``. Their LEF equals that of the 1.0 stepping apart from its first
+line. Their SHA-256 digests are listed below.
+
+===================== ================================================================ ================================================================
+File                  A0E1                                                             B0E1
+===================== ================================================================ ================================================================
+``pfe.lef``           f90fb1ba13df877a879c9cb10a6ff00abad6ef12dbb59b6b022fe78d3305ed60 afa4410e75cfca6a3b04c63a23fb44d18a762e1f38b9ca336e999e3a75ed6442
+``pfe_ss.lib``        ca6e4b1764b08da52157aca49e9f872ba1b723f37b793d9d6c750fe726cd0fe1 09e560cbfa975b32682f6e045d8605f4cb795653bd77d3e6989ad67cdba0be9f
+``pfe_tt.lib``        9b12c6efad804e5f2f770c9eb55a5cacb44d51ad925a4faa31c83540a3b883e9 a0cb0b0c7bf5a06bc039e084b7fcd17ef76fbb8bef785ca602f229ccd12b8559
+``pfe_ff.lib``        078eb18a59472c81cfe4c7015c5afdd287f436701c7bc2f40dca3e4c60386426 b530efeffd231f15810d28faeedb2dafe1f9fee676903bcb1a97376034381bcb
+``pfe_func_ss.sdc``   aaaeb38bf062a4a54888bcfe3cb073ec0c5b7b98a9ce7ff058966c94f6201bde 9efd71d3615531d334b158577afa4f7f5a0d3b97df7b7b2061082a84c0b58e22
+``pfe_func_tt.sdc``   b23910846d49cc9e8fd6b443b6af3409cbbe54fb5f145ff5e7f415c1cf98a7ca cc987dd3ca1d9a2dd5037a55c57b0f940a413fa04a01d2a5bf29178aff3a2790
+``pfe_func_ff.sdc``   4f3226b402fc8dda364e079df88c29c1b0af7827350dd8e46ea62b2636aff81c acd65b4bd74225bb423b783c7ab9f3261bbac031e379eaef15931a1f4d1bc14d
+``pfe_shift_ss.sdc``  77865fb45ec46574076430eb04750fa72c0e2f30a9b9daf32fcd662ba368b822 60bbbf3c1ab6c2c24ce6d4b195be0079f5577a98016ba7a7befe9d700cdd2439
+``pfe_shift_tt.sdc``  725fea8af63b403804101659ae155daa235a920db5922d315d3786af55b0cdbc 0102eabbc996790f05371aa8ca1afa9d0d2104f91033d4f846cedd9576ac1a49
+``pfe_shift_ff.sdc``  f014e8ef91b51d364f3d694ed7d2b9b023affce7e681e84991bb0693381bf392 8e4ff043d37bc8c027616f0376f1677b6b3bbb16e963ee8600b539b9a86cf44b
+``manifest.txt``      0064f0ae97d3e16f6146bc3b3b68192b0cb22fc7891e9297d99c7aa6b63d2aed daf18a46b3ecd00185875de22d7bc74a284be04b9a48a89f2931bae3168f6331
+===================== ================================================================ ================================================================
+
+The large views are listed below from each stepping's ``manifest.txt``, as in
+section 2.
+
+======== ============== ================================================================ ===========
+Stepping View           SHA-256                                                          Bytes
+======== ============== ================================================================ ===========
+A0E1     ``pfe.gds``    e8c17e0f7ec11fb3fcb6db4cae9af222a9861c05ecd2f485e858bfe2812cc8a8 178,780,314
+A0E1     ``pfe.v``      973898dd7330082548445966e2b738378dd5aec99a1f241fdbc86f34e544264f 13,319,030
+A0E1     ``pfe.def``    3c7c900ba49410973792b2bf8b8349d06014f064cf1b0972369242b28189d20a 162,161,359
+A0E1     ``pfe_*.spef`` a47181bbd1266083e891e06f9959c2d6f99e0e05b131dd5647e35ede1d616f6d 99,176,343
+B0E1     ``pfe.gds``    fa37b218126459c551468ee8c55b74e907dc09960a01719083395fcbeb73441c 190,701,616
+B0E1     ``pfe.v``      90832656101296db3a0d4869f28ea6821beedf5d9f782550d2c0105e64a9b366 13,615,228
+B0E1     ``pfe.def``    cf9f8b36cbf6fb15c10ebedd4f052fe8e168beb3085dd2f1b63d34839c98eea0 167,028,335
+B0E1     ``pfe_*.spef`` 9ed588dcf2c3a4065bf627f9703527bb5293d9ca51602525608091d8a2c75e7c 104,860,958
+======== ============== ================================================================ ===========
+
+6.3 Rebuilding
+--------------
+
+``make signoff`` builds release 1.1 from a clean checkout: synthesis, A0 and
+B0 of release 1.0 to their final layouts, the digest check, synthesis of the
+patched copy, ECO 1 on both layouts with GDS and views, the internal-rule
+check of the patched copy, and the sign-off run and own checks of A0E1 and
+B0E1. ``make STEPPING=a0e1 gds views`` and ``make STEPPING=b0e1 gds views``
+build one stepping's layout and views once the 1.0 stepping that it starts
+from is built.
+
+6.4 Sign-off runs
+-----------------
+
+Each ECO stepping is judged by ``signoff run signoff/pfe_eco1.toml -D
+stepping=STEPPING`` against the limits file of release 1.0, and by the
+project's own checks.
+
+===== ======== ================================ ====================================================================
+Run   Stepping What was run                     Verdict
+===== ======== ================================ ====================================================================
+E1    A0E1     ``signoff run -D stepping=a0e1   ``SIGNOFF PASS pfe-a0e1: 31 passed; not applicable: antenna,
+               -j 8 --record`` in the working   levels, record``, with frozen 7 of 7 and goals 10 of 10 items
+               build of commit f7eb6ab          passed. Own checks: all passed. 51 minutes
+E2    B0E1     ``signoff run -D stepping=b0e1   ``SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: antenna,
+               -j 8 --record`` in the working   levels, record``, with frozen 7 of 7 and goals 10 of 10 items
+               build of commit 3881e06          passed. Own checks: all passed. 42 minutes
+===== ======== ================================ ====================================================================
+
+E1 and E2 wrote the records of the ECO steppings, so their own ``record``
+checks were not applicable. The release run of release 1.1 is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout (runs/eco1.rst).
+
+6.5 Known limits
+----------------
+
+The limits of section 5 hold for release 1.1 too, with the figures below.
+
+================================ ==================================================================================
+Limit                            Effect
+================================ ==================================================================================
+A0E1 setup margin                The new gate sits on the path from the threshold flops to the vote registers,
+                                 which becomes A0E1's worst: +40.4 ps at SS in func in run E1, against +58.9 ps
+                                 for A0. No repair was run.
+A0E1 utilization                 The new cell takes A0E1 from 58.0045% to 58.0048%, which the utilization check
+                                 prints as 58.00% and passes. A second cell of the same size would print 58.01%
+                                 and fail the check's band of 56% to 58%.
+Replaced generations             A generation that ends by replacement is not trained (Parsnip-PFE Design Review,
+                                 C10). It is open in both releases.
+Mutants                          Four of 30 mutants of the sign-off draw survive the testbench of the patched copy
+                                 (86.7%, at least 85% required). Each is caught by the project's own
+                                 ``make check-rules``, which sign-off does not count.
+Internal rules                   ``make check-rules`` checks the patched copy only. It runs in the four-state
+                                 simulator, where the bench fails run ``allocation`` on one of the four mutants
+                                 that sign-off's two-state runs pass.
 ================================ ==================================================================================

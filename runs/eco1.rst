@@ -132,3 +132,72 @@ all passed: scan shift on A0's 16 chains, four-state reset of the patched RTL
 and the layout netlist, utilization 58.00% (58.0048%), SLVT 18.98%, insertion
 339.6 ps at SS and 222.9 ps at FF, idle power 1.64% of the workload's, the
 views and the hand-off SDC.
+
+4. Sign-off run E2 of B0E1
+==========================
+
+Run E2 is ``signoff run signoff/pfe_eco1.toml -D stepping=b0e1 -j 8
+--record`` on B0E1, in the working build of commit 3881e06. It took 42
+minutes, alone on the machine, and wrote the ``pfe-b0e1`` rows of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   signoff 1.6d: pfe-b0e1 (block, asap7); logs in build/signoff/b0e1
+   PASS  equiv        6 of 6 items passed, 247 s
+   PASS  frozen       7 of 7 items passed, 482 s
+           note: logic: frozen.except allows 65 changes
+   PASS  slack        36 of 36 items passed, 642 s
+   PASS  rtl          7 of 7 items passed, 1018 s
+   PASS  drc          3 of 3 items passed, 2290 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 195 s
+   N/A   record       37 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: antenna, levels, record
+
+``equiv`` proves B0E1's netlist equal to A0E1's final netlist, register by
+register, so B0E1 keeps A0E1's logic as B0 keeps A0's. ``frozen`` against B0's
+final DEF gives the same figures as in A0E1: 1 cell added, none removed,
+resized or moved, 7 nets rerouted, and the 65 vote registers as the only
+logic changes. Every slack of B0 (run F10) is unchanged in B0E1 to 0.1 ps:
++20.3 ps setup in func at SS, +130.4 ps in shift, and hold +27.8 ps at SS and
++8.3 ps at FF. The path through the new gate has +17.0 ps on the router's
+extraction, and B0's worst path in bank 0 stays the worst. IR drop (1.85% VDD,
+2.40% VSS, estimates) and power (207.6 mW) are B0's. The own checks of
+``make STEPPING=b0e1 checks`` all passed: scan shift, four-state reset,
+utilization 64.92%, SLVT 21.93%, insertion 372.3 ps at SS and 240.6 ps at FF,
+idle power 2.23%, the views and the hand-off SDC.
+
+5. Proofs
+=========
+
+The equivalence proofs of the project, ``make equiv-eco1``, ``make
+equiv-eco1-b0`` and ``make equiv-eco1-bad``, were run in the working build of
+commit 912010a with the rules that commits 522d55f and ab89482 then
+committed, and gave the results below.
+
+================================================== ============================= =====
+Proof                                              Verdict                       Wall
+================================================== ============================= =====
+Patched copy's synthesized netlist against its RTL equivalent, 4,126 points      270 s
+A0E1's final netlist against that netlist          equivalent, 46,649 points     18 s
+B0E1's final netlist against A0E1's                equivalent, 81,353 points     4 s
+A0's released netlist against the patched copy     not equivalent, 16 points     10 s
+One gate changed in the synthesized netlist        not equivalent, 1 point       121 s
+One gate changed in A0E1's netlist                 not equivalent, 1 point       9 s
+One gate changed in B0E1's netlist                 not equivalent, 1 point       5 s
+================================================== ============================= =====
+
+The released A0 netlist, in which a threshold of 0 acts as 1, is found
+different from the patched RTL's synthesis, so the proof of A0E1 is seen to
+find the change that the ECO makes.
+
+6. Not run or open
+==================
+
+The internal-rule check ``make check-rules`` and its four planted mutants ran
+on the patched copy (Parsnip-PFE Verification, section 4.2). The release run of
+both ECO steppings is ``make signoff`` from a clean checkout, recorded in
+runs/index.rst once it has ended. No layout picture of the ECO was made: the
+change is one cell, and the routed pictures of A0 and B0 hold for A0E1 and
+B0E1.

@@ -103,7 +103,11 @@ outline, placement and clock tree with 0 changes, and logic with the 65
 changes that its except list allows, the next states of
 ``u_pattern_table.u_vote.predict_footprint[63:0]`` and ``predict_valid``. Its
 figures are 1 cell added, none removed, resized or moved, and 7 nets
-rerouted, which the goals of ``signoff/pfe_eco1.toml`` hold. ``equiv`` proves
+rerouted, which the goals of ``signoff/pfe_eco1.toml`` hold. The check counts
+neither the new gate nor the 36 fillers that made room for it as a placement
+or clock tree change, so those two keep no except list. The check fails an
+except name that matches no change, and a first run of ``frozen`` alone, before
+the except list was written, failed logic on exactly the 65 registers. ``equiv`` proves
 A0E1's netlist equal to synthesis of the patched RTL, and ``rtl`` to the
 patched RTL itself, with 15 of 17,355 register next states resting on random
 runs as in release 1.0. The faults ``eco1_zero_acts_as_one`` (the patch
@@ -196,7 +200,10 @@ find the change that the ECO makes.
 ==================
 
 The internal-rule check ``make check-rules`` and its four planted mutants ran
-on the patched copy (Parsnip-PFE Verification, section 4.2). The release run of
+on the patched copy (Parsnip-PFE Verification, section 4.2). ``make signoff
+STEPPINGS="a0 b0"``, which signs off release 1.0 with the targets of this
+release's Makefile, was not run after the change to the Makefile; release
+1.0's own run F10 stands for it. The release run of
 both ECO steppings is ``make signoff`` from a clean checkout, recorded in
 runs/index.rst once it has ended. No layout picture of the ECO was made: the
 change is one cell, and the routed pictures of A0 and B0 hold for A0E1 and

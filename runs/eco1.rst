@@ -105,9 +105,10 @@ changes that its except list allows, the next states of
 figures are 1 cell added, none removed, resized or moved, and 7 nets
 rerouted, which the goals of ``signoff/pfe_eco1.toml`` hold. The check counts
 neither the new gate nor the 36 fillers that made room for it as a placement
-or clock tree change, so those two keep no except list. The check fails an
-except name that matches no change, and a first run of ``frozen`` alone, before
-the except list was written, failed logic on exactly the 65 registers. ``equiv`` proves
+or clock tree change, so those two keep no except list. The check judges except
+names that match no change as an item of its own (0 in E1 and E2). A first
+run of ``frozen`` alone, before the except list was written, failed logic on
+exactly the 65 registers. ``equiv`` proves
 A0E1's netlist equal to synthesis of the patched RTL, and ``rtl`` to the
 patched RTL itself, with 15 of 17,355 register next states resting on random
 runs as in release 1.0. The faults ``eco1_zero_acts_as_one`` (the patch

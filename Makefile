@@ -150,9 +150,8 @@ HELP_LINES += make signoff         every stage to GDS and the hand-off views of 
 
 .PHONY: signoff
 
-# The ECO steppings of STEPPINGS are signed off with their own configuration.
-signoff_config = $(if $(filter $(ECO_STEPPINGS),$(1)),$(ECO1_SIGNOFF),$(SIGNOFF))
 
+# The ECO steppings of STEPPINGS are signed off with their own configuration.
 # Release 1.0's A0 and B0 are laid out first, B0 from A0's final netlist, and
 # their final DEFs must hash as released before ECO 1 starts from them. The
 # 1.0 steppings of STEPPINGS also get their GDS and views. The patched copy's
@@ -172,7 +171,9 @@ signoff:
 	status=0; \
 	$(if $(filter $(ECO_STEPPINGS),$(STEPPINGS)),$(MAKE) check-rules check-rules-bad || status=1;) \
 	for stepping in $(STEPPINGS); do \
-	  signoff run $(call signoff_config,$$stepping) -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  config=$(SIGNOFF); \
+	  case " $(ECO_STEPPINGS) " in *" $$stepping "*) config=$(ECO1_SIGNOFF);; esac; \
+	  signoff run $$config -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$$stepping || status=1; \
 	  $(MAKE) STEPPING=$$stepping checks || status=1; \
 	done; \

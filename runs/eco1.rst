@@ -197,7 +197,34 @@ The released A0 netlist, in which a threshold of 0 acts as 1, is found
 different from the patched RTL's synthesis, so the proof of A0E1 is seen to
 find the change that the ECO makes.
 
-6. Not run or open
+6. Release run F11
+==================
+
+Run F11 was ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 099b2a1, with ``build/`` and ``HOME`` empty. It rebuilt A0 and
+B0 of release 1.0, whose final DEFs matched their digests, and ECO 1 gave
+final DEFs of A0E1 and B0E1 byte for byte those of views/a0e1 and views/b0e1.
+``make check-rules`` and its four planted mutants passed. The sign-off run of
+A0E1 then failed:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 1848 s
+           fail synth/test=latency,verilator+rand+reset+1: fails from seed1, seed2, seed3, ones:
+           BENCH FAIL [latency] 1984.304 ns: region 0a93828f8: lines issued 0000000000000000,
+           expected one of 00040100c0006000
+
+The run's own build command shows the cause. It compiled ``rtl/`` and the 1.0
+bench, not the patched copy, because ``make signoff`` had called
+``signoff/pfe.toml`` with ``-D stepping=a0e1``. The Makefile chose the
+configuration with a make function of the shell loop's variable, which make
+expands before the loop runs, so that every stepping got the 1.0
+configuration. The 1.0 bench expects a threshold of 0 to act as 1, and the
+ECO netlists rightly turn the vote off, so the threshold-0 lookups failed.
+F11 was stopped there. Commit 5c0ef9e chooses the configuration in the shell
+loop itself, and run F12 repeats F11 on that commit.
+
+7. Not run or open
 ==================
 
 The internal-rule check ``make check-rules`` and its four planted mutants ran

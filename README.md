@@ -98,9 +98,12 @@ pfe-a0e1: 31 passed; not applicable: antenna, levels, record`) and E2 of B0E1
 record`), which wrote their rows of `runs/signoff.csv`. A0E1 gives up 18.5 ps
 of setup at SS to the new gate (+40.4 ps against A0's +58.9 ps), and every
 other slack of both steppings moved by 1 ps at most. Open: the release run of
-release 1.1, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-(run F11, started on commit 099b2a1), whose verdicts this file gives once it
-has ended.
+release 1.1, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout.
+Run F11 on commit 099b2a1 rebuilt every layout byte for byte but judged A0E1
+with the 1.0 configuration, since the Makefile chose it wrongly, and failed
+the gate-level bench (runs/eco1.rst, section 6). Run F12 repeats it on commit
+5c0ef9e, which mends the Makefile; this file gives its verdicts once it has
+ended.
 
 Findings of the review of release 1.0 and where they stand:
 

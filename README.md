@@ -184,4 +184,8 @@ targets are listed by `make help`.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst,
-OpenROAD, KLayout, ImageMagick, Verilator and Python 3.
+OpenROAD, KLayout, ImageMagick, Verilator and Python 3. The flow reads the
+ASAP7 platform under `$FLOW_HOME/platforms/asap7` and merges the GDS with the
+Python of `$PYTHON_EXE`, which must hold the KLayout module; `.ci/run` sets
+both to this machine's `/opt/orfs/flow` and `/opt/eda/bin/python3` where the
+environment leaves them unset.

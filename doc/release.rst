@@ -289,11 +289,24 @@ E1    A0E1     ``signoff run -D stepping=a0e1   ``SIGNOFF PASS pfe-a0e1: 31 pass
 E2    B0E1     ``signoff run -D stepping=b0e1   ``SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: antenna,
                -j 8 --record`` in the working   levels, record``, with frozen 7 of 7 and goals 10 of 10 items
                build of commit 3881e06          passed. Own checks: all passed. 42 minutes
+F12   A0E1,    ``make signoff SIGNOFF_JOBS=12   ``SIGNOFF PASS pfe-a0e1: 31 passed; not applicable: lock, antenna,
+      B0E1     SIGNOFF_FLAGS=--release          levels`` and ``SIGNOFF PASS pfe-b0e1: 31 passed; not applicable:
+               CHECKS_THREADS=4`` on a clean    lock, antenna, levels``, each with rebuilt 10 of 10, frozen 7 of 7,
+               checkout of commit d3fbebe,      goals 10 of 10, faults 2 of 2 and record 39 of 39 items passed.
+               both ECO steppings               Own checks of both steppings: all passed. ``make`` exited 0.
+                                                90 minutes
 ===== ======== ================================ ====================================================================
 
 E1 and E2 wrote the records of the ECO steppings, so their own ``record``
-checks were not applicable. The release run of release 1.1 is ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout (runs/eco1.rst).
+checks were not applicable. F12 is the release run of release 1.1: from an
+empty ``build/`` and ``HOME`` it rebuilt A0 and B0 of release 1.0, whose final
+DEFs had the digests of section 2, applied ECO 1, built the views of A0E1 and
+B0E1 with the digests of section 6.2, and judged both with the release bars
+(runs/eco1.rst, section 7). The lock of the specification was not beside that
+checkout, so F12's ``lock`` check was not applicable; ``signoff run
+signoff/pfe_eco1.toml -D stepping=STEPPING --only lock`` beside it on commit
+d3fbebe passed for A0E1 and for B0E1. The earlier release run F11 judged
+A0E1 with the 1.0 configuration and failed (runs/eco1.rst, section 6).
 
 6.5 Known limits
 ----------------

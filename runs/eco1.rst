@@ -222,17 +222,58 @@ expands before the loop runs, so that every stepping got the 1.0
 configuration. The 1.0 bench expects a threshold of 0 to act as 1, and the
 ECO netlists rightly turn the vote off, so the threshold-0 lookups failed.
 F11 was stopped there. Commit 5c0ef9e chooses the configuration in the shell
-loop itself, and run F12 repeats F11 on that commit.
+loop itself, and run F12 repeats F11 with that mend.
 
-7. Not run or open
+7. Release run F12
+==================
+
+Run F12 was ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
+CHECKS_THREADS=4`` on a clean clone of commit d3fbebe, whose build files are
+those of commit 5c0ef9e, with ``build/`` and ``HOME`` empty. It exited 0
+after 5,372 s. From its log and the dates of its files:
+
+=========================================================== ==============
+Step                                                        Ended after
+=========================================================== ==============
+Synthesis, A0 and B0 of release 1.0 (``make check-release``  8 min
+passed: both final DEFs had their digests)
+Patched copy, its synthesis, ECO 1 on both steppings, GDS   19 min
+and views
+``make check-rules`` and ``make check-rules-bad``           about 20 min
+Sign-off run of A0E1 and its own checks                     52 min
+Sign-off run of B0E1 and its own checks                     90 min
+=========================================================== ==============
+
+ECO 1 made the same change as in section 1 (A0E1: 1 load moved, 4 returned,
+36 fillers taken out; B0E1: 6 loads moved, 4 returned, 17 fillers taken out;
+router violations 0 on each). The GDS, netlist and DEF of both ECO steppings
+had the sizes and digests of ``views/a0e1/manifest.txt`` and
+``views/b0e1/manifest.txt``, and every small view built equalled the kept
+one. Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfe-a0e1: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: lock, antenna, levels
+
+Each run passed rebuilt 10 of 10, frozen 7 of 7, goals 10 of 10, faults 2 of
+2, gatesim 24 of 24 and record 39 of 39 items, and each stepping's own checks
+ended with ``checks: all passed``. The worst setup and hold of each mode
+read as in E1 and E2 to the 0.1 ps that sections 3 and 4 give: A0E1 +40.4 ps
+(func) and +163.1 ps (shift) of setup at SS, +25.8 ps of hold at SS and
++10.7 ps at FF; B0E1 +20.3 ps and +130.4 ps, +27.8 ps and +8.3 ps. The lock of the
+specification was not beside the clone, so ``lock`` was not applicable in
+F12; ``signoff run signoff/pfe_eco1.toml -D stepping=a0e1 --only lock`` and
+the same for ``b0e1``, run beside it on commit d3fbebe, each passed 1 of 1
+item.
+
+8. Not run or open
 ==================
 
 The internal-rule check ``make check-rules`` and its four planted mutants ran
 on the patched copy (Parsnip-PFE Verification, section 4.2). ``make signoff
 STEPPINGS="a0 b0"``, which signs off release 1.0 with the targets of this
 release's Makefile, was not run after the change to the Makefile; release
-1.0's own run F10 stands for it. The release run of
-both ECO steppings is ``make signoff`` from a clean checkout, recorded in
-runs/index.rst once it has ended. No layout picture of the ECO was made: the
+1.0's own run F10 stands for it. No layout picture of the ECO was made: the
 change is one cell, and the routed pictures of A0 and B0 hold for A0E1 and
 B0E1.

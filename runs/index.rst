@@ -44,4 +44,6 @@ F10   3c550a0 release, B0      +20.3      0          +8.3    20       0     15,2
 E1    f7eb6ab A0E1 sign-off    +40.4      0          +10.7   n/a      0     15,126       eco1.rst
 E2    3881e06 B0E1 sign-off    +20.3      0          +8.3    n/a      0     15,292       eco1.rst
 F11   099b2a1 release, stopped n/a        n/a        n/a     n/a      n/a   n/a          eco1.rst
+F12   d3fbebe release, A0E1    +40.4      0          +10.7   n/a      0     15,126       eco1.rst
+F12   d3fbebe release, B0E1    +20.3      0          +8.3    n/a      0     15,292       eco1.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -21,7 +21,7 @@ measurement of each stepping. Release 1.0 holds A0 and B0. Release 1.1 holds
 A0E1 and B0E1, the layouts of A0 and B0 after ECO 1, with which a `THRESHOLD`
 of 0 turns the vote off.
 
-| Target | Limit | A0 (F6, F7, F10) | B0 (B6, F8, F9, F10) | A0E1 (E1) | B0E1 (E2) |
+| Target | Limit | A0 (F6, F7, F10) | B0 (B6, F8, F9, F10) | A0E1 (E1, F12) | B0E1 (E2, F12) |
 |---|---|---|---|---|---|
 | Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 |
 | Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 |
@@ -46,7 +46,7 @@ of 0 turns the vote off.
 | Pin comparison | no change on W, N, S | n/a | sign-off `frozen`: logic, pins, pin order 0 changes | sign-off `frozen` against A0 | sign-off `frozen` against B0 |
 | ECO changes | fewest | n/a | n/a | 1 cell added, 0 removed, resized or moved, 7 nets rerouted, sign-off `frozen`, `goals` | 1 cell added, 0 removed, resized or moved, 7 nets rerouted |
 | `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off |
-| Verdict | SIGNOFF PASS | F7 and F10 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9 and F10 `--release`: PASS, 32 checks | E1 `--record`: PASS, 31 checks | E2 `--record`: PASS, 31 checks |
+| Verdict | SIGNOFF PASS | F7 and F10 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9 and F10 `--release`: PASS, 32 checks | E1 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS | E2 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS |
 
 A0's figures come from run F6 (`make signoff SIGNOFF_FLAGS=--record` on
 commit 4a827c8), which F7 rebuilt byte for byte. B0's come from layout B6 and
@@ -55,7 +55,10 @@ mutant figures are the same RTL's. Run F10 on commit 3c550a0 rebuilt both
 layouts byte for byte and gave every figure of the two columns again
 (runs/release.rst). A0E1's figures come from the ECO stage on commit dd7f20a
 and the sign-off run E1 with `--record` on commit f7eb6ab, B0E1's from run E2
-(runs/eco1.rst); their own checks were run on the same layouts. Figures that
+(runs/eco1.rst); their own checks were run on the same layouts. The release
+run F12 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+d3fbebe) rebuilt all four layouts byte for byte and gave every figure of the
+A0E1 and B0E1 columns again. Figures that
 rest on the typical-only SRAM views, IR drop and power among them, are
 estimates.
 
@@ -97,13 +100,29 @@ pfe-a0e1: 31 passed; not applicable: antenna, levels, record`) and E2 of B0E1
 (`SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: antenna, levels,
 record`), which wrote their rows of `runs/signoff.csv`. A0E1 gives up 18.5 ps
 of setup at SS to the new gate (+40.4 ps against A0's +58.9 ps), and every
-other slack of both steppings moved by 1 ps at most. Open: the release run of
-release 1.1, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout.
-Run F11 on commit 099b2a1 rebuilt every layout byte for byte but judged A0E1
-with the 1.0 configuration, since the Makefile chose it wrongly, and failed
-the gate-level bench (runs/eco1.rst, section 6). Run F12 repeats it on commit
-5c0ef9e, which mends the Makefile; this file gives its verdicts once it has
-ended.
+other slack of both steppings moved by 1 ps at most.
+
+The release run of release 1.1 is closed. Run F11 on commit 099b2a1 judged
+A0E1 with the 1.0 configuration, since the Makefile chose it wrongly, and
+failed the gate-level bench (runs/eco1.rst, section 6); commit 5c0ef9e mends
+the Makefile. Run F12, `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
+CHECKS_THREADS=4` on a clean checkout of commit d3fbebe with `build/` and
+`HOME` empty, exited 0 after 5,372 s (runs/eco1.rst, section 7). It rebuilt
+A0 and B0 of release 1.0 with the final DEF digests of doc/release.rst, and
+ECO 1 gave A0E1 and B0E1 whose GDS, netlist and DEF have the digests of
+views/a0e1 and views/b0e1. Its verdicts:
+
+```
+SIGNOFF PASS pfe-a0e1: 31 passed; not applicable: lock, antenna, levels
+SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: lock, antenna, levels
+```
+
+with rebuilt 10 of 10, frozen 7 of 7, goals 10 of 10, faults 2 of 2 and
+record 39 of 39 items passed on each, and every own check passed on both
+(`checks: all passed`). The lock of the specification was not beside that
+checkout, so its `lock` check was not applicable there; `signoff run
+signoff/pfe_eco1.toml -D stepping=a0e1 --only lock` and the same for `b0e1`,
+run beside it on the same commit, passed (1 of 1 item each).
 
 Findings of the review of release 1.0 and where they stand:
 

@@ -232,17 +232,15 @@ CHECKS_THREADS=4`` on a clean clone of commit d3fbebe, whose build files are
 those of commit 5c0ef9e, with ``build/`` and ``HOME`` empty. It exited 0
 after 5,372 s. From its log and the dates of its files:
 
-=========================================================== ==============
-Step                                                        Ended after
-=========================================================== ==============
-Synthesis, A0 and B0 of release 1.0 (``make check-release``  8 min
-passed: both final DEFs had their digests)
-Patched copy, its synthesis, ECO 1 on both steppings, GDS   19 min
-and views
-``make check-rules`` and ``make check-rules-bad``           about 20 min
-Sign-off run of A0E1 and its own checks                     52 min
-Sign-off run of B0E1 and its own checks                     90 min
-=========================================================== ==============
+============================================================ ============
+Step                                                         Ended after
+============================================================ ============
+Synthesis; A0 and B0 of release 1.0; ``make check-release``  8 min
+Patched copy and its synthesis; ECO 1, GDS and views of both 19 min
+``make check-rules`` and ``make check-rules-bad``            about 20 min
+Sign-off run of A0E1 and its own checks                      52 min
+Sign-off run of B0E1 and its own checks                      90 min
+============================================================ ============
 
 ECO 1 made the same change as in section 1 (A0E1: 1 load moved, 4 returned,
 36 fillers taken out; B0E1: 6 loads moved, 4 returned, 17 fillers taken out;

@@ -185,9 +185,10 @@ and its equivalence proof against A0. For ECO 1 it adds the patched copy's
 bench through sign-off, `make check-rules` with its four planted mutants, the
 check of A0's rebuilt final DEF against its release digest, ECO 1 on that
 layout and the equivalence proof of A0E1 against the patched RTL. Independent
-parts run side by side. The whole run took 22 minutes (1,311 s) in a clean
-clone of commit 3881e06 with an empty `HOME`, alone on the machine, and
-passed.
+parts run side by side. The whole run took 17 minutes (989 s) in a clean
+clone of a commit whose files, the README aside, are those of commit
+3cebd37, with an empty `HOME` and an environment that held only `PATH`, alone on the machine,
+and passed. An earlier run on commit 3881e06 took 22 minutes (1,311 s).
 
 `make signoff` rebuilds everything from a clean checkout. It synthesizes the
 RTL, lays out A0 and then B0 of release 1.0, checks the 1.0 sources and both

@@ -138,6 +138,12 @@ F10   A0, B0   ``make signoff SIGNOFF_JOBS=8    ``SIGNOFF PASS pfe-a0: 32 passed
                clean checkout of commit         antenna, levels``, each with rebuilt 10 of 10, frozen 3 of 3 and
                3c550a0, both steppings          record 23 of 23 items passed. Own checks of both steppings: all
                                                 passed. ``make`` exited 0. 168 minutes
+F13   A0, B0   ``make signoff STEPPINGS="a0     ``SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna,
+               b0" SIGNOFF_JOBS=12              levels`` and ``SIGNOFF PASS pfe-b0: 32 passed; not applicable:
+               SIGNOFF_FLAGS=--release          antenna, levels``, each with lock 2 of 2, rebuilt 10 of 10, frozen
+               CHECKS_THREADS=4`` on a clean    3 of 3 and record 23 of 23 items passed. Own checks of both
+               checkout of commit 1b2c265,      steppings: all passed. ``make`` exited 0. 99 minutes
+               both steppings
 ===== ======== ================================ ====================================================================
 
 F7 is A0's release run. It compared F6's record and the kept views of A0, and
@@ -150,7 +156,11 @@ passed on views of layout B4, both kept and built, since ``views/b0`` was
 rebuilt from B6 after F8 (commit 3ea1ab1). F9 is B0's release run, which
 compares F8's record and the kept views of B6 and applies the release bars.
 F10 is the release run of both steppings in one ``make signoff`` from a clean
-checkout, with every own check run in it (runs/release.rst).
+checkout, with every own check run in it (runs/release.rst). F13 repeats it
+with the Makefile of release 1.1, whose ``make signoff`` signs off the ECO
+steppings unless ``STEPPINGS="a0 b0"`` is given; its clean checkout lay beside
+the specification's lock, so ``lock`` was judged. Both final DEFs and the
+small views it rebuilt were byte for byte those listed here.
 
 5. Known limits
 ===============

@@ -270,8 +270,10 @@ item.
 
 The internal-rule check ``make check-rules`` and its four planted mutants ran
 on the patched copy (Parsnip-PFE Verification, section 4.2). ``make signoff
-STEPPINGS="a0 b0"``, which signs off release 1.0 with the targets of this
-release's Makefile, was not run after the change to the Makefile; release
-1.0's own run F10 stands for it. No layout picture of the ECO was made: the
+STEPPINGS="a0 b0"``, which signs off release 1.0 with this release's Makefile,
+ran as F13 on a clean checkout of commit 1b2c265 and exited 0 after 5,960 s,
+with ``SIGNOFF PASS pfe-a0: 32 passed; not applicable: antenna, levels`` and
+``SIGNOFF PASS pfe-b0: 32 passed; not applicable: antenna, levels`` and every
+own check passed (Parsnip-PFE Release 1.0, section 4). No layout picture of the ECO was made: the
 change is one cell, and the routed pictures of A0 and B0 hold for A0E1 and
 B0E1.

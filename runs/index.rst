@@ -46,4 +46,6 @@ E2    3881e06 B0E1 sign-off    +20.3      0          +8.3    n/a      0     15,2
 F11   099b2a1 release, stopped n/a        n/a        n/a     n/a      n/a   n/a          eco1.rst
 F12   d3fbebe release, A0E1    +40.4      0          +10.7   n/a      0     15,126       eco1.rst
 F12   d3fbebe release, B0E1    +20.3      0          +8.3    n/a      0     15,292       eco1.rst
+F13   1b2c265 release, A0      +58.9      0          +10.7   17       0     15,125       release.rst
+F13   1b2c265 release, B0      +20.3      0          +8.3    20       0     15,292       release.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

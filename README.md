@@ -21,7 +21,7 @@ measurement of each stepping. Release 1.0 holds A0 and B0. Release 1.1 holds
 A0E1 and B0E1, the layouts of A0 and B0 after ECO 1, with which a `THRESHOLD`
 of 0 turns the vote off.
 
-| Target | Limit | A0 (F6, F7, F10) | B0 (B6, F8, F9, F10) | A0E1 (E1, F12) | B0E1 (E2, F12) |
+| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) |
 |---|---|---|---|---|---|
 | Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 |
 | Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 |
@@ -46,14 +46,16 @@ of 0 turns the vote off.
 | Pin comparison | no change on W, N, S | n/a | sign-off `frozen`: logic, pins, pin order 0 changes | sign-off `frozen` against A0 | sign-off `frozen` against B0 |
 | ECO changes | fewest | n/a | n/a | 1 cell added, 0 removed, resized or moved, 7 nets rerouted, sign-off `frozen`, `goals` | 1 cell added, 0 removed, resized or moved, 7 nets rerouted |
 | `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off |
-| Verdict | SIGNOFF PASS | F7 and F10 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9 and F10 `--release`: PASS, 32 checks | E1 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS | E2 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS |
+| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9, F10 and F13 `--release`: PASS, 32 checks | E1 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS | E2 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS |
 
 A0's figures come from run F6 (`make signoff SIGNOFF_FLAGS=--record` on
 commit 4a827c8), which F7 rebuilt byte for byte. B0's come from layout B6 and
 its sign-off run F8 on commit 2ccee4f (runs/b0.rst); its bench, coverage and
 mutant figures are the same RTL's. Run F10 on commit 3c550a0 rebuilt both
 layouts byte for byte and gave every figure of the two columns again
-(runs/release.rst). A0E1's figures come from the ECO stage on commit dd7f20a
+(runs/release.rst), and so did run F13, `make signoff STEPPINGS="a0 b0"
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 1b2c265 with the
+Makefile of release 1.1 (doc/release.rst, section 4). A0E1's figures come from the ECO stage on commit dd7f20a
 and the sign-off run E1 with `--record` on commit f7eb6ab, B0E1's from run E2
 (runs/eco1.rst); their own checks were run on the same layouts. The release
 run F12 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit

@@ -86,13 +86,30 @@ A generation ends in one of three ways:
 - retirement by the table itself, which keeps free entries for new regions,
 - replacement, when an allocation finds no free entry.
 
-A generation that ends by eviction or retirement is sent to training with its
-trigger and footprint. One whose footprint holds only its trigger line is not
-trained. A generation that ends by replacement is not trained, and is counted
-in ``TRAIN_DROPS``. Ended generations wait for their trigger and footprint to
-be read in a 16-entry queue. A generation that finds it full is not trained
-and is counted in ``TRAIN_DROPS`` too. This holds also for a generation whose
-footprint holds only its trigger line, since its footprint has not been read.
+A generation that ends is sent to training with its trigger and footprint.
+One whose footprint holds only its trigger line is not trained. Ended
+generations wait for their trigger and footprint to be read in a 16-entry
+queue, in the order of their endings. Of the generations that end in one
+cycle, retirements are queued first, then the eviction, then the replacement
+by ``acc0``'s new region and last the replacement by ``acc1``'s. A generation
+ended by eviction that finds the queue full is not trained and is counted in
+``TRAIN_DROPS``. A generation ended by replacement is queued only while the
+queue, with it and the endings queued before it in its cycle, holds at most 13
+entries, since the last three places are kept for retirements already under
+way. Otherwise it is not trained and is counted in ``TRAIN_DROPS``. Either
+drop holds also for a generation whose footprint holds only its trigger line,
+since its footprint has not been read.
+
+Replaced generations are treated differently in the releases, as the
+following table gives.
+
+======= ============ ====================================================================
+Release Steppings    Generation ended by replacement
+======= ============ ====================================================================
+1.0     A0, B0       Not trained, and counted in ``TRAIN_DROPS``.
+1.1     A0E1, B0E1   Not trained, and counted in ``TRAIN_DROPS``.
+2.0     C0           Trained on the terms above.
+======= ============ ====================================================================
 
 The entries are spread over the accumulation memories, entry i in memory i
 mod M with M memories (three up to 192 entries, four above). Retirement keeps at least three
@@ -100,7 +117,9 @@ free entries in each memory and takes the oldest entries first, by a
 second-chance order kept for each memory: an entry that was accessed since
 that memory's retirement pointer last passed it is skipped once. A replacement
 takes the entry at the retirement pointer of the memory that the allocation
-uses.
+uses. In release 2.0 an entry whose replaced generation still waits in the
+queue is passed over by both, and the pointer moves on as if it had been
+skipped.
 
 3.2 Pattern table
 -----------------
@@ -132,7 +151,7 @@ The trigger line's bit is then cleared. A prediction with no bit left is
 dropped silently. Every other prediction is counted in ``PREDICTIONS`` and goes
 to the burst queue.
 
-A ``THRESHOLD`` of 0 acts differently in the two releases, as the following
+A ``THRESHOLD`` of 0 acts differently in the releases, as the following
 table gives. Release 1.1 is ECO 1. Every other value acts the same in both. A value above 16 lets
 only a full-tag hit predict, since the 16 ways give 16 votes at most.
 
@@ -143,6 +162,7 @@ Release Steppings    ``THRESHOLD`` of 0
                      bit set.
 1.1     A0E1, B0E1   Turns the vote off. Only a full-tag hit predicts, and a lookup
                      without one predicts nothing.
+2.0     C0           As in release 1.1.
 ======= ============ ====================================================================
 
 A training searches its set for a full-tag hit with the generation's trigger.
@@ -214,6 +234,11 @@ An access in the cycle after its region's          The access opens a new genera
 eviction
 An access to an entry in the cycle before, or the  The access's line is part of the ending generation's
 same cycle as, its retirement                      footprint, or opens a new generation. The order is free.
+An access to a region in the cycle before, or the  The access's line is part of the replaced generation's
+same cycle as, its entry's replacement             footprint, or opens a new generation. The order is free.
+An eviction of a region whose entry a new region   The generation ends once, is counted once in
+replaces in the same or the next cycle             ``GENERATIONS`` and is trained at most once, on the terms
+                                                   of a replaced generation in release 2.0.
 Hit update that finds its write queue full         The update is dropped and counted in ``UPDATE_DROPS``. The
                                                    access is not counted in ``ACCESSES``.
 Trigger that finds the lookup queue full           The entry is allocated, the lookup is dropped and counted in
@@ -283,7 +308,8 @@ Address Name              Type Reset        Function
 0x17    ``LINES``         RC   0            Lines transferred at the prefetch port
 0x18    ``GENERATIONS``   RC   0            Generations ended (eviction, retirement, replacement)
 0x19    ``TRAININGS``     RC   0            Trainings written to the pattern table
-0x1a    ``TRAIN_DROPS``   RC   0            Generations not trained: replaced, or a full queue on the way
+0x1a    ``TRAIN_DROPS``   RC   0            Generations not trained for a full queue on the way, and in
+                                            releases 1.0 and 1.1 every replaced generation
 0x1b    ``EVICTIONS``     RC   0            Eviction notices that ended a generation
 ======= ================= ==== ============ ==========================================================
 

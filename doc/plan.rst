@@ -32,12 +32,12 @@ configuration and testbench use them as written.
 Item             Name
 ================ ===================================================================
 Level            ``pfe``, top module ``pfe``, one flat level
-Steppings        ``a0`` (original outline), ``b0`` (narrow outline)
+Steppings        ``a0`` (original outline), ``b0`` and ``c0`` (narrow outline)
 Clocks           ``clk_llc`` (1.12 GHz), ``clk_cfg`` (400 MHz, asynchronous to ``clk_llc``)
 Resets           ``rst_llc_n``, ``rst_cfg_n`` (active low, asynchronous inputs)
 Modes            ``func``, ``shift`` (both clocks at 100 MHz, ``scan_en`` high)
 Supplies         ``VDD``, ``VSS``
-Sizing parameter ``ENTRIES``, accumulation-table entries, 96 (64 to 224)
+Sizing parameter ``ENTRIES``, accumulation-table entries, 96 (64 to 96 from release 2.0)
 ================ ===================================================================
 
 Two kinds of figure appear in this plan. Planning figures are derived here from
@@ -196,10 +196,10 @@ records still on their way to it, holds at most 10 entries. The decision is
 registered a cycle ahead, and each cycle can add three records (two
 retirements and one eviction), so the two cycles that follow the check fill at
 most 10 + 2 x 3 = 16 places and retirements never find the queue full. An eviction that finds it full frees its entry at
-once, and its generation is not trained. A replaced generation is not trained
-either. Both are counted in ``TRAIN_DROPS``. The requirements have a replaced
-generation trained as well. That difference is open (Design Review, finding
-C10).
+once, and its generation is not trained. In releases 1.0 and 1.1 a replaced
+generation is not trained either, and both are counted in ``TRAIN_DROPS``.
+The requirements have a replaced generation trained as well (Design Review,
+finding C10). Release 2.0 trains it through the same queue (section 14).
 
 3.4 Training
 ------------
@@ -284,7 +284,8 @@ their pins on one vertical edge on M4 and block M1 to M4 over their whole area.
 Entry i of the accumulation table is held in macro i mod 3, row i div 3, in
 both the footprint and the trigger array, so entries allocated one after the
 other fall in different macros. At 96 entries each macro holds 32 entries in
-rows 0 to 31 and leaves its upper 32 rows unused. The three macros are kept
+rows 0 to 31. Releases 1.0 and 1.1 leave the upper 32 rows unused, and release
+2.0 gives each entry its second row there (section 14.2). The three macros are kept
 for their ports rather than their rows (section 12).
 
 A footprint macro takes one masked write a cycle and has a separate read port,
@@ -1379,7 +1380,9 @@ chains exist only after stitching.
 12. Sizing parameter
 ====================
 
-``ENTRIES`` sets the accumulation table's size, 64 to 224 in steps of 32. The
+``ENTRIES`` sets the accumulation table's size, 64 to 224 in steps of 32 in
+releases 1.0 and 1.1, and 64 to 96 from release 2.0, whose second rows need
+two rows an entry in each macro (section 14.2). The
 plan was written for 192. The first synthesis gave 113,299 cells at 192
 entries, 89,874 at 128 and 78,733 at 96 (Run S1), about 360 cells an entry, and
 96 comes nearest the specification's 80,000. The block is built with 96.
@@ -1521,3 +1524,126 @@ each stepping compares its layout with the final DEF of the released stepping
 that it starts from, and keeps pins, pin order, outline, placement, clock tree
 and logic, apart from the added cell and the registers whose next state
 changes.
+
+14. Release 2.0
+===============
+
+14.1 Change
+-----------
+
+Release 2.0 is the base-layer stepping C0 in B0's outline. It trains the
+generations that end by replacement, which releases 1.0 and 1.1 drop
+(Design Review, finding C10). A replaced generation goes to training through
+the ending queue on the same terms as an eviction or a retirement, with the
+same rule for a lone trigger line and a drop only where a queue is full
+(Parsnip-PFE Interface, section 3.1). Every port and pin, the register map and
+reset values, the lookup timing of 8 cycles from trigger to the first
+``pf_valid``, the rates of section 6.1, the drain, the 96 entries and the 38
+macros stay as they are. ECO 1's meaning of a ``THRESHOLD`` of 0 is kept. The
+counter ``TRAIN_DROPS`` loses the reason "replaced" and keeps its other
+reasons.
+
+C0 is laid out from its own RTL, in B0's outline and with B0's pins, with
+spare and decap cells in the base layers and scan chains stitched by its own
+placement (section 7.11 onward).
+
+14.2 Second rows
+----------------
+
+A replacement takes its entry in the search cycle, and the new generation's
+trigger write and full footprint write follow one cycle later. The trigger
+macros are single-ported and the allocation write cannot wait (section 5.2),
+so the replaced generation's rows cannot be read in that window. They are kept
+instead. At 96 entries each accumulation macro uses rows 0 to 31 of its 64
+(section 4.2), so entry e in row r owns rows r and r + 32 of both its
+footprint macro and its trigger macro. Each entry has two more state bits,
+listed below.
+
+========== =========================================================================
+Bit        Meaning
+========== =========================================================================
+``side``   Which of the entry's two rows holds its current generation
+``shadow`` The other row holds a replaced generation that waits for its retire read
+========== =========================================================================
+
+The entry's location ``{macro, row}`` remains its name wherever entries are
+compared, and the memory address is ``{side, row[4:0]}``. An allocation into a
+free entry uses the entry's current side. A replacement uses the other side,
+and the entry takes the new side when its pending register writes it. Hit
+updates carry the side of the entry that they hit, found by an OR over the
+one-hot hit vector in parallel with the location bits, so the search cycle
+gains no logic depth. A hit on the replaced generation in the replacement's
+own cycle therefore still updates the old row, and the write-queue rule that
+discarded such a hit (section 4.2) no longer applies to replacements.
+
+The replaced generation's row is written into the ending queue as a
+replacement record in the cycle after the replacement, beside the retirement
+and eviction records of that cycle and after them. It is read at the head like
+any other ending, with the queued writes merged, so the trained footprint
+holds every access that the replaced generation saw. ``shadow`` is set when
+the record is written and cleared in the cycle after its read. An entry with
+``shadow`` set is not eligible as a victim, for retirement or replacement, so
+its old row cannot be overwritten before the read. A free entry with
+``shadow`` set can be allocated, since it writes its current side.
+
+Two rows an entry need at most 32 rows a macro, so this scheme holds from 64
+to 96 entries. Elaboration stops above 96, and the sizing parameter's range
+is 64 to 96 from release 2.0 on (section 12).
+
+14.3 Ending queue
+-----------------
+
+Up to five records a cycle reach the ending queue: two retirements, one
+eviction and two replacements. Retirement is still admitted only while the
+queue with its records in flight holds at most 10, now counting replacement
+records in flight. A replacement record is written only while the queue, with
+the cycle's retirement and eviction records and the replacement record itself,
+holds at most 13. Retirement and eviction records add at most three a cycle,
+so after the cycle in which a retirement is admitted the queue holds at most
+13, and after the next one, in which the retirement's own record arrives, at
+most 16. A retirement therefore never finds the queue full, as before. A
+replacement record that is not written is a training drop, counted in
+``TRAIN_DROPS``, and its entry's ``shadow`` stays clear.
+
+14.4 Meetings
+-------------
+
+The cases below are those in which a replacement meets another event on its
+entry.
+
+================================================ ==============================================================
+Case                                             Outcome
+================================================ ==============================================================
+Eviction of the victim in the replacement's      The eviction record is not written. The replacement record
+cycle                                            carries the generation, which is counted once.
+Eviction of the victim one cycle before its      The eviction record is taken back off the tail, as in release
+replacement                                      1.0, and the replacement record carries the evicted
+                                                 generation. The eviction counts it, the replacement does not.
+Eviction of the new generation in its pending    The eviction record names the new side.
+cycle
+Replacement of an entry whose retirement starts  The retirement record is not written and the replacement
+in the same cycle                                record carries the generation.
+Victim that changes in the cycle of the          The slot was fixed a cycle earlier, and its entry is neither
+replacement                                      a victim nor a slot again until it is written, so its side
+                                                 cannot change in between.
+Two replacements in one cycle                    They are in different macros and write two records, acc0's
+                                                 first.
+Reset of ``rst_llc_n``                           ``side``, ``shadow`` and the ending queue are cleared with the
+                                                 rest of the table. Generations in flight are lost, as before.
+``enable`` cleared                               No new entry is allocated. Queued records are read and their
+                                                 ``shadow`` bits cleared as usual.
+================================================ ==============================================================
+
+14.5 Training bandwidth
+-----------------------
+
+With the table full, every new region ends one generation, by retirement or
+by replacement, so C0 ends generations at the same rate as release 1.0. Each
+ended generation needs one retire read of its trigger port. In release 1.0 a
+replaced generation took none, so C0 moves the trigger ports toward the load
+that section 6.1 already assumes, one allocation write and one retire read
+for each new region. The training queue takes two records a cycle, as before.
+No pattern-table bandwidth is added. A replaced generation takes the same
+place in the training queue as any other, and the trainings beyond the
+pattern table's rate of section 6.2 are dropped at the training queue, as
+they are for the other endings.

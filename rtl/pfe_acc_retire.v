@@ -14,15 +14,20 @@ module pfe_acc_retire #(
   input  wire [ENTRIES-1:0]  entry_ending,
   input  wire [ENTRIES-1:0]  entry_referenced,
   input  wire [ENTRIES-1:0]  entry_pending,
+  input  wire [ENTRIES-1:0]  entry_side,
+  input  wire [ENTRIES-1:0]  entry_shadow,
 
-  // Allocation slots of this cycle, and whether a replacement takes them
+  // Allocation slots of this cycle, the side their entries hold now, and
+  // whether a replacement takes them
   input  wire [ENTRIES-1:0]  slot_a_entry,
   input  wire [1:0]          slot_a_macro,
   input  wire [5:0]          slot_a_row,
+  input  wire                slot_a_side,
   input  wire                slot_a_replaced,
   input  wire [ENTRIES-1:0]  slot_b_entry,
   input  wire [1:0]          slot_b_macro,
   input  wire [5:0]          slot_b_row,
+  input  wire                slot_b_side,
   input  wire                slot_b_replaced,
 
   // Entries allocated last cycle
@@ -35,8 +40,9 @@ module pfe_acc_retire #(
   input  wire                evict_end,
   input  wire [1:0]          evict_macro,
   input  wire [5:0]          evict_row,
+  input  wire                evict_side,
 
-  // Retire reads
+  // Retire reads of macro rows {side, row}
   output wire [1:0]          read_request,
   output wire [1:0]          read0_macro,
   output wire [5:0]          read0_row,
@@ -48,6 +54,8 @@ module pfe_acc_retire #(
   output wire [ENTRIES-1:0]  retire_entry,
   output wire [ENTRIES-1:0]  referenced_clear,
   output wire [ENTRIES-1:0]  ending_clear,
+  output wire [ENTRIES-1:0]  shadow_set,
+  output wire [ENTRIES-1:0]  shadow_clear,
 
   // Allocation planning
   output wire [ENTRIES-1:0]  victim_entry,
@@ -116,31 +124,41 @@ module pfe_acc_retire #(
   // ==========================================================================
   // Ending queue
   // ==========================================================================
-  // Entries that ended by eviction or retirement wait here for their retire
-  // read, in the order of their endings. Entries are {macro, row}.
-  reg  [7:0] fifo [0:DEPTH-1];
+  // Generations that ended wait here for their retire read, in the order of
+  // their endings. Entries are {kind, side, macro, row}. Kind is set for a
+  // replaced generation, which sits in the row that its entry has left, so
+  // its read clears the entry's shadow rather than its ending.
+  reg  [9:0] fifo [0:DEPTH-1];
   reg  [3:0] fifo_read;
   reg  [3:0] fifo_write;
   reg  [4:0] fifo_count;
 
-  // Records of the previous cycle's endings
+  // Records of the previous cycle's endings, {macro, row} and side
   reg        evict_record_valid;
   reg  [7:0] evict_record;
+  reg        evict_record_side;
   reg  [1:0] retire_record_valid;
   reg  [7:0] retire_record0;
+  reg        retire_record0_side;
   reg  [7:0] retire_record1;
+  reg        retire_record1_side;
   reg  [1:0] replaced_record;
   reg  [1:0] replaced_live_record;
+  reg  [7:0] replaced0;
+  reg        replaced0_side;
+  reg  [7:0] replaced1;
+  reg        replaced1_side;
   reg        last_evict_pushed;
   reg  [7:0] last_evict;
 
   // An entry that an eviction ended can be a replacement victim in the same
   // cycle, and is then pending now, or in the next cycle. The new generation
-  // then holds the entry, so its ending must not reach the head. In the
-  // first case the record is not queued, and the replacement counts the
-  // generation. In the second the replacement comes too late in the cycle
-  // to stop the push, so the record is taken back off the tail in the next
-  // cycle, when the entry is pending.
+  // then holds the entry, and the replacement record carries the ended one.
+  // In the first case the eviction record is not queued, and the replacement
+  // counts the generation. In the second the replacement comes too late in
+  // the cycle to stop the push, so the record is taken back off the tail in
+  // the next cycle, when the entry is pending. The eviction record is
+  // therefore the last push of its cycle.
   wire unpush = last_evict_pushed
               & ((pending_a_valid & (pending_a_location == last_evict))
                | (pending_b_valid & (pending_b_location == last_evict)));
@@ -148,8 +166,8 @@ module pfe_acc_retire #(
   wire [4:0] count_kept = fifo_count - {4'd0, unpush};
   wire [3:0] write_kept = fifo_write - {3'd0, unpush};
 
-  wire [7:0] head0 = fifo[fifo_read];
-  wire [7:0] head1 = fifo[fifo_read + 4'd1];
+  wire [9:0] head0 = fifo[fifo_read];
+  wire [9:0] head1 = fifo[fifo_read + 4'd1];
 
   wire head0_present = count_kept != 5'd0;
   wire head1_present = count_kept > 5'd1;
@@ -157,9 +175,9 @@ module pfe_acc_retire #(
   assign read_request[0] = head0_present;
   assign read_request[1] = head1_present;
   assign read0_macro     = head0[7:6];
-  assign read0_row       = head0[5:0];
+  assign read0_row       = {head0[8], head0[4:0]};
   assign read1_macro     = head1[7:6];
-  assign read1_row       = head1[5:0];
+  assign read1_row       = {head1[8], head1[4:0]};
 
   wire [4:0] pops = {4'd0, read_grant[0]} + {4'd0, read_grant[1]};
 
@@ -174,8 +192,8 @@ module pfe_acc_retire #(
                   | (retire_record_valid[1] & (retire_record1 == evict_record)));
 
   // Retirements were admitted only with room for three pushes, so only the
-  // eviction can find the queue full. Room leaves out this cycle's reads and
-  // take-back, to keep them off the queue writes.
+  // eviction and the replacements can find the queue full. Room leaves out
+  // this cycle's reads and take-back, to keep them off the queue writes.
   wire [4:0] room        = 5'd16 - fifo_count;
   wire [4:0] retire_push = {4'd0, retire_record_valid[0]} + {4'd0, retire_record_valid[1]};
   wire       evict_ended = evict_record_valid & ~duplicate & ~evict_record_pending;
@@ -183,20 +201,44 @@ module pfe_acc_retire #(
   wire       overflow    = evict_ended & ~evict_push
                          & ~(slot_a_replaced & evicted_a) & ~(slot_b_replaced & evicted_b);
 
+  // A replacement record may fill the queue to 13 places at most. Three
+  // places then stay for the retirements and the eviction of the next cycle,
+  // which the admission below counts on.
+  wire [4:0] ends_taken = fifo_count + retire_push + {4'd0, evict_push};
+  wire [1:0] replace_push;
+  wire [1:0] replace_drop;
+
+  assign replace_push[0] = replaced_record[0] & (ends_taken < 5'd13);
+  assign replace_push[1] = replaced_record[1] & ((ends_taken + {4'd0, replaced_record[0]}) < 5'd13);
+  assign replace_drop    = replaced_record & ~replace_push;
+
   wire [3:0] write1 = write_kept + {3'd0, retire_record_valid[0]};
   wire [3:0] write2 = write_kept + retire_push[3:0];
+  wire [3:0] write3 = write2 + {3'd0, replace_push[0]};
+  wire [3:0] write4 = write3 + {3'd0, replace_push[1]};
 
   always @(posedge clk) begin
     if (retire_record_valid[0]) begin
-      fifo[write_kept] <= retire_record0;
+      fifo[write_kept] <= {1'b0, retire_record0_side, retire_record0};
     end
     if (retire_record_valid[1]) begin
-      fifo[write1] <= retire_record1;
+      fifo[write1] <= {1'b0, retire_record1_side, retire_record1};
+    end
+    if (replace_push[0]) begin
+      fifo[write2] <= {1'b1, replaced0_side, replaced0};
+    end
+    if (replace_push[1]) begin
+      fifo[write3] <= {1'b1, replaced1_side, replaced1};
     end
     if (evict_push) begin
-      fifo[write2] <= evict_record;
+      fifo[write4] <= {1'b0, evict_record_side, evict_record};
     end
   end
+
+  wire [4:0] pushes = retire_push
+                    + {4'd0, replace_push[0]}
+                    + {4'd0, replace_push[1]}
+                    + {4'd0, evict_push};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -206,8 +248,8 @@ module pfe_acc_retire #(
       last_evict_pushed <= 1'b0;
     end else begin
       fifo_read         <= fifo_read + pops[3:0];
-      fifo_write        <= write2 + {3'd0, evict_push};
-      fifo_count        <= count_kept + retire_push + {4'd0, evict_push} - pops;
+      fifo_write        <= write4 + {3'd0, evict_push};
+      fifo_count        <= count_kept + pushes - pops;
       last_evict_pushed <= evict_push;
     end
   end
@@ -221,10 +263,10 @@ module pfe_acc_retire #(
   // Freed entries
   // --------------------------------------------------------------------------
   // An entry is freed in the cycle after its read, which keeps the queue head
-  // off the path to the entry state.
+  // off the path to the entry state. Freed records are {kind, macro, row}.
   reg  [1:0] freed_valid;
-  reg  [7:0] freed0;
-  reg  [7:0] freed1;
+  reg  [8:0] freed0;
+  reg  [8:0] freed1;
   reg        dropped_valid;
   reg  [7:0] dropped;
 
@@ -240,8 +282,8 @@ module pfe_acc_retire #(
 
   // Qualified by the valids above, so these carry no reset.
   always @(posedge clk) begin
-    freed0  <= head0;
-    freed1  <= head1;
+    freed0  <= {head0[9], head0[7:0]};
+    freed1  <= {head1[9], head1[7:0]};
     dropped <= evict_record;
   end
 
@@ -252,9 +294,19 @@ module pfe_acc_retire #(
       localparam integer MACRO_NUMBER = i % MACROS;
       localparam integer ROW_NUMBER   = i / MACROS;
       localparam [7:0]   LOCATION     = {MACRO_NUMBER[1:0], ROW_NUMBER[5:0]};
-      assign ending_clear[i] = (freed_valid[0] & (freed0 == LOCATION))
-                             | (freed_valid[1] & (freed1 == LOCATION))
+      wire freed0_here = freed_valid[0] & (freed0[7:0] == LOCATION);
+      wire freed1_here = freed_valid[1] & (freed1[7:0] == LOCATION);
+
+      assign ending_clear[i] = (freed0_here & ~freed0[8])
+                             | (freed1_here & ~freed1[8])
                              | (dropped_valid & (dropped == LOCATION));
+      assign shadow_clear[i] = (freed0_here & freed0[8])
+                             | (freed1_here & freed1[8]);
+
+      // A replaced generation marks its entry's other row once its record is
+      // in the queue. A record that found no room leaves the row free.
+      assign shadow_set[i] = (replace_push[0] & (replaced0 == LOCATION))
+                           | (replace_push[1] & (replaced1 == LOCATION));
     end
   endgenerate
 
@@ -262,8 +314,10 @@ module pfe_acc_retire #(
   // Victims and retirement
   // ==========================================================================
   // The room for retirements is judged a cycle early. With at most three
-  // pushes a cycle, ten places taken leave room for the records in flight.
-  wire [4:0] records_pending = {4'd0, evict_record_valid} + retire_push;
+  // retirement and eviction pushes a cycle, and replacements held to 13
+  // places, ten places taken leave room for the records in flight.
+  wire [4:0] records_pending = {4'd0, evict_record_valid} + retire_push
+                             + {4'd0, replaced_record[0]} + {4'd0, replaced_record[1]};
   reg        fifo_room;
 
   always @(posedge clk) begin
@@ -278,6 +332,7 @@ module pfe_acc_retire #(
   wire [MACROS-1:0]   retire_passed;
   reg  [MACROS-1:0]   retire_now;
   wire [MACROS*6-1:0] victim_row_current;
+  wire [MACROS-1:0]   victim_side_current;
 
   genvar m;
   genvar r;
@@ -293,6 +348,8 @@ module pfe_acc_retire #(
       wire [ROWS-1:0] claimed_rows;
       wire [ROWS-1:0] pending_rows;
       wire [ROWS-1:0] existing_rows;
+      wire [ROWS-1:0] side_rows;
+      wire [ROWS-1:0] shadow_rows;
 
       for (r = 0; r < ROWS; r = r + 1) begin : g_row
         if (r * MACROS + m < ENTRIES) begin : g_present
@@ -303,6 +360,8 @@ module pfe_acc_retire #(
           assign claimed_rows[r]    = slot_a_entry[r * MACROS + m] | slot_b_entry[r * MACROS + m]
                                     | entry_pending[r * MACROS + m];
           assign existing_rows[r]   = 1'b1;
+          assign side_rows[r]       = entry_side[r * MACROS + m];
+          assign shadow_rows[r]     = entry_shadow[r * MACROS + m];
         end else begin : g_absent
           assign valid_rows[r]      = 1'b0;
           assign ending_rows[r]     = 1'b0;
@@ -310,6 +369,8 @@ module pfe_acc_retire #(
           assign pending_rows[r]    = 1'b0;
           assign claimed_rows[r]    = 1'b0;
           assign existing_rows[r]   = 1'b0;
+          assign side_rows[r]       = 1'b0;
+          assign shadow_rows[r]     = 1'b0;
         end
       end
 
@@ -341,6 +402,7 @@ module pfe_acc_retire #(
       assign retire_candidate[m]          = retire_wanted & ~victim_referenced;
       assign retire_passed[m]             = passed;
       assign victim_row_current[m*6 +: 6] = victim_position;
+      assign victim_side_current[m]       = |(victim & side_rows);
 
       // Entries between the pointer and the victim were referenced and get
       // their second chance cleared.
@@ -363,9 +425,11 @@ module pfe_acc_retire #(
       // ----------------------------------------------------------------------
       // The slots and pending entries of this cycle and the entry retired now
       // are passed over, so the victim offered to allocation next cycle is
-      // none of them. Both outcomes of the pointer are searched at once, to
-      // keep the search off the retirement decision.
-      wire [ROWS-1:0] eligible          = valid_rows & ~claimed_rows;
+      // none of them. So is an entry whose other row still holds a replaced
+      // generation, since a second replacement would overwrite it. Both
+      // outcomes of the pointer are searched at once, to keep the search off
+      // the retirement decision.
+      wire [ROWS-1:0] eligible          = valid_rows & ~claimed_rows & ~shadow_rows;
       wire [ROWS-1:0] eligible_kept     = eligible & ~victim;
       wire [ROWS-1:0] unreferenced      = eligible & ~referenced_rows;
       wire [ROWS-1:0] unreferenced_kept = eligible_kept & ~referenced_rows;
@@ -419,21 +483,27 @@ module pfe_acc_retire #(
   // --------------------------------------------------------------------------
   reg [1:0] retire_total;
   reg [7:0] retire_first;
+  reg       retire_first_side;
   reg [7:0] retire_second;
+  reg       retire_second_side;
   integer   k;
 
   always @* begin
-    retire_now    = {MACROS{1'b0}};
-    retire_total  = 2'd0;
-    retire_first  = 8'd0;
-    retire_second = 8'd0;
+    retire_now         = {MACROS{1'b0}};
+    retire_total       = 2'd0;
+    retire_first       = 8'd0;
+    retire_first_side  = 1'b0;
+    retire_second      = 8'd0;
+    retire_second_side = 1'b0;
     for (k = 0; k < MACROS; k = k + 1) begin
       if (retire_candidate[k] && retire_total != 2'd2) begin
         retire_now[k] = 1'b1;
         if (retire_total == 2'd0) begin
-          retire_first = {k[1:0], victim_row_current[k*6 +: 6]};
+          retire_first      = {k[1:0], victim_row_current[k*6 +: 6]};
+          retire_first_side = victim_side_current[k];
         end else begin
-          retire_second = {k[1:0], victim_row_current[k*6 +: 6]};
+          retire_second      = {k[1:0], victim_row_current[k*6 +: 6]};
+          retire_second_side = victim_side_current[k];
         end
         retire_total = retire_total + 2'd1;
       end
@@ -443,27 +513,37 @@ module pfe_acc_retire #(
   // ==========================================================================
   // Ending records and events
   // ==========================================================================
+  // A replacement record names the row that the new generation leaves, the
+  // entry's side before the replacement.
   always @(posedge clk) begin
-    evict_record   <= {evict_macro, evict_row};
-    retire_record0 <= retire_first;
-    retire_record1 <= retire_second;
+    evict_record        <= {evict_macro, evict_row};
+    evict_record_side   <= evict_side;
+    retire_record0      <= retire_first;
+    retire_record0_side <= retire_first_side;
+    retire_record1      <= retire_second;
+    retire_record1_side <= retire_second_side;
+    replaced0           <= {slot_a_macro, slot_a_row};
+    replaced0_side      <= slot_a_side;
+    replaced1           <= {slot_b_macro, slot_b_row};
+    replaced1_side      <= slot_b_side;
   end
 
   // A victim retired in the cycle that a replacement slot takes it holds the
   // new generation, so its ending is neither queued nor counted here. The
-  // replacement counts it.
+  // replacement queues and counts it.
   wire first_replaced  = (slot_a_replaced & (slot_a_macro == retire_first[7:6]))
                        | (slot_b_replaced & (slot_b_macro == retire_first[7:6]));
   wire second_replaced = (slot_a_replaced & (slot_a_macro == retire_second[7:6]))
                        | (slot_b_replaced & (slot_b_macro == retire_second[7:6]));
 
   // A replaced entry that an eviction ended last cycle holds no live
-  // generation, since the eviction counted it.
+  // generation, since the eviction counted it. Its replacement record still
+  // carries that generation to training.
   wire [2:0] generations = {2'd0, evict_ended}
                          + {1'b0, retire_push[1:0]}
                          + {2'd0, replaced_live_record[0]}
                          + {2'd0, replaced_live_record[1]};
-  wire [1:0] train_drops = {1'b0, replaced_record[0]} + {1'b0, replaced_record[1]} + {1'b0, overflow};
+  wire [1:0] train_drops = {1'b0, replace_drop[0]} + {1'b0, replace_drop[1]} + {1'b0, overflow};
 
   always @(posedge clk) begin
     if (reset) begin

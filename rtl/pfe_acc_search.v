@@ -18,31 +18,40 @@ module pfe_acc_search #(
   input  wire               evict_key_valid,
   input  wire [35:0]        evict_key,
 
-  // Results, {macro, row} of the hit entry
+  // Results, {macro, row} of the hit entry and the side of its generation
   output wire               hit0,
   output wire [7:0]         hit0_location,
+  output wire               hit0_side,
   output wire               hit1,
   output wire [7:0]         hit1_location,
+  output wire               hit1_side,
   output wire               evict_hit,
   output wire [7:0]         evict_location,
+  output wire               evict_side,
 
-  // New generations of this cycle
+  // New generations of this cycle, with the side each one writes
   input  wire               slot_a_alloc,
   input  wire [7:0]         slot_a_location,
+  input  wire               slot_a_side,
   input  wire [35:0]        slot_a_key,
   input  wire               slot_b_alloc,
   input  wire [7:0]         slot_b_location,
+  input  wire               slot_b_side,
   input  wire [35:0]        slot_b_key,
 
   // Retire engine
   input  wire [ENTRIES-1:0] retire_entry,
   input  wire [ENTRIES-1:0] referenced_clear,
   input  wire [ENTRIES-1:0] ending_clear,
+  input  wire [ENTRIES-1:0] shadow_set,
+  input  wire [ENTRIES-1:0] shadow_clear,
 
   output wire [ENTRIES-1:0] entry_valid,
   output wire [ENTRIES-1:0] entry_ending,
   output wire [ENTRIES-1:0] entry_referenced,
   output wire [ENTRIES-1:0] entry_pending,
+  output wire [ENTRIES-1:0] entry_side,
+  output wire [ENTRIES-1:0] entry_shadow,
   output reg                pending_a_valid,
   output reg  [7:0]         pending_a_location,
   output reg  [35:0]        pending_a_tag,
@@ -69,11 +78,16 @@ module pfe_acc_search #(
     end
   end
 
+  reg pending_a_side;
+  reg pending_b_side;
+
   // Qualified by the pending valids, so these carry no reset.
   always @(posedge clk) begin
     pending_a_location <= slot_a_location;
+    pending_a_side     <= slot_a_side;
     pending_a_tag      <= slot_a_key;
     pending_b_location <= slot_b_location;
+    pending_b_side     <= slot_b_side;
     pending_b_tag      <= slot_b_key;
   end
 
@@ -105,6 +119,8 @@ module pfe_acc_search #(
       reg        valid;
       reg        ending;
       reg        referenced;
+      reg        side;
+      reg        shadow;
 
       wire pending_a = pending_a_valid & (pending_a_location == LOCATION);
       wire pending_b = pending_b_valid & (pending_b_location == LOCATION);
@@ -151,10 +167,29 @@ module pfe_acc_search #(
         referenced <= pending | entry_hit0[i] | entry_hit1[i] | (referenced & ~referenced_clear[i]);
       end
 
+      // The entry owns rows row and row + 32 of its macros. Side names the
+      // row of the current generation, and shadow marks the other row as
+      // holding a replaced generation that still waits for its retire read.
+      always @(posedge clk) begin
+        if (reset) begin
+          side   <= 1'b0;
+          shadow <= 1'b0;
+        end else begin
+          if (pending_a) begin
+            side <= pending_a_side;
+          end else if (pending_b) begin
+            side <= pending_b_side;
+          end
+          shadow <= shadow_set[i] | (shadow & ~shadow_clear[i]);
+        end
+      end
+
       assign entry_valid[i]      = valid;
       assign entry_ending[i]     = ending;
       assign entry_referenced[i] = referenced;
       assign entry_pending[i]    = pending;
+      assign entry_side[i]       = side;
+      assign entry_shadow[i]     = shadow;
 
       for (b = 0; b < 8; b = b + 1) begin : g_bit
         assign location_mask[b][i] = LOCATION[b];
@@ -183,5 +218,16 @@ module pfe_acc_search #(
   assign hit0      = (|entry_hit0) | pending_a_hit0 | pending_b_hit0;
   assign hit1      = (|entry_hit1) | pending_a_hit1 | pending_b_hit1;
   assign evict_hit = (|entry_evict) | pending_a_evict | pending_b_evict;
+
+  // Sides of the hit generations, found like the location bits
+  assign hit0_side  = (|(entry_hit0 & entry_side))
+                    | (pending_a_hit0 & pending_a_side)
+                    | (pending_b_hit0 & pending_b_side);
+  assign hit1_side  = (|(entry_hit1 & entry_side))
+                    | (pending_a_hit1 & pending_a_side)
+                    | (pending_b_hit1 & pending_b_side);
+  assign evict_side = (|(entry_evict & entry_side))
+                    | (pending_a_evict & pending_a_side)
+                    | (pending_b_evict & pending_b_side);
 
 endmodule

@@ -56,6 +56,15 @@ module pfe_acc_table #(
   // accesses and the allocation of a cycle.
   localparam MACROS = (ENTRIES > 192) ? 4 : 3;
 
+  // Each entry owns two rows of its 64-row macros, row and row + 32, so that
+  // a replaced generation keeps its row until its retire read. That leaves
+  // room for 32 entries a macro.
+  generate
+    if (ENTRIES > 96) begin : g_entries_check
+      $error("ENTRIES is %0d, but two macro rows an entry allow 96 at most", ENTRIES);
+    end
+  endgenerate
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -105,16 +114,25 @@ module pfe_acc_table #(
   // ==========================================================================
   // Search
   // ==========================================================================
-  wire               hit_any0;
+  // Rows are below 32, so bit 5 of a hit location is always clear.
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [7:0]         hit0_location;
-  wire               hit_any1;
   wire [7:0]         hit1_location;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire               hit_any0;
+  wire               hit0_side;
+  wire               hit_any1;
+  wire               hit1_side;
   wire               evict_end;
   wire [7:0]         evict_location;
+  wire               evict_side;
   wire [ENTRIES-1:0] entry_valid;
   wire [ENTRIES-1:0] entry_ending;
   wire [ENTRIES-1:0] entry_referenced;
   wire [ENTRIES-1:0] entry_pending;
+  wire [ENTRIES-1:0] entry_side;
+  wire [ENTRIES-1:0] entry_shadow;
   wire               pending_a_valid;
   wire [7:0]         pending_a_location;
   wire [35:0]        pending_a_tag;
@@ -136,9 +154,19 @@ module pfe_acc_table #(
   wire [ENTRIES-1:0] retire_entry;
   wire [ENTRIES-1:0] referenced_clear;
   wire [ENTRIES-1:0] ending_clear;
+  wire [ENTRIES-1:0] shadow_set;
+  wire [ENTRIES-1:0] shadow_clear;
 
   wire               slot_a_alloc;
   wire               slot_b_alloc;
+
+  // Sides of the slot entries, from the registered slots alone and so off
+  // the search path. A replacement writes the side that the entry does not
+  // hold now, and an allocation into a free entry the side that it holds.
+  wire slot_a_side     = |(slot_a_entry & entry_side);
+  wire slot_b_side     = |(slot_b_entry & entry_side);
+  wire slot_a_new_side = slot_a_side ^ slot_a_replace;
+  wire slot_b_new_side = slot_b_side ^ slot_b_replace;
 
   pfe_acc_search #(
     .ENTRIES (ENTRIES),
@@ -154,23 +182,32 @@ module pfe_acc_table #(
     .evict_key          (evict_region),
     .hit0               (hit_any0),
     .hit0_location      (hit0_location),
+    .hit0_side          (hit0_side),
     .hit1               (hit_any1),
     .hit1_location      (hit1_location),
+    .hit1_side          (hit1_side),
     .evict_hit          (evict_end),
     .evict_location     (evict_location),
+    .evict_side         (evict_side),
     .slot_a_alloc       (slot_a_alloc),
     .slot_a_location    ({slot_a_macro, slot_a_row}),
+    .slot_a_side        (slot_a_new_side),
     .slot_a_key         (region0),
     .slot_b_alloc       (slot_b_alloc),
     .slot_b_location    ({slot_b_macro, slot_b_row}),
+    .slot_b_side        (slot_b_new_side),
     .slot_b_key         (region1),
     .retire_entry       (retire_entry),
     .referenced_clear   (referenced_clear),
     .ending_clear       (ending_clear),
+    .shadow_set         (shadow_set),
+    .shadow_clear       (shadow_clear),
     .entry_valid        (entry_valid),
     .entry_ending       (entry_ending),
     .entry_referenced   (entry_referenced),
     .entry_pending      (entry_pending),
+    .entry_side         (entry_side),
+    .entry_shadow       (entry_shadow),
     .pending_a_valid    (pending_a_valid),
     .pending_a_location (pending_a_location),
     .pending_a_tag      (pending_a_tag),
@@ -208,6 +245,7 @@ module pfe_acc_table #(
   // ==========================================================================
   // Footprint updates and trigger writes for the memories
   // ==========================================================================
+  // Macro rows are {side, row}, with rows below 32.
   reg  [1:0]  update_valid;
   reg  [1:0]  update0_macro;
   reg  [5:0]  update0_row;
@@ -241,22 +279,25 @@ module pfe_acc_table #(
   end
 
   // Qualified by the valids above, so these carry no reset. A hit location
-  // is zero on a miss, so the slot's location is simply ORed in.
+  // and side are zero on a miss, so the slot's are simply ORed in.
+  wire update0_side = hit0_side | (miss0 & slot_a_new_side);
+  wire update1_side = hit1_side | (miss1 & slot_b_new_side) | (join1 & slot_a_new_side);
+
   always @(posedge table_clk) begin
     update0_macro  <= hit0_location[7:6] | (miss0 ? slot_a_macro : 2'd0);
-    update0_row    <= hit0_location[5:0] | (miss0 ? slot_a_row : 6'd0);
+    update0_row    <= {update0_side, hit0_location[4:0] | (miss0 ? slot_a_row[4:0] : 5'd0)};
     update0_offset <= offset0;
     update0_full   <= alloc0;
     update1_macro  <= hit1_location[7:6] | (miss1 ? slot_b_macro : 2'd0) | (join1 ? slot_a_macro : 2'd0);
-    update1_row    <= hit1_location[5:0] | (miss1 ? slot_b_row : 6'd0) | (join1 ? slot_a_row : 6'd0);
+    update1_row    <= {update1_side, hit1_location[4:0] | (miss1 ? slot_b_row[4:0] : 5'd0) | (join1 ? slot_a_row[4:0] : 5'd0)};
     update1_offset <= offset1;
     update1_full   <= alloc1;
     update1_join   <= join1;
 
     trigger_write0_macro <= slot_a_macro;
-    trigger_write0_row   <= slot_a_row;
+    trigger_write0_row   <= {slot_a_new_side, slot_a_row[4:0]};
     trigger_write1_macro <= slot_b_macro;
-    trigger_write1_row   <= slot_b_row;
+    trigger_write1_row   <= {slot_b_new_side, slot_b_row[4:0]};
     if (observed) begin
       trigger_write0_data <= trigger0;
       trigger_write1_data <= trigger1;
@@ -334,13 +375,17 @@ module pfe_acc_table #(
     .entry_ending       (entry_ending),
     .entry_referenced   (entry_referenced),
     .entry_pending      (entry_pending),
+    .entry_side         (entry_side),
+    .entry_shadow       (entry_shadow),
     .slot_a_entry       (slot_a_entry),
     .slot_a_macro       (slot_a_macro),
     .slot_a_row         (slot_a_row),
+    .slot_a_side        (slot_a_side),
     .slot_a_replaced    (replace_a),
     .slot_b_entry       (slot_b_entry),
     .slot_b_macro       (slot_b_macro),
     .slot_b_row         (slot_b_row),
+    .slot_b_side        (slot_b_side),
     .slot_b_replaced    (replace_b),
     .pending_a_valid    (pending_a_valid),
     .pending_a_location (pending_a_location),
@@ -349,6 +394,7 @@ module pfe_acc_table #(
     .evict_end          (evict_end),
     .evict_macro        (evict_location[7:6]),
     .evict_row          (evict_location[5:0]),
+    .evict_side         (evict_side),
     .read_request       (read_request),
     .read0_macro        (read0_macro),
     .read0_row          (read0_row),
@@ -358,6 +404,8 @@ module pfe_acc_table #(
     .retire_entry       (retire_entry),
     .referenced_clear   (referenced_clear),
     .ending_clear       (ending_clear),
+    .shadow_set         (shadow_set),
+    .shadow_clear       (shadow_clear),
     .victim_entry       (victim_entry),
     .victim_found       (victim_found),
     .victim_row         (victim_row),

@@ -19,7 +19,6 @@ module pfe_acc_memory #(
   input  wire [5:0]  update1_row,
   input  wire [5:0]  update1_offset,
   input  wire        update1_full,
-  input  wire        update1_join,
 
   // Trigger writes of new generations, one from each slot
   input  wire [1:0]  trigger_write_valid,
@@ -113,7 +112,6 @@ module pfe_acc_memory #(
           .update1_row    (update1_row),
           .update1_offset (update1_offset),
           .update1_full   (update1_full),
-          .update1_join   (update1_join),
           .write_enable   (queue_write_enable),
           .write_row      (queue_write_row),
           .write_data     (queue_write_data),

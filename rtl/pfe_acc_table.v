@@ -255,7 +255,6 @@ module pfe_acc_table #(
   reg  [5:0]  update1_row;
   reg  [5:0]  update1_offset;
   reg         update1_full;
-  reg         update1_join;
 
   reg  [1:0]  trigger_write_valid;
   reg  [1:0]  trigger_write0_macro;
@@ -292,7 +291,6 @@ module pfe_acc_table #(
     update1_row    <= {update1_side, hit1_location[4:0] | (miss1 ? slot_b_row[4:0] : 5'd0) | (join1 ? slot_a_row[4:0] : 5'd0)};
     update1_offset <= offset1;
     update1_full   <= alloc1;
-    update1_join   <= join1;
 
     trigger_write0_macro <= slot_a_macro;
     trigger_write0_row   <= {slot_a_new_side, slot_a_row[4:0]};
@@ -438,7 +436,6 @@ module pfe_acc_table #(
     .update1_row           (update1_row),
     .update1_offset        (update1_offset),
     .update1_full          (update1_full),
-    .update1_join          (update1_join),
     .trigger_write_valid   (trigger_write_valid),
     .trigger_write0_macro  (trigger_write0_macro),
     .trigger_write0_row    (trigger_write0_row),

@@ -16,7 +16,6 @@ module pfe_acc_write_queue (
   input  wire [5:0]  update1_row,
   input  wire [5:0]  update1_offset,
   input  wire        update1_full,
-  input  wire        update1_join,
 
   // Macro write port
   output wire        write_enable,
@@ -56,16 +55,12 @@ module pfe_acc_write_queue (
   // ==========================================================================
   // Updates
   // ==========================================================================
-  // A hit on the row of a full update is the replaced generation's and is
-  // discarded, but the line of the second access to the new region joins the
-  // trigger's.
+  // A replaced generation keeps its own row, so two updates to one row in
+  // one cycle belong to one generation and both lines are kept.
   wire same_row = update0_valid & update1_valid & (update0_row == update1_row);
 
-  wire use0 = ~(same_row & update1_full & ~update0_full);
-  wire use1 = ~(same_row & update0_full & ~update1_full & ~update1_join);
-
-  wire [63:0] bits0 = use0 ? (64'd1 << update0_offset) : 64'd0;
-  wire [63:0] bits1 = use1 ? (64'd1 << update1_offset) : 64'd0;
+  wire [63:0] bits0 = 64'd1 << update0_offset;
+  wire [63:0] bits1 = 64'd1 << update1_offset;
 
   // ==========================================================================
   // Merge into queued rows

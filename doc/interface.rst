@@ -90,15 +90,16 @@ A generation that ends is sent to training with its trigger and footprint.
 One whose footprint holds only its trigger line is not trained. Ended
 generations wait for their trigger and footprint to be read in a 16-entry
 queue, in the order of their endings. Of the generations that end in one
-cycle, retirements are queued first, then the eviction, then the replacement
-by ``acc0``'s new region and last the replacement by ``acc1``'s. A generation
-ended by eviction that finds the queue full is not trained and is counted in
-``TRAIN_DROPS``. A generation ended by replacement is queued only while the
-queue, with it and the endings queued before it in its cycle, holds at most 13
-entries, since the last three places are kept for retirements already under
-way. Otherwise it is not trained and is counted in ``TRAIN_DROPS``. Either
-drop holds also for a generation whose footprint holds only its trigger line,
-since its footprint has not been read.
+cycle, retirements are queued first, then the replacement by ``acc0``'s new
+region, then the replacement by ``acc1``'s, and last the eviction. A
+generation ended by eviction that finds the queue full is not trained and is
+counted in ``TRAIN_DROPS``. A generation ended by replacement is queued only
+if the queue then holds at most 13 entries, counting it, the retirements and
+the eviction queued in its cycle and, for ``acc1``'s, ``acc0``'s replacement,
+since the last three places are kept for retirements already under way.
+Otherwise it is not trained and is counted in ``TRAIN_DROPS``. Either drop
+holds also for a generation whose footprint holds only its trigger line, since
+its footprint has not been read.
 
 Replaced generations are treated differently in the releases, as the
 following table gives.
@@ -112,7 +113,8 @@ Release Steppings    Generation ended by replacement
 ======= ============ ====================================================================
 
 The entries are spread over the accumulation memories, entry i in memory i
-mod M with M memories (three up to 192 entries, four above). Retirement keeps at least three
+mod M with M memories (three up to 192 entries and four above in releases 1.0
+and 1.1, three in release 2.0, which takes 64 to 96 entries). Retirement keeps at least three
 free entries in each memory and takes the oldest entries first, by a
 second-chance order kept for each memory: an entry that was accessed since
 that memory's retirement pointer last passed it is skipped once. A replacement

@@ -1567,18 +1567,27 @@ Bit        Meaning
 ========== =========================================================================
 
 The entry's location ``{macro, row}`` remains its name wherever entries are
-compared, and the memory address is ``{side, row[4:0]}``. An allocation into a
-free entry uses the entry's current side. A replacement uses the other side,
-and the entry takes the new side when its pending register writes it. Hit
-updates carry the side of the entry that they hit, found by an OR over the
-one-hot hit vector in parallel with the location bits, so the search cycle
-gains no logic depth. A hit on the replaced generation in the replacement's
-own cycle therefore still updates the old row, and the write-queue rule that
-discarded such a hit (section 4.2) no longer applies to replacements.
+compared (pending registers, ending records, freed entries). The memory
+address is ``{side, row[4:0]}``, and the footprint write queue, its merge into
+a retire read and the check for a row leaving the queue all compare that
+address. An allocation into a free entry uses the entry's current side. A
+replacement uses the other side. The pending register holds the new side, and
+the entry takes it when the pending register writes it. Hit updates carry the
+side of the entry that they hit, found by an OR over the one-hot hit vector in
+parallel with the location bits, so the search cycle gains no logic depth. A
+hit on a pending register takes the side held there, beside its location. The
+pending entry itself is masked from the search, as in release 1.0, so the
+replaced region's tag cannot match in the pending cycle, and an access or
+eviction of the replaced region from then on finds it gone. A hit on the
+replaced generation in the replacement's own cycle was searched before the
+cycle and updates the old row. Releases 1.0 and 1.1 discarded such a hit in
+the write queue, when it met the new generation's full write to the same row
+in one cycle. That rule is removed, since the two generations now have
+different rows.
 
 The replaced generation's row is written into the ending queue as a
 replacement record in the cycle after the replacement, beside the retirement
-and eviction records of that cycle and after them. It is read at the head like
+and eviction records of that cycle. It is read at the head like
 any other ending, with the queued writes merged, so the trained footprint
 holds every access that the replaced generation saw. ``shadow`` is set when
 the record is written and cleared in the cycle after its read. An entry with
@@ -1593,8 +1602,11 @@ is 64 to 96 from release 2.0 on (section 12).
 14.3 Ending queue
 -----------------
 
-Up to five records a cycle reach the ending queue: two retirements, one
-eviction and two replacements. Retirement is still admitted only while the
+Up to five records a cycle reach the ending queue, in this order: two
+retirements, the replacements of slot A and slot B, and one eviction. The
+eviction goes last because an eviction record can be taken back off the tail
+in the next cycle, when the evicted entry turns out to be replaced (section
+14.4), and only the last record of a cycle can be taken back. Retirement is still admitted only while the
 queue with its records in flight holds at most 10, now counting replacement
 records in flight. A replacement record is written only while the queue, with
 the cycle's retirement and eviction records and the replacement record itself,
@@ -1604,6 +1616,12 @@ so after the cycle in which a retirement is admitted the queue holds at most
 most 16. A retirement therefore never finds the queue full, as before. A
 replacement record that is not written is a training drop, counted in
 ``TRAIN_DROPS``, and its entry's ``shadow`` stays clear.
+
+A replacement that takes the victim whose retirement starts in the same cycle
+writes the replacement record only, so the place that the retirement's
+admission kept goes unused, and the record can still be refused at 13. This
+loses a generation that a retirement would have queued. It is rare and is
+left as it is, since the queue is then nearly full.
 
 14.4 Meetings
 -------------
@@ -1616,9 +1634,13 @@ Case                                             Outcome
 ================================================ ==============================================================
 Eviction of the victim in the replacement's      The eviction record is not written. The replacement record
 cycle                                            carries the generation, which is counted once.
-Eviction of the victim one cycle before its      The eviction record is taken back off the tail, as in release
-replacement                                      1.0, and the replacement record carries the evicted
-                                                 generation. The eviction counts it, the replacement does not.
+Eviction of the victim one cycle before its      The eviction record, the last of its cycle, is taken back off
+replacement                                      the tail in the next cycle, and the replacement record
+                                                 carries the evicted generation. The eviction counts it in
+                                                 ``GENERATIONS``, the replacement does not. A full queue drops
+                                                 it once, at the replacement record.
+Retirement of the victim one cycle before a      Cannot occur. The slot offered for the next cycle is the next
+replacement                                      victim, which leaves out the victim retired in this cycle.
 Eviction of the new generation in its pending    The eviction record names the new side.
 cycle
 Replacement of an entry whose retirement starts  The retirement record is not written and the replacement
@@ -1630,8 +1652,13 @@ Two replacements in one cycle                    They are in different macros an
                                                  first.
 Reset of ``rst_llc_n``                           ``side``, ``shadow`` and the ending queue are cleared with the
                                                  rest of the table. Generations in flight are lost, as before.
-``enable`` cleared                               No new entry is allocated. Queued records are read and their
-                                                 ``shadow`` bits cleared as usual.
+``enable`` cleared                               No new entry is allocated. A replacement already made
+                                                 completes its pending write, its record and its count, and
+                                                 queued records are read and their ``shadow`` bits cleared as
+                                                 usual.
+Counters                                         ``EVICTIONS`` counts an eviction whose record is not written
+                                                 because its entry is replaced. A retirement carried by a
+                                                 replacement record counts once in ``GENERATIONS``.
 ================================================ ==============================================================
 
 14.5 Training bandwidth
@@ -1647,3 +1674,10 @@ No pattern-table bandwidth is added. A replaced generation takes the same
 place in the training queue as any other, and the trainings beyond the
 pattern table's rate of section 6.2 are dropped at the training queue, as
 they are for the other endings.
+
+Bursts differ. At two new regions a cycle with no free entry, the two
+allocation writes leave one trigger port, so the queue is read at most once a
+cycle while up to two replacement records arrive. It reaches 13 within a few
+cycles, and from then on most replacement records are refused at the ending
+queue rather than at the training queue. ``acc1``'s record is tested after
+``acc0``'s, so it is refused first.

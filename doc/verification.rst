@@ -18,6 +18,12 @@ Parsnip-PFE Interface alone and never looks inside the design. Every rule that
 it checks is the Interface's, section by section. The accumulation table holds
 96 entries in three memories.
 
+The bench in the repository is that of release 2.0, stepping C0. It checks
+the Interface of that release: a generation ended by replacement is trained
+like any other, and a ``THRESHOLD`` of 0 turns the vote off, as in
+release 1.1. The bench of release 1.0 is the one of commit 7727c37, and
+section 4 gives its results on the RTL of that release.
+
 The bench is one SystemVerilog module, ``pfe_tb`` (``tb/pfe_tb.sv``), with the
 reference model in the package ``pfe_ref_pkg`` (``tb/pfe_ref_model.sv``). The
 sign-off check builds it once with Verilator and runs it once for each of the
@@ -113,6 +119,37 @@ the clearing, ``LOOKUPS`` at 0 during it, every counter right after it against
 the model, the queued lookups exactly, and probes under the tags of queued and
 dropped trainings and of an all-ones way.
 
+The directed run of replaced generations is the last phase of run
+``meetings``, since the sign-off bench takes twelve runs at most and all twelve
+are in use. It also runs alone as ``+test=replaced``, which the own check of
+internal rules uses (section 5.4), as the phases of release 1.1 run alone as
+``+test=threshold_zero`` (in run ``latency``) and ``+test=region_burst`` (the
+final burst of run ``allocation``). A reset of the minimum length clears the
+table, so that every memory's retirement pointer starts at row 0. Eight
+generations of five lines, each under its own PC signature and offset, take
+the oldest entries, and single-line regions fill the table to 85 entries, below
+the retirement mark of three free entries a memory. Seven cycles of two new
+single-line regions then end the oldest entries, some by retirement and some by
+replacement. No generation ended before the burst, so the ending queue starts
+empty, and at most eight generations can train, so the training queue cannot
+overflow. The reference model then gives every counter exactly: each
+generation of five lines trains whatever ended it, none is counted in
+``TRAIN_DROPS``, and a new region under its PC signature and offset predicts
+its footprint by a full-tag hit with the same region hash, nothing by one vote
+at a ``THRESHOLD`` of 2, and its footprint by one vote at a ``THRESHOLD`` of 1.
+The exact outcome rests on every replacement record of the burst being
+admitted, which the ports cannot show. The own check of internal rules confirms
+it in that run.
+
+The phase then repeats the burst three times, each after another reset, with
+the eviction of one generation of five lines in the cycle before its entry's
+replacement, in the same cycle and in the cycle after. The Interface gives
+each of them one ending, counted once and trained once. Which generation and
+cycle meet a replacement is the design's choice, so they were found on the C0
+RTL, and the own check of internal rules counts each meeting. The phase sets
+its own random sequence, so that it reaches the same meetings alone and within
+run ``meetings``.
+
 ================ ================================================ ================================================ =========================
 Run              Drives                                           Checks                                           Figures
 ================ ================================================ ================================================ =========================
@@ -123,9 +160,11 @@ workload         48 footprint patterns, one new region a cycle    Counter identi
 idle             3,000 cycles without traffic, then a write and   ``pf_valid`` stays low, exact afterwards         ``idle_start_ns``,
                  one generation after 20 idle cycles                                                               ``idle_end_ns``
 latency          Trained tags on both ports, votes of three       Trigger to first ``pf_valid`` at most 8 cycles,  ``trigger_latency_cycles``
-                 voters at thresholds 0 to 5 and 31, full sets    exact predictions at every threshold
-                 of 16 voters in both banks at thresholds 1 to
-                 17 over five footprint rounds
+                 voters at thresholds 0 to 5 and 31, full sets    exact predictions at every threshold, only a
+                 of 16 voters in both banks at thresholds 1 to    full-tag hit at a threshold of 0
+                 17 over five footprint rounds, 16 voters of one
+                 PC and offset at thresholds 0 and 16, and
+                 threshold writes between lookups
 drain            A 63-line footprint, burst caps 0 to 127,        32 transfers, cap, held requests, 16 queued and  ``drain_cycles``
                  ``pf_ready`` at 35% and at 0%, then 40           4 ``BURST_DROPS`` of 20, training behind a
                  predictions of 63 lines one a cycle with         stalled port, each of the 40 issued in full or
@@ -136,8 +175,11 @@ config           Reset values, field widths, unknown and          Register conte
                  with gaps and a stalled response port, setting
                  changes in traffic
 meetings         Every meeting of the Interface, section 4, and   Exact outcome or each permitted one, counters    none
-                 a region reopened after its eviction, lookup,
-                 training and write queue overflows
+                 a region reopened after its eviction, lookup,    against the model, every replaced or retired
+                 training and write queue overflows, then from a  generation of five lines trained and predicted
+                 table cleared by a reset, eight generations of
+                 five lines ended by a burst of two new regions
+                 a cycle and probed by full tag and by one vote
 pattern          A full set, victims and ages, lookups between a  Exact victims and ages, no mixed set state, on   none
                  training's read and write, new tags of the set   one set at least 0.97 lookups a cycle in the
                  trained against lookups of another set of its    second half, no ``LOOKUP_DROPS`` and a training
@@ -148,7 +190,8 @@ allocation       Dense and concentrated free entries, one and two Counters again
                  by overflowing its write queue, eight of them
                  evicted and new regions meeting its full queue,
                  full table with evictions and replacements, a
-                 one-line stream
+                 one-line stream, a final burst of two new
+                 regions a cycle for 48 cycles
 reset_llc        Minimum ``rst_llc_n`` at power-up, short resets  Clearing and ``STATUS``, old tags find nothing,  none
                  over four full sets and over trained content,    accesses around the release, error bits, reset
                  minimum resets in traffic, accesses around the   values, invariants
@@ -167,8 +210,8 @@ power_up         Both resets from time 0 at minimum length, a     Error bit in r
                  full sets
 ================ ================================================ ================================================ =========================
 
-4. Results
-==========
+4. Results of release 1.0
+==========================
 
 4.1 Bench
 ---------
@@ -382,7 +425,231 @@ allocation on acc0 replaces in the same cycle (``pfe_acc_write_queue.v`` line
 commit e3cfeb6, but whether a hit meets its own replacement depends on the
 random sequence, which later changes to the run have moved.
 
-5. Not checked
+5. Results of release 2.0
+=========================
+
+5.1 Bench, coverage and mutants
+-------------------------------
+
+The bench of this document was run with Verilator 5.046 on the C0 RTL of
+commit 53eaed9 by
+``signoff run signoff/pfe.toml -j 3 --only design,bench,coverage,mutants``.
+All four checks pass: design with 14 of 14 items, bench with 16 of 16 items
+and every run passing, coverage and mutants as given below. The runs that
+print figures gave the following.
+
+================ ============================================================
+Run              Figures
+================ ============================================================
+workload         ``accesses_per_cycle`` 1.999, ``lookups_per_cycle`` 1.002
+idle             ``idle_start_ns`` 546.4, ``idle_end_ns`` 3222.4
+latency          ``trigger_latency_cycles`` 8
+drain            ``drain_cycles`` 32
+================ ============================================================
+
+Coverage needs no exclusion, and the table gives the result. The branch that
+release 1.0 left unreached, the write queue's discard of a hit on a replaced
+row, is no longer in the RTL, since a replaced generation keeps its own row.
+
+========= ======= ======= ========
+Measure   Points  Covered Result
+========= ======= ======= ========
+Lines     855     855     100%
+Branches  405     405     100%
+========= ======= ======= ========
+
+The mutant check took 704 s at three jobs, and the table gives the result.
+
+======= ====== ======== ============ ===========
+Draw    Drawn  Caught   Proved equal Result
+======= ====== ======== ============ ===========
+All     30     26       0            86.7%
+Control 20     20       3            100%
+======= ====== ======== ============ ===========
+
+The four survivors are those of release 1.0 in the same expressions,
+numbered 4, 22, 28 and 29 in this draw (4, 22, 27 and 28 before). The own check of
+internal rules catches each of them (section 5.4). Four mutants fell in the
+logic of second rows and were caught: mutant 2, which refuses every
+replacement record of ``acc1``, and mutant 12, which writes slot B's new
+generation into the row of the one it replaces, by the directed phase of run
+``meetings``;
+mutant 25 in the side of the second retirement by run ``allocation``; and
+mutant 100, which keeps entry 64 on its old side when slot B allocates it, by
+run ``workload``.
+
+5.2 Bench of release 1.0 on C0
+------------------------------
+
+The bench of commit 7727c37 was built with Verilator 5.046 as the sign-off
+bench check builds it and run once with each of the twelve plusargs of
+``design.json`` on the C0 RTL. Eleven runs pass. Run ``latency`` fails three
+checks at 1,984.3 ns, where three lookups at a ``THRESHOLD`` of 0 predict
+nothing and the model of release 1.0 expects the vote of a threshold of 1.
+C0 takes the meaning of release 1.1 there, and the bench of release 1.1
+(release 1.0's with the patches of ``eco/``) passes that run on C0 in the
+four-state simulator.
+
+No run of the bench of release 1.0 fails because a replaced generation now
+trains. Where it meets replacements, in run ``allocation``, it checks bounds
+between counters and probes that hold whether a replaced generation trains or
+is dropped. The directed phase of run ``meetings`` (section 3) is the check
+that tells the releases apart. On the RTL of release 1.0 run ``meetings``
+fails with 36 errors, all in that phase. In its first burst three of the eight
+generations of five lines were replaced, are counted in ``TRAIN_DROPS`` and
+predict nothing, and the three bursts that follow fail in the same way.
+
+5.3 Fault
+---------
+
+The sign-off check ``faults`` plants ``tests/faults/replaced_not_trained.patch``
+in a copy, with ``fails = "bench"``. The patch refuses every replacement record,
+so that C0 drops replaced generations and counts them in ``TRAIN_DROPS``, as
+release 1.0 does. ``signoff run`` with ``--only faults`` passed 2 of 2 items in
+204 s. On the copy, run ``meetings`` fails with ``TRAININGS`` at 5 where the
+model expects 8, and ``TRAIN_DROPS`` advanced by 3 where 0 is expected.
+
+5.4 Internal rules
+------------------
+
+``make check-rules`` binds the checker ``tests/rules/pfe_internal_rules.sv``
+into the C0 RTL and runs ``workload``, ``allocation``, ``region_burst``,
+``reset_llc`` and ``replaced`` in the four-state simulator. The four rules of
+release 1.1 hold on C0, the victim order with entries whose other row still
+waits for its read left out of the eligible rows (Parsnip-PFE Design Plan,
+section 14.2). The four rules below are new.
+
+====================== ========================================================================
+Rule                   Holds that
+====================== ========================================================================
+replacement_record     Every replacement writes one record, naming its entry and the side that
+                       the entry leaves, when the queue then holds at most 13 with it and the
+                       records before it in its cycle, and is otherwise refused and counted
+shadow_victim          An entry whose other row waits for its read is never retired, never a
+                       registered victim and never replaced
+queued_records         No macro row is queued twice, and an entry's shadow bit is set exactly
+                       while one replacement record of that entry is queued or being read
+trained_content        Every retire read reads a row that holds an ended generation, once, and
+                       gives that generation's trigger and footprint
+====================== ========================================================================
+
+For ``trained_content`` the checker keeps each entry's live generation from
+the accesses that it is searched with, the hit updates that its write queue
+takes and the allocations, and ends it on eviction, retirement or replacement
+under the macro row that holds it. The rule therefore also judges the side of
+every hit, including a hit on a new generation in its pending cycle. On the
+C0 RTL of commit 53eaed9, with the bench and checker of this document, every
+rule passes in all five runs. The counts of each run are listed below.
+
+============== ======================== ================ ===================== ======================
+Run            Replacements, pushed,    Shadow entry     Reads compared,       Endings left unread
+               refused                  cycles           replaced of 2+ lines
+============== ======================== ================ ===================== ======================
+workload       777, 453, 324            5,642            5,104, 184            0
+allocation     2,757, 883, 1,874        19,458           10,742, 229           0
+region_burst   91, 41, 50               660              268, 33               0
+reset_llc      204, 122, 82             1,564            2,078, 61             0
+replaced       12, 12, 0                40               492, 5                0
+============== ======================== ================ ===================== ======================
+
+``make check-rules-bad`` applies each planted bug to a copy of the RTL and
+requires its rule's failure. The bugs of the four survivors still apply to
+the C0 RTL, and each new rule has one of its own. The violations are listed
+below.
+
+================================ ==================== ========== ============ ============== ========== ========
+Patch                            Rule                 workload   allocation   region_burst   reset_llc  replaced
+================================ ==================== ========== ============ ============== ========== ========
+``rule_mutant_4``                table_ready          1          1            1              7          4
+``rule_mutant_22``               trigger_enable       2,218      13,013       694            3,200      2,139
+``rule_mutant_27``               victim_order         2,584      6,984        65             678        430
+``rule_mutant_28``               free_entries         544        12,246       263            1,593      699
+``rule_bug_replacement_record``  replacement_record   95         571          11             14         0
+``rule_bug_shadow_victim``       shadow_victim        30         2,921        16             313        0
+``rule_bug_queued_records``      queued_records       246,407    800,504      2,853          5,316      1,420
+``rule_bug_trained_content``     trained_content      35         825          43             3          0
+================================ ==================== ========== ============ ============== ========== ========
+
+The planted bugs of the new rules admit ``acc0``'s replacement record at 14
+places, let the victim search take a shadow entry, leave the shadow bit set
+after a replacement record is read as the second read of a cycle, and give a
+hit on a pending entry side 0. The bench itself fails only on the last two
+(in runs ``workload`` and ``allocation``). A shadow entry taken as a victim
+trains a wrong footprint that no run of the bench detects, and only
+``trained_content`` and ``shadow_victim`` find it.
+
+The checker also counts the meetings of a replacement of the Parsnip-PFE
+Design Plan, section 14.4, that the rules judge. They are listed below over
+whole runs. Run ``replaced`` reaches its three evictions as intended, and run
+``meetings`` gives the same counts in its last phase.
+
+=================================================== ======== ========== ============ ========= ========
+Meeting                                             workload allocation region_burst reset_llc replaced
+=================================================== ======== ========== ============ ========= ========
+Eviction of the victim in the replacement's cycle   1        0          0            0         1
+Eviction of the victim in the cycle before          1        0          0            0         1
+Eviction of the victim at a full queue, then its    0        0          0            0         0
+replacement
+Eviction of a new region in its pending cycle       0        20         0            1         0
+Hit on a pending entry of side 1                    43       203        0            1         0
+Access to the replaced region in the pending cycle  0        17         0            0         0
+Eviction of the replaced region in the pending      1        0          0            0         1
+cycle
+=================================================== ======== ========== ============ ========= ========
+
+5.5 Endings and training drops of B0 and C0
+-------------------------------------------
+
+The figures below come from the own check of internal rules on the RTL of
+release 1.0 (commit 7727c37, steppings A0 and B0) and on the C0 RTL of
+commit 53eaed9, with the bench of this document and the same seeds. The
+checker of release 1.1 counted the release 1.0 runs, and the checker of
+section 5.4 the C0 runs. Each window starts where ``GENERATIONS`` was last
+cleared and ends with the run, as in the Parsnip-PFE Design Review,
+section 3. The workload window runs from 2,469.5 ns to the end of the run,
+6,543.2 ns for release 1.0 and 6,548.2 ns for C0, and holds 4,000 cycles of
+one new region a cycle. The allocation window is the final burst of run
+``allocation``, and run ``region_burst`` is that burst alone. The generations ended are listed below
+by cause, with the trainings.
+
+======================= ======== ===== ======== ========== =========== =======
+Window                  Stepping Ended Eviction Retirement Replacement Trained
+======================= ======== ===== ======== ========== =========== =======
+Workload                B0       3,995 2,011    1,688      296         1,220
+Workload                C0       3,997 2,009    1,434      554         1,204
+``allocation``, burst   B0       217   76       67         74          67
+``allocation``, burst   C0       228   75       61         92          62
+``region_burst``        B0       219   71       72         76          64
+``region_burst``        C0       206   74       66         66          69
+======================= ======== ===== ======== ========== =========== =======
+
+The generations neither trained nor found with a lone trigger line are listed
+below by reason. Release 1.0 drops every replaced generation, and C0 only
+those whose record the ending queue refuses at its 13th place. A lone trigger
+line is read and discarded in both, and counts in no counter.
+
+======================= ======== ======== ============ ============ ============== ===========
+Window                  Stepping Replaced Ending queue Record not   Training queue Lone trigger
+                                          full         admitted     full           discarded
+======================= ======== ======== ============ ============ ============== ===========
+Workload                B0       296      10           0            401            2,068
+Workload                C0       0        4            227          442            2,120
+``allocation``, burst   B0       74       0            0            23             53
+``allocation``, burst   C0       0        0            58           22             86
+``region_burst``        B0       76       0            0            10             69
+``region_burst``        C0       0        0            46           20             71
+======================= ======== ======== ============ ============ ============== ===========
+
+C0 ends as many generations as release 1.0 but trains 16 fewer in the
+workload window, against an estimate of about 100 more in the Parsnip-PFE
+Design Review, finding C10. Its replacement records take retire reads, which
+were already the limit of the refill, so retirements fall from 1,688 to 1,434
+and replacements rise from 296 to 554. Of the 554 replaced generations, 227
+find the ending queue at 13 places and are dropped, and the training queue
+drops 41 more generations than before. In the bursts the trainings change by
+minus 5 and plus 5.
+
+6. Not checked
 ==============
 
 The following are not checked by this bench.
@@ -392,7 +659,7 @@ The following are not checked by this bench.
   the ports. The bench checks only that old regions of a long stream are
   retired, and accepts any split of a generation by retirement. The own check
   of internal rules holds each memory's victim order inside the block
-  (section 4.2).
+  (sections 4.2 and 5.4).
 - Exact counters under drops. Where a queue overflows, the bench checks the
   identities between counters and the probe counts, not which generation was
   dropped.
@@ -408,3 +675,13 @@ The following are not checked by this bench.
 - Scan. ``scan_en`` is held at 0 and ``scan_out`` is not read.
 - Clock frequencies other than the stated ones, and the four-state behaviour
   of the netlist, which gate-level simulation covers.
+- Which entry a replacement takes. The ports cannot show it, so the meetings
+  of a replacement with an access or an eviction of its entry are reached
+  only by chance in the full-table phases of runs ``allocation`` and
+  ``workload``, and judged by the own check of internal rules (section 5.4).
+  An eviction of the victim at a full ending queue followed by its
+  replacement was reached in no run.
+- The admission of a replacement record at the 13th place of the ending
+  queue. The bench cannot see the queue, so the directed phase of run
+  ``meetings`` expects no refusal, and the rule ``replacement_record`` checks
+  every admission inside the block.

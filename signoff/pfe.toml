@@ -117,3 +117,7 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [[fault]]
 patch = "tests/faults/sweep_early_lookups.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/replaced_not_trained.patch"
+fails = "bench"

@@ -196,7 +196,8 @@ module pfe_internal_rules #(
             eligible[r] = u_acc_table.entry_valid[entry]
                         & ~u_acc_table.u_retire.slot_a_entry[entry]
                         & ~u_acc_table.u_retire.slot_b_entry[entry]
-                        & ~u_acc_table.entry_pending[entry];
+                        & ~u_acc_table.entry_pending[entry]
+                        & ~u_acc_table.entry_shadow[entry];
             unreferenced[r] = eligible[r] & ~u_acc_table.entry_referenced[entry];
             if (u_acc_table.entry_valid[entry] === 1'b0 && u_acc_table.entry_ending[entry] === 1'b0
                 && u_acc_table.entry_pending[entry] === 1'b0) begin
@@ -234,7 +235,7 @@ module pfe_internal_rules #(
   longint  ended_eviction;
   longint  ended_retirement;
   longint  ended_replacement;
-  longint  drop_replaced;
+  longint  drop_not_admitted;
   longint  drop_ending_full;
   longint  drop_training_full;
   longint  trained;
@@ -245,7 +246,7 @@ module pfe_internal_rules #(
     ended_eviction     = 0;
     ended_retirement   = 0;
     ended_replacement  = 0;
-    drop_replaced      = 0;
+    drop_not_admitted  = 0;
     drop_ending_full   = 0;
     drop_training_full = 0;
     trained            = 0;
@@ -260,7 +261,7 @@ module pfe_internal_rules #(
       ended_eviction    += u_acc_table.u_retire.evict_ended;
       ended_retirement  += u_acc_table.u_retire.retire_push;
       ended_replacement += $countones(u_acc_table.u_retire.replaced_live_record);
-      drop_replaced     += $countones(u_acc_table.u_retire.replaced_record);
+      drop_not_admitted += $countones(u_acc_table.u_retire.replace_drop);
       drop_ending_full  += u_acc_table.u_retire.overflow;
       single_line       += (u_acc_table.u_memory.stage_valid[0] & u_acc_table.u_memory.lone0)
                          + (u_acc_table.u_memory.stage_valid[1] & u_acc_table.u_memory.lone1);
@@ -277,6 +278,371 @@ module pfe_internal_rules #(
   always @(posedge u_reg_block.gated_clk) begin
     if (u_reg_block.reset === 1'b1 || u_reg_block.g_counter[COUNT_GENERATIONS].clear === 1'b1) begin
       open_window();
+    end
+  end
+
+  // ==========================================================================
+  // Meetings of a replacement
+  // ==========================================================================
+  // Counts of the cases of the Parsnip-PFE Design Plan, section 14.4, that
+  // the rules below judge, so that a run shows which of them it reached.
+  int meet_evict_same     = 0;
+  int meet_evict_before   = 0;
+  int meet_evict_full     = 0;
+  int meet_evict_pending  = 0;
+  int meet_pending_hit    = 0;
+  int meet_old_access     = 0;
+  int meet_old_evict      = 0;
+
+  logic [35:0] entry_tag [ENTRIES];
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_tag
+    assign entry_tag[i] = u_acc_table.u_search.g_entry[i].tag;
+  end
+
+  always @(posedge u_acc_table.table_clk) begin
+    if (u_acc_table.reset === 1'b0) begin
+      meet_evict_same    += u_acc_table.u_retire.evict_record_valid & u_acc_table.u_retire.evict_record_pending;
+      meet_evict_before  += u_acc_table.u_retire.unpush;
+      meet_evict_full    += u_acc_table.u_retire.evict_record_valid & ~u_acc_table.u_retire.evict_push
+                          & ((u_acc_table.u_retire.slot_a_replaced & u_acc_table.u_retire.evicted_a)
+                           | (u_acc_table.u_retire.slot_b_replaced & u_acc_table.u_retire.evicted_b));
+      meet_evict_pending += u_acc_table.obs_evict_valid
+                          & ((u_acc_table.pending_a_valid & (u_acc_table.pending_a_tag == u_acc_table.evict_region))
+                           | (u_acc_table.pending_b_valid & (u_acc_table.pending_b_tag == u_acc_table.evict_region)));
+      meet_pending_hit   += (u_acc_table.u_search.pending_a_hit0 | u_acc_table.u_search.pending_a_hit1)
+                            & u_acc_table.u_search.pending_a_side
+                          + (u_acc_table.u_search.pending_b_hit0 | u_acc_table.u_search.pending_b_hit1)
+                            & u_acc_table.u_search.pending_b_side;
+    end
+  end
+
+  // ==========================================================================
+  // Replaced generations
+  // ==========================================================================
+  // The checker keeps each entry's live generation, trigger and footprint as
+  // the ports give them, and each ended generation under the macro row that
+  // holds it until its retire read, {side, macro, row}. Replacements are
+  // checked against their records, reads against the ended generations, and
+  // the ending queue and shadow bits against each other.
+  class generation;
+    bit [27:0] trigger;
+    bit [63:0] footprint;
+    bit        replaced;
+  endclass
+
+  generation current [ENTRIES];
+  generation ended   [int];
+
+  // Hit and join updates of the last cycle, applied once their write queue
+  // has taken them
+  generation update_generation [2];
+  bit [5:0]  update_offset     [2];
+
+  // Replacements of the last cycle, with the side that each entry left
+  bit        replace_valid [2];
+  int        replace_entry [2];
+  bit        replace_side  [2];
+
+  // Generations read last cycle, compared in the read stage
+  bit        stage_expected [2];
+  generation stage_generation [2];
+
+  int      record_checks    = 0;
+  int      record_pushes    = 0;
+  int      record_refusals  = 0;
+  int      record_errors    = 0;
+  realtime record_first     = 0;
+  int      shadow_checks    = 0;
+  int      shadow_errors    = 0;
+  realtime shadow_first     = 0;
+  int      queue_checks     = 0;
+  int      queue_errors     = 0;
+  realtime queue_first      = 0;
+  int      content_reads    = 0;
+  int      content_replaced = 0;
+  int      content_errors   = 0;
+  realtime content_first    = 0;
+
+  function automatic int entry_of(logic [7:0] location);
+    return int'(location[4:0]) * MACROS + int'(location[7:6]);
+  endfunction
+
+  function automatic int row_key(bit side, logic [7:0] location);
+    return {side, location[7:6], location[4:0]};
+  endfunction
+
+  function automatic void record_error(string message);
+    if (record_errors == 0) record_first = $realtime;
+    record_errors++;
+    if (record_errors <= SHOWN) $display("RULE replacement_record %s: %s", at_ns($realtime), message);
+  endfunction
+
+  function automatic void shadow_error(string message);
+    if (shadow_errors == 0) shadow_first = $realtime;
+    shadow_errors++;
+    if (shadow_errors <= SHOWN) $display("RULE shadow_victim %s: %s", at_ns($realtime), message);
+  endfunction
+
+  function automatic void queue_error(string message);
+    if (queue_errors == 0) queue_first = $realtime;
+    queue_errors++;
+    if (queue_errors <= SHOWN) $display("RULE queued_records %s: %s", at_ns($realtime), message);
+  endfunction
+
+  function automatic void content_error(string message);
+    if (content_errors == 0) content_first = $realtime;
+    content_errors++;
+    if (content_errors <= SHOWN) $display("RULE trained_content %s: %s", at_ns($realtime), message);
+  endfunction
+
+  function automatic void end_generation(int entry, bit side, string cause);
+    int key;
+    key = row_key(side, {2'(entry % MACROS), 6'(entry / MACROS)});
+    if (current[entry] == null) begin
+      return;
+    end
+    if (ended.exists(key)) begin
+      content_error($sformatf("%s of entry %0d ends a second generation in row %0d of memory %0d", cause, entry,
+                              {side, 5'(entry / MACROS)}, entry % MACROS));
+    end
+    ended[key]     = current[entry];
+    current[entry] = null;
+  endfunction
+
+  function automatic void forget_ended(int key, string cause);
+    if (!ended.exists(key)) begin
+      content_error($sformatf("%s of row %0d of memory %0d, which holds no ended generation", cause, key % 32, (key / 32) % 4));
+      return;
+    end
+    ended.delete(key);
+  endfunction
+
+  // Sides and drops of the write queues, by memory
+  logic [MACROS-1:0] queue_drop0;
+  logic [MACROS-1:0] queue_drop1;
+  logic [MACROS*32-1:0] victim_rows;
+  for (genvar m = 0; m < MACROS; m++) begin : g_queue
+    assign queue_drop0[m]              = u_acc_table.u_memory.g_macro[m].g_present.u_queue.drop0;
+    assign queue_drop1[m]              = u_acc_table.u_memory.g_macro[m].g_present.u_queue.drop1;
+    assign victim_rows[m*32 +: 32]     = 32'(u_acc_table.u_retire.g_macro[m].victim)
+                                       & {32{u_acc_table.u_retire.g_macro[m].victim_valid}};
+  end
+
+  always @(posedge u_acc_table.table_clk) begin
+    int        entry;
+    int        key;
+    int        count;
+    bit        drop;
+    logic [9:0] record;
+    int        kind_count [ENTRIES];
+    int        row_count  [int];
+    generation fresh;
+
+    if (u_acc_table.reset !== 1'b0) begin
+      foreach (current[index]) current[index] = null;
+      ended.delete();
+      update_generation[0] = null;
+      update_generation[1] = null;
+      replace_valid        = '{1'b0, 1'b0};
+      stage_expected       = '{1'b0, 1'b0};
+    end else begin
+
+      // Updates of last cycle that their write queue took
+      for (int port = 0; port < 2; port++) begin
+        if (update_generation[port] != null) begin
+          drop = port == 0 ? queue_drop0[u_acc_table.update0_macro] : queue_drop1[u_acc_table.update1_macro];
+          if (!drop) begin
+            update_generation[port].footprint[update_offset[port]] = 1'b1;
+          end
+          update_generation[port] = null;
+        end
+      end
+
+      // Read stage against the generation read
+      for (int port = 0; port < 2; port++) begin
+        if (stage_expected[port]) begin
+          logic [63:0] footprint;
+          logic [27:0] trigger;
+          footprint = port == 0 ? u_acc_table.u_memory.footprint0 : u_acc_table.u_memory.footprint1;
+          trigger   = port == 0 ? u_acc_table.u_memory.trigger0 : u_acc_table.u_memory.trigger1;
+          if (footprint !== stage_generation[port].footprint || trigger !== stage_generation[port].trigger) begin
+            content_error($sformatf("read %0d gives trigger %h footprint %h, the generation has %h and %h", port, trigger,
+                                    footprint, stage_generation[port].trigger, stage_generation[port].footprint));
+          end
+          content_reads++;
+          if (stage_generation[port].replaced && $countones(stage_generation[port].footprint) > 1) begin
+            content_replaced++;
+          end
+        end
+        stage_expected[port] = 1'b0;
+      end
+
+      // Retire reads take an ended generation each, from the row they read
+      for (int port = 0; port < 2; port++) begin
+        if (u_acc_table.read_grant[port]) begin
+          logic [1:0] macro;
+          logic [5:0] row;
+          macro = port == 0 ? u_acc_table.read0_macro : u_acc_table.read1_macro;
+          row   = port == 0 ? u_acc_table.read0_row : u_acc_table.read1_row;
+          key   = row_key(row[5], {macro, 1'b0, row[4:0]});
+          if (!ended.exists(key)) begin
+            content_error($sformatf("read %0d of row %0d of memory %0d, which holds no ended generation", port, row, macro));
+          end else begin
+            stage_expected[port]   = 1'b1;
+            stage_generation[port] = ended[key];
+            ended.delete(key);
+          end
+        end
+      end
+
+      // Records of last cycle's replacements: pushed below 14 places, else
+      // refused and counted
+      for (int slot = 0; slot < 2; slot++) begin
+        if (replace_valid[slot]) begin
+          logic [7:0] location;
+          bit         side;
+          bit         pushed;
+          bit         refused;
+          bit         room;
+          location = slot == 0 ? u_acc_table.u_retire.replaced0 : u_acc_table.u_retire.replaced1;
+          side     = slot == 0 ? u_acc_table.u_retire.replaced0_side : u_acc_table.u_retire.replaced1_side;
+          pushed   = u_acc_table.u_retire.replace_push[slot];
+          refused  = u_acc_table.u_retire.replace_drop[slot];
+          room     = u_acc_table.u_retire.fifo_count + u_acc_table.u_retire.retire_push + u_acc_table.u_retire.evict_push
+                   + (slot == 1 ? int'(u_acc_table.u_retire.replaced_record[0]) : 0) + 1 <= 13;
+          record_checks++;
+          if (pushed == refused) begin
+            record_error($sformatf("replacement %0d of entry %0d: pushed %b, refused %b", slot, replace_entry[slot], pushed, refused));
+          end else if (pushed != room) begin
+            record_error($sformatf("replacement %0d of entry %0d %s with %0d places taken", slot, replace_entry[slot],
+                                   pushed ? "pushed" : "refused", u_acc_table.u_retire.fifo_count));
+          end
+          if (entry_of(location) != replace_entry[slot] || side != replace_side[slot]) begin
+            record_error($sformatf("replacement %0d of entry %0d side %0d records entry %0d side %0d", slot,
+                                   replace_entry[slot], replace_side[slot], entry_of(location), side));
+          end
+          record_pushes   += pushed;
+          record_refusals += refused;
+          meet_old_access += (u_acc_table.obs_acc0_valid & (u_acc_table.region0 == entry_tag[replace_entry[slot]]))
+                           + (u_acc_table.obs_acc1_valid & (u_acc_table.region1 == entry_tag[replace_entry[slot]]));
+          meet_old_evict  += u_acc_table.obs_evict_valid & (u_acc_table.evict_region == entry_tag[replace_entry[slot]]);
+          if (refused) begin
+            forget_ended(row_key(replace_side[slot], {2'(replace_entry[slot] % MACROS), 6'(replace_entry[slot] / MACROS)}),
+                         "refused replacement record");
+          end
+        end
+        replace_valid[slot] = 1'b0;
+      end
+
+      // Eviction that found the ending queue full
+      if (u_acc_table.u_retire.overflow) begin
+        forget_ended(row_key(u_acc_table.u_retire.evict_record_side, u_acc_table.u_retire.evict_record),
+                     "eviction dropped at the full queue");
+      end
+
+      // Hits of this cycle, on the generation that the entry holds now
+      for (int port = 0; port < 2; port++) begin
+        bit       hit;
+        logic [7:0] location;
+        hit      = port == 0 ? (u_acc_table.obs_acc0_valid & u_acc_table.hit_any0)
+                             : (u_acc_table.obs_acc1_valid & u_acc_table.hit_any1);
+        location = port == 0 ? u_acc_table.hit0_location : u_acc_table.hit1_location;
+        if (hit) begin
+          entry = entry_of(location);
+          if (current[entry] == null) begin
+            content_error($sformatf("hit %0d on entry %0d, which holds no generation", port, entry));
+          end
+          update_generation[port] = current[entry];
+          update_offset[port]     = port == 0 ? u_acc_table.obs_acc0_line[5:0] : u_acc_table.obs_acc1_line[5:0];
+        end
+      end
+
+      // Endings of this cycle: retirements, then the eviction
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (u_acc_table.retire_entry[index]) begin
+          end_generation(index, u_acc_table.entry_side[index], "retirement");
+        end
+      end
+      if (u_acc_table.evict_end) begin
+        end_generation(entry_of(u_acc_table.evict_location), u_acc_table.evict_side, "eviction");
+      end
+
+      // Allocations; a replacement ends the generation on the side left
+      for (int slot = 0; slot < 2; slot++) begin
+        bit         alloc;
+        bit         replace;
+        logic [7:0] location;
+        alloc    = slot == 0 ? u_acc_table.slot_a_alloc : u_acc_table.slot_b_alloc;
+        replace  = slot == 0 ? u_acc_table.replace_a : u_acc_table.replace_b;
+        location = slot == 0 ? {u_acc_table.slot_a_macro, u_acc_table.slot_a_row} : {u_acc_table.slot_b_macro, u_acc_table.slot_b_row};
+        if (alloc) begin
+          entry = entry_of(location);
+          if (replace) begin
+            if (u_acc_table.entry_shadow[entry]) begin
+              shadow_error($sformatf("replacement %0d takes entry %0d, whose other row waits for its read", slot, entry));
+            end
+            if (current[entry] != null) begin
+              current[entry].replaced = 1'b1;
+            end
+            end_generation(entry, u_acc_table.entry_side[entry], "replacement");
+            replace_valid[slot] = 1'b1;
+            replace_entry[slot] = entry;
+            replace_side[slot]  = u_acc_table.entry_side[entry];
+          end else if (current[entry] != null) begin
+            content_error($sformatf("allocation %0d into entry %0d, which holds a live generation", slot, entry));
+          end
+          fresh           = new();
+          fresh.trigger   = slot == 0 ? u_acc_table.trigger0 : u_acc_table.trigger1;
+          fresh.footprint = 64'd1 << (slot == 0 ? u_acc_table.obs_acc0_line[5:0] : u_acc_table.obs_acc1_line[5:0]);
+          fresh.replaced  = 1'b0;
+          current[entry]  = fresh;
+          if (slot == 0 && u_acc_table.join1) begin
+            update_generation[1] = fresh;
+            update_offset[1]     = u_acc_table.obs_acc1_line[5:0];
+          end
+        end
+      end
+
+      // Shadow entries are passed over by retirement, victims and replacements
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (u_acc_table.entry_shadow[index]) begin
+          shadow_checks++;
+          if (u_acc_table.retire_entry[index]) begin
+            shadow_error($sformatf("entry %0d retired while its other row waits for its read", index));
+          end
+          if (victim_rows[(index % MACROS) * 32 + index / MACROS]) begin
+            shadow_error($sformatf("entry %0d is the victim of memory %0d while its other row waits for its read",
+                                   index, index % MACROS));
+          end
+        end
+      end
+
+      // Queued records: one row each, and one replacement record for each
+      // shadow entry
+      foreach (kind_count[index]) kind_count[index] = 0;
+      row_count.delete();
+      count = int'(u_acc_table.u_retire.count_kept);
+      for (int place = 0; place < count; place++) begin
+        record = u_acc_table.u_retire.fifo[4'(u_acc_table.u_retire.fifo_read + place)];
+        key    = row_key(record[8], record[7:0]);
+        if (row_count.exists(key)) begin
+          queue_error($sformatf("row %0d of memory %0d queued twice", {record[8], record[4:0]}, record[7:6]));
+        end
+        row_count[key] = 1;
+        if (record[9]) kind_count[entry_of(record[7:0])]++;
+      end
+      for (int port = 0; port < 2; port++) begin
+        logic [8:0] freed;
+        freed = port == 0 ? u_acc_table.u_retire.freed0 : u_acc_table.u_retire.freed1;
+        if (u_acc_table.u_retire.freed_valid[port] && freed[8]) kind_count[entry_of(freed[7:0])]++;
+      end
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (kind_count[index] > 1 || (kind_count[index] == 1) != u_acc_table.entry_shadow[index]) begin
+          queue_error($sformatf("entry %0d has shadow %b and %0d replacement records queued", index,
+                                u_acc_table.entry_shadow[index], kind_count[index]));
+        end
+        if (kind_count[index] == 1) queue_checks++;
+      end
     end
   end
 
@@ -360,9 +726,28 @@ module pfe_internal_rules #(
     verdict("free_entries", errors, first,
             $sformatf("%0d free counts, %0d of them below %0d rows", free, short, ROWS), short > 0);
 
+    verdict("replacement_record", record_errors, record_first,
+            $sformatf("%0d replacements, %0d records pushed, %0d refused", record_checks, record_pushes, record_refusals),
+            record_pushes > 0);
+    verdict("shadow_victim", shadow_errors, shadow_first,
+            $sformatf("%0d entry cycles with the other row waiting", shadow_checks), shadow_checks > 0);
+    verdict("queued_records", queue_errors, queue_first,
+            $sformatf("%0d entry cycles with one replacement record queued", queue_checks), queue_checks > 0);
+    verdict("trained_content", content_errors, content_first,
+            $sformatf("%0d reads compared, %0d of replaced generations of several lines, %0d ended generations still unread",
+                      content_reads, content_replaced, ended.num()),
+            content_replaced > 0);
+
+    $display("MEETINGS %s eviction of the victim in the replacement's cycle %0d, in the cycle before %0d, at a full queue %0d",
+             run_name, meet_evict_same, meet_evict_before, meet_evict_full);
+    $display("MEETINGS %s eviction of a new region in its pending cycle %0d, hit on a pending entry of side 1 %0d", run_name,
+             meet_evict_pending, meet_pending_hit);
+    $display("MEETINGS %s access to the replaced region in the pending cycle %0d, eviction of it %0d", run_name,
+             meet_old_access, meet_old_evict);
+
     // Causes of the last window against the counters, which hold it too
     endings             = ended_eviction + ended_retirement + ended_replacement;
-    drops               = drop_replaced + drop_ending_full + drop_training_full;
+    drops               = drop_not_admitted + drop_ending_full + drop_training_full;
     counted_generations = u_reg_block.counter[COUNT_GENERATIONS];
     counted_trainings   = u_reg_block.counter[COUNT_TRAININGS];
     counted_drops       = u_reg_block.counter[COUNT_TRAIN_DROPS];
@@ -370,9 +755,9 @@ module pfe_internal_rules #(
     $display("CAUSES %s window from %s to %s", run_name, at_ns(window_start), at_ns($realtime));
     $display("CAUSES %s endings %0d: eviction %0d, retirement %0d, replacement %0d", run_name, endings,
              ended_eviction, ended_retirement, ended_replacement);
-    $display("CAUSES %s training drops %0d: replaced %0d, ending queue full %0d, training queue full %0d", run_name,
-             drops, drop_replaced, drop_ending_full, drop_training_full);
-    $display("CAUSES %s trained %0d, single-line generations not trained %0d, eviction notices counted %0d", run_name,
+    $display("CAUSES %s training drops %0d: replacement record not admitted %0d, ending queue full %0d, training queue full %0d",
+             run_name, drops, drop_not_admitted, drop_ending_full, drop_training_full);
+    $display("CAUSES %s trained %0d, lone trigger lines discarded %0d, eviction notices counted %0d", run_name,
              trained, single_line, counted_evictions);
     if (endings == counted_generations && drops == counted_drops && trained == counted_trainings
         && ended_eviction <= counted_evictions) begin

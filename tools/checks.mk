@@ -297,29 +297,33 @@ idle-power-run:
 	$(call idle_power,$(POWER_DB),$(POWER_DIR))
 
 # ----------------------------------------------------------------------------
-# Internal rules of the patched copy
+# Internal rules
 # ----------------------------------------------------------------------------
 
-# The rule checker is bound into the design, so the patched bench runs as it
-# stands. The reset_llc run is the one with resets in mid-traffic, where
-# table_ready is seen high in reset and not only unknown at power-up.
+# The rule checker is bound into the design, so the bench runs as it stands.
+# The reset_llc run is the one with resets in mid-traffic, where table_ready
+# is seen high in reset and not only unknown at power-up, and the replaced
+# run is the directed run of replaced generations.
 RULES_DIR     ?= $(BUILD)/rules
-RULES_RTL     ?= $(ECO1_RTL)
-RULES_RUNS    := workload allocation region_burst reset_llc
-RULES_NAMES   := table_ready trigger_enable victim_order free_entries
-RULES_THREADS ?= 4
+RULES_RTL     ?= $(RTL)
+RULES_RUNS    := workload allocation region_burst reset_llc replaced
+RULES_NAMES   := table_ready trigger_enable victim_order free_entries \
+                 replacement_record shadow_victim queued_records trained_content
+RULES_THREADS ?= 3
 RULES_TIMEOUT ?= 300
-RULES_BENCH    = $(ECO1_DIR)/tb/pfe_ref_model.sv $(ECO1_DIR)/tb/pfe_tb.sv tests/rules/pfe_internal_rules.sv
+RULES_BENCH    = tb/pfe_ref_model.sv tb/pfe_tb.sv tests/rules/pfe_internal_rules.sv
 
-# Survivor number and the rule that must catch it
-RULES_MUTANTS := 4:table_ready 22:trigger_enable 27:victim_order 28:free_entries
+# Planted bug and the rule that must catch it
+RULES_BUGS := mutant_4:table_ready mutant_22:trigger_enable mutant_27:victim_order mutant_28:free_entries \
+              bug_replacement_record:replacement_record bug_shadow_victim:shadow_victim \
+              bug_queued_records:queued_records bug_trained_content:trained_content
 
-HELP_LINES += make check-rules     internal rules and ending causes on the patched copy's bench runs
-HELP_LINES += make check-rules-bad each tests/cases/rule_mutant_N.patch on a copy, which its rule must catch
+HELP_LINES += make check-rules     internal rules and ending causes on the bench runs
+HELP_LINES += make check-rules-bad each tests/cases/rule_*.patch on a copy, which its rule must catch
 
 .PHONY: check-rules check-rules-bad
 
-check-rules: $(ECO1_DIR)/copied tests/rules/pfe_internal_rules.sv
+check-rules: $(RULES_BENCH)
 	@mkdir -p $(RULES_DIR)
 	@failed=0; for run in $(RULES_RUNS); do \
 	  log=$(RULES_DIR)/$$run.log; \
@@ -338,29 +342,29 @@ check-rules: $(ECO1_DIR)/copied tests/rules/pfe_internal_rules.sv
 	    || { echo "FAIL rule $$rule ($$run): no verdict in $$log"; failed=1; }; done; \
 	  grep -qE "^(PASS|FAIL) causes \($$run\)" $$log || { echo "FAIL causes ($$run): no verdict in $$log"; failed=1; }; \
 	done; \
-	for run in $(RULES_RUNS); do sed -n 's/^CAUSES //p' $(RULES_DIR)/$$run.log; done; \
+	for run in $(RULES_RUNS); do sed -n -E 's/^(CAUSES|MEETINGS) //p' $(RULES_DIR)/$$run.log; done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL check-rules: see $(RULES_DIR)"; exit 1; fi; \
 	echo "check-rules: every rule passed in runs $(RULES_RUNS)"
 
-# Each patch goes onto its own copy of the patched RTL. A copy that ends in
-# a simulator error or leaves a verdict out is no catch, while a bench
-# failure beside the rule's is shown and still counts.
-check-rules-bad: $(ECO1_DIR)/copied tests/rules/pfe_internal_rules.sv $(wildcard tests/cases/rule_mutant_*.patch)
-	@failed=0; for mutant in $(RULES_MUTANTS); do \
-	  number=$${mutant%%:*}; rule=$${mutant#*:}; copy=$(RULES_DIR)/bad/$$number; \
-	  rm -rf $$copy; mkdir -p $$copy/$(ECO1_DIR); cp -r $(ECO1_DIR)/rtl $$copy/$(ECO1_DIR)/; \
-	  if ! patch -p1 -s -d $$copy --no-backup-if-mismatch < tests/cases/rule_mutant_$$number.patch; then \
-	    echo "FAIL check-rules-bad: rule_mutant_$$number.patch does not apply"; failed=1; continue; fi; \
+# Each patch goes onto its own copy of the RTL. A copy that ends in a
+# simulator error or leaves a verdict out is no catch, while a bench failure
+# beside the rule's is shown and still counts.
+check-rules-bad: $(RULES_BENCH) $(wildcard tests/cases/rule_*.patch)
+	@failed=0; for bug in $(RULES_BUGS); do \
+	  name=$${bug%%:*}; rule=$${bug#*:}; copy=$(RULES_DIR)/bad/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  if ! patch -p1 -s -d $$copy --no-backup-if-mismatch < tests/cases/rule_$$name.patch; then \
+	    echo "FAIL check-rules-bad: rule_$$name.patch does not apply"; failed=1; continue; fi; \
 	  $(MAKE) --no-print-directory -s check-rules RULES_DIR=$$copy \
-	    RULES_RTL="$(addprefix $$copy/,$(ECO1_RTL))" > $$copy/check.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "FAIL check-rules-bad: check-rules passed rule_mutant_$$number.patch"; failed=1; \
+	    RULES_RTL="$(addprefix $$copy/,$(RTL))" > $$copy/check.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "FAIL check-rules-bad: check-rules passed rule_$$name.patch"; failed=1; \
 	  elif grep -qE "^FAIL simulator|no verdict" $$copy/check.log; then \
 	    grep -E "^FAIL simulator|no verdict" $$copy/check.log | head -n 5; \
-	    echo "FAIL check-rules-bad: rule_mutant_$$number.patch did not build or run, see $$copy/check.log"; failed=1; \
+	    echo "FAIL check-rules-bad: rule_$$name.patch did not build or run, see $$copy/check.log"; failed=1; \
 	  elif grep -qE "^FAIL rule $$rule " $$copy/check.log; then \
 	    grep -E "^FAIL (rule|bench) " $$copy/check.log; \
-	    echo "check-rules caught rule_mutant_$$number.patch on rule $$rule"; \
+	    echo "check-rules caught rule_$$name.patch on rule $$rule"; \
 	  else grep -E "^FAIL" $$copy/check.log | head -n 5; \
-	    echo "FAIL check-rules-bad: rule $$rule missed rule_mutant_$$number.patch"; failed=1; fi; \
+	    echo "FAIL check-rules-bad: rule $$rule missed rule_$$name.patch"; failed=1; fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then exit 1; fi; echo "check-rules-bad: every mutant caught by its rule"
+	if [ $$failed -ne 0 ]; then exit 1; fi; echo "check-rules-bad: every planted bug caught by its rule"

@@ -28,7 +28,14 @@ comes from the four-state reset simulation of the A0 layout netlist, and C9
 from a reading of every register's start after power-up that followed it.
 C10 comes from the review of release 1.0, which compared the Interface with
 the requirements, and its figures from the own check of internal rules on the
-ECO 1 copy.
+ECO 1 copy. C11 comes from a probe of the refill loop in the workload that
+C10's figures questioned. D1 to D11 come from the same review of the plan of
+release 2.0 (Design Plan, section 14), which worked cycle-by-cycle cases of
+replacements against evictions, retirements, hits, bursts, resets and the
+ending queue's room rule from the requirements and the plan alone. It found
+no fault in the room rule's bound of 16, the setting and clearing of
+``shadow``, the supply of eligible victims, two replacements in one cycle,
+reset, and the search cycle's logic depth.
 
 2. Findings
 ===========
@@ -198,23 +205,104 @@ C9   low         The register block leaves its reset state    Interface, section
                  while the RTL shows them known.                                                           other power-up order, which the
                                                                                                            specification excludes.
 
-C10  medium      The requirements (Function) have an eviction No fix in release 1.0 or ECO 1, open. The    Own check ``make check-rules``: the checker
-                 or a replacement end a generation, which     cost, estimated from the plan and not built, ``tests/rules/pfe_internal_rules.sv``, bound
-                 then trains the pattern table. The           is a read of the replaced trigger and        into the ECO 1 copy in four-state simulation
-                 Interface, section 3.1, and section 3.3 drop footprint rows before the allocation         of runs ``workload``, ``allocation``,
-                 a replaced generation and count it in        overwrites them, a path for up to two more   ``region_burst`` and ``reset_llc``, counts
-                 ``TRAIN_DROPS``. In the sustained workload   generations a cycle into training, and more  endings by cause and training drops by
-                 of the ECO 1 copy, 296 of 3,995 generations  pattern-table write bandwidth. The trigger   reason, and fails unless they add up to
-                 ended by replacement, and replacement was    read needs a second port or a flop copy of   ``GENERATIONS``, ``TRAIN_DROPS`` and
-                 the cause of 296 of the 707 training drops.  the 96 triggers, since the allocation write  ``TRAININGS``.
-                 In the final burst of run ``allocation`` it  holds the single port and cannot wait. About
-                 ended 74 of 217, and in run ``region_burst`` 100 more trainings in the workload would
-                 76 of 219 (section 3 below). Some of these   result, 8% over its 1,220 (section 3 below).
-                 held only their trigger line and would not
-                 have trained anyway. The workload's 296
-                 replacements at about one new region a cycle
-                 also contradict section 5.2, which has three
-                 free entries a memory cover that rate.
+C10  medium      The requirements (Function) have an eviction Open in releases 1.0 and 1.1. Closed in      Directed phase of run meetings (alone as
+                 or a replacement end a generation, which     release 2.0: stepping C0 keeps a replaced    +test=replaced): generations of five lines
+                 then trains the pattern table. Releases 1.0  generation in the entry's second row and     replaced and then predicted by full tag and
+                 and 1.1 (Interface, section 3.1, and section queues it as a replacement record (section   by one vote. Fault
+                 3.3) drop a replaced generation and count it 14). No generation is dropped for being      tests/faults/replaced_not_trained.patch
+                 in TRAIN_DROPS. In the sustained workload of replaced. The drops left are pressure drops, fails the bench in sign-off's faults check.
+                 the ECO 1 copy, 296 of 3,995 generations     counted in TRAIN_DROPS: a replacement record make check-rules on C0: rules
+                 ended by replacement and were dropped, 74 of refused at the ending queue's mark of 13     replacement_record, shadow_victim,
+                 217 in the final burst of run allocation and (227 in the workload), a full ending queue   queued_records and trained_content, each
+                 76 of 219 in run region_burst (section 3     and a full training queue. The number        failed by its planted bug in make
+                 below).                                      trained does not rise, 1,204 against 1,220   check-rules-bad, and the counts by cause and
+                                                              in the workload (section 14.6), which C11    reason of section 14.6.
+                                                              lists.
+
+C11  medium      Section 5.2 derives a refill loop of 7       Section 5.2 corrected with the measured      Probe bound into the block in the workload
+                 cycles, in which three free entries a memory figures. Not fixed in release 2.0. A lone    run of the ECO 1 copy (delays, read grants,
+                 cover one new region a cycle. Measured in    new region that could take either port's     blocking causes, slots). make check-rules
+                 the workload of the ECO 1 copy, the loop is  slot would add a multiplexer on the search   prints endings by cause in every run,
+                 about 19 cycles and retire reads reach 0.92  cycle's result, and reads out of the order   section 14.6.
+                 a cycle, since allocation writes block the   of endings would change the Interface's
+                 head of the ending queue and the second read training order. The trainings are held by
+                 goes only behind it. Retirement waits at the the pattern table's rate in the workload in
+                 queue's room mark, and 296 generations end   any case (section 6.2).
+                 by replacement, 263 of them on the port
+                 whose slot was a replacement while the other
+                 port's slot held a free entry. In C0
+                 replacements rise to 554 (437 of that kind)
+                 and trainings stay at 1,204.
+
+D1   high        An eviction record taken back off the tail   The eviction record is the last of its cycle Rule queued_records (no two queued records
+                 in the cycle after the evicted entry's       (section 14.3), so the record taken back is  name one row, and shadow is set exactly
+                 replacement would remove another record if a always the eviction's. The replacement       while one replacement record of the entry
+                 replacement record had been written after it record carries the evicted generation,       waits), with its planted bug. The directed
+                 in its cycle. That generation would be lost, counted once.                                phase evicts a generation of five lines in
+                 its entry's shadow would never clear, and                                                 the cycle before its replacement, and the
+                 the evicted row would be trained twice.                                                   rules count that meeting in runs workload
+                                                                                                           and replaced.
+
+D2   high        A retirement that starts on the victim in    No fault. The slot offered for the next      Rule queued_records in every run of make
+                 one cycle and a replacement of the same      cycle is the next victim, which leaves out   check-rules.
+                 victim in the next would queue its row twice the victim retired in this cycle (section
+                 and free a live entry.                       14.4).
+
+D3   medium      A hit on the new generation while it sits in The pending register holds the new side, and Rule trained_content (every retire read
+                 its pending register would take side 0 from  a pending hit takes it (section 14.2).       gives the ended generation's trigger and
+                 the empty one-hot hit vector and update the                                               footprint) with its planted bug, a pending
+                 replaced generation's row.                                                                hit of side 0. The rules count 43 pending
+                                                                                                           hits of side 1 in the workload and 203 in
+                                                                                                           run allocation.
+
+D4   medium      The replaced region's tag could match in the No fault. The pending entry is masked from   Rule trained_content. The rules count an
+                 pending cycle, so an access or eviction of   the search, as in release 1.0, and section   access to the replaced region in its pending
+                 it would reach the entry that now holds the  14.2 says so.                                cycle (17 in run allocation) and an eviction
+                 new generation.                                                                           of it (1 in runs workload and replaced), and
+                                                                                                           the directed phase evicts in the cycle after
+                                                                                                           the replacement.
+
+D5   medium      If the write queue, its merge into a retire  They compare the memory address {side, row}  Rule trained_content with its planted bug.
+                 read and the check for a row leaving the     (section 14.2).
+                 queue compared the entry's location, a hit
+                 on the new generation would be merged into
+                 the replaced generation's read.
+
+D6   medium      The requirements accept 64 to 224 entries.   Not fixed. From release 2.0 the sizing       Elaboration at 128 entries stopped in
+                 Two rows an entry fit only up to 96 entries  parameter takes 64 to 96, and elaboration    synthesis and in the simulator, run once on
+                 in 64-row memories.                          stops above 96 with a message. The design is the C0 RTL. Not in CI.
+                                                              built at 96. A row pointer per entry into
+                                                              spare rows would keep the range at a cost in
+                                                              flops that was not estimated.
+
+D7   low         An eviction of the victim that finds the     No fault. The eviction's drop is not counted The causes check of make check-rules, which
+                 ending queue full and the victim's           when its entry is replaced, and the          requires the counts by reason to add up to
+                 replacement in the next cycle could count    replacement record's refusal counts the one  TRAIN_DROPS. The case itself was not reached
+                 two drops for one generation.                drop (section 14.4).                         in any run.
+
+D8   low         A replacement of the victim whose retirement Accepted and described in section 14.3. The  Rule replacement_record checks each record
+                 starts in the same cycle writes only the     queue is then nearly full.                   against the mark. No run measures this case
+                 replacement record, which can be refused at                                               apart.
+                 13 although the retirement's admission kept
+                 a place for it.
+
+D9   low         Section 14.5 had every drop of a replaced    Section 14.5 corrected.                      Runs allocation and region_burst, section
+                 generation at the training queue. In bursts                                               14.6: 58 and 46 records refused at the
+                 the queue is read once a cycle against two                                                ending queue against 22 and 20 drops at the
+                 records and most refusals are at the ending                                               training queue. Drops by port were not
+                 queue, acc1's first.                                                                      measured.
+
+D10  low         Section 14.2 cited a write-queue rule in     Both mechanisms are described in sections    Reading of the plan and the Interface.
+                 section 4.2 that is not there, 14.4 relied   14.2 to 14.4, and Interface 3.1 gives three
+                 on a take-back described nowhere, and        memories for release 2.0.
+                 Interface 3.1 still gave four memories above
+                 192 entries.
+
+D11  low         The outcome of enable cleared after a        Section 14.4 gives each outcome.             The rules' counts: 2,010 eviction notices
+                 replacement, the EVICTIONS count of an                                                    against 2,009 endings by eviction in the
+                 eviction whose record is not written, and                                                 workload. Enable cleared just after a
+                 the counter of a retirement carried by a                                                  replacement was not tested.
+                 replacement record were not given.
 ==== =========== ============================================ ============================================ ============================================
 
 3. Figures of finding C10
@@ -260,11 +348,14 @@ cover about 0.4 allocations a cycle and the three memories about 1.3, more
 than the workload's one new region a cycle. The workload still replaced 296
 generations in 4,563 cycles, one in about 15 cycles. The loop assumes that
 every retire read is granted at once and that allocations spread evenly over
-the memories. Neither has been measured in that run, so the cause is open,
-and the design is unchanged.
+the memories. The probe of finding C11 measured both. The allocations spread
+evenly, and the reads were the limit.
 
-The cost of training replaced generations is estimated below from the plan.
-None of it was built or simulated.
+The cost of training replaced generations was estimated below from the plan
+of release 1.0, before release 2.0 found the unused upper rows of the
+accumulation memories. None of it was built. Release 2.0 keeps the replaced
+rows instead of reading them early, adds 1,860 cells, and gives its figures in
+the Design Plan, sections 14.6 and 14.7.
 
 - The replaced rows must be read before the allocation overwrites them. The
   new trigger row is written in cycle 2 and the new footprint row leaves the

@@ -409,10 +409,41 @@ draw the pools down until replacements begin (section 6.1).
 
 Measurement does not bear out the sustained case. In the sustained workload
 of the ECO 1 copy, at one new region a cycle, 296 of 3,995 generations ended by
-replacement in 4,563 cycles (Design Review, finding C10). The loop above
-assumes that the retire read is granted at once and that allocations spread
-evenly over the three macros. Neither has been measured in that run, so the
-cause is open. The design is unchanged, and the weakness is listed.
+replacement in 4,563 cycles (Design Review, finding C10). A probe bound into
+the block in that run (4,015 cycles of the table clock) measured the loop. The
+allocations spread evenly, 1,339, 1,361 and 1,301 over the three macros, so
+the assumption that fails is the one of a read granted at once. The figures
+are listed below.
+
+======================================================== ========== ========
+Step                                                     Measured   Derived
+======================================================== ========== ========
+Free count below three to retirement start, mean cycles  3.2        0
+Retirement start to retire read granted, mean cycles     11.0       2
+Retirement start to entry free, mean cycles              13.0       4
+Retire reads granted a cycle                             0.92       1 or more
+Ending queue, mean records                               10.0
+Cycles below the mark held by the queue's room rule      73%
+======================================================== ========== ========
+
+The loop is therefore about 2 + 3.2 + 13.0 + 1, or 19 cycles, not 7. The
+allocation write takes a trigger port in every cycle, and the head of the
+ending queue waited behind one in 1,229 of 3,989 cycles in which it was
+ready, while the second read went only behind a granted head and in another
+macro (granted in 932 of 3,937 cycles). Retire reads thus reach 0.92 a cycle
+against one ending for each new region. The queue stands near its admission
+mark of 10, the room rule holds retirement back, and the free pools run out.
+At 19 cycles three free entries a macro cover 3 / 19 of an allocation a cycle,
+0.47 for the three macros, against the workload's one, so replacements make
+up the rest. Most of them, 263 of the 296, came from a lone new region on the
+port whose offered slot was a replacement, while the other port's slot held a
+free entry, since the slots are given to the ports a cycle ahead. The rates
+of section 6.1 count one read for each ending, which holds, and the shortfall
+is in the order of the reads, not in their number.
+
+The design of release 1.0 is unchanged. Release 2.0 trains the replaced
+generations (section 14) but keeps the read order and the slots, and
+section 14.6 gives its figures.
 
 When allocations outrun retirements and a macro has no free entry, the
 allocation replaces the entry at that macro's retirement pointer. The allocator
@@ -1681,3 +1712,62 @@ cycle while up to two replacement records arrive. It reaches 13 within a few
 cycles, and from then on most replacement records are refused at the ending
 queue rather than at the training queue. ``acc1``'s record is tested after
 ``acc0``'s, so it is refused first.
+
+14.6 Results
+------------
+
+The figures below come from ``make check-rules`` on commit cfa4845 for C0 and
+from the same bench runs, with the same seeds, on the RTL of release 1.0 for
+B0 (both in the four-state simulator with the checker of internal rules
+bound in). The windows are those of the Design Review, section 3. The
+generations ended in each window are listed below by cause.
+
+=================== ======== ===== ======== ========== ===========
+Window              Stepping Ended Eviction Retirement Replacement
+=================== ======== ===== ======== ========== ===========
+Workload            B0       3,995 2,011    1,688      296
+Workload            C0       3,997 2,009    1,434      554
+``allocation``      B0       217   76       67         74
+``allocation``      C0       228   75       61         92
+``region_burst``    B0       219   71       72         76
+``region_burst``    C0       206   74       66         66
+=================== ======== ===== ======== ========== ===========
+
+The trainings and the drops by reason are listed below. A lone trigger line
+is read and discarded and is neither trained nor dropped.
+
+=================== ======== ======= ======== ============ ============ ============== ============
+Window              Stepping Trained Replaced Ending queue Replacement  Training queue Lone trigger
+                                              full         not admitted full           line
+=================== ======== ======= ======== ============ ============ ============== ============
+Workload            B0       1,220   296      10           n/a          401            2,068
+Workload            C0       1,204   n/a      4            227          442            2,120
+``allocation``      B0       67      74       0            n/a          23             53
+``allocation``      C0       62      n/a      0            58           22             86
+``region_burst``    B0       64      76       0            n/a          10             69
+``region_burst``    C0       69      n/a      0            46           20             71
+=================== ======== ======= ======== ============ ============ ============== ============
+
+No generation is dropped for being replaced. The number trained hardly moves,
+since the pattern table's rate of section 6.2 holds it in the workload, where
+the training queue drops 442, and the ending queue's reads hold it in the
+bursts. C0 trains replaced generations in place of others rather than in
+addition to them. Two effects move generations from retirement to
+replacement. Replacement records now take retire reads, which section 5.2
+found to be the loop's limit, and they count against the admission mark of
+10, so retirement waits more often. An entry with ``shadow`` set is also
+passed over as a victim. Replacements therefore rise from 296 to 554 in the
+workload, and 227 replacement records, most of them lone trigger lines, are
+refused at the mark of 13. Of the 554, 437 came from a lone new region whose
+port held the replacement slot while the other port's slot held a free entry,
+the cause that section 5.2 names.
+
+14.7 Cost
+---------
+
+C0 synthesizes to 83,104 cells with 17,599 registers and 46,468.5 um2 of
+cells, against release 1.0's 81,244 cells, 17,351 registers and 46,247.6 um2
+(synthesis of commit 7171de6 in the C0 layout runs, and Run F14's synthesis
+of release 1.0). The fix adds 248 registers, among them the two state bits of
+the 96 entries and the side and kind bits of the ending queue's 16 records,
+and 1,860 cells, 0.5% of the cell area. It adds no macro and no port.

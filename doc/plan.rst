@@ -107,7 +107,7 @@ Accumulation table     ``pfe_acc_table``,           96 region tags with valid an
                        ``pfe_acc_search``,          flops, three search keys a cycle, hit detection,
                        ``pfe_acc_alloc``,           allocation, free pool, second-chance retire engine
                        ``pfe_acc_retire``           and the ending queue (16 entries)
-Accumulation memories  ``pfe_acc_memory``,          Three footprint macros, each with a 4-entry merging
+Accumulation memories  ``pfe_acc_memory``,          Three footprint macros, each with a 5-entry merging
                        ``pfe_acc_write_queue``,     write queue, and three trigger macros
                        ``pfe_mem_acc_footprint``,
                        ``pfe_mem_acc_trigger``
@@ -292,10 +292,10 @@ A footprint macro takes one masked write a cycle and has a separate read port,
 which only retirement uses. A hit update writes its line's bit alone. An
 allocation writes the whole row, with the trigger line set and every other bit
 clear, so no bit of the previous generation survives and the macros need no
-clearing at power-up. Each footprint macro has a 4-entry write queue that
-merges writes to one row and writes one row a cycle. An allocation row goes
-ahead of the hit updates, and a hit update that finds the queue full is dropped
-and counted.
+clearing at power-up. Each footprint macro has a 5-entry write queue (4 in
+releases 1.0 and 1.1, section 14.1) that merges writes to one row and writes
+one row a cycle. An allocation row goes ahead of the hit updates, and a hit
+update that finds the queue full is dropped and counted.
 
 A trigger macro is single-ported. It is written once for each allocation and
 read once for each ended generation. The allocation write always takes the port
@@ -1573,6 +1573,12 @@ reset values, the lookup timing of 8 cycles from trigger to the first
 macros stay as they are. ECO 1's meaning of a ``THRESHOLD`` of 0 is kept. The
 counter ``TRAIN_DROPS`` loses the reason "replaced" and keeps its other
 reasons.
+
+The footprint write queues hold five rows in place of four. With four, C0's
+sustained workload dropped 4 of 8,000 hit updates and measured 1.999 accesses
+a cycle against the specification's 2, where release 1.0 dropped 2 and
+measured 2.000. Replacements shift which macro each new region takes, and a
+fifth row drops none in that run.
 
 C0 is laid out from its own RTL, in B0's outline and with B0's pins, with
 spare and decap cells in the base layers and scan chains stitched by its own

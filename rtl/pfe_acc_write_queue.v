@@ -38,10 +38,13 @@ module pfe_acc_write_queue (
   // Slots
   // ==========================================================================
   // Slot 0 is written to the macro in every cycle in which the queue holds
-  // anything, so room for one more update always exists.
-  reg  [5:0]  slot_row  [0:3];
-  reg  [63:0] slot_data [0:3];
-  reg         slot_full [0:3];
+  // anything, so room for one more update always exists. Four slots dropped
+  // hit updates in the sustained workload of C0, and five drop none.
+  localparam SLOTS = 5;
+
+  reg  [5:0]  slot_row  [0:SLOTS-1];
+  reg  [63:0] slot_data [0:SLOTS-1];
+  reg         slot_full [0:SLOTS-1];
   reg  [2:0]  count;
 
   wire drain = count != 3'd0;
@@ -67,25 +70,25 @@ module pfe_acc_write_queue (
   // ==========================================================================
   // Slot 0 leaves this cycle, so a later update to its row takes a new slot.
   // Two updates to one row merge into the same slot.
-  reg [3:0] merge0;
-  reg [3:0] merge1;
+  reg [SLOTS-1:0] merge0;
+  reg [SLOTS-1:0] merge1;
   integer   j;
 
   always @* begin
     merge0[0] = 1'b0;
     merge1[0] = 1'b0;
-    for (j = 1; j < 4; j = j + 1) begin
+    for (j = 1; j < SLOTS; j = j + 1) begin
       merge0[j] = update0_valid & (j < count) & (slot_row[j] == update0_row);
       merge1[j] = update1_valid & (j < count) & (slot_row[j] == update1_row);
     end
   end
 
-  reg [5:0]  merged_row  [0:3];
-  reg [63:0] merged_data [0:3];
-  reg        merged_full [0:3];
+  reg [5:0]  merged_row  [0:SLOTS-1];
+  reg [63:0] merged_data [0:SLOTS-1];
+  reg        merged_full [0:SLOTS-1];
 
   always @* begin
-    for (j = 0; j < 4; j = j + 1) begin
+    for (j = 0; j < SLOTS; j = j + 1) begin
       merged_row[j]  = slot_row[j];
       merged_full[j] = slot_full[j] | (merge0[j] & update0_full) | (merge1[j] & update1_full);
       merged_data[j] = (((merge0[j] & update0_full) | (merge1[j] & update1_full)) ? 64'd0 : slot_data[j])
@@ -109,7 +112,7 @@ module pfe_acc_write_queue (
 
   wire [2:0] base        = count - {2'd0, drain};
   wire [2:0] base_after  = base + 3'd1;
-  wire       second_room = base < 3'd3;
+  wire       second_room = base < SLOTS - 1;
   wire       both_new    = new0 & new1;
   wire       drop0       = both_new & lead1 & ~second_room;
   wire       drop1       = both_new & ~lead1 & ~second_room;
@@ -128,18 +131,18 @@ module pfe_acc_write_queue (
   // Next slot contents
   // ==========================================================================
   // Slots that stay, moved down past the slot written this cycle
-  reg [5:0]  kept_row  [0:3];
-  reg [63:0] kept_data [0:3];
-  reg        kept_full [0:3];
+  reg [5:0]  kept_row  [0:SLOTS-1];
+  reg [63:0] kept_data [0:SLOTS-1];
+  reg        kept_full [0:SLOTS-1];
 
   always @* begin
-    for (j = 0; j < 4; j = j + 1) begin
+    for (j = 0; j < SLOTS; j = j + 1) begin
       kept_row[j]  = merged_row[j];
       kept_data[j] = merged_data[j];
       kept_full[j] = merged_full[j];
     end
     if (drain) begin
-      for (j = 0; j < 3; j = j + 1) begin
+      for (j = 0; j < SLOTS - 1; j = j + 1) begin
         kept_row[j]  = merged_row[j + 1];
         kept_data[j] = merged_data[j + 1];
         kept_full[j] = merged_full[j + 1];
@@ -147,12 +150,12 @@ module pfe_acc_write_queue (
     end
   end
 
-  reg [5:0]  next_row  [0:3];
-  reg [63:0] next_data [0:3];
-  reg        next_full [0:3];
+  reg [5:0]  next_row  [0:SLOTS-1];
+  reg [63:0] next_data [0:SLOTS-1];
+  reg        next_full [0:SLOTS-1];
 
   always @* begin
-    for (j = 0; j < 4; j = j + 1) begin
+    for (j = 0; j < SLOTS; j = j + 1) begin
       if (j < base) begin
         next_row[j]  = kept_row[j];
         next_data[j] = kept_data[j];
@@ -175,7 +178,7 @@ module pfe_acc_write_queue (
 
   // Slot contents are qualified by the count, so they carry no reset.
   always @(posedge clk) begin
-    for (j = 0; j < 4; j = j + 1) begin
+    for (j = 0; j < SLOTS; j = j + 1) begin
       slot_row[j]  <= next_row[j];
       slot_data[j] <= next_data[j];
       slot_full[j] <= next_full[j];
@@ -200,7 +203,7 @@ module pfe_acc_write_queue (
   always @* begin
     probe_full = 1'b0;
     probe_data = 64'd0;
-    for (j = 0; j < 4; j = j + 1) begin
+    for (j = 0; j < SLOTS; j = j + 1) begin
       if ((j < count) && (slot_row[j] == probe_row)) begin
         probe_full = slot_full[j];
         probe_data = slot_data[j];

@@ -176,9 +176,9 @@ config           Reset values, field widths, unknown and          Register conte
                  changes in traffic
 meetings         Every meeting of the Interface, section 4, and   Exact outcome or each permitted one, counters    none
                  a region reopened after its eviction, lookup,    against the model, every replaced or retired
-                 training and write queue overflows, then from a  generation of five lines trained and predicted
-                 table cleared by a reset, eight generations of
-                 five lines ended by a burst of two new regions
+                 training and write queue overflows, then from a  generation of five lines trained and predicted,
+                 table cleared by a reset, eight generations of   ``UPDATE_DROPS`` exactly for 48 hits on twelve
+                 five lines ended by a burst of two new regions   regions of one memory
                  a cycle and probed by full tag and by one vote
 pattern          A full set, victims and ages, lookups between a  Exact victims and ages, no mixed set state, on   none
                  training's read and write, new tags of the set   one set at least 0.97 lookups a cycle in the
@@ -432,20 +432,59 @@ random sequence, which later changes to the run have moved.
 -------------------------------
 
 The bench of this document was run with Verilator 5.046 on the C0 RTL of
-commit 53eaed9 by
-``signoff run signoff/pfe.toml -j 3 --only design,bench,coverage,mutants``.
-All four checks pass: design with 14 of 14 items, bench with 16 of 16 items
-and every run passing, coverage and mutants as given below. The runs that
-print figures gave the following.
+commit e045256, whose footprint write queues hold five rows (Parsnip-PFE
+Design Plan, section 14.1), by
+``signoff run signoff/pfe.toml -j 4 --only design,bench,coverage,mutants``
+into ``build/tb2_signoff``. The bench was uncommitted work on top of that
+commit at the time of the run. All four checks pass: design with 14 of 14
+items, bench with 16 of 16 items and every run passing, coverage and mutants
+as given below. The runs that print figures gave the following.
 
 ================ ============================================================
 Run              Figures
 ================ ============================================================
-workload         ``accesses_per_cycle`` 1.999, ``lookups_per_cycle`` 1.002
+workload         ``accesses_per_cycle`` 2.000, ``lookups_per_cycle`` 1.002
 idle             ``idle_start_ns`` 546.4, ``idle_end_ns`` 3222.4
 latency          ``trigger_latency_cycles`` 8
 drain            ``drain_cycles`` 32
 ================ ============================================================
+
+With the four-row queues of commit 53eaed9 the same run measured 1.999
+accesses a cycle. On commit e045256 it opens 4,000 regions in its window and
+drops no hit update.
+
+Two phases find regions that share one accumulation memory by overflowing
+its write queue, since the ports do not show the memory of an entry. Ten hits,
+two a cycle, on regions a and b, c and d, e and x, a and b, then c and d
+overflow a five-row queue exactly once when all six regions share its memory,
+and never otherwise, because merging keeps five rows in the queue and d
+leaves the head as c and d arrive. Sets of six are drawn at random from the
+regions in the table, in batches of 32 with one read of ``UPDATE_DROPS`` a
+batch, and a batch that advanced it is tested again one set at a time. The
+other regions of that memory are then found with five of the six. A test that
+advances ``UPDATE_DROPS`` by more than one fails the run. The results are
+listed below.
+
+============ ===================================== ============================================
+Run          Found                                 Then
+============ ===================================== ============================================
+allocation   Six of 84 regions after 1,280 draws,  Hits on six fill the queue before two new
+             16 more                               regions a cycle, then one new region a cycle
+                                                   with hits on the other port, and probes
+meetings     Six of 54 regions after 96 draws,     24 cycles of two hits on the twelve, each on
+             6 more                                a row out of the queue, drop exactly 20 of
+                                                   48 (``UPDATE_DROPS``), as a five-row queue
+                                                   that fills in four cycles gives
+============ ===================================== ============================================
+
+The bench of release 1.0 hit fixed groups of five regions in run
+``meetings``, guessed from the order in which they were opened, and on the
+RTL of commit 96a2cd0 as on that of commit e045256 none of the groups shared
+one memory, so that phase reached no overflow. It now fails when twelve
+regions of one memory are not found or the drops differ from 20. Both runs
+fail on the RTL of commit 96a2cd0 with four-row queues, where a set of six
+regions of one memory advances ``UPDATE_DROPS`` by 2 and run ``meetings``
+drops 2 of the 48 hits where 20 are expected.
 
 Coverage needs no exclusion, and the table gives the result. The branch that
 release 1.0 left unreached, the write queue's discard of a hit on a replaced
@@ -458,7 +497,7 @@ Lines     855     855     100%
 Branches  405     405     100%
 ========= ======= ======= ========
 
-The mutant check took 704 s at three jobs, and the table gives the result.
+The mutant check took 598 s at four jobs, and the table gives the result.
 
 ======= ====== ======== ============ ===========
 Draw    Drawn  Caught   Proved equal Result
@@ -477,6 +516,14 @@ generation into the row of the one it replaces, by the directed phase of run
 mutant 25 in the side of the second retirement by run ``allocation``; and
 mutant 100, which keeps entry 64 on its old side when slot B allocates it, by
 run ``workload``.
+
+A first version of the search for regions of one memory drew six regions
+evenly spaced in the table's order. It needed 156 draws on the C0 RTL, and on
+mutants 28 and 29 it found none within 400, so that run ``allocation``
+failed for that reason alone and the check counted 28 of 30. Those were not
+catches of the mutants, which change only which entries of memory 1 are
+retired and counted free, and the search by random sets of six in batches
+replaced it. The figures above are those of the search as it stands.
 
 5.2 Bench of release 1.0 on C0
 ------------------------------
@@ -505,8 +552,10 @@ predict nothing, and the three bursts that follow fail in the same way.
 The sign-off check ``faults`` plants ``tests/faults/replaced_not_trained.patch``
 in a copy, with ``fails = "bench"``. The patch refuses every replacement record,
 so that C0 drops replaced generations and counts them in ``TRAIN_DROPS``, as
-release 1.0 does. ``signoff run`` with ``--only faults`` passed 2 of 2 items in
-204 s. On the copy, run ``meetings`` fails with ``TRAININGS`` at 5 where the
+release 1.0 does. ``signoff run signoff/pfe.toml -j 4 --only faults`` into
+``build/tb2_faults`` passed 2 of 2 items in 162 s on commit e045256 with the
+bench of this document. The other fault, ``sweep_early_lookups``, fails run
+``reset_llc``. On the copy, run ``meetings`` fails with ``TRAININGS`` at 5 where the
 model expects 8, and ``TRAIN_DROPS`` advanced by 3 where 0 is expected.
 
 5.4 Internal rules
@@ -538,36 +587,38 @@ the accesses that it is searched with, the hit updates that its write queue
 takes and the allocations, and ends it on eviction, retirement or replacement
 under the macro row that holds it. The rule therefore also judges the side of
 every hit, including a hit on a new generation in its pending cycle. On the
-C0 RTL of commit 53eaed9, with the bench and checker of this document, every
-rule passes in all five runs. The counts of each run are listed below.
+C0 RTL of commit e045256, with the bench and checker of this document, every
+rule passes in all five runs (``make check-rules RULES_DIR=build/tb2_rules``).
+The counts of each run are listed below.
 
 ============== ======================== ================ ===================== ======================
 Run            Replacements, pushed,    Shadow entry     Reads compared,       Endings left unread
                refused                  cycles           replaced of 2+ lines
 ============== ======================== ================ ===================== ======================
-workload       777, 453, 324            5,642            5,104, 184            0
-allocation     2,757, 883, 1,874        19,458           10,742, 229           0
+workload       780, 456, 324            5,687            5,107, 186            0
+allocation     2,759, 887, 1,872        19,526           10,737, 227           0
 region_burst   91, 41, 50               660              268, 33               0
 reset_llc      204, 122, 82             1,564            2,078, 61             0
 replaced       12, 12, 0                40               492, 5                0
 ============== ======================== ================ ===================== ======================
 
-``make check-rules-bad`` applies each planted bug to a copy of the RTL and
-requires its rule's failure. The bugs of the four survivors still apply to
-the C0 RTL, and each new rule has one of its own. The violations are listed
-below.
+``make check-rules-bad`` (``RULES_DIR=build/tb2_rules_bad``) applies each
+planted bug to a copy of the RTL of commit e045256 and requires its rule's
+failure. Every patch still applies, since none touches the write queue.
+The bugs of the four survivors are among them, and each new rule has one of
+its own. The violations are listed below.
 
 ================================ ==================== ========== ============ ============== ========== ========
 Patch                            Rule                 workload   allocation   region_burst   reset_llc  replaced
 ================================ ==================== ========== ============ ============== ========== ========
 ``rule_mutant_4``                table_ready          1          1            1              7          4
-``rule_mutant_22``               trigger_enable       2,218      13,013       694            3,200      2,139
-``rule_mutant_27``               victim_order         2,584      6,984        65             678        430
-``rule_mutant_28``               free_entries         544        12,246       263            1,593      699
-``rule_bug_replacement_record``  replacement_record   95         571          11             14         0
-``rule_bug_shadow_victim``       shadow_victim        30         2,921        16             313        0
-``rule_bug_queued_records``      queued_records       246,407    800,504      2,853          5,316      1,420
-``rule_bug_trained_content``     trained_content      35         825          43             3          0
+``rule_mutant_22``               trigger_enable       2,252      14,519       694            3,200      2,139
+``rule_mutant_27``               victim_order         2,584      7,171        65             678        430
+``rule_mutant_28``               free_entries         544        12,260       263            1,593      699
+``rule_bug_replacement_record``  replacement_record   95         573          11             14         0
+``rule_bug_shadow_victim``       shadow_victim        30         2,936        16             313        0
+``rule_bug_queued_records``      queued_records       246,407    875,840      2,853          5,316      1,420
+``rule_bug_trained_content``     trained_content      36         838          43             3          0
 ================================ ==================== ========== ============ ============== ========== ========
 
 The planted bugs of the new rules admit ``acc0``'s replacement record at 14
@@ -591,8 +642,8 @@ Eviction of the victim in the cycle before          1        0          0       
 Eviction of the victim at a full queue, then its    0        0          0            0         0
 replacement
 Eviction of a new region in its pending cycle       0        20         0            1         0
-Hit on a pending entry of side 1                    43       203        0            1         0
-Access to the replaced region in the pending cycle  0        17         0            0         0
+Hit on a pending entry of side 1                    38       203        0            1         0
+Access to the replaced region in the pending cycle  0        14         0            0         0
 Eviction of the replaced region in the pending      1        0          0            0         1
 cycle
 =================================================== ======== ========== ============ ========= ========
@@ -602,9 +653,13 @@ cycle
 
 The figures below come from the own check of internal rules on the RTL of
 release 1.0 (commit 7727c37, steppings A0 and B0) and on the C0 RTL of
-commit 53eaed9, with the bench of this document and the same seeds. The
-checker of release 1.1 counted the release 1.0 runs, and the checker of
-section 5.4 the C0 runs. Each window starts where ``GENERATIONS`` was last
+commit e045256, with the same seeds. The checker of release 1.1 counted the
+release 1.0 runs with the bench of commit cfa4845, and the checker of
+section 5.4 the C0 runs with the bench of this document. Runs ``workload``
+and ``region_burst`` drive the same sequence with both benches. Run
+``allocation`` draws more random numbers in its search for regions of one
+memory (section 5.1) before its final burst, so the burst of C0 is not the
+same sequence as that of B0. Each window starts where ``GENERATIONS`` was last
 cleared and ends with the run, as in the Parsnip-PFE Design Review,
 section 3. The workload window runs from 2,469.5 ns to the end of the run,
 6,543.2 ns for release 1.0 and 6,548.2 ns for C0, and holds 4,000 cycles of
@@ -616,9 +671,9 @@ by cause, with the trainings.
 Window                  Stepping Ended Eviction Retirement Replacement Trained
 ======================= ======== ===== ======== ========== =========== =======
 Workload                B0       3,995 2,011    1,688      296         1,220
-Workload                C0       3,997 2,009    1,434      554         1,204
+Workload                C0       3,997 2,009    1,431      557         1,212
 ``allocation``, burst   B0       217   76       67         74          67
-``allocation``, burst   C0       228   75       61         92          62
+``allocation``, burst   C0       217   72       66         79          68
 ``region_burst``        B0       219   71       72         76          64
 ``region_burst``        C0       206   74       66         66          69
 ======================= ======== ===== ======== ========== =========== =======
@@ -633,21 +688,23 @@ Window                  Stepping Replaced Ending queue Record not   Training que
                                           full         admitted     full           discarded
 ======================= ======== ======== ============ ============ ============== ===========
 Workload                B0       296      10           0            401            2,068
-Workload                C0       0        4            227          442            2,120
+Workload                C0       0        1            227          437            2,120
 ``allocation``, burst   B0       74       0            0            23             53
-``allocation``, burst   C0       0        0            58           22             86
+``allocation``, burst   C0       0        0            57           25             67
 ``region_burst``        B0       76       0            0            10             69
 ``region_burst``        C0       0        0            46           20             71
 ======================= ======== ======== ============ ============ ============== ===========
 
-C0 ends as many generations as release 1.0 but trains 16 fewer in the
+C0 ends as many generations as release 1.0 but trains 8 fewer in the
 workload window, against an estimate of about 100 more in the Parsnip-PFE
 Design Review, finding C10. Its replacement records take retire reads, which
-were already the limit of the refill, so retirements fall from 1,688 to 1,434
-and replacements rise from 296 to 554. Of the 554 replaced generations, 227
+were already the limit of the refill, so retirements fall from 1,688 to 1,431
+and replacements rise from 296 to 557. Of the 557 replaced generations, 227
 find the ending queue at 13 places and are dropped, and the training queue
-drops 41 more generations than before. In the bursts the trainings change by
-minus 5 and plus 5.
+drops 36 more generations than before. In run ``region_burst`` C0 trains 5
+more, and in the burst of run ``allocation`` 1 more on a different sequence.
+On commit 53eaed9, with four-row write queues, C0 trained 1,204 in the
+workload window.
 
 6. Not checked
 ==============

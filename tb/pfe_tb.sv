@@ -2590,7 +2590,7 @@ module pfe_tb;
       // bank 0, while lookups hold bank 0
       meetings_training_overflow();
 
-      // Write-queue overflow: hit updates to five regions in one memory
+      // Write-queue overflow: hit updates to twelve regions in one memory
       meetings_update_overflow();
 
       // Replacement, from a table cleared by a reset
@@ -2666,49 +2666,78 @@ module pfe_tb;
       sync_point("training queue overflow probes");
     endtask
 
+    // Twelve regions of one memory are hit two a cycle in turn, so every hit
+    // finds its row out of the write queue. The queue fills in four cycles,
+    // and from the fifth on it takes one of the two hits and drops the other.
+    // No region of the pool is retired meanwhile, since the table stays
+    // below its mark, so TRIGGERS must not move.
     task meetings_update_overflow();
-      bit [35:0] regions [$];
-      bit [15:0] pcs [$];
-      int        groups [6][5] = '{'{0, 3, 6, 9, 12}, '{1, 4, 7, 10, 13}, '{2, 5, 8, 11, 14},
-                                   '{0, 1, 2, 3, 4}, '{5, 6, 7, 8, 9}, '{0, 2, 4, 6, 8}};
+      localparam int POOL   = 54;
+      localparam int GROUP  = 12;
+      localparam int CYCLES = 24;
+      tag_t      pool  [$];
+      tag_t      group [$];
+      tag_t      seed  [6];
       longint    values [COUNTERS];
+      longint    opened_before;
+      longint    drops_before;
+      longint    drops_after;
       longint    drops;
-      int        line;
-      for (int index = 0; index < 15; index++) begin
-        regions.push_back(fresh_region());
-        pcs.push_back(16'(random32()));
-        stage_access(0, line_of(regions[index], 0), pcs[index]);
+      bit        found;
+      int        tries;
+      int        hits_before;
+      for (int index = 0; index < POOL; index++) begin
+        pool.push_back(make_tag(fresh_region(), 16'(random32()), 0));
+        stage_access(0, line_of(pool[index].region, 0), pool[index].pc);
         next_cycle();
       end
-      line = 1;
-      for (int group = 0; group < 6; group++) begin
-        for (int cycle = 0; cycle < 12; cycle++) begin
-          stage_access(0, line_of(regions[groups[group][(2 * cycle) % 5]], line), 16'(random32()));
-          stage_access(1, line_of(regions[groups[group][(2 * cycle + 1) % 5]], line), 16'(random32()));
-          line = line % 62 + 1;
-          next_cycle();
-        end
-        idle(8);
+      idle(8);
+      read_counter(C_TRIGGERS, opened_before);
+      hits_before = pair_hits;
+
+      // Twelve regions of one memory
+      find_shared_memory(pool, 1024, GROUP - 6, found, seed, group, tries);
+      note($sformatf("write-queue overflow: six regions of one memory after %0d draws, %0d more found", tries, group.size()));
+      if (!found || group.size() < GROUP - 6) begin
+        fail($sformatf("write-queue overflow: %0d regions of one memory found of the %0d needed",
+                       found ? 6 + group.size() : 0, GROUP));
       end
+      foreach (seed[index]) begin
+        group.push_back(seed[index]);
+      end
+
+      // Two hits a cycle, each on a row that has left the write queue
+      read_counter(C_UPDATE_DROPS, drops_before);
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        hit_pair(group[(2 * cycle) % group.size()], group[(2 * cycle + 1) % group.size()]);
+      end
+      idle(8);
+      read_counter(C_UPDATE_DROPS, drops_after);
+      drops = drops_after - drops_before;
+      note($sformatf("write-queue overflow: %0d hit updates dropped of %0d", drops, 2 * CYCLES));
+      if (found && group.size() == GROUP && drops != CYCLES - 4) begin
+        fail($sformatf("write-queue overflow: UPDATE_DROPS advanced by %0d, expected %0d", drops, CYCLES - 4));
+      end
+
       model_on = 1'b0;
-      foreach (regions[index]) begin
-        stage_evict(line_of(regions[index], 0));
+      foreach (pool[index]) begin
+        stage_evict(line_of(pool[index].region, 0));
         next_cycle();
       end
       wait_quiet();
       idle(200);
       read_counters(values);
-      drops = values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS];
-      note($sformatf("write-queue overflow: %0d hit updates dropped of %0d", drops, 2 * 12 * 6));
-      if (drops == 0) begin
-        note("write-queue overflow not reached: the entry-to-memory mapping is not visible at the ports");
+      if (values[C_TRIGGERS] != opened_before) begin
+        fail($sformatf("write-queue overflow: %0d regions of the pool reopened", values[C_TRIGGERS] - opened_before));
       end
-      if (values[C_ACCESSES] - dut_base[C_ACCESSES] + drops != 15 + 2 * 12 * 6) begin
+      if (values[C_ACCESSES] - dut_base[C_ACCESSES] + values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS] !=
+          POOL + pair_hits - hits_before) begin
         fail($sformatf("ACCESSES + UPDATE_DROPS advanced by %0d, accesses sent %0d",
-                       values[C_ACCESSES] - dut_base[C_ACCESSES] + drops, 15 + 2 * 12 * 6));
+                       values[C_ACCESSES] - dut_base[C_ACCESSES] + values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS],
+                       POOL + pair_hits - hits_before));
       end
-      if (values[C_EVICTIONS] - dut_base[C_EVICTIONS] != 15) begin
-        fail("the fifteen hammered generations did not all end by eviction");
+      if (values[C_EVICTIONS] - dut_base[C_EVICTIONS] != POOL) begin
+        fail($sformatf("the %0d hammered generations did not all end by eviction", POOL));
       end
     endtask
 
@@ -3483,32 +3512,109 @@ module pfe_tb;
       replaced_meetings();
     endtask
 
-    // Hits two a cycle on a and b, c and d, x and a, then b and c. Merging
-    // keeps four rows of one memory within its write queue, and a fifth
-    // overflows it, so UPDATE_DROPS tells whether x shares their memory.
+    // Hits sent by hit_pair, for the access count
+    int pair_hits = 0;
+
     task hit_pair(tag_t first, tag_t second);
+      pair_hits += 2;
       stage_access(0, line_of(first.region, (first.offset + 1 + random_below(63)) % 64), 16'(random32()));
       stage_access(1, line_of(second.region, (second.offset + 1 + random_below(63)) % 64), 16'(random32()));
       next_cycle();
     endtask
 
-    task shares_queue(tag_t a, tag_t b, tag_t c, tag_t d, tag_t x, output bit shared);
+    // Hits two a cycle on a and b, c and d, e and x, a and b, then c and d.
+    // Merging keeps five rows of one memory within its write queue, and in
+    // the last cycle d leaves the head as c and d arrive, so a sixth row
+    // overflows it exactly once. Five idle cycles then empty the queue.
+    task overflow_six(tag_t a, tag_t b, tag_t c, tag_t d, tag_t e, tag_t x);
+      hit_pair(a, b);
+      hit_pair(c, d);
+      hit_pair(e, x);
+      hit_pair(a, b);
+      hit_pair(c, d);
+      idle(5);
+    endtask
+
+    // UPDATE_DROPS tells whether x shares the memory of a to e
+    task shares_queue(tag_t a, tag_t b, tag_t c, tag_t d, tag_t e, tag_t x, output bit shared);
       longint drops_before;
       longint drops_after;
       read_counter(C_UPDATE_DROPS, drops_before);
-      hit_pair(a, b);
-      hit_pair(c, d);
-      hit_pair(x, a);
-      hit_pair(b, c);
-      idle(8);
+      overflow_six(a, b, c, d, e, x);
+      idle(3);
       read_counter(C_UPDATE_DROPS, drops_after);
+      if (drops_after - drops_before > 1) begin
+        fail($sformatf("UPDATE_DROPS advanced by %0d for ten hits on six regions", drops_after - drops_before));
+      end
       shared = drops_after != drops_before;
+    endtask
+
+    // Six regions of one memory from a pool, by batches of six drawn at
+    // random with one counter read a batch, then every other region of the
+    // pool that shares their memory, up to a limit. A batch that overflowed
+    // a queue is tried again one set at a time.
+    task find_shared_memory(tag_t pool [$], int draws, int limit, output bit found, output tag_t seed [6],
+                            output tag_t group [$], output int tries);
+      localparam int BATCH = 32;
+      tag_t   batch [BATCH][6];
+      tag_t   candidate;
+      longint drops_before;
+      longint drops_after;
+      bit     shared;
+      bit     seeded;
+      int     picks [$];
+      int     pick;
+
+      group.delete();
+      found = 1'b0;
+      tries = 0;
+      while (!found && tries < draws) begin
+        read_counter(C_UPDATE_DROPS, drops_before);
+        for (int set = 0; set < BATCH; set++) begin
+          picks.delete();
+          while (picks.size() < 6) begin
+            pick = random_below(pool.size());
+            if (!(pick inside {picks})) picks.push_back(pick);
+          end
+          foreach (picks[index]) begin
+            batch[set][index] = pool[picks[index]];
+          end
+          overflow_six(batch[set][0], batch[set][1], batch[set][2], batch[set][3], batch[set][4], batch[set][5]);
+        end
+        tries += BATCH;
+        idle(3);
+        read_counter(C_UPDATE_DROPS, drops_after);
+        for (int set = 0; set < BATCH && !found && drops_after != drops_before; set++) begin
+          shares_queue(batch[set][0], batch[set][1], batch[set][2], batch[set][3], batch[set][4], batch[set][5], shared);
+          if (shared) begin
+            found = 1'b1;
+            seed  = batch[set];
+          end
+        end
+      end
+      if (!found) begin
+        return;
+      end
+
+      for (int index = 0; index < pool.size() && group.size() < limit; index++) begin
+        candidate = pool[index];
+        seeded    = 1'b0;
+        foreach (seed[slot]) begin
+          if (candidate.region == seed[slot].region) seeded = 1'b1;
+        end
+        if (!seeded) begin
+          shares_queue(seed[0], seed[1], seed[2], seed[3], seed[4], candidate, shared);
+          if (shared) begin
+            group.push_back(candidate);
+          end
+        end
+      end
     endtask
 
     // The table is filled to the pool's mark, and regions that share one
     // memory are found by overflowing its write queue. Eight of them are
     // evicted, so that this memory holds the free entries, then hits on
-    // five others fill its write queue, two new regions arrive in each of
+    // six others fill its write queue, two new regions arrive in each of
     // the next two cycles, and one a cycle follows while the other port keeps
     // the queue full. A lost allocation row would leave the old
     // generation's lines in the new footprint, and a lost trigger write
@@ -3518,16 +3624,12 @@ module pfe_tb;
       tag_t   group    [$];
       tag_t   all_tags [$];
       tag_t   fill_tag;
-      tag_t   seed [5];
-      tag_t   candidate;
+      tag_t   seed [6];
       tag_t   kept_tag;
       tag_t   burst_tag;
       tag_t   stream_tag;
-      bit     shared;
       bit     found;
       int     tries;
-      int     pick;
-      int     stride;
       longint reopened_here;
 
       for (int index = 0; index < 84; index++) begin
@@ -3539,41 +3641,14 @@ module pfe_tb;
       plan_play();
       idle(20);
 
-      // Five regions of one memory, from random draws
-      found  = 1'b0;
-      tries  = 0;
-      pick   = 0;
-      stride = 3;
-      while (!found && tries < 400) begin
-        // Five distinct regions, a random start and a random odd stride
-        for (int index = 0; index < 5; index++) begin
-          seed[index] = resident[(pick + stride * index) % resident.size()];
-        end
-        shares_queue(seed[0], seed[1], seed[2], seed[3], seed[4], shared);
-        found = shared;
-        tries++;
-        pick   = random_below(resident.size());
-        stride = 1 + 2 * random_below(8);
-      end
+      // Six regions of one memory, and the rest of that memory
+      find_shared_memory(resident, 2048, 16, found, seed, group, tries);
       if (!found) begin
-        fail("no five regions found whose hits overflow one write queue");
+        fail("no six regions found whose hits overflow one write queue");
       end
-
-      // The rest of that memory
-      for (int index = 0; index < resident.size() && found && group.size() < 16; index++) begin
-        candidate = resident[index];
-        if (candidate.region != seed[0].region && candidate.region != seed[1].region &&
-            candidate.region != seed[2].region && candidate.region != seed[3].region &&
-            candidate.region != seed[4].region) begin
-          shares_queue(seed[0], seed[1], seed[2], seed[3], candidate, shared);
-          if (shared) begin
-            group.push_back(candidate);
-          end
-        end
-      end
-      note($sformatf("hits ahead of allocations: five regions of one memory after %0d draws, %0d more found", tries, group.size()));
+      note($sformatf("hits ahead of allocations: six regions of one memory after %0d draws, %0d more found", tries, group.size()));
       if (found && group.size() < 10) begin
-        fail($sformatf("only %0d more regions found in the memory of the first five", group.size()));
+        fail($sformatf("only %0d more regions found in the memory of the first six", group.size()));
       end
 
       // Eight evicted, the queue filled, then two new regions a cycle
@@ -3585,7 +3660,8 @@ module pfe_tb;
       idle(4);
       hit_pair(seed[0], seed[1]);
       hit_pair(seed[2], seed[3]);
-      hit_pair(seed[4], seed[0]);
+      hit_pair(seed[4], seed[5]);
+      hit_pair(seed[0], seed[1]);
       for (int index = 0; index < 4; index++) begin
         burst_tag = unique_tag();
         stage_access(index % 2, line_of(burst_tag.region, burst_tag.offset), burst_tag.pc);
@@ -3600,7 +3676,7 @@ module pfe_tb;
         stream_tag = unique_tag();
         stage_access(0, line_of(stream_tag.region, stream_tag.offset), stream_tag.pc);
         all_tags.push_back(stream_tag);
-        kept_tag = (index % 2 == 0 || group.size() <= 8) ? seed[(index / 2) % 5] : group[8 + (index / 2) % (group.size() - 8)];
+        kept_tag = (index % 2 == 0 || group.size() <= 8) ? seed[(index / 2) % 6] : group[8 + (index / 2) % (group.size() - 8)];
         stage_access(1, line_of(kept_tag.region, (kept_tag.offset + 9 + index) % 64), 16'(random32()));
         next_cycle();
       end

@@ -215,7 +215,7 @@ C10  medium      The requirements (Function) have an eviction Open in releases 1
                  ended by replacement and were dropped, 74 of refused at the ending queue's mark of 13     replacement_record, shadow_victim,
                  217 in the final burst of run allocation and (227 in the workload), a full ending queue   queued_records and trained_content, each
                  76 of 219 in run region_burst (section 3     and a full training queue. The number        failed by its planted bug in make
-                 below).                                      trained does not rise, 1,204 against 1,220   check-rules-bad, and the counts by cause and
+                 below).                                      trained does not rise, 1,212 against 1,220   check-rules-bad, and the counts by cause and
                                                               in the workload (section 14.6), which C11    reason of section 14.6.
                                                               lists.
 
@@ -231,8 +231,8 @@ C11  medium      Section 5.2 derives a refill loop of 7       Section 5.2 correc
                  by replacement, 263 of them on the port
                  whose slot was a replacement while the other
                  port's slot held a free entry. In C0
-                 replacements rise to 554 (437 of that kind)
-                 and trainings stay at 1,204.
+                 replacements rise to 557 and trainings stay
+                 at 1,212.
 
 D1   high        An eviction record taken back off the tail   The eviction record is the last of its cycle Rule queued_records (no two queued records
                  in the cycle after the evicted entry's       (section 14.3), so the record taken back is  name one row, and shadow is set exactly

@@ -1722,7 +1722,8 @@ queue rather than at the training queue. ``acc1``'s record is tested after
 14.6 Results
 ------------
 
-The figures below come from ``make check-rules`` on commit cfa4845 for C0 and
+The figures below come from ``make check-rules`` on the RTL of commit e045256
+and its bench for C0, and
 from the same bench runs, with the same seeds, on the RTL of release 1.0 for
 B0 (both in the four-state simulator with the checker of internal rules
 bound in). The windows are those of the Design Review, section 3. The
@@ -1732,9 +1733,9 @@ generations ended in each window are listed below by cause.
 Window              Stepping Ended Eviction Retirement Replacement
 =================== ======== ===== ======== ========== ===========
 Workload            B0       3,995 2,011    1,688      296
-Workload            C0       3,997 2,009    1,434      554
+Workload            C0       3,997 2,009    1,431      557
 ``allocation``      B0       217   76       67         74
-``allocation``      C0       228   75       61         92
+``allocation``      C0       217   72       66         79
 ``region_burst``    B0       219   71       72         76
 ``region_burst``    C0       206   74       66         66
 =================== ======== ===== ======== ========== ===========
@@ -1747,26 +1748,29 @@ Window              Stepping Trained Replaced Ending queue Replacement  Training
                                               full         not admitted full           line
 =================== ======== ======= ======== ============ ============ ============== ============
 Workload            B0       1,220   296      10           n/a          401            2,068
-Workload            C0       1,204   n/a      4            227          442            2,120
+Workload            C0       1,212   n/a      1            227          437            2,120
 ``allocation``      B0       67      74       0            n/a          23             53
-``allocation``      C0       62      n/a      0            58           22             86
+``allocation``      C0       68      n/a      0            57           25             67
 ``region_burst``    B0       64      76       0            n/a          10             69
 ``region_burst``    C0       69      n/a      0            46           20             71
 =================== ======== ======= ======== ============ ============ ============== ============
 
 No generation is dropped for being replaced. The number trained hardly moves,
 since the pattern table's rate of section 6.2 holds it in the workload, where
-the training queue drops 442, and the ending queue's reads hold it in the
+the training queue drops 437, and the ending queue's reads hold it in the
 bursts. C0 trains replaced generations in place of others rather than in
 addition to them. Two effects move generations from retirement to
 replacement. Replacement records now take retire reads, which section 5.2
 found to be the loop's limit, and they count against the admission mark of
 10, so retirement waits more often. An entry with ``shadow`` set is also
-passed over as a victim. Replacements therefore rise from 296 to 554 in the
+passed over as a victim. Replacements therefore rise from 296 to 557 in the
 workload, and 227 replacement records, most of them lone trigger lines, are
-refused at the mark of 13. Of the 554, 437 came from a lone new region whose
-port held the replacement slot while the other port's slot held a free entry,
-the cause that section 5.2 names.
+refused at the mark of 13. With four-row write queues (commit 7171de6) the
+same probe as in section 5.2 found 437 of C0's 554 replacements to come from
+a lone new region whose port held the replacement slot while the other port's
+slot held a free entry, the cause that section 5.2 names. The final burst of
+run ``allocation`` follows a search whose length depends on the design, so
+its two columns are not the same sequence of regions.
 
 14.7 Cost
 ---------

@@ -9,9 +9,10 @@ PNR_THREADS  ?= 4
 PNR_ROUTE_THREADS ?= 8
 PNR_TIMEOUT  ?= 5400
 PNR_DIR      := $(BUILD)/pnr/$(STEPPING)
-# B0 is laid out from A0's finished netlist and keeps A0's pins
-PNR_NETLIST  ?= $(if $(filter a0,$(STEPPING)),$(BUILD)/synth/$(TOP).v,$(BUILD)/pnr/a0/final.v)
-PNR_PIN_REFERENCE ?= $(if $(filter a0,$(STEPPING)),,$(BUILD)/pnr/a0/pins.def)
+# B0 is laid out from A0's finished netlist and keeps A0's pins. C0 is laid
+# out from its own synthesized netlist and keeps B0's pins of release 1.0.
+PNR_NETLIST  ?= $(if $(filter b0,$(STEPPING)),$(BUILD)/pnr/a0/final.v,$(BUILD)/synth/$(TOP).v)
+PNR_PIN_REFERENCE ?= $(if $(filter b0,$(STEPPING)),$(BUILD)/pnr/a0/pins.def,$(if $(filter c0,$(STEPPING)),flow/b0_pins.def))
 PNR_SDC      ?= constraints/$(TOP)_func.sdc
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PNR_LIBDIR   := $(PNR_PLATFORM)/lib/NLDM
@@ -97,7 +98,7 @@ ifeq ($(ECO_BASE),)
 $(eval $(call stage_stamp,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,pins,$(PNR_DIR)/floorplan.odb flow/pins.tcl $(PNR_PIN_REFERENCE) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,pdn,$(PNR_DIR)/pins.odb flow/pdn.tcl $(PNR_COMMON),$(PNR_THREADS)))
-$(eval $(call stage_stamp,place,$(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+$(eval $(call stage_stamp,place,$(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_clocks.tcl \
                                 $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,cts,$(PNR_DIR)/placed.odb flow/cts.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,global_route,$(PNR_DIR)/cts.odb flow/global_route.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))

@@ -13,8 +13,9 @@ set stepping            [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) 
 # Fixed die outlines in um, width and height. A0's joined the targets at RTL
 # freeze; a later netlist is laid out in it and no longer sizes it. B0 gives up
 # 4% of A0's width at the east edge, and its core width of 349.272 um is the
-# widest on the site grid that leaves the die at most 353.60 um.
-set die_outlines        [dict create a0 {368.334 179.280} b0 {353.592 179.280}]
+# widest on the site grid that leaves the die at most 353.60 um. C0 is a new
+# base-layer stepping in B0's outline.
+set die_outlines        [dict create a0 {368.334 179.280} b0 {353.592 179.280} c0 {353.592 179.280}]
 
 # Standard cells and taps over the core that macros and hard blockages leave
 # free, for the design as routed. The netlist counts with its flops swapped for
@@ -36,8 +37,8 @@ set core_margin         2.16
 # most, in percent. A0 is sized to 58% and may fall 2 points short. B0 holds
 # A0's cells in 4% less width, which the specification puts at about 64%, and
 # the cells that its own repair adds or saves move it either way, so it may lie
-# 2 points to either side.
-set utilization_targets [dict create a0 {58.0 56.0 58.0} b0 {64.0 62.0 66.0}]
+# 2 points to either side. C0 is held to B0's band, spare cells counted.
+set utilization_targets [dict create a0 {58.0 56.0 58.0} b0 {64.0 62.0 66.0} c0 {64.0 62.0 66.0}]
 
 # Site and row grid of the kit. The core margin and every macro position sit
 # on a common multiple, so rows, tracks and macro pins stay in step.
@@ -62,16 +63,19 @@ set strip_share         [expr {$stepping eq "a0" ? 0.04 : 0.0}]
 # B0 is laid out from A0's finished netlist, scan chains included. The tree,
 # repair and hold buffers that A0's layout added are taken out first, by the
 # names that those steps give them. Synthesis buffers, scan output buffers,
-# clock gates, lockup latches and ties stay.
-set netlist_is_layout   [expr {$stepping ne "a0"}]
+# clock gates, lockup latches and ties stay. C0 starts from its own
+# synthesized netlist, as A0 did.
+set netlist_is_layout   [expr {$stepping eq "b0"}]
 set layout_buffers      {clkbuf_* memory_clock_buffer_* rebuffer* hold* load_slew* input* output* wire*}
 
 # Cell area in um2 that each row piece is expected to hold after global route,
 # west to east: the west region, channels A to C of bank 0, the centre and
 # channels C to A of bank 1. B0 shares its logic width in these proportions.
 # Each figure is the piece's content in B0's first placement (run B1) plus
-# what A0's clock tree and repair added to the same piece (Run F5).
-set piece_logic         [dict create b0 {7567 1027 911 1070 2588 890 723 824}]
+# what A0's clock tree and repair added to the same piece (Run F5). C0 starts
+# from B0's shares.
+set piece_logic         [dict create b0 {7567 1027 911 1070 2588 890 723 824} \
+                                     c0 {7567 1027 911 1070 2588 890 723 824}]
 
 # Instance names that place a cell or macro in a region
 set west_units          {obs_input acc_table acc_memory lookup_queue}
@@ -151,7 +155,7 @@ set scan_buffer_cell    BUFx4_ASAP7_75t_R
 
 # Target density of global placement, some 4 points over the density that the
 # rows reach at placement, 58.5% in A0 and 66.2% in B0
-set place_density       [dict get {a0 0.62 b0 0.70} $stepping]
+set place_density       [dict get {a0 0.62 b0 0.70 c0 0.70} $stepping]
 set place_seed          1
 
 # ============================================================================
@@ -235,7 +239,7 @@ set eco_hold_margin     8.0
 # Slew and load repair on extracted wires, by stepping. B0's denser bank 0
 # routes some scan enable and data nets long enough to break the slew limit
 # after detailed routing, which A0's layout does not do.
-set eco_repair_design   [dict create a0 0 b0 1]
+set eco_repair_design   [dict create a0 0 b0 1 c0 1]
 
 # Share of each slew limit, in percent, that this repair keeps in hand. With
 # none, sign-off still found one pin of B0 over the limit after two rounds
@@ -245,7 +249,7 @@ set eco_slew_margin     10.0
 # Repair rounds on the routed design, by stepping. In B0 the first round's
 # buffers were rerouted around the accumulation column, and three pins broke
 # the slew limit again (a 192 um detour for 32 um).
-set eco_rounds          [dict create a0 1 b0 2]
+set eco_rounds          [dict create a0 1 b0 2 c0 2]
 
 # ============================================================================
 # Finish

@@ -28,6 +28,16 @@ if {!$netlist_is_layout} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare groups are placed and fixed before the logic, so that placement
+# spreads around them.
+if {$stepping in $spare_steppings} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -39,6 +49,9 @@ global_placement -density $place_density -random_seed $place_seed -skip_io
 
 if {!$netlist_is_layout} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
+}
+if {$stepping in $spare_steppings} {
+  source [file join [file dirname [info script]] spare_clocks.tcl]
 }
 
 # The constraints are read only now. The swap makes each flop anew under its

@@ -68,9 +68,11 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# Spare flops stay off the chains until a fix uses them.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm GCLK] ne "NULL"
+      || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]

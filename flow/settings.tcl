@@ -150,6 +150,44 @@ set scan_lockup_cell    DLLx1_ASAP7_75t_R
 set scan_buffer_cell    BUFx4_ASAP7_75t_R
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Steppings that carry spare groups. A0 and B0 of release 1.0 have none.
+set spare_steppings     {c0}
+
+# One group holds the small gates that a metal-only fix most often needs, two
+# scan flops and a tie pair, by name within the group. The kit has no
+# two-input mux, so the AO22 with one of the inverters serves as one. Every
+# input is tied low by the group's own TIELO and every output is left open.
+set spare_group {
+  inv0  INVx1_ASAP7_75t_R
+  inv1  INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  ao22  AO22x1_ASAP7_75t_R
+  xor2  XOR2x1_ASAP7_75t_R
+  flop0 SDFHx1_ASAP7_75t_R
+  flop1 SDFHx1_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R
+  tielo TIELOx1_ASAP7_75t_R
+}
+set spare_prefix        spare_
+
+# Every point of the rows must lie within spare_reach um of a group's middle.
+# Groups are chosen to cover the rows within spare_aim, which leaves room for
+# the cells of a group to spread over several rows around its place.
+set spare_reach         25.0
+set spare_aim           21.0
+set spare_sample_step   4.0
+set spare_sample_rows   4
+set spare_candidate_step 8.0
+set spare_candidate_rows 16
+
+# ============================================================================
 # Placement
 # ============================================================================
 

@@ -462,9 +462,16 @@ proc reaches_port {net name} {
   return 0
 }
 
+# Spare flops are scan flops kept off the chains until a fix uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -518,7 +525,7 @@ if {[llength $lengths] == $scan_chain_count && [lindex $lengths end] - [lindex $
   lappend chain_faults "lengths $lengths"
 }
 verdict [expr {[llength $chain_faults] == 0 && [llength $lengths] == $scan_chain_count}] "scan chains" \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {, }] : "$scan_chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {, }] : "$scan_chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops, $spare_flops spare flops apart"}]
 
 # ============================================================================
 # Verdict

@@ -83,15 +83,24 @@ set free      [expr {$core_area - $taken}]
 # Cells
 # ============================================================================
 
-set cell_area 0.0
-set flavours  [dict create L 0 R 0 SL 0]
-set other     {}
+# Spare cells count as area and as cells, since they stand in the rows for
+# good; their share is printed apart.
+set cell_area  0.0
+set spare_area 0.0
+set spares     0
+set flavours   [dict create L 0 R 0 SL 0]
+set other      {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [physical_only $master]} {
     continue
   }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  }
   if {[$master getType] eq "CORE_WELLTAP"} {
     continue
   }
@@ -118,7 +127,9 @@ if {[info exists ::env(UTILIZATION_TARGET)]} {
 set utilization [expr {round(10000.0 * $cell_area / $free) / 100.0}]
 puts [format "Database %s, stepping %s" $::env(CHECK_DB) $stepping]
 puts [format "Core %.1f um2, macros and %d hard blockages %.1f um2, free %.1f um2" $core_area $blockages $taken $free]
-puts [format "Standard cells and taps %.1f um2" $cell_area]
+puts [format "Standard cells and taps %.1f um2, spare cells %d of %.1f um2 among them" $cell_area $spares $spare_area]
+puts [format "Standard cells and taps without spares %.1f um2, %.2f%%" [expr {$cell_area - $spare_area}] \
+  [expr {100.0 * ($cell_area - $spare_area) / $free}]]
 set side [expr {$utilization > $high ? ", over the target" : ($utilization < $low ? ", under the band" : "")}]
 verdict [expr {$side eq ""}] utilization \
   [format "%.2f%% (target %.1f%%, band %.1f%% to %.1f%%)%s" $utilization $target $low $high $side]

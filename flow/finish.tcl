@@ -62,6 +62,10 @@ report_stage_timing final
 set cells      0.0
 set macro_area 0.0
 set fill_count 0
+set decap_count 0
+set decap_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -69,8 +73,15 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match FILLER* [$master getName]]} {
     incr fill_count
+  } elseif {[string match DECAP* [$master getName]]} {
+    incr decap_count
+    set decap_area [expr {$decap_area + $area}]
   } else {
     set cells [expr {$cells + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set blocked 0.0
@@ -85,6 +96,9 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $blocked}]
 set report [open $reports_dir/final_cells.rpt w]
 foreach channel [list stdout $report] {
   puts $channel "Fill cells $fill_count"
-  puts $channel [format "Cells and taps %.1f um2 over %.1f um2 free: %.1f%%" $cells $free [expr {100.0 * $cells / $free}]]
+  puts $channel [format "Decap cells %d, %.1f um2" $decap_count $decap_area]
+  puts $channel [format "Spare cells %d, %.1f um2" $spare_count $spare_area]
+  puts $channel [format "Cells and taps %.1f um2 over %.1f um2 free: %.1f%%, %.1f%% without spares" $cells $free \
+    [expr {100.0 * $cells / $free}] [expr {100.0 * ($cells - $spare_area) / $free}]]
 }
 close $report

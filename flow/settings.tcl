@@ -264,6 +264,13 @@ set route_layer_adjustment {
 set route_iterations    64
 set route_time_limit    3600
 
+# Decap cells by stepping, widest first, placed before detailed routing so
+# that the router sees them. Each gap between cells keeps decap_reserve um
+# free for the buffers that repair after routing adds, and for fill.
+set decap_cells         [dict create c0 {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                                         DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}]
+set decap_reserve       1.08
+
 # ============================================================================
 # Repair on the routed design
 # ============================================================================

@@ -80,11 +80,11 @@ endef
 # ----------------------------------------------------------------------------
 
 # Chain lengths from the stitch report, and the scan flops that the netlist
-# holds, read when the run starts
+# holds, read when the run starts. Spare flops stay off the chains.
 define scan_shift
 	@echo "$(POPPY) sim tb/scan_shift_tb.sv on $(1)_sim.v > $(2)"
 	@lengths=$$(awk '/^[0-9]+ +[0-9]+ /{printf "+length_%d=%d ", $$1, $$2}' $(CHECKS_SCAN)/scan_chains.txt); \
-	 flops=$$(grep -cE '^ SDF[HL]x' $(1)_sim.v); \
+	 flops=$$(grep -E '^ SDF[HL]x' $(1)_sim.v | grep -cv '^ \S* spare_'); \
 	 if $(call poppy_run,$(1),tb/scan_shift_tb.sv,scan_shift_tb,$$lengths +scan_flops=$$flops,$(2)); then :; else \
 	   grep -E "^(FAIL|ERROR|poppy: error)" $(2) | head -n 40; echo "FAIL scan shift: simulation failed, see $(2)"; exit 1; fi
 	@grep -E "^(PASS|FAIL)" $(2)
@@ -157,6 +157,43 @@ check-reset-x-bad: tb/reset_x_tb.sv tests/cases/reset_x_bad.tcl scripts/sim_netl
 .PHONY: reset-x-run
 reset-x-run:
 	$(call reset_x,$(RESET_NETLIST),$(RESET_LOG))
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Steppings with spare groups, their reach and the cell views that give the
+# cells' sizes, from the layout settings
+SPARE_STEPPINGS := $(shell awk '$$1 == "set" && $$2 == "spare_steppings" {gsub(/[{}]/, ""); for (i = 3; i <= NF; i++) print $$i}' flow/settings.tcl)
+SPARE_REACH     := $(shell awk '$$1 == "set" && $$2 == "spare_reach" {print $$3}' flow/settings.tcl)
+SPARE_LEFS       = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_CHECK      = timeout 600 python3 scripts/spare_map.py --lef $(SPARE_LEFS) --reach $(SPARE_REACH)
+
+ifneq ($(filter $(SPARE_STEPPINGS),$(STEPPING)),)
+CHECKS     += check-spares
+CHECKS_BAD += check-spares-bad
+endif
+
+HELP_LINES += make check-spares    every spare group whole and fixed, and every row point within reach of one, on the final DEF
+HELP_LINES += make check-spares-bad the same on a copy without one group, which must fail
+
+.PHONY: check-spares check-spares-bad
+
+check-spares: scripts/spare_map.py
+	@if [ ! -f $(CHECKS_PNR)/final.def ]; then echo "FAIL spares: no final DEF ($(CHECKS_PNR)/final.def)"; exit 1; fi
+	$(SPARE_CHECK) --def $(CHECKS_PNR)/final.def
+
+# A copy without the group nearest the middle of the west region must fail.
+check-spares-bad: scripts/spare_map.py tests/cases/spares_bad.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if [ ! -f $(CHECKS_PNR)/final.def ]; then echo "FAIL spares: no final DEF ($(CHECKS_PNR)/final.def)"; exit 1; fi
+	python3 tests/cases/spares_bad.py $(CHECKS_PNR)/final.def $(CHECKS_DIR)/bad/spares.def
+	@if $(SPARE_CHECK) --def $(CHECKS_DIR)/bad/spares.def > $(CHECKS_DIR)/bad/spares_check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/bad/spares_check.log; echo "check-spares passed a layout without a group"; exit 1; fi
+	@grep -E "^FAIL" $(CHECKS_DIR)/bad/spares_check.log
+	@grep -q "^FAIL spares: row point .* from the nearest group" $(CHECKS_DIR)/bad/spares_check.log \
+	  || { echo "check-spares missed a planted fault"; exit 1; }
+	@echo "check-spares caught the missing group"
 
 # ----------------------------------------------------------------------------
 # Utilization and SLVT share

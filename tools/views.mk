@@ -4,8 +4,9 @@
 # ============================================================================
 
 # The views are written from the finished layout of the stepping into
-# VIEWS_DIR. The small ones (LEF, Liberty, SDC) are kept in views/STEPPING,
-# and the large ones by the sizes and digests of its manifest.
+# VIEWS_DIR. The small ones (LEF, Liberty, SDC and, where the stepping has
+# spare cells, the spare map) are kept in views/STEPPING, and the large ones
+# by the sizes and digests of its manifest.
 VIEWS_DIR      ?= $(BUILD)/views/$(STEPPING)
 VIEWS_LAYOUT   ?= $(PNR_DIR)
 VIEWS_KEPT     := views/$(STEPPING)
@@ -15,7 +16,8 @@ VIEWS_TIMEOUT  ?= 1800
 VIEWS_CORNERS  := ss tt ff
 VIEWS_MODES    := func shift
 VIEWS_SDC      := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
-VIEWS_SMALL    := $(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib) $(VIEWS_SDC)
+VIEWS_SPARES   := $(if $(filter $(SPARE_STEPPINGS),$(STEPPING)),$(TOP)_spares.tsv)
+VIEWS_SMALL    := $(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib) $(VIEWS_SDC) $(VIEWS_SPARES)
 VIEWS_LARGE    := $(TOP).gds $(TOP).v $(TOP).def $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).spef)
 
 HELP_LINES += make views-keep      copy the small views and the manifest of $(VIEWS_DIR) into $(VIEWS_KEPT)
@@ -32,7 +34,7 @@ CHECKS_BAD += check-views-sdc-bad
 # ----------------------------------------------------------------------------
 
 VIEWS_INPUTS := $(foreach kind,odb gds def v spef,$(VIEWS_LAYOUT)/final.$(kind)) \
-                flow/views.tcl flow/handoff_sdc.tcl flow/settings.tcl scripts/views_manifest.py \
+                flow/views.tcl flow/handoff_sdc.tcl flow/settings.tcl scripts/views_manifest.py scripts/spare_map.py \
                 $(foreach mode,$(VIEWS_MODES),constraints/$(TOP)_$(mode).sdc)
 
 $(VIEWS_DIR)/stamps/views.sha256: FORCE $(VIEWS_INPUTS)
@@ -82,6 +84,7 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/stamps/views.sha256
 	done
 	@for view in $(VIEWS_SDC); do test -s $(VIEWS_DIR)/$$view || { echo "FAIL views: no $$view"; exit 1; }; done
 	$(if $(ECO_BASE),@$(VIEWS_ECO_NAME))
+	$(if $(VIEWS_SPARES),@$(SPARE_CHECK) --def $(VIEWS_LAYOUT)/final.def --map $(VIEWS_DIR)/$(VIEWS_SPARES))
 	@cp $(VIEWS_LAYOUT)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	@cp $(VIEWS_LAYOUT)/final.v $(VIEWS_DIR)/$(TOP).v
 	@cp $(VIEWS_LAYOUT)/final.def $(VIEWS_DIR)/$(TOP).def

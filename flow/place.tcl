@@ -66,6 +66,10 @@ read_sdc $::env(SDC_FILE)
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
+if {!$netlist_is_layout} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+
 # Density of each region, from the rows that it holds
 proc region_density {title} {
   set block [ord::get_db_block]

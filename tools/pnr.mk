@@ -98,7 +98,7 @@ ifeq ($(ECO_BASE),)
 $(eval $(call stage_stamp,floorplan,$(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,pins,$(PNR_DIR)/floorplan.odb flow/pins.tcl $(PNR_PIN_REFERENCE) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,pdn,$(PNR_DIR)/pins.odb flow/pdn.tcl $(PNR_COMMON),$(PNR_THREADS)))
-$(eval $(call stage_stamp,place,$(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_clocks.tcl \
+$(eval $(call stage_stamp,place,$(PNR_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl flow/spare_cells.tcl flow/spare_clocks.tcl \
                                 $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,cts,$(PNR_DIR)/placed.odb flow/cts.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))
 $(eval $(call stage_stamp,global_route,$(PNR_DIR)/cts.odb flow/global_route.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS)))

@@ -308,9 +308,9 @@ set centre_x0 [lindex [lsort -real [dict get $bank_edges 0]] end]
 set centre_x1 [lindex [lsort -real [dict get $bank_edges 1]] 0]
 set pf_xs     [lsort -real $pf_xs]
 set pf_middle [expr {([lindex $pf_xs 0] + [lindex $pf_xs end]) / 2}]
-# A later stepping keeps A0's pins while its centre moves west, so the port
-# needs only to stand over it.
-set centred [expr {$netlist_is_layout || abs($pf_middle - ($centre_x0 + $centre_x1) / 2) < 2.0}]
+# A later stepping keeps A0's pins (C0 B0's) while its centre moves west, so
+# the port needs only to stand over it.
+set centred [expr {$stepping ne "a0" || abs($pf_middle - ($centre_x0 + $centre_x1) / 2) < 2.0}]
 verdict [expr {$pf_middle > $centre_x0 && $pf_middle < $centre_x1 && $centred}] \
   "prefetch port" [format "middle at %.2f um, centre region %.2f to %.2f um" $pf_middle $centre_x0 $centre_x1]
 

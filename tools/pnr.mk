@@ -206,14 +206,14 @@ picture-final: $(PNR_DIR)/final.png
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(PNR_DIR)/placed.odb
-	CHECK_DB=$< timeout 600 $(LAYPNR) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
+	STEPPING=$(LAYOUT_STEPPING) CHECK_DB=$< timeout 600 $(LAYPNR) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
 
 # A copy with a pin moved east and a macro turned must fail the check.
 check-floorplan-bad: $(PNR_DIR)/placed.odb
 	@mkdir -p $(PNR_DIR)/bad
 	CHECK_DB=$< BAD_DB=$(PNR_DIR)/bad/placed.odb timeout 600 $(LAYPNR) -threads $(PNR_THREADS) \
 	  -exit tests/cases/floorplan_bad.tcl > $(PNR_DIR)/bad/break.log 2>&1
-	@if CHECK_DB=$(PNR_DIR)/bad/placed.odb timeout 600 $(LAYPNR) -threads $(PNR_THREADS) \
+	@if STEPPING=$(LAYOUT_STEPPING) CHECK_DB=$(PNR_DIR)/bad/placed.odb timeout 600 $(LAYPNR) -threads $(PNR_THREADS) \
 	    -exit scripts/check_floorplan.tcl > $(PNR_DIR)/bad/check.log 2>&1; then \
 	  cat $(PNR_DIR)/bad/check.log; echo "check-floorplan passed a broken layout"; exit 1; fi
 	@grep -E "^FAIL" $(PNR_DIR)/bad/check.log

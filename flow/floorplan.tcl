@@ -266,6 +266,9 @@ set target     [expr {$core_utilization / 100.0}]
 proc free_area {width height} {
   set free [expr {$width * $height - $::macro_area}]
   foreach col $::all_columns {
+    if {$col eq $::acc_column && $::rows_below_acc} {
+      continue
+    }
     set free [expr {$free - [dict get $col width] * ($height - [dict get $col height])}]
   }
   return $free
@@ -386,7 +389,7 @@ source $::env(MAKE_TRACKS)
 # Each column is stacked down from the north edge of the core, every macro on
 # the M4 track grid so that its pins sit on tracks, and the rest of the column
 # down to the south edge is a hard placement blockage.
-proc place_column {col x_east_or_west align} {
+proc place_column {col x_east_or_west align {blocked 1}} {
   set y [expr {$::core_y1 + $::macro_stack_gap}]
   foreach inst [dict get $col macros] {
     set y [snap_down [expr {$y - $::macro_stack_gap - [macro_height $inst]}] $::macro_grid_y]
@@ -400,13 +403,13 @@ proc place_column {col x_east_or_west align} {
   }
   set x0 [expr {$align eq "east" ? $x_east_or_west - [dict get $col width] : $x_east_or_west}]
   set x1 [expr {$x0 + [dict get $col width]}]
-  if {$y - $::core_y0 > $::row_height} {
+  if {$blocked && $y - $::core_y0 > $::row_height} {
     create_blockage -region [list $x0 $::core_y0 $x1 $y]
   }
   return [list $x0 $x1]
 }
 
-place_column $acc_column $bank0_x0 east
+place_column $acc_column $bank0_x0 east [expr {!$rows_below_acc}]
 foreach bank {0 1} x0 [list $bank0_x0 $bank1_x0] {
   foreach col [dict get $bank_columns $bank] offset [dict get $offsets_of $bank] {
     place_column $col [expr {$x0 + $offset}] west

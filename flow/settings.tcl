@@ -77,6 +77,11 @@ set layout_buffers      {clkbuf_* memory_clock_buffer_* rebuffer* hold* load_sle
 set piece_logic         [dict create b0 {7567 1027 911 1070 2588 890 723 824} \
                                      c0 {7567 1027 911 1070 2588 890 723 824}]
 
+# Steppings whose accumulation column has rows below it instead of a hard
+# blockage. C0's added table logic grows the west region, and the 14.63 x
+# 72.00 um under the column joins the west region's rows beside that logic.
+set rows_below_acc      [expr {$stepping in {c0}}]
+
 # Instance names that place a cell or macro in a region
 set west_units          {obs_input acc_table acc_memory lookup_queue}
 set bank_pattern        {bank_?\\?\[?([01])\\?\]?[._/]}

@@ -131,7 +131,8 @@ verdict [expr {[llength $off_track] == 0 && [llength $outside] == 0}] "macro gri
 
 # Columns: every macro reaches the north or south edge through the macros
 # stacked on it, each the stack gap apart, and the rest of its column is a
-# hard blockage.
+# hard blockage, except below the accumulation column where the stepping
+# places rows there.
 proc stacked_to {inst side} {
   set box [$inst getBBox]
   set edge [expr {$side eq "north" ? [$::core yMax] : [$::core yMin]}]
@@ -173,6 +174,9 @@ foreach inst $macros {
     set gap [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
   } else {
     lappend loose [$inst getName]
+    continue
+  }
+  if {$rows_below_acc && [[$inst getMaster] getName] in [list $acc_footprint_cell $acc_trigger_cell]} {
     continue
   }
   set below_or_above 0

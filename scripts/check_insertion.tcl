@@ -72,6 +72,7 @@ foreach edge {rise fall} {
   set last_pin($edge)  ""
   set first_pin($edge) ""
   set over($edge)     0
+  set over_kinds($edge) [dict create]
 }
 foreach pin $pins {
   foreach edge {rise fall} {
@@ -93,6 +94,8 @@ foreach pin $pins {
     }
     if {$late > $insertion_limit_ps} {
       incr over($edge)
+      set inst [get_cells -of_objects $pin]
+      dict incr over_kinds($edge) "[get_property [get_lib_cells -of_objects $inst] name]/[get_property $pin lib_pin_name]"
     }
   }
 }
@@ -115,6 +118,13 @@ puts [format "%-5s %-9s %8s  %s" Edge Arrival ps Pin]
 foreach edge {rise fall} {
   puts [format "%-5s %-9s %8.1f  %s" $edge latest $latest($edge) $last_pin($edge)]
   puts [format "%-5s %-9s %8.1f  %s" $edge earliest $earliest($edge) $first_pin($edge)]
+}
+
+# Pins over the limit on each edge, counted by cell and pin
+foreach edge {rise fall} {
+  dict for {kind count} $over_kinds($edge) {
+    puts [format "%-5s over %.0f ps  %5d  %s" $edge $insertion_limit_ps $count $kind]
+  }
 }
 
 set ok [expr {$over(rise) == 0}]

@@ -24,36 +24,49 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# The load on a chain's last output net that leads, through buffers alone, to
-# the chain's scan_out port. Placement may have removed or renamed the
-# buffers that the stitch put there.
-proc port_load {net port} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+# The pin that feeds a chain's scan_out port, found by walking back from the
+# port through cells of one input while each input net has no other load.
+# Timing-driven placement may have buffered the chain's end together with
+# functional loads, and such a shared net stops the walk: the chain's last
+# flop then stays last, since moving that pin would move functional loads.
+proc port_input {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set pin ""
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
     }
-    set inst   [$iterm getInst]
-    set output [$inst getFirstOutput]
-    if {[$inst findITerm CLK] ne "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set next [$output getNet]
-    foreach bterm [$next getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return $iterm
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
       }
     }
-    if {[port_load $next $port] ne ""} {
-      return $iterm
+    if {[$inst findITerm CLK] ne "NULL" || [llength $inputs] != 1} {
+      break
+    }
+    set pin [lindex $inputs 0]
+    set net [$pin getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      break
     }
   }
-  return ""
+  return $pin
 }
 
 set tails  [dict create]
 set starts [dict create]
 set heads  [dict create]
 set ends   [dict create]
+set lasts  [dict create]
 foreach chain [lsort -integer [dict keys $order]] {
   set names [dict get $order $chain]
   set last_latch -1
@@ -72,11 +85,17 @@ foreach chain [lsort -integer [dict keys $order]] {
   }
   dict set starts $chain $start
   set last [$block findInst [lindex $names end]]
-  set end  [port_load [[$last findITerm QN] getNet] "scan_out\[$chain\]"]
+  set end  [port_input "scan_out\[$chain\]"]
   if {$end eq ""} {
-    error "chain $chain: no path from [lindex $names end] to scan_out\[$chain\]"
+    error "chain $chain: no pin feeds scan_out\[$chain\]"
   }
-  dict set ends $chain $end
+  if {[$end getNet] eq [[$last findITerm QN] getNet]} {
+    dict set ends $chain $end
+    dict set lasts $chain ""
+  } else {
+    dict set ends $chain ""
+    dict set lasts $chain $last
+  }
 }
 
 # ============================================================================
@@ -87,11 +106,14 @@ set flops {}
 dict for {chain names} $tails {
   foreach name $names {
     set inst [$block findInst $name]
+    [$inst findITerm SI] disconnect
+    if {$inst eq [dict get $lasts $chain]} {
+      continue
+    }
     set box  [$inst getBBox]
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     lappend flops [list $inst [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [um [expr {([$box yMin] + [$box yMax]) / 2}]] $clock [first_stage $inst $clock]]
-    [$inst findITerm SI] disconnect
   }
 }
 set flops [lsort -real -index 1 $flops]
@@ -101,8 +123,10 @@ set report [open $reports_dir/scan_chains.txt w]
 puts $report [format "%-6s %6s %-18s %7s  %s" chain flops clocks lockups "first / last"]
 set order_file [open $reports_dir/scan_order.txt w]
 set lengths {}
+set kept_lasts 0
 foreach chain [lsort -integer [dict keys $tails]] {
-  set size [llength [dict get $tails $chain]]
+  set last [dict get $lasts $chain]
+  set size [expr {[llength [dict get $tails $chain]] - ($last eq "" ? 0 : 1)}]
   set tail [u_order [lrange $flops $next [expr {$next + $size - 1}]]]
   incr next $size
 
@@ -118,6 +142,11 @@ foreach chain [lsort -integer [dict keys $tails]] {
     }
   }
 
+  if {$last ne ""} {
+    lappend tail [list $last 0 0 "" 0]
+    incr kept_lasts
+  }
+
   set net [dict get $starts $chain]
   set names [dict get $heads $chain]
   foreach flop $tail {
@@ -127,8 +156,10 @@ foreach chain [lsort -integer [dict keys $tails]] {
     lappend names [$inst getName]
   }
   set end [dict get $ends $chain]
-  $end disconnect
-  $end connect $net
+  if {$end ne ""} {
+    $end disconnect
+    $end connect $net
+  }
 
   foreach name $names {
     puts $order_file "$chain $name"
@@ -146,4 +177,4 @@ set lengths [lsort -integer $lengths]
 puts $report [format "\nFlops %d in %d chains, %d to %d a chain, stitched again after timing-driven placement" \
   [::tcl::mathop::+ {*}$lengths] [llength $lengths] [lindex $lengths 0] [lindex $lengths end]]
 close $report
-puts "Scan chain tails stitched again: [llength $flops] flops"
+puts "Scan chain tails stitched again: [llength $flops] flops, $kept_lasts chains keep their last flop"

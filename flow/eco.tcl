@@ -100,6 +100,61 @@ for {set round 1} {$round <= [dict get $eco_rounds $stepping]} {incr round} {
   close $markers
 }
 
+# ============================================================================
+# Late clock branches
+# ============================================================================
+
+# Each clk_llc clock pin whose rising edge arrives later than the aim, at the
+# slow corner with the constraints' derates, has the buffers and gates of its
+# branch swapped to SLVT. The twins have the same layout, so no wire changes.
+if {[dict exists $eco_insertion_aim $stepping]} {
+  extract_parasitics -for_timing
+  set aim    [dict get $eco_insertion_aim $stepping]
+  set source [get_property [get_ports clk_llc] arrival_max_rise]
+  set swapped [dict create]
+  set late 0
+  set worst 0.0
+  foreach pin [all_registers -clock clk_llc -clock_pins] {
+    set latency [expr {[get_property $pin arrival_max_rise] - $source}]
+    set worst [expr {max($worst, $latency)}]
+    if {$latency <= $aim} {
+      continue
+    }
+    incr late
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^((?:BUF|ICG)\w+_ASAP7_75t_)(L|R)$} $master -> base]} {
+        if {![regexp {^(BUF|ICG)} $master]} {
+          break
+        }
+      } elseif {![dict exists $swapped [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+        dict set swapped [$inst getName] $master
+      }
+      set input [$inst findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+      }
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  set after 0.0
+  foreach pin [all_registers -clock clk_llc -clock_pins] {
+    set after [expr {max($after, [get_property $pin arrival_max_rise] - $source)}]
+  }
+  set report [open $reports_dir/eco_clock_swaps.rpt w]
+  foreach channel [list stdout $report] {
+    puts $channel [format "Clock pins over %.1f ps: %d, clock cells swapped to SLVT: %d, latest rising edge %.1f ps before, %.1f ps after" \
+      $aim $late [dict size $swapped] $worst $after]
+  }
+  dict for {name master} $swapped {
+    puts $report "$name $master"
+  }
+  close $report
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -296,6 +296,13 @@ set eco_repair_design   [dict create a0 0 b0 1 c0 1]
 # (0.3245 ns against 0.32), which the repair's own extraction had passed.
 set eco_slew_margin     10.0
 
+# Insertion delay that the routed repair aims at on the rising edge of
+# clk_llc, in ps, by stepping, against the specification's 380 ps. Clock
+# buffers and gates on a branch that ends later are swapped to their SLVT
+# twins, which have the same layout, so no wire changes. C0's run C5 ended at
+# 380.5 ps on one flop of bank 1 behind a leaf gate in LVT.
+set eco_insertion_aim   [dict create c0 374.0]
+
 # Repair rounds on the routed design, by stepping. In B0 the first round's
 # buffers were rerouted around the accumulation column, and three pins broke
 # the slew limit again (a 192 um detour for 32 um).

@@ -18,8 +18,8 @@ CHECKS_PNR     := $(BUILD)/pnr/$(STEPPING)
 
 # The routed database once it exists, else the placed one
 # B0 keeps A0's chains, so the chain lengths and order are those that A0's
-# stitch reported.
-CHECKS_SCAN ?= $(BUILD)/pnr/a0/reports
+# stitch reported. A0 and C0 stitch their own.
+CHECKS_SCAN ?= $(BUILD)/pnr/$(if $(filter b0,$(LAYOUT_STEPPING)),a0,$(LAYOUT_STEPPING))/reports
 
 # An ECO stepping's RTL is the patched copy
 CHECKS_RTL = $(if $(ECO_BASE),$(ECO1_RTL),$(RTL))

@@ -1045,6 +1045,213 @@ at most 349.9 ps of ``clk_llc`` insertion at SS on the routed layout. The
 project's own insertion, utilization and sign-off checks were not run on it
 here.
 
+7.11 C0 floorplan
+-----------------
+
+C0 is a new base-layer stepping in B0's outline. Its die is B0's, 353.592 x
+179.280 um, with B0's core of 349.272 x 174.960 um, and every west, north and
+south pin stands where B0's final layout of release 1.0 has it, on the same
+layer and in the same order. The east edge has no pin. The pins stage reads
+them from ``flow/b0_pins.def``, which ``scripts/pin_def.py`` writes from B0's
+released final DEF once its digest matches the release (``make pins-c0``).
+That file holds B0's die area, signal pins and macros and the rows at the
+core's four edges, since the sign-off ``frozen`` check reads the core from
+rows and needs cells to read the start at all. The check compares C0's final
+layout with it for pins, pin order and outline, with no exception.
+
+C0 is laid out from its own synthesized netlist, as A0 was, and keeps B0's
+data flow, macro columns, channels and region widths: the west region of
+75.87 um with the accumulation column at its east side, bank 0 from 78.03 um
+with channels of 9.36, 8.39 and 9.69 um, the centre of 21.57 um and bank 1 to
+351.41 um. C0's added logic, the second-row sides, shadow bits and
+replacement records of section 14, belongs to the accumulation table and is
+placed in the west region beside the table logic. That grows the west
+region's content by about 670 um2 at global route against release 1.0's
+netlist in the same flow. With B0's floorplan unchanged (run C3) the west
+region stood at 71.9% after placement and 74.3% at global route, and global
+route ended at -130.7 ps after repair.
+
+C0 therefore places rows below the accumulation column, where A0 and B0 have
+a hard blockage. The column is 102.96 um high and leaves 14.63 x 72.00 um =
+1,053 um2 between its foot and the south edge of the core, next to the table
+logic. Those rows join the west region's rows, and the free core grows from
+24,049.9 to 25,103.3 um2. The bank columns keep their blockages. In run C4 the
+west region stands at 66.9% after placement and global route ends at -14.0
+ps after repair. Utilization is counted as in section 7.1, with spare cells
+and without fill and decap cells, against B0's band of 62% to 66%.
+
+7.12 C0 scan stitch
+-------------------
+
+C0's flops are swapped for scan flops and stitched into 16 chains by C0's own
+placement. B0 kept A0's chains, whose order followed A0's placement, so that
+a stitch could run from the north end of the centre into bank 0 (runs/b0.rst,
+section 5): B0's longest stitch between two scan elements is 297.6 um, and
+its stitches add up to 102,970 um. The first stitch follows the first global
+placement, which is driven by wire length alone, as in A0. Timing-driven
+placement then moves many flops far from it, and at that point C0's longest
+stitch was still 192.2 um (92,561 um in all). The main-clock tail of every
+chain is therefore taken apart after timing-driven placement and the tails are
+dealt out again by the flops' new places (``flow/scan_restitch.tcl``), each
+chain keeping its length, its ``clk_cfg`` head with the lockup latch and its
+port buffers. The stitch lengths that ``scripts/scan_stitches.py`` reads from
+the final DEFs are listed below.
+
+========================================== ============= ==============
+Figure                                     B0 (F8)       C0 (run C6)
+========================================== ============= ==============
+Stitches, all chains                       17,368        17,616
+Length of all stitches                     102,970 um    62,949 um
+Stitches over 50 um                        461           19
+Longest stitch between scan elements       297.6 um      46.1 um
+Longest stitch to or from a scan port      n/a           110.5 um
+========================================== ============= ==============
+
+The stitches over 50 um all run between a ``scan_in`` or ``scan_out`` pin and
+its chain. The pins stand under 16 equal strips of the south edge, while the
+flops crowd the west region, so chains 5 to 9 start or end some 90 to 110 um
+from their flops. Those are port paths with 5 ns of budget in shift.
+
+Timing-driven placement buffers the end of some chains together with
+functional loads of the last flop. The pin that feeds each ``scan_out`` port
+is therefore found by walking back from the port over nets that nothing else
+loads, and where that walk stops short of the last flop, the chain keeps its
+last flop and only the rest of its tail is dealt out again. In run C6, 11 of
+the 16 chains keep their last flop so. Run C4 moved the first pin of the old
+path instead, which carried functional loads over to the new last flop, and
+its layout netlist differed from synthesis at 8 registers (runs/c0.rst).
+
+7.13 Spare cells
+----------------
+
+C0 carries spare cells in the base layers, so that a later functional change
+can be made in metal alone. A group holds the cells listed below, all RVT. The
+kit has no two-input mux, so the AO22 with one of the two inverters serves as
+one. Every input of a group is tied low by the group's own TIELO, every output
+is left open, and the TIEHI is itself a spare.
+
+========== ===== ========== ==========
+Cell       Count Width (um) Area (um2)
+========== ===== ========== ==========
+INVx1      2     0.162      0.087
+BUFx2      1     0.270      0.073
+NAND2x1    1     0.324      0.087
+NOR2x1     1     0.324      0.087
+AOI21x1    1     0.432      0.117
+OAI21x1    1     0.432      0.117
+AO22x1     1     0.486      0.131
+XOR2x1     1     0.648      0.175
+SDFHx1     2     1.350      0.729
+TIEHIx1    1     0.162      0.044
+TIELOx1    1     0.162      0.044
+Group      13    6.264      1.691
+========== ===== ========== ==========
+
+The groups are placed and fixed after the power grid and before global
+placement (``flow/spare_cells.tcl``). Points every 4 um along every fourth row
+are to be reached, and candidate places lie every 8 um along every sixteenth
+row. A greedy cover takes the candidate that reaches the most points not yet
+reached within 21 um, until every point is reached. Each cell of a group then
+takes the free site nearest to its place, within eight rows of it, so a group
+spreads over a few rows and its middle lies within about 2 um of the place.
+The 21 um aim so keeps every point of the rows within 25 um of a group's
+middle. In run C6 the cover takes 75 groups, 975 cells and 126.8 um2, 0.8% of
+the 16,009 um2 of cells and taps. ``scripts/spare_map.py`` reads the final
+DEF, finds every group whole and fixed, and reads the worst distance from any
+point of the rows, every 0.5 um, to the nearest group's middle, 22.73 um in
+run C6 (``make check-spares``). A copy without the group nearest the middle of
+the west region reads 34.86 um and fails (``make check-spares-bad``). The
+gates are marked dont_touch, so repair leaves them, and fill goes around them.
+
+The spare flops are clocked. Each hangs on the leaf net of the nearest
+functional flop behind a ``clk_llc`` clock gate, joined after global placement
+(``flow/spare_clocks.tcl``), and the tree builder balances it with that net's
+flops. A flop with a tied clock would stand as an unclocked register, which
+sign-off's ``constrained`` check finds, and a fix can use a clocked spare on
+``clk_llc`` at once. Behind a gate it toggles only while that gate is open,
+so it adds nothing to idle power. The spare flops are scan flops with their
+scan enable and scan input tied low, kept off the chains until a fix uses
+them. The floorplan check and the scan shift simulation count the functional
+scan flops alone, by the ``spare_`` name. Sign-off does not trace chains, and
+its equivalence and ``rtl`` checks see the spare flops as registers with a
+constant input and no load. The project's own equivalence proof passed with
+them in the netlist. The spare map, one line per cell with its master and its
+lower-left corner in um, is a hand-off view of C0 (``views/c0/pfe_spares.tsv``,
+written by ``make views``).
+
+7.14 Metal-only ECO on C0
+-------------------------
+
+No ECO is run in release 2.0. A later functional change to C0 is made on its
+final database without new base layers. Every cell keeps its place, fill and
+decap cells included, so the diffusion, poly, contact and M1 layers that the
+cells draw stay as they are, and so do the supply layers M8 and M9 and every
+pin. The change is made in the signal layers M2 to M7 and the vias V1 to V6.
+The sign-off configuration of such a stepping holds a ``[frozen]`` table
+against C0's final DEF with ``base_layers``, ``pins`` and ``outline`` kept.
+
+A fix runs as a script on the final database. The spare map gives the groups
+nearest the logic that changes. Each spare cell that the fix uses is taken
+off its group's tie net on the inputs that it needs, connected to the nets of
+the change, and its output is connected to the loads. The nets whose pins
+changed lose their wires (``odb::dbWire_destroy``), and they are routed again
+between ``global_route -start_incremental`` and ``-end_incremental``, followed
+by ``detailed_route``. A spare flop is already clocked on ``clk_llc``. A fix
+that needs it in another clock domain, or behind another gate, moves its clock
+pin in metal and is timed against that tree, since the tree is not rebuilt. A
+spare flop that a fix uses as a functional register is put on the chain of the
+nearest scan flop in metal, between that flop and its successor, and the
+chain's length in the stitch report grows by one.
+
+7.15 Decap cells
+----------------
+
+C0 places decap cells before detailed routing, so that the router sees them
+(``flow/route.tcl``). Every gap between placed cells in a row keeps 1.08 um
+free, half at each end, for the buffers that repair after routing adds and
+for fill, and the rest takes the widest of ``DECAPx10``, ``x6``, ``x4``,
+``x2`` and ``x1`` that fit. The decaps are fixed. Plain fillers fill what is
+left after repair. In run C6 this gives 8,377 decap cells of 1,780.4 um2,
+7.1% of the free core. They count neither in utilization nor in the cell
+count.
+
+The kit gives the decap cells no Liberty view, so neither the idle-power check
+(section 10) nor sign-off's ``power`` prices them. Their leakage does not
+appear in either figure, and the idle share is unchanged by them. The static
+drop is not changed by them either. Their effect on supply noise is not
+analysed here, since the project has no dynamic drop analysis.
+
+7.16 C0 results
+---------------
+
+The runs that decided C0's layout are listed below (runs/c0.rst). Setup is at
+SS and hold at SS and FF, by the flow's own timing on its extracted wires.
+Runs C1 and C2 lay out release 1.0's RTL with the C0 flow, before C0's RTL was
+merged.
+
+=== ======= =================================== =========== ======= ======= ===========
+Run Commit  Change                              Setup (ps)  Hold SS Hold FF Utilization
+=== ======= =================================== =========== ======= ======= ===========
+C1  8f87681 C0 flow, 1.0 RTL, first stitch      +3.6 (GR)   +25.0   +10.0   n/a
+C2  934ff0e tails stitched again, decaps        +38.2       +26.9   +10.6   65.1%
+C3  b4587fa C0's RTL, B0's floorplan            -130.7 (GR) +26.5   +10.0   66.7% (GR)
+C4  40acc50 rows below the accumulation column  +25.5       +27.4   +10.3   63.7%
+C5  fc54bcd chain ends found from the ports     +40.6       +26.5   +10.1   63.8%
+C6  56d1b65 late clock branches swapped to SLVT +40.6       +26.5   +10.1   63.8%
+=== ======= =================================== =========== ======= ======= ===========
+
+Run C4 met timing but its layout netlist was not equal to the synthesized
+one, and C5 ended 0.5 ps over the insertion limit on one flop. C6 repeats
+C5's repair stage with the clock swap described below and is C0's layout.
+
+The insertion delay of ``clk_llc`` ended at 380.5 ps at SS in C5, on one flop
+of bank 1's footprint read register behind a leaf clock gate in LVT. The
+repair stage now measures the rising edge at every register and memory clock
+pin after its repair rounds, and swaps the buffers and gates of each branch
+that ends past 374 ps to their SLVT twins. A twin has the same layout, so no
+wire changes. In C6 the swap took that one leaf gate, and the latest rising
+edge arrives at 375.0 ps at SS in both modes.
+
 8. Clocks
 =========
 

@@ -8,8 +8,8 @@
 # it. The main-clock tail of every chain is taken apart here and the tails
 # are dealt out again by the flops' new places, each chain keeping its length,
 # its clk_cfg head with the lockup latch, and its port buffers. The procs
-# u_order, first_stage and output_net come from scan_stitch.tcl, which runs
-# first in the same session.
+# u_order, first_stage, end_off_first_stage and output_net come from
+# scan_stitch.tcl, which runs first in the same session.
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -130,17 +130,7 @@ foreach chain [lsort -integer [dict keys $tails]] {
   set tail [u_order [lrange $flops $next [expr {$next + $size - 1}]]]
   incr next $size
 
-  if {[lindex $tail end 4]} {
-    for {set i [expr {[llength $tail] - 2}]} {$i >= 0} {incr i -1} {
-      if {![lindex $tail $i 4]} {
-        set tail [concat [lreplace $tail $i $i] [list [lindex $tail $i]]]
-        break
-      }
-    }
-    if {[lindex $tail end 4]} {
-      error "chain $chain: every flop of its tail is a synchronizer's first stage"
-    }
-  }
+  set tail [end_off_first_stage $tail "the tail of chain $chain"]
 
   if {$last ne ""} {
     lappend tail [list $last 0 0 "" 0]

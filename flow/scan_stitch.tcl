@@ -92,8 +92,8 @@ foreach inst [$block getInsts] {
 # the east half, so it starts and ends near its pins on the south edge. The
 # flops of every other clock form one segment at the head of the chain whose
 # strip holds their middle, behind which a lockup latch joins the main clock.
-# That chain takes fewer main flops, so all chains keep one length. No chain
-# ends on the first stage of a synchronizer.
+# That chain takes fewer main flops, so all chains keep one length. No
+# segment ends on the first stage of a synchronizer.
 set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
 set counts [dict create]
@@ -131,12 +131,27 @@ proc u_order {flops} {
   return [concat [lsort -real -index 2 $up] [lsort -real -decreasing -index 2 $down]]
 }
 
+# A segment that ends on a synchronizer's first stage has its last other flop
+# moved to its end. A head's end feeds the lockup latch, which is a load of
+# that stage in every mode, and a tail's end feeds scan_out.
+proc end_off_first_stage {segment what} {
+  if {![lindex $segment end 4]} {
+    return $segment
+  }
+  for {set i [expr {[llength $segment] - 2}]} {$i >= 0} {incr i -1} {
+    if {![lindex $segment $i 4]} {
+      return [concat [lreplace $segment $i $i] [list [lindex $segment $i]]]
+    }
+  }
+  error "$what: every flop is a synchronizer's first stage"
+}
+
 set chain_width [expr {([lindex $flops end 1] - [lindex $flops 0 1]) / $scan_chain_count}]
 set head_of_chain [dict create]
 dict for {clock members} $heads {
   set xs [lsort -real [lmap flop $members {lindex $flop 1}]]
   set chain [expr {min($scan_chain_count - 1, int(([lindex $xs [expr {[llength $xs] / 2}]] - [lindex $flops 0 1]) / $chain_width))}]
-  dict lappend head_of_chain $chain [u_order $members]
+  dict lappend head_of_chain $chain [end_off_first_stage [u_order $members] "the $clock head of chain $chain"]
 }
 
 set chains {}
@@ -153,18 +168,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set tail [u_order [lrange $main_flops $next [expr {$next + $size - 1}]]]
   incr next $size
 
-  if {[lindex $tail end 4]} {
-    for {set i [expr {[llength $tail] - 2}]} {$i >= 0} {incr i -1} {
-      if {![lindex $tail $i 4]} {
-        set tail [concat [lreplace $tail $i $i] [list [lindex $tail $i]]]
-        break
-      }
-    }
-    if {[lindex $tail end 4]} {
-      error "chain $chain: every flop of its main clock is a synchronizer's first stage"
-    }
-  }
-  lappend segments $tail
+  lappend segments [end_off_first_stage $tail "the tail of chain $chain"]
   lappend chains $segments
 }
 

@@ -496,6 +496,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
     if {[$element findITerm SI] eq "NULL"} {
+      if {$last ne "" && [first_stage $last $clock]} {
+        lappend chain_faults "chain $chain enters its lockup latch from the synchronizer stage [$last getName]"
+      }
       set latched 1
       set net [[$element findITerm Q] getNet]
       continue

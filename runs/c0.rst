@@ -1,0 +1,170 @@
+..
+   ==========================================================================
+   c0.rst
+   C0 layout runs C1 to C6 and sign-off run G1
+   ==========================================================================
+
+==============================
+C0 Layout and Sign-off, G1
+==============================
+
+1. Runs
+=======
+
+C0 is laid out from its own synthesized netlist in B0's outline, with B0's
+pins of release 1.0, spare and decap cells and scan chains stitched by its own
+placement (Parsnip-PFE Design Plan, sections 7.11 to 7.16). The runs below
+were made in the working build with ``make STEPPING=c0``, at 4 threads up to
+global route and 8 for detailed routing and the repair after it. Runs C1 and
+C2 lay out release 1.0's RTL, before C0's RTL was merged (commits 4991f81 and
+7171de6), and from C3 on the netlist is C0's: 83,104 cells and 17,599
+registers after synthesis, against 81,282 and 17,351 for release 1.0.
+Figures are the flow's own at SS (setup, hold) and FF (hold), on the
+finished layout unless marked GR (global route, after its repair).
+
+===== ======= ======================================= =========== ======== ======== ============================
+Run   Commit  Change                                  Setup (ps)  Hold SS  Hold FF  Outcome
+===== ======= ======================================= =========== ======== ======== ============================
+C1    8f87681 C0 flow on the 1.0 RTL, first stitch    +3.6 (GR)   +25.0    +10.0    longest stitch 192 um
+C2    934ff0e tails stitched again, decap cells       +38.2       +26.9    +10.6    65.1% utilization
+C3    b4587fa C0's RTL in B0's floorplan              -130.7 (GR) +26.5    +10.0    66.7% at GR, west 74.3%
+C4    40acc50 rows below the accumulation column      +25.5       +27.4    +10.3    netlist not equal (8 regs)
+C5    fc54bcd chain ends found from the ports         +40.6       +26.5    +10.1    insertion 380.5 ps at SS
+C6    56d1b65 late clock branches swapped to SLVT     +40.6       +26.5    +10.1    C0's layout, sign-off G1
+===== ======= ======================================= =========== ======== ======== ============================
+
+2. Causes and fixes
+===================
+
+Scan stitch (C1, C2). The chains are stitched after the first global
+placement, since the constraints and timing-driven placement need them, and
+timing-driven placement then moved many flops far from that order. C1's
+longest stitch between two scan elements was 192.2 um and all stitches added
+up to 92,561 um at placement, against B0's 297.6 um and 102,970 um. From C2 on
+the main-clock tails are dealt out again by the flops' places after
+timing-driven placement (``flow/scan_restitch.tcl``), which took the longest
+stitch to 55 um and the sum to 60,203 um at placement.
+
+West region (C3). C0's added table logic lies in the west region, whose
+content at global route grew from 7,630 to 8,305 um2 against C2. With B0's
+floorplan the region stood at 71.9% after placement and 74.3% at global route,
+global route read -429.9 ps before its repair and -130.7 ps after it, and the
+utilization at global route was already 66.7%, over the band of 62% to 66%.
+The worst paths at global route ran from the configuration endpoint into the
+register block's read multiplexer (``response_data``) and into the pattern
+table's arbiters. C4 opens the 14.63 x 72.00 um below the accumulation column
+to rows, beside the table logic, where B0 has a hard blockage: the free core
+grows by 1,053 um2, the west region falls to 66.9% after placement and global
+route ends at -14.0 ps.
+
+Equivalence (C4). C4's layout netlist differed from the synthesized one at 8
+registers of the register block and the pattern table (``make equiv``, eqcheck
+exit 1). Netlists written after each step of placement located the change in
+the second stitch. Timing-driven placement had buffered the end of some chains
+together with functional loads of the last flop, and the script moved the
+first pin of the old path to ``scan_out`` over to the new last flop, taking
+those loads with it. From C5 on the pin that feeds each ``scan_out`` is found
+by walking back from the port over nets that nothing else loads, and a chain
+whose walk stops short of its last flop keeps that flop last (11 of 16 chains).
+C5's layout netlist is equal to the synthesized netlist.
+
+Insertion delay (C5). The rising edge of ``clk_llc`` reached 380.5 ps at SS
+on one flop, ``u_pattern_table.bank[1].u_bank.footprint[4].u_ways.read_row[38]``,
+behind the LVT leaf gate ``clockgate$_1792`` (own check, one pin over 380 ps).
+The repair stage now swaps the buffers and gates of every branch that ends
+past 374 ps to their SLVT twins, which share their layout. In C6 it swapped
+that gate alone and the flop's edge came to 375.0 ps, with every slack
+unchanged to 0.1 ps.
+
+.. code-block:: text
+
+   Clock pins over 374.0 ps: 8, clock cells swapped to SLVT: 1, latest rising edge 376.7 ps before, 375.0 ps after
+   clockgate$_1792 ICGx2_ASAP7_75t_L
+
+3. Sign-off run G1
+==================
+
+Run G1 is ``signoff run signoff/pfe.toml -D stepping=c0 -j 8 --record --out
+build/signoff_c0`` on layout C6, in the working build of commit 744ba37, whose
+``views/c0`` holds C6's views. It took 37 minutes and wrote the ``pfe-c0``
+rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 167 s
+   ERROR coverage     1 of 2 items passed, 117 s
+   ERROR mutants      0 of 1 items passed, 210 s
+   FAIL  crossings    6 of 7 items passed, 307 s
+           fail reset/rst_cfg_n: rst_cfg_n to u_cfg_reset_sync.stage1: stage 1 of 2 (u_cfg_reset_sync.stage1)
+           must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_4_0, u_cfg_reset_sync.stage2
+   PASS  frozen       3 of 3 items passed, 343 s
+   PASS  equiv        6 of 6 items passed, 466 s
+   PASS  slack        36 of 36 items passed, 590 s
+   FAIL  gatesim      22 of 24 items passed, 1713 s
+   PASS  ir           2 of 2 items passed, 1719 s
+   PASS  drc          3 of 3 items passed, 2028 s
+   FAIL  goals        3 of 5 items passed, 0 s
+           fail bench_accesses_per_cycle: 1.999 (at least 2)
+   SIGNOFF FAIL pfe-c0 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, crossings, goals;
+   not applicable: lock, antenna, levels, record
+
+Every layout, timing and deck check passed: placement, macros, grid,
+routing, parasitics, electrical, slack, corners, clocks, sdc, constrained,
+exceptions, power, ir, drc and lvs, and in the logic group size, structure,
+equiv, rtl and frozen (pins, pin order and outline against B0 with 0
+changes). The spare cells needed no entry in any check.
+
+Two causes lie behind the failures. The first is the layout's: the
+``clk_cfg`` head of chain 4 ended on ``u_cfg_reset_sync.stage1``, so that
+stage fed the chain's lockup latch, and ``crossings`` failed. The stitch
+applied the rule that no segment ends on a synchronizer's first stage to the
+tails only. Commit 25b3d50 applies it to the heads as well, and the floorplan
+check now finds a head that enters its lockup latch from such a stage.
+
+The second lies in the bench. The run ``latency`` fails on the RTL, on the
+synthesized netlist and on the layout netlist alike, at the same cycle, and
+``bench``, ``coverage``, ``mutants``, ``gatesim`` and the goal on the trigger
+latency all stop on it. C0's RTL takes ECO 1's meaning of a ``THRESHOLD`` of 0
+(``rtl/pfe_pt_vote.v``), while ``tb/`` at the merged commit 53eaed9 still
+lacks ECO 1's bench and reference-model patches (``eco/bench.patch``,
+``eco/model.patch``). A copy of ``tb/`` with both patches applied passes the
+run on C0's RTL in the simulator, and the unpatched ``tb/`` fails it there as
+in sign-off. The goal ``bench_accesses_per_cycle`` reads 1.999 against 2 in
+the workload run on C0's RTL. Both belong to the RTL and bench and are not
+changed by the layout.
+
+4. C0 against B0
+================
+
+The table gives B0's sign-off figures (run F8) beside C0's (run G1).
+
+======================== ==================== ==============================
+Figure                   B0 (F8)              C0 (G1)
+======================== ==================== ==============================
+Setup at SS, func        +20.3 ps             +50.5 ps
+Setup at SS, shift       +130.4 ps            +233.6 ps
+Hold at SS               +27.8 ps             +25.9 ps
+Hold at FF               +8.3 ps              +9.8 ps
+Worst hold path at FF    ``u_burst_queue.``   ``bank[1].u_bank.tag[3].``
+                         ``pf_line1[8]`` to   ``u_ways.read_row[49]`` to
+                         bank 0's             ``read_row[46]``, a stitch
+                         ``count_channel0``   between neighbours
+                         ``[190]``, a stitch
+                         from the north end
+Longest stitch           297.6 um             46.1 um between scan elements
+IR drop VDD, VSS         1.85%, 2.40%         1.56%, 2.45%
+Clock skew, port skew    47.5, 13.0 ps        44.4, 13.5 ps
+Cell area                15,292 um2           15,683 um2
+Power at the workload    207.6 mW             207.9 mW
+Synthesized cells        A0's netlist         83,066
+======================== ==================== ==============================
+
+The own checks on C6 give: utilization 63.77% with spares and 63.27%
+without (band 62% to 66%), SLVT 20.43% of 106,206 cells, idle power 1.82% of
+the workload's (0.7891 against 43.4425 mW), insertion delay at most 375.0 ps
+at SS and 246.1 ps at FF on the rising edge in both modes, scan shift on 16
+chains of 1,099 or 1,100 flops, the four-state reset of RTL and layout
+netlist, every spare group whole and fixed with the worst reach 22.73 um, and
+the layout netlist proved equal to the synthesized one, which equals the
+RTL. The falling edge of ``clk_llc`` reaches 387.4 ps at SS, on rising-edge
+scan flop clock pins alone, and is not judged (plan, section 8.1).

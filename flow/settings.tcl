@@ -217,7 +217,11 @@ set corners             {slow fast}
 # 55 ps the builder chose BUFx4f for most of the tree, and the routed A0 had
 # 406 ps of insertion at SS against the limit of 380 ps. At 40 ps each level
 # takes stronger cells and sharper edges, and the same placement came to 345 ps.
-set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# C0's run C7 took BUFx4f for the first level under the root and for the
+# trunk above the gate of bank 1, and came to 391.7 ps at the tree step and
+# 432.5 ps routed. Without BUFx4f the same placement came to 362.0 ps at the
+# tree step, so the tree starts at BUFx6f.
+set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set cts_root_buffer     BUFx16f_ASAP7_75t_SL
 set cts_wire_layer      M5
 set cts_max_slew        40.0

@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 207.3 ps, reference register u_pattern_table.bank[1].u_bank.footprint[6].u_ways.read_row[85]$_DFFE_PP_/CLK
-set llc_arrival_early        192.1130
-set llc_arrival_late         222.4604
+# clk_llc, mean arrival 204.1 ps, reference register u_acc_table.u_alloc.slot_a_entry[0]$_DFF_P_/CLK
+set llc_arrival_early        189.1915
+set llc_arrival_late         219.0368
 
-# clk_cfg, mean arrival 110.2 ps, reference register u_cfg_endpoint.answer_value[29]$_DFFE_PP_/CLK
-set cfg_arrival_early        102.4236
-set cfg_arrival_late         118.0450
+# clk_cfg, mean arrival 106.0 ps, reference register u_cfg_endpoint.answer_value[10]$_DFFE_PP_/CLK
+set cfg_arrival_early         98.3005
+set cfg_arrival_late         113.5738
 
 # ============================================================================
 # clk_llc ports

@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 324.4 ps, reference register u_acc_table.u_memory.g_macro[0].g_present.u_queue.slot_data[1][20]$_DFFE_PP_/CLK
-set llc_arrival_early        297.5397
-set llc_arrival_late         351.2532
+# clk_llc, mean arrival 317.4 ps, reference register u_lookup_queue.store[0][8]$_DFFE_PP_/CLK
+set llc_arrival_early        291.3656
+set llc_arrival_late         343.3443
 
-# clk_cfg, mean arrival 166.7 ps, reference register u_cfg_endpoint.request_address[1]$_DFFE_PP_/CLK
-set cfg_arrival_early        154.4435
-set cfg_arrival_late         179.0570
+# clk_cfg, mean arrival 161.1 ps, reference register u_cfg_endpoint.u_status_sync.stage2[1]$_DFF_P_/CLK
+set cfg_arrival_early        149.5277
+set cfg_arrival_late         172.6079
 
 # ============================================================================
 # clk_llc ports

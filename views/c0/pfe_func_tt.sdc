@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 247.9 ps, reference register u_pattern_table.bank[1].u_bank.tag[7].u_ways.read_row[4]$_DFFE_PP_/CLK
-set llc_arrival_early        230.4775
-set llc_arrival_late         265.2232
+# clk_llc, mean arrival 243.5 ps, reference register u_pattern_table.bank[0].u_bank.count_channel2[224]$_DFFE_PP_/CLK
+set llc_arrival_early        223.9716
+set llc_arrival_late         263.0066
 
-# clk_cfg, mean arrival 129.9 ps, reference register u_cfg_endpoint.settle[0]$_DFFE_PP_/CLK
-set cfg_arrival_early        120.1003
-set cfg_arrival_late         139.6396
+# clk_cfg, mean arrival 125.2 ps, reference register u_cfg_endpoint.answer_value[21]$_DFFE_PP_/CLK
+set cfg_arrival_early        115.6125
+set cfg_arrival_late         134.8746
 
 # ============================================================================
 # clk_llc ports

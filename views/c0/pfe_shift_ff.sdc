@@ -50,13 +50,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 230.2 ps, reference register u_reg_block.captured[11][2]$_DFF_P_/CLK
-set llc_arrival_early        215.5284
-set llc_arrival_late         245.2846
+# clk_llc, mean arrival 201.6 ps, reference register u_reg_block.u_request_sync.stage2$_DFF_P_/CLK
+set llc_arrival_early        187.8301
+set llc_arrival_late         214.8758
 
-# clk_cfg, mean arrival 111.2 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
-set cfg_arrival_early        104.6143
-set cfg_arrival_late         118.8053
+# clk_cfg, mean arrival 106.6 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
+set cfg_arrival_early         99.4918
+set cfg_arrival_late         113.4045
 
 # ============================================================================
 # clk_llc ports

@@ -1098,28 +1098,36 @@ port buffers. The stitch lengths that ``scripts/scan_stitches.py`` reads from
 the final DEFs are listed below.
 
 ========================================== ============= ==============
-Figure                                     B0 (F8)       C0 (run C6)
+Figure                                     B0 (F8)       C0 (run C8)
 ========================================== ============= ==============
 Stitches, all chains                       17,368        17,616
-Length of all stitches                     102,970 um    62,949 um
-Stitches over 50 um                        461           19
-Longest stitch between scan elements       297.6 um      46.1 um
-Longest stitch to or from a scan port      n/a           110.5 um
+Length of all stitches                     102,970 um    60,613 um
+Stitches over 50 um                        461           18
+Longest stitch between scan elements       297.6 um      50.6 um
+Longest stitch to or from a scan port      n/a           104.2 um
 ========================================== ============= ==============
 
 The stitches over 50 um all run between a ``scan_in`` or ``scan_out`` pin and
 its chain. The pins stand under 16 equal strips of the south edge, while the
-flops crowd the west region, so chains 5 to 9 start or end some 90 to 110 um
+flops crowd the west region, so chains 5 to 9 start or end some 90 to 105 um
 from their flops. Those are port paths with 5 ns of budget in shift.
 
 Timing-driven placement buffers the end of some chains together with
 functional loads of the last flop. The pin that feeds each ``scan_out`` port
 is therefore found by walking back from the port over nets that nothing else
 loads, and where that walk stops short of the last flop, the chain keeps its
-last flop and only the rest of its tail is dealt out again. In run C6, 11 of
+last flop and only the rest of its tail is dealt out again. In run C8, 9 of
 the 16 chains keep their last flop so. Run C4 moved the first pin of the old
 path instead, which carried functional loads over to the new last flop, and
 its layout netlist differed from synthesis at 8 registers (runs/c0.rst).
+
+No segment of a chain ends on the first stage of a synchronizer. A tail's
+end feeds ``scan_out``, and the end of a ``clk_cfg`` head feeds the chain's
+lockup latch, whose data pin is a load of that stage in every mode. In run C6
+the head of chain 4 ended on ``u_cfg_reset_sync.stage1``, and sign-off's
+``crossings`` check failed on it, since the stitch then held only the tails
+to the rule. From run C7 on the heads keep it too, and the floorplan check
+finds a head that enters its lockup latch from such a stage.
 
 7.13 Spare cells
 ----------------
@@ -1155,11 +1163,11 @@ reached within 21 um, until every point is reached. Each cell of a group then
 takes the free site nearest to its place, within eight rows of it, so a group
 spreads over a few rows and its middle lies within about 2 um of the place.
 The 21 um aim so keeps every point of the rows within 25 um of a group's
-middle. In run C6 the cover takes 75 groups, 975 cells and 126.8 um2, 0.8% of
-the 16,009 um2 of cells and taps. ``scripts/spare_map.py`` reads the final
+middle. In run C8 the cover takes 75 groups, 975 cells and 126.8 um2, 0.8% of
+the 15,982 um2 of cells and taps. ``scripts/spare_map.py`` reads the final
 DEF, finds every group whole and fixed, and reads the worst distance from any
 point of the rows, every 0.5 um, to the nearest group's middle, 22.73 um in
-run C6 (``make check-spares``). A copy without the group nearest the middle of
+run C8 (``make check-spares``). A copy without the group nearest the middle of
 the west region reads 34.86 um and fails (``make check-spares-bad``). The
 gates are marked dont_touch, so repair leaves them, and fill goes around them.
 
@@ -1211,7 +1219,7 @@ C0 places decap cells before detailed routing, so that the router sees them
 free, half at each end, for the buffers that repair after routing adds and
 for fill, and the rest takes the widest of ``DECAPx10``, ``x6``, ``x4``,
 ``x2`` and ``x1`` that fit. The decaps are fixed. Plain fillers fill what is
-left after repair. In run C6 this gives 8,377 decap cells of 1,780.4 um2,
+left after repair. In run C8 this gives 8,291 decap cells of 1,783.9 um2,
 7.1% of the free core. They count neither in utilization nor in the cell
 count.
 
@@ -1238,19 +1246,45 @@ C3  b4587fa C0's RTL, B0's floorplan            -130.7 (GR) +26.5   +10.0   66.7
 C4  40acc50 rows below the accumulation column  +25.5       +27.4   +10.3   63.7%
 C5  fc54bcd chain ends found from the ports     +40.6       +26.5   +10.1   63.8%
 C6  56d1b65 late clock branches swapped to SLVT +40.6       +26.5   +10.1   63.8%
+C7  25b3d50 scan heads kept off synchronizers   +8.2        +26.1   -0.1    63.9%
+C8  3284d94 clock tree without BUFx4f           +16.7       +26.8   +10.5   63.7%
 === ======= =================================== =========== ======= ======= ===========
 
-Run C4 met timing but its layout netlist was not equal to the synthesized
-one, and C5 ended 0.5 ps over the insertion limit on one flop. C6 repeats
-C5's repair stage with the clock swap described below and is C0's layout.
+Run C4 met timing, but its layout netlist was not equal to the synthesized
+one. C5 ended 0.5 ps over the insertion limit on one flop of bank 1's
+footprint read register, behind a leaf clock gate in LVT. The repair stage
+now measures the rising edge at every register and memory clock pin after its
+repair rounds, and swaps the buffers and gates of each branch that ends past
+374 ps to their SLVT twins. A twin has the same layout, so no wire changes. In
+C6 the swap took that one gate, and the latest rising edge came to 375.0 ps.
+C6 failed sign-off's ``crossings`` check on the scan head of chain 4 (section
+7.12).
 
-The insertion delay of ``clk_llc`` ended at 380.5 ps at SS in C5, on one flop
-of bank 1's footprint read register behind a leaf clock gate in LVT. The
-repair stage now measures the rising edge at every register and memory clock
-pin after its repair rounds, and swaps the buffers and gates of each branch
-that ends past 374 ps to their SLVT twins. A twin has the same layout, so no
-wire changes. In C6 the swap took that one leaf gate, and the latest rising
-edge arrives at 375.0 ps at SS in both modes.
+The fix of the heads moved the placement of C7 enough that the tree builder
+took ``BUFx4f`` for the first level below the root and for the trunk above
+bank 1's clock gate. Its rising edge reached 391.7 ps at the tree step and
+432.5 ps routed, the swap of 674 clock cells to SLVT took only 4 ps off, and
+the faster leaves left hold at FF at -0.1 ps. From C8 the tree is built from
+``BUFx6f`` up, which on C7's placement gives 362.0 ps at the tree step. C8 is
+C0's layout. Its latest rising edge arrives at 371.0 ps at SS and the swap
+takes no cell. The falling edge reaches 383.8 ps at SS on five rising-edge
+scan flop clock pins and is not judged (section 8.1).
+
+The project's own checks on C8 give the figures below.
+
+=========================== ==========================================================
+Check                       Run C8
+=========================== ==========================================================
+Utilization                 63.66% with spare cells, 63.16% without (band 62% to 66%)
+SLVT share                  22.27% of 104,864 cells
+Idle power                  1.80% of the workload's (0.7993 against 44.3952 mW)
+Insertion delay, rising     371.0 ps at SS
+Spare cells                 75 groups, 975 cells, 126.8 um2, worst reach 22.73 um
+Decap cells                 8,291 cells, 1,783.9 um2
+Scan shift                  16 chains, 17,599 scan flops
+Four-state reset            RTL and layout netlist known
+Equivalence                 layout netlist equal to the synthesized netlist
+=========================== ==========================================================
 
 8. Clocks
 =========

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    c0.rst
-   C0 layout runs C1 to C6 and sign-off run G1
+   C0 layout runs C1 to C8 and sign-off runs G1, G2
    ==========================================================================
 
-==============================
-C0 Layout and Sign-off, G1
-==============================
+==================================
+C0 Layout and Sign-off, G1, G2
+==================================
 
 1. Runs
 =======
@@ -30,7 +30,9 @@ C2    934ff0e tails stitched again, decap cells       +38.2       +26.9    +10.6
 C3    b4587fa C0's RTL in B0's floorplan              -130.7 (GR) +26.5    +10.0    66.7% at GR, west 74.3%
 C4    40acc50 rows below the accumulation column      +25.5       +27.4    +10.3    netlist not equal (8 regs)
 C5    fc54bcd chain ends found from the ports         +40.6       +26.5    +10.1    insertion 380.5 ps at SS
-C6    56d1b65 late clock branches swapped to SLVT     +40.6       +26.5    +10.1    C0's layout, sign-off G1
+C6    56d1b65 late clock branches swapped to SLVT     +40.6       +26.5    +10.1    sign-off G1: crossings fail
+C7    25b3d50 scan heads kept off synchronizers       +8.2        +26.1    -0.1     insertion 432.5 ps at SS
+C8    3284d94 clock tree without BUFx4f               +16.7       +26.8    +10.5    C0's layout, sign-off G2
 ===== ======= ======================================= =========== ======== ======== ============================
 
 2. Causes and fixes
@@ -80,6 +82,26 @@ unchanged to 0.1 ps.
 
    Clock pins over 374.0 ps: 8, clock cells swapped to SLVT: 1, latest rising edge 376.7 ps before, 375.0 ps after
    clockgate$_1792 ICGx2_ASAP7_75t_L
+
+Scan heads (C6, C7). Sign-off run G1 on C6 failed ``crossings``, since the
+``clk_cfg`` head of chain 4 ended on the reset synchronizer's first stage
+(section 3). From C7 on no segment of a chain, head or tail, ends on such a
+stage, and the floorplan check finds a head that enters its lockup latch from
+one. The change moved C7's placement enough that the tree builder took
+``BUFx4f`` under the root (55.4 ps at a 74 ps edge) and above bank 1's clock
+gate, where C6 had ``BUFx8``. The rising edge reached 391.7 ps at the tree
+step and 432.5 ps routed. The swap of 674 clock cells to SLVT took 4 ps off
+and left hold at FF at -0.1 ps, so C7 was not used.
+
+Clock tree (C8). Built from ``BUFx6f`` up on C7's placement, the tree
+reaches 362.0 ps at the tree step, and the routed C8 reaches 371.0 ps, with no
+cell swapped by the repair stage.
+
+.. code-block:: text
+
+   C7 at the tree step   274.8 ps earliest, 391.7 ps latest at u_acc_table...g_macro[0]...u_footprint.u_macro/rclk
+   C8 at the tree step   221.6 ps earliest, 362.0 ps latest at u_acc_table...g_macro[2]...u_footprint.u_macro/rclk
+   C8 routed, own check  PASS insertion delay func SS 371.0 ps latest at u_pattern_table.bank[1].u_bank.footprint[6].u_ways.read_row[39]$_DFFE_PP_/CLK
 
 3. Sign-off run G1
 ==================

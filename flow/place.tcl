@@ -28,6 +28,16 @@ if {!$netlist_is_layout} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare groups are placed and fixed before the logic, so that placement
+# spreads around them.
+if {$stepping in $spare_steppings} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -39,6 +49,9 @@ global_placement -density $place_density -random_seed $place_seed -skip_io
 
 if {!$netlist_is_layout} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
+}
+if {$stepping in $spare_steppings} {
+  source [file join [file dirname [info script]] spare_clocks.tcl]
 }
 
 # The constraints are read only now. The swap makes each flop anew under its
@@ -52,6 +65,10 @@ read_sdc $::env(SDC_FILE)
 
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+
+if {!$netlist_is_layout} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
 
 # Density of each region, from the rows that it holds
 proc region_density {title} {

@@ -13,8 +13,9 @@ set stepping            [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) 
 # Fixed die outlines in um, width and height. A0's joined the targets at RTL
 # freeze; a later netlist is laid out in it and no longer sizes it. B0 gives up
 # 4% of A0's width at the east edge, and its core width of 349.272 um is the
-# widest on the site grid that leaves the die at most 353.60 um.
-set die_outlines        [dict create a0 {368.334 179.280} b0 {353.592 179.280}]
+# widest on the site grid that leaves the die at most 353.60 um. C0 is a new
+# base-layer stepping in B0's outline.
+set die_outlines        [dict create a0 {368.334 179.280} b0 {353.592 179.280} c0 {353.592 179.280}]
 
 # Standard cells and taps over the core that macros and hard blockages leave
 # free, for the design as routed. The netlist counts with its flops swapped for
@@ -36,8 +37,8 @@ set core_margin         2.16
 # most, in percent. A0 is sized to 58% and may fall 2 points short. B0 holds
 # A0's cells in 4% less width, which the specification puts at about 64%, and
 # the cells that its own repair adds or saves move it either way, so it may lie
-# 2 points to either side.
-set utilization_targets [dict create a0 {58.0 56.0 58.0} b0 {64.0 62.0 66.0}]
+# 2 points to either side. C0 is held to B0's band, spare cells counted.
+set utilization_targets [dict create a0 {58.0 56.0 58.0} b0 {64.0 62.0 66.0} c0 {64.0 62.0 66.0}]
 
 # Site and row grid of the kit. The core margin and every macro position sit
 # on a common multiple, so rows, tracks and macro pins stay in step.
@@ -62,16 +63,24 @@ set strip_share         [expr {$stepping eq "a0" ? 0.04 : 0.0}]
 # B0 is laid out from A0's finished netlist, scan chains included. The tree,
 # repair and hold buffers that A0's layout added are taken out first, by the
 # names that those steps give them. Synthesis buffers, scan output buffers,
-# clock gates, lockup latches and ties stay.
-set netlist_is_layout   [expr {$stepping ne "a0"}]
+# clock gates, lockup latches and ties stay. C0 starts from its own
+# synthesized netlist, as A0 did.
+set netlist_is_layout   [expr {$stepping eq "b0"}]
 set layout_buffers      {clkbuf_* memory_clock_buffer_* rebuffer* hold* load_slew* input* output* wire*}
 
 # Cell area in um2 that each row piece is expected to hold after global route,
 # west to east: the west region, channels A to C of bank 0, the centre and
 # channels C to A of bank 1. B0 shares its logic width in these proportions.
 # Each figure is the piece's content in B0's first placement (run B1) plus
-# what A0's clock tree and repair added to the same piece (Run F5).
-set piece_logic         [dict create b0 {7567 1027 911 1070 2588 890 723 824}]
+# what A0's clock tree and repair added to the same piece (Run F5). C0 starts
+# from B0's shares.
+set piece_logic         [dict create b0 {7567 1027 911 1070 2588 890 723 824} \
+                                     c0 {7567 1027 911 1070 2588 890 723 824}]
+
+# Steppings whose accumulation column has rows below it instead of a hard
+# blockage. C0's added table logic grows the west region, and the 14.63 x
+# 72.00 um under the column joins the west region's rows beside that logic.
+set rows_below_acc      [expr {$stepping in {c0}}]
 
 # Instance names that place a cell or macro in a region
 set west_units          {obs_input acc_table acc_memory lookup_queue}
@@ -146,12 +155,50 @@ set scan_lockup_cell    DLLx1_ASAP7_75t_R
 set scan_buffer_cell    BUFx4_ASAP7_75t_R
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Steppings that carry spare groups. A0 and B0 of release 1.0 have none.
+set spare_steppings     {c0}
+
+# One group holds the small gates that a metal-only fix most often needs, two
+# scan flops and a tie pair, by name within the group. The kit has no
+# two-input mux, so the AO22 with one of the inverters serves as one. Every
+# input is tied low by the group's own TIELO and every output is left open.
+set spare_group {
+  inv0  INVx1_ASAP7_75t_R
+  inv1  INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  ao22  AO22x1_ASAP7_75t_R
+  xor2  XOR2x1_ASAP7_75t_R
+  flop0 SDFHx1_ASAP7_75t_R
+  flop1 SDFHx1_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R
+  tielo TIELOx1_ASAP7_75t_R
+}
+set spare_prefix        spare_
+
+# Every point of the rows must lie within spare_reach um of a group's middle.
+# Groups are chosen to cover the rows within spare_aim, which leaves room for
+# the cells of a group to spread over several rows around its place.
+set spare_reach         25.0
+set spare_aim           21.0
+set spare_sample_step   4.0
+set spare_sample_rows   4
+set spare_candidate_step 8.0
+set spare_candidate_rows 16
+
+# ============================================================================
 # Placement
 # ============================================================================
 
 # Target density of global placement, some 4 points over the density that the
 # rows reach at placement, 58.5% in A0 and 66.2% in B0
-set place_density       [dict get {a0 0.62 b0 0.70} $stepping]
+set place_density       [dict get {a0 0.62 b0 0.70 c0 0.70} $stepping]
 set place_seed          1
 
 # ============================================================================
@@ -170,7 +217,11 @@ set corners             {slow fast}
 # 55 ps the builder chose BUFx4f for most of the tree, and the routed A0 had
 # 406 ps of insertion at SS against the limit of 380 ps. At 40 ps each level
 # takes stronger cells and sharper edges, and the same placement came to 345 ps.
-set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# C0's run C7 took BUFx4f for the first level under the root and for the
+# trunk above the gate of bank 1, and came to 391.7 ps at the tree step and
+# 432.5 ps routed. Without BUFx4f the same placement came to 362.0 ps at the
+# tree step, so the tree starts at BUFx6f.
+set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set cts_root_buffer     BUFx16f_ASAP7_75t_SL
 set cts_wire_layer      M5
 set cts_max_slew        40.0
@@ -222,6 +273,13 @@ set route_layer_adjustment {
 set route_iterations    64
 set route_time_limit    3600
 
+# Decap cells by stepping, widest first, placed before detailed routing so
+# that the router sees them. Each gap between cells keeps decap_reserve um
+# free for the buffers that repair after routing adds, and for fill.
+set decap_cells         [dict create c0 {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                                         DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}]
+set decap_reserve       1.08
+
 # ============================================================================
 # Repair on the routed design
 # ============================================================================
@@ -235,17 +293,24 @@ set eco_hold_margin     8.0
 # Slew and load repair on extracted wires, by stepping. B0's denser bank 0
 # routes some scan enable and data nets long enough to break the slew limit
 # after detailed routing, which A0's layout does not do.
-set eco_repair_design   [dict create a0 0 b0 1]
+set eco_repair_design   [dict create a0 0 b0 1 c0 1]
 
 # Share of each slew limit, in percent, that this repair keeps in hand. With
 # none, sign-off still found one pin of B0 over the limit after two rounds
 # (0.3245 ns against 0.32), which the repair's own extraction had passed.
 set eco_slew_margin     10.0
 
+# Insertion delay that the routed repair aims at on the rising edge of
+# clk_llc, in ps, by stepping, against the specification's 380 ps. Clock
+# buffers and gates on a branch that ends later are swapped to their SLVT
+# twins, which have the same layout, so no wire changes. C0's run C5 ended at
+# 380.5 ps on one flop of bank 1 behind a leaf gate in LVT.
+set eco_insertion_aim   [dict create c0 374.0]
+
 # Repair rounds on the routed design, by stepping. In B0 the first round's
 # buffers were rerouted around the accumulation column, and three pins broke
 # the slew limit again (a 192 um detour for 32 um).
-set eco_rounds          [dict create a0 1 b0 2]
+set eco_rounds          [dict create a0 1 b0 2 c0 2]
 
 # ============================================================================
 # Finish

@@ -131,7 +131,8 @@ verdict [expr {[llength $off_track] == 0 && [llength $outside] == 0}] "macro gri
 
 # Columns: every macro reaches the north or south edge through the macros
 # stacked on it, each the stack gap apart, and the rest of its column is a
-# hard blockage.
+# hard blockage, except below the accumulation column where the stepping
+# places rows there.
 proc stacked_to {inst side} {
   set box [$inst getBBox]
   set edge [expr {$side eq "north" ? [$::core yMax] : [$::core yMin]}]
@@ -173,6 +174,9 @@ foreach inst $macros {
     set gap [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
   } else {
     lappend loose [$inst getName]
+    continue
+  }
+  if {$rows_below_acc && [[$inst getMaster] getName] in [list $acc_footprint_cell $acc_trigger_cell]} {
     continue
   }
   set below_or_above 0
@@ -308,9 +312,9 @@ set centre_x0 [lindex [lsort -real [dict get $bank_edges 0]] end]
 set centre_x1 [lindex [lsort -real [dict get $bank_edges 1]] 0]
 set pf_xs     [lsort -real $pf_xs]
 set pf_middle [expr {([lindex $pf_xs 0] + [lindex $pf_xs end]) / 2}]
-# A later stepping keeps A0's pins while its centre moves west, so the port
-# needs only to stand over it.
-set centred [expr {$netlist_is_layout || abs($pf_middle - ($centre_x0 + $centre_x1) / 2) < 2.0}]
+# A later stepping keeps A0's pins (C0 B0's) while its centre moves west, so
+# the port needs only to stand over it.
+set centred [expr {$stepping ne "a0" || abs($pf_middle - ($centre_x0 + $centre_x1) / 2) < 2.0}]
 verdict [expr {$pf_middle > $centre_x0 && $pf_middle < $centre_x1 && $centred}] \
   "prefetch port" [format "middle at %.2f um, centre region %.2f to %.2f um" $pf_middle $centre_x0 $centre_x1]
 
@@ -462,9 +466,16 @@ proc reaches_port {net name} {
   return 0
 }
 
+# Spare flops are scan flops kept off the chains until a fix uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -485,6 +496,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
     if {[$element findITerm SI] eq "NULL"} {
+      if {$last ne "" && [first_stage $last $clock]} {
+        lappend chain_faults "chain $chain enters its lockup latch from the synchronizer stage [$last getName]"
+      }
       set latched 1
       set net [[$element findITerm Q] getNet]
       continue
@@ -518,7 +532,7 @@ if {[llength $lengths] == $scan_chain_count && [lindex $lengths end] - [lindex $
   lappend chain_faults "lengths $lengths"
 }
 verdict [expr {[llength $chain_faults] == 0 && [llength $lengths] == $scan_chain_count}] "scan chains" \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {, }] : "$scan_chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {, }] : "$scan_chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops, $spare_flops spare flops apart"}]
 
 # ============================================================================
 # Verdict

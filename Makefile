@@ -127,13 +127,15 @@ HELP_LINES += make signoff         every stage to GDS and the hand-off views of 
 .PHONY: signoff
 
 # Each stepping of STEPPINGS is laid out from synthesis to GDS and its views.
-# Its sign-off run, equivalence proofs and own checks all run, whatever the
-# others give, and the target fails if any did. SIGNOFF_FLAGS=--record has
-# the runs write runs/signoff.csv after a change that moves the main figures.
+# The internal rules of the RTL, its sign-off run, equivalence proofs and own
+# checks all run, whatever the others give, and the target fails if any did.
+# SIGNOFF_FLAGS=--record has the runs write runs/signoff.csv after a change
+# that moves the main figures.
 signoff:
 	$(MAKE) synth
 	for stepping in $(STEPPINGS); do $(MAKE) STEPPING=$$stepping finish gds views || exit 1; done
 	status=0; \
+	$(MAKE) check-rules check-rules-bad || status=1; \
 	for stepping in $(STEPPINGS); do \
 	  signoff run $(SIGNOFF) -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$$stepping || status=1; \

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    release.rst
-   Releases 1.0 and 1.1 of Parsnip-PFE
+   Releases 1.0, 1.1 and 2.0 of Parsnip-PFE
    ==========================================================================
 
-==================================
-Parsnip-PFE Releases 1.0 and 1.1
-==================================
+==========================================
+Parsnip-PFE Releases 1.0, 1.1 and 2.0
+==========================================
 
 1. Release
 ==========
@@ -275,7 +275,11 @@ B0E1     ``pfe_*.spef`` 9ed588dcf2c3a4065bf627f9703527bb5293d9ca51602525608091d8
 6.3 Rebuilding
 --------------
 
-``make signoff`` builds release 1.1 from a clean checkout: synthesis, A0 and
+Releases 1.0 and 1.1 are rebuilt from a checkout of commit 7727c37, the last
+commit of release 1.1. From release 2.0 on, ``rtl/`` and ``tb/`` hold C0, and
+the targets of A0, B0 and the ECO steppings stop with a message that names
+that commit. At commit 7727c37, ``make signoff`` builds release 1.1 from a
+clean checkout: synthesis, A0 and
 B0 of release 1.0 to their final layouts, the digest check, synthesis of the
 patched copy, ECO 1 on both layouts with GDS and views, the internal-rule
 check of the patched copy, and the sign-off run and own checks of A0E1 and
@@ -305,6 +309,12 @@ F12   A0E1,    ``make signoff SIGNOFF_JOBS=12   ``SIGNOFF PASS pfe-a0e1: 31 pass
                checkout of commit d3fbebe,      goals 10 of 10, faults 2 of 2 and record 39 of 39 items passed.
                both ECO steppings               Own checks of both steppings: all passed. ``make`` exited 0.
                                                 90 minutes
+F14   A0, B0   ``make synth``, ``make           Both final DEFs equal to the digests of section 2
+               STEPPING=a0 finish``, ``make     (``build/pnr/a0/final.def: OK``, ``build/pnr/b0/final.def: OK``).
+               STEPPING=b0 finish`` and ``make  ``make`` exited 0. 10 minutes
+               check-release`` at 4 threads on
+               a clean checkout of commit
+               7727c37
 ===== ======== ================================ ====================================================================
 
 E1 and E2 wrote the records of the ECO steppings, so their own ``record``
@@ -316,7 +326,11 @@ B0E1 with the digests of section 6.2, and judged both with the release bars
 checkout, so F12's ``lock`` check was not applicable; ``signoff run
 signoff/pfe_eco1.toml -D stepping=STEPPING --only lock`` beside it on commit
 d3fbebe passed for A0E1 and for B0E1. The earlier release run F11 judged
-A0E1 with the 1.0 configuration and failed (runs/eco1.rst, section 6).
+A0E1 with the 1.0 configuration and failed (runs/eco1.rst, section 6). F14
+rebuilt both layouts of release 1.0 from the last commit of release 1.1, after
+release 2.0 had begun to change ``rtl/``, and found them byte for byte those
+that ECO 1 starts from. It ran no sign-off check, since F12 and F13 signed
+off the same sources.
 
 6.5 Known limits
 ----------------

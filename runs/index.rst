@@ -48,6 +48,8 @@ F12   d3fbebe release, A0E1    +40.4      0          +10.7   n/a      0     15,1
 F12   d3fbebe release, B0E1    +20.3      0          +8.3    n/a      0     15,292       eco1.rst
 F13   1b2c265 release, A0      +58.9      0          +10.7   17       0     15,125       release.rst
 F13   1b2c265 release, B0      +20.3      0          +8.3    20       0     15,292       release.rst
+F14   7727c37 rebuild, A0      +58.9      0          +10.7   17       0     15,125       release.rst
+F14   7727c37 rebuild, B0      +20.3      0          +8.3    20       0     15,292       release.rst
 C1    8f87681 C0 global route  +3.6       0          +10.0   113      n/a   n/a          c0.rst
 C2    934ff0e C0 finish        +38.2      0          +10.6   n/a      0     n/a          c0.rst
 C3    b4587fa C0 global route  -130.7     -1.57      +10.0   277      n/a   n/a          c0.rst

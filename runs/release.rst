@@ -117,3 +117,25 @@ Hand-off SDC against project    within 0.0003 ps         within 0.0005 ps
 F10 checks antennas with no rule of the kit, and runs the DRC deck on the
 windows listed above, not on the whole die. Its LVS traces the metal and vias
 to the cells' pins without device extraction, since ASAP7 has no LVS deck.
+
+6. Rebuild F14 of release 1.1's commit
+======================================
+
+Release 2.0 changes ``rtl/`` and ``tb/``, so releases 1.0 and 1.1 are rebuilt
+from commit 7727c37, the last commit of release 1.1. Run F14 checked that this
+works. It cloned the repository into an empty folder, checked out 7727c37,
+and ran ``make synth``, ``make STEPPING=a0 finish``, ``make STEPPING=b0
+finish`` and ``make check-release`` with ``build/`` and ``HOME`` empty, at 4
+threads. ``make`` exited 0 after 604 s.
+
+.. code-block:: text
+
+   sha256sum --check --quiet --strict eco/release_1.0_sources.sha256
+   build/pnr/a0/final.def: OK
+   build/pnr/b0/final.def: OK
+   EXIT 0 after 604 s
+
+Synthesis gave 81,244 cells as in F6, and both final DEFs have the digests
+of Parsnip-PFE Releases, section 2. F14 ran no sign-off check and built no
+GDS or views, since F12 and F13 signed off the same sources and rebuilt the
+views byte for byte.

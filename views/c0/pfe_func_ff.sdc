@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 204.1 ps, reference register u_acc_table.u_alloc.slot_a_entry[0]$_DFF_P_/CLK
-set llc_arrival_early        189.1915
-set llc_arrival_late         219.0368
+# clk_llc, mean arrival 186.8 ps, reference register u_pattern_table.bank[0].u_bank.hold_partner0[44]$_DFFE_PP_/CLK
+set llc_arrival_early        172.6372
+set llc_arrival_late         200.9976
 
-# clk_cfg, mean arrival 106.0 ps, reference register u_cfg_endpoint.answer_value[10]$_DFFE_PP_/CLK
-set cfg_arrival_early         98.3005
-set cfg_arrival_late         113.5738
+# clk_cfg, mean arrival 72.2 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
+set cfg_arrival_early         67.1678
+set cfg_arrival_late          77.2338
 
 # ============================================================================
 # clk_llc ports

@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 243.5 ps, reference register u_pattern_table.bank[0].u_bank.count_channel2[224]$_DFFE_PP_/CLK
-set llc_arrival_early        223.9716
-set llc_arrival_late         263.0066
+# clk_llc, mean arrival 219.7 ps, reference register u_pattern_table.u_train_queue.entry[4][53]$_DFFE_PP_/CLK
+set llc_arrival_early        200.9853
+set llc_arrival_late         238.4272
 
-# clk_cfg, mean arrival 125.2 ps, reference register u_cfg_endpoint.answer_value[21]$_DFFE_PP_/CLK
-set cfg_arrival_early        115.6125
-set cfg_arrival_late         134.8746
+# clk_cfg, mean arrival 89.4 ps, reference register u_cfg_endpoint.answer_value[25]$_DFFE_PP_/CLK
+set cfg_arrival_early         81.7184
+set cfg_arrival_late          97.0302
 
 # ============================================================================
 # clk_llc ports

@@ -50,13 +50,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 201.6 ps, reference register u_reg_block.u_request_sync.stage2$_DFF_P_/CLK
-set llc_arrival_early        187.8301
-set llc_arrival_late         214.8758
+# clk_llc, mean arrival 188.0 ps, reference register u_reg_block.u_request_sync.stage2$_DFF_P_/CLK
+set llc_arrival_early        175.9024
+set llc_arrival_late         200.6453
 
-# clk_cfg, mean arrival 106.6 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
-set cfg_arrival_early         99.4918
-set cfg_arrival_late         113.4045
+# clk_cfg, mean arrival 72.7 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
+set cfg_arrival_early         67.1678
+set cfg_arrival_late          77.2338
 
 # ============================================================================
 # clk_llc ports

@@ -50,13 +50,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 315.2 ps, reference register u_reg_block.captured[10][0]$_SDFF_PP0_/CLK
-set llc_arrival_early        292.7833
-set llc_arrival_late         336.8236
+# clk_llc, mean arrival 280.8 ps, reference register u_reg_block.captured[8][2]$_SDFF_PP0_/CLK
+set llc_arrival_early        261.0643
+set llc_arrival_late         300.5893
 
-# clk_cfg, mean arrival 161.5 ps, reference register u_cfg_reset_sync.stage2$_DFF_P_/CLK
-set cfg_arrival_early        150.0590
-set cfg_arrival_late         172.5387
+# clk_cfg, mean arrival 120.7 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
+set cfg_arrival_early        111.3281
+set cfg_arrival_late         128.9386
 
 # ============================================================================
 # clk_llc ports

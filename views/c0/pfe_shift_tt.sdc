@@ -50,13 +50,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 240.9 ps, reference register u_reg_block.captured[8][1]$_SDFF_PP0_/CLK
-set llc_arrival_early        224.8100
-set llc_arrival_late         257.6831
+# clk_llc, mean arrival 220.4 ps, reference register u_reg_block.captured[1][2]$_DFF_P_/CLK
+set llc_arrival_early        205.4090
+set llc_arrival_late         235.8183
 
-# clk_cfg, mean arrival 125.8 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
-set cfg_arrival_early        117.0635
-set cfg_arrival_late         134.2318
+# clk_cfg, mean arrival 89.3 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
+set cfg_arrival_early         82.3533
+set cfg_arrival_late          95.0558
 
 # ============================================================================
 # clk_llc ports

@@ -122,16 +122,16 @@ pfe-c0,bench_idle_start_ns,546.4
 pfe-c0,bench_lookups_per_cycle,1.002
 pfe-c0,bench_workload_end_ns,6105.34
 pfe-c0,bench_workload_start_ns,2537.34
-pfe-c0,cell_area_um2,15683.3
+pfe-c0,cell_area_um2,15656.5
 pfe-c0,core_area_um2,58179.8
 pfe-c0,die_area_um2,63392
 pfe-c0,excepted_endpoints,1964
 pfe-c0,exceptions,26
-pfe-c0,hold_slack_ns,0.009834
+pfe-c0,hold_slack_ns,0.010216
 pfe-c0,max_delays_ns,0.8928
 pfe-c0,period_ns,0.8928
-pfe-c0,power_mw,207.945
-pfe-c0,setup_slack_ns,0.050453
+pfe-c0,power_mw,208.823
+pfe-c0,setup_slack_ns,0.033812
 pfe-c0,synth_cells,83066
 pfe-c0,timed_endpoints,83722
-pfe-c0,wire_length_um,1.41612e+06
+pfe-c0,wire_length_um,1.42342e+06

@@ -69,13 +69,13 @@ include $(wildcard tools/*.mk)
 synth: $(SYNTH_NETLIST)
 
 sim:
-	signoff run $(SIGNOFF) -j $(CORES) --only design,bench --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF) -D stepping=$(STEPPING) -j $(CORES) --only design,bench --out $(BUILD)/signoff_bench
 
 PLACED_DEF  ?= $(BUILD)/pnr/$(STEPPING)/placed.def
 EARLY_INPUT  = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF) -j $(CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF) -D stepping=$(STEPPING) -j $(CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
 # ----------------------------------------------------------------------------
 # ECO 1
@@ -174,7 +174,7 @@ ci:
 	$(MAKE) -j 5 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-pins ci-spares ci-equiv ci-picture
 
 ci-function:
-	signoff run $(SIGNOFF) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF) -D stepping=$(STEPPING) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 
 ci-place:
 	$(MAKE) synth
@@ -191,11 +191,11 @@ ci-finish: ci-place
 	$(MAKE) finish -o $(SYNTH_NETLIST)
 
 ci-layout: ci-finish
-	signoff run $(SIGNOFF) -j $(CI_LAYOUT_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff_layout
+	signoff run $(SIGNOFF) -D stepping=$(STEPPING) -j $(CI_LAYOUT_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff_layout
 
 # The frozen check compares C0's final DEF with B0's outline and pins.
 ci-pins: ci-finish
-	signoff run $(SIGNOFF) -j $(CI_PINS_JOBS) --only frozen --out $(BUILD)/signoff_pins
+	signoff run $(SIGNOFF) -D stepping=$(STEPPING) -j $(CI_PINS_JOBS) --only frozen --out $(BUILD)/signoff_pins
 
 ci-spares: ci-finish
 	$(MAKE) check-spares check-spares-bad $(CI_DONE_FINISH)

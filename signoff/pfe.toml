@@ -8,14 +8,15 @@ design  = "design.json"
 name    = "pfe-$stepping"
 
 [vars]
-stepping = "a0"
+stepping = "c0"
 
 # ----------------------------------------------------------------------------
 # Implementation files
 # ----------------------------------------------------------------------------
 
 # The synthesized netlist that each stepping is compared with stands in its
-# own file: A0's from synthesis, B0's the final netlist of A0.
+# own file: A0's and C0's from synthesis, B0's the final netlist of A0. The
+# default stepping is C0, the one that this commit builds.
 [files]
 def   = "build/pnr/$stepping/final.def"
 gds   = "build/pnr/$stepping/final.gds"

@@ -1107,10 +1107,11 @@ Longest stitch between scan elements       297.6 um      50.6 um
 Longest stitch to or from a scan port      n/a           104.2 um
 ========================================== ============= ==============
 
-The stitches over 50 um all run between a ``scan_in`` or ``scan_out`` pin and
-its chain. The pins stand under 16 equal strips of the south edge, while the
-flops crowd the west region, so chains 5 to 9 start or end some 90 to 105 um
-from their flops. Those are port paths with 5 ns of budget in shift.
+Of the 18 stitches over 50 um, 17 run between a ``scan_in`` or ``scan_out``
+pin and its chain, and one joins two flops of bank 1 over 50.6 um. The pins
+stand under 16 equal strips of the south edge, while the flops crowd the west
+region, so chains 5 to 9 start or end some 90 to 105 um from their flops.
+Those are port paths with 5 ns of budget in shift.
 
 Timing-driven placement buffers the end of some chains together with
 functional loads of the last flop. The pin that feeds each ``scan_out`` port
@@ -1285,6 +1286,16 @@ Scan shift                  16 chains, 17,599 scan flops
 Four-state reset            RTL and layout netlist known
 Equivalence                 layout netlist equal to the synthesized netlist
 =========================== ==========================================================
+
+Sign-off run G2 on C8 (runs/c0.rst) passed every check that the layout
+decides: placement, macros, grid, routing, drc, lvs, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions, corners, power, ir, size,
+structure, crossings, equiv, rtl, frozen and rebuilt. It read a setup slack
+of +33.8 ps at SS in the functional mode and +182.8 ps in shift, hold slacks
+of +26.4 ps at SS and +10.2 ps at FF, and a static drop of 1.57% on VDD and
+2.45% on VSS. It failed on the bench's ``latency`` run, which fails on C0's
+RTL as on both netlists, and on the goal of two accesses a cycle, which the
+workload run reads as 1.999. C0 is therefore not signed off.
 
 8. Clocks
 =========

@@ -155,38 +155,96 @@ in sign-off. The goal ``bench_accesses_per_cycle`` reads 1.999 against 2 in
 the workload run on C0's RTL. Both belong to the RTL and bench and are not
 changed by the layout.
 
-4. C0 against B0
+4. Sign-off run G2
+==================
+
+Run G2 repeats G1 on layout C8, in the working build of commit 986da35, whose
+``views/c0`` holds C8's views, and rewrote the ``pfe-c0`` rows of
+``runs/signoff.csv``. It took 38 minutes.
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 278 s
+   PASS  frozen       3 of 3 items passed, 353 s
+   PASS  equiv        6 of 6 items passed, 525 s
+   PASS  slack        36 of 36 items passed, 568 s
+   PASS  rtl          7 of 7 items passed, 1241 s
+   PASS  routing      6 of 6 items passed, 1496 s
+   FAIL  gatesim      22 of 24 items passed, 1570 s
+   PASS  ir           2 of 2 items passed, 1708 s
+           drop/VDD 1.5739 % (at most 3), drop/VSS 2.4451 % (at most 3)
+   PASS  drc          3 of 3 items passed, 2048 s
+   FAIL  goals        3 of 5 items passed, 0 s
+   SIGNOFF FAIL pfe-c0 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, goals;
+   not applicable: lock, antenna, levels, record
+
+Every check that the layout decides passed, ``crossings`` among them. What
+fails is the bench's ``latency`` run on C0's RTL and the goal on the access
+rate, as in G1 (section 3), on the RTL and on both netlists alike. The lock
+of the specification was not beside the working build, so ``lock`` was not
+applicable. The spare cells needed no entry in any check: ``structure``
+found no unlisted constant output, latch or unread input, and ``equiv`` and
+``rtl`` passed with the spare flops in the final netlist.
+
+5. C0 against B0
 ================
 
-The table gives B0's sign-off figures (run F8) beside C0's (run G1).
+The table gives B0's sign-off figures (run F8) beside C0's (run G2).
 
 ======================== ==================== ==============================
-Figure                   B0 (F8)              C0 (G1)
+Figure                   B0 (F8)              C0 (G2)
 ======================== ==================== ==============================
-Setup at SS, func        +20.3 ps             +50.5 ps
-Setup at SS, shift       +130.4 ps            +233.6 ps
-Hold at SS               +27.8 ps             +25.9 ps
-Hold at FF               +8.3 ps              +9.8 ps
+Setup at SS, func        +20.3 ps             +33.8 ps
+Setup at SS, shift       +130.4 ps            +182.8 ps
+Hold at SS               +27.8 ps             +26.4 ps
+Hold at FF               +8.3 ps              +10.2 ps
 Worst hold path at FF    ``u_burst_queue.``   ``bank[1].u_bank.tag[3].``
-                         ``pf_line1[8]`` to   ``u_ways.read_row[49]`` to
-                         bank 0's             ``read_row[46]``, a stitch
-                         ``count_channel0``   between neighbours
+                         ``pf_line1[8]`` to   ``u_ways.read_row[25]`` to
+                         bank 0's             ``read_row[24]``, neighbours
+                         ``count_channel0``   in one channel
                          ``[190]``, a stitch
                          from the north end
-Longest stitch           297.6 um             46.1 um between scan elements
-IR drop VDD, VSS         1.85%, 2.40%         1.56%, 2.45%
-Clock skew, port skew    47.5, 13.0 ps        44.4, 13.5 ps
-Cell area                15,292 um2           15,683 um2
-Power at the workload    207.6 mW             207.9 mW
+Longest stitch           297.6 um             50.6 um between scan elements
+IR drop VDD, VSS         1.85%, 2.40%         1.57%, 2.45%
+Clock skew, port skew    47.5, 13.0 ps        44.8, 14.1 ps
+Cell area                15,292 um2           15,656 um2
+Power at the workload    207.6 mW             208.8 mW
 Synthesized cells        A0's netlist         83,066
+Router, DRC violations   0, 0                 0, 0
 ======================== ==================== ==============================
 
-The own checks on C6 give: utilization 63.77% with spares and 63.27%
-without (band 62% to 66%), SLVT 20.43% of 106,206 cells, idle power 1.82% of
-the workload's (0.7891 against 43.4425 mW), insertion delay at most 375.0 ps
-at SS and 246.1 ps at FF on the rising edge in both modes, scan shift on 16
-chains of 1,099 or 1,100 flops, the four-state reset of RTL and layout
-netlist, every spare group whole and fixed with the worst reach 22.73 um, and
-the layout netlist proved equal to the synthesized one, which equals the
-RTL. The falling edge of ``clk_llc`` reaches 387.4 ps at SS, on rising-edge
-scan flop clock pins alone, and is not judged (plan, section 8.1).
+The own checks on C8 all passed: utilization 63.66% with spares and 63.16%
+without (band 62% to 66%), SLVT 22.27% of 104,864 cells, idle power 1.80% of
+the workload's (0.7993 against 44.3952 mW), insertion delay at most 371.0 ps
+at SS and 241.8 ps at FF on the rising edge in both modes, scan shift on 16
+chains of 1,099 or 1,100 flops (17,599 scan flops), the four-state reset of
+RTL and layout netlist, every spare group whole and fixed with the worst
+reach 22.73 um (and 34.86 um without one group, which fails), the hand-off
+views against the netlist, the manifest and the project's constraints, and
+the layout netlist proved equal to the synthesized one, which equals the RTL,
+with both planted faults found. The falling edge of ``clk_llc`` reaches
+383.8 ps at SS on five rising-edge scan flop clock pins (four SDFHx1 and
+SDFHx2 in RVT, one SDFHx4 in SLVT), no gate, latch or memory pin among them,
+and is not judged (plan, section 8.1).
+
+6. Not run or open
+==================
+
+- The bench's ``latency`` run fails on C0's RTL, and with it ``bench``,
+  ``coverage``, ``mutants``, ``gatesim`` and the goal on the trigger latency.
+  ``tb/`` lacks ECO 1's bench and model patches (section 3). The goal on the
+  access rate reads 1.999 against 2. Both are for the RTL and bench, and C0 is
+  not signed off until they pass.
+- ``make signoff STEPPINGS=c0`` was not run from a clean checkout. G1 and G2
+  ran in the working build, with the layout built stage by stage as section 1
+  gives.
+- ``make ci`` was not run as a whole, since it takes more than the 8 threads
+  that these runs had. Its C0 parts ran apart: the early run on C8's
+  placement, the floorplan check, the layout checks and the pin comparison
+  within G2, the spare check and its fault, and the equivalence proof.
+- The floorplan check's new item for a scan head that enters its lockup latch
+  from a synchronizer stage was not seen to fail on a planted fault. G1's
+  ``crossings`` failure shows the case it looks for.
+- The decap cells have no Liberty view, so neither the idle-power check nor
+  sign-off's ``power`` prices their leakage.
+- No metal-only ECO was run on C0 (plan, section 7.14).

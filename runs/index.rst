@@ -55,4 +55,7 @@ C4    40acc50 C0 finish        +25.5      0          +10.3   n/a      0     n/a 
 C5    fc54bcd C0 finish        +40.6      0          +10.1   121      0     n/a          c0.rst
 C6    56d1b65 C0 finish        +40.6      0          +10.1   121      0     n/a          c0.rst
 G1    744ba37 C0 sign-off      +50.5      0          +9.8    121      0     15,683       c0.rst
+C7    25b3d50 C0 finish        +8.2       0          -0.1    n/a      0     n/a          c0.rst
+C8    3284d94 C0 finish        +16.7      0          +10.5   127      0     n/a          c0.rst
+G2    986da35 C0 sign-off      +33.8      0          +10.2   127      0     15,656       c0.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

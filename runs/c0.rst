@@ -60,8 +60,8 @@ grows by 1,053 um2, the west region falls to 66.9% after placement and global
 route ends at -14.0 ps.
 
 Equivalence (C4). C4's layout netlist differed from the synthesized one at 8
-registers of the register block and the pattern table (``make equiv``, eqcheck
-exit 1). Netlists written after each step of placement located the change in
+registers of the register block and the pattern table (``make equiv``, the proof
+found 8 differences). Netlists written after each step of placement located the change in
 the second stitch. Timing-driven placement had buffered the end of some chains
 together with functional loads of the last flop, and the script moved the
 first pin of the old path to ``scan_out`` over to the new last flop, taking

@@ -87,7 +87,10 @@ Scan heads (C6, C7). Sign-off run G1 on C6 failed ``crossings``, since the
 ``clk_cfg`` head of chain 4 ended on the reset synchronizer's first stage
 (section 3). From C7 on no segment of a chain, head or tail, ends on such a
 stage, and the floorplan check finds a head that enters its lockup latch from
-one. The change moved C7's placement enough that the tree builder took
+one: the planted-fault copy of ``make check-floorplan-bad`` now also moves the
+reset synchronizer's first stage to the end of the head, and the check
+reports ``chain 4 enters its lockup latch from the synchronizer stage
+u_cfg_reset_sync.stage1$_DFF_P_`` on it. The change moved C7's placement enough that the tree builder took
 ``BUFx4f`` under the root (55.4 ps at a 74 ps edge) and above bank 1's clock
 gate, where C6 had ``BUFx8``. The rising edge reached 391.7 ps at the tree
 step and 432.5 ps routed. The swap of 674 clock cells to SLVT took 4 ps off
@@ -242,9 +245,6 @@ and is not judged (plan, section 8.1).
   that these runs had. Its C0 parts ran apart: the early run on C8's
   placement, the floorplan check, the layout checks and the pin comparison
   within G2, the spare check and its fault, and the equivalence proof.
-- The floorplan check's new item for a scan head that enters its lockup latch
-  from a synchronizer stage was not seen to fail on a planted fault. G1's
-  ``crossings`` failure shows the case it looks for.
 - The decap cells have no Liberty view, so neither the idle-power check nor
   sign-off's ``power`` prices their leakage.
 - No metal-only ECO was run on C0 (plan, section 7.14).

@@ -41,4 +41,38 @@ foreach iterm [$net getITerms] {
   }
 }
 
+# The reset synchronizer's first stage moved to the end of the clk_cfg head,
+# where it feeds the lockup latch
+set stage [$block findInst u_cfg_reset_sync.stage1\$_DFF_P_]
+set latch ""
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    set latch $inst
+  }
+}
+set last        [[[[$latch findITerm D] getNet] getFirstOutput] getInst]
+set last_in     [[$last findITerm SI] getNet]
+set last_out    [[$last findITerm QN] getNet]
+set stage_in    [[$stage findITerm SI] getNet]
+set stage_out   [[$stage findITerm QN] getNet]
+set after_stage ""
+foreach iterm [$stage_out getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    set after_stage $iterm
+  }
+}
+[$latch findITerm D] disconnect
+[$latch findITerm D] connect $stage_out
+[$last findITerm SI] disconnect
+[$stage findITerm SI] disconnect
+if {$last_in eq $stage_out} {
+  [$last findITerm SI] connect $stage_in
+  [$stage findITerm SI] connect $last_out
+} else {
+  $after_stage disconnect
+  $after_stage connect $last_out
+  [$last findITerm SI] connect $stage_in
+  [$stage findITerm SI] connect $last_in
+}
+
 write_db $::env(BAD_DB)

@@ -219,5 +219,6 @@ check-floorplan-bad: $(PNR_DIR)/placed.odb
 	@grep -E "^FAIL" $(PNR_DIR)/bad/check.log
 	@grep -q "^FAIL pin sides" $(PNR_DIR)/bad/check.log && grep -q "^FAIL macro orientation" $(PNR_DIR)/bad/check.log \
 	  && grep -q "^FAIL scan chains" $(PNR_DIR)/bad/check.log \
+	  && grep -q "enters its lockup latch from the synchronizer stage" $(PNR_DIR)/bad/check.log \
 	  || { echo "check-floorplan missed a planted fault"; exit 1; }
 	@echo "check-floorplan caught the broken layout"

@@ -547,7 +547,52 @@ worst hold slack at FF +8.6 ps, against +52.8 ps and +10.9 ps on A0's layout
 routing, in two rounds that keep 10% of each limit in hand, and F8's
 ``electrical`` check passed all 13 of its items.
 
-13. Status
+13. C0, release 2.0
+===================
+
+C0 is a new base-layer stepping in B0's outline, laid out from its own RTL.
+Its die, core and every west, north and south pin are B0's, on the same layers
+and in the same order, and the east edge has no pin. For the chip, C0 replaces
+B0 in place. What changes for integration is listed below.
+
+======================= ==============================================================================
+Item                    Change from B0
+======================= ==============================================================================
+Outline and pins        None. The sign-off ``frozen`` check compares C0's final DEF with B0's released
+                        one for pins, pin order and outline and finds no change.
+Abstract                C0's LEF equals B0's in outline and pins. Its obstructions follow C0's own
+                        routing, so the LEF is a new file.
+Timing models           New Liberty views at SS, TT and FF from C0's layout. Port budgets and the
+                        port timing rules of section 5 are unchanged.
+Hand-off SDC            Same constraints and budgets, written for C0.
+Spare map               New view, ``pfe_spares.tsv``, one line per spare cell with its master and its
+                        lower-left corner. It serves a later metal-only change.
+``TRAIN_DROPS``         No longer counts replaced generations, which C0 trains. It counts the
+                        generations dropped for a full queue on the way (Parsnip-PFE Interface,
+                        section 3.1).
+``THRESHOLD`` of 0      Turns the vote off, as in release 1.1.
+Scan                    16 chains as before, stitched by C0's own placement, 1,113 or 1,114 flops
+                        each. The scan patterns of B0 do not apply to C0.
+======================= ==============================================================================
+
+The worst slacks that the sign-off command reads on its own extraction of C0
+are listed below beside B0's, from run G3 for C0 and run F8 for B0.
+
+===== ====== ============== ============== ============= =============
+Mode  Corner Setup, B0 (ps) Setup, C0 (ps) Hold, B0 (ps) Hold, C0 (ps)
+===== ====== ============== ============== ============= =============
+func  SS     +20.3          +15.3          +27.8         +22.3
+func  TT     +220.7         +209.1         +16.6         +16.8
+func  FF     +284.1         +254.2         +8.3          +10.2
+shift SS     +130.4         +123.5         +27.8         +22.3
+shift TT     +347.1         +352.1         +16.6         +16.8
+shift FF     +471.3         +475.2         +8.3          +10.2
+===== ====== ============== ============== ============= =============
+
+C0's worst hold path at FF no longer runs along a scan stitch from the north
+end into bank 0, as B0's did, since its chains follow its own placement.
+
+14. Status
 ==========
 
 A0 is signed off. Run F6 gave SIGNOFF PASS with every own check passed, and

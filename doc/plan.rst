@@ -1280,6 +1280,7 @@ C5  fc54bcd chain ends found from the ports     +40.6       +26.5   +10.1   63.8
 C6  56d1b65 late clock branches swapped to SLVT +40.6       +26.5   +10.1   63.8%
 C7  25b3d50 scan heads kept off synchronizers   +8.2        +26.1   -0.1    63.9%
 C8  3284d94 clock tree without BUFx4f           +16.7       +26.8   +10.5   63.7%
+C9  ddc8afc five-row write queues (RTL)         +6.0        +21.7   +10.4   64.8%
 === ======= =================================== =========== ======= ======= ===========
 
 Run C4 met timing, but its layout netlist was not equal to the synthesized
@@ -1297,26 +1298,31 @@ took ``BUFx4f`` for the first level below the root and for the trunk above
 bank 1's clock gate. Its rising edge reached 391.7 ps at the tree step and
 432.5 ps routed, the swap of 674 clock cells to SLVT took only 4 ps off, and
 the faster leaves left hold at FF at -0.1 ps. From C8 the tree is built from
-``BUFx6f`` up, which on C7's placement gives 362.0 ps at the tree step. C8 is
-C0's layout. Its latest rising edge arrives at 371.0 ps at SS and the swap
-takes no cell. The falling edge reaches 383.8 ps at SS on five rising-edge
-scan flop clock pins and is not judged (section 8.1).
+``BUFx6f`` up, which on C7's placement gives 362.0 ps at the tree step. C8's
+latest rising edge arrives at 371.0 ps at SS and the swap takes no cell. Its
+falling edge reaches 383.8 ps at SS on five rising-edge scan flop clock pins
+and is not judged (section 8.1). C9 lays out the RTL with five-row write
+queues (section 14.1) with C8's flow and settings, and is C0's layout. Its
+latest rising edge arrives at 349.4 ps at SS and its falling edge at 356.9
+ps, with no pin over 380 ps on either edge.
 
-The project's own checks on C8 give the figures below.
+The project's own checks give the figures below, for C8 and for C9 in run G3.
 
-=========================== ==========================================================
-Check                       Run C8
-=========================== ==========================================================
-Utilization                 63.66% with spare cells, 63.16% without (band 62% to 66%)
-SLVT share                  22.27% of 104,864 cells
-Idle power                  1.80% of the workload's (0.7993 against 44.3952 mW)
-Insertion delay, rising     371.0 ps at SS
-Spare cells                 75 groups, 975 cells, 126.8 um2, worst reach 22.73 um
-Decap cells                 8,291 cells, 1,783.9 um2
-Scan shift                  16 chains, 17,599 scan flops
-Four-state reset            RTL and layout netlist known
-Equivalence                 layout netlist equal to the synthesized netlist
-=========================== ==========================================================
+=========================== ============================================ ============================================
+Check                       Run C8                                       Run C9 (G3)
+=========================== ============================================ ============================================
+Utilization                 63.66% with spare cells, 63.16% without      64.81% with spare cells, 64.30% without
+SLVT share                  22.27% of 104,864 cells                      21.16% of 107,000 cells
+Idle power                  1.80% of the workload's                      2.11% of the workload's
+Insertion delay, rising     371.0 ps at SS                               349.4 ps at SS, 228.9 ps at FF
+Spare cells                 75 groups, 975 cells, 126.8 um2, reach       75 groups, 975 cells, 126.8 um2, reach
+                            22.73 um                                     22.73 um
+Decap cells                 8,291 cells, 1,783.9 um2                     7,402 cells, 1,521.2 um2
+Scan shift                  16 chains, 17,599 scan flops                 16 chains, 17,812 scan flops
+Four-state reset            RTL and layout netlist known                 RTL and layout netlist known
+Equivalence                 layout netlist equal to the synthesized      layout netlist equal to the synthesized
+                            netlist                                      netlist, which equals the RTL
+=========================== ============================================ ============================================
 
 Sign-off run G2 on C8 (runs/c0.rst) passed every check that the layout
 decides: placement, macros, grid, routing, drc, lvs, parasitics, slack,
@@ -1326,7 +1332,11 @@ of +33.8 ps at SS in the functional mode and +182.8 ps in shift, hold slacks
 of +26.4 ps at SS and +10.2 ps at FF, and a static drop of 1.57% on VDD and
 2.45% on VSS. It failed on the bench's ``latency`` run, which fails on C0's
 RTL as on both netlists, and on the goal of two accesses a cycle, which the
-workload run reads as 1.999. C0 is therefore not signed off.
+workload run reads as 1.999. Run G3 on C9, with five-row write queues and
+the bench of release 2.0, passed every check but ``rebuilt``, whose kept views
+were still C8's, with setup slacks of +15.3 ps at SS in func and +123.5 ps in
+shift, hold slacks of +22.3 ps at SS and +10.2 ps at FF, and a static drop of
+1.73% on VDD and 2.43% on VSS (runs/c0.rst, section 6).
 
 8. Clocks
 =========
@@ -2027,9 +2037,11 @@ its two columns are not the same sequence of regions.
 14.7 Cost
 ---------
 
-C0 synthesizes to 83,104 cells with 17,599 registers and 46,468.5 um2 of
+C0 synthesizes to 83,834 cells with 17,812 registers and 46,624.5 um2 of
 cells, against release 1.0's 81,244 cells, 17,351 registers and 46,247.6 um2
-(synthesis of commit 7171de6 in the C0 layout runs, and Run F14's synthesis
-of release 1.0). The fix adds 248 registers, among them the two state bits of
-the 96 entries and the side and kind bits of the ending queue's 16 records,
-and 1,860 cells, 0.5% of the cell area. It adds no macro and no port.
+(synthesis of commit e045256 in run G3, and Run F14's synthesis of release
+1.0). The second rows add 248 registers, among them the two state bits of the
+96 entries and the side and kind bits of the ending queue's 16 records, and
+about 1,860 cells (synthesis of commit 7171de6). The fifth row of each write
+queue adds 213 registers. Together they add 2,590 cells and 376.9 um2, 0.8%
+of the cell area, and no macro and no port.

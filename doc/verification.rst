@@ -435,8 +435,8 @@ The bench of this document was run with Verilator 5.046 on the C0 RTL of
 commit e045256, whose footprint write queues hold five rows (Parsnip-PFE
 Design Plan, section 14.1), by
 ``signoff run signoff/pfe.toml -j 4 --only design,bench,coverage,mutants``
-into ``build/tb2_signoff``. The bench was uncommitted work on top of that
-commit at the time of the run. All four checks pass: design with 14 of 14
+into ``build/tb2_signoff``, with the bench that commit 05faa31 then
+committed unchanged. All four checks pass: design with 14 of 14
 items, bench with 16 of 16 items and every run passing, coverage and mutants
 as given below. The runs that print figures gave the following.
 

@@ -21,7 +21,10 @@ implementation in the Parsnip-PFE Design Plan.
 
 The block is released in two steppings from the same RTL. A0 ships in the
 original outline. B0 gives up a strip of 4% of the width at the east edge to
-the snoop filter and keeps the pins of the other three edges. Every figure in
+the snoop filter and keeps the pins of the other three edges. Release 2.0
+adds C0, a base-layer stepping in B0's outline with B0's pins, laid out from
+its own RTL, which trains replaced generations. Sections 1 to 12 describe A0
+and B0, and section 13 gives what C0 changes. Every figure in
 these notes names the run that produced it. The A0 figures come from run F6,
 a whole sign-off run of A0 from a clean checkout, and from its release run F7,
 which rebuilt F6's layout byte for byte, both described in A0 Closure, Runs F6

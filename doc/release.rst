@@ -11,12 +11,17 @@ Parsnip-PFE Releases 1.0, 1.1 and 2.0
 1. Release
 ==========
 
+Three releases of the footprint prefetch engine ``pfe`` are listed here.
+Release 1.0 holds A0 and B0, release 1.1 the ECO steppings A0E1 and B0E1
+(section 6), and release 2.0 the base-layer stepping C0 (section 7). Releases
+1.0 and 1.1 are rebuilt from commit 7727c37, the last commit of release 1.1.
+
 Release 1.0 hands the footprint prefetch engine ``pfe`` over to chip
 integration in two steppings of one RTL. A0 has the original outline of
 368.334 x 179.280 um. B0 is 353.592 x 179.280 um, gives the east strip to the
-snoop filter and keeps A0's logic and its west, north and south pins. The
-release is the commit that carries this file. Its RTL is that of the second
-freeze, commit ecc6c97, the last commit that changed ``rtl/``. The
+snoop filter and keeps A0's logic and its west, north and south pins. Its
+RTL is that of the second freeze, commit ecc6c97, the last commit that
+changed ``rtl/`` before release 2.0. The
 integration of the block is described in Parsnip-PFE Integration Notes.
 
 The views of each stepping are built from the layout that its sign-off run
@@ -354,4 +359,95 @@ Mutants                          Four of 30 mutants of the sign-off draw survive
 Internal rules                   ``make check-rules`` checks the patched copy only. It runs in the four-state
                                  simulator, where the bench fails run ``allocation`` on one of the four mutants
                                  that sign-off's two-state runs pass.
+================================ ==================================================================================
+
+7. Release 2.0
+==============
+
+7.1 Change
+----------
+
+Release 2.0 hands over C0, a base-layer stepping in B0's outline of 353.592 x
+179.280 um with B0's west, north and south pins. It trains the generations
+that end by replacement through a second row of each accumulation entry, and
+its footprint write queues hold five rows (Parsnip-PFE Design Plan, section
+14, and Parsnip-PFE Interface, section 3.1). A ``THRESHOLD`` of 0 acts as in
+release 1.1. The layout is made from C0's own RTL with spare cells, decap
+cells and scan chains stitched by its own placement (Parsnip-PFE Design Plan,
+sections 7.11 to 7.16). What changes for chip integration is listed in
+Parsnip-PFE Integration Notes, section 13.
+
+7.2 Views
+---------
+
+The small views of C0 are kept in ``views/c0``, the spare map
+``pfe_spares.tsv`` among them. Their SHA-256 digests are listed below.
+
+===================== ================================================================
+File                  C0 (C9)
+===================== ================================================================
+``pfe.lef``           687359c7440329fa612ea434f4cb7ae15732f3ffb18f540ccdc5cf5d40f74d62
+``pfe_ss.lib``        967f0a2c513168046b22ce62aae381a028591841a1c3171234853293426e5a5c
+``pfe_tt.lib``        d849fa6a9620e5b099eeff154ac122fb9c596e893759c14223e6f8280ee5ed4c
+``pfe_ff.lib``        bb3d5f8ec08ceed02074f360137b067eac04d1831f4f4f3d48fddcae0b01a89c
+``pfe_func_ss.sdc``   111d0878cd1bea4a1649dc32c5c05dd75f0c49e6383690c90aa25abdc467ae73
+``pfe_func_tt.sdc``   64c3876e82689f767ec56a32bc6f591aabd76cb5b6063b89f7c09e3f8c08efd0
+``pfe_func_ff.sdc``   4dbf2ad9d140e5971fd76587a3da9689d14652eda770c648fc8ed1f81b76c324
+``pfe_shift_ss.sdc``  ebf3269804fbbaeb49b8fd883496b82a68f4b7b00551e5fa13f6fabe1cfb4138
+``pfe_shift_tt.sdc``  ba687360cd8a2fb5f8d14ac52cbed9da617b452b6091a39bee7d10895138a969
+``pfe_shift_ff.sdc``  d5d060245807220095ce68fb9b553f9022ca6105cad8b59c2478ec25f1fc288a
+``pfe_spares.tsv``    341ad061e75665345b6c30e5d6bece94bbe5557da4d7af77fe0cf77140f86e71
+``manifest.txt``      38a4eb4bbf8f0492ecba323016f12032a4811661f96230833be0de26ce9a0a3a
+===================== ================================================================
+
+The large views are listed below from ``manifest.txt``, as in section 2.
+
+======== ============== ================================================================ ===========
+Stepping View           SHA-256                                                          Bytes
+======== ============== ================================================================ ===========
+C0       ``pfe.gds``    bb3cd801be57a6d5efadfbb14838eae9cd991fe93a48bbcad706bb3e101236ba 187,068,516
+C0       ``pfe.v``      484df8a9805e09e2c072339658e6dc5d17c5ba99edfe54b0fdfadf6e5835dc4e  14,069,221
+C0       ``pfe.def``    a5cdca6e54529360814d2c853284c486865b9a5cf42a5967f88fa3f2c9af1183 163,945,657
+C0       ``pfe_*.spef`` 7be099b6ca75cd398e69fdbd36d115e09beb0210a1ee8f4d91423811db0b6ed8 105,748,172
+======== ============== ================================================================ ===========
+
+7.3 Rebuilding
+--------------
+
+``make signoff`` builds release 2.0 from a clean checkout: synthesis, C0's
+layout to GDS and its views, the internal rules and their planted bugs, and
+the sign-off run, equivalence proofs and own checks of C0. ``make
+STEPPING=c0 gds views`` builds the layout and views alone. The layout stages
+run on 4 threads, and detailed routing and the repair after it on 8.
+
+7.4 Sign-off runs
+-----------------
+
+C0 is judged by ``signoff run signoff/pfe.toml -D stepping=c0`` against the
+limits file of release 1.0, and by the project's own checks.
+
+FILL_F15_TABLE
+
+7.5 Known limits
+----------------
+
+The limits of section 5 on memory views, abstracts, timing models, power
+activity and equivalence hold for C0 too. Those of its own are listed below.
+
+================================ ==================================================================================
+Limit                            Effect
+================================ ==================================================================================
+Trainings                        C0 trains replaced generations, but not more generations in all: 1,212 in the
+                                 workload against B0's 1,220. Replacements rise from 296 to 557, and 227 of their
+                                 records are refused at the ending queue's mark of 13 (Parsnip-PFE Design Review,
+                                 C10 and C11).
+Sizing parameter                 64 to 96 entries from release 2.0, against 64 to 224 in the requirements, since an
+                                 entry's second row needs two rows a memory (Parsnip-PFE Design Review, D6).
+Setup margin                     +15.3 ps at SS in the functional mode in run G3, against B0's +20.3 ps.
+Decap cells                      The kit gives the decap cells no Liberty view, so their leakage is in neither the
+                                 idle-power figure nor sign-off's power.
+Spare cells                      75 groups, 126.8 um2, reach every row point within 22.73 um. No metal-only ECO has
+                                 been run with them.
+Mutants                          Four of 30 mutants survive the testbench (86.7%). Each is caught by ``make
+                                 check-rules``, which sign-off does not count.
 ================================ ==================================================================================

@@ -7,202 +7,199 @@ requests the next time the same PC signature and offset open a region. It is
 built in ASAP7 for 1.12 GHz at SS as one flat level, `pfe`, with a 96-entry
 accumulation table and 38 SRAM macros.
 
-![Routed A0 layout](doc/images/routed_a0.png)
+![Routed C0 layout](doc/images/routed_c0.png)
 
-The picture is the routed A0 of run F6 (`make picture-final` on F6's final
-DEF, reduced to 1,000 pixels wide). M6, the only east-west signal layer over
-the macro columns, crosses both banks. The routed B0, 4% narrower, is in
-doc/images/routed_b0.png (layout B6).
+The picture is the routed C0 of release 2.0, layout C9 of run G3 (`make
+picture-final`, reduced to 960 pixels wide). C0 has B0's outline and pins.
+The routed A0 and B0 of release 1.0 are in doc/images/routed_a0.png (run F6)
+and doc/images/routed_b0.png (layout B6).
+
+## Releases
+
+The block has three releases. Releases 1.0 and 1.1 are rebuilt and signed
+off from commit 7727c37, the last commit of release 1.1, since from release
+2.0 on `rtl/`, `tb/` and the default of `make` hold C0. The table gives each
+release's commit and the command that rebuilds and signs it off from a clean
+checkout.
+
+| Release | Steppings | Change | Commit | Rebuild and sign-off |
+|---|---|---|---|---|
+| 1.0 | A0, B0 | first release, B0 in the narrow outline | 7727c37 | `make signoff STEPPINGS="a0 b0" SIGNOFF_FLAGS=--release` |
+| 1.1 | A0E1, B0E1 | ECO 1: a `THRESHOLD` of 0 turns the vote off | 7727c37 | `make signoff SIGNOFF_FLAGS=--release` |
+| 2.0 | C0 | replaced generations trained, spare and decap cells, scan by C0's placement, in B0's outline | this commit | `make signoff SIGNOFF_FLAGS=--release` |
+
+Run F14 checked out commit 7727c37 in an empty folder and rebuilt A0 and B0
+to the final DEF digests of release 1.0 (`make check-release` passed, 604 s,
+runs/release.rst, section 6). Runs F13 (release 1.0) and F12 (release 1.1)
+signed off the same sources from clean checkouts.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement of each stepping. Release 1.0 holds A0 and B0. Release 1.1 holds
-A0E1 and B0E1, the layouts of A0 and B0 after ECO 1, with which a `THRESHOLD`
-of 0 turns the vote off.
+measurement of each stepping. Release 1.0 holds A0 and B0, release 1.1 A0E1
+and B0E1 (ECO 1 on their final layouts), and release 2.0 C0.
 
-| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) |
-|---|---|---|---|---|---|
-| Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 |
-| Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 |
-| Trigger to prefetch | 9 cycles | 8, bench run `latency` | 8 | 8 | 8 |
-| Full footprint drain | 32 cycles | 32, bench run `drain` | 32 | 32 | 32 |
-| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps (func), +130.4 ps (shift) | +40.4 ps (func), +163.1 ps (shift) | +20.3 ps (func), +130.4 ps (shift) |
-| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps at SS, +8.3 ps at FF | +25.8 ps at SS, +10.7 ps at FF | +27.8 ps at SS, +8.3 ps at FF |
-| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps at SS, 240.6 ps at FF | 339.6 ps, 222.9 ps | 372.3 ps, 240.6 ps |
-| SLVT share of cells | 32% | 18.98%, own check | 21.93% | 18.98% | 21.93% |
-| Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% | 1.64% | 2.23% |
-| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85% VDD, 2.40% VSS (est.) | 2.20%, 2.07% (est.) | 1.85%, 2.40% (est.) |
-| Utilization | 58% (A0), about 64% (B0) | 58.00% routed, own check | 64.92% routed | 58.00% (58.0048%) | 64.92% |
-| Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um | A0's | B0's |
-| Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) | 80,976 (patched RTL) | A0E1's final netlist |
-| Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 | 0 and 0 | 0 and 0 |
-| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | A0's chains, shift simulated | A0's chains, shift simulated | A0's chains, shift simulated |
-| Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known | patched RTL and layout netlist known | patched RTL and layout netlist known |
-| Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% | 100% and 99.75% (patched copy) | 100% and 99.75% (patched copy) |
-| Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% | 86.7% and 100%; the four survivors caught by `make check-rules` | 86.7% and 100% |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks |
-| Equivalence | proved | with the RTL | with A0's final netlist | with the patched RTL, equivalence proof and sign-off `equiv`, `rtl` | with A0E1's final netlist |
-| Pin comparison | no change on W, N, S | n/a | sign-off `frozen`: logic, pins, pin order 0 changes | sign-off `frozen` against A0 | sign-off `frozen` against B0 |
-| ECO changes | fewest | n/a | n/a | 1 cell added, 0 removed, resized or moved, 7 nets rerouted, sign-off `frozen`, `goals` | 1 cell added, 0 removed, resized or moved, 7 nets rerouted |
-| `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off |
-| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31 checks; F9, F10 and F13 `--release`: PASS, 32 checks | E1 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS | E2 `--record`: PASS, 31 checks; F12 `--release`: PASS, 31 checks, `lock` run apart: PASS |
+| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) | C0 (G3) |
+|---|---|---|---|---|---|---|
+| Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 | 2.000, no update dropped |
+| Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 | 1.002 |
+| Trigger to prefetch | 9 cycles | 8, bench run `latency` | 8 | 8 | 8 | 8 |
+| Full footprint drain | 32 cycles | 32, bench run `drain` | 32 | 32 | 32 | 32 |
+| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps, +130.4 ps | +40.4 ps, +163.1 ps | +20.3 ps, +130.4 ps | +15.3 ps (func), +123.5 ps (shift) |
+| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps, +8.3 ps | +25.8 ps, +10.7 ps | +27.8 ps, +8.3 ps | +22.3 ps at SS, +10.2 ps at FF |
+| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps, 240.6 ps | 339.6 ps, 222.9 ps | 372.3 ps, 240.6 ps | 349.4 ps at SS, 228.9 ps at FF; falling edge 356.9 ps, no pin over 380 ps |
+| SLVT share of cells | 32% | 18.98%, own check | 21.93% | 18.98% | 21.93% | 21.16% |
+| Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% | 1.64% | 2.23% | 2.11% |
+| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85%, 2.40% (est.) | 2.20%, 2.07% (est.) | 1.85%, 2.40% (est.) | 1.73% VDD, 2.43% VSS (est.) |
+| Utilization | 58% (A0), about 64% (B0, C0) | 58.00% routed, own check | 64.92% | 58.00% (58.0048%) | 64.92% | 64.81% with spare cells, 64.30% without |
+| Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um | A0's | B0's | B0's |
+| Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) | 80,976 (patched RTL) | A0E1's final netlist | 83,834 (83,560 without buffers and ties) |
+| Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | A0's chains, shift simulated | A0's chains | A0's chains | 16 chains of 1,113 or 1,114 flops stitched by C0's placement, shift simulated |
+| Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known | patched RTL and layout netlist known | same | RTL and layout netlist known |
+| Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% | 100% and 99.75% (patched copy) | same | 100% and 100% |
+| Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% | 86.7% and 100%, survivors caught by `make check-rules` | same | 86.7% and 100%, the four survivors caught by `make check-rules` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks | built with the spare map, own checks; kept after G3, not yet rebuilt from a clean checkout |
+| Equivalence | proved | with the RTL | with A0's final netlist | with the patched RTL | with A0E1's final netlist | with the RTL, equivalence proof and sign-off `equiv`, `rtl` |
+| Pin comparison | no change on W, N, S | n/a | sign-off `frozen` against A0: 0 changes | `frozen` against A0 | `frozen` against B0 | sign-off `frozen` against B0: pins, pin order and outline, 0 changes |
+| `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off | vote off |
+| Replaced generations | trained (requirements, Function) | dropped | dropped | dropped | dropped | trained: 557 of 3,997 endings in the workload, 227 refused at the queue mark, 1,212 trained (B0: 296 dropped, 1,220 trained) |
+| Spare and decap cells | none | none | none | none | none | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 7,402 decaps, 1,521.2 um2 |
+| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31; F9, F10, F13 `--release`: PASS, 32 | E1 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | E2 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | G3 `--record`: FAIL on `rebuilt` alone (kept views of an earlier layout), 30 passed; no release run yet |
 
-A0's figures come from run F6 (`make signoff SIGNOFF_FLAGS=--record` on
-commit 4a827c8), which F7 rebuilt byte for byte. B0's come from layout B6 and
-its sign-off run F8 on commit 2ccee4f (runs/b0.rst); its bench, coverage and
-mutant figures are the same RTL's. Run F10 on commit 3c550a0 rebuilt both
-layouts byte for byte and gave every figure of the two columns again
-(runs/release.rst), and so did run F13, `make signoff STEPPINGS="a0 b0"
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 1b2c265 with the
-Makefile of release 1.1 (doc/release.rst, section 4). A0E1's figures come from the ECO stage on commit dd7f20a
-and the sign-off run E1 with `--record` on commit f7eb6ab, B0E1's from run E2
-(runs/eco1.rst); their own checks were run on the same layouts. The release
-run F12 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-d3fbebe) rebuilt all four layouts byte for byte and gave every figure of the
-A0E1 and B0E1 columns again. Figures that
-rest on the typical-only SRAM views, IR drop and power among them, are
-estimates.
+A0's figures come from run F6 on commit 4a827c8, which F7 rebuilt byte for
+byte. B0's come from layout B6 and its sign-off run F8 on commit 2ccee4f
+(runs/b0.rst). Runs F10 and F13 rebuilt both layouts byte for byte and gave
+every figure of the two columns again (runs/release.rst). A0E1's and B0E1's
+figures come from runs E1 and E2 (runs/eco1.rst), which the release run F12
+rebuilt byte for byte. C0's figures come from run G3, `make signoff
+SIGNOFF_FLAGS=--record` in the working build of commit ddc8afc on layout C9
+(runs/c0.rst, section 6). Figures that rest on the
+typical-only SRAM views, IR drop and power among them, are estimates.
 
-The utilization check compares at the 0.01% that it prints: F6 reads
-58.004% and A0E1, with the ECO's one cell, 58.0048%.
+## Release 2.0, stepping C0
+
+C0 is a new base-layer stepping in B0's outline with B0's pins, laid out from
+its own RTL. It trains the generations that end by replacement, which
+releases 1.0 and 1.1 drop (doc/design_review.rst, finding C10). Each
+accumulation entry now owns a second row in the upper half of its 64-row
+memories, a replacement writes the new generation there, and the replaced
+row is queued for training like any other ending (doc/plan.rst, section 14;
+doc/interface.rst, section 3.1). The footprint write queues hold five rows in
+place of four, since with four the sustained workload dropped hit updates and
+measured 1.999 accesses a cycle. Ports, pins, register map and lookup timing
+are those of release 1.1. The layout carries spare cells and decap cells in
+the base layers, and its scan chains follow its own placement (doc/plan.rst,
+sections 7.11 to 7.16). What changes for integration is given in
+doc/integration.rst, section 13.
+
+Closed for release 2.0:
+
+- Replaced generations are trained. The directed phase of bench run
+  `meetings` replaces generations of five lines and predicts them, the fault
+  `tests/faults/replaced_not_trained.patch` fails the bench in sign-off's
+  `faults` check, and `make check-rules` checks four rules of the mechanism,
+  each failed by a planted bug in `make check-rules-bad`. The review of the
+  plan of release 2.0 (findings D1 to D11) is in doc/design_review.rst with
+  the test of each.
+- The cause of the replacements is measured. The refill loop of the free
+  pool takes about 19 cycles, not 7, since allocation writes block the
+  ending queue's retire reads (0.92 a cycle), and most replacements come from
+  a lone new region whose port was offered the replacement slot (finding
+  C11, doc/plan.rst, section 5.2).
+- Layout C9 in B0's outline with B0's pins and pin order, compared by
+  sign-off's `frozen` check with `flow/b0_pins.def`, which
+  `scripts/pin_def.py` writes from B0's released final DEF. Every target of
+  the table above, spare and decap cells designed in, 16 chains stitched by
+  C0's placement (longest stitch between scan elements 163.3 um against B0's
+  297.6 um, and hold at FF no longer set by a stitch), and the spare map as a
+  hand-off view (`views/c0/pfe_spares.tsv`).
+- The insertion check prints both edges and counts the pins over the limit by
+  cell and pin. On B0's released layout the 15 pins whose falling edge
+  reached 384.7 ps at SS are all clock pins of rising-edge scan flops, 9
+  SDFHx1 and 6 SDFHx2, of which 7 are RVT, 7 SLVT and 1 LVT, with no clock
+  gate, latch or memory among them. C0 has no pin over 380 ps on either
+  edge.
+- Equivalence of the layout netlist with the RTL, and planted faults found.
+
+Open, with the reason:
+
+- The number of trainings does not rise: 1,212 in the workload against B0's
+  1,220. The pattern table's training rate holds it in the workload and the
+  ending queue's reads in bursts, and replacements rise from 296 to 557, of
+  which 227 are refused at the ending queue's mark of 13. Fixing the cause
+  would let a lone new region take either port's slot, which adds a
+  multiplexer to the search cycle (finding C11). Not done in this release.
+- The sizing parameter takes 64 to 96 entries from release 2.0 on, where the
+  requirements accept 64 to 224, since two rows an entry fit in the 64-row
+  memories only up to 96 (finding D6). The design is built at 96.
+- C0 is not yet signed off. Its record run G3 failed only on `rebuilt`,
+  since the kept views were those of an earlier layout. Those views are now
+  G3's, and the release run from a clean checkout has not been made.
+- C0's setup slack at SS is +15.3 ps, thinner than B0's +20.3 ps.
+- Sign-off's mutant check still counts four survivors (26 of 30, 86.7%), each
+  caught by `make check-rules`, which sign-off does not count.
+- The decap cells have no Liberty view in the kit, so neither the idle-power
+  check nor sign-off's `power` prices their leakage.
+- No metal-only ECO has been run on C0. doc/plan.rst, section 7.14, gives how
+  one would run.
+- The locked limit on synthesized cells is 160,000, twice the
+  specification's 80,000, and the size check is held to the locked figure.
+  C0's 83,834 cells lie within the requirements' "about 80,000", as the
+  sizing record gives for 96 entries (runs/sizing.rst).
 
 ## Release 1.1, ECO 1
 
 ECO 1 gives `THRESHOLD` 0 a use of its own: PC-and-offset hits no longer
-vote, and only a full-tag hit predicts (doc/interface.rst, section 3.2). In
-release 1.0 a threshold of 0 acts as 1. Nothing else changes at the pins or
-registers. The ECO is made as a block team makes a late change. The RTL,
-testbench, models, constraints and layout flow of release 1.0 stay as they
-are, so that `make` rebuilds both released layouts. `eco/` holds the RTL,
-bench and reference-model patches, which `make eco1-copy` applies to a copy
-in `build/eco1`. `make check-release` compares the 1.0 sources with the
-digests in `eco/release_1.0_sources.sha256` and each rebuilt 1.0 final DEF
-with `eco/release_1.0_layouts.sha256` (the digests of doc/release.rst, section
-2). `make signoff` and CI run it before the ECO.
-
-The ECO stage `flow/eco1.tcl` reads each stepping's final database of release
-1.0, finds the threshold decode by query and adds one OA21 gate, which forces
-bit 4 of the votes needed when the threshold is 0 (doc/plan.rst, section 13).
-It places the gate with every other cell locked, reroutes the six touched nets
-incrementally and refills the gap. It took under 30 seconds on each stepping
-and left no router or antenna violation. The steppings are signed off as
-`pfe-a0e1` and `pfe-b0e1` by `signoff/pfe_eco1.toml`, which includes the same
-limits file, proves each layout netlist against the patched copy, and holds a
-`[frozen]` table against the 1.0 final DEF and goals on the changed cells and
-nets.
-
-Closed for release 1.1: the patches and the patched copy, the ECO stage on
-both steppings, the equivalence proofs (A0E1 against the patched RTL, B0E1
-against A0E1, and the released A0 netlist and planted faults found different),
-the bench's threshold-0 test and the fault that undoes the patch, the
-hand-off views of both ECO steppings (views/a0e1, views/b0e1), every own check
-on both, and the sign-off runs with `--record`, E1 of A0E1 (`SIGNOFF PASS
-pfe-a0e1: 31 passed; not applicable: antenna, levels, record`) and E2 of B0E1
-(`SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: antenna, levels,
-record`), which wrote their rows of `runs/signoff.csv`. A0E1 gives up 18.5 ps
-of setup at SS to the new gate (+40.4 ps against A0's +58.9 ps), and every
-other slack of both steppings moved by 1 ps at most.
-
-The release run of release 1.1 is closed. Run F11 on commit 099b2a1 judged
-A0E1 with the 1.0 configuration, since the Makefile chose it wrongly, and
-failed the gate-level bench (runs/eco1.rst, section 6); commit 5c0ef9e mends
-the Makefile. Run F12, `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
-CHECKS_THREADS=4` on a clean checkout of commit d3fbebe with `build/` and
-`HOME` empty, exited 0 after 5,372 s (runs/eco1.rst, section 7). It rebuilt
-A0 and B0 of release 1.0 with the final DEF digests of doc/release.rst, and
-ECO 1 gave A0E1 and B0E1 whose GDS, netlist and DEF have the digests of
-views/a0e1 and views/b0e1. Its verdicts:
+vote, and only a full-tag hit predicts (doc/interface.rst, section 3.2). It
+was made as a late change on the routed final databases of A0 and B0 by
+`flow/eco1.tcl`, which adds one OA21 gate and reroutes six nets, with the RTL
+and bench changes as patches in `eco/` (doc/plan.rst, section 13). Release
+1.1 is signed off: run F12, `make signoff SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release CHECKS_THREADS=4` on a clean checkout of commit
+d3fbebe, exited 0 with
 
 ```
 SIGNOFF PASS pfe-a0e1: 31 passed; not applicable: lock, antenna, levels
 SIGNOFF PASS pfe-b0e1: 31 passed; not applicable: lock, antenna, levels
 ```
 
-with rebuilt 10 of 10, frozen 7 of 7, goals 10 of 10, faults 2 of 2 and
-record 39 of 39 items passed on each, and every own check passed on both
-(`checks: all passed`). The lock of the specification was not beside that
-checkout, so its `lock` check was not applicable there; `signoff run
-signoff/pfe_eco1.toml -D stepping=a0e1 --only lock` and the same for `b0e1`,
-run beside it on the same commit, passed (1 of 1 item each).
+and every own check passed (runs/eco1.rst, section 7). The `lock` check, run
+apart beside the lock of the specification on the same commit, passed for
+both. C0 takes ECO 1's meaning of a threshold of 0 into its RTL.
 
-Findings of the review of release 1.0 and where they stand:
+## Release 1.0
 
-- Replaced generations are not trained (doc/design_review.rst, C10). The
-  requirements have a replacement end a generation that then trains the
-  pattern table; Interface 3.1 drops that training. `make check-rules` counts
-  it on the patched copy: in the workload window 3,995 generations ended, 2,011
-  by eviction, 1,688 by retirement and 296 by replacement, and 707 trainings
-  were dropped, 296 of them replaced, 10 for a full ending queue and 401 for a
-  full training queue. In a burst of two new regions a cycle, 74 of 217
-  endings were replacements. Closing it needs the replaced trigger read before
-  its row is reused, two-port trigger macros or a flop copy of the 96
-  triggers (about 5,000 to 6,000 cells, an estimate), and training for up to
-  four generations a cycle. It is open and not waived.
-- The four surviving mutants of sign-off's draw now each have a test that
-  catches it: `make check-rules` checks the internal rule that each breaks
-  (doc/plan.rst, sections 4.2, 4.4 and 5.2) in the patched copy's runs, and
-  `make check-rules-bad` plants each mutant and sees its rule fail. Sign-off
-  still counts them as survivors (26 of 30), since its bench may not reach
-  inside the block.
-- B0's insertion delay: the 380 ps limit applies to the rising edge, on which
-  every flop, clock gate and memory acts (doc/plan.rst, section 8.1). The
-  insertion check prints both edges; B0's falling edge reaches 384.7 ps at SS
-  on 15 pins and is not judged.
-- Tools are named in tools/ only; elsewhere the files speak of synthesis, the
-  router, the simulator and the equivalence proof.
-- Neither layout holds spare or decap cells, so every functional change, ECO 1
-  included, changes the base layers (doc/release.rst, section 5).
-
-## Status of release 1.0
-
-The RTL is frozen as of commit ecc6c97, the last that changed `rtl/`. It
-replaced the first freeze, 2c85465, for one reason: the four-state reset
-simulation of the layout netlist left `pf_valid` unknown, because the power-up
-sweep's row counter had no known start (review finding C8). The A0 outline is
-fixed at die 368.334 x 179.280 um and core 364.014 x 174.960 um.
-
-A0 and B0 are signed off. Run F10, `make signoff SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--release` with the 1.0 steppings on a clean checkout of commit
-3c550a0 with an empty `HOME`, gave `SIGNOFF PASS pfe-a0: 32 passed; not
+A0 and B0 are signed off. Run F13, `make signoff STEPPINGS="a0 b0"
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release CHECKS_THREADS=4` on a clean checkout
+of commit 1b2c265 beside the lock, gave `SIGNOFF PASS pfe-a0: 32 passed; not
 applicable: antenna, levels` and `SIGNOFF PASS pfe-b0: 32 passed; not
-applicable: antenna, levels`, every own check of both steppings passed, and
-`make` exited 0 after 2 h 48 min (runs/release.rst). Earlier runs F6 to F9
-(runs/a0_closure.rst, runs/b0.rst) wrote the records and judged each stepping
-alone. doc/release.rst lists the views and the known limits, among them B0's
-thinner margins (setup +20.3 ps, hold +8.3 ps at FF, insertion 372.3 ps
-against 380 ps). signoff/pending is empty. The locked limit on synthesized
-cells is 160,000, twice the specification's 80,000, and the size check is
-held to the locked figure.
+applicable: antenna, levels`, with every own check passed and both final DEFs
+equal to the release digests (doc/release.rst, section 4). The RTL of the
+release is that of commit ecc6c97. doc/release.rst lists the views and the
+known limits of releases 1.0 and 1.1, among them replaced generations not
+trained (finding C10), B0's thinner margins, and no spare or decap cells.
 
 ## Use
 
 The test command is `bash .ci/run`, which installs the packages that the
-checks call where they are missing and runs `make ci`: the function checks
-with mutants and coverage, synthesis, A0's layout to detailed routing and its
-repair, the early sign-off run, the floorplan check, sign-off's layout checks
-and the equivalence proof; then B0's layout from A0's final netlist through
-finish, its floorplan check, its pin comparison with A0 (sign-off `frozen`)
-and its equivalence proof against A0. For ECO 1 it adds the patched copy's
-bench through sign-off, `make check-rules` with its four planted mutants, the
-check of A0's rebuilt final DEF against its release digest, ECO 1 on that
-layout and the equivalence proof of A0E1 against the patched RTL. Independent
-parts run side by side. The whole run took 17 minutes (989 s) in a clean
-clone of a commit whose files, the README aside, are those of commit
-3cebd37, with an empty `HOME` and an environment that held only `PATH`, alone on the machine,
-and passed. An earlier run on commit 3881e06 took 22 minutes (1,311 s).
+checks call where they are missing and runs `make ci` on C0: sign-off's lock,
+design, bench, mutant and coverage checks, synthesis, the layout through
+detailed routing and its repair, the early sign-off run, the floorplan and
+scan check with its planted fault, sign-off's placement, macro, grid, routing
+and slack checks, the pin comparison with B0 (sign-off `frozen`), the spare
+check with its planted fault, the equivalence proof and the layout picture.
+Independent parts run side by side. The C0 run has not been timed yet. The
+last timed run, of release 1.1's CI on commit 3cebd37, took 989 s.
 
-`make signoff` rebuilds everything from a clean checkout. It synthesizes the
-RTL, lays out A0 and then B0 of release 1.0, checks the 1.0 sources and both
-final DEFs against their digests, synthesizes the patched copy, applies ECO 1
-to both layouts and writes their GDS and hand-off views, runs `make
-check-rules`, and then for A0E1 and B0E1 the whole sign-off run and the own
-checks. `STEPPINGS="a0 b0"` signs off release 1.0 instead, with its views.
-`make views STEPPING=b0e1` alone writes GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF per corner, DEF and an SDC per mode and corner to
-`build/views/b0e1`, and `make views-keep` copies the small ones into
-`views/`. The releases and their views are listed in doc/release.rst. Other
-targets are listed by `make help`.
+`make signoff` rebuilds release 2.0 from a clean checkout. It synthesizes
+the RTL, lays out C0 to GDS and writes its hand-off views, runs `make
+check-rules` and `make check-rules-bad`, and then the whole sign-off run, the
+equivalence proofs and the own checks of C0. `make views` writes GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF per corner, DEF, an SDC per mode and
+corner and the spare map to `build/views/c0`, and `make views-keep` copies
+the small ones into `views/c0`. The releases and their views are listed in
+doc/release.rst. Other targets are listed by `make help`.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst,

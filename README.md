@@ -30,8 +30,10 @@ checkout.
 
 Run F14 checked out commit 7727c37 in an empty folder and rebuilt A0 and B0
 to the final DEF digests of release 1.0 (`make check-release` passed, 604 s,
-runs/release.rst, section 6). Runs F13 (release 1.0) and F12 (release 1.1)
-signed off the same sources from clean checkouts.
+runs/release.rst, section 6). Runs F13 (release 1.0, commit 1b2c265) and
+F12 (release 1.1, commit d3fbebe) signed off the same sources from clean
+checkouts, and the Makefile's messages for the old steppings name those two
+commits.
 
 ## Targets and results
 

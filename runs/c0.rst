@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    c0.rst
-   C0 layout runs C1 to C9 and sign-off runs G1 to G3
+   C0 layout runs C1 to C9, sign-off runs G1 to G3, F15 and F16
    ==========================================================================
 
-=====================================
-C0 Layout and Sign-off, G1 to G3
-=====================================
+===============================================
+C0 Layout and Sign-off, G1 to G3, F15 and F16
+===============================================
 
 1. Runs
 =======
@@ -243,7 +243,8 @@ SIGNOFF_FLAGS=--record CHECKS_THREADS=4`` in the working build of commit
 ddc8afc. It laid out C9 from synthesis in 24 minutes with the flow of C8 and
 no setting changed, and then ran ``make check-rules check-rules-bad``, the
 sign-off run, the equivalence proofs and the own checks. ``make`` exited 2
-after 4,086 s, on the sign-off run alone.
+after 4,086 s, on the sign-off run and on the planted fault of the layout
+proof (section 7).
 
 .. code-block:: text
 
@@ -293,7 +294,43 @@ head (x = 219.0 um) to the first flop of its tail in the west region, and the
 other 24 run between the ports and their chains. B0's longest stitch was
 297.6 um. Hold at FF is no longer set by a stitch into bank 0.
 
-7. Not run or open
+7. Release runs F15 and F16
+===========================
+
+Run F15 is ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
+CHECKS_THREADS=4`` on a clean checkout of commit 8315660 beside the lock of
+the specification, with ``build/`` and ``HOME`` empty. It rebuilt C9 with
+the same final timing as G3 and every kept view of ``views/c0`` byte for
+byte, and the sign-off run with the release bars passed.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      11 of 11 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels
+
+The internal rules and their planted bugs, the equivalence proofs and every
+own check passed too, but ``make`` exited 2 after 3,063 s. The planted fault
+of the layout proof, ``tests/cases/equiv_fault.py``, swaps the inverter or
+buffer that drives ``pf_valid``, and in C9 repair has left a half buffer
+(``HB1xp67``) there, which the script did not take for a buffer:
+
+.. code-block:: text
+
+   python3 tests/cases/equiv_fault.py build/pnr/c0/final.v build/equiv/layout_fault/pfe.v
+   build/pnr/c0/final.v: pf_valid has no inverter or buffer as its driver
+   make[1]: *** [tools/equiv.mk:253: build/equiv/layout_bad/caught] Error 1
+
+G3 had stopped on the same line. Commit fa8127f takes the half buffer for a
+buffer, and ``make equiv-bad`` on C9 then found the fault (``NOT-EQUIVALENT
+(exit 1)``, 1 difference in 47,679 compare points). Run F16 repeats F15 on
+commit fa8127f.
+
+8. Not run or open
 ==================
 
 - The failures of G1 and G2 on the bench and the access rate are closed by

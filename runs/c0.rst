@@ -289,22 +289,21 @@ groups with a worst reach of 22.73 um.
 
 The worst path of each class in G3 is listed below with its cause.
 
-============== ========== ======================================================= =====================================
-Class          Slack (ps) Path                                                    Cause
-============== ========== ======================================================= =====================================
-Setup, func SS +15.3      bank 0 ``key_pc[6]`` to bank 0 ``full_footprint[2]``    Full-tag compare of bank 0 across its
-                                                                                  tag channels into the footprint
-                                                                                  select, as in B0
-Setup, shift   +123.5     ``u_cfg_endpoint.request_address[7]`` to                Configuration request into the
-SS                        ``u_reg_block.counter[11][10]``                         counters, timed in shift with both
-                                                                                  clocks at 100 MHz
-Output, func   +124.5     ``u_burst_queue.pf_valid`` to ``pf_valid``              Port budget of 400 ps
-SS
-Hold, SS       +22.3      bank 0 ``tag[5]`` read register to ``tag[4]``'s         Scan stitch between neighbours
-                          scan input
-Hold, FF       +10.2      ``u_acc_table.trigger_write1_data[26]`` to              Scan stitch between neighbours in
-                          ``trigger_write1_data[23]``'s scan input                the accumulation table
-============== ========== ======================================================= =====================================
+================ ========== ======================================================= =====================================
+Class            Slack (ps) Path                                                    Cause
+================ ========== ======================================================= =====================================
+Setup, func SS   +15.3      bank 0 ``key_pc[6]`` to bank 0 ``full_footprint[2]``    Full-tag compare of bank 0 across its
+                                                                                    tag channels into the footprint
+                                                                                    select, as in B0
+Setup, shift SS  +123.5     ``u_cfg_endpoint.request_address[7]`` to                Configuration request into the
+                            ``u_reg_block.counter[11][10]``                         counters, timed in shift with both
+                                                                                    clocks at 100 MHz
+Output, func SS  +124.5     ``u_burst_queue.pf_valid`` to ``pf_valid``              Port budget of 400 ps
+Hold, SS         +22.3      bank 0 ``tag[5]`` read register to ``tag[4]``'s         Scan stitch between neighbours
+                            scan input
+Hold, FF         +10.2      ``u_acc_table.trigger_write1_data[26]`` to              Scan stitch between neighbours in
+                            ``trigger_write1_data[23]``'s scan input                the accumulation table
+================ ========== ======================================================= =====================================
 
 The fix costs 2,590 cells and 376.9 um2 after synthesis, the second rows and
 the fifth row of each write queue together (Parsnip-PFE Design Plan, section

@@ -1228,7 +1228,9 @@ decap cells included, so the diffusion, poly, contact and M1 layers that the
 cells draw stay as they are, and so do the supply layers M8 and M9 and every
 pin. The change is made in the signal layers M2 to M7 and the vias V1 to V6.
 The sign-off configuration of such a stepping holds a ``[frozen]`` table
-against C0's final DEF with ``base_layers``, ``pins`` and ``outline`` kept.
+against C0's final DEF with ``keep = ["base_layers", "pins", "outline"]``,
+and ``layers = ["M1", "V7", "M8", "V8", "M9"]`` for the layers whose wires
+and vias must not change.
 
 A fix runs as a script on the final database. The spare map gives the groups
 nearest the logic that changes. Each spare cell that the fix uses is taken

@@ -614,3 +614,10 @@ built from B6. B0's release run F9 then gave ``SIGNOFF PASS pfe-b0: 32
 passed; not applicable: antenna, levels``, with F8's record compared.
 The release and its open items are given in Parsnip-PFE Release 1.0, sections
 4 and 5.
+
+C0 is signed off on layout C9. Its release run F16, ``make signoff`` with
+``--release`` on a clean checkout, gave ``SIGNOFF PASS pfe-c0: 32 passed; not
+applicable: antenna, levels``, with the ``frozen`` check against B0's pins,
+pin order and outline, the record of run G3 and the kept views compared, and
+every own check passed. Its open items are given in Parsnip-PFE Releases,
+section 7.5.

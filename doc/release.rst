@@ -426,7 +426,31 @@ run on 4 threads, and detailed routing and the repair after it on 8.
 C0 is judged by ``signoff run signoff/pfe.toml -D stepping=c0`` against the
 limits file of release 1.0, and by the project's own checks.
 
-FILL_F15_TABLE
+The runs are listed below with the verdict line of the sign-off command.
+
+===== ======== ================================ ====================================================================
+Run   Stepping What was run                     Verdict
+===== ======== ================================ ====================================================================
+G3    C0       ``make signoff                   ``SIGNOFF FAIL pfe-c0 (not signed off): 30 passed; failed: rebuilt;
+               SIGNOFF_FLAGS=--record`` in the  not applicable: antenna, levels, record``, the kept views being
+               working build of commit ddc8afc  those of an earlier layout. Own checks: all passed. 68 minutes
+F15   C0       ``make signoff SIGNOFF_JOBS=12   ``SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna,
+               SIGNOFF_FLAGS=--release          levels``, with lock 2 of 2, rebuilt 11 of 11 and record 39 of 39
+               CHECKS_THREADS=4`` on a clean    items passed. Own checks: all passed. ``make`` exited 2 in the
+               checkout of commit 8315660       planted fault of the layout proof. 51 minutes
+F16   C0       The same on a clean checkout of  ``SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna,
+               commit fa8127f                   levels``, with lock 2 of 2, rebuilt 11 of 11, frozen 3 of 3, goals
+                                                5 of 5, faults 2 of 2 and record 39 of 39 items passed. Own
+                                                checks: all passed. ``make`` exited 0. 52 minutes
+===== ======== ================================ ====================================================================
+
+G3 wrote C0's record, so its own ``record`` check was not applicable, and
+its views were kept after it. F15 and F16 rebuilt C9 and the kept views byte
+for byte from empty ``build/`` and ``HOME``, beside the specification's lock.
+F15's planted fault could not be made in C9's layout netlist, whose
+``pf_valid`` is driven by a half buffer that the fault script did not know;
+commit fa8127f mends the script (runs/c0.rst, section 7). F16 is the release
+run of release 2.0.
 
 7.5 Known limits
 ----------------

@@ -353,7 +353,17 @@ buffer that drives ``pf_valid``, and in C9 repair has left a half buffer
 G3 had stopped on the same line. Commit fa8127f takes the half buffer for a
 buffer, and ``make equiv-bad`` on C9 then found the fault (``NOT-EQUIVALENT
 (exit 1)``, 1 difference in 47,679 compare points). Run F16 repeats F15 on
-commit fa8127f.
+commit fa8127f. It exited 0 after 3102 s, with the same
+verdict and every own check, the planted faults of both proofs included.
+
+.. code-block:: text
+
+   check-rules-bad: every planted bug caught by its rule
+   SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels
+   equiv: build/pnr/c0/final.v equals build/synth/pfe.v, which equals the RTL
+   equiv-bad: eqcheck found the planted fault of the layout netlist
+   checks: all passed
+   EXIT 0 after 3102 s
 
 8. Not run or open
 ==================

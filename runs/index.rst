@@ -62,4 +62,5 @@ C8    3284d94 C0 finish        +16.7      0          +10.5   127      0     n/a 
 G2    986da35 C0 sign-off      +33.8      0          +10.2   127      0     15,656       c0.rst
 G3    ddc8afc C0 sign-off      +15.3      0          +10.2   648      0     15,944       c0.rst
 F15   8315660 release, C0      +15.3      0          +10.2   648      0     15,944       c0.rst
+F16   fa8127f release, C0      +15.3      0          +10.2   648      0     15,944       c0.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -41,7 +41,7 @@ The table gives each target of the specification against the latest
 measurement of each stepping. Release 1.0 holds A0 and B0, release 1.1 A0E1
 and B0E1 (ECO 1 on their final layouts), and release 2.0 C0.
 
-| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) | C0 (G3) |
+| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) | C0 (G3, F15, F16) |
 |---|---|---|---|---|---|---|
 | Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 | 2.000, no update dropped |
 | Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 | 1.002 |
@@ -61,13 +61,13 @@ and B0E1 (ECO 1 on their final layouts), and release 2.0 C0.
 | Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known | patched RTL and layout netlist known | same | RTL and layout netlist known |
 | Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% | 100% and 99.75% (patched copy) | same | 100% and 100% |
 | Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% | 86.7% and 100%, survivors caught by `make check-rules` | same | 86.7% and 100%, the four survivors caught by `make check-rules` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks | built with the spare map, own checks; kept after G3, not yet rebuilt from a clean checkout |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks | built with the spare map, kept views rebuilt equal (F15, F16), own checks |
 | Equivalence | proved | with the RTL | with A0's final netlist | with the patched RTL | with A0E1's final netlist | with the RTL, equivalence proof and sign-off `equiv`, `rtl` |
 | Pin comparison | no change on W, N, S | n/a | sign-off `frozen` against A0: 0 changes | `frozen` against A0 | `frozen` against B0 | sign-off `frozen` against B0: pins, pin order and outline, 0 changes |
 | `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off | vote off |
 | Replaced generations | trained (requirements, Function) | dropped | dropped | dropped | dropped | trained: 557 of 3,997 endings in the workload, 227 refused at the queue mark, 1,212 trained (B0: 296 dropped, 1,220 trained) |
 | Spare and decap cells | none | none | none | none | none | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 7,402 decaps, 1,521.2 um2 |
-| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31; F9, F10, F13 `--release`: PASS, 32 | E1 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | E2 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | G3 `--record`: FAIL on `rebuilt` alone (kept views of an earlier layout), 30 passed; no release run yet |
+| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31; F9, F10, F13 `--release`: PASS, 32 | E1 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | E2 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | G3 `--record`: FAIL on `rebuilt` alone (kept views of an earlier layout), 30 passed; F15 and F16 `--release`: PASS, 32 checks |
 
 A0's figures come from run F6 on commit 4a827c8, which F7 rebuilt byte for
 byte. B0's come from layout B6 and its sign-off run F8 on commit 2ccee4f
@@ -76,7 +76,8 @@ every figure of the two columns again (runs/release.rst). A0E1's and B0E1's
 figures come from runs E1 and E2 (runs/eco1.rst), which the release run F12
 rebuilt byte for byte. C0's figures come from run G3, `make signoff
 SIGNOFF_FLAGS=--record` in the working build of commit ddc8afc on layout C9
-(runs/c0.rst, section 6). Figures that rest on the
+(runs/c0.rst, section 6), which the release runs F15 and F16 rebuilt byte for
+byte from clean checkouts of commits 8315660 and fa8127f. Figures that rest on the
 typical-only SRAM views, IR drop and power among them, are estimates.
 
 ## Release 2.0, stepping C0
@@ -123,6 +124,22 @@ Closed for release 2.0:
   gate, latch or memory among them. C0 has no pin over 380 ps on either
   edge.
 - Equivalence of the layout netlist with the RTL, and planted faults found.
+- C0 is signed off. Run F16, `make signoff SIGNOFF_JOBS=12
+  SIGNOFF_FLAGS=--release CHECKS_THREADS=4` on a clean checkout of commit
+  fa8127f beside the lock of the specification, with `build/` and `HOME`
+  empty, exited 0 after 3102 s with
+
+  ```
+  SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels
+  ```
+
+  lock 2 of 2, rebuilt 11 of 11, frozen 3 of 3, goals 5 of 5, faults 2 of 2
+  and record 39 of 39 items passed, and the internal rules, the equivalence
+  proofs with their planted faults and every own check passed
+  (runs/c0.rst, section 7). The earlier run F15 gave the same verdict and
+  stopped in the planted fault of the layout proof, whose script took the
+  half buffer that repair left on `pf_valid` for no buffer (fixed in
+  fa8127f).
 
 Open, with the reason:
 
@@ -135,9 +152,6 @@ Open, with the reason:
 - The sizing parameter takes 64 to 96 entries from release 2.0 on, where the
   requirements accept 64 to 224, since two rows an entry fit in the 64-row
   memories only up to 96 (finding D6). The design is built at 96.
-- C0 is not yet signed off. Its record run G3 failed only on `rebuilt`,
-  since the kept views were those of an earlier layout. Those views are now
-  G3's, and the release run from a clean checkout has not been made.
 - C0's setup slack at SS is +15.3 ps, thinner than B0's +20.3 ps.
 - Sign-off's mutant check still counts four survivors (26 of 30, 86.7%), each
   caught by `make check-rules`, which sign-off does not count.
@@ -191,8 +205,9 @@ detailed routing and its repair, the early sign-off run, the floorplan and
 scan check with its planted fault, sign-off's placement, macro, grid, routing
 and slack checks, the pin comparison with B0 (sign-off `frozen`), the spare
 check with its planted fault, the equivalence proof and the layout picture.
-Independent parts run side by side. The C0 run has not been timed yet. The
-last timed run, of release 1.1's CI on commit 3cebd37, took 989 s.
+Independent parts run side by side. The whole run took 18 minutes (1,090 s)
+in a clean clone of commit 8315660 with an empty `HOME` and an environment
+that held only `PATH`, beside the release run F15, and passed.
 
 `make signoff` rebuilds release 2.0 from a clean checkout. It synthesizes
 the RTL, lays out C0 to GDS and writes its hand-off views, runs `make

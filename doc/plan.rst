@@ -2047,3 +2047,148 @@ cells, against release 1.0's 81,244 cells, 17,351 registers and 46,247.6 um2
 about 1,860 cells (synthesis of commit 7171de6). The fifth row of each write
 queue adds 213 registers. Together they add 2,590 cells and 376.9 um2, 0.8%
 of the cell area, and no macro and no port.
+
+15. Release 2.1
+===============
+
+15.1 Change
+-----------
+
+Release 2.1 is the stepping C1, a metal-only change of C0. It acts on the
+cause of most replacements that section 5.2 measured (Design Review, finding
+C11): a lone new region on the port whose slot offers a replacement, while the
+other port's slot holds a free entry. In C1 such a region takes the other
+slot's entry when that entry's macro is not the macro of either of the next
+two retire reads. C1 keeps C0's base layers, every cell and its place, and
+changes the signal wires of M2 to M7 and the vias V1 to V6 (section 7.14).
+Every port and pin, the register map and reset values, the lookup timing of 8
+cycles from trigger to the first ``pf_valid``, two accesses and one lookup a
+cycle, the drain of 32 cycles, the 96 entries and the 38 macros stay as they
+are.
+
+The RTL of C1 is C0's with the patch ``eco/c1/rtl.patch``, which adds the
+module ``pfe_acc_slot_steer`` and wires it into ``pfe_acc_table``. ``make
+c1-copy`` applies it to a copy in ``build/c1``, so that the sources of C0 in
+``rtl/`` still rebuild C0's released layout.
+
+15.2 Choice of the fix
+----------------------
+
+Three changes were weighed against what fits in metal. Changing the order of
+the retire reads, so that the second record is read while a trigger write
+holds the head's macro, needs a second write path into the 16 records of the
+ending queue and its pointers, well over a hundred gates and new flops, more
+than the spare groups near the queue hold. Giving the lone new region the free
+slot in every case takes 18 two-input multiplexers and a few gates. Giving it
+the free slot only where that slot's macro has no coming retire read adds four
+2-bit compares. The second and third were built in RTL and run on the bench's
+workload with its own seed and with seeds 1 to 3, beside C0, with the checker
+of internal rules bound in. The figures, means for seeds 1 to 3, are listed
+below.
+
+====================================== ======================== ========================== =================== =====================
+Candidate                              Replacements, bench seed Replacements, seeds 1 to 3 Trained, bench seed Trained, seeds 1 to 3
+====================================== ======================== ========================== =================== =====================
+C0                                     557                      592                        1,212               1,478
+Free slot always                       987                      936                        1,232               1,436
+Free slot outside the read macros (C1) 468                      543                        1,211               1,483
+====================================== ======================== ========================== =================== =====================
+
+Taking the free slot in every case raises the replacements by some 60%. The
+steered trigger writes land in the macro with free entries, which is often
+the macro of a coming retire read, and each write holds that read back.
+Retirements fall from 1,431 to 1,024 at the bench's seed, fewer entries come
+free, and lone regions meet two replacement slots more often. Leaving out the
+macros of the next two reads keeps the steered writes off those reads, and
+the replacements fall by 8 to 16%. The third candidate is C1.
+
+The trainings do not follow the replacements. The pattern table's training
+rate of section 6.2 holds them, and the records that fewer replacements leave
+mostly meet a full training queue. C1 changes where the replacements fall and
+how many of their records are refused, not the number trained.
+
+15.3 Steering rule
+------------------
+
+In the search cycle port 0 takes slot B's entry when all of the following
+hold, and port 1 takes slot A's on the mirrored terms. The rule needs no new
+state.
+
+- Slot A is valid and offers a replacement.
+- Slot B is valid and offers a free entry, in a macro other than those of the
+  first and the second record of the ending queue.
+- Port 1 allocates nothing in the cycle, because its access hits, falls in
+  port 0's region or is absent.
+
+A steered allocation keeps its own port's registers, the pending register,
+trigger write and footprint update of port 0, with slot B's location and
+side. It replaces nothing, so no replacement record, ``shadow`` bit or
+replaced side of section 14 is set for slot A's victim, which stays valid and
+is offered again. The slots were chosen from different macros and only one is
+taken, so the trigger writes of a cycle still land in different macros. The
+cases that the rule meets are listed below.
+
+==================================================== ==============================================================================
+Case                                                 Outcome in C1
+==================================================== ==============================================================================
+Lone miss on port 0, slot A replacement, slot B free Port 0 takes slot B's entry, unless its macro has one of the next two reads
+Lone miss on port 1, slot B replacement, slot A free Port 1 takes slot A's entry, on the same terms
+Misses on both ports                                 Each takes its own slot, as in C0
+Port 0 misses, port 1 accesses the same region       Port 0 may be steered, and port 1's update joins the entry that port 0 takes
+Port 0 hits, port 1 misses alone                     Only port 1 may be steered
+Eviction of slot A's victim in the steering cycle    The victim is not replaced, and its eviction record is queued as for any entry
+Both slots free, or both replacements                No steering, as in C0
+Table clock gated                                    No access, so no allocation and no steering
+Reset                                                The pending valids take 0, so the steered registers are not read
+==================================================== ==============================================================================
+
+The records' macros are read whether or not the records are queued. With
+fewer than two records the test reads a stale macro, or after reset in a
+four-state simulation an unknown one, which only decides whether to steer.
+Both outcomes are legal allocations.
+
+15.4 Nets in C0
+---------------
+
+The change enters C0's final netlist at the nets listed below. Synthesis keeps
+register names, and the slot flops (``SDFHx1`` to ``SDFHx3``) have an inverted
+output only, so the change reads and drives the inverted slot bits.
+
+======================================================== ===========================================================
+Net in C0                                                Role in C1
+======================================================== ===========================================================
+Outputs of ``slot_a_valid`` and ``slot_b_valid``         Inputs, inverted
+Outputs of ``slot_a_replace`` and ``slot_b_replace``     Inputs, inverted; their loads move to the kept replace bits
+Outputs of ``slot_a_macro``, ``slot_a_row`` and slot B's Inputs, inverted; their loads move to the steered locations
+Inputs D of ``pending_a_valid`` and ``pending_b_valid``  Allocations of the cycle, reset included
+Inputs D of ``stage0_macro`` and ``stage1_macro``        Macros of the next two retire reads
+Inputs D of ``pending_a_side`` and ``pending_b_side``    Sides of the slots; their loads move to the steered sides
+======================================================== ===========================================================
+
+The loads of the slot flops that are scan inputs stay on the flops. The
+wrapper ``flow/c1_steer_nets.v`` gives the module these polarities, and
+synthesis maps it with the spare cells' masters alone.
+
+15.5 Spare cells
+----------------
+
+The mapped module, some 50 gates, goes onto the spare groups nearest the slot
+flops (section 7.13). Each gate takes a spare cell of its own master. Where a
+group's ``AO22x1`` is taken already, a multiplexer mapped to it takes the
+group's ``NAND2x1``, ``OAI21x1`` and an ``INVx1``, or its ``NOR2x1``,
+``AOI21x1`` and the other ``INVx1``, so that a group can give three
+multiplexers. The C1 run record lists the groups taken and the cells left, and
+so does the spare map of C1. No spare flop is used, so no scan chain changes.
+
+15.6 Timing
+-----------
+
+The steering joins the search path of section 3.2 at the pending valid flops'
+inputs, and its multiplexers feed the footprint updates, the trigger writes,
+the pending registers and the replacement records. In C0's sign-off at SS in
+``func`` mode (layout C9, run G3, which run F16 rebuilt), the inputs D of
+``pending_a_valid`` and ``pending_b_valid`` have +130.1 and +136.9 ps of slack,
+and those of ``update0_row`` and ``update1_macro`` +49.7 to +96.4 ps. The
+slack of these endpoints in C1 measures the change. Repair is in metal alone,
+by rewiring, spare buffers and inverters as repeaters, and the layer of a
+wire. No cell is resized or moved.

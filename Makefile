@@ -97,6 +97,37 @@ $(ECO1_DIR)/copied eco1-copy eco1-sim eco1-synth equiv-eco1 equiv-eco1-b0 equiv-
 	@exit 1
 
 # ----------------------------------------------------------------------------
+# C1 copy
+# ----------------------------------------------------------------------------
+
+# C1 is C0 with the patches of eco/c1 applied to a copy of rtl/ and tb/. The
+# copy is made afresh each time, and a file in build/c1 is rewritten only
+# when its content changes, so that the stages after it rerun for new content.
+C1_DIR     := $(BUILD)/c1
+C1_PATCHES := $(sort $(wildcard eco/c1/*.patch))
+C1_DESIGN  := eco/c1/design.json
+C1_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(C1_DESIGN)"))["files"]))')
+
+HELP_LINES += make c1-copy         C0's RTL and bench with the patches of eco/c1, in $(C1_DIR)
+HELP_LINES += make c1-synth        synthesized netlist of C1's RTL in $(C1_DIR)/synth
+
+.PHONY: c1-copy c1-synth
+
+c1-copy:
+	@rm -rf $(C1_DIR)/new
+	@mkdir -p $(C1_DIR)/new
+	@cp -r rtl tb $(C1_DIR)/new/
+	@for patch in $(C1_PATCHES); do \
+	  patch -p1 -s -d $(C1_DIR)/new --no-backup-if-mismatch < $$patch || { echo "FAIL c1-copy: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete $(C1_DIR)/new/rtl $(C1_DIR)/new/tb $(C1_DIR)/
+	@rm -rf $(C1_DIR)/new
+	@echo "c1-copy: $(C1_PATCHES) applied in $(C1_DIR)"
+
+c1-synth: c1-copy
+	$(MAKE) synth SYNTH_DIR=$(C1_DIR)/synth RTL="$(C1_RTL)"
+
+# ----------------------------------------------------------------------------
 # C0 pins
 # ----------------------------------------------------------------------------
 

@@ -5,7 +5,7 @@
 
 HELP_LINES += make STEPPING=a0e1 finish   ECO 1 on A0's final layout of release 1.0 (b0e1 on B0's)
 
-ifneq ($(ECO_BASE),)
+ifneq ($(filter $(ECO_STEPPINGS),$(STEPPING)),)
 
 # The released final layout of the 1.0 stepping, which make signoff builds
 # and checks against its digest first

@@ -25,9 +25,11 @@ $(error STEPPING=$(STEPPING) is a stepping of release 1.1: build it from commit 
 endif
 
 # ECO 1 steppings are laid out by a script on the final layout of a 1.0
-# stepping, whose settings the layout and check scripts read.
+# stepping, and C1 by a metal-only change on C0's final layout. The layout
+# and check scripts read the settings of the stepping that they start from.
 ECO_STEPPINGS   := a0e1 b0e1
-ECO_BASE        := $(patsubst %e1,%,$(filter $(ECO_STEPPINGS),$(STEPPING)))
+METAL_BASE      := $(if $(filter c1,$(STEPPING)),c0)
+ECO_BASE        := $(or $(patsubst %e1,%,$(filter $(ECO_STEPPINGS),$(STEPPING))),$(METAL_BASE))
 LAYOUT_STEPPING := $(or $(ECO_BASE),$(STEPPING))
 ECO1_DIR        := $(BUILD)/eco1
 ECO1_RTL        := $(addprefix $(ECO1_DIR)/,$(RTL))

@@ -1,6 +1,6 @@
 --- a/rtl/pfe_acc_slot_steer.v
 +++ b/rtl/pfe_acc_slot_steer.v
-@@ -0,0 +1,69 @@
+@@ -0,0 +1,71 @@
 +// ============================================================================
 +// pfe_acc_slot_steer.v
 +// Lone new region steered to a free slot
@@ -25,7 +25,7 @@
 +  input  wire [1:0] read0_macro,
 +  input  wire [1:0] read1_macro,
 +
-+  // Sides that the allocations write, from the kept replace bits
++  // Sides that the slots' own allocations write
 +  input  wire       slot_a_new_side,
 +  input  wire       slot_b_new_side,
 +
@@ -57,7 +57,9 @@
 +  wire take_b0 = slot_a_valid & slot_a_replace & slot_b_clear & ~(alloc1 & ~reset);
 +  wire take_a1 = slot_b_valid & slot_b_replace & slot_a_clear & ~(alloc0 & ~reset);
 +
-+  // A steered allocation replaces nothing
++  // A steered allocation replaces nothing. The replacement records and the
++  // retire engine see the slots' own locations, which matter only where a
++  // slot replaces, and so never in a steered cycle.
 +  assign slot_a_replace_kept = slot_a_replace & ~take_b0;
 +  assign slot_b_replace_kept = slot_b_replace & ~take_a1;
 +
@@ -72,7 +74,7 @@
 +endmodule
 --- a/rtl/pfe_acc_table.v
 +++ b/rtl/pfe_acc_table.v
-@@ -160,13 +160,20 @@
+@@ -160,6 +160,13 @@
    wire               slot_a_alloc;
    wire               slot_b_alloc;
  
@@ -86,15 +88,6 @@
    // Sides of the slot entries, from the registered slots alone and so off
    // the search path. A replacement writes the side that the entry does not
    // hold now, and an allocation into a free entry the side that it holds.
-   wire slot_a_side     = |(slot_a_entry & entry_side);
-   wire slot_b_side     = |(slot_b_entry & entry_side);
--  wire slot_a_new_side = slot_a_side ^ slot_a_replace;
--  wire slot_b_new_side = slot_b_side ^ slot_b_replace;
-+  wire slot_a_new_side = slot_a_side ^ slot_a_replace_kept;
-+  wire slot_b_new_side = slot_b_side ^ slot_b_replace_kept;
- 
-   pfe_acc_search #(
-     .ENTRIES (ENTRIES),
 @@ -190,12 +197,12 @@
      .evict_location     (evict_location),
      .evict_side         (evict_side),
@@ -198,21 +191,3 @@
    pfe_acc_alloc #(
      .ENTRIES (ENTRIES),
      .MACROS  (MACROS)
-@@ -376,13 +408,13 @@
-     .entry_side         (entry_side),
-     .entry_shadow       (entry_shadow),
-     .slot_a_entry       (slot_a_entry),
--    .slot_a_macro       (slot_a_macro),
--    .slot_a_row         (slot_a_row),
-+    .slot_a_macro       (alloc_a_location[7:6]),
-+    .slot_a_row         (alloc_a_location[5:0]),
-     .slot_a_side        (slot_a_side),
-     .slot_a_replaced    (replace_a),
-     .slot_b_entry       (slot_b_entry),
--    .slot_b_macro       (slot_b_macro),
--    .slot_b_row         (slot_b_row),
-+    .slot_b_macro       (alloc_b_location[7:6]),
-+    .slot_b_row         (alloc_b_location[5:0]),
-     .slot_b_side        (slot_b_side),
-     .slot_b_replaced    (replace_b),
-     .pending_a_valid    (pending_a_valid),

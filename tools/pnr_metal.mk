@@ -4,6 +4,7 @@
 # ============================================================================
 
 HELP_LINES += make STEPPING=c1 finish   C1 from C0's final layout: the steering synthesized onto spare masters, mapped onto spare cells, routed in metal
+HELP_LINES += make STEPPING=c1 metal-budget   required times in C0 at the loads that C1's patch takes
 
 ifneq ($(METAL_BASE),)
 
@@ -61,7 +62,19 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/stamps/eco_c1.sha256
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
 	@test -f $@
 
+# Required times in C0 at the loads that the patch takes, against the
+# allocations' arrival
+$(PNR_DIR)/reports/metal_budget.tsv: $(PATCH_DIR)/patch.tsv scripts/metal_budget.tcl $(METAL_START)
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	$(PNR_ENV) ECO_START=$(METAL_START) START_SPEF=$(BUILD)/pnr/$(METAL_BASE)/final.spef \
+	  PATCH_TABLE=$(PATCH_DIR)/patch.tsv BUDGET_REPORT=$@ timeout 900 $(LAYPNR) -threads $(PNR_THREADS) \
+	  -exit scripts/metal_budget.tcl > $(PNR_DIR)/logs/metal_budget.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/metal_budget.log; rm -f $@; exit 1; }
+	@tail -n 2 $@
+
+.PHONY: patch metal-budget
+
 patch: $(PATCH_DIR)/patch.tsv
+metal-budget: $(PNR_DIR)/reports/metal_budget.tsv
 finish: $(PNR_DIR)/final.odb
 
 endif

@@ -84,7 +84,7 @@ A generation ends in one of three ways:
 
 - an eviction notice whose region is in the table,
 - retirement by the table itself, which keeps free entries for new regions,
-- replacement, when an allocation finds no free entry.
+- replacement, when the entry that an allocation takes holds a generation.
 
 A generation that ends is sent to training with its trigger and footprint.
 One whose footprint holds only its trigger line is not trained. Ended
@@ -122,6 +122,32 @@ takes the entry at the retirement pointer of the memory that the allocation
 uses. In release 2.0 an entry whose replaced generation still waits in the
 queue is passed over by both, and the pointer moves on as if it had been
 skipped.
+
+In each cycle the table offers one entry to each access port for the next
+cycle, in two different memories, a free entry before one that holds a
+generation. An offered entry that holds a generation is replaced if a new
+region takes it, even where the other port's offer is free. Which offer a new
+region takes is given below for each release. Stepping C1 was built for
+release 2.1, which was not made, since the change does not fit in metal
+(Parsnip-PFE Design Plan, section 15.7).
+
+======= ============ ======================================================================
+Release Steppings    Entry that a new region takes
+======= ============ ======================================================================
+1.0     A0, B0       The offer to its own port.
+1.1     A0E1, B0E1   The offer to its own port.
+2.0     C0           The offer to its own port.
+2.1     C1           The offer to its own port, but where it is the cycle's only new region
+                     and its own port's offer holds a generation, the other port's offer
+                     if that is free and in a memory other than those named by the first
+                     two places of the queue of ended generations, queued or not. Not
+                     released.
+======= ============ ======================================================================
+
+A new region that takes the other port's offer is otherwise handled as on its
+own port: its trigger makes its lookup request in the same cycle, and an
+access of the other port to the same region in that cycle updates the same
+entry.
 
 3.2 Pattern table
 -----------------

@@ -2054,17 +2054,22 @@ of the cell area, and no macro and no port.
 15.1 Change
 -----------
 
-Release 2.1 is the stepping C1, a metal-only change of C0. It acts on the
-cause of most replacements that section 5.2 measured (Design Review, finding
-C11): a lone new region on the port whose slot offers a replacement, while the
-other port's slot holds a free entry. In C1 such a region takes the other
-slot's entry when that entry's macro is not the macro of either of the next
-two retire reads. C1 keeps C0's base layers, every cell and its place, and
-changes the signal wires of M2 to M7 and the vias V1 to V6 (section 7.14).
-Every port and pin, the register map and reset values, the lookup timing of 8
-cycles from trigger to the first ``pf_valid``, two accesses and one lookup a
-cycle, the drain of 32 cycles, the 96 entries and the 38 macros stay as they
-are.
+Release 2.1 was to be the stepping C1, a metal-only change of C0. It acts on
+the cause of most replacements that section 5.2 measured (Design Review,
+finding C11): a lone new region on the port whose slot offers a replacement,
+while the other port's slot holds a free entry. In C1 such a region takes the
+other slot's entry when that entry's macro is not the macro of either of the
+next two retire reads. A metal-only C1 keeps C0's base layers, every cell and
+its place, and changes the signal wires of M2 to M7 and the vias V1 to V6
+(section 7.14). Every port and pin, the register map and reset values, the
+lookup timing of 8 cycles from trigger to the first ``pf_valid``, two accesses
+and one lookup a cycle, the drain of 32 cycles, the 96 entries and the 38
+macros stay as they are.
+
+C1's RTL is verified, but the change does not fit in metal: the search result
+that decides the steering arrives too late for any gate in front of the loads
+that it steers (sections 15.6 and 15.7). Release 2.1 is therefore not made, and
+C0 stays the released stepping.
 
 The RTL of C1 is C0's with the patch ``eco/c1/rtl.patch``, which adds the
 module ``pfe_acc_slot_steer`` and wires it into ``pfe_acc_table``. ``make
@@ -2123,8 +2128,10 @@ state.
 A steered allocation keeps its own port's registers, the pending register,
 trigger write and footprint update of port 0, with slot B's location and
 side. It replaces nothing, so no replacement record, ``shadow`` bit or
-replaced side of section 14 is set for slot A's victim, which stays valid and
-is offered again. The slots were chosen from different macros and only one is
+replaced side of section 14 is set for slot A's victim. That victim stays
+valid. Its memory may retire it in the same cycle, as any victim, and if the
+memory retires its next victim first, the pointer passes it once, as C0 does
+for every replacement slot that no new region takes. The slots were chosen from different macros and only one is
 taken, so the trigger writes of a cycle still land in different macros. The
 cases that the rule meets are listed below.
 
@@ -2142,53 +2149,118 @@ Table clock gated                                    No access, so no allocation
 Reset                                                The pending valids take 0, so the steered registers are not read
 ==================================================== ==============================================================================
 
-The records' macros are read whether or not the records are queued. With
-fewer than two records the test reads a stale macro, or after reset in a
-four-state simulation an unknown one, which only decides whether to steer.
-Both outcomes are legal allocations.
+The test reads the records at the head in the search cycle, while the
+steered trigger write is made in the next cycle and blocks that cycle's reads,
+one record further on. An exact test would need the third record's macro.
+The records' macros are read whether or not the records are queued. The
+metal-only change takes them from the inputs of the read stage's macro flops,
+and no flop of C0 takes the records' presence as its input. With fewer than two records the test reads a stale macro,
+which only decides whether to steer, and both outcomes are legal allocations.
+After reset, in a four-state simulation, an unwritten record reads unknown,
+and the steered location is then unknown while its valid is set (Design
+Review, finding E1). A base-layer stepping qualifies each compare with its
+record's presence, as C0's allocator does.
 
 15.4 Nets in C0
 ---------------
 
 The change enters C0's final netlist at the nets listed below. Synthesis keeps
 register names, and the slot flops (``SDFHx1`` to ``SDFHx3``) have an inverted
-output only, so the change reads and drives the inverted slot bits.
+output only. The replacement records and the retire engine read the slots'
+own locations and sides, which matter only where a slot replaces, and so never
+in a steered cycle. Only the loads whose registers are the pending, trigger
+write and update registers, or the replacement records for the replace bits,
+move to the new nets. ``flow/c1_patch_ports.tsv`` gives each port its net and
+the registers of the loads that it takes, and ``scripts/spare_patch.py``
+follows each net through C0's inverters and buffers to the first gate of more
+inputs. In C0 no such gate leads to both kinds of register, so the loads split
+cleanly.
 
-======================================================== ===========================================================
-Net in C0                                                Role in C1
-======================================================== ===========================================================
-Outputs of ``slot_a_valid`` and ``slot_b_valid``         Inputs, inverted
-Outputs of ``slot_a_replace`` and ``slot_b_replace``     Inputs, inverted; their loads move to the kept replace bits
-Outputs of ``slot_a_macro``, ``slot_a_row`` and slot B's Inputs, inverted; their loads move to the steered locations
-Inputs D of ``pending_a_valid`` and ``pending_b_valid``  Allocations of the cycle, reset included
-Inputs D of ``stage0_macro`` and ``stage1_macro``        Macros of the next two retire reads
-Inputs D of ``pending_a_side`` and ``pending_b_side``    Sides of the slots; their loads move to the steered sides
-======================================================== ===========================================================
+========================================================================== ============================================================================================================
+Net in C0                                                                  Role in C1
+========================================================================== ============================================================================================================
+Outputs of ``slot_a_valid`` and ``slot_b_valid``                           Inputs, inverted
+Outputs of ``slot_a_replace`` and ``slot_b_replace``                       Inputs, inverted. The loads that lead to the replacement records move to the kept replace bits
+Outputs of C0's inverters on ``slot_a_macro``, ``slot_a_row`` and slot B's Inputs. The loads that lead to the pending, trigger-write and update registers move to the steered locations
+Inputs D of ``pending_a_valid`` and ``pending_b_valid``                    Allocations of the cycle, reset included
+Inputs D of ``stage0_macro`` and ``stage1_macro``                          Macros of the next two retire reads
+Inputs D of ``pending_a_side`` and ``pending_b_side``                      Sides of the slots. Their loads move to the steered sides
+========================================================================== ============================================================================================================
 
-The loads of the slot flops that are scan inputs stay on the flops. The
-wrapper ``flow/c1_steer_nets.v`` gives the module these polarities, and
+The wrapper ``flow/c1_steer_nets.v`` gives the module these polarities, and
 synthesis maps it with the spare cells' masters alone.
 
 15.5 Spare cells
 ----------------
 
-The mapped module, some 50 gates, goes onto the spare groups nearest the slot
-flops (section 7.13). Each gate takes a spare cell of its own master. Where a
-group's ``AO22x1`` is taken already, a multiplexer mapped to it takes the
-group's ``NAND2x1``, ``OAI21x1`` and an ``INVx1``, or its ``NOR2x1``,
-``AOI21x1`` and the other ``INVx1``, so that a group can give three
-multiplexers. The C1 run record lists the groups taken and the cells left, and
-so does the spare map of C1. No spare flop is used, so no scan chain changes.
+Each gate of the mapped module takes a spare cell of its own master in the
+group nearest the middle of the pins that it joins, the gates behind the
+allocations first. Where a group's ``AO22x1`` is taken already, a multiplexer
+mapped to it takes the group's ``NAND2x1``, ``OAI21x1`` and an ``INVx1``, or its
+``NOR2x1``, ``AOI21x1`` and the other ``INVx1``. No spare flop is used, so no scan
+chain changes. ``build/pnr/c1/patch/map.txt`` lists the groups taken.
 
 15.6 Timing
 -----------
 
-The steering joins the search path of section 3.2 at the pending valid flops'
-inputs, and its multiplexers feed the footprint updates, the trigger writes,
-the pending registers and the replacement records. In C0's sign-off at SS in
-``func`` mode (layout C9, run G3, which run F16 rebuilt), the inputs D of
-``pending_a_valid`` and ``pending_b_valid`` have +130.1 and +136.9 ps of slack,
-and those of ``update0_row`` and ``update1_macro`` +49.7 to +96.4 ps. The
-slack of these endpoints in C1 measures the change. Repair is in metal alone,
-by rewiring, spare buffers and inverters as repeaters, and the layer of a
-wire. No cell is resized or moved.
+The steering joins the search path of section 3.2 at the allocations, which
+reach the pending valid flops at 995.5 and 996.4 ps after the clock edge at SS
+in C0 (``make STEPPING=c1 metal-budget``, run M3). Its multiplexers then feed
+the first gates of the pending, trigger-write and update cones, and the kept
+replace bits feed the first gates of the replacement records' cones. In C0 the
+worst paths through these 59 pins need their inputs between 991.2 and 1,127.7
+ps, with half of them before 1,090 ps, since 50 to 130 ps of logic follows them.
+The steering's own synthesis gives about 95 ps from an allocation to a steered
+location before any wire (a ``NOR2x1``, an ``INVx1`` that drives nine
+multiplexers, and an ``AO22x1``). 29 of the 59 pins would therefore miss even with
+wires of no length, the worst, the replacement records' ``OR3`` input, by
+99 ps.
+
+15.7 Fit in metal
+-----------------
+
+The change does not fit in metal. Run M2 (``make STEPPING=c1 finish`` on commit
+32a361f) laid the steering onto C0's spare cells and routed it. Its figures
+are listed below.
+
+====================================== ==================
+Figure (run M2)                        C1 trial
+====================================== ==================
+Gates of the synthesized steering      56
+Spare cells used                       68 in 11 groups
+Farthest cell from its aim             52.31 um
+Loads moved to the steered nets        59
+Nets routed again                      113
+Cells added, removed, resized or moved 0
+Router violations                      0
+Setup WNS at SS                        -1,213.8 ps
+Setup WNS at FF                        -58.6 ps
+Hold WNS at SS and FF                  +21.7 and +10.4 ps
+====================================== ==================
+
+The routing is clean and metal-only, but the patch misses setup at SS by more
+than a nanosecond. Two limits act together. The allocations arrive too late
+for any gate between them and the loads that they steer (section 15.6), which
+no placement mends. The patch also needs 56 gates, and the spare groups stand
+about 20 um apart with nine logic cells each, so the patch spreads over 11
+groups up to 52 um from the slot flops. Single-strength spare cells driving
+such wires take 110 to 320 ps a stage at SS, and the worst path passes eight of
+them. A smaller patch without the macro test (section 15.2) still needs 18
+multiplexers, more than the four nearest groups can give, and raises the
+replacements. Steering at the register inputs instead of the first gates
+needs one multiplexer for each register bit of the pending, trigger-write and
+update registers of both ports, some 50, and the same-region compare of the
+search, which C0 has as no net of its own.
+
+The trial is kept as ``make STEPPING=c1 finish``, with its sign-off run of
+section 15.8 listing what passes and what misses. No base layer is changed.
+
+15.8 Next base-layer stepping
+-----------------------------
+
+C1's function is verified in RTL (Parsnip-PFE Interface, section 3.1). A
+base-layer stepping synthesized from C1's RTL meets the clock by synthesis's
+estimate (+4 ps, against C0's +1 ps, ``make c1-synth``), since synthesis places
+the steering where the slot locations meet the search result. Such a stepping
+would take C1's RTL and the placement change that section 7.17 names for the
+congestion under the prefetch port's pins.

@@ -49,10 +49,19 @@ $(PATCH_DIR)/patch.tsv: $(PNR_DIR)/stamps/patch_map.sha256
 # Metal-only layout
 # ----------------------------------------------------------------------------
 
-$(eval $(call stage_stamp,eco_c1,$(METAL_START) $(PATCH_DIR)/patch.tsv flow/eco_c1.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
+$(eval $(call stage_stamp,eco_c1,$(METAL_START) $(METAL_DEF) $(PATCH_DIR)/patch.tsv flow/eco_c1.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_ROUTE_THREADS)))
+
+# The change starts only from C0's final layout as release 2.0 has it: its DEF
+# must have the digest of C0's kept manifest.
+METAL_RELEASED := views/$(METAL_BASE)/manifest.txt
 
 $(PNR_DIR)/final.odb: PNR_ENV += ECO_START=$(METAL_START) PATCH_TABLE=$(PATCH_DIR)/patch.tsv
 $(PNR_DIR)/final.odb: $(PNR_DIR)/stamps/eco_c1.sha256
+	@released=$$(awk '$$3 == "pfe.def" {print $$1}' $(METAL_RELEASED)); \
+	built=$$(sha256sum $(METAL_DEF) | cut -d' ' -f1); \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	  echo "FAIL $(METAL_DEF) is not $(METAL_BASE)'s released final DEF ($$built, released $${released:-none})"; exit 1; fi; \
+	echo "$(METAL_DEF): $$built, as released in $(METAL_RELEASED)"
 	$(call pnr_stage,flow/eco_c1.tcl,eco_c1,$(PNR_ROUTE_THREADS))
 	@grep -h "^C1 " $(PNR_DIR)/logs/eco_c1.log
 	@grep -E "setup WNS" $(PNR_DIR)/reports/c1_timing.rpt

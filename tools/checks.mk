@@ -175,7 +175,7 @@ CHECKS_BAD += check-spares-bad
 endif
 
 HELP_LINES += make check-spares    every spare group whole and fixed, and every row point within reach of one, on the final DEF
-HELP_LINES += make check-spares-bad the same on a copy without one group, which must fail
+HELP_LINES += make check-spares-bad the same on a copy without one group, which must fail, and on one with four cells in use
 
 .PHONY: check-spares check-spares-bad
 
@@ -194,6 +194,54 @@ check-spares-bad: scripts/spare_map.py tests/cases/spares_bad.py
 	@grep -q "^FAIL spares: row point .* from the nearest group" $(CHECKS_DIR)/bad/spares_check.log \
 	  || { echo "check-spares missed a planted fault"; exit 1; }
 	@echo "check-spares caught the missing group"
+	python3 tests/cases/spares_used.py $(CHECKS_PNR)/final.def $(CHECKS_DIR)/bad/spares_used.def \
+	  > $(CHECKS_DIR)/bad/spares_used.log
+	@cat $(CHECKS_DIR)/bad/spares_used.log
+	@$(SPARE_CHECK) --def $(CHECKS_DIR)/bad/spares_used.def --map $(CHECKS_DIR)/bad/spares_used.tsv \
+	  > $(CHECKS_DIR)/bad/spares_used_check.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/bad/spares_used_check.log; echo "FAIL spares: no map of the copy with cells in use"; exit 1; }
+	@grep -E "^(Spare cells used|Groups touched)" $(CHECKS_DIR)/bad/spares_used_check.log
+	@planted="$$(sed -n 's/^spares_used.py: used //p' $(CHECKS_DIR)/bad/spares_used.log)"; \
+	  found="$$(awk -F '\t' '$$5 == "used" {print $$1}' $(CHECKS_DIR)/bad/spares_used.tsv | xargs)"; \
+	  [ -n "$$planted" ] && [ "$$planted" = "$$found" ] \
+	  || { echo "check-spares found cells in use \"$$found\" where \"$$planted\" were planted"; exit 1; }
+	@echo "check-spares found the four cells in use"
+
+# ----------------------------------------------------------------------------
+# Mask note
+# ----------------------------------------------------------------------------
+
+# A metal-only stepping changes C0's final layout in M2 to M7 and V1 to V6
+# alone (Parsnip-PFE Design Plan, section 7.14). The note lists every GDS
+# layer whose flattened shapes differ from C0's, and the check fails on any
+# other layer. Neither rule is in the lists of checks, since C0 is the base.
+MASK_NOTE_BASE  ?= $(BUILD)/pnr/c0/final.gds
+MASK_NOTE_ALLOW := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+MASK_NOTE_CHECK  = timeout 1800 $(PYTHON_EXE) scripts/gds_layer_diff.py --allow $(MASK_NOTE_ALLOW) \
+                     --threads $(CHECKS_THREADS)
+
+HELP_LINES += make check-mask-note GDS layers that differ from C0's final GDS, which must be M2 to M7 and V1 to V6
+HELP_LINES += make check-mask-note-bad the same on a copy of C0's GDS with a shape added on M1 and on M3
+
+.PHONY: check-mask-note check-mask-note-bad
+
+check-mask-note: scripts/gds_layer_diff.py
+	@mkdir -p $(CHECKS_DIR)
+	$(MASK_NOTE_CHECK) --old $(MASK_NOTE_BASE) --new $(CHECKS_PNR)/final.gds --out $(CHECKS_DIR)/mask_note.tsv
+
+# The copy must fail on M1 alone and list M3 as allowed.
+check-mask-note-bad: scripts/gds_layer_diff.py tests/cases/gds_layer_diff_bad.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	timeout 600 $(PYTHON_EXE) tests/cases/gds_layer_diff_bad.py $(MASK_NOTE_BASE) $(CHECKS_DIR)/bad/mask.gds
+	@if $(MASK_NOTE_CHECK) --old $(MASK_NOTE_BASE) --new $(CHECKS_DIR)/bad/mask.gds --out $(CHECKS_DIR)/bad/mask_note.tsv \
+	    > $(CHECKS_DIR)/bad/mask_note_check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/bad/mask_note_check.log; echo "check-mask-note passed a shape added on M1"; exit 1; fi
+	@grep -E "^(FAIL|M1 |M3 )" $(CHECKS_DIR)/bad/mask_note_check.log
+	@grep -q "^FAIL mask note: M1 (19/0) differs" $(CHECKS_DIR)/bad/mask_note_check.log \
+	  && [ $$(grep -c "^FAIL" $(CHECKS_DIR)/bad/mask_note_check.log) -eq 1 ] \
+	  && awk -F '\t' '$$1 == "30/0" && $$9 == "allowed" {found = 1} END {exit !found}' $(CHECKS_DIR)/bad/mask_note.tsv \
+	  || { echo "check-mask-note missed a planted fault"; exit 1; }
+	@echo "check-mask-note caught the M1 shape and allowed the M3 shape"
 
 # ----------------------------------------------------------------------------
 # Utilization and SLVT share
@@ -341,31 +389,50 @@ idle-power-run:
 # The reset_llc run is the one with resets in mid-traffic, where table_ready
 # is seen high in reset and not only unknown at power-up, and the replaced
 # run is the directed run of replaced generations.
-RULES_DIR     ?= $(BUILD)/rules
-RULES_RTL     ?= $(RTL)
 RULES_RUNS    := workload allocation region_burst reset_llc replaced
 RULES_NAMES   := table_ready trigger_enable victim_order free_entries \
                  replacement_record shadow_victim queued_records trained_content
 RULES_THREADS ?= 3
 RULES_TIMEOUT ?= 300
-RULES_BENCH    = tb/pfe_ref_model.sv tb/pfe_tb.sv tests/rules/pfe_internal_rules.sv
 
 # Planted bug and the rule that must catch it
 RULES_BUGS := mutant_4:table_ready mutant_22:trigger_enable mutant_27:victim_order mutant_28:free_entries \
               bug_replacement_record:replacement_record bug_shadow_victim:shadow_victim \
               bug_queued_records:queued_records bug_trained_content:trained_content
 
-HELP_LINES += make check-rules     internal rules and ending causes on the bench runs
-HELP_LINES += make check-rules-bad each tests/cases/rule_*.patch on a copy, which its rule must catch
+# C1 runs its patched copy in build/c1 with rule steer compiled in (PFE_C1).
+# Its planted bugs are C0's, whose files C1 leaves as they are, and two of
+# the steering, each a patch of rtl/ paths applied to a copy of C1's rtl/.
+ifeq ($(STEPPING),c1)
+RULES_DIR     ?= $(BUILD)/rules_c1
+RULES_RTL     ?= $(C1_RTL)
+RULES_BENCH   ?= $(C1_DIR)/tb/pfe_ref_model.sv $(C1_DIR)/tb/pfe_tb.sv tests/rules/pfe_internal_rules.sv
+RULES_NEEDS    = c1-copy tests/rules/pfe_internal_rules.sv
+RULES_SOURCE   = $(C1_DIR)
+RULES_FILES    = $(patsubst $(C1_DIR)/%,%,$(C1_RTL))
+RULES_DEFINES := +define+PFE_C1
+RULES_NAMES   += steer
+RULES_BUGS    += c1_bug_steer_read_macro:steer c1_bug_steer_other_port:steer
+endif
+
+RULES_DIR     ?= $(BUILD)/rules
+RULES_RTL     ?= $(RTL)
+RULES_BENCH   ?= tb/pfe_ref_model.sv tb/pfe_tb.sv tests/rules/pfe_internal_rules.sv
+RULES_NEEDS   ?= $(RULES_BENCH)
+RULES_SOURCE  ?= .
+RULES_FILES   ?= $(RTL)
+
+HELP_LINES += make check-rules     internal rules and ending causes on the bench runs (STEPPING=c1: C1's copy, in $(BUILD)/rules_c1)
+HELP_LINES += make check-rules-bad each planted bug of tests/cases/rule_*.patch on a copy, which its rule must catch
 
 .PHONY: check-rules check-rules-bad
 
-check-rules: $(RULES_BENCH)
+check-rules: $(RULES_NEEDS)
 	@mkdir -p $(RULES_DIR)
 	@failed=0; for run in $(RULES_RUNS); do \
 	  log=$(RULES_DIR)/$$run.log; \
 	  echo "$(POPPY) sim tests/rules/pfe_internal_rules.sv +test=$$run > $$log"; \
-	  timeout $(RULES_TIMEOUT) $(POPPY) sim $(RULES_RTL) $(SIM_FILES) $(RULES_BENCH) --top pfe_tb \
+	  timeout $(RULES_TIMEOUT) $(POPPY) sim $(RULES_RTL) $(SIM_FILES) $(RULES_BENCH) $(RULES_DEFINES) --top pfe_tb \
 	    --threads $(RULES_THREADS) --build-threads $(RULES_THREADS) +test=$$run +period_ns=0.8928 > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E "^(PASS|FAIL) " $$log; \
@@ -386,14 +453,14 @@ check-rules: $(RULES_BENCH)
 # Each patch goes onto its own copy of the RTL. A copy that ends in a
 # simulator error or leaves a verdict out is no catch, while a bench failure
 # beside the rule's is shown and still counts.
-check-rules-bad: $(RULES_BENCH) $(wildcard tests/cases/rule_*.patch)
+check-rules-bad: $(RULES_NEEDS) $(wildcard tests/cases/rule_*.patch)
 	@failed=0; for bug in $(RULES_BUGS); do \
 	  name=$${bug%%:*}; rule=$${bug#*:}; copy=$(RULES_DIR)/bad/$$name; \
-	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(RULES_SOURCE)/rtl $$copy/; \
 	  if ! patch -p1 -s -d $$copy --no-backup-if-mismatch < tests/cases/rule_$$name.patch; then \
 	    echo "FAIL check-rules-bad: rule_$$name.patch does not apply"; failed=1; continue; fi; \
 	  $(MAKE) --no-print-directory -s check-rules RULES_DIR=$$copy \
-	    RULES_RTL="$(addprefix $$copy/,$(RTL))" > $$copy/check.log 2>&1; status=$$?; \
+	    RULES_RTL="$(addprefix $$copy/,$(RULES_FILES))" > $$copy/check.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "FAIL check-rules-bad: check-rules passed rule_$$name.patch"; failed=1; \
 	  elif grep -qE "^FAIL simulator|no verdict" $$copy/check.log; then \
 	    grep -E "^FAIL simulator|no verdict" $$copy/check.log | head -n 5; \
@@ -405,3 +472,56 @@ check-rules-bad: $(RULES_BENCH) $(wildcard tests/cases/rule_*.patch)
 	    echo "FAIL check-rules-bad: rule $$rule missed rule_$$name.patch"; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; echo "check-rules-bad: every planted bug caught by its rule"
+
+# ----------------------------------------------------------------------------
+# Steering candidates of C1
+# ----------------------------------------------------------------------------
+
+# C0, C1 and the two rejected steering rules (tests/cases/c1_candidate_*.patch
+# on a copy of C1's rtl/) run the same bench runs with the rules bound in: the
+# workload, allocation and region_burst with the bench's own seeds, and the
+# workload and allocation with seeds 1 to 3. The rejected rules steer on other
+# terms, so rule steer fails on them and is shown in the table, not judged.
+# Any other rule that fails, or a run without its figures, fails the target.
+CANDIDATES_DIR   ?= $(BUILD)/c1_candidates
+CANDIDATES       := c0 c1 always head_only
+CANDIDATE_RUNS   := workload.bench allocation.bench region_burst.bench \
+                    workload.1 workload.2 workload.3 allocation.1 allocation.2 allocation.3
+CANDIDATE_FILES   = $(patsubst $(C1_DIR)/%,%,$(C1_RTL))
+
+HELP_LINES += make c1-candidates   C0, C1 and the rejected steering rules on the same runs and seeds, table in $(CANDIDATES_DIR)/figures.txt
+
+.PHONY: c1-candidates
+
+c1-candidates: c1-copy tests/rules/pfe_internal_rules.sv scripts/candidate_table.py $(wildcard tests/cases/c1_candidate_*.patch)
+	@rm -rf $(CANDIDATES_DIR)
+	@for candidate in $(filter-out c0 c1,$(CANDIDATES)); do \
+	  mkdir -p $(CANDIDATES_DIR)/$$candidate; cp -r $(C1_DIR)/rtl $(CANDIDATES_DIR)/$$candidate/; \
+	  patch -p1 -s -d $(CANDIDATES_DIR)/$$candidate --no-backup-if-mismatch < tests/cases/c1_candidate_$$candidate.patch \
+	    || { echo "FAIL c1-candidates: c1_candidate_$$candidate.patch does not apply"; exit 1; }; \
+	done
+	@failed=0; logs=""; for candidate in $(CANDIDATES); do \
+	  case $$candidate in \
+	    c0) sources="$(RTL) tb/pfe_ref_model.sv tb/pfe_tb.sv"; defines=""; unjudged='^$$' ;; \
+	    c1) sources="$(C1_RTL) $(C1_DIR)/tb/pfe_ref_model.sv $(C1_DIR)/tb/pfe_tb.sv"; defines=+define+PFE_C1; unjudged='^$$' ;; \
+	    *)  sources="$(addprefix $(CANDIDATES_DIR)/$$candidate/,$(CANDIDATE_FILES)) $(C1_DIR)/tb/pfe_ref_model.sv \
+	          $(C1_DIR)/tb/pfe_tb.sv"; defines=+define+PFE_C1; unjudged='^FAIL rule steer' ;; \
+	  esac; \
+	  mkdir -p $(CANDIDATES_DIR)/$$candidate; \
+	  for run in $(CANDIDATE_RUNS); do \
+	    test=$${run%.*}; seed=$${run#*.}; log=$(CANDIDATES_DIR)/$$candidate/$$run.log; logs="$$logs $$log"; \
+	    echo "$(POPPY) sim $$candidate +test=$$test $$([ $$seed = bench ] || echo +seed=$$seed) > $$log"; \
+	    timeout $(RULES_TIMEOUT) $(POPPY) sim $$sources $(SIM_FILES) tests/rules/pfe_internal_rules.sv $$defines --top pfe_tb \
+	      --threads $(RULES_THREADS) --build-threads $(RULES_THREADS) +test=$$test $$([ $$seed = bench ] || echo +seed=$$seed) \
+	      +period_ns=0.8928 > $$log 2>&1 || { echo "FAIL c1-candidates: simulator failed, see $$log"; failed=1; }; \
+	    grep -q "^BENCH PASS" $$log || { echo "FAIL c1-candidates: no BENCH PASS in $$log"; failed=1; }; \
+	    grep -q "^PASS causes" $$log || { echo "FAIL c1-candidates: no PASS causes in $$log"; failed=1; }; \
+	    grep -E "^FAIL rule" $$log | grep -vE "$$unjudged" && failed=1; \
+	    [ $$candidate != c1 ] || grep -q "^PASS rule steer" $$log || { echo "FAIL c1-candidates: no PASS rule steer in $$log"; failed=1; }; \
+	    [ $$(grep -c "^CAUSES " $$log) -eq 7 ] || { echo "FAIL c1-candidates: figures missing in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	{ echo "Generated by make c1-candidates from the logs in $(CANDIDATES_DIR), sources of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl eco tb tests || echo ' with local changes')"; \
+	  echo; python3 scripts/candidate_table.py $$logs; } > $(CANDIDATES_DIR)/figures.txt || failed=1; \
+	cat $(CANDIDATES_DIR)/figures.txt; \
+	if [ $$failed -ne 0 ]; then echo "FAIL c1-candidates: see $(CANDIDATES_DIR)"; exit 1; fi

@@ -240,6 +240,11 @@ module pfe_internal_rules #(
   longint  drop_training_full;
   longint  trained;
   longint  single_line;
+  longint  allocations;
+  longint  steered;
+  longint  head_held;
+  longint  head_held_steered;
+  longint  replaced_by_class [4];
   realtime window_start = 0;
 
   function automatic void open_window();
@@ -251,6 +256,11 @@ module pfe_internal_rules #(
     drop_training_full = 0;
     trained            = 0;
     single_line        = 0;
+    allocations        = 0;
+    steered            = 0;
+    head_held          = 0;
+    head_held_steered  = 0;
+    foreach (replaced_by_class[index]) replaced_by_class[index] = 0;
     window_start       = $realtime;
   endfunction
 
@@ -265,6 +275,47 @@ module pfe_internal_rules #(
       drop_ending_full  += u_acc_table.u_retire.overflow;
       single_line       += (u_acc_table.u_memory.stage_valid[0] & u_acc_table.u_memory.lone0)
                          + (u_acc_table.u_memory.stage_valid[1] & u_acc_table.u_memory.lone1);
+    end
+  end
+
+  // Replacements by the two slots of their search cycle. A replacement is
+  // counted in the next cycle, with its record, as ended_replacement counts
+  // it, so that the classes add up to the replacements of the window. An
+  // unknown read macro counts as a read macro.
+  localparam CLASS_FREE       = 0;
+  localparam CLASS_READ_MACRO = 1;
+  localparam CLASS_NOT_FREE   = 2;
+  localparam CLASS_PAIR       = 3;
+
+  int replace_class [2];
+
+  function automatic int class_of_replacement(bit pair, logic other_valid, logic other_replace, logic [1:0] other_macro);
+    if (pair) begin
+      return CLASS_PAIR;
+    end
+    if (other_valid !== 1'b1 || other_replace !== 1'b0) begin
+      return CLASS_NOT_FREE;
+    end
+    if ((other_macro != u_acc_table.read0_macro && other_macro != u_acc_table.read1_macro) === 1'b1) begin
+      return CLASS_FREE;
+    end
+    return CLASS_READ_MACRO;
+  endfunction
+
+  always @(posedge u_acc_table.table_clk) begin
+    bit pair;
+    if (u_acc_table.reset === 1'b0) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (u_acc_table.u_retire.replaced_live_record[slot] === 1'b1) begin
+          replaced_by_class[replace_class[slot]]++;
+        end
+      end
+      pair             = u_acc_table.slot_a_alloc & u_acc_table.slot_b_alloc;
+      allocations     += u_acc_table.slot_a_alloc + u_acc_table.slot_b_alloc;
+      replace_class[0] = class_of_replacement(pair, u_acc_table.slot_b_valid, u_acc_table.slot_b_replace,
+                                              u_acc_table.slot_b_macro);
+      replace_class[1] = class_of_replacement(pair, u_acc_table.slot_a_valid, u_acc_table.slot_a_replace,
+                                              u_acc_table.slot_a_macro);
     end
   end
 
@@ -567,14 +618,20 @@ module pfe_internal_rules #(
         end_generation(entry_of(u_acc_table.evict_location), u_acc_table.evict_side, "eviction");
       end
 
-      // Allocations; a replacement ends the generation on the side left
+      // Allocations; a replacement ends the generation on the side left.
+      // In C1 a steered allocation takes the other slot's entry, so the
+      // location is the one that the port writes, which rule steer checks.
       for (int slot = 0; slot < 2; slot++) begin
         bit         alloc;
         bit         replace;
         logic [7:0] location;
         alloc    = slot == 0 ? u_acc_table.slot_a_alloc : u_acc_table.slot_b_alloc;
         replace  = slot == 0 ? u_acc_table.replace_a : u_acc_table.replace_b;
+`ifdef PFE_C1
+        location = slot == 0 ? u_acc_table.alloc_a_location : u_acc_table.alloc_b_location;
+`else
         location = slot == 0 ? {u_acc_table.slot_a_macro, u_acc_table.slot_a_row} : {u_acc_table.slot_b_macro, u_acc_table.slot_b_row};
+`endif
         if (alloc) begin
           entry = entry_of(location);
           if (replace) begin
@@ -643,6 +700,163 @@ module pfe_internal_rules #(
         end
         if (kind_count[index] == 1) queue_checks++;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Slot steering
+  // ==========================================================================
+  // A lone allocation whose own slot offers a replacement takes the other
+  // slot's free entry when that entry's macro is neither of the next two
+  // retire reads, and no other allocation leaves its own slot. Each
+  // allocation is checked in the cycle after its search, on its port's
+  // pending register, trigger write and footprint update. C0 never steers,
+  // so the rule is compiled for C1 alone (PFE_C1), and both count the
+  // allocations that took the other slot.
+  bit         steer_check       [2];
+  logic       steer_expected    [2];
+  logic       steer_other_valid [2];
+  logic [7:0] steer_own         [2];
+  logic [7:0] steer_other       [2];
+  logic       steer_own_side    [2];
+  logic       steer_other_side  [2];
+  bit         steer_join;
+
+  int      steer_allocations = 0;
+  int      steer_taken       = 0;
+  int      steer_read_macro  = 0;
+  int      steer_unknown     = 0;
+  int      steer_errors      = 0;
+  realtime steer_first       = 0;
+
+  function automatic void steer_error(string message);
+    if (steer_errors == 0) steer_first = $realtime;
+    steer_errors++;
+    if (steer_errors <= SHOWN) $display("RULE steer %s: %s", at_ns($realtime), message);
+  endfunction
+
+  always @(posedge u_acc_table.table_clk) begin
+    logic       clear_a;
+    logic       clear_b;
+    logic       expect_b0;
+    logic       expect_a1;
+    logic [7:0] location;
+    logic [7:0] taken;
+    logic       side;
+    logic       taken_side;
+    bit         other;
+    bit         steered_write [2];
+
+    if (u_acc_table.reset !== 1'b0) begin
+      steer_check = '{1'b0, 1'b0};
+      steer_join  = 1'b0;
+    end else begin
+
+      // Last cycle's allocations, on the registers that they wrote
+      for (int port = 0; port < 2; port++) begin
+        steered_write[port] = 1'b0;
+        if (steer_check[port]) begin
+          location = port == 0 ? u_acc_table.pending_a_location : u_acc_table.pending_b_location;
+          other    = steer_other_valid[port] === 1'b1 && location === steer_other[port];
+          steered            += other;
+          steer_taken        += other;
+          steered_write[port] = other;
+`ifdef PFE_C1
+          steer_allocations++;
+          taken      = other ? steer_other[port] : steer_own[port];
+          taken_side = other ? steer_other_side[port] : steer_own_side[port];
+          side       = port == 0 ? u_acc_table.u_search.pending_a_side : u_acc_table.u_search.pending_b_side;
+          if ((port == 0 ? u_acc_table.pending_a_valid : u_acc_table.pending_b_valid) !== 1'b1) begin
+            steer_error($sformatf("allocation %0d left no pending register", port));
+          end
+          if (!other && location !== steer_own[port]) begin
+            steer_error($sformatf("allocation %0d took location %h, its slot offered %h and the other slot %h", port,
+                                  location, steer_own[port], steer_other[port]));
+          end else if (steer_expected[port] === 1'b1 && !other) begin
+            steer_error($sformatf("allocation %0d kept its slot's replacement %h beside the free entry %h", port,
+                                  steer_own[port], steer_other[port]));
+          end else if (steer_expected[port] === 1'b0 && other) begin
+            steer_error($sformatf("allocation %0d took the other slot's entry %h, which the rule leaves to its port", port,
+                                  steer_other[port]));
+          end
+          if (side !== taken_side) begin
+            steer_error($sformatf("allocation %0d into %h has side %b, expected %b", port, taken, side, taken_side));
+          end
+          if (u_acc_table.trigger_write_valid[port] !== 1'b1
+              || (port == 0 ? u_acc_table.trigger_write0_macro : u_acc_table.trigger_write1_macro) !== taken[7:6]
+              || (port == 0 ? u_acc_table.trigger_write0_row : u_acc_table.trigger_write1_row) !== {taken_side, taken[4:0]}) begin
+            steer_error($sformatf("allocation %0d into %h side %b: trigger write %b to macro %0d row %0d", port, taken,
+                                  taken_side, u_acc_table.trigger_write_valid[port],
+                                  port == 0 ? u_acc_table.trigger_write0_macro : u_acc_table.trigger_write1_macro,
+                                  port == 0 ? u_acc_table.trigger_write0_row : u_acc_table.trigger_write1_row));
+          end
+          if ((port == 0 ? u_acc_table.update0_macro : u_acc_table.update1_macro) !== taken[7:6]
+              || (port == 0 ? u_acc_table.update0_row : u_acc_table.update1_row) !== {taken_side, taken[4:0]}) begin
+            steer_error($sformatf("allocation %0d into %h side %b: footprint update to macro %0d row %0d", port, taken,
+                                  taken_side, port == 0 ? u_acc_table.update0_macro : u_acc_table.update1_macro,
+                                  port == 0 ? u_acc_table.update0_row : u_acc_table.update1_row));
+          end
+          if (port == 0 && steer_join
+              && (u_acc_table.update1_macro !== taken[7:6] || u_acc_table.update1_row !== {taken_side, taken[4:0]})) begin
+            steer_error($sformatf("access 1 joining allocation 0 into %h side %b updates macro %0d row %0d", taken,
+                                  taken_side, u_acc_table.update1_macro, u_acc_table.update1_row));
+          end
+`endif
+        end
+        steer_check[port] = 1'b0;
+      end
+      steer_join = 1'b0;
+
+      // Head retire read held by this cycle's trigger writes
+      if (u_acc_table.read_request[0] === 1'b1 && u_acc_table.u_memory.trigger_busy[u_acc_table.read0_macro] === 1'b1) begin
+        head_held++;
+        if ((steered_write[0] && u_acc_table.trigger_write0_macro == u_acc_table.read0_macro)
+            || (steered_write[1] && u_acc_table.trigger_write1_macro == u_acc_table.read0_macro)) begin
+          head_held_steered++;
+        end
+      end
+
+      // This cycle's slots against the next two retire reads
+      clear_a   = u_acc_table.slot_a_valid & ~u_acc_table.slot_a_replace
+                & (u_acc_table.slot_a_macro != u_acc_table.read0_macro) & (u_acc_table.slot_a_macro != u_acc_table.read1_macro);
+      clear_b   = u_acc_table.slot_b_valid & ~u_acc_table.slot_b_replace
+                & (u_acc_table.slot_b_macro != u_acc_table.read0_macro) & (u_acc_table.slot_b_macro != u_acc_table.read1_macro);
+      expect_b0 = u_acc_table.slot_a_alloc & ~u_acc_table.slot_b_alloc & u_acc_table.slot_a_replace & clear_b;
+      expect_a1 = u_acc_table.slot_b_alloc & ~u_acc_table.slot_a_alloc & u_acc_table.slot_b_replace & clear_a;
+
+`ifdef PFE_C1
+      // A steered allocation replaces nothing
+      if (expect_b0 !== 1'bx && u_acc_table.replace_a !== (u_acc_table.slot_a_alloc & u_acc_table.slot_a_replace & ~expect_b0)) begin
+        steer_error($sformatf("allocation 0 %s slot A's entry %h, the rule %s", u_acc_table.replace_a ? "replaces" : "does not replace",
+                              {u_acc_table.slot_a_macro, u_acc_table.slot_a_row}, expect_b0 ? "steers it to slot B" : "keeps it there"));
+      end
+      if (expect_a1 !== 1'bx && u_acc_table.replace_b !== (u_acc_table.slot_b_alloc & u_acc_table.slot_b_replace & ~expect_a1)) begin
+        steer_error($sformatf("allocation 1 %s slot B's entry %h, the rule %s", u_acc_table.replace_b ? "replaces" : "does not replace",
+                              {u_acc_table.slot_b_macro, u_acc_table.slot_b_row}, expect_a1 ? "steers it to slot A" : "keeps it there"));
+      end
+      steer_unknown    += (expect_b0 === 1'bx) + (expect_a1 === 1'bx);
+      steer_read_macro += (u_acc_table.slot_a_alloc & ~u_acc_table.slot_b_alloc & u_acc_table.slot_a_replace
+                           & u_acc_table.slot_b_valid & ~u_acc_table.slot_b_replace & ~clear_b) === 1'b1;
+      steer_read_macro += (u_acc_table.slot_b_alloc & ~u_acc_table.slot_a_alloc & u_acc_table.slot_b_replace
+                           & u_acc_table.slot_a_valid & ~u_acc_table.slot_a_replace & ~clear_a) === 1'b1;
+`endif
+
+      // Allocations of this cycle, checked at the next edge
+      steer_check[0]       = u_acc_table.slot_a_alloc === 1'b1;
+      steer_check[1]       = u_acc_table.slot_b_alloc === 1'b1;
+      steer_expected[0]    = expect_b0;
+      steer_expected[1]    = expect_a1;
+      steer_own[0]         = {u_acc_table.slot_a_macro, u_acc_table.slot_a_row};
+      steer_own[1]         = {u_acc_table.slot_b_macro, u_acc_table.slot_b_row};
+      steer_other[0]       = steer_own[1];
+      steer_other[1]       = steer_own[0];
+      steer_other_valid[0] = u_acc_table.slot_b_valid;
+      steer_other_valid[1] = u_acc_table.slot_a_valid;
+      steer_own_side[0]    = u_acc_table.entry_side[entry_of(steer_own[0])] ^ u_acc_table.slot_a_replace;
+      steer_own_side[1]    = u_acc_table.entry_side[entry_of(steer_own[1])] ^ u_acc_table.slot_b_replace;
+      steer_other_side[0]  = steer_own_side[1];
+      steer_other_side[1]  = steer_own_side[0];
+      steer_join           = u_acc_table.join1 & u_acc_table.slot_a_alloc;
     end
   end
 
@@ -737,6 +951,12 @@ module pfe_internal_rules #(
             $sformatf("%0d reads compared, %0d of replaced generations of several lines, %0d ended generations still unread",
                       content_reads, content_replaced, ended.num()),
             content_replaced > 0);
+`ifdef PFE_C1
+    verdict("steer", steer_errors, steer_first,
+            $sformatf("%0d allocations, %0d steered, %0d lone replacements beside a free slot in a read macro, %0d undecided by an unknown read macro",
+                      steer_allocations, steer_taken, steer_read_macro, steer_unknown),
+            steer_allocations > 0);
+`endif
 
     $display("MEETINGS %s eviction of the victim in the replacement's cycle %0d, in the cycle before %0d, at a full queue %0d",
              run_name, meet_evict_same, meet_evict_before, meet_evict_full);
@@ -759,6 +979,12 @@ module pfe_internal_rules #(
              run_name, drops, drop_not_admitted, drop_ending_full, drop_training_full);
     $display("CAUSES %s trained %0d, lone trigger lines discarded %0d, eviction notices counted %0d", run_name,
              trained, single_line, counted_evictions);
+    $display("CAUSES %s allocations %0d, steered to the other slot %0d", run_name, allocations, steered);
+    $display("CAUSES %s head retire reads held by a trigger write %0d, by a steered allocation's %0d", run_name,
+             head_held, head_held_steered);
+    $display("CAUSES %s replacements by slots: lone beside a free slot outside the read macros %0d, lone beside a free slot in a read macro %0d, lone beside no free slot %0d, two new regions %0d",
+             run_name, replaced_by_class[CLASS_FREE], replaced_by_class[CLASS_READ_MACRO],
+             replaced_by_class[CLASS_NOT_FREE], replaced_by_class[CLASS_PAIR]);
     if (endings == counted_generations && drops == counted_drops && trained == counted_trainings
         && ended_eviction <= counted_evictions) begin
       $display("PASS causes (%s): the causes add up to GENERATIONS %0d, TRAIN_DROPS %0d and TRAININGS %0d", run_name,

@@ -178,6 +178,26 @@ signoff:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# C1 sign-off
+# ----------------------------------------------------------------------------
+
+HELP_LINES += make signoff-c1      C1's metal-only layout on C0's final layout, its GDS, mask note and sign-off run, and C1's internal rules
+
+.PHONY: signoff-c1
+
+# C1 starts from C0's final layout, which make signoff builds. C1 is not a
+# release: its layout misses setup (Parsnip-PFE Design Plan, section 15.7),
+# and signoff/pending lists what stays open.
+signoff-c1:
+	$(MAKE) c1-synth
+	$(MAKE) STEPPING=c1 finish gds
+	status=0; \
+	$(MAKE) STEPPING=c1 check-rules check-rules-bad || status=1; \
+	$(MAKE) STEPPING=c1 check-mask-note check-mask-note-bad || status=1; \
+	signoff run signoff/$(TOP)_c1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c1 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -187,10 +207,12 @@ CI_FUNCTION_JOBS ?= 4
 CI_EARLY_JOBS    ?= 3
 CI_LAYOUT_JOBS   ?= 8
 CI_PINS_JOBS     ?= 2
+CI_C1_JOBS       ?= 3
 
-HELP_LINES += make ci              function checks, synthesis, C0 layout to detailed route and repair, layout sign-off checks, pin comparison with B0, spare cells, equivalence
+HELP_LINES += make ci              function checks, synthesis, C0 layout to detailed route and repair, layout sign-off checks, pin comparison with B0, spare cells, equivalence, C1's function checks and its metal-only layout on C0's
 
-.PHONY: ci ci-function ci-place ci-early ci-floorplan ci-finish ci-layout ci-pins ci-spares ci-equiv ci-picture
+.PHONY: ci ci-function ci-place ci-early ci-floorplan ci-finish ci-layout ci-pins ci-spares ci-equiv ci-picture \
+        ci-c1-function ci-c1-rules ci-c1-metal
 
 # The early run fails on an unconstrained endpoint or a constraint that
 # matches nothing, and the layout checks on an illegal macro, an unconnected
@@ -206,7 +228,8 @@ HELP_LINES += make ci              function checks, synthesis, C0 layout to deta
 CI_DONE_PLACE  = -o $(SYNTH_NETLIST) -o $(PNR_DIR)/placed.odb
 CI_DONE_FINISH = $(CI_DONE_PLACE) -o $(PNR_DIR)/final.odb
 ci:
-	$(MAKE) -j 5 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-pins ci-spares ci-equiv ci-picture
+	$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-pins ci-spares ci-equiv ci-picture \
+	  ci-c1-function ci-c1-rules ci-c1-metal
 
 ci-function:
 	signoff run $(SIGNOFF) -D stepping=$(STEPPING) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
@@ -240,3 +263,18 @@ ci-equiv: ci-finish
 
 ci-picture: ci-finish
 	$(MAKE) picture $(CI_DONE_FINISH)
+
+# C1's function checks run on its patched copy. Its layout is made on C0's
+# final layout of this run, and judged for the metal-only change and its
+# routing; its timing, which misses, is left to make signoff-c1.
+ci-c1-function:
+	$(MAKE) c1-copy
+	signoff run signoff/$(TOP)_c1.toml -j $(CI_C1_JOBS) --only $(CI_CHECKS),faults --out $(BUILD)/signoff_c1_ci
+
+ci-c1-rules:
+	$(MAKE) c1-copy
+	$(MAKE) STEPPING=c1 check-rules check-rules-bad
+
+ci-c1-metal: ci-finish
+	$(MAKE) STEPPING=c1 finish
+	signoff run signoff/$(TOP)_c1.toml -j $(CI_PINS_JOBS) --only frozen,routing --out $(BUILD)/signoff_c1_metal

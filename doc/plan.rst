@@ -1229,8 +1229,12 @@ cells draw stay as they are, and so do the supply layers M8 and M9 and every
 pin. The change is made in the signal layers M2 to M7 and the vias V1 to V6.
 The sign-off configuration of such a stepping holds a ``[frozen]`` table
 against C0's final DEF with ``keep = ["base_layers", "pins", "outline"]``,
-and ``layers = ["M1", "V7", "M8", "V8", "M9"]`` for the layers whose wires
-and vias must not change.
+and ``layers = ["V7", "M8", "V8", "M9"]`` for the layers whose wires and vias
+must not change. M1 can't be among them. Every pin that a change reaches is an
+M1 shape of its cell, joined by a new V1 via, and the frozen check counts such
+a via on M1 as well, although its M1 enclosure lies on the pin. The M1 layer
+of the GDS stays as C0's, which the mask note of a stepping shows
+(``scripts/gds_layer_diff.py``).
 
 A fix runs as a script on the final database. The spare map gives the groups
 nearest the logic that changes. Each spare cell that the fix uses is taken
@@ -1339,6 +1343,35 @@ the bench of release 2.0, passed every check but ``rebuilt``, whose kept views
 were still C8's, with setup slacks of +15.3 ps at SS in func and +123.5 ps in
 shift, hold slacks of +22.3 ps at SS and +10.2 ps at FF, and a static drop of
 1.73% on VDD and 2.43% on VSS (runs/c0.rst, section 6).
+
+7.17 C0 congestion
+------------------
+
+C0's layout C9 (run G3, commit ddc8afc) overflowed its first global route by
+648 tracks on 579 gcell edges, against C8's 138 on 136, and its route after
+repair by 645 tracks, against C8's 127. The overflow is counted against the
+capacity that the layer adjustments leave, every overflowing edge kept free
+tracks, and the detailed router ended with no violation, so the layout went
+on and passed sign-off. It cost setup slack, +15.3 ps at SS in G3 against
+C8's +33.8 ps in G2.
+
+The congested gcells lie over bank 0, not in the centre. 568 of the 570 that
+the report lists after repair lie between x = 146 and 190 um, on the pin
+edges of footprint columns 4 and 5 and in channel C, 480 of them north of
+y = 90 um and 65 in the margin above the core. They lie 14 to 58 um west of
+the prefetch port's pins, which stand between x = 203.92 and 242.32 um. Most
+are east-west demand across the columns, where only M6 runs. C9's placement
+put 1,112 of the burst queue's 1,826 named cells and 64 of the vote's 102 in
+the west region, where C8 had 1,498 and 64 of them in the centre, so the
+prefetch nets and the links between channel B, channel C and the centre cross
+bank 0 along its north edge (runs/c0.rst, section 9).
+
+The next base-layer stepping keeps the burst queue, the output register, the
+vote and the bank arbiters in the centre with a placement region over the
+centre's rows, as section 7.2 assigns them, and runs its first global
+placement routability-driven. Its pins stay B0's and its layer adjustments
+stay those of the layout settings, since neither the pins nor the track
+reserve set the overflow.
 
 8. Clocks
 =========
@@ -2263,4 +2296,4 @@ base-layer stepping synthesized from C1's RTL meets the clock by synthesis's
 estimate (+4 ps, against C0's +1 ps, ``make c1-synth``), since synthesis places
 the steering where the slot locations meet the search result. Such a stepping
 would take C1's RTL and the placement change that section 7.17 names for the
-congestion under the prefetch port's pins.
+congestion over bank 0.

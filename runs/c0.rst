@@ -260,10 +260,12 @@ proof (section 7).
    not applicable: antenna, levels, record
 
 The fifth row adds 213 flops and their merge logic to the west region, and
-global route reported 648 tracks of overflow on 579 gcell edges against C8's
-127. Of the 570 congested gcells that its report lists after repair, 568 lie
-in the centre between x = 140 and 200 um, most of them at its north end
-under the prefetch port's pins. Detailed routing left no violation, and the ECO stage's setup and hold
+the first global route reported 648 tracks of overflow on 579 gcell edges,
+against 138 for C8's first route (C8's 127 is its route after repair). Of the
+570 congested gcells that its report lists after repair, 568 lie between x =
+146 and 190 um, over bank 0's footprint columns 4 and 5 and in channel C, 14 to
+58 um west of the prefetch port's pins (section 9). Detailed routing left no
+violation, and the ECO stage's setup and hold
 repair on the extracted wires closed the 16.4 ps that routing left. The only
 failure is ``rebuilt``: ``views/c0`` still held C8's views, and G3's differ in
 the Liberty and SDC files, since the layout changed. Those views were kept
@@ -377,3 +379,207 @@ verdict and every own check, the planted faults of both proofs included.
 - The decap cells have no Liberty view, so neither the idle-power check nor
   sign-off's ``power`` prices their leakage.
 - No metal-only ECO was run on C0 (plan, section 7.14).
+
+9. Global-route overflow of C9
+==============================
+
+This section reads the global-route overflow of layout C9 from the files that
+run G3 wrote on commit ddc8afc in ``build/pnr/c0``, the build that release
+2.0 (commit c08333f) records. They are the global-route and route logs, the
+congestion reports of the first route and of the route after repair, the
+region density report and the global-route DEF. C8's figures come from the
+same files of layout C8 (commit 3284d94) in the working build that run G2
+read. Runs F15 and F16 rebuilt C9's congestion reports and final DEF byte for
+byte. No layout was run again for this section.
+
+9.1 Figures
+-----------
+
+The figures of both layouts are listed below, stage for stage. Slacks are the
+flow's own at SS, and the last row is sign-off's.
+
+=========================================== ================== ==================
+Figure                                      C8                 C9 (G3)
+=========================================== ================== ==================
+Overflow of the first global route          138 tracks on 136  648 tracks on 579
+                                            edges              edges
+Of it on M6, M2 and M4                      106, 17 and 1      397, 149 and 72
+Overflow after repair                       127 tracks on 125  645 tracks on 612
+                                            edges              edges
+Gcells in the report after repair           120                570
+Global-route wire length                    1,677,598 um       1,705,026 um
+Violations in the first detailed iteration  16,674             21,934
+Of them shorts on M6                        2,670              5,705
+Router violations at the end                0                  0
+Detailed route run time                     40 s               95 s
+Setup, global route before repair           -152.6 ps          -232.8 ps
+Setup, global route after repair            -21.6 ps           -82.9 ps
+Setup, detailed route                       +16.7 ps           -16.4 ps
+Setup, after the ECO stage                  +16.7 ps           +6.0 ps
+Setup, sign-off (G2 and G3)                 +33.8 ps           +15.3 ps
+=========================================== ================== ==================
+
+Section 6 sets C9's 648 tracks on 579 edges against C8's 127. The first figure
+is that of C9's first global route and the second that of C8's route after
+repair. Stage for stage, C9 overflows by 648 tracks against 138 at the first
+route and by 645 against 127 after repair, about five times as much.
+
+9.2 Why the run went on
+-----------------------
+
+The flow stops at no overflow. Both global routes of
+``flow/global_route.tcl``, the first one and the incremental one after repair,
+run with ``-allow_congestion`` and write their congestion reports, which no
+rule of the flow or of the make files reads. ``flow/route.tcl`` then routes in
+detail within 64 iterations and 3,600 s (``flow/settings.tcl``), counts what a
+check-only pass still finds and writes the count to
+``reports/route_drc_count.rpt``, again without stopping. A layout is judged
+after the flow, by sign-off's routing and drc checks and by the layout checks
+of the CI run, which fail on a router violation.
+
+The overflow is counted against the capacity that the layer adjustments of
+``flow/settings.tcl`` leave, 90% of the M6 tracks and 70% to 80% of the other
+layers' tracks. The global router's summary of both routes found free real
+tracks on every overflowing edge. The detailed router began C9 with 21,934
+violations, 8,753 of them spacing faults on M2 and 5,705 shorts on M6, and
+reached 0 at its tenth iteration after 95 s, with no antenna violation and an
+empty check-only report. The ECO stage routed 2,764 nets again and ended with
+0 violations too, and G3 passed routing and drc. The overflow thus cost run
+time and setup slack (section 9.5) and left the layout routable.
+
+9.3 Place of the congested gcells
+---------------------------------
+
+The congested gcells, squares of 0.57 um, lie over bank 0's footprint columns
+4 and 5 and in channel C. The table below counts them by place. The north
+margin is the strip of 2.16 um between the core's north edge at y = 177.12 um
+and the die edge.
+
+======================================= ================= =========== ============
+Place                                   x (um)            First route After repair
+======================================= ================= =========== ============
+Column 4, over its macros               146.18 to 162.90  89          95
+Column 4, north margin                  146.18 to 162.90  30          24
+Column 5, over its macros               163.13 to 179.85  320         355
+Column 5, north margin                  163.13 to 179.85  47          41
+Channel C, rows                         179.85 to 189.54  17          53
+Elsewhere                                                 3           2
+All                                                       506         570
+======================================= ================= =========== ============
+
+The reports list gcells, 506 for the first route and 570 after repair, while
+the router's totals count gcell edges, 579 and 612.
+
+Within the columns the gcells gather in two bands along the macros' pin
+edges. After repair 114 lie between x = 146 and 152 um, on the west edge of
+column 4, whose pins face channel B, and 396 between x = 168 and 180 um, on the
+east edge of column 5, whose pins face channel C (plan, section 7.3). 480 of
+the 570 lie north of y = 90 um. 534 are horizontal, that is east-west demand,
+which over the macros only M6 can carry (plan, section 7.6), and M6 holds 397
+of the first route's 648 tracks. The global router put the tightest spot of the
+first route at (148.2, 143.6) um on column 4's west edge, at 132% of what
+detailed routing can fill, and that of the route after repair at (176.7, 94.6)
+um on column 5's east edge.
+
+The prefetch port's 87 pins stand on the north edge between x = 203.92 and
+242.32 um, over the east end of column 6, the centre and bank 1's first
+column. No congested gcell lies in that span or in the centre (x = 206.26 to
+227.83 um), and the congested gcells lie 14 to 58 um west of the nearest
+pin. Section 6 places the gcells in the centre under the port's pins, which
+the reports do not bear out. 41 of the 570 gcells carry a ``pf_`` net, all
+but one of them in the north margin, where the ``pf_`` nets run from port
+buffers placed far to the west to their pins.
+
+The nets that recur most, in 25 or 26 of the 570 gcells each, join cells at
+the north end of channel B (x = 140 to 145 um, y = 160 to 177 um) with cells in
+channel C and in the centre. Five of them are listed below, with their pins'
+places in um from the global-route DEF.
+
+======================= ========================================================================
+Net                     Pins
+======================= ========================================================================
+``pf_line0[5]``         Port buffer ``output265`` at (64.2, 175.2) in the west region, pin at
+                        x = 207.38
+``clknet_0__022085_``   Clock buffer at (138.5, 173.6), leaf buffers at (53.6, 175.5), (54.0, 174.7),
+                        (216.6, 171.7) and (217.3, 172.3)
+``_022399_``            Clock gate at (180.8, 176.8), leaf buffers at (145.0, 175.8) and
+                        (207.3, 175.2)
+``net7317``             Buffer at (144.3, 175.0), ``pending_pc[6]`` of arbiter 0 at
+                        (144.0, 162.5) and of arbiter 1 at (220.3, 174.2), a gate at (212.2, 173.6)
+``net19696``            Buffer at (143.2, 176.0), ``pending_footprint[54]`` of arbiter 0 at
+                        (142.6, 141.8) and of arbiter 1 at (223.8, 176.6)
+======================= ========================================================================
+
+9.4 Placement of the centre's logic
+-----------------------------------
+
+Plan section 7.2 gives the centre the burst queue and output register at its
+north end, the training queue, the bank arbiters, the sweep and the vote. C9's
+placement, with C8's flow and settings, put much of this logic elsewhere. The
+table below counts the cells of each unit by region in the global-route DEFs.
+Synthesized gates lose their unit's name, so the counts hold registers and
+kept cells alone, and bank 0 means its channels.
+
+============================= ====== ====== ====== ====== ====== ====== ====== ======
+Unit (named cells)            C8     C8     C8     C8     C9     C9     C9     C9
+                              west   bank 0 centre bank 1 west   bank 0 centre bank 1
+============================= ====== ====== ====== ====== ====== ====== ====== ======
+Burst queue (1,826)           12     316    1,498  0      1,112  131    580    3
+Vote (102)                    0      38     64     0      64     31     7      0
+Training queue (746)          746    0      0      0      303    443    0      0
+Bank arbiters (678)           116    335    114    113    0      270    316    92
+Port buffers of ``pf_`` (87)  0      2      72     13     6      4      64     13
+============================= ====== ====== ====== ====== ====== ====== ====== ======
+
+In C9 most of the burst queue's registers and the vote lie in the west region,
+the queue's with their median at x = 31.0 um, some 170 um west of the nearest
+prefetch pin. The ``pf_`` nets and the links between channel B, channel C and
+the centre therefore cross bank 0 along its north edge, where the bands of
+section 9.3 lie. The fifth write-queue row added 213 flops to the west region
+(section 6), which stood at 68.1% after repair against C8's 67.0%, while bank
+0 rose from 60.7% to 63.5% and the centre fell from 65.6% to 64.9% (region
+density reports). No file records why the placement moved the burst queue
+west.
+
+9.5 Setup
+---------
+
+Setup at SS is lower in C9 at every stage (section 9.1), by 80 ps before
+repair, 61 ps after it and 33 ps after detailed routing, and the ECO stage
+brought C9 back to +6.0 ps against C8's +16.7 ps. Sign-off read +15.3 ps in G3
+against +33.8 ps in G2. G3's worst setup path starts at bank 0's ``key_pc[6]``
+register, placed at (184.5, 176.6) um at the north end of channel C inside the
+band, and ends at ``full_footprint[2]`` at (212.5, 45.9) um in the centre
+(section 6). The files do not separate the delay of detours around the
+congestion from that of the moved placement, so the share of the 18.5 ps that
+the overflow took is not known.
+
+9.6 Next base-layer stepping
+----------------------------
+
+The next base-layer stepping keeps the centre's logic in the centre. A
+placement region over the centre's rows for the burst queue, the output
+register, the vote and the bank arbiters, as plan section 7.2 assigns them,
+would make a rule of what C8's placement gave the burst queue and the vote
+without one (section 9.4). The flow has used no placement region so far
+(``flow/place.tcl``), so this is untried.
+
+Its first global placement runs routability-driven. ``flow/place.tcl`` runs
+both global placements without that mode, which spreads cells where the
+routing demand of their nets exceeds the tracks, and in C9 21% of the die
+asked for more than detailed routing can fill after the first route.
+
+The pins stay where they are. They are frozen against B0 (plan, section 7.11,
+and sign-off's ``frozen`` check), and the congested gcells lie 14 to 58 um
+west of the nearest prefetch pin, so spreading the pins would not reach them.
+
+The layer adjustments stay too. M6 already keeps 90% of its tracks
+(``flow/settings.tcl``), every overflowing edge had free tracks and the
+detailed router ended with no violation, so a smaller adjustment would lower
+the count without moving a wire. A density limit in the centre is not called
+for either, since the centre holds no congested gcell and stood at 64.9%
+after repair.
+
+The run records give the overflow of the first route and of the route after
+repair side by side for each layout, so that the figures of section 9.1 are
+compared stage for stage.

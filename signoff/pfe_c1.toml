@@ -223,13 +223,14 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 
 # C1 changes C0's final layout in metal alone. Every cell, fill and decap
-# included, keeps its master and place, and the wires and vias of M1 and of
-# the supply layers V7 to M9 stay as C0 has them (Parsnip-PFE Design Plan,
-# section 7.14).
+# included, keeps its master and place, and the wires and vias of the supply
+# layers V7 to M9 stay as C0 has them. M1 is left out, since each pin that the
+# change reaches takes a new V1 via, which the check counts on M1 (Parsnip-PFE
+# Design Plan, section 7.14).
 [frozen]
 start  = "build/pnr/c0/final.def"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "C1 is a metal-only stepping of C0: its masks below M2 and its supply layers are C0's"
 
 # ----------------------------------------------------------------------------

@@ -35,7 +35,10 @@ replacements against evictions, retirements, hits, bursts, resets and the
 ending queue's room rule from the requirements and the plan alone. It found
 no fault in the room rule's bound of 16, the setting and clearing of
 ``shadow``, the supply of eligible victims, two replacements in one cycle,
-reset, and the search cycle's logic depth.
+reset, and the search cycle's logic depth. E1 to E8 come from a review of the plan of
+release 2.1 (Design Plan, section 15), which worked cycle-level cases of the
+steering from the requirements and the plan first, then read the RTL patch
+of C1 and the trial layout's reports to confirm or clear each.
 
 2. Findings
 ===========
@@ -303,6 +306,65 @@ D11  low         The outcome of enable cleared after a        Section 14.4 gives
                  eviction whose record is not written, and                                                 workload. Enable cleared just after a
                  the counter of a retirement carried by a                                                  replacement was not tested.
                  replacement record were not given.
+
+E1   high        After reset the records of the ending queue  For a base-layer stepping, each compare is   Rule steer counts the allocations that an
+                 are unknown until written. The steering      qualified by its record's presence, as C0's  unknown test decides: 0 in every run of make
+                 compares the slots' memories with the first  allocator does. The metal-only change reads  check-rules on C1. No directed run from
+                 two places whether or not they hold a        the macros from the inputs of the read       power-up reaches the case yet.
+                 record, so in a four-state simulation a lone stage's flops, and no flop of C0 takes the
+                 new region after a reset burst can be        presence bits. Not made, since C1 is not
+                 steered by an unknown test, leaving its      released.
+                 pending location unknown with its valid set
+                 (Design Plan, section 15.3).
+
+E2   high        Section 15.6 took C0's slack at the pending  Section 15.6 gives the budget at each of the Run M2 (make STEPPING=c1 metal-budget) and
+                 valid flops and the update registers as the  59 loads (run M2): 29 need the steered value run M1, the trial routed on C0's final
+                 measure of the change. The steered loads lie before the allocation plus the patch's own   layout, with setup WNS -1,213.8 ps at SS.
+                 before 50 to 130 ps of C0's logic, so their  95 ps. Section 15.7 records that the change
+                 budget is the required time of the worst     does not fit in metal, and release 2.1 is
+                 path through each, and the trial's spare     not made.
+                 cells drive long wires at single strength.
+
+E3   medium      The first patch moved onto the steered nets  The retire engine reads the slots' own       Both forms gave the same endings, drops and
+                 the retire engine's compares and the slot    locations and the sides use the slots' own   trainings in the five runs of make
+                 sides' XOR, which act only where a slot      replace bits. Only the replacement records   check-rules on C1 (runs/c1.rst, section 1).
+                 replaces and so never in a steered cycle.    take the kept bits (eco/c1/rtl.patch, commit Run M1 moved 59 first-gate loads.
+                 They added logic after the late select for   32a361f).
+                 no change of function.
+
+E4   low         The rule tests the macros at the head of the Section 15.3 states the lag. An exact test   The replacements by class of make
+                 queue in the search cycle, while the steered needs the third record's memory, which no    check-rules, which count the lone ones
+                 trigger write blocks the reads of the next   net of C0 carries.                           beside a free slot in a read memory.
+                 cycle, one record further on.
+
+E5   low         A victim that a steered cycle leaves unused  Section 15.3 corrected. C0 does the same for Rules victim_order, queued_records and
+                 can be retired in that cycle, and if its     every replacement slot that no new region    trained_content in every run of make
+                 memory retires the next victim first, its    takes.                                       check-rules on C1.
+                 pointer passes it once. Section 15.3 said
+                 only that it stays valid and is offered
+                 again.
+
+E6   low         Section 15.2 gave no dropped updates or      Sign-off run S1 reads 2 accesses and 1       The bench's accesses_per_cycle and
+                 accesses a cycle for its candidates,         lookup a cycle for C1 in run workload. The   lookups_per_cycle figures of run S1
+                 although the memories that new regions take  rejected candidates' rates were not          (runs/c1.rst, section 6).
+                 move that figure.                            measured.
+
+E7   low         The Interface's release tables ended at      Interface section 3.1 gives the offer that a Reading of the Interface against sections
+                 release 2.0, and it said that a generation   new region takes in each release and ends a  5.2 and 15.3.
+                 ends by replacement when an allocation finds generation by replacement when the offer
+                 no free entry, which holds in neither C0 nor taken holds one.
+                 C1.
+
+E8   none        Cycle-level cases worked and found correct:  None needed.                                 Rules steer, trained_content, free_entries,
+                 a lone miss on either port, two misses, a                                                 queued_records and the causes in make
+                 hit and a miss, one region on both ports,                                                 check-rules on C1.
+                 the steered entry hit by the other port in
+                 the next cycle, the eviction of the region
+                 steered to or of the victim left unused, one
+                 trigger write a memory a cycle, the marks of
+                 10 and 13, shadow and side bits, the
+                 counters, the table clock gate and the reset
+                 term.
 ==== =========== ============================================ ============================================ ============================================
 
 3. Figures of finding C10

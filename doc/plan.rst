@@ -2238,7 +2238,7 @@ chain changes. ``build/pnr/c1/patch/map.txt`` lists the groups taken.
 
 The steering joins the search path of section 3.2 at the allocations, which
 reach the pending valid flops at 995.5 and 996.4 ps after the clock edge at SS
-in C0 (``make STEPPING=c1 metal-budget``, run M3). Its multiplexers then feed
+in C0 (``make STEPPING=c1 metal-budget``, run M2). Its multiplexers then feed
 the first gates of the pending, trigger-write and update cones, and the kept
 replace bits feed the first gates of the replacement records' cones. In C0 the
 worst paths through these 59 pins need their inputs between 991.2 and 1,127.7
@@ -2252,12 +2252,12 @@ wires of no length, the worst, the replacement records' ``OR3`` input, by
 15.7 Fit in metal
 -----------------
 
-The change does not fit in metal. Run M2 (``make STEPPING=c1 finish`` on commit
+The change does not fit in metal. Run M1 (``make STEPPING=c1 finish`` on commit
 32a361f) laid the steering onto C0's spare cells and routed it. Its figures
 are listed below.
 
 ====================================== ==================
-Figure (run M2)                        C1 trial
+Figure (run M1)                        C1 trial
 ====================================== ==================
 Gates of the synthesized steering      56
 Spare cells used                       68 in 11 groups

@@ -475,3 +475,60 @@ Spare cells                      75 groups, 126.8 um2, reach every row point wit
 Mutants                          Four of 30 mutants survive the testbench (86.7%). Each is caught by ``make
                                  check-rules``, which sign-off does not count.
 ================================ ==================================================================================
+
+8. Release 2.1, not made
+========================
+
+8.1 Change
+----------
+
+Release 2.1 was to be the stepping C1, a metal-only change of C0 on its final
+layout with its spare cells. C1 lets a lone new region whose own port's offer
+holds a generation take the other port's free entry, where that entry lies
+outside the memories of the next two retire reads (Parsnip-PFE Design Plan,
+section 15; Parsnip-PFE Interface, section 3.1). Ports, pins, register map,
+reset values, lookup timing, rates, drain, the 96 entries and the 38 macros
+are C0's.
+
+8.2 Outcome
+-----------
+
+C1's RTL, ``rtl/`` with ``eco/c1/rtl.patch``, passes its bench, coverage,
+mutant and fault checks and the internal rules, rule ``steer`` among them
+(Parsnip-PFE Verification, section 6). Its steering removes the class of
+replacement that it aims at, and the replacements fall from 557 to 468 in the
+workload at the bench's seed and by 8% over seeds 1 to 3, with the trainings
+unchanged (runs/c1.rst, sections 2 to 4).
+
+The change does not fit in metal. The metal-only layout M1 uses 68 spare cells
+in 11 groups, changes only M2 to M7 and V1 to V6, and routes with no violation,
+but misses setup at SS by 1,172.7 ps in its sign-off run S1, and the slew limit
+at 95 pins. The search result that decides the steering reaches C0's pending
+flops 100 to 120 ps before the clock edge, and 29 of the 59 loads that the
+steering drives need their value earlier than the patch's own gates can give it
+(Parsnip-PFE Design Plan, sections 15.6 and 15.7). No base layer is changed to
+make it fit, so release 2.1 is not made, and C0 of release 2.0 stays the
+released stepping and its views the hand-off.
+
+8.3 Runs
+--------
+
+The runs are listed below. Their records are in runs/c1.rst.
+
+===== ================================================ ==================================================================
+Run   What was run                                     Outcome
+===== ================================================ ==================================================================
+K1    ``make c1-candidates``, commit decd5fd           C0, C1 and two rejected rules at the bench's seed and seeds 1 to 3
+M1    ``make STEPPING=c1 finish``, commit 32a361f      68 spare cells, 113 nets routed again, 0 violations
+M2    ``make STEPPING=c1 metal-budget``, commit        Required times at the 59 steered loads in C0
+      d6407dc
+S1    ``signoff run signoff/pfe_c1.toml``, commit      ``SIGNOFF FAIL pfe-c1 (not signed off): 26 passed; failed: equiv,
+      ce7676c                                          frozen, slack, electrical, record; not applicable: antenna,
+                                                       rebuilt, levels``
+N1    ``make STEPPING=c1 check-mask-note``, commit     M2 to M7 and V1 to V6 differ from C0's GDS, no other layer
+      decd5fd
+===== ================================================ ==================================================================
+
+``make signoff-c1`` rebuilds C1 on C0's final layout, which ``make signoff``
+builds first, and runs its internal rules, the mask note and its sign-off.
+Its sign-off lists the misses in ``signoff/pending``, so it ends open.

@@ -706,7 +706,258 @@ more, and in the burst of run ``allocation`` 1 more on a different sequence.
 On commit 53eaed9, with four-row write queues, C0 trained 1,204 in the
 workload window.
 
-6. Not checked
+6. Results of stepping C1
+=========================
+
+6.1 Steering test
+-----------------
+
+Stepping C1 is C0 with the steering of a lone new region (Parsnip-PFE Design
+Plan, section 15.3). The Parsnip-PFE Interface, section 3.1, gives the rule
+for release 2.1: a new region takes the offer to its own port, but where it is
+the cycle's only new region and that offer holds a generation, it takes the
+other port's offer if that offer is free and lies in a memory other than
+those named by the first two places of the queue of ended generations. The
+generation that the replacement would have ended goes on. Release 2.1 was not
+made (Parsnip-PFE Design Plan, section 15.7), and C1 is verified in RTL only.
+
+C1's bench is C0's with the patch ``eco/c1/bench.patch`` (commit 197b47b),
+which ``make c1-copy`` applies to the copy in ``build/c1/tb``. The runs of
+this section used the C1 RTL of commit 32a361f and that bench. The patch adds a directed
+phase for the steering as the last phase of run ``meetings``, since the
+sign-off bench takes twelve runs at most and all twelve are in use, so the
+plusargs of ``eco/c1/design.json`` are those of C0. The phase also runs alone
+as ``+test=steer``. The watchdog of run ``meetings`` rises from 40 to 60 us,
+since the run now ends at 27 us of simulated time instead of 17 us. The
+reference model is unchanged. It keeps no capacity and so no offer, and the
+phase turns it off and judges counters and probes directly.
+
+Each case starts from a table cleared by a reset of the minimum length and
+runs the steps below.
+
+1. 85 single-line regions open on one port alone, one a cycle, so that this
+   port allocated alone last and is offered the best memory.
+2. A burst of two new single-line regions a cycle uses up the free entries,
+   so that allocations replace, and fills the ending queue beyond its
+   admission mark of 10, which holds retirement back.
+3. After 0 or 2 idle cycles, one new region opens on the other port. Its own
+   offer is a replacement and the filling port's offer is a free entry.
+4. In the next cycle both ports access the region that the replacement would
+   end, each at a line of its own, so that the acc0 line may open a new
+   generation and the acc1 line then joins it.
+5. Every region is evicted, and ``TRIGGERS``, ``GENERATIONS`` and
+   ``TRAININGS`` are compared with the outcome that the rule gives. Two
+   probes then ask for the victim's tag and for the tag of the acc0 line of
+   step 4.
+
+Where the rule steers, the victim's generation takes both lines, no region
+opens twice, and the victim's tag predicts both lines while the other tag
+predicts nothing. Where the rule holds the region to its own offer, the victim
+is replaced, its region opens a second time, the victim's tag predicts nothing
+and the other tag predicts the acc1 line. In every case the victim's region
+holds the only generation of more than one line, so ``TRAININGS`` is 1 and the
+training queue cannot overflow. The cases are listed below with the state
+that each meets in the cycle of step 3. The victim is given as the place of
+its region in the fill of step 1, counted from 0.
+
+============================= ========= ====== ====== ====== ======= =========== ========= ========
+Case                          Fill port Burst  Idle   Victim Records Memories of Memory of Outcome
+                                        cycles cycles                the first   the free
+                                                                     two records offer
+============================= ========= ====== ====== ====== ======= =========== ========= ========
+acc0 steered                  acc1      11     0      18     11      2, 1        0         Steered
+acc0 held by the first read   acc1      11     2      14     10      0, 2        0         Replaced
+acc0 held by the second read  acc1      12     2      20     11      0, 2        2         Replaced
+acc1 steered                  acc0      17     0      31     13      2, 1        0         Steered
+acc1 held by the first read   acc0      14     2      37     10      2, 0        2         Replaced
+acc1 held by the second read  acc0      14     0      22     13      0, 2        2         Replaced
+============================= ========= ====== ====== ====== ======= =========== ========= ========
+
+The ports show neither the offers nor the ending queue, so the burst, the idle
+cycles and the victim of each case were found on the C1 RTL of commit 32a361f,
+with a probe bound into a copy of the design and not kept. The columns
+Records, Memories and Free offer come from that probe. In each case the queue
+held 10 to 13 records in the cycle of step 3, so no retirement started in that
+cycle, and in the two steered cases none started in the next either. Each case
+sets its own random sequence, so it meets the same state alone and within run
+``meetings``. Should a later RTL change the offers, a case meets another state
+and fails rather than passing unchecked: a steered case then sees the victim
+replaced, and a held case sees its accesses of step 4 hit a live generation.
+
+Step 4 of the second case also opens a lone new region on acc0 with acc1 in
+the same region, which the rule steers. That is the case "Port 0 misses, port
+1 accesses the same region" of the Parsnip-PFE Design Plan, section 15.3, and
+the probes find the generation of both lines under the acc0 line's tag.
+
+The own check of internal rules confirms these states inside the block. Run
+``steer`` alone in the four-state simulator with the checker bound in (``make
+STEPPING=c1 check-rules RULES_RUNS=steer RULES_DIR=build/rules_c1_steer``)
+ends with ``BENCH PASS``, and rule ``steer`` passes with 3 steered allocations
+and 4 lone replacements beside a free offer in the memory of one of the next
+two reads. These are the two steered cases, the steered region of step 4 in
+the second case, and the four held cases. Every other rule passes except
+``trained_content``, which reports itself not exercised, since no replaced
+generation of that run holds more than one line. The make target therefore
+exits with a failure, and ``steer`` is not among the runs of ``make
+STEPPING=c1 check-rules``.
+
+6.2 Bench on C0
+---------------
+
+The bench of C1 was run on the RTL of ``rtl/`` (C0) by the sign-off bench
+check, with a configuration, not kept, that names the files of ``rtl/`` in
+place of those of ``build/c1/rtl`` and takes the twelve runs of
+``eco/c1/design.json``, into ``build/signoff_c1_bench_on_c0``. The check
+fails with 15 of 16 items passed, in 79 s. Every run passes except run
+``meetings``, which fails with 12 errors, all in the two steered cases. In
+each, ``TRIGGERS`` and ``GENERATIONS`` count the victim's region twice, the
+victim's tag predicts nothing where both lines are expected, and the tag of
+the acc0 line predicts the acc1 line where nothing is expected. The first
+failure reads as below.
+
+.. code-block:: text
+
+   BENCH FAIL [meetings] 18457.446 ns: acc0 steered: TRIGGERS is 109, expected 108,
+   of which 1 for the victim's region
+
+Run ``+test=steer`` alone on C0, built with Verilator 5.046 as the sign-off
+bench check builds it, fails with the same 12 errors. The four held cases
+pass on C0, as they must, since C0 replaces in each of them.
+
+6.3 Bench on C1
+---------------
+
+``signoff run signoff/pfe_c1.toml --only design,bench -j 3`` into
+``build/signoff_c1_bench`` passes both checks, design with 14 of 14 items and
+bench with 16 of 16 items, in 34 s and 69 s. The twelve runs take about 2 s
+of wall time together on one core, far inside the 40 s allowed.
+
+6.4 Faults
+----------
+
+The sign-off check ``faults`` plants each fault of ``signoff/pfe_c1.toml`` in
+a copy, with ``fails = "bench"``. The patches name ``build/c1/rtl``, since the
+C1 design lists the files there. The faults and the runs that catch them are
+listed below.
+
+================================== ========================================================= ==============================================
+Fault                              Change                                                    Caught by
+================================== ========================================================= ==============================================
+``c1_lone_region_replaced``        No steering, so a lone new region replaces as in C0       Run ``meetings``, case "acc0 steered":
+                                                                                             ``TRIGGERS`` 109 where 108 is expected
+``c1_replaced_not_trained``        Every replacement record refused, as in releases 1.0      Run ``meetings``, phase of replaced
+                                   and 1.1 (C0's fault ``replaced_not_trained``)             generations: ``TRAININGS`` 5 where 8 is expected
+``c1_sweep_early_lookups``         Lookups and trainings taken once the clearing reaches     Run ``reset_llc``: ``pf_valid`` high 158 cycles
+                                   row 128 (C0's fault ``sweep_early_lookups``)              after the release, during the clearing
+================================== ========================================================= ==============================================
+
+``signoff run signoff/pfe_c1.toml --only faults -j 3`` into
+``build/signoff_c1_faults`` passed 3 of 3 items in 242 s. The check notes
+that its copies of the project leave out built files of over 1 MB, which
+none of the three needs.
+
+6.5 Coverage and mutants
+------------------------
+
+``signoff run signoff/pfe_c1.toml --only mutants,coverage -j 3`` into
+``build/signoff_c1_mut`` passed both checks, coverage in 133 s and mutants in
+630 s. Coverage needs no exclusion and counts the lines and branches of
+``pfe_acc_slot_steer`` with the rest. The results are listed below.
+
+========= ======= ======= ========
+Measure   Points  Covered Result
+========= ======= ======= ========
+Lines     859     859     100%
+Branches  413     413     100%
+========= ======= ======= ========
+
+The mutant draw and its result are listed below.
+
+======= ====== ======== ============ ===========
+Draw    Drawn  Caught   Proved equal Result
+======= ====== ======== ============ ===========
+All     30     27       0            90.0%
+Control 20     20       3            100%
+======= ====== ======== ============ ===========
+
+One mutant of the draw falls in ``pfe_acc_slot_steer``: mutant 17, the term
+``slot_a_valid & slot_a_replace`` of ``take_b0`` stuck at 1, which steers acc0
+away from a free offer of its own. Run ``meetings`` catches it in the phase of
+replaced generations, where 8 to 21 generations end before the burst. The
+steering phase alone does not catch it, since there it moves a new region
+only from one free entry to another. The three survivors are those of C0 in
+the same expressions, numbered 4, 23 and 29 in this draw, and none lies in the
+steering. On C0 the own check of internal rules catches each of them
+(section 5.4).
+
+======================================================= ===========================================================================
+Survivor                                                Reason
+======================================================= ===========================================================================
+4: ``pfe_pattern_table.v`` line 94, ``~reset`` of       As survivor 4 of section 4.2
+``table_ready`` stuck at 1
+23: ``pfe_mem_acc_trigger.v`` line 21, ``ce_in`` of     As survivor 22 of section 4.2, a power change only
+trigger macro 1 stuck at 1
+29: ``pfe_acc_retire.v`` line 94, victim search of      As survivor 27 of section 4.2. The Interface leaves open which row an
+memory 1 ignores the retirement pointer                 allocation takes
+======================================================= ===========================================================================
+
+6.6 Mutations of the steering by hand
+-------------------------------------
+
+Since the draw holds one mutant of the steering, sixteen mutations of
+``pfe_acc_slot_steer.v`` were also built by hand, each in a copy of
+``build/c1/rtl`` with the bench of this section, and run first as
+``+test=steer`` and then, where that passed, with the twelve runs. The script
+that made them is not kept. Nine fail run ``steer``, three fail other runs and
+four pass every run. They are listed below.
+
+====================================================== ======================================================
+Mutation                                               Result
+====================================================== ======================================================
+Memory of the first read left out of slot B's test     Run ``steer`` fails, case "acc0 held by the first read"
+Memory of the second read left out of slot B's test    Run ``steer`` fails, case "acc0 held by the second read"
+Memory of the first read left out of slot A's test     Run ``steer`` fails, case "acc1 held by the first read"
+Memory of the second read left out of slot A's test    Run ``steer`` fails, case "acc1 held by the second read"
+``take_b0`` or ``take_a1`` at 0                        Run ``steer`` fails in the steered case of its port
+``take_b0`` blind to an allocation on acc1             Run ``steer`` fails in the three acc0 cases
+Replace bit kept on the slot that is steered from      Run ``steer`` fails in the steered case of its port
+Slot B's or slot A's replace bit left out of its test  Run ``steer`` passes, run ``allocation`` fails
+``take_a1`` blind to an allocation on acc0             Run ``steer`` passes, runs ``meetings`` and
+                                                       ``allocation`` fail
+Side of a steered allocation from its own slot, A or B Every run passes
+Slot valid left out of ``take_b0`` or ``take_a1``      Every run passes
+====================================================== ======================================================
+
+The four that pass change nothing that a run can reach. A steered
+allocation that writes its own slot's side instead of the free entry's puts
+the new generation in the entry's other row. That row is unused unless it
+still holds a replaced generation waiting for its retire read, which a free
+entry does only after its own eviction was dropped at a full ending queue,
+and no run reaches that. A slot's replace bit is clear in reset, and its valid
+is set from the first cycle after a reset on, since with 96 entries every
+memory offers an entry (Parsnip-PFE Design Plan, section 5.2). The valid terms
+therefore never decide the steering.
+
+6.7 Not checked for C1
+----------------------
+
+The following are not checked.
+
+- The side that a steered allocation writes, as section 6.6 gives.
+- Steering with fewer than two records in the ending queue, where the test
+  reads a stale memory, or an unknown one in four-state simulation after
+  reset (Design Review, finding E1). The six cases meet 10 to 13 records.
+- An eviction of the victim in the steering cycle, and a steered cycle in
+  which the victim's memory retires it. Both are cases of the Parsnip-PFE
+  Design Plan, section 15.3, that no case is built to reach.
+- The gate-level check on C1, which was not run with this bench. Of the
+  four-state simulations, only run ``steer`` alone was run with it
+  (section 6.1).
+- The figures of the sustained workload on C1 (Parsnip-PFE Design Plan,
+  section 15.2). The bench prints them in run ``workload`` and does not judge
+  them.
+
+7. Not checked
 ==============
 
 The following are not checked by this bench.

@@ -63,4 +63,6 @@ G2    986da35 C0 sign-off      +33.8      0          +10.2   127      0     15,6
 G3    ddc8afc C0 sign-off      +15.3      0          +10.2   648      0     15,944       c0.rst
 F15   8315660 release, C0      +15.3      0          +10.2   648      0     15,944       c0.rst
 F16   fa8127f release, C0      +15.3      0          +10.2   648      0     15,944       c0.rst
+M1    32a361f C1 metal-only    -1,213.8   -50.57     +10.4   n/a      0     15,944       c1.rst
+S1    ce7676c C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,944       c1.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

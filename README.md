@@ -18,15 +18,18 @@ and doc/images/routed_b0.png (layout B6).
 
 The block has three releases. Releases 1.0 and 1.1 are rebuilt and signed
 off from commit 7727c37, the last commit of release 1.1, since from release
-2.0 on `rtl/`, `tb/` and the default of `make` hold C0. The table gives each
-release's commit and the command that rebuilds and signs it off from a clean
-checkout.
+2.0 on `rtl/`, `tb/` and the default of `make` hold C0. Release 2.1, the
+metal-only stepping C1, was built and judged but not made, since the change
+does not fit in metal (section "Release 2.1, stepping C1, not made" below).
+The table gives each release's commit and the command that rebuilds and
+signs it off from a clean checkout.
 
 | Release | Steppings | Change | Commit | Rebuild and sign-off |
 |---|---|---|---|---|
 | 1.0 | A0, B0 | first release, B0 in the narrow outline | 7727c37 | `make signoff STEPPINGS="a0 b0" SIGNOFF_FLAGS=--release` |
 | 1.1 | A0E1, B0E1 | ECO 1: a `THRESHOLD` of 0 turns the vote off | 7727c37 | `make signoff SIGNOFF_FLAGS=--release` |
-| 2.0 | C0 | replaced generations trained, spare and decap cells, scan by C0's placement, in B0's outline | this commit | `make signoff SIGNOFF_FLAGS=--release` |
+| 2.0 | C0 | replaced generations trained, spare and decap cells, scan by C0's placement, in B0's outline | fa8127f (run F16), and this commit | `make signoff SIGNOFF_FLAGS=--release` |
+| 2.1 | C1 | not made: a lone new region steered to the other port's free entry, as a metal-only change of C0 | this commit | `make signoff`, then `make signoff-c1`, which ends open |
 
 Run F14 checked out commit 7727c37 in an empty folder and rebuilt A0 and B0
 to the final DEF digests of release 1.0 (`make check-release` passed, 604 s,

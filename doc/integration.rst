@@ -621,3 +621,8 @@ applicable: antenna, levels``, with the ``frozen`` check against B0's pins,
 pin order and outline, the record of run G3 and the kept views compared, and
 every own check passed. Its open items are given in Parsnip-PFE Releases,
 section 7.5.
+
+Release 2.1, the metal-only stepping C1, was not made. Its change does not fit
+in metal, and its layout misses setup (Parsnip-PFE Releases, section 8). C0's
+views of release 2.0 stay the hand-off, and nothing in this document changes
+for it.

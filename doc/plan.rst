@@ -2256,9 +2256,9 @@ The change does not fit in metal. Run M1 (``make STEPPING=c1 finish`` on commit
 32a361f) laid the steering onto C0's spare cells and routed it. Its figures
 are listed below.
 
-====================================== ==================
+====================================== ===============================================
 Figure (run M1)                        C1 trial
-====================================== ==================
+====================================== ===============================================
 Gates of the synthesized steering      56
 Spare cells used                       68 in 11 groups
 Farthest cell from its aim             52.31 um
@@ -2266,10 +2266,10 @@ Loads moved to the steered nets        59
 Nets routed again                      113
 Cells added, removed, resized or moved 0
 Router violations                      0
-Setup WNS at SS                        -1,213.8 ps
-Setup WNS at FF                        -58.6 ps
+Setup WNS at SS                        -1,213.8 ps (sign-off, run S1: -1,172.7 ps)
+Setup WNS at FF                        -58.6 ps (run S1: -44.5 ps)
 Hold WNS at SS and FF                  +21.7 and +10.4 ps
-====================================== ==================
+====================================== ===============================================
 
 The routing is clean and metal-only, but the patch misses setup at SS by more
 than a nanosecond. Two limits act together. The allocations arrive too late

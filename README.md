@@ -83,6 +83,72 @@ SIGNOFF_FLAGS=--record` in the working build of commit ddc8afc on layout C9
 byte from clean checkouts of commits 8315660 and fa8127f. Figures that rest on the
 typical-only SRAM views, IR drop and power among them, are estimates.
 
+## Release 2.1, stepping C1, not made
+
+Release 2.1 was to be the stepping C1, a metal-only change of C0 on its final
+layout with its spare cells, at the cause of most replacements (finding C11).
+In C1 a lone new region whose own port's offer holds a generation takes the
+other port's free entry, where that entry lies outside the memories of the
+next two retire reads (doc/plan.rst, section 15; doc/interface.rst, section
+3.1). Ports, pins, register map, reset values, lookup timing, rates, drain,
+96 entries and 38 macros are C0's. C1's RTL is C0's with `eco/c1/rtl.patch`,
+which `make c1-copy` applies to a copy in `build/c1`, so `rtl/` still
+rebuilds C0.
+
+Closed:
+
+- The fix was chosen by measurement (run K1, `make c1-candidates`, commit
+  decd5fd). Taking the free slot in every case raised the workload's
+  replacements from 557 to 987, since the steered trigger writes hold back the
+  retire reads of their memory. Leaving out the memories of the next two reads
+  gives 468 at the bench's seed (227 records refused in C0, 171 in C1) and 543
+  against 592 over seeds 1 to 3, with the trainings unchanged (1,211 against
+  1,212, and 1,483 against 1,478). Seed 2 alone gives more, 676 against 585,
+  and is not explained (runs/c1.rst, sections 2 to 5).
+- C1's RTL passes its bench with a directed steering phase of six cases,
+  which fails on C0's RTL, coverage of 100% and 100%, mutants 27 of 30
+  (90.0%) and 20 of 20 of control, and three faults in sign-off's `faults`
+  check, one of which restores C0's slot choice (doc/verification.rst,
+  section 6). `make check-rules STEPPING=c1` adds rule `steer`, which two
+  planted bugs fail.
+- The review of plan section 15 gave findings E1 to E8
+  (doc/design_review.rst), each with its test or run.
+- The metal-only stage exists and is scripted: `make STEPPING=c1 finish`
+  synthesizes the steering onto the spare cells' masters, places it on 68
+  spare cells in 11 groups, and routes it on C0's final layout, whose DEF
+  digest it checks first. No cell is added, removed, resized or moved, the
+  router leaves no violation, and only M2 to M7 and V1 to V6 differ from C0's
+  GDS (run N1, `make STEPPING=c1 check-mask-note`, with its planted M1 shape
+  caught by `check-mask-note-bad`).
+- C9's global-route overflow is read from its files (runs/c0.rst, section 9):
+  stage for stage 648 tracks against C8's 138, with 568 of the 570 congested
+  gcells over bank 0's footprint columns 4 and 5, not under the prefetch
+  port's pins. Plan section 7.17 names what the next base-layer stepping
+  changes there.
+
+Open, with the reason:
+
+- **The change does not fit in metal, so release 2.1 is not made.** The
+  search result that decides the steering reaches C0's pending flops 100 to
+  120 ps before the clock edge, and 29 of the 59 loads that the steering
+  drives need their value earlier than the patch's own gates can give it
+  (run M2, `make STEPPING=c1 metal-budget`). The trial layout M1 misses setup
+  at SS by 1,172.7 ps and the slew limit at 95 pins in its sign-off run S1
+  (`SIGNOFF FAIL pfe-c1`), with its spare cells spread over 11 groups up to 52
+  um from the slot flops. No base layer was changed to make it fit, and C0
+  stays the released stepping. A base-layer stepping built from C1's RTL meets
+  the clock by synthesis's estimate (+4 ps), and plan section 15.8 names what
+  it would carry.
+- `signoff/pending` lists pfe-c1's setup, slew and equivalence misses, so
+  `make signoff-c1` ends open, not signed off.
+- Sign-off's `equiv` leaves 8 free-entry count registers undecided on the
+  trial; its `rtl` check passed with those points resting on random cycles.
+- The frozen check counts each new V1 via on M1, so C1's frozen layers are
+  V7 to M9, and plan section 7.14 gives the reason. The M1 layer of C1's GDS
+  equals C0's.
+- Finding E1: with fewer than two ending records after reset, the steering's
+  test reads unknown records in a four-state simulation. No run reaches it.
+
 ## Release 2.0, stepping C0
 
 C0 is a new base-layer stepping in B0's outline with B0's pins, laid out from
@@ -149,9 +215,9 @@ Open, with the reason:
 - The number of trainings does not rise: 1,212 in the workload against B0's
   1,220. The pattern table's training rate holds it in the workload and the
   ending queue's reads in bursts, and replacements rise from 296 to 557, of
-  which 227 are refused at the ending queue's mark of 13. Fixing the cause
-  would let a lone new region take either port's slot, which adds a
-  multiplexer to the search cycle (finding C11). Not done in this release.
+  which 227 are refused at the ending queue's mark of 13. The fix at the
+  cause, C1's steering of a lone new region (finding C11), is verified in RTL
+  but does not fit in metal (release 2.1 above).
 - The sizing parameter takes 64 to 96 entries from release 2.0 on, where the
   requirements accept 64 to 224, since two rows an entry fit in the 64-row
   memories only up to 96 (finding D6). The design is built at 96.
@@ -160,8 +226,8 @@ Open, with the reason:
   caught by `make check-rules`, which sign-off does not count.
 - The decap cells have no Liberty view in the kit, so neither the idle-power
   check nor sign-off's `power` prices their leakage.
-- No metal-only ECO has been run on C0. doc/plan.rst, section 7.14, gives how
-  one would run.
+- The metal-only change of release 2.1 on C0's spare cells was run and does
+  not fit (section "Release 2.1, stepping C1, not made").
 - The locked limit on synthesized cells is 160,000, twice the
   specification's 80,000, and the size check is held to the locked figure.
   C0's 83,834 cells lie within the requirements' "about 80,000", as the
@@ -210,7 +276,13 @@ and slack checks, the pin comparison with B0 (sign-off `frozen`), the spare
 check with its planted fault, the equivalence proof and the layout picture.
 Independent parts run side by side. The whole run took 18 minutes (1,090 s)
 in a clean clone of commit 8315660 with an empty `HOME` and an environment
-that held only `PATH`, beside the release run F15, and passed.
+that held only `PATH`, beside the release run F15, and passed. From
+release 2.1's commits on, `make ci` also runs C1's lock, design, bench,
+mutant, coverage and fault checks (`signoff/pfe_c1.toml`), its internal rules
+with their planted bugs, and its metal-only layout on C0's final layout of the
+same run with sign-off's `frozen` and `routing` checks. It leaves out C1's
+timing, which misses, its GDS and mask note and its other sign-off checks,
+which `make signoff-c1` runs.
 
 `make signoff` rebuilds release 2.0 from a clean checkout. It synthesizes
 the RTL, lays out C0 to GDS and writes its hand-off views, runs `make
@@ -218,7 +290,10 @@ check-rules` and `make check-rules-bad`, and then the whole sign-off run, the
 equivalence proofs and the own checks of C0. `make views` writes GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF per corner, DEF, an SDC per mode and
 corner and the spare map to `build/views/c0`, and `make views-keep` copies
-the small ones into `views/c0`. The releases and their views are listed in
+the small ones into `views/c0`. `make signoff-c1`, after `make signoff`,
+makes C1 on C0's final layout and runs its internal rules, its mask note with
+the planted M1 shape, and its sign-off run, which ends open on the misses that
+`signoff/pending` lists. The releases and their views are listed in
 doc/release.rst. Other targets are listed by `make help`.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the

@@ -178,6 +178,23 @@ signoff:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# C1 picture
+# ----------------------------------------------------------------------------
+
+# The metal that C1 adds to C0, on M2 to M7 and V1 to V6
+C1_PICTURE_LAYERS := 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0
+
+HELP_LINES += make picture-c1      PNG of the metal that C1 adds to C0's final GDS
+
+.PHONY: picture-c1
+
+$(BUILD)/pnr/c1/change.png: $(BUILD)/pnr/c0/final.gds $(BUILD)/pnr/c1/final.gds scripts/patch_picture.py
+	timeout 900 $(PYTHON_EXE) scripts/patch_picture.py --old $(BUILD)/pnr/c0/final.gds --new $(BUILD)/pnr/c1/final.gds \
+	  --layers $(C1_PICTURE_LAYERS) --out $@
+
+picture-c1: $(BUILD)/pnr/c1/change.png
+
+# ----------------------------------------------------------------------------
 # C1 sign-off
 # ----------------------------------------------------------------------------
 

@@ -221,6 +221,17 @@ five groups before C0's logic of the replacement records, ending at
 ``event_replace_drop[0]``. The spare cells are single-strength, and each drove
 10 to 37 fF of wire, for 110 to 320 ps a stage and slews up to 573 ps.
 
+The picture below shows the metal that M1 adds to C0 on M2 to M7 and V1 to
+V6, in red over the die's outline (``make picture-c1``, written by
+``scripts/patch_picture.py`` and reduced to 960 pixels wide). Most of it lies
+in the west region, from the slot flops out to the spare groups and to the
+update registers, and the few short pieces elsewhere are nets that the
+incremental global route moved around the congestion that the patch's nets
+left.
+
+.. image:: ../doc/images/c1_patch_metal.png
+   :width: 960
+
 The spare map of M1, written by ``scripts/spare_map.py`` to
 ``build/checks/c1/pfe_spares.tsv`` with a column of used cells, gives the
 reach of what is left. Every row point lies within 60.47 um of a whole group,

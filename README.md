@@ -120,6 +120,9 @@ Closed:
   router leaves no violation, and only M2 to M7 and V1 to V6 differ from C0's
   GDS (run N1, `make STEPPING=c1 check-mask-note`, with its planted M1 shape
   caught by `check-mask-note-bad`).
+- The metal that the trial adds to C0, all of it in M2 to M7 and V1 to V6, is
+  drawn in doc/images/c1_patch_metal.png (`make picture-c1` on layout M1,
+  reduced to 960 pixels wide).
 - C9's global-route overflow is read from its files (runs/c0.rst, section 9):
   stage for stage 648 tracks against C8's 138, with 568 of the 570 congested
   gcells over bank 0's footprint columns 4 and 5, not under the prefetch

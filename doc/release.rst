@@ -527,6 +527,10 @@ S1    ``signoff run signoff/pfe_c1.toml``, commit      ``SIGNOFF FAIL pfe-c1 (no
                                                        rebuilt, levels``
 N1    ``make STEPPING=c1 check-mask-note``, commit     M2 to M7 and V1 to V6 differ from C0's GDS, no other layer
       decd5fd
+S2    ``make signoff-c1 SIGNOFF_FLAGS=--record``,      ``SIGNOFF OPEN pfe-c1 (not signed off): 27 passed; open: equiv,
+      commit f030c8d                                   slack, electrical; not applicable: antenna, rebuilt, levels,
+                                                       record``, with ``frozen`` 7 of 7 and 0 cells added, removed,
+                                                       resized or moved. Wrote C1's record
 ===== ================================================ ==================================================================
 
 ``make signoff-c1`` rebuilds C1 on C0's final layout, which ``make signoff``

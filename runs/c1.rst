@@ -30,6 +30,10 @@ M2    d6407dc ``make STEPPING=c1 metal-budget``                  29 of the 59 st
 S1    ce7676c ``signoff run signoff/pfe_c1.toml -j 8``           SIGNOFF FAIL pfe-c1: 26 passed; failed: equiv, frozen,
                                                                  slack, electrical, record
 N1    decd5fd ``make STEPPING=c1 check-mask-note``               only M2 to M7 and V1 to V6 differ from C0's GDS
+S2    f030c8d ``make signoff-c1 SIGNOFF_FLAGS=--record           SIGNOFF OPEN pfe-c1 (not signed off): 27 passed; open:
+              SIGNOFF_JOBS=8 CHECKS_THREADS=2``                  equiv, slack, electrical; not applicable: antenna, rebuilt,
+                                                                 levels, record. Internal rules, planted bugs and mask
+                                                                 note with its planted M1 shape passed
 ===== ======= ================================================== ==========================================================
 
 The internal rules gave the same endings, drops and trainings in the five runs
@@ -259,7 +263,11 @@ TIELOx1      75       22.85
 ====================
 
 Run S1 passed ``frozen``'s base layers, pins and outline: no cell was added,
-removed, resized or moved, fill and decap cells included. It failed the
+removed, resized or moved, fill and decap cells included. Run S2, with the
+frozen layers of commit decd5fd, passed all 7 items with 0 changes, and counted
+0 cells added, removed, resized and moved and 411 nets rerouted, against the
+113 that the stage routed again, since the router also moved their
+neighbours. It failed the
 layer item of M1 on 201 changes, all V1 vias new at cell pins, since each pin
 that the change reaches is an M1 shape joined by a new V1 via, which the check
 counts on M1. The GDS layer note of run N1 (``scripts/gds_layer_diff.py``)
@@ -299,17 +307,22 @@ synthesis of C1's RTL keeps inverted against C0's. The synthesis of C1 redraws
 the whole design, so its register encodings need not be C0's, and a metal-only
 layout keeps C0's.
 
-The project's proof of the layout netlist against C1's RTL, in the mode that
-lets the netlist start in any state, ended without an answer: the checker
-found no relation between the registers, since the synthesized state
-encodings differ from the RTL's. Its proof in the mode that starts from both
-resets is reported in section 9.
+Proved against C1's RTL directly, with the hints of C1's synthesis, the
+layout netlist got no answer in either mode of the checker within 1,800 s:
+in the mode that lets the netlist start in any state the checker found no
+relation between the registers, and in the mode that starts from both resets
+its search ran out of time (``build/c1/equiv/layout_rtl`` and
+``layout_rtl_reset``, with the job of ``make equiv`` and the mode changed by
+hand, not kept as a target). No proof of the trial stands, so no planted difference was run against
+one.
 
 9. Not run or open
 ==================
 
 - The metal-only change misses setup by 1,172.7 ps at SS, and the slew limit
-  at 95 pins. Section 15.7 of the plan gives why it can't fit, and release
+  at 95 pins.
+- The project's equivalence proof of the trial's layout netlist has no answer
+  (section 8), and sign-off's ``equiv`` leaves 8 registers undecided. Section 15.7 of the plan gives why it can't fit, and release
   2.1 is not made.
 - The record row of pfe-c1 is not written, so S1 failed ``record``.
 - The rise of C1's replacements at seed 2 (section 4) is not explained.

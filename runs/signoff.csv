@@ -152,3 +152,40 @@ pfe-c0,setup_slack_ns,0.015269
 pfe-c0,synth_cells,83796
 pfe-c0,timed_endpoints,84642
 pfe-c0,wire_length_um,1.43648e+06
+pfe-c1,bench_accesses_per_cycle,2
+pfe-c1,bench_drain_cycles,32
+pfe-c1,bench_idle_end_ns,3222.4
+pfe-c1,bench_idle_start_ns,546.4
+pfe-c1,bench_lookups_per_cycle,1
+pfe-c1,bench_region_burst_ended_by_eviction,76
+pfe-c1,bench_region_burst_ended_by_retirement_or_replacement,146
+pfe-c1,bench_region_burst_generations_ended,222
+pfe-c1,bench_region_burst_regions_opened,96
+pfe-c1,bench_region_burst_regions_reopened,47
+pfe-c1,bench_region_burst_train_drops,83
+pfe-c1,bench_region_burst_trainings,64
+pfe-c1,bench_region_burst_untrained_uncounted,75
+pfe-c1,bench_trigger_latency_cycles,8
+pfe-c1,bench_workload_end_ns,6105.34
+pfe-c1,bench_workload_ended_by_eviction,2010
+pfe-c1,bench_workload_ended_by_retirement_or_replacement,1991
+pfe-c1,bench_workload_generations_ended,4001
+pfe-c1,bench_workload_regions_opened,4000
+pfe-c1,bench_workload_regions_reopened,0
+pfe-c1,bench_workload_start_ns,2537.34
+pfe-c1,bench_workload_train_drops,647
+pfe-c1,bench_workload_trainings,1216
+pfe-c1,bench_workload_untrained_uncounted,2138
+pfe-c1,cell_area_um2,15944
+pfe-c1,core_area_um2,58179.8
+pfe-c1,die_area_um2,63392
+pfe-c1,excepted_endpoints,1964
+pfe-c1,exceptions,26
+pfe-c1,hold_slack_ns,0.01024
+pfe-c1,max_delays_ns,0.8928
+pfe-c1,period_ns,0.8928
+pfe-c1,power_mw,208.584
+pfe-c1,setup_slack_ns,-1.17266
+pfe-c1,synth_cells,84898
+pfe-c1,timed_endpoints,84642
+pfe-c1,wire_length_um,1.4417e+06

@@ -42,35 +42,36 @@ commits.
 
 The table gives each target of the specification against the latest
 measurement of each stepping. Release 1.0 holds A0 and B0, release 1.1 A0E1
-and B0E1 (ECO 1 on their final layouts), and release 2.0 C0.
+and B0E1 (ECO 1 on their final layouts), and release 2.0 C0. The last column
+is C1's metal-only trial of release 2.1, which was not made.
 
-| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) | C0 (G3, F15, F16) |
-|---|---|---|---|---|---|---|
-| Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 | 2.000, no update dropped |
-| Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 | 1.002 |
-| Trigger to prefetch | 9 cycles | 8, bench run `latency` | 8 | 8 | 8 | 8 |
-| Full footprint drain | 32 cycles | 32, bench run `drain` | 32 | 32 | 32 | 32 |
-| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps, +130.4 ps | +40.4 ps, +163.1 ps | +20.3 ps, +130.4 ps | +15.3 ps (func), +123.5 ps (shift) |
-| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps, +8.3 ps | +25.8 ps, +10.7 ps | +27.8 ps, +8.3 ps | +22.3 ps at SS, +10.2 ps at FF |
-| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps, 240.6 ps | 339.6 ps, 222.9 ps | 372.3 ps, 240.6 ps | 349.4 ps at SS, 228.9 ps at FF; falling edge 356.9 ps, no pin over 380 ps |
-| SLVT share of cells | 32% | 18.98%, own check | 21.93% | 18.98% | 21.93% | 21.16% |
-| Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% | 1.64% | 2.23% | 2.11% |
-| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85%, 2.40% (est.) | 2.20%, 2.07% (est.) | 1.85%, 2.40% (est.) | 1.73% VDD, 2.43% VSS (est.) |
-| Utilization | 58% (A0), about 64% (B0, C0) | 58.00% routed, own check | 64.92% | 58.00% (58.0048%) | 64.92% | 64.81% with spare cells, 64.30% without |
-| Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um | A0's | B0's | B0's |
-| Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) | 80,976 (patched RTL) | A0E1's final netlist | 83,834 (83,560 without buffers and ties) |
-| Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | A0's chains, shift simulated | A0's chains | A0's chains | 16 chains of 1,113 or 1,114 flops stitched by C0's placement, shift simulated |
-| Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known | patched RTL and layout netlist known | same | RTL and layout netlist known |
-| Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% | 100% and 99.75% (patched copy) | same | 100% and 100% |
-| Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% | 86.7% and 100%, survivors caught by `make check-rules` | same | 86.7% and 100%, the four survivors caught by `make check-rules` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks | built with the spare map, kept views rebuilt equal (F15, F16), own checks |
-| Equivalence | proved | with the RTL | with A0's final netlist | with the patched RTL | with A0E1's final netlist | with the RTL, equivalence proof and sign-off `equiv`, `rtl` |
-| Pin comparison | no change on W, N, S | n/a | sign-off `frozen` against A0: 0 changes | `frozen` against A0 | `frozen` against B0 | sign-off `frozen` against B0: pins, pin order and outline, 0 changes |
-| `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off | vote off |
-| Replaced generations | trained (requirements, Function) | dropped | dropped | dropped | dropped | trained: 557 of 3,997 endings in the workload, 227 refused at the queue mark, 1,212 trained (B0: 296 dropped, 1,220 trained) |
-| Spare and decap cells | none | none | none | none | none | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 7,402 decaps, 1,521.2 um2 |
-| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31; F9, F10, F13 `--release`: PASS, 32 | E1 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | E2 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | G3 `--record`: FAIL on `rebuilt` alone (kept views of an earlier layout), 30 passed; F15 and F16 `--release`: PASS, 32 checks |
+| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) | C0 (G3, F15, F16) | C1 trial (K1, M1, S2), not released |
+|---|---|---|---|---|---|---|---|
+| Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 | 2.000, no update dropped | 2, sign-off `bench` of S2 |
+| Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 | 1.002 | 1 |
+| Trigger to prefetch | 9 cycles | 8, bench run `latency` | 8 | 8 | 8 | 8 | 8 |
+| Full footprint drain | 32 cycles | 32, bench run `drain` | 32 | 32 | 32 | 32 | 32 |
+| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps, +130.4 ps | +40.4 ps, +163.1 ps | +20.3 ps, +130.4 ps | +15.3 ps (func), +123.5 ps (shift) | -1,172.7 ps (func), missed; +123.5 ps (shift) |
+| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps, +8.3 ps | +25.8 ps, +10.7 ps | +27.8 ps, +8.3 ps | +22.3 ps at SS, +10.2 ps at FF | +22.3 ps at SS, +10.2 ps at FF |
+| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps, 240.6 ps | 339.6 ps, 222.9 ps | 372.3 ps, 240.6 ps | 349.4 ps at SS, 228.9 ps at FF; falling edge 356.9 ps, no pin over 380 ps | C0's tree, not checked on C1 |
+| SLVT share of cells | 32% | 18.98%, own check | 21.93% | 18.98% | 21.93% | 21.16% | C0's cells, not checked on C1 |
+| Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% | 1.64% | 2.23% | 2.11% | not checked on C1 |
+| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85%, 2.40% (est.) | 2.20%, 2.07% (est.) | 1.85%, 2.40% (est.) | 1.73% VDD, 2.43% VSS (est.) | 1.73% VDD, 2.43% VSS (est.) |
+| Utilization | 58% (A0), about 64% (B0, C0) | 58.00% routed, own check | 64.92% | 58.00% (58.0048%) | 64.92% | 64.81% with spare cells, 64.30% without | C0's cells, spares counted |
+| Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um | A0's | B0's | B0's | B0's |
+| Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) | 80,976 (patched RTL) | A0E1's final netlist | 83,834 (83,560 without buffers and ties) | 84,898 (C1's RTL); the layout keeps C0's cells |
+| Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | A0's chains, shift simulated | A0's chains | A0's chains | 16 chains of 1,113 or 1,114 flops stitched by C0's placement, shift simulated | C0's chains, no spare flop used; shift not simulated |
+| Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known | patched RTL and layout netlist known | same | RTL and layout netlist known | not run (finding E1) |
+| Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% | 100% and 99.75% (patched copy) | same | 100% and 100% | 100% and 100% (C1 copy) |
+| Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% | 86.7% and 100%, survivors caught by `make check-rules` | same | 86.7% and 100%, the four survivors caught by `make check-rules` | 90.0% and 100%; the three survivors are C0's |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks | built with the spare map, kept views rebuilt equal (F15, F16), own checks | not built; mask note and spare map of the trial in runs/c1.rst |
+| Equivalence | proved | with the RTL | with A0's final netlist | with the patched RTL | with A0E1's final netlist | with the RTL, equivalence proof and sign-off `equiv`, `rtl` | sign-off `rtl` passed (15 points on random runs); `equiv` left 8 registers undecided; own proof without an answer |
+| Pin comparison | no change on W, N, S | n/a | sign-off `frozen` against A0: 0 changes | `frozen` against A0 | `frozen` against B0 | sign-off `frozen` against B0: pins, pin order and outline, 0 changes | sign-off `frozen` against C0: base layers, pins, outline, V7 to M9, 0 changes; 411 nets rerouted |
+| `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off | vote off | vote off |
+| Replaced generations | trained (requirements, Function) | dropped | dropped | dropped | dropped | trained: 557 of 3,997 endings in the workload, 227 refused at the queue mark, 1,212 trained (B0: 296 dropped, 1,220 trained) | trained: 468 of 4,001 endings, 171 refused, 1,211 trained (K1) |
+| Spare and decap cells | none | none | none | none | none | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 7,402 decaps, 1,521.2 um2 | 68 of 975 spare cells used in 11 groups; whole groups within 60.47 um of every row point |
+| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31; F9, F10, F13 `--release`: PASS, 32 | E1 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | E2 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | G3 `--record`: FAIL on `rebuilt` alone (kept views of an earlier layout), 30 passed; F15 and F16 `--release`: PASS, 32 checks | S2: OPEN, not signed off, 27 passed; open: equiv, slack, electrical (signoff/pending) |
 
 A0's figures come from run F6 on commit 4a827c8, which F7 rebuilt byte for
 byte. B0's come from layout B6 and its sign-off run F8 on commit 2ccee4f
@@ -80,7 +81,11 @@ figures come from runs E1 and E2 (runs/eco1.rst), which the release run F12
 rebuilt byte for byte. C0's figures come from run G3, `make signoff
 SIGNOFF_FLAGS=--record` in the working build of commit ddc8afc on layout C9
 (runs/c0.rst, section 6), which the release runs F15 and F16 rebuilt byte for
-byte from clean checkouts of commits 8315660 and fa8127f. Figures that rest on the
+byte from clean checkouts of commits 8315660 and fa8127f. C1's figures come
+from run K1 (`make c1-candidates`, commit decd5fd), layout M1 (commit
+32a361f) and its sign-off run S2 (`make signoff-c1`, commit f030c8d), and
+from the bench, coverage, mutant and fault runs of doc/verification.rst,
+section 6 (runs/c1.rst). Figures that rest on the
 typical-only SRAM views, IR drop and power among them, are estimates.
 
 ## Release 2.1, stepping C1, not made

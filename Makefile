@@ -103,8 +103,9 @@ $(ECO1_DIR)/copied eco1-copy eco1-sim eco1-synth equiv-eco1 equiv-eco1-b0 equiv-
 # ----------------------------------------------------------------------------
 
 # C1 is C0 with the patches of eco/c1 applied to a copy of rtl/ and tb/. The
-# copy is made afresh each time, and a file in build/c1 is rewritten only
-# when its content changes, so that the stages after it rerun for new content.
+# copy is made afresh each time, in a folder of its own so that runs side by
+# side don't meet, and a file in build/c1 is rewritten only when its content
+# changes, so that the stages after it rerun for new content.
 C1_DIR     := $(BUILD)/c1
 C1_PATCHES := $(sort $(wildcard eco/c1/*.patch))
 C1_DESIGN  := eco/c1/design.json
@@ -116,14 +117,11 @@ HELP_LINES += make c1-synth        synthesized netlist of C1's RTL in $(C1_DIR)/
 .PHONY: c1-copy c1-synth
 
 c1-copy:
-	@rm -rf $(C1_DIR)/new
-	@mkdir -p $(C1_DIR)/new
-	@cp -r rtl tb $(C1_DIR)/new/
-	@for patch in $(C1_PATCHES); do \
-	  patch -p1 -s -d $(C1_DIR)/new --no-backup-if-mismatch < $$patch || { echo "FAIL c1-copy: $$patch does not apply"; exit 1; }; \
-	done
-	@rsync -rc --delete $(C1_DIR)/new/rtl $(C1_DIR)/new/tb $(C1_DIR)/
-	@rm -rf $(C1_DIR)/new
+	@mkdir -p $(C1_DIR)
+	@new=$$(mktemp -d $(C1_DIR)/new.XXXXXX) && cp -r rtl tb $$new/ && \
+	for patch in $(C1_PATCHES); do \
+	  patch -p1 -s -d $$new --no-backup-if-mismatch < $$patch || { echo "FAIL c1-copy: $$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done && rsync -rc --delete $$new/rtl $$new/tb $(C1_DIR)/ && rm -rf $$new
 	@echo "c1-copy: $(C1_PATCHES) applied in $(C1_DIR)"
 
 c1-synth: c1-copy
@@ -244,7 +242,10 @@ HELP_LINES += make ci              function checks, synthesis, C0 layout to deta
 # they stand (-o), so that no two of them check the same stamps.
 CI_DONE_PLACE  = -o $(SYNTH_NETLIST) -o $(PNR_DIR)/placed.odb
 CI_DONE_FINISH = $(CI_DONE_PLACE) -o $(PNR_DIR)/final.odb
+# C1's copy is made once before the parallel part, whose rules make it again
+# with no change.
 ci:
+	$(MAKE) c1-copy
 	$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-pins ci-spares ci-equiv ci-picture \
 	  ci-c1-function ci-c1-rules ci-c1-metal
 

@@ -290,7 +290,10 @@ mutant, coverage and fault checks (`signoff/pfe_c1.toml`), its internal rules
 with their planted bugs, and its metal-only layout on C0's final layout of the
 same run with sign-off's `frozen` and `routing` checks. It leaves out C1's
 timing, which misses, its GDS and mask note and its other sign-off checks,
-which `make signoff-c1` runs.
+which `make signoff-c1` runs. That run took 24 minutes (1,426 s) in a clean
+clone of commit 7bef0a2, beside the release run F17, and passed: C0's rebuilt
+final DEF had the released digest, and C1's `frozen` passed 7 of 7 and
+`routing` 6 of 6.
 
 `make signoff` rebuilds release 2.0 from a clean checkout. It synthesizes
 the RTL, lays out C0 to GDS and writes its hand-off views, runs `make

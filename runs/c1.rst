@@ -294,6 +294,11 @@ Layer Name  Polygons removed  Polygons added
 The frozen layers of ``signoff/pfe_c1.toml`` are therefore V7, M8, V8 and M9
 from commit decd5fd on, and plan section 7.14 gives the reason for M1.
 
+The stage's own check of C0's digest was seen to fail once: with a copy of
+``views/c0/manifest.txt`` that holds another digest for ``pfe.def``, given as
+``METAL_RELEASED``, ``make STEPPING=c1`` stopped before the layout script with
+``FAIL build/pnr/c0/final.def is not c0's released final DEF``.
+
 8. Equivalence
 ==============
 

@@ -236,9 +236,8 @@ left.
 .. image:: ../doc/images/c1_patch_metal.png
    :width: 960
 
-The spare map of M1, written by ``scripts/spare_map.py`` to
-``build/checks/c1/pfe_spares.tsv`` with a column of used cells, gives the
-reach of what is left. Every row point lies within 60.47 um of a whole group,
+The spare map of M1, written by ``scripts/spare_map.py`` with a column of used
+cells and kept as ``runs/c1_spares.tsv``, gives the reach of what is left. Every row point lies within 60.47 um of a whole group,
 against 22.73 um in C0, and the unused cells of each master within the
 distances listed below.
 
@@ -290,6 +289,9 @@ Layer Name  Polygons removed  Polygons added
 65/0  V6    111               1,067
 70/0  M7    55                518
 ===== ===== ================= =================
+
+The note itself, as ``make STEPPING=c1 check-mask-note`` wrote it, is kept as
+``runs/c1_mask_note.tsv``.
 
 The frozen layers of ``signoff/pfe_c1.toml`` are therefore V7, M8, V8 and M9
 from commit decd5fd on, and plan section 7.14 gives the reason for M1.

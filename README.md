@@ -154,6 +154,12 @@ Open, with the reason:
 - The frozen check counts each new V1 via on M1, so C1's frozen layers are
   V7 to M9, and plan section 7.14 gives the reason. The M1 layer of C1's GDS
   equals C0's.
+- C1 trains 1 generation fewer than C0 in the workload at the bench's seed
+  (1,211 against 1,212) and 6 fewer in the burst of run `allocation` (62
+  against 68), and more on the mean of seeds 1 to 3 (1,483 against 1,478, and
+  72.3 against 66.3). The pattern table's training rate holds the trainings,
+  and the records that fewer replacements leave mostly meet a full training
+  queue (runs/c1.rst, section 3).
 - Finding E1: with fewer than two ending records after reset, the steering's
   test reads unknown records in a four-state simulation. No run reaches it.
 

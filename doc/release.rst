@@ -442,6 +442,13 @@ F16   C0       The same on a clean checkout of  ``SIGNOFF PASS pfe-c0: 32 passed
                commit fa8127f                   levels``, with lock 2 of 2, rebuilt 11 of 11, frozen 3 of 3, goals
                                                 5 of 5, faults 2 of 2 and record 39 of 39 items passed. Own
                                                 checks: all passed. ``make`` exited 0. 52 minutes
+F17   C0       The same on a clean checkout of  First call: C0 rebuilt to its released final DEF, internal rules,
+               commit 7bef0a2, with CI beside   proofs and own checks passed, but the sign-off process ran out of
+               it, then again in the same       memory and was stopped, ``make`` exit 2. Second call, every stage
+               checkout and build               up to date: ``SIGNOFF PASS pfe-c0: 32 passed; not applicable:
+                                                antenna, levels``, lock 2 of 2, rebuilt 11 of 11, frozen 3 of 3,
+                                                goals 5 of 5, faults 2 of 2, record 39 of 39. Own checks: all
+                                                passed. ``make`` exited 0. 41 minutes
 ===== ======== ================================ ====================================================================
 
 G3 wrote C0's record, so its own ``record`` check was not applicable, and
@@ -531,6 +538,10 @@ S2    ``make signoff-c1 SIGNOFF_FLAGS=--record``,      ``SIGNOFF OPEN pfe-c1 (no
       commit f030c8d                                   slack, electrical; not applicable: antenna, rebuilt, levels,
                                                        record``, with ``frozen`` 7 of 7 and 0 cells added, removed,
                                                        resized or moved. Wrote C1's record
+F17   ``make signoff-c1 SIGNOFF_JOBS=12`` after        C0 rebuilt to its released DEF and C1 to M1's DEF byte for byte.
+      ``make signoff`` on a clean checkout of commit   ``SIGNOFF OPEN pfe-c1 (not signed off): 28 passed; open: equiv,
+      7bef0a2                                          slack, electrical; not applicable: antenna, rebuilt, levels``,
+                                                       record compared. ``make`` exited 0. 37 minutes
 ===== ================================================ ==================================================================
 
 ``make signoff-c1`` rebuilds C1 on C0's final layout, which ``make signoff``

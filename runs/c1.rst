@@ -34,6 +34,10 @@ S2    f030c8d ``make signoff-c1 SIGNOFF_FLAGS=--record           SIGNOFF OPEN pf
               SIGNOFF_JOBS=8 CHECKS_THREADS=2``                  equiv, slack, electrical; not applicable: antenna, rebuilt,
                                                                  levels, record. Internal rules, planted bugs and mask
                                                                  note with its planted M1 shape passed
+F17   7bef0a2 ``make signoff-c1 SIGNOFF_JOBS=12                  on a clean checkout after ``make signoff``: C1's final DEF
+              CHECKS_THREADS=4``                                 equal to M1's (``98278ae4...``), SIGNOFF OPEN pfe-c1 (not
+                                                                 signed off): 28 passed; open: equiv, slack, electrical,
+                                                                 with the record compared. Exit 0 after 2,203 s
 ===== ======= ================================================== ==========================================================
 
 The internal rules gave the same endings, drops and trainings in the five runs

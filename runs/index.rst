@@ -66,4 +66,6 @@ F16   fa8127f release, C0      +15.3      0          +10.2   648      0     15,9
 M1    32a361f C1 metal-only    -1,213.8   -50.57     +10.4   n/a      0     15,944       c1.rst
 S1    ce7676c C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,944       c1.rst
 S2    f030c8d C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,944       c1.rst
+F17   7bef0a2 release, C0      +15.3      0          +10.2   648      0     15,944       release.rst
+F17   7bef0a2 C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,944       c1.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

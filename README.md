@@ -28,7 +28,7 @@ signs it off from a clean checkout.
 |---|---|---|---|---|
 | 1.0 | A0, B0 | first release, B0 in the narrow outline | 7727c37 | `make signoff STEPPINGS="a0 b0" SIGNOFF_FLAGS=--release` |
 | 1.1 | A0E1, B0E1 | ECO 1: a `THRESHOLD` of 0 turns the vote off | 7727c37 | `make signoff SIGNOFF_FLAGS=--release` |
-| 2.0 | C0 | replaced generations trained, spare and decap cells, scan by C0's placement, in B0's outline | fa8127f (run F16), and this commit | `make signoff SIGNOFF_FLAGS=--release` |
+| 2.0 | C0 | replaced generations trained, spare and decap cells, scan by C0's placement, in B0's outline | fa8127f (run F16), 7bef0a2 (run F17) and this commit | `make signoff SIGNOFF_FLAGS=--release` |
 | 2.1 | C1 | not made: a lone new region steered to the other port's free entry, as a metal-only change of C0 | this commit | `make signoff`, then `make signoff-c1`, which ends open |
 
 Run F14 checked out commit 7727c37 in an empty folder and rebuilt A0 and B0
@@ -125,6 +125,15 @@ Closed:
   router leaves no violation, and only M2 to M7 and V1 to V6 differ from C0's
   GDS (run N1, `make STEPPING=c1 check-mask-note`, with its planted M1 shape
   caught by `check-mask-note-bad`).
+- Run F17, on a clean checkout of commit 7bef0a2 beside the specification's
+  lock with `build/` and `HOME` empty, rebuilt C0 to its released final DEF
+  and C1 to M1's final DEF byte for byte. `make signoff-c1` gave `SIGNOFF
+  OPEN pfe-c1 (not signed off): 28 passed; open: equiv, slack, electrical;
+  not applicable: antenna, rebuilt, levels` with the record compared, and
+  exited 0. `make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS pfe-c0:
+  32 passed; not applicable: antenna, levels` with every own check passed, on
+  its second call in the same checkout, since the first call's sign-off
+  process ran out of memory beside CI.
 - The metal that the trial adds to C0, all of it in M2 to M7 and V1 to V6, is
   drawn in doc/images/c1_patch_metal.png (`make picture-c1` on layout M1,
   reduced to 960 pixels wide).

@@ -107,8 +107,8 @@ Closed:
   replacements from 557 to 987, since the steered trigger writes hold back the
   retire reads of their memory. Leaving out the memories of the next two reads
   gives 468 at the bench's seed (227 records refused in C0, 171 in C1) and 543
-  against 592 over seeds 1 to 3, with the trainings unchanged (1,211 against
-  1,212, and 1,483 against 1,478). Seed 2 alone gives more, 676 against 585,
+  against 592 over seeds 1 to 3, with the trainings about the same (1,211
+  against 1,212, and 1,483 against 1,478). Seed 2 alone gives more, 676 against 585,
   and is not explained (runs/c1.rst, sections 2 to 5).
 - C1's RTL passes its bench with a directed steering phase of six cases,
   which fails on C0's RTL, coverage of 100% and 100%, mutants 27 of 30
@@ -160,6 +160,9 @@ Open, with the reason:
   `make signoff-c1` ends open, not signed off.
 - Sign-off's `equiv` leaves 8 free-entry count registers undecided on the
   trial; its `rtl` check passed with those points resting on random cycles.
+  The project's own proof of the trial against C1's RTL gave no answer in
+  either mode of the checker (runs/c1.rst, section 8), so no proof of the
+  trial stands and no planted difference was run against one.
 - The frozen check counts each new V1 via on M1, so C1's frozen layers are
   V7 to M9, and plan section 7.14 gives the reason. The M1 layer of C1's GDS
   equals C0's.

@@ -339,5 +339,9 @@ one.
 - The rise of C1's replacements at seed 2 (section 4) is not explained.
 - Rule ``steer`` accepts either slot where a read macro is unknown. No run
   reached that case, and no directed run from power-up makes it (Design
-  Review, finding E1).
+  Review, finding E1). ``make STEPPING=c1 check-rules RULES_RUNS="power_up
+  steer"`` on commit c9a127e, in the four-state simulator, also counted 0
+  allocations undecided by an unknown read macro (387 and 690 allocations);
+  its verdict fails only on ``trained_content``, which run ``steer`` does not
+  exercise.
 - The hold figures of M1 are the flow's; S1 passed ``slack`` for hold.

@@ -1023,6 +1023,7 @@ module pfe_tb;
       "threshold_zero": return 20000.0;
       "region_burst":   return 20000.0;
       "replaced":       return 30000.0;
+      "sustain":        return 180000.0;
       default:          return 1000.0;
     endcase
   endfunction
@@ -1649,6 +1650,106 @@ module pfe_tb;
       note($sformatf("cycles with pf_valid high %0d, cycles with the burst queue estimated full %0d",
                      pf_valid_cycles, full_cycles));
       print_endings("workload", traffic_regions - regions_before, values);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Sustained rate without dropped updates
+    // --------------------------------------------------------------------------
+
+    // acc0 opens a new region in every cycle, at one of four trigger offsets
+    // and under one of 32 PC signatures with 16 sets in each bank. acc1 hits
+    // a random line of one of the 15 regions opened before, under that
+    // region's signature, and each region is evicted 16 cycles after it
+    // opened, so that acc1 never reaches an ended generation. At two accesses
+    // and one lookup a cycle no hit update may be dropped (Interface, section
+    // 3.4), and every access counts in ACCESSES.
+    task test_sustain();
+      localparam int CYCLES     = 150000;
+      localparam int REACH      = 15;
+      localparam int SIGNATURES = 32;
+      localparam int HISTORY    = 32;
+      int        trigger_offsets [4] = '{3, 19, 35, 51};
+      bit [15:0] signature [SIGNATURES];
+      bit [35:0] history_region [HISTORY];
+      bit [15:0] history_pc     [HISTORY];
+      bit [8:0]  set;
+      bit        distinct;
+      bit [35:0] region;
+      bit [15:0] pc;
+      int        back;
+      int        older;
+      longint    sent;
+      longint    values [COUNTERS];
+
+      start_run();
+      write_register(REG_THRESHOLD, 32'd0);
+
+      // Signatures with distinct sets, even ones in bank 0
+      for (int index = 0; index < SIGNATURES; index++) begin
+        distinct = 1'b0;
+        while (!distinct) begin
+          set              = {8'(random32()), 1'(index % 2)};
+          signature[index] = pc_for_set(set, 6'd3, 7'(random32()));
+          distinct         = 1'b1;
+          for (int other = 0; other < index; other++) begin
+            if (set_index(signature[other], 6'd3) == set) begin
+              distinct = 1'b0;
+            end
+          end
+        end
+      end
+
+      // Two accesses a cycle
+      sent = 0;
+      figure_real("sustain_start_ns", $realtime);
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        region = fresh_region();
+        pc     = signature[random_below(SIGNATURES)];
+        stage_access(0, line_of(region, trigger_offsets[random_below(4)]), pc);
+        sent++;
+        if (cycle > 0) begin
+          back  = 1 + random_below(cycle < REACH ? cycle : REACH);
+          older = (cycle - back) % HISTORY;
+          stage_access(1, line_of(history_region[older], random_below(64)), history_pc[older]);
+          sent++;
+        end
+        if (cycle > REACH) begin
+          stage_evict(line_of(history_region[(cycle - REACH - 1) % HISTORY], random_below(64)));
+        end
+        history_region[cycle % HISTORY] = region;
+        history_pc[cycle % HISTORY]     = pc;
+        next_cycle();
+      end
+      figure_real("sustain_end_ns", $realtime);
+
+      // The last 16 regions, one a cycle
+      for (int opened = CYCLES - REACH - 1; opened < CYCLES; opened++) begin
+        stage_evict(line_of(history_region[opened % HISTORY], random_below(64)));
+        next_cycle();
+      end
+
+      check_invariants("sustain", values);
+      check_early_endings("sustain", values, CYCLES, CYCLES);
+      if (sent != tally_certain) begin
+        fail($sformatf("sustain: %0d accesses staged, %0d seen at the ports", sent, tally_certain));
+      end
+      if (values[C_UPDATE_DROPS] != 0) begin
+        fail($sformatf("sustain: UPDATE_DROPS = %0d at two accesses a cycle, expected 0", values[C_UPDATE_DROPS]));
+      end
+      if (values[C_ACCESSES] != sent) begin
+        fail($sformatf("sustain: ACCESSES = %0d, accesses sent %0d", values[C_ACCESSES], sent));
+      end
+      if (values[C_LOOKUP_DROPS] != 0) begin
+        fail($sformatf("sustain: LOOKUP_DROPS = %0d at one lookup a cycle, expected 0", values[C_LOOKUP_DROPS]));
+      end
+      if (values[C_LOOKUPS] != values[C_TRIGGERS]) begin
+        fail($sformatf("sustain: LOOKUPS = %0d, TRIGGERS = %0d", values[C_LOOKUPS], values[C_TRIGGERS]));
+      end
+
+      $display("SUSTAIN seed=%0d cycles=%0d sent=%0d accesses=%0d accesses_per_cycle=%0.5f lookups=%0d triggers=%0d update_drops=%0d lookup_drops=%0d",
+               seed, CYCLES, sent, values[C_ACCESSES], real'(values[C_ACCESSES]) / CYCLES, values[C_LOOKUPS],
+               values[C_TRIGGERS], values[C_UPDATE_DROPS], values[C_LOOKUP_DROPS]);
+      print_endings("sustain", CYCLES, values);
     endtask
 
     // --------------------------------------------------------------------------
@@ -4625,6 +4726,7 @@ module pfe_tb;
         "threshold_zero": test_threshold_zero();
         "region_burst":   test_region_burst();
         "replaced":       test_replaced();
+        "sustain":        test_sustain();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -4647,6 +4749,10 @@ module pfe_tb;
       seed = 0;
       for (int index = 0; index < test_name.len(); index++) begin
         seed = seed * 31 + test_name[index];
+      end
+      // A draw on which release 2.0's RTL drops hit updates at 64 and 96 entries
+      if (test_name == "sustain") begin
+        seed = 7;
       end
     end
     rng_state = rng_state ^ {32'(seed), 32'(seed * 7919 + 1)};

@@ -474,6 +474,47 @@ check-rules-bad: $(RULES_NEEDS) $(wildcard tests/cases/rule_*.patch)
 	if [ $$failed -ne 0 ]; then exit 1; fi; echo "check-rules-bad: every planted bug caught by its rule"
 
 # ----------------------------------------------------------------------------
+# Sustained rate
+# ----------------------------------------------------------------------------
+
+# The bench's sustain run at the built size and at the smallest accepted one,
+# each on three seeds, with the size set on the second top pfe_tb_size. Every
+# run must end in BENCH PASS after its figures line. SUSTAIN_RTL names
+# another RTL folder, with the file names of design.json.
+SUSTAIN_RTL     ?= rtl
+SUSTAIN_SIZES   ?= 96 64
+SUSTAIN_SEEDS   ?= 7 1 11
+SUSTAIN_DIR     ?= $(BUILD)/sustain
+SUSTAIN_TIMEOUT ?= 600
+SUSTAIN_FILES    = $(addprefix $(SUSTAIN_RTL)/,$(notdir $(RTL)))
+SUSTAIN_BENCH   := tb/pfe_ref_model.sv tb/pfe_tb.sv tb/pfe_tb_size.sv
+
+HELP_LINES += make check-sustain   the bench's sustain run at 96 and 64 entries on three seeds each, RTL from SUSTAIN_RTL (rtl)
+
+.PHONY: check-sustain
+
+check-sustain: $(SUSTAIN_BENCH)
+	@mkdir -p $(SUSTAIN_DIR)
+	@failed=0; for entries in $(SUSTAIN_SIZES); do for seed in $(SUSTAIN_SEEDS); do \
+	  run="ENTRIES=$$entries seed=$$seed"; log=$(SUSTAIN_DIR)/sustain_$${entries}_$$seed.log; \
+	  echo "$(POPPY) sim $(SUSTAIN_RTL) +test=sustain $$run > $$log"; \
+	  timeout $(SUSTAIN_TIMEOUT) $(POPPY) sim $(SUSTAIN_FILES) $(SIM_FILES) $(SUSTAIN_BENCH) --top pfe_tb --top pfe_tb_size \
+	    -G ENTRIES=$$entries --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) +test=sustain +seed=$$seed \
+	    +period_ns=0.8928 > $$log 2>&1; \
+	  status=$$?; \
+	  sed -n "s/^SUSTAIN seed=[0-9]* /$$run /p" $$log; \
+	  grep -E "^BENCH FAIL \[" $$log | head -n 5; \
+	  if [ $$status -ne 0 ]; then grep -E "^ERROR|error:" $$log | head -n 5; \
+	    echo "FAIL sustain ($$run): exit status $$status, see $$log"; failed=1; \
+	  elif ! grep -qx "SIZE ENTRIES=$$entries" $$log; then echo "FAIL sustain ($$run): design not built at $$entries entries"; failed=1; \
+	  elif ! grep -q "^SUSTAIN seed=$$seed " $$log; then echo "FAIL sustain ($$run): no figures line in $$log"; failed=1; \
+	  elif grep -q "^BENCH FAIL" $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	    echo "FAIL sustain ($$run): $$(grep -m 1 "^BENCH FAIL [0-9]" $$log || echo "no verdict in $$log")"; failed=1; fi; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL check-sustain: see $(SUSTAIN_DIR)"; exit 1; fi; \
+	echo "check-sustain: every run passed on $(SUSTAIN_RTL) at ENTRIES $(SUSTAIN_SIZES), seeds $(SUSTAIN_SEEDS)"
+
+# ----------------------------------------------------------------------------
 # Steering candidates of C1
 # ----------------------------------------------------------------------------
 

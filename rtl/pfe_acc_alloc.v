@@ -110,15 +110,24 @@ module pfe_acc_alloc #(
   // Slot macros
   // ==========================================================================
   // A macro with a free entry beats one that can only offer a replacement.
-  // Then the macros of the next two retire reads are passed over, the oldest
-  // read's macro last. Among the rest the emptiest write queue wins, and then
-  // the most free entries, which spreads the generations and their updates
-  // over the macros. Every pair of macros is compared at once, padded to four
-  // macros, and a tie goes to the lower macro number.
+  // Next a macro whose write queue is filling is passed over: four rows, or
+  // three while it holds a slot of this cycle. A new region's hit updates
+  // follow its allocation row into the same queue, which writes one row a
+  // cycle, so a macro that takes the new regions of several cycles running
+  // would otherwise overflow and drop a hit update. Then the macros of the
+  // next two retire reads are passed over, the oldest read's macro last.
+  // Among the rest the emptiest write queue wins, and then the most free
+  // entries, which spreads the generations and their updates over the macros.
+  // Every pair of macros is compared at once, padded to four macros, and a
+  // tie goes to the lower macro number.
   wire [3:0] has_free_all = {{(4 - MACROS){1'b0}}, has_free};
   wire [3:0] offers       = {{(4 - MACROS){1'b0}}, has_free | victim_found};
 
-  reg [12:0] rank [0:3];
+  wire [3:0] slot_held = ({3'd0, slot_a_valid} << slot_a_macro) | ({3'd0, slot_b_valid} << slot_b_macro);
+
+  reg [13:0] rank [0:3];
+  reg [2:0]  occupancy;
+  reg        filling;
   reg [3:0]  beats [0:3];
   reg [3:0]  win_best;
   reg [3:0]  win_next;
@@ -126,11 +135,15 @@ module pfe_acc_alloc #(
   integer    n;
 
   always @* begin
+    occupancy = 3'd0;
+    filling   = 1'b0;
     for (k = 0; k < 4; k = k + 1) begin
-      rank[k] = 13'd0;
+      rank[k] = 14'd0;
     end
     for (k = 0; k < MACROS; k = k + 1) begin
-      rank[k] = {has_free[k], ~read_first[k], ~read_second[k], ~queue_occupancy[k*3 +: 3], free_count[k*7 +: 7]};
+      occupancy = queue_occupancy[k*3 +: 3];
+      filling   = (occupancy >= 3'd4) | ((occupancy == 3'd3) & slot_held[k]);
+      rank[k]   = {has_free[k], ~filling, ~read_first[k], ~read_second[k], ~occupancy, free_count[k*7 +: 7]};
     end
 
     for (k = 0; k < 4; k = k + 1) begin

@@ -38,8 +38,9 @@ module pfe_acc_write_queue (
   // Slots
   // ==========================================================================
   // Slot 0 is written to the macro in every cycle in which the queue holds
-  // anything, so room for one more update always exists. Four slots dropped
-  // hit updates in the sustained workload of C0, and five drop none.
+  // anything, so room for one more update always exists. Five slots take two
+  // accesses a cycle without a drop, since the allocator passes over a queue
+  // that is filling.
   localparam SLOTS = 5;
 
   reg  [5:0]  slot_row  [0:SLOTS-1];

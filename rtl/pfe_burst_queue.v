@@ -151,8 +151,10 @@ module pfe_burst_queue (
   // Burst cap
   // ==========================================================================
 
-  // The cap is read at the first pair of a footprint, so a footprint loaded
-  // before a cap write but first issued after it follows the new value.
+  // The cap is read when the engine selects a footprint's first pair. The
+  // engine runs up to two pairs ahead of the port, so with pf_ready low the
+  // footprint behind the one in issue can take its first pair, and the old
+  // cap, before a cap write that the port sees ahead of that pair.
   wire       capped_now   = issue_first ? (burst_cap != 7'd0) : issue_capped;
   wire [6:0] budget_now   = issue_first ? burst_cap : issue_budget;
   wire       budget_one   = capped_now & (budget_now == 7'd1);

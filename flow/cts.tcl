@@ -204,9 +204,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

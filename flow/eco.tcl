@@ -49,9 +49,7 @@ for {set round 1} {$round <= [dict get $eco_rounds $stepping]} {incr round} {
     set_case_analysis 0 [get_ports scan_en]
   }
   repair_timing -setup -setup_margin $eco_setup_margin
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_dont_use $hold_delay_cells
+  repair_hold $eco_hold_margin
   detailed_placement
   check_placement
 

@@ -105,3 +105,17 @@ proc report_stage_timing {stage} {
   }
   close $report
 }
+
+# Hold repair at SS and FF, with the scan enable timed
+# The functional constraints hold scan_en at 0, so its tree reaches the scan
+# flops and clock gates untimed. For the repair it is freed and given the
+# earliest arrival of its shift budget, so that hold holds in shift as well.
+proc repair_hold {margin} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set_input_delay {*}[at_mean_arrival clk_llc] -min 0.0 $scan_enable
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
+  set_case_analysis 0 $scan_enable
+}

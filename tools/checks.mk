@@ -220,8 +220,6 @@ MASK_NOTE_ALLOW := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 MASK_NOTE_CHECK  = timeout 1800 $(PYTHON_EXE) scripts/gds_layer_diff.py --allow $(MASK_NOTE_ALLOW) \
                      --threads $(CHECKS_THREADS)
 
-HELP_LINES += make check-mask-note GDS layers that differ from C0's final GDS, which must be M2 to M7 and V1 to V6
-HELP_LINES += make check-mask-note-bad the same on a copy of C0's GDS with a shape added on M1 and on M3
 
 .PHONY: check-mask-note check-mask-note-bad
 
@@ -422,7 +420,7 @@ RULES_NEEDS   ?= $(RULES_BENCH)
 RULES_SOURCE  ?= .
 RULES_FILES   ?= $(RTL)
 
-HELP_LINES += make check-rules     internal rules and ending causes on the bench runs (STEPPING=c1: C1's copy, in $(BUILD)/rules_c1)
+HELP_LINES += make check-rules     internal rules and ending causes on the bench runs
 HELP_LINES += make check-rules-bad each planted bug of tests/cases/rule_*.patch on a copy, which its rule must catch
 
 .PHONY: check-rules check-rules-bad
@@ -514,6 +512,29 @@ check-sustain: $(SUSTAIN_BENCH)
 	if [ $$failed -ne 0 ]; then echo "FAIL check-sustain: see $(SUSTAIN_DIR)"; exit 1; fi; \
 	echo "check-sustain: every run passed on $(SUSTAIN_RTL) at ENTRIES $(SUSTAIN_SIZES), seeds $(SUSTAIN_SEEDS)"
 
+# The allocator without its filling-queue term must drop hit updates. A copy
+# that fails to build or run, or fails on anything else, is no catch.
+SUSTAIN_BAD := $(SUSTAIN_DIR)/bad
+
+HELP_LINES += make check-sustain-bad the same on a copy whose allocator ignores a filling write queue, which must fail
+
+.PHONY: check-sustain-bad
+
+check-sustain-bad: $(SUSTAIN_BENCH) tests/cases/sustain_filling_ignored.patch
+	@rm -rf $(SUSTAIN_BAD); mkdir -p $(SUSTAIN_BAD); cp -r $(SUSTAIN_RTL) $(SUSTAIN_BAD)/rtl
+	@patch -p1 -s -d $(SUSTAIN_BAD) --no-backup-if-mismatch < tests/cases/sustain_filling_ignored.patch \
+	  || { echo "FAIL check-sustain-bad: sustain_filling_ignored.patch does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -s check-sustain SUSTAIN_RTL=$(SUSTAIN_BAD)/rtl SUSTAIN_DIR=$(SUSTAIN_BAD)/runs \
+	  > $(SUSTAIN_BAD)/check.log 2>&1; status=$$?; \
+	grep -E "UPDATE_DROPS = " $(SUSTAIN_BAD)/check.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL check-sustain-bad: check-sustain passed the planted fault"; exit 1; fi; \
+	if grep -qE "exit status|not built|no figures|no verdict" $(SUSTAIN_BAD)/check.log; then \
+	  echo "FAIL check-sustain-bad: a run did not build or end, see $(SUSTAIN_BAD)/check.log"; exit 1; fi; \
+	runs=$$(ls $(SUSTAIN_BAD)/runs/sustain_*.log | wc -l); \
+	caught=$$(grep -l "BENCH FAIL .*UPDATE_DROPS = [1-9]" $(SUSTAIN_BAD)/runs/sustain_*.log | wc -l); \
+	if [ $$caught -eq 0 ]; then echo "FAIL check-sustain-bad: no run dropped a hit update"; exit 1; fi; \
+	echo "check-sustain caught the planted fault: $$caught of $$runs runs dropped hit updates"
+
 # ----------------------------------------------------------------------------
 # Steering candidates of C1
 # ----------------------------------------------------------------------------
@@ -530,7 +551,6 @@ CANDIDATE_RUNS   := workload.bench allocation.bench region_burst.bench \
                     workload.1 workload.2 workload.3 allocation.1 allocation.2 allocation.3
 CANDIDATE_FILES   = $(patsubst $(C1_DIR)/%,%,$(C1_RTL))
 
-HELP_LINES += make c1-candidates   C0, C1 and the rejected steering rules on the same runs and seeds, table in $(CANDIDATES_DIR)/figures.txt
 
 .PHONY: c1-candidates
 

@@ -3,8 +3,6 @@
 # Metal-only change of C0 into C1, by gatesyn and laypnr
 # ============================================================================
 
-HELP_LINES += make STEPPING=c1 finish   C1 from C0's final layout: the steering synthesized onto spare masters, mapped onto spare cells, routed in metal
-HELP_LINES += make STEPPING=c1 metal-budget   required times in C0 at the loads that C1's patch takes
 
 ifneq ($(METAL_BASE),)
 

@@ -24,6 +24,15 @@ ifneq ($(filter $(RELEASE_1_1),$(STEPPING)),)
 $(error STEPPING=$(STEPPING) is a stepping of release 1.1: build it from commit d3fbebe (run F12), not from C0's sources)
 endif
 
+# C1 was a metal-only trial on the final layout of release 2.0's C0, whose
+# digest its stage checks. That layout is not the one that this commit
+# builds, so C1 and its checks are built from commit d8774cd.
+C1_COMMIT  := d8774cd
+C1_TARGETS := c1-copy c1-synth c1-candidates signoff-c1 picture-c1 check-mask-note check-mask-note-bad metal-budget
+ifneq ($(filter c1,$(STEPPING))$(filter $(C1_TARGETS),$(MAKECMDGOALS)),)
+$(error C1 starts from release 2.0's C0 layout: build it from commit $(C1_COMMIT), not from these sources)
+endif
+
 # ECO 1 steppings are laid out by a script on the final layout of a 1.0
 # stepping, and C1 by a metal-only change on C0's final layout. The layout
 # and check scripts read the settings of the stepping that they start from.
@@ -99,35 +108,6 @@ $(ECO1_DIR)/copied eco1-copy eco1-sim eco1-synth equiv-eco1 equiv-eco1-b0 equiv-
 	@exit 1
 
 # ----------------------------------------------------------------------------
-# C1 copy
-# ----------------------------------------------------------------------------
-
-# C1 is C0 with the patches of eco/c1 applied to a copy of rtl/ and tb/. The
-# copy is made afresh each time, in a folder of its own so that runs side by
-# side don't meet, and a file in build/c1 is rewritten only when its content
-# changes, so that the stages after it rerun for new content.
-C1_DIR     := $(BUILD)/c1
-C1_PATCHES := $(sort $(wildcard eco/c1/*.patch))
-C1_DESIGN  := eco/c1/design.json
-C1_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(C1_DESIGN)"))["files"]))')
-
-HELP_LINES += make c1-copy         C0's RTL and bench with the patches of eco/c1, in $(C1_DIR)
-HELP_LINES += make c1-synth        synthesized netlist of C1's RTL in $(C1_DIR)/synth
-
-.PHONY: c1-copy c1-synth
-
-c1-copy:
-	@mkdir -p $(C1_DIR)
-	@new=$$(mktemp -d $(C1_DIR)/new.XXXXXX) && cp -r rtl tb $$new/ && \
-	for patch in $(C1_PATCHES); do \
-	  patch -p1 -s -d $$new --no-backup-if-mismatch < $$patch || { echo "FAIL c1-copy: $$patch does not apply"; rm -rf $$new; exit 1; }; \
-	done && rsync -rc --delete $$new/rtl $$new/tb $(C1_DIR)/ && rm -rf $$new
-	@echo "c1-copy: $(C1_PATCHES) applied in $(C1_DIR)"
-
-c1-synth: c1-copy
-	$(MAKE) synth SYNTH_DIR=$(C1_DIR)/synth RTL="$(C1_RTL)"
-
-# ----------------------------------------------------------------------------
 # C0 pins
 # ----------------------------------------------------------------------------
 
@@ -158,8 +138,9 @@ HELP_LINES += make signoff         every stage to GDS and the hand-off views of 
 .PHONY: signoff
 
 # Each stepping of STEPPINGS is laid out from synthesis to GDS and its views.
-# The internal rules of the RTL, its sign-off run, equivalence proofs and own
-# checks all run, whatever the others give, and the target fails if any did.
+# The internal rules and the sustained rate of the RTL, its sign-off run,
+# equivalence proofs and own checks all run, whatever the others give, and
+# the target fails if any did.
 # SIGNOFF_FLAGS=--record has the runs write runs/signoff.csv after a change
 # that moves the main figures.
 signoff:
@@ -167,49 +148,13 @@ signoff:
 	for stepping in $(STEPPINGS); do $(MAKE) STEPPING=$$stepping finish gds views || exit 1; done
 	status=0; \
 	$(MAKE) check-rules check-rules-bad || status=1; \
+	$(MAKE) check-sustain check-sustain-bad || status=1; \
 	for stepping in $(STEPPINGS); do \
 	  signoff run $(SIGNOFF) -D stepping=$$stepping -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$$stepping || status=1; \
 	  $(MAKE) STEPPING=$$stepping equiv equiv-bad || status=1; \
 	  $(MAKE) STEPPING=$$stepping checks || status=1; \
 	done; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
-# C1 picture
-# ----------------------------------------------------------------------------
-
-# The metal that C1 adds to C0, on M2 to M7 and V1 to V6
-C1_PICTURE_LAYERS := 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0
-
-HELP_LINES += make picture-c1      PNG of the metal that C1 adds to C0's final GDS
-
-.PHONY: picture-c1
-
-$(BUILD)/pnr/c1/change.png: $(BUILD)/pnr/c0/final.gds $(BUILD)/pnr/c1/final.gds scripts/patch_picture.py
-	timeout 900 $(PYTHON_EXE) scripts/patch_picture.py --old $(BUILD)/pnr/c0/final.gds --new $(BUILD)/pnr/c1/final.gds \
-	  --layers $(C1_PICTURE_LAYERS) --out $@
-
-picture-c1: $(BUILD)/pnr/c1/change.png
-
-# ----------------------------------------------------------------------------
-# C1 sign-off
-# ----------------------------------------------------------------------------
-
-HELP_LINES += make signoff-c1      C1's metal-only layout on C0's final layout, its GDS, mask note and sign-off run, and C1's internal rules
-
-.PHONY: signoff-c1
-
-# C1 starts from C0's final layout, which make signoff builds. C1 is not a
-# release: its layout misses setup (Parsnip-PFE Design Plan, section 15.7),
-# and signoff/pending lists what stays open.
-signoff-c1:
-	$(MAKE) c1-synth
-	$(MAKE) STEPPING=c1 finish gds
-	status=0; \
-	$(MAKE) STEPPING=c1 check-rules check-rules-bad || status=1; \
-	$(MAKE) STEPPING=c1 check-mask-note check-mask-note-bad || status=1; \
-	signoff run signoff/$(TOP)_c1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -222,12 +167,10 @@ CI_FUNCTION_JOBS ?= 4
 CI_EARLY_JOBS    ?= 3
 CI_LAYOUT_JOBS   ?= 8
 CI_PINS_JOBS     ?= 2
-CI_C1_JOBS       ?= 3
 
-HELP_LINES += make ci              function checks, synthesis, C0 layout to detailed route and repair, layout sign-off checks, pin comparison with B0, spare cells, equivalence, C1's function checks and its metal-only layout on C0's
+HELP_LINES += make ci              function checks, sustained rate, synthesis, C0 layout to detailed route and repair, layout sign-off checks, pin comparison with B0, spare cells, equivalence
 
-.PHONY: ci ci-function ci-place ci-early ci-floorplan ci-finish ci-layout ci-pins ci-spares ci-equiv ci-picture \
-        ci-c1-function ci-c1-rules ci-c1-metal
+.PHONY: ci ci-function ci-sustain ci-place ci-early ci-floorplan ci-finish ci-layout ci-pins ci-spares ci-equiv ci-picture
 
 # The early run fails on an unconstrained endpoint or a constraint that
 # matches nothing, and the layout checks on an illegal macro, an unconnected
@@ -242,15 +185,15 @@ HELP_LINES += make ci              function checks, synthesis, C0 layout to deta
 # they stand (-o), so that no two of them check the same stamps.
 CI_DONE_PLACE  = -o $(SYNTH_NETLIST) -o $(PNR_DIR)/placed.odb
 CI_DONE_FINISH = $(CI_DONE_PLACE) -o $(PNR_DIR)/final.odb
-# C1's copy is made once before the parallel part, whose rules make it again
-# with no change.
 ci:
-	$(MAKE) c1-copy
-	$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-floorplan ci-layout ci-pins ci-spares ci-equiv ci-picture \
-	  ci-c1-function ci-c1-rules ci-c1-metal
+	$(MAKE) -j 8 --output-sync=target ci-function ci-sustain ci-early ci-floorplan ci-layout ci-pins ci-spares ci-equiv \
+	  ci-picture
 
 ci-function:
 	signoff run $(SIGNOFF) -D stepping=$(STEPPING) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+
+ci-sustain:
+	$(MAKE) check-sustain check-sustain-bad
 
 ci-place:
 	$(MAKE) synth
@@ -281,18 +224,3 @@ ci-equiv: ci-finish
 
 ci-picture: ci-finish
 	$(MAKE) picture $(CI_DONE_FINISH)
-
-# C1's function checks run on its patched copy. Its layout is made on C0's
-# final layout of this run, and judged for the metal-only change and its
-# routing; its timing, which misses, is left to make signoff-c1.
-ci-c1-function:
-	$(MAKE) c1-copy
-	signoff run signoff/$(TOP)_c1.toml -j $(CI_C1_JOBS) --only $(CI_CHECKS),faults --out $(BUILD)/signoff_c1_ci
-
-ci-c1-rules:
-	$(MAKE) c1-copy
-	$(MAKE) STEPPING=c1 check-rules check-rules-bad
-
-ci-c1-metal: ci-finish
-	$(MAKE) STEPPING=c1 finish
-	signoff run signoff/$(TOP)_c1.toml -j $(CI_PINS_JOBS) --only frozen,routing --out $(BUILD)/signoff_c1_metal

@@ -293,10 +293,12 @@ with the access port budget at 350 ps in place of 360 ps
 6. Resets
 =========
 
-Each clock domain has its own reset, active low. Either may be asserted
-asynchronously at any time, alone or with the other, and its release is
-synchronized inside the block in two stages. Both clocks must run during a
-reset of either. The minimum lengths are the following.
+Each clock domain has its own reset, active low. Either may be asserted at any
+time, alone or with the other and without relation to its clock. Its assertion
+and its release are both synchronized inside the block in two stages, so it
+takes effect at the second edge of its domain's clock after the input falls.
+Both clocks must run during a reset of either. The minimum lengths are the
+following.
 
 ============= ============================= ===================================================
 Reset         Minimum length                Covers

@@ -117,11 +117,15 @@ mod M with M memories (three up to 192 entries and four above in releases 1.0
 and 1.1, three in release 2.0, which takes 64 to 96 entries). Retirement keeps at least three
 free entries in each memory and takes the oldest entries first, by a
 second-chance order kept for each memory: an entry that was accessed since
-that memory's retirement pointer last passed it is skipped once. A replacement
-takes the entry at the retirement pointer of the memory that the allocation
-uses. In release 2.0 an entry whose replaced generation still waits in the
-queue is passed over by both, and the pointer moves on as if it had been
-skipped.
+that memory's retirement pointer last passed it is skipped once. An allocation
+counts as an access. Where a memory has no free entry, or every entry of it has
+been accessed, which one is retired is free, so even a region accessed in every
+cycle can be retired. A replacement takes the entry at the retirement pointer
+of the memory that the allocation uses. A replacement does not move the
+pointer, so a run of replacements can take the newest generations while older
+ones stay. In release 2.0 an entry whose replaced generation still waits in
+the queue is passed over by both, and a retirement moves the pointer past it
+as if it had been skipped.
 
 In each cycle the table offers one entry to each access port for the next
 cycle, in two different memories, a free entry before one that holds a
@@ -202,10 +206,11 @@ one. No other way and no other set changes. Lookups do not change ages.
 
 Lookups have priority over trainings in each bank, and each bank has two
 trainings in flight at most, never two to one set. At one lookup a cycle the
-pattern table writes about 0.37 trainings a cycle when the sets are spread,
-and 0.25 a cycle when every training goes to one set. Trainings beyond that
-wait in an 8-entry queue. A training that has waited 32 cycles takes its bank
-while the lookup queue has room for the lookups that it delays.
+pattern table writes about 0.37 trainings a cycle when the sets are spread
+evenly over both banks, and 0.25 a cycle when every training goes to one set.
+Trainings beyond that wait in an 8-entry queue. A training that has waited 32
+cycles takes its bank while the lookup queue has room for the lookups that it
+delays.
 
 3.3 Issue
 ---------
@@ -292,7 +297,8 @@ counted in ``LOOKUP_DROPS`` or ``TRAIN_DROPS`` (section 7).
 A request is one header word, followed by one data word for a write. Every
 request gets exactly one response, one header word followed by one data word
 for a read. Requests are handled one at a time, in order. ``cfg_in_ready`` is
-low from the header of a request until its response header has been accepted.
+low from the last word of a request until its response header has been
+accepted.
 
 The header word has the following fields.
 
@@ -303,11 +309,12 @@ Bits    Field      Meaning
 30      error      Response only: unknown register, or the ``clk_llc`` domain
                    was in reset. 0 in a request.
 29:16   reserved   0 in a request, 0 in a response
-15:8    tag        Any value. The response carries the request's tag.
+15:8    tag        Any value
 7:0     address    Register address
 ======= ========== ==========================================================
 
-A read response carries the register value as its data word, or 0 when the
+A response header repeats the write bit, tag and address of its request. A
+read response carries the register value as its data word, or 0 when the
 error bit is set. A write response is its header word alone. A write to a
 read-only register, an unknown address, or any request while the ``clk_llc``
 domain is in reset changes nothing and is answered with the error bit set.
@@ -341,18 +348,19 @@ Address Name              Type Reset        Function
 0x1b    ``EVICTIONS``     RC   0            Eviction notices that ended a generation
 ======= ================= ==== ============ ==========================================================
 
-RC counters are 32 bits, wrap, and are cleared by a write of any value. A
-counter counts an event at most four ``clk_llc`` cycles after it. A read
-returns the value at the ``clk_llc`` edge at which the register block performs
-it.
+RC counters are 32 bits and wrap. A write of any value clears a counter, and
+a read does not. A counter counts an event at most four ``clk_llc`` cycles
+after it. A read returns the value at the ``clk_llc`` edge at which the
+register block performs it.
 
 With ``enable`` at 0, the access and eviction ports are ignored and no counter
 changes for them. Lookups, trainings and bursts already in progress complete.
 A write takes effect in the ``clk_llc`` cycle after the register block performs
 it, which is before its response leaves the endpoint. A new ``THRESHOLD``
 applies to lookups that reach the vote after the write, and a new
-``BURST_CAP`` to footprints whose first line is issued after the write. The footprint in issue at the time of the write
-may follow either value.
+``BURST_CAP`` to footprints whose first line is issued after the write. The
+footprint in issue at the time of the write, and the one queued behind it, may
+follow either value.
 
 7. Reset
 ========
@@ -365,12 +373,17 @@ and its minimum length.
 Reset         Minimum length         Effect
 ============= ====================== ====================================================================
 ``rst_llc_n`` 320 ``clk_llc`` cycles Clears the accumulation table, queues, burst queue, registers and
-                                     counters. ``pf_valid`` is low. Access and eviction ports are
-                                     ignored. After the release, all 512 sets of the pattern table are
-                                     cleared in 256 ``clk_llc`` cycles (section 7.1).
+                                     counters. ``pf_valid`` is low from the third ``clk_llc`` edge after
+                                     ``rst_llc_n`` falls. Access and eviction ports are ignored. After
+                                     the release, all 512 sets of the pattern table are cleared in 256
+                                     ``clk_llc`` cycles (section 7.1).
 ``rst_cfg_n`` 8 ``clk_cfg`` cycles   Clears the configuration endpoint. ``cfg_in_ready`` and
-                                     ``cfg_out_valid`` are low.
+                                     ``cfg_out_valid`` are low from the second ``clk_cfg`` edge after
+                                     ``rst_cfg_n`` falls.
 ============= ====================== ====================================================================
+
+Each reset takes effect at the second edge of its own clock after its input
+falls, since assertion is synchronized like release.
 
 The minimum lengths cover the two-stage synchronizers of both domains and the
 configuration handshake's round trip, with margin. The clearing of the pattern
@@ -394,7 +407,9 @@ asserted alone at any time.
 with the error bit set. A request in progress when the reset starts, or
 received in the first 5 ``clk_cfg`` cycles after it ends, is answered either
 with the error bit set or normally, and a normal answer carries correct data.
-A write that the register block had already performed stands.
+A write whose header is received while the reset lasts and whose data word is
+received after it ends is answered either way. A write that the register block
+had already performed stands.
 
 ``rst_cfg_n`` alone: a request in progress is lost and gets no response. A write
 that was in progress is performed completely or not at all. No other state of

@@ -238,15 +238,15 @@ most once every four cycles.
 ------------------------
 
 The configuration endpoint decodes a request in ``clk_cfg``, loads the write
-flag, address and data into its crossing registers and raises its request level
-one cycle later. The level reaches the register block through a two-stage
-synchronizer, and the register block performs the access at the next
-``clk_llc`` edge. It loads the read data and error flag into its own crossing
-registers and then raises its acknowledge level, which reaches the endpoint
-through a two-stage synchronizer. The endpoint sends the response and lowers
-its request, and the register block lowers its acknowledge once it sees the
-request low. The crossing registers have no reset and change only when a new
-transfer starts (section 8.5).
+flag, address and data into its crossing registers and raises its request
+level, on the edge that loads the last of them. The level reaches the register
+block through a two-stage synchronizer, and the register block performs the
+access at the next ``clk_llc`` edge. On that edge it loads the read data and
+error flag into its own crossing registers and raises its acknowledge level,
+which reaches the endpoint through a two-stage synchronizer. The endpoint
+sends the response and lowers its request, and the register block lowers its
+acknowledge once it sees the request low. The crossing registers have no reset
+and change only when a new transfer starts (section 8.5).
 
 Counter events are registered in the units that produce them and again at the
 register block, which adds them one cycle later. An ended generation passes
@@ -554,16 +554,17 @@ At one lookup a cycle the two banks give two bank cycles a cycle, and lookups
 take one of them, so one bank cycle a cycle is left for training. A training
 needs two, which bounds training at 0.5 a cycle. The two slots of a bank do not
 bind, since one slot can read while the other waits to write. The rate reached
-is lower, and the Interface states about 0.37 a cycle with the sets spread. A
-training can use only a cycle in which its bank has no lookup read, and
-trainings leave the queue in order, so a training whose bank's pending register
-is full holds back those behind it for the other bank. With the table full,
-each new region ends one generation, so at one trigger a cycle about one
-generation ends a cycle, and about a third of them can be trained. The 8-entry
-training queue absorbs short bursts, and the rest are dropped and counted in
-``TRAIN_DROPS``. The sustained workload prints the share that trained, 1,194
-of 4,003 ended generations (0.30 a cycle, with lone-trigger generations among
-those not trained) in the continuous-integration run on commit a859be3.
+is lower, and the Interface states about 0.37 a cycle with the sets spread
+evenly over both banks. A training can use only a cycle in which its bank has
+no lookup read, and trainings leave the queue in order, so a training whose
+bank's pending register is full holds back those behind it for the other bank.
+With the table full, each new region ends one generation, so at one trigger a
+cycle about one generation ends a cycle, and about a third of them can be
+trained. The 8-entry training queue absorbs short bursts, and the rest are
+dropped and counted in ``TRAIN_DROPS``. The sustained workload prints the
+share that trained, 1,194 of 4,003 ended generations (0.30 a cycle, with
+lone-trigger generations among those not trained) in the continuous-integration
+run on commit a859be3.
 
 Two patterns sit at the edges of this figure. When one PC signature streams at
 one offset, every lookup and training falls on one set. The lookups are served
@@ -1501,10 +1502,10 @@ The configuration handshake is the only data crossing between the clocks. Its
 request and acknowledge are levels, each entering a two-stage synchronizer in
 the receiving domain, and ``llc_in_reset`` reaches the endpoint the same way.
 The crossing registers (write flag, address and data of the request, read data
-and error flag of the response) are loaded at least one cycle before the level
-that announces them and hold until the other side has answered. They have no
-reset, so a reset of either domain cannot change a value while the other domain
-samples it.
+and error flag of the response) are loaded no later than the edge that raises
+the level that announces them and hold until the other side has answered. They
+have no reset, so a reset of either domain cannot change a value while the
+other domain samples it.
 
 Every crossing path is bounded by a maximum delay of one ``clk_llc`` period
 (0.89 ns) without clock latency, within the specification's limit of 2.5 ns.

@@ -295,7 +295,8 @@ clear, so no bit of the previous generation survives and the macros need no
 clearing at power-up. Each footprint macro has a 5-entry write queue (4 in
 releases 1.0 and 1.1, section 14.1) that merges writes to one row and writes
 one row a cycle. An allocation row goes ahead of the hit updates, and a hit
-update that finds the queue full is dropped and counted.
+update that finds the queue full is dropped and counted. The allocator passes
+over a macro whose queue is filling (section 5.2).
 
 A trigger macro is single-ported. It is written once for each allocation and
 read once for each ended generation. The allocation write always takes the port
@@ -448,15 +449,27 @@ section 14.6 gives its figures.
 When allocations outrun retirements and a macro has no free entry, the
 allocation replaces the entry at that macro's retirement pointer. The allocator
 ranks the macros in this order: a free entry over a replacement only, then not
-the macro of the next retire read, then not the macro of the read after it,
-then the emptiest footprint write queue, then the most free entries, with a tie
-going to the lower macro number. The best macro goes to the port that last
-allocated alone, since its trigger write would otherwise keep landing on the
-macro of an upcoming retire read. The new trigger write is never delayed or
-dropped. An access that misses in a cycle in which no macro offers an entry is
-dropped and counted in ``UPDATE_DROPS``. This needs every eligible entry of
-the macros to be ending, pending or offered, which does not occur with 96
-entries and at most 16 ending.
+a macro whose footprint write queue is filling, then not the macro of the next
+retire read, then not the macro of the read after it, then the emptiest
+footprint write queue, then the most free entries, with a tie going to the
+lower macro number. The best macro goes to the port that last allocated
+alone, since its trigger write would otherwise keep landing on the macro of an
+upcoming retire read. The new trigger write is never delayed or dropped. An
+access that misses in a cycle in which no macro offers an entry is dropped and
+counted in ``UPDATE_DROPS``. This needs every eligible entry of the macros to
+be ending, pending or offered, which does not occur with 96 entries and at
+most 16 ending.
+
+A queue is filling when it holds four rows, or three while its macro holds one
+of the cycle's slots. An allocation's full write enters the queue in the cycle
+after its search, two cycles after its slot was ranked, and each port adds at
+most one update a macro a cycle. A macro that took the new regions of several
+cycles running, with hit updates to them from the other port, would gain a
+row a cycle and drop a hit update at its sixth. With the filling term, and at
+most one hit update a cycle for each macro, no queue holds five rows in a cycle
+in which two updates reach it. The retire-read terms alone would send every new
+region to the third macro while the next two reads name the other two, which
+the sustained workload does for cycles at a time.
 
 5.3 Reads of rows being written
 -------------------------------

@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 283.0 ps, reference register u_pattern_table.bank[1].u_bank.tag[2].u_ways.hold_row1[9]$_SDFFE_PP0P_/CLK
-set llc_arrival_early        259.7201
-set llc_arrival_late         306.2689
+# clk_llc, mean arrival 296.9 ps, reference register u_acc_table.trigger_write0_data[26]$_DFFE_PP_/CLK
+set llc_arrival_early        271.2870
+set llc_arrival_late         322.5811
 
-# clk_cfg, mean arrival 122.1 ps, reference register u_cfg_endpoint.answer_value[23]$_DFFE_PP_/CLK
-set cfg_arrival_early        111.5065
-set cfg_arrival_late         133.1844
+# clk_cfg, mean arrival 134.6 ps, reference register scan_lockup_4_0/CLK
+set cfg_arrival_early        123.4708
+set cfg_arrival_late         145.8519
 
 # ============================================================================
 # clk_llc ports

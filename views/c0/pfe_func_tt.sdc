@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 219.7 ps, reference register u_pattern_table.u_train_queue.entry[4][53]$_DFFE_PP_/CLK
-set llc_arrival_early        200.9853
-set llc_arrival_late         238.4272
+# clk_llc, mean arrival 231.5 ps, reference register u_acc_table.u_search.g_entry[17].tag[4]$_DFFE_PP_/CLK
+set llc_arrival_early        212.9210
+set llc_arrival_late         250.0144
 
-# clk_cfg, mean arrival 89.4 ps, reference register u_cfg_endpoint.answer_value[25]$_DFFE_PP_/CLK
-set cfg_arrival_early         81.7184
-set cfg_arrival_late          97.0302
+# clk_cfg, mean arrival 105.4 ps, reference register u_cfg_endpoint.request_data[1]$_DFFE_PP_/CLK
+set cfg_arrival_early         97.2837
+set cfg_arrival_late         113.5363
 
 # ============================================================================
 # clk_llc ports

@@ -19,10 +19,6 @@ create_clock -name clk_cfg -period 10000.0 [get_ports clk_cfg]
 set_clock_uncertainty -setup 27.0 [get_clocks {clk_llc clk_cfg}]
 set_clock_uncertainty -hold  8.0  [get_clocks {clk_llc clk_cfg}]
 
-# Scan shift: scan_en is held at 1, so every flop loads its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # ============================================================================
 # On-chip variation
 # ============================================================================
@@ -50,17 +46,24 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 280.8 ps, reference register u_reg_block.captured[8][2]$_SDFF_PP0_/CLK
-set llc_arrival_early        261.0643
-set llc_arrival_late         300.5893
+# clk_llc, mean arrival 296.9 ps, reference register u_acc_table.trigger_write0_data[26]$_DFFE_PP_/CLK
+set llc_arrival_early        271.2870
+set llc_arrival_late         322.5811
 
-# clk_cfg, mean arrival 120.7 ps, reference register u_cfg_endpoint.u_status_sync.stage2[0]$_DFF_P_/CLK
-set cfg_arrival_early        111.3281
-set cfg_arrival_late         128.9386
+# clk_cfg, mean arrival 134.6 ps, reference register scan_lockup_4_0/CLK
+set cfg_arrival_early        123.4708
+set cfg_arrival_late         145.8519
 
 # ============================================================================
 # clk_llc ports
 # ============================================================================
+
+# Scan enable (south edge)
+# scan_en is left free in shift, so that its path to the SE pin of every scan
+# flop and the test enable of every clock gate is timed against its budget.
+# Functional paths are then timed too, at the shift period.
+set_input_delay -clock clk_llc -max [expr {5000.0 + $llc_arrival_late}] [get_ports scan_en]
+set_input_delay -clock clk_llc -min [expr {0.0 + $llc_arrival_early}] [get_ports scan_en]
 
 # Scan chains (south edge)
 set_input_delay -clock clk_llc -max [expr {5000.0 + $llc_arrival_late}] [get_ports scan_in*]
@@ -108,10 +111,10 @@ set_false_path -hold -from $reset_ports
 # level enters a two-stage synchronizer. The data registers of a transfer load
 # on the same edge as the level that announces them and hold until the other
 # side has answered, and the receiver reads them only after the level has
-# passed both stages. The bounds are those of the functional mode. In shift
-# every flop loads its scan input, but the D paths of the crossings are still
-# timed, and the two clock trees are not balanced against each other, so
-# these paths keep no hold relation here either.
+# passed both stages. The bounds are those of the functional mode. The D
+# paths of the crossings are timed in shift as well, and the two clock trees
+# are not balanced against each other, so these paths keep no hold relation
+# here either.
 set request_level   [get_cells u_cfg_endpoint.cfg_request*]
 set request_fields  [get_cells {u_cfg_endpoint.request_write* u_cfg_endpoint.request_address* u_cfg_endpoint.request_data*}]
 set request_sync    [get_cells u_reg_block.u_request_sync.stage1*]

@@ -243,7 +243,9 @@ Same-region access            1 cycle  An access in cycle 1 hits the entry alloc
 ============================= ======== ==================================================
 
 The sustained rates are two accesses and one lookup a cycle, and two lines a
-cycle at the prefetch port.
+cycle at the prefetch port. At these rates no hit update is dropped, at every
+size, with one new region a cycle on one access port and hits to the 15
+regions opened before it on the other.
 
 4. Meetings on one entry, set, row or queue
 ===========================================

@@ -1711,13 +1711,19 @@ half a cycle against the two trees' different insertion delays. The ``clk_cfg``
 flops join one chain behind such a latch. No chain ends on the first stage of a
 synchronizer, so every ``scan_out`` is driven by an ordinary flop.
 
-``scan_en`` drives 19,973 loads, the 17,351 scan flops and the test enables of
-2,622 clock gates. More than 24 x 24 x 24 = 13,824, they need a buffer tree of
-four levels with a fanout of at most 24.
-In shift mode it has 5 ns of its 10 ns period, and in functional mode it is held
-at 0. The scan ports are declared in the RTL, with ``scan_out`` tied low, and
-equivalence holds ``scan_en`` at 0 and leaves ``scan_out`` unchecked, since the
-chains exist only after stitching.
+``scan_en`` drives 20,468 loads in C0, and 19,973 in release 1.0, the 17,351
+scan flops and the test enables of 2,622 clock gates. More than 24 x 24 x 24
+= 13,824, they need a buffer tree of four levels or more with a fanout of at most 24. The
+layout's repair builds it to the slew and capacitance limits, 920 buffers up
+to 17 deep at C0's placement (layout H2), since no functional path starts at
+``scan_en``. In shift mode it has 5 ns of its 10 ns period, from 0 to 5 ns
+after the mean ``clk_llc`` arrival, and shift mode times its paths, setup and
+hold, at every corner. The layout's hold repair gives it the earliest arrival
+of that budget, because repair can leave a short branch to flops whose clock
+arrives late. In functional mode it is held at 0. The scan ports are declared
+in the RTL, with ``scan_out`` tied low, and equivalence holds ``scan_en`` at 0
+and leaves ``scan_out`` unchecked, since the chains exist only after
+stitching.
 
 12. Sizing parameter
 ====================
@@ -1885,11 +1891,12 @@ macros stay as they are. ECO 1's meaning of a ``THRESHOLD`` of 0 is kept. The
 counter ``TRAIN_DROPS`` loses the reason "replaced" and keeps its other
 reasons.
 
-The footprint write queues hold five rows in place of four. With four, C0's
-sustained workload dropped 4 of 8,000 hit updates and measured 1.999 accesses
-a cycle against the specification's 2, where release 1.0 dropped 2 and
-measured 2.000. Replacements shift which macro each new region takes, and a
-fifth row drops none in that run.
+The footprint write queues hold five rows in place of four, and the allocator
+passes over a macro whose queue is filling (section 5.2). With four rows,
+C0's workload run dropped 4 of its 8,000 hit updates. With five rows and the
+filling term, the bench's run ``sustain``, 150,000 cycles at two accesses and
+one lookup a cycle, drops no hit update at 64 or at 96 entries on seeds 1 to
+12 and counts all 299,999 accesses (``make check-sustain``).
 
 C0 is laid out from its own RTL, in B0's outline and with B0's pins, with
 spare and decap cells in the base layers and scan chains stitched by its own
@@ -2033,7 +2040,7 @@ queue rather than at the training queue. ``acc1``'s record is tested after
 14.6 Results
 ------------
 
-The figures below come from ``make check-rules`` on the RTL of commit e045256
+The figures below come from ``make check-rules`` on the RTL of commit 1d8613c
 and its bench for C0, and
 from the same bench runs, with the same seeds, on the RTL of release 1.0 for
 B0 (both in the four-state simulator with the checker of internal rules
@@ -2044,9 +2051,9 @@ generations ended in each window are listed below by cause.
 Window              Stepping Ended Eviction Retirement Replacement
 =================== ======== ===== ======== ========== ===========
 Workload            B0       3,995 2,011    1,688      296
-Workload            C0       3,997 2,009    1,431      557
+Workload            C0       4,002 2,012    1,570      420
 ``allocation``      B0       217   76       67         74
-``allocation``      C0       217   72       66         79
+``allocation``      C0       233   78       56         99
 ``region_burst``    B0       219   71       72         76
 ``region_burst``    C0       206   74       66         66
 =================== ======== ===== ======== ========== ===========
@@ -2059,29 +2066,37 @@ Window              Stepping Trained Replaced Ending queue Replacement  Training
                                               full         not admitted full           line
 =================== ======== ======= ======== ============ ============ ============== ============
 Workload            B0       1,220   296      10           n/a          401            2,068
-Workload            C0       1,212   n/a      1            227          437            2,120
+Workload            C0       1,217   n/a      5            189          443            2,148
 ``allocation``      B0       67      74       0            n/a          23             53
-``allocation``      C0       68      n/a      0            57           25             67
+``allocation``      C0       58      n/a      0            67           20             88
 ``region_burst``    B0       64      76       0            n/a          10             69
 ``region_burst``    C0       69      n/a      0            46           20             71
 =================== ======== ======= ======== ============ ============ ============== ============
 
 No generation is dropped for being replaced. The number trained hardly moves,
 since the pattern table's rate of section 6.2 holds it in the workload, where
-the training queue drops 437, and the ending queue's reads hold it in the
+the training queue drops 443, and the ending queue's reads hold it in the
 bursts. C0 trains replaced generations in place of others rather than in
 addition to them. Two effects move generations from retirement to
 replacement. Replacement records now take retire reads, which section 5.2
 found to be the loop's limit, and they count against the admission mark of
 10, so retirement waits more often. An entry with ``shadow`` set is also
-passed over as a victim. Replacements therefore rise from 296 to 557 in the
-workload, and 227 replacement records, most of them lone trigger lines, are
+passed over as a victim. Replacements therefore rise from 296 to 420 in the
+workload, and 189 replacement records, most of them lone trigger lines, are
 refused at the mark of 13. With four-row write queues (commit 7171de6) the
 same probe as in section 5.2 found 437 of C0's 554 replacements to come from
 a lone new region whose port held the replacement slot while the other port's
 slot held a free entry, the cause that section 5.2 names. The final burst of
 run ``allocation`` follows a search whose length depends on the design, so
 its two columns are not the same sequence of regions.
+
+Each of these windows moves with the bench's seed, since the allocator's
+choices change which generations meet. Over seeds 1 to 12 (``make check-rules``
+with ``RULES_DEFINES=+seed=N``) C0 trains 1,482.8 generations in the workload
+window on average, between 1,429 and 1,532, with 639.8 replacements, between
+429 and 816, and 70.6 in the final burst of run ``allocation``, between 55
+and 91. Run ``region_burst`` ends 206 generations, 66 of them by replacement,
+and trains 68 or 69 at every seed.
 
 14.7 Cost
 ---------

@@ -210,6 +210,24 @@ power_up         Both resets from time 0 at minimum length, a     Error bit in r
                  full sets
 ================ ================================================ ================================================ =========================
 
+Run ``sustain`` holds the sustained rates for 150,000 cycles, longer than the
+sign-off bench's runs can take. In every cycle ``acc0`` opens a new region at
+offset 3, 19, 35 or 51, ``acc1`` accesses a random line of one of the 15
+regions opened before it, and ``evict_valid`` names a line of the region
+opened 16 cycles before, all under 32 PC signatures whose sets lie 16 in each
+bank, with ``THRESHOLD`` at 0 and ``pf_ready`` high. The last 16 regions are
+then evicted. The run requires ``UPDATE_DROPS`` at 0, ``ACCESSES`` equal to
+the 299,999 accesses sent (``acc1`` has no region to hit in the first cycle),
+``LOOKUPS`` equal to ``TRIGGERS`` and no ``LOOKUP_DROPS``, and prints them in
+a line that starts with ``SUSTAIN``. The sign-off bench takes twelve runs at
+most, so ``make check-sustain`` runs it in the simulator at 96 and at 64
+entries, on seeds 7, 1 and 11, with the size set by a second top
+(``tb/pfe_tb_size.sv``). ``make check-sustain-bad`` applies
+``tests/cases/sustain_filling_ignored.patch``, which takes the allocator's
+filling-queue term out (Parsnip-PFE Design Plan, section 5.2), and requires
+the runs to fail on dropped hit updates. Both run in ``make ci`` and ``make
+signoff``.
+
 4. Results of release 1.0
 ==========================
 
@@ -971,9 +989,13 @@ The following are not checked by this bench.
 - Exact counters under drops. Where a queue overflows, the bench checks the
   identities between counters and the probe counts, not which generation was
   dropped.
-- The sustained rates. ``accesses_per_cycle`` and ``lookups_per_cycle`` of run
-  ``workload`` are printed for the sign-off report and not compared with the
-  Interface's two accesses and one lookup a cycle.
+- The sustained rates in the sign-off bench. ``accesses_per_cycle`` and
+  ``lookups_per_cycle`` of run ``workload`` are printed to three decimals for
+  the sign-off report, so a dropped update or two in its 4,000 cycles reads as
+  2.000, and no sign-off run requires ``UPDATE_DROPS`` at 0. Run ``sustain``
+  requires it, outside sign-off (section 3), so sign-off's mutant and
+  coverage checks do not count it, and it runs on the RTL alone, not on a
+  netlist.
 - Partial words at the configuration crossing. The simulation has no delays,
   so a register can be seen to take only a whole old word or a cleared one.
   That no partial word is taken rests on the crossing's request and response

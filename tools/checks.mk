@@ -395,6 +395,7 @@ RULES_TIMEOUT ?= 300
 
 # Planted bug and the rule that must catch it
 RULES_BUGS := mutant_4:table_ready mutant_22:trigger_enable mutant_27:victim_order mutant_28:free_entries \
+              mutant_100:trained_content \
               bug_replacement_record:replacement_record bug_shadow_victim:shadow_victim \
               bug_queued_records:queued_records bug_trained_content:trained_content
 

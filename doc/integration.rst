@@ -217,7 +217,8 @@ shift  5.0 ns       5.0 ns       Every port
 The delays given are maximum delays, and the minimum delays are 0 throughout.
 The access and eviction ports have no ready, and the prefetch and configuration
 ports follow the valid and ready rule of the Interface, section 2. ``scan_en``
-is held at 0 in functional mode. ``rst_llc_n`` and ``rst_cfg_n`` are
+is held at 0 in functional mode and has the shift budget in shift mode, where
+its paths to every scan flop and clock gate are timed. ``rst_llc_n`` and ``rst_cfg_n`` are
 asynchronous inputs, synchronized inside the block, with a bound of one
 ``clk_llc`` period to the first synchronizer stage.
 
@@ -597,7 +598,51 @@ shift FF     +471.3         +475.2         +8.3          +10.2
 C0's worst hold path at FF no longer runs along a scan stitch from the north
 end into bank 0, as B0's did, since its chains follow its own placement.
 
-14. Status
+14. C0, release 2.2
+===================
+
+Release 2.2 is C0 laid out again, as layout H2, from RTL in which the
+accumulation table's allocator passes over a macro whose footprint write
+queue is filling, so that two accesses a cycle drop no hit update
+(Parsnip-PFE Interface, section 3.4). Outline, pins, ports, register map and
+reset values are release 2.0's. What changes for integration is listed below.
+
+======================= ==============================================================================
+Item                    Change from release 2.0
+======================= ==============================================================================
+Outline and pins        None. The sign-off ``frozen`` check compares H2's final DEF with B0's released
+                        one for pins, pin order and outline and finds no change.
+Abstract                None. H2's LEF equals release 2.0's, byte for byte.
+Timing models           New Liberty views at SS, TT and FF from H2.
+Hand-off SDC            The shift SDC no longer holds ``scan_en`` at 1. It gives it the shift budget
+                        of every port, 0 to 5 ns, so the chip's ``scan_en`` is timed to every scan
+                        flop and clock gate in shift mode, setup and hold.
+Function                No hit update is dropped at the sustained rates. Which memory a new region
+                        takes, which the ports do not show, follows the new allocator.
+Scan                    16 chains of 1,113 or 1,114 flops, stitched by H2's placement. The scan
+                        patterns of release 2.0 do not apply.
+======================= ==============================================================================
+
+The worst slacks that the sign-off command reads on its own extraction are
+listed below, from run G3 for release 2.0 and run G4 for release 2.2. Shift
+mode now times ``scan_en`` and the functional paths as well.
+
+===== ====== ================ ================ =============== ===============
+Mode  Corner Setup, 2.0 (ps)  Setup, 2.2 (ps)  Hold, 2.0 (ps)  Hold, 2.2 (ps)
+===== ====== ================ ================ =============== ===============
+func  SS     +15.3            +30.6            +22.3           +28.8
+func  TT     +209.1           +206.2           +16.8           +17.0
+func  FF     +254.2           +251.7           +10.2           +11.2
+shift SS     +123.5           +139.0           +22.3           +28.8
+shift TT     +352.1           +386.3           +16.8           +17.0
+shift FF     +475.2           +521.8           +10.2           +11.2
+===== ====== ================ ================ =============== ===============
+
+The paths from ``scan_en`` have a hold slack of +138.4 ps at SS, +88.1 ps at
+TT and +52.0 ps at FF, and a setup slack of +2,282.4 ps at SS against the
+budget of 5 ns.
+
+15. Status
 ==========
 
 A0 is signed off. Run F6 gave SIGNOFF PASS with every own check passed, and
@@ -625,6 +670,9 @@ every own check passed. Its open items are given in Parsnip-PFE Releases,
 section 7.5.
 
 Release 2.1, the metal-only stepping C1, was not made. Its change does not fit
-in metal, and its layout misses setup (Parsnip-PFE Releases, section 8). C0's
-views of release 2.0 stay the hand-off, and nothing in this document changes
-for it.
+in metal, and its layout misses setup (Parsnip-PFE Releases, section 8).
+
+C0 of release 2.2 is signed off on layout H2 by run G4, which gave ``SIGNOFF
+PASS pfe-c0: 31 passed; not applicable: antenna, levels, record``, with every
+own check passed, and wrote its record. Its release run is given in
+Parsnip-PFE Releases, section 9. Its views are the hand-off.

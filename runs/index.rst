@@ -16,10 +16,10 @@ cell area without the memories.
 
 The file ``signoff.csv`` holds the main figures against which the sign-off
 command's record check compares later runs. It is written by that command
-with ``--record`` and committed as written. The present figures come from the
-whole run F6, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on
-commit 4a827c8, the second RTL freeze, whose bench windows start after the
-pattern table's clearing.
+with ``--record`` and committed as written. A0's figures come from the whole
+run F6, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on commit
+4a827c8, the second RTL freeze, whose bench windows start after the pattern
+table's clearing, and C0's from run G4 on layout H2.
 
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
 Run   Commit  Stage reached    WNS (ps)   TNS (ns)   Hold    Overflow DRC   Area (um2)   Record
@@ -68,4 +68,7 @@ S1    ce7676c C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,9
 S2    f030c8d C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,944       c1.rst
 F17   7bef0a2 release, C0      +15.3      0          +10.2   648      0     15,944       release.rst
 F17   7bef0a2 C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,944       c1.rst
+H1    d8774cd C0 probe, T1     +55.7      0          -17.7   n/a      0     n/a          c0_rate.rst
+H2    9c44eb5 C0 finish        +20.5      0          +11.5   36       0     n/a          c0_rate.rst
+G4    19b9745 C0 sign-off      +30.6      0          +11.2   36       0     15,866       c0_rate.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -1301,6 +1301,7 @@ C6  56d1b65 late clock branches swapped to SLVT +40.6       +26.5   +10.1   63.8
 C7  25b3d50 scan heads kept off synchronizers   +8.2        +26.1   -0.1    63.9%
 C8  3284d94 clock tree without BUFx4f           +16.7       +26.8   +10.5   63.7%
 C9  ddc8afc five-row write queues (RTL)         +6.0        +21.7   +10.4   64.8%
+H2  9c44eb5 filling term, scan_en hold repair   +20.5       +29.6   +11.5   64.5%
 === ======= =================================== =========== ======= ======= ===========
 
 Run C4 met timing, but its layout netlist was not equal to the synthesized
@@ -1358,6 +1359,17 @@ were still C8's, with setup slacks of +15.3 ps at SS in func and +123.5 ps in
 shift, hold slacks of +22.3 ps at SS and +10.2 ps at FF, and a static drop of
 1.73% on VDD and 2.43% on VSS (runs/c0.rst, section 6).
 
+H2 lays out the RTL of release 2.2, with the allocator's filling term
+(section 5.2), with C9's flow and settings and the hold repair that frees
+``scan_en`` (section 11). It is C0's layout from release 2.2 on. Its latest
+rising edge arrives at 377.5 ps at SS and its falling edge at 396.8 ps, on
+229 pins of rising-edge cells, which is not judged. Run G4 on H2 passed every
+check, with setup slacks of +30.6 ps at SS in func and +139.0 ps in shift,
+hold slacks of +28.8 ps at SS and +11.2 ps at FF, a static drop of 1.75% on
+VDD and 2.41% on VSS, 64.50% utilization with spare cells, 17.81% SLVT, idle
+power at 1.77% of the workload's, and 8,130 decap cells of 1,689.7 um2
+(runs/c0_rate.rst).
+
 7.17 C0 congestion
 ------------------
 
@@ -1386,6 +1398,11 @@ centre's rows, as section 7.2 assigns them, and runs its first global
 placement routability-driven. Its pins stay B0's and its layer adjustments
 stay those of the layout settings, since neither the pins nor the track
 reserve set the overflow.
+
+Layout H2 of release 2.2 keeps C9's settings. Its first global route
+overflowed by 36 tracks on 33 gcell edges and by 28 on 27 after repair, so
+neither change was made for it, and they stay for a stepping whose placement
+crowds bank 0's north edge again.
 
 8. Clocks
 =========

@@ -294,8 +294,9 @@ allocation writes the whole row, with the trigger line set and every other bit
 clear, so no bit of the previous generation survives and the macros need no
 clearing at power-up. Each footprint macro has a 5-entry write queue (4 in
 releases 1.0 and 1.1, section 14.1) that merges writes to one row and writes
-one row a cycle. An allocation row goes ahead of the hit updates, and a hit
-update that finds the queue full is dropped and counted. The allocator passes
+one row a cycle. An allocation row takes the first new slot of its cycle,
+ahead of a hit update that arrives with it, so a full queue drops only hit
+updates, and each is counted. The allocator passes
 over a macro whose queue is filling (section 5.2).
 
 A trigger macro is single-ported. It is written once for each allocation and
@@ -363,8 +364,9 @@ row merge into one slot. An allocation row must not be lost, since its loss
 would leave the previous generation's bits in the row and train them as the new
 region's footprint. The allocator therefore takes the two entries of a cycle
 from different macros, replacements included, so each macro receives at most
-one allocation row a cycle. That row goes ahead of every hit update and leaves
-the queue in the next cycle, so one slot is always free for it.
+one allocation row a cycle. That row takes the first new slot of its cycle,
+ahead of a hit update that arrives with it, and slot 0 is written in every
+cycle, so a slot is always free for it. Rows leave in the order they came.
 
 5.2 Trigger ports and the free pool
 -----------------------------------
@@ -463,13 +465,22 @@ most 16 ending.
 A queue is filling when it holds four rows, or three while its macro holds one
 of the cycle's slots. An allocation's full write enters the queue in the cycle
 after its search, two cycles after its slot was ranked, and each port adds at
-most one update a macro a cycle. A macro that took the new regions of several
-cycles running, with hit updates to them from the other port, would gain a
-row a cycle and drop a hit update at its sixth. With the filling term, and at
-most one hit update a cycle for each macro, no queue holds five rows in a cycle
-in which two updates reach it. The retire-read terms alone would send every new
-region to the third macro while the next two reads name the other two, which
-the sustained workload does for cycles at a time.
+most one update a macro a cycle. Hit updates to a row still queued merge
+into it. A macro that took the new regions of several cycles running, while
+the other port hit regions of that macro whose rows are not queued, would gain
+a row a cycle and drop a hit update at its sixth. With the filling term, at
+most one hit update a cycle for each macro, and a macro with a free entry that
+is not filling, no queue holds five rows in a cycle in which two updates reach
+it. The retire-read terms alone would send every new region to the third
+macro while the next two reads name the other two, which the sustained
+workload does for cycles at a time.
+
+A filling macro that alone offers free entries still takes the new regions,
+since a free entry ranks first, and its queue can then drop hit updates
+(Design Review, finding F1). Ranking the filling term first would replace a
+live generation in another macro instead, which ends it early to save one
+line of a footprint, and it raised the workload window's replacements from 420
+to 569 at the bench's seed.
 
 5.3 Reads of rows being written
 -------------------------------

@@ -38,7 +38,10 @@ no fault in the room rule's bound of 16, the setting and clearing of
 reset, and the search cycle's logic depth. E1 to E8 come from a review of the plan of
 release 2.1 (Design Plan, section 15), which worked cycle-level cases of the
 steering from the requirements and the plan first, then read the RTL patch
-of C1 and the trial layout's reports to confirm or clear each.
+of C1 and the trial layout's reports to confirm or clear each. F1 to F5 come
+from a review of the allocator's filling term of release 2.2 (section 5.2),
+which worked cycle-level cases from the plan and the Interface first, then
+read the RTL and ran probes of its own, which the project does not keep.
 
 2. Findings
 ===========
@@ -365,6 +368,40 @@ E8   none        Cycle-level cases worked and found correct:  None needed.      
                  10 and 13, shadow and side bits, the
                  counters, the table clock gate and the reset
                  term.
+
+F1   medium      One memory alone has free entries, acc0      None. Section 5.2 states the limit. Ranking  The review's port-level probe. Run
+                 opens a new region in every cycle and acc1   the filling term first stopped the drops in  ``sustain`` never fills the table and does
+                 hits older regions of that memory. Its queue the probe but raised the workload's          not reach it.
+                 is filling, but a free entry ranks first, so replacements from 420 to 569 and cut its
+                 it still takes the new regions, and a full   trainings from 1,217 to 1,209. A replacement
+                 write meets a hit at five rows. The probe    ends a live generation to save one line of a
+                 dropped 10 hit updates in 3,000 cycles at 96 footprint.
+                 entries and 43 in 20,000 at 64.
+
+F2   low         Section 5.2 said that hit updates to the     Section 5.2 corrected.                       The review's simulation of one write queue.
+                 regions just opened make the queue gain a
+                 row a cycle. They merge into the queued full
+                 writes. Only hits to other rows that are not
+                 queued gain a row.
+
+F3   low         Sections 4.2 and 5.1 said that an allocation Sections 4.2 and 5.1 corrected: the row      The review's simulation of one write queue.
+                 row goes ahead of every hit update and       takes the first new slot of its cycle, and
+                 leaves in the next cycle. The queue is first rows leave in order.
+                 in, first out, and a full row waits behind
+                 the hits queued before it.
+
+F4   low         Section 14.6 gave the figures of commit      Section 14.6 measured again on commit        ``make check-rules`` and the seeds 1 to 12
+                 e045256, from before the filling term.       1d8613c, with the mean over seeds 1 to 12.   of runs/c0_rate.rst, section 2.
+
+F5   none        Cycle-level cases worked and found correct:  None needed.                                 ``make check-sustain``, ``check-sustain-
+                 the bound of section 5.2 with every memory                                                bad``, ``check-rules`` and the four-state
+                 free (every reachable state of a model of                                                 reset check on the RTL.
+                 the ranking), three queues filling at once,
+                 retire reads, replacements, the two slots of
+                 a cycle, a slot offered and not taken, both
+                 ports opening new regions, reset, enable,
+                 four-state values after reset, and 64 and 96
+                 entries.
 ==== =========== ============================================ ============================================ ============================================
 
 3. Figures of finding C10

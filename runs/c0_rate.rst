@@ -16,18 +16,18 @@ updates dropped at the sustained rate, and ``scan_en`` timed in no mode. The
 runs below were made in the working build at 4 threads up to global route and
 8 for detailed routing and the repair after it, as for C0's earlier layouts.
 
-===== ======= =============================================== ===================================================
-Run   Commit  What was run                                    Outcome
-===== ======= =============================================== ===================================================
+===== ======= ================================================ ====================================================
+Run   Commit  What was run                                     Outcome
+===== ======= ================================================ ====================================================
 K2    1d8613c ``make check-sustain`` and ``make check-rules``  0 hit updates dropped in 24 runs of 150,000 cycles,
-              on seeds 1 to 12, against d8774cd               against 1 to 4 in 14 of 24 on release 2.0's RTL
+              on seeds 1 to 12, against d8774cd                against 1 to 4 in 14 of 24 on release 2.0's RTL
 H1    d8774cd Layout of the first form of the filling term,    Setup +55.7 ps at SS, hold in shift -24.1 ps at SS
               uncommitted, with the shift SDC of 9c44eb5       on 4 ``scan_en`` paths (sign-off run T1)
-H2    9c44eb5 Layout with the filling term of 1d8613c and     Setup +30.6 ps at SS, hold +11.2 ps at FF, all 36
-              ``scan_en`` freed for the hold repair           slack items passed
-G4    19b9745 ``make signoff SIGNOFF_FLAGS=--record`` on H2   ``SIGNOFF PASS pfe-c0: 31 passed``, own checks
-                                                              passed, record written
-===== ======= =============================================== ===================================================
+H2    9c44eb5 Layout with the filling term of 1d8613c and      Setup +30.6 ps at SS, hold +11.2 ps at FF, all 36
+              ``scan_en`` freed for the hold repair            slack items passed
+G4    19b9745 ``make signoff SIGNOFF_FLAGS=--record`` on H2    ``SIGNOFF PASS pfe-c0: 31 passed``, own checks
+                                                               passed, record written
+===== ======= ================================================ ====================================================
 
 2. Hit updates dropped at the sustained rate
 ============================================
@@ -92,6 +92,15 @@ the same seeds, between 1,429 and 1,532 against 1,433 and 1,525, with 639.8
 replacements against 594.2. The ending queue was full for 5 records in the
 workload window, against 1. Sign-off's bench runs the workload in its own
 simulator, whose window G4 reads as 1,204 trainings against the 1,214 of G3.
+
+A review of the term (Parsnip-PFE Design Review, findings F1 to F5) found one
+case that it does not hold. Where one memory alone has free entries, a free
+entry ranks ahead of the filling term, so that memory keeps taking the new
+regions, and the review's port-level probe dropped 10 hit updates in 3,000
+cycles at 96 entries with ``acc1`` hitting that memory's older regions. With
+the filling term ranked first, the probe dropped none, but the workload window
+at the bench's seed had 569 replacements and 1,209 trainings. The rank was
+kept, and the Design Plan, section 5.2, states the limit.
 
 3. ``scan_en`` timing
 =====================

@@ -674,5 +674,8 @@ in metal, and its layout misses setup (Parsnip-PFE Releases, section 8).
 
 C0 of release 2.2 is signed off on layout H2 by run G4, which gave ``SIGNOFF
 PASS pfe-c0: 31 passed; not applicable: antenna, levels, record``, with every
-own check passed, and wrote its record. Its release run is given in
-Parsnip-PFE Releases, section 9. Its views are the hand-off.
+own check passed, and wrote its record. Its release run F18, ``make signoff``
+with ``--release`` on a clean checkout, rebuilt H2 byte for byte and gave
+``SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels``, with the
+record of G4, the kept views and the frozen pins compared and every own check
+passed (Parsnip-PFE Releases, section 9). Its views are the hand-off.

@@ -481,6 +481,11 @@ Spare cells                      75 groups, 126.8 um2, reach every row point wit
                                  been run with them.
 Mutants                          Four of 30 mutants survive the testbench (86.7%). Each is caught by ``make
                                  check-rules``, which sign-off does not count.
+Sustained rate                   The bench's run ``sustain``, 150,000 cycles at two accesses and one lookup a
+                                 cycle, drops 1 to 4 hit updates on 6 of 12 seeds at 96 entries and 8 of 12 at 64
+                                 (run K2, runs/c0_rate.rst). Release 2.2 mends it.
+``scan_en``                      Held at 1 in shift and at 0 in functional mode, so its paths are timed in no
+                                 mode. Release 2.2 times it in shift.
 ================================ ==================================================================================
 
 8. Release 2.1, not made
@@ -514,8 +519,8 @@ at 95 pins. The search result that decides the steering reaches C0's pending
 flops 100 to 120 ps before the clock edge, and 29 of the 59 loads that the
 steering drives need their value earlier than the patch's own gates can give it
 (Parsnip-PFE Design Plan, sections 15.6 and 15.7). No base layer is changed to
-make it fit, so release 2.1 is not made, and C0 of release 2.0 stays the
-released stepping and its views the hand-off.
+make it fit, so release 2.1 is not made. C1's stage starts from release 2.0's
+final layout, so it is built from commit d8774cd.
 
 8.3 Runs
 --------
@@ -547,3 +552,104 @@ F17   ``make signoff-c1 SIGNOFF_JOBS=12`` after        C0 rebuilt to its release
 ``make signoff-c1`` rebuilds C1 on C0's final layout, which ``make signoff``
 builds first, and runs its internal rules, the mask note and its sign-off.
 Its sign-off lists the misses in ``signoff/pending``, so it ends open.
+
+9. Release 2.2
+==============
+
+9.1 Change
+----------
+
+Release 2.2 hands over C0 laid out again, as layout H2, in release 2.0's
+outline with its pins. Two faults of release 2.0 are mended. The accumulation
+table's allocator passes over a macro whose footprint write queue is filling,
+so two accesses a cycle drop no hit update (Parsnip-PFE Design Plan, section
+5.2, and Parsnip-PFE Interface, section 3.4). The shift constraints time
+``scan_en`` against its 5 ns budget, and the layout's hold repair frees it
+(Parsnip-PFE Design Plan, section 11). What changes for chip integration is
+listed in Parsnip-PFE Integration Notes, section 14.
+
+9.2 Views
+---------
+
+The small views are kept in ``views/c0``. Their SHA-256 digests are listed
+below.
+
+===================== ================================================================
+File                  C0 (H2)
+===================== ================================================================
+``pfe.lef``           687359c7440329fa612ea434f4cb7ae15732f3ffb18f540ccdc5cf5d40f74d62
+``pfe_ss.lib``        5cc78052bb6d52f24df9a00ca0bc0f335656bbe0c2ed08be04898bfaabfe0002
+``pfe_tt.lib``        ecbf6ef786519a8d2c745e60d8f4b0c0cdbb42b1ac659d97191080a51da29b44
+``pfe_ff.lib``        7c35bfddb458f05657a028251aa2a9995cc6792f2d74856c8d275ea91df7c5fb
+``pfe_func_ss.sdc``   986f221130856ccb70bf301855dbeef8790f4d51f9d295b205d512a11b25be52
+``pfe_func_tt.sdc``   aec798ea443234db8bf5087cc1d05d33bfb1c02ea0b37b6bee692a775b1972c1
+``pfe_func_ff.sdc``   12fe3fb9c64fd74d7e814259e723dc6cbf1984916cd5e0be0b8054a123e426a4
+``pfe_shift_ss.sdc``  00933f419f1c7163656387ed0741195c54b6859e74a0704883f411d87a7160e9
+``pfe_shift_tt.sdc``  653c91b17a0804f4974d349500d68423a187f437e782abb65730071b7befc78b
+``pfe_shift_ff.sdc``  44336b36f6cc1555dbeae4539cc24f4db281b9f06bd2b0d3b103554b968a3335
+``pfe_spares.tsv``    341ad061e75665345b6c30e5d6bece94bbe5557da4d7af77fe0cf77140f86e71
+``manifest.txt``      108a4d8787c942c111bbc82a90426bb6a9033649becf071b6952d283ed302bfb
+===================== ================================================================
+
+The large views are listed below from ``manifest.txt``.
+
+======== ============== ================================================================ ===========
+Stepping View           SHA-256                                                          Bytes
+======== ============== ================================================================ ===========
+C0       ``pfe.gds``    a473e06c628fae18f48cb4ce863f3a54553b13309b7e5414e86ebae799c6ff4f 182,913,242
+C0       ``pfe.v``      f4cb79a2b5e65ddc527a6901bd83598247da205ffa48acfbe09c9a6ff9a37e4d  14,050,004
+C0       ``pfe.def``    8a87c411c4ec355fc0dbdb3630f7ab69b8fb4e052175ba114883d27cdc6281f9 160,581,256
+C0       ``pfe_*.spef`` bd20d5baf2381c06091c60ca5ce89a797f3415349851f28854b073700f61f260 104,368,374
+======== ============== ================================================================ ===========
+
+9.3 Rebuilding
+--------------
+
+``make signoff`` builds release 2.2 from a clean checkout, as in section 7.3,
+and also runs ``make check-sustain`` and ``make check-sustain-bad``.
+
+9.4 Sign-off runs
+-----------------
+
+The runs are listed below with the verdict line of the sign-off command.
+
+===== ======== ================================ ====================================================================
+Run   Stepping What was run                     Verdict
+===== ======== ================================ ====================================================================
+G4    C0       ``make signoff SIGNOFF_JOBS=12   ``SIGNOFF PASS pfe-c0: 31 passed; not applicable: antenna, levels,
+               SIGNOFF_FLAGS=--record           record``. Internal rules, ``check-sustain`` and every own check
+               CHECKS_THREADS=4`` in the        passed. ``make`` exited 0. 41 minutes
+               working build of commit 19b9745
+F18   C0       ``make signoff SIGNOFF_JOBS=12   ``SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna,
+               SIGNOFF_FLAGS=--release          levels``, with lock 2 of 2, rebuilt 11 of 11, frozen 3 of 3, goals
+               CHECKS_THREADS=4`` on a clean    5 of 5, faults 2 of 2 and record 39 of 39 items passed. Internal
+               checkout of commit 132ffb0       rules, ``check-sustain`` and every own check passed. H2 rebuilt
+                                                byte for byte. ``make`` exited 0. 47 minutes
+===== ======== ================================ ====================================================================
+
+G4 wrote the record of release 2.2 (runs/c0_rate.rst, section 5). F18
+rebuilt H2 and the kept views byte for byte from empty ``build/`` and
+``HOME``, beside the specification's lock, and is the release run of release
+2.2. The commits after 132ffb0 change documents alone.
+
+9.5 Known limits
+----------------
+
+Those of section 7.5 on the sizing parameter, decap cells, spare cells and
+mutants hold for release 2.2. Those of its own are listed below.
+
+================================ ==================================================================================
+Limit                            Effect
+================================ ==================================================================================
+Trainings                        1,217 in the workload at the bench's seed and 1,482.8 on the mean of seeds 1 to
+                                 12, against 1,212 and 1,488.2 for release 2.0. The final burst of run
+                                 ``allocation`` trains 58 against 68 at the bench's seed, 70.6 against 67.8 on the
+                                 mean.
+Hit updates                      None dropped where each memory takes at most one hit update a cycle. Two hits a
+                                 cycle on one memory fill its queue whatever the allocator does.
+Insertion delay                  377.5 ps at SS on the rising edge, 2.5 ps under the limit. The falling edge, which
+                                 no cell uses, reaches 396.8 ps on 229 pins.
+Mutants                          The control draw of G4 catches 19 of 20: mutant 100 survives the testbench and is
+                                 caught by ``make check-rules-bad`` (rule ``trained_content``).
+================================ ==================================================================================
+

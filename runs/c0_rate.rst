@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    c0_rate.rst
-   C0 sustained rate and scan enable, runs K2, H1, H2, G4
+   C0 sustained rate and scan enable, runs K2, H1, H2, G4, F18
    ==========================================================================
 
-=====================================================
-C0 Sustained Rate and Scan Enable, K2, H1, H2 and G4
-=====================================================
+=========================================================
+C0 Sustained Rate and Scan Enable, K2, H1, H2, G4 and F18
+=========================================================
 
 1. Runs
 =======
@@ -27,6 +27,8 @@ H2    9c44eb5 Layout with the filling term of 1d8613c and      Setup +30.6 ps at
               ``scan_en`` freed for the hold repair            slack items passed
 G4    19b9745 ``make signoff SIGNOFF_FLAGS=--record`` on H2    ``SIGNOFF PASS pfe-c0: 31 passed``, own checks
                                                                passed, record written
+F18   132ffb0 ``make signoff SIGNOFF_FLAGS=--release`` on a    ``SIGNOFF PASS pfe-c0: 32 passed``, H2 rebuilt
+              clean checkout beside the lock                   byte for byte, own checks passed
 ===== ======= ================================================ ====================================================
 
 2. Hit updates dropped at the sustained rate
@@ -187,8 +189,24 @@ On the falling edge, which no cell of C0 uses, 229 clock pins read over 380
 ps, up to 396.8 ps: 228 rising-edge scan flops and one ``fakeram_256x64``,
 whose Liberty view has rising-edge arcs alone.
 
-6. Not run
-==========
+6. Release run F18
+==================
 
-The record check compared nothing in G4, which wrote the record. The release
-run on a clean checkout is recorded in doc/release.rst, section 9.
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release CHECKS_THREADS=4`` on a
+clean checkout of commit 132ffb0 in a folder beside the specification's lock,
+with ``build/`` and ``HOME`` empty and only ``PATH``, ``FLOW_HOME`` and
+``PYTHON_EXE`` set, exited 0 after 2,790 s. Its final DEF has H2's digest
+(8a87c411...). Its report gives every figure of G4's report again, the RTL
+simulation's run time aside, and the record check compared them with G4's.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 1 s
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels
+   check-sustain caught the planted fault: 6 of 6 runs dropped hit updates
+   checks: all passed
+
+CI, ``.ci/run`` in a clean clone of commit 85e16a6 with an empty ``HOME`` and
+only ``PATH``, passed in 795 s.

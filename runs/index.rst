@@ -71,4 +71,5 @@ F17   7bef0a2 C1 sign-off      -1,172.7   -48.53     +10.2   n/a      0     15,9
 H1    d8774cd C0 probe, T1     +55.7      0          -17.7   n/a      0     n/a          c0_rate.rst
 H2    9c44eb5 C0 finish        +20.5      0          +11.5   36       0     n/a          c0_rate.rst
 G4    19b9745 C0 sign-off      +30.6      0          +11.2   36       0     15,866       c0_rate.rst
+F18   132ffb0 release, C0      +30.6      0          +11.2   36       0     15,866       c0_rate.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

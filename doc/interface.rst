@@ -146,6 +146,7 @@ Release Steppings    Entry that a new region takes
                      if that is free and in a memory other than those named by the first
                      two places of the queue of ended generations, queued or not. Not
                      released.
+2.2     C0           The offer to its own port.
 ======= ============ ======================================================================
 
 A new region that takes the other port's offer is otherwise handled as on its

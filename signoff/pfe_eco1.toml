@@ -76,7 +76,7 @@ reason = "request and acknowledge levels of the four-phase handshake and the clk
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_endpoint.request_address", "u_cfg_endpoint.request_data", "u_cfg_endpoint.request_write"]
-reason = "request fields load before the request rises and hold until the next request, and clk_llc takes them only once the synchronized request is high"
+reason = "request fields load no later than the edge that raises the request and hold until the next request, and clk_llc takes them only once the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"

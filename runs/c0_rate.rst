@@ -208,5 +208,5 @@ simulation's run time aside, and the record check compared them with G4's.
    check-sustain caught the planted fault: 6 of 6 runs dropped hit updates
    checks: all passed
 
-CI, ``.ci/run`` in a clean clone of commit 85e16a6 with an empty ``HOME`` and
-only ``PATH``, passed in 795 s.
+CI, ``.ci/run`` in a clean clone with an empty ``HOME`` and only ``PATH``,
+passed in 795 s on commit 85e16a6 and in 857 s on commit c77c8dc.

@@ -300,8 +300,8 @@ counted in ``LOOKUP_DROPS`` or ``TRAIN_DROPS`` (section 7).
 A request is one header word, followed by one data word for a write. Every
 request gets exactly one response, one header word followed by one data word
 for a read. Requests are handled one at a time, in order. ``cfg_in_ready`` is
-low from the last word of a request until its response header has been
-accepted.
+low from the last word of a request until at least the last word of its
+response has been accepted.
 
 The header word has the following fields.
 

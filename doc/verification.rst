@@ -46,10 +46,13 @@ Monitor                          Checks
 Prefetch port                    ``pf_valid`` and ``pf_line1_valid`` never unknown, lines known while valid,
                                  request held until taken, ``pf_line1`` above ``pf_line0`` in one region,
                                  ``pf_valid`` low in reset
-Configuration endpoint           ``cfg_in_ready`` low from the last word of a request to its response
-                                 header, one response a request in order, tag and address echoed, reserved
-                                 bits 0, error bit for unknown and read-only registers and for requests in a
-                                 ``clk_llc`` reset, read data 0 with the error bit, response held until taken
+Configuration endpoint           ``cfg_in_ready`` low from the last word of a request until at least its
+                                 response header has been accepted (Interface, section 5, holds it low
+                                 until at least the last word of the response, and a read's data word is
+                                 not checked), one response a request in order, tag and address echoed,
+                                 reserved bits 0, error bit for unknown and read-only registers and for
+                                 requests in a ``clk_llc`` reset, read data 0 with the error bit, response
+                                 held until taken
 Loose line tracker               Every issued line belongs to a region that was opened, is not the trigger
                                  line of a single-trigger region, and was accessed by some generation under
                                  one of the region's possible trigger tags

@@ -109,17 +109,19 @@ module pfe_acc_alloc #(
   // ==========================================================================
   // Slot macros
   // ==========================================================================
-  // A macro with a free entry beats one that can only offer a replacement.
-  // Next a macro whose write queue is filling is passed over: four rows, or
+  // A macro whose write queue is filling is passed over first: four rows, or
   // three while it holds a slot of this cycle. A new region's hit updates
   // follow its allocation row into the same queue, which writes one row a
   // cycle, so a macro that takes the new regions of several cycles running
-  // would otherwise overflow and drop a hit update. Then the macros of the
-  // next two retire reads are passed over, the oldest read's macro last.
-  // Among the rest the emptiest write queue wins, and then the most free
-  // entries, which spreads the generations and their updates over the macros.
-  // Every pair of macros is compared at once, padded to four macros, and a
-  // tie goes to the lower macro number.
+  // would otherwise overflow and drop a hit update. This holds even where the
+  // filling macro alone has free entries, and the new region then replaces an
+  // entry of another macro. Next a macro with a free entry beats one that can
+  // only offer a replacement. Then the macros of the next two retire reads
+  // are passed over, the oldest read's macro last. Among the rest the
+  // emptiest write queue wins, and then the most free entries, which spreads
+  // the generations and their updates over the macros. Every pair of macros
+  // is compared at once, padded to four macros, and a tie goes to the lower
+  // macro number.
   wire [3:0] has_free_all = {{(4 - MACROS){1'b0}}, has_free};
   wire [3:0] offers       = {{(4 - MACROS){1'b0}}, has_free | victim_found};
 
@@ -143,7 +145,7 @@ module pfe_acc_alloc #(
     for (k = 0; k < MACROS; k = k + 1) begin
       occupancy = queue_occupancy[k*3 +: 3];
       filling   = (occupancy >= 3'd4) | ((occupancy == 3'd3) & slot_held[k]);
-      rank[k]   = {has_free[k], ~filling, ~read_first[k], ~read_second[k], ~occupancy, free_count[k*7 +: 7]};
+      rank[k]   = {~filling, has_free[k], ~read_first[k], ~read_second[k], ~occupancy, free_count[k*7 +: 7]};
     end
 
     for (k = 0; k < 4; k = k + 1) begin

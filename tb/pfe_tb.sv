@@ -501,6 +501,11 @@ module pfe_tb;
   bit        region_pending   [bit [35:0]];
   bit [63:0] tag_union        [bit [21:0]];
 
+  // Where the table ends generations before their notices, a later access
+  // can reopen a region under its own tag, so the tag of every access is
+  // kept.
+  bit        keep_every_tag   = 1'b0;
+
   function automatic void tracker_clear();
     region_lines.delete();
     region_tags.delete();
@@ -944,10 +949,10 @@ module pfe_tb;
       tally_certain += count;
     end
     if (acc0_valid) begin
-      track_access(acc0_line, acc0_pc, uncertain);
+      track_access(acc0_line, acc0_pc, uncertain || keep_every_tag);
     end
     if (acc1_valid) begin
-      track_access(acc1_line, acc1_pc, uncertain);
+      track_access(acc1_line, acc1_pc, uncertain || keep_every_tag);
     end
     if (evict_valid) begin
       track_evict(evict_line);
@@ -1024,6 +1029,7 @@ module pfe_tb;
       "region_burst":   return 20000.0;
       "replaced":       return 30000.0;
       "sustain":        return 180000.0;
+      "full_table":     return 180000.0;
       default:          return 1000.0;
     endcase
   endfunction
@@ -1656,35 +1662,12 @@ module pfe_tb;
     // Sustained rate without dropped updates
     // --------------------------------------------------------------------------
 
-    // acc0 opens a new region in every cycle, at one of four trigger offsets
-    // and under one of 32 PC signatures with 16 sets in each bank. acc1 hits
-    // a random line of one of the 15 regions opened before, under that
-    // region's signature, and each region is evicted 16 cycles after it
-    // opened, so that acc1 never reaches an ended generation. At two accesses
-    // and one lookup a cycle no hit update may be dropped (Interface, section
-    // 3.4), and every access counts in ACCESSES.
-    task test_sustain();
-      localparam int CYCLES     = 150000;
-      localparam int REACH      = 15;
-      localparam int SIGNATURES = 32;
-      localparam int HISTORY    = 32;
-      int        trigger_offsets [4] = '{3, 19, 35, 51};
-      bit [15:0] signature [SIGNATURES];
-      bit [35:0] history_region [HISTORY];
-      bit [15:0] history_pc     [HISTORY];
-      bit [8:0]  set;
-      bit        distinct;
-      bit [35:0] region;
-      bit [15:0] pc;
-      int        back;
-      int        older;
-      longint    sent;
-      longint    values [COUNTERS];
+    localparam int SIGNATURES = 32;
 
-      start_run();
-      write_register(REG_THRESHOLD, 32'd0);
-
-      // Signatures with distinct sets, even ones in bank 0
+    // Signatures with distinct sets at offset 3, even ones in bank 0
+    function void spread_signatures(output bit [15:0] signature [SIGNATURES]);
+      bit [8:0] set;
+      bit       distinct;
       for (int index = 0; index < SIGNATURES; index++) begin
         distinct = 1'b0;
         while (!distinct) begin
@@ -1698,6 +1681,33 @@ module pfe_tb;
           end
         end
       end
+    endfunction
+
+    // acc0 opens a new region in every cycle, at one of four trigger offsets
+    // and under one of 32 PC signatures with 16 sets in each bank. acc1 hits
+    // a random line of one of the 15 regions opened before, under that
+    // region's signature, and each region is evicted 16 cycles after it
+    // opened, so that acc1 never reaches an ended generation. At two accesses
+    // and one lookup a cycle no hit update may be dropped (Interface, section
+    // 3.4), and every access counts in ACCESSES.
+    task test_sustain();
+      localparam int CYCLES     = 150000;
+      localparam int REACH      = 15;
+      localparam int HISTORY    = 32;
+      int        trigger_offsets [4] = '{3, 19, 35, 51};
+      bit [15:0] signature [SIGNATURES];
+      bit [35:0] history_region [HISTORY];
+      bit [15:0] history_pc     [HISTORY];
+      bit [35:0] region;
+      bit [15:0] pc;
+      int        back;
+      int        older;
+      longint    sent;
+      longint    values [COUNTERS];
+
+      start_run();
+      write_register(REG_THRESHOLD, 32'd0);
+      spread_signatures(signature);
 
       // Two accesses a cycle
       sent = 0;
@@ -1750,6 +1760,139 @@ module pfe_tb;
                seed, CYCLES, sent, values[C_ACCESSES], real'(values[C_ACCESSES]) / CYCLES, values[C_LOOKUPS],
                values[C_TRIGGERS], values[C_UPDATE_DROPS], values[C_LOOKUP_DROPS]);
       print_endings("sustain", CYCLES, values);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Sustained rate with the table full
+    // --------------------------------------------------------------------------
+
+    localparam int FULL_TABLE_CYCLES  = 50000;
+    localparam int FULL_TABLE_REACH   = 15;
+    localparam int FULL_TABLE_HISTORY = 256;
+
+    bit [15:0] full_table_signature [SIGNATURES];
+    bit [35:0] full_table_region    [FULL_TABLE_HISTORY];
+    bit [15:0] full_table_pc        [FULL_TABLE_HISTORY];
+    longint    full_table_opened    = 0;
+    longint    full_table_noticed   = 0;
+
+    // The workload of run sustain, but regions are evicted late or never, so
+    // the table stays full and new regions take entries that retirement or
+    // replacement frees. Each round runs 50,000 cycles with the counters
+    // cleared before it: no notices, then each region noticed ENTRIES - 9
+    // cycles after it opened, then ENTRIES cycles after. The rounds continue
+    // one sequence of regions with the port idle between them, so acc1 and
+    // the notices early in a round reach regions of the round before, and
+    // every round starts with the table full. A round's last regions stay
+    // live into the next round, and the last round's stay live at the end.
+    // A round therefore ends generations of the round before and leaves some
+    // of its own open, but never more than ENTRIES either way.
+    task test_full_table();
+      int entries;
+
+      entries = dut.ENTRIES;
+      if (entries >= FULL_TABLE_HISTORY) begin
+        fail($sformatf("full_table: %0d entries, the run keeps %0d regions", entries, FULL_TABLE_HISTORY));
+        return;
+      end
+      start_run();
+      write_register(REG_THRESHOLD, 32'd0);
+      spread_signatures(full_table_signature);
+      keep_every_tag = 1'b1;
+
+      full_table_round("no_evictions", 0, entries);
+      full_table_round($sformatf("evictions_after_%0d", entries - 9), entries - 9, entries);
+      full_table_round($sformatf("evictions_after_%0d", entries), entries, entries);
+    endtask
+
+    // One round, with notices `distance` cycles after a region opened, or
+    // none at 0
+    task full_table_round(string round, int distance, int entries);
+      int        trigger_offsets [4] = '{3, 19, 35, 51};
+      string     where;
+      bit [35:0] region;
+      bit [15:0] pc;
+      longint    first;
+      longint    index;
+      longint    target;
+      int        back;
+      int        older;
+      longint    sent;
+      longint    notices;
+      longint    first_notices;
+      longint    values [COUNTERS];
+
+      where = {"full_table ", round};
+      clear_counters();
+      first         = full_table_opened;
+      sent          = 0;
+      notices       = 0;
+      first_notices = 0;
+      figure_real({"full_table_", round, "_start_ns"}, $realtime);
+      for (int cycle = 0; cycle < FULL_TABLE_CYCLES; cycle++) begin
+        index  = first + cycle;
+        region = fresh_region();
+        pc     = full_table_signature[random_below(SIGNATURES)];
+        stage_access(0, line_of(region, trigger_offsets[random_below(4)]), pc);
+        sent++;
+        if (index > 0) begin
+          back  = 1 + random_below(index < FULL_TABLE_REACH ? int'(index) : FULL_TABLE_REACH);
+          older = int'((index - back) % FULL_TABLE_HISTORY);
+          stage_access(1, line_of(full_table_region[older], random_below(64)), full_table_pc[older]);
+          sent++;
+        end
+
+        // A region noticed in an earlier round can no longer be in the
+        // table, so only first notices are counted
+        if (distance > 0 && index >= distance) begin
+          target = index - distance;
+          stage_evict(line_of(full_table_region[target % FULL_TABLE_HISTORY], random_below(64)));
+          notices++;
+          if (target >= full_table_noticed) begin
+            first_notices++;
+            full_table_noticed = target + 1;
+          end
+        end
+        full_table_region[index % FULL_TABLE_HISTORY] = region;
+        full_table_pc[index % FULL_TABLE_HISTORY]     = pc;
+        next_cycle();
+      end
+      full_table_opened = first + FULL_TABLE_CYCLES;
+      figure_real({"full_table_", round, "_end_ns"}, $realtime);
+
+      check_invariants(where, values);
+      check_early_endings(where, values, FULL_TABLE_CYCLES, first_notices);
+      if (sent != tally_certain) begin
+        fail($sformatf("%s: %0d accesses staged, %0d seen at the ports", where, sent, tally_certain));
+      end
+      if (values[C_UPDATE_DROPS] != 0) begin
+        fail($sformatf("%s: UPDATE_DROPS = %0d at two accesses a cycle, expected 0", where, values[C_UPDATE_DROPS]));
+      end
+      if (values[C_ACCESSES] != sent) begin
+        fail($sformatf("%s: ACCESSES = %0d, accesses sent %0d", where, values[C_ACCESSES], sent));
+      end
+
+      // A region whose generation ended while acc1 still reaches it opens
+      // again, so triggers run above the sustained rate of one lookup a
+      // cycle, and only the lookups above it may be dropped
+      if (values[C_LOOKUP_DROPS] > values[C_TRIGGERS] - FULL_TABLE_CYCLES) begin
+        fail($sformatf("%s: LOOKUP_DROPS = %0d, triggers above one a cycle %0d", where, values[C_LOOKUP_DROPS],
+                       values[C_TRIGGERS] - FULL_TABLE_CYCLES));
+      end
+
+      // At most ENTRIES generations live at either end of the round
+      if (values[C_GENERATIONS] > values[C_TRIGGERS] + entries ||
+          values[C_GENERATIONS] + entries < values[C_TRIGGERS]) begin
+        fail($sformatf("%s: GENERATIONS = %0d, TRIGGERS = %0d, more than %0d entries apart", where,
+                       values[C_GENERATIONS], values[C_TRIGGERS], entries));
+      end
+
+      $display("FULL_TABLE seed=%0d round=%s cycles=%0d sent=%0d accesses=%0d update_drops=%0d triggers=%0d %s",
+               seed, round, FULL_TABLE_CYCLES, sent, values[C_ACCESSES], values[C_UPDATE_DROPS], values[C_TRIGGERS],
+               $sformatf("reopened=%0d lookups=%0d lookup_drops=%0d generations=%0d notices=%0d first_notices=%0d evictions=%0d",
+                         values[C_TRIGGERS] - FULL_TABLE_CYCLES, values[C_LOOKUPS], values[C_LOOKUP_DROPS],
+                         values[C_GENERATIONS], notices, first_notices, values[C_EVICTIONS]));
+      print_endings({"full_table_", round}, FULL_TABLE_CYCLES, values);
     endtask
 
     // --------------------------------------------------------------------------
@@ -4727,6 +4870,7 @@ module pfe_tb;
         "region_burst":   test_region_burst();
         "replaced":       test_replaced();
         "sustain":        test_sustain();
+        "full_table":     test_full_table();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask

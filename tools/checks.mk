@@ -476,11 +476,13 @@ check-rules-bad: $(RULES_NEEDS) $(wildcard tests/cases/rule_*.patch)
 # Sustained rate
 # ----------------------------------------------------------------------------
 
-# The bench's sustain run at the built size and at the smallest accepted one,
-# each on three seeds, with the size set on the second top pfe_tb_size. Every
-# run must end in BENCH PASS after its figures line. SUSTAIN_RTL names
-# another RTL folder, with the file names of design.json.
+# The bench's runs sustain and full_table at the built size and at the
+# smallest accepted one, each on three seeds, with the size set on the second
+# top pfe_tb_size. Every run must end in BENCH PASS after its figures lines,
+# one from sustain and one for each of full_table's three rounds. SUSTAIN_RTL
+# names another RTL folder, with the file names of design.json.
 SUSTAIN_RTL     ?= rtl
+SUSTAIN_RUNS    ?= sustain full_table
 SUSTAIN_SIZES   ?= 96 64
 SUSTAIN_SEEDS   ?= 7 1 11
 SUSTAIN_DIR     ?= $(BUILD)/sustain
@@ -488,53 +490,72 @@ SUSTAIN_TIMEOUT ?= 600
 SUSTAIN_FILES    = $(addprefix $(SUSTAIN_RTL)/,$(notdir $(RTL)))
 SUSTAIN_BENCH   := tb/pfe_ref_model.sv tb/pfe_tb.sv tb/pfe_tb_size.sv
 
-HELP_LINES += make check-sustain   the bench's sustain run at 96 and 64 entries on three seeds each, RTL from SUSTAIN_RTL (rtl)
+# Figures lines of each run
+SUSTAIN_LINES_sustain    := 1
+SUSTAIN_LINES_full_table := 3
+
+HELP_LINES += make check-sustain   the bench's sustain and full_table runs at 96 and 64 entries on three seeds each, RTL from SUSTAIN_RTL (rtl)
 
 .PHONY: check-sustain
 
 check-sustain: $(SUSTAIN_BENCH)
 	@mkdir -p $(SUSTAIN_DIR)
-	@failed=0; for entries in $(SUSTAIN_SIZES); do for seed in $(SUSTAIN_SEEDS); do \
-	  run="ENTRIES=$$entries seed=$$seed"; log=$(SUSTAIN_DIR)/sustain_$${entries}_$$seed.log; \
-	  echo "$(POPPY) sim $(SUSTAIN_RTL) +test=sustain $$run > $$log"; \
+	@failed=0; for entries in $(SUSTAIN_SIZES); do for seed in $(SUSTAIN_SEEDS); \
+	do for test_lines in $(foreach test,$(SUSTAIN_RUNS),$(test):$(SUSTAIN_LINES_$(test))); do \
+	  test=$${test_lines%:*}; lines=$${test_lines#*:}; label=$$(echo $$test | tr a-z A-Z); \
+	  run="$$test ENTRIES=$$entries seed=$$seed"; log=$(SUSTAIN_DIR)/$${test}_$${entries}_$$seed.log; \
+	  echo "$(POPPY) sim $(SUSTAIN_RTL) +test=$$test ENTRIES=$$entries seed=$$seed > $$log"; \
 	  timeout $(SUSTAIN_TIMEOUT) $(POPPY) sim $(SUSTAIN_FILES) $(SIM_FILES) $(SUSTAIN_BENCH) --top pfe_tb --top pfe_tb_size \
-	    -G ENTRIES=$$entries --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) +test=sustain +seed=$$seed \
+	    -G ENTRIES=$$entries --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) +test=$$test +seed=$$seed \
 	    +period_ns=0.8928 > $$log 2>&1; \
 	  status=$$?; \
-	  sed -n "s/^SUSTAIN seed=[0-9]* /$$run /p" $$log; \
+	  sed -n "s/^$$label seed=[0-9]* /$$run /p" $$log; \
 	  grep -E "^BENCH FAIL \[" $$log | head -n 5; \
 	  if [ $$status -ne 0 ]; then grep -E "^ERROR|error:" $$log | head -n 5; \
-	    echo "FAIL sustain ($$run): exit status $$status, see $$log"; failed=1; \
-	  elif ! grep -qx "SIZE ENTRIES=$$entries" $$log; then echo "FAIL sustain ($$run): design not built at $$entries entries"; failed=1; \
-	  elif ! grep -q "^SUSTAIN seed=$$seed " $$log; then echo "FAIL sustain ($$run): no figures line in $$log"; failed=1; \
+	    echo "FAIL $$run: exit status $$status, see $$log"; failed=1; \
+	  elif ! grep -qx "SIZE ENTRIES=$$entries" $$log; then echo "FAIL $$run: design not built at $$entries entries"; failed=1; \
+	  elif [ $$(grep -c "^$$label seed=$$seed " $$log) -ne $$lines ]; then \
+	    echo "FAIL $$run: $$(grep -c "^$$label seed=$$seed " $$log) figures lines in $$log, expected $$lines"; failed=1; \
 	  elif grep -q "^BENCH FAIL" $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
-	    echo "FAIL sustain ($$run): $$(grep -m 1 "^BENCH FAIL [0-9]" $$log || echo "no verdict in $$log")"; failed=1; fi; \
-	done; done; \
+	    echo "FAIL $$run: $$(grep -m 1 "^BENCH FAIL [0-9]" $$log || echo "no verdict in $$log")"; failed=1; fi; \
+	done; done; done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL check-sustain: see $(SUSTAIN_DIR)"; exit 1; fi; \
-	echo "check-sustain: every run passed on $(SUSTAIN_RTL) at ENTRIES $(SUSTAIN_SIZES), seeds $(SUSTAIN_SEEDS)"
+	echo "check-sustain: every run passed on $(SUSTAIN_RTL): $(SUSTAIN_RUNS) at ENTRIES $(SUSTAIN_SIZES), seeds $(SUSTAIN_SEEDS)"
 
-# The allocator without its filling-queue term must drop hit updates. A copy
-# that fails to build or run, or fails on anything else, is no catch.
-SUSTAIN_BAD := $(SUSTAIN_DIR)/bad
+# Each planted fault must make its own run drop hit updates, given after the
+# patch's name. The allocator without its filling-queue term must fail run
+# sustain, and with a free entry ranked over the filling term, as in release
+# 2.2, run full_table. A copy that fails to build or run, or fails on
+# anything else, is no catch. Both runs are reported for each fault.
+SUSTAIN_BAD   := $(SUSTAIN_DIR)/bad
+SUSTAIN_FAULTS = sustain_filling_ignored:sustain sustain_free_first:full_table
 
-HELP_LINES += make check-sustain-bad the same on a copy whose allocator ignores a filling write queue, which must fail
+HELP_LINES += make check-sustain-bad the same on copies whose allocator ignores a filling write queue or ranks a free entry over it, which must fail
 
 .PHONY: check-sustain-bad
 
-check-sustain-bad: $(SUSTAIN_BENCH) tests/cases/sustain_filling_ignored.patch
-	@rm -rf $(SUSTAIN_BAD); mkdir -p $(SUSTAIN_BAD); cp -r $(SUSTAIN_RTL) $(SUSTAIN_BAD)/rtl
-	@patch -p1 -s -d $(SUSTAIN_BAD) --no-backup-if-mismatch < tests/cases/sustain_filling_ignored.patch \
-	  || { echo "FAIL check-sustain-bad: sustain_filling_ignored.patch does not apply"; exit 1; }
-	@$(MAKE) --no-print-directory -s check-sustain SUSTAIN_RTL=$(SUSTAIN_BAD)/rtl SUSTAIN_DIR=$(SUSTAIN_BAD)/runs \
-	  > $(SUSTAIN_BAD)/check.log 2>&1; status=$$?; \
-	grep -E "UPDATE_DROPS = " $(SUSTAIN_BAD)/check.log; \
-	if [ $$status -eq 0 ]; then echo "FAIL check-sustain-bad: check-sustain passed the planted fault"; exit 1; fi; \
-	if grep -qE "exit status|not built|no figures|no verdict" $(SUSTAIN_BAD)/check.log; then \
-	  echo "FAIL check-sustain-bad: a run did not build or end, see $(SUSTAIN_BAD)/check.log"; exit 1; fi; \
-	runs=$$(ls $(SUSTAIN_BAD)/runs/sustain_*.log | wc -l); \
-	caught=$$(grep -l "BENCH FAIL .*UPDATE_DROPS = [1-9]" $(SUSTAIN_BAD)/runs/sustain_*.log | wc -l); \
-	if [ $$caught -eq 0 ]; then echo "FAIL check-sustain-bad: no run dropped a hit update"; exit 1; fi; \
-	echo "check-sustain caught the planted fault: $$caught of $$runs runs dropped hit updates"
+check-sustain-bad: $(SUSTAIN_BENCH) $(foreach fault,$(SUSTAIN_FAULTS),tests/cases/$(firstword $(subst :, ,$(fault))).patch)
+	@rm -rf $(SUSTAIN_BAD); failed=0; for fault_run in $(SUSTAIN_FAULTS); do \
+	  fault=$${fault_run%:*}; catcher=$${fault_run#*:}; copy=$(SUSTAIN_BAD)/$$fault; \
+	  mkdir -p $$copy; cp -r $(SUSTAIN_RTL) $$copy/rtl; \
+	  if ! patch -p1 -s -N -d $$copy --no-backup-if-mismatch < tests/cases/$$fault.patch; then \
+	    echo "FAIL check-sustain-bad: $$fault.patch does not apply"; failed=1; continue; fi; \
+	  $(MAKE) --no-print-directory -s check-sustain SUSTAIN_RTL=$$copy/rtl SUSTAIN_DIR=$$copy/runs \
+	    > $$copy/check.log 2>&1; status=$$?; \
+	  grep -E "UPDATE_DROPS = " $$copy/check.log | sed "s/^/$$fault: /"; \
+	  if [ $$status -eq 0 ]; then echo "FAIL check-sustain-bad: check-sustain passed $$fault"; failed=1; continue; fi; \
+	  if grep -qE "exit status|not built|figures lines|no verdict" $$copy/check.log; then \
+	    echo "FAIL check-sustain-bad: a run did not build or end on $$fault, see $$copy/check.log"; failed=1; continue; fi; \
+	  for test in $(SUSTAIN_RUNS); do \
+	    runs=$$(ls $$copy/runs/$${test}_*.log | wc -l); \
+	    caught=$$(grep -l "BENCH FAIL .*UPDATE_DROPS = [1-9]" $$copy/runs/$${test}_*.log | wc -l); \
+	    echo "check-sustain-bad: $$fault: $$caught of $$runs $$test runs dropped hit updates"; \
+	  done; \
+	  if [ $$(grep -l "BENCH FAIL .*UPDATE_DROPS = [1-9]" $$copy/runs/$${catcher}_*.log 2>/dev/null | wc -l) -eq 0 ]; then \
+	    echo "FAIL check-sustain-bad: run $$catcher missed $$fault"; failed=1; \
+	  else echo "check-sustain-bad: $$fault caught by run $$catcher"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; echo "check-sustain-bad: every planted fault caught by its run"
 
 # ----------------------------------------------------------------------------
 # Steering candidates of C1

@@ -222,14 +222,51 @@ bank, with ``THRESHOLD`` at 0 and ``pf_ready`` high. The last 16 regions are
 then evicted. The run requires ``UPDATE_DROPS`` at 0, ``ACCESSES`` equal to
 the 299,999 accesses sent (``acc1`` has no region to hit in the first cycle),
 ``LOOKUPS`` equal to ``TRIGGERS`` and no ``LOOKUP_DROPS``, and prints them in
-a line that starts with ``SUSTAIN``. The sign-off bench takes twelve runs at
-most, so ``make check-sustain`` runs it in the simulator at 96 and at 64
-entries, on seeds 7, 1 and 11, with the size set by a second top
-(``tb/pfe_tb_size.sv``). ``make check-sustain-bad`` applies
-``tests/cases/sustain_filling_ignored.patch``, which takes the allocator's
-filling-queue term out (Parsnip-PFE Design Plan, section 5.2), and requires
-the runs to fail on dropped hit updates. Both run in ``make ci`` and ``make
-signoff``.
+a line that starts with ``SUSTAIN``. Its table holds about 16 generations,
+far below its capacity.
+
+Run ``full_table`` drives the same two accesses a cycle with the accumulation
+table full. It has three rounds of 50,000 cycles, with the counters cleared
+before each. The first round sends no eviction notice. The second names a
+line of the region opened ``ENTRIES`` - 9 cycles before (87 at 96 entries, 55
+at 64), which keeps about as many generations live as retirement leaves room
+for, and the third names the region opened ``ENTRIES`` cycles before. The
+rounds continue one sequence of regions, so ``acc1`` and the notices early in
+a round reach the last regions of the round before, and every round after the
+first starts with the table full. The notices stop with each round. Regions
+still live at its end stay in the table into the next round, and those of the
+last round stay live when the run ends.
+
+A generation that retirement or replacement ends while ``acc1`` still reaches
+its region is opened again by the next access (Parsnip-PFE Interface, section
+3.1). Triggers therefore run above one a cycle, and the lookups above the
+sustained rate can be dropped. The loose tracker takes the tag of every access
+as a possible trigger tag in this run. Each round requires ``UPDATE_DROPS`` at
+0, ``ACCESSES`` equal to the accesses sent (99,999 in the first round and
+100,000 in the others), ``LOOKUP_DROPS`` no greater than ``TRIGGERS`` less the
+50,000 regions opened, and ``GENERATIONS`` within ``ENTRIES`` of ``TRIGGERS``,
+since at most ``ENTRIES`` generations are live at either end of a round. It
+prints them in a line that starts with ``FULL_TABLE`` and names the round
+(``no_evictions``, ``evictions_after_87`` and ``evictions_after_96`` at 96
+entries).
+
+The sign-off bench takes twelve runs at most, so ``make check-sustain`` runs
+both in the simulator at 96 and at 64 entries, on seeds 7, 1 and 11, with the
+size set by a second top (``tb/pfe_tb_size.sv``), and fails if any run fails.
+On the RTL of release 2.2, run ``full_table`` drops hit updates in the rounds
+with notices at 96 entries on all three seeds and at 64 entries on seed 7,
+since its allocator ranks a free entry ahead of the filling term (Design
+Review, finding F1), so ``make check-sustain`` fails there.
+
+``make check-sustain-bad`` applies two patches to copies of the RTL and
+requires each to fail its own run on dropped hit updates.
+``tests/cases/sustain_filling_ignored.patch`` takes the allocator's
+filling-queue term out (Parsnip-PFE Design Plan, section 5.2) and must fail
+run ``sustain``. ``tests/cases/sustain_free_first.patch`` ranks a free entry
+ahead of the filling term, as release 2.2 does, and must fail run
+``full_table``. It is written against an allocator that ranks the filling term
+first, so it does not apply to the RTL of release 2.2. Both targets run in
+``make ci`` and ``make signoff``.
 
 4. Results of release 1.0
 ==========================
@@ -995,10 +1032,10 @@ The following are not checked by this bench.
 - The sustained rates in the sign-off bench. ``accesses_per_cycle`` and
   ``lookups_per_cycle`` of run ``workload`` are printed to three decimals for
   the sign-off report, so a dropped update or two in its 4,000 cycles reads as
-  2.000, and no sign-off run requires ``UPDATE_DROPS`` at 0. Run ``sustain``
-  requires it, outside sign-off (section 3), so sign-off's mutant and
-  coverage checks do not count it, and it runs on the RTL alone, not on a
-  netlist.
+  2.000, and no sign-off run requires ``UPDATE_DROPS`` at 0. Runs ``sustain``
+  and ``full_table`` require it, outside sign-off (section 3), so sign-off's
+  mutant and coverage checks do not count them, and they run on the RTL
+  alone, not on a netlist.
 - Partial words at the configuration crossing. The simulation has no delays,
   so a register can be seen to take only a whole old word or a cleared one.
   That no partial word is taken rests on the crossing's request and response

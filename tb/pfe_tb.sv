@@ -506,6 +506,11 @@ module pfe_tb;
   // kept.
   bit        keep_every_tag   = 1'b0;
 
+  // Entries of the design, set by the second top where it sizes the design.
+  // The bench reads no parameter of the design, since the layout netlist has
+  // none.
+  int        table_entries    = 96;
+
   function automatic void tracker_clear();
     region_lines.delete();
     region_tags.delete();
@@ -1790,12 +1795,12 @@ module pfe_tb;
     task test_full_table();
       int entries;
 
-      entries = dut.ENTRIES;
+      start_run();
+      entries = table_entries;
       if (entries >= FULL_TABLE_HISTORY) begin
         fail($sformatf("full_table: %0d entries, the run keeps %0d regions", entries, FULL_TABLE_HISTORY));
         return;
       end
-      start_run();
       write_register(REG_THRESHOLD, 32'd0);
       spread_signatures(full_table_signature);
       keep_every_tag = 1'b1;

@@ -13,6 +13,7 @@ module pfe_tb_size;
   defparam pfe_tb.dut.ENTRIES = ENTRIES;
 
   initial begin
+    pfe_tb.table_entries = ENTRIES;
     $display("SIZE ENTRIES=%0d", pfe_tb.dut.ENTRIES);
   end
 

@@ -41,7 +41,18 @@ steering from the requirements and the plan first, then read the RTL patch
 of C1 and the trial layout's reports to confirm or clear each. F1 to F5 come
 from a review of the allocator's filling term of release 2.2 (section 5.2),
 which worked cycle-level cases from the plan and the Interface first, then
-read the RTL and ran probes of its own, which the project does not keep.
+read the RTL and ran probes of its own, which the project does not keep. G1
+to G7 come from a review of the allocator's rank of release 2.3 (commit
+ce925c4), which ranks the filling term ahead of the free entry. It worked
+cycle-level cases of the write queues, the slots offered a cycle ahead and
+the ending queue from section 5.2 and the Interface, sections 3.1 and 3.4,
+with a model of the three queues and the rank in which every term below the
+filling term was left free. It then read the RTL and ran probes of its own,
+which the project does not keep, with the new region on ``acc0`` or on either
+port, bursts of two new regions and eviction notices at several distances,
+with the table free and full, at 64, 65, 80 and 96 entries, some with the
+checker of internal rules bound in, and on the RTL of release 2.2 for
+comparison. It did not synthesize or lay out the change.
 
 2. Findings
 ===========
@@ -369,14 +380,15 @@ E8   none        Cycle-level cases worked and found correct:  None needed.      
                  counters, the table clock gate and the reset
                  term.
 
-F1   medium      One memory alone has free entries, acc0      None. Section 5.2 states the limit. Ranking  The review's port-level probe. Run
-                 opens a new region in every cycle and acc1   the filling term first stopped the drops in  ``sustain`` never fills the table and does
-                 hits older regions of that memory. Its queue the probe but raised the workload's          not reach it.
-                 is filling, but a free entry ranks first, so replacements from 420 to 569 and cut its
-                 it still takes the new regions, and a full   trainings from 1,217 to 1,209. A replacement
-                 write meets a hit at five rows. The probe    ends a live generation to save one line of a
-                 dropped 10 hit updates in 3,000 cycles at 96 footprint.
-                 entries and 43 in 20,000 at 64.
+F1   medium      One memory alone has free entries, acc0      Release 2.3 ranks the filling term first     Run full_table in make check-sustain, and
+                 opens a new region in every cycle and acc1   (section 5.2). The filling memory's free     sustain_free_first.patch in make
+                 hits older regions of that memory. Its queue entries wait, and the new region replaces a  check-sustain-bad, which full_table catches.
+                 is filling, but in release 2.2 a free entry  generation of another memory.                Probe K3.
+                 ranks first, so it still takes the new
+                 regions, and a full write meets a hit at
+                 five rows. The probe dropped 10 hit updates
+                 in 3,000 cycles at 96 entries and 43 in
+                 20,000 at 64.
 
 F2   low         Section 5.2 said that hit updates to the     Section 5.2 corrected.                       The review's simulation of one write queue.
                  regions just opened make the queue gain a
@@ -402,6 +414,81 @@ F5   none        Cycle-level cases worked and found correct:  None needed.      
                  ports opening new regions, reset, enable,
                  four-state values after reset, and 64 and 96
                  entries.
+
+G1   medium      No bench run filled the table. Run sustain   Run full_table drives the same workload with make check-sustain and make
+                 evicts every region 16 cycles after it opens the table full, and                          check-sustain-bad. With the filling term
+                 and holds about 16 generations, so release   sustain_free_first.patch, which restores     removed 6 of 6 sustain runs drop hit
+                 2.2's order passes it, and nothing failed if release 2.2's order, must fail it.           updates, and with a free entry first 4 of 6
+                 that order came back.                                                                     full_table runs do.
+
+G2   low         Interface section 3.1 said that a free entry Interface section 3.1 and section 5.2 give   Reading of the Interface and the plan
+                 is offered before one that holds a           release 2.3's order, and the release table   against the RTL of commit ce925c4. The
+                 generation, and its release table ended at   gains 2.3.                                   review's probe counted the replacements.
+                 2.2. Section 5.2 gave the old order. When
+                 memory 0 is filling and is the only memory
+                 with free entries, both offers are
+                 replacements in memories 1 and 2, 52,840 of
+                 4.8 million replacements in the review's 96
+                 full-table runs.
+
+G3   low         Section 14.6 gave the figures of release 2.2 Section 14.6 measured again on commit        make check-rules with RULES_DEFINES=+seed=N
+                 (commit 1d8613c). At the bench's seed the    ce925c4 with the means over seeds 1 to 12,   on seeds 1 to 12, run K4.
+                 new order raises the workload's replacements and section 5.2 says that the order moves
+                 from 420 to 569 and lowers its trainings     the replacements with the seed.
+                 from 1,217 to 1,209, but over seeds 1 to 12
+                 it gives 551.5 replacements on the mean
+                 against 639.8, and 1,478.3 trainings against
+                 1,482.8.
+
+G4   low         One port hits a row of memory 0 that is not  None needed. The traffic is outside the      The review's probe, 20,000 cycles at 64 and
+                 queued in every cycle and the other opens a  workload of Interface section 3.4, and the   96 entries on both RTLs.
+                 new region in every cycle. Memory 0's queue  trade keeps every hit update. Section 5.2
+                 stays at four rows, so memory 0 is never     states that the free entries wait while the
+                 offered, its free entries wait and each new  queue stays filling.
+                 region replaces a generation in memory 1 or
+                 2: 19,897 replacements in 20,000 cycles at
+                 96 entries, with no hit update dropped.
+                 Release 2.2 dropped 4,004 hit updates in the
+                 same run.
+
+G5   low         With the table full, an access in reach can  Interface section 3.4 states the reopening   Run full_table checks LOOKUP_DROPS against
+                 find its generation ended by a replacement   and that only lookups above one a cycle may  TRIGGERS less the regions opened in each
+                 or a retirement. The access opens the region then be dropped.                             round (make check-sustain).
+                 again, the cycle has two triggers, and the
+                 lookup above one a cycle can be dropped:
+                 122,295 lookups dropped against 123,045
+                 reopened regions in the review's 96
+                 full-table runs, about as many as on release
+                 2.2. Interface section 3.4 gave neither.
+
+G6   low         The write queue's comment said that five     The comment states the case that it covers,  The review's probe.
+                 slots take two accesses a cycle without a    a new region and one hit update a cycle, and
+                 drop. Two hits a cycle to rows of one memory Interface section 3.4 states the limit.
+                 that are not queued drop a hit update in
+                 every cycle from the fifth on, whatever the
+                 rank: 2,946 of 6,000 accesses in 3,000
+                 cycles with both ports hitting 16 regions of
+                 memory 0 in turn, on both RTLs.
+
+G7   none        Cycle-level cases worked and found correct:  None needed.                                 make check-rules and the four-state reset
+                 the bound of section 5.2 with the filling                                                 check on the RTL of commit ce925c4, make
+                 term first, for a new region on acc0 or on                                                check-sustain, and the review's model and
+                 either port, bursts of two new regions, and                                               probe, some runs with the checker of
+                 any traffic with at most one hit update a                                                 internal rules bound in.
+                 memory a cycle (every reachable state of a
+                 model of the queues and the rank). Two
+                 memories are never filling at once, since
+                 the queues never hold more than six rows
+                 between them. Every memory offers an entry
+                 at 64 to 96 entries, since at most 18 of its
+                 rows can be ending or hold a replaced
+                 generation. Also the slot that the port does
+                 not take, the unused victim that stays
+                 claimed, the victim and retirement order,
+                 evictions of the victim and of new regions,
+                 reset and four-state values, and 64, 65, 80
+                 and 96 entries. No starvation beyond G4 and
+                 no deadlock.
 ==== =========== ============================================ ============================================ ============================================
 
 3. Figures of finding C10

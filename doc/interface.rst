@@ -129,8 +129,12 @@ as if it had been skipped.
 
 In each cycle the table offers one entry to each access port for the next
 cycle, in two different memories, a free entry before one that holds a
-generation. An offered entry that holds a generation is replaced if a new
-region takes it, even where the other port's offer is free. Which offer a new
+generation. From release 2.3 a memory whose footprint write queue is filling
+(Parsnip-PFE Design Plan, section 5.2) is offered only after every other
+memory that has an entry to offer, so its free entries then wait while the
+other memories' generations are replaced. An offered entry that holds a
+generation is replaced if a new region takes it, even where the other port's
+offer is free. Which offer a new
 region takes is given below for each release. Stepping C1 was built for
 release 2.1, which was not made, since the change does not fit in metal
 (Parsnip-PFE Design Plan, section 15.7).
@@ -147,6 +151,7 @@ Release Steppings    Entry that a new region takes
                      two places of the queue of ended generations, queued or not. Not
                      released.
 2.2     C0           The offer to its own port.
+2.3     C0           The offer to its own port.
 ======= ============ ======================================================================
 
 A new region that takes the other port's offer is otherwise handled as on its
@@ -246,7 +251,14 @@ Same-region access            1 cycle  An access in cycle 1 hits the entry alloc
 The sustained rates are two accesses and one lookup a cycle, and two lines a
 cycle at the prefetch port. At these rates no hit update is dropped, at every
 size, with one new region a cycle on one access port and hits to the 15
-regions opened before it on the other.
+regions opened before it on the other, whether the accumulation table has
+free entries or is full and turns over by retirement and replacement. With
+the table full, retirement and replacement can end a generation that the
+other port still hits, and that hit opens its region again (section 3.1). The
+cycle then has two triggers, and a lookup above one a cycle can be dropped
+and counted in ``LOOKUP_DROPS``. Two hits a cycle to regions of one memory
+whose rows are not queued fill its write queue at a row a cycle, and from the
+fifth row on a hit update is dropped in such cycles.
 
 4. Meetings on one entry, set, row or queue
 ===========================================

@@ -450,9 +450,9 @@ section 14.6 gives its figures.
 
 When allocations outrun retirements and a macro has no free entry, the
 allocation replaces the entry at that macro's retirement pointer. The allocator
-ranks the macros in this order: a free entry over a replacement only, then not
-a macro whose footprint write queue is filling, then not the macro of the next
-retire read, then not the macro of the read after it, then the emptiest
+ranks the macros in this order: not a macro whose footprint write queue is
+filling, then a free entry over a replacement only, then not the macro of the
+next retire read, then not the macro of the read after it, then the emptiest
 footprint write queue, then the most free entries, with a tie going to the
 lower macro number. The best macro goes to the port that last allocated
 alone, since its trigger write would otherwise keep landing on the macro of an
@@ -468,19 +468,27 @@ after its search, two cycles after its slot was ranked, and each port adds at
 most one update a macro a cycle. Hit updates to a row still queued merge
 into it. A macro that took the new regions of several cycles running, while
 the other port hit regions of that macro whose rows are not queued, would gain
-a row a cycle and drop a hit update at its sixth. With the filling term, at
-most one hit update a cycle for each macro, and a macro with a free entry that
-is not filling, no queue holds five rows in a cycle in which two updates reach
-it. The retire-read terms alone would send every new region to the third
-macro while the next two reads name the other two, which the sustained
-workload does for cycles at a time.
+a row a cycle and drop a hit update at its sixth. The filling term ranks
+first, so a filling macro takes a slot only when no other macro offers an
+entry. With at most one hit update a cycle for each macro, no queue then holds
+five rows in a cycle in which two updates reach it, and two queues are never
+filling at once, since they never hold more than six rows between them
+(Design Review, finding G7). The retire-read terms alone would send every new region to
+the third macro while the next two reads name the other two, which the
+sustained workload does for cycles at a time.
 
-A filling macro that alone offers free entries still takes the new regions,
-since a free entry ranks first, and its queue can then drop hit updates
-(Design Review, finding F1). Ranking the filling term first would replace a
-live generation in another macro instead, which ends it early to save one
-line of a footprint, and it raised the workload window's replacements from 420
-to 569 at the bench's seed.
+Where the filling macro is the only one with free entries, which is the usual
+state of a full table that turns over by retirement and replacement, the new
+region replaces a generation of another macro and the free entries wait until
+its queue is no longer filling. A free entry ranked first would let that
+macro take the new regions of consecutive cycles, and the workload of section
+14.1 with the table full then dropped hit updates in 78 of 96 runs (probe K3,
+runs/c0_full_table.rst). The rank changes which generations are replaced.
+Over seeds 1 to 12 the workload window's replacements fall on the mean, from
+639.8 to 551.5, and at the bench's seed they rise from 420 to 569 (section
+14.6). A macro whose queue other traffic keeps at four rows, such as hits on
+its older regions in every cycle, is passed over for as long as that lasts,
+and its free entries wait while the other macros' generations are replaced.
 
 5.3 Reads of rows being written
 -------------------------------
@@ -1920,11 +1928,15 @@ counter ``TRAIN_DROPS`` loses the reason "replaced" and keeps its other
 reasons.
 
 The footprint write queues hold five rows in place of four, and the allocator
-passes over a macro whose queue is filling (section 5.2). With four rows,
-C0's workload run dropped 4 of its 8,000 hit updates. With five rows and the
-filling term, the bench's run ``sustain``, 150,000 cycles at two accesses and
-one lookup a cycle, drops no hit update at 64 or at 96 entries on seeds 1 to
-12 and counts all 299,999 accesses (``make check-sustain``).
+passes over a macro whose queue is filling before it prefers a free entry
+(section 5.2). With four rows, C0's workload run dropped 4 of its 8,000 hit
+updates. With five rows and the filling term ranked first, two accesses and
+one lookup a cycle drop no hit update. The bench's run ``sustain``, 150,000
+cycles with about 16 generations live, counts all 299,999 accesses, and run
+``full_table``, three rounds of 50,000 cycles with the table full, counts
+every access of each round, at 64 and 96 entries on seeds 7, 1 and 11 (``make
+check-sustain``). Probe K3 found no drop on seeds 1 to 8 either, with the new
+region on ``acc0`` or on a random port (runs/c0_full_table.rst).
 
 C0 is laid out from its own RTL, in B0's outline and with B0's pins, with
 spare and decap cells in the base layers and scan chains stitched by its own
@@ -2068,8 +2080,8 @@ queue rather than at the training queue. ``acc1``'s record is tested after
 14.6 Results
 ------------
 
-The figures below come from ``make check-rules`` on the RTL of commit 1d8613c
-and its bench for C0, and
+The figures below come from ``make check-rules`` on the RTL of commit ce925c4
+and its bench for C0 (run K4), and
 from the same bench runs, with the same seeds, on the RTL of release 1.0 for
 B0 (both in the four-state simulator with the checker of internal rules
 bound in). The windows are those of the Design Review, section 3. The
@@ -2079,11 +2091,11 @@ generations ended in each window are listed below by cause.
 Window              Stepping Ended Eviction Retirement Replacement
 =================== ======== ===== ======== ========== ===========
 Workload            B0       3,995 2,011    1,688      296
-Workload            C0       4,002 2,012    1,570      420
+Workload            C0       3,995 2,011    1,415      569
 ``allocation``      B0       217   76       67         74
-``allocation``      C0       233   78       56         99
+``allocation``      C0       211   77       62         72
 ``region_burst``    B0       219   71       72         76
-``region_burst``    C0       206   74       66         66
+``region_burst``    C0       211   76       66         69
 =================== ======== ===== ======== ========== ===========
 
 The trainings and the drops by reason are listed below. A lone trigger line
@@ -2094,37 +2106,60 @@ Window              Stepping Trained Replaced Ending queue Replacement  Training
                                               full         not admitted full           line
 =================== ======== ======= ======== ============ ============ ============== ============
 Workload            B0       1,220   296      10           n/a          401            2,068
-Workload            C0       1,217   n/a      5            189          443            2,148
+Workload            C0       1,209   n/a      6            244          424            2,112
 ``allocation``      B0       67      74       0            n/a          23             53
-``allocation``      C0       58      n/a      0            67           20             88
+``allocation``      C0       71      n/a      0            43           24             73
 ``region_burst``    B0       64      76       0            n/a          10             69
-``region_burst``    C0       69      n/a      0            46           20             71
+``region_burst``    C0       65      n/a      0            48           19             79
 =================== ======== ======= ======== ============ ============ ============== ============
 
 No generation is dropped for being replaced. The number trained hardly moves,
 since the pattern table's rate of section 6.2 holds it in the workload, where
-the training queue drops 443, and the ending queue's reads hold it in the
+the training queue drops 424, and the ending queue's reads hold it in the
 bursts. C0 trains replaced generations in place of others rather than in
-addition to them. Two effects move generations from retirement to
+addition to them. Three effects move generations from retirement to
 replacement. Replacement records now take retire reads, which section 5.2
 found to be the loop's limit, and they count against the admission mark of
 10, so retirement waits more often. An entry with ``shadow`` set is also
-passed over as a victim. Replacements therefore rise from 296 to 420 in the
-workload, and 189 replacement records, most of them lone trigger lines, are
-refused at the mark of 13. With four-row write queues (commit 7171de6) the
-same probe as in section 5.2 found 437 of C0's 554 replacements to come from
-a lone new region whose port held the replacement slot while the other port's
-slot held a free entry, the cause that section 5.2 names. The final burst of
-run ``allocation`` follows a search whose length depends on the design, so
-its two columns are not the same sequence of regions.
+passed over as a victim. And a macro whose footprint write queue is filling
+keeps its free entries while another macro's generation is replaced (section
+5.2). Replacements therefore rise from 296 to 569 in the workload at the
+bench's seed, and 244 replacement records, most of them lone trigger lines,
+are refused at the mark of 13. With four-row write queues (commit 7171de6)
+the same probe as in section 5.2 found 437 of C0's 554 replacements to come
+from a lone new region whose port held the replacement slot while the other
+port's slot held a free entry, the cause that section 5.2 names. The final
+burst of run ``allocation`` and run ``region_burst`` follow a search or a
+filling of the table whose course depends on the allocator, so the two
+steppings' columns are not the same sequence of regions.
 
 Each of these windows moves with the bench's seed, since the allocator's
-choices change which generations meet. Over seeds 1 to 12 (``make check-rules``
-with ``RULES_DEFINES=+seed=N``) C0 trains 1,482.8 generations in the workload
-window on average, between 1,429 and 1,532, with 639.8 replacements, between
-429 and 816, and 70.6 in the final burst of run ``allocation``, between 55
-and 91. Run ``region_burst`` ends 206 generations, 66 of them by replacement,
-and trains 68 or 69 at every seed.
+choices change which generations meet. The figures over seeds 1 to 12 (``make
+check-rules`` with ``RULES_DEFINES=+seed=N``, run K4) are listed below with
+those of release 2.2's RTL (commit 1d8613c), which ranks a free entry ahead of
+the filling term.
+
+======================================= ================== ==================
+Figure, seeds 1 to 12                   Release 2.2        C0, ce925c4
+======================================= ================== ==================
+Workload, trained, mean (range)         1,482.8 (1,429 to  1,478.3 (1,427 to
+                                        1,532)             1,525)
+Workload, replacements, mean (range)    639.8 (429 to 816) 551.5 (351 to 657)
+``allocation`` burst, trained, mean     70.6 (55 to 91)    73.3 (54 to 89)
+(range)
+``region_burst``, trained, mean (range) 68.7 (68 to 69)    67.4 (64 to 70)
+======================================= ================== ==================
+
+At the bench's seed release 2.2 trained 1,217 in the workload, 58 in the
+final burst of run ``allocation`` and 69 in run ``region_burst``. The
+workload's trainings differ by 8 at the bench's seed and by 4.6 on the mean,
+against a spread of about 100 over the seeds. ``region_burst`` trains 1.3
+fewer on the mean. Its burst starts from a table filled by one new region a
+cycle with a hit on the region before, where the filling term now passes over
+a macro whose queue is filling, so the burst meets other entries. At the
+bench's seed it ends 211 generations against 206, of which 79 are lone
+trigger lines against 71, and 48 replacement records are refused at the mark
+against 46, so 84 records reach the training queue against 89.
 
 14.7 Cost
 ---------

@@ -38,9 +38,9 @@ module pfe_acc_write_queue (
   // Slots
   // ==========================================================================
   // Slot 0 is written to the macro in every cycle in which the queue holds
-  // anything, so room for one more update always exists. Five slots take two
-  // accesses a cycle without a drop, since the allocator passes over a
-  // filling queue whenever another macro offers an entry.
+  // anything, so room for one more update always exists. Five slots take a
+  // new region and one hit update a cycle without a drop, since the allocator
+  // passes over a filling queue whenever another macro offers an entry.
   localparam SLOTS = 5;
 
   reg  [5:0]  slot_row  [0:SLOTS-1];

@@ -1321,6 +1321,7 @@ C7  25b3d50 scan heads kept off synchronizers   +8.2        +26.1   -0.1    63.9
 C8  3284d94 clock tree without BUFx4f           +16.7       +26.8   +10.5   63.7%
 C9  ddc8afc five-row write queues (RTL)         +6.0        +21.7   +10.4   64.8%
 H2  9c44eb5 filling term, scan_en hold repair   +20.5       +29.6   +11.5   64.5%
+H3  de7f509 filling term ranked first           +52.9       +27.3   +10.5   63.9%
 === ======= =================================== =========== ======= ======= ===========
 
 Run C4 met timing, but its layout netlist was not equal to the synthesized
@@ -1389,6 +1390,15 @@ VDD and 2.41% on VSS, 64.50% utilization with spare cells, 17.81% SLVT, idle
 power at 1.77% of the workload's, and 8,130 decap cells of 1,689.7 um2
 (runs/c0_rate.rst).
 
+H3 lays out the RTL of release 2.3, whose allocator ranks the filling term
+first (section 5.2), with H2's flow and settings. It is C0's layout from
+release 2.3 on. Its latest rising edge arrives at 364.2 ps at SS and its
+falling edge at 375.8 ps, with no pin over 380 ps. Run G5 on H3 read setup
+slacks of +58.7 ps at SS in func and +160.7 ps in shift, hold slacks of +27.0
+ps at SS and +10.2 ps at FF, a static drop of 1.80% on VDD and 2.42% on VSS,
+63.87% utilization with spare cells, 18.55% SLVT, idle power at 1.85% of the
+workload's, and 8,324 decap cells of 1,701.0 um2 (runs/c0_full_table.rst).
+
 7.17 C0 congestion
 ------------------
 
@@ -1421,7 +1431,9 @@ reserve set the overflow.
 Layout H2 of release 2.2 keeps C9's settings. Its first global route
 overflowed by 36 tracks on 33 gcell edges and by 28 on 27 after repair, so
 neither change was made for it, and they stay for a stepping whose placement
-crowds bank 0's north edge again.
+crowds bank 0's north edge again. Layout H3 of release 2.3 overflowed by 108
+tracks on 107 edges and by 91 on 91 after repair, all within their tracks
+before the router's reserve, and routed with 0 violations, so it keeps them too.
 
 8. Clocks
 =========

@@ -19,7 +19,7 @@ command's record check compares later runs. It is written by that command
 with ``--record`` and committed as written. A0's figures come from the whole
 run F6, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on commit
 4a827c8, the second RTL freeze, whose bench windows start after the pattern
-table's clearing, and C0's from run G4 on layout H2.
+table's clearing, and C0's from run G5 on layout H3.
 
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================
 Run   Commit  Stage reached    WNS (ps)   TNS (ns)   Hold    Overflow DRC   Area (um2)   Record
@@ -72,4 +72,6 @@ H1    d8774cd C0 probe, T1     +55.7      0          -17.7   n/a      0     n/a 
 H2    9c44eb5 C0 finish        +20.5      0          +11.5   36       0     n/a          c0_rate.rst
 G4    19b9745 C0 sign-off      +30.6      0          +11.2   36       0     15,866       c0_rate.rst
 F18   132ffb0 release, C0      +30.6      0          +11.2   36       0     15,866       c0_rate.rst
+H3    de7f509 C0 finish        +52.9      0          +10.5   108      0     n/a          c0_full_table.rst
+G5    2890f17 C0 sign-off      +58.7      0          +10.2   108      0     15,709       c0_full_table.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -120,38 +120,38 @@ pfe-c0,bench_drain_cycles,32
 pfe-c0,bench_idle_end_ns,3222.4
 pfe-c0,bench_idle_start_ns,546.4
 pfe-c0,bench_lookups_per_cycle,1
-pfe-c0,bench_region_burst_ended_by_eviction,75
-pfe-c0,bench_region_burst_ended_by_retirement_or_replacement,140
-pfe-c0,bench_region_burst_generations_ended,215
+pfe-c0,bench_region_burst_ended_by_eviction,73
+pfe-c0,bench_region_burst_ended_by_retirement_or_replacement,130
+pfe-c0,bench_region_burst_generations_ended,203
 pfe-c0,bench_region_burst_regions_opened,96
 pfe-c0,bench_region_burst_regions_reopened,38
-pfe-c0,bench_region_burst_train_drops,73
-pfe-c0,bench_region_burst_trainings,85
-pfe-c0,bench_region_burst_untrained_uncounted,57
+pfe-c0,bench_region_burst_train_drops,60
+pfe-c0,bench_region_burst_trainings,72
+pfe-c0,bench_region_burst_untrained_uncounted,71
 pfe-c0,bench_trigger_latency_cycles,8
 pfe-c0,bench_workload_end_ns,6105.34
-pfe-c0,bench_workload_ended_by_eviction,2012
-pfe-c0,bench_workload_ended_by_retirement_or_replacement,1990
-pfe-c0,bench_workload_generations_ended,4002
+pfe-c0,bench_workload_ended_by_eviction,2011
+pfe-c0,bench_workload_ended_by_retirement_or_replacement,1984
+pfe-c0,bench_workload_generations_ended,3995
 pfe-c0,bench_workload_regions_opened,4000
-pfe-c0,bench_workload_regions_reopened,0
+pfe-c0,bench_workload_regions_reopened,1
 pfe-c0,bench_workload_start_ns,2537.34
-pfe-c0,bench_workload_train_drops,658
-pfe-c0,bench_workload_trainings,1204
-pfe-c0,bench_workload_untrained_uncounted,2140
-pfe-c0,cell_area_um2,15866.1
+pfe-c0,bench_workload_train_drops,680
+pfe-c0,bench_workload_trainings,1212
+pfe-c0,bench_workload_untrained_uncounted,2103
+pfe-c0,cell_area_um2,15709.3
 pfe-c0,core_area_um2,58179.8
 pfe-c0,die_area_um2,63392
 pfe-c0,excepted_endpoints,1964
 pfe-c0,exceptions,25
-pfe-c0,hold_slack_ns,0.011202
+pfe-c0,hold_slack_ns,0.010242
 pfe-c0,max_delays_ns,0.8928
 pfe-c0,period_ns,0.8928
-pfe-c0,power_mw,207.19
-pfe-c0,setup_slack_ns,0.030561
-pfe-c0,synth_cells,84529
+pfe-c0,power_mw,208.432
+pfe-c0,setup_slack_ns,0.05868
+pfe-c0,synth_cells,83725
 pfe-c0,timed_endpoints,105110
-pfe-c0,wire_length_um,1.37889e+06
+pfe-c0,wire_length_um,1.3789e+06
 pfe-c1,bench_accesses_per_cycle,2
 pfe-c1,bench_drain_cycles,32
 pfe-c1,bench_idle_end_ns,3222.4

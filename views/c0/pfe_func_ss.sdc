@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 296.9 ps, reference register u_acc_table.trigger_write0_data[26]$_DFFE_PP_/CLK
-set llc_arrival_early        271.2870
-set llc_arrival_late         322.5811
+# clk_llc, mean arrival 307.4 ps, reference register u_pattern_table.arbiter[1].u_arbiter.pending_pc[5]$_DFFE_PP_/CLK
+set llc_arrival_early        284.9829
+set llc_arrival_late         329.7323
 
-# clk_cfg, mean arrival 134.6 ps, reference register scan_lockup_4_0/CLK
-set cfg_arrival_early        123.4708
-set cfg_arrival_late         145.8519
+# clk_cfg, mean arrival 183.5 ps, reference register u_cfg_endpoint.answer_value[28]$_DFFE_PP_/CLK
+set cfg_arrival_early        169.8031
+set cfg_arrival_late         197.1814
 
 # ============================================================================
 # clk_llc ports

@@ -47,13 +47,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 231.5 ps, reference register u_acc_table.u_search.g_entry[17].tag[4]$_DFFE_PP_/CLK
-set llc_arrival_early        212.9210
-set llc_arrival_late         250.0144
+# clk_llc, mean arrival 236.5 ps, reference register u_acc_table.u_memory.stage0_data[13]$_DFF_P_/CLK
+set llc_arrival_early        218.4373
+set llc_arrival_late         254.6031
 
-# clk_cfg, mean arrival 105.4 ps, reference register u_cfg_endpoint.request_data[1]$_DFFE_PP_/CLK
-set cfg_arrival_early         97.2837
-set cfg_arrival_late         113.5363
+# clk_cfg, mean arrival 141.4 ps, reference register u_cfg_endpoint.answer_value[31]$_DFFE_PP_/CLK
+set cfg_arrival_early        131.2601
+set cfg_arrival_late         151.5074
 
 # ============================================================================
 # clk_llc ports

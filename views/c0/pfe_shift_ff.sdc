@@ -46,13 +46,13 @@ set_load 5.0 [all_outputs]
 # and refers the budgets to the clock edge at the port.
 set_propagated_clock [all_clocks]
 
-# clk_llc, mean arrival 197.1 ps, reference register u_acc_table.u_search.g_entry[4].tag[5]$_DFFE_PP_/CLK
-set llc_arrival_early        181.1227
-set llc_arrival_late         213.0187
+# clk_llc, mean arrival 198.8 ps, reference register u_acc_table.u_search.g_entry[86].tag[10]$_DFFE_PP_/CLK
+set llc_arrival_early        184.0863
+set llc_arrival_late         213.4995
 
-# clk_cfg, mean arrival 89.7 ps, reference register u_cfg_endpoint.request_address[7]$_DFFE_PP_/CLK
-set cfg_arrival_early         83.2259
-set cfg_arrival_late          96.2905
+# clk_cfg, mean arrival 119.2 ps, reference register u_cfg_endpoint.u_status_sync.stage2[1]$_DFF_P_/CLK
+set cfg_arrival_early        111.2499
+set cfg_arrival_late         127.0711
 
 # ============================================================================
 # clk_llc ports

@@ -2839,8 +2839,8 @@ module pfe_tb;
       // bank 0, while lookups hold bank 0
       meetings_training_overflow();
 
-      // Write-queue overflow: hit updates to twelve regions in one memory
-      meetings_update_overflow();
+      // Write queues of each memory filled, held and overflowed
+      meetings_write_queues();
 
       // Replacement, from a table cleared by a reset
       reset_llc(320);
@@ -2915,78 +2915,177 @@ module pfe_tb;
       sync_point("training queue overflow probes");
     endtask
 
-    // Twelve regions of one memory are hit two a cycle in turn, so every hit
-    // finds its row out of the write queue. The queue fills in four cycles,
-    // and from the fifth on it takes one of the two hits and drops the other.
-    // No region of the pool is retired meanwhile, since the table stays
-    // below its mark, so TRIGGERS must not move.
-    task meetings_update_overflow();
-      localparam int POOL   = 54;
-      localparam int GROUP  = 12;
-      localparam int CYCLES = 24;
-      tag_t      pool  [$];
-      tag_t      group [$];
-      tag_t      seed  [6];
-      longint    values [COUNTERS];
-      longint    opened_before;
-      longint    drops_before;
-      longint    drops_after;
-      longint    drops;
-      bit        found;
-      int        tries;
-      int        hits_before;
-      for (int index = 0; index < POOL; index++) begin
-        pool.push_back(make_tag(fresh_region(), 16'(random32()), 0));
-        stage_access(0, line_of(pool[index].region, 0), pool[index].pc);
+    // Lines sent to each region of the write-queue pool
+    bit [63:0] fill_lines [bit [35:0]];
+
+    // One hit on a line new to its region
+    task fill_hit(int port, tag_t tag);
+      int line;
+      line = random_line_of(~fill_lines[tag.region]);
+      fill_lines[tag.region][line] = 1'b1;
+      stage_access(port, line_of(tag.region, line), 16'(random32()));
+    endtask
+
+    // Four cycles of two hits on regions 0 to 7 of one memory fill its write
+    // queue to four rows, one short of a drop. Single hits then alternate
+    // between the ports, on rows still queued and rows not queued, and can
+    // never drop.
+    task fill_and_hold(tag_t memory [$], int port);
+      int singles [6] = '{8, 9, 7, 10, 9, 11};
+      for (int cycle = 0; cycle < 4; cycle++) begin
+        fill_hit(0, memory[2 * cycle]);
+        fill_hit(1, memory[2 * cycle + 1]);
+        next_cycle();
+      end
+      foreach (singles[index]) begin
+        fill_hit((port + index) % 2, memory[singles[index]]);
         next_cycle();
       end
       idle(8);
-      read_counter(C_TRIGGERS, opened_before);
-      hits_before = pair_hits;
+    endtask
 
-      // Twelve regions of one memory
-      find_shared_memory(pool, 1024, GROUP - 6, found, seed, group, tries);
-      note($sformatf("write-queue overflow: six regions of one memory after %0d draws, %0d more found", tries, group.size()));
-      if (!found || group.size() < GROUP - 6) begin
-        fail($sformatf("write-queue overflow: %0d regions of one memory found of the %0d needed",
-                       found ? 6 + group.size() : 0, GROUP));
-      end
-      foreach (seed[index]) begin
-        group.push_back(seed[index]);
-      end
-
-      // Two hits a cycle, each on a row that has left the write queue
+    // Twelve regions of one memory are hit two a cycle in turn, so every hit
+    // finds its row out of the write queue. The queue fills in four cycles,
+    // and from the fifth on it takes one of the two hits and drops the other.
+    task overflow_twelve(tag_t memory [$], int cycles, output longint drops);
+      longint drops_before;
+      longint drops_after;
       read_counter(C_UPDATE_DROPS, drops_before);
-      for (int cycle = 0; cycle < CYCLES; cycle++) begin
-        hit_pair(group[(2 * cycle) % group.size()], group[(2 * cycle + 1) % group.size()]);
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        hit_pair(memory[(2 * cycle) % 12], memory[(2 * cycle + 1) % 12]);
       end
       idle(8);
       read_counter(C_UPDATE_DROPS, drops_after);
       drops = drops_after - drops_before;
-      note($sformatf("write-queue overflow: %0d hit updates dropped of %0d", drops, 2 * CYCLES));
-      if (found && group.size() == GROUP && drops != CYCLES - 4) begin
-        fail($sformatf("write-queue overflow: UPDATE_DROPS advanced by %0d, expected %0d", drops, CYCLES - 4));
-      end
+    endtask
 
-      model_on = 1'b0;
-      foreach (pool[index]) begin
-        stage_evict(line_of(pool[index].region, 0));
+    // Tags of a list that are not in another
+    function void leave_out(tag_t from [$], tag_t taken [$], output tag_t kept [$]);
+      bit taken_region [bit [35:0]];
+      foreach (taken[index]) begin
+        taken_region[taken[index].region] = 1'b1;
+      end
+      kept.delete();
+      foreach (from[index]) begin
+        if (!taken_region.exists(from[index].region)) begin
+          kept.push_back(from[index]);
+        end
+      end
+    endfunction
+
+    // Every region of a pool of 54 is placed in its memory. Regions that
+    // share one are found by overflowing its write queue, then those of a
+    // second memory among the rest, and the regions left over make up the
+    // third. In each memory the write queue is then filled and held one short
+    // of a drop, twice, and overflowed by 24 cycles of two hits on twelve
+    // regions, which must drop exactly 20 of the 48. The searches and
+    // overflows hit the trigger lines alone, so that a dropped update changes
+    // no footprint. The table stays below its mark, so no region is retired.
+    // The regions then end by their notices, four cycles apart so that the
+    // training queue cannot fill, and a probe under each region's tag must
+    // predict exactly the lines that the fills sent to it.
+    task meetings_write_queues();
+      localparam int POOL   = 54;
+      localparam int GROUP  = 12;
+      localparam int CYCLES = 24;
+      tag_t      pool      [$];
+      tag_t      rest      [$];
+      tag_t      memory    [3][$];
+      tag_t      reversed  [$];
+      tag_t      seed_a    [6];
+      tag_t      seed_b    [6];
+      tag_t      group_a   [$];
+      tag_t      group_b   [$];
+      string     memory_name [3] = '{"found first", "found second", "left over"};
+      bit        found_a;
+      bit        found_b;
+      bit        placed;
+      int        tries_a;
+      int        tries_b;
+      longint    drops;
+      longint    dut_before [COUNTERS];
+      longint    model_accesses_before;
+      longint    found_before;
+
+      for (int index = 0; index < POOL; index++) begin
+        pool.push_back(make_tag(fresh_region(), 16'(random32()), 0));
+        fill_lines[pool[index].region] = 64'd1;
+        stage_access(0, line_of(pool[index].region, 0), pool[index].pc);
         next_cycle();
       end
-      wait_quiet();
-      idle(200);
-      read_counters(values);
-      if (values[C_TRIGGERS] != opened_before) begin
-        fail($sformatf("write-queue overflow: %0d regions of the pool reopened", values[C_TRIGGERS] - opened_before));
+      idle(8);
+      sync_point("write-queue pool opened");
+      dut_before            = dut_base;
+      model_accesses_before = model_base[C_ACCESSES];
+      pair_on_trigger       = 1'b1;
+
+      // Memories of the pool
+      find_shared_memory(pool, 1024, POOL, found_a, seed_a, group_a, tries_a);
+      if (found_a) begin
+        foreach (seed_a[index]) begin
+          memory[0].push_back(seed_a[index]);
+        end
+        foreach (group_a[index]) begin
+          memory[0].push_back(group_a[index]);
+        end
+        leave_out(pool, memory[0], rest);
+        find_shared_memory(rest, 1024, POOL, found_b, seed_b, group_b, tries_b);
       end
-      if (values[C_ACCESSES] - dut_base[C_ACCESSES] + values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS] !=
-          POOL + pair_hits - hits_before) begin
-        fail($sformatf("ACCESSES + UPDATE_DROPS advanced by %0d, accesses sent %0d",
-                       values[C_ACCESSES] - dut_base[C_ACCESSES] + values[C_UPDATE_DROPS] - dut_base[C_UPDATE_DROPS],
-                       POOL + pair_hits - hits_before));
+      if (found_b) begin
+        foreach (seed_b[index]) begin
+          memory[1].push_back(seed_b[index]);
+        end
+        foreach (group_b[index]) begin
+          memory[1].push_back(group_b[index]);
+        end
+        leave_out(rest, memory[1], memory[2]);
       end
-      if (values[C_EVICTIONS] - dut_base[C_EVICTIONS] != POOL) begin
-        fail($sformatf("the %0d hammered generations did not all end by eviction", POOL));
+      note($sformatf("write queues: %0d regions of one memory after %0d draws, %0d of another after %0d, %0d left over",
+                     memory[0].size(), tries_a, memory[1].size(), tries_b, memory[2].size()));
+      placed = found_a && found_b && memory[0].size() >= GROUP && memory[1].size() >= GROUP && memory[2].size() >= GROUP;
+      if (!placed) begin
+        fail($sformatf("write queues: %0d, %0d and %0d regions placed in three memories, %0d needed in each",
+                       memory[0].size(), memory[1].size(), memory[2].size(), GROUP));
+      end
+
+      // Fill, hold and overflow each memory's write queue
+      for (int which = 0; which < 3 && placed; which++) begin
+        reversed.delete();
+        for (int index = GROUP - 1; index >= 0; index--) begin
+          reversed.push_back(memory[which][index]);
+        end
+        fill_and_hold(memory[which], 0);
+        fill_and_hold(reversed, 1);
+        overflow_twelve(memory[which], CYCLES, drops);
+        note($sformatf("write queues: memory %s, %0d hit updates dropped of %0d", memory_name[which], drops, 2 * CYCLES));
+        if (drops != CYCLES - 4) begin
+          fail($sformatf("write queues: memory %s, UPDATE_DROPS advanced by %0d, expected %0d", memory_name[which],
+                         drops, CYCLES - 4));
+        end
+      end
+      pair_on_trigger = 1'b0;
+
+      // Every access counted once, and no region retired
+      sync_point("write queues filled and overflowed", (COUNTERS'(1) << C_ACCESSES) | (COUNTERS'(1) << C_UPDATE_DROPS));
+      if (dut_base[C_ACCESSES] - dut_before[C_ACCESSES] + dut_base[C_UPDATE_DROPS] - dut_before[C_UPDATE_DROPS] !=
+          model_base[C_ACCESSES] - model_accesses_before) begin
+        fail($sformatf("write queues: ACCESSES + UPDATE_DROPS advanced by %0d, accesses sent %0d",
+                       dut_base[C_ACCESSES] - dut_before[C_ACCESSES] + dut_base[C_UPDATE_DROPS] - dut_before[C_UPDATE_DROPS],
+                       model_base[C_ACCESSES] - model_accesses_before));
+      end
+
+      // Notices, then probes under the regions' own tags
+      foreach (pool[index]) begin
+        stage_evict(line_of(pool[index].region, random_below(64)));
+        next_cycle();
+        idle(3);
+      end
+      sync_point("write-queue pool trained");
+      found_before = exact_nonempty;
+      run_probes(pool);
+      sync_point("write-queue pool probed");
+      if (exact_nonempty - found_before != (placed ? 3 * GROUP : 0)) begin
+        fail($sformatf("write queues: %0d regions predicted, %0d filled", exact_nonempty - found_before, placed ? 3 * GROUP : 0));
       end
     endtask
 
@@ -3761,13 +3860,17 @@ module pfe_tb;
       replaced_meetings();
     endtask
 
-    // Hits sent by hit_pair, for the access count
-    int pair_hits = 0;
+    // Hits of hit_pair on the trigger lines, so that a drop changes no footprint
+    bit pair_on_trigger = 1'b0;
 
     task hit_pair(tag_t first, tag_t second);
-      pair_hits += 2;
-      stage_access(0, line_of(first.region, (first.offset + 1 + random_below(63)) % 64), 16'(random32()));
-      stage_access(1, line_of(second.region, (second.offset + 1 + random_below(63)) % 64), 16'(random32()));
+      if (pair_on_trigger) begin
+        stage_access(0, line_of(first.region, first.offset), 16'(random32()));
+        stage_access(1, line_of(second.region, second.offset), 16'(random32()));
+      end else begin
+        stage_access(0, line_of(first.region, (first.offset + 1 + random_below(63)) % 64), 16'(random32()));
+        stage_access(1, line_of(second.region, (second.offset + 1 + random_below(63)) % 64), 16'(random32()));
+      end
       next_cycle();
     endtask
 

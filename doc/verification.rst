@@ -153,6 +153,23 @@ RTL, and the own check of internal rules counts each meeting. The phase sets
 its own random sequence, so that it reaches the same meetings alone and within
 run ``meetings``.
 
+The write-queue phase of run ``meetings`` places each of 54 regions in its
+accumulation memory, since the ports do not show the memory of an entry.
+Regions that share one memory are found by overflowing its write queue
+(section 5.1), then those of a second memory among the rest, and the regions
+left over are taken as the third. In each memory, four cycles of two hits on
+eight of its regions fill the write queue to four rows, one short of a drop
+(Interface, section 3.4), and six single hits that alternate between the ports
+then fall on rows still queued and rows not queued, which cannot drop. This is
+done twice, in opposite orders, and 24 cycles of two hits on twelve of the
+memory's regions must then drop exactly 20 of the 48. The searches and
+overflows hit trigger lines only, so that a drop changes no footprint. Every
+region then ends by its notice, four cycles apart, and is probed under its own
+tag, which must predict every line of the fills and no other. A hit update
+merged into another row's slot therefore fails the run in whichever memory it
+lies, and a memory whose queue does not overflow is the one left over and fails
+its own overflow.
+
 ================ ================================================ ================================================ =========================
 Run              Drives                                           Checks                                           Figures
 ================ ================================================ ================================================ =========================
@@ -178,11 +195,14 @@ config           Reset values, field widths, unknown and          Register conte
                  with gaps and a stalled response port, setting
                  changes in traffic
 meetings         Every meeting of the Interface, section 4, and   Exact outcome or each permitted one, counters    none
-                 a region reopened after its eviction, lookup,    against the model, every replaced or retired
-                 training and write queue overflows, then from a  generation of five lines trained and predicted,
-                 table cleared by a reset, eight generations of   ``UPDATE_DROPS`` exactly for 48 hits on twelve
-                 five lines ended by a burst of two new regions   regions of one memory
-                 a cycle and probed by full tag and by one vote
+                 a region reopened after its eviction, lookup     against the model, every replaced or retired
+                 and training queue overflows, 54 regions placed  generation of five lines trained and predicted,
+                 in their three memories, each memory's write     ``UPDATE_DROPS`` exactly for 48 hits on twelve
+                 queue filled one short of a drop, held there     regions of each memory, every line sent to a
+                 and overflowed, then from a table cleared by a   filled write queue in its footprint
+                 reset, eight generations of five lines ended by
+                 a burst of two new regions a cycle and probed
+                 by full tag and by one vote
 pattern          A full set, victims and ages, lookups between a  Exact victims and ages, no mixed set state, on   none
                  training's read and write, new tags of the set   one set at least 0.97 lookups a cycle in the
                  trained against lookups of another set of its    second half, no ``LOOKUP_DROPS`` and a training
@@ -1015,7 +1035,111 @@ The following are not checked.
   section 15.2). The bench prints them in run ``workload`` and does not judge
   them.
 
-7. Not checked
+7. Results of release 2.3
+=========================
+
+7.1 Mutants
+-----------
+
+The mutant check of the sign-off run in ``build/signoff/c0``, on the RTL of
+commit 952ba21, whose allocator ranks the filling term first, caught 25 of 30
+mutants over all modules (83.3%, 85% required) and 20 of 20 in control logic.
+Survivors 4, 22, 28 and 29 are those of release 2.0 in the same expressions
+and under the same numbers (section 5.1), and survivor 29 is the mutation of
+``tests/cases/rule_mutant_28.patch``. Survivor 9 was new.
+
+Survivor 9 holds ``slot_row[j] == update0_row`` at 1 in the footprint write
+queue of memory 1, so a hit update of ``acc0`` that arrives while slot j is
+queued merges into that slot. Its line then lands in the footprint of another
+region, and it takes no slot of its own. The draw names the expression, not the
+slot. Each of the four slots was planted by hand in a copy of ``rtl/`` and run
+with the twelve runs of the bench of commit 952ba21 in Verilator 5.046, built
+with the options of the sign-off bench check, the project's macro models and
+the kit's clock gate model. Slot 1 fails seven runs and slot 2 five, while
+slots 3 and 4 pass all twelve, so the survivor lies in slot 3 or 4, which only
+a queue of four or five rows reaches. The phases of runs ``meetings`` and
+``allocation`` that fill one memory's queue that far find the memory by
+overflowing its write queue. The fault merges ``acc0``'s hits once the queue
+holds four or five rows and keeps memory 1 from overflowing, so both phases
+found another memory and passed.
+
+The write-queue phase of run ``meetings`` (section 3) now places every region
+of its pool in its memory and fills, holds and overflows each of the three
+write queues, so the memory that the fault keeps from overflowing is the one
+left over and is checked all the same. ``tests/cases/bench_mutant_9.patch``
+plants the fault in slot 4, and its parameter moves it to slot 3. The runs
+below applied it to copies of ``rtl/``, with the bench of commit 7e0b996 or
+of commit 952ba21, in the four-state simulator (run ``meetings`` alone) and in
+Verilator built as above (the twelve runs).
+
+============= ======== ======================================== ==============================================
+Copy          Bench    Runs                                     Result
+============= ======== ======================================== ==============================================
+``rtl/``      7e0b996  ``meetings``, four-state, the bench's    Pass
+                       seed and seeds 1 to 5
+``rtl/``      7e0b996  Twelve, Verilator                        Pass, ``meetings`` ends at 26 us of its 40 us
+Slot 4        952ba21  Twelve, Verilator                        Pass
+Slot 4        7e0b996  ``meetings``, four-state, the bench's    Fail at every seed, 9 to 71 errors
+                       seed and seeds 1 to 5
+Slot 4        7e0b996  Twelve, Verilator                        ``meetings`` fails with 69 errors, eleven pass
+Slot 3        952ba21  Twelve, Verilator                        Pass
+Slot 3        7e0b996  Twelve, Verilator                        ``meetings`` fails with 71 errors, eleven pass
+============= ======== ======================================== ==============================================
+
+At the bench's seed the failure starts as below. The memory left over drops no
+update of its 48 hits, and the probes then find lines of the fills in the
+wrong footprints.
+
+.. code-block:: text
+
+   [meetings] 17684.328 ns: write queues: memory left over, 0 hit updates dropped of 48
+   BENCH FAIL [meetings] 17684.328 ns: write queues: memory left over, UPDATE_DROPS advanced by 0, expected 20
+   BENCH FAIL [meetings] 18401.514 ns: region 0a939d941: first lines 20/1/30, expected one of 0001000100080000
+
+The other eleven runs print on commit 7e0b996 exactly what they print on
+commit 952ba21, in Verilator, so every figure that sign-off records is
+unchanged. The search for the first memory draws sets of six at random from 54
+regions, of which about one in 460 share a memory, and fails the run after
+1,024 draws. It took 512 draws at the bench's seed, 32 to 512 at seeds 1 to 5
+and 640 on the fault, where only two memories can be found. By those odds
+about one seed in nine would fail the run, as it would with the search of
+release 2.0.
+
+Survivor 29 leaves row 22 of memory 1 out of its free count. Memory 1 then
+starts a retirement with three free entries when row 22 is one of them, and
+retires a victim that was hit after it was chosen when row 22 is its only
+free entry. The Interface, section 3.1, asks for at least three free entries,
+and the ports show neither the memory nor the row of an entry nor the
+retirement pointer, so no run can tell a lost second chance from an entry that
+the pointer reached. With ``rule_mutant_28.patch`` on a copy, the twelve runs of
+the bench of commit 7e0b996 pass in Verilator. Runs ``idle``, ``latency``,
+``drain``, ``meetings``, ``reset_crossing`` and ``power_up`` print what they
+print on the RTL, and the other six differ only in which generations end
+before their notice and in the counts that follow from that. In the workload
+window, for example, 3,999 generations end instead of 3,995 and no region
+reopens instead of one. The survivor stands. ``make check-rules-bad`` on
+commit 7e0b996 caught every planted bug by its rule, and the patch of survivor
+29 failed rule ``free_entries`` in all five runs (663, 11,974, 352, 1,569 and
+699 violations).
+
+``signoff run signoff/pfe.toml -D stepping=c0 -j 6 --only mutants,bench,coverage``
+on commit 7e0b996 passed all three checks in 438 s: bench with 16 of 16 items
+in 64 s, coverage with 859 of 859 lines and 405 of 405 branches in 66 s, and
+mutants with 2 of 2 items in 437 s. It drew the same mutants as the run on
+commit 952ba21, and run ``meetings`` caught mutant 9. Its bench figures equal
+those of that run. The result is listed below.
+
+======= ====== ======== ============ ===========
+Draw    Drawn  Caught   Proved equal Result
+======= ====== ======== ============ ===========
+All     30     26       0            86.7%
+Control 20     20       3            100%
+======= ====== ======== ============ ===========
+
+The survivors are 4, 22, 28 and 29. ``make check-rules-bad`` catches each of
+them.
+
+8. Not checked
 ==============
 
 The following are not checked by this bench.

@@ -1041,8 +1041,8 @@ The following are not checked.
 7.1 Mutants
 -----------
 
-The mutant check of the sign-off run in ``build/signoff/c0``, on the RTL of
-commit 952ba21, whose allocator ranks the filling term first, caught 25 of 30
+The mutant check of sign-off run G5, on the RTL of commit 2890f17, whose
+allocator ranks the filling term first, caught 25 of 30
 mutants over all modules (83.3%, 85% required) and 20 of 20 in control logic.
 Survivors 4, 22, 28 and 29 are those of release 2.0 in the same expressions
 and under the same numbers (section 5.1), and survivor 29 is the mutation of
@@ -1068,22 +1068,22 @@ of its pool in its memory and fills, holds and overflows each of the three
 write queues, so the memory that the fault keeps from overflowing is the one
 left over and is checked all the same. ``tests/cases/bench_mutant_9.patch``
 plants the fault in slot 4, and its parameter moves it to slot 3. The runs
-below applied it to copies of ``rtl/``, with the bench of commit 7e0b996 or
+below applied it to copies of ``rtl/``, with the bench of commit ca186db or
 of commit 952ba21, in the four-state simulator (run ``meetings`` alone) and in
 Verilator built as above (the twelve runs).
 
 ============= ======== ======================================== ==============================================
 Copy          Bench    Runs                                     Result
 ============= ======== ======================================== ==============================================
-``rtl/``      7e0b996  ``meetings``, four-state, the bench's    Pass
+``rtl/``      ca186db  ``meetings``, four-state, the bench's    Pass
                        seed and seeds 1 to 5
-``rtl/``      7e0b996  Twelve, Verilator                        Pass, ``meetings`` ends at 26 us of its 40 us
+``rtl/``      ca186db  Twelve, Verilator                        Pass, ``meetings`` ends at 26 us of its 40 us
 Slot 4        952ba21  Twelve, Verilator                        Pass
-Slot 4        7e0b996  ``meetings``, four-state, the bench's    Fail at every seed, 9 to 71 errors
+Slot 4        ca186db  ``meetings``, four-state, the bench's    Fail at every seed, 9 to 71 errors
                        seed and seeds 1 to 5
-Slot 4        7e0b996  Twelve, Verilator                        ``meetings`` fails with 69 errors, eleven pass
+Slot 4        ca186db  Twelve, Verilator                        ``meetings`` fails with 69 errors, eleven pass
 Slot 3        952ba21  Twelve, Verilator                        Pass
-Slot 3        7e0b996  Twelve, Verilator                        ``meetings`` fails with 71 errors, eleven pass
+Slot 3        ca186db  Twelve, Verilator                        ``meetings`` fails with 71 errors, eleven pass
 ============= ======== ======================================== ==============================================
 
 At the bench's seed the failure starts as below. The memory left over drops no
@@ -1096,7 +1096,7 @@ wrong footprints.
    BENCH FAIL [meetings] 17684.328 ns: write queues: memory left over, UPDATE_DROPS advanced by 0, expected 20
    BENCH FAIL [meetings] 18401.514 ns: region 0a939d941: first lines 20/1/30, expected one of 0001000100080000
 
-The other eleven runs print on commit 7e0b996 exactly what they print on
+The other eleven runs print on commit ca186db exactly what they print on
 commit 952ba21, in Verilator, so every figure that sign-off records is
 unchanged. The search for the first memory draws sets of six at random from 54
 regions, of which about one in 460 share a memory, and fails the run after
@@ -1112,22 +1112,22 @@ free entry. The Interface, section 3.1, asks for at least three free entries,
 and the ports show neither the memory nor the row of an entry nor the
 retirement pointer, so no run can tell a lost second chance from an entry that
 the pointer reached. With ``rule_mutant_28.patch`` on a copy, the twelve runs of
-the bench of commit 7e0b996 pass in Verilator. Runs ``idle``, ``latency``,
+the bench of commit ca186db pass in Verilator. Runs ``idle``, ``latency``,
 ``drain``, ``meetings``, ``reset_crossing`` and ``power_up`` print what they
 print on the RTL, and the other six differ only in which generations end
 before their notice and in the counts that follow from that. In the workload
 window, for example, 3,999 generations end instead of 3,995 and no region
 reopens instead of one. The survivor stands. ``make check-rules-bad`` on
-commit 7e0b996 caught every planted bug by its rule, and the patch of survivor
+commit ca186db caught every planted bug by its rule, and the patch of survivor
 29 failed rule ``free_entries`` in all five runs (663, 11,974, 352, 1,569 and
 699 violations).
 
-``signoff run signoff/pfe.toml -D stepping=c0 -j 6 --only mutants,bench,coverage``
-on commit 7e0b996 passed all three checks in 438 s: bench with 16 of 16 items
-in 64 s, coverage with 859 of 859 lines and 405 of 405 branches in 66 s, and
-mutants with 2 of 2 items in 437 s. It drew the same mutants as the run on
-commit 952ba21, and run ``meetings`` caught mutant 9. Its bench figures equal
-those of that run. The result is listed below.
+Sign-off run T3, ``signoff run signoff/pfe.toml -D stepping=c0 -j 6 --only
+mutants,bench,coverage`` on commit ca186db, passed all three checks in 438 s:
+bench with 16 of 16 items in 64 s, coverage with 859 of 859 lines and 405 of
+405 branches in 66 s, and mutants with 2 of 2 items in 437 s. It drew the same
+mutants as G5, and run ``meetings`` caught mutant 9. Its bench figures equal
+those of G5. The result is listed below.
 
 ======= ====== ======== ============ ===========
 Draw    Drawn  Caught   Proved equal Result

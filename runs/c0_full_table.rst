@@ -4,9 +4,9 @@
    C0 hit updates with the table full, runs K3 to F19
    ==========================================================================
 
-======================================================
+=======================================================
 C0 Hit Updates with the Table Full, K3, K4, H3, G5, F19
-======================================================
+=======================================================
 
 1. Runs
 =======
@@ -31,6 +31,8 @@ H3    de7f509 Layout of release 2.3's RTL, ``make synth``,     Setup +58.7 ps at
               ``make finish gds views``                        clocks and electrical passed (sign-off run T2)
 G5    2890f17 ``make signoff SIGNOFF_FLAGS=--record`` on H3    ``SIGNOFF FAIL pfe-c0``: 29 passed, ``mutants`` and
                                                                ``rebuilt`` failed, record written
+T3    ca186db ``signoff run --only mutants,bench,coverage``    Mutants 26 of 30 (86.7%) and 20 of 20, bench and
+              with run ``meetings`` strengthened               coverage passed
 ===== ======= ================================================ ====================================================
 
 2. Probe K3
@@ -157,13 +159,30 @@ kept views were still H2's.
 The internal rules and their planted bugs, ``check-sustain`` and both planted
 faults, the equivalence proofs with their planted faults, and every own check
 passed. The control draw caught 20 of 20. The survivors of the full draw are
-mutants 4, 22 and 28, which survived on release 2.2 too and are planted in
-``make check-rules-bad``, and two that the new draw brings:
+mutants 4, 22, 28 and 29, the mutations that ``tests/cases/rule_mutant_4``,
+``_22``, ``_27`` and ``_28.patch`` plant in ``make check-rules-bad``, as in
+the draws of releases 2.0 and 2.2, and mutant 9, which the new draw brings:
+``acc0``'s hit update merged into every queued row of memory 1's write queue
+(``rtl/pfe_acc_write_queue.v``, line 82, in slot 3 or 4). The bench's search
+for a memory in run ``meetings`` worked by overflowing a write queue, and that
+fault keeps memory 1's queue from overflowing, so the search always took
+another memory. Commit ca186db places the run's regions in all three
+memories and fills, holds and overflows each queue, and the run then fails on
+``tests/cases/bench_mutant_9.patch`` in both simulators, while the other
+eleven runs print what they printed before (Parsnip-PFE Verification, section
+7). Sign-off run T3 (``--only mutants,bench,coverage``) on that bench read:
 
-- 9, the write queue of memory 1 merging ``acc0``'s hit update into every
-  queued row (``rtl/pfe_acc_write_queue.v``, line 82),
-- 29, retirement's free count of memory 1 leaving out row 22
-  (``rtl/pfe_acc_retire.v``, line 119).
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 66 s
+   PASS  mutants      2 of 2 items passed, 437 s
+
+with 26 of 30 (86.7%) and 20 of 20, mutant 9 caught by run ``meetings`` and
+4, 22, 28 and 29 surviving. Mutant 29 makes memory 1 count one free entry too
+few. The Interface asks for at least three free entries, and the ports show
+neither an entry's memory nor the retirement pointer, so the bench cannot
+tell it from allowed behaviour. Rule ``free_entries`` catches it.
 
 The figures of G5 are listed below against G4's.
 

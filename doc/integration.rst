@@ -642,7 +642,51 @@ The paths from ``scan_en`` have a hold slack of +138.4 ps at SS, +88.1 ps at
 TT and +52.0 ps at FF, and a setup slack of +2,282.4 ps at SS against the
 budget of 5 ns.
 
-15. Status
+15. C0, release 2.3
+===================
+
+Release 2.3 is C0 laid out again, as layout H3, from RTL in which the
+accumulation table's allocator passes over a memory whose footprint write
+queue is filling before it prefers a free entry, so that two accesses a cycle
+drop no hit update with the table full as well (Parsnip-PFE Interface,
+section 3.4). Outline, pins, ports, register map and reset values are
+release 2.2's. What changes for integration is listed below.
+
+======================= ==============================================================================
+Item                    Change from release 2.2
+======================= ==============================================================================
+Outline and pins        None. The sign-off ``frozen`` check compares H3's final DEF with B0's released
+                        one for pins, pin order and outline and finds no change.
+Abstract                None. H3's LEF equals release 2.2's, byte for byte.
+Timing models           New Liberty views at SS, TT and FF from H3.
+Hand-off SDC            New files from H3, with release 2.2's budgets and modes.
+Function                No hit update is dropped at the sustained rates with the table full. Which
+                        memory a new region takes, which the ports do not show, follows the new rank,
+                        and with the table full a region can open again while the other port still
+                        hits it (Parsnip-PFE Interface, sections 3.1 and 3.4).
+Scan                    16 chains of 1,113 or 1,114 flops, stitched by H3's placement. The scan
+                        patterns of release 2.2 do not apply.
+======================= ==============================================================================
+
+The worst slacks that the sign-off command reads on its own extraction are
+listed below, from run G4 for release 2.2 and run G5 for release 2.3.
+
+===== ====== ================ ================ =============== ===============
+Mode  Corner Setup, 2.2 (ps)  Setup, 2.3 (ps)  Hold, 2.2 (ps)  Hold, 2.3 (ps)
+===== ====== ================ ================ =============== ===============
+func  SS     +30.6            +58.7            +28.8           +27.0
+func  TT     +206.2           +195.5           +17.0           +16.1
+func  FF     +251.7           +258.5           +11.2           +10.2
+shift SS     +139.0           +160.7           +28.8           +27.0
+shift TT     +386.3           +399.8           +17.0           +16.1
+shift FF     +521.8           +527.5           +11.2           +10.2
+===== ====== ================ ================ =============== ===============
+
+The paths from ``scan_en`` have a hold slack of +161.5 ps at SS, +108.4 ps at
+TT and +80.5 ps at FF, and a setup slack of +2,554.1 ps at SS against the
+budget of 5 ns, read on G5's extraction one corner a session.
+
+16. Status
 ==========
 
 A0 is signed off. Run F6 gave SIGNOFF PASS with every own check passed, and
@@ -678,4 +722,13 @@ own check passed, and wrote its record. Its release run F18, ``make signoff``
 with ``--release`` on a clean checkout, rebuilt H2 byte for byte and gave
 ``SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels``, with the
 record of G4, the kept views and the frozen pins compared and every own check
-passed (Parsnip-PFE Releases, section 9). Its views are the hand-off.
+passed (Parsnip-PFE Releases, section 9).
+
+C0 of release 2.3 is laid out as H3. Its record run G5 wrote the record and
+passed every check but two: ``rebuilt``, since the kept views were still H2's,
+and ``mutants``, at 25 of 30 (83.3%), which the strengthened run ``meetings``
+brought to 26 of 30. Its release run F19, ``make signoff`` with ``--release``
+on a clean checkout, rebuilt H3 byte for byte and gave ``SIGNOFF PASS pfe-c0:
+32 passed; not applicable: antenna, levels``, with the record of G5, the kept
+views and the frozen pins compared and every own check passed (Parsnip-PFE
+Releases, section 10). Its views are the hand-off.

@@ -1,20 +1,22 @@
 ..
    ==========================================================================
    release.rst
-   Releases 1.0, 1.1 and 2.0 of Parsnip-PFE
+   Releases 1.0 to 2.3 of Parsnip-PFE
    ==========================================================================
 
-==========================================
-Parsnip-PFE Releases 1.0, 1.1 and 2.0
-==========================================
+=================================
+Parsnip-PFE Releases 1.0 to 2.3
+=================================
 
 1. Release
 ==========
 
-Three releases of the footprint prefetch engine ``pfe`` are listed here.
+The releases of the footprint prefetch engine ``pfe`` are listed here.
 Release 1.0 holds A0 and B0, release 1.1 the ECO steppings A0E1 and B0E1
-(section 6), and release 2.0 the base-layer stepping C0 (section 7). Releases
-1.0 and 1.1 are rebuilt from commit 7727c37, the last commit of release 1.1.
+(section 6), and release 2.0 the base-layer stepping C0 (section 7). Release
+2.1, the metal-only stepping C1, was not made (section 8). Releases 2.2 and
+2.3 hand over C0 laid out again (sections 9 and 10). Releases 1.0 and 1.1 are
+rebuilt from commit 7727c37, the last commit of release 1.1.
 
 Release 1.0 hands the footprint prefetch engine ``pfe`` over to chip
 integration in two steppings of one RTL. A0 has the original outline of
@@ -571,8 +573,8 @@ listed in Parsnip-PFE Integration Notes, section 14.
 9.2 Views
 ---------
 
-The small views are kept in ``views/c0``. Their SHA-256 digests are listed
-below.
+The small views were kept in ``views/c0`` up to commit 1696e39. Their SHA-256
+digests are listed below.
 
 ===================== ================================================================
 File                  C0 (H2)
@@ -605,8 +607,10 @@ C0       ``pfe_*.spef`` bd20d5baf2381c06091c60ca5ce89a797f3415349851f28854b07370
 9.3 Rebuilding
 --------------
 
-``make signoff`` builds release 2.2 from a clean checkout, as in section 7.3,
-and also runs ``make check-sustain`` and ``make check-sustain-bad``.
+``make signoff`` builds release 2.2 from a clean checkout of commit 1696e39,
+as in section 7.3, and also runs ``make check-sustain`` and ``make
+check-sustain-bad``. From release 2.3 on, ``rtl/`` and the default of
+``make`` hold release 2.3's C0.
 
 9.4 Sign-off runs
 -----------------
@@ -645,7 +649,10 @@ Trainings                        1,217 in the workload at the bench's seed and 1
                                  12, against 1,212 and 1,488.2 for release 2.0. The final burst of run
                                  ``allocation`` trains 58 against 68 at the bench's seed, 70.6 against 67.8 on the
                                  mean.
-Hit updates                      None dropped where each memory takes at most one hit update a cycle. Two hits a
+Hit updates                      Dropped at two accesses a cycle where one memory alone has free entries, as in a
+                                 full table that turns over by retirement and replacement, since a free entry
+                                 ranks ahead of the filling term (Parsnip-PFE Design Review, finding F1): 78 of 96
+                                 runs of probe K3 dropped, up to 16 in a run. Release 2.3 mends it. Two hits a
                                  cycle on one memory fill its queue whatever the allocator does.
 Insertion delay                  377.5 ps at SS on the rising edge, 2.5 ps under the limit. The falling edge, which
                                  no cell uses, reaches 396.8 ps on 229 pins.
@@ -653,3 +660,110 @@ Mutants                          The control draw of G4 catches 19 of 20: mutant
                                  caught by ``make check-rules-bad`` (rule ``trained_content``).
 ================================ ==================================================================================
 
+
+10. Release 2.3
+===============
+
+10.1 Change
+-----------
+
+Release 2.3 hands over C0 laid out again, as layout H3, in release 2.0's
+outline with its pins. The accumulation table's allocator passes over a
+memory whose footprint write queue is filling before it prefers a free entry,
+so two accesses a cycle drop no hit update with the table full as well
+(Parsnip-PFE Design Plan, section 5.2, and Parsnip-PFE Interface, sections
+3.1 and 3.4). Ports, pins, outline, register map, reset values, lookup
+timing, rates, drain, the 96 entries and the 38 macros are release 2.2's.
+What changes for chip integration is listed in Parsnip-PFE Integration Notes,
+section 15.
+
+10.2 Views
+----------
+
+The small views are kept in ``views/c0``. Their SHA-256 digests are listed
+below.
+
+===================== ================================================================
+File                  C0 (H3)
+===================== ================================================================
+``pfe.lef``           687359c7440329fa612ea434f4cb7ae15732f3ffb18f540ccdc5cf5d40f74d62
+``pfe_ss.lib``        e278989dfdd93be1d7ffcd321b06cf14d3bf262a203081295dc1154f8a418659
+``pfe_tt.lib``        74b8dedd53a0aee82fa75e1e43e0ab8bd6065c5a2eb80f0b2feae2d0fe5abf33
+``pfe_ff.lib``        1bdbb26e982fb1c9b39e559a4afcaf6ff22ec4fa6e04ab5ac7651664b60f1671
+``pfe_func_ss.sdc``   59986cb483f732276749c6c9f1b0edb3300d5d5a168e248b021bf8edfb9a8e49
+``pfe_func_tt.sdc``   c1a9a3b180e07e4a37cb140438bdf4e32e6edd7246298e0a819992d7c736c8fb
+``pfe_func_ff.sdc``   d6875cb23b5f28abc789f224e5e83255dec4b60cea4f0c4a4fe17d8e44d1f312
+``pfe_shift_ss.sdc``  f7d7a16fcc22f72fcc6ee6968c4c49d2952f74bf768a33211fc7fb2edc914d96
+``pfe_shift_tt.sdc``  81d8791c4d00841362e30c73337af7ebde05a72056536e4321fbc7af5d0a3c10
+``pfe_shift_ff.sdc``  38d4227373adc6876093c738c41cfd5830b911cc140b2eb9839b4cff5b1cff50
+``pfe_spares.tsv``    341ad061e75665345b6c30e5d6bece94bbe5557da4d7af77fe0cf77140f86e71
+``manifest.txt``      b2222f6f88fbe08fb16e98ce659069b068e9dd0952cbcd2d251cc45543325a78
+===================== ================================================================
+
+The large views are listed below from ``manifest.txt``.
+
+======== ============== ================================================================ ===========
+Stepping View           SHA-256                                                          Bytes
+======== ============== ================================================================ ===========
+C0       ``pfe.gds``    59188ebaadca022ff415a3b2b2411ed71844b99cbcd5c06fae47b1f08d0ac517 182,486,920
+C0       ``pfe.v``      75c15e6323d75b09b6e476ff651a8ab93d303ac32f7bff4d5efacfa6c7735762  13,883,145
+C0       ``pfe.def``    28e83ac64fb76f6452ec0a4c5b830dc0a1a1007b89606b3ea21767697bd51e6d 160,133,676
+C0       ``pfe_*.spef`` bb96fc8ff5e9c5b44f345a72bf2af23cf9326a66d1a15c5923077949633c40e9 103,353,370
+======== ============== ================================================================ ===========
+
+10.3 Rebuilding
+---------------
+
+``make signoff`` builds release 2.3 from a clean checkout, as in section 7.3.
+It also runs ``make check-sustain`` and ``make check-sustain-bad``, which now
+run ``full_table`` beside ``sustain``.
+
+10.4 Sign-off runs
+------------------
+
+The runs are listed below with the verdict line of the sign-off command.
+
+===== ======== ================================ ====================================================================
+Run   Stepping What was run                     Verdict
+===== ======== ================================ ====================================================================
+G5    C0       ``make signoff SIGNOFF_JOBS=12   ``SIGNOFF FAIL pfe-c0 (not signed off): 29 passed; failed: mutants,
+               SIGNOFF_FLAGS=--record           rebuilt; not applicable: antenna, levels, record``. ``rebuilt``
+               CHECKS_THREADS=4`` in the        failed on H2's kept views, ``mutants`` read 25 of 30. Internal
+               working build of commit 2890f17  rules, ``check-sustain`` and every own check passed
+F19   C0       ``make signoff SIGNOFF_JOBS=12   ``SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna,
+               SIGNOFF_FLAGS=--release          levels``, with lock 2 of 2, rebuilt 11 of 11, frozen 3 of 3, goals
+               CHECKS_THREADS=4`` on a clean    5 of 5, faults 2 of 2, mutants 26 of 30 and 20 of 20 and record
+               checkout of commit c7ccb42       39 of 39 items passed. Internal rules, ``check-sustain``, its
+                                                planted faults and every own check passed. H3 rebuilt byte for
+                                                byte. ``make`` exited 0. 70 minutes
+===== ======== ================================ ====================================================================
+
+G5 wrote the record of release 2.3 (runs/c0_full_table.rst, section 5).
+F19 rebuilt H3 and the kept views byte for byte from empty ``build/`` and
+``HOME``, beside the specification's lock, with run ``meetings`` strengthened
+after G5 (Parsnip-PFE Verification, section 7), and is the release run of
+release 2.3. The commits after c7ccb42 change documents alone.
+
+10.5 Known limits
+-----------------
+
+Those of section 7.5 on the sizing parameter, decap cells and spare cells
+hold for release 2.3. Those of its own are listed below.
+
+================================ ==================================================================================
+Limit                            Effect
+================================ ==================================================================================
+Trainings                        At the bench's seed 1,209 in the workload and 65 in run ``region_burst``, against
+                                 1,217 and 69 for release 2.2. On the mean of seeds 1 to 12, 1,478.3 and 67.4
+                                 against 1,482.8 and 68.7. The final burst of run ``allocation`` trains 71 against
+                                 58, and 73.3 against 70.6 on the mean. Sign-off's bench reads 1,212 workload
+                                 trainings against 1,204 and 72 in the final burst of ``allocation`` against 85.
+Hit updates                      None dropped at two accesses a cycle with one new region and at most one hit
+                                 update for each memory a cycle. Two hits a cycle to unqueued rows of one memory
+                                 fill its queue whatever the allocator does. A memory that other traffic keeps
+                                 filling is passed over, and its free entries wait.
+Lookups with the table full      A region whose generation ended while the other port still hits it opens again,
+                                 and lookups above one a cycle can be dropped.
+Mutants                          Four of 30 survive the testbench (86.7%), the four that ``make check-rules-bad``
+                                 plants. One more survivor would take the draw under 85%.
+================================ ==================================================================================

@@ -33,6 +33,8 @@ G5    2890f17 ``make signoff SIGNOFF_FLAGS=--record`` on H3    ``SIGNOFF FAIL pf
                                                                ``rebuilt`` failed, record written
 T3    ca186db ``signoff run --only mutants,bench,coverage``    Mutants 26 of 30 (86.7%) and 20 of 20, bench and
               with run ``meetings`` strengthened               coverage passed
+F19   c7ccb42 ``make signoff SIGNOFF_FLAGS=--release`` on a    ``SIGNOFF PASS pfe-c0: 32 passed``, H3 rebuilt
+              clean checkout beside the lock                   byte for byte, own checks passed
 ===== ======= ================================================ ====================================================
 
 2. Probe K3
@@ -208,3 +210,27 @@ The ``scan_en`` slacks were read with ``report_checks -from scan_en`` in
 OpenROAD on G5's database, Liberty and extraction of each corner, one corner
 a session, under ``constraints/pfe_shift.sdc``. The worst hold and setup run
 to the test enables of clock gates in every corner.
+
+6. Release run F19
+==================
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release CHECKS_THREADS=4`` on a
+clean checkout of commit c7ccb42 in a folder beside the specification's lock,
+with ``build/`` and ``HOME`` empty and only ``PATH``, ``FLOW_HOME``,
+``PYTHON_EXE`` and ``TMPDIR`` set, exited 0 after 4,225 s. Its final DEF has
+H3's digest (28e83ac6...). Its slack, bench and size figures equal G5's, and
+the record check compared them with G5's record.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 1566 s
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels
+   check-rules-bad: every planted bug caught by its rule
+   check-sustain-bad: every planted fault caught by its run
+   checks: all passed
+
+The mutant check read 26 of 30 (86.7%) and 20 of 20, with survivors 4, 22, 28
+and 29.

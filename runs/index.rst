@@ -74,4 +74,5 @@ G4    19b9745 C0 sign-off      +30.6      0          +11.2   36       0     15,8
 F18   132ffb0 release, C0      +30.6      0          +11.2   36       0     15,866       c0_rate.rst
 H3    de7f509 C0 finish        +52.9      0          +10.5   108      0     n/a          c0_full_table.rst
 G5    2890f17 C0 sign-off      +58.7      0          +10.2   108      0     15,709       c0_full_table.rst
+F19   c7ccb42 release, C0      +58.7      0          +10.2   108      0     15,709       c0_full_table.rst
 ===== ======= ================ ========== ========== ======= ======== ===== ============ ==========================

@@ -9,17 +9,19 @@ accumulation table and 38 SRAM macros.
 
 ![Routed C0 layout](doc/images/routed_c0.png)
 
-The picture is the routed C0 of release 2.2, layout H2 of run G4 (`make
+The picture is the routed C0 of release 2.3, layout H3 of run G5 (`make
 picture-final`, reduced to 960 pixels wide). C0 has B0's outline and pins.
 The routed A0 and B0 of release 1.0 are in doc/images/routed_a0.png (run F6)
 and doc/images/routed_b0.png (layout B6).
 
 ## Releases
 
-The block has four releases. Releases 1.0 and 1.1 are rebuilt and signed
+The block has five releases. Releases 1.0 and 1.1 are rebuilt and signed
 off from commit 7727c37, the last commit of release 1.1, since from release
 2.0 on `rtl/`, `tb/` and the default of `make` hold C0. Release 2.2 is C0
-laid out again from mended RTL and constraints, and this commit builds it.
+laid out again from mended RTL and constraints, rebuilt from commit 1696e39.
+Release 2.3 is C0 laid out again with the allocator mended once more, and
+this commit builds it.
 Release 2.1, the metal-only stepping C1, was built and judged but not made,
 since the change does not fit in metal. The table gives each release's commit
 and the command that rebuilds and signs it off from a clean checkout.
@@ -30,7 +32,8 @@ and the command that rebuilds and signs it off from a clean checkout.
 | 1.1 | A0E1, B0E1 | ECO 1: a `THRESHOLD` of 0 turns the vote off | 7727c37 | `make signoff SIGNOFF_FLAGS=--release` |
 | 2.0 | C0 | replaced generations trained, spare and decap cells, scan by C0's placement, in B0's outline | fa8127f (run F16), 7bef0a2 (run F17), d8774cd | `make signoff SIGNOFF_FLAGS=--release` |
 | 2.1 | C1 | not made: a lone new region steered to the other port's free entry, as a metal-only change of C0 | d8774cd | `make signoff`, then `make signoff-c1`, which ends open |
-| 2.2 | C0 | no hit update dropped at the sustained rate, `scan_en` timed in shift mode, new layout H2 | this commit | `make signoff SIGNOFF_FLAGS=--release` |
+| 2.2 | C0 | no hit update dropped at the sustained rate, `scan_en` timed in shift mode, new layout H2 | 132ffb0 (run F18), 1696e39 | `make signoff SIGNOFF_FLAGS=--release` |
+| 2.3 | C0 | no hit update dropped at the sustained rate with the table full, new layout H3 | this commit | `make signoff SIGNOFF_FLAGS=--release` |
 
 Run F14 checked out commit 7727c37 in an empty folder and rebuilt A0 and B0
 to the final DEF digests of release 1.0 (`make check-release` passed, 604 s,
@@ -43,37 +46,37 @@ commits.
 
 The table gives each target of the specification against the latest
 measurement of each stepping. Release 1.0 holds A0 and B0, release 1.1 A0E1
-and B0E1 (ECO 1 on their final layouts), release 2.0 C0, and release 2.2 C0
-laid out again. C1's metal-only trial of release 2.1, which was not made, has
+and B0E1 (ECO 1 on their final layouts), release 2.0 C0, and releases 2.2 and
+2.3 C0 laid out again. C1's metal-only trial of release 2.1, which was not made, has
 its column in the README of commit d8774cd.
 
-| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) | C0, release 2.0 (G3, F15, F16) | C0, release 2.2 (H2, G4, F18) |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 | 2.000; run `sustain` drops 1 to 4 hit updates on 6 of 12 seeds at 96 entries (K2) | 2, sign-off `bench` of G4; run `sustain`: no hit update dropped in 150,000 cycles at 64 and 96 entries, seeds 1 to 12 |
-| Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 | 1.002 | 1; `sustain`: 150,000 lookups, none dropped |
-| Trigger to prefetch | 9 cycles | 8, bench run `latency` | 8 | 8 | 8 | 8 | 8 |
-| Full footprint drain | 32 cycles | 32, bench run `drain` | 32 | 32 | 32 | 32 | 32 |
-| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps, +130.4 ps | +40.4 ps, +163.1 ps | +20.3 ps, +130.4 ps | +15.3 ps (func), +123.5 ps (shift) | +30.6 ps (func), +139.0 ps (shift); `scan_en` +2,282.4 ps |
-| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps, +8.3 ps | +25.8 ps, +10.7 ps | +27.8 ps, +8.3 ps | +22.3 ps at SS, +10.2 ps at FF | +28.8 ps at SS, +11.2 ps at FF; `scan_en` +138.4 ps at SS, +52.0 ps at FF |
-| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps, 240.6 ps | 339.6 ps, 222.9 ps | 372.3 ps, 240.6 ps | 349.4 ps at SS, 228.9 ps at FF; falling edge 356.9 ps, no pin over 380 ps | 377.5 ps at SS, 259.4 ps at FF; falling edge 396.8 ps on 229 pins of rising-edge cells, not judged |
-| SLVT share of cells | 32% | 18.98%, own check | 21.93% | 18.98% | 21.93% | 21.16% | 17.81% |
-| Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% | 1.64% | 2.23% | 2.11% | 1.77% |
-| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85%, 2.40% (est.) | 2.20%, 2.07% (est.) | 1.85%, 2.40% (est.) | 1.73% VDD, 2.43% VSS (est.) | 1.75% VDD, 2.41% VSS (est.) |
-| Utilization | 58% (A0), about 64% (B0, C0) | 58.00% routed, own check | 64.92% | 58.00% (58.0048%) | 64.92% | 64.81% with spare cells, 64.30% without | 64.50% with spare cells, 64.0% without |
-| Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um | A0's | B0's | B0's | B0's |
-| Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) | 80,976 (patched RTL) | A0E1's final netlist | 83,834 (83,560 without buffers and ties) | 84,529 (84,108 without buffers and ties) |
-| Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | A0's chains, shift simulated | A0's chains | A0's chains | 16 chains of 1,113 or 1,114 flops stitched by C0's placement, shift simulated | 16 chains of 1,113 or 1,114 flops stitched by H2's placement, shift simulated |
-| Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known | patched RTL and layout netlist known | same | RTL and layout netlist known | RTL and layout netlist known |
-| Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% | 100% and 99.75% (patched copy) | same | 100% and 100% | 100% and 100% |
-| Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% | 86.7% and 100%, survivors caught by `make check-rules` | same | 86.7% and 100%, the four survivors caught by `make check-rules` | 86.7% and 95%, the five survivors caught by `make check-rules` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks | built with the spare map, kept views rebuilt equal (F15, F16), own checks | built with the spare map, kept views rebuilt equal (G4, F18), own checks |
-| Equivalence | proved | with the RTL | with A0's final netlist | with the patched RTL | with A0E1's final netlist | with the RTL, equivalence proof and sign-off `equiv`, `rtl` | with the RTL, equivalence proof and sign-off `equiv`, `rtl` |
-| Pin comparison | no change on W, N, S | n/a | sign-off `frozen` against A0: 0 changes | `frozen` against A0 | `frozen` against B0 | sign-off `frozen` against B0: pins, pin order and outline, 0 changes | sign-off `frozen` against B0: pins, pin order and outline, 0 changes |
-| `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off | vote off | vote off |
-| Replaced generations | trained (requirements, Function) | dropped | dropped | dropped | dropped | trained: 557 of 3,997 endings in the workload, 227 refused at the queue mark, 1,212 trained (B0: 296 dropped, 1,220 trained) | trained: 420 of 4,002 endings in the workload, 189 refused at the queue mark, 1,217 trained |
-| Spare and decap cells | none | none | none | none | none | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 7,402 decaps, 1,521.2 um2 | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 8,130 decaps, 1,689.7 um2 |
-| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31; F9, F10, F13 `--release`: PASS, 32 | E1 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | E2 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | G3 `--record`: FAIL on `rebuilt` alone (kept views of an earlier layout), 30 passed; F15 and F16 `--release`: PASS, 32 checks | G4 `--record`: PASS, 31 checks; F18 `--release`: PASS, 32 checks |
+| Target | Limit | A0 (F6, F7, F10, F13) | B0 (B6, F8, F9, F10, F13) | A0E1 (E1, F12) | B0E1 (E2, F12) | C0, release 2.0 (G3, F15, F16) | C0, release 2.2 (H2, G4, F18) | C0, release 2.3 (H3, G5, F19) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Accesses a cycle (sustained) | 2.0 | 2.000, bench run `workload` | 2.000 | 2.000 | 2.000 | 2.000; run `sustain` drops 1 to 4 hit updates on 6 of 12 seeds at 96 entries (K2) | 2, sign-off `bench` of G4; run `sustain`: no hit update dropped in 150,000 cycles at 64 and 96 entries, seeds 1 to 12 | 2, sign-off `bench` of G5; runs `sustain` and `full_table`: no hit update dropped at 64 and 96 entries on seeds 7, 1 and 11, nor in probe K3 (seeds 1 to 8, table full, new region on either port) |
+| Lookups a cycle (sustained) | 1.0 | 1.000, bench run `workload` | 1.000 | 1.000 | 1.000 | 1.002 | 1; `sustain`: 150,000 lookups, none dropped | 1; `sustain`: 150,000 lookups, none dropped |
+| Trigger to prefetch | 9 cycles | 8, bench run `latency` | 8 | 8 | 8 | 8 | 8 | 8 |
+| Full footprint drain | 32 cycles | 32, bench run `drain` | 32 | 32 | 32 | 32 | 32 | 32 |
+| Setup at SS, both modes | 0 ps | +58.9 ps (func), +163.1 ps (shift), sign-off `slack` | +20.3 ps, +130.4 ps | +40.4 ps, +163.1 ps | +20.3 ps, +130.4 ps | +15.3 ps (func), +123.5 ps (shift) | +30.6 ps (func), +139.0 ps (shift); `scan_en` +2,282.4 ps | +58.7 ps (func), +160.7 ps (shift); `scan_en` +2,554.1 ps |
+| Hold at SS and FF | 0 ps | +25.8 ps at SS, +10.7 ps at FF, sign-off `slack` | +27.8 ps, +8.3 ps | +25.8 ps, +10.7 ps | +27.8 ps, +8.3 ps | +22.3 ps at SS, +10.2 ps at FF | +28.8 ps at SS, +11.2 ps at FF; `scan_en` +138.4 ps at SS, +52.0 ps at FF | +27.0 ps at SS, +10.2 ps at FF; `scan_en` +161.5 ps at SS, +80.5 ps at FF |
+| Insertion delay, every corner and mode | 380 ps | 339.6 ps at SS, 222.9 ps at FF, own check | 372.3 ps, 240.6 ps | 339.6 ps, 222.9 ps | 372.3 ps, 240.6 ps | 349.4 ps at SS, 228.9 ps at FF; falling edge 356.9 ps, no pin over 380 ps | 377.5 ps at SS, 259.4 ps at FF; falling edge 396.8 ps on 229 pins of rising-edge cells, not judged | 364.2 ps at SS, 238.4 ps at FF; falling edge 375.8 ps, no pin over 380 ps |
+| SLVT share of cells | 32% | 18.98%, own check | 21.93% | 18.98% | 21.93% | 21.16% | 17.81% | 18.55% |
+| Idle standard-cell power | 15% of workload | 1.64%, own check | 2.23% | 1.64% | 2.23% | 2.11% | 1.77% | 1.85% |
+| Static IR drop per rail | 3% | 2.20% VDD, 2.07% VSS (est.), sign-off `ir` | 1.85%, 2.40% (est.) | 2.20%, 2.07% (est.) | 1.85%, 2.40% (est.) | 1.73% VDD, 2.43% VSS (est.) | 1.75% VDD, 2.41% VSS (est.) | 1.80% VDD, 2.42% VSS (est.) |
+| Utilization | 58% (A0), about 64% (B0, C0) | 58.00% routed, own check | 64.92% | 58.00% (58.0048%) | 64.92% | 64.81% with spare cells, 64.30% without | 64.50% with spare cells, 64.0% without | 63.87% with spare cells, 63.37% without |
+| Die area | 66,035 um2 (A0) | 66,034.9 um2, 368.334 x 179.280 um, sign-off `size` | 63,392.0 um2, 353.592 x 179.280 um | A0's | B0's | B0's | B0's | B0's |
+| Cells after synthesis | about 80,000 | 81,244, sign-off `size` | A0's final netlist (100,260 cells) | 80,976 (patched RTL) | A0E1's final netlist | 83,834 (83,560 without buffers and ties) | 84,529 (84,108 without buffers and ties) | 83,725 (83,506 without buffers and ties) |
+| Router and DRC violations | 0 | 0 and 0, sign-off `routing`, `drc` | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Scan chains | 16 | 16 chains of 1,084 or 1,085 flops, shift simulated | A0's chains, shift simulated | A0's chains | A0's chains | 16 chains of 1,113 or 1,114 flops stitched by C0's placement, shift simulated | 16 chains of 1,113 or 1,114 flops stitched by H2's placement, shift simulated | 16 chains of 1,113 or 1,114 flops stitched by H3's placement, shift simulated |
+| Four-state reset | no unknown control output | RTL and layout netlist known, own check | layout netlist known | patched RTL and layout netlist known | same | RTL and layout netlist known | RTL and layout netlist known | RTL and layout netlist known |
+| Coverage, lines and branches | 90% | 100% and 99.75%, sign-off `coverage` | 100% and 99.75% | 100% and 99.75% (patched copy) | same | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants, all and control | 85% and 70% | 86.7% and 100%, sign-off `mutants` | 86.7% and 100% | 86.7% and 100%, survivors caught by `make check-rules` | same | 86.7% and 100%, the four survivors caught by `make check-rules` | 86.7% and 95%, the five survivors caught by `make check-rules` | 86.7% and 100% (F19), the four survivors caught by `make check-rules`; mutant 9 of the new draw caught after run `meetings` was strengthened |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, kept views rebuilt equal (F7, F10), own checks | built, kept views rebuilt equal (F9, F10), own checks | built, own checks | built, own checks | built with the spare map, kept views rebuilt equal (F15, F16), own checks | built with the spare map, kept views rebuilt equal (G4, F18), own checks | built with the spare map, kept views rebuilt equal (F19), own checks |
+| Equivalence | proved | with the RTL | with A0's final netlist | with the patched RTL | with A0E1's final netlist | with the RTL, equivalence proof and sign-off `equiv`, `rtl` | with the RTL, equivalence proof and sign-off `equiv`, `rtl` | with the RTL, equivalence proof and sign-off `equiv`, `rtl` |
+| Pin comparison | no change on W, N, S | n/a | sign-off `frozen` against A0: 0 changes | `frozen` against A0 | `frozen` against B0 | sign-off `frozen` against B0: pins, pin order and outline, 0 changes | sign-off `frozen` against B0: pins, pin order and outline, 0 changes | sign-off `frozen` against B0: pins, pin order and outline, 0 changes |
+| `THRESHOLD` of 0 | Interface, 3.2 | acts as 1 | acts as 1 | vote off, bench run `latency` | vote off | vote off | vote off | vote off |
+| Replaced generations | trained (requirements, Function) | dropped | dropped | dropped | dropped | trained: 557 of 3,997 endings in the workload, 227 refused at the queue mark, 1,212 trained (B0: 296 dropped, 1,220 trained) | trained: 420 of 4,002 endings in the workload, 189 refused at the queue mark, 1,217 trained | trained: 569 of 3,995 endings in the workload, 244 refused at the queue mark, 1,209 trained |
+| Spare and decap cells | none | none | none | none | none | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 7,402 decaps, 1,521.2 um2 | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um; 8,130 decaps, 1,689.7 um2 | 75 spare groups, 975 cells, 126.8 um2, every row point within 22.73 um (spare map equal to H2's); 8,324 decaps, 1,701.0 um2 |
+| Verdict | SIGNOFF PASS | F7, F10 and F13 `--release`: PASS, 32 checks | F8 `--record`: PASS, 31; F9, F10, F13 `--release`: PASS, 32 | E1 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | E2 `--record`: PASS, 31; F12 `--release`: PASS, 31, `lock` apart: PASS | G3 `--record`: FAIL on `rebuilt` alone (kept views of an earlier layout), 30 passed; F15 and F16 `--release`: PASS, 32 checks | G4 `--record`: PASS, 31 checks; F18 `--release`: PASS, 32 checks | G5 `--record`: FAIL on `mutants` and `rebuilt`, 29 passed; F19 `--release`: PASS, 32 checks |
 
 A0's figures come from run F6 on commit 4a827c8, which F7 rebuilt byte for
 byte. B0's come from layout B6 and its sign-off run F8 on commit 2ccee4f
@@ -89,9 +92,125 @@ run G4, `make signoff SIGNOFF_FLAGS=--record` in the working build of commit
 19b9745 on layout H2, which the release run F18 rebuilt byte for byte from a
 clean checkout of commit 132ffb0, and run `sustain`'s from run K2 (`make
 check-sustain` on seeds 1 to 12, commit 1d8613c), recorded in
-runs/c0_rate.rst. Figures that
+runs/c0_rate.rst. Release 2.3's figures come from run G5, `make signoff
+SIGNOFF_FLAGS=--record` in the working build of commit 2890f17 on layout H3,
+whose `scan_en` slacks were read from G5's extraction one corner a session,
+and from the release run F19 (mutants and verdict), with runs `sustain` and
+`full_table` from `make check-sustain` and probe K3, recorded in
+runs/c0_full_table.rst. Figures that
 rest on the typical-only SRAM views, IR drop and power among them, are
 estimates.
+
+## Release 2.3, C0 laid out again
+
+Release 2.3 is C0 with the accumulation table's allocator mended once more,
+laid out again as layout H3. Ports, pins, outline, register map, reset values,
+lookup timing, rates, drain, the 96 entries and the 38 macros are release
+2.2's. What changes for integration is given in doc/integration.rst, section
+15.
+
+Closed:
+
+- No hit update is dropped at two accesses a cycle with the table full. In
+  release 2.2 a free entry ranked ahead of the filling term, so where one
+  memory alone had free entries, the usual state of a full table that turns
+  over by retirement and replacement, it took the new region of every cycle
+  and its write queue dropped hit updates. The allocator now passes over a
+  memory whose queue is filling before it prefers a free entry, and the new
+  region replaces a generation of another memory (doc/plan.rst, section 5.2).
+  In probe K3, 150,000 cycles at 64 and 96 entries on seeds 1 to 8, release
+  2.2 dropped hit updates in 78 of 96 runs with the table full, up to 16 in a
+  run, and release 2.3 in none of 128, with the new region on `acc0` or on a
+  random port. Two other forms of the rank, which keep a free entry first for
+  the slot expected to go unused, still dropped in 46 and 45 of 64 runs with a
+  random port (runs/c0_full_table.rst, section 2).
+- The bench's run `full_table` drives one new region a cycle on `acc0` and a
+  hit to one of the 15 regions before it on `acc1`, in three rounds of 50,000
+  cycles with the table full: no eviction notice, notices `ENTRIES` - 9
+  cycles after a region opened, and notices `ENTRIES` cycles after. Each
+  round requires `UPDATE_DROPS` 0 and every access counted. `make
+  check-sustain` runs it beside `sustain` at 96 and 64 entries on seeds 7, 1
+  and 11, and every run passes. On release 2.2's RTL it drops hit updates on
+  4 of the 6, and `make check-sustain-bad` requires it to fail on a copy with
+  release 2.2's rank (`tests/cases/sustain_free_first.patch`). Both run in CI
+  and in `make signoff`.
+- The figures of doc/plan.rst, section 14.6, were measured again (run K4). At
+  the bench's seed the workload window trains 1,209 generations with 569
+  replacements, the final burst of run `allocation` 71, and run
+  `region_burst` 65. Sign-off's bench reads 1,212 trainings in the workload
+  window against 1,204 in release 2.2, two accesses and one lookup a cycle, a
+  lookup timing of 8 cycles and a drain of 32.
+- The insertion delay at SS is 364.2 ps, against 377.5 ps in release 2.2, and
+  no clock pin is over 380 ps on either edge.
+- The documents that stated the limit, Interface sections 3.1 and 3.4,
+  Design Plan sections 5.2 and 14.1, Design Review finding F1, the release
+  notes and the write queue's comment, state what the design now does. A
+  review of the new rank (doc/design_review.rst, findings G1 to G7) found no
+  drop in the stated workload and no deadlock.
+- Run G5, `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+  CHECKS_THREADS=4` on H3, wrote runs/signoff.csv and ended
+
+  ```
+  SIGNOFF FAIL pfe-c0 (not signed off): 29 passed; failed: mutants, rebuilt; not applicable: antenna, levels, record
+  ```
+
+  `rebuilt` failed since the kept views were still H2's, and `mutants` read
+  25 of 30 (83.3%, limit 85%). The new draw's mutant 9 merges `acc0`'s hit
+  update into every queued row of memory 1's write queue, and the bench's
+  search for a memory in run `meetings` never reached that queue. The run now
+  places its regions in all three memories and fills, holds and overflows
+  each queue, and fails on `tests/cases/bench_mutant_9.patch`, while the other
+  eleven runs print what they printed before. Sign-off run T3 (`--only
+  mutants,bench,coverage`) then read 26 of 30 (86.7%) and 20 of 20
+  (runs/c0_full_table.rst, section 5).
+- Release 2.3 is signed off. Run F19, `make signoff SIGNOFF_JOBS=12
+  SIGNOFF_FLAGS=--release CHECKS_THREADS=4` on a clean checkout of commit
+  c7ccb42 beside the lock of the specification, with `build/` and `HOME`
+  empty, rebuilt H3 to G5's final DEF byte for byte and exited 0 after 4,225 s
+  with
+
+  ```
+  SIGNOFF PASS pfe-c0: 32 passed; not applicable: antenna, levels
+  ```
+
+  lock 2 of 2, rebuilt 11 of 11, frozen 3 of 3, goals 5 of 5, faults 2 of 2,
+  mutants 26 of 30 and 20 of 20, and record 39 of 39 items passed, and the
+  internal rules, `check-sustain` and `check-sustain-bad`, the equivalence
+  proofs and every own check passed (doc/release.rst, section 10). The
+  commits after c7ccb42 change documents alone.
+
+Open, with the reason:
+
+- The trainings at the bench's seed are lower in two windows of doc/plan.rst,
+  section 14.6: 1,209 against 1,217 in the workload and 65 against 69 in run
+  `region_burst`. Over seeds 1 to 12 the workload trains 1,478.3 on average
+  against 1,482.8, with differences by seed from -42 to +41, and
+  `region_burst` 67.4 against 68.7. The final burst of run `allocation` trains
+  more, 71 against 58 and 73.3 against 70.6 on the mean. Sign-off's bench,
+  whose simulator draws its own traffic, reads 1,212 workload trainings
+  against 1,204, but its final burst of run `allocation` trains 72 against
+  85. The stated figures are therefore not all kept. The two forms of the
+  rank that keep a free entry first for one slot dropped hit updates (K3).
+- A memory whose queue other traffic keeps filling, such as hits in every
+  cycle to its older regions, is passed over for as long as that lasts, and
+  its free entries wait while other generations are replaced (finding G4).
+  Two hits a cycle to regions of one memory whose rows are not queued still
+  drop hit updates, whatever the allocator does (finding G6, doc/interface.rst,
+  section 3.4).
+- With the table full, a generation can end while the other port still hits
+  its region, which then opens again, so lookups above one a cycle can be
+  dropped (finding G5). Run `full_table` counts them and bounds them.
+- Four of the 30 mutants of sign-off's draw survive the bench (86.7%): the
+  four that `make check-rules-bad` plants, caught there by their rules and not
+  counted by sign-off. One more survivor would take the draw under 85%. Run
+  `meetings` finds a memory's regions by random search and gives up after
+  1,024 draws, which a correct design can reach on about one seed in nine by
+  the search's odds, as before this release.
+- Runs `sustain` and `full_table` run outside sign-off, whose bench takes
+  twelve runs at most, so sign-off's mutant and coverage checks do not count
+  them, and they run on the RTL alone.
+- The design elaborates with `ENTRIES` below 64, the least the sizing
+  parameter accepts, without an error.
 
 ## Release 2.2, C0 laid out again
 
@@ -163,15 +282,10 @@ Open, with the reason:
   workload window against 1,214 for release 2.0. The workload's mean over
   seeds 1 to 12 is 1,482.8 against 1,488.2, with 639.8 replacements against
   594.2 (runs/c0_rate.rst, section 2).
-- The filling term holds the queues where each macro takes at most one hit
-  update a cycle and another macro with a free entry is not filling. Where
-  one macro alone offers free entries it still takes the new regions, since a
-  free entry ranks first, and a probe of the design review dropped 10 hit
-  updates in 3,000 cycles with the other port hitting that macro's older
-  regions (doc/design_review.rst, finding F1). Ranking the term first would
-  replace live generations instead, and raised the workload's replacements
-  from 420 to 569, so the rank stays. Two hits a cycle on regions of one macro
-  also fill its queue at a row a cycle, whatever the allocator does.
+- Where one macro alone offers free entries it still takes the new regions,
+  since a free entry ranks ahead of the filling term, and its queue drops hit
+  updates, as in a full table (doc/design_review.rst, finding F1). Release 2.3
+  mends it.
 - The insertion delay at SS is 377.5 ps, 2.5 ps under the limit of 380 ps,
   against 349.4 ps for release 2.0. On the falling edge, which no cell of C0
   uses, 229 clock pins read up to 396.8 ps.
@@ -328,8 +442,8 @@ trained (finding C10), B0's thinner margins, and no spare or decap cells.
 
 The test command is `bash .ci/run`, which installs the packages that the
 checks call where they are missing and runs `make ci` on C0: sign-off's lock,
-design, bench, mutant and coverage checks, the bench's run `sustain` at 96
-and 64 entries with its planted fault, synthesis, the layout through detailed
+design, bench, mutant and coverage checks, the bench's runs `sustain` and
+`full_table` at 96 and 64 entries with their planted faults, synthesis, the layout through detailed
 routing and its repair, the early sign-off run, the floorplan and scan check
 with its planted fault, sign-off's placement, macro, grid, routing and slack
 checks, the pin comparison with B0 (sign-off `frozen`), the spare check with
@@ -342,7 +456,7 @@ c77c8dc with an empty `HOME` and an environment that held only `PATH`, and
 passed. The commits after it change documents and a written reason of ECO
 1's sign-off configuration.
 
-`make signoff` rebuilds release 2.2 from a clean checkout. It synthesizes
+`make signoff` rebuilds release 2.3 from a clean checkout. It synthesizes
 the RTL, lays out C0 to GDS and writes its hand-off views, runs `make
 check-rules`, `make check-rules-bad`, `make check-sustain` and `make
 check-sustain-bad`, and then the whole sign-off run, the equivalence proofs

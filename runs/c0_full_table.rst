@@ -234,3 +234,8 @@ the record check compared them with G5's record.
 
 The mutant check read 26 of 30 (86.7%) and 20 of 20, with survivors 4, 22, 28
 and 29.
+
+CI, ``.ci/run`` in a clean clone with an empty ``HOME`` and only ``PATH``,
+passed in 1,280 s on commit cd78e82. On commit 4b6faad, before run
+``meetings`` was strengthened, it failed in 1,210 s on sign-off's mutant
+check alone.

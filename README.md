@@ -451,10 +451,9 @@ its planted fault, the equivalence proof and the layout picture. Independent
 parts run side by side. CI leaves out the GDS, DRC, LVS, IR drop, power,
 crossings and the other sign-off checks after routing, the hand-off views,
 the internal rules and the own checks on the layout, which `make signoff`
-runs. The whole run took 14 minutes (857 s) in a clean clone of commit
-c77c8dc with an empty `HOME` and an environment that held only `PATH`, and
-passed. The commits after it change documents and a written reason of ECO
-1's sign-off configuration.
+runs. The whole run took 21 minutes (1,280 s) in a clean clone of commit
+cd78e82 with an empty `HOME` and an environment that held only `PATH`, and
+passed. The commits after it change documents alone.
 
 `make signoff` rebuilds release 2.3 from a clean checkout. It synthesizes
 the RTL, lays out C0 to GDS and writes its hand-off views, runs `make

@@ -1942,13 +1942,14 @@ reasons.
 The footprint write queues hold five rows in place of four, and the allocator
 passes over a macro whose queue is filling before it prefers a free entry
 (section 5.2). With four rows, C0's workload run dropped 4 of its 8,000 hit
-updates. With five rows and the filling term ranked first, two accesses and
-one lookup a cycle drop no hit update. The bench's run ``sustain``, 150,000
-cycles with about 16 generations live, counts all 299,999 accesses, and run
-``full_table``, three rounds of 50,000 cycles with the table full, counts
-every access of each round, at 64 and 96 entries on seeds 7, 1 and 11 (``make
-check-sustain``). Probe K3 found no drop on seeds 1 to 8 either, with the new
-region on ``acc0`` or on a random port (runs/c0_full_table.rst).
+updates. With five rows and the filling term ranked first, the workload of
+Parsnip-PFE Interface, section 3.4, drops no hit update. The bench's run
+``sustain``, 150,000 cycles with about 16 generations live, counts all 299,999
+accesses, and run ``full_table``, three rounds of 50,000 cycles with the table
+full, counts every access of each round, at 64 and 96 entries on seeds 7, 1
+and 11 (``make check-sustain``). Probe K3 found no drop on seeds 1 to 8
+either, with the new region on ``acc0`` or on a random port
+(runs/c0_full_table.rst).
 
 C0 is laid out from its own RTL, in B0's outline and with B0's pins, with
 spare and decap cells in the base layers and scan chains stitched by its own

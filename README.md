@@ -33,7 +33,7 @@ and the command that rebuilds and signs it off from a clean checkout.
 | 2.0 | C0 | replaced generations trained, spare and decap cells, scan by C0's placement, in B0's outline | fa8127f (run F16), 7bef0a2 (run F17), d8774cd | `make signoff SIGNOFF_FLAGS=--release` |
 | 2.1 | C1 | not made: a lone new region steered to the other port's free entry, as a metal-only change of C0 | d8774cd | `make signoff`, then `make signoff-c1`, which ends open |
 | 2.2 | C0 | no hit update dropped at the sustained rate, `scan_en` timed in shift mode, new layout H2 | 132ffb0 (run F18), 1696e39 | `make signoff SIGNOFF_FLAGS=--release` |
-| 2.3 | C0 | no hit update dropped at the sustained rate with the table full, new layout H3 | this commit | `make signoff SIGNOFF_FLAGS=--release` |
+| 2.3 | C0 | no hit update dropped at the sustained rate with the table full, new layout H3 | c7ccb42 (run F19), this commit | `make signoff SIGNOFF_FLAGS=--release` |
 
 Run F14 checked out commit 7727c37 in an empty folder and rebuilt A0 and B0
 to the final DEF digests of release 1.0 (`make check-release` passed, 604 s,
@@ -111,19 +111,20 @@ lookup timing, rates, drain, the 96 entries and the 38 macros are release
 
 Closed:
 
-- No hit update is dropped at two accesses a cycle with the table full. In
-  release 2.2 a free entry ranked ahead of the filling term, so where one
-  memory alone had free entries, the usual state of a full table that turns
-  over by retirement and replacement, it took the new region of every cycle
-  and its write queue dropped hit updates. The allocator now passes over a
-  memory whose queue is filling before it prefers a free entry, and the new
-  region replaces a generation of another memory (doc/plan.rst, section 5.2).
-  In probe K3, 150,000 cycles at 64 and 96 entries on seeds 1 to 8, release
-  2.2 dropped hit updates in 78 of 96 runs with the table full, up to 16 in a
-  run, and release 2.3 in none of 128, with the new region on `acc0` or on a
-  random port. Two other forms of the rank, which keep a free entry first for
-  the slot expected to go unused, still dropped in 46 and 45 of 64 runs with a
-  random port (runs/c0_full_table.rst, section 2).
+- No hit update is dropped with the table full in the workload of
+  doc/interface.rst, section 3.4. In release 2.2 a free entry ranked ahead of
+  the filling term, so where one memory alone had free entries, the usual
+  state of a full table that turns over by retirement and replacement, it took
+  the new region of every cycle and its write queue dropped hit updates. The
+  allocator now passes over a memory whose queue is filling before it prefers
+  a free entry, and the new region replaces a generation of another memory
+  (doc/plan.rst, section 5.2). In probe K3, 150,000 cycles at 64 and 96
+  entries on seeds 1 to 8, release 2.2 dropped hit updates in 78 of 96 runs
+  with the table full, up to 16 in a run, and release 2.3 in none of 128, with
+  the new region on `acc0` or on a random port. Two other forms of the rank,
+  which keep a free entry first for the slot expected to go unused, still
+  dropped in 46 and 45 of 64 runs with a random port (runs/c0_full_table.rst,
+  section 2).
 - The bench's run `full_table` drives one new region a cycle on `acc0` and a
   hit to one of the 15 regions before it on `acc1`, in three rounds of 50,000
   cycles with the table full: no eviction notice, notices `ENTRIES` - 9
@@ -222,17 +223,17 @@ doc/integration.rst, section 14.
 
 Closed:
 
-- No hit update is dropped at the sustained rate. In release 2.0 the
-  allocator's retire-read terms sent every new region to one macro while the
-  next two reads named the other two, and that macro's write queue took two
-  rows a cycle and wrote one. The allocator now passes over a macro whose
-  queue is filling (doc/plan.rst, section 5.2). The bench's run `sustain`, two
-  accesses and one lookup a cycle for 150,000 cycles, drops no hit update and
-  counts all 299,999 accesses at 96 and at 64 entries on seeds 1 to 12, where
-  release 2.0's RTL dropped 1 to 4 on 6 of 12 seeds at 96 entries and 8 of 12
-  at 64 (run K2). `make check-sustain` runs it on three seeds at both sizes,
-  and `make check-sustain-bad` sees it fail on the allocator without the
-  term. Both run in CI and in `make signoff`.
+- No hit update is dropped in the workload of doc/interface.rst, section 3.4.
+  In release 2.0 the allocator's retire-read terms sent every new region to
+  one macro while the next two reads named the other two, and that macro's
+  write queue took two rows a cycle and wrote one. The allocator now passes
+  over a macro whose queue is filling (doc/plan.rst, section 5.2). The bench's
+  run `sustain`, two accesses and one lookup a cycle for 150,000 cycles, drops
+  no hit update and counts all 299,999 accesses at 96 and at 64 entries on
+  seeds 1 to 12, where release 2.0's RTL dropped 1 to 4 on 6 of 12 seeds at 96
+  entries and 8 of 12 at 64 (run K2). `make check-sustain` runs it on three
+  seeds at both sizes, and `make check-sustain-bad` sees it fail on the
+  allocator without the term. Both run in CI and in `make signoff`.
 - The figures of doc/plan.rst, section 14.6, were measured again on the same
   runs and seeds. At the bench's seed the workload window trains 1,217
   generations (1,212 in release 2.0) with 420 replacements (557), run

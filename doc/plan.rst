@@ -480,15 +480,16 @@ sustained workload does for cycles at a time.
 Where the filling macro is the only one with free entries, which is the usual
 state of a full table that turns over by retirement and replacement, the new
 region replaces a generation of another macro and the free entries wait until
-its queue is no longer filling. A free entry ranked first would let that
-macro take the new regions of consecutive cycles, and the workload of section
-14.1 with the table full then dropped hit updates in 78 of 96 runs (probe K3,
-runs/c0_full_table.rst). The rank changes which generations are replaced.
-Over seeds 1 to 12 the workload window's replacements fall on the mean, from
-639.8 to 551.5, and at the bench's seed they rise from 420 to 569 (section
-14.6). A macro whose queue other traffic keeps at four rows, such as hits on
-its older regions in every cycle, is passed over for as long as that lasts,
-and its free entries wait while the other macros' generations are replaced.
+its queue is no longer filling. A free entry ranked first would let that macro
+take the new regions of consecutive cycles, and the workload of Parsnip-PFE
+Interface, section 3.4, with the table full then dropped hit updates in 78 of
+96 runs (probe K3, runs/c0_full_table.rst). The rank changes which generations
+are replaced. Over seeds 1 to 12 the workload window's replacements fall on
+the mean, from 639.8 to 551.5, and at the bench's seed they rise from 420 to
+569 (section 14.6). A macro whose queue other traffic keeps at four rows, such
+as hits on its older regions in every cycle, is passed over for as long as
+that lasts, and its free entries wait while the other macros' generations are
+replaced.
 
 5.3 Reads of rows being written
 -------------------------------
